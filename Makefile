@@ -1,0 +1,37 @@
+# BUILD SETTINGS
+BUILD   ?= build
+VARIANT ?= A
+SEED    ?= 1
+PYTHON  ?= python3
+
+variant_index = $(if $(filter B,$(1)),1,0)
+
+RTL_PKG   := rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
+
+.PHONY: all lint sim synth pnr model release clean
+
+all: lint sim synth
+
+# MODEL CHECKING
+MODELS := $(basename $(notdir $(wildcard models/*.m)))
+
+model: $(addprefix $(BUILD)/model/,$(addsuffix .result,$(MODELS)))
+
+$(BUILD)/model/%.c: models/%.m
+	mkdir -p $(dir $@)
+	rumur --output $@ $<
+
+$(BUILD)/model/%.bin: $(BUILD)/model/%.c
+	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+
+# A model that does not finish inside five minutes fails
+$(BUILD)/model/%.result: $(BUILD)/model/%.bin
+	timeout 300 $< > $(BUILD)/model/$*.log 2>&1 ; status=$$? ; \
+	tail -n 20 $(BUILD)/model/$*.log ; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/model/$*.log ; then \
+	  echo "model $* failed (exit $$status)" ; exit 1 ; fi
+	cp $(BUILD)/model/$*.log $@
+
+clean:
+	rm -rf $(BUILD)/model $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim

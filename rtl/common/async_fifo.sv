@@ -1,0 +1,90 @@
+// Asynchronous FIFO with Gray-coded pointers and a first-word-fall-through output.
+module async_fifo #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic             write_clk,
+  input  logic             write_rst,
+  input  logic             write_valid,
+  output logic             write_ready,
+  input  logic [WIDTH-1:0] write_data,
+  output logic [DEPTH_LOG2:0] write_used,  // upper bound, lags the read side
+
+  input  logic             read_clk,
+  input  logic             read_rst,
+  output logic             read_valid,
+  input  logic             read_ready,
+  output logic [WIDTH-1:0] read_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] g);
+    logic [DEPTH_LOG2:0] b;
+    b[DEPTH_LOG2] = g[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // WRITE SIDE
+  logic [DEPTH_LOG2:0] write_bin, write_gray, read_gray_sync, read_bin_sync;
+
+  sync_level #(.WIDTH(DEPTH_LOG2 + 1)) u_read_ptr_sync (
+    .clk(write_clk), .rst(write_rst), .in(read_gray), .out(read_gray_sync)
+  );
+
+  assign read_bin_sync = from_gray(read_gray_sync);
+  assign write_used  = write_bin - read_bin_sync;
+  assign write_ready = !write_rst && (write_used != DEPTH[DEPTH_LOG2:0]);
+
+  always_ff @(posedge write_clk) if (write_valid && write_ready)
+    memory[write_bin[DEPTH_LOG2-1:0]] <= write_data;
+
+  always_ff @(posedge write_clk or posedge write_rst)
+    if (write_rst) begin
+      write_bin  <= '0;
+      write_gray <= '0;
+    end else if (write_valid && write_ready) begin
+      write_bin  <= write_bin + 1'b1;
+      write_gray <= to_gray(write_bin + 1'b1);
+    end
+
+  // READ SIDE
+  logic [DEPTH_LOG2:0] read_bin, read_gray, write_gray_sync;
+  logic [DEPTH_LOG2:0] fetch_bin;
+  logic                fetch, output_free;
+
+  sync_level #(.WIDTH(DEPTH_LOG2 + 1)) u_write_ptr_sync (
+    .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_sync)
+  );
+
+  // Output register refills whenever it is empty or being taken
+  assign output_free = !read_valid || read_ready;
+  assign fetch = output_free && (to_gray(fetch_bin) != write_gray_sync) && !read_rst;
+
+  always_ff @(posedge read_clk) if (fetch)
+    read_data <= memory[fetch_bin[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge read_clk or posedge read_rst)
+    if (read_rst) begin
+      fetch_bin  <= '0;
+      read_bin   <= '0;
+      read_gray  <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      if (fetch) fetch_bin <= fetch_bin + 1'b1;
+      if (output_free) read_valid <= fetch;
+      // The read pointer passed back covers only words taken from the output
+      if (read_valid && read_ready) begin
+        read_bin  <= read_bin + 1'b1;
+        read_gray <= to_gray(read_bin + 1'b1);
+      end
+    end
+
+endmodule

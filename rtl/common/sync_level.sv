@@ -1,0 +1,18 @@
+// Two-flop synchronizer for a level.
+module sync_level #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {out, meta} <= {RESET_VALUE, RESET_VALUE};
+    else {out, meta} <= {meta, in};
+
+endmodule

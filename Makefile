@@ -13,6 +13,25 @@ RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 
 all: lint sim synth
 
+# LINT
+LINT_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDPARAM
+
+lint:
+	verilator --lint-only -Wall $(LINT_WAIVERS) -Isim/ecp5 $(RTL_FILES) sim/ecp5/*.v --top-module toe_top
+
+# SYNTHESIS
+# Stages are redone when the content of their inputs changes, not their dates
+SYNTH_DIR = $(BUILD)/synth/$(VARIANT)
+RTL_HASH  = $(shell cat $(RTL_FILES) Makefile | sha1sum | cut -c1-16)
+
+synth: $(SYNTH_DIR)/$(RTL_HASH).json
+
+$(SYNTH_DIR)/%.json:
+	mkdir -p $(SYNTH_DIR)
+	yosys -l $(SYNTH_DIR)/yosys.log -p "read_slang $(abspath $(RTL_FILES)) --top toe_top -G VARIANT=$(call variant_index,$(VARIANT)); synth_ecp5 -nowidelut -top toe_top -json $@.tmp" > /dev/null
+	mv $@.tmp $@
+	ln -sf $(notdir $@) $(SYNTH_DIR)/toe_top.json
+
 # MODEL CHECKING
 MODELS := $(basename $(notdir $(wildcard models/*.m)))
 

@@ -125,3 +125,88 @@ Base                        Block
 
 Each unit documents its own registers below in a table of offset, name, access
 and meaning.
+
+Transmitted frames
+------------------
+
+Every segment that a builder sends has the same layout. The MAC adds preamble,
+padding to 60 bytes and FCS. Padding is not counted in the IPv4 total length.
+
+==================  =========================================================
+Field               Value
+==================  =========================================================
+Ethernet dest       ``remote_mac`` of the connection
+Ethernet source     ``station_mac`` of the port
+EtherType           ``0x0800``
+IPv4 version, IHL   4, 5 (no options)
+DSCP, ECN           0
+Total length        40 + payload bytes
+Identification      16-bit counter of the port, starts at 0 after a core reset,
+                    incremented after every IPv4 frame the builder sends
+Flags, fragment     DF set (``0x4000``)
+TTL                 64
+Protocol            6
+Header checksum     computed
+Addresses           ``local_ip`` as source, ``remote_ip`` as destination
+TCP ports           ``local_port`` as source, ``remote_port`` as destination
+Sequence, ACK       ``seq`` and ``ack`` of the transmit request
+Data offset         5 (no options)
+Flags               ACK always, PSH when the request has ``psh``
+Window              ``window`` of the transmit request, already scaled down
+Checksum            computed over the pseudo-header, header and payload
+Urgent pointer      0
+==================  =========================================================
+
+A raw frame from the host is sent unchanged and does not step the
+identification counter.
+
+Send window and storage
+-----------------------
+
+Pages of a connection are cut at fixed points of its sequence space. Page
+boundaries lie where ``(seq - snd_seq) mod page_size`` is zero, ``snd_seq``
+being the send sequence given at install. An append therefore fills the tail
+page to its end before the next page is taken, and the head page base is
+``snd_seq + ((snd_una - snd_seq) & ~(page_size - 1))``.
+
+The send limit in a notice is an absolute sequence number.
+
+    limit = min(snd_una + min(snd_wnd, cwnd), head_base + quota * page_size)
+
+The host sends whole-MSS payload frames while ``seq + MSS <= limit``. A last
+frame shorter than the MSS, which empties the host's queue, may go when
+``seq + len <= limit``. A notice is sent whenever ``snd_una`` or the limit moves
+forward, so a repeated notice grants nothing new.
+
+The sum of the quotas of the connections installed on one channel never exceeds
+16,384 pages. ``page_alloc`` refuses an install that would pass it.
+
+Transmit scheduling
+-------------------
+
+``tcp_control`` answers every store event with exactly one ``TX_NEW`` or
+``TX_HOLD`` for that frame, in the order of the events. ``TX_NEW`` sends the
+frame from the builder's buffer. It is given only when the frame starts at
+``snd_nxt`` and ends within the send window, and when the frame is a whole MSS,
+or it has ``last`` set and nothing else is in flight (sender silly-window
+avoidance). Otherwise the bytes stay stored and ``tcp_control`` later asks for
+them with ``TX_STORED`` requests of whole MSS, or of the remainder under the same
+rule. A failed store is answered with ``TX_HOLD``, which then means discard.
+
+Retransmissions are ``TX_RETRANSMIT`` requests of at most one MSS starting at a
+segment boundary at or above ``snd_una``. A request can be stale by the time the
+builder takes it. The allocator then answers ``ALLOC_BELOW_HEAD`` and the
+builder reports ``tx_done`` with ``ok`` clear. The builder checks ``gen`` of
+every request and every payload frame against the connection constants and
+drops a mismatch. Every request ends in exactly one ``tx_done``.
+
+Receive path
+------------
+
+The parser accepts Ethernet II frames addressed to ``station_mac`` or to a
+broadcast or multicast address. An IPv4 frame with IHL 5, no fragmentation,
+protocol 6, good header and TCP checksums and a lookup hit is a segment of an
+offloaded connection. Every such segment, pure ACKs included, goes to
+``tcp_control`` as one ``seg_event`` and gets one ``seg_verdict``. Frames with a
+bad FCS or a bad checksum are dropped and counted. Every other frame goes to
+the host as a raw receive frame. TCP options are skipped.

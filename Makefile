@@ -14,7 +14,7 @@ RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 all: lint sim synth
 
 # LINT
-LINT_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDPARAM
+LINT_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD
 
 lint:
 	verilator --lint-only -Wall $(LINT_WAIVERS) -Isim/ecp5 $(RTL_FILES) sim/ecp5/*.v --top-module toe_top

@@ -50,12 +50,12 @@ module toe_core
   input  logic     mdio_reg_rsp_valid,
   input  reg_rsp_t mdio_reg_rsp,
   input  logic [2:0] pll_lock,       // core, mem, link
-  output logic [8:0] soft_reset,     // osc, core, mem, link, rx0 to rx3
-  output logic       reload          // pulse PROGRAMN
+  output logic [7:0] soft_reset,     // osc, core, mem, link, rx0 to rx3
+  output logic       reload          // drive PROGRAMN low
 );
 
   // REGISTER BUS
-  localparam int SLAVES = 18;
+  localparam int SLAVES = 20;
 
   logic                  master_valid;
   reg_req_t              master_req;
@@ -80,7 +80,7 @@ module toe_core
       4'h5: slave_select = 5'd10;
       4'h7: slave_select = 5'd11 + 5'(master_req.addr[9:8]);
       4'h8: slave_select = 5'd15 + 5'(master_req.addr[9:8]);
-      4'h9: slave_select = 5'd17;
+      4'h9: slave_select = 5'd19;
       default: slave_hit = 1'b0;
     endcase
     if (master_req.addr[15:12] inside {4'h1, 4'h7, 4'h8} && master_req.addr[11:10] != 2'b00) slave_hit = 1'b0;
@@ -109,10 +109,10 @@ module toe_core
     .soft_reset, .reload
   );
 
-  assign mdio_reg_valid = slave_valid[17];
+  assign mdio_reg_valid = slave_valid[19];
   assign mdio_reg_req = master_req;
-  assign slave_rsp_valid[17] = mdio_reg_rsp_valid;
-  assign slave_rsp[17] = mdio_reg_rsp;
+  assign slave_rsp_valid[19] = mdio_reg_rsp_valid;
+  assign slave_rsp[19] = mdio_reg_rsp;
 
   // HOST LINK
   logic  [PORTS-1:0] payload_valid, payload_ready;

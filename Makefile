@@ -24,11 +24,14 @@ lint:
 SYNTH_DIR = $(BUILD)/synth/$(VARIANT)
 RTL_HASH  = $(shell cat $(RTL_FILES) Makefile | sha1sum | cut -c1-16)
 
+# Black boxes of the ECP5 primitives come from the yosys install
+ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
 synth: $(SYNTH_DIR)/$(RTL_HASH).json
 
 $(SYNTH_DIR)/%.json:
 	mkdir -p $(SYNTH_DIR)
-	yosys -l $(SYNTH_DIR)/yosys.log -p "read_slang $(abspath $(RTL_FILES)) --top toe_top -G VARIANT=$(call variant_index,$(VARIANT)); synth_ecp5 -nowidelut -top toe_top -json $@.tmp" > /dev/null
+	yosys -l $(SYNTH_DIR)/yosys.log -p "read_slang $(ECP5_CELLS) $(abspath $(RTL_FILES)) --top toe_top -G VARIANT=$(call variant_index,$(VARIANT)); synth_ecp5 -nowidelut -top toe_top -json $@.tmp" > /dev/null
 	mv $@.tmp $@
 	ln -sf $(notdir $@) $(SYNTH_DIR)/toe_top.json
 
@@ -54,3 +57,35 @@ $(BUILD)/model/%.result: $(BUILD)/model/%.bin
 
 clean:
 	rm -rf $(BUILD)/model $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim
+
+# PLACE AND ROUTE
+PNR_DIR = $(BUILD)/pnr/$(VARIANT)-$(SEED)
+CLOCK_TARGETS = --expect clk_core=90 --expect clk_mem=125 --expect clk_lrx=150 --expect clk_ltx=150
+
+pnr: synth
+	mkdir -p $(PNR_DIR)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed $(SEED) \
+	  --json $(SYNTH_DIR)/toe_top.json --lpf constraints/toe.lpf --pre-place scripts/floorplan.py \
+	  --textcfg $(PNR_DIR)/toe_top.config --report $(PNR_DIR)/report.json \
+	  --log $(PNR_DIR)/nextpnr.log > /dev/null
+	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log $(CLOCK_TARGETS) \
+	  | tee $(PNR_DIR)/timing.txt
+	ecppack --compress $(PNR_DIR)/toe_top.config $(PNR_DIR)/toe_top.bit
+
+# Packing checks every cell and pin against the device without placing
+pack: synth
+	mkdir -p $(BUILD)/pack/$(VARIANT)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only \
+	  --json $(SYNTH_DIR)/toe_top.json --lpf constraints/toe.lpf \
+	  --log $(BUILD)/pack/$(VARIANT)/nextpnr.log > /dev/null
+
+# CHECKS WITHOUT SIMULATION
+# Each bad case in tests/cases must be refused
+check-pins:
+	$(PYTHON) scripts/check_pins.py
+	$(PYTHON) scripts/check_flow.py
+	for lpf in tests/cases/pins_*.lpf; do \
+	  if $(PYTHON) scripts/check_pins.py --lpf $$lpf > /dev/null; then echo "$$lpf passed the pin check" ; exit 1 ; fi ; \
+	done
+	! $(PYTHON) scripts/check_flow.py tests/cases/flow_slow_core.lpf > /dev/null
+	! $(PYTHON) scripts/check_flow.py constraints/toe.lpf tests/cases/flow_allow_fail.mk > /dev/null

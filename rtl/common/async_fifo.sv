@@ -31,23 +31,33 @@ module async_fifo #(
   endfunction
 
   logic [WIDTH-1:0] memory [DEPTH];
+  logic [DEPTH_LOG2:0] write_bin, write_gray, read_gray_sync, read_bin_sync;
+  logic [DEPTH_LOG2:0] read_bin, read_gray, write_gray_sync;
+  logic [DEPTH_LOG2:0] fetch_bin;
+  logic                fetch, output_free;
+  logic                write_flush, read_flush;
+
+  // RESETS
+  // A reset of either side empties both, so the pointers never disagree after one
+  // domain is reset alone. Each side stays flushed until the other has left reset.
+  reset_sync u_write_flush (.clk(write_clk), .rst_in(write_rst || read_rst), .rst_out(write_flush));
+  reset_sync u_read_flush (.clk(read_clk), .rst_in(read_rst || write_rst), .rst_out(read_flush));
 
   // WRITE SIDE
-  logic [DEPTH_LOG2:0] write_bin, write_gray, read_gray_sync, read_bin_sync;
 
   sync_level #(.WIDTH(DEPTH_LOG2 + 1)) u_read_ptr_sync (
-    .clk(write_clk), .rst(write_rst), .in(read_gray), .out(read_gray_sync)
+    .clk(write_clk), .rst(write_flush), .in(read_gray), .out(read_gray_sync)
   );
 
   assign read_bin_sync = from_gray(read_gray_sync);
   assign write_used  = write_bin - read_bin_sync;
-  assign write_ready = !write_rst && (write_used != DEPTH[DEPTH_LOG2:0]);
+  assign write_ready = !write_flush && (write_used != DEPTH[DEPTH_LOG2:0]);
 
   always_ff @(posedge write_clk) if (write_valid && write_ready)
     memory[write_bin[DEPTH_LOG2-1:0]] <= write_data;
 
-  always_ff @(posedge write_clk or posedge write_rst)
-    if (write_rst) begin
+  always_ff @(posedge write_clk or posedge write_flush)
+    if (write_flush) begin
       write_bin  <= '0;
       write_gray <= '0;
     end else if (write_valid && write_ready) begin
@@ -56,23 +66,20 @@ module async_fifo #(
     end
 
   // READ SIDE
-  logic [DEPTH_LOG2:0] read_bin, read_gray, write_gray_sync;
-  logic [DEPTH_LOG2:0] fetch_bin;
-  logic                fetch, output_free;
 
   sync_level #(.WIDTH(DEPTH_LOG2 + 1)) u_write_ptr_sync (
-    .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_sync)
+    .clk(read_clk), .rst(read_flush), .in(write_gray), .out(write_gray_sync)
   );
 
   // Output register refills whenever it is empty or being taken
   assign output_free = !read_valid || read_ready;
-  assign fetch = output_free && (to_gray(fetch_bin) != write_gray_sync) && !read_rst;
+  assign fetch = output_free && (to_gray(fetch_bin) != write_gray_sync) && !read_flush;
 
   always_ff @(posedge read_clk) if (fetch)
     read_data <= memory[fetch_bin[DEPTH_LOG2-1:0]];
 
-  always_ff @(posedge read_clk or posedge read_rst)
-    if (read_rst) begin
+  always_ff @(posedge read_clk or posedge read_flush)
+    if (read_flush) begin
       fetch_bin  <= '0;
       read_bin   <= '0;
       read_gray  <= '0;

@@ -1,0 +1,154 @@
+// Clock generation from the 25 MHz oscillator and the reset of every clock domain.
+module clock_reset (
+  input  logic osc_25m,        // pin, PCLKT0_0
+  input  logic board_reset_n,  // pin
+
+  // CLOCKS
+  output logic clk_osc,
+  output logic clk_core,          // PLL_CORE, 90 MHz
+  output logic clk_mem,           // PLL_MEM, 125 MHz
+  output logic clk_link_eclk,     // PLL_LINK, 300 MHz
+  output logic clk_link_eclk90,   // PLL_LINK, 300 MHz at 90 degrees
+  input  logic [3:0] clk_rx,      // PHY receive clocks from rgmii_io
+  output logic core_pll_lock,     // asynchronous
+  output logic mem_pll_lock,      // asynchronous
+  output logic link_pll_lock,     // asynchronous
+
+  // Soft reset requests, core domain: osc, core, mem, link, rx0 to rx3
+  input  logic [7:0] soft_reset,
+
+  // RESETS, each released on its own clock
+  output logic rst_osc,
+  output logic rst_core,
+  output logic rst_mem,
+  output logic rst_link,          // released on clk_osc, where the gearing sequencers run
+  output logic [3:0] rst_rx
+);
+
+  localparam int HOLD_CYCLES = 16;
+
+  assign clk_osc = osc_25m;
+
+  // BOARD RESET
+  logic rst_board;
+
+  reset_sync u_board_sync (.clk(clk_osc), .rst_in(!board_reset_n), .rst_out(rst_board));
+
+  // Unused PLL outputs are left open
+  // verilator lint_off PINCONNECTEMPTY
+
+  // PLL_CORE, VCO 630 MHz
+  logic core_feedback;
+
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA("ENABLED"),
+    .CLKI_DIV(5),
+    .CLKFB_DIV(18),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(7),
+    .CLKOP_CPHASE(3),
+    .CLKOP_FPHASE(0),
+    .FEEDBK_PATH("CLKOP")
+  ) u_pll_core (
+    .CLKI(osc_25m), .CLKFB(core_feedback), .RST(rst_board), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(core_feedback), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(core_pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  assign clk_core = core_feedback;
+
+  // PLL_MEM, VCO 625 MHz
+  logic mem_feedback;
+
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA("ENABLED"),
+    .CLKI_DIV(1),
+    .CLKFB_DIV(5),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(5),
+    .CLKOP_CPHASE(2),
+    .CLKOP_FPHASE(0),
+    .FEEDBK_PATH("CLKOP")
+  ) u_pll_mem (
+    .CLKI(osc_25m), .CLKFB(mem_feedback), .RST(rst_board), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(mem_feedback), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(mem_pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  assign clk_mem = mem_feedback;
+
+  // PLL_LINK, VCO 600 MHz
+  // CLKOS lags CLKOP by four of the eight VCO phase steps, half a 600 MHz period, 90 degrees at 300 MHz
+  logic link_feedback;
+
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA("ENABLED"),
+    .CLKI_DIV(1),
+    .CLKFB_DIV(12),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(2),
+    .CLKOP_CPHASE(1),
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(2),
+    .CLKOS_CPHASE(1),
+    .CLKOS_FPHASE(4),
+    .FEEDBK_PATH("CLKOP")
+  ) u_pll_link (
+    .CLKI(osc_25m), .CLKFB(link_feedback), .RST(rst_board), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(link_feedback), .CLKOS(clk_link_eclk90), .CLKOS2(), .CLKOS3(),
+    .LOCK(link_pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  assign clk_link_eclk = link_feedback;
+
+  // verilator lint_on PINCONNECTEMPTY
+
+  // SOFT RESET REQUESTS
+  // Requests are held in the osc domain, whose flops only the board reset clears. A request bit
+  // that the core reset itself clears therefore still gives a full reset of its domain.
+  logic [7:0] soft_seen;
+  logic [7:0] request;
+
+  sync_level #(.WIDTH(8)) u_soft_sync (.clk(clk_osc), .rst(rst_board), .in(soft_reset), .out(soft_seen));
+
+  for (genvar d = 0; d < 8; d++) begin : g_hold
+    logic [$clog2(HOLD_CYCLES)-1:0] remaining;
+
+    always_ff @(posedge clk_osc or posedge rst_board)
+      if (rst_board) remaining <= '0;
+      else if (soft_seen[d]) remaining <= ($clog2(HOLD_CYCLES))'(HOLD_CYCLES - 1);
+      else if (remaining != '0) remaining <= remaining - 1'b1;
+
+    always_ff @(posedge clk_osc or posedge rst_board)
+      if (rst_board) request[d] <= 1'b0;
+      else request[d] <= soft_seen[d] || (remaining != '0);
+  end
+
+  // DOMAIN RESETS
+  reset_sync u_osc_sync (.clk(clk_osc), .rst_in(rst_board || request[0]), .rst_out(rst_osc));
+
+  reset_sync u_core_sync (
+    .clk(clk_core), .rst_in(rst_board || request[1] || !core_pll_lock), .rst_out(rst_core)
+  );
+
+  reset_sync u_mem_sync (
+    .clk(clk_mem), .rst_in(rst_board || request[2] || !mem_pll_lock), .rst_out(rst_mem)
+  );
+
+  reset_sync u_link_sync (.clk(clk_osc), .rst_in(rst_board || request[3]), .rst_out(rst_link));
+
+  for (genvar p = 0; p < 4; p++) begin : g_rx
+    reset_sync u_rx_sync (.clk(clk_rx[p]), .rst_in(rst_board || request[4 + p]), .rst_out(rst_rx[p]));
+  end
+
+endmodule

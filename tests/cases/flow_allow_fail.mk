@@ -1,0 +1,2 @@
+run:
+	nextpnr-ecp5 --timing-allow-fail --json x.json

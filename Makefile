@@ -6,7 +6,7 @@ PYTHON  ?= python3
 
 variant_index = $(if $(filter B,$(1)),1,0)
 
-RTL_PKG   := rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL_PKG   := rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv $(filter-out rtl/common/%,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 
 .PHONY: all lint sim synth pnr model release clean

@@ -19,21 +19,23 @@ module secded_dec #(
   assign stored_data  = code[DATA_W-1:0];
   assign stored_check = code[DATA_W +: CHECK_W];
 
+  for (genvar j = 0; j < CHECK_W; j++) begin : g_syndrome
+    localparam logic [DATA_W-1:0] MASK = DATA_W'(secded_pkg::check_mask(DATA_W, j));
+    assign syndrome[j] = stored_check[j] ^ (^(stored_data & MASK));
+  end
+
+  logic [DATA_W-1:0] flip;
+
+  for (genvar i = 0; i < DATA_W; i++) begin : g_correct
+    localparam logic [CHECK_W-1:0] POSITION = CHECK_W'(secded_pkg::data_position(i));
+    assign flip[i] = parity_error && syndrome == POSITION;
+  end
+
+  assign parity_error = ^code;
+  assign data = stored_data ^ flip;
+  assign data_hit = |flip;
+
   always_comb begin
-    syndrome = stored_check;
-    for (int i = 0; i < DATA_W; i++)
-      for (int j = 0; j < CHECK_W; j++)
-        if (secded_pkg::data_position(i)[j]) syndrome[j] ^= stored_data[i];
-    parity_error = ^code;
-
-    data = stored_data;
-    data_hit = 1'b0;
-    for (int i = 0; i < DATA_W; i++)
-      if (parity_error && syndrome == CHECK_W'(secded_pkg::data_position(i))) begin
-        data[i] = ~stored_data[i];
-        data_hit = 1'b1;
-      end
-
     // A syndrome that names no bit with odd parity is a multiple error
     single = parity_error && (data_hit || syndrome == '0 || ((syndrome & (syndrome - 1'b1)) == '0));
     uncorrectable = (!parity_error && syndrome != '0) || (parity_error && !single);

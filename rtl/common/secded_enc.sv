@@ -10,12 +10,11 @@ module secded_enc #(
 
   logic [CHECK_W-1:0] check;
 
-  always_comb begin
-    check = '0;
-    for (int i = 0; i < DATA_W; i++)
-      for (int j = 0; j < CHECK_W; j++)
-        if (secded_pkg::data_position(i)[j]) check[j] ^= data[i];
-    code = {^{check, data}, check, data};
+  for (genvar j = 0; j < CHECK_W; j++) begin : g_check
+    localparam logic [DATA_W-1:0] MASK = DATA_W'(secded_pkg::check_mask(DATA_W, j));
+    assign check[j] = ^(data & MASK);
   end
+
+  assign code = {^{check, data}, check, data};
 
 endmodule

@@ -66,6 +66,8 @@ module toe_core
   reg_rsp_t [SLAVES-1:0] slave_rsp;
   logic     [4:0]        slave_select;
   logic                  slave_hit;
+  logic                  link_up;
+  logic     [PORTS-1:0]  rx_up;
 
   // Slave order: global, mac 0-3, alloc 0-1, sdram 0-1, tcp, table, parser 0-3, builder 0-3, mdio
   always_comb begin
@@ -125,7 +127,6 @@ module toe_core
   notice_t           notice;
   logic              cpl_valid, cpl_ready;
   cpl_t              cpl;
-  logic              link_up;
 
   host_link u_link (
     .clk_core, .rst_core, .clk_osc, .rst_osc,
@@ -143,7 +144,7 @@ module toe_core
   );
 
   // PER-PORT SIGNALS
-  logic  [PORTS-1:0] mac_tx_valid, mac_tx_ready, mac_rx_valid, mac_rx_ready, rx_up;
+  logic  [PORTS-1:0] mac_tx_valid, mac_tx_ready, mac_rx_valid, mac_rx_ready;
   word_t [PORTS-1:0] mac_tx, mac_rx;
   logic  [PORTS-1:0][47:0] station_mac;
 

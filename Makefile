@@ -62,14 +62,17 @@ clean:
 PNR_DIR = $(BUILD)/pnr/$(VARIANT)-$(SEED)
 CLOCK_TARGETS = --expect clk_core=90 --expect clk_mem=125 --expect clk_lrx=150 --expect clk_ltx=150
 
+# nextpnr stops with an error when a clock fails; the report is still read
 pnr: synth
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed $(SEED) \
 	  --json $(SYNTH_DIR)/toe_top.json --lpf constraints/toe.lpf --pre-place scripts/floorplan.py \
 	  --textcfg $(PNR_DIR)/toe_top.config --report $(PNR_DIR)/report.json \
-	  --log $(PNR_DIR)/nextpnr.log > /dev/null
+	  --placed-svg $(PNR_DIR)/placement.svg \
+	  --log $(PNR_DIR)/nextpnr.log > /dev/null ; echo $$? > $(PNR_DIR)/nextpnr.status
 	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log $(CLOCK_TARGETS) \
-	  | tee $(PNR_DIR)/timing.txt
+	  > $(PNR_DIR)/timing.txt ; status=$$? ; cat $(PNR_DIR)/timing.txt ; \
+	  test $$status -eq 0 && test "$$(cat $(PNR_DIR)/nextpnr.status)" -eq 0
 	ecppack --compress $(PNR_DIR)/toe_top.config $(PNR_DIR)/toe_top.bit
 
 # Packing checks every cell and pin against the device without placing

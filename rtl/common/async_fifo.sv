@@ -1,4 +1,4 @@
-// Asynchronous FIFO with Gray-coded pointers and a first-word-fall-through output.
+// Asynchronous FIFO with Gray-coded pointers, a registered full flag and a first-word-fall-through output.
 module async_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH_LOG2 = 9
@@ -31,7 +31,7 @@ module async_fifo #(
   endfunction
 
   logic [WIDTH-1:0] memory [DEPTH];
-  logic [DEPTH_LOG2:0] write_bin, write_gray, read_gray_sync, read_bin_sync;
+  logic [DEPTH_LOG2:0] write_bin, write_gray, read_gray_sync, read_bin_sync, write_next;
   logic [DEPTH_LOG2:0] read_bin, read_gray, write_gray_sync;
   logic [DEPTH_LOG2:0] fetch_bin;
   logic                fetch, output_free;
@@ -49,9 +49,18 @@ module async_fifo #(
     .clk(write_clk), .rst(write_flush), .in(read_gray), .out(read_gray_sync)
   );
 
-  assign read_bin_sync = from_gray(read_gray_sync);
+  always_ff @(posedge write_clk or posedge write_flush)
+    if (write_flush) read_bin_sync <= '0;
+    else read_bin_sync <= from_gray(read_gray_sync);
   assign write_used  = write_bin - read_bin_sync;
-  assign write_ready = !write_flush && (write_used != DEPTH[DEPTH_LOG2:0]);
+  assign write_next  = write_bin + (write_valid && write_ready);
+
+  // The decoded read pointer and the flag are registered, so the block RAM write enable
+  // hangs on a flop. The flag looks one write ahead and may stay low a few cycles longer
+  // than needed, never too short.
+  always_ff @(posedge write_clk or posedge write_flush)
+    if (write_flush) write_ready <= 1'b0;
+    else write_ready <= (write_next - read_bin_sync) != DEPTH[DEPTH_LOG2:0];
 
   always_ff @(posedge write_clk) if (write_valid && write_ready)
     memory[write_bin[DEPTH_LOG2-1:0]] <= write_data;

@@ -1,6 +1,7 @@
 // Gigabit MAC of one port on the GMII side of the RGMII cells.
 module mac
   import toe_pkg::*;
+  import mac_pkg::*;
 #(
   parameter int PORT = 0
 ) (
@@ -10,7 +11,9 @@ module mac
   input  logic rst_tx,
   input  logic clk_rx,   // PHY receive clock
   input  logic rst_rx,   // board and soft reset, before the clock watchdog
-  input  logic clk_osc,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic clk_osc,  // the watchdog runs on clk_core
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // TRANSMIT, core domain, Ethernet frame without FCS
   input  logic  tx_valid,
@@ -38,5 +41,261 @@ module mac
   output logic     reg_rsp_valid,
   output reg_rsp_t reg_rsp
 );
+
+  localparam int WATCHDOG_SILENCE = 32;    // core cycles without a heartbeat edge
+  localparam int WATCHDOG_SETTLE  = 1024;  // core cycles of steady clock before rx_up
+  localparam word_t TERMINATOR = {32'h0, 2'd0, 1'b1, 1'b1};  // last and error set
+
+  // RESETS
+  // A FIFO is always reset on both sides together, so its pointers never disagree.
+  // The flushes are also read as levels in the core domain, which is safe because they
+  // are released on clk_core.
+  /* verilator lint_off SYNCASYNCNET */
+  logic tx_reset, tx_flush, tx_count_reset;
+  logic rx_reset, rx_flush, rx_count_reset;
+  /* verilator lint_on SYNCASYNCNET */
+  logic rx_down;
+
+  logic tx_request, rx_request;
+
+  assign tx_request = rst_tx || rst_core;
+  assign rx_request = rst_rx || rst_core || rx_down;
+
+  reset_sync u_tx_reset       (.clk(clk_tx),   .rst_in(tx_request), .rst_out(tx_reset));
+  reset_sync u_tx_flush       (.clk(clk_core), .rst_in(tx_request), .rst_out(tx_flush));
+  reset_sync u_tx_count_reset (.clk(clk_tx),   .rst_in(rst_tx),     .rst_out(tx_count_reset));
+
+  // The rx side stays in reset while its clock is missing, as the release needs clk_rx edges
+  reset_sync u_rx_reset       (.clk(clk_rx),   .rst_in(rx_request), .rst_out(rx_reset));
+  reset_sync u_rx_flush       (.clk(clk_core), .rst_in(rx_request), .rst_out(rx_flush));
+  reset_sync u_rx_count_reset (.clk(clk_rx),   .rst_in(rst_rx),     .rst_out(rx_count_reset));
+
+  // RECEIVE CLOCK WATCHDOG
+  localparam int SILENCE_W = $clog2(WATCHDOG_SILENCE) + 1;
+
+  logic [2:0]                         heartbeat;  // bit 2 toggles every four RXC cycles
+  logic                               heartbeat_sync, heartbeat_last;
+  logic [SILENCE_W-1:0]               silence;
+  logic [$clog2(WATCHDOG_SETTLE)-1:0] settle;
+
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) heartbeat <= '0;
+    else heartbeat <= heartbeat + 1'b1;
+
+  sync_level u_heartbeat_sync (
+    .clk(clk_core), .rst(rst_core), .in(heartbeat[2]), .out(heartbeat_sync)
+  );
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      heartbeat_last <= 1'b0;
+      silence        <= '0;
+      settle         <= '0;
+      rx_down        <= 1'b1;
+    end else begin
+      heartbeat_last <= heartbeat_sync;
+      if (heartbeat_sync != heartbeat_last) silence <= '0;
+      else if (silence != SILENCE_W'(WATCHDOG_SILENCE)) silence <= silence + 1'b1;
+
+      if (silence == SILENCE_W'(WATCHDOG_SILENCE)) begin
+        rx_down <= 1'b1;
+        settle  <= '0;
+      end else if (rx_down) begin
+        settle <= settle + 1'b1;
+        if (settle == '1) rx_down <= 1'b0;
+      end
+    end
+
+  assign rx_up = !rx_down;
+
+  // Fill levels and update strobes of the FIFOs and value crossings are left open
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  // TRANSMIT, CORE SIDE
+  logic        tx_open, tx_dropping;
+  logic [8:0]  tx_words;
+  logic        tx_take;
+  word_t       tx_word;
+  logic        data_write_ready, token_write_ready;
+
+  assign tx_ready = !tx_flush && (tx_dropping || (data_write_ready && token_write_ready));
+  assign tx_take  = tx_valid && tx_ready && !tx_dropping;
+
+  // A frame longer than the FIFO could ever release is cut and sent as discarded
+  always_comb begin
+    tx_word = tx;
+    if (tx_words == 9'(MAX_FRAME_WORDS) && !tx.last) tx_word = TERMINATOR;
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      tx_open     <= 1'b0;
+      tx_dropping <= 1'b0;
+      tx_words    <= '0;
+    end else if (tx_flush) begin
+      if (tx_open) tx_dropping <= 1'b1;
+      tx_open  <= 1'b0;
+      tx_words <= '0;
+    end else if (tx_valid && tx_ready) begin
+      if (tx_dropping) begin
+        if (tx.last) tx_dropping <= 1'b0;
+      end else begin
+        tx_open  <= !tx_word.last;
+        tx_words <= tx_word.last ? '0 : tx_words + 1'b1;
+        if (tx_word.last && !tx.last) tx_dropping <= 1'b1;
+      end
+    end
+
+  logic  tx_word_valid, tx_word_ready, tx_token_valid, tx_token_ready, tx_token_discard;
+  word_t tx_fifo_word;
+
+  async_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(9)) u_tx_fifo (
+    .write_clk(clk_core), .write_rst(tx_flush),
+    .write_valid(tx_take), .write_ready(data_write_ready), .write_data(tx_word),
+    .write_used(),
+    .read_clk(clk_tx), .read_rst(tx_reset),
+    .read_valid(tx_word_valid), .read_ready(tx_word_ready), .read_data(tx_fifo_word)
+  );
+
+  // The token is written with the last word, so the whole frame is visible before its token
+  async_fifo #(.WIDTH(1), .DEPTH_LOG2(4)) u_tx_tokens (
+    .write_clk(clk_core), .write_rst(tx_flush),
+    .write_valid(tx_take && tx_word.last), .write_ready(token_write_ready),
+    .write_data(tx_word.error), .write_used(),
+    .read_clk(clk_tx), .read_rst(tx_reset),
+    .read_valid(tx_token_valid), .read_ready(tx_token_ready), .read_data(tx_token_discard)
+  );
+
+  // TRANSMIT, WIRE SIDE
+  logic        tx_frame_done, tx_frame_discard;
+  logic [10:0] tx_frame_bytes;
+
+  mac_tx u_tx (
+    .clk(clk_tx), .rst(tx_reset),
+    .token_valid(tx_token_valid), .token_ready(tx_token_ready), .token_discard(tx_token_discard),
+    .fifo_valid(tx_word_valid), .fifo_ready(tx_word_ready), .fifo_word(tx_fifo_word),
+    .gmii_txd, .gmii_tx_en,
+    .frame_done(tx_frame_done), .frame_bytes(tx_frame_bytes), .frame_discard(tx_frame_discard)
+  );
+
+  assign gmii_tx_er = 1'b0;
+
+  // TRANSMIT COUNTERS
+  logic [2:0][31:0] tx_counts, tx_counts_core;
+
+  always_ff @(posedge clk_tx or posedge tx_count_reset)
+    if (tx_count_reset) tx_counts <= '0;
+    else begin
+      if (tx_frame_done) begin
+        tx_counts[0] <= tx_counts[0] + 1'b1;
+        tx_counts[1] <= tx_counts[1] + 32'(tx_frame_bytes);
+      end
+      if (tx_frame_discard) tx_counts[2] <= tx_counts[2] + 1'b1;
+    end
+
+  cdc_value #(.WIDTH($bits(tx_counts))) u_tx_counts_cdc (
+    .source_clk(clk_tx), .source_rst(tx_count_reset), .source_value(tx_counts),
+    .dest_clk(clk_core), .dest_rst(rst_core), .dest_value(tx_counts_core), .dest_update()
+  );
+
+  // RECEIVE, WIRE SIDE
+  logic        rx_write_valid, rx_write_ready;
+  word_t       rx_write_data;
+  logic        rx_outcome_valid;
+  rx_outcome_e rx_outcome;
+  logic [10:0] rx_outcome_bytes;
+
+  mac_rx u_rx (
+    .clk(clk_rx), .rst(rx_reset),
+    .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
+    .write_valid(rx_write_valid), .write_ready(rx_write_ready), .write_data(rx_write_data),
+    .outcome_valid(rx_outcome_valid), .outcome(rx_outcome), .outcome_bytes(rx_outcome_bytes)
+  );
+
+  logic  rx_fifo_valid, rx_fifo_ready;
+  word_t rx_fifo_word;
+
+  async_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(9)) u_rx_fifo (
+    .write_clk(clk_rx), .write_rst(rx_reset),
+    .write_valid(rx_write_valid), .write_ready(rx_write_ready), .write_data(rx_write_data),
+    .write_used(),
+    .read_clk(clk_core), .read_rst(rx_flush),
+    .read_valid(rx_fifo_valid), .read_ready(rx_fifo_ready), .read_data(rx_fifo_word)
+  );
+
+  // RECEIVE COUNTERS
+  logic [RX_COUNTERS-1:0][31:0] rx_counts, rx_counts_core;
+
+  always_ff @(posedge clk_rx or posedge rx_count_reset)
+    if (rx_count_reset) rx_counts <= '0;
+    else if (rx_outcome_valid) begin
+      for (int i = 0; i < RX_COUNTERS; i++)
+        if (i != RX_BYTES_COUNTER && rx_outcome == rx_outcome_e'(i))
+          rx_counts[i] <= rx_counts[i] + 1'b1;
+      if (rx_outcome == OUTCOME_GOOD)
+        rx_counts[RX_BYTES_COUNTER] <= rx_counts[RX_BYTES_COUNTER] + 32'(rx_outcome_bytes);
+    end
+
+  cdc_value #(.WIDTH($bits(rx_counts))) u_rx_counts_cdc (
+    .source_clk(clk_rx), .source_rst(rx_count_reset), .source_value(rx_counts),
+    .dest_clk(clk_core), .dest_rst(rst_core), .dest_value(rx_counts_core), .dest_update()
+  );
+
+  // RECEIVE, CORE SIDE
+  // A flush in the middle of a frame leaves the parser with an open frame, so it gets a
+  // terminator word with the error flag before anything else.
+  logic rx_open, rx_cut;
+
+  assign rx_valid      = rx_cut || (rx_fifo_valid && !rx_flush);
+  assign rx            = rx_cut ? TERMINATOR : rx_fifo_word;
+  assign rx_fifo_ready = rx_ready && !rx_cut && !rx_flush;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      rx_open <= 1'b0;
+      rx_cut  <= 1'b0;
+    end else if (rx_valid && rx_ready) begin
+      rx_open <= !rx.last;
+      if (rx_cut) rx_cut <= 1'b0;
+    end else if (rx_flush && rx_open) begin
+      rx_open <= 1'b0;
+      rx_cut  <= 1'b1;
+    end
+
+  // REGISTERS
+  logic [31:0] station_low;
+  logic [15:0] station_high;
+  logic [7:0]  offset;
+
+  assign station_mac = {station_high, station_low};
+  assign offset      = reg_req.addr[7:0];
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      station_low   <= '0;
+      station_high  <= '0;
+      reg_rsp_valid <= 1'b0;
+      reg_rsp       <= '0;
+    end else begin
+      reg_rsp_valid <= reg_valid;
+      if (reg_valid) begin
+        reg_rsp <= '0;
+        case (offset)
+          8'h00: if (reg_req.write) station_low <= reg_req.wdata;
+                 else reg_rsp.rdata <= station_low;
+          8'h04: if (reg_req.write) station_high <= reg_req.wdata[15:0];
+                 else reg_rsp.rdata <= {16'h0, station_high};
+          8'h08: if (reg_req.write) reg_rsp.error <= 1'b1;
+                 else reg_rsp.rdata <= {31'h0, rx_up};
+          8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34, 8'h38, 8'h3C:
+                 if (reg_req.write) reg_rsp.error <= 1'b1;
+                 else reg_rsp.rdata <= rx_counts_core[offset[4:2]];
+          8'h40, 8'h44, 8'h48:
+                 if (reg_req.write) reg_rsp.error <= 1'b1;
+                 else reg_rsp.rdata <= tx_counts_core[offset[3:2]];
+          default: reg_rsp.error <= 1'b1;
+        endcase
+      end
+    end
 
 endmodule

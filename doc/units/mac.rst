@@ -1,0 +1,252 @@
+Gigabit MAC
+===========
+
+Each port has one ``mac``. It sits between the RGMII I/O cells of
+``rgmii_io`` and the core. Transmit runs on the 125 MHz mem clock and receive
+on the PHY's RXC, while the frame streams and the registers are on the 90 MHz
+core clock. Frames cross between the core and the wire
+through two asynchronous FIFOs of 512 × 36 bits, one DP16KD each, in which a
+word is the ``word_t`` of the core streams. The MAC handles gigabit GMII bytes
+only.
+
+Transmit
+--------
+
+The core sends an Ethernet frame without FCS on ``tx``. The MAC stores it in
+the transmit FIFO and, when its last word is in, writes a one-bit token into a
+second FIFO of 16 entries. The transmit side on the mem clock starts a frame
+only when it holds a token, so the whole frame is in the FIFO before its first
+byte leaves (store and forward).
+
+On the wire a frame is:
+
+- seven bytes of ``0x55`` and the SFD ``0xD5``,
+- the frame bytes, byte 0 of each word first,
+- zero bytes up to 60 bytes when the frame is shorter,
+- the FCS, the complemented CRC-32 sent low byte first,
+- twelve idle cycles before the next preamble.
+
+A 60-byte frame therefore takes 84 byte times, which is 1.488 Mframes/s at
+line rate. ``gmii_tx_er`` is always low.
+
+The token carries the frame's ``error`` flag. A frame with ``error`` set on its
+last word is read out of the FIFO and discarded without touching the wire. The
+core side also cuts a frame that reaches 381 words (more than 1,520 bytes). The
+381st word is written as the last one with ``error`` set, and the rest of the
+frame is accepted and thrown away. A longer frame could never fit the FIFO, and
+its token would never come.
+
+Store and forward rules out an underrun. The token is written in the same core
+cycle as the frame's last word, and both FIFO pointers cross to the mem clock
+through two-flop synchronizers, so the data is visible at most one mem cycle
+after the token. The first word is needed eight cycles after the token is
+taken, and later words every four cycles, by which time the FIFO's output
+register and the MAC's two word registers have long been refilled. The transmit
+side asserts this in simulation (``mac_tx underrun``).
+
+Line rate needs the next frame complete by the end of the gap. A 1,514-byte
+frame needs 379 words. While one such frame drains at a word every 32 ns, the
+core writes the next at a word every 11.1 ns, so the next frame is complete
+after 246 words, about 984 bytes into the current one.
+
+Receive
+-------
+
+The receive side runs on RXC. Its input flops take ``gmii_rxd``, ``gmii_rx_dv``
+and ``gmii_rx_er``, and a frame starts at the first ``0xD5`` seen while
+``gmii_rx_dv`` is high after idle or ``0x55`` bytes. A preamble of any length,
+none included, is accepted. Any other byte before the SFD makes the MAC ignore
+the rest of that burst. The frame ends when ``gmii_rx_dv`` falls.
+
+Every byte goes into the CRC, and a good frame leaves the residue
+``0xDEBB20E3``. The last four bytes are held back in a window, so the FCS never
+reaches the core. Data bytes are packed four to a word, byte 0 in
+``data[31:24]``. A full word waits until the next one fills or the frame ends,
+so the last word always carries ``last`` and ``empty``, and ``error`` when the
+frame is bad. Words go through a registered write stage into the receive FIFO
+and are read on the core side at up to one word per core cycle.
+
+Each frame after its SFD has exactly one outcome, and the first that applies
+is counted.
+
+==========  ====================================================  ====================
+Outcome     Condition                                             Seen by the core
+==========  ====================================================  ====================
+drop        FIFO full at the first word, or a terminator still    nothing
+            owed from an earlier frame
+overflow    FIFO full at a later word                             words so far, then a
+                                                                  terminator word
+code        ``gmii_rx_er`` during the frame                       frame, ``error`` set
+runt        fewer than 64 bytes with the FCS                      frame, ``error`` set,
+                                                                  nothing if no data byte
+oversize    more than 1,522 bytes with the FCS, data after byte   first 1,518 bytes,
+            1,518 is not kept                                     ``error`` set
+FCS         bad CRC residue                                       frame, ``error`` set
+good        none of the above                                     frame
+==========  ====================================================  ====================
+
+The MAC is never back-pressured. When the FIFO has no room the frame is
+dropped or cut, never stalled. A cut frame is closed with a terminator word
+(data zero, ``empty`` 0, ``last`` and ``error`` set) as soon as the FIFO has
+room, and every frame that starts before then is dropped whole. The parser
+takes a word in every cycle, so in operation the receive FIFO does not fill.
+
+Receive clock watchdog
+----------------------
+
+A three-bit counter on RXC, reset only by ``rst_rx``, gives a heartbeat in its
+top bit, which toggles every four RXC cycles. The core domain takes it through
+a two-flop synchronizer and watches its edges.
+
+- After 32 core cycles (356 ns) without an edge, ``rx_up`` goes low at once.
+- ``rx_up`` goes high after 1,024 core cycles (11.4 µs) with no such silence.
+- ``rx_up`` is low after a core reset until the clock has qualified again.
+
+The receive side is held in reset while ``rx_up`` is low. The reset is asserted
+asynchronously and released through a three-flop synchronizer on RXC, so it
+stays asserted until RXC runs again. The receive FIFO is flushed on both sides
+and the frame in progress is lost. The transmit side and the other ports are
+not affected.
+
+At 100 Mb/s RXC runs at 25 MHz and its heartbeat edges are 160 ns apart, so
+``rx_up`` stays high, but the MAC does not decode nibble data. At 10 Mb/s the
+port reads as down.
+
+Resets
+------
+
+Every FIFO is reset on both sides together, so its pointers never disagree.
+The core-side reset of each FIFO is released on the core clock and the far side
+on its own clock. Counters live in the domain where they count and are
+cleared only by that domain's own reset input.
+
+=====================  ========================================================
+Reset                  Effect
+=====================  ========================================================
+``rst_core``           ``station_mac`` cleared. ``rx_up`` low until RXC
+                       qualifies again, which holds the receive side in reset.
+                       Both FIFOs flushed, a frame on the wire cut short.
+                       Counters kept, their core copies read zero until the
+                       next snapshot.
+``rst_tx``             Transmit FIFO flushed, a frame on the wire cut short,
+                       transmit counters cleared. ``tx_ready`` is low during
+                       the reset. A frame that the core was writing when the
+                       reset began is accepted to its last word and discarded.
+``rst_rx``             Receive side and FIFO reset, receive counters cleared.
+                       The heartbeat stops with it, so a reset longer than
+                       356 ns also takes ``rx_up`` low for 11.4 µs after it.
+RXC lost               As ``rst_rx``, but the counters are kept.
+=====================  ========================================================
+
+When the receive FIFO is flushed while the core has taken part of a frame, the
+core side sends a terminator word before anything else, so the parser never
+joins two frames. While the logic behind a port is in reset the MAC holds its
+``tx_ready`` or ``rx_valid`` low. ``tx_ready`` rises about seven core cycles
+after the last of ``rst_core`` and ``rst_tx`` falls, once both sides of the
+FIFO have left their reset. The register port answers from the first cycle
+after ``rst_core``.
+
+Clock crossings
+---------------
+
+==========================  ===========  ===========  ==========================================
+Crossing                    From         To           Kind
+==========================  ===========  ===========  ==========================================
+Transmit frames             core         mem          Gray FIFO, 512 × 36, block RAM
+Transmit tokens             core         mem          Gray FIFO, 16 × 1, LUT RAM
+Receive frames              rxN          core         Gray FIFO, 512 × 36, block RAM
+Transmit counters           mem          core         ``cdc_value``, 96 bits
+Receive counters            rxN          core         ``cdc_value``, 256 bits
+RXC heartbeat               rxN          core         ``sync_level``
+FIFO far-side resets        core, mem,   each other   ``reset_sync``
+                            rxN
+==========================  ===========  ===========  ==========================================
+
+``station_mac`` is used by the parser and the segment builder, which both run on
+the core clock, so it never crosses. ``clk_osc`` is not used.
+
+The counter snapshots are held stable from the request toggle until the
+acknowledge returns, so a register read sees a value a few cycles old, never a
+mix of two. A read while RXC is stopped returns the last snapshot.
+
+Registers
+---------
+
+The block is at ``0x1000 + 0x100 * port``. The top level routes a request to
+the block by its base, and the MAC decodes bits 7:0. Counters are 32 bits, wrap
+around and are read only. A write to a read-only or unknown offset, or a read of
+an unknown one, is answered with ``error``. Every request is answered on the
+next cycle.
+
+======  ===============  ======  ================================================
+Offset  Name             Access  Meaning
+======  ===============  ======  ================================================
+0x00    STATION_LOW      RW      ``station_mac[31:0]``
+0x04    STATION_HIGH     RW      ``station_mac[47:32]`` in bits 15:0
+0x08    STATUS           RO      bit 0 ``rx_up``
+0x20    RX_FRAMES        RO      good frames
+0x24    RX_BYTES         RO      bytes of good frames, FCS excluded
+0x28    RX_DROPS         RO      drop outcomes
+0x2C    RX_OVERFLOWS     RO      overflow outcomes
+0x30    RX_CODE_ERRORS   RO      code outcomes
+0x34    RX_RUNTS         RO      runt outcomes
+0x38    RX_OVERSIZE      RO      oversize outcomes
+0x3C    RX_FCS_ERRORS    RO      FCS outcomes
+0x40    TX_FRAMES        RO      frames sent
+0x44    TX_BYTES         RO      bytes sent as given by the core, padding and FCS
+                                 excluded
+0x48    TX_DISCARDS      RO      frames discarded for ``error``
+======  ===============  ======  ================================================
+
+Results
+-------
+
+We synthesized the MAC alone with ``synth_ecp5 -nowidelut`` and placed and
+routed it with ``nextpnr-ecp5 --out-of-context`` (LFE5U-85F, speed 8,
+CABGA554, static placer, seed 1), with the core clock constrained to 120 MHz
+and the mem and RXC clocks to 167 MHz.
+
+==================================  ==========  ==========
+Figure                              One port    Four ports
+==================================  ==========  ==========
+LUTs (``TRELLIS_COMB``)             1,796       7,184
+Flip-flops                          1,885       7,540
+DP16KD                              2           8
+LUT RAM cells (``TRELLIS_RAMW``)    1           4
+Fmax, core clock (target 120)       151.5 MHz
+Fmax, mem clock (target 167)        171.1 MHz
+Fmax, RXC (target 167)              193.7 MHz
+Longest routed crossing path        2.08 ns
+==================================  ==========  ==========
+
+With seed 2 the three clocks reached 169.2, 173.7 and 203.6 MHz. The
+requirements estimate 8,000 LUTs and 12 block RAMs for the four MACs with
+their RGMII cells and FIFOs. The crossing paths above stay well inside the
+8.0 ns bound of the crossing list.
+
+The asynchronous FIFOs are ``mac_async_fifo``, which is the shared
+``async_fifo`` with the decoded read pointer and ``write_ready`` taken from
+flops. With the shared FIFO the block RAM write enable hangs on the Gray decode
+and the subtraction of the read pointer. The same MAC built with the shared
+FIFO reached 122.1, 165.0 and 131.1 MHz (core, mem, RXC), and an earlier
+version of it only 124.6 MHz on RXC. The registered flag looks one write ahead,
+so it may read low a few cycles longer than needed after the far side frees a
+word, and it never reads high when the FIFO is full.
+
+Verification
+------------
+
+No unit testbench for the MAC is committed yet. We ran a Verilator testbench,
+which is not committed, that loops 70 frames of random size and 30
+back-to-back minimum frames through the wire and back on an RXC 1,000 ppm
+slow, with bad FCS and ``gmii_rx_er`` frames mixed in. It holds ``rx_ready`` low over eight frames, so
+that one is cut and three are dropped, stops RXC in the middle of a frame and
+resets each of ``rst_tx`` (while a frame is on the wire, and while the core
+writes one), ``rst_rx`` and ``rst_core`` alone in mid-traffic, each followed by
+a frame. It checks preamble, padding, FCS, the 12-byte gap, the received bytes
+and error flags, the counters, ``rx_up`` and recovery, and it passes. Forcing
+the transmit word register empty in the middle of a frame makes the underrun
+assertion fire. A short Icarus run shows no unknown value on ``tx_ready``,
+``rx_valid``, ``rx_up``, ``station_mac``, ``reg_rsp_valid`` or the GMII outputs
+after reset. Line rate was checked on the transmit gap only, not measured over a
+long run.

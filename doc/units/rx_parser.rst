@@ -1,0 +1,257 @@
+Receive parser
+==============
+
+Each port has one ``rx_parser`` on the core clock. It takes the MAC's receive
+stream one word per cycle and never holds it back. Every frame is written into
+a frame buffer while its headers are parsed and its checksums summed. When the
+frame has ended, the parser looks at the lookup answer and the checksums and
+decides what the frame is. A segment of an offloaded connection goes to
+``tcp_control`` as one ``seg_event``. Its verdict says which payload bytes, if
+any, go to the host. Other frames go to the host raw or are dropped. Frames
+for the host leave through a delivery FIFO in front of the host link.
+
+Pipeline
+--------
+
+The work runs in four stages, joined by small queues. Each frame passes every
+stage once and in arrival order.
+
+===========  ==============================================================  =======================
+Stage        Work                                                            Cycles a frame
+===========  ==============================================================  =======================
+Ingest       admission, buffer write, header capture, checksum sums,         one a word, never stalls
+             lookup request
+Closing      length checks, walk of the TCP options                          1, and for a walk 2
+                                                                             more and 3 an option
+Decide       lookup answer, classification, delivery room, ``seg_event``     4 and the wait for
+                                                                             ``seg_ready``
+Copy         verdict, frame header and bytes into the delivery FIFO,         2 to drop, 6 plus the
+             buffer release                                                  words when raw, 9 plus
+                                                                             the words and the wait
+                                                                             for the verdict
+===========  ==============================================================  =======================
+
+A minimum frame arrives every 60.5 cycles at line rate. Raw, it takes 21 cycles
+to copy, and as a segment with 6 payload bytes it takes 11 cycles after its
+verdict, so every stage keeps up.
+
+Ingest
+~~~~~~
+
+A frame is admitted at its first word when at most 643 of the 1,024 buffer
+words are in use and fewer than eight frames are in flight between admission
+and the decide stage. This leaves room for 380 words, the 1,518 bytes that the
+MAC passes at most. A refused frame is counted in ROOM_DROPS and leaves no
+trace. The admitted frame is written word by word, and words past the 380th are
+not kept and mark the frame in error.
+
+Fields are taken at fixed word positions, because the Ethernet header is
+14 bytes and only IHL 5 is offloaded.
+
+==========  ============================================  ======================
+Word        Field                                         Use
+==========  ============================================  ======================
+0, 1        destination address                           address filter
+3           EtherType, version and IHL                    candidate
+4           IPv4 total length                             lengths, TCP sum end
+5           flags and fragment offset, protocol           candidate
+6 to 8      source and destination address, source port   tuple
+9           destination port, sequence number             lookup issued here
+10 to 12    sequence and ACK numbers, data offset,        event
+            flags, window
+13 to 23    TCP options (frame bytes 54 to 93)            option walk
+==========  ============================================  ======================
+
+The IPv4 header sum covers frame bytes 14 to 33. The TCP sum starts at frame
+byte 26 and stops before byte 14 plus the total length, so it takes in the
+addresses, the TCP header and the payload and leaves out Ethernet padding. The protocol and TCP
+length of the pseudo-header are added as one value with word 5. Both sums are
+kept as 17-bit one's complement sums, and a header is good when the sum folds
+to ``0xFFFF``.
+
+The lookup for the tuple (port, destination address, source address,
+destination port, source port) is requested at word 9 when the frame is
+addressed to the port, is IPv4 with IHL 5, is not a fragment and carries TCP.
+One request can wait for ``lookup_ready``. A frame that reaches word 9 while
+the previous request still waits is marked late and is dropped at the decide
+stage, because answers must stay in frame order. At the table's rate of one
+request every four cycles for four ports this needs a wait of more than 40
+cycles, which does not happen.
+
+Closing and the option walk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One cycle after the frame's end the closing stage checks its lengths. A frame
+is a candidate when it is IPv4 with IHL 5, unfragmented, TCP, free of the MAC's
+``error``, has a data offset of at least 5, and its total length holds the
+headers and fits the frame.
+
+A candidate with options has them walked from a 40-byte copy taken at ingest
+in LUT RAM, one option every three cycles, EOL and NOP in two. EOL ends the
+list and NOP is one byte. Any other option must have a length of at least 2
+and end within the data offset, otherwise the list is not understood and the
+frame is not offloaded. A frame
+that ends while the previous one is still being walked stops the walk, and the
+walked frame is treated the same way. At line rate the next frame ends at least
+15 cycles later, even with a shortened gap, which leaves time for four options,
+so only a longer list followed by a runt can meet this.
+
+The walker already visits every option's kind and position, so SACK blocks
+(kind 5) can be captured at that step later. No option is used today.
+
+Decide
+~~~~~~
+
+The decide stage takes frames in order, with their lookup answer when one was
+requested. The first rule that applies sets the outcome.
+
+==  ==========================================  ==================  ==============
+#   Frame                                       Outcome             Counter
+==  ==========================================  ==================  ==============
+1   MAC ``error`` or longer than 380 words      dropped             CHECKSUM_DROPS
+2   unicast to another address                  dropped             FILTERED
+3   late for the lookup                         dropped             ROOM_DROPS
+4   candidate with a bad header or TCP sum      dropped             CHECKSUM_DROPS
+5   candidate, options understood, lookup hit   ``seg_event``       OFFLOADED
+6   any other frame                             raw to the host     RAW
+==  ==========================================  ==================  ==============
+
+Delivery room is reserved here, before anything is promised. A raw frame needs
+its words plus 2 for the header, and without that room it is dropped and
+counted in ROOM_DROPS. A segment with payload or FIN needs the payload words
+plus 2. Without that room its event goes out with ``len`` zero and FIN clear,
+so ``tcp_control`` still takes the ACK, window and other flags, the peer will
+send the bytes again, and ROOM_DROPS counts the loss. Pure ACKs need no room and
+are never refused at this stage, so ACK processing goes on while the host link
+is down.
+
+The event carries the connection and generation of the lookup answer and the
+segment's sequence number, ACK number, unscaled window, flags (URG, ACK, PSH,
+RST, SYN, FIN) and payload length.
+
+Copy
+~~~~
+
+The copy stage writes each frame for the host as a ``frame_hdr_t`` in two
+words followed by its bytes, packed from byte 0 of the first word with
+``empty`` on the last. For a segment it waits for the verdict, which arrives in
+event order and is queued in 16 entries. It then sends ``len`` bytes starting
+``skip`` bytes into the payload, when ``deliver`` is set and ``len`` is not zero
+or ``fin`` is set. A verdict larger than the event is clamped to it.
+
+===========  ==================  =================================================
+Field        Segment             Raw
+===========  ==================  =================================================
+``conn``     connection          ``16'hFFFF``
+``gen``      generation          0
+``fin``      ``fin`` of verdict  0
+``raw``      0                   1
+``last``     0                   0
+``seq``      ``seq + skip``      0
+bytes        accepted payload    the whole Ethernet frame, padding included, no FCS
+===========  ==================  =================================================
+
+A frame's buffer words are released when its copy ends, and the part of its
+reservation that was not written is returned.
+
+Buffer sizes
+------------
+
+The frame buffer holds 1,024 words of 32 bits (2 DP16KD). A maximum frame of
+380 words must be able to arrive while the previous one waits for its
+checksums, lookup, verdict and copy, and two such frames do not fit 512 words.
+At line rate:
+
+- with maximum frames, every 1,107 cycles (12.3 µs), a frame must be copied
+  out within about one frame time of its end,
+- with minimum frames the eight frames in flight, the eight queued actions and
+  the frame in the copy stage let a verdict come up to 16 frames, about 970
+  cycles (10.8 µs), after its event.
+
+The delivery FIFO holds 512 words of 36 bits (1 DP16KD). A 1,460-byte segment
+reserves 367 words, so the FIFO holds one and 145 words more. At line rate a
+new full segment is decided every 12.3 µs, and it finds room when the host link
+has taken 222 words (888 bytes) of the previous one by then, about 0.6 Gb/s.
+
+The lookup answers and frame descriptors wait in queues of eight, actions in a
+queue of eight and verdicts in a queue of 16, all in LUT RAM. The limit of eight
+frames in flight keeps the first two from overflowing, and the verdict queue
+holds more than the events that can be waiting.
+
+Registers
+---------
+
+The block is at ``0x7000 + 0x100 * port``. The top level routes a request to
+the block by its base, and the parser decodes bits 7:0. Counters are 32 bits,
+wrap around and are read only. Every request is answered on the next cycle, and
+a write or an unknown offset is answered with ``error``.
+
+======  ===============  ======  ================================================
+Offset  Name             Access  Meaning
+======  ===============  ======  ================================================
+0x00    OFFLOADED        RO      segment events sent
+0x04    RAW              RO      raw frames sent to the host
+0x08    CHECKSUM_DROPS   RO      frames dropped for the MAC's ``error``, length
+                                 or a bad IPv4 header or TCP checksum
+0x0C    ROOM_DROPS       RO      frames refused at admission, late frames, raw
+                                 frames and segment payloads without delivery
+                                 room
+0x10    BYTES            RO      data bytes written for the host, frame headers
+                                 excluded
+0x14    FILTERED         RO      frames for another unicast address
+======  ===============  ======  ================================================
+
+Reset
+-----
+
+The parser has the core reset only. It clears the buffer pointers, queues and
+counters, so frames and verdicts in flight are lost. ``conn_table`` and
+``tcp_control`` share the reset, so no answer can arrive for a request made
+before it. In reset ``frame_ready``, ``lookup_valid``, ``seg_valid``,
+``recv_valid`` and ``reg_rsp_valid`` are low, and a frame word can be taken in
+the first cycle after it.
+
+Results
+-------
+
+We synthesized the parser alone with ``synth_ecp5 -nowidelut`` and placed and
+routed it with ``nextpnr-ecp5 --out-of-context`` (LFE5U-85F, speed 8,
+CABGA554, static placer, seed 1) at 120 MHz. The parser does not depend on
+``VARIANT``, so both variants build the same netlist.
+
+==================================  ==========  ==========
+Figure                              One port    Four ports
+==================================  ==========  ==========
+LUTs (``TRELLIS_COMB``)             2,901       11,604
+Flip-flops                          1,921       7,684
+DP16KD                              3           12
+LUT RAM cells (``TRELLIS_RAMW``)    85          340
+Fmax (target 120)                   132.8 MHz
+==================================  ==========  ==========
+
+With seed 2 it reached 132.7 MHz. The requirements estimate 10,000 LUTs and
+12 block RAMs for the four parsers, so the LUTs come out about 16% above the
+estimate. The largest parts are the ingest with its checksums and header
+capture, the copy with its realignment, and the queues in LUT RAM.
+
+Verification
+------------
+
+No unit testbench for the parser is committed yet. We ran a Verilator testbench,
+which is not committed, with models of the lookup and of ``tcp_control`` that
+answer in order after random delays and stall at random. It sends offloaded
+segments of 0 to 1,460 payload bytes, with options (NOP, timestamp, MSS, EOL
+followed by padding, a run of NOPs), FIN, a retransmission that overlaps
+delivered bytes, frames for no connection, UDP, IPv4 options, a fragment,
+malformed option lists, broadcast, bad header and TCP checksums, a frame with
+the MAC's ``error``, another station's address, and 10 full segments and 40
+minimum frames at line rate. It then stalls the host link over 12 segments of 1,000 bytes, holds
+``lookup_ready`` low over three TCP frames, resets the parser in the middle of
+a frame and sends a frame from the first cycle after the reset, cuts the walk
+of 40 NOPs with a runt, and sends 60 minimum frames back to back at one word a
+cycle. It checks every host frame byte for byte, the counters, that all 12 ACKs
+reach ``tcp_control`` while their payload is dropped for room, and that the two
+late frames are counted, and it passes. All 60 frames of the back-to-back run were delivered. Hiding the
+reservations makes the delivery FIFO overflow assertion fire. A short Icarus
+run shows no unknown value on ``frame_ready``, ``lookup_valid``, ``seg_valid``,
+``recv_valid`` or ``reg_rsp_valid`` after reset.

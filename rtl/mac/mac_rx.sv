@@ -1,0 +1,246 @@
+// Receive framing on the PHY clock: SFD search, FCS check and strip, bytes to words.
+module mac_rx
+  import toe_pkg::*;
+  import mac_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst,
+
+  input  logic [7:0] gmii_rxd,
+  input  logic       gmii_rx_dv,
+  input  logic       gmii_rx_er,
+
+  output logic       write_valid,
+  input  logic       write_ready,
+  output word_t      write_data,
+
+  output logic        outcome_valid,  // one pulse per frame after its SFD
+  output rx_outcome_e outcome,
+  output logic [10:0] outcome_bytes   // data bytes of a good frame
+);
+
+  localparam word_t TERMINATOR = {32'h0, 2'd0, 1'b1, 1'b1};  // last and error set
+
+  typedef enum logic [3:0] {
+    IDLE,
+    PREAMBLE,
+    DATA,
+    FLUSH_PENDING,
+    FLUSH_PARTIAL,
+    SETTLE,
+    CLOSE,
+    SKIP
+  } state_e;
+
+  state_e state;
+
+  // INPUT REGISTERS
+  logic [7:0] rxd;
+  logic       rx_dv, rx_er;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rxd   <= '0;
+      rx_dv <= 1'b0;
+      rx_er <= 1'b0;
+    end else begin
+      rxd   <= gmii_rxd;
+      rx_dv <= gmii_rx_dv;
+      rx_er <= gmii_rx_er;
+    end
+
+  // FRAME STATE
+  logic [31:0] crc;
+  logic [31:0] fcs_window;     // last four bytes, oldest in [31:24]
+  logic [2:0]  window_fill;
+  logic [10:0] wire_bytes;     // bytes after the SFD, FCS included, saturating
+  logic [10:0] data_bytes;
+  logic        code_error, oversize;
+  logic        dropped;        // refused at its start
+  logic        cut;            // a word did not fit, the rest of the frame is lost
+  logic        written;        // at least one word of the frame is in the FIFO
+  logic        terminator_owed;
+
+  logic [31:0] assembly;
+  logic [1:0]  assembly_fill;
+  logic [31:0] pending;        // complete word, held until it is known not to be the last
+  logic        pending_valid;
+  logic [31:0] emit_word;      // pending word known not to be the last, written next cycle
+  logic        emit;
+
+  logic start, data_byte, take_byte, runt, bad_fcs, frame_error;
+  logic window_full, accepting;  // kept a byte ahead, so no count compare sits on a write
+
+  assign start     = rx_dv && rxd == 8'hD5 && (state == IDLE || state == PREAMBLE);
+  assign data_byte = state == DATA && rx_dv && window_full;
+  assign take_byte = data_byte && accepting;
+
+  assign runt        = wire_bytes < 11'(MIN_FRAME_BYTES + 4);
+  assign bad_fcs     = crc != CRC_RESIDUE;
+  assign frame_error = code_error || oversize || runt || bad_fcs;
+
+  // WRITE REQUESTS
+  // The terminator is owed only while no kept frame is open, so the two never meet.
+  logic  request;
+  word_t request_word;
+  logic  keep;
+
+  assign keep = !dropped && !cut;
+
+  always_comb begin
+    request           = 1'b0;
+    request_word      = '0;
+    request_word.data = emit ? emit_word : pending;
+    if (keep) begin
+      if (emit) request = 1'b1;
+      if (state == FLUSH_PENDING && pending_valid) begin
+        request            = 1'b1;
+        request_word.last  = assembly_fill == 2'd0;
+        request_word.error = frame_error;
+      end
+      if (state == FLUSH_PARTIAL && assembly_fill != 2'd0) begin
+        request            = 1'b1;
+        request_word.data  = assembly;
+        request_word.empty = 2'(3'd4 - {1'b0, assembly_fill});
+        request_word.last  = 1'b1;
+        request_word.error = frame_error;
+      end
+    end
+  end
+
+  // WRITE STAGE
+  // Requests are registered to keep the FIFO's full check off the framing logic. A data word
+  // that finds the FIFO full is lost and cuts the frame, while the terminator waits for room.
+  logic  staged, staged_terminator;
+  word_t staged_word;
+  logic  terminator_pending;
+
+  assign write_valid = staged && (staged_terminator || !cut);
+  assign write_data  = staged_word;
+  assign terminator_pending = terminator_owed || (staged && staged_terminator);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      staged            <= 1'b0;
+      staged_terminator <= 1'b0;
+      staged_word       <= '0;
+    end else if (!(staged && staged_terminator && !write_ready)) begin
+      staged            <= request || terminator_owed;
+      staged_terminator <= !request && terminator_owed;
+      staged_word       <= request ? request_word : TERMINATOR;
+    end
+
+  // FRAMING
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state           <= IDLE;
+      crc             <= CRC_INIT;
+      fcs_window      <= '0;
+      window_fill     <= '0;
+      window_full     <= 1'b0;
+      accepting       <= 1'b0;
+      wire_bytes      <= '0;
+      data_bytes      <= '0;
+      code_error      <= 1'b0;
+      oversize        <= 1'b0;
+      dropped         <= 1'b0;
+      cut             <= 1'b0;
+      written         <= 1'b0;
+      terminator_owed <= 1'b0;
+      assembly        <= '0;
+      assembly_fill   <= '0;
+      pending         <= '0;
+      pending_valid   <= 1'b0;
+      emit_word       <= '0;
+      emit            <= 1'b0;
+      outcome_valid   <= 1'b0;
+      outcome         <= OUTCOME_GOOD;
+      outcome_bytes   <= '0;
+    end else begin
+      outcome_valid <= 1'b0;
+
+      if (write_valid && !staged_terminator) begin
+        if (write_ready) written <= 1'b1;
+        else cut <= 1'b1;
+      end
+      if (!request && !(staged && staged_terminator && !write_ready)) terminator_owed <= 1'b0;
+
+      case (state)
+        IDLE, PREAMBLE:
+          if (!rx_dv) state <= IDLE;
+          else if (rxd == 8'h55) state <= PREAMBLE;
+          else if (rxd != 8'hD5) state <= SKIP;
+        SKIP:
+          if (!rx_dv) state <= IDLE;
+        DATA:
+          if (!rx_dv) state <= FLUSH_PENDING;
+        FLUSH_PENDING:
+          state <= FLUSH_PARTIAL;
+        FLUSH_PARTIAL:
+          state <= SETTLE;
+        SETTLE:
+          state <= CLOSE;
+        default:
+          state <= IDLE;
+      endcase
+
+      // Frame start
+      if (start) begin
+        state         <= DATA;
+        crc           <= CRC_INIT;
+        window_fill   <= '0;
+        window_full   <= 1'b0;
+        accepting     <= 1'b1;
+        wire_bytes    <= '0;
+        data_bytes    <= '0;
+        code_error    <= 1'b0;
+        oversize      <= 1'b0;
+        dropped       <= terminator_pending;
+        cut           <= 1'b0;
+        written       <= 1'b0;
+        assembly_fill <= '0;
+        pending_valid <= 1'b0;
+      end
+
+      // Frame bytes
+      if (state == DATA && rx_dv) begin
+        crc        <= crc32_byte(crc, rxd);
+        fcs_window <= {fcs_window[23:0], rxd};
+        if (window_fill != 3'd4) window_fill <= window_fill + 1'b1;
+        if (window_fill == 3'd3) window_full <= 1'b1;
+        if (wire_bytes != '1) wire_bytes <= wire_bytes + 1'b1;
+        if (rx_er) code_error <= 1'b1;
+      end
+
+      if (data_byte && !take_byte) oversize <= 1'b1;
+      if (take_byte && data_bytes == 11'(MAX_FRAME_BYTES - 1)) accepting <= 1'b0;
+
+      emit <= take_byte && assembly_fill == 2'd3 && pending_valid && keep;
+      if (take_byte && assembly_fill == 2'd3) emit_word <= pending;
+
+      if (take_byte) begin
+        data_bytes <= data_bytes + 1'b1;
+        assembly[31 - 8*assembly_fill -: 8] <= fcs_window[31:24];
+        assembly_fill <= assembly_fill + 1'b1;
+        if (assembly_fill == 2'd3) begin
+          pending       <= {assembly[31:8], fcs_window[31:24]};
+          pending_valid <= 1'b1;
+        end
+      end
+
+      // Outcome, once the last write of the frame has settled
+      if (state == CLOSE) begin
+        outcome_valid <= 1'b1;
+        outcome_bytes <= data_bytes;
+        if (dropped || (cut && !written)) outcome <= OUTCOME_DROP;
+        else if (cut) outcome <= OUTCOME_OVERFLOW;
+        else if (code_error) outcome <= OUTCOME_CODE;
+        else if (runt) outcome <= OUTCOME_RUNT;
+        else if (oversize) outcome <= OUTCOME_OVERSIZE;
+        else if (bad_fcs) outcome <= OUTCOME_FCS;
+        else outcome <= OUTCOME_GOOD;
+        if (cut && written) terminator_owed <= 1'b1;
+      end
+    end
+
+endmodule

@@ -71,4 +71,349 @@ module seg_builder
   output reg_rsp_t reg_rsp
 );
 
+  import seg_pkg::*;
+
+  // FRAME BUFFERS
+  logic [BUFFER_W-1:0] ingest_write_buffer, request_write_buffer;
+  logic                ingest_write, request_write;
+  logic [8:0]          ingest_write_addr, request_write_addr;
+  logic [31:0]         ingest_write_data, request_write_data;
+  logic                commit_reading, commit_read, send_read;
+  logic [BUFFER_W-1:0] commit_buffer, send_buffer;
+  logic [8:0]          commit_addr, send_addr;
+  logic [31:0]         buffer_data [BUFFERS];
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
+    logic       from_request, to_commit;
+    logic       write, read;
+    logic [8:0] write_addr, read_addr;
+    logic [31:0] write_data;
+
+    // Writer and reader select
+    assign from_request = request_write && request_write_buffer == BUFFER_W'(b);
+    assign to_commit    = commit_reading && commit_buffer == BUFFER_W'(b);
+    assign write      = from_request || (ingest_write && ingest_write_buffer == BUFFER_W'(b));
+    assign write_addr = from_request ? request_write_addr : ingest_write_addr;
+    assign write_data = from_request ? request_write_data : ingest_write_data;
+    assign read       = to_commit ? commit_read : (send_read && send_buffer == BUFFER_W'(b));
+    assign read_addr  = to_commit ? commit_addr : send_addr;
+
+    ram_sdp #(.WIDTH(32), .DEPTH(BUFFER_WORDS), .OUTPUT_REG(1)) u_ram (
+      .clk        (clk),
+      .write      (write),
+      .write_addr (write_addr),
+      .write_data (write_data),
+      .read       (read),
+      .read_addr  (read_addr),
+      .read_data  (buffer_data[b])
+    );
+  end
+
+  // BUFFER POOL
+  // Host frames may hold at most three buffers, so a read request always finds one once the
+  // sender has finished with it. Without this, frames waiting for their answer could fill the
+  // pool while the answers queue behind a retransmission that needs a buffer.
+  logic [BUFFERS-1:0]  buffer_free, ingest_owned;
+  logic [BUFFER_W-1:0] lowest_free, highest_free;
+  logic [2:0]          ingest_count;
+  logic                ingest_alloc_want, ingest_alloc_grant;
+  logic                request_alloc_want, request_alloc_grant;
+  logic [BUFFERS-1:0]  ingest_release;
+  logic                send_release;
+  logic [BUFFER_W-1:0] send_release_buffer;
+
+  always_comb begin
+    lowest_free  = '0;
+    highest_free = '0;
+    ingest_count = '0;
+    for (int b = BUFFERS - 1; b >= 0; b--) if (buffer_free[b]) lowest_free = BUFFER_W'(b);
+    for (int b = 0; b < BUFFERS; b++) if (buffer_free[b]) highest_free = BUFFER_W'(b);
+    for (int b = 0; b < BUFFERS; b++) ingest_count += 3'(ingest_owned[b]);
+  end
+
+  assign request_alloc_grant = request_alloc_want && (buffer_free != '0);
+  assign ingest_alloc_grant  = ingest_alloc_want && (buffer_free != '0) &&
+                               (ingest_count < 3'(INGEST_BUFFERS)) &&
+                               !(request_alloc_grant && lowest_free == highest_free);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_free  <= '1;
+      ingest_owned <= '0;
+    end else begin
+      if (request_alloc_grant) buffer_free[highest_free] <= 1'b0;
+      if (ingest_alloc_grant) begin
+        buffer_free[lowest_free]  <= 1'b0;
+        ingest_owned[lowest_free] <= 1'b1;
+      end
+      for (int b = 0; b < BUFFERS; b++)
+        if (ingest_release[b] || (send_release && send_release_buffer == BUFFER_W'(b))) begin
+          buffer_free[b]  <= 1'b1;
+          ingest_owned[b] <= 1'b0;
+        end
+    end
+  end
+
+  // CONNECTION CONSTANTS
+  // One lookup in flight, requests first
+  logic              ingest_info_want, request_info_want;
+  logic [CONN_W-1:0] ingest_info_conn, request_info_conn;
+  logic              info_busy, info_owner, info_outstanding, info_answer;
+
+  assign info_outstanding = info_busy || (info_valid && info_ready);
+  assign info_answer      = info_rsp_valid && info_outstanding;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      info_valid <= 1'b0;
+      info_busy  <= 1'b0;
+    end else begin
+      if (!info_valid && !info_busy && (request_info_want || ingest_info_want)) begin
+        info_valid <= 1'b1;
+        info_owner <= request_info_want;
+        info_conn  <= request_info_want ? request_info_conn : ingest_info_conn;
+      end
+      if (info_valid && info_ready) begin
+        info_valid <= 1'b0;
+        info_busy  <= 1'b1;
+      end
+      if (info_answer) info_busy <= 1'b0;
+    end
+  end
+
+  // SDRAM COMMANDS
+  // Writes and reads take turns
+  logic     write_want, write_grant, read_cmd_want, read_cmd_grant;
+  mem_req_t write_request, read_request;
+  logic     mem_owner_read, mem_turn_read, mem_load, write_accepted;
+  logic     request_reading;
+
+  assign mem_load       = !mem_req_valid || mem_req_ready;
+  assign write_grant    = mem_load && write_want && (!read_cmd_want || !mem_turn_read);
+  assign read_cmd_grant = mem_load && read_cmd_want && !write_grant;
+  assign write_accepted = mem_req_valid && mem_req_ready && !mem_owner_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_req_valid <= 1'b0;
+      mem_turn_read <= 1'b0;
+    end else if (mem_load) begin
+      mem_req_valid <= write_grant || read_cmd_grant;
+      if (write_grant) begin
+        mem_req        <= write_request;
+        mem_owner_read <= 1'b0;
+        mem_turn_read  <= 1'b1;
+      end else if (read_cmd_grant) begin
+        mem_req        <= read_request;
+        mem_owner_read <= 1'b1;
+        mem_turn_read  <= 1'b0;
+      end
+    end
+  end
+
+  // INGEST
+  held_frame_t held;
+  raw_frame_t  raw;
+  logic        held_valid, held_ready, raw_valid, raw_ready;
+  logic [1:0]  ingest_stale;
+  logic        ingest_bad, store_refused;
+
+  seg_ingest #(.VARIANT(VARIANT)) u_ingest (
+    .clk                (clk),
+    .rst                (rst),
+    .payload_valid      (payload_valid),
+    .payload_ready      (payload_ready),
+    .payload            (payload),
+    .alloc_want         (ingest_alloc_want),
+    .alloc_grant        (ingest_alloc_grant),
+    .alloc_buffer       (lowest_free),
+    .release_mask       (ingest_release),
+    .buffer_write       (ingest_write),
+    .write_buffer       (ingest_write_buffer),
+    .write_addr         (ingest_write_addr),
+    .write_data         (ingest_write_data),
+    .reading            (commit_reading),
+    .read_buffer        (commit_buffer),
+    .buffer_read        (commit_read),
+    .read_addr          (commit_addr),
+    .read_data          (buffer_data[commit_buffer]),
+    .info_want          (ingest_info_want),
+    .info_conn          (ingest_info_conn),
+    .info_done          (info_answer && !info_owner),
+    .info               (info_rsp),
+    .append_valid       (append_valid),
+    .append_ready       (append_ready),
+    .append_req         (append_req),
+    .append_rsp_valid   (append_rsp_valid),
+    .append_rsp         (append_rsp),
+    .hold_writes        (request_reading),
+    .mem_want           (write_want),
+    .mem_request        (write_request),
+    .mem_grant          (write_grant),
+    .mem_accepted       (write_accepted),
+    .mem_accepted_words (mem_req.words),
+    .mem_wdata_valid    (mem_wdata_valid),
+    .mem_wdata_ready    (mem_wdata_ready),
+    .mem_wdata          (mem_wdata),
+    .store_valid        (store_valid),
+    .store_ready        (store_ready),
+    .store              (store),
+    .held_valid         (held_valid),
+    .held_ready         (held_ready),
+    .held               (held),
+    .raw_valid          (raw_valid),
+    .raw_ready          (raw_ready),
+    .raw                (raw),
+    .stale_drops        (ingest_stale),
+    .bad_drop           (ingest_bad),
+    .store_refused      (store_refused)
+  );
+
+  // REQUESTS
+  job_t job;
+  logic job_valid, job_ready;
+  logic request_stale, request_bad, read_refused, memory_error;
+
+  seg_request #(.VARIANT(VARIANT)) u_request (
+    .clk             (clk),
+    .rst             (rst),
+    .tx_req_valid    (tx_req_valid),
+    .tx_req_ready    (tx_req_ready),
+    .tx_req          (tx_req),
+    .info_want       (request_info_want),
+    .info_conn       (request_info_conn),
+    .info_done       (info_answer && info_owner),
+    .info            (info_rsp),
+    .held_valid      (held_valid),
+    .held_ready      (held_ready),
+    .held            (held),
+    .alloc_want      (request_alloc_want),
+    .alloc_grant     (request_alloc_grant),
+    .alloc_buffer    (highest_free),
+    .read_valid      (read_valid),
+    .read_ready      (read_ready),
+    .read_req        (read_req),
+    .read_rsp_valid  (read_rsp_valid),
+    .read_rsp        (read_rsp),
+    .read_done_valid (read_done_valid),
+    .read_done_ready (read_done_ready),
+    .read_done_slot  (read_done_slot),
+    .reading         (request_reading),
+    .mem_want        (read_cmd_want),
+    .mem_request     (read_request),
+    .mem_grant       (read_cmd_grant),
+    .mem_rdata_valid (mem_rdata_valid),
+    .mem_rdata_ready (mem_rdata_ready),
+    .mem_rdata       (mem_rdata),
+    .buffer_write    (request_write),
+    .write_buffer    (request_write_buffer),
+    .write_addr      (request_write_addr),
+    .write_data      (request_write_data),
+    .job_valid       (job_valid),
+    .job_ready       (job_ready),
+    .job             (job),
+    .stale_drop      (request_stale),
+    .bad_drop        (request_bad),
+    .read_refused    (read_refused),
+    .memory_error    (memory_error)
+  );
+
+  // SENDER
+  logic segment_sent, retransmit_sent, raw_sent;
+
+  seg_send u_send (
+    .clk             (clk),
+    .rst             (rst),
+    .station_mac     (station_mac),
+    .job_valid       (job_valid),
+    .job_ready       (job_ready),
+    .job             (job),
+    .raw_valid       (raw_valid),
+    .raw_ready       (raw_ready),
+    .raw             (raw),
+    .read_buffer     (send_buffer),
+    .buffer_read     (send_read),
+    .read_addr       (send_addr),
+    .read_data       (buffer_data[send_buffer]),
+    .frame_valid     (frame_valid),
+    .frame_ready     (frame_ready),
+    .frame           (frame),
+    .tx_done_valid   (tx_done_valid),
+    .tx_done_ready   (tx_done_ready),
+    .tx_done         (tx_done),
+    .release_valid   (send_release),
+    .release_buffer  (send_release_buffer),
+    .segment_sent    (segment_sent),
+    .retransmit_sent (retransmit_sent),
+    .raw_sent        (raw_sent)
+  );
+
+  // REGISTERS
+  // Counters live in LUT RAM with one shared adder. Events wait in small pending counts, and a
+  // sweep adds them to one counter a cycle, so a counter lags its events by at most nine cycles.
+  localparam int COUNTERS = 8;
+
+  logic [1:0]  events [COUNTERS];
+  logic [3:0]  pending [COUNTERS];  // an event source needs four cycles or more per event
+  logic [31:0] counter [COUNTERS];
+  logic [2:0]  sweep, counter_addr;
+  logic        clearing, reg_read, reg_hit;
+  logic [31:0] counter_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < COUNTERS; i++) events[i] <= '0;
+    end else begin
+      events[0] <= 2'(segment_sent);
+      events[1] <= 2'(retransmit_sent);
+      events[2] <= 2'(raw_sent);
+      events[3] <= ingest_stale + 2'(request_stale);
+      events[4] <= 2'(read_refused);
+      events[5] <= 2'(memory_error);
+      events[6] <= 2'(ingest_bad) + 2'(request_bad);
+      events[7] <= 2'(store_refused);
+    end
+  end
+
+  assign reg_hit       = !reg_req.write && reg_req.addr[7:5] == 3'd0 && reg_req.addr[1:0] == 2'd0;
+  assign reg_read      = reg_valid && reg_hit;
+  assign counter_addr  = reg_read ? reg_req.addr[4:2] : sweep;
+  assign counter_value = counter[counter_addr];
+
+  // Counter sweep
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep    <= '0;
+      clearing <= 1'b1;
+      for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++)
+        pending[i] <= pending[i] + 4'(events[i]) -
+                      ((!reg_read && !clearing && sweep == 3'(i)) ? pending[i] : 4'd0);
+      if (!reg_read) begin
+        sweep <= sweep + 1'b1;
+        if (sweep == 3'(COUNTERS - 1)) clearing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!reg_read) counter[sweep] <= clearing ? 32'h0 : counter_value + 32'(pending[sweep]);
+
+  // Only the low address byte is decoded here, the top level decodes the block base.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_rsp_valid <= 1'b0;
+    end else begin
+      reg_rsp_valid <= reg_valid;
+      if (reg_valid) begin
+        reg_rsp.rdata <= (reg_hit && !clearing) ? counter_value : 32'h0;
+        reg_rsp.error <= !reg_hit;
+      end
+    end
+  end
+
+  logic unused;
+  assign unused = &{1'b0, reg_req.wdata, reg_req.addr[15:8]};
+
 endmodule

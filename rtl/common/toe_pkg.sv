@@ -215,14 +215,18 @@ package toe_pkg;
     ALLOC_NO_SLOT     = 3'd6   // no read slot free, try again
   } alloc_status_e;
 
+  // Every request carries the generation of the install it belongs to. The allocator
+  // refuses a request whose generation differs from the chain's with ALLOC_CLOSED.
   typedef struct packed {
     logic [CONN_W-1:0] conn;
+    logic [GEN_W-1:0]  gen;
     logic [31:0]       seq;   // must equal the chain's tail sequence
     logic [LEN_W-1:0]  len;
   } append_req_t;
 
   typedef struct packed {
     logic [CONN_W-1:0] conn;
+    logic [GEN_W-1:0]  gen;
     logic [31:0]       seq;
     logic [LEN_W-1:0]  len;
   } read_req_t;
@@ -236,6 +240,7 @@ package toe_pkg;
 
   typedef struct packed {
     logic [CONN_W-1:0] conn;
+    logic [GEN_W-1:0]  gen;  // a stale release is dropped
     logic [31:0]       ack;  // free pages wholly below
   } release_req_t;
 
@@ -247,6 +252,7 @@ package toe_pkg;
   typedef struct packed {
     chain_op_e         op;
     logic [CONN_W-1:0] conn;
+    logic [GEN_W-1:0]  gen;  // stored in the chain record at install
     logic [31:0]       seq;
     logic [15:0]       quota;
   } chain_cmd_t;

@@ -256,6 +256,7 @@ module seg_ingest
 
   assign append_valid   = (commit_state == COMMIT_APPEND);
   assign append_req.conn = commit_conn;
+  assign append_req.gen  = commit_gen;
   assign append_req.seq  = commit_seq;
   assign append_req.len  = commit_len;
   assign store_valid    = (commit_state == COMMIT_STORE) && held_space;

@@ -105,6 +105,7 @@ module seg_request
   assign alloc_want   = (state == REQ_BUFFER);
   assign read_valid   = (state == REQ_READ);
   assign read_req.conn = request.conn;
+  assign read_req.gen  = request.gen;
   assign read_req.seq  = request.seq;
   assign read_req.len  = request.len;
   assign read_done_valid = (state == REQ_READ_DONE);

@@ -18,14 +18,14 @@ module cdc_value #(
   // SOURCE
   sync_level u_ack_sync (.clk(source_clk), .rst(source_rst), .in(acknowledge), .out(acknowledge_sync));
 
+  // held has no reset, so a reset of the source alone never changes it while the
+  // destination may be sampling it
   always_ff @(posedge source_clk or posedge source_rst)
-    if (source_rst) begin
-      request <= 1'b0;
-      held    <= '0;
-    end else if (request == acknowledge_sync) begin
-      held    <= source_value;
-      request <= ~request;
-    end
+    if (source_rst) request <= 1'b0;
+    else if (request == acknowledge_sync) request <= ~request;
+
+  always_ff @(posedge source_clk)
+    if (!source_rst && request == acknowledge_sync) held <= source_value;
 
   // DESTINATION
   // held is stable from the request toggle until the acknowledge returns
@@ -40,7 +40,7 @@ module cdc_value #(
       dest_update <= 1'b0;
       if (request_sync != acknowledge) begin
         dest_value  <= held;
-        dest_update <= 1'b1;
+        dest_update <= held != dest_value;
         acknowledge <= request_sync;
       end
     end

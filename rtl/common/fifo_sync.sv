@@ -21,7 +21,7 @@ module fifo_sync #(
 
   assign used        = write_ptr - read_ptr;
   assign write_ready = !rst && (used != DEPTH[DEPTH_LOG2:0]);
-  assign read_valid  = (used != '0);
+  assign read_valid  = !rst && (used != '0);
   assign read_data   = memory[read_ptr[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge clk) if (write_valid && write_ready)

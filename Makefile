@@ -9,7 +9,7 @@ variant_index = $(if $(filter B,$(1)),1,0)
 RTL_PKG   := rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv $(filter-out rtl/common/%,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 
-.PHONY: all lint sim synth pnr model release clean
+.PHONY: all lint sim synth pnr pack model release clean check-pins refmodel-test unit-test fault-check faults ci
 
 all: lint sim synth
 
@@ -92,3 +92,30 @@ check-pins:
 	done
 	! $(PYTHON) scripts/check_flow.py tests/cases/flow_slow_core.lpf > /dev/null
 	! $(PYTHON) scripts/check_flow.py constraints/toe.lpf tests/cases/flow_allow_fail.mk > /dev/null
+
+# TESTS
+refmodel-test:
+	$(MAKE) -C refmodel test BUILD=$(abspath $(BUILD))/refmodel
+
+unit-test:
+	$(MAKE) -C tests/unit BUILD=$(abspath $(BUILD))/unit
+
+sim:
+	$(MAKE) -C tb smoke BUILD=$(abspath $(BUILD))/tb
+
+# BOTH VARIANTS
+synth-%:
+	$(MAKE) synth VARIANT=$*
+
+pack-%: synth-%
+	$(MAKE) pack VARIANT=$*
+
+# PLANTED FAULTS
+# Each row of tests/faults.tsv is planted in a copy of the tree, where fault-check must fail
+fault-check: check-pins lint unit-test sim
+
+faults:
+	$(PYTHON) scripts/plant_faults.py run --build $(abspath $(BUILD))/faults
+
+# CI
+ci: check-pins lint refmodel-test unit-test sim pack-A pack-B faults

@@ -247,3 +247,57 @@ Not covered
 - SECDED widths of the chain record and the hash bucket, which the documents
   that the tests are written from do not give.
 - ``ram_sdp`` has no unit testbench.
+
+Segment builder
+---------------
+
+``seg_builder_tb`` is written in C++ because it links the reference model.
+Verilator builds it with ``--cc --exe``, once for variant A on port 1 and once for
+variant B on port 2. Random choices come from the testbench's own generator,
+seeded with 1 plus the variant, and ``+seed=N`` changes the seed. Every neighbour
+is modelled from its port list and ``toe_pkg``.
+
+- The connection table holds five valid connections, one with the highest
+  connection number of the variant, and one invalid entry. The MSS values are
+  1,460, 1,000 and 536, and one send sequence starts near the 32-bit wrap.
+- The allocator keeps its pages in the reference model's send buffer, so extents
+  are cut at the real page edges of the variant. It refuses a share of appends
+  and reads, and requests below an ACK get ``ALLOC_BELOW_HEAD``.
+- The SDRAM channel is a byte-addressed memory answering reads after 2 to 42
+  cycles, sometimes 300 more. About 5% of reads carry ``error``.
+- Transport control answers every store event in order with ``TX_NEW`` or
+  ``TX_HOLD`` and mixes in ``TX_STORED``, ``TX_RETRANSMIT``, ``TX_ACK``, stale
+  requests and reads below ``snd_una``.
+- In the mixed phases the MAC and every other ready are low 30% of the time.
+
+Every frame goes through the reference checker (headers, both checksums, the
+identification counter of the port and the payload across two pages in A and
+three in B). Every ``tx_done`` is compared field by field with its request, every
+allocator request must carry the generation of its connection, every write
+command must match its extent, every byte of a frame must be in SDRAM before its
+store event, and every granted read slot must come back in exactly one
+``read_done``. The phases are a smoke run, mixed traffic with raw, malformed and
+stale frames, protocol corner cases, a core reset in the middle of a host frame,
+a core reset with SDRAM reads in flight, and mixed traffic after the reset. In
+the first cycle after each reset a register read is issued and must answer 0.
+
+=======  ======  ======  ==============  =======================
+Variant  Passed  Failed  Frames checked  Reads of 1, 2, 3 pages
+=======  ======  ======  ==============  =======================
+A        54      0       1,772           697, 133, 0
+B        54      0       1,780           432, 328, 53
+=======  ======  ======  ==============  =======================
+
+The first runs failed one check in each variant. ``frame_valid``,
+``mem_req_valid`` and ``info_valid`` are registers with a synchronous reset, so
+they still showed their old value at the first edge of a reset. They are now
+masked with the reset at the output of ``seg_builder``.
+
+Four faults planted in copies of single RTL files were caught in both variants:
+the identification counter stepping on raw frames, the generation left out of
+the commit check, ``retry`` cleared after an SDRAM error, and every lane enabled
+in the first word of a multi-word write.
+
+Not covered: a channel returning fewer words than a segment needs, ``TX_NEW`` or
+``TX_HOLD`` with a stale generation, ``ALLOC_BEYOND_TAIL``, reads held by the
+other port, the persist probe at ``snd_una - 1``, and rates.

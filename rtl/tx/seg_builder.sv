@@ -74,6 +74,7 @@ module seg_builder
   import seg_pkg::*;
 
   // FRAME BUFFERS
+  logic                info_pending, mem_req_pending, send_frame_valid;
   logic [BUFFER_W-1:0] ingest_write_buffer, request_write_buffer;
   logic                ingest_write, request_write;
   logic [8:0]          ingest_write_addr, request_write_addr;
@@ -160,21 +161,21 @@ module seg_builder
   logic [CONN_W-1:0] ingest_info_conn, request_info_conn;
   logic              info_busy, info_owner, info_outstanding, info_answer;
 
-  assign info_outstanding = info_busy || (info_valid && info_ready);
+  assign info_outstanding = info_busy || (info_pending && info_ready);
   assign info_answer      = info_rsp_valid && info_outstanding;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      info_valid <= 1'b0;
+      info_pending <= 1'b0;
       info_busy  <= 1'b0;
     end else begin
-      if (!info_valid && !info_busy && (request_info_want || ingest_info_want)) begin
-        info_valid <= 1'b1;
+      if (!info_pending && !info_busy && (request_info_want || ingest_info_want)) begin
+        info_pending <= 1'b1;
         info_owner <= request_info_want;
         info_conn  <= request_info_want ? request_info_conn : ingest_info_conn;
       end
-      if (info_valid && info_ready) begin
-        info_valid <= 1'b0;
+      if (info_pending && info_ready) begin
+        info_pending <= 1'b0;
         info_busy  <= 1'b1;
       end
       if (info_answer) info_busy <= 1'b0;
@@ -188,17 +189,17 @@ module seg_builder
   logic     mem_owner_read, mem_turn_read, mem_load, write_accepted;
   logic     request_reading;
 
-  assign mem_load       = !mem_req_valid || mem_req_ready;
+  assign mem_load       = !mem_req_pending || mem_req_ready;
   assign write_grant    = mem_load && write_want && (!read_cmd_want || !mem_turn_read);
   assign read_cmd_grant = mem_load && read_cmd_want && !write_grant;
-  assign write_accepted = mem_req_valid && mem_req_ready && !mem_owner_read;
+  assign write_accepted = mem_req_pending && mem_req_ready && !mem_owner_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mem_req_valid <= 1'b0;
+      mem_req_pending <= 1'b0;
       mem_turn_read <= 1'b0;
     end else if (mem_load) begin
-      mem_req_valid <= write_grant || read_cmd_grant;
+      mem_req_pending <= write_grant || read_cmd_grant;
       if (write_grant) begin
         mem_req        <= write_request;
         mem_owner_read <= 1'b0;
@@ -335,7 +336,7 @@ module seg_builder
     .buffer_read     (send_read),
     .read_addr       (send_addr),
     .read_data       (buffer_data[send_buffer]),
-    .frame_valid     (frame_valid),
+    .frame_valid     (send_frame_valid),
     .frame_ready     (frame_ready),
     .frame           (frame),
     .tx_done_valid   (tx_done_valid),
@@ -415,5 +416,11 @@ module seg_builder
 
   logic unused;
   assign unused = &{1'b0, reg_req.wdata, reg_req.addr[15:8]};
+
+  // Valids are registers with a synchronous reset, so they are masked in the reset cycle
+  // to keep every output low from the first edge of a reset
+  assign info_valid    = info_pending && !rst;
+  assign mem_req_valid = mem_req_pending && !rst;
+  assign frame_valid   = send_frame_valid && !rst;
 
 endmodule

@@ -56,3 +56,4 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)
+include seg_builder/unit.mk

@@ -2,6 +2,8 @@ ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit/seg_builder
 RTL   ?= $(ROOT)/rtl
 
+MAKEFLAGS += --no-print-directory
+
 VERILATOR ?= verilator
 RUN_LIMIT := 100
 

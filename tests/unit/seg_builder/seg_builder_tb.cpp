@@ -216,18 +216,18 @@ struct RegisterAccess {
 struct Mix {
   int host_frames = 40;
   double host_rate = 1.0;
-  double p_raw = 0, p_bad = 0, p_stale = 0;
-  double p_request = 0.3;
-  double p_new = 1.0;       // TX_NEW for a stored frame, else TX_HOLD
-  double p_read = 0, p_ack_request = 0, p_stale_request = 0, p_below_head = 0;
-  double p_peer_ack = 0;
-  double p_refuse_append = 0, p_no_slot = 0, p_closed = 0, p_mem_error = 0;
-  double ready = 1.0;       // every ready and the MAC
-  int max_latency = 2;      // allocator, lookup and SDRAM answers
-  double p_edge = 0.5;      // reads placed across a page edge
+  double raw_chance = 0, bad_chance = 0, stale_chance = 0;
+  double request_chance = 0.3;
+  double new_chance = 1.0;  // TX_NEW for a stored frame, else TX_HOLD
+  double read_chance = 0, ack_request_chance = 0, stale_request_chance = 0;
+  double below_head_chance = 0, peer_ack_chance = 0;
+  double refuse_append_chance = 0, no_slot_chance = 0, closed_chance = 0, mem_error_chance = 0;
+  double ready = 1.0;        // every ready and the MAC
+  int max_latency = 2;       // allocator, lookup and SDRAM answers
+  double edge_chance = 0.5;  // reads placed across a page edge
 };
 
-// Page edges in the sequence space of a connection, so reads cover two or three pages
+// First page edge above seq in the sequence space of a connection
 uint32_t edge_after(uint32_t snd_seq, uint32_t seq) {
   return seq + (kPageBytes - ((seq - snd_seq) % kPageBytes));
 }
@@ -249,6 +249,7 @@ class Bench {
   void run();
   int passed() const { return passed_; }
   int failed() const { return failed_; }
+  uint64_t cycles() const { return cycle_; }
 
  private:
   // RANDOM
@@ -384,6 +385,7 @@ class Bench {
 
   // MAC
   Bytes mac_frame_;
+  std::deque<std::size_t> raw_lengths_;
   bool frame_ready_ = false;
   uint64_t frames_checked_ = 0;
 
@@ -474,6 +476,7 @@ void Bench::restart_models(bool bump_generations) {
   writing_ = false;
   read_words_.clear();
   mac_frame_.clear();
+  raw_lengths_.clear();
   register_script_.clear();
   register_waiting_ = false;
   for (Held& held : held_) held.pending = false;
@@ -516,14 +519,15 @@ void Bench::host_generate() {
   Connection& connection = *valid[pick(0, uint32_t(valid.size() - 1))];
 
   double roll = std::uniform_real_distribution<double>(0, 1)(random_);
-  if (roll < mix_.p_raw) {
+  if (roll < mix_.raw_chance) {
     Bytes frame = random_bytes(pick(0, 3) == 0 ? pick(14, 59) : pick(60, 1514));
     checker_->host_raw_frame(kPort, frame);
+    raw_lengths_.push_back(frame.size());
     push_host_frame(0xFFFF, 0, 0x02, 0, frame, false);
     return;
   }
-  roll -= mix_.p_raw;
-  if (roll < mix_.p_bad) {
+  roll -= mix_.raw_chance;
+  if (roll < mix_.bad_chance) {
     ++expected_[BAD_INPUT];
     switch (pick(0, 4)) {
       case 0:
@@ -546,8 +550,8 @@ void Bench::host_generate() {
     }
     return;
   }
-  roll -= mix_.p_bad;
-  if (roll < mix_.p_stale) {
+  roll -= mix_.bad_chance;
+  if (roll < mix_.stale_chance) {
     ++expected_[STALE_DROPS];
     Bytes data = random_bytes(pick(1, 536));
     switch (pick(0, 2)) {
@@ -644,7 +648,7 @@ Bits Bench::answer_append(uint64_t value) {
   if (refuse_next_append_ >= 0) {
     store.status = refuse_next_append_;
     refuse_next_append_ = -1;
-  } else if (chance(mix_.p_refuse_append)) {
+  } else if (chance(mix_.refuse_append_chance)) {
     store.status = chance(0.5) ? ALLOC_CLOSED : ALLOC_QUOTA;
   } else {
     AllocResult result = allocator_->append(frame.conn, frame.seq, frame.data.data(),
@@ -675,7 +679,10 @@ Bits Bench::answer_append(uint64_t value) {
       command.words = (shift + extent.length + 3) / 4;
       command.first_be = 0xFu >> shift;
       command.last_be = (0xFu << (3 - end_lane)) & 0xFu;
-      if (command.words == 1) command.first_be = command.last_be = command.first_be & command.last_be;
+      if (command.words == 1) {
+        command.first_be &= command.last_be;
+        command.last_be = command.first_be;
+      }
       expected_writes_.push_back(command);
     }
   } else {
@@ -719,9 +726,9 @@ Bits Bench::answer_read(uint64_t value) {
 
   int status;
   AllocResult result;
-  if (chance(mix_.p_no_slot)) {
+  if (chance(mix_.no_slot_chance)) {
     status = ALLOC_NO_SLOT;
-  } else if (chance(mix_.p_closed)) {
+  } else if (chance(mix_.closed_chance)) {
     status = ALLOC_CLOSED;
   } else {
     result = allocator_->read(request->conn, request->seq, request->len);
@@ -808,7 +815,7 @@ RequestPtr Bench::make_request(int kind, const Connection& connection, uint32_t 
 }
 
 void Bench::tcp_generate() {
-  if (tx_queue_.size() >= 2 || !chance(mix_.p_request)) return;
+  if (tx_queue_.size() >= 2 || !chance(mix_.request_chance)) return;
 
   if (!answers_due_.empty() && chance(0.7)) {
     StoreExpected store = answers_due_.front();
@@ -816,7 +823,7 @@ void Bench::tcp_generate() {
     const HostFrame& frame = store.frame;
     Connection& connection = *connection_of(frame.conn);
     bool stored = store.status == ALLOC_OK;
-    bool send = stored ? chance(mix_.p_new) : answer_new_after_failure_;
+    bool send = stored ? chance(mix_.new_chance) : answer_new_after_failure_;
     RequestPtr request = make_request(send ? TX_NEW : TX_HOLD, connection, frame.seq,
                                       uint32_t(frame.data.size()));
     request->gen = frame.gen;
@@ -840,14 +847,14 @@ void Bench::tcp_generate() {
   Connection& connection = *valid[pick(0, uint32_t(valid.size() - 1))];
   double roll = std::uniform_real_distribution<double>(0, 1)(random_);
 
-  if (roll < mix_.p_read) {
+  if (roll < mix_.read_chance) {
     uint32_t stored = connection.stored_end - connection.snd_una;
     if (stored == 0) return;
     uint32_t len = std::min<uint32_t>(chance(0.5) ? connection.info.mss
                                                   : pick(1, connection.info.mss),
                                       stored);
     uint32_t seq = connection.snd_una + pick(0, stored - len);
-    if (chance(mix_.p_edge) && len > 1) {
+    if (chance(mix_.edge_chance) && len > 1) {
       uint32_t edge = edge_after(connection.info.snd_seq, connection.snd_una + pick(0, stored - 1));
       uint32_t start = edge - pick(1, len - 1);
       if (refmodel::seq_le(connection.snd_una, start) &&
@@ -861,16 +868,16 @@ void Bench::tcp_generate() {
     queue_request(request);
     return;
   }
-  roll -= mix_.p_read;
-  if (roll < mix_.p_ack_request) {
+  roll -= mix_.read_chance;
+  if (roll < mix_.ack_request_chance) {
     RequestPtr request = make_request(TX_ACK, connection, connection.snd_una, 0);
     request->ok = true;
     request->frame_expected = true;
     queue_request(request);
     return;
   }
-  roll -= mix_.p_ack_request;
-  if (roll < mix_.p_stale_request) {
+  roll -= mix_.ack_request_chance;
+  if (roll < mix_.stale_request_chance) {
     ++expected_[STALE_DROPS];
     int kind = int(pick(TX_STORED, TX_ACK));
     RequestPtr request;
@@ -884,8 +891,8 @@ void Bench::tcp_generate() {
     queue_request(request);
     return;
   }
-  roll -= mix_.p_stale_request;
-  if (roll < mix_.p_below_head && connection.snd_una != connection.info.snd_seq) {
+  roll -= mix_.stale_request_chance;
+  if (roll < mix_.below_head_chance && connection.snd_una != connection.info.snd_seq) {
     uint32_t acked = connection.snd_una - connection.info.snd_seq;
     uint32_t back = pick(1, std::min<uint32_t>(acked, 3000));
     uint32_t len = std::min<uint32_t>(pick(1, connection.info.mss),
@@ -899,7 +906,7 @@ void Bench::tcp_generate() {
 // The peer acknowledges only bytes that no queued, pending or unanswered frame still names,
 // because the reference checker fails a frame below its snd_una.
 void Bench::tcp_ack() {
-  if (!chance(mix_.p_peer_ack)) return;
+  if (!chance(mix_.peer_ack_chance)) return;
   Connection& connection = connections_[pick(0, 4)];
   uint32_t bound = connection.stored_end;
   auto lower = [&](const RequestPtr& request) {
@@ -1021,6 +1028,15 @@ void Bench::on_frame(const Bytes& frame) {
               });
   if (!ours) {
     ++expected_[RAW_SENT];
+    if (raw_lengths_.empty()) {
+      fail("frames", "raw frame of " + std::to_string(frame.size()) + " bytes not sent by the host");
+    } else {
+      if (raw_lengths_.front() != frame.size()) {
+        fail("frames", "raw frame of " + std::to_string(frame.size()) + " bytes, the host sent " +
+                           std::to_string(raw_lengths_.front()));
+      }
+      raw_lengths_.pop_front();
+    }
     return;
   }
 
@@ -1124,7 +1140,7 @@ void Bench::on_mem_request(uint64_t value) {
 
   // Words from the first bad one on carry error, as after a mem reset
   uint32_t bad = words;
-  if (owner && !owner->mem_error && chance(mix_.p_mem_error)) {
+  if (owner && !owner->mem_error && chance(mix_.mem_error_chance)) {
     owner->mem_error = true;
     owner->ok = false;
     owner->retry = true;
@@ -1284,8 +1300,8 @@ void Bench::settle() {
 
 void Bench::sample() {
   Vseg_builder& top = *top_;
-  Sampled& s = sampled_;
-  s = Sampled();
+  Sampled& edge = sampled_;
+  edge = Sampled();
 
   if (in_reset_) {
     ++reset_edge_;
@@ -1313,31 +1329,31 @@ void Bench::sample() {
     return;
   }
 
-  s.payload = top.payload_valid && top.payload_ready;
-  s.info = top.info_valid && info_ready_;
-  s.info_rsp = top.info_rsp_valid;
-  s.append = top.append_valid && append_ready_;
-  s.append_rsp = top.append_rsp_valid;
-  s.append_req = top.append_req;
-  s.read = top.read_valid && read_ready_;
-  s.read_rsp = top.read_rsp_valid;
-  s.read_req = top.read_req;
-  s.read_done = top.read_done_valid && read_done_ready_;
-  s.read_done_slot = top.read_done_slot;
-  s.mem_req = top.mem_req_valid && mem_req_ready_;
-  s.mem_req_value = top.mem_req;
-  s.mem_wdata = top.mem_wdata_valid && wdata_ready_;
-  s.mem_wdata_value = top.mem_wdata;
-  s.mem_rdata = top.mem_rdata_valid && top.mem_rdata_ready;
-  s.store = top.store_valid && store_ready_;
-  s.store_value = from_wide(top.store);
-  s.tx_req = top.tx_req_valid && top.tx_req_ready;
-  s.tx_done = top.tx_done_valid && tx_done_ready_;
-  s.tx_done_value = from_wide(top.tx_done);
-  s.frame = top.frame_valid && frame_ready_;
-  s.frame_value = top.frame;
-  s.reg_rsp = top.reg_rsp_valid;
-  s.reg_rsp_value = from_quad(top.reg_rsp);
+  edge.payload = top.payload_valid && top.payload_ready;
+  edge.info = top.info_valid && info_ready_;
+  edge.info_rsp = top.info_rsp_valid;
+  edge.append = top.append_valid && append_ready_;
+  edge.append_rsp = top.append_rsp_valid;
+  edge.append_req = top.append_req;
+  edge.read = top.read_valid && read_ready_;
+  edge.read_rsp = top.read_rsp_valid;
+  edge.read_req = top.read_req;
+  edge.read_done = top.read_done_valid && read_done_ready_;
+  edge.read_done_slot = top.read_done_slot;
+  edge.mem_req = top.mem_req_valid && mem_req_ready_;
+  edge.mem_req_value = top.mem_req;
+  edge.mem_wdata = top.mem_wdata_valid && wdata_ready_;
+  edge.mem_wdata_value = top.mem_wdata;
+  edge.mem_rdata = top.mem_rdata_valid && top.mem_rdata_ready;
+  edge.store = top.store_valid && store_ready_;
+  edge.store_value = from_wide(top.store);
+  edge.tx_req = top.tx_req_valid && top.tx_req_ready;
+  edge.tx_done = top.tx_done_valid && tx_done_ready_;
+  edge.tx_done_value = from_wide(top.tx_done);
+  edge.frame = top.frame_valid && frame_ready_;
+  edge.frame_value = top.frame;
+  edge.reg_rsp = top.reg_rsp_valid;
+  edge.reg_rsp_value = from_quad(top.reg_rsp);
 
   if (reset_checked_) {
     Bits info;
@@ -1352,8 +1368,8 @@ void Bench::sample() {
     Bits wdata;
     wdata.word[0] = top.mem_wdata;
     hold_check("mem_wdata", top.mem_wdata_valid, wdata_ready_, wdata, 5);
-    hold_check("store", top.store_valid, store_ready_, s.store_value, 6);
-    hold_check("tx_done", top.tx_done_valid, tx_done_ready_, s.tx_done_value, 7);
+    hold_check("store", top.store_valid, store_ready_, edge.store_value, 6);
+    hold_check("tx_done", top.tx_done_valid, tx_done_ready_, edge.tx_done_value, 7);
     hold_check("frame", top.frame_valid, frame_ready_, from_quad(top.frame), 8);
   }
   if (top.mem_wdata_valid && !writing_ && wdata_ready_) {
@@ -1362,34 +1378,34 @@ void Bench::sample() {
 }
 
 void Bench::commit() {
-  Sampled& s = sampled_;
+  Sampled& edge = sampled_;
   if (in_reset_) return;
 
-  if (s.payload) {
+  if (edge.payload) {
     host_in_frame_ = (host_words_.front() & 2u) == 0;
     host_words_.pop_front();
     payload_offered_ = false;
   }
-  if (s.info) {
+  if (edge.info) {
     uint64_t due = cycle_ + pick(1, uint32_t(mix_.max_latency) * 3);
     if (!lookups_.empty()) due = std::max(due, lookups_.back().first + 1);
     lookups_.emplace_back(due, uint32_t(top_->info_conn));
   }
-  if (s.info_rsp) lookups_.pop_front();
-  if (s.append_rsp) append_answers_.pop_front();
-  if (s.read_rsp) read_answers_.pop_front();
-  if (s.read_done) on_read_done(s.read_done_slot);
-  if (s.mem_req) on_mem_request(s.mem_req_value);
-  if (s.mem_wdata) on_mem_write(s.mem_wdata_value);
-  if (s.mem_rdata) read_words_.pop_front();
-  if (s.store) on_store(s.store_value);
-  if (s.tx_req) {
+  if (edge.info_rsp) lookups_.pop_front();
+  if (edge.append_rsp) append_answers_.pop_front();
+  if (edge.read_rsp) read_answers_.pop_front();
+  if (edge.read_done) on_read_done(edge.read_done_slot);
+  if (edge.mem_req) on_mem_request(edge.mem_req_value);
+  if (edge.mem_wdata) on_mem_write(edge.mem_wdata_value);
+  if (edge.mem_rdata) read_words_.pop_front();
+  if (edge.store) on_store(edge.store_value);
+  if (edge.tx_req) {
     pending_.push_back(tx_queue_.front());
     tx_queue_.pop_front();
   }
-  if (s.tx_done) on_tx_done(s.tx_done_value);
-  if (s.frame) {
-    uint64_t word = s.frame_value;
+  if (edge.tx_done) on_tx_done(edge.tx_done_value);
+  if (edge.frame) {
+    uint64_t word = edge.frame_value;
     uint32_t data = uint32_t(word >> 4);
     int empty = int(word >> 2) & 3;
     bool last = (word >> 1) & 1u;
@@ -1407,14 +1423,14 @@ void Bench::commit() {
   }
 
   // Register answers come exactly one cycle after the request
-  if (s.reg_rsp && (!register_waiting_ || top_->reg_valid)) {
+  if (edge.reg_rsp && (!register_waiting_ || top_->reg_valid)) {
     fail("registers", "reg_rsp_valid without a request in the cycle before");
   }
   if (register_waiting_ && !top_->reg_valid) {
     register_waiting_ = false;
-    uint32_t value = uint32_t(s.reg_rsp_value.get(1, 32));
-    bool error = s.reg_rsp_value.get(0, 1) != 0;
-    if (!s.reg_rsp) {
+    uint32_t value = uint32_t(edge.reg_rsp_value.get(1, 32));
+    bool error = edge.reg_rsp_value.get(0, 1) != 0;
+    if (!edge.reg_rsp) {
       fail("registers", register_current_.what + ": no answer in the cycle after the request");
     } else if (error != register_current_.expect_error ||
                (!error && value != register_current_.expect_value)) {
@@ -1514,7 +1530,9 @@ void Bench::enter_reset(int cycles) {
 }
 
 void Bench::finish_phase(const std::string& detail) {
-  for (int slot : slots_) fail("allocator", "read slot " + std::to_string(slot) + " never returned");
+  for (int slot : slots_) {
+    fail("allocator", "read slot " + std::to_string(slot) + " never returned");
+  }
   std::printf("  %s: reads of one, two and three pages %llu %llu %llu, refused reads "
               "BELOW_HEAD %llu CLOSED %llu NO_SLOT %llu\n",
               phase_.c_str(), static_cast<unsigned long long>(reads_by_pages_[1]),
@@ -1562,35 +1580,36 @@ void Bench::run_phase(const std::string& name, const Mix& mix, int reset_trigger
 void Bench::phase_protocol() {
   phase_ = "protocol";
   Mix mix;
-  mix.p_request = 0;
+  mix.request_chance = 0;
   mix_ = mix;
   Connection& connection = connections_[1];
 
-  auto send = [&](int kind, uint32_t len, bool bad) {
+  auto send_bad = [&](int kind, uint32_t len) {
     RequestPtr request = make_request(kind, connection, connection.snd_una, len);
-    if (bad) ++expected_[BAD_INPUT];
+    ++expected_[BAD_INPUT];
     queue_request(request);
     drain(20000);
   };
-  send(TX_NEW, 100, true);
-  send(TX_HOLD, 100, true);
-  send(TX_STORED, 0, true);
-  send(TX_RETRANSMIT, 1461, true);
-  send(5, 0, true);
-  send(7, 10, true);
+  send_bad(TX_NEW, 100);
+  send_bad(TX_HOLD, 100);
+  send_bad(TX_STORED, 0);
+  send_bad(TX_RETRANSMIT, 1461);
+  send_bad(5, 0);
+  send_bad(7, 10);
 
   // A TX_NEW for a failed store, then one that does not match its frame
   answer_new_after_failure_ = true;
   refuse_next_append_ = ALLOC_QUOTA;
-  mix_.p_request = 1.0;
+  mix_.request_chance = 1.0;
   host_frames_left_ = 1;
-  mix_.p_raw = mix_.p_bad = mix_.p_stale = 0;
+  mix_.raw_chance = mix_.bad_chance = mix_.stale_chance = 0;
   drain(20000);
   answer_new_after_failure_ = false;
 
-  mix_.p_request = 0;
+  mix_.request_chance = 0;
   host_frames_left_ = 1;
   for (int i = 0; i < 20000 && answers_due_.empty(); ++i) tick();
+  if (answers_due_.empty()) fail("store events", "no store event for the frame to mismatch");
   if (!answers_due_.empty()) {
     StoreExpected store = answers_due_.front();
     answers_due_.pop_front();
@@ -1611,6 +1630,7 @@ void Bench::phase_protocol() {
       drain(20000);
     }
   }
+
   // Requests go on while 16 completions wait
   hold_tx_done_ = true;
   for (int i = 0; i < 16; ++i) {
@@ -1632,7 +1652,7 @@ void Bench::phase_protocol() {
 }
 
 void Bench::run() {
-  // Initial reset with the first accesses waiting
+  // Initial reset
   phase_ = "reset";
   mix_ = Mix();
   in_reset_ = true;
@@ -1645,27 +1665,27 @@ void Bench::run() {
 
   Mix smoke;
   smoke.host_frames = 40;
-  smoke.p_request = 0.5;
-  smoke.p_ack_request = 0.02;
+  smoke.request_chance = 0.5;
+  smoke.ack_request_chance = 0.02;
   run_phase("smoke", smoke, 0);
 
   Mix mixed;
   mixed.host_frames = 300;
   mixed.host_rate = 0.8;
-  mixed.p_raw = 0.08;
-  mixed.p_bad = 0.05;
-  mixed.p_stale = 0.05;
-  mixed.p_request = 0.3;
-  mixed.p_new = 0.6;
-  mixed.p_read = 0.35;
-  mixed.p_ack_request = 0.1;
-  mixed.p_stale_request = 0.05;
-  mixed.p_below_head = 0.05;
-  mixed.p_peer_ack = 0.01;
-  mixed.p_refuse_append = 0.03;
-  mixed.p_no_slot = 0.04;
-  mixed.p_closed = 0.03;
-  mixed.p_mem_error = 0.05;
+  mixed.raw_chance = 0.08;
+  mixed.bad_chance = 0.05;
+  mixed.stale_chance = 0.05;
+  mixed.request_chance = 0.3;
+  mixed.new_chance = 0.6;
+  mixed.read_chance = 0.35;
+  mixed.ack_request_chance = 0.1;
+  mixed.stale_request_chance = 0.05;
+  mixed.below_head_chance = 0.05;
+  mixed.peer_ack_chance = 0.01;
+  mixed.refuse_append_chance = 0.03;
+  mixed.no_slot_chance = 0.04;
+  mixed.closed_chance = 0.03;
+  mixed.mem_error_chance = 0.05;
   mixed.ready = 0.7;
   mixed.max_latency = 10;
   run_phase("mixed", mixed, 0);
@@ -1687,6 +1707,7 @@ int main(int argc, char** argv) {
   }
   Bench bench(seed + kVariant);
   bench.run();
+  std::printf("  %llu core cycles\n", static_cast<unsigned long long>(bench.cycles()));
   std::printf("DONE %s %d passed, %d failed\n", kName, bench.passed(), bench.failed());
   return bench.failed() == 0 ? 0 : 1;
 }

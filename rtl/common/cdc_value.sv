@@ -12,7 +12,7 @@ module cdc_value #(
   output logic             dest_update   // one cycle when dest_value changes
 );
 
-  logic             request, request_sync, acknowledge, acknowledge_sync;
+  logic             request, request_sync, acknowledge, acknowledge_sync, source_running;
   logic [WIDTH-1:0] held;
 
   // SOURCE
@@ -24,8 +24,12 @@ module cdc_value #(
     if (source_rst) request <= 1'b0;
     else if (request == acknowledge_sync) request <= ~request;
 
+  always_ff @(posedge source_clk or posedge source_rst)
+    if (source_rst) source_running <= 1'b0;
+    else source_running <= 1'b1;
+
   always_ff @(posedge source_clk)
-    if (!source_rst && request == acknowledge_sync) held <= source_value;
+    if (source_running && request == acknowledge_sync) held <= source_value;
 
   // DESTINATION
   // held is stable from the request toggle until the acknowledge returns

@@ -45,4 +45,243 @@ module sdram_channel
   input  logic [31:0] sdram_dq_in
 );
 
+  import sdram_pkg::*;
+
+  // Assumed SDRAM figures, two x16 256 Mb parts of the -7E or -6A class at 8 ns
+  localparam int CAS_LATENCY  = 3;
+  localparam int READ_LATENCY = CAS_LATENCY + 2;  // READ on these outputs to word on sdram_dq_in
+
+  // Outputs of the shared cells that this unit does not need are left open
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  localparam int DOWN_LOG2 = 4;
+  localparam int UP_LOG2   = 4;
+
+  // RESETS ACROSS THE HALVES
+  // Each crossing FIFO is cleared on both sides when either domain resets, so its
+  // pointers never disagree.
+  logic mem_reset_core, core_reset_mem, mem_restart, abort;
+  logic core_fifo_rst, mem_fifo_rst;
+
+  reset_sync u_mem_reset_core (.clk(clk_core), .rst_in(rst_mem), .rst_out(mem_reset_core));
+  reset_sync u_core_reset_mem (.clk(clk_mem), .rst_in(rst_core), .rst_out(core_reset_mem));
+
+  sync_level u_mem_restart (.clk(clk_core), .rst(rst_core), .in(mem_reset_core), .out(mem_restart));
+  sync_level u_abort (.clk(clk_mem), .rst(rst_mem), .in(core_reset_mem), .out(abort));
+
+  assign core_fifo_rst = rst_core || mem_reset_core;
+  assign mem_fifo_rst  = rst_mem || core_reset_mem;
+
+  // CORE TO MEM
+  logic        down_write_valid, down_write_ready, down_read_valid, down_read_ready;
+  down_entry_t down_write_entry, down_read_entry;
+
+  async_fifo #(.WIDTH($bits(down_entry_t)), .DEPTH_LOG2(DOWN_LOG2)) u_down (
+    .write_clk(clk_core),
+    .write_rst(core_fifo_rst),
+    .write_valid(down_write_valid),
+    .write_ready(down_write_ready),
+    .write_data(down_write_entry),
+    .write_used(),
+    .read_clk(clk_mem),
+    .read_rst(mem_fifo_rst),
+    .read_valid(down_read_valid),
+    .read_ready(down_read_ready),
+    .read_data(down_read_entry)
+  );
+
+  // MEM TO CORE
+  logic                up_write_valid, up_read_valid, up_read_ready;
+  up_entry_t           up_write_entry, up_read_entry;
+  logic [UP_LOG2:0]    up_used;
+
+  async_fifo #(.WIDTH($bits(up_entry_t)), .DEPTH_LOG2(UP_LOG2)) u_up (
+    .write_clk(clk_mem),
+    .write_rst(mem_fifo_rst),
+    .write_valid(up_write_valid),
+    .write_ready(),
+    .write_data(up_write_entry),
+    .write_used(up_used),
+    .read_clk(clk_core),
+    .read_rst(core_fifo_rst),
+    .read_valid(up_read_valid),
+    .read_ready(up_read_ready),
+    .read_data(up_read_entry)
+  );
+
+  // STATUS CROSSINGS
+  logic        mem_ready, mem_up, refresh_toggle;
+  logic [31:0] refresh_count, refresh_count_core;
+  logic [15:0] outage_count;
+  logic [31:0] longest_gap;
+  logic [47:0] outage_core;
+  logic        outage_update;
+
+  sync_level u_mem_up (.clk(clk_core), .rst(rst_core), .in(mem_ready), .out(mem_up));
+
+  cdc_value #(.WIDTH(32)) u_refresh_count (
+    .source_clk(clk_mem),
+    .source_rst(rst_mem),
+    .source_value(refresh_count),
+    .dest_clk(clk_core),
+    .dest_rst(rst_core),
+    .dest_value(refresh_count_core),
+    .dest_update()
+  );
+
+  refresh_watch u_watch (
+    .clk(clk_osc),
+    .rst(rst_osc),
+    .refresh_toggle(refresh_toggle),
+    .outage_count(outage_count),
+    .longest_gap(longest_gap)
+  );
+
+  cdc_value #(.WIDTH(48)) u_outage (
+    .source_clk(clk_osc),
+    .source_rst(rst_osc),
+    .source_value({outage_count, longest_gap}),
+    .dest_clk(clk_core),
+    .dest_rst(rst_core),
+    .dest_value(outage_core),
+    .dest_update(outage_update)
+  );
+
+  // OUTAGE HOLD
+  // The first update after a core reset only sets the baseline count. Only a rise
+  // of the count is an outage, because an osc reset alone returns it to zero.
+  logic        baseline_valid, read_hold, outage_ack;
+  logic [15:0] outage_seen, outage_rise;
+
+  assign outage_rise = outage_core[47:32] - outage_seen;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      baseline_valid <= 1'b0;
+      outage_seen    <= '0;
+      refresh_lost   <= 1'b0;
+      read_hold      <= 1'b0;
+    end else begin
+      refresh_lost <= 1'b0;
+      if (outage_update) begin
+        baseline_valid <= 1'b1;
+        outage_seen    <= outage_core[47:32];
+        if (baseline_valid && outage_rise != '0 && !outage_rise[15]) begin
+          refresh_lost <= 1'b1;
+          read_hold    <= 1'b1;
+        end
+      end
+      if (outage_ack) read_hold <= 1'b0;
+    end
+
+  // CORE HALF
+  logic [5:0] queue_used;
+  logic       read_retired, write_retired, error_retired;
+
+  sdram_queue #(.QUEUE_LOG2(5), .BUFFER_LOG2(9)) u_queue (
+    .clk(clk_core),
+    .rst(rst_core),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req(req),
+    .wdata_valid(wdata_valid),
+    .wdata_ready(wdata_ready),
+    .wdata(wdata),
+    .rdata_valid(rdata_valid),
+    .rdata_ready(rdata_ready),
+    .rdata(rdata),
+    .mem_up(mem_up),
+    .mem_restart(mem_restart),
+    .read_hold(read_hold),
+    .poison_queued(outage_ack),
+    .down_valid(down_write_valid),
+    .down_ready(down_write_ready),
+    .down_entry(down_write_entry),
+    .up_valid(up_read_valid),
+    .up_ready(up_read_ready),
+    .up_entry(up_read_entry),
+    .queue_used(queue_used),
+    .read_retired(read_retired),
+    .write_retired(write_retired),
+    .error_retired(error_retired)
+  );
+
+  // MEM HALF
+  sdram_ctrl #(
+    .CAS_LATENCY(CAS_LATENCY),
+    .READ_LATENCY(READ_LATENCY),
+    .UP_DEPTH_LOG2(UP_LOG2)
+  ) u_ctrl (
+    .clk(clk_mem),
+    .rst(rst_mem),
+    .abort(abort),
+    .ready(mem_ready),
+    .refresh_toggle(refresh_toggle),
+    .refresh_count(refresh_count),
+    .down_valid(down_read_valid),
+    .down_ready(down_read_ready),
+    .down_entry(down_read_entry),
+    .up_valid(up_write_valid),
+    .up_entry(up_write_entry),
+    .up_used(up_used),
+    .sdram_cke(sdram_cke),
+    .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n),
+    .sdram_cas_n(sdram_cas_n),
+    .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba),
+    .sdram_a(sdram_a),
+    .sdram_dqm(sdram_dqm),
+    .sdram_dq_out(sdram_dq_out),
+    .sdram_dq_oe(sdram_dq_oe),
+    .sdram_dq_in(sdram_dq_in)
+  );
+
+  // REGISTERS
+  // The top level selects the block, so only the offset within it is decoded.
+  logic [31:0] reads, writes, resets, read_errors;
+  logic        restart_last;
+
+  assign outage_ack = reg_valid && reg_req.write && reg_req.addr[7:0] == REG_CONTROL
+                      && reg_req.wdata[0];
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      reads         <= '0;
+      writes        <= '0;
+      resets        <= '0;
+      read_errors   <= '0;
+      restart_last  <= 1'b0;
+      reg_rsp_valid <= 1'b0;
+      reg_rsp       <= '0;
+    end else begin
+      if (read_retired) reads <= reads + 1'b1;
+      if (write_retired) writes <= writes + 1'b1;
+      if (error_retired) read_errors <= read_errors + 1'b1;
+      restart_last <= mem_restart;
+      if (mem_restart && !restart_last) resets <= resets + 1'b1;
+
+      reg_rsp_valid <= reg_valid;
+      if (reg_valid) begin
+        reg_rsp <= '0;
+        if (reg_req.write) begin
+          reg_rsp.error <= reg_req.addr[7:0] != REG_CONTROL;
+        end else begin
+          case (reg_req.addr[7:0])
+            REG_STATE:       reg_rsp.rdata <= {16'h0, 2'b00, queue_used, 5'b0, read_hold,
+                                               mem_restart, mem_up};
+            REG_CONTROL:     reg_rsp.rdata <= '0;
+            REG_READS:       reg_rsp.rdata <= reads;
+            REG_WRITES:      reg_rsp.rdata <= writes;
+            REG_REFRESHES:   reg_rsp.rdata <= refresh_count_core;
+            REG_OUTAGES:     reg_rsp.rdata <= {16'h0, outage_core[47:32]};
+            REG_LONGEST_GAP: reg_rsp.rdata <= outage_core[31:0];
+            REG_RESETS:      reg_rsp.rdata <= resets;
+            REG_READ_ERRORS: reg_rsp.rdata <= read_errors;
+            default:         reg_rsp.error <= 1'b1;
+          endcase
+        end
+      end
+    end
+
 endmodule

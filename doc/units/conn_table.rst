@@ -1,0 +1,228 @@
+Connection table
+================
+
+``conn_table`` maps a 4-tuple to a connection number for the four receive
+parsers, and keeps the connection constants (``conn_info_t``) that the four
+segment builders read by number. The connection manager in ``tcp_control``
+installs and removes entries. The unit runs on the core clock.
+
+Two RAMs hold the state:
+
+- The slot table has two tables of four-way buckets. Each slot holds a valid
+  bit, a connection number and a 13-bit tag.
+- The record RAM holds one ``conn_info_t`` per connection number. A lookup is
+  confirmed against the tuple stored here, so a slot never needs the tuple.
+
+A stash of four slots in flip-flops takes the rare install that finds both of
+its buckets full.
+
+=============================  ====================  ====================
+Item                           Variant A             Variant B
+=============================  ====================  ====================
+Connections                    1,024                 2,048
+Buckets in each table          256                   512
+Slots, both tables             2,048                 4,096
+Slot table                     512 × 108 bits        1,024 × 108 bits
+Record RAM                     1,024 × 182 bits      2,048 × 182 bits
+DP16KD                         3 + 11 = 14           6 + 21 = 27
+=============================  ====================  ====================
+
+Words
+-----
+
+A table word is one bucket of four 25-bit slots (valid, 11-bit connection
+number, tag) with its SECDED code, 100 + 8 bits. Table 0 sits at word addresses
+below the bucket count and table 1 above.
+
+A record is kept as two SECDED words so that each decode fits in one cycle. The
+key half holds valid, generation and tuple (107 bits, 115 with its code), the
+next-hop half holds remote MAC and MSS (59 bits, 67 with its code). A double
+error in either half loses the record.
+
+Hashes
+------
+
+The tuple enters every hash as its 98 bits in ``tuple_t`` order, port first,
+remote port last.
+
+- The table 0 bucket is the low 8 (A) or 9 (B) bits of the CRC-32 of the tuple
+  (polynomial ``0x04C11DB7``, zero initial value, most significant bit first,
+  no reflection, no final XOR).
+- The table 1 bucket is the low bits of the CRC-32C of the tuple (polynomial
+  ``0x1EDC6F41``, same conventions).
+- The tag is the tuple folded to 13 bits by XOR: tag bit i is the parity of the
+  tuple bits j with j mod 13 = i, bit 0 being the lowest bit of the remote port.
+
+The tag only filters candidates before the confirming read, so it affects the
+rate and never the answer.
+
+Frame schedule
+--------------
+
+Every RAM port serves a fixed user in each cycle of a four-cycle frame, so no
+port is read and written at one address in the same cycle. The maintenance
+engine is the only writer of both RAMs.
+
+=====  ===================  =====================  ====================
+Phase  Table read or write  Record read            Hash unit
+=====  ===================  =====================  ====================
+0      maintenance          lookup, later          lookup
+                            candidates
+1      lookup, table 0      maintenance, and its
+                            writes
+2      lookup, table 1      builders               maintenance
+3      maintenance          lookup, first
+                            candidate
+=====  ===================  =====================  ====================
+
+Lookup
+------
+
+One lookup enters per frame. The parsers are served round robin, and
+``lookup_ready`` is high only in phase 3 for the port that wins.
+
+1. The tuple is hashed and both buckets are read.
+2. Every valid slot and stash entry whose tag matches becomes a candidate, table
+   0 first, then table 1, then the stash.
+3. The record of the first candidate is read. A hit needs a valid record with an
+   equal tuple and no double error, and it answers with the connection number
+   and the generation of the record.
+4. If the candidate fails and others remain, the next one is read in the
+   following phase 0, and the pipeline holds new lookups meanwhile.
+
+=============================================  ===================
+Case                                           Answer after
+=============================================  ===================
+No candidate                                   9 cycles
+First candidate confirmed or last one failed   12 cycles
+Second candidate                               17 cycles
+Every further candidate                        8 cycles more
+=============================================  ===================
+
+Cycles count from the edge that transfers the request to the first cycle with
+``lookup_rsp_valid`` high. Answers come back in request order for each port.
+The answer fields are shared by the four ports and qualified by each port's
+valid.
+
+With all four parsers busy the smoke run took 4.02 cycles a lookup, against the
+15.1 that minimum-size frames at line rate on four ports need. A false tag match
+costs one more frame and comes in about one lookup in 2,000 at full load.
+
+Connection constants
+--------------------
+
+A builder offers ``info_conn`` and gets ``conn_info_t`` back 3 cycles after the
+transfer, corrected for a single error. One builder is taken per frame, in
+phase 1, round robin. A number beyond the variant, a record with a double error
+and a removed connection all read with ``valid`` clear, and then the other
+fields carry no meaning.
+
+Install and remove
+------------------
+
+The connection manager offers a ``table_cmd_t``. The command is taken
+(``cmd_ready``) only when it is complete, and ``cmd_rsp`` follows in the next
+cycle. In the smoke run a command took 26 to 35 cycles from ``cmd_valid`` to
+``cmd_rsp_valid``, more when a recovery cuts in.
+
+An install runs these steps:
+
+1. Read the record of ``conn``. A valid record refuses the install.
+2. Hash ``info.tuple`` and read both buckets.
+3. Put the slot into the bucket with more free ways, table 0 on a tie. With
+   both full, take the first free stash entry. With none free, refuse.
+4. Write the record (``info`` with ``valid`` set) before the slot, so that a
+   lookup never finds a slot whose record is missing.
+
+A remove reads the record, hashes its tuple, clears the slot or stash entry
+that holds ``conn``, then writes the record back with ``valid`` clear and the
+other fields kept.
+
+===============  ======  =========================================================
+Command          ``ok``  Cause
+===============  ======  =========================================================
+TABLE_INSERT     1       installed
+TABLE_INSERT     0       ``conn`` beyond the variant, record already valid, or no
+                         free slot (counted in REFUSED)
+TABLE_REMOVE     1       removed
+TABLE_REMOVE     0       ``conn`` beyond the variant or not installed
+===============  ======  =========================================================
+
+The table does not look for a second copy of a tuple, and the host must not
+install one tuple twice.
+
+Errors
+------
+
+Single errors are corrected on every read. The RAM word is rewritten by the
+maintenance engine, which is the only writer, so no correction races a
+command. A lookup or builder read that sees an error passes the word address to
+the engine, which reads the word again and handles it. One report waits at a
+time for each RAM, and a second is dropped and left to the scrub.
+
+The engine also scrubs both RAMs in the background, one table word and one
+record in turn whenever it is idle. An idle pass over every record takes
+12,288 cycles in variant A and 24,576 in B.
+
+- A single error is corrected, written back and counted once in SINGLE.
+- A double error in a record rewrites the record with ``valid`` clear, reports
+  the connection on ``error_conn``, and then sweeps every bucket and the stash
+  for slots that point to it.
+- A double error in a bucket rewrites the bucket empty, then checks every valid
+  record. A connection that hashes to the lost bucket and sits in neither its
+  other bucket nor the stash had its slot there. It is reported on
+  ``error_conn`` and its record is rewritten with ``valid`` clear.
+
+Both cases count once in DOUBLE and touch no other record. ``error_conn`` is
+fed from a queue of four, and the engine waits while it is full. A sweep takes
+about one frame per bucket or two per record, and commands wait until it ends.
+
+Reset
+-----
+
+After reset the engine writes every table word and record empty, which takes
+4,096 cycles in variant A and 8,192 in B. Meanwhile lookups answer with a miss,
+builder reads return ``valid`` clear and commands wait. Every ready and valid
+is low during the reset itself.
+
+Registers
+---------
+
+The block sits at ``0x5000``. Only the offset is decoded. Every register is read
+only, and a write or an unknown offset answers with ``error``.
+
+======  =======  ======  ===============================================
+Offset  Name     Access  Meaning
+======  =======  ======  ===============================================
+0x00    ENTRIES  R       slots and stash entries in use
+0x04    STASH    R       stash entries in use, 0 to 4
+0x08    REFUSED  R       installs refused for want of a slot
+0x0C    SINGLE   R       single errors corrected and written back
+0x10    DOUBLE   R       double errors, records and buckets
+======  =======  ======  ===============================================
+
+Results
+-------
+
+Out of context (yosys ``synth_ecp5 -nowidelut``, nextpnr static placer, core
+clock constrained at 120 MHz):
+
+=======  =====  ==========  ======  ==========  ==========  ==========
+Variant  LUT4   Flip-flops  DP16KD  Seed 1      Seed 2      Seed 3
+=======  =====  ==========  ======  ==========  ==========  ==========
+A        4,677  2,627       14      127.4 MHz   126.1 MHz   116.8 MHz
+B        4,625  2,638       27      122.4 MHz   119.8 MHz   126.7 MHz
+=======  =====  ==========  ======  ==========  ==========  ==========
+
+The two misses run from the state register of the maintenance engine into the
+enables of its wide registers. The requirements estimate 3,500 LUTs and 14 RAMs
+for variant A. The RAM count matches. The LUTs are about a third over, mostly in
+the two SECDED decoders with their separate error flags, the shared hash unit,
+the candidate muxes and the maintenance engine.
+
+The smoke testbench in the build folder filled every connection with random
+tuples (no refusal in either variant), ran lookups and builder reads from all
+four ports, removed and reinstalled half, injected single and double errors in
+both RAMs, installed 14 tuples aimed at one bucket pair (12 accepted, 4 of them
+in the stash, 2 refused) and forced shared tags to exercise later candidates.
+It is not a committed test.

@@ -1,0 +1,352 @@
+SDRAM channel
+=============
+
+``sdram_channel`` serves one 64 MB SDRAM channel for the two ports bound to it
+(ports ``2 * channel`` and ``2 * channel + 1``). It has three parts on three
+clocks:
+
+- The core half (``sdram_queue``, core clock) takes client requests, buffers
+  write data, owns the command queue and returns read data.
+- The mem half (``sdram_ctrl``, mem clock) runs power-up, refresh and the row
+  engine, and drives the command, address and data outputs to ``sdram_io``.
+- The outage watch (``refresh_watch``, osc clock) times the gaps between
+  refreshes.
+
+The two halves talk through two asynchronous FIFOs. The core half keeps every
+command until the mem half reports it done, so a reset of the mem domain alone
+loses no write. The unit is the same in both variants, and ``VARIANT`` is
+unused.
+
+Memory
+------
+
+We assume two x16 256 Mb SDR parts side by side, sharing address and command,
+with 4 banks of 8,192 rows of 512 columns each. The figures below are taken as
+the worse of the -7E and -6A speed classes of the usual 256 Mb datasheet and
+rounded up to whole 8 ns cycles. All of them are assumed until the board's
+parts are chosen.
+
+=============================  ==========  ======  ==========================
+Figure                         Datasheet   Cycles  Status
+=============================  ==========  ======  ==========================
+CAS latency                    3 at 8 ns   3       assumed
+tRCD, ACTIVE to READ or WRITE  18 ns       3       assumed
+tRP, PRECHARGE to ACTIVE       18 ns       3       assumed
+tRAS, ACTIVE to PRECHARGE      42 ns       6       assumed
+tRC, ACTIVE to ACTIVE          60 ns       8       assumed, met by tRAS + tRP
+tWR, last write to PRECHARGE   15 ns       2       assumed
+tRFC, REFRESH to any command   66 ns       9       assumed
+tMRD, LOAD MODE to command     2 cycles    2       assumed
+Retention, all rows            64 ms               assumed
+=============================  ==========  ======  ==========================
+
+We keep CAS latency 3. Latency 2 would save one cycle per read piece, which the
+rate below does not need, and it would tie the design to the -7E parts.
+
+A 24-bit word address splits into row, bank and column as
+``{row[12:0], bank[1:0], column[8:0]}``. One row of one bank holds 512 words
+(2 kB), and the next 2 kB lie in the next bank, so a 4 kB page of variant A
+covers one row in each of two banks.
+
+The mode register is loaded with ``0x030``: burst length 1, sequential, CAS
+latency 3, programmed write bursts. Every READ and WRITE moves one word, and
+column commands can follow each other in every cycle.
+
+Power-up
+~~~~~~~~
+
+After every mem reset the mem half repeats the whole sequence, because it
+cannot tell a cold start from a lost PLL.
+
+1. Drive COMMAND INHIBIT during reset and NOP afterwards for 200 µs (25,000
+   cycles), with CKE low for the first 100 µs and high from then on.
+2. PRECHARGE ALL, then wait tRP.
+3. Eight AUTO REFRESH commands, tRFC apart.
+4. LOAD MODE REGISTER, then wait tMRD.
+
+The mem half reports itself ready after step 4, and only then does the core
+half send it commands.
+
+Clients
+-------
+
+Each client has a request channel, a write-data channel and a read-data
+channel, all in the core domain.
+
+==================  =========  ============================================
+Port                Direction  Meaning
+==================  =========  ============================================
+``req_valid``       in         request (``mem_req_t``) offered
+``req_ready``       out        request taken
+``wdata_valid``     in         one write-data word offered
+``wdata_ready``     out        word taken
+``rdata_valid``     out        one read-data word (``mem_rdata_t``)
+``rdata_ready``     in         word taken
+``refresh_lost``    out        one-cycle pulse, stored data decayed
+==================  =========  ============================================
+
+The rules are these:
+
+- A request carries 1 to 512 words. It may cross SDRAM rows, and the mem half
+  splits it at every row edge.
+- ``first_be`` applies to the first word and ``last_be`` to the last, with bit 3
+  for byte 0 (``data[31:24]``). A one-word request writes the bytes enabled in
+  both. Reads ignore the byte enables and return whole words.
+- ``wdata_ready`` rises only after the write request has been taken, so a client
+  must offer the request before or together with its first data word. The
+  next request of a client is taken only after the last data word of its write.
+- A read returns exactly ``words`` words in order, with ``last`` on the final
+  one. ``error`` set on any word means the data is invalid. The client then
+  discards the read and posts it again once its pages allow.
+- The core half accepts requests while the mem domain is in reset. They wait in
+  the queue.
+
+Order
+~~~~~
+
+Commands of both clients enter one queue and are carried out strictly in queue
+order. A read enters at its request transfer and a write at the transfer of its
+last data word, and the two clients are taken round robin when both enter in
+one cycle. A read therefore sees every write that entered before it, from either
+client. We keep strict order because it meets the rate, and bank scheduling
+would only add reordering rules.
+
+Queue and buffers
+~~~~~~~~~~~~~~~~~
+
+==============================  =================================================
+Item                            Size
+==============================  =================================================
+Command queue                   32 commands, LUT RAM
+Write buffer, each client       512 entries of 64 bits (1,024 words), 2 DP16KD
+Core to mem FIFO                16 entries of 65 bits, LUT RAM
+Mem to core FIFO                16 entries of 68 bits, LUT RAM
+==============================  =================================================
+
+A write is queued only when all its data sits in the client's write buffer, and
+its buffer entries are freed only when the write is done. In the mem half a
+two-entry skid sits between the crossing FIFO and the row engine. The core half sends a
+header entry, then the write data two words an entry, so the crossing carries
+5.76 Gb/s and the mem half never waits on a client. Read data comes back packed
+two words an entry in the same way, together with one entry per finished write.
+
+Rate
+----
+
+A write piece of n words takes n + 7 cycles from ACTIVE to the next ACTIVE
+(tRCD, n writes, tWR, PRECHARGE, tRP). A read piece takes n + 6, because
+PRECHARGE may follow the last READ at once. A refresh costs tRFC, 9 cycles in
+every 488 (1.8%).
+
+A 1,460-byte transfer spans at most 366 words. In variant A it has at most two
+pieces (one row edge), in variant B at most three (two 1 kB page edges).
+
+=======  =====  ===========================  ===========
+Variant  Kind   Cycles for 366 words         Efficiency
+=======  =====  ===========================  ===========
+A        write  366 + 2 × 7 = 380            94.5%
+A        read   366 + 2 × 6 = 378            95.0%
+B        write  366 + 3 × 7 = 387            92.8%
+B        read   366 + 3 × 6 = 384            93.6%
+=======  =====  ===========================  ===========
+
+The efficiency includes refresh. Reads are also limited by the core half, which
+hands out one word per core cycle (2.88 Gb/s), and the mem half holds its READs
+when the return FIFO has fewer than ``READ_LATENCY`` + 5 free entries. That
+reserve covers every word already asked for, so the mem half never pushes into
+a full FIFO and does not look at its ready.
+
+At the specification's load of 1.9 Gb/s per channel, at most a fifth of it
+retransmit reads, the channel is busy 1.52 / (4.0 × 0.928) + 0.38 / 2.88 = 54%
+of the time in variant B, against the 70% allowed.
+
+A smoke run in Verilator (both clients back to back, 1,460-byte segments laid
+end to end and cut at 4 kB, variant A) gave these figures:
+
+======================  ===================  ==========================
+Traffic                 Payload              Column commands per cycle
+======================  ===================  ==========================
+Writes only             3.82 Gb/s            94.7%
+One read in five        3.47 Gb/s            87.2%
+Reads only              2.83 Gb/s            70.7%
+======================  ===================  ==========================
+
+In the run with reads each client waited for its read before posting the next
+command, so these are lower bounds.
+
+Refresh
+-------
+
+We refresh all 8,192 rows every 32 ms, one AUTO REFRESH every 488 cycles
+(3.904 µs), twice the rate the 64 ms retention needs. The spare half of the
+retention time is what lets the channel ride out a short loss of its clock
+(see Refresh outage).
+
+Refresh waits for the row engine to close its row. If a second refresh falls
+due while a row is still open, for example because a client holds its read
+data, the engine closes the row at once, refreshes and opens it again, so a
+refresh is never more than one interval late. Up to seven owed refreshes are
+counted and paid back.
+
+Resets
+------
+
+Each crossing FIFO is cleared on both sides when either domain resets, so its
+pointers always agree.
+
+Mem domain alone
+~~~~~~~~~~~~~~~~
+
+- The core half rewinds its issue pointer to the oldest unfinished command and
+  waits for the mem half to finish power-up.
+- Every write not yet reported done is sent again with its data from the write
+  buffer. Writing the same bytes twice is harmless.
+- Every read already sent to the mem half is caught by the reset. The core half
+  completes it with its remaining words, each with ``error`` set, ``last`` on
+  the final one. Words handed out before the reset stay as they were.
+- Reads still in the queue are carried out normally after the restart.
+- Refresh stops for the reset and the 200 µs power-up.
+
+Core domain alone
+~~~~~~~~~~~~~~~~~
+
+The queue and the write buffers are cleared. The mem half drops its current
+command, closes its row and goes on refreshing, so stored data survives. Every
+client port holds its ready and valid low during the reset.
+
+Osc domain alone
+~~~~~~~~~~~~~~~~
+
+The outage watch restarts and arms again at the next refresh. OUTAGES and
+LONGEST_GAP restart from zero, and the core half takes only a rise of the count
+as an outage, so an osc reset never raises ``refresh_lost``. A refresh stop that
+begins before the watch has armed again is not timed.
+
+Refresh outage
+--------------
+
+The retention limit applies to every row. With a 32 ms refresh period the row
+refreshed longest ago is at most 32 ms old when refresh stops, and every row
+waits one full period after refresh resumes. A stop of T is therefore safe
+while 32 ms + T stays under 64 ms.
+
+We take an outage limit of 28 ms, a margin of 4 ms for a refresh postponed by
+one interval, the 200 µs power-up, the crossing into the core domain and the
+oscillator tolerance. With the normal 64 ms period no stop at all would be safe,
+which is why the refresh rate is doubled.
+
+- The watch counts osc cycles (25 MHz) since the last refresh. It arms at the
+  first refresh after the osc reset, because nothing is stored before it.
+- When the count reaches 700,000 (28 ms) the watch counts an outage, and the
+  core half pulses ``refresh_lost`` once, while the stop may still last.
+- From that pulse the core half issues no read until the outage is
+  acknowledged. Writes ahead of the first held read go on, and later commands
+  wait behind it because the queue keeps its order.
+- The acknowledge is a register write of 1 to bit 0 of CONTROL. Every read in
+  the queue at that moment then completes with ``error`` words and without an
+  SDRAM access, so no byte stored before the outage is ever returned as valid.
+  Reads queued after the acknowledge are carried out normally.
+
+``tcp_control`` closes every connection with stored bytes on the channel when
+it sees ``refresh_lost``. The acknowledge must follow those closes. Since the
+port list gives ``tcp_control`` no way to acknowledge, the write comes from the
+host over the register bus. This is listed as an open interface point.
+
+Clock crossings
+---------------
+
+==============================  ===========  =====================  ===========================
+Signal                          Direction    Kind                   Cells
+==============================  ===========  =====================  ===========================
+Commands, write data (65 bits)  core to mem  FIFO, Gray pointers    ``async_fifo``
+Read data, completions (68)     mem to core  FIFO, Gray pointers    ``async_fifo``
+Mem half ready                  mem to core  level                  ``sync_level``
+Mem reset                       mem to core  reset, then level      ``reset_sync``, ``sync_level``
+Core reset                      core to mem  reset, then level      ``reset_sync``, ``sync_level``
+Refresh toggle                  mem to osc   level                  ``sync_level``
+Outage count, longest gap (48)  osc to core  held value             ``cdc_value``
+Refresh count (32)              mem to core  held value             ``cdc_value``
+==============================  ===========  =====================  ===========================
+
+The refresh toggle flips at most once every 9 mem cycles (72 ns), longer than
+an osc cycle, and is left out of reset so that a mem reset never looks like a
+refresh. In the out-of-context run (seed 1) the routed crossings into the first
+synchronizer flops and the FIFO words took at most 2.51 ns. The longest, 5.13 ns,
+is a held value of ``cdc_value``, which is stable for at least two destination
+cycles before it is taken.
+
+Registers
+---------
+
+The block sits at ``0x3000 + 0x100 * channel``. Only the offset is decoded, so
+the top level selects the block. Counters are 32 bits and wrap. Any other
+offset, and a write to any offset but CONTROL, answers with ``error``.
+
+======  ===========  ======  ===================================================
+Offset  Name         Access  Meaning
+======  ===========  ======  ===================================================
+0x00    STATE        R       bit 0 mem half ready, bit 1 mem domain in reset,
+                             bit 2 reads held after an outage, bits 13:8
+                             commands in the queue
+0x04    CONTROL      W       write 1 to bit 0 to acknowledge an outage
+0x08    READS        R       reads completed without error, since core reset
+0x0C    WRITES       R       writes completed, since core reset
+0x10    REFRESHES    R       refreshes issued, since mem reset
+0x14    OUTAGES      R       outages past 28 ms, since osc reset
+0x18    LONGEST_GAP  R       longest time without refresh in osc cycles (40 ns),
+                             since osc reset
+0x1C    RESETS       R       mem resets seen, since core reset
+0x20    READ_ERRORS  R       reads completed with ``error``, since core reset
+======  ===========  ======  ===================================================
+
+SDRAM side
+----------
+
+All outputs come from flops in the mem domain. ``sdram_io`` adds one output
+register in the I/O cells and captures DQ with a fixed delay.
+
+==================  ===================================================
+Output              Meaning
+==================  ===================================================
+``sdram_cke``       clock enable
+``sdram_cs_n`` ...  command (CS, RAS, CAS, WE), NOP between commands
+``sdram_ba``        bank
+``sdram_a``         row on ACTIVE, column on READ and WRITE, A10 set
+                    only for PRECHARGE ALL, mode word on LOAD MODE
+``sdram_dqm``       byte masks, ``sdram_dqm[i]`` masks ``dq[8i+7:8i]``,
+                    low except on masked write bytes
+``sdram_dq_out``    write data, in the same cycle as its WRITE
+``sdram_dq_oe``     high exactly in WRITE cycles
+==================  ===================================================
+
+The parameter ``READ_LATENCY`` counts the cycles from the cycle in which a READ
+appears on these outputs to the cycle in which its word appears on
+``sdram_dq_in``. It defaults to CAS latency + 2 = 5: one cycle for the output
+register of ``sdram_io`` and one for its input capture. A different wrapper
+delay is set here and nowhere else.
+
+Timing and resources
+--------------------
+
+Out of context (yosys ``synth_ecp5 -nowidelut``, nextpnr static placer), one
+channel. Both variants give the same netlist.
+
+================  ==========  ==========  ==========  ==========
+Item              Target      Seed 1      Seed 2      Seed 3
+================  ==========  ==========  ==========  ==========
+mem clock         167 MHz     180.6 MHz   168.1 MHz   177.6 MHz
+core clock        120 MHz     129.0 MHz   122.1 MHz   127.8 MHz
+osc clock         33 MHz      175.3 MHz   221.0 MHz   199.5 MHz
+================  ==========  ==========  ==========  ==========
+
+================  =========================================================
+Resource          Figure
+================  =========================================================
+LUT4              2,362, of them 124 in LUT RAM
+Flip-flops        1,796
+DP16KD            4, the two write buffers
+================  =========================================================
+
+The requirements' estimate is 1,800 LUTs per channel. We are about 550 over,
+mostly in the two 64-bit crossing FIFOs in LUT RAM, the skid in front of the
+row engine and the 32-bit status counters.

@@ -1,0 +1,720 @@
+// Maintenance engine of the connection table: clearing, commands, scrub and recovery.
+module conn_maint
+  import toe_pkg::*;
+  import conntab_pkg::*;
+#(
+  parameter int CONNS = 1024,
+  parameter int BUCKET_BITS = 8
+) (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic [1:0] phase,
+  output logic       running,
+
+  // CONNECTION MANAGER
+  input  logic       cmd_valid,
+  output logic       cmd_ready,
+  input  table_cmd_t cmd,
+  output logic       cmd_rsp_valid,
+  output table_rsp_t cmd_rsp,
+
+  // HASH UNIT, computed in phase 2, held in phase 3
+  output tuple_t                 hash_tuple,
+  input  logic [BUCKET_BITS-1:0] hash_h0,
+  input  logic [BUCKET_BITS-1:0] hash_h1,
+  input  logic [TAG_W-1:0]       hash_tag,
+
+  // TABLE ACCESS, phases 3 and 0, results three cycles after a read
+  output logic                 table_read,
+  output logic                 table_write,
+  output logic [BUCKET_BITS:0] table_addr,
+  output bucket_t              table_wdata,
+  input  bucket_t              table_result,
+  input  logic                 table_single,
+  input  logic                 table_double,
+
+  // RECORD ACCESS, phase 1, results three cycles after a read
+  output logic              info_read,
+  output logic              info_write,
+  output logic [CONN_W-1:0] info_addr,
+  output conn_info_t        info_wdata,
+  input  conn_info_t        info_result,
+  input  logic              info_single,
+  input  logic              info_double,
+
+  // WORDS TO CHECK AGAIN
+  input  logic                 suspect_table_valid,
+  input  logic [BUCKET_BITS:0] suspect_table_addr,
+  output logic                 suspect_table_take,
+  input  logic                 suspect_info_valid,
+  input  logic [CONN_W-1:0]    suspect_info_conn,
+  output logic                 suspect_info_take,
+  output logic                 post_table,  // one cycle, the word or record in post_addr
+  output logic                 post_info,
+  output logic [CONN_W-1:0]    post_addr,
+
+  // DOUBLE ERRORS
+  output logic              error_push,
+  output logic [CONN_W-1:0] error_push_conn,
+  input  logic              error_room,
+
+  output stash_t [STASH-1:0] stash,
+
+  // COUNTERS
+  output logic [15:0] entries,
+  output logic [31:0] refused,
+  output logic [31:0] single_count,
+  output logic [31:0] double_count
+);
+
+  localparam int TABLE_WORDS = 2 << BUCKET_BITS;
+  localparam int SWEEP_W     = CONN_W + 1;
+
+  typedef enum logic [5:0] {
+    ST_INIT,
+    ST_IDLE,
+    ST_CMD_INFO_READ,
+    ST_CMD_INFO_WAIT,
+    ST_CMD_HASH,
+    ST_CMD_T0_READ,
+    ST_CMD_T0_ISSUE,
+    ST_CMD_T1_READ,
+    ST_CMD_WAIT,
+    ST_CMD_CHOOSE,
+    ST_CMD_DECIDE,
+    ST_CMD_WRITE_INFO,
+    ST_CMD_WRITE_TABLE,
+    ST_CMD_RESPOND,
+    ST_SCRUB_TABLE_READ,
+    ST_SCRUB_TABLE_WAIT,
+    ST_SCRUB_TABLE_WRITE,
+    ST_SCRUB_INFO_READ,
+    ST_SCRUB_INFO_WAIT,
+    ST_SCRUB_INFO_WRITE,
+    ST_INFO_LOST_CLEAR,
+    ST_INFO_LOST_POST,
+    ST_INFO_LOST_READ,
+    ST_INFO_LOST_WAIT,
+    ST_INFO_LOST_TEST,
+    ST_INFO_LOST_WRITE,
+    ST_INFO_LOST_STASH,
+    ST_TABLE_LOST_CLEAR,
+    ST_TABLE_LOST_READ,
+    ST_TABLE_LOST_WAIT,
+    ST_TABLE_LOST_HASH,
+    ST_TABLE_LOST_CHECK,
+    ST_TABLE_LOST_ASK,
+    ST_TABLE_LOST_OTHER,
+    ST_TABLE_LOST_TEST,
+    ST_TABLE_LOST_POST,
+    ST_TABLE_LOST_CLOSE
+  } state_e;
+
+  state_e state, after_info, after_table, record_next;
+
+  logic                 table_slot, info_slot;
+  logic [1:0]           wait_count;
+  logic [SWEEP_W-1:0]   init_table, init_info, sweep;
+  logic                 scrub_side;
+  logic [BUCKET_BITS:0] scrub_table, target_word, word_addr;
+  logic [CONN_W-1:0]    scrub_info, target_conn;
+  logic [BUCKET_BITS-1:0] held_h0, held_h1;
+  logic [TAG_W-1:0]     held_tag;
+  tuple_t               held_tuple;
+  conn_info_t           record;
+  bucket_t              bucket0, bucket1, write_bucket;
+  logic                 double0, double1, single0, single1;
+  logic                 any_free, pick_one, holds0, holds1;
+  logic [STASH-1:0]     stash_hit;
+  logic                 info_pending;
+  logic                 cmd_ok, to_stash, insert, in_range, last_word, last_record;
+
+  assign table_slot = phase == 2'd3 || phase == 2'd0;
+  assign info_slot  = phase == 2'd1;
+  assign insert     = cmd.op == TABLE_INSERT;
+  assign in_range   = 32'(cmd.conn) < CONNS;
+  assign hash_tuple = held_tuple;
+  assign last_word   = 32'(sweep) == TABLE_WORDS - 1;
+  assign last_record = 32'(sweep) == CONNS - 1;
+  assign record_next = last_record ? ST_IDLE : ST_TABLE_LOST_READ;
+
+  // BUCKET HELPERS
+  function automatic logic [2:0] free_ways(input bucket_t bucket);
+    free_ways = '0;
+    for (int w = 0; w < WAYS; w++) if (!bucket[w].valid) free_ways = free_ways + 1'b1;
+  endfunction
+
+  function automatic bucket_t with_slot(input bucket_t bucket, input slot_t slot);
+    logic placed;
+    with_slot = bucket;
+    placed = 1'b0;
+    for (int w = 0; w < WAYS; w++)
+      if (!placed && !bucket[w].valid) begin
+        with_slot[w] = slot;
+        placed = 1'b1;
+      end
+  endfunction
+
+  function automatic logic holds(input bucket_t bucket, input logic [CONN_W-1:0] conn);
+    holds = 1'b0;
+    for (int w = 0; w < WAYS; w++) if (bucket[w].valid && bucket[w].conn == conn) holds = 1'b1;
+  endfunction
+
+  function automatic bucket_t without(input bucket_t bucket, input logic [CONN_W-1:0] conn);
+    without = bucket;
+    for (int w = 0; w < WAYS; w++) if (bucket[w].valid && bucket[w].conn == conn) without[w] = '0;
+  endfunction
+
+  function automatic logic [STASH-1:0] stash_holds(input stash_t [STASH-1:0] entries_in,
+                                                   input logic [CONN_W-1:0] conn);
+    for (int e = 0; e < STASH; e++) stash_holds[e] = entries_in[e].valid && entries_in[e].conn == conn;
+  endfunction
+
+  logic [STASH-1:0] stash_free, stash_first_free;
+  always_comb begin
+    for (int e = 0; e < STASH; e++) stash_free[e] = !stash[e].valid;
+    stash_first_free = stash_free & ~(stash_free - 1'b1);
+  end
+
+  // RAM ACCESS
+  // The record address and the encoded record pass through registers, so a record
+  // access goes out only once the state, and with it the address and data, has
+  // held for a cycle.
+  logic              info_read_next, info_write_next, state_held;
+  logic [CONN_W-1:0] info_addr_next;
+  state_e            state_last;
+
+  assign info_read  = info_read_next && state_held;
+  assign info_write = info_write_next && state_held;
+  assign state_held = state == state_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state_last <= ST_INIT;
+      info_addr  <= '0;
+    end else begin
+      state_last <= state;
+      info_addr  <= info_addr_next;
+    end
+
+  always_comb begin
+    table_read      = 1'b0;
+    table_write     = 1'b0;
+    table_addr      = word_addr;
+    table_wdata     = write_bucket;
+    info_read_next  = 1'b0;
+    info_write_next = 1'b0;
+    info_addr_next  = target_conn;
+    info_wdata      = record;
+
+    case (state)
+      ST_INIT: begin
+        table_write     = table_slot && init_table != SWEEP_W'(TABLE_WORDS);
+        info_write_next = info_slot && init_info != SWEEP_W'(CONNS);
+        info_addr_next  = init_info[CONN_W-1:0];
+      end
+
+      ST_CMD_INFO_READ: begin
+        info_read_next = info_slot;
+        info_addr_next = cmd.conn;
+      end
+
+      ST_CMD_T0_ISSUE: table_read = phase == 2'd0;
+
+      ST_CMD_T1_READ: table_read = phase == 2'd3;
+
+      ST_CMD_WRITE_INFO: begin
+        info_write_next = info_slot;
+        info_addr_next = cmd.conn;
+      end
+
+      ST_CMD_WRITE_TABLE, ST_SCRUB_TABLE_WRITE, ST_INFO_LOST_WRITE, ST_TABLE_LOST_CLEAR:
+        table_write = table_slot;
+
+      ST_SCRUB_TABLE_READ: table_read = table_slot;
+
+      ST_SCRUB_INFO_READ: info_read_next = info_slot;
+
+      ST_SCRUB_INFO_WRITE, ST_INFO_LOST_CLEAR: info_write_next = info_slot;
+
+      ST_INFO_LOST_READ: table_read = table_slot;
+
+      ST_TABLE_LOST_READ: begin
+        info_read_next = info_slot;
+        info_addr_next = sweep[CONN_W-1:0];
+      end
+
+      ST_TABLE_LOST_ASK: table_read = phase == 2'd0;
+
+      ST_TABLE_LOST_CLOSE: begin
+        info_write_next = info_slot;
+        info_addr_next = sweep[CONN_W-1:0];
+      end
+
+      default: ;
+    endcase
+  end
+
+  // SEQUENCE
+  logic result_due;
+  assign result_due = wait_count == 2'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state         <= ST_INIT;
+      after_info    <= ST_IDLE;
+      after_table   <= ST_IDLE;
+      running       <= 1'b0;
+      wait_count    <= '0;
+      init_table    <= '0;
+      init_info     <= '0;
+      sweep         <= '0;
+      scrub_side    <= 1'b0;
+      scrub_table   <= '0;
+      scrub_info    <= '0;
+      target_word   <= '0;
+      target_conn   <= '0;
+      word_addr     <= '0;
+      write_bucket  <= '0;
+      held_h0       <= '0;
+      held_h1       <= '0;
+      held_tag      <= '0;
+      held_tuple    <= '0;
+      record        <= '0;
+      bucket0       <= '0;
+      bucket1       <= '0;
+      double0       <= 1'b0;
+      double1       <= 1'b0;
+      single0       <= 1'b0;
+      single1       <= 1'b0;
+      cmd_ok        <= 1'b0;
+      info_pending  <= 1'b0;
+      any_free      <= 1'b0;
+      pick_one      <= 1'b0;
+      holds0        <= 1'b0;
+      holds1        <= 1'b0;
+      stash_hit     <= '0;
+      to_stash      <= 1'b0;
+      post_table    <= 1'b0;
+      post_info     <= 1'b0;
+      post_addr     <= '0;
+      cmd_rsp_valid <= 1'b0;
+      cmd_rsp       <= '0;
+      stash         <= '0;
+      entries       <= '0;
+      refused       <= '0;
+      single_count  <= '0;
+      double_count  <= '0;
+    end else begin
+      cmd_rsp_valid <= 1'b0;
+      post_table    <= 1'b0;
+      post_info     <= 1'b0;
+
+      // Every record read comes back in phase 0 and is kept, corrected
+      if (info_read) info_pending <= 1'b1;
+      if (phase == 2'd0 && info_pending) begin
+        info_pending <= 1'b0;
+        record       <= info_result;
+      end
+
+      if (wait_count != '0) wait_count <= wait_count - 1'b1;
+
+      case (state)
+        // CLEAR BOTH RAMS
+        ST_INIT: begin
+          if (table_write) begin
+            init_table <= init_table + 1'b1;
+            word_addr  <= init_table[BUCKET_BITS:0] + 1'b1;
+          end
+          if (info_write) init_info <= init_info + 1'b1;
+          if (init_table == SWEEP_W'(TABLE_WORDS) && init_info == SWEEP_W'(CONNS)) begin
+            running <= 1'b1;
+            state   <= ST_IDLE;
+          end
+        end
+
+        // CHOOSE WORK
+        ST_IDLE:
+          if (suspect_info_valid) begin
+            target_conn <= suspect_info_conn;
+            state       <= ST_SCRUB_INFO_READ;
+          end else if (suspect_table_valid) begin
+            target_word <= suspect_table_addr;
+            word_addr   <= suspect_table_addr;
+            state       <= ST_SCRUB_TABLE_READ;
+          end else if (cmd_valid) begin
+            state  <= in_range ? ST_CMD_INFO_READ : ST_CMD_RESPOND;
+            cmd_ok <= 1'b0;
+          end else if (scrub_side) begin
+            target_conn <= scrub_info;
+            scrub_info  <= (32'(scrub_info) == CONNS - 1) ? '0 : scrub_info + 1'b1;
+            scrub_side  <= 1'b0;
+            state       <= ST_SCRUB_INFO_READ;
+          end else begin
+            target_word <= scrub_table;
+            word_addr   <= scrub_table;
+            scrub_table <= scrub_table + 1'b1;
+            scrub_side  <= 1'b1;
+            state       <= ST_SCRUB_TABLE_READ;
+          end
+
+        // INSERT AND REMOVE
+        // A command is taken only when it completes, so a recovery that cuts in
+        // leaves it at the input to be run again from the start.
+        ST_CMD_INFO_READ:
+          if (info_read) begin
+            wait_count <= 2'd3;
+            state      <= ST_CMD_INFO_WAIT;
+          end
+
+        ST_CMD_INFO_WAIT:
+          if (result_due) begin
+            if (info_single) begin
+              post_info <= 1'b1;
+              post_addr <= cmd.conn;
+            end
+            if (info_double) begin
+              double_count <= double_count + 1'b1;
+              target_conn  <= cmd.conn;
+              record.valid <= 1'b0;
+              state        <= ST_INFO_LOST_CLEAR;
+            end else if (insert ? info_result.valid : !info_result.valid) begin
+              state <= ST_CMD_RESPOND;
+            end else begin
+              held_tuple <= insert ? cmd.info.tuple : info_result.tuple;
+              state      <= ST_CMD_HASH;
+            end
+          end
+
+        ST_CMD_HASH:
+          if (phase == 2'd2) state <= ST_CMD_T0_READ;
+
+        // Buckets are read from the address register, in phase 0 and then 3
+        ST_CMD_T0_READ: begin
+          held_h0   <= hash_h0;
+          held_h1   <= hash_h1;
+          held_tag  <= hash_tag;
+          word_addr <= {1'b0, hash_h0};
+          state     <= ST_CMD_T0_ISSUE;
+        end
+
+        ST_CMD_T0_ISSUE:
+          if (table_read) begin
+            word_addr <= {1'b1, held_h1};
+            state     <= ST_CMD_T1_READ;
+          end
+
+        ST_CMD_T1_READ:
+          if (table_read) begin
+            bucket0    <= table_result;
+            single0    <= table_single;
+            double0    <= table_double;
+            wait_count <= 2'd3;
+            state      <= ST_CMD_WAIT;
+          end
+
+        ST_CMD_WAIT:
+          if (result_due) begin
+            bucket1 <= table_result;
+            single1 <= table_single;
+            double1 <= table_double;
+            state   <= ST_CMD_CHOOSE;
+          end
+
+        // The bucket tests get a cycle of their own
+        ST_CMD_CHOOSE: begin
+          any_free  <= free_ways(bucket0) != '0 || free_ways(bucket1) != '0;
+          pick_one  <= free_ways(bucket1) > free_ways(bucket0);
+          holds0    <= holds(bucket0, cmd.conn);
+          holds1    <= holds(bucket1, cmd.conn);
+          stash_hit <= stash_holds(stash, cmd.conn);
+          state     <= ST_CMD_DECIDE;
+        end
+
+        ST_CMD_DECIDE: begin
+          state    <= ST_CMD_RESPOND;
+          to_stash <= 1'b0;
+
+          // A bucket with a single error is corrected by the write below or
+          // left to the scrub.
+          if (single0 && !(double0 || double1)) begin
+            post_table <= 1'b1;
+            post_addr  <= CONN_W'({1'b0, held_h0});
+          end else if (single1 && !(double0 || double1)) begin
+            post_table <= 1'b1;
+            post_addr  <= CONN_W'({1'b1, held_h1});
+          end
+
+          if (double0 || double1) begin
+            double_count <= double_count + 1'b1;
+            target_word  <= double0 ? {1'b0, held_h0} : {1'b1, held_h1};
+            word_addr    <= double0 ? {1'b0, held_h0} : {1'b1, held_h1};
+            write_bucket <= '0;
+            state        <= ST_TABLE_LOST_CLEAR;
+          end else if (insert) begin
+            // The less full bucket takes the slot, the first table on a tie
+            if (any_free) begin
+              if (pick_one) begin
+                word_addr    <= {1'b1, held_h1};
+                write_bucket <= with_slot(bucket1, '{valid: 1'b1, conn: cmd.conn, tag: held_tag});
+              end else begin
+                word_addr    <= {1'b0, held_h0};
+                write_bucket <= with_slot(bucket0, '{valid: 1'b1, conn: cmd.conn, tag: held_tag});
+              end
+              cmd_ok       <= 1'b1;
+              record       <= cmd.info;
+              record.valid <= 1'b1;
+              entries      <= entries + 1'b1;
+              after_info   <= ST_CMD_WRITE_TABLE;
+              after_table  <= ST_CMD_RESPOND;
+              state        <= ST_CMD_WRITE_INFO;
+            end else if (stash_free != '0) begin
+              cmd_ok       <= 1'b1;
+              record       <= cmd.info;
+              record.valid <= 1'b1;
+              to_stash     <= 1'b1;
+              entries      <= entries + 1'b1;
+              after_info   <= ST_CMD_RESPOND;
+              state        <= ST_CMD_WRITE_INFO;
+            end else begin
+              refused <= refused + 1'b1;
+            end
+          end else begin
+            cmd_ok       <= 1'b1;
+            record.valid <= 1'b0;
+            after_info   <= ST_CMD_RESPOND;
+            state        <= ST_CMD_WRITE_INFO;
+            if (holds0 || holds1) begin
+              word_addr    <= holds0 ? {1'b0, held_h0} : {1'b1, held_h1};
+              write_bucket <= holds0 ? without(bucket0, cmd.conn) : without(bucket1, cmd.conn);
+              after_table  <= ST_CMD_WRITE_INFO;
+              state        <= ST_CMD_WRITE_TABLE;
+            end
+            if (holds0 || holds1 || stash_hit != '0) entries <= entries - 1'b1;
+            for (int e = 0; e < STASH; e++)
+              if (stash_hit[e]) stash[e] <= '0;
+          end
+        end
+
+        ST_CMD_WRITE_INFO:
+          if (info_write) begin
+            // The record is written ahead of its slot, so a lookup never finds a
+            // slot whose record is not yet there.
+            if (to_stash)
+              for (int e = 0; e < STASH; e++)
+                if (stash_first_free[e]) stash[e] <= '{valid: 1'b1, conn: cmd.conn, tag: held_tag};
+            state <= after_info;
+          end
+
+        ST_CMD_WRITE_TABLE:
+          if (table_write) state <= after_table;
+
+        ST_CMD_RESPOND: begin
+          cmd_rsp_valid <= 1'b1;
+          cmd_rsp       <= '{ok: cmd_ok, conn: cmd.conn};
+          state         <= ST_IDLE;
+        end
+
+        // SCRUB
+        ST_SCRUB_TABLE_READ:
+          if (table_read) begin
+            wait_count <= 2'd3;
+            state      <= ST_SCRUB_TABLE_WAIT;
+          end
+
+        ST_SCRUB_TABLE_WAIT:
+          if (result_due) begin
+            state <= ST_IDLE;
+            if (table_double) begin
+              double_count <= double_count + 1'b1;
+              word_addr    <= target_word;
+              write_bucket <= '0;
+              state        <= ST_TABLE_LOST_CLEAR;
+            end else if (table_single) begin
+              single_count <= single_count + 1'b1;
+              word_addr    <= target_word;
+              write_bucket <= table_result;
+              after_table  <= ST_IDLE;
+              state        <= ST_SCRUB_TABLE_WRITE;
+            end
+          end
+
+        ST_SCRUB_TABLE_WRITE:
+          if (table_write) state <= ST_IDLE;
+
+        ST_SCRUB_INFO_READ:
+          if (info_read) begin
+            wait_count <= 2'd3;
+            state      <= ST_SCRUB_INFO_WAIT;
+          end
+
+        ST_SCRUB_INFO_WAIT:
+          if (result_due) begin
+            state <= ST_IDLE;
+            if (info_double) begin
+              double_count <= double_count + 1'b1;
+              record.valid <= 1'b0;
+              state        <= ST_INFO_LOST_CLEAR;
+            end else if (info_single) begin
+              single_count <= single_count + 1'b1;
+              state        <= ST_SCRUB_INFO_WRITE;
+            end
+          end
+
+        ST_SCRUB_INFO_WRITE:
+          if (info_write) state <= ST_IDLE;
+
+        // LOST RECORD
+        // The record is cleared and the connection closed, then every bucket and
+        // the stash give up the slots that point to it.
+        ST_INFO_LOST_CLEAR:
+          if (info_write) state <= ST_INFO_LOST_POST;
+
+        ST_INFO_LOST_POST:
+          if (error_room) begin
+            sweep     <= '0;
+            word_addr <= '0;
+            state     <= ST_INFO_LOST_READ;
+          end
+
+        ST_INFO_LOST_READ:
+          if (table_read) begin
+            wait_count <= 2'd3;
+            state      <= ST_INFO_LOST_WAIT;
+          end
+
+        // Bucket words of the sweeps are kept and tested a cycle later
+        ST_INFO_LOST_WAIT:
+          if (result_due) begin
+            bucket0 <= table_result;
+            single0 <= table_single;
+            double0 <= table_double;
+            state   <= ST_INFO_LOST_TEST;
+          end
+
+        ST_INFO_LOST_TEST: begin
+          write_bucket <= without(bucket0, target_conn);
+          if (!double0 && holds(bucket0, target_conn)) entries <= entries - 1'b1;
+          if (!double0 && single0) single_count <= single_count + 1'b1;
+          if (double0) begin
+            post_table <= 1'b1;
+            post_addr  <= CONN_W'(sweep[BUCKET_BITS:0]);
+          end
+          if (!double0 && (holds(bucket0, target_conn) || single0))
+            state <= ST_INFO_LOST_WRITE;
+          else if (last_word)
+            state <= ST_INFO_LOST_STASH;
+          else begin
+            sweep     <= sweep + 1'b1;
+            word_addr <= sweep[BUCKET_BITS:0] + 1'b1;
+            state     <= ST_INFO_LOST_READ;
+          end
+        end
+
+        ST_INFO_LOST_WRITE:
+          if (table_write) begin
+            if (last_word) begin
+              state <= ST_INFO_LOST_STASH;
+            end else begin
+              sweep     <= sweep + 1'b1;
+              word_addr <= sweep[BUCKET_BITS:0] + 1'b1;
+              state     <= ST_INFO_LOST_READ;
+            end
+          end
+
+        ST_INFO_LOST_STASH: begin
+          for (int e = 0; e < STASH; e++)
+            if (stash_holds(stash, target_conn)[e]) stash[e] <= '0;
+          if (stash_holds(stash, target_conn) != '0) entries <= entries - 1'b1;
+          state <= ST_IDLE;
+        end
+
+        // LOST BUCKET
+        // The bucket is cleared, then every record is checked. A connection that
+        // hashes to the bucket and sits nowhere else had its slot there and is closed.
+        ST_TABLE_LOST_CLEAR:
+          if (table_write) begin
+            sweep <= '0;
+            state <= ST_TABLE_LOST_READ;
+          end
+
+        ST_TABLE_LOST_READ:
+          if (info_read) begin
+            wait_count <= 2'd3;
+            state      <= ST_TABLE_LOST_WAIT;
+          end
+
+        ST_TABLE_LOST_WAIT:
+          if (result_due) begin
+            held_tuple <= info_result.tuple;
+            if (info_double) begin
+              post_info <= 1'b1;
+              post_addr <= sweep[CONN_W-1:0];
+            end
+            if (!info_double && info_result.valid) begin
+              state <= ST_TABLE_LOST_HASH;
+            end else begin
+              sweep <= sweep + 1'b1;
+              state <= record_next;
+            end
+          end
+
+        ST_TABLE_LOST_HASH:
+          if (phase == 2'd2) state <= ST_TABLE_LOST_CHECK;
+
+        ST_TABLE_LOST_CHECK:
+          if ((target_word[BUCKET_BITS] ? hash_h1 : hash_h0) == target_word[BUCKET_BITS-1:0]) begin
+            word_addr <= target_word[BUCKET_BITS] ? {1'b0, hash_h0} : {1'b1, hash_h1};
+            state     <= ST_TABLE_LOST_ASK;
+          end else begin
+            sweep <= sweep + 1'b1;
+            state <= record_next;
+          end
+
+        ST_TABLE_LOST_ASK:
+          if (table_read) begin
+            wait_count <= 2'd3;
+            state      <= ST_TABLE_LOST_OTHER;
+          end
+
+        ST_TABLE_LOST_OTHER:
+          if (result_due) begin
+            bucket0 <= table_result;
+            double0 <= table_double;
+            state   <= ST_TABLE_LOST_TEST;
+          end
+
+        ST_TABLE_LOST_TEST:
+          if (double0 || holds(bucket0, sweep[CONN_W-1:0])
+              || stash_holds(stash, sweep[CONN_W-1:0]) != '0) begin
+            sweep <= sweep + 1'b1;
+            state <= record_next;
+          end else begin
+            record.valid <= 1'b0;
+            state        <= ST_TABLE_LOST_POST;
+          end
+
+        ST_TABLE_LOST_POST:
+          if (error_room) state <= ST_TABLE_LOST_CLOSE;
+
+        ST_TABLE_LOST_CLOSE:
+          if (info_write) begin
+            entries <= entries - 1'b1;
+            sweep   <= sweep + 1'b1;
+            state   <= record_next;
+          end
+
+        default: state <= ST_IDLE;
+      endcase
+    end
+
+  // ERRORS OUT AND POSTS
+  assign error_push      = (state == ST_INFO_LOST_POST || state == ST_TABLE_LOST_POST) && error_room;
+  assign error_push_conn = state == ST_INFO_LOST_POST ? target_conn : sweep[CONN_W-1:0];
+
+  assign suspect_info_take  = state == ST_IDLE && suspect_info_valid;
+  assign suspect_table_take = state == ST_IDLE && !suspect_info_valid && suspect_table_valid;
+
+  assign cmd_ready = state == ST_CMD_RESPOND;
+
+endmodule

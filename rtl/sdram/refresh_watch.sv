@@ -1,0 +1,42 @@
+// Watch on the gap between SDRAM refreshes, timed from the oscillator.
+module refresh_watch #(
+  parameter int OUTAGE_LIMIT = 700_000  // osc cycles, 28 ms at 25 MHz
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        refresh_toggle,  // mem domain, flips on every refresh
+  output logic [15:0] outage_count,
+  output logic [31:0] longest_gap      // osc cycles
+);
+
+  logic toggle_sync, toggle_last, armed;
+  logic [31:0] gap;
+
+  sync_level u_toggle_sync (.clk(clk), .rst(rst), .in(refresh_toggle), .out(toggle_sync));
+
+  // GAP TIMER
+  // The watch arms on the first refresh, because nothing is stored before it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      toggle_last  <= 1'b0;
+      armed        <= 1'b0;
+      gap          <= '0;
+      outage_count <= '0;
+      longest_gap  <= '0;
+    end else begin
+      toggle_last <= toggle_sync;
+
+      if (toggle_sync != toggle_last) begin
+        armed <= 1'b1;
+        gap   <= '0;
+      end else if (armed && gap != '1) begin
+        gap <= gap + 1'b1;
+      end
+
+      if (armed && gap > longest_gap) longest_gap <= gap;
+
+      if (armed && toggle_sync == toggle_last && gap == 32'(OUTAGE_LIMIT - 1))
+        outage_count <= outage_count + 1'b1;
+    end
+
+endmodule

@@ -1,0 +1,297 @@
+// Core-domain half of an SDRAM channel: client intake, command queue and read return.
+module sdram_queue
+  import toe_pkg::*;
+  import sdram_pkg::*;
+#(
+  parameter int QUEUE_LOG2 = 5,
+  parameter int BUFFER_LOG2 = 9  // 64-bit write buffer entries per client
+) (
+  input  logic clk,
+  input  logic rst,
+
+  // CLIENTS
+  input  logic       [1:0] req_valid,
+  output logic       [1:0] req_ready,
+  input  mem_req_t   [1:0] req,
+  input  logic       [1:0] wdata_valid,
+  output logic       [1:0] wdata_ready,
+  input  logic       [1:0][31:0] wdata,
+  output logic       [1:0] rdata_valid,
+  input  logic       [1:0] rdata_ready,
+  output mem_rdata_t [1:0] rdata,
+
+  // CONTROL
+  input  logic mem_up,         // mem half initialized
+  input  logic mem_restart,    // mem half in reset
+  input  logic read_hold,      // refresh outage not yet acknowledged
+  input  logic poison_queued,  // every queued read completes with error
+
+  // CORE TO MEM
+  output logic        down_valid,
+  input  logic        down_ready,
+  output down_entry_t down_entry,
+
+  // MEM TO CORE
+  input  logic      up_valid,
+  output logic      up_ready,
+  input  up_entry_t up_entry,
+
+  // STATUS
+  output logic [QUEUE_LOG2:0] queue_used,
+  output logic                read_retired,
+  output logic                write_retired,
+  output logic                error_retired
+);
+
+  localparam int QUEUE_DEPTH  = 1 << QUEUE_LOG2;
+  localparam int BUFFER_DEPTH = 1 << BUFFER_LOG2;
+
+  typedef struct packed {
+    logic     client;
+    mem_req_t req;
+  } queued_t;
+
+  typedef struct packed {
+    logic       client;
+    logic [9:0] words;
+  } retire_info_t;
+
+  logic [1:0]                  push;
+  logic [1:0][BUFFER_LOG2:0]   fill_ptr, fetch_ptr, retire_data_ptr;
+  logic [1:0]                  buffer_read;
+  logic [1:0][63:0]            buffer_rdata;
+  logic                        fetch_client;
+  logic [BUFFER_LOG2:0]        fetch_left;
+  logic                        fetch;
+
+  // CLIENT INTAKE
+  // A write enters the queue only when its last data word is buffered, so the
+  // mem half never waits on a client and a rewind can send the data again.
+  logic     [1:0]       pending_valid;
+  mem_req_t [1:0]       pending;
+  logic     [1:0][9:0]  words_left;
+  logic     [1:0]       half;
+  logic     [1:0][31:0] high_word;
+  logic     [1:0]       push_ready;
+
+  for (genvar c = 0; c < 2; c++) begin : g_client
+    logic        buffer_space, word_taken, buffer_write;
+    logic [63:0] buffer_wdata;
+
+    assign buffer_space = (fill_ptr[c] - retire_data_ptr[c]) != (BUFFER_LOG2 + 1)'(BUFFER_DEPTH);
+    assign req_ready[c] = !rst && !pending_valid[c];
+    assign wdata_ready[c] = !rst && pending_valid[c] && pending[c].write && words_left[c] != '0
+                            && (half[c] || buffer_space);
+    assign push_ready[c] = pending_valid[c] && (!pending[c].write || words_left[c] == '0);
+
+    assign word_taken   = wdata_valid[c] && wdata_ready[c];
+    assign buffer_write = word_taken && (half[c] || words_left[c] == 10'd1);
+    assign buffer_wdata = half[c] ? {high_word[c], wdata[c]} : {wdata[c], 32'h0};
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        pending_valid[c] <= 1'b0;
+        pending[c]       <= '0;
+        words_left[c]    <= '0;
+        half[c]          <= 1'b0;
+        high_word[c]     <= '0;
+        fill_ptr[c]      <= '0;
+      end else begin
+        if (req_valid[c] && req_ready[c]) begin
+          pending_valid[c] <= 1'b1;
+          pending[c]       <= req[c];
+          words_left[c]    <= req[c].write ? req[c].words : '0;
+          half[c]          <= 1'b0;
+        end
+
+        if (word_taken) begin
+          words_left[c] <= words_left[c] - 1'b1;
+          high_word[c]  <= wdata[c];
+          half[c]       <= !half[c] && words_left[c] != 10'd1;
+        end
+
+        if (buffer_write) fill_ptr[c] <= fill_ptr[c] + 1'b1;
+
+        if (push[c]) pending_valid[c] <= 1'b0;
+      end
+
+    ram_sdp #(.WIDTH(64), .DEPTH(BUFFER_DEPTH)) u_buffer (
+      .clk(clk),
+      .write(buffer_write),
+      .write_addr(fill_ptr[c][BUFFER_LOG2-1:0]),
+      .write_data(buffer_wdata),
+      .read(buffer_read[c]),
+      .read_addr(fetch_ptr[c][BUFFER_LOG2-1:0]),
+      .read_data(buffer_rdata[c])
+    );
+
+    assign buffer_read[c] = fetch && fetch_client == c;
+  end
+
+  // QUEUE
+  queued_t      issue_array  [QUEUE_DEPTH];
+  retire_info_t retire_array [QUEUE_DEPTH];
+  logic [QUEUE_LOG2:0] tail, issue_ptr, retire_ptr, retire_next;  // retire_next is retire_ptr + 1
+  logic                last_push, push_client, push_any;
+
+  assign queue_used = tail - retire_ptr;
+
+  always_comb begin
+    push_client = push_ready[1] && (!push_ready[0] || !last_push);
+    push_any    = (push_ready != '0) && queue_used != (QUEUE_LOG2 + 1)'(QUEUE_DEPTH);
+    push[0]     = push_any && !push_client;
+    push[1]     = push_any && push_client;
+  end
+
+  always_ff @(posedge clk)
+    if (push_any) begin
+      issue_array[tail[QUEUE_LOG2-1:0]]  <= '{client: push_client, req: pending[push_client]};
+      retire_array[tail[QUEUE_LOG2-1:0]] <= '{client: push_client,
+                                              words:  pending[push_client].words};
+    end
+
+  // ISSUE
+  // Reads queued ahead of poison_end complete with error words. The boundary
+  // never falls behind the oldest command.
+  queued_t             issue_entry;
+  logic [QUEUE_LOG2:0] issue_offset, poison_end, poison_ahead;
+  logic                issue_poison, issue_ready, header_taken, out_valid;
+  mem_cmd_t            header;
+
+  always_comb begin
+    issue_entry  = issue_array[issue_ptr[QUEUE_LOG2-1:0]];
+    issue_offset = issue_ptr - retire_ptr;
+    poison_ahead = poison_end - issue_ptr;
+    issue_poison = !issue_entry.req.write && poison_ahead != '0
+                   && (!poison_ahead[QUEUE_LOG2] || poison_ahead[QUEUE_LOG2-1:0] == '0);
+    issue_ready  = issue_ptr != tail && mem_up && !mem_restart && fetch_left == '0 && !out_valid
+                   && (issue_entry.req.write || issue_poison || !read_hold);
+
+    header          = '0;
+    header.poison   = issue_poison;
+    header.write    = issue_entry.req.write;
+    header.addr     = issue_entry.req.addr;
+    header.words    = issue_entry.req.words;
+    header.first_be = issue_entry.req.first_be;
+    header.last_be  = issue_entry.req.last_be;
+
+    fetch        = fetch_left != '0 && (!out_valid || down_ready);
+    header_taken = issue_ready && down_ready;
+
+    down_valid = out_valid || issue_ready;
+    if (out_valid) down_entry = '{header: 1'b0, payload: buffer_rdata[fetch_client]};
+    else down_entry = '{header: 1'b1, payload: 64'(header)};
+  end
+
+  // RETURN
+  // A read caught by a mem reset is served again from its first word, and the words
+  // that the client already has are dropped.
+  retire_info_t head;
+  logic         sel, data_move, entry_end, word_last, word_drop, read_retire, write_retire, retire;
+  logic [1:0]   out_free;
+  logic [9:0]   handed_words, consumed_words;
+
+  always_comb begin
+    head         = retire_array[retire_ptr[QUEUE_LOG2-1:0]];
+    out_free     = ~rdata_valid | rdata_ready;
+    word_drop    = consumed_words < handed_words;
+    data_move    = up_valid && !up_entry.done && (word_drop || out_free[head.client]);
+    entry_end    = !up_entry.pair || sel;
+    word_last    = up_entry.last && entry_end;
+    up_ready     = (up_valid && up_entry.done) || (data_move && entry_end);
+    read_retire  = data_move && word_last;
+    write_retire = up_valid && up_entry.done;
+    retire       = read_retire || write_retire;
+  end
+
+  assign read_retired  = read_retire && !up_entry.error;
+  assign error_retired = read_retire && up_entry.error;
+  assign write_retired = write_retire;
+
+  // POINTERS
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tail            <= '0;
+      issue_ptr       <= '0;
+      retire_ptr      <= '0;
+      retire_next     <= (QUEUE_LOG2 + 1)'(1);
+      last_push       <= 1'b0;
+      fetch_client    <= 1'b0;
+      fetch_left      <= '0;
+      fetch_ptr       <= '0;
+      retire_data_ptr <= '0;
+      out_valid       <= 1'b0;
+      poison_end      <= '0;
+      handed_words    <= '0;
+      consumed_words  <= '0;
+      sel             <= 1'b0;
+      rdata_valid     <= '0;
+      rdata           <= '0;
+    end else begin
+      if (poison_queued)
+        poison_end <= tail;
+      else if (mem_restart && issue_offset > poison_end - retire_ptr)
+        poison_end <= issue_ptr;
+      else if (retire && poison_end == retire_ptr)
+        poison_end <= retire_next;
+
+      if (push_any) begin
+        tail      <= tail + 1'b1;
+        last_push <= push_client;
+      end
+
+      // Rewind to the oldest command after a mem reset
+      if (mem_restart) begin
+        issue_ptr      <= retire_ptr;
+        fetch_left     <= '0;
+        out_valid      <= 1'b0;
+        fetch_ptr      <= retire_data_ptr;
+        sel            <= 1'b0;
+        consumed_words <= '0;
+      end else begin
+        if (header_taken) begin
+          issue_ptr <= issue_ptr + 1'b1;
+          if (issue_entry.req.write) begin
+            fetch_left   <= (BUFFER_LOG2 + 1)'((issue_entry.req.words + 10'd1) >> 1);
+            fetch_client <= issue_entry.client;
+          end
+        end
+
+        if (fetch) begin
+          fetch_left              <= fetch_left - 1'b1;
+          fetch_ptr[fetch_client] <= fetch_ptr[fetch_client] + 1'b1;
+        end
+        out_valid <= fetch || (out_valid && !down_ready);
+
+        if (data_move) sel <= !entry_end;
+      end
+
+      // Client outputs
+      for (int c = 0; c < 2; c++)
+        if (rdata_valid[c] && rdata_ready[c]) rdata_valid[c] <= 1'b0;
+
+      if (data_move && !word_drop) begin
+        rdata_valid[head.client] <= 1'b1;
+        rdata[head.client]       <= '{data:  sel ? up_entry.data[31:0] : up_entry.data[63:32],
+                                      last:  word_last,
+                                      error: up_entry.error};
+      end
+
+      if (data_move && !mem_restart) begin
+        consumed_words <= word_last ? '0 : consumed_words + 1'b1;
+        if (word_last) handed_words <= '0;
+        else if (!word_drop) handed_words <= handed_words + 1'b1;
+      end
+
+      if (write_retire)
+        retire_data_ptr[head.client] <= retire_data_ptr[head.client]
+                                        + (BUFFER_LOG2 + 1)'((head.words + 10'd1) >> 1);
+
+      // The next pointer is kept ready, because retire settles late in the cycle
+      if (retire) begin
+        retire_ptr  <= retire_next;
+        retire_next <= retire_next + 1'b1;
+      end
+    end
+
+endmodule

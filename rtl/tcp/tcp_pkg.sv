@@ -1,0 +1,171 @@
+// Record, event and result formats of the transport control pipeline.
+package tcp_pkg;
+  import toe_pkg::*;
+
+  // RECORD RAM
+  localparam int WORDS    = 8;
+  localparam int WORD_W   = 64;
+  localparam int CODE_W   = 72;
+  localparam int RECORD_W = WORDS * WORD_W;
+
+  // PROTOCOL CONSTANTS
+  localparam int CWND_W        = 26;
+  localparam int TIME_W        = 17;     // millisecond clock
+  localparam int RTT_W         = 12;     // RTT samples up to 2,047 ms
+  localparam int RTO_INITIAL   = 1000;   // ms
+  localparam int RTO_MIN       = 200;    // ms
+  localparam int RTO_MAX       = 60000;  // ms
+  localparam int DELACK_MS     = 40;
+  localparam int RETRY_LIMIT   = 8;      // RTO expiries in a row
+  localparam int BACKOFF_MAX   = 15;
+  localparam int CORE_CYCLES_PER_MS = 90000;
+
+  typedef enum logic [1:0] {
+    SLOT_FREE    = 2'd0,  // zero, so a cleared RAM holds free slots
+    SLOT_ACTIVE  = 2'd1,
+    SLOT_CLOSING = 2'd2
+  } slot_state_e;
+
+  typedef enum logic [1:0] {
+    TIMER_OFF     = 2'd0,
+    TIMER_RTO     = 2'd1,
+    TIMER_PERSIST = 2'd2
+  } timer_mode_e;
+
+  // The identity word (state, generation, constants) is the top word, so a double
+  // error elsewhere leaves the generation trustworthy.
+  typedef struct packed {
+    // word 7
+    slot_state_e       state;
+    logic [GEN_W-1:0]  gen;
+    logic [1:0]        port;
+    logic [LEN_W-1:0]  mss;
+    logic [3:0]        snd_wscale;
+    logic [3:0]        rcv_wscale;
+    logic [14:0]       quota;          // pages
+    logic [11:0]       phase;          // snd_seq at install, low bits
+    logic              host_more;      // last stored frame did not empty the host queue
+    logic              force_send;     // persist expiry lifts the segment rules once
+    logic              notice_owed;
+    logic              release_owed;
+    logic              recovery;       // Reno fast recovery
+    logic              rtt_valid;      // SRTT holds a sample
+    // word 6
+    logic [31:0]       snd_una;
+    logic [31:0]       snd_nxt;        // highest sent
+    // word 5
+    logic [31:0]       rtx_nxt;        // next byte to send, below snd_nxt while retransmitting
+    logic [31:0]       snd_end;        // end of the stored bytes
+    // word 4
+    logic [31:0]       rcv_nxt;
+    logic [31:0]       rcv_limit;
+    // word 3
+    logic [31:0]       rtt_seq;
+    logic [29:0]       snd_wnd;        // scaled
+    logic [1:0]        dupacks;
+    // word 2
+    logic [CWND_W-1:0] cwnd;
+    logic [CWND_W-1:0] ssthresh;
+    logic [RTT_W-1:0]  rtt_start;
+    // word 1
+    logic [CWND_W-1:0] ca_acked;       // bytes counted toward the next congestion avoidance step
+    logic [13:0]       srtt8;          // ms, times 8
+    logic [11:0]       rttvar4;        // ms, times 4
+    logic              rtt_timing;
+    timer_mode_e       timer_mode;
+    logic [3:0]        backoff;
+    logic [3:0]        retries;
+    logic              delack_armed;
+    // word 0
+    logic [TIME_W-1:0] timer_deadline;  // ms time the RTO or persist timer expires
+    logic [15:0]       rto;            // ms, before backoff
+    logic [7:0]        delack_deadline;  // low bits of the ms time the delayed ACK is due
+    logic              delack_count;   // one full segment not yet acknowledged
+    logic [15:0]       snd_wnd_raw;    // peer window as sent, for window comparisons
+    logic              wnd_small;      // peer window below one MSS
+    logic [4:0]        reserved;
+  } record_t;
+
+  // EVENTS
+  typedef enum logic [3:0] {
+    EV_SEG   = 4'd0,
+    EV_STORE = 4'd1,
+    EV_DONE  = 4'd2,
+    EV_TICK  = 4'd3,
+    EV_KICK  = 4'd4,
+    EV_READ  = 4'd5,   // install check, no change
+    EV_INIT  = 4'd6,
+    EV_LIMIT = 4'd7,
+    EV_CLOSE = 4'd8,
+    EV_FREE  = 4'd9,
+    EV_ERROR = 4'd10   // double error reported by the table or an allocator
+  } event_kind_e;
+
+  // Host fields travel in the segment fields: LIMIT puts the limit in ack
+  typedef struct packed {
+    event_kind_e       kind;
+    logic [1:0]        port;
+    logic [CONN_W-1:0] conn;
+    logic [GEN_W-1:0]  gen;
+    logic [31:0]       seq;
+    logic [31:0]       ack;
+    logic [15:0]       window;
+    logic [5:0]        flags;
+    logic [LEN_W-1:0]  len;
+    logic              last;
+    alloc_status_e     store_status;
+    tx_kind_e          done_kind;
+    logic              ok;
+    logic              retry;
+    logic [1:0]        lost;   // tick: refresh lost on the channel
+  } event_t;
+
+  // Bits of the segment flags field
+  localparam int FLAG_ACK = 4;
+  localparam int FLAG_RST = 2;
+  localparam int FLAG_SYN = 1;
+  localparam int FLAG_FIN = 0;
+
+  // TRANSMIT REQUEST WITHOUT RECEIVE STATE
+  typedef struct packed {
+    logic             valid;
+    tx_kind_e         kind;
+    logic [31:0]      seq;
+    logic [LEN_W-1:0] len;
+    logic             psh;
+  } request_t;
+
+  // PIPELINE RESULT
+  typedef struct packed {
+    logic              valid;
+    event_kind_e       kind;
+    logic [CONN_W-1:0] conn;
+    logic [1:0]        event_port;
+    logic [GEN_W-1:0]  event_gen;
+    record_t           record;
+    logic              verdict_valid;
+    seg_verdict_t      verdict;
+    request_t          request_a;
+    request_t          request_b;
+    logic              release_ack;
+    logic              notice;
+    logic              notice_lift;
+    logic              close;
+    status_e           close_status;
+    logic              kick;
+    logic              host_ok;
+    slot_state_e       host_state;
+    logic              count_retransmit;
+    logic              count_fast;
+    logic              count_rto;
+    logic              count_probe;
+    logic              count_single;
+    logic              count_double;
+  } result_t;
+
+  // SEQUENCE HELPERS
+  function automatic logic [31:0] min_seq(input logic [31:0] a, input logic [31:0] b);
+    return seq_lt(a, b) ? a : b;
+  endfunction
+
+endpackage

@@ -39,6 +39,8 @@ module conn_lookup
   input  stash_t [STASH-1:0] stash
 );
 
+  logic [GEN_W-1:0] answer_gen;
+
   localparam int CANDIDATES = 2 * WAYS + STASH;
 
   // STAGE 1, hash and bucket reads
@@ -251,8 +253,6 @@ module conn_lookup
     end
 
   // The generation rides with the compare
-  logic [GEN_W-1:0] answer_gen;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) answer_gen <= '0;
     else if ((phase == 2'd2 && s3_wait_first) || (phase == 2'd3 && s3_wait_retry))

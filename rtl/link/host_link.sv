@@ -45,4 +45,44 @@ module host_link
   output logic link_up  // core domain
 );
 
+  // INBOUND LANES
+  logic        clk_lrx, rst_lrx, rx_gearing_running, restart;
+  logic [47:0] rx_word;
+  logic [11:0] delay_loadn, delay_move, delay_direction, delay_limit;
+
+  // The word boundary is found by a rotation in the fabric, so ALIGNWD stays low
+  link_rx_io u_rx_io (
+    .clk_osc, .rst_link, .restart,
+    .rx_clk_p, .rx_data_p,
+    .clk_lrx, .rst_lrx, .rx_word,
+    .delay_loadn, .delay_move, .delay_direction, .delay_limit, .align_word(12'h000),
+    .gearing_running(rx_gearing_running)
+  );
+
+  // OUTBOUND LANES
+  logic        clk_ltx, rst_ltx;
+  logic [47:0] tx_word;
+
+  // verilator lint_off PINCONNECTEMPTY
+  link_tx_io u_tx_io (
+    .clk_osc, .rst_link, .restart(1'b0),
+    .clk_link_eclk, .clk_link_eclk90, .link_pll_lock,
+    .clk_ltx, .rst_ltx, .tx_word,
+    .tx_clk_p, .tx_data_p,
+    .gearing_running()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // LINK LAYERS
+  link_engine u_engine (
+    .clk_core, .rst_core, .clk_osc, .rst_osc, .rst_link,
+    .clk_lrx, .rst_lrx, .rx_word, .delay_loadn, .delay_move, .delay_direction, .delay_limit,
+    .restart, .rx_gearing_running,
+    .clk_ltx, .rst_ltx, .tx_word,
+    .payload_valid, .payload_ready, .payload, .desc_valid, .desc_ready, .desc,
+    .recv_valid, .recv_ready, .recv, .notice_valid, .notice_ready, .notice, .cpl_valid, .cpl_ready, .cpl,
+    .reg_valid, .reg_req, .reg_rsp_valid, .reg_rsp,
+    .link_up
+  );
+
 endmodule

@@ -1,0 +1,542 @@
+Host link
+=========
+
+The host link joins the card to the host over twelve LVDS data pairs and a
+forwarded clock in each direction, at 600 Mb/s a pair. IDDRX2F and ODDRX2F gear
+each lane 4:1, so both ends exchange one 48-bit word per 150 MHz word clock. The
+receive side runs on ``lrx`` (divided from the host's forwarded clock), the
+transmit side on ``ltx`` (divided from PLL_LINK), and the frame buffers, the
+register-bus master and the unit ports on ``core`` at 90 MHz.
+
+The link has two layers:
+
+- The physical layer trains each inbound lane with DELAYF, finds the word
+  boundary and watches for lock loss. It is reset and retrained on its own.
+- The link layer frames data on six virtual channels (VCs) in each direction,
+  checks every frame with CRC-32, numbers frames, acknowledges them and replays
+  from the first unacknowledged frame (go-back-N). It gives credits per VC, so a
+  stalled consumer never blocks another VC. Its state survives a retrain.
+
+Both ends run the same protocol. The host model in the testbench follows this
+document word for word.
+
+Lanes and words
+---------------
+
+Pair ``L`` (0 to 11) carries word bits ``4L+3`` down to ``4L``, and bit ``4L+3``
+is sent first. Lane 11 therefore starts every word with bit 47. The forwarded
+clock toggles on every bit and is sent 90 degrees shifted.
+
+Every word on the wire is one of the kinds below. A word is decoded by its top
+byte, and a link word (frame header or control word) is accepted only when its
+header check is right.
+
+=============  =======================  ==================================================
+Word           Value                    Use
+=============  =======================  ==================================================
+Train          ``48'hCCCC_CCCC_CCCC``   sent while the sender's receiver is not locked
+Ready          ``48'hEEEE_EEEE_EEEE``   sent while training with the receiver locked, and
+                                        as the sync word during operation
+Idle           ``48'h0000_0000_0000``   no frame or control word to send
+Link word      top byte ``8'hA5``       frame header or control word
+Payload        any                      frame body, only between a header and its CRC word
+CRC            CRC-32 in ``[47:16]``    ends a frame, ``[15:0]`` is zero
+=============  =======================  ==================================================
+
+Every lane of a train word carries the nibble ``1100`` and every lane of a ready
+word ``1110``. No rotation of one nibble equals the other, so either word
+fixes the word boundary.
+
+Training
+--------
+
+A receiver trains from its reset state as follows:
+
+1. It sets every lane to tap 0 and sweeps all 128 DELAYF taps together. At
+   each tap it waits 16 words and then watches 64 words. A lane is stable at a
+   tap when all 64 nibbles are equal and are a rotation of ``1100`` or ``1110``.
+2. Each lane keeps the first run of at least 8 stable taps and then steps its
+   delay back to the middle of that run. A lane without such a run restarts the
+   sweep.
+3. Each lane is rotated by 0 to 3 bits in the fabric until it reads ``1100`` or
+   ``1110``. The ALIGNWD input of the gearing is held low.
+4. The receiver is locked after 64 consecutive train or ready words. Without
+   them within 1,024 words it starts again from step 1.
+
+A transmitter sends train words while its own receiver is not locked and ready
+words once it is. It starts operation after it has sent at least 64 ready words
+and its receiver has seen at least 64 consecutive ready words, or any link
+word, from the far end. A receiver that sees a train word during operation
+knows the far end is retraining. Its own transmitter then returns to ready
+words until the far end sends ready words again, and its receiver stays locked.
+
+During operation the transmitter inserts a ready word, the sync word, at the
+first frame boundary after 256 words without one. The gap between sync words is
+therefore at most 512 words.
+
+Link words
+----------
+
+Frame headers and control words share one layout.
+
+=========  ======  ============================================================
+Bits       Field   Content
+=========  ======  ============================================================
+[47:40]    marker  ``8'hA5``
+[39:36]    type    see below
+[35:32]    vc      virtual channel, 0 to 5
+[31:20]    seq     12-bit sequence number
+[19:8]     value   frame length in bytes, or the control value
+[7:0]      check   CRC-8 over ``[47:8]``, polynomial ``x^8 + x^2 + x + 1``,
+                   initial value zero, bit 47 first, not inverted
+=========  ======  ============================================================
+
+=====  ========  =======  ========================  ==================================
+Type   Name      vc       seq                       value
+=====  ========  =======  ========================  ==================================
+1      FRAME     channel  frame sequence number     body length in bytes
+2      ACK       0        next expected number      0
+3      NAK       0        next expected number      0
+4      CREDIT    channel  0                         credit limit of that channel
+5      RESUME    0        next expected number      bit 0 ``seen``, bit 1 ``reply``
+6      INIT      0        own session number        bits 9:0 echoed session number,
+                                                    bit 10 ``reply``, bit 11 ``seen``
+=====  ========  =======  ========================  ==================================
+
+The next expected number is the sequence number of the first frame that the
+sending end's receiver has not yet accepted. Session numbers are 10 bits wide
+and sit in ``seq[9:0]`` with ``seq[11:10]`` zero.
+
+A link word with a wrong check is dropped and counted as a header error, and so
+is a FRAME header with a VC above 5, a length of zero or a length above the
+largest body of its direction. The receiver then skips words until the next
+valid link word. Control words of an unknown type are ignored. Control words are
+single words and are only sent between frames.
+
+Frames
+------
+
+A frame is a FRAME header, ``ceil(length / 6)`` payload words and a CRC word.
+Body byte 0 travels in ``[47:40]`` of the first payload word. The last payload
+word is padded with zero bytes. A frame always has at least one body byte.
+
+The CRC word holds CRC-32 in ``[47:16]`` and zero in ``[15:0]``. It is computed
+over the header word and all payload words, padding included, bit 47 of each
+word first, with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no bit
+reflection and the result inverted. A frame whose CRC or zero field is wrong is
+discarded.
+
+The following register read frame (VC 5, sequence 3, 8 bytes, tag ``0x42``,
+address ``0x6000``) serves as a check of both codes:
+
+.. code-block:: text
+
+   A515003008F6   header
+   420060000000   payload
+   000000000000   payload, padding
+   3AA18E9B0000   CRC
+
+For control words, ACK with sequence ``0x123`` is ``A5201230005D`` and a CREDIT
+limit of 64 on VC 4 is ``A5440000401A``.
+
+Virtual channels
+----------------
+
+===  =====================  ==================  ======================  ==================
+VC   Inbound channel        Inbound body        Outbound channel        Outbound body
+===  =====================  ==================  ======================  ==================
+0-3  payload, port 0-3      8 to 1,468 bytes    receive data, port 0-3  8 to 1,522 bytes
+4    descriptors            44 bytes            notices                 12 bytes
+5    register requests      8 bytes             completions             16 bytes
+===  =====================  ==================  ======================  ==================
+
+The bodies are the structures of the specification's host-link frame bodies,
+most significant field first. A receive body is a ``frame_hdr_t`` followed by an
+Ethernet frame of up to 1,514 bytes without FCS. One link frame carries exactly
+one body.
+
+The register request body is 8 bytes.
+
+=======  ========  ===========================================
+Bytes    Field     Content
+=======  ========  ===========================================
+0        tag       returned in the completion
+1        op        ``0x00`` read, ``0x01`` write
+2-3      addr      byte address on the register bus
+4-7      wdata     write data, zero for a read
+=======  ========  ===========================================
+
+Each request is answered by one ``cpl_t`` on the completion VC with ``op``
+``CPL_REG_READ`` or ``CPL_REG_WRITE``, the request's ``tag``, ``gen`` and
+``conn`` zero and ``data0`` holding the read data. The status is ``ST_OK``,
+``ST_BAD_ARG`` when the slave answers with ``error`` or the op is unknown, or
+``ST_REG_TIMEOUT`` after 1,024 core cycles without an answer. A request with an
+unknown op completes as ``CPL_REG_READ`` with ``ST_BAD_ARG``. Register
+completions and completions from ``tcp_control`` share the VC in arrival order.
+
+Credits
+-------
+
+A credit is 4 body bytes, and a frame of ``length`` bytes costs
+``ceil(length / 4)`` credits on its VC. Each receiver sends a 12-bit credit limit
+per VC, and the sender keeps a 12-bit count of the credits it has used. It
+starts a frame only when ``(limit - used) mod 4096`` covers the frame's cost. A
+frame is charged once, at its first transmission, and replays are free. A
+receiver grants at most 2,047 credits ahead of the used count.
+
+A receiver sends all its limits after every INIT answer and every RESUME that
+it sends, whenever a limit moves, and again every 4,096 words, so a lost CREDIT
+word is repaired. The card's limits start at the depth of each inbound buffer.
+
+==========================  ============  ===========================
+Inbound VC                  Buffer        Initial limit (credits)
+==========================  ============  ===========================
+payload 0 to 3              2 kB each     512
+descriptors                 256 bytes     64
+register requests           64 bytes      16
+==========================  ============  ===========================
+
+The host grants the outbound limits. A limit is zero until the first CREDIT word
+for its VC arrives, and the card needs at least 381 credits on a receive VC, 3
+on notices and 4 on completions to send one frame of the largest size.
+
+Acknowledgement and replay
+--------------------------
+
+The receiver keeps its next expected sequence number (NES). A frame is
+accepted when its header and CRC are right and its sequence number equals the
+NES, which then steps by one, modulo 4096.
+
+- The receiver sends ACK with its NES at the next word slot between frames after
+  the NES moves. ACKs are cumulative and coalesce freely, so one ACK can cover
+  many frames.
+- A frame with a sequence number behind the NES is a duplicate. It is dropped
+  and the current NES is acknowledged again.
+- A frame at the NES with a bad CRC, a frame ahead of the NES, or a header error
+  sends NAK with the NES. Only one NAK is outstanding. It is cleared when a frame
+  with the NES arrives, and a bad copy of that frame sends a new NAK.
+- Frames that fail are never written to an inbound buffer.
+
+The transmitter keeps every frame in its replay buffer until it is acknowledged.
+
+- ACK or NAK with sequence ``n`` releases every frame before ``n``. A value
+  outside the range from the oldest unacknowledged frame to the next new frame
+  is ignored.
+- NAK with ``n`` replays from frame ``n`` after the frame on the wire ends.
+  Later frames are sent again in order.
+- When frames are outstanding and no ACK or NAK has released one for 8,192 word
+  clocks (54.6 µs), the transmitter replays from the oldest unacknowledged frame.
+
+The card's replay buffer holds 1,024 words and at most 63 frames. It holds the
+CRC word of each frame, so a replay resends the same words.
+
+Lock loss and resume
+--------------------
+
+A receiver declares lock loss on any of these:
+
+- no train or ready word for 1,024 words,
+- 8 frames in a row with a bad CRC or a header error, without an accepted frame
+  between them,
+- a stopped forwarded clock, which the ``osc`` domain sees when the word clock
+  has not toggled a monitor bit for 16 oscillator cycles (640 ns).
+
+The ``osc`` domain then holds the inbound gearing in reset for 16 oscillator
+cycles and restarts training. A training that has not locked within 65,536
+oscillator cycles (2.6 ms) is restarted the same way.
+
+Lock loss resets only the physical layer.
+
+===========================================  =====================
+State                                        After lock loss
+===========================================  =====================
+Inbound gearing, DELAYF taps, lane rotation  reset and retrained
+Word lock, sync and error run counters       reset
+Transmit pattern                             train, then ready
+Frame being received                         discarded
+NES, next sequence number, replay buffer     kept
+Credit limits and used counts                kept
+Inbound buffers and accepted frames          kept
+===========================================  =====================
+
+When both ends are back in operation, each end that was running sends RESUME
+with its NES. It sets ``seen`` once it has received the far end's RESUME and
+repeats RESUME every 256 words until it has received one with ``seen`` set. An
+end whose exchange has ended answers every RESUME that has ``reply`` clear with
+one RESUME that has ``seen`` and ``reply`` set. This includes a RESUME without
+``seen``, which arrives when the far end retrained while this end was still in
+its cold-reset exchange.
+
+An end sends no frame, ACK, NAK or CREDIT word until it has received the far
+end's RESUME. It treats the first RESUME after a retrain, and any later RESUME
+without ``seen``, like a NAK, so it releases the frames before the value and
+replays from it. Any other RESUME only releases frames. An answer that is still
+owed when the far end retrains is dropped.
+
+Cold reset
+----------
+
+A cold reset (``rst_link`` or a core reset) re-initialises the link layer. The
+NES and the next sequence number go to zero, the replay buffer and every
+crossing buffer behind the link are emptied, used counts go to zero and the far
+end's limits go to zero. A core reset is a cold reset of the link, because the
+core ends of the crossing buffers are emptied with it.
+
+Every end keeps a session number that steps at each re-initialisation. The
+card's session number is cleared only by configuration, so ``rst_link`` does not
+clear it.
+
+After training, an end that has been cold reset sends INIT instead of RESUME,
+with its session number and ``reply`` clear. Once it has received an INIT from
+the far end it sets ``seen`` and echoes the far end's session number. It repeats
+INIT every 256 words. It starts operation when it receives an INIT with ``seen``
+set that echoes its own session number, and from then on it accepts and sends
+frames.
+
+- A cold end drops ACK, NAK, CREDIT, RESUME and FRAME words, because they can
+  belong to the far end's old session.
+- A running end that receives INIT without ``seen``, or with a session number
+  other than the one it recorded, knows that the far end has been cold reset. It
+  re-initialises its own link layer, steps its session number and takes part in
+  the exchange. On the card this drops the replay buffer and the frame being
+  assembled, while frames still queued in the crossing buffers are sent in the
+  new session and frames already accepted are delivered.
+- A running end that receives INIT with ``seen`` set, the recorded session
+  number and ``reply`` clear answers with one INIT with ``seen`` and ``reply``
+  set, followed by its CREDIT words. An INIT with ``reply`` set is never
+  answered.
+
+Model
+-----
+
+The link layer was model-checked in Murphi before the RTL was written
+(``models/link_replay.m``, run by ``make model``). The model has one sending and
+one receiving end, sequence numbers modulo 4, a replay window of 2 frames, 4
+frames per session, a receive buffer of 2 credits and up to 3 words in flight
+each way. A run allows two faults in total, from corrupted words, one lock loss
+and one cold reset. It checks that every frame is accepted exactly once and in
+order within the receiver's session, that no frame arrives without a credit,
+that a limit never exceeds the receiver's buffer plus the credits it freed, and
+that the ends never deadlock.
+
+The final run found no error in 54.1 million states. To stay inside five
+minutes the model leaves out:
+
+- a replay timer that expires while an ACK is on its way,
+- runs with three or more faults,
+- sequence numbers that wrap, and data in both directions at once,
+- the physical layer and the CRC, so a corrupted word is either a bad frame or a
+  lost word.
+
+The counterexamples of the earlier runs led to the session numbers in INIT, the
+dropping of owed answers on a retrain, the rule that a cold end ignores ACK, NAK
+and CREDIT, and the answer to any RESUME once the exchange has ended. Each has a
+testbench case in ``tests/cases/link_*.txt``.
+
+RTL checks so far
+-----------------
+
+The unit testbench and the host model are written from this document and had
+not been run against the RTL when it was written. Until then, these throwaway
+Verilator runs, which are not part of the repository, were used:
+
+- two ``link_engine`` instances back to back, 60 receive frames on each of the
+  four ports, 40 notices and 40 completions, with random consumer stalls,
+  injected bit errors and a forwarded clock stopped for 3 µs. Every byte
+  arrived once and in order.
+- the same with an error burst of 20 µs, which the receiver took as a lock
+  loss, and with a core reset of one end in mid-traffic. After the cold reset
+  the frames that arrived were whole and in order, with the expected gap.
+- the register-bus master with a slave that answers, answers with an error and
+  never answers, the own registers, an unknown op, and a descriptor of 44 and
+  one of 40 bytes.
+- both check codes against the example frame above.
+
+Unit ports
+----------
+
+The port list of ``host_link`` is fixed by the specification.
+
+=====================================  ==========  =========================================
+Ports                                  Clock       Use
+=====================================  ==========  =========================================
+``rx_clk_p``, ``rx_data_p``            lrx         inbound LVDS lanes
+``tx_clk_p``, ``tx_data_p``            ltx         outbound LVDS lanes
+``payload_*``                          core        inbound payload per port, ``word_t``
+``desc_*``                             core        one ``desc_t`` per descriptor frame
+``recv_*``                             core        outbound receive data per port
+``notice_*``, ``cpl_*``                core        outbound notices and completions
+``reg_*``                              core        register-bus master
+``link_up``                            core        level, both ends in operation
+=====================================  ==========  =========================================
+
+Inbound payload leaves as ``word_t`` streams with the ``frame_hdr_t`` in the
+first two words. A descriptor frame of any length other than 44 bytes is
+dropped. ``link_up`` is high while both ends are in operation after the
+cold-reset exchange and the RESUME exchange.
+
+A payload frame that is cut by a ``rst_link`` cold reset ends with a word that
+has ``last`` and ``error`` set. A receive frame that ends with ``error`` set, or
+that is longer than 1,522 bytes, is read from its buffer and dropped without
+being sent. A receive frame must fit its 2 kB buffer, because the card frames
+it only after its last word has arrived.
+
+Resets
+------
+
+================================  ==============================================================
+Reset                             Effect
+================================  ==============================================================
+``rst_link``                      cold reset of the link, both directions retrain, every
+                                  crossing buffer is emptied, ports hold ``ready`` and ``valid``
+                                  low
+``rst_core``                      the same as ``rst_link`` for the link, and the register master
+                                  drops its access, so a late slave answer is ignored
+``rst_osc``                       the lock supervisor restarts and holds the inbound gearing in
+                                  reset, so the inbound lanes retrain and the link layer is kept
+inbound gearing (``rst_lrx``)     training only, the link layer is kept
+outbound gearing (``rst_ltx``)    the transmitter sends train words again and the far end
+                                  retrains, the link layer is kept. A PLL_LINK unlock does the
+                                  same
+================================  ==============================================================
+
+Registers
+---------
+
+The master answers addresses from ``0x6000`` to ``0x60FF`` itself. Counters wrap
+at 32 bits and are cleared by a cold reset.
+
+======  ===============  ======  ====================================================
+Offset  Name             Access  Meaning
+======  ===============  ======  ====================================================
+0x00    STATUS           R       bit 0 ``link_up``, bit 1 receiver locked, bit 2
+                                 transmitter in operation
+0x04    FRAMES_IN        R       inbound frames accepted
+0x08    FRAMES_OUT       R       outbound frames sent for the first time
+0x0C    CRC_ERRORS       R       inbound frames with a bad CRC or header check
+0x10    NAKS             R       NAKs sent
+0x14    REPLAYS          R       replays started by a NAK, a RESUME or the timer
+0x18    LOCK_LOSSES      R       lock losses declared by the receiver (no sync
+                                 word, or a run of bad frames)
+0x1C    RETRAINS         R       trainings started, the first included, also
+                                 after a stopped clock or a training time-out
+0x20    DROPS            R       inbound frames dropped because their buffer was
+                                 full
+======  ===============  ======  ====================================================
+
+Other offsets read as zero and ignore writes.
+
+Clock crossings
+---------------
+
+==========================  ==============  ================================================
+Crossing                    From, to        Method
+==========================  ==============  ================================================
+Inbound VC buffers          lrx, core       ``async_fifo`` of ``word_t``
+Outbound VC buffers         core, ltx       ``async_fifo`` of ``word_t`` with a length FIFO
+Link control                lrx, ltx        ``cdc_value`` held under its handshake (NES,
+                                            NAK request, far-end ACK, NAK, RESUME, INIT)
+Far-end credit limits       lrx, ltx        ``cdc_value``
+Own credit limits           core, ltx       ``cdc_value``
+Counters                    lrx, ltx, core  ``cdc_value``
+Status levels               any             ``sync_level``
+Supervisor inputs           lrx, osc        ``sync_level`` (heartbeat, lock loss, lock)
+Cold reset                  osc, all        ``reset_sync`` in each domain
+==========================  ==============  ================================================
+
+Requests such as a NAK cross as a count together with their value. The
+destination acts when the count changes, so two requests that meet in one
+transfer act once with the newer value. This is safe because NAK and RESUME
+values only move forward.
+
+Resources
+---------
+
+The block RAMs follow from the buffer sizes.
+
+==========================================  ==============  ======
+Buffer                                      Size            RAMs
+==========================================  ==============  ======
+Inbound staging                             1,024 x 48      3
+Replay buffer                               1,024 x 48      3
+Inbound payload, four ports                 512 x 36 each   4
+Descriptors                                 64 x 36         1
+Outbound receive data, four ports           512 x 36 each   4
+Total                                                       15
+==========================================  ==============  ======
+
+The requirements estimate 3,000 LUTs and 6 block RAMs for the host link and the
+register-bus master. Synthesis of ``host_link`` with its I/O cells gives 6,541
+LUT4, 1,163 carry cells (CCU2C, two LUTs each), 124 distributed RAM cells,
+6,694 flip-flops and 15 DP16KD. Counting a carry cell as two LUTs this is about
+8,900 LUTs, and placement of ``link_engine`` uses 10,470 logic cells. The design was neither padded nor cut to meet
+the estimate. The largest parts are the transmitter (about 2,900 LUT4 with the
+frame assembler, the prepared control words and the two gearboxes), the
+receiver (about 1,700) and the lane training (about 850, twelve lanes of delay
+search).
+
+Timing
+------
+
+Each clock was timed out of context on ``link_engine`` (``host_link`` without
+its I/O cells) with nextpnr, static placer, targets a third above the clock.
+
+=========  ========  ========  ============  ============  ======
+Clock      Runs at   Target    Seed 1        Seed 2        Result
+=========  ========  ========  ============  ============  ======
+lrx        150 MHz   200 MHz   153.9 MHz     155.2 MHz     fails
+ltx        150 MHz   200 MHz   141.5 MHz     138.9 MHz     fails
+core       90 MHz    120 MHz   143.1 MHz     154.9 MHz     meets
+osc        25 MHz    25 MHz    248.9 MHz     226.4 MHz     meets
+=========  ========  ========  ============  ============  ======
+
+Both word clocks miss the target a third above their clock, and ``ltx`` also
+misses the 150 MHz it runs at. The remaining critical paths are:
+
+- ``lrx``, the header decode (the length compare and the header check result)
+  into the ACK and NAK requests, about six LUT levels behind a carry chain.
+- ``ltx``, the assembler's word selection in front of the CRC register, and the
+  credit and release requests, six to seven LUT levels.
+
+Earlier runs removed, in this order, a bit-serial CRC (14 LUT levels), a 32-bit
+modulo in the round robin, the slow block RAM outputs of the replay buffer and of
+the receive buffers, and combinational frame-start, credit, pick, release,
+session and counter decisions, which took the word clocks from 47 and 59 MHz to
+the figures above.
+
+Design decisions
+----------------
+
+- Inbound frames are held in an ``lrx`` staging buffer of 1,024 words until
+  their CRC is checked, and only accepted frames are written to a VC buffer. A
+  frame that fails costs no buffer space, so a replay cannot overfill a buffer
+  that the sender charged once.
+- The staging buffer is drained into 32-bit VC buffers at one ``word_t`` per
+  ``lrx`` clock, 4.8 Gb/s against the 3.8 Gb/s inbound load. A frame is drained
+  only when its whole cost fits its VC buffer, so its words never wait for room
+  and a slow consumer never holds up another VC. A frame that does not fit
+  exceeds the card's credits, so it is dropped and counted in DROPS.
+- The link can deliver 7.2 Gb/s, faster than the drain. The inbound credits
+  cover 8.5 kB and the staging buffer holds 6 kB, so a host that keeps sending
+  at full rate to fast consumers can fill it.
+- A frame that finds the staging buffer full is treated like a CRC error and is
+  replayed. The room check bounds the payload words by a quarter less a
+  sixteenth of the length, so no divider is needed.
+- The card's credit limit for a VC is the count of words it has written to the
+  VC buffer in this session plus the free space of that buffer. Both move
+  together on a write, so the limit moves only when the core frees a word and
+  never steps back.
+- Outbound receive frames are stored whole in their VC buffer before they are
+  framed, because the header carries the length. Each buffer is 2 kB, enough
+  for the largest receive body.
+- The transmitter assembles a frame into the replay buffer before it is sent, so
+  an outbound buffer that fills slowly never stalls the wire or another VC.
+- The word boundary is found by a fabric rotation instead of ALIGNWD, so the
+  search does not depend on the gearing's slip step.
+- The CRC-32 and the header check are built as one parity tree per check bit,
+  with the input sets worked out at elaboration. A bit-serial loop left 14 LUT
+  levels in the CRC. The CRC data term is registered one stage ahead of the
+  state update, so the state loop is a single parity tree.
+- The core side takes outbound words only on a registered room flag from each
+  buffer, which keeps the crossing buffer's pointer decode out of the port's
+  ready path.

@@ -1,0 +1,267 @@
+// Host-link layers and their clock crossings, without the I/O cells.
+module link_engine
+  import toe_pkg::*;
+  import link_pkg::*;
+(
+  input  logic clk_core,
+  input  logic rst_core,
+  input  logic clk_osc,
+  input  logic rst_osc,
+  input  logic rst_link,  // board and soft reset, released on clk_osc
+
+  // INBOUND WORDS
+  input  logic        clk_lrx,
+  input  logic        rst_lrx,  // gearing reset, asserted on every retrain
+  input  logic [47:0] rx_word,
+  output logic [11:0] delay_loadn,
+  output logic [11:0] delay_move,
+  output logic [11:0] delay_direction,
+  input  logic [11:0] delay_limit,
+  output logic        restart,  // osc domain, to the inbound gearing
+  input  logic        rx_gearing_running,
+
+  // OUTBOUND WORDS
+  input  logic        clk_ltx,
+  input  logic        rst_ltx,
+  output logic [47:0] tx_word,
+
+  // INBOUND, core domain
+  output logic  [PORTS-1:0] payload_valid,
+  input  logic  [PORTS-1:0] payload_ready,
+  output word_t [PORTS-1:0] payload,
+  output logic  desc_valid,
+  input  logic  desc_ready,
+  output desc_t desc,
+
+  // OUTBOUND, core domain
+  input  logic  [PORTS-1:0] recv_valid,
+  output logic  [PORTS-1:0] recv_ready,
+  input  word_t [PORTS-1:0] recv,
+  input  logic    notice_valid,
+  output logic    notice_ready,
+  input  notice_t notice,
+  input  logic    cpl_valid,
+  output logic    cpl_ready,
+  input  cpl_t    cpl,
+
+  // REGISTER-BUS MASTER, core domain
+  output logic     reg_valid,
+  output reg_req_t reg_req,
+  input  logic     reg_rsp_valid,
+  input  reg_rsp_t reg_rsp,
+
+  output logic link_up
+);
+
+  // COLD RESET
+  // A core reset empties the core ends of the crossing buffers, so it cold-resets the link too
+  logic cold, rst_lrx_link, rst_ltx_link;
+  // The core side also clears its frame state synchronously on this reset
+  // verilator lint_off SYNCASYNCNET
+  logic rst_core_link;
+  // verilator lint_on SYNCASYNCNET
+
+  assign cold = rst_link || rst_core;
+
+  reset_sync u_lrx_reset  (.clk(clk_lrx),  .rst_in(cold), .rst_out(rst_lrx_link));
+  reset_sync u_ltx_reset  (.clk(clk_ltx),  .rst_in(cold), .rst_out(rst_ltx_link));
+  reset_sync u_core_reset (.clk(clk_core), .rst_in(cold), .rst_out(rst_core_link));
+
+  // LOCK SUPERVISION
+  logic [47:0] aligned_word;
+  logic        locked, peer_training, peer_ready, lock_lost, training_started, heartbeat;
+  logic        frame_good, frame_bad;
+
+  link_supervisor u_supervisor (
+    .clk(clk_osc), .rst(rst_osc || rst_link), .gearing_running(rx_gearing_running),
+    .heartbeat, .lock_lost, .locked, .restart
+  );
+
+  // INBOUND PHYSICAL LAYER
+  link_rx_phy u_rx_phy (
+    .clk(clk_lrx), .rst(rst_lrx), .raw_word(rx_word),
+    .delay_loadn, .delay_move, .delay_direction, .delay_limit,
+    .word(aligned_word), .locked, .peer_training, .peer_ready,
+    .frame_good, .frame_bad, .lock_lost, .training_started, .heartbeat
+  );
+
+  // INBOUND LINK LAYER
+  logic  [VCS-1:0] in_write_valid;
+  word_t           in_write_data;
+  logic  [VCS-1:0][CREDIT_W-1:0] in_free;
+  link_state_t     rx_state, tx_state;
+  rx_counters_t    rx_counters, rx_counters_core;
+
+  link_rx u_rx (
+    .clk(clk_lrx), .rst(rst_lrx_link),
+    .word(aligned_word), .locked, .lock_lost, .training_started, .frame_good, .frame_bad,
+    .buffer_valid(in_write_valid), .buffer_data(in_write_data),
+    .buffer_free(in_free),
+    .state(rx_state), .counters(rx_counters)
+  );
+
+  // INBOUND BUFFERS
+  logic  [VCS-1:0] in_read_valid, in_read_ready;
+  word_t [VCS-1:0] in_read_data;
+
+  // The link layer starts a frame only when all of it fits, so the write ready is not used
+  for (genvar v = 0; v < VCS; v++) begin : g_inbound
+    localparam int DEPTH_LOG2 = (v < PORTS) ? PAYLOAD_LOG2 : (v == VC_DESC) ? DESC_LOG2 : REG_LOG2;
+    logic [DEPTH_LOG2:0] write_used;
+
+    // verilator lint_off PINCONNECTEMPTY
+    async_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(DEPTH_LOG2)) u_buffer (
+      .write_clk(clk_lrx), .write_rst(rst_lrx_link),
+      .write_valid(in_write_valid[v]), .write_ready(), .write_data(in_write_data),
+      .write_used,
+      .read_clk(clk_core), .read_rst(rst_core_link),
+      .read_valid(in_read_valid[v]), .read_ready(in_read_ready[v]), .read_data(in_read_data[v])
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    assign in_free[v] = CREDIT_W'(1 << DEPTH_LOG2) - CREDIT_W'(write_used);
+  end
+
+  // LINK STATE, lrx to ltx
+  logic rx_locked_ltx, peer_training_ltx, peer_ready_ltx;
+
+  // The state changes as one value under the handshake, never as a jumping Gray count
+  // verilator lint_off PINCONNECTEMPTY
+  cdc_value #(.WIDTH($bits(link_state_t))) u_state_crossing (
+    .source_clk(clk_lrx), .source_rst(rst_lrx_link), .source_value(rx_state),
+    .dest_clk(clk_ltx), .dest_rst(rst_ltx_link), .dest_value(tx_state), .dest_update()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  sync_level #(.WIDTH(3)) u_status_ltx (
+    .clk(clk_ltx), .rst(rst_ltx), .in({locked, peer_training, peer_ready}),
+    .out({rx_locked_ltx, peer_training_ltx, peer_ready_ltx})
+  );
+
+  // OUTBOUND BUFFERS
+  logic  [PORTS-1:0] recv_write_valid, recv_write_ready, length_write_valid, length_write_ready;
+  word_t [PORTS-1:0] recv_write_data;
+  logic  [PORTS-1:0][LENGTH_W:0] length_write_data;
+  logic  [PORTS-1:0] out_recv_valid, out_recv_ready, out_length_valid, out_length_ready;
+  logic  [PORTS-1:0] fifo_recv_valid, fifo_recv_ready;
+  word_t [PORTS-1:0] out_recv, fifo_recv;
+  logic  [PORTS-1:0][LENGTH_W:0] out_length;
+
+  logic  [PORTS-1:0] recv_room;
+  logic              cpl_room;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_outbound
+    logic [RECV_LOG2:0] write_used;
+
+    // verilator lint_off PINCONNECTEMPTY
+    async_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(RECV_LOG2)) u_buffer (
+      .write_clk(clk_core), .write_rst(rst_core_link),
+      .write_valid(recv_write_valid[p]), .write_ready(recv_write_ready[p]), .write_data(recv_write_data[p]),
+      .write_used,
+      .read_clk(clk_ltx), .read_rst(rst_ltx_link),
+      .read_valid(fifo_recv_valid[p]), .read_ready(fifo_recv_ready[p]), .read_data(fifo_recv[p])
+    );
+
+    // The block RAM output is slow, so it is registered before the frame assembler
+    link_skid #(.WIDTH($bits(word_t))) u_recv_slice (
+      .clk(clk_ltx), .rst(rst_ltx_link),
+      .in_valid(fifo_recv_valid[p]), .in_ready(fifo_recv_ready[p]), .in_data(fifo_recv[p]),
+      .out_valid(out_recv_valid[p]), .out_ready(out_recv_ready[p]), .out_data(out_recv[p])
+    );
+
+    async_fifo #(.WIDTH(LENGTH_W + 1), .DEPTH_LOG2(4)) u_length (
+      .write_clk(clk_core), .write_rst(rst_core_link),
+      .write_valid(length_write_valid[p]), .write_ready(length_write_ready[p]),
+      .write_data(length_write_data[p]), .write_used(),
+      .read_clk(clk_ltx), .read_rst(rst_ltx_link),
+      .read_valid(out_length_valid[p]), .read_ready(out_length_ready[p]), .read_data(out_length[p])
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    // Registered room, so the write side's pointer decode stays out of the port's ready path.
+    // The write ready term covers the flush that follows a reset of the other side.
+    always_ff @(posedge clk_core or posedge rst_core_link)
+      if (rst_core_link) recv_room[p] <= 1'b0;
+      else recv_room[p] <= recv_write_ready[p] && write_used <= (RECV_LOG2 + 1)'((1 << RECV_LOG2) - 2);
+  end
+
+  logic    notice_out_valid, notice_out_ready, cpl_write_valid, cpl_write_ready, cpl_out_valid, cpl_out_ready;
+  notice_t notice_out;
+  cpl_t    cpl_write_data, cpl_out;
+
+  // verilator lint_off PINCONNECTEMPTY
+  async_fifo #(.WIDTH($bits(notice_t)), .DEPTH_LOG2(4)) u_notice (
+    .write_clk(clk_core), .write_rst(rst_core_link),
+    .write_valid(notice_valid), .write_ready(notice_ready), .write_data(notice), .write_used(),
+    .read_clk(clk_ltx), .read_rst(rst_ltx_link),
+    .read_valid(notice_out_valid), .read_ready(notice_out_ready), .read_data(notice_out)
+  );
+
+  logic [4:0] cpl_used;
+
+  async_fifo #(.WIDTH($bits(cpl_t)), .DEPTH_LOG2(4)) u_cpl (
+    .write_clk(clk_core), .write_rst(rst_core_link),
+    .write_valid(cpl_write_valid), .write_ready(cpl_write_ready), .write_data(cpl_write_data),
+    .write_used(cpl_used),
+    .read_clk(clk_ltx), .read_rst(rst_ltx_link),
+    .read_valid(cpl_out_valid), .read_ready(cpl_out_ready), .read_data(cpl_out)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  always_ff @(posedge clk_core or posedge rst_core_link)
+    if (rst_core_link) cpl_room <= 1'b0;
+    else cpl_room <= cpl_write_ready && cpl_used <= 5'd14;
+
+  // OUTBOUND LINK LAYER
+  logic         tx_operating, link_ready;
+  tx_counters_t tx_counters, tx_counters_core;
+
+  link_tx u_tx (
+    .clk(clk_ltx), .rst(rst_ltx_link), .rst_gearing(rst_ltx),
+    .rx_locked(rx_locked_ltx), .peer_training(peer_training_ltx), .peer_ready(peer_ready_ltx),
+    .state(tx_state),
+    .recv_valid(out_recv_valid), .recv_ready(out_recv_ready), .recv(out_recv),
+    .recv_length_valid(out_length_valid), .recv_length_ready(out_length_ready), .recv_length(out_length),
+    .notice_valid(notice_out_valid), .notice_ready(notice_out_ready), .notice(notice_out),
+    .cpl_valid(cpl_out_valid), .cpl_ready(cpl_out_ready), .cpl(cpl_out),
+    .tx_word, .operating(tx_operating), .counters(tx_counters)
+  );
+
+  always_ff @(posedge clk_ltx or posedge rst_ltx_link)
+    if (rst_ltx_link) link_ready <= 1'b0;
+    else link_ready <= tx_operating && tx_state.run && tx_state.resume_got;
+
+  // COUNTERS AND STATUS, to core
+  logic rx_locked_core, tx_operating_core;
+
+  // verilator lint_off PINCONNECTEMPTY
+  cdc_value #(.WIDTH($bits(rx_counters_t))) u_rx_counters (
+    .source_clk(clk_lrx), .source_rst(rst_lrx_link), .source_value(rx_counters),
+    .dest_clk(clk_core), .dest_rst(rst_core_link), .dest_value(rx_counters_core), .dest_update()
+  );
+
+  cdc_value #(.WIDTH($bits(tx_counters_t))) u_tx_counters (
+    .source_clk(clk_ltx), .source_rst(rst_ltx_link), .source_value(tx_counters),
+    .dest_clk(clk_core), .dest_rst(rst_core_link), .dest_value(tx_counters_core), .dest_update()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  sync_level #(.WIDTH(3)) u_status_core (
+    .clk(clk_core), .rst(rst_core_link), .in({link_ready, locked, tx_operating}),
+    .out({link_up, rx_locked_core, tx_operating_core})
+  );
+
+  // CORE SIDE
+  link_core u_core (
+    .clk(clk_core), .rst(rst_core), .link_reset(rst_core_link),
+    .buffer_valid(in_read_valid), .buffer_ready(in_read_ready), .buffer_data(in_read_data),
+    .payload_valid, .payload_ready, .payload, .desc_valid, .desc_ready, .desc,
+    .recv_valid, .recv_ready, .recv,
+    .recv_write_valid, .recv_write_data, .recv_write_ready(recv_room), .length_write_valid, .length_write_ready, .length_write_data,
+    .cpl_valid, .cpl_ready, .cpl, .cpl_write_valid, .cpl_write_ready(cpl_room), .cpl_write_data,
+    .reg_valid, .reg_req, .reg_rsp_valid, .reg_rsp,
+    .link_up, .rx_locked(rx_locked_core), .tx_operating(tx_operating_core),
+    .rx_counters(rx_counters_core), .tx_counters(tx_counters_core)
+  );
+
+endmodule

@@ -1,0 +1,597 @@
+// Inbound link layer from the aligned words to the channel buffers.
+module link_rx
+  import toe_pkg::*;
+  import link_pkg::*;
+(
+  input  logic        clk,     // lrx
+  input  logic        rst,     // cold reset only, a retrain keeps this state
+
+  // ALIGNED WORDS
+  input  logic [47:0] word,
+  input  logic        locked,
+  input  logic        lock_lost,
+  input  logic        training_started,
+  output logic        frame_good,
+  output logic        frame_bad,
+
+  // CHANNEL BUFFERS
+  output logic  [VCS-1:0] buffer_valid,
+  output word_t           buffer_data,
+  input  logic  [VCS-1:0][CREDIT_W-1:0] buffer_free,  // words, lags the reader
+
+  // LINK STATE FOR THE TRANSMITTER
+  output link_state_t  state,
+  output rx_counters_t counters
+);
+
+  // LINK STATE
+  logic                 run, init_got, resume_got, resume_done, fresh;
+  // verilator lint_off PROCASSINIT
+  logic [SESSION_W-1:0] session = '0;  // cleared only by configuration
+  // verilator lint_on PROCASSINIT
+  logic [SESSION_W-1:0] peer_session;
+  logic [SEQ_W-1:0]     expected;
+  logic                 nak_out;
+  logic [REQUEST_W-1:0] init_answers, resume_answers, ack_requests, nak_requests, peer_replays;
+  logic [SEQ_W-1:0]     peer_ack, peer_nak;
+  logic [VCS-1:0][CREDIT_W-1:0] peer_limit, own_limit, consumed;
+
+  assign state = '{
+    run:            run,
+    init_got:       init_got,
+    resume_got:     resume_got,
+    resume_done:    resume_done,
+    session:        session,
+    peer_session:   peer_session,
+    init_answers:   init_answers,
+    resume_answers: resume_answers,
+    ack_requests:   ack_requests,
+    nak_requests:   nak_requests,
+    peer_replays:   peer_replays,
+    expected:       expected,
+    peer_ack:       peer_ack,
+    peer_nak:       peer_nak,
+    peer_limit:     peer_limit,
+    own_limit:      own_limit
+  };
+
+  // WORD DECODE
+  logic [47:0] word_q;
+  logic        link_ok, pattern_q, idle_q;
+  // verilator lint_off UNUSEDSIGNAL
+  link_word_t  link;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge clk) begin
+    word_q    <= word;
+    link_ok   <= link_word_ok(word);
+    pattern_q <= (word == WORD_TRAIN) || (word == WORD_READY);
+    idle_q    <= (word == WORD_IDLE);
+  end
+
+  assign link = link_word_t'(word_q);
+
+  // FRAME STATE
+  typedef enum logic [1:0] {
+    BETWEEN,
+    PAYLOAD,
+    CHECK
+  } frame_state_e;
+
+  frame_state_e         frame_state;
+  logic                 accepting, at_expected, hunting;
+  logic [LENGTH_W-1:0]  remaining;
+  logic [2:0]           frame_vc;
+  logic [LENGTH_W-1:0]  frame_length;
+  logic [STAGE_LOG2:0]  frame_start;
+
+  // Frame waiting for its CRC verdict
+  logic                 pending, pending_accepting, pending_at_expected, verdict_ready;
+  logic [2:0]           pending_vc;
+  logic [LENGTH_W-1:0]  pending_length;
+  logic [STAGE_LOG2:0]  pending_start, pending_end;
+  logic [31:0]          crc_received;
+  logic                 crc_match;
+
+  // STAGING POINTERS
+  logic [STAGE_LOG2:0] write_ptr, commit_ptr, fetch_ptr;
+  logic [VCS-1:0][CREDIT_W-1:0] free_q, consumed_q;
+  logic [1:0]          drain_idle;
+  logic                stage_write;
+  logic [4:0]          meta_used;
+  logic                staging_room;
+
+  // Room for the frame and its description. A quarter less a sixteenth of the length
+  // bounds its payload words from above without a divider.
+  // It is worked out as the word arrives. Pointers that move meanwhile only add room.
+  logic [STAGE_LOG2:0] staged, frame_words_bound;
+
+  assign staged            = write_ptr - fetch_ptr;
+  assign frame_words_bound = (STAGE_LOG2 + 1)'((word[19:8] >> 2) - (word[19:8] >> 4) + 12'd2);
+
+  always_ff @(posedge clk)
+    staging_room <= staged + frame_words_bound <= (STAGE_LOG2 + 1)'((1 << STAGE_LOG2) - 1)
+                    && meta_used <= 5'd13;
+
+  // CRC
+  logic [31:0] crc;
+  logic        crc_data;
+
+  assign crc_data = locked && ((frame_state == BETWEEN && link_ok && link.kind == TYPE_FRAME)
+                               || frame_state == PAYLOAD);
+
+  link_crc32 u_crc (.clk, .clear(!crc_data), .valid(crc_data), .data(word_q), .crc);
+
+  always_ff @(posedge clk) crc_match <= (crc == crc_received);
+
+  // HEADER DECISION
+  logic             header_valid, verdict_good, verdict_bad;
+
+  assign verdict_good = verdict_ready && pending_accepting && crc_match;
+  assign verdict_bad  = verdict_ready && pending_accepting && !crc_match;
+
+  // A frame whose predecessor is still being checked is judged as if that one passed.
+  // The distance to the expected number is prepared a word ahead for the three cases
+  // of a step of the expected number and a pending frame, and only selected here.
+  logic [2:0] distance_zero, distance_behind;
+  logic       stepped, distance_is_zero, distance_is_behind;
+  logic [1:0] distance_case;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      logic [SEQ_W-1:0] candidate;
+      candidate = word[31:20] - expected - SEQ_W'(k);
+      distance_zero[k]   <= candidate == '0;
+      distance_behind[k] <= candidate[SEQ_W-1];
+    end
+    stepped <= verdict_good;
+  end
+
+  assign distance_case      = 2'(stepped) + 2'(pending && pending_accepting && (!verdict_ready || crc_match));
+  assign distance_is_zero   = distance_zero[distance_case];
+  assign distance_is_behind = distance_behind[distance_case];
+  assign header_valid = link.vc < 4'(VCS) && link.value != '0 && link.value <= LENGTH_W'(MAX_BODY_IN);
+
+  // CONTROL WORD FIELDS
+  logic [SESSION_W-1:0] init_session;
+  logic                 init_seen, init_reply, resume_seen, resume_reply;
+
+  assign init_session = link.seq[SESSION_W-1:0];
+  assign init_reply   = link.value[10];
+  assign init_seen    = link.value[11];
+  assign resume_seen  = link.value[0];
+  assign resume_reply = link.value[1];
+
+  logic control_word, reinit, peer_retrains, lock_lost_q, drop_frame;
+  logic session_differs, echo_matches, peer_session_written;
+
+  assign control_word  = locked && frame_state == BETWEEN && link_ok && link.kind != TYPE_FRAME;
+  assign peer_retrains = !locked || (word_q == WORD_TRAIN);
+  assign reinit        = control_word && link.kind == TYPE_INIT && run && (!init_seen || session_differs);
+
+  // The session compares of an INIT word are made as the word arrives, against the
+  // values that the word now being decoded writes, so two INIT words in a row see
+  // each other
+
+  assign peer_session_written = control_word && link.kind == TYPE_INIT && (!run || reinit);
+
+  always_ff @(posedge clk) begin
+    session_differs <= word[29:20] != (peer_session_written ? init_session : peer_session);
+    echo_matches    <= word[17:8] == ((reinit || fresh) ? session + 1'b1 : session);
+  end
+
+  // Counter events are registered and counted a cycle later, off the decision paths
+  logic [2:0] count_crc_errors, count_naks;
+  logic [0:0] count_frames_in;
+
+  // RECEIVE
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      run                 <= 1'b0;
+      init_got            <= 1'b0;
+      resume_got          <= 1'b1;
+      resume_done         <= 1'b1;
+      fresh               <= 1'b1;
+      peer_session        <= '0;
+      expected            <= '0;
+      nak_out             <= 1'b0;
+      init_answers        <= '0;
+      resume_answers      <= '0;
+      ack_requests        <= '0;
+      nak_requests        <= '0;
+      peer_replays        <= '0;
+      peer_ack            <= '0;
+      peer_nak            <= '0;
+      peer_limit          <= '0;
+      frame_state         <= BETWEEN;
+      accepting           <= 1'b0;
+      at_expected         <= 1'b0;
+      hunting             <= 1'b0;
+      remaining           <= '0;
+      frame_vc            <= '0;
+      frame_length        <= '0;
+      frame_start         <= '0;
+      pending             <= 1'b0;
+      pending_accepting   <= 1'b0;
+      pending_at_expected <= 1'b0;
+      pending_vc          <= '0;
+      pending_length      <= '0;
+      pending_start       <= '0;
+      pending_end         <= '0;
+      verdict_ready       <= 1'b0;
+      crc_received        <= '0;
+      write_ptr           <= '0;
+      commit_ptr          <= '0;
+      frame_good          <= 1'b0;
+      frame_bad           <= 1'b0;
+      lock_lost_q         <= 1'b0;
+      count_crc_errors    <= '0;
+      count_frames_in     <= '0;
+      count_naks          <= '0;
+    end else begin
+      frame_good  <= 1'b0;
+      frame_bad   <= 1'b0;
+      lock_lost_q <= lock_lost;
+      count_crc_errors <= '0;
+      count_frames_in  <= '0;
+      count_naks       <= '0;
+
+      if (fresh) fresh <= 1'b0;
+
+      // VERDICT
+      verdict_ready <= pending && !verdict_ready;
+      if (verdict_ready) begin
+        pending <= 1'b0;
+        if (crc_match) frame_good <= 1'b1;
+        else begin
+          frame_bad <= 1'b1;
+          count_crc_errors[0] <= 1'b1;
+        end
+
+        if (pending_accepting && crc_match) begin
+          expected   <= expected + 1'b1;
+          commit_ptr <= pending_end;
+          nak_out    <= 1'b0;
+          count_frames_in[0] <= 1'b1;
+        end else if (pending_at_expected) begin
+          // A bad copy of the expected frame, or one that found no room, asks again
+          accepting    <= 1'b0;
+          nak_out      <= 1'b1;
+          nak_requests <= nak_requests + 1'b1;
+          count_naks[0] <= 1'b1;
+        end
+      end
+
+      // FRAMES
+      case (frame_state)
+        BETWEEN:
+          if (locked && link_ok && link.kind == TYPE_FRAME) begin
+            hunting <= 1'b0;
+            if (!header_valid) begin
+              count_crc_errors[1] <= 1'b1;
+              frame_bad <= 1'b1;
+            end else begin
+              frame_state  <= PAYLOAD;
+              remaining    <= link.value;
+              frame_vc     <= link.vc[2:0];
+              frame_length <= link.value;
+              frame_start  <= verdict_bad ? pending_start : write_ptr;
+              accepting    <= run && distance_is_zero && staging_room && !verdict_bad;
+              at_expected  <= run && distance_is_zero;
+              if (run && !distance_is_zero && !distance_is_behind) begin
+                if (!nak_out) begin
+                  nak_out      <= 1'b1;
+                  nak_requests <= nak_requests + 1'b1;
+                  count_naks[1] <= 1'b1;
+                end
+              end else if (run && distance_is_behind) begin
+                ack_requests <= ack_requests + 1'b1;
+              end
+            end
+          end else if (locked && !link_ok && !pattern_q && !idle_q) begin
+            // One header error for every run of words that fit nothing
+            if (!hunting || word_q[47:40] == MARKER) begin
+              count_crc_errors[2] <= 1'b1;
+              frame_bad <= 1'b1;
+            end
+            hunting <= 1'b1;
+            if (!nak_out && run && resume_got) begin
+              nak_out      <= 1'b1;
+              nak_requests <= nak_requests + 1'b1;
+              count_naks[2] <= 1'b1;
+            end
+          end
+
+        PAYLOAD: begin
+          remaining <= remaining - 12'd6;
+          if (remaining <= 12'd6) frame_state <= CHECK;
+          if (verdict_bad) accepting <= 1'b0;
+        end
+
+        CHECK: begin
+          frame_state         <= BETWEEN;
+          crc_received        <= word_q[47:16];
+          pending             <= 1'b1;
+          pending_accepting   <= accepting && !verdict_bad && word_q[15:0] == '0;
+          pending_at_expected <= at_expected;
+          pending_vc          <= frame_vc;
+          pending_length      <= frame_length;
+          pending_start       <= frame_start;
+          pending_end         <= write_ptr;
+          accepting           <= 1'b0;
+        end
+
+        default: frame_state <= BETWEEN;
+      endcase
+
+      if (stage_write) write_ptr <= write_ptr + 1'b1;
+      if (verdict_bad) write_ptr <= pending_start;
+
+      // CONTROL WORDS
+      if (control_word)
+        case (link.kind)
+          TYPE_ACK: if (run && resume_got) peer_ack <= link.seq;
+
+          TYPE_NAK: if (run && resume_got) begin
+            peer_ack     <= link.seq;
+            peer_nak     <= link.seq;
+            peer_replays <= peer_replays + 1'b1;
+          end
+
+          TYPE_CREDIT: if (run && resume_got && link.vc < 4'(VCS)) peer_limit[link.vc[2:0]] <= link.value;
+
+          TYPE_RESUME: if (run) begin
+            peer_ack <= link.seq;
+            if (resume_done ? !resume_seen : !resume_got) begin
+              peer_nak     <= link.seq;
+              peer_replays <= peer_replays + 1'b1;
+            end
+            if (!resume_done) begin
+              resume_got <= 1'b1;
+              if (resume_seen) resume_done <= 1'b1;
+            end else if (!resume_reply) begin
+              resume_answers <= resume_answers + 1'b1;
+            end
+          end
+
+          TYPE_INIT:
+            if (!run || reinit) begin
+              init_got     <= 1'b1;
+              peer_session <= init_session;
+              if (init_seen && echo_matches && !reinit) begin
+                run         <= 1'b1;
+                resume_got  <= 1'b1;
+                resume_done <= 1'b1;
+              end
+            end else if (!init_reply) begin
+              init_answers <= init_answers + 1'b1;
+            end
+
+          default: ;
+        endcase
+
+      // RETRAIN
+      if (peer_retrains && run) begin
+        resume_got  <= 1'b0;
+        resume_done <= 1'b0;
+      end
+
+      if (!locked && frame_state != BETWEEN) begin
+        frame_state <= BETWEEN;
+        accepting   <= 1'b0;
+        if (accepting) write_ptr <= frame_start;
+      end
+
+      // The far end was cold reset, so this end starts a new session
+      if (reinit) begin
+        run           <= 1'b0;
+        resume_got    <= 1'b1;
+        resume_done   <= 1'b1;
+        expected      <= '0;
+        nak_out       <= 1'b0;
+        pending       <= 1'b0;
+        verdict_ready <= 1'b0;
+        write_ptr     <= commit_ptr;
+        peer_ack      <= '0;
+        peer_nak      <= '0;
+        peer_limit    <= '0;
+      end
+
+    end
+
+  // COUNTERS
+  always_ff @(posedge clk or posedge rst)
+    if (rst) counters <= '0;
+    else begin
+      if (count_crc_errors != '0) counters.crc_errors <= counters.crc_errors + 1'b1;
+      if (count_frames_in != '0) counters.frames_in <= counters.frames_in + 1'b1;
+      if (count_naks != '0) counters.naks <= counters.naks + 1'b1;
+      if (lock_lost && !lock_lost_q) counters.lock_losses <= counters.lock_losses + 1'b1;
+      if (training_started) counters.retrains <= counters.retrains + 1'b1;
+      if (drop_frame) counters.drops <= counters.drops + 1'b1;
+    end
+
+  // SESSION
+  // Steps once after every cold reset and at every re-initialisation, and has no reset
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk) if (!rst && (fresh || reinit)) session <= session + 1'b1;
+  // verilator lint_on SYNCASYNCNET
+
+  // STAGING BUFFER
+  logic [47:0] stage_read_data, stage_word;
+  logic        stage_fetch, stage_valid, stage_loaded, stage_take;
+
+  assign stage_write = frame_state == PAYLOAD && accepting && !verdict_bad;
+
+  ram_sdp #(.WIDTH(48), .DEPTH(1 << STAGE_LOG2)) u_staging (
+    .clk,
+    .write(stage_write), .write_addr(write_ptr[STAGE_LOG2-1:0]), .write_data(word_q),
+    .read(stage_fetch), .read_addr(fetch_ptr[STAGE_LOG2-1:0]), .read_data(stage_read_data)
+  );
+
+  // One committed word is read ahead into a holding register
+  assign stage_fetch = (!stage_valid || stage_take) && !stage_loaded && (fetch_ptr != commit_ptr);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fetch_ptr    <= '0;
+      stage_valid  <= 1'b0;
+      stage_loaded <= 1'b0;
+      stage_word   <= '0;
+    end else begin
+      stage_loaded <= stage_fetch;
+      if (stage_fetch) fetch_ptr <= fetch_ptr + 1'b1;
+      if (stage_take) stage_valid <= 1'b0;
+      if (stage_loaded) begin
+        stage_valid <= 1'b1;
+        stage_word  <= stage_read_data;
+      end
+    end
+
+  // FRAME DESCRIPTIONS
+  logic                meta_valid, meta_take;
+  logic [2:0]          meta_vc;
+  logic [LENGTH_W-1:0] meta_length;
+  logic [CREDIT_W-1:0] meta_cost;
+
+  logic [3 + LENGTH_W + CREDIT_W - 1:0] meta [16];
+  logic [4:0] meta_write_ptr, meta_read_ptr;
+
+  always_ff @(posedge clk)
+    if (verdict_good) meta[meta_write_ptr[3:0]] <= {pending_vc, pending_length, credit_cost(pending_length)};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      meta_write_ptr <= '0;
+      meta_read_ptr  <= '0;
+    end else begin
+      if (verdict_good) meta_write_ptr <= meta_write_ptr + 1'b1;
+      if (meta_take) meta_read_ptr <= meta_read_ptr + 1'b1;
+    end
+
+  assign meta_used = meta_write_ptr - meta_read_ptr;
+
+  // The head description and its fit are registered, so a description is used only
+  // once it has been present for two cycles
+  logic       head_fits;
+  logic [1:0] head_age;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_age    <= '0;
+      meta_vc     <= '0;
+      meta_length <= '0;
+      meta_cost   <= '0;
+      head_fits   <= 1'b0;
+    end else begin
+      if (meta_used == '0 || meta_take) head_age <= '0;
+      else if (head_age != 2'd2) head_age <= head_age + 1'b1;
+      {meta_vc, meta_length, meta_cost} <= meta[meta_read_ptr[3:0]];
+      head_fits <= free_q[meta_vc] >= meta_cost;
+    end
+
+  assign meta_valid = head_age == 2'd2;
+
+  // DRAIN TO THE CHANNEL BUFFERS
+  // Six-byte staging words are cut into four-byte words through a ten-byte window
+  logic                drain_active, drain_drop;
+  logic [2:0]          drain_vc;
+  logic [LENGTH_W-1:0] bytes_in;
+  logic                in_last, input_done;  // bytes_in at most 6, every byte taken
+  logic [79:0]         window;
+  logic [3:0]          have, have_after_emit, added;
+  logic                emit, take;
+
+  assign drop_frame = meta_take && !head_fits;
+  assign meta_take  = !drain_active && meta_valid && drain_idle == 2'd3;
+
+  // A frame is started only when its whole cost fits its buffer, so the words of a frame
+  // never wait for room and one slow reader never holds up the other channels. The check
+  // waits three cycles after the previous frame, so the registered free count includes
+  // every word written.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) drain_idle <= '0;
+    else if (drain_active || meta_take) drain_idle <= '0;
+    else if (drain_idle != 2'd3) drain_idle <= drain_idle + 1'b1;
+
+  assign emit = drain_active && !drain_drop && (have >= 4'd4 || (input_done && have != '0));
+  assign have_after_emit = !emit ? have : (have >= 4'd4) ? have - 4'd4 : 4'd0;
+  // With a word emitted whenever four bytes are held, a window of at most eight bytes
+  // always has room for six more
+  assign take  = drain_active && stage_valid && !input_done && (drain_drop || have <= 4'd8);
+  assign added = in_last ? 4'(bytes_in) : 4'd6;
+  assign stage_take = take;
+
+  logic [79:0] window_next;
+
+  always_comb begin
+    window_next = emit ? (window << 32) : window;
+    window_next = window_next & ~({80{1'b1}} >> (8 * have_after_emit));
+    if (take) window_next = window_next | ({stage_word, 32'h0} >> (8 * have_after_emit));
+  end
+
+  // Buffer writes leave from registers, which keeps the drain decision away from the
+  // crossing buffer's pointer logic
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      buffer_valid <= '0;
+      buffer_data  <= '0;
+    end else begin
+      buffer_valid <= '0;
+      buffer_valid[drain_vc] <= emit;
+      buffer_data.data  <= window[79:48];
+      buffer_data.last  <= input_done && have <= 4'd4;
+      buffer_data.empty <= (input_done && have < 4'd4) ? 2'(4'd4 - have) : 2'd0;
+      buffer_data.error <= 1'b0;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      drain_active <= 1'b0;
+      drain_drop   <= 1'b0;
+      drain_vc     <= '0;
+      bytes_in     <= '0;
+      in_last      <= 1'b0;
+      input_done   <= 1'b0;
+      window       <= '0;
+      have         <= '0;
+      consumed     <= '0;
+    end else begin
+      if (meta_take) begin
+        drain_active <= 1'b1;
+        drain_drop   <= drop_frame;
+        drain_vc     <= meta_vc;
+        bytes_in     <= meta_length;
+        in_last      <= meta_length <= 12'd6;
+        input_done   <= 1'b0;
+        have         <= '0;
+      end else if (drain_active) begin
+        window <= window_next;
+        if (take) begin
+          bytes_in   <= bytes_in - 12'(added);
+          in_last    <= bytes_in <= 12'd12;
+          input_done <= in_last;
+        end
+        have   <= have_after_emit + ((take && !drain_drop) ? added : 4'd0);
+
+
+        if ((emit && input_done && have <= 4'd4) || (drain_drop && take && in_last))
+          drain_active <= 1'b0;
+      end
+
+      // A word counts as consumed when it is written, in step with the free count
+      for (int v = 0; v < VCS; v++) if (buffer_valid[v]) consumed[v] <= consumed[v] + 1'b1;
+
+      if (reinit) consumed <= '0;
+    end
+
+  // OWN LIMITS
+  // A written word counts as consumed and as used space, so a limit moves only when
+  // the reader frees a word. Both terms are registered alike to keep them in step.
+  always_ff @(posedge clk) begin
+    free_q     <= buffer_free;
+    consumed_q <= consumed;
+    for (int v = 0; v < VCS; v++) own_limit[v] <= consumed_q[v] + free_q[v];
+  end
+
+endmodule

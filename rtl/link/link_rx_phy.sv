@@ -1,0 +1,305 @@
+// Inbound lane training, word alignment and lock supervision.
+module link_rx_phy
+  import link_pkg::*;
+(
+  input  logic        clk,          // lrx
+  input  logic        rst,          // gearing reset, asserted on every retrain
+  input  logic [47:0] raw_word,
+
+  // LANE DELAYS
+  output logic [11:0] delay_loadn,
+  output logic [11:0] delay_move,
+  output logic [11:0] delay_direction,
+  input  logic [11:0] delay_limit,
+
+  // ALIGNED WORDS
+  output logic [47:0] word,
+  output logic        locked,
+  output logic        peer_training,  // last pattern word was a train word
+  output logic        peer_ready,     // far end has sent ready words or link words
+
+  input  logic frame_good,            // from the link layer
+  input  logic frame_bad,
+  output logic lock_lost,             // held from a lock loss until the gearing reset
+  output logic training_started,      // one cycle at the start of every training
+  output logic heartbeat              // toggles every 32 words
+);
+
+  localparam int TAPS = 128;
+
+  typedef enum logic [2:0] {
+    START,
+    SETTLE,
+    WATCH,
+    CENTRE,
+    ALIGN,
+    CONFIRM,
+    LOCKED,
+    LOST
+  } state_e;
+
+  state_e state;
+  logic [6:0]  tap;
+  logic [6:0]  count;
+  logic [10:0] wait_count;
+
+  // LANE PATTERN
+  function automatic logic pattern_nibble(input logic [3:0] n);
+    return n == 4'b1100 || n == 4'b1001 || n == 4'b0011 || n == 4'b0110
+        || n == 4'b1110 || n == 4'b1101 || n == 4'b1011 || n == 4'b0111;
+  endfunction
+
+  logic [47:0] raw_q, raw_previous;
+
+  always_ff @(posedge clk) begin
+    raw_q        <= raw_word;
+    raw_previous <= raw_q;
+  end
+
+  // PER-LANE STATE
+  logic [11:0]     stable, found, moving;
+  logic [11:0][3:0] first_nibble;
+  logic [11:0][6:0] run_start, target, remaining;
+  logic [11:0][3:0] run_length;  // saturates at 8
+  logic [11:0][1:0] rotation;
+
+  // Lane rotation, taking the last bits of the previous nibble first
+  function automatic logic [3:0] rotate(input logic [3:0] previous, input logic [3:0] current,
+                                        input logic [1:0] r);
+    logic [7:0] both;
+    both = {previous, current};
+    return both[7 - r -: 4];
+  endfunction
+
+  logic [47:0] aligned;
+
+  always_comb
+    for (int k = 0; k < 12; k++)
+      aligned[4*k +: 4] = rotate(raw_previous[4*k +: 4], raw_q[4*k +: 4], rotation[k]);
+
+  // Word kinds are decoded alongside the word register
+  logic word_train, word_ready, word_marker;
+
+  always_ff @(posedge clk) begin
+    word        <= aligned;
+    word_train  <= aligned == WORD_TRAIN;
+    word_ready  <= aligned == WORD_READY;
+    word_marker <= aligned[47:40] == MARKER;
+  end
+
+  // Steps back to the middle of each lane's stable run, and the rotation that shows the pattern
+  logic [11:0][6:0] back_steps;
+  logic [11:0][1:0] pattern_rotation;
+
+  always_comb
+    for (int k = 0; k < 12; k++) begin
+      logic [6:0] last_stable;
+      last_stable   = found[k] ? target[k] : tap;
+      back_steps[k] = tap - 7'(({1'b0, run_start[k]} + {1'b0, last_stable}) >> 1);
+      pattern_rotation[k] = '0;
+      for (int r = 3; r >= 0; r--) begin
+        logic [3:0] candidate;
+        candidate = rotate(raw_previous[4*k +: 4], raw_q[4*k +: 4], 2'(r));
+        if (candidate == 4'b1100 || candidate == 4'b1110) pattern_rotation[k] = 2'(r);
+      end
+    end
+
+  // SWEEP, CENTRE AND ALIGN
+  logic sync_missing, error_run_full;
+  logic [$clog2(SYNC_TIMEOUT):0] since_sync;
+  logic [3:0] error_run;
+  logic [6:0] ready_run;
+  logic pattern_word;
+
+  assign pattern_word = word_train || word_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state            <= START;
+      tap              <= '0;
+      count            <= '0;
+      wait_count       <= '0;
+      delay_loadn      <= '0;
+      delay_move       <= '0;
+      delay_direction  <= '0;
+      stable           <= '0;
+      found            <= '0;
+      moving           <= '0;
+      first_nibble     <= '0;
+      run_start        <= '0;
+      run_length       <= '0;
+      target           <= '0;
+      remaining        <= '0;
+      rotation         <= '0;
+      locked           <= 1'b0;
+      training_started <= 1'b0;
+      lock_lost        <= 1'b0;
+    end else begin
+      training_started <= 1'b0;
+      delay_move       <= '0;
+      count            <= count + 1'b1;
+
+      case (state)
+        START: begin
+          delay_loadn      <= '0;
+          delay_direction  <= '0;
+          tap              <= '0;
+          found            <= '0;
+          run_length       <= '0;
+          rotation         <= '0;
+          locked           <= 1'b0;
+          if (count == 7'd15) begin
+            delay_loadn      <= '1;
+            training_started <= 1'b1;
+            count            <= '0;
+            state            <= SETTLE;
+          end
+        end
+
+        SETTLE: if (count == 7'd15) begin
+          count        <= '0;
+          stable       <= '1;
+          for (int k = 0; k < 12; k++) first_nibble[k] <= raw_q[4*k +: 4];
+          state        <= WATCH;
+        end
+
+        WATCH: begin
+          for (int k = 0; k < 12; k++)
+            if (raw_q[4*k +: 4] != first_nibble[k] || !pattern_nibble(first_nibble[k])) stable[k] <= 1'b0;
+
+          if (count == 7'd63) begin
+            count      <= '0;
+            wait_count <= '0;
+            for (int k = 0; k < 12; k++)
+              if (!found[k]) begin
+                if (stable[k]) begin
+                  if (run_length[k] == 4'd0) run_start[k] <= tap;
+                  if (run_length[k] != 4'd8) run_length[k] <= run_length[k] + 1'b1;
+                end else begin
+                  run_length[k] <= '0;
+                  if (run_length[k] == 4'd8) begin
+                    found[k]  <= 1'b1;
+                    target[k] <= tap - 7'd1;
+                  end
+                end
+              end
+
+            if (tap == 7'(TAPS - 1)) begin
+              state <= CENTRE;
+            end else begin
+              // Lanes move up one tap together, a lane at its end stays
+              delay_move <= ~delay_limit;
+              tap        <= tap + 1'b1;
+              state      <= SETTLE;
+            end
+          end
+        end
+
+        // Each lane keeps the first run of 8 stable taps and is moved back to its middle
+        CENTRE: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 11'd0) begin
+            delay_direction <= '1;
+            remaining       <= back_steps;
+            for (int k = 0; k < 12; k++) moving[k] <= found[k] || (run_length[k] == 4'd8);
+          end else if (wait_count == 11'd1) begin
+            if (moving != '1) state <= START;
+          end else if (wait_count[1:0] == 2'd0) begin
+            for (int k = 0; k < 12; k++)
+              if (remaining[k] != '0) begin
+                delay_move[k] <= 1'b1;
+                remaining[k]  <= remaining[k] - 1'b1;
+              end
+            if (remaining == '0) begin
+              count <= '0;
+              state <= ALIGN;
+            end
+          end
+        end
+
+        ALIGN: if (count == 7'd31) begin
+          count      <= '0;
+          rotation   <= pattern_rotation;
+          wait_count <= '0;
+          state      <= CONFIRM;
+        end
+
+        // Lock needs 64 pattern words in a row within 1,024 words
+        CONFIRM: begin
+          wait_count <= wait_count + 1'b1;
+          if (!pattern_word) count <= '0;
+          if (count == 7'(READY_COUNT)) begin
+            locked <= 1'b1;
+            state  <= LOCKED;
+          end else if (wait_count == 11'(SYNC_TIMEOUT)) begin
+            count <= '0;
+            state <= START;
+          end
+        end
+
+        LOCKED: begin
+          count <= '0;
+          if (sync_missing || error_run_full) begin
+            lock_lost <= 1'b1;
+            locked    <= 1'b0;
+            state     <= LOST;
+          end
+        end
+
+        // Wait for the gearing reset that the osc domain sends
+        LOST: count <= '0;
+
+        default: state <= START;
+      endcase
+    end
+
+  // SYNC AND ERROR WATCH
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      since_sync     <= '0;
+      sync_missing   <= 1'b0;
+      error_run      <= '0;
+      error_run_full <= 1'b0;
+      peer_training  <= 1'b0;
+      peer_ready     <= 1'b0;
+      ready_run      <= '0;
+    end else begin
+      if (!locked || pattern_word) since_sync <= '0;
+      else if (!sync_missing) since_sync <= since_sync + 1'b1;
+      sync_missing <= locked && (since_sync == ($clog2(SYNC_TIMEOUT) + 1)'(SYNC_TIMEOUT));
+
+      if (!locked || frame_good) error_run <= '0;
+      else if (frame_bad && !error_run_full) error_run <= error_run + 1'b1;
+      error_run_full <= locked && (error_run == 4'(ERROR_RUN));
+
+      if (!locked) begin
+        peer_training <= 1'b0;
+        peer_ready    <= 1'b0;
+        ready_run     <= '0;
+      end else if (word_train) begin
+        peer_training <= 1'b1;
+        peer_ready    <= 1'b0;
+        ready_run     <= '0;
+      end else if (word_ready) begin
+        peer_training <= 1'b0;
+        if (ready_run != 7'(READY_COUNT)) ready_run <= ready_run + 1'b1;
+        else peer_ready <= 1'b1;
+      end else if (word_marker) begin
+        peer_training <= 1'b0;
+        peer_ready    <= 1'b1;
+      end
+    end
+
+  // HEARTBEAT
+  logic [4:0] beat_count;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      beat_count <= '0;
+      heartbeat  <= 1'b0;
+    end else begin
+      beat_count <= beat_count + 1'b1;
+      if (beat_count == '1) heartbeat <= ~heartbeat;
+    end
+
+endmodule

@@ -1,0 +1,38 @@
+// Two-entry register slice, so neither data nor ready passes through it combinationally.
+module link_skid #(
+  parameter int WIDTH = 36
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+
+  assign in_ready = !spare_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (out_ready || !out_valid) begin
+        out_valid   <= spare_valid || in_valid;
+        spare_valid <= 1'b0;
+      end else if (in_valid && in_ready) begin
+        spare_valid <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (out_ready || !out_valid) out_data <= spare_valid ? spare_data : in_data;
+    if (in_valid && in_ready && out_valid && !out_ready) spare_data <= in_data;
+  end
+
+endmodule

@@ -49,4 +49,1480 @@ module page_alloc
   output reg_rsp_t reg_rsp
 );
 
+  import alloc_pkg::*;
+
+  localparam int CONNS      = variant_conns(VARIANT);
+  localparam int CONN_BITS  = variant_conn_bits(VARIANT);
+  localparam int SHIFT      = variant_page_shift(VARIANT);
+  localparam int ENTRY_BITS = entry_bits(VARIANT);
+  localparam int ENTRY_CODE = ENTRY_BITS + secded_pkg::check_bits(ENTRY_BITS) + 1;
+  localparam int CHAIN_CODE = CHAIN_BITS + secded_pkg::check_bits(CHAIN_BITS) + 1;
+  localparam int STORED_W   = COUNT_W + SHIFT;  // bytes in a chain
+  localparam logic [COUNT_W-1:0] TOTAL = COUNT_W'(PAGES);
+  localparam logic [STORED_W-1:0] PAGE_BYTES = STORED_W'(1) << SHIFT;
+  localparam logic [PAGE_W-1:0] LAST_PAGE = PAGE_W'(PAGES - 1);
+
+  // REQUESTERS, granted round robin
+  localparam int REQUESTERS = 9;
+  localparam int R_DONE     = 0;  // 0 and 1
+  localparam int R_RELEASE  = 2;
+  localparam int R_READ     = 3;  // 3 and 4
+  localparam int R_APPEND   = 5;  // 5 and 6
+  localparam int R_CHAIN    = 7;
+  localparam int R_INJECT   = 8;
+
+  typedef enum logic [3:0] {
+    OP_DONE, OP_RELEASE, OP_READ, OP_APPEND, OP_COMMAND, OP_RECLAIM, OP_INJECT,
+    OP_REPAIR, OP_SWEEP
+  } op_e;
+
+  typedef enum logic [4:0] {
+    PH_INIT, PH_ISSUE, PH_WAIT, PH_RAM, PH_DECODE, PH_PREPARE, PH_COMPARE, PH_DECIDE, PH_ACT,
+    PH_ENTRY_WAIT, PH_ENTRY_RAM, PH_ENTRY_DECODE, PH_USE, PH_WRITE_SECOND, PH_WRITE_TAIL,
+    PH_DONE_PAGE, PH_DONE_WAIT, PH_DONE_FREE, PH_SWEEP, PH_WRAP, PH_END, PH_SETTLE
+  } phase_e;
+
+  typedef enum logic [3:0] {
+    ACT_END, ACT_APPEND_ANSWER, ACT_APPEND_WAIT, ACT_APPEND_FILL, ACT_POP, ACT_READ_ANSWER,
+    ACT_READ_WALK, ACT_RELEASE_TAKE, ACT_OWNER, ACT_FINISH, ACT_WALKED, ACT_FREE_HEAD,
+    ACT_INSTALL, ACT_RECLAIM_START, ACT_REPAIR
+  } action_e;
+
+  // What a page entry read is for
+  typedef enum logic [2:0] {
+    USE_POP_FIRST, USE_POP_SECOND, USE_HOP, USE_GATHER_SECOND, USE_GATHER_THIRD,
+    USE_FREE_HEAD, USE_INJECT
+  } use_e;
+
+  // ENTRY PACKING
+  function automatic logic [ENTRY_BITS-1:0] pack_entry(input entry_t e);
+    return {e.owner[CONN_BITS-1:0], e.state, e.next};
+  endfunction
+
+  function automatic entry_t unpack_entry(input logic [ENTRY_BITS-1:0] d);
+    entry_t e;
+    e.next  = d[PAGE_W-1:0];
+    e.state = page_state_e'(d[PAGE_W +: 2]);
+    e.owner = CONN_W'(d[ENTRY_BITS-1 -: CONN_BITS]);
+    return e;
+  endfunction
+
+  function automatic entry_t make_entry(input page_state_e state, input logic [CONN_W-1:0] owner,
+                                        input logic [PAGE_W-1:0] next);
+    entry_t e;
+    e.state = state;
+    e.owner = owner;
+    e.next  = next;
+    return e;
+  endfunction
+
+  // PAGE TABLE
+  logic                  entry_write;
+  logic [PAGE_W-1:0]     entry_write_page;
+  entry_t                entry_write_data;
+  logic                  entry_write_raw;
+  logic [ENTRY_CODE-1:0] entry_raw_data;
+  logic [ENTRY_CODE-1:0] entry_code;
+  logic [ENTRY_CODE-1:0] entry_write_code;
+  logic                  entry_read;
+  logic [PAGE_W-1:0]     entry_read_page;
+  logic [ENTRY_CODE-1:0] entry_read_code;
+  logic [ENTRY_BITS-1:0] entry_read_data;
+  logic                  entry_single, entry_double;
+
+  secded_enc #(.DATA_W(ENTRY_BITS)) u_entry_enc (
+    .data(pack_entry(entry_write_data)),
+    .code(entry_code)
+  );
+
+  assign entry_write_code = entry_write_raw ? entry_raw_data : entry_code;
+
+  ram_sdp #(.WIDTH(ENTRY_CODE), .DEPTH(PAGES), .OUTPUT_REG(1)) u_pages (
+    .clk       (clk),
+    .write     (entry_write),
+    .write_addr(entry_write_page),
+    .write_data(entry_write_code),
+    .read      (entry_read),
+    .read_addr (entry_read_page),
+    .read_data (entry_read_code)
+  );
+
+  secded_dec #(.DATA_W(ENTRY_BITS)) u_entry_dec (
+    .code         (entry_read_code),
+    .data         (entry_read_data),
+    .single       (entry_single),
+    .uncorrectable(entry_double)
+  );
+
+  entry_t                entry_q;
+  logic                  entry_single_q, entry_bad_q;
+  logic [ENTRY_CODE-1:0] entry_raw_q;
+
+  always_ff @(posedge clk) begin
+    entry_q        <= unpack_entry(entry_read_data);
+    entry_single_q <= entry_single;
+    entry_bad_q    <= entry_double || (!entry_double && entry_read_data[PAGE_W +: 2] == 2'd3);
+    entry_raw_q    <= entry_read_code;
+  end
+
+  // CHAIN RECORDS
+  localparam int CONN_ADDR_W = $clog2(CONNS);
+
+  logic                   chain_write;
+  logic [CONN_ADDR_W-1:0] chain_write_conn;
+  chain_t                 chain_write_data;
+  logic                   chain_write_raw;
+  logic [CHAIN_CODE-1:0]  chain_raw_data;
+  logic [CHAIN_CODE-1:0]  chain_code;
+  logic [CHAIN_CODE-1:0]  chain_write_code;
+  logic                   chain_read;
+  logic [CONN_ADDR_W-1:0] chain_read_conn;
+  logic [CHAIN_CODE-1:0]  chain_read_code;
+  logic [CHAIN_BITS-1:0]  chain_read_data;
+  logic                   chain_single, chain_double;
+
+  secded_enc #(.DATA_W(CHAIN_BITS)) u_chain_enc (
+    .data(chain_write_data),
+    .code(chain_code)
+  );
+
+  assign chain_write_code = chain_write_raw ? chain_raw_data : chain_code;
+
+  ram_sdp #(.WIDTH(CHAIN_CODE), .DEPTH(CONNS), .OUTPUT_REG(1)) u_chains (
+    .clk       (clk),
+    .write     (chain_write),
+    .write_addr(chain_write_conn),
+    .write_data(chain_write_code),
+    .read      (chain_read),
+    .read_addr (chain_read_conn),
+    .read_data (chain_read_code)
+  );
+
+  secded_dec #(.DATA_W(CHAIN_BITS)) u_chain_dec (
+    .code         (chain_read_code),
+    .data         (chain_read_data),
+    .single       (chain_single),
+    .uncorrectable(chain_double)
+  );
+
+  chain_t                chain_q;
+  logic                  chain_single_q, chain_bad_q;
+  logic [CHAIN_CODE-1:0] chain_raw_q;
+
+  always_ff @(posedge clk) begin
+    chain_q        <= chain_t'(chain_read_data);
+    chain_single_q <= chain_single;
+    chain_bad_q    <= chain_double;
+    chain_raw_q    <= chain_read_code;
+  end
+
+  // STATE
+  phase_e phase;
+  op_e    op;
+  use_e   use_step;
+  logic [3:0] last_grant;
+
+  logic                port;       // requesting port of the channel
+  logic [CONN_W-1:0]   conn;
+  logic [31:0]         seq;
+  logic [LEN_W-1:0]    len;
+  logic [GEN_W-1:0]    gen;
+  logic [SLOT_W-1:0]   done_slot;
+  logic [1:0]          done_index;
+  chain_t              record;     // chain record being built for the write
+
+  logic [PAGE_W-1:0]   free_head;
+  logic [COUNT_W-1:0]  free_linked;
+  logic [COUNT_W-1:0]  free_count, chained_count, held_count;
+  logic [COUNT_W-1:0]  quota_sum;
+
+  // read slots
+  logic [READ_SLOTS-1:0]                  slot_busy;
+  logic [READ_SLOTS-1:0]                  slot_port;
+  logic [READ_SLOTS-1:0][CONN_W-1:0]      slot_conn;
+  logic [READ_SLOTS-1:0][1:0]             slot_count;
+  logic [READ_SLOTS-1:0][2:0][PAGE_W-1:0] slot_page;
+  logic [READ_SLOTS-1:0][2:0]             slot_held;
+
+  // sweep
+  logic [PAGE_W-1:0]  sweep_page;
+  logic               audit_request, audit_on, audit_bad;
+  logic               audit_valid, audit_balanced;
+  logic [COUNT_W-1:0] tally_free, tally_chained, tally_held;
+  logic [COUNT_W-1:0] audit_free, audit_chained, audit_held;
+  logic               rebuild_pending, rebuild_on;
+  logic               owner_pending, owner_on, owner_skipped, owner_done;
+  logic [COUNT_W:0]   quota_total;
+  logic               search_on;
+  logic               wrap_pending;
+
+  // repair register
+  logic               repair_set;
+  logic               repair_load;      // from a walk, refused while the register is busy
+  logic               repair_refused;
+  repair_e            repair_set_state;
+  logic [PAGE_W-1:0]  repair_set_page;
+  logic [CONN_W-1:0]  repair_set_conn;
+  logic               repair_set_held;
+  logic               written_named, written_whole, chain_named;
+  logic [CONN_W-1:0]  written_named_conn, chain_named_conn;
+  repair_e            repair;
+  logic [PAGE_W-1:0]  repair_page;
+  logic [CONN_W-1:0]  repair_conn;
+  logic               repair_held;
+
+  // reclaim
+  logic               reclaim_on, reclaim_by_owner, reclaim_walked;
+  logic [CONN_W-1:0]  reclaim_conn;
+
+  // waits
+  logic [REQUESTERS-1:0] blocked;
+  logic [1:0][1:0]       append_wait;
+
+  // register bus requests
+  logic               inject_pending, inject_chain;
+  logic [PAGE_W-1:0]  inject_index;
+  logic [5:0]         inject_bit_a, inject_bit_b;
+  logic [31:0]        single_errors, double_errors;
+
+  // page state transition applied one cycle after the commit
+  logic               tally_step;    // swept entry to tally
+  page_state_e        tally_state;
+  logic               move;
+  page_state_e        move_from, move_to;
+  logic               move_tally;
+
+  // prepared arithmetic
+  logic [31:0]         offset_seq;    // seq - head_seq
+  logic [STORED_W-1:0] stored;
+  logic [OFFSET_W:0]   room;
+  logic                live, below, beyond, in_sequence, release_more;
+  logic [COUNT_W-1:0]  target;
+  logic [1:0]          span;          // pages a read touches beyond the first
+  logic                behind, ahead, target_zero;
+  logic [OFFSET_W:0]   first_length;
+  logic [LEN_W-1:0]    rest_length;
+  logic [OFFSET_W:0]   read_first, read_second, read_third;
+  logic [1:0]          need;
+  logic                over_quota, install_fits;
+  logic [COUNT_W-1:0]  quota_room;
+  action_e             action;
+  alloc_status_e       action_status;
+  logic                install_ok, walk_hop;
+  logic [PAGE_W-1:0]   walk_page;
+  logic [31:0]         next_head_seq;
+  logic [COUNT_W-1:0]  count_less, count_more, cursor_less, cursor_more, cursor_after_read;
+  logic [OFFSET_W:0]   fill_after;
+  logic [PAGE_W-1:0]   page_a, page_b;
+
+  // ERROR QUEUE
+  logic              error_push;
+  logic [CONN_W-1:0] error_push_conn;
+  logic              error_space;
+  logic              error_write_ready;
+  logic [2:0]        error_used;
+
+  fifo_sync #(.WIDTH(CONN_W), .DEPTH_LOG2(2)) u_errors (
+    .clk        (clk),
+    .rst        (rst),
+    .write_valid(error_push),
+    .write_ready(error_write_ready),
+    .write_data (error_push_conn),
+    .read_valid (error_valid),
+    .read_ready (error_ready),
+    .read_data  (error_conn),
+    .used       (error_used)
+  );
+
+  // One pass pushes at most one error, and a push lands in the cycle after its commit
+  assign error_space = error_write_ready && (error_used < 3'd3);
+
+  // SLOT COMPARES
+  // Candidate page of the running pass, compared with every slot one cycle later.
+  logic [PAGE_W-1:0]                candidate;
+  logic [READ_SLOTS-1:0][2:0]       candidate_hit, candidate_now;
+  logic                             candidate_ahead;  // freed page must stay unlinked
+  logic                             done_free;
+  logic [READ_SLOTS-1:0]            candidate_slot_hit;
+  logic                             candidate_held;
+  logic                             candidate_other;
+  logic [READ_SLOTS-1:0]            reclaim_slot;
+  logic                             reclaim_reads;
+  logic [READ_SLOTS-1:0][2:0]       suspect_hit;
+  logic                             suspect_free;
+  logic                             suspect_slot, suspect_slot_held, suspect_held_any;
+  logic [CONN_W-1:0]                suspect_slot_conn, suspect_conn_any;
+  logic                             search_settled;
+  logic                             free_slot_found;
+  logic [SLOT_W-1:0]                free_slot;
+
+  always_comb begin
+    for (int s = 0; s < READ_SLOTS; s++) begin
+      for (int k = 0; k < 3; k++)
+        candidate_now[s][k] = slot_busy[s] && (2'(k) < slot_count[s]) && slot_page[s][k] == candidate;
+      candidate_slot_hit[s] = |candidate_now[s];
+      reclaim_slot[s] = slot_busy[s] && slot_conn[s] == reclaim_conn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_hit <= candidate_now;
+    candidate_held <= |candidate_slot_hit;
+    candidate_other <= |(candidate_slot_hit & ~(READ_SLOTS'(1) << done_slot));
+    candidate_ahead <= rebuild_on && candidate >= sweep_page;
+    reclaim_reads <= |reclaim_slot;
+    done_free <= slot_busy[done_slot] && slot_port[done_slot] == port
+                 && 2'(done_index) < slot_count[done_slot] && slot_held[done_slot][done_index];
+  end
+
+  always_comb begin
+
+    free_slot_found = 1'b0;
+    free_slot = '0;
+    for (int s = READ_SLOTS - 1; s >= 0; s--)
+      if (!slot_busy[s]) begin
+        free_slot_found = 1'b1;
+        free_slot = SLOT_W'(s);
+      end
+
+  end
+
+  // Suspect compares are registered, and a pass waits one more cycle while a search is open.
+  // All slots that hold a page belong to its one owner, so their connections are ORed.
+  always_comb begin
+    suspect_conn_any = '0;
+    suspect_held_any = 1'b0;
+    for (int s = 0; s < READ_SLOTS; s++) begin
+      for (int k = 0; k < 3; k++)
+        suspect_hit[s][k] = slot_busy[s] && (2'(k) < slot_count[s]) && slot_page[s][k] == repair_page;
+      if (|suspect_hit[s]) suspect_conn_any = suspect_conn_any | slot_conn[s];
+      suspect_held_any = suspect_held_any || |(suspect_hit[s] & slot_held[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    suspect_slot <= 1'b0;
+    suspect_slot_conn <= '0;
+    suspect_slot_held <= 1'b0;
+    for (int s = 0; s < READ_SLOTS; s++)
+      if (|suspect_hit[s]) begin
+        suspect_slot <= 1'b1;
+      end
+    suspect_slot_conn <= suspect_conn_any;
+    suspect_slot_held <= suspect_held_any;
+    suspect_free <= free_linked != '0 && free_head == repair_page;
+    search_settled <= (repair == REPAIR_SEARCH);
+  end
+
+  // ELIGIBILITY
+  logic                  repair_busy, repair_waiting, free_short;
+  logic [REQUESTERS-1:0] eligible;
+  logic                  grant_valid;
+  logic [3:0]            grant;
+  logic [3:0]            grant_q;
+  logic                  grant_valid_q;
+  logic [REQUESTERS-1:0] last_grant_mask;  // requesters above the last grant
+  logic                  reclaim_step_ready;
+
+  assign repair_busy    = (repair != REPAIR_NONE);
+  assign free_short     = (free_linked == '0 && need != '0) || (free_linked == COUNT_W'(1) && need == 2'd2);
+  assign repair_waiting = (repair == REPAIR_CONN) || (repair == REPAIR_FREE);
+
+  always_comb begin
+    if (!reclaim_by_owner && !reclaim_walked) reclaim_step_ready = 1'b1;
+    else if (reclaim_by_owner && !owner_done) reclaim_step_ready = 1'b0;
+    else reclaim_step_ready = !reclaim_reads && !repair_busy;
+  end
+
+  // A request taken in this cycle is not eligible again
+  always_comb begin
+    eligible = '0;
+    for (int i = 0; i < 2; i++) begin
+      eligible[R_DONE + i]   = read_done_valid[i] && !read_done_ready[i];
+      eligible[R_READ + i]   = read_valid[i] && !read_ready[i] && !(blocked[R_READ + i] && repair_busy);
+      eligible[R_APPEND + i] = append_valid[i] && !append_ready[i]
+                               && !(blocked[R_APPEND + i] && repair_busy)
+                               && (free_linked >= COUNT_W'(append_wait[i]));
+    end
+    eligible[R_RELEASE] = release_valid && !release_ready && !(blocked[R_RELEASE] && repair_busy);
+    eligible[R_CHAIN]   = !chain_rsp_valid && !chain_cmd_ready && !(blocked[R_CHAIN] && repair_busy)
+                          && (reclaim_on ? reclaim_step_ready : chain_cmd_valid);
+    eligible[R_INJECT]  = inject_pending;
+
+    // lowest eligible above the last grant, else lowest eligible
+    grant_valid = 1'b0;
+    grant = '0;
+    for (int i = REQUESTERS - 1; i >= 0; i--)
+      if (eligible[i]) begin
+        grant_valid = 1'b1;
+        grant = 4'(i);
+      end
+    for (int i = REQUESTERS - 1; i >= 0; i--)
+      if (eligible[i] && last_grant_mask[i]) grant = 4'(i);
+  end
+
+  // The grant is registered, so a pass issues on the eligibility of the cycle before
+  always_ff @(posedge clk) begin
+    grant_q <= grant;
+    grant_valid_q <= grant_valid && !rst;
+  end
+
+
+  // PASS HELPERS
+  function automatic logic [COUNT_W-1:0] tally_delta(input page_state_e state);
+    logic [COUNT_W-1:0] delta;
+    delta = '0;
+    if (tally_step && tally_state == state) delta = delta + 1'b1;
+    if (move && move_tally && move_to == state) delta = delta + 1'b1;
+    if (move && move_tally && move_from == state) delta = delta - 1'b1;
+    return delta;
+  endfunction
+
+  task automatic answer_append(input alloc_status_e status);
+    append_rsp[port].status <= status;
+    append_ready[port] <= 1'b1;
+    append_rsp_valid[port] <= 1'b1;
+  endtask
+
+  task automatic answer_read(input alloc_status_e status);
+    read_rsp[port].status <= status;
+    read_ready[port] <= 1'b1;
+    read_rsp_valid[port] <= 1'b1;
+  endtask
+
+  task automatic move_page(input logic [PAGE_W-1:0] page, input page_state_e from, input page_state_e to);
+    move <= 1'b1;
+    move_from <= from;
+    move_to <= to;
+    move_tally <= audit_on && !audit_bad && (page < sweep_page);
+  endtask
+
+  // Push a page, or leave it unlinked for a rebuild that has not reached it.
+  // The page is always the candidate, so its compare is ready.
+  task automatic free_page(input logic [PAGE_W-1:0] page, input page_state_e from);
+    move_page(page, from, PAGE_FREE);
+    entry_write <= 1'b1;
+    entry_write_page <= page;
+    if (candidate_ahead) begin
+      entry_write_data <= make_entry(PAGE_FREE, '0, page);
+    end else begin
+      entry_write_data <= make_entry(PAGE_FREE, '0, (free_linked == '0) ? page : free_head);
+      free_head <= page;
+      free_linked <= free_linked + 1'b1;
+    end
+  endtask
+
+  // A page leaves its chain. The candidate compare must already hold this page.
+  task automatic unchain(input logic [PAGE_W-1:0] page, input logic [CONN_W-1:0] owner);
+    if (candidate_held) begin
+      move_page(page, PAGE_CHAINED, PAGE_HELD);
+      entry_write <= 1'b1;
+      entry_write_page <= page;
+      entry_write_data <= make_entry(PAGE_HELD, owner, page);
+      for (int s = 0; s < READ_SLOTS; s++)
+        for (int k = 0; k < 3; k++)
+          if (candidate_hit[s][k]) slot_held[s][k] <= 1'b1;
+    end else begin
+      free_page(page, PAGE_CHAINED);
+    end
+  endtask
+
+  // The repair register takes the change one cycle later
+  task automatic set_repair(input repair_e state, input logic [PAGE_W-1:0] page,
+                            input logic [CONN_W-1:0] owner, input logic held);
+    repair_set <= 1'b1;
+    repair_set_state <= state;
+    repair_set_page <= page;
+    repair_set_conn <= owner;
+    repair_set_held <= held;
+  endtask
+
+  // A walk met a bad entry. The pass ends without a write.
+  // The repair register refuses it when it holds another page, and the requester
+  // then waits for the register to be free.
+  task automatic load_conn(input logic [PAGE_W-1:0] page);
+    set_repair(REPAIR_CONN, page, conn, 1'b0);
+    repair_load <= 1'b1;
+  endtask
+
+  task automatic load_free(input logic [PAGE_W-1:0] page);
+    set_repair(REPAIR_FREE, page, '0, 1'b0);
+    repair_load <= 1'b1;
+  endtask
+
+  task automatic register_read(input logic [PAGE_W-1:0] second, input logic [PAGE_W-1:0] third);
+    alloc_rsp_t answer;
+    chain_t     next;
+
+    answer = '0;
+    answer.status = ALLOC_OK;
+    answer.slot = free_slot;
+    answer.count = span + 2'd1;
+    answer.extent[0] = '{page: page_a, offset: OFFSET_W'(offset_seq[SHIFT-1:0]), len: read_first};
+    if (span != '0) answer.extent[1] = '{page: second, offset: '0, len: read_second};
+    if (span == 2'd2) answer.extent[2] = '{page: third, offset: '0, len: read_third};
+    read_rsp[port] <= answer;
+    read_ready[port] <= 1'b1;
+    read_rsp_valid[port] <= 1'b1;
+
+    slot_busy[free_slot] <= 1'b1;
+    slot_port[free_slot] <= port;
+    slot_conn[free_slot] <= conn;
+    slot_count[free_slot] <= span + 2'd1;
+    slot_page[free_slot] <= {third, second, page_a};
+    slot_held[free_slot] <= '0;
+
+    next = record;
+    next.cursor_index = cursor_after_read;
+    next.cursor_page = (span == '0) ? page_a : (span == 2'd1) ? second : third;
+    chain_write <= 1'b1;
+    chain_write_conn <= CONN_ADDR_W'(conn);
+    chain_write_data <= next;
+  endtask
+
+  task automatic finish_reclaim();
+    chain_write <= 1'b1;
+    chain_write_conn <= CONN_ADDR_W'(conn);
+    chain_write_data <= '{state: CHAIN_IDLE, default: '0};
+    quota_sum <= quota_sum - (chain_bad_q ? '0 : record.quota);
+    chain_rsp_valid <= 1'b1;
+    chain_rsp <= '{op: CHAIN_RECLAIM, conn: conn, ok: 1'b1};
+    reclaim_on <= 1'b0;
+    reclaim_by_owner <= 1'b0;
+    reclaim_walked <= 1'b0;
+    owner_done <= 1'b0;
+  endtask
+
+  // One page entry and one chain record at the sweep pointer
+  task automatic sweep_step();
+    entry_t       entry;
+    logic         release_page;
+    page_state_e  final_state;
+    logic [1:0]   doubles;
+
+    entry = entry_q;
+    doubles = '0;
+    final_state = entry.state;
+    if (entry_bad_q) begin
+      doubles = 2'd1;
+      if (repair == REPAIR_NONE) begin
+        set_repair(REPAIR_SEARCH, sweep_page, '0, 1'b0);
+      end else if (!(repair == REPAIR_SEARCH && repair_page == sweep_page) && owner_on) begin
+        owner_skipped <= 1'b1;
+      end
+      if (audit_on) audit_bad <= 1'b1;
+    end else begin
+      if (entry_single_q) begin
+        entry_write <= 1'b1;
+        entry_write_page <= sweep_page;
+        entry_write_data <= entry;
+      end
+      if (repair == REPAIR_SEARCH && entry.state == PAGE_CHAINED && entry.next == repair_page
+          && sweep_page != repair_page) begin
+        set_repair(REPAIR_CONN, repair_page, entry.owner, 1'b0);
+      end
+
+      release_page = owner_on && entry.state == PAGE_CHAINED && entry.owner == reclaim_conn;
+      if (release_page && candidate_held) begin
+        final_state = PAGE_HELD;
+        unchain(sweep_page, entry.owner);
+      end else if (release_page || (rebuild_on && entry.state == PAGE_FREE)) begin
+        // link at the pointer, also during a rebuild
+        final_state = PAGE_FREE;
+        if (release_page) move_page(sweep_page, PAGE_CHAINED, PAGE_FREE);
+        entry_write <= 1'b1;
+        entry_write_page <= sweep_page;
+        entry_write_data <= make_entry(PAGE_FREE, '0, (free_linked == '0) ? sweep_page : free_head);
+        free_head <= sweep_page;
+        free_linked <= free_linked + 1'b1;
+      end
+
+      tally_step <= audit_on && !audit_bad;
+      tally_state <= final_state;
+    end
+    if (entry_single_q && !entry_bad_q) single_errors <= single_errors + 1'b1;
+
+    if (32'(sweep_page) < CONNS) begin
+      if (chain_bad_q) begin
+        doubles = doubles + 1'b1;
+        chain_write <= 1'b1;
+        chain_write_conn <= CONN_ADDR_W'(sweep_page);
+        chain_write_data <= '{state: CHAIN_BROKEN, default: '0};
+        if (!(reclaim_on && 32'(reclaim_conn) == 32'(sweep_page))) begin
+          error_push <= 1'b1;
+          error_push_conn <= CONN_W'(sweep_page);
+        end
+      end else begin
+        if (chain_single_q) begin
+          single_errors <= single_errors + 1'b1 + (entry_single_q && !entry_bad_q);
+          chain_write <= 1'b1;
+          chain_write_conn <= CONN_ADDR_W'(sweep_page);
+          chain_write_data <= chain_q;
+        end
+        if (repair == REPAIR_SEARCH && chain_q.state != CHAIN_IDLE && chain_q.count != '0
+            && (chain_q.head == repair_page || chain_q.tail == repair_page
+                || chain_q.cursor_page == repair_page)) begin
+          set_repair(REPAIR_CONN, repair_page, CONN_W'(sweep_page), 1'b0);
+        end
+        if (owner_on && chain_q.state != CHAIN_IDLE) quota_total <= quota_total + (COUNT_W + 1)'(chain_q.quota);
+      end
+    end
+    if (doubles != '0) double_errors <= double_errors + 32'(doubles);
+  endtask
+
+  // End of a sweep pass and start of the jobs of the next one
+  task automatic wrap();
+    if (audit_on) begin
+      audit_valid <= 1'b1;
+      audit_free <= tally_free;
+      audit_chained <= tally_chained;
+      audit_held <= tally_held;
+      audit_balanced <= !audit_bad && tally_free == free_count && tally_chained == chained_count
+                        && tally_held == held_count;
+    end
+    if (owner_on) begin
+      quota_sum <= COUNT_W'(quota_total);
+      if (!owner_skipped) owner_done <= 1'b1;
+    end
+    if (search_on && repair == REPAIR_SEARCH) set_repair(REPAIR_FREE, repair_page, '0, 1'b0);
+
+    audit_on <= audit_request;
+    audit_request <= 1'b0;
+    audit_bad <= 1'b0;
+    tally_free <= '0;
+    tally_chained <= '0;
+    tally_held <= '0;
+    rebuild_on <= rebuild_pending;
+    rebuild_pending <= 1'b0;
+    if (rebuild_pending) free_linked <= '0;
+    owner_on <= owner_pending || (owner_on && owner_skipped);
+    owner_pending <= 1'b0;
+    owner_skipped <= 1'b0;
+    quota_total <= '0;
+    search_on <= (repair == REPAIR_SEARCH) && !search_on;
+  endtask
+
+  // REPAIR REGISTER
+  // A reference to the suspect page can only move through these writes and
+  // registers, so they place it while the referrer search is open. The compares
+  // are registered, and a pass waits one more cycle while a search is open.
+  always_ff @(posedge clk) begin
+    written_named <= entry_write && !entry_write_raw && entry_write_data.state == PAGE_CHAINED
+                     && entry_write_data.next == repair_page && entry_write_page != repair_page;
+    written_named_conn <= entry_write_data.owner;
+    written_whole <= entry_write && !entry_write_raw && entry_write_page == repair_page;
+    chain_named <= chain_write && !chain_write_raw && chain_write_data.state != CHAIN_IDLE
+                   && chain_write_data.count != '0
+                   && (chain_write_data.head == repair_page || chain_write_data.tail == repair_page
+                       || chain_write_data.cursor_page == repair_page);
+    chain_named_conn <= CONN_W'(chain_write_conn);
+  end
+
+  always_ff @(posedge clk) begin
+    repair_refused <= 1'b0;
+    if (rst) begin
+      repair <= REPAIR_NONE;
+    end else if (repair_set && repair_load && !(repair == REPAIR_NONE
+                 || (repair == REPAIR_SEARCH && repair_page == repair_set_page))) begin
+      repair_refused <= 1'b1;
+    end else if (repair_set) begin
+      repair <= repair_set_state;
+      repair_page <= repair_set_page;
+      repair_conn <= repair_set_conn;
+      repair_held <= repair_set_held;
+    end else if (repair == REPAIR_SEARCH && phase != PH_INIT) begin
+      if (written_whole) begin
+        repair <= REPAIR_NONE;
+      end else if (written_named) begin
+        repair <= REPAIR_CONN;
+        repair_conn <= written_named_conn;
+        repair_held <= 1'b0;
+      end else if (chain_named) begin
+        repair <= REPAIR_CONN;
+        repair_conn <= chain_named_conn;
+        repair_held <= 1'b0;
+      end else if (suspect_slot && search_settled) begin
+        repair <= REPAIR_CONN;
+        repair_conn <= suspect_slot_conn;
+        repair_held <= suspect_slot_held;
+      end else if (suspect_free && search_settled) begin
+        repair <= REPAIR_FREE;
+      end
+    end
+  end
+
+  // PIPELINE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PH_INIT;
+      op <= OP_SWEEP;
+      use_step <= USE_HOP;
+      last_grant <= '0;
+      last_grant_mask <= '1;
+      sweep_page <= '0;
+      free_head <= '0;
+      free_linked <= TOTAL;
+      free_count <= TOTAL;
+      chained_count <= '0;
+      held_count <= '0;
+      quota_sum <= '0;
+      slot_busy <= '0;
+      audit_request <= 1'b0;
+      audit_on <= 1'b0;
+      audit_bad <= 1'b0;
+      audit_valid <= 1'b0;
+      audit_balanced <= 1'b0;
+      rebuild_pending <= 1'b0;
+      rebuild_on <= 1'b0;
+      owner_pending <= 1'b0;
+      owner_on <= 1'b0;
+      owner_skipped <= 1'b0;
+      owner_done <= 1'b0;
+      search_on <= 1'b0;
+      repair_set <= 1'b0;
+      repair_load <= 1'b0;
+      wrap_pending <= 1'b0;
+      tally_free <= '0;
+      tally_chained <= '0;
+      tally_held <= '0;
+      quota_total <= '0;
+      reclaim_on <= 1'b0;
+      reclaim_by_owner <= 1'b0;
+      reclaim_walked <= 1'b0;
+      blocked <= '0;
+      append_wait <= '0;
+      inject_pending <= 1'b0;
+      single_errors <= '0;
+      double_errors <= '0;
+      entry_write <= 1'b1;
+      entry_write_page <= '0;
+      entry_write_data <= make_entry(PAGE_FREE, '0, PAGE_W'(1));
+      entry_write_raw <= 1'b0;
+      chain_write <= 1'b1;
+      chain_write_conn <= '0;
+      chain_write_data <= '0;
+      chain_write_raw <= 1'b0;
+      entry_read <= 1'b0;
+      chain_read <= 1'b0;
+      move <= 1'b0;
+      error_push <= 1'b0;
+      append_ready <= '0;
+      append_rsp_valid <= '0;
+      read_ready <= '0;
+      read_rsp_valid <= '0;
+      read_done_ready <= '0;
+      release_ready <= 1'b0;
+      chain_cmd_ready <= 1'b0;
+      chain_rsp_valid <= 1'b0;
+    end else begin
+      entry_write <= 1'b0;
+      entry_write_raw <= 1'b0;
+      chain_write <= 1'b0;
+      chain_write_raw <= 1'b0;
+      repair_set <= 1'b0;
+      repair_load <= 1'b0;
+      if (repair_refused) blocked[last_grant] <= 1'b1;
+      entry_read <= 1'b0;
+      chain_read <= 1'b0;
+      move <= 1'b0;
+      error_push <= 1'b0;
+      append_ready <= '0;
+      append_rsp_valid <= '0;
+      read_ready <= '0;
+      read_rsp_valid <= '0;
+      read_done_ready <= '0;
+      release_ready <= 1'b0;
+      chain_cmd_ready <= 1'b0;
+      if (chain_rsp_valid && chain_rsp_ready) chain_rsp_valid <= 1'b0;
+
+      // REGISTER BUS
+      if (reg_valid && reg_req.write) begin
+        case (reg_req.addr[7:0])
+          8'h10: if (reg_req.wdata[0]) audit_request <= 1'b1;
+          8'h20: single_errors <= '0;
+          8'h24: double_errors <= '0;
+          8'h30: begin
+            inject_pending <= 1'b1;
+            inject_chain <= reg_req.wdata[31];
+            inject_index <= reg_req.wdata[PAGE_W-1:0];
+            inject_bit_a <= reg_req.wdata[21:16];
+            inject_bit_b <= reg_req.wdata[29:24];
+          end
+          default: ;
+        endcase
+      end
+
+      // A search ends when the suspect is placed
+      if (repair != REPAIR_SEARCH) search_on <= 1'b0;
+
+      // COUNTERS
+      if (move) begin
+        case (move_from)
+          PAGE_FREE:    free_count <= free_count - 1'b1;
+          PAGE_CHAINED: chained_count <= chained_count - 1'b1;
+          default:      held_count <= held_count - 1'b1;
+        endcase
+        case (move_to)
+          PAGE_FREE:    free_count <= free_count + 1'b1;
+          PAGE_CHAINED: chained_count <= chained_count + 1'b1;
+          default:      held_count <= held_count + 1'b1;
+        endcase
+      end
+
+      // AUDIT TALLIES
+      // A swept entry is counted one cycle after its step, and a move below the
+      // pointer moves its tally.
+      tally_free <= tally_free + tally_delta(PAGE_FREE);
+      tally_chained <= tally_chained + tally_delta(PAGE_CHAINED);
+      tally_held <= tally_held + tally_delta(PAGE_HELD);
+      tally_step <= 1'b0;
+
+      case (phase)
+        // INITIALIZATION
+        PH_INIT: begin
+          entry_write <= 1'b1;
+          entry_write_page <= entry_write_page + 1'b1;
+          entry_write_data <= make_entry(PAGE_FREE, '0,
+                                         (entry_write_page + 1'b1 == LAST_PAGE) ? LAST_PAGE
+                                                                               : entry_write_page + PAGE_W'(2));
+          if (32'(entry_write_page) + 1 < CONNS) begin
+            chain_write <= 1'b1;
+            chain_write_conn <= chain_write_conn + 1'b1;
+          end
+          if (entry_write_page == LAST_PAGE) begin
+            entry_write <= 1'b0;
+            phase <= PH_END;
+          end
+        end
+
+        // ISSUE
+        PH_ISSUE: begin
+          if (repair_waiting && error_space) begin
+            op <= OP_REPAIR;
+            conn <= repair_conn;
+            candidate <= repair_page;
+            if (repair == REPAIR_CONN) begin
+              chain_read <= 1'b1;
+              chain_read_conn <= CONN_ADDR_W'(repair_conn);
+              phase <= PH_WAIT;
+            end else begin
+              // free page: rewrite it unlinked and restart the list
+              entry_write <= 1'b1;
+              entry_write_page <= repair_page;
+              entry_write_data <= make_entry(PAGE_FREE, '0, repair_page);
+              free_linked <= '0;
+              rebuild_pending <= 1'b1;
+              set_repair(REPAIR_NONE, repair_page, '0, 1'b0);
+              phase <= PH_END;
+            end
+          end else if (grant_valid_q && error_space && !repair_waiting) begin
+            last_grant <= grant_q;
+            last_grant_mask <= ~((REQUESTERS'(2) << grant_q) - 1'b1);
+            blocked[grant_q] <= 1'b0;
+            phase <= PH_WAIT;
+            chain_read <= 1'b1;
+            case (int'(grant_q))
+              R_DONE, R_DONE + 1: begin
+                op <= OP_DONE;
+                port <= grant_q[0] ? 1'b1 : 1'b0;
+                done_slot <= read_done_slot[grant_q == 4'(R_DONE + 1)];
+                done_index <= '0;
+                chain_read <= 1'b0;
+                phase <= PH_DONE_PAGE;
+              end
+              R_RELEASE: begin
+                op <= OP_RELEASE;
+                conn <= release_req.conn;
+                gen <= release_req.gen;
+                seq <= release_req.ack;
+                chain_read_conn <= CONN_ADDR_W'(release_req.conn);
+              end
+              R_READ, R_READ + 1: begin
+                op <= OP_READ;
+                port <= (grant_q == 4'(R_READ + 1));
+                conn <= read_req[grant_q == 4'(R_READ + 1)].conn;
+                gen <= read_req[grant_q == 4'(R_READ + 1)].gen;
+                seq <= read_req[grant_q == 4'(R_READ + 1)].seq;
+                len <= read_req[grant_q == 4'(R_READ + 1)].len;
+                chain_read_conn <= CONN_ADDR_W'(read_req[grant_q == 4'(R_READ + 1)].conn);
+              end
+              R_APPEND, R_APPEND + 1: begin
+                op <= OP_APPEND;
+                port <= (grant_q == 4'(R_APPEND + 1));
+                append_wait[grant_q == 4'(R_APPEND + 1)] <= '0;
+                conn <= append_req[grant_q == 4'(R_APPEND + 1)].conn;
+                gen <= append_req[grant_q == 4'(R_APPEND + 1)].gen;
+                seq <= append_req[grant_q == 4'(R_APPEND + 1)].seq;
+                len <= append_req[grant_q == 4'(R_APPEND + 1)].len;
+                chain_read_conn <= CONN_ADDR_W'(append_req[grant_q == 4'(R_APPEND + 1)].conn);
+              end
+              R_CHAIN: begin
+                if (reclaim_on) begin
+                  op <= OP_RECLAIM;
+                  conn <= reclaim_conn;
+                  chain_read_conn <= CONN_ADDR_W'(reclaim_conn);
+                end else begin
+                  op <= OP_COMMAND;
+                  conn <= chain_cmd.conn;
+                  gen <= chain_cmd.gen;
+                  seq <= chain_cmd.seq;
+                  chain_read_conn <= CONN_ADDR_W'(chain_cmd.conn);
+                end
+              end
+              default: begin
+                op <= OP_INJECT;
+                inject_pending <= 1'b0;
+                chain_read <= inject_chain;
+                chain_read_conn <= CONN_ADDR_W'(inject_index);
+                entry_read <= !inject_chain;
+                entry_read_page <= inject_index;
+                use_step <= USE_INJECT;
+                phase <= inject_chain ? PH_WAIT : PH_ENTRY_WAIT;
+              end
+            endcase
+          end else if (error_space && !repair_waiting) begin
+            op <= OP_SWEEP;
+            entry_read <= 1'b1;
+            entry_read_page <= sweep_page;
+            chain_read <= (32'(sweep_page) < CONNS);
+            chain_read_conn <= CONN_ADDR_W'(sweep_page);
+            candidate <= sweep_page;
+            phase <= PH_ENTRY_WAIT;
+          end
+        end
+
+        // RAM address, RAM output register, decode register
+        PH_WAIT: phase <= PH_RAM;
+
+        PH_RAM: phase <= PH_DECODE;
+
+        PH_DECODE: phase <= PH_PREPARE;
+
+        // SEQUENCE ARITHMETIC
+        PH_PREPARE: begin
+          record <= chain_q;
+          candidate <= chain_q.head;
+          offset_seq <= seq - chain_q.head_seq;
+          stored <= (chain_q.count == '0) ? '0
+                    : STORED_W'({chain_q.count - 1'b1, SHIFT'(0)}) + STORED_W'(chain_q.fill);
+          room <= (chain_q.count == '0) ? '0 : (OFFSET_W + 1)'(PAGE_BYTES) - chain_q.fill;
+          quota_room <= chain_q.quota - chain_q.count;
+          install_fits <= chain_cmd.quota != '0 && 32'(chain_cmd.quota) + 32'(quota_sum) <= PAGES;
+          if (op == OP_INJECT) begin
+            chain_write <= 1'b1;
+            chain_write_raw <= 1'b1;
+            chain_write_conn <= CONN_ADDR_W'(inject_index);
+            chain_raw_data <= chain_raw_q ^ (CHAIN_CODE'(1) << inject_bit_a)
+                              ^ (CHAIN_CODE'(1) << inject_bit_b);
+            phase <= PH_END;
+          end else begin
+            phase <= PH_COMPARE;
+          end
+        end
+
+        PH_COMPARE: begin
+          automatic logic [1:0] pages_needed;
+          automatic logic [OFFSET_W+1:0] end_in_page;
+          automatic logic [OFFSET_W:0] offset_in_page;
+
+          live <= record.state == CHAIN_OPEN && record.gen == gen && !chain_bad_q;
+          below <= offset_seq[31];
+          beyond <= !offset_seq[31]
+                    && ((offset_seq + 32'(len)) > 32'(stored));
+          in_sequence <= (offset_seq == 32'(stored));
+          release_more <= (record.count != '0) && !offset_seq[31]
+                          && (offset_seq >= 32'(PAGE_BYTES))
+                          && (record.count > 1 || record.fill == (OFFSET_W + 1)'(PAGE_BYTES));
+
+          // read position against the cursor
+          target <= COUNT_W'(offset_seq >> SHIFT);
+          behind <= COUNT_W'(offset_seq >> SHIFT) < record.cursor_index;
+          ahead <= COUNT_W'(offset_seq >> SHIFT) > record.cursor_index;
+          target_zero <= COUNT_W'(offset_seq >> SHIFT) == '0;
+          offset_in_page = (OFFSET_W + 1)'(offset_seq[SHIFT-1:0]);
+          end_in_page = (OFFSET_W + 2)'(offset_in_page) + (OFFSET_W + 2)'(len) - ((len == '0) ? '0 : (OFFSET_W + 2)'(1));
+          span <= 2'(end_in_page >> SHIFT);
+          read_first <= (32'(len) <= 32'(PAGE_BYTES) - 32'(offset_in_page)) ? (OFFSET_W + 1)'(len)
+                        : (OFFSET_W + 1)'(PAGE_BYTES) - offset_in_page;
+          read_second <= (32'(end_in_page) >= 32'(PAGE_BYTES) * 2) ? (OFFSET_W + 1)'(PAGE_BYTES)
+                         : (OFFSET_W + 1)'(32'(end_in_page) + 1 - 32'(PAGE_BYTES));
+          read_third <= (OFFSET_W + 1)'(32'(end_in_page) + 1 - 2 * 32'(PAGE_BYTES));
+
+          // append pieces and pages
+          first_length <= (32'(len) <= 32'(room)) ? (OFFSET_W + 1)'(len) : room;
+          rest_length <= (32'(len) <= 32'(room)) ? '0 : len - LEN_W'(room);
+          pages_needed = (32'(len) <= 32'(room)) ? 2'd0 : (32'(len) > 32'(room) + 32'(PAGE_BYTES)) ? 2'd2 : 2'd1;
+          need <= pages_needed;
+          over_quota <= (pages_needed == 2'd2) ? (quota_room < COUNT_W'(2))
+                        : (pages_needed == 2'd1) ? (quota_room == '0) : 1'b0;
+          phase <= PH_DECIDE;
+        end
+
+        // DECIDE
+        // The decision is registered first, so the wide writes below depend on
+        // the action alone.
+        PH_DECIDE: begin
+          phase <= PH_ACT;
+          action_status <= ALLOC_OK;
+          action <= ACT_END;
+          case (op)
+            OP_APPEND: begin
+              if (!live) begin
+                action <= ACT_APPEND_ANSWER;
+                action_status <= ALLOC_CLOSED;
+              end else if (!in_sequence) begin
+                action <= ACT_APPEND_ANSWER;
+                action_status <= ALLOC_BAD_SEQ;
+              end else if (over_quota) begin
+                action <= ACT_APPEND_ANSWER;
+                action_status <= ALLOC_QUOTA;
+              end else if (free_short) begin
+                action <= ACT_APPEND_WAIT;
+              end else if (need == 2'd0) begin
+                action <= ACT_APPEND_FILL;
+              end else begin
+                action <= ACT_POP;
+              end
+            end
+
+            OP_READ: begin
+              action <= ACT_READ_ANSWER;
+              if (!live) action_status <= ALLOC_CLOSED;
+              else if (below) action_status <= ALLOC_BELOW_HEAD;
+              else if (beyond) action_status <= ALLOC_BEYOND_TAIL;
+              else if (!free_slot_found) action_status <= ALLOC_NO_SLOT;
+              else action <= ACT_READ_WALK;
+            end
+
+            OP_RELEASE: begin
+              if (!live || !release_more) action <= ACT_RELEASE_TAKE;
+              else action <= ACT_FREE_HEAD;
+            end
+
+            OP_RECLAIM: begin
+              if (chain_bad_q || record.state == CHAIN_BROKEN) action <= reclaim_by_owner ? ACT_FINISH : ACT_OWNER;
+              else if (record.count == '0) action <= (!reclaim_reads && !repair_busy) ? ACT_FINISH : ACT_WALKED;
+              else action <= ACT_FREE_HEAD;
+            end
+
+            OP_COMMAND: action <= (chain_cmd.op == CHAIN_INSTALL) ? ACT_INSTALL : ACT_RECLAIM_START;
+
+            OP_REPAIR: action <= ACT_REPAIR;
+
+            default: ;
+          endcase
+
+          // record values for the write, ready before the entry arrives
+          install_ok <= !chain_bad_q && record.state == CHAIN_IDLE && install_fits;
+          walk_hop <= behind ? !target_zero : ahead;
+          walk_page <= behind ? record.head : record.cursor_page;
+          next_head_seq <= record.head_seq + 32'(PAGE_BYTES);
+          count_less <= record.count - 1'b1;
+          count_more <= record.count + COUNT_W'(need);
+          cursor_less <= record.cursor_index - 1'b1;
+          cursor_more <= behind ? COUNT_W'(1) : record.cursor_index + 1'b1;
+          cursor_after_read <= target + COUNT_W'(span);
+          fill_after <= (need == 2'd0) ? record.fill + (OFFSET_W + 1)'(len)
+                        : (need == 2'd2) ? (OFFSET_W + 1)'(32'(rest_length) - 32'(PAGE_BYTES))
+                        : (OFFSET_W + 1)'(rest_length);
+        end
+
+        PH_ACT: begin
+          phase <= PH_END;
+
+          if (chain_bad_q) begin
+            // a lost chain record closes its connection, the owner pass finds its pages
+            double_errors <= double_errors + 1'b1;
+            chain_write <= 1'b1;
+            chain_write_conn <= CONN_ADDR_W'(conn);
+            chain_write_data <= '{state: CHAIN_BROKEN, default: '0};
+            if (op != OP_RECLAIM && op != OP_REPAIR && action != ACT_RECLAIM_START) begin
+              error_push <= 1'b1;
+              error_push_conn <= conn;
+            end
+          end else if (chain_single_q) begin
+            single_errors <= single_errors + 1'b1;
+          end
+
+          case (action)
+            ACT_APPEND_ANSWER: begin
+              append_rsp[port] <= '{status: action_status, default: '0};
+              append_ready[port] <= 1'b1;
+              append_rsp_valid[port] <= 1'b1;
+            end
+
+            ACT_APPEND_WAIT: append_wait[port] <= need;
+
+            ACT_APPEND_FILL: begin
+              chain_write <= 1'b1;
+              chain_write_conn <= CONN_ADDR_W'(conn);
+              chain_write_data <= with_fill(record, fill_after);
+              append_rsp[port] <= '{status: ALLOC_OK, slot: '0, count: 2'd1,
+                                    extent: {39'd0, 39'd0, {record.tail, OFFSET_W'(record.fill), (OFFSET_W + 1)'(len)}}};
+              append_ready[port] <= 1'b1;
+              append_rsp_valid[port] <= 1'b1;
+            end
+
+            ACT_POP: begin
+              entry_read <= 1'b1;
+              entry_read_page <= free_head;
+              page_a <= free_head;
+              use_step <= USE_POP_FIRST;
+              phase <= PH_ENTRY_WAIT;
+            end
+
+            ACT_READ_ANSWER: begin
+              read_rsp[port] <= '{status: action_status, default: '0};
+              read_ready[port] <= 1'b1;
+              read_rsp_valid[port] <= 1'b1;
+            end
+
+            ACT_READ_WALK: begin
+              // the cursor goes back to the head for a read behind it
+              if (behind) begin
+                record.cursor_index <= '0;
+                record.cursor_page <= record.head;
+              end
+              page_a <= walk_page;
+              entry_read <= walk_hop || span != '0;
+              entry_read_page <= walk_page;
+              use_step <= walk_hop ? USE_HOP : (span != '0) ? USE_GATHER_SECOND : USE_GATHER_THIRD;
+              phase <= (walk_hop || span != '0) ? PH_ENTRY_WAIT : PH_USE;
+            end
+
+            ACT_RELEASE_TAKE: release_ready <= 1'b1;
+
+            ACT_OWNER: begin
+              reclaim_by_owner <= 1'b1;
+              owner_pending <= 1'b1;
+              owner_done <= 1'b0;
+            end
+
+            ACT_FINISH: finish_reclaim();
+
+            ACT_WALKED: reclaim_walked <= 1'b1;
+
+            ACT_FREE_HEAD: begin
+              entry_read <= 1'b1;
+              entry_read_page <= record.head;
+              use_step <= USE_FREE_HEAD;
+              phase <= PH_ENTRY_WAIT;
+            end
+
+            ACT_INSTALL: begin
+              chain_cmd_ready <= 1'b1;
+              chain_rsp_valid <= 1'b1;
+              chain_rsp <= '{op: CHAIN_INSTALL, conn: conn, ok: install_ok};
+              if (install_ok) begin
+                quota_sum <= quota_sum + COUNT_W'(chain_cmd.quota);
+                chain_write <= 1'b1;
+                chain_write_conn <= CONN_ADDR_W'(conn);
+                chain_write_data <= '{state: CHAIN_OPEN, gen: gen, head_seq: seq,
+                                      quota: COUNT_W'(chain_cmd.quota), default: '0};
+              end
+            end
+
+            ACT_RECLAIM_START: begin
+              chain_cmd_ready <= 1'b1;
+              reclaim_conn <= conn;
+              if (!chain_bad_q && record.state == CHAIN_IDLE) begin
+                chain_rsp_valid <= 1'b1;
+                chain_rsp <= '{op: CHAIN_RECLAIM, conn: conn, ok: 1'b1};
+              end else if (!chain_bad_q && record.state == CHAIN_OPEN) begin
+                reclaim_on <= 1'b1;
+                reclaim_by_owner <= 1'b0;
+                reclaim_walked <= 1'b0;
+                chain_write <= 1'b1;
+                chain_write_conn <= CONN_ADDR_W'(conn);
+                chain_write_data <= set_state(record, CHAIN_CLOSING);
+              end else begin
+                reclaim_on <= 1'b1;
+                reclaim_by_owner <= 1'b1;
+                reclaim_walked <= 1'b0;
+                owner_pending <= 1'b1;
+                owner_done <= 1'b0;
+              end
+            end
+
+            ACT_REPAIR: begin
+              // owner known: close the chain, then free or hold the bad page
+              if (!chain_bad_q) begin
+                if (record.state == CHAIN_OPEN) begin
+                  error_push <= 1'b1;
+                  error_push_conn <= conn;
+                end
+                if (record.state == CHAIN_OPEN || record.state == CHAIN_CLOSING) begin
+                  chain_write <= 1'b1;
+                  chain_write_conn <= CONN_ADDR_W'(conn);
+                  chain_write_data <= set_state(record, CHAIN_BROKEN);
+                end
+              end
+              set_repair(REPAIR_NONE, repair_page, '0, 1'b0);
+              if (repair_held) begin
+                entry_write <= 1'b1;
+                entry_write_page <= repair_page;
+                entry_write_data <= make_entry(PAGE_HELD, conn, repair_page);
+              end else begin
+                unchain(repair_page, conn);
+              end
+            end
+
+            default: ;
+          endcase
+        end
+
+        // PAGE ENTRY READS
+        PH_ENTRY_WAIT: phase <= PH_ENTRY_RAM;
+
+        PH_ENTRY_RAM: phase <= PH_ENTRY_DECODE;
+
+        PH_ENTRY_DECODE: phase <= (op == OP_SWEEP) ? PH_SWEEP : PH_USE;
+
+        PH_USE: begin
+          phase <= PH_END;
+          if (use_step != USE_GATHER_THIRD || op != OP_READ || span != '0) begin
+            if (entry_single_q) single_errors <= single_errors + 1'b1;
+            if (entry_bad_q) double_errors <= double_errors + 1'b1;
+          end
+
+          case (use_step)
+            USE_INJECT: begin
+              entry_write <= 1'b1;
+              entry_write_raw <= 1'b1;
+              entry_write_page <= inject_index;
+              entry_raw_data <= entry_raw_q ^ (ENTRY_CODE'(1) << inject_bit_a)
+                                ^ (ENTRY_CODE'(1) << inject_bit_b);
+            end
+
+            USE_POP_FIRST, USE_POP_SECOND: begin
+              if (entry_bad_q) begin
+                load_free(use_step == USE_POP_FIRST ? page_a : page_b);
+              end else if (use_step == USE_POP_FIRST && need == 2'd2) begin
+                page_b <= entry_q.next;
+                entry_read <= 1'b1;
+                entry_read_page <= entry_q.next;
+                use_step <= USE_POP_SECOND;
+                phase <= PH_ENTRY_WAIT;
+              end else begin
+                // pop and write the first new page
+                free_linked <= free_linked - COUNT_W'(need);
+                free_head <= entry_q.next;
+                entry_write <= 1'b1;
+                entry_write_page <= page_a;
+                entry_write_data <= make_entry(PAGE_CHAINED, conn, (need == 2'd2) ? page_b : page_a);
+                move_page(page_a, PAGE_FREE, PAGE_CHAINED);
+                chain_write <= 1'b1;
+                chain_write_conn <= CONN_ADDR_W'(conn);
+                chain_write_data <= append_pages(record, page_a, page_b, need == 2'd2, count_more, fill_after);
+                phase <= PH_WRITE_SECOND;
+              end
+            end
+
+            USE_HOP: begin
+              if (entry_bad_q) begin
+                load_conn(page_a);
+              end else begin
+                chain_write <= 1'b1;
+                chain_write_conn <= CONN_ADDR_W'(conn);
+                chain_write_data <= hop(record, entry_q.next, cursor_more);
+              end
+            end
+
+            USE_GATHER_SECOND: begin
+              if (entry_bad_q) begin
+                load_conn(page_a);
+              end else begin
+                page_b <= entry_q.next;
+                if (span == 2'd2) begin
+                  entry_read <= 1'b1;
+                  entry_read_page <= entry_q.next;
+                  use_step <= USE_GATHER_THIRD;
+                  phase <= PH_ENTRY_WAIT;
+                end else begin
+                  register_read(entry_q.next, entry_q.next);
+                end
+              end
+            end
+
+            USE_GATHER_THIRD: begin
+              if (span == '0) begin
+                register_read(page_a, page_a);
+              end else if (entry_bad_q) begin
+                load_conn(page_b);
+              end else begin
+                register_read(page_b, entry_q.next);
+              end
+            end
+
+            default: begin  // USE_FREE_HEAD
+              if (entry_bad_q) begin
+                load_conn(record.head);
+              end else begin
+                unchain(record.head, conn);
+                chain_write <= 1'b1;
+                chain_write_conn <= CONN_ADDR_W'(conn);
+                chain_write_data <= drop_head(record, entry_q.next, next_head_seq, count_less, cursor_less);
+              end
+            end
+          endcase
+        end
+
+        // APPEND WRITES
+        PH_WRITE_SECOND: begin
+          phase <= PH_WRITE_TAIL;
+          if (need == 2'd2) begin
+            entry_write <= 1'b1;
+            entry_write_page <= page_b;
+            entry_write_data <= make_entry(PAGE_CHAINED, conn, page_b);
+            move_page(page_b, PAGE_FREE, PAGE_CHAINED);
+          end
+        end
+
+        PH_WRITE_TAIL: begin
+          phase <= PH_END;
+          if (record.count != '0) begin
+            entry_write <= 1'b1;
+            entry_write_page <= record.tail;
+            entry_write_data <= make_entry(PAGE_CHAINED, conn, page_a);
+          end
+          append_rsp[port] <= append_answer(record.tail, OFFSET_W'(record.fill), page_a, page_b, first_length, rest_length);
+          append_ready[port] <= 1'b1;
+          append_rsp_valid[port] <= 1'b1;
+        end
+
+        // READ DONE
+        PH_DONE_PAGE: begin
+          candidate <= slot_page[done_slot][done_index];
+          phase <= PH_DONE_WAIT;
+        end
+
+        PH_DONE_WAIT: phase <= PH_DONE_FREE;
+
+        PH_DONE_FREE: begin
+          if (done_free && !candidate_other) free_page(candidate, PAGE_HELD);
+          if (done_index == 2'd2) begin
+            if (slot_busy[done_slot] && slot_port[done_slot] == port) slot_busy[done_slot] <= 1'b0;
+            read_done_ready[port] <= 1'b1;
+            phase <= PH_END;
+          end else begin
+            done_index <= done_index + 1'b1;
+            phase <= PH_DONE_PAGE;
+          end
+        end
+
+        // SWEEP STEP
+        PH_SWEEP: begin
+          phase <= PH_END;
+          sweep_step();
+          sweep_page <= sweep_page + 1'b1;
+          wrap_pending <= (sweep_page == LAST_PAGE);
+        end
+
+        // The tallies and counters of the last step settle before the wrap
+        PH_WRAP: begin
+          phase <= PH_END;
+          wrap_pending <= 1'b0;
+          wrap();
+        end
+
+        PH_END: phase <= (repair == REPAIR_SEARCH || repair_set) ? PH_SETTLE : wrap_pending ? PH_WRAP : PH_ISSUE;
+
+        default: phase <= wrap_pending ? PH_WRAP : PH_ISSUE;  // PH_SETTLE
+      endcase
+    end
+  end
+
+  // REGISTERS
+  always_ff @(posedge clk) begin
+    reg_rsp_valid <= reg_valid && !rst;
+    reg_rsp <= '0;
+    case (reg_req.addr[7:0])
+      8'h00: reg_rsp.rdata <= 32'(free_count);
+      8'h04: reg_rsp.rdata <= 32'(chained_count);
+      8'h08: reg_rsp.rdata <= 32'(held_count);
+      8'h0C: reg_rsp.rdata <= 32'(quota_sum);
+      8'h10: reg_rsp.rdata <= {29'd0, audit_balanced, audit_valid, audit_request || audit_on};
+      8'h14: reg_rsp.rdata <= 32'(audit_free);
+      8'h18: reg_rsp.rdata <= 32'(audit_chained);
+      8'h1C: reg_rsp.rdata <= 32'(audit_held);
+      8'h20: reg_rsp.rdata <= single_errors;
+      8'h24: reg_rsp.rdata <= double_errors;
+      8'h28: reg_rsp.rdata <= 32'(free_linked);
+      8'h2C: reg_rsp.rdata <= {16'd0, slot_busy, 4'd0, repair_busy, reclaim_on,
+                               repair == REPAIR_SEARCH, rebuild_pending || rebuild_on};
+      8'h30: ;
+      default: reg_rsp.error <= 1'b1;
+    endcase
+  end
+
+  // RECORD UPDATES
+  function automatic chain_t set_state(input chain_t r, input chain_state_e state);
+    chain_t n = r;
+    n.state = state;
+    return n;
+  endfunction
+
+  function automatic chain_t with_fill(input chain_t r, input logic [OFFSET_W:0] fill);
+    chain_t n = r;
+    n.fill = fill;
+    return n;
+  endfunction
+
+  function automatic chain_t hop(input chain_t r, input logic [PAGE_W-1:0] next,
+                                 input logic [COUNT_W-1:0] index);
+    chain_t n = r;
+    n.cursor_page = next;
+    n.cursor_index = index;
+    return n;
+  endfunction
+
+  function automatic chain_t drop_head(input chain_t r, input logic [PAGE_W-1:0] next,
+                                       input logic [31:0] head_seq, input logic [COUNT_W-1:0] count,
+                                       input logic [COUNT_W-1:0] cursor);
+    chain_t n = r;
+    n.count = count;
+    n.head_seq = head_seq;
+    n.head = next;
+    if (r.cursor_index == '0) n.cursor_page = next;
+    else n.cursor_index = cursor;
+    return n;
+  endfunction
+
+  function automatic chain_t append_pages(input chain_t r, input logic [PAGE_W-1:0] first,
+                                          input logic [PAGE_W-1:0] second, input logic two,
+                                          input logic [COUNT_W-1:0] count, input logic [OFFSET_W:0] fill);
+    chain_t n = r;
+    if (r.count == '0) begin
+      n.head = first;
+      n.cursor_page = first;
+      n.cursor_index = '0;
+    end
+    n.tail = two ? second : first;
+    n.fill = fill;
+    n.count = count;
+    return n;
+  endfunction
+
+  function automatic alloc_rsp_t append_answer(input logic [PAGE_W-1:0] tail, input logic [OFFSET_W-1:0] fill,
+                                               input logic [PAGE_W-1:0] first,
+                                               input logic [PAGE_W-1:0] second,
+                                               input logic [OFFSET_W:0] in_tail,
+                                               input logic [LEN_W-1:0] rest);
+    alloc_rsp_t a;
+    logic [1:0] n;
+    a = '0;
+    a.status = ALLOC_OK;
+    n = '0;
+    if (in_tail != '0) begin
+      a.extent[0] = '{page: tail, offset: fill, len: in_tail};
+      n = 2'd1;
+    end
+    a.extent[n] = '{page: first, offset: '0,
+                    len: (32'(rest) > 32'(PAGE_BYTES)) ? (OFFSET_W + 1)'(PAGE_BYTES) : (OFFSET_W + 1)'(rest)};
+    if (32'(rest) > 32'(PAGE_BYTES))
+      a.extent[n + 1'b1] = '{page: second, offset: '0, len: (OFFSET_W + 1)'(32'(rest) - 32'(PAGE_BYTES))};
+    a.count = n + ((32'(rest) > 32'(PAGE_BYTES)) ? 2'd2 : 2'd1);
+    return a;
+  endfunction
+
 endmodule

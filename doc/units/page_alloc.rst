@@ -1,0 +1,419 @@
+Page allocator and chain index
+==============================
+
+Each SDRAM channel has one ``page_alloc``. It owns the page table of the
+channel's 16,384 pages, the free list, one chain record per connection and the
+eight read slots, and it serves the two ports of the channel. Every change to
+these tables goes through one pipeline, which runs one operation at a time. An
+operation that needs a long walk gives the pipeline up after each hop, so no
+request waits behind a walk.
+
+Tables
+------
+
+Page table
+~~~~~~~~~~
+
+The page table has one entry per page, 16,384 words of 32 bits (A) or 34 bits
+(B), in 32 DP16KD.
+
+=========  ==========  ==========  ==================================================
+Field      Bits (A)    Bits (B)    Meaning
+=========  ==========  ==========  ==================================================
+next       13:0        13:0        next page of the chain or of the free list
+state      15:14       15:14       ``FREE`` (0), ``CHAINED`` (1), ``HELD`` (2)
+owner      25:16       26:16       connection of a ``CHAINED`` or ``HELD`` page
+check      31:26       33:27       SECDED code of ``secded_enc``, overall parity on top
+=========  ==========  ==========  ==================================================
+
+We keep the links exact, so that a page with a lost entry can be placed by what
+refers to it. The last page of a chain and of the free list, a ``HELD`` page and
+a free page that is not yet linked all carry their own page number in ``next``.
+A ``next`` field that names another page is therefore always a live link of a
+``CHAINED`` page or of a linked free page.
+
+The free list is a stack linked through ``next``. The allocator holds its head
+page and its length in registers. The length differs from the free counter only
+while the list is being rebuilt.
+
+Chain records
+~~~~~~~~~~~~~
+
+Each connection has a chain record of 142 bits plus 9 SECDED bits, in
+1,024 × 151 (A, 9 DP16KD) or 2,048 × 151 (B, 17 DP16KD) words.
+
+==============  ====  ===========================================================
+Field           Bits  Meaning
+==============  ====  ===========================================================
+state           2     ``IDLE`` (0), ``OPEN`` (1), ``BROKEN`` (2), ``CLOSING`` (3)
+generation      8     ``gen`` of the install
+head page       14    first page of the chain
+head sequence   32    sequence number of the first byte of the head page
+tail page       14    last page of the chain
+tail fill       13    bytes stored in the tail page, 1 to the page size
+page count      15    pages in the chain, 0 when empty
+quota           15    pages the chain may hold, from the install
+cursor index    15    pages from the head to the read cursor
+cursor page     14    page at the read cursor
+==============  ====  ===========================================================
+
+Pages are cut at fixed points of the sequence space (see the specification,
+section Send window and storage), so the head sequence is always a page
+boundary. The tail sequence, the next byte to be appended, is derived as
+
+    tail_seq = head_seq + ((count - 1) << page_shift) + fill
+
+for a chain with pages, and equals the head sequence for an empty chain. An
+empty chain keeps its head sequence, so the next append starts a new head page
+there. ``BROKEN`` marks a chain that lost an entry and must only be reclaimed by
+owner. ``CLOSING`` marks a reclaim that walks the chain.
+
+Read slots
+~~~~~~~~~~
+
+Eight read slots per channel are held in registers. A slot holds the port, the
+connection, up to three pages and a held bit for each page. The held bit is set
+when the page leaves its chain while the read is in flight, so the page is
+``HELD`` and the slot must free it at read done. Several slots can hold the same
+page, and all of their held bits are set together.
+
+Pipeline
+--------
+
+One operation is in the pipeline at a time. A new operation issues in the cycle
+after the RAM writes of the previous one, so no operation reads a word that an
+earlier one is still writing and the pipeline needs no bypass. The RAMs are
+``ram_sdp`` with the second read register, because the DP16KD clock-to-output
+delay leaves no time for the decoder in the same cycle.
+
+=======  ============  =======================================================
+Cycle    Stage         Work
+=======  ============  =======================================================
+0        issue         registered round-robin grant, chain record address
+                       (sweep: page entry and chain record at the pointer)
+1, 2     RAM           RAM read, RAM output register
+3        decode        ``secded_dec`` into a register
+4        prepare       ``seq - head_seq``, stored bytes, free room in the tail
+5        compare       checks, page index, read and append pieces
+6        decide        the action, registered
+7        act           refusals and answers, first page entry address
++1 to 3  entry read    address, RAM, output register, then decode
++4       use           uses the decoded entry, may address the next one
+last     commit        page entry writes (one a cycle), chain record write,
+                       counters, slots and the answer
+=======  ============  =======================================================
+
+A page entry step therefore takes four cycles. The grant is computed from the
+requests of the cycle before the issue, and a request answered in the current
+cycle is left out of it. An operation holds the pipeline for these cycles,
+including the cycle after its last write.
+
+=================================  ======
+Pass                               Cycles
+=================================  ======
+Append within the tail page        9
+Append with one new page           15
+Append with two new pages (B)      19
+Read at the cursor, one page       10
+Read at the cursor, two pages      13
+Read at the cursor, three pages    17
+Read hop (one page of walk)        13
+Release freeing nothing            9
+Release freeing one page           13
+Read done                          11
+Install, reclaim command           9
+Reclaim step (one page)            13
+Repair of a placed page            9
+Sweep step                         6
+=================================  ======
+
+While a referrer search is open, and after a pass that loads the repair
+register, the next issue waits one cycle more, so that the registered suspect
+compares and the repair register settle first.
+
+The requesters are read done of port 0 and port 1, release, read of port 0 and
+port 1, append of port 0 and port 1, chain command and INJECT. They are granted
+round robin. A settled repair register takes the next pass ahead of all of
+them, and the sweep takes a pass only when no requester is eligible. A request
+is answered in the pass that finishes it, so ``ready`` and the answer come in
+the same cycle, and a walk that yields keeps its request waiting at the port.
+
+The only stalls are these.
+
+- An append that needs more pages than the free list holds is not granted again
+  until the list grows. It ends its pass without a write.
+- An operation that meets a double error while the repair register is busy ends
+  its pass without a write and is not granted until the register is free.
+- No pass issues while the error queue (four entries) has fewer than two free
+  entries.
+- A chain command is not accepted while the previous one has not been answered.
+
+Operations
+----------
+
+Install
+~~~~~~~
+
+Every append, read and release carries the generation of its install. A
+request whose generation differs from the record's is answered
+``ALLOC_CLOSED`` (a release is taken without effect), so a request of an
+earlier flow never reaches the next flow in the same slot.
+
+``CHAIN_INSTALL`` writes an empty ``OPEN`` record with the head sequence
+``seq``, the generation, count 0 and the quota, and adds the quota to the quota
+sum of the channel. It answers ``ok`` clear and changes nothing when the record is not
+``IDLE``, when the quota is 0 or above 16,384, or when the quota sum would pass
+16,384 pages. The quota of a connection stays in the sum until its reclaim is
+answered.
+
+Append
+~~~~~~
+
+An append of ``len`` bytes at ``seq`` is checked in this order.
+
+- The record is not ``OPEN`` or has another generation: ``ALLOC_CLOSED``.
+- ``seq`` is not the tail sequence: ``ALLOC_BAD_SEQ``.
+- The chain would pass its quota, counted in pages with the partial head and
+  tail pages: ``ALLOC_QUOTA``.
+
+Otherwise the bytes fill the tail page, and new pages are popped from the free
+list for the rest (one at most in A, two at most in B). Each new page is
+written ``CHAINED`` with the connection as owner, the old tail's entry is
+rewritten with ``next`` naming the first new page, and the answer lists the
+pieces in order as (page, offset, length). An empty chain takes its first new
+page as head page and cursor page.
+
+Read
+~~~~
+
+A read of ``len`` bytes at ``seq`` checks, walks and registers in one
+operation. Each pass rereads the chain record and checks in this order.
+
+- The record is not ``OPEN`` or has another generation: ``ALLOC_CLOSED``.
+- ``seq`` is below the head sequence: ``ALLOC_BELOW_HEAD``.
+- ``seq + len`` is beyond the tail sequence: ``ALLOC_BEYOND_TAIL``.
+- All eight slots are busy: ``ALLOC_NO_SLOT``.
+
+The target page index is ``(seq - head_seq) >> page_shift``. If it lies below
+the cursor index, the cursor returns to the head page. If it lies above, the
+pass reads the cursor page's entry, moves the cursor one page on, writes the
+record and ends without an answer. The read is granted again later and repeats
+the checks, so a release in between is always seen. When the cursor stands on
+the target page, the pass reads up to two more entries within the same pass,
+registers the slot with the pages, leaves the cursor on the last page touched
+and answers with the slot and up to three extents.
+
+A release keeps the cursor valid. It lowers the cursor index by one for every
+page it frees, and moves the cursor to the new head page when the cursor page
+itself is freed. Sequential reads therefore resume at the cursor with at most
+one hop.
+
+Read done
+~~~~~~~~~
+
+``read_done_slot`` frees the slot. Every page of the slot whose held bit is set
+and which no other busy slot holds is written ``FREE`` and pushed on the free
+list. A slot number that is not busy for that port is accepted and ignored.
+
+Release to ACK
+~~~~~~~~~~~~~~
+
+A release frees the head page while it lies wholly below the ACK, that is while
+``head_seq + page_size <= ack``. The tail page is freed only when it is full. A
+freed page that a busy slot holds becomes ``HELD`` and the held bits are set.
+Otherwise it becomes ``FREE`` and is pushed. Each pass frees one page and is
+granted again while more pages qualify. The last pass, which finds nothing to
+free, takes the request. A release for a record that is not ``OPEN``, or of
+another generation, is taken without effect.
+
+Reclaim
+~~~~~~~
+
+``CHAIN_RECLAIM`` acts on the slot whatever its generation. It is answered at
+once for an ``IDLE`` record. An ``OPEN`` record
+becomes ``CLOSING`` and is reclaimed by chain. Each step frees the head page as
+a release does. A ``BROKEN`` record is reclaimed by owner. The sweep frees every
+``CHAINED`` page with that owner in the next full pass of the sweep pointer. If
+that pass meets a bad entry that it cannot hand to the repair register, it runs
+again.
+
+The reclaim is answered with ``chain_rsp`` (``ok`` set) only when every page of
+the connection is ``FREE``. That is when the walk has emptied the chain or the
+owner pass has ended, no busy slot belongs to the connection and no bad entry
+is waiting to be placed. The record then becomes ``IDLE`` and its quota leaves
+the quota sum. The connection manager must not reuse the slot before this
+answer.
+
+A double error met by a reclaim by chain turns the record ``BROKEN``, and the
+reclaim goes on by owner.
+
+Sweeps
+------
+
+The sweep pointer steps through the 16,384 page entries, one per sweep pass, and
+reads the chain record with the same index while the pointer is below the
+number of connections. A job starts when the pointer wraps to 0 and ends at the
+next wrap. At the rates below a full pass takes about 2.0 ms.
+
+- Scrub is always on. A single error in a page entry or a chain record is
+  corrected, counted and written back.
+- Audit counts the states of the entries it passes. An operation that changes
+  the state of a page below the pointer moves the tally with it. At the wrap
+  the three tallies are compared with the running counters, and the result is
+  balanced when all three agree and no entry was bad.
+- Reclaim by owner frees the ``CHAINED`` entries of one connection (a slot
+  holding the page makes it ``HELD``). It also sums the quotas of the records
+  that are not ``IDLE`` and loads that sum into the quota sum at the wrap,
+  which restores it after a chain record was lost.
+- Free-list rebuild starts from an empty list and links every ``FREE`` entry
+  that it passes. A page freed below the pointer is pushed as usual. A page
+  freed at or above the pointer is written ``FREE`` and left unlinked for the
+  sweep to link, so no page is linked twice. Pops take pages from the new list.
+- Referrer search looks for the page that a bad entry belongs to (see below).
+
+Double errors
+-------------
+
+A double error in a page entry destroys its owner and next fields, so the
+allocator places the bad page by what refers to it. One repair register holds
+the bad page, its owner and its last known state until a repair pass settles
+it.
+
+A walk that reads a bad entry through the connection's own chain record or a
+live ``next`` field knows the owner. Reads, releases and reclaim steps end
+their pass without a write and load the repair register with the connection and
+``CHAINED``. A pop that reads a bad entry at the free-list head knows that the
+page is free.
+
+When the sweep finds a bad entry first, we trust none of its bits. The page
+becomes the suspect, and a referrer search runs in the next full sweep pass. A
+reference to the suspect can only move by a write that names it, so while the
+search is open the allocator compares every such write and register with the
+suspect.
+
+=====================================================  ========================
+Reference to the suspect                               Result
+=====================================================  ========================
+``CHAINED`` entry, swept or written, naming it         that entry's owner
+in ``next``
+Chain record, swept or written, of a non-empty chain   that connection
+with the suspect as head, tail or cursor page
+Busy read slot holding it                              slot connection, ``HELD``
+                                                       if the held bit is set
+Free-list head                                         free
+Page entry written whole by an operation               repaired, search ends
+No reference by the end of the search pass             free
+=====================================================  ========================
+
+The repair pass acts on the result.
+
+- Owner known: an ``OPEN`` record becomes ``BROKEN`` and the connection is
+  reported on ``error_valid``/``error_conn``. A ``CLOSING`` record becomes
+  ``BROKEN`` too, but is not reported again. The bad page is rewritten. It
+  becomes ``HELD`` when a busy slot holds it, otherwise ``FREE``, and the
+  counters move from its last known state.
+- Free: the page is rewritten ``FREE`` and unlinked, the free list restarts
+  empty and a rebuild is requested. The ports stall only for appends that need a
+  page until the rebuild links pages again.
+
+A double error in a chain record reports that connection, and the record is
+rewritten ``BROKEN`` with count 0 and quota 0. Its pages are reclaimed by owner
+and the owner pass restores the quota sum.
+
+The connection manager answers every ``error_conn`` with ``CHAIN_RECLAIM``. For
+connection 7 with the chain P1, P2, P3 and a double error in P2, a read or
+release that walks into P2 loads the repair register with connection 7. The
+repair pass reports connection 7 and frees P2. The reclaim by owner then frees
+P1 and P3, and no other chain is touched.
+
+Rates and margins
+-----------------
+
+The rates per channel come from the architecture's rates (two ports at 81,274
+full segments a second, minimum-size ACKs at 1.488 Mframes/s a port). We count
+one release per received segment, which is the worst case.
+
+===============================================  ============  ======  ============
+Operation                                        Rate (1/s)    Cycles  Cycles/s
+===============================================  ============  ======  ============
+Append, B, up to two new pages                   162,548       19      3.09 M
+Read, up to three pages and one hop              162,548       30      4.88 M
+Read done                                        162,548       11      1.79 M
+Release, one per received segment                2,976,000     9       26.78 M
+Release, pages freed (B, 1 kB)                   231,700       13      3.01 M
+Total                                                                  39.55 M
+===============================================  ============  ======  ============
+
+This is 44% of the 90 MHz core clock. The sweep uses the rest, so a full sweep
+pass takes 16,384 × 6 / (0.56 × 90 MHz), about 2.0 ms. A request waits at most
+one pass of each other requester, a repair pass and a sweep step, 167 cycles
+(1.9 µs), because walks yield.
+
+The walk of the review's case, a variant B read 1,024 pages past the cursor,
+takes 1,024 hop passes (13,312 cycles, 148 µs for that read). Other requests
+run between the hops.
+
+Registers
+---------
+
+The block is at ``0x2000 + 0x100 * channel``. Counters are 32 bits unless
+given.
+
+======  ===============  ======  =================================================
+Offset  Name             Access  Meaning
+======  ===============  ======  =================================================
+0x00    FREE             RO      pages ``FREE``
+0x04    CHAINED          RO      pages ``CHAINED``
+0x08    HELD             RO      pages ``HELD``
+0x0C    QUOTA_SUM        RO      quotas of installed and reclaiming connections
+0x10    AUDIT_CONTROL    RW      write bit 0 set to request an audit. Read bit 0
+                                 pending or running, bit 1 result valid, bit 2
+                                 balanced
+0x14    AUDIT_FREE       RO      ``FREE`` entries counted by the last audit
+0x18    AUDIT_CHAINED    RO      ``CHAINED`` entries counted by the last audit
+0x1C    AUDIT_HELD       RO      ``HELD`` entries counted by the last audit
+0x20    SINGLE_ERRORS    RW      corrected words read, cleared by any write
+0x24    DOUBLE_ERRORS    RW      uncorrectable words read, cleared by any write
+0x28    FREE_LINKED      RO      pages on the free list
+0x2C    STATUS           RO      bit 0 rebuild pending or running, bit 1 referrer
+                                 search open, bit 2 reclaim running, bit 3
+                                 repair register busy, bits 15:8 busy read slots
+0x30    INJECT           WO      flip bits 21:16 and 29:24 of the word at index
+                                 13:0 of the page table, or of the chain records
+                                 when bit 31 is set
+======  ===============  ======  =================================================
+
+FREE, CHAINED and HELD always add up to 16,384. An audit that meets an
+uncorrectable entry stops counting and reports unbalanced. The block decodes
+only address bits 7:0, so the top level gives it ``reg_valid`` for its own
+range only. A write to INJECT is carried out by a pass of its own that flips
+the raw stored bits without a new code, so equal bit numbers give a single
+error and different ones a double error.
+
+After reset the allocator writes every page entry as ``FREE``, linked in page
+order, and every chain record as ``IDLE``. This takes 16,384 cycles, during
+which every ready is low.
+
+Model
+-----
+
+``models/alloc_pipeline.m`` is a Murphi model of this pipeline. A pass is one
+rule, which is exact because passes do not overlap and every decision of a
+pass is taken on the values its own reads returned. It runs at two connections,
+three pages, two bytes a page and two read slots. Connection 0 sends three
+bytes and reads, connection 1 sends one byte and does not read, each is
+installed once, and one double error may hit any page entry at any time. The
+audit runs in every sweep pass.
+
+It checks that every page is in one state and in at most one list, that the
+counters add up, that the free list is complete outside a rebuild, that no page
+is freed with a read in flight, that a read is registered on the pages that
+hold its bytes, that a repair places a bad page with its true owner and state,
+that a reclaim is answered only with every page of the connection free, and
+that from every state the requests can drain and every page can come back.
+
+It leaves out chain record errors, generations, the register bus, install
+refusals, reinstalling a slot, reads of three pages and appends refused for
+quota. The registered compares of the RTL are not modeled either. The RTL
+holds every pass one cycle longer while a search is open so that they act as
+in the model.

@@ -1,4 +1,5 @@
 # BUILD SETTINGS
+SHELL   := /bin/bash
 BUILD   ?= build
 VARIANT ?= A
 SEED    ?= 1
@@ -92,16 +93,25 @@ check-pins:
 	done
 	! $(PYTHON) scripts/check_flow.py tests/cases/flow_slow_core.lpf > /dev/null
 	! $(PYTHON) scripts/check_flow.py constraints/toe.lpf tests/cases/flow_allow_fail.mk > /dev/null
+	! $(PYTHON) scripts/judge.py unit tests/cases/judge_unlisted.log > /dev/null
+	! $(PYTHON) scripts/judge.py unit tests/cases/judge_no_summary.log > /dev/null
 
 # TESTS
+# A failing test passes CI only as a listed miss in tests/known_misses.txt
+judged = mkdir -p $(BUILD)/logs ; $(2) 2>&1 | tee $(BUILD)/logs/$(1).log ; \
+  $(PYTHON) scripts/judge.py $(1) $(BUILD)/logs/$(1).log --status $${PIPESTATUS[0]}
+
 refmodel-test:
-	$(MAKE) -C refmodel test BUILD=$(abspath $(BUILD))/refmodel
+	$(call judged,refmodel,$(MAKE) -C refmodel test BUILD=$(abspath $(BUILD))/refmodel)
 
 unit-test:
-	$(MAKE) -C tests/unit BUILD=$(abspath $(BUILD))/unit
+	$(call judged,unit,$(MAKE) -C tests/unit BUILD=$(abspath $(BUILD))/unit)
 
 sim:
-	$(MAKE) -C tb smoke BUILD=$(abspath $(BUILD))/tb
+	$(call judged,tb,$(MAKE) -C tb smoke BUILD=$(abspath $(BUILD))/tb)
+
+sim-cases:
+	$(call judged,tb-cases,$(MAKE) -C tb cases BUILD=$(abspath $(BUILD))/tb)
 
 # BOTH VARIANTS
 synth-%:

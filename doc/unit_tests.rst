@@ -301,3 +301,78 @@ in the first word of a multi-word write.
 Not covered: a channel returning fewer words than a segment needs, ``TX_NEW`` or
 ``TX_HOLD`` with a stale generation, ``ALLOC_BEYOND_TAIL``, reads held by the
 other port, the persist probe at ``snd_una - 1``, and rates.
+
+SDRAM channel
+-------------
+
+``sdram_channel_tb`` runs one ``sdram_channel`` with its osc, core and mem
+clocks at 25, 90 and 125 MHz, each started at its own offset. A model of
+``sdram_io`` sits between the outputs and the SDRAM model. The SDRAM model has
+four banks of 8,192 rows of 512 words, answers a READ after CAS latency 3,
+applies DQM to write bytes and to read data, and drives random bits on DQ when
+nothing drives it. It checks every command for:
+
+- tRCD 3, tRP 3, tRAS 6, tRC 8, tWR 2, tRFC 9 and tMRD 2 cycles, ACTIVE only to
+  an idle bank, READ and WRITE only to an open row, and REFRESH and LOAD MODE
+  only with every bank idle,
+- the power-up after every mem reset (25,000 cycles without a command, PRECHARGE
+  ALL, eight REFRESH, LOAD MODE ``0x030``),
+- REFRESH at most 976 cycles after the previous one, 488 cycles apart on average
+  within seven, and every row restored within 64 ms,
+- DQ driven exactly in WRITE cycles, and DQM set only under WRITE.
+
+Two clients post random reads and writes of 1 to 512 words with random byte
+enables, many across row edges, and read data is taken with random stalls of up
+to 400 cycles. A scoreboard keeps the contents in queue order and every read
+word must match. The phases are a write followed at once by a read of the same
+words from the other client, 400 random commands per client, two mem resets of 1
+and 30 us in mid-traffic (an interrupted read may end in ``error`` words and is
+posted again, and a read offered in the first core cycle after each reset is
+taken), a core reset in mid-traffic with a register read and a write in the
+first cycle after it, an osc reset, and a refresh outage of 28.2 ms with reads
+and writes queued (the ``refresh_lost`` pulse 28.00 to 28.01 ms after the last
+REFRESH, no READ at the pins before the CONTROL acknowledge, then the held reads
+end in ``error`` words). The registers are compared after each phase.
+
+The first runs failed two checks, and both were fixed in the controller.
+
+- REFRESH came up to 980 cycles after the previous one while a client held its
+  read data, and 991 cycles after a power-up. The row is now closed 16 cycles
+  before a pending refresh would become a second one.
+- ``sdram_dqm`` carried the write masks in the NOP cycles of an open write row.
+  It is now set only with a WRITE.
+
+Connection table
+----------------
+
+``conn_table_tb`` runs once in each variant. It computes both CRCs and the tag
+as the unit note gives them and places every install by the note's rule, so it
+knows the candidates of every lookup. Errors are planted by flipping stored bits
+in the two RAMs through the testbench hierarchy.
+
+- Reset. A lookup and a constants read in the first cycle after the reset
+  answer a miss and not valid, and an install waits for the clearing.
+- One bucket pair. Of 14 tuples aimed at one pair, 12 are accepted (four of them
+  in the stash) and 2 are refused and counted.
+- Shared tags. Thirteen tuples share one pair and one tag, and each lookup hits
+  or misses after its own candidate reads.
+- Full table. Every connection of the variant is installed with a random tuple
+  without a refusal, and all of them are looked up from the four ports at once,
+  answers in order per port. The rate is 4.006 cycles a lookup in A and 4.003
+  in B.
+- Constants, remove and reinstall, single errors corrected, written back and
+  counted once, double errors closing exactly the owning connections, and a
+  reset in mid-traffic with accesses in the first cycle after it.
+
+=====================  ======  ======  ==============
+Testbench              Passed  Failed  Simulated time
+=====================  ======  ======  ==============
+``sdram_channel_tb``   63      0       32.2 ms
+``conn_table_tb`` A    48      0       2.2 ms
+``conn_table_tb`` B    46      0       4.3 ms
+=====================  ======  ======  ==============
+
+Six faults planted in copies of single RTL files were caught: no rewind of the
+queue after a mem reset, tRCD of 2, reads not held after an outage, the install
+tie sent to table 1, a wrong CRC-32C polynomial, and no write-back of a
+corrected record.

@@ -12,6 +12,7 @@ module sdram_ctrl
   parameter int T_RFC = 9,
   parameter int T_MRD = 2,
   parameter int REFRESH_INTERVAL = 488,
+  parameter int URGENT_LEAD = 16,  // cycles kept for closing a row before the next tick
   parameter int POWER_UP_CYCLES = 25_000,
   parameter int INIT_REFRESHES = 8,
   parameter int UP_DEPTH_LOG2 = 5
@@ -247,7 +248,7 @@ module sdram_ctrl
       // Address, bank and data follow the state every cycle and matter only
       // under the command that the state issues.
       sdram_dq_out <= write_word;
-      sdram_dqm    <= (state == ST_OPEN && job_write) ? ~write_be : 4'h0;
+      sdram_dqm    <= do_write ? ~write_be : 4'h0;
       case (state)
         ST_INIT_PRECHARGE: sdram_a <= 13'h0400;
         ST_INIT_MODE:      sdram_a <= MODE_WORD;
@@ -286,7 +287,10 @@ module sdram_ctrl
       end
       refresh_pending <= pending_next;
       refresh_due     <= pending_next != '0;
-      refresh_urgent  <= pending_next > 3'd1;
+      // An open row is closed before a pending refresh becomes a second one, which keeps
+      // every refresh within one interval of the previous tick
+      refresh_urgent  <= pending_next > 3'd1 ||
+                         (pending_next != '0 && refresh_timer >= 10'(REFRESH_INTERVAL - URGENT_LEAD));
 
       case (state)
         // POWER-UP

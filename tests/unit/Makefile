@@ -57,3 +57,5 @@ FORCE:
 clean:
 	rm -rf $(BUILD)
 include seg_builder/unit.mk
+include sdram_channel/unit.mk
+include conn_table/unit.mk

@@ -59,3 +59,4 @@ clean:
 include seg_builder/unit.mk
 include sdram_channel/unit.mk
 include conn_table/unit.mk
+include page_alloc/unit.mk

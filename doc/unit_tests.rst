@@ -376,3 +376,64 @@ Six faults planted in copies of single RTL files were caught: no rewind of the
 queue after a mem reset, tRCD of 2, reads not held after an outage, the install
 tie sent to table 1, a wrong CRC-32C polynomial, and no write-back of a
 corrected record.
+
+Page allocator
+--------------
+
+``page_alloc_tb`` is written in C++ because the page accounting is kept in the
+reference model's send buffer. Verilator builds it once for each variant at full
+size (16,384 pages, 1,024 or 2,048 connections). The unit's free list is a stack
+and the model's a queue, so the testbench keeps a map between their page
+numbers and fails a read whose extents name other pages than the model's, or an
+append given a page the model still holds CHAINED or HELD. At every cycle it
+checks that FREE, CHAINED and HELD add up to 16,384 and that every ready and
+valid is low from the first edge of reset. Errors are injected with the INJECT
+register, and single errors in a chain record directly into the RAM contents.
+
+The tests cover reset with requests presented from the first cycle after it,
+the registers, install and the quota sum (R2), appends across page edges and the
+sequence wrap, every refusal, an ACK release presented up to 24 cycles around a
+read over the same page (R3), a read 1,024 pages past the cursor (S4), a reclaim
+with reads in flight (R10), every counterexample of the two page models, double
+errors in a middle page, under a read, in a free-list link and in chain records
+(S6), single errors, every connection filled to its quota, random traffic with
+audits under load (R11), and a reset in mid-traffic.
+
+=======  ======  ======  ==========
+Variant  Passed  Failed  Cycles
+=======  ======  ======  ==========
+A        23      5       10,755,263
+B        23      5       10,484,622
+=======  ======  ======  ==========
+
+=================================================  ======  ======
+Read cursor (S4), cycles from request to answer    A       B
+=================================================  ======  ======
+Read 1,024 pages past the cursor, alone            13,322  13,325
+The same with appends on the other port            19,053  19,646
+Longest append on the other port during the walk   27      27
+Longest of 40 sequential reads of 1,460 bytes      13      17
+=================================================  ======  ======
+
+Four faults planted in copies of ``page_alloc.sv`` were caught in both variants:
+a page under a read going FREE at release, a quota sum of 16,385 allowed, the
+cursor index left unchanged by a release, and an audit that skips one page.
+
+Known misses, each listed in ``tests/known_misses.txt``:
+
+- ``registers``. A write to a read-only register is answered without ``error``.
+- ``single_error_inject_equal_bits``. INJECT with equal bit numbers flips the bit
+  twice, so the entry is unchanged.
+- ``case_alloc_audit_bad_entry``. The audit stops counting at a bad entry, as the
+  unit note says, while the case and the specification count every other entry.
+- ``case_alloc_repair_overtaken``. The sweep step that meets a bad page does not
+  compare the chain record it reads, so an append presented after it is answered
+  ``ALLOC_OK`` and ``error_valid`` rises 11 cycles later.
+- ``s6_two_bad_pages_at_once``. A read into a second bad page while a referrer
+  search is open is granted again in every pass and never answered, and the
+  sweep stops.
+
+Not covered: a reclaim by owner that meets a bad entry it cannot hand to the
+repair register, an ACK beyond the tail, zero-byte requests, and two reads of one
+connection from both ports at once, which hold each other off (the card never
+presents them, because a connection's reads come from its own port).

@@ -155,8 +155,8 @@ Crossing                    From         To           Kind
 Transmit frames             core         mem          Gray FIFO, 512 × 36, block RAM
 Transmit tokens             core         mem          Gray FIFO, 16 × 1, LUT RAM
 Receive frames              rxN          core         Gray FIFO, 512 × 36, block RAM
-Transmit counters           mem          core         ``cdc_value``, 96 bits
-Receive counters            rxN          core         ``cdc_value``, 256 bits
+Transmit counters           mem          core         one counter a handshake, 34 bits
+Receive counters            rxN          core         one counter a handshake, 35 bits
 RXC heartbeat               rxN          core         ``sync_level``
 FIFO far-side resets        core, mem,   each other   ``reset_sync``
                             rxN
@@ -165,9 +165,26 @@ FIFO far-side resets        core, mem,   each other   ``reset_sync``
 ``station_mac`` is used by the parser and the segment builder, which both run on
 the core clock, so it never crosses. ``clk_osc`` is not used.
 
-The counter snapshots are held stable from the request toggle until the
-acknowledge returns, so a register read sees a value a few cycles old, never a
-mix of two. A read while RXC is stopped returns the last snapshot.
+Counters
+--------
+
+The counters of each side live in a LUT RAM on that side's clock
+(``mac_counters``). One adder serves them all. Events wait in small pending
+counts, and a sweep adds them to one counter a cycle, so every counter is
+brought up to date within nine cycles of its clock. A reset of the side
+clears the RAM in the first sweep after it.
+
+The core side keeps a copy of all eleven counters in a LUT RAM of 16 words,
+which the register port reads in the cycle of the request. Each side sends one
+counter at a time, taken as the sweep writes it and held stable from the
+request toggle until the acknowledge returns, so a copy is never a mix of two
+values. A copy of the next counter waits until the handshake is idle and the
+sweep comes round to it. With the handshake taking about nine RXC cycles, every
+receive copy is renewed at least every 1.3 µs and every transmit copy at least
+every 0.4 µs, and a register read sees a value no older than that. When both
+sides deliver in the same core cycle, the receive copy is written first and the
+transmit side holds its copy one cycle longer. A read while RXC is stopped
+returns the last copy.
 
 Registers
 ---------
@@ -201,52 +218,67 @@ Offset  Name             Access  Meaning
 Results
 -------
 
-We synthesized the MAC alone with ``synth_ecp5 -nowidelut`` and placed and
-routed it with ``nextpnr-ecp5 --out-of-context`` (LFE5U-85F, speed 8,
-CABGA554, static placer, seed 1), with the core clock constrained to 120 MHz
-and the mem and RXC clocks to 167 MHz.
+We synthesized one MAC alone and placed and routed it out of context, with the
+core clock constrained to 120 MHz and the mem and RXC clocks to 167 MHz
+(``clocks.py`` holds three ``ctx.addClock`` lines):
 
-==================================  ==========  ==========
-Figure                              One port    Four ports
-==================================  ==========  ==========
-LUTs (``TRELLIS_COMB``)             1,796       7,184
-Flip-flops                          1,885       7,540
-DP16KD                              2           8
-LUT RAM cells (``TRELLIS_RAMW``)    1           4
-Fmax, core clock (target 120)       151.5 MHz
-Fmax, mem clock (target 167)        171.1 MHz
-Fmax, RXC (target 167)              193.7 MHz
-Longest routed crossing path        2.08 ns
-==================================  ==========  ==========
+.. code-block:: sh
 
-With seed 2 the three clocks reached 169.2, 173.7 and 203.6 MHz. The
-requirements estimate 8,000 LUTs and 12 block RAMs for the four MACs with
-their RGMII cells and FIFOs. The crossing paths above stay well inside the
-8.0 ns bound of the crossing list.
+   yosys -p "read_slang rtl/common/toe_pkg.sv rtl/common/sync_level.sv \
+             rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/mac/mac_pkg.sv \
+             rtl/mac/mac_counters.sv rtl/mac/mac_rx.sv rtl/mac/mac_tx.sv rtl/mac/mac.sv \
+             --top mac; synth_ecp5 -nowidelut -top mac -json mac.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+             --placer static --seed 1 --json mac.json --pre-pack clocks.py
 
-The asynchronous FIFOs are ``mac_async_fifo``, which is the shared
-``async_fifo`` with the decoded read pointer and ``write_ready`` taken from
-flops. With the shared FIFO the block RAM write enable hangs on the Gray decode
-and the subtraction of the read pointer. The same MAC built with the shared
-FIFO reached 122.1, 165.0 and 131.1 MHz (core, mem, RXC), and an earlier
-version of it only 124.6 MHz on RXC. The registered flag looks one write ahead,
-so it may read low a few cycles longer than needed after the far side frees a
-word, and it never reads high when the FIFO is full.
+The earlier design kept every counter in flip-flops with its own adder and
+mirrored all of them into the core domain continuously through ``cdc_value``.
+The counter RAMs, the shared adders and the copy RAM replace that.
+
+==================================  ==========  ==========  ==========
+Figure, one port                    Before      After       Change
+==================================  ==========  ==========  ==========
+LUTs (``TRELLIS_COMB``)             1,793       1,624       −169
+Flip-flops                          1,887       1,080       −807
+DP16KD                              2           2           0
+LUT RAM cells (``TRELLIS_RAMW``)    1           25          +24
+Fmax, core clock (target 120)       162.2 MHz   140.9 MHz
+Fmax, mem clock (target 167)        179.7 MHz   172.0 MHz
+Fmax, RXC (target 167)              175.6 MHz   180.9 MHz
+Longest routed crossing path        1.98 ns     2.84 ns
+==================================  ==========  ==========  ==========
+
+With seed 2 the earlier design reached 143.1, 172.7 and 195.1 MHz and the new
+one 155.9, 174.4 and 195.9 MHz (core, mem, RXC). Four ports take
+6,496 LUTs and 8 block RAMs, against the requirements' estimate of 8,000 LUTs
+and 12 block RAMs for the four MACs with their RGMII cells and FIFOs. Note that
+each LUT RAM cell also takes the write slice beside its two RAM slices. The
+crossing paths stay well inside the 8.0 ns bound of the crossing list.
+
+The shared ``async_fifo`` takes its decoded read pointer and ``write_ready``
+from flops, so the block RAM write enable never hangs on the Gray decode. The
+registered flag looks one write ahead, so it may read low a few cycles longer
+than needed after the far side frees a word, and it never reads high when the
+FIFO is full.
 
 Verification
 ------------
 
-No unit testbench for the MAC is committed yet. We ran a Verilator testbench,
-which is not committed, that loops 70 frames of random size and 30
-back-to-back minimum frames through the wire and back on an RXC 1,000 ppm
-slow, with bad FCS and ``gmii_rx_er`` frames mixed in. It holds ``rx_ready`` low over eight frames, so
-that one is cut and three are dropped, stops RXC in the middle of a frame and
-resets each of ``rst_tx`` (while a frame is on the wire, and while the core
-writes one), ``rst_rx`` and ``rst_core`` alone in mid-traffic, each followed by
-a frame. It checks preamble, padding, FCS, the 12-byte gap, the received bytes
-and error flags, the counters, ``rx_up`` and recovery, and it passes. Forcing
-the transmit word register empty in the middle of a frame makes the underrun
-assertion fire. A short Icarus run shows no unknown value on ``tx_ready``,
-``rx_valid``, ``rx_up``, ``station_mac``, ``reg_rsp_valid`` or the GMII outputs
-after reset. Line rate was checked on the transmit gap only, not measured over a
-long run.
+The unit testbench in ``tests/unit/mac`` passes all 38 of its checks with the
+counter RAMs (``make -C tests/unit mac``). It covers every receive outcome, the
+eleven counters after mixed traffic, the drift and line-rate runs, an overflow,
+RXC loss and each reset alone, and it checks that every register request is
+answered on the next cycle. Verilator lint with ``-Wall`` is clean.
+
+A short Icarus run, which is not committed, reads the eleven counters from the
+first cycle after reset and shows no unknown value on ``tx_ready``,
+``rx_valid``, ``rx_up``, ``station_mac``, ``reg_rsp_valid``, ``reg_rsp`` or the
+GMII outputs. With the mask of unwritten copies removed from the read path the
+same run shows unknown values, so the check can fail.
+
+Before the counter RAMs we also ran a Verilator testbench, which is not
+committed, that looped 70 frames of random size and 30 back-to-back minimum
+frames through the wire and back on an RXC 1,000 ppm slow. Forcing the transmit
+word register empty in the middle of a frame made the underrun assertion fire.
+That run was not repeated on the present design. Line rate was checked
+on the transmit gap only, not measured over a long run.

@@ -67,7 +67,10 @@ byte 26 and stops before byte 14 plus the total length, so it takes in the
 addresses, the TCP header and the payload and leaves out Ethernet padding. The protocol and TCP
 length of the pseudo-header are added as one value with word 5. Both sums are
 kept as 17-bit one's complement sums, and a header is good when the sum folds
-to ``0xFFFF``.
+to ``0xFFFF``. The closing stage tests each sum on the unfolded total that
+takes in the last word, where a good sum is one of ``0x0FFFF``, ``0x1FFFE``,
+``0x2FFFD`` and ``0x3FFFC``, and passes only the two results to the decide
+stage. This keeps the fold adder out of the path to the descriptor queue.
 
 The lookup for the tuple (port, destination address, source address,
 destination port, source port) is requested at word 9 when the frame is
@@ -186,6 +189,12 @@ the block by its base, and the parser decodes bits 7:0. Counters are 32 bits,
 wrap around and are read only. Every request is answered on the next cycle, and
 a write or an unknown offset is answered with ``error``.
 
+The counters live in a LUT RAM with one shared adder. Events wait in small
+pending counts, and a sweep adds them to one counter a cycle. A register read
+takes the RAM port for its cycle, so a counter lags its events by at most 12
+cycles while reads come no faster than every other cycle. For the six cycles
+after a reset the sweep clears the RAM, and a read answers 0.
+
 ======  ===============  ======  ================================================
 Offset  Name             Access  Meaning
 ======  ===============  ======  ================================================
@@ -214,32 +223,60 @@ the first cycle after it.
 Results
 -------
 
-We synthesized the parser alone with ``synth_ecp5 -nowidelut`` and placed and
-routed it with ``nextpnr-ecp5 --out-of-context`` (LFE5U-85F, speed 8,
-CABGA554, static placer, seed 1) at 120 MHz. The parser does not depend on
-``VARIANT``, so both variants build the same netlist.
+We synthesized one parser alone and placed and routed it out of context at
+120 MHz. The parser does not depend on ``VARIANT``, so both variants build the
+same netlist.
 
-==================================  ==========  ==========
-Figure                              One port    Four ports
-==================================  ==========  ==========
-LUTs (``TRELLIS_COMB``)             2,901       11,604
-Flip-flops                          1,921       7,684
-DP16KD                              3           12
-LUT RAM cells (``TRELLIS_RAMW``)    85          340
-Fmax (target 120)                   132.8 MHz
-==================================  ==========  ==========
+.. code-block:: sh
 
-With seed 2 it reached 132.7 MHz. The requirements estimate 10,000 LUTs and
-12 block RAMs for the four parsers, so the LUTs come out about 16% above the
-estimate. The largest parts are the ingest with its checksums and header
-capture, the copy with its realignment, and the queues in LUT RAM.
+   yosys -p "read_slang rtl/common/toe_pkg.sv rtl/common/fifo_sync.sv \
+             rtl/common/ram_sdp.sv rtl/rx/rx_pkg.sv rtl/rx/rx_fifo.sv \
+             rtl/rx/rx_options.sv rtl/rx/rx_ingest.sv rtl/rx/rx_copy.sv \
+             rtl/rx/rx_parser.sv --top rx_parser; \
+             synth_ecp5 -nowidelut -top rx_parser -json rx_parser.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+             --placer static --seed 1 --freq 120 --json rx_parser.json
+
+We reduced the logic in four places. The six counters moved from flip-flops
+with an adder each into the counter RAM, one adder now forms each running
+checksum and its closing value, the checksum test needs no fold adder and sends
+two bits instead of two 17-bit sums through the descriptor queue, and the
+``seg_event`` is driven from the decide stage's frame registers instead of a
+copy of them.
+
+==================================  ==========  ==========  ==========
+Figure, one port                    Before      After       Change
+==================================  ==========  ==========  ==========
+LUTs (``TRELLIS_COMB``)             2,884       2,658       −226
+Flip-flops                          1,921       1,619       −302
+DP16KD                              3           3           0
+LUT RAM cells (``TRELLIS_RAMW``)    85          85          0
+Fmax, seed 1 (target 120)           120.0 MHz   126.9 MHz
+Fmax, seed 2                        132.8 MHz   125.9 MHz
+==================================  ==========  ==========  ==========
+
+Four parsers take 10,632 LUTs and 12 block RAMs, against the requirements'
+estimate of 10,000 LUTs and 12 block RAMs, so the LUTs stay about 6% above the
+estimate. The counter RAM takes the eight LUT RAM cells that the descriptor
+queue gave up. The largest remaining parts are the ingest with its checksums and
+header capture, the copy with its realignment, and the queues in LUT RAM, of
+which the descriptor queue alone takes 33 cells.
 
 Verification
 ------------
 
-No unit testbench for the parser is committed yet. We ran a Verilator testbench,
-which is not committed, with models of the lookup and of ``tcp_control`` that
-answer in order after random delays and stall at random. It sends offloaded
+The unit testbench in ``tests/unit/rx_parser`` passes all 29 of its checks
+after the changes above (``make -C tests/unit rx_parser``). It includes the
+six counters after every run, a reset in mid-frame and the rule that every
+register request is answered on the next cycle. Verilator lint with ``-Wall`` is
+clean. A short Icarus run, which is not committed, reads the counters from the
+first cycle after reset and shows no unknown value on ``frame_ready``,
+``lookup_valid``, ``seg_valid``, ``recv_valid``, ``reg_rsp_valid`` or
+``reg_rsp``. The same run with the clearing mask removed from the read path
+shows unknown values, so the check can fail.
+
+Before these changes we ran a Verilator testbench, which is not committed, with
+models of the lookup and of ``tcp_control`` that answer in order after random delays and stall at random. It sends offloaded
 segments of 0 to 1,460 payload bytes, with options (NOP, timestamp, MSS, EOL
 followed by padding, a run of NOPs), FIN, a retransmission that overlaps
 delivered bytes, frames for no connection, UDP, IPv4 options, a fragment,

@@ -132,7 +132,8 @@ joins the low half of each buffer word with the high half of the next.
 
 The request engine adds the TCP checksum one 16-bit term a cycle. It starts from the payload sum
 and adds the pseudo-header (addresses, protocol, TCP length) and the header fields in 14 steps,
-then folds the 28-bit sum twice and inverts it. The IPv4 header sum is formed in the same steps
+then folds the 28-bit sum twice and inverts it. The terms go through the adder and register that
+formed the payload sum, because the two never run at the same time. The IPv4 header sum is formed in the same steps
 without the identification. The sender adds the identification when it takes the job and folds the
 result in three register stages, which are done before header word 6 can be formed. The
 identification counter starts at 0 after a reset and steps after every segment, raw frames
@@ -173,8 +174,11 @@ Registers               ``reg_*``                        Counters below
 ======================  ===============================  =========================================
 
 Writes and reads share ``mem_req``. When both wait they take turns, and a command stays in the
-output register until the channel takes it. ``mem_rdata_ready`` is high only while a read is
-expected.
+output register until the channel takes it. The turn is chosen a cycle ahead and registered, and
+the command is formed from the chosen engine's extent, so one address and lane calculation
+serves both engines. A command therefore leaves at the earliest in the cycle after its engine
+asks for it, and a turn given to an engine that has stopped asking costs one cycle.
+``mem_rdata_ready`` is high only while a read is expected.
 
 Registers
 ---------
@@ -246,7 +250,7 @@ Case (1,460-byte segments)                                Builder alone,       L
 ========================================================  ===================  ====================
 New data only, variant A                                  761
 A fifth of the bytes retransmitted, variant A             820                  100 %
-A fifth of the bytes retransmitted, variant B             821                  100 %
+A fifth of the bytes retransmitted, variant B             822                  100 %
 A third of the bytes retransmitted, 1,600-byte MAC FIFO                        100 %
 A third retransmitted, SDRAM read latency 600 cycles                           100 %
 A fifth retransmitted, SDRAM read latency 1,000 cycles                         100 %
@@ -255,36 +259,60 @@ A fifth retransmitted, SDRAM read latency 1,000 cycles                         1
 "Builder alone" has a MAC that is always ready. In the other runs the line carries 81,274
 segments a second, the line rate. The bench is not the committed testbench, and its neighbours
 are models written from the port lists, so these figures hold only as far as the real
-neighbours meet the assumed ones.
+neighbours meet the assumed ones. We ran every case again after the turn choice on ``mem_req``
+was registered, which can delay an SDRAM command by one cycle. The line stayed 100 % busy in each,
+and the builder alone moved by less than one cycle a frame (819.5 to 819.9 in variant A and
+821.2 to 821.6 in variant B, with a fifth retransmitted).
 
 Resources and timing
 --------------------
 
-Both variants were synthesized with ``synth_ecp5 -nowidelut`` and placed out of context with
-nextpnr at 120 MHz (speed grade 8).
+Both variants were synthesized and placed out of context at 120 MHz with these commands, the
+file list being ``rtl/common/toe_pkg.sv``, ``fifo_sync.sv`` and ``ram_sdp.sv`` of
+``rtl/common``, then ``seg_pkg.sv`` and the other files of ``rtl/tx``:
 
-==================================  ==============  ==============
-Per instance                        Variant A       Variant B
-==================================  ==============  ==============
-LUTs (``TRELLIS_COMB``)             3,529           3,522
-Flip-flops                          2,384           2,370
-DP16KD                              4               4
-LUT RAM (``TRELLIS_DPR16X4``)       64              64
-Fmax out of context, seed 1         132.8 MHz       139.9 MHz
-==================================  ==============  ==============
+.. code-block:: sh
 
-Variant A reached 140.5 MHz and 133.9 MHz on seeds 2 and 3. Four instances take about 14,100
-LUTs and 16 block RAMs in variant A, against the requirements' estimate of 12,000 LUTs and 16
-RAMs. The LUT count includes the carry chains and the LUT RAM. The limiting paths run from the
-read-ahead counts (sender in variant A, commit step in variant B) to the buffer read enables.
+   yosys -p "read_slang <file list> --top seg_builder -G VARIANT=0; \
+             synth_ecp5 -nowidelut -top seg_builder -json seg.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+             --placer static --seed 1 --freq 120 --json seg.json
+
+We reduced the logic in three places. The TCP header sum reuses the payload sum's adder and
+register, the fetch marks its first SDRAM word with a flag instead of a word count, and the write
+and read commands share one ``extent_request`` behind the turn choice.
+
+==================================  ==============  ==============  ==============
+Variant A, one instance             Before          After           Change
+==================================  ==============  ==============  ==============
+LUTs (``TRELLIS_COMB``)             3,566           3,452           −114
+Flip-flops                          2,384           2,349           −35
+DP16KD                              4               4               0
+LUT RAM (``TRELLIS_RAMW``)          64              64              0
+Fmax out of context, seed 1         143.1 MHz       142.2 MHz
+Fmax out of context, seed 2         146.7 MHz       143.8 MHz
+==================================  ==============  ==============  ==============
+
+In variant B one instance went from 3,535 to 3,445 LUTs and from 2,370 to 2,335 flip-flops,
+and it reached 137.9 MHz with seed 1 (143.3 MHz before). Four instances take about 13,800 LUTs
+and 16 block RAMs in variant A, against the requirements' estimate of 12,000 LUTs and 16 RAMs,
+so the builders stay about 15% over the estimate. The LUT count includes the carry chains and
+the LUT RAM. The largest remaining parts are the multiplexers around the four frame buffers (a
+choice of writer and read address for each buffer, and a 32-bit read path for each of the two
+readers), the header word multiplexer of the sender, the checksum terms and the held frame queue
+of 92 bits in LUT RAM. None of these can shrink without giving up a documented rate or the
+buffer pool, and the unit has no block RAM to spare for its queues.
 
 Checks run
 ----------
 
 - Verilator lint with ``-Wall``, clean in both variants.
-- A behavioural bench, not committed, checked every frame that reached the MAC: both checksums,
-  lengths, addresses, ports, flags, the identification sequence and every payload byte against
-  the byte pattern of its connection and sequence number. It checked every ``tx_done`` against
+- The committed testbench in ``tests/unit/seg_builder``, which compares the builder with the
+  reference model, passes all 108 of its checks in both variants after the changes above
+  (``make -C tests/unit seg_builder``).
+- Before those changes, a behavioural bench, not committed, checked every frame that reached
+  the MAC: both checksums, lengths, addresses, ports, flags, the identification sequence and
+  every payload byte against the byte pattern of its connection and sequence number. It checked every ``tx_done`` against
   its request and every counter at the end. With stalls on every channel it ran 16 seeds of
   200 host frames and 4 seeds of 3,000 in each variant, with SDRAM read errors, allocator
   refusals, stale generations, malformed and raw frames mixed in.
@@ -294,8 +322,13 @@ Checks run
   every check above.
 - A four-state run in Icarus: every valid and ready low during reset and known after it, and a
   register read in the first cycle after reset.
+- After those changes the behavioural bench ran again on 8 seeds of 200 host frames and 4 seeds
+  with a core reset in each variant, and every run passed. With one payload byte corrupted in
+  its SDRAM model the same bench reports the byte and fails. The rate cases above were also run
+  again.
 
-Not run: the real neighbour units and the committed testbench.
+Not run: the real neighbour units, the runs of 3,000 frames and the Icarus run after the changes
+that reduced the logic.
 
 Limits and assumptions
 ----------------------

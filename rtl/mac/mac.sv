@@ -181,21 +181,17 @@ module mac
   assign gmii_tx_er = 1'b0;
 
   // TRANSMIT COUNTERS
-  logic [2:0][31:0] tx_counts, tx_counts_core;
+  logic        tx_copy_valid, tx_copy_ready;
+  logic [1:0]  tx_copy_index;
+  logic [31:0] tx_copy_value;
 
-  always_ff @(posedge clk_tx or posedge tx_count_reset)
-    if (tx_count_reset) tx_counts <= '0;
-    else begin
-      if (tx_frame_done) begin
-        tx_counts[0] <= tx_counts[0] + 1'b1;
-        tx_counts[1] <= tx_counts[1] + 32'(tx_frame_bytes);
-      end
-      if (tx_frame_discard) tx_counts[2] <= tx_counts[2] + 1'b1;
-    end
-
-  cdc_value #(.WIDTH($bits(tx_counts))) u_tx_counts_cdc (
-    .source_clk(clk_tx), .source_rst(tx_count_reset), .source_value(tx_counts),
-    .dest_clk(clk_core), .dest_rst(rst_core), .dest_value(tx_counts_core), .dest_update()
+  mac_counters #(.COUNTERS(3), .BYTES_INDEX(1)) u_tx_counts (
+    .source_clk(clk_tx), .source_rst(tx_count_reset),
+    .increment({tx_frame_discard, 1'b0, tx_frame_done}),
+    .bytes_valid(tx_frame_done), .bytes(tx_frame_bytes),
+    .core_clk(clk_core), .core_rst(rst_core),
+    .copy_valid(tx_copy_valid), .copy_ready(tx_copy_ready),
+    .copy_index(tx_copy_index), .copy_value(tx_copy_value)
   );
 
   // RECEIVE, WIRE SIDE
@@ -224,22 +220,47 @@ module mac
   );
 
   // RECEIVE COUNTERS
-  logic [RX_COUNTERS-1:0][31:0] rx_counts, rx_counts_core;
+  logic [RX_COUNTERS-1:0] rx_increment;
+  logic                   rx_copy_valid;
+  logic [2:0]             rx_copy_index;
+  logic [31:0]            rx_copy_value;
 
-  always_ff @(posedge clk_rx or posedge rx_count_reset)
-    if (rx_count_reset) rx_counts <= '0;
-    else if (rx_outcome_valid) begin
-      for (int i = 0; i < RX_COUNTERS; i++)
-        if (i != RX_BYTES_COUNTER && rx_outcome == rx_outcome_e'(i))
-          rx_counts[i] <= rx_counts[i] + 1'b1;
-      if (rx_outcome == OUTCOME_GOOD)
-        rx_counts[RX_BYTES_COUNTER] <= rx_counts[RX_BYTES_COUNTER] + 32'(rx_outcome_bytes);
-    end
+  always_comb
+    for (int i = 0; i < RX_COUNTERS; i++)
+      rx_increment[i] = rx_outcome_valid && rx_outcome == rx_outcome_e'(i);
 
-  cdc_value #(.WIDTH($bits(rx_counts))) u_rx_counts_cdc (
-    .source_clk(clk_rx), .source_rst(rx_count_reset), .source_value(rx_counts),
-    .dest_clk(clk_core), .dest_rst(rst_core), .dest_value(rx_counts_core), .dest_update()
+  mac_counters #(.COUNTERS(RX_COUNTERS), .BYTES_INDEX(RX_BYTES_COUNTER)) u_rx_counts (
+    .source_clk(clk_rx), .source_rst(rx_count_reset),
+    .increment(rx_increment),
+    .bytes_valid(rx_outcome_valid && rx_outcome == OUTCOME_GOOD), .bytes(rx_outcome_bytes),
+    .core_clk(clk_core), .core_rst(rst_core),
+    .copy_valid(rx_copy_valid), .copy_ready(1'b1),
+    .copy_index(rx_copy_index), .copy_value(rx_copy_value)
   );
+
+  // COUNTER COPIES
+  // Receive counters take entries 0 to 7 and transmit counters 8 to 10. A copy reads zero
+  // until its first update after a core reset.
+  logic [31:0] counter_copy [16];
+  logic [15:0] copy_written;
+  logic [3:0]  copy_address, read_address;
+  logic [31:0] counter_value;
+  logic [7:0]  offset;
+
+  assign offset = reg_req.addr[7:0];
+
+  assign tx_copy_ready = !rx_copy_valid;
+  assign copy_address  = rx_copy_valid ? {1'b0, rx_copy_index} : {2'b10, tx_copy_index};
+  assign read_address  = offset[6] ? {2'b10, offset[3:2]} : {1'b0, offset[4:2]};
+  assign counter_value = copy_written[read_address] ? counter_copy[read_address] : 32'h0;
+
+  always_ff @(posedge clk_core)
+    if (rx_copy_valid || tx_copy_valid) counter_copy[copy_address] <= rx_copy_valid ? rx_copy_value
+                                                                                    : tx_copy_value;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) copy_written <= '0;
+    else if (rx_copy_valid || tx_copy_valid) copy_written[copy_address] <= 1'b1;
 
   // RECEIVE, CORE SIDE
   // A flush in the middle of a frame leaves the parser with an open frame, so it gets a
@@ -265,10 +286,8 @@ module mac
   // REGISTERS
   logic [31:0] station_low;
   logic [15:0] station_high;
-  logic [7:0]  offset;
 
   assign station_mac = {station_high, station_low};
-  assign offset      = reg_req.addr[7:0];
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -289,10 +308,10 @@ module mac
                  else reg_rsp.rdata <= {31'h0, rx_up};
           8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34, 8'h38, 8'h3C:
                  if (reg_req.write) reg_rsp.error <= 1'b1;
-                 else reg_rsp.rdata <= rx_counts_core[offset[4:2]];
+                 else reg_rsp.rdata <= counter_value;
           8'h40, 8'h44, 8'h48:
                  if (reg_req.write) reg_rsp.error <= 1'b1;
-                 else reg_rsp.rdata <= tx_counts_core[offset[3:2]];
+                 else reg_rsp.rdata <= counter_value;
           default: reg_rsp.error <= 1'b1;
         endcase
       end

@@ -204,9 +204,7 @@ module rx_ingest
   logic [15:0] ip_high, ip_low, tcp_high, tcp_low;
   logic [3:0]  in_ip;
 
-  function automatic logic [16:0] add_folded(input logic [16:0] sum, input logic [16:0] pair);
-    logic [17:0] total;
-    total = 18'(sum) + 18'(pair);
+  function automatic logic [16:0] fold(input logic [17:0] total);
     return 17'(total[15:0]) + 17'(total[17:16]);
   endfunction
 
@@ -243,6 +241,12 @@ module rx_ingest
     endcase
   end
 
+  // One adder per sum serves both the running sum and the closing of a frame
+  logic [17:0] ip_total, tcp_total;
+
+  assign ip_total  = 18'(pair_first ? '0 : ip_sum) + 18'(ip_pair);
+  assign tcp_total = 18'(pair_first ? '0 : tcp_sum) + 18'(tcp_pair);
+
   logic [11:0] end_byte;
 
   assign end_byte = 12'(total_length) + 12'd14;
@@ -267,8 +271,8 @@ module rx_ingest
         end_lane   <= end_byte[1:0];
       end
       if (pair_valid) begin
-        ip_sum  <= add_folded(pair_first ? '0 : ip_sum, ip_pair);
-        tcp_sum <= add_folded(pair_first ? '0 : tcp_sum, tcp_pair);
+        ip_sum  <= fold(ip_total);
+        tcp_sum <= fold(tcp_total);
       end
     end
 
@@ -287,7 +291,7 @@ module rx_ingest
   logic        lengths_ok, candidate, needs_walk;
   logic [5:0]  option_area;
   logic        walk_done, walk_ok, walk_start, walk_abort, option_capture;
-  logic [16:0] ip_final, tcp_final;
+  logic        ip_good_now, tcp_good_now;
 
   assign frame_end    = word_valid && word.last && kept;
   assign words        = too_long ? 9'(MAX_FRAME_WORDS) : index + 1'b1;
@@ -298,9 +302,11 @@ module rx_ingest
   assign needs_walk   = candidate && closing_desc.data_offset != 4'd5;
   assign option_area  = 6'({closing_desc.data_offset, 2'b00} - 6'd20);
 
-  // The last word's pair is still on its way into the sums in the first closing cycle
-  assign ip_final  = fresh ? add_folded(ip_sum, ip_pair) : closing_desc.ip_sum;
-  assign tcp_final = fresh ? add_folded(tcp_sum, tcp_pair) : closing_desc.tcp_sum;
+  // The last word's pair is still on its way into the sums in the first closing cycle. A
+  // frame of one word restarts the sums there, which is harmless because it is never a
+  // candidate.
+  assign ip_good_now  = fresh ? sum_good(ip_total) : closing_desc.ip_good;
+  assign tcp_good_now = fresh ? sum_good(tcp_total) : closing_desc.tcp_good;
 
   assign option_capture = word_valid && kept && index >= 9'd13 && index <= 9'd23;
   assign walk_start     = walk_pending;
@@ -318,8 +324,8 @@ module rx_ingest
     desc.candidate   = candidate;
     desc.payload_len = LEN_W'(closing_total - 16'(closing_header_bytes));
     desc.options_ok  = 1'b1;
-    desc.ip_sum      = ip_final;
-    desc.tcp_sum     = tcp_final;
+    desc.ip_good     = ip_good_now;
+    desc.tcp_good    = tcp_good_now;
     desc_valid       = 1'b0;
     if (closing && fresh && !needs_walk) begin
       desc_valid = 1'b1;
@@ -346,8 +352,8 @@ module rx_ingest
       fresh        <= 1'b0;
       walk_pending <= closing && fresh && needs_walk;
       if (fresh) begin
-        closing_desc.ip_sum  <= ip_final;
-        closing_desc.tcp_sum <= tcp_final;
+        closing_desc.ip_good  <= ip_good_now;
+        closing_desc.tcp_good <= tcp_good_now;
       end
       if (walk_start) walking <= 1'b1;
       if (desc_valid) begin

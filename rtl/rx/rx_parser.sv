@@ -134,16 +134,9 @@ module rx_parser
   logic [DELIVERY_W:0] need, committed, free_words;
   logic                action_write, action_ready;
   rx_action_t          action_out;
-  logic                ip_good, tcp_good;
   logic                count_offloaded, count_raw, count_checksum, count_filtered;
   logic                decide_room;
-
-  function automatic logic sum_good(input logic [16:0] sum);
-    return (17'(sum[15:0]) + 17'(sum[16])) == 17'h0FFFF;
-  endfunction
-
-  assign ip_good  = sum_good(frame_desc.ip_sum);
-  assign tcp_good = sum_good(frame_desc.tcp_sum);
+  logic                segment_room;  // the event keeps its payload and FIN
 
   assign desc_take   = decide == TAKE && desc_valid && (!desc.lookup || answer_valid);
   assign answer_take = desc_take && desc.lookup;
@@ -165,11 +158,11 @@ module rx_parser
       kind           <= ACTION_DROP;
       need           <= '0;
       action_out     <= '0;
-      seg            <= '0;
       count_raw      <= 1'b0;
       count_checksum <= 1'b0;
       count_filtered <= 1'b0;
       decide_room    <= 1'b0;
+      segment_room   <= 1'b0;
     end else begin
       count_raw      <= 1'b0;
       count_checksum <= 1'b0;
@@ -194,7 +187,7 @@ module rx_parser
             count_filtered <= 1'b1;
           end else if (frame_desc.late) begin
             decide_room <= 1'b1;
-          end else if (frame_desc.candidate && !(ip_good && tcp_good)) begin
+          end else if (frame_desc.candidate && !(frame_desc.ip_good && frame_desc.tcp_good)) begin
             count_checksum <= 1'b1;
           end else if (frame_desc.candidate && frame_desc.options_ok && frame_answer.hit) begin
             kind <= ACTION_SEGMENT;
@@ -221,13 +214,6 @@ module rx_parser
           action_out.gen            <= frame_answer.gen;
           action_out.seq            <= frame_desc.seq;
 
-          seg.conn   <= frame_answer.conn;
-          seg.gen    <= frame_answer.gen;
-          seg.seq    <= frame_desc.seq;
-          seg.ack    <= frame_desc.ack;
-          seg.window <= frame_desc.window;
-          seg.flags  <= frame_desc.flags;
-          seg.len    <= frame_desc.payload_len;
           if (kind == ACTION_RAW) begin
             action_out.len <= LEN_W'({frame_desc.words, 2'b00} - 11'(frame_desc.empty));
             action_out.payload_offset <= '0;
@@ -239,11 +225,10 @@ module rx_parser
               decide_room         <= 1'b1;
             end
           end
+          segment_room <= !(kind == ACTION_SEGMENT && need > free_words);
           if (kind == ACTION_SEGMENT && need > free_words) begin
             action_out.len      <= '0;
             action_out.reserved <= '0;
-            seg.len             <= '0;
-            seg.flags[0]        <= 1'b0;
             decide_room         <= 1'b1;
           end
         end
@@ -254,6 +239,15 @@ module rx_parser
     end
 
   assign count_offloaded = seg_valid && seg_ready;
+
+  // The event is taken straight from the frame's registers, which hold still until TAKE
+  assign seg.conn   = frame_answer.conn;
+  assign seg.gen    = frame_answer.gen;
+  assign seg.seq    = frame_desc.seq;
+  assign seg.ack    = frame_desc.ack;
+  assign seg.window = frame_desc.window;
+  assign seg.flags  = {frame_desc.flags[5:1], frame_desc.flags[0] && segment_room};
+  assign seg.len    = segment_room ? frame_desc.payload_len : '0;
 
   // IN FLIGHT AND RESERVATIONS
   logic                reserve_now;
@@ -308,24 +302,55 @@ module rx_parser
   );
 
   // COUNTERS
-  logic [5:0][31:0] counts;
+  // Counters live in LUT RAM with one shared adder. Events wait in pending counts, and a sweep
+  // adds them to one counter a cycle. A register read takes the RAM port for its cycle, so a
+  // counter lags its events by at most 12 cycles while reads come at most every other cycle.
+  localparam int COUNTERS      = 6;
+  localparam int ROOM_COUNTER  = 3;  // counts refusals and decide-stage drops
+  localparam int BYTES_COUNTER = 4;
+
+  logic [COUNTERS-1:0] increment;
+  logic [5:0]          pending [COUNTERS];  // refusals can come every cycle
+  logic [12:0]         pending_bytes;
+  logic [31:0]         counter [8];
+  logic [2:0]          sweep, counter_addr;
+  logic                clearing, reg_read, reg_hit, sweep_step;
+  logic [31:0]         counter_value, counter_add;
+  logic [7:0]          offset;
+
+  assign increment = {count_filtered, 1'b0, refused, count_checksum, count_raw, count_offloaded};
+
+  assign offset        = reg_req.addr[7:0];
+  assign reg_hit       = !reg_req.write && offset[1:0] == 2'b00 && offset <= 8'h14;
+  assign reg_read      = reg_valid && reg_hit;
+  assign sweep_step    = !reg_read;
+  assign counter_addr  = reg_read ? offset[4:2] : sweep;
+  assign counter_value = counter[counter_addr];
+  assign counter_add   = (sweep == 3'(BYTES_COUNTER)) ? 32'(pending_bytes) : 32'(pending[sweep]);
 
   always_ff @(posedge clk)
-    if (rst) counts <= '0;
-    else begin
-      counts[0] <= counts[0] + 32'(count_offloaded);
-      counts[1] <= counts[1] + 32'(count_raw);
-      counts[2] <= counts[2] + 32'(count_checksum);
-      counts[3] <= counts[3] + 32'(refused) + 32'(decide_room);
-      counts[4] <= counts[4] + (delivered ? 32'(delivered_bytes) : 32'd0);
-      counts[5] <= counts[5] + 32'(count_filtered);
+    if (rst) begin
+      sweep         <= '0;
+      clearing      <= 1'b1;
+      pending_bytes <= '0;
+      for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++)
+        pending[i] <= ((sweep_step && !clearing && sweep == 3'(i)) ? 6'd0 : pending[i])
+                    + 6'(increment[i]) + ((i == ROOM_COUNTER) ? 6'(decide_room) : 6'd0);
+      pending_bytes <= ((sweep_step && !clearing && sweep == 3'(BYTES_COUNTER)) ? 13'd0
+                                                                                : pending_bytes)
+                     + (delivered ? 13'(delivered_bytes) : 13'd0);
+      if (sweep_step) begin
+        sweep <= (sweep == 3'(COUNTERS - 1)) ? 3'd0 : sweep + 1'b1;
+        if (sweep == 3'(COUNTERS - 1)) clearing <= 1'b0;
+      end
     end
 
+  always_ff @(posedge clk)
+    if (sweep_step) counter[sweep] <= clearing ? 32'h0 : counter_value + counter_add;
+
   // REGISTERS
-  logic [7:0] offset;
-
-  assign offset = reg_req.addr[7:0];
-
   always_ff @(posedge clk)
     if (rst) begin
       reg_rsp_valid <= 1'b0;
@@ -333,9 +358,8 @@ module rx_parser
     end else begin
       reg_rsp_valid <= reg_valid;
       if (reg_valid) begin
-        reg_rsp <= '0;
-        if (reg_req.write || offset[1:0] != 2'b00 || offset > 8'h14) reg_rsp.error <= 1'b1;
-        else reg_rsp.rdata <= counts[offset[4:2]];
+        reg_rsp.rdata <= (reg_hit && !clearing) ? counter_value : 32'h0;
+        reg_rsp.error <= !reg_hit;
       end
     end
 

@@ -11,6 +11,13 @@ package rx_pkg;
   localparam int MAX_FRAME_WORDS = 380;   // 1,518 bytes without FCS
   localparam int FRAMES_IN_FLIGHT = 8;    // admitted and not yet decided
 
+  // An unfolded sum of a 17-bit running sum and a 17-bit pair folds to 0xFFFF exactly when it
+  // is 0x0FFFF, 0x1FFFE, 0x2FFFD or 0x3FFFC. Testing that form keeps the fold adder out of
+  // the path to the descriptor queue.
+  function automatic logic sum_good(input logic [17:0] total);
+    return total[15:2] == 14'h3FFF && total[1:0] == ~total[17:16];
+  endfunction
+
   // FRAME DESCRIPTOR, one per admitted frame in arrival order
   typedef struct packed {
     logic [BUFFER_W-1:0] start;
@@ -22,8 +29,8 @@ package rx_pkg;
     logic                candidate;   // IPv4, IHL 5, unfragmented, TCP, lengths consistent
     logic                options_ok;
     logic                lookup;      // a lookup answer belongs to this frame
-    logic [16:0]         ip_sum;      // partly folded one's complement sums
-    logic [16:0]         tcp_sum;
+    logic                ip_good;     // IPv4 header sum folds to 0xFFFF
+    logic                tcp_good;
     logic [3:0]          data_offset;
     logic [LEN_W-1:0]    payload_len;
     logic [31:0]         seq;

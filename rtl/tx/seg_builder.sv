@@ -183,32 +183,39 @@ module seg_builder
   end
 
   // SDRAM COMMANDS
-  // Writes and reads take turns
-  logic     write_want, write_grant, read_cmd_want, read_cmd_grant;
-  mem_req_t write_request, read_request;
-  logic     mem_owner_read, mem_turn_read, mem_load, write_accepted;
+  // Writes and reads take turns. The command is formed from the chosen extent, so both
+  // engines share one extent_request. The choice is registered to keep the engines' wants
+  // out of that path, and a grant also needs the chosen engine to want it still.
+  localparam int PAGE_SHIFT = variant_page_shift(VARIANT);
+
+  logic     write_want, write_pick, write_grant, read_cmd_want, read_cmd_grant;
+  extent_t  write_extent, read_extent;
+  logic     mem_owner_read, mem_turn_read, turn_read_next, mem_load, write_accepted;
   logic     request_reading;
 
   assign mem_load       = !mem_req_pending || mem_req_ready;
-  assign write_grant    = mem_load && write_want && (!read_cmd_want || !mem_turn_read);
-  assign read_cmd_grant = mem_load && read_cmd_want && !write_grant;
+  assign write_grant    = mem_load && write_pick && write_want;
+  assign read_cmd_grant = mem_load && !write_pick && read_cmd_want;
   assign write_accepted = mem_req_pending && mem_req_ready && !mem_owner_read;
+  assign turn_read_next = write_grant || (mem_turn_read && !read_cmd_grant);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_req_pending <= 1'b0;
-      mem_turn_read <= 1'b0;
-    end else if (mem_load) begin
-      mem_req_pending <= write_grant || read_cmd_grant;
-      if (write_grant) begin
-        mem_req        <= write_request;
-        mem_owner_read <= 1'b0;
-        mem_turn_read  <= 1'b1;
-      end else if (read_cmd_grant) begin
-        mem_req        <= read_request;
-        mem_owner_read <= 1'b1;
-        mem_turn_read  <= 1'b0;
+      mem_turn_read   <= 1'b0;
+      write_pick      <= 1'b0;
+    end else begin
+      if (mem_load) begin
+        mem_req_pending <= write_grant || read_cmd_grant;
+        if (write_grant || read_cmd_grant) begin
+          mem_req        <= extent_request(write_pick ? write_extent : read_extent, write_pick,
+                                           PAGE_SHIFT);
+          mem_owner_read <= !write_pick;
+          mem_turn_read  <= write_pick;
+        end
       end
+
+      write_pick <= write_want && (!read_cmd_want || !turn_read_next);
     end
   end
 
@@ -249,7 +256,7 @@ module seg_builder
     .append_rsp         (append_rsp),
     .hold_writes        (request_reading),
     .mem_want           (write_want),
-    .mem_request        (write_request),
+    .mem_extent         (write_extent),
     .mem_grant          (write_grant),
     .mem_accepted       (write_accepted),
     .mem_accepted_words (mem_req.words),
@@ -301,7 +308,7 @@ module seg_builder
     .read_done_slot  (read_done_slot),
     .reading         (request_reading),
     .mem_want        (read_cmd_want),
-    .mem_request     (read_request),
+    .mem_extent      (read_extent),
     .mem_grant       (read_cmd_grant),
     .mem_rdata_valid (mem_rdata_valid),
     .mem_rdata_ready (mem_rdata_ready),

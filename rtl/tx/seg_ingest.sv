@@ -48,7 +48,7 @@ module seg_ingest
   // SDRAM WRITES
   input  logic        hold_writes,  // a read is on its way, start no frame
   output logic        mem_want,
-  output mem_req_t    mem_request,
+  output extent_t     mem_extent,   // the builder forms the command
   input  logic        mem_grant,
   input  logic        mem_accepted,
   input  logic [9:0]  mem_accepted_words,
@@ -75,7 +75,6 @@ module seg_ingest
   output logic       store_refused
 );
 
-  localparam int PAGE_SHIFT = variant_page_shift(VARIANT);
   localparam int CONNS = variant_conns(VARIANT);
 
   // FILL
@@ -322,7 +321,7 @@ module seg_ingest
   // Write commands, in extent order
   assign mem_want    = (commit_state == COMMIT_WRITE) && (requests_granted != extent_count) &&
                        !(hold_writes && requests_granted == '0);
-  assign mem_request = extent_request(extents[0], 1'b1, PAGE_SHIFT);
+  assign mem_extent = extents[0];
 
   always_ff @(posedge clk) begin
     if (append_answer) begin

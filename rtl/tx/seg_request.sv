@@ -42,7 +42,7 @@ module seg_request
   // SDRAM READS
   output logic       reading,
   output logic       mem_want,
-  output mem_req_t   mem_request,
+  output extent_t    mem_extent,  // the builder forms the command
   input  logic       mem_grant,
   input  logic       mem_rdata_valid,
   output logic       mem_rdata_ready,
@@ -66,7 +66,6 @@ module seg_request
   output logic memory_error
 );
 
-  localparam int PAGE_SHIFT = variant_page_shift(VARIANT);
   localparam int CONNS = variant_conns(VARIANT);
 
   typedef enum logic [3:0] {
@@ -94,7 +93,7 @@ module seg_request
   logic                frame, release_buffer, ok, retry;
   logic [BUFFER_W-1:0] buffer;
   logic [LEN_W-1:0]    payload_len;
-  logic [SUM_W-1:0]    payload_sum;
+  logic [27:0]         payload_sum;  // payload sum, then the TCP sum in REQ_SUM
   logic [SLOT_W-1:0]   slot;
 
   logic                length_ok, held_match, fetch_complete, read_answer;
@@ -122,7 +121,8 @@ module seg_request
   extent_t [MAX_EXTENTS-1:0] extents;
   logic [1:0]  extent_count, requests_granted, lasts_seen;
   logic [1:0]  shift;
-  logic [9:0]  words_in, words_out, words_needed;
+  logic [9:0]  words_out, words_needed;
+  logic        word_seen;
   logic        fetch_error;
   logic        in_valid, in_first;
   logic [31:0] in_word, previous;
@@ -134,16 +134,15 @@ module seg_request
 
   assign reading         = (state == REQ_READ || state == REQ_ANSWER || state == REQ_FETCH);
   assign mem_want        = (state == REQ_FETCH) && (requests_granted != extent_count);
-  assign mem_request     = extent_request(extents[0], 1'b0, PAGE_SHIFT);
+  assign mem_extent      = extents[0];
   assign mem_rdata_ready = !rst && (state == REQ_FETCH) && (lasts_seen != extent_count);
   assign fetch_complete  = (lasts_seen == extent_count) && (requests_granted == extent_count) &&
                            !in_valid;
 
   // CHECKSUM STATE
   logic [3:0]  step;
-  logic [27:0] tcp_sum;
   logic [19:0] ip_sum;
-  logic [15:0] tcp_term, ip_term;
+  logic [15:0] tcp_term, ip_term, tcp_term_q, ip_term_q;
   logic [16:0] tcp_fold;
   logic        fold_second;
   logic [15:0] tcp_checksum;
@@ -192,7 +191,7 @@ module seg_request
               release_buffer <= held_present;
               buffer         <= held.buffer;
               payload_len    <= request.len;
-              payload_sum    <= held.sum;
+              payload_sum    <= 28'(held.sum);
               frame          <= held_current && generation_ok;
               ok             <= held_current && generation_ok;
               if (held_current && generation_ok) state <= REQ_SUM;
@@ -263,7 +262,9 @@ module seg_request
         default: state <= REQ_IDLE;
       endcase
 
-      if (sum_pair_valid) payload_sum <= payload_sum + SUM_W'(sum_pair);
+      // One adder serves the payload sum and the header terms, which never overlap
+      if (sum_pair_valid || (state == REQ_SUM && step != 4'd0))
+        payload_sum <= payload_sum + 28'(sum_pair_valid ? sum_pair : 17'(tcp_term_q));
     end
   end
 
@@ -306,13 +307,13 @@ module seg_request
       words_needed     <= 10'((12'(request.len) + 12'd3) >> 2);
       requests_granted <= '0;
       lasts_seen       <= '0;
-      words_in         <= '0;
+      word_seen        <= 1'b0;
       words_out        <= '0;
       fetch_error      <= 1'b0;
     end else begin
       if (mem_grant) requests_granted <= requests_granted + 1'b1;
       if (mem_rdata_valid && mem_rdata_ready) begin
-        words_in <= words_in + 1'b1;
+        word_seen <= 1'b1;
         if (mem_rdata.last) lasts_seen <= lasts_seen + 1'b1;
         if (mem_rdata.error) fetch_error <= 1'b1;
       end
@@ -333,7 +334,7 @@ module seg_request
       out_write <= 1'b0;
       if (mem_rdata_valid && mem_rdata_ready) begin
         in_word  <= mem_rdata.data;
-        in_first <= (words_in == '0);
+        in_first <= !word_seen;
       end
       if (in_valid) begin
         previous <= in_word;
@@ -400,20 +401,13 @@ module seg_request
     else if (step == 4'd4) ip_term = 16'(frame_len) + 16'd40;
   end
 
-  logic [15:0] tcp_term_q, ip_term_q;
-
   always_ff @(posedge clk) begin
     if (state != REQ_SUM) begin
       step <= '0;
     end else begin
       step <= step + 1'b1;
-      if (step == 4'd0) begin
-        tcp_sum <= 28'(payload_sum);
-        ip_sum  <= 20'hC506;  // 0x4500 + 0x4000 + 0x4006
-      end else begin
-        tcp_sum <= tcp_sum + 28'(tcp_term_q);
-        ip_sum  <= ip_sum + 20'(ip_term_q);
-      end
+      if (step == 4'd0) ip_sum <= 20'hC506;  // 0x4500 + 0x4000 + 0x4006
+      else ip_sum <= ip_sum + 20'(ip_term_q);
     end
     tcp_term_q <= tcp_term;
     ip_term_q  <= ip_term;
@@ -422,7 +416,7 @@ module seg_request
       fold_second <= 1'b0;
     end else begin
       fold_second <= 1'b1;
-      if (!fold_second) tcp_fold <= 17'(tcp_sum[15:0]) + 17'(tcp_sum[27:16]);
+      if (!fold_second) tcp_fold <= 17'(payload_sum[15:0]) + 17'(payload_sum[27:16]);
       else tcp_checksum <= ~(tcp_fold[15:0] + 16'(tcp_fold[16]));
     end
   end

@@ -12,15 +12,21 @@ with its types in ``rtl/tcp/tcp_pkg.sv``.
 Every record is read, updated and written back by a single pipeline, so each
 field has exactly one writer. Events enter through an arbiter, one every two
 core cycles. The pipeline writes its answers into per-port request queues,
-per-channel release queues, a notice queue and a close queue.
+per-channel release queues, a notice queue and a close queue. Releases that the
+allocators have taken come back as events through per-channel taken queues.
 
 Connection record
 -----------------
 
-A record is 512 bits, stored as eight 64-bit words with an 8-bit SECDED code
-each (72 bits a word, ``secded_enc`` and ``secded_dec``). The RAM is 1,024 x 576
-in variant A and 2,048 x 576 in variant B, built through ``ram_sdp`` with the
-output register on. A cleared RAM word decodes as a free slot.
+A record is 448 bits, stored as seven 64-bit words with an 8-bit SECDED code
+each (72 bits a word, ``secded_enc`` on write and the same code decoded over
+stages 2 and 3 on read). The RAM is 1,024 x 504 in variant A and 2,048 x 504 in
+variant B, built through ``ram_sdp`` with the output register on. A cleared RAM
+word decodes as a free slot.
+
+The send pointers are kept as offsets from ``snd_una``, which makes them short
+and turns every window test into an unsigned comparison. A new ACK subtracts
+the acknowledged bytes from each offset.
 
 =================  =====  ==========================================================
 Field              Bits   Meaning
@@ -35,41 +41,57 @@ quota              15     page quota
 phase              12     low bits of ``snd_seq``, for the head page base
 host_more          1      the last stored frame did not have ``last`` set
 force_send         1      a persist expiry lifts the segment rules once
-notice_owed        1      a notice could not be queued
+notice_owed        1      a notice could not be queued or waits for a release
 release_owed       1      a release could not be queued
+release_pending    1      the allocator has not yet taken the release to ``snd_una``
 recovery           1      Reno fast recovery
-rtt_valid          1      SRTT holds a sample
 snd_una            32     oldest unacknowledged byte
-snd_nxt            32     highest byte sent, plus one
-rtx_nxt            32     next byte to send, below ``snd_nxt`` while retransmitting
-snd_end            32     end of the stored bytes
 rcv_nxt            32     next byte expected
 rcv_limit          32     absolute receive limit from the host
-rtt_seq            32     end of the timed segment
-snd_wnd            30     peer window, scaled
-dupacks            2      duplicate ACK count
-cwnd               26     congestion window in bytes
-ssthresh           26     slow start threshold in bytes
+end_offset         27     ``snd_end - snd_una``, the stored bytes
+nxt_offset         25     ``snd_nxt - snd_una``, highest byte sent plus one
+rtx_offset         25     ``rtx_nxt - snd_una``, next byte to send
+rtt_offset         25     end of the timed segment minus ``snd_una``
+snd_wnd            24     peer window, scaled, saturated
+cwnd               24     congestion window in bytes
+ssthresh           24     slow start threshold in bytes
+ca_acked           24     bytes acknowledged toward the next congestion avoidance step
 rtt_start          12     millisecond time the timed segment left
-ca_acked           26     bytes acknowledged toward the next congestion avoidance step
 srtt8              14     SRTT in ms times 8
 rttvar4            12     RTTVAR in ms times 4
-rtt_timing         1      a segment is being timed
-timer_mode         2      off, RTO or persist, as last seen
-backoff            4      timer doubling count
-retries            4      RTO expiries since the last new ACK
-delack_armed       1      delayed-ACK timer running
 timer_deadline     17     millisecond time the RTO or persist timer expires
-rto                16     RTO in ms before backoff
-delack_deadline    8      low bits of the millisecond time the delayed ACK is due
+rto                13     RTO in ms before backoff
+delack_deadline    7      low bits of the millisecond time the delayed ACK is due
+backoff            4      timer doubling count
+retries            3      RTO expiries since the last new ACK
+timer_mode         2      off, RTO or persist, as last seen
+dupacks            2      duplicate ACK count
+rtt_valid          1      SRTT holds a sample
+rtt_timing         1      a segment is being timed
+delack_armed       1      delayed-ACK timer running
 delack_count       1      one full segment received and not yet acknowledged
-snd_wnd_raw        16     peer window as received, for window comparisons
-wnd_small          1      peer window below one MSS
 =================  =====  ==========================================================
 
-The state, generation and constants sit in the top word. A double error in
-any other word therefore leaves the generation that is reported and reused
-intact. The remaining 5 bits of the last word are zero.
+The first fourteen fields fill the top word. A double error in any other word
+therefore leaves the generation that is reported and reused intact.
+
+The widths rest on these limits.
+
+- ``snd_wnd``, ``cwnd``, ``ssthresh`` and ``ca_acked`` saturate at 2^24 - 1
+  bytes, so a connection has at most 16 MB in flight. At 1 Gb/s that covers a
+  round trip of 134 ms.
+- Bytes are sent only within the window, and a persist probe goes one byte
+  beyond a closed window, so ``snd_nxt - snd_una`` is at most 2^24 and fits
+  25 bits. ``rtx_nxt`` and the end of the timed segment lie at or below
+  ``snd_nxt``.
+- The stored bytes never pass the quota end, which is at most 16,384 pages of
+  4 kB (2^26 bytes) above ``snd_una``, so ``end_offset`` fits 27 bits.
+- The RTO is at most 2,047 ms of SRTT plus 4,095 ms of four RTTVAR, or 1,000 ms
+  before the first sample, which fits 13 bits. The delayed ACK is due at most
+  40 ms ahead, within the 128 ms wrap of 7 bits. ``retries`` reaches 7, and the
+  eighth expiry closes the connection.
+- The peer window is compared after scaling and saturation, for the duplicate
+  ACK test and for a window increase, so two windows above 16 MB compare equal.
 
 Event pipeline
 --------------
@@ -83,43 +105,50 @@ Stage  Work
 A      arbitration among the sources, the grant is registered
 0      grant taken, event registered, RAM read address
 1      RAM array read
-2      RAM output register, SECDED decode, choice of the record source
-3      record source mux
-4      first update cycle (comparisons and sums)
-5      second update cycle (decisions, new record, answers)
-6      third update cycle (timer mode, delayed ACK, RTT start, queue room)
-7      result register, SECDED encode and RAM write, verdict, queue writes
+2      RAM output register, SECDED syndrome and parity
+3      SECDED correction, record source mux
+4      first update cycle (every carry chain of the update)
+5      second update cycle (conditions from the registered chains)
+6      third update cycle (decisions, new record, answers)
+7      fourth update cycle (timer mode, delayed ACK, RTT start, queue room)
+8      result register, SECDED encode and RAM write, verdict, queue writes
 =====  =====================================================================
 
 An event is issued every second cycle, which gives 45 million events a
-second at 90 MHz. The update takes three cycles, so an event may not follow
-an event of the same connection in either of the two previous slots. Events of
-one connection are therefore at least six cycles apart, 15 million a second,
-against at most 1.49 million segment events a second on one port. The loop
-runs from the result register, through the record source mux (stage 3) of the
-next event of that connection, to its result register.
+second at 90 MHz. An event may not follow an event of the same connection in
+either of the two previous slots, so events of one connection are at least six
+cycles apart, 15 million a second, against at most 1.49 million segment events
+a second on one port. The loop runs from the result register, through the
+record source mux (stage 3) of the next event of that connection, to its
+result register. The result of an event issued three slots earlier is in the
+result register one cycle before the mux needs it, so four update cycles fit
+the same spacing that three needed.
 
 The RAM is written one cycle after the result register is loaded, so when an
-event reads the RAM, up to two newer results can still be on their way. Stage 2
-compares the event's connection with the event in stage 6 and with the result
-register, and stage 3 takes the record from the newer matching result, from
-the RAM, or from the manager for an install. A read of the address that is
-written in the same cycle is covered by the same rule, so the undefined RAM
-data of that case is never used. The select flags are copied once for each
-record word to keep their fanout low.
+event reads the RAM, up to two newer results (of events issued three and four
+slots earlier) can still be on their way. Stage 2 compares the event's connection with the event
+in stage 7 and with the result register, and stage 3 takes the record from the
+newer matching result, from the RAM, or from the manager for an install. A read
+of the address that is written in the same cycle is covered by the same rule,
+so the undefined RAM data of that case is never used. The select flags are
+copied once for each record word to keep their fanout low.
 
 Every event writes its record back, changed or not, so the pipeline also
-scrubs. A corrected single error is written back corrected. In stage 4 every
-value takes at most one carry chain, and three-operand sums use a carry-save
-step in front of the chain. The timer start of a record, the delayed-ACK
-clear and the owed flags are applied in stage 6 from flags registered in
-stage 5.
+scrubs. A corrected single error is written back corrected. Stage 4 holds every
+carry chain of the update, one for each value, and three-operand sums use a
+carry-save step in front of the chain. The window tests are narrow there, 28
+bits on the offsets and windows. Stage 5 has no carry chain, and stage 6 only
+the SRTT, RTTVAR, RTO and deadline sums, each from registered values, so no
+value passes two chains in one cycle. The timer start of a record,
+the delayed-ACK clear and the owed flags are applied in stage 7 from flags
+registered in stage 6.
 
 The worst case load is 5.95 million segment events a second (minimum frames
-on four ports), with about one kick for each new ACK that leaves data to send,
-and on the transmit side about one store event, one ``tx_done`` and one kick
-for each of the 325,096 segments a second. That is about 13 million events a
-second, and the sweep has the remaining 32 million slots.
+on four ports). Each of them can carry a new ACK, which brings a kick when
+data waits and a taken event when the allocator takes its release, so 17.85
+million. The transmit side adds a store event, a ``tx_done`` and a kick for
+each of the 325,096 segments a second, 0.98 million. That is 18.8 million events
+a second, and the sweep has the remaining 26.2 million slots.
 
 Arbitration and flow control
 ----------------------------
@@ -128,24 +157,58 @@ The arbiter picks, in this order:
 
 - a host event from the connection manager
 - a double error reported by ``conn_table`` or an allocator
+- a taken event, channel 0 first
 - a sweep event when the sweep has waited 63 cycles
 - a kick from the kick queue
 - a segment, store or completion event, rotating over the twelve port sources
 - a sweep event
 
 No source is taken while an event of its connection went out in one of the
-two previous slots. A port source is eligible only while the port's request
-queue (16 entries) holds at most 4 requests, which leaves room for every event
-already in the pipeline. Each port has its own queue and its own eligibility, so a stalled
-builder holds back only its own port. Sweep events and host events look at
-the room of the record's port when they reach stage 5 and skip their transmit
-work if it is short. No event is issued while the close queue holds more than
-10 entries.
+two previous slots. The connection compare is made in the issue cycle, against
+the event being issued and the event in stage 1, and registered for the next
+arbitration. A source that has just become valid, or has just been granted and
+presents its next event, therefore waits one slot. The sweep is compared at the
+index it will present next, so it can take consecutive slots.
+
+A port source is eligible only while the port's request queue (16 entries)
+holds at most 2 requests. Up to seven events between that check and their
+queue writes can each add two requests, so the queue never overflows. Each port
+has its own queue and its own eligibility, so a stalled builder holds back only
+its own port. Sweep events and host events look at the room of the record's
+port when they reach stage 4 and skip their transmit work if it is short. No
+event is issued while the close queue holds more than 9 entries, as seen two
+cycles before the arbitration. The heads of the kick and taken queues are held
+in flops in front of the arbiter.
 
 Releases and notices never stall the pipeline. When their queue is short of
 room, the record keeps ``release_owed`` or ``notice_owed`` and the next sweep
 of that record sends the newest values, which cover the missed ones because
 both carry absolute sequence numbers.
+
+Releases and taken events
+-------------------------
+
+A notice may raise the send limit only after the allocator has taken the
+release of the same ACK, because until then the allocator still counts the
+acknowledged pages against the quota. A host that sends at once into the next
+page would otherwise be refused with ``ALLOC_QUOTA`` and closed with
+``ST_HOST_ERROR``.
+
+- A new ACK queues a release (connection, generation, ``snd_una``) and sets
+  ``release_pending``. It sends no notice.
+- Each channel has a taken queue of 16 entries beside its release queue. When
+  the allocator takes a release (``release_valid`` and ``release_ready``), the
+  release moves into the taken queue. ``release_valid`` is held low while the
+  taken queue is full, so no taken event is lost.
+- A taken event whose generation matches and whose ACK equals ``snd_una``
+  clears ``release_pending`` and sends the notice with the current values. An
+  older one, for an ACK that a newer release has passed, does nothing.
+- While ``release_pending`` is set, every other notice (window increase, fast
+  recovery, owed notice, persist lift) is held back as ``notice_owed``. The
+  taken event then sends one notice that covers them.
+
+A persist lift that is held back this way is lost, and the next persist expiry
+lifts the limit again.
 
 Connection manager
 ------------------
@@ -161,20 +224,21 @@ Install:
 2. A read event checks that the slot is free (neither active nor closing).
 3. ``TABLE_INSERT`` with the tuple, next hop, MSS and the new generation, which
    is the slot's last generation plus one.
-4. ``CHAIN_INSTALL`` to the allocator of the port's channel with ``snd_seq``
-   and the quota. If the allocator refuses, a ``TABLE_REMOVE`` undoes the
-   insert.
+4. ``CHAIN_INSTALL`` to the allocator of the port's channel with ``snd_seq``,
+   the quota and the new generation. If the allocator refuses, a
+   ``TABLE_REMOVE`` undoes the insert.
 5. An init event writes the first record.
 6. ``CPL_INSTALL`` returns the status and the new generation.
 
-The first record has ``snd_una``, ``snd_nxt``, ``rtx_nxt`` and ``snd_end`` at
-``snd_seq``, ``rcv_nxt`` at ``rcv_seq``, the scaled peer window, ``ssthresh``
+The first record has ``snd_una`` at ``snd_seq`` and every send offset at zero,
+``rcv_nxt`` at ``rcv_seq``, the scaled peer window, ``ssthresh``
 at its maximum, an RTO of 1 s and ``host_more`` set. The initial window is
 4 x MSS for an MSS up to 1,095 bytes and 4,380 bytes above.
 
 Close by the host: a close event checks that the slot is active with the
 descriptor's generation and marks it closing. From then on every event for the
-slot is dropped. ``TABLE_REMOVE`` and ``CHAIN_RECLAIM`` follow, and when the
+slot is dropped. ``TABLE_REMOVE`` and ``CHAIN_RECLAIM`` with the closed
+generation follow, and when the
 allocator answers the reclaim (every page free and the last read done), a free
 event releases the slot and ``CPL_CLOSE`` carries ``snd_nxt`` and ``rcv_nxt``
 as they were when the slot was marked. Only then can the slot be installed
@@ -214,7 +278,9 @@ pipeline acts on it only if the slot is active with the same generation. A
 stale segment event still gets its verdict (no delivery), and a stale store
 event still gets its ``TX_HOLD``, which carries the event's own generation so
 the builder discards the frame. Every transmit request carries the record's
-generation. Sweep and kick events act on whatever connection the slot holds.
+generation, and so does every release and chain command to an allocator, which
+refuses a stale one. A taken event carries the generation of its release. Sweep
+and kick events act on whatever connection the slot holds.
 
 Acknowledgements
 ----------------
@@ -224,9 +290,9 @@ A segment event with ACK set is sorted by its acknowledgement number.
 - New ACK (``snd_una < ack <= snd_nxt``): ``snd_una`` moves to ``ack``, the
   retransmit cursor ``rtx_nxt`` moves up to it, the window is taken, the
   duplicate count, backoff and retry count clear, and the RTO restarts. A
-  release request (connection, ``ack``) goes to the channel's allocator and a
-  ``NOTICE_ACK`` to the host. If stored bytes wait or a retransmission is
-  pending, a kick is queued.
+  release request (connection, generation, ``ack``) goes to the channel's
+  allocator, and the ``NOTICE_ACK`` follows when the allocator has taken it.
+  If stored bytes wait or a retransmission is pending, a kick is queued.
 - ``ack == snd_una``: the window is taken. It is a duplicate ACK when the
   segment has no payload, no FIN, the same window and data is outstanding.
 - ``ack`` beyond ``snd_nxt``: answered with ``TX_ACK``, and the segment is
@@ -237,20 +303,20 @@ Congestion control follows RFC 5681 in bytes. In slow start ``cwnd`` grows by
 the bytes acknowledged, at most one MSS an ACK. In congestion avoidance
 ``ca_acked`` counts acknowledged bytes, and each time it reaches ``cwnd`` the
 window grows by one MSS (byte counting as in RFC 3465). ``cwnd`` saturates at
-2^26 - 1, which is above the largest quota in bytes.
+2^24 - 1.
 
 The third duplicate ACK starts fast retransmit and Reno fast recovery:
 ``ssthresh`` becomes half the outstanding data (at least 2 MSS), ``cwnd``
 becomes ``ssthresh`` plus 3 MSS, and one ``TX_RETRANSMIT`` of at most one MSS
 leaves from ``snd_una``. Each further duplicate ACK adds one MSS to ``cwnd``
-and sends a notice. The next new ACK sets ``cwnd`` to ``ssthresh`` and ends the
+and queues a notice. The next new ACK sets ``cwnd`` to ``ssthresh`` and ends the
 recovery. Half the outstanding data is taken as above 2 MSS when at least
 4 MSS are outstanding.
 
 RTT samples follow Karn's rule. One segment is timed at a time, from its first
 transmission (``TX_NEW`` or ``TX_STORED``), and any retransmission cancels the
 timing. The sample is the millisecond time from the transmit request to the
-ACK that covers ``rtt_seq``. SRTT and RTTVAR follow RFC 6298 with gains of 1/8
+ACK that covers the end of the timed segment. SRTT and RTTVAR follow RFC 6298 with gains of 1/8
 and 1/4. A timing older than 2,047 ms is dropped by the sweep.
 
 Receive
@@ -329,12 +395,15 @@ Timers
 
 A millisecond clock divides the core clock by 90,000. The sweep issues one
 event for every record in turn, in the idle slots. An idle pipeline visits all
-records in 22.8 us in variant A and 45.5 us in variant B, and about 64 us at
-the worst case load above, well below the 1 ms resolution.
+records in 22.8 us in variant A and 45.5 us in variant B, and in 78 us at the
+worst case load above (2,048 records in 26.2 million slots a second), well
+below the 1 ms resolution.
 
 The timer mode of a record follows its state. It is RTO while ``rtx_nxt`` is
 not ``snd_una``, persist while nothing is in flight, the peer window is below
-one MSS and bytes are stored or the host has more, and off otherwise. An event
+one MSS and bytes are stored or the host has more, and off otherwise. With
+nothing in flight the usable window is ``min(snd_wnd, cwnd)``, and ``cwnd`` is
+never below one MSS, so the peer window decides. An event
 that finds the mode changed sets the deadline to now plus the RTO and clears
 the backoff, so a start can lag by up to one sweep. The record keeps the
 deadline rather than the start time, so the expiry test is a single 17-bit
@@ -379,9 +448,10 @@ Notices
     limit = min(snd_una + min(snd_wnd, cwnd), head_base + quota * page_size)
 
 with ``head_base = snd_una - ((snd_una - snd_seq) mod page_size)``. The only
-exception is the persist lift above. A notice is queued on every new ACK,
-every window increase and every inflation of ``cwnd`` during fast recovery,
-so it can repeat a limit but never misses a forward move. ``NOTICE_WINDOW`` is
+exception is the persist lift above. A notice is sent for every new ACK once
+its release is taken, and for every window increase and every inflation of
+``cwnd`` during fast recovery, so it can repeat a limit but never misses a
+forward move. ``NOTICE_WINDOW`` is
 not sent, because the host sees ``rcv_nxt`` in its receive frames and sets the
 limit itself.
 
@@ -442,40 +512,65 @@ Interface notes
 - The release, notice and request queues are written only when their room
   flags allow it, so their ``write_ready`` is not watched. The kick queue drops
   a kick when full, and the sweep catches the work up.
+- ``release_valid`` is held low while the channel's taken queue is full. Once
+  asserted it stays up until the allocator takes the release.
 
 Resources and timing
 --------------------
 
-The record RAM follows from its width. A 576-bit word takes 32 DP16KD at
-1,024 x 18 in variant A and 64 at 2,048 x 9 in variant B. The queues are
+The record RAM follows from its width. A 504-bit word takes 28 DP16KD at
+1,024 x 18 in variant A and 56 at 2,048 x 9 in variant B. The queues are
 distributed RAM.
 
-We synthesized the unit alone with ``read_slang`` and ``synth_ecp5 -nowidelut``
-and placed and routed it out of context with ``nextpnr-ecp5 --placer static``
-at 120 MHz.
+We synthesized the unit alone with ``read_slang`` and ``synth_ecp5 -nowidelut``,
+with the ECP5 cell black boxes read first, and placed and routed it out of
+context with ``nextpnr-ecp5 --placer static`` at 120 MHz on seeds 1 and 2.
+``read_slang`` no longer needs a raised ``--unroll-limit``, because
+``secded_pkg`` now gives its check masks as constants.
 
-=========================  ==========  ==========
-Figure                     A           B
-=========================  ==========  ==========
-LUT4 (yosys)               11,213      11,320
-CCU2C (yosys)              1,493       1,500
-TRELLIS_COMB (nextpnr)     15,905      16,040
-TRELLIS_FF                 8,482       8,494
-TRELLIS_DPR16X4            186         187
-DP16KD                     32          64
-Fmax, seed 1               105.5 MHz   95.6 MHz
-Fmax, seed 2               104.0 MHz   103.2 MHz
-=========================  ==========  ==========
+=========================  =================  =================  =================  =================
+Figure                     A, 576-bit record  B, 576-bit record  A, 504-bit record  B, 504-bit record
+=========================  =================  =================  =================  =================
+LUT4 (yosys)               11,213             11,320             10,363             10,456
+CCU2C (yosys)              1,493              1,500              1,526              1,527
+TRELLIS_COMB (nextpnr)     15,905             16,040             15,349             15,450
+TRELLIS_FF                 8,482              8,494              10,021             10,041
+TRELLIS_DPR16X4            186                187                216                217
+DP16KD                     32                 64                 28                 56
+Fmax, seed 1               105.5 MHz          95.6 MHz           123.1 MHz          127.3 MHz
+Fmax, seed 2               104.0 MHz          103.2 MHz          126.3 MHz          122.5 MHz
+=========================  =================  =================  =================  =================
 
-Both variants meet the 90 MHz core clock out of context, but neither reaches
-the 120 MHz target that keeps a third of margin. Routing is about 75% of every
-critical path. The worst paths are the SECDED decode of stage 2 in variant A
-and the window comparisons of stage 4 in variant B.
+Routing was about 75% of every critical path before and is about 80% now, so
+we shortened the logic between flops rather than the wires. These were the
+causes and the fixes, in the order the critical path moved.
 
-``read_slang`` needs ``--unroll-limit=200000``, because the position loop of
-``secded_pkg`` for 64-bit words passes its default limit of 4,000.
+- SECDED decode (A). The syndrome, the compare of each bit position and the
+  single and double flags ran in the cycle after the RAM output register. The
+  syndrome now has its own flops in stage 2 and the correction shares stage 3
+  with the record source mux, so no stage was added.
+- Window tests (B). Each fit test was a three-operand 32-bit sum whose sign then
+  chose the request in the same cycle. The send pointers are now offsets from
+  ``snd_una``, the sums are 28 bits wide and sit alone in stage 4, and the
+  decisions use their registered signs in stage 5.
+- Decisions of the third update cycle. The decode of the event kind fanned out
+  to every record field, and the scheduler and receive choices were made there
+  too. Stage 5 now gives flags that already hold the kind, and the scheduler
+  and receive choices.
+- The close queue count fed the manager's wide enables, the LUT RAM reads of
+  the kick and taken queue heads fed the arbiter, and the spacing compare sat in
+  front of the arbiter's priority chain. Each now has a flop on the way.
+- Counter steps shared their conditions with the manager, which pulled the
+  manager's logic toward the counters. The steps are registered first.
 
-No unit testbench has been run against this description yet.
+The worst paths left are the conditions of stage 5, the spacing compare into
+the arbiter and the advertised window into the request queues. The worst seed
+keeps 2.5 MHz of margin in variant B and 3.1 MHz in variant A, and between the
+versions we placed, the same logic moved by up to 10 MHz from one seed to the
+other.
+
+The unit testbench in ``tests/unit/tcp_control`` passed all 58 of its runs (29
+cases in each variant) against this RTL.
 
 Known limitations
 -----------------
@@ -494,12 +589,16 @@ Known limitations
 - The manager handles one command at a time, so a reclaim that waits for
   reads in flight delays the next descriptor.
 - The persist lift of the send limit goes beyond the specification's formula
-  by up to one MSS.
+  by up to one MSS. A lift that meets a pending release is dropped and comes
+  again at the next persist expiry.
+- Windows and ``cwnd`` saturate at 16 MB. A connection therefore has at most
+  16 MB in flight, a round trip of 134 ms at 1 Gb/s, and two peer windows above
+  16 MB count as the same window in the duplicate ACK test.
 - Transmit requests carry the ACK and window of the moment they were queued.
-- Out of context the unit reaches 104.0 to 105.5 MHz in variant A and 95.6 to
-  103.2 MHz in variant B on two seeds, against the 120 MHz target.
-- The record takes 32 DP16KD in variant A and 64 in variant B, and the unit
-  takes about 16,000 LUT cells against the 2,500 LUTs and 6 RAMs of the
+- The record takes 28 DP16KD in variant A and 56 in variant B, and the unit
+  takes about 15,400 LUT cells against the 2,500 LUTs and 6 RAMs of the
   requirements' row for the timers and scheduler. It holds the whole TCP state,
   which that table spreads over the connection table, the parsers and the
-  scheduler, with SECDED on every record word.
+  scheduler, with SECDED on every record word. A record of six words (24 and
+  48 DP16KD) would need 64 bits fewer, which the limits above do not give
+  without dropping a field or the RTT estimator's range.

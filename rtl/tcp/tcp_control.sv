@@ -77,10 +77,10 @@ module tcp_control
   localparam int PAGE_SHIFT = variant_page_shift(VARIANT);
 
   localparam int QUEUE_LOG2   = 4;
-  localparam int TX_ROOM      = 4;   // a port queue of 16 keeps room for every event in flight
+  localparam int TX_ROOM      = 2;   // a port queue of 16 keeps room for every event in flight
   localparam int RELEASE_ROOM = 12;
   localparam int NOTICE_ROOM  = 8;
-  localparam int CLOSE_ROOM   = 10;
+  localparam int CLOSE_ROOM   = 9;
   localparam int TICK_STARVE  = 63;
 
   typedef logic [CONN_BITS-1:0] index_t;
@@ -103,7 +103,83 @@ module tcp_control
     logic [1:0]        port;
   } kick_entry_t;
 
-  // Arithmetic of the first update cycle, taken from the record before the event
+  // Carry chains of the first update cycle, taken from the record before the event
+  typedef struct packed {
+    logic [31:0]         delta;          // ack - snd_una
+    logic                ack_above;      // snd_una < ack
+    logic                ack_within;     // ack <= snd_nxt
+    logic                ack_covers;     // rtx_nxt <= ack
+    logic                rtt_covered;    // end of the timed segment <= ack
+    logic                delta_full;     // at least one MSS acknowledged
+    logic [FLIGHT_W-1:0] nxt_after;      // offsets once snd_una moves to ack
+    logic [FLIGHT_W-1:0] rtx_after;
+    logic [FLIGHT_W-1:0] rtt_after;
+    logic [STORED_W-1:0] end_after;
+    logic [31:0]         cwnd_plus_delta;
+    logic [31:0]         ca_sum;
+    logic [31:0]         ca_excess;      // ca_sum - cwnd
+    logic [31:0]         cwnd_step;
+    logic                slow_start;
+    logic [WINDOW_W-1:0] wnd_event;      // scaled and saturated
+    logic                wnd_event_small;
+    logic                wnd_small;      // peer window below one MSS
+    logic                in_flight;      // rtx_nxt above snd_una
+    logic                sent_any;
+    logic                stored_any;
+    logic                rtx_pending;    // rtx_nxt below snd_nxt
+    logic                avail_any;      // stored bytes beyond snd_nxt
+    logic                flight_full;
+    logic                half_above;     // four MSS or more in flight
+    logic [WINDOW_W-1:0] three_mss;
+    logic [WINDOW_W-1:0] five_mss;
+    logic [31:0]         cwnd_recover;   // half the flight plus three MSS
+    logic                rtx_full;
+    logic                avail_full;
+    logic [LEN_W-1:0]    rtx_low;
+    logic [LEN_W-1:0]    avail_low;
+    logic                wnd_below_cwnd;
+    logic                fit_mss;        // rtx_nxt + MSS within the window
+    logic                fit_nxt;
+    logic                fit_end;
+    logic                fit_store;
+    logic                edge_open;      // rtx_nxt below the window edge
+    logic [LEN_W-1:0]    wnd_room;
+    logic [LEN_W-1:0]    cwnd_room;
+    logic [FLIGHT_W-1:0] rtx_plus_mss;
+    logic [FLIGHT_W-1:0] rtx_plus_one;
+    logic [STORED_W-1:0] end_next;       // snd_end after a store
+    logic [31:0]         rtx_seq;
+    logic [31:0]         nxt_seq;
+    logic [31:0]         una_minus_one;
+    logic [31:0]         seq_offset;     // seq - snd_una
+    logic [RTT_W-1:0]    sample;
+    logic [13:0]         srtt_decay;
+    logic [11:0]         rttvar_decay;
+    logic [12:0]         rto_sum;
+    logic [12:0]         error_up;       // SRTT - sample
+    logic [RTT_W-1:0]    error_down;     // sample - SRTT
+    logic [TIME_W-1:0]   deadline_base;
+    logic [31:0]         period_shift;
+    logic                timer_expired;
+    logic                delack_expired;
+    logic [31:0]         seg_end;
+    logic [31:0]         seg_end_fin;
+    logic                rcv_order;
+    logic                rcv_new_data;
+    logic                rcv_end_reached;
+    logic                rcv_within;
+    logic [LEN_W-1:0]    skip;
+    logic [LEN_W-1:0]    take_end;
+    logic [LEN_W-1:0]    take_limit;
+    logic                len_full;
+    logic                limit_forward;
+    logic                limit_opens;
+    logic                done_above;
+    logic                done_live;
+    logic [LEN_W-1:0]    done_len;
+  } sums_t;
+
+  // Decisions of the second update cycle, without carry chains
   typedef struct packed {
     logic              gen_ok;
     logic              double_error;
@@ -119,51 +195,19 @@ module tcp_control
     logic              seg_answer;
     logic              new_ack;
     logic              same_ack;
+    logic              wnd_grew;
     logic              dup_inflate;
     logic              dup_fast;
     logic              dup_count;
     logic              payload;
-    logic              ack_covers;
-    logic              delta_full;
-    logic [31:0]       cwnd_plus_delta;
-    logic [31:0]       cwnd_step;
-    logic [31:0]       ca_sum;
-    logic              slow_start;
-    logic [29:0]       wnd_event;
-    logic              wnd_event_small;
-    logic              wnd_grew;
-    logic [CWND_W-1:0] half_flight;
-    logic              half_above;
-    logic [CWND_W-1:0] three_mss;
-    logic [CWND_W-1:0] five_mss;
-    logic [CWND_W-1:0] two_mss;
-    logic              flight_full;
-    logic [LEN_W-1:0]  flight_low;
-    logic [31:0]       una_plus_mss;
-    logic [31:0]       una_minus_one;
     logic              rtt_hit;
-    logic [RTT_W-1:0]  sample;
-    logic [13:0]       srtt_decay;
-    logic [11:0]       rttvar_decay;
-    logic [12:0]       rto_sum;
-    logic [TIME_W-1:0] period_base;   // RTO without backoff
     logic [TIME_W-1:0] period_next;   // RTO with one more doubling, at most 60 s
     logic              tick_lost;
     logic              rto_due;
     logic              persist_due;
     logic              delack_due;
     logic              retry_spent;
-    logic              rcv_order;
-    logic              rcv_new_data;
     logic              rcv_fin_here;
-    logic              rcv_within;
-    logic [31:0]       seg_end;
-    logic [LEN_W-1:0]  skip;
-    logic [LEN_W-1:0]  take_end;
-    logic [LEN_W-1:0]  take_limit;
-    logic              len_full;
-    logic              limit_forward;
-    logic              limit_opens;
     logic              sched_run;     // the event runs the scheduler
     logic              sched_persist; // persist expiry
     logic              send_any;
@@ -171,37 +215,53 @@ module tcp_control
     logic              send_ok;       // fits and passes the segment rules
     logic              store_new;     // the stored frame leaves as TX_NEW
     logic              rtx_pending;
-    logic              rtx_full;
-    logic [LEN_W-1:0]  rtx_low;
     logic              avail_any;
-    logic              avail_full;
-    logic [LEN_W-1:0]  avail_low;
-    logic              wnd_below_cwnd;
-    logic              edge_open;     // rtx_nxt below it
+    logic              taken_now;     // the allocator took the release to snd_una
+    logic              sched_go;      // one MSS, or a remainder under the segment rules
+    logic              sched_forced;  // persist: what fits, or one byte beyond the window
+    logic              sched_probe;   // persist with nothing stored
+    logic              send_full;     // the request is a whole MSS
+    logic              rcv_take;      // in-order payload within the limit
+    logic              rcv_cut;       // in-order payload cut at the limit
+    logic              rcv_fin_only;  // FIN at rcv_nxt after data already received
+    logic              rcv_delay;     // the delivery may wait for the delayed ACK
+    logic              seg_ack;       // the segment is answered with an ACK at once
+    logic              kind_seg;
+    logic              kind_store;
+    logic              kind_read;
+    logic              kind_init;
+    logic              kind_free;
+    logic              store_ok;
+    logic              store_refused;
+    logic              done_retry;
+    logic              tick_live;
+    logic              tick_lost_close;
+    logic              tick_work;     // sweep with queue room
+    logic              retry_close;
+    logic              rto_fire;
+    logic              persist_fire;
+    logic              delack_fire;
+    logic              limit_ok;
+    logic              close_ok;
+    logic              error_ok;
     logic [LEN_W-1:0]  usable_low;
-    logic [31:0]       wnd_edge;
-    logic [31:0]       cwnd_edge;
-    logic [31:0]       rtx_plus_mss;
-    logic              done_above;
-    logic              done_live;
-    logic [LEN_W-1:0]  done_len;
   } calc_t;
 
   typedef struct packed {
-    result_t           partial;
-    logic              upkeep;
-    logic              timing_before;
-    logic              first_send;
-    logic [31:0]       first_end;
-    logic              want_release;
-    logic              want_notice;
-    logic              want_kick;
-    logic              lift;
-    logic              mode_changed;
-    timer_mode_e       mode_now;
-    logic [TIME_W-1:0] deadline_base;
-    logic              release_room;
-    logic              notice_room;
+    result_t             partial;
+    logic                upkeep;
+    logic                timing_before;
+    logic                first_send;
+    logic [FLIGHT_W-1:0] first_end;
+    logic                want_release;
+    logic                want_notice;
+    logic                want_kick;
+    logic                lift;
+    logic                mode_changed;
+    timer_mode_e         mode_now;
+    logic [TIME_W-1:0]   deadline_base;
+    logic                release_room;
+    logic                notice_room;
   } update_t;
 
   typedef struct packed {
@@ -210,8 +270,8 @@ module tcp_control
   } stage_t;
 
   // HELPERS
-  function automatic logic [CWND_W-1:0] saturate(input logic [31:0] value);
-    return (|value[31:CWND_W]) ? '1 : value[CWND_W-1:0];
+  function automatic logic [WINDOW_W-1:0] saturate(input logic [31:0] value);
+    return (|value[31:WINDOW_W]) ? '1 : value[WINDOW_W-1:0];
   endfunction
 
   // Three-operand sums through one carry chain
@@ -222,6 +282,13 @@ module tcp_control
     sum      = a ^ b ^ c;
     majority = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
     return sum + {majority, 1'b1};
+  endfunction
+
+  function automatic logic [31:0] add3(input logic [31:0] a, input logic [31:0] b,
+                                       input logic [31:0] c);
+    logic [30:0] majority;
+    majority = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
+    return (a ^ b ^ c) + {majority, 1'b0};
   endfunction
 
   // a + b - c
@@ -247,6 +314,20 @@ module tcp_control
     logic [30:0] majority;
     sum      = ~a ^ b ^ c;
     majority = (~a[30:0] & b[30:0]) | (~a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
+    return ~(sum + {majority, 1'b0});
+  endfunction
+
+  // a - b - c on offsets and windows, wide enough for the sign
+  localparam int NARROW_W = STORED_W + 1;
+
+  function automatic logic [NARROW_W-1:0] narrow_sub_sub(input logic [NARROW_W-1:0] a,
+                                                         input logic [NARROW_W-1:0] b,
+                                                         input logic [NARROW_W-1:0] c);
+    logic [NARROW_W-1:0] sum;
+    logic [NARROW_W-2:0] majority;
+    sum      = ~a ^ b ^ c;
+    majority = (~a[NARROW_W-2:0] & b[NARROW_W-2:0]) | (~a[NARROW_W-2:0] & c[NARROW_W-2:0])
+             | (b[NARROW_W-2:0] & c[NARROW_W-2:0]);
     return ~(sum + {majority, 1'b0});
   endfunction
 
@@ -292,7 +373,7 @@ module tcp_control
   // PIPELINE SIGNALS
   stage_t  issue;
   logic    issue_fire;
-  stage_t  stage0_q, stage1_q, stage2_q, stage3_q, stage4_q, stage5_q;
+  stage_t  stage0_q, stage1_q, stage2_q, stage3_q, stage4_q, stage5_q, stage6_q;
   result_t result;
   update_t update, update_q;
   result_t result_q;
@@ -300,6 +381,7 @@ module tcp_control
   logic [CONN_W-1:0] result2_conn_q;
   logic    result_live_q, result2_live_q;
   logic    result_pulse;
+  logic [31:0] result_snd_nxt;
 
   record_t init_record;
   logic    host_request;
@@ -342,6 +424,7 @@ module tcp_control
   logic [7:0]     close_tag;
   logic [31:0]    final_snd_nxt, final_rcv_nxt;
   logic           close_fifo_valid, close_fifo_ready;
+  logic           close_waiting_q;
   close_entry_t   close_fifo_data;
   logic           close_push;
   close_entry_t   close_push_data;
@@ -389,17 +472,12 @@ module tcp_control
     init_record.phase      = command.snd_seq[11:0];
     init_record.host_more  = 1'b1;
     init_record.snd_una    = command.snd_seq;
-    init_record.snd_nxt    = command.snd_seq;
-    init_record.rtx_nxt    = command.snd_seq;
-    init_record.snd_end    = command.snd_seq;
     init_record.rcv_nxt    = command.rcv_seq;
     init_record.rcv_limit  = command.rcv_limit;
-    init_record.snd_wnd    = 30'({14'b0, command.peer_window} << command.snd_wscale);
-    init_record.snd_wnd_raw = command.peer_window;
-    init_record.wnd_small  = ({14'b0, command.peer_window} << command.snd_wscale) < 30'(command.mss);
-    init_record.cwnd       = (command.mss <= 16'd1095) ? CWND_W'({command.mss, 2'b00}) : CWND_W'(4380);
+    init_record.snd_wnd    = saturate(32'(command.peer_window) << command.snd_wscale);
+    init_record.cwnd       = (command.mss <= 16'd1095) ? WINDOW_W'({command.mss, 2'b00}) : WINDOW_W'(4380);
     init_record.ssthresh   = '1;
-    init_record.rto        = 16'(RTO_INITIAL);
+    init_record.rto        = RTO_W'(RTO_INITIAL);
   end
 
   always_ff @(posedge clk)
@@ -424,7 +502,7 @@ module tcp_control
       case (manager_state)
         M_IDLE:
           if (!clearing && !cpl_valid) begin
-            if (close_fifo_valid) begin
+            if (close_waiting_q) begin
               cpl_valid     <= 1'b1;
               cpl           <= '0;
               cpl.op        <= CPL_CONN_ERROR;
@@ -560,7 +638,7 @@ module tcp_control
               close_port    <= host_port;
               close_gen     <= host_gen;
               close_tag     <= command.tag;
-              final_snd_nxt <= result_q.record.snd_nxt;
+              final_snd_nxt <= result_snd_nxt;
               final_rcv_nxt <= result_q.record.rcv_nxt;
               manager_state <= M_REMOVE;
             end else begin
@@ -625,8 +703,14 @@ module tcp_control
       endcase
     end
 
-  assign desc_ready       = !rst && !clearing && manager_state == M_IDLE && !cpl_valid && !close_fifo_valid;
-  assign close_fifo_ready = !clearing && manager_state == M_IDLE && !cpl_valid;
+  // The close queue is seen through a flop, because its count feeds the wide enables
+  // of the manager. Only the manager reads the queue, so the flag never runs ahead of it.
+  always_ff @(posedge clk)
+    if (rst) close_waiting_q <= 1'b0;
+    else     close_waiting_q <= close_fifo_valid && !close_fifo_ready;
+
+  assign desc_ready       = !rst && !clearing && manager_state == M_IDLE && !cpl_valid && !close_waiting_q;
+  assign close_fifo_ready = !clearing && manager_state == M_IDLE && !cpl_valid && close_waiting_q;
 
   // Table and allocator commands
   always_comb begin
@@ -656,6 +740,7 @@ module tcp_control
       chain_cmd[ch].seq   = command.snd_seq;
       chain_cmd[ch].quota = command.quota;
       chain_cmd[ch].op    = (manager_state == M_CHAIN) ? CHAIN_INSTALL : CHAIN_RECLAIM;
+      chain_cmd[ch].gen   = (manager_state == M_CHAIN) ? new_gen : close_gen;
     end
     if (manager_state == M_CHAIN) chain_cmd_valid[channel] = 1'b1;
     if (manager_state == M_RECLAIM) chain_cmd_valid[close_channel] = 1'b1;
@@ -666,7 +751,7 @@ module tcp_control
   // Manager counters
   assign count_install    = manager_state == M_INIT_WAIT && host_done;
   assign count_close      = manager_state == M_FREE_WAIT && host_done;
-  assign count_conn_error = manager_state == M_IDLE && !clearing && !cpl_valid && close_fifo_valid;
+  assign count_conn_error = manager_state == M_IDLE && !clearing && !cpl_valid && close_waiting_q;
   assign count_busy       = manager_state == M_CHECK && host_done && !(host_ok && host_state == SLOT_FREE);
   assign count_no_slot    = manager_state == M_INSERT_WAIT && table_rsp_valid && !table_rsp.ok;
   assign count_quota      = manager_state == M_UNDO_WAIT && table_rsp_valid;
@@ -684,18 +769,34 @@ module tcp_control
   );
   // verilator lint_on PINCONNECTEMPTY
 
+  // TAKEN RELEASES
+  logic         [CHANNELS-1:0] taken_valid, taken_ready;
+  release_req_t [CHANNELS-1:0] taken_data;
+
   // KICK QUEUE
+  // The queue head is held in flops in front of the arbiter, because a read of
+  // the LUT RAM and the connection compare do not fit the arbiter's cycle.
   logic         kick_valid, kick_ready, kick_push;
-  kick_entry_t  kick_data, kick_push_data;
+  logic         kick_queued;
+  kick_entry_t  kick_data, kick_push_data, kick_queue_data;
 
   // verilator lint_off PINCONNECTEMPTY
   fifo_sync #(.WIDTH($bits(kick_entry_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_kick_fifo (
     .clk, .rst,
     .write_valid(kick_push), .write_ready(), .write_data(kick_push_data),
-    .read_valid(kick_valid), .read_ready(kick_ready), .read_data(kick_data),
+    .read_valid(kick_queued), .read_ready(!kick_valid || kick_ready), .read_data(kick_queue_data),
     .used()
   );
   // verilator lint_on PINCONNECTEMPTY
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      kick_valid <= 1'b0;
+      kick_data  <= '0;
+    end else if (!kick_valid || kick_ready) begin
+      kick_valid <= kick_queued;
+      kick_data  <= kick_queue_data;
+    end
 
   // EVENT ARBITER
   // Host commands and errors first, then a starving sweep, kicks, the port
@@ -709,40 +810,92 @@ module tcp_control
   logic [SOURCES-1:0]   source_valid;
   logic [SOURCES-1:0]   rotate_mask;
   logic [SOURCES-1:0]   upper_valid, port_pick;
-  index_t               sweep_index;
+  index_t               sweep_index, sweep_next;
   logic [5:0]           tick_wait;
   logic [CHANNELS-1:0][CONN_BITS:0] lost_left;
   logic                 choose_host, choose_table_error, choose_tick, choose_kick;
   logic                 tick_clear;
-  logic [CHANNELS-1:0]  choose_alloc_error;
+  logic [CHANNELS-1:0]  choose_alloc_error, choose_taken;
   logic [SOURCES-1:0]   choose_source;
   logic                 grant_host, grant_table_error, grant_tick, grant_kick;
-  logic [CHANNELS-1:0]  grant_alloc_error;
+  logic [CHANNELS-1:0]  grant_alloc_error, grant_taken;
   logic [SOURCES-1:0]   source_grant;
 
-  assign arbitrate = !issue_phase && !clearing && close_room_q;
+  // The arbitration slot is decided a cycle ahead, so the close room it uses is
+  // one cycle older, which the room of 9 allows for.
+  always_ff @(posedge clk)
+    if (rst) arbitrate <= 1'b0;
+    else     arbitrate <= issue_phase && !clearing && close_room_q;
 
-  // An event may not follow another one of the same connection in either of
-  // the two previous slots, which gives the update three cycles.
-  // verilator lint_off UNUSEDSIGNAL
-  function automatic logic clear_of(input logic [CONN_W-1:0] conn, input stage_t previous,
-                                    input stage_t earlier);
-    return !(previous.valid && index_t'(previous.event_data.conn) == index_t'(conn))
-        && !(earlier.valid && index_t'(earlier.event_data.conn) == index_t'(conn));
-  endfunction
-  // verilator lint_on UNUSEDSIGNAL
+  // SPACING CHECK
+  // An event may not follow another one of the same connection in either of the
+  // two previous slots. The compare is made in the issue cycle, against the event
+  // being issued and the one in stage 1, and used in the next arbitration. A
+  // source counts only if it was valid in both cycles and not granted in between,
+  // so the compared connection is the one it still presents.
+  localparam int HOST_SOURCE  = SOURCES;
+  localparam int TABLE_SOURCE = SOURCES + 1;
+  localparam int ALLOC_SOURCE = SOURCES + 2;
+  localparam int TAKEN_SOURCE = SOURCES + 2 + CHANNELS;
+  localparam int TICK_SOURCE  = SOURCES + 2 + 2 * CHANNELS;
+  localparam int KICK_SOURCE  = TICK_SOURCE + 1;
+  localparam int ALL_SOURCES  = KICK_SOURCE + 1;
+
+  logic [ALL_SOURCES-1:0]             any_valid, any_granted, seen_q, clear_q, spaced;
+  logic [ALL_SOURCES-1:0][CONN_W-1:0] any_conn;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      source_valid[p]             = seg_valid[p] && tx_room_q[p]
-                                 && clear_of(seg[p].conn, stage0_q, stage2_q);
-      source_valid[PORTS + p]     = store_valid[p] && tx_room_q[p]
-                                 && clear_of(store[p].conn, stage0_q, stage2_q);
-      source_valid[2 * PORTS + p] = tx_done_valid[p] && tx_room_q[p]
-                                 && clear_of(tx_done[p].conn, stage0_q, stage2_q);
+      any_valid[p]             = seg_valid[p];
+      any_valid[PORTS + p]     = store_valid[p];
+      any_valid[2 * PORTS + p] = tx_done_valid[p];
+      any_conn[p]              = seg[p].conn;
+      any_conn[PORTS + p]      = store[p].conn;
+      any_conn[2 * PORTS + p]  = tx_done[p].conn;
+    end
+    any_valid[HOST_SOURCE]  = host_request;
+    any_conn[HOST_SOURCE]   = host_event.conn;
+    any_valid[TABLE_SOURCE] = table_error_valid;
+    any_conn[TABLE_SOURCE]  = table_error_conn;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      any_valid[ALLOC_SOURCE + ch] = alloc_error_valid[ch];
+      any_conn[ALLOC_SOURCE + ch]  = alloc_error_conn[ch];
+      any_valid[TAKEN_SOURCE + ch] = taken_valid[ch];
+      any_conn[TAKEN_SOURCE + ch]  = taken_data[ch].conn;
+    end
+    // The sweep is compared at the index it will present after a grant
+    any_valid[TICK_SOURCE] = 1'b1;
+    any_conn[TICK_SOURCE]  = CONN_W'(grant_tick ? sweep_next : sweep_index);
+    any_valid[KICK_SOURCE] = kick_valid;
+    any_conn[KICK_SOURCE]  = kick_data.conn;
+
+    any_granted = {grant_kick, 1'b0, grant_taken, grant_alloc_error, grant_table_error,
+                   grant_host, source_grant};
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      seen_q  <= '0;
+      clear_q <= '0;
+    end else begin
+      seen_q <= any_valid;
+      for (int i = 0; i < ALL_SOURCES; i++)
+        clear_q[i] <= !any_granted[i]
+                   && !(issue.valid && index_t'(issue.event_data.conn) == index_t'(any_conn[i]))
+                   && !(stage1_q.valid && index_t'(stage1_q.event_data.conn) == index_t'(any_conn[i]));
     end
 
-    tick_clear = clear_of(CONN_W'(sweep_index), stage0_q, stage2_q);
+  assign spaced     = any_valid & seen_q & clear_q;
+  assign sweep_next = (sweep_index == index_t'(CONNS - 1)) ? '0 : sweep_index + 1'b1;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      source_valid[p]             = spaced[p] && tx_room_q[p];
+      source_valid[PORTS + p]     = spaced[PORTS + p] && tx_room_q[p];
+      source_valid[2 * PORTS + p] = spaced[2 * PORTS + p] && tx_room_q[p];
+    end
+
+    tick_clear = spaced[TICK_SOURCE];
 
     // Rotation: the lowest eligible source above the last one served, else the lowest
     upper_valid = source_valid & rotate_mask;
@@ -752,21 +905,26 @@ module tcp_control
     choose_host        = 1'b0;
     choose_table_error = 1'b0;
     choose_alloc_error = '0;
+    choose_taken       = '0;
     choose_tick        = 1'b0;
     choose_kick        = 1'b0;
     choose_source      = '0;
     if (arbitrate) begin
-      if (host_request && clear_of(host_event.conn, stage0_q, stage2_q))
+      if (spaced[HOST_SOURCE])
         choose_host = 1'b1;
-      else if (table_error_valid && clear_of(table_error_conn, stage0_q, stage2_q))
+      else if (spaced[TABLE_SOURCE])
         choose_table_error = 1'b1;
-      else if (alloc_error_valid[0] && clear_of(alloc_error_conn[0], stage0_q, stage2_q))
+      else if (spaced[ALLOC_SOURCE])
         choose_alloc_error[0] = 1'b1;
-      else if (alloc_error_valid[1] && clear_of(alloc_error_conn[1], stage0_q, stage2_q))
+      else if (spaced[ALLOC_SOURCE + 1])
         choose_alloc_error[1] = 1'b1;
+      else if (spaced[TAKEN_SOURCE])
+        choose_taken[0] = 1'b1;
+      else if (spaced[TAKEN_SOURCE + 1])
+        choose_taken[1] = 1'b1;
       else if (tick_wait == 6'(TICK_STARVE) && tick_clear)
         choose_tick = 1'b1;
-      else if (kick_valid && tx_room_q[kick_data.port] && clear_of(kick_data.conn, stage0_q, stage2_q))
+      else if (spaced[KICK_SOURCE] && tx_room_q[kick_data.port])
         choose_kick = 1'b1;
       else if (source_valid != '0)
         choose_source = port_pick;
@@ -781,6 +939,7 @@ module tcp_control
       grant_host        <= 1'b0;
       grant_table_error <= 1'b0;
       grant_alloc_error <= '0;
+      grant_taken       <= '0;
       grant_tick        <= 1'b0;
       grant_kick        <= 1'b0;
       source_grant      <= '0;
@@ -789,13 +948,14 @@ module tcp_control
       grant_host        <= choose_host;
       grant_table_error <= choose_table_error;
       grant_alloc_error <= choose_alloc_error;
+      grant_taken       <= choose_taken;
       grant_tick        <= choose_tick;
       grant_kick        <= choose_kick;
       source_grant      <= choose_source;
     end
 
-  assign issue_fire = grant_host || grant_table_error || (|grant_alloc_error) || grant_tick
-                   || grant_kick || (|source_grant);
+  assign issue_fire = grant_host || grant_table_error || (|grant_alloc_error) || (|grant_taken)
+                   || grant_tick || grant_kick || (|source_grant);
 
   assign seg_ready         = source_grant[PORTS-1:0];
   assign store_ready       = source_grant[2*PORTS-1:PORTS];
@@ -803,6 +963,7 @@ module tcp_control
   assign table_error_ready = grant_table_error;
   assign alloc_error_ready = grant_alloc_error;
   assign kick_ready        = grant_kick;
+  assign taken_ready       = grant_taken;
 
   // Grants are one-hot, so the event is an AND-OR of the sources
   always_comb begin
@@ -821,6 +982,16 @@ module tcp_control
     for (int ch = 0; ch < CHANNELS; ch++)
       if (grant_alloc_error[ch]) begin
         candidate.conn   = CONN_W'(alloc_error_conn[ch][CONN_BITS-1:0]);
+        issue.event_data = issue.event_data | candidate;
+      end
+
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (grant_taken[ch]) begin
+        candidate      = '0;
+        candidate.kind = EV_TAKEN;
+        candidate.conn = CONN_W'(taken_data[ch].conn[CONN_BITS-1:0]);
+        candidate.gen  = taken_data[ch].gen;
+        candidate.ack  = taken_data[ch].ack;
         issue.event_data = issue.event_data | candidate;
       end
 
@@ -893,7 +1064,7 @@ module tcp_control
         rotate_mask <= ~(source_grant | (source_grant - 1'b1));
 
       if (grant_tick) begin
-        sweep_index <= (sweep_index == index_t'(CONNS - 1)) ? '0 : sweep_index + 1'b1;
+        sweep_index <= sweep_next;
         tick_wait   <= '0;
       end else if (!clearing && tick_wait != 6'(TICK_STARVE)) begin
         tick_wait <= tick_wait + 1'b1;
@@ -931,28 +1102,59 @@ module tcp_control
     .read(1'b1), .read_addr(index_t'(stage0_q.event_data.conn)), .read_data(ram_read_data)
   );
 
-  // DECODE
-  record_t            decoded;
-  logic [WORDS-1:0]   word_single, word_double;
+  // SYNDROME
+  // The code of secded_dec is split over two cycles, the syndrome in stage 2 and
+  // the correction in stage 3, because the whole decode does not fit one cycle.
+  localparam int CHECK_W = CODE_W - WORD_W - 1;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_decode
-    secded_dec #(.DATA_W(WORD_W)) u_decode (
-      .code(ram_read_data[w*CODE_W +: CODE_W]),
-      .data(decoded[w*WORD_W +: WORD_W]),
-      .single(word_single[w]),
-      .uncorrectable(word_double[w])
-    );
+  logic [WORDS-1:0][WORD_W-1:0]  stored_q;
+  logic [WORDS-1:0][CHECK_W-1:0] syndrome_q;
+  logic [WORDS-1:0]              parity_q;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_syndrome
+    logic [CODE_W-1:0]  code;
+    logic [CHECK_W-1:0] syndrome;
+
+    assign code = ram_read_data[w*CODE_W +: CODE_W];
+
+    for (genvar j = 0; j < CHECK_W; j++) begin : g_check
+      localparam logic [WORD_W-1:0] MASK = WORD_W'(secded_pkg::check_mask(WORD_W, j));
+      assign syndrome[j] = code[WORD_W + j] ^ (^(code[WORD_W-1:0] & MASK));
+    end
+
+    always_ff @(posedge clk) begin
+      stored_q[w]   <= code[WORD_W-1:0];
+      syndrome_q[w] <= syndrome;
+      parity_q[w]   <= ^code;
+    end
   end
 
-  record_t          decoded_q;
-  logic [WORDS-1:0] single_q, double_q;
+  // CORRECTION
+  // Positions 1 to CODE_W - 1 hold data or check bits, so a syndrome above them
+  // with odd parity is a multiple error.
+  record_t          decoded;
+  logic [WORDS-1:0] word_single, word_double;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_correct
+    logic [WORD_W-1:0] flip;
+
+    for (genvar i = 0; i < WORD_W; i++) begin : g_bit
+      localparam logic [CHECK_W-1:0] POSITION = CHECK_W'(secded_pkg::data_position(i));
+      assign flip[i] = parity_q[w] && syndrome_q[w] == POSITION;
+    end
+
+    assign decoded[w*WORD_W +: WORD_W] = stored_q[w] ^ flip;
+    assign word_single[w] = parity_q[w] && syndrome_q[w] <= CHECK_W'(CODE_W - 1);
+    assign word_double[w] = parity_q[w] ? syndrome_q[w] > CHECK_W'(CODE_W - 1) : syndrome_q[w] != '0;
+  end
+
   logic             source_ram_q;
   // One copy of the source select for each record word, to keep the fanout low
   (* keep *) logic [WORDS-1:0] select_init_q, select_result_q, select_result2_q;
   logic             next1_live, next2_live;
   logic [CONN_W-1:0] next1_conn, next2_conn;
 
-  // The results that stand in front of the RAM when this event reaches the update
+  // The results that stand in front of the RAM when this event reaches the source mux
   always_comb begin
     if (update_q.partial.valid) begin
       next1_live = 1'b1;
@@ -973,9 +1175,6 @@ module tcp_control
       stage1_q          <= '0;
       stage2_q          <= '0;
       stage3_q          <= '0;
-      decoded_q         <= '0;
-      single_q          <= '0;
-      double_q          <= '0;
       source_ram_q      <= 1'b0;
       select_init_q     <= '0;
       select_result_q   <= '0;
@@ -985,9 +1184,6 @@ module tcp_control
       stage1_q          <= stage0_q;
       stage2_q          <= stage1_q;
       stage3_q          <= stage2_q;
-      decoded_q         <= decoded;
-      single_q          <= word_single;
-      double_q          <= word_double;
       source_ram_q      <= stage2_q.event_data.kind != EV_INIT
                            && !(next1_live && next1_conn == stage2_q.event_data.conn)
                            && !(next2_live && next2_conn == stage2_q.event_data.conn);
@@ -1003,7 +1199,6 @@ module tcp_control
   record_t          record_in;
   record_t          record_mux_q;
   logic             single4_q, double4_q, identity4_q;
-  calc_t            calc;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -1015,9 +1210,9 @@ module tcp_control
     end else begin
       stage4_q      <= stage3_q;
       record_mux_q  <= record_in;
-      single4_q     <= source_ram_q && (|single_q);
-      double4_q     <= source_ram_q && (|double_q) && stage3_q.event_data.kind != EV_FREE;
-      identity4_q   <= source_ram_q && double_q[WORDS-1] && stage3_q.event_data.kind != EV_FREE;
+      single4_q     <= source_ram_q && (|word_single);
+      double4_q     <= source_ram_q && (|word_double) && stage3_q.event_data.kind != EV_FREE;
+      identity4_q   <= source_ram_q && word_double[WORDS-1] && stage3_q.event_data.kind != EV_FREE;
     end
 
   // The newest of the last two results, the RAM, or the manager's first record
@@ -1030,157 +1225,249 @@ module tcp_control
       else if (select_result2_q[w])
         record_in[w*WORD_W +: WORD_W] = result2_record_q[w*WORD_W +: WORD_W];
       else
-        record_in[w*WORD_W +: WORD_W] = decoded_q[w*WORD_W +: WORD_W];
+        record_in[w*WORD_W +: WORD_W] = decoded[w*WORD_W +: WORD_W];
 
   // FIRST UPDATE CYCLE
-  // Each value here takes at most one carry chain.
+  // Every carry chain of the update is here, one per value.
+  sums_t sums;
+
   always_comb begin
-    logic [31:0] mss32, shifted;
-    logic [TIME_W-1:0] timer_left;
-    logic        timer_expired, stored_any;
-    logic        fit_mss, fit_nxt, fit_end;  // rtx_nxt + mss, snd_nxt, snd_end within the window
-    logic        tick_ok, send_sws, in_flight, fit_store;
-    logic        ack_new, ack_beyond, seg_live, seg_ok, duplicate, wnd_changed, sent_any;
+    logic [31:0] mss32;
+    logic [29:0] window_shifted;
+    logic [NARROW_W-1:0] mss_n, len_n, nxt_n, rtx_n, end_n, rtt_n, wnd_n, cwnd_n;
     // verilator lint_off UNUSEDSIGNAL
     record_t r;
     event_t  e;
-    logic [31:0] delta_less, flight_less, flight_less4, rtx_less, avail_less, old_less, new_less;
-    logic [31:0] done_offset, end_offset;
-    logic [7:0]  delack_left;
+    logic [31:0] end_offset, limit_less_old, limit_less_new, done_offset, timer_left, delack_left;
+    logic [31:0] not_beyond, covers, rtt_left, full_left, flight_four, flight_less;
+    logic [NARROW_W-1:0] rtx_left, avail_left, fit_wnd_mss, fit_cwnd_mss, fit_wnd_nxt, fit_cwnd_nxt;
+    logic [NARROW_W-1:0] fit_wnd_end, fit_cwnd_end, fit_wnd_store, fit_cwnd_store, open_wnd, open_cwnd;
     // verilator lint_on UNUSEDSIGNAL
-    logic [LEN_W-1:0] wnd_room, cwnd_room;
 
-    r        = record_mux_q;
-    e        = stage4_q.event_data;
-    mss32    = 32'(r.mss);
-    calc     = '0;
+    r      = record_mux_q;
+    e      = stage4_q.event_data;
+    mss32  = 32'(r.mss);
+    mss_n  = NARROW_W'(r.mss);
+    len_n  = NARROW_W'(e.len);
+    nxt_n  = NARROW_W'(r.nxt_offset);
+    rtx_n  = NARROW_W'(r.rtx_offset);
+    end_n  = NARROW_W'(r.end_offset);
+    rtt_n  = NARROW_W'(r.rtt_offset);
+    wnd_n  = NARROW_W'(r.snd_wnd);
+    cwnd_n = NARROW_W'(r.cwnd);
+    sums   = '0;
 
-    calc.gen_ok         = r.gen == e.gen;
-    calc.double_error   = double4_q;
-    calc.identity_error = identity4_q;
-    calc.single_error   = single4_q;
-    calc.live           = r.state == SLOT_ACTIVE && !calc.double_error;
-    calc.room           = tx_room_q[r.port];
+    // Acknowledgement
+    sums.delta           = e.ack - r.snd_una;
+    sums.ack_above       = seq_lt(r.snd_una, e.ack);
+    not_beyond           = add_sub(r.snd_una, 32'(r.nxt_offset), e.ack);
+    sums.ack_within      = !not_beyond[31];
+    covers               = sub_sub(e.ack, r.snd_una, 32'(r.rtx_offset));
+    sums.ack_covers      = !covers[31];
+    rtt_left             = sub_sub(e.ack, r.snd_una, 32'(rtt_n));
+    sums.rtt_covered     = !rtt_left[31];
+    full_left            = sub_sub(e.ack, r.snd_una, mss32);
+    sums.delta_full      = !full_left[31];
+    sums.nxt_after       = not_beyond[FLIGHT_W-1:0];
+    sums.rtx_after       = FLIGHT_W'(add_sub(r.snd_una, 32'(r.rtx_offset), e.ack));
+    sums.rtt_after       = FLIGHT_W'(add_sub(r.snd_una, 32'(r.rtt_offset), e.ack));
+    sums.end_after       = STORED_W'(add_sub(r.snd_una, 32'(r.end_offset), e.ack));
+    sums.cwnd_plus_delta = add_sub(32'(r.cwnd), e.ack, r.snd_una);
+    sums.ca_sum          = add_sub(32'(r.ca_acked), e.ack, r.snd_una);
+    sums.ca_excess       = add_sub_sub(32'(r.ca_acked), e.ack, r.snd_una, 32'(r.cwnd));
+    sums.cwnd_step       = 32'(r.cwnd) + mss32;
+    sums.slow_start      = r.cwnd < r.ssthresh;
+
+    // Peer window
+    window_shifted       = 30'({14'b0, e.window} << r.snd_wscale);
+    sums.wnd_event       = (|window_shifted[29:WINDOW_W]) ? '1 : window_shifted[WINDOW_W-1:0];
+    sums.wnd_event_small = window_shifted < 30'(r.mss);
+    sums.wnd_small       = r.snd_wnd < WINDOW_W'(r.mss);
+    sums.in_flight       = r.rtx_offset != '0;
+    sums.sent_any        = r.nxt_offset != '0;
+    sums.stored_any      = r.end_offset != '0;
+    sums.rtx_pending     = r.nxt_offset != r.rtx_offset;
+    sums.avail_any       = STORED_W'(r.nxt_offset) != r.end_offset;
+
+    // Loss response
+    flight_less      = 32'(r.nxt_offset) - mss32;
+    flight_four      = 32'(r.nxt_offset) - {mss32[29:0], 2'b00};
+    sums.flight_full = !flight_less[31];
+    sums.half_above  = !flight_four[31];
+    sums.three_mss   = WINDOW_W'({r.mss, 1'b0}) + WINDOW_W'(r.mss);
+    sums.five_mss    = WINDOW_W'({r.mss, 2'b00}) + WINDOW_W'(r.mss);
+    sums.cwnd_recover = add3(32'(r.nxt_offset[FLIGHT_W-1:1]), 32'(r.mss), {20'b0, r.mss, 1'b0});
+
+    // Send
+    rtx_left            = narrow_sub_sub(nxt_n, rtx_n, mss_n);
+    avail_left          = narrow_sub_sub(end_n, nxt_n, mss_n);
+    sums.rtx_full       = !rtx_left[NARROW_W-1];
+    sums.avail_full     = !avail_left[NARROW_W-1];
+    sums.rtx_low        = LEN_W'(r.nxt_offset[LEN_W-1:0] - r.rtx_offset[LEN_W-1:0]);
+    sums.avail_low      = LEN_W'(r.end_offset[LEN_W-1:0] - r.nxt_offset[LEN_W-1:0]);
+    sums.wnd_below_cwnd = r.snd_wnd < r.cwnd;
+    fit_wnd_mss         = narrow_sub_sub(wnd_n, rtx_n, mss_n);
+    fit_cwnd_mss        = narrow_sub_sub(cwnd_n, rtx_n, mss_n);
+    fit_wnd_nxt         = narrow_sub_sub(wnd_n, nxt_n, '0);
+    fit_cwnd_nxt        = narrow_sub_sub(cwnd_n, nxt_n, '0);
+    fit_wnd_end         = narrow_sub_sub(wnd_n, end_n, '0);
+    fit_cwnd_end        = narrow_sub_sub(cwnd_n, end_n, '0);
+    fit_wnd_store       = narrow_sub_sub(wnd_n, rtx_n, len_n);
+    fit_cwnd_store      = narrow_sub_sub(cwnd_n, rtx_n, len_n);
+    open_wnd            = narrow_sub_sub(wnd_n, rtx_n, NARROW_W'(1));
+    open_cwnd           = narrow_sub_sub(cwnd_n, rtx_n, NARROW_W'(1));
+    sums.fit_mss        = !fit_wnd_mss[NARROW_W-1] && !fit_cwnd_mss[NARROW_W-1];
+    sums.fit_nxt        = !fit_wnd_nxt[NARROW_W-1] && !fit_cwnd_nxt[NARROW_W-1];
+    sums.fit_end        = !fit_wnd_end[NARROW_W-1] && !fit_cwnd_end[NARROW_W-1];
+    sums.fit_store      = !fit_wnd_store[NARROW_W-1] && !fit_cwnd_store[NARROW_W-1];
+    sums.edge_open      = !open_wnd[NARROW_W-1] && !open_cwnd[NARROW_W-1];
+    sums.wnd_room       = LEN_W'(r.snd_wnd[LEN_W-1:0] - r.rtx_offset[LEN_W-1:0]);
+    sums.cwnd_room      = LEN_W'(r.cwnd[LEN_W-1:0] - r.rtx_offset[LEN_W-1:0]);
+    sums.rtx_plus_mss   = r.rtx_offset + FLIGHT_W'(r.mss);
+    sums.rtx_plus_one   = r.rtx_offset + 1'b1;
+    sums.end_next       = r.end_offset + STORED_W'(e.len);
+    sums.rtx_seq        = r.snd_una + 32'(r.rtx_offset);
+    sums.nxt_seq        = r.snd_una + 32'(r.nxt_offset);
+    sums.una_minus_one  = r.snd_una - 1'b1;
+    sums.seq_offset     = e.seq - r.snd_una;
+
+    // Round trip and timers
+    sums.sample         = now[RTT_W-1:0] - r.rtt_start;
+    sums.srtt_decay     = r.srtt8 - {3'b000, r.srtt8[13:3]};
+    sums.rttvar_decay   = r.rttvar4 - {2'b00, r.rttvar4[11:2]};
+    sums.rto_sum        = {2'b00, r.srtt8[13:3]} + ((r.rttvar4 == '0) ? 13'd1 : {1'b0, r.rttvar4});
+    sums.error_up       = {2'b00, r.srtt8[13:3]} + {1'b0, r.rtt_start} - {1'b0, now[RTT_W-1:0]};
+    sums.error_down     = now[RTT_W-1:0] - r.rtt_start - {1'b0, r.srtt8[13:3]};
+    sums.deadline_base  = now + TIME_W'(r.rto);
+    sums.period_shift   = {18'b0, r.rto, 1'b0} << r.backoff;
+    timer_left          = 32'(now - r.timer_deadline);
+    sums.timer_expired  = !timer_left[TIME_W-1];
+    delack_left         = 32'(now[DELACK_W-1:0] - r.delack_deadline);
+    sums.delack_expired = !delack_left[DELACK_W-1];
+
+    // Receive
+    sums.seg_end         = e.seq + 32'(e.len);
+    sums.seg_end_fin     = add3_plus1(e.seq, 32'(e.len), '0);
+    end_offset           = add_sub(e.seq, 32'(e.len), r.rcv_nxt);
+    sums.rcv_order       = seq_le(e.seq, r.rcv_nxt);
+    sums.rcv_new_data    = !add_sub_sub(e.seq, 32'(e.len), r.rcv_nxt, 32'd1)[31];
+    sums.rcv_end_reached = !end_offset[31];
+    sums.rcv_within      = add_sub_sub(e.seq, 32'(e.len), r.rcv_limit, 32'd1)[31];
+    sums.skip            = LEN_W'(r.rcv_nxt[LEN_W-1:0] - e.seq[LEN_W-1:0]);
+    sums.take_end        = end_offset[LEN_W-1:0];
+    sums.take_limit      = LEN_W'(r.rcv_limit[LEN_W-1:0] - r.rcv_nxt[LEN_W-1:0]);
+    sums.len_full        = e.len >= r.mss;
+
+    // Receive limit, carried in the ack field
+    limit_less_old     = sub_sub(r.rcv_limit, r.rcv_nxt, mss32);
+    limit_less_new     = sub_sub(e.ack, r.rcv_nxt, mss32);
+    sums.limit_forward = seq_le(r.rcv_limit, e.ack);
+    sums.limit_opens   = limit_less_old[31] && !limit_less_new[31];
+
+    // Repost after a failed read
+    done_offset     = add_sub(e.seq, 32'(e.len), r.snd_una);
+    sums.done_above = seq_le(r.snd_una, e.seq);
+    sums.done_live  = !add_sub_sub(e.seq, 32'(e.len), r.snd_una, 32'd1)[31];
+    sums.done_len   = done_offset[LEN_W-1:0];
+  end
+
+  record_t record5_q;
+  sums_t   sums_q;
+  logic    single5_q, double5_q, identity5_q;
+  logic    live5_q, gen_ok5_q, room5_q;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      stage5_q    <= '0;
+      record5_q   <= '0;
+      sums_q      <= '0;
+      single5_q   <= 1'b0;
+      double5_q   <= 1'b0;
+      identity5_q <= 1'b0;
+      live5_q     <= 1'b0;
+      gen_ok5_q   <= 1'b0;
+      room5_q     <= 1'b0;
+    end else begin
+      stage5_q    <= stage4_q;
+      record5_q   <= record_mux_q;
+      sums_q      <= sums;
+      single5_q   <= single4_q;
+      double5_q   <= double4_q;
+      identity5_q <= identity4_q;
+      live5_q     <= record_mux_q.state == SLOT_ACTIVE && !double4_q;
+      gen_ok5_q   <= record_mux_q.gen == stage4_q.event_data.gen;
+      room5_q     <= tx_room_q[record_mux_q.port];
+    end
+
+  // SECOND UPDATE CYCLE
+  // Conditions from the registered chains, with no carry chain of their own
+  calc_t calc;
+
+  always_comb begin
+    logic        tick_ok, send_sws, in_flight, stored_any;
+    logic        seg_live, seg_ok, duplicate, wnd_changed, sent_any, ack_beyond;
+    // verilator lint_off UNUSEDSIGNAL
+    record_t r;
+    event_t  e;
+    sums_t   s;
+    // verilator lint_on UNUSEDSIGNAL
+
+    r    = record5_q;
+    e    = stage5_q.event_data;
+    s    = sums_q;
+    calc = '0;
+
+    calc.gen_ok         = gen_ok5_q;
+    calc.double_error   = double5_q;
+    calc.identity_error = identity5_q;
+    calc.single_error   = single5_q;
+    calc.live           = live5_q;
+    calc.room           = room5_q;
     calc.release_room   = release_room_q[r.port[1]];
     calc.notice_room    = notice_room_q;
 
-    // Acknowledgement
-    delta_less           = sub_sub(e.ack, r.snd_una, mss32);
-    ack_new              = seq_lt(r.snd_una, e.ack) && seq_le(e.ack, r.snd_nxt);
-    ack_beyond           = seq_lt(r.snd_nxt, e.ack);
-    calc.ack_covers      = seq_le(r.rtx_nxt, e.ack);
-    calc.delta_full      = !delta_less[31];
-    calc.cwnd_plus_delta = add_sub(32'(r.cwnd), e.ack, r.snd_una);
-    calc.cwnd_step       = 32'(r.cwnd) + mss32;
-    calc.ca_sum          = add_sub(32'(r.ca_acked), e.ack, r.snd_una);
-    calc.slow_start      = r.cwnd < r.ssthresh;
-
-    // Peer window
-    calc.wnd_event       = 30'({14'b0, e.window} << r.snd_wscale);
-    calc.wnd_event_small = calc.wnd_event < 30'(r.mss);
-    wnd_changed = e.window != r.snd_wnd_raw;
-    calc.wnd_grew    = e.window > r.snd_wnd_raw;
-
-    // Loss response
-    flight_less        = sub_sub(r.snd_nxt, r.snd_una, mss32);
-    flight_less4       = sub_sub(r.snd_nxt, r.snd_una, {mss32[29:0], 2'b00});
-    calc.half_flight   = CWND_W'((r.snd_nxt - r.snd_una) >> 1);
-    calc.half_above    = !flight_less4[31];
-    calc.two_mss       = CWND_W'({r.mss, 1'b0});
-    calc.three_mss     = CWND_W'({r.mss, 1'b0}) + CWND_W'(r.mss);
-    calc.five_mss      = CWND_W'({r.mss, 2'b00}) + CWND_W'(r.mss);
-    calc.flight_full   = !flight_less[31];
-    calc.flight_low    = LEN_W'(r.snd_nxt[LEN_W-1:0] - r.snd_una[LEN_W-1:0]);
-    calc.una_plus_mss  = r.snd_una + mss32;
-    calc.una_minus_one = r.snd_una - 1'b1;
-    sent_any      = r.snd_nxt != r.snd_una;
-    stored_any    = r.snd_end != r.snd_una;
+    sent_any    = s.sent_any;
+    stored_any  = s.stored_any;
+    in_flight   = s.in_flight;
+    ack_beyond  = s.ack_above && !s.ack_within;
+    wnd_changed = s.wnd_event != r.snd_wnd;
+    calc.wnd_grew = s.wnd_event > r.snd_wnd;
 
     // Round trip and timers
-    calc.rtt_hit        = r.rtt_timing && seq_le(r.rtt_seq, e.ack);
-    calc.sample         = now[RTT_W-1:0] - r.rtt_start;
-    calc.srtt_decay     = r.srtt8 - {3'b000, r.srtt8[13:3]};
-    calc.rttvar_decay   = r.rttvar4 - {2'b00, r.rttvar4[11:2]};
-    calc.rto_sum        = {2'b00, r.srtt8[13:3]} + ((r.rttvar4 == '0) ? 13'd1 : {1'b0, r.rttvar4});
-    shifted             = {15'b0, r.rto, 1'b0} << r.backoff;
-    calc.period_base    = TIME_W'(r.rto);
-    calc.period_next    = (shifted >= 32'(RTO_MAX)) ? TIME_W'(RTO_MAX) : shifted[TIME_W-1:0];
-    timer_left          = now - r.timer_deadline;
-    timer_expired       = !timer_left[TIME_W-1];
-    delack_left         = now[7:0] - r.delack_deadline;
-    calc.delack_due     = r.delack_armed && !delack_left[7];
-    calc.retry_spent    = r.retries >= 4'(RETRY_LIMIT - 1);
-
-    // Receive
-    calc.seg_end      = e.seq + 32'(e.len);
-    end_offset        = add_sub(e.seq, 32'(e.len), r.rcv_nxt);
-    calc.rcv_order    = seq_le(e.seq, r.rcv_nxt);
-    calc.rcv_new_data = !add_sub_sub(e.seq, 32'(e.len), r.rcv_nxt, 32'd1)[31];
-    calc.rcv_fin_here = !end_offset[31] && !calc.rcv_new_data;
-    calc.rcv_within   = add_sub_sub(e.seq, 32'(e.len), r.rcv_limit, 32'd1)[31];
-    calc.skip         = LEN_W'(r.rcv_nxt[LEN_W-1:0] - e.seq[LEN_W-1:0]);
-    calc.take_end     = end_offset[LEN_W-1:0];
-    calc.take_limit   = LEN_W'(r.rcv_limit[LEN_W-1:0] - r.rcv_nxt[LEN_W-1:0]);
-    calc.len_full     = e.len >= r.mss;
-
-    // Receive limit, carried in the ack field
-    old_less           = sub_sub(r.rcv_limit, r.rcv_nxt, mss32);
-    new_less           = sub_sub(e.ack, r.rcv_nxt, mss32);
-    calc.limit_forward = seq_le(r.rcv_limit, e.ack);
-    calc.limit_opens   = old_less[31] && !new_less[31];
-
-    // Send
-    rtx_less            = sub_sub(r.snd_nxt, r.rtx_nxt, mss32);
-    avail_less          = sub_sub(r.snd_end, r.snd_nxt, mss32);
-    in_flight      = r.rtx_nxt != r.snd_una;
-    calc.rtx_pending    = r.snd_nxt != r.rtx_nxt;
-    calc.rtx_full       = !rtx_less[31];
-    calc.rtx_low        = LEN_W'(r.snd_nxt[LEN_W-1:0] - r.rtx_nxt[LEN_W-1:0]);
-    calc.avail_any      = r.snd_end != r.snd_nxt;
-    calc.avail_full     = !avail_less[31];
-    calc.avail_low      = LEN_W'(r.snd_end[LEN_W-1:0] - r.snd_nxt[LEN_W-1:0]);
-    calc.wnd_below_cwnd = r.snd_wnd < 30'(r.cwnd);
-    wnd_room            = r.snd_una[LEN_W-1:0] + r.snd_wnd[LEN_W-1:0] - r.rtx_nxt[LEN_W-1:0];
-    cwnd_room           = r.snd_una[LEN_W-1:0] + r.cwnd[LEN_W-1:0] - r.rtx_nxt[LEN_W-1:0];
-    calc.edge_open      = !add_sub_sub(r.snd_una, 32'(r.snd_wnd), r.rtx_nxt, 32'd1)[31]
-                       && !add_sub_sub(r.snd_una, 32'(r.cwnd), r.rtx_nxt, 32'd1)[31];
-    calc.usable_low     = calc.wnd_below_cwnd ? wnd_room : cwnd_room;
-    fit_mss        = !add_sub_sub(r.snd_una, 32'(r.snd_wnd), r.rtx_nxt, mss32)[31]
-                       && !add_sub_sub(r.snd_una, 32'(r.cwnd), r.rtx_nxt, mss32)[31];
-    fit_nxt        = !add_sub(r.snd_una, 32'(r.snd_wnd), r.snd_nxt)[31]
-                       && !add_sub(r.snd_una, 32'(r.cwnd), r.snd_nxt)[31];
-    fit_end        = !add_sub(r.snd_una, 32'(r.snd_wnd), r.snd_end)[31]
-                       && !add_sub(r.snd_una, 32'(r.cwnd), r.snd_end)[31];
-    fit_store      = !add_sub_sub(r.snd_una, 32'(r.snd_wnd), r.rtx_nxt, 32'(e.len))[31]
-                       && !add_sub_sub(r.snd_una, 32'(r.cwnd), r.rtx_nxt, 32'(e.len))[31];
-    calc.wnd_edge       = r.snd_una + 32'(r.snd_wnd);
-    calc.cwnd_edge      = r.snd_una + 32'(r.cwnd);
-    calc.rtx_plus_mss   = r.rtx_nxt + mss32;
+    calc.rtt_hit     = r.rtt_timing && s.rtt_covered;
+    calc.period_next = (s.period_shift >= 32'(RTO_MAX)) ? TIME_W'(RTO_MAX) : s.period_shift[TIME_W-1:0];
+    calc.delack_due  = r.delack_armed && s.delack_expired;
+    calc.retry_spent = r.retries >= 3'(RETRY_LIMIT - 1);
+    calc.rcv_fin_here = s.rcv_end_reached && !s.rcv_new_data;
 
     // Segment decisions
     seg_live         = e.kind == EV_SEG && calc.live && calc.gen_ok;
     seg_ok           = seg_live && !e.flags[FLAG_RST] && !e.flags[FLAG_SYN] && !ack_beyond;
     calc.seg_reset   = seg_live && e.flags[FLAG_RST];
     calc.seg_answer  = seg_live && !e.flags[FLAG_RST] && (e.flags[FLAG_SYN] || ack_beyond);
-    calc.new_ack     = seg_ok && e.flags[FLAG_ACK] && ack_new;
-    calc.same_ack    = seg_ok && e.flags[FLAG_ACK] && e.ack == r.snd_una;
+    calc.new_ack     = seg_ok && e.flags[FLAG_ACK] && s.ack_above && s.ack_within;
+    calc.same_ack    = seg_ok && e.flags[FLAG_ACK] && s.delta == '0;
     duplicate        = calc.same_ack && e.len == '0 && !e.flags[FLAG_FIN] && !wnd_changed
                     && sent_any;
     calc.dup_inflate = duplicate && r.recovery;
     calc.dup_fast    = duplicate && !r.recovery && r.dupacks == 2'd2;
     calc.dup_count   = duplicate && !r.recovery && r.dupacks != 2'd2;
     calc.payload     = seg_ok && (e.len != '0 || e.flags[FLAG_FIN]);
+    calc.taken_now   = e.kind == EV_TAKEN && calc.live && calc.gen_ok && r.release_pending
+                    && s.delta == '0;
 
     // Timer mode follows the record, and a change restarts the timer
+    calc.rtx_pending = s.rtx_pending;
+    calc.avail_any   = s.avail_any;
     if (in_flight)
       calc.mode_now = TIMER_RTO;
-    else if (r.wnd_small && (calc.avail_any || calc.rtx_pending || r.host_more))
+    else if (s.wnd_small && (calc.avail_any || calc.rtx_pending || r.host_more))
       calc.mode_now = TIMER_PERSIST;
     else
       calc.mode_now = TIMER_OFF;
     calc.mode_changed = calc.mode_now != r.timer_mode;
-    calc.rto_due      = r.timer_mode == TIMER_RTO && !calc.mode_changed && timer_expired;
-    calc.persist_due  = r.timer_mode == TIMER_PERSIST && !calc.mode_changed && timer_expired;
+    calc.rto_due      = r.timer_mode == TIMER_RTO && !calc.mode_changed && s.timer_expired;
+    calc.persist_due  = r.timer_mode == TIMER_PERSIST && !calc.mode_changed && s.timer_expired;
     calc.tick_lost    = e.lost[r.port[1]] && stored_any;
 
     // Scheduler decisions
@@ -1190,63 +1477,98 @@ module tcp_control
                       || (e.kind == EV_KICK && calc.live && calc.room)
                       || (tick_ok && !calc.rto_due && (calc.persist_due || !calc.delack_due));
     calc.send_any      = calc.rtx_pending || calc.avail_any;
-    calc.send_fits     = calc.rtx_pending ? (calc.rtx_full ? fit_mss : fit_nxt)
-                                          : (calc.avail_full ? fit_mss : fit_end);
-    send_sws           = calc.rtx_pending || calc.avail_full || (!r.host_more && !in_flight);
+    calc.send_fits     = calc.rtx_pending ? (s.rtx_full ? s.fit_mss : s.fit_nxt)
+                                          : (s.avail_full ? s.fit_mss : s.fit_end);
+    send_sws           = calc.rtx_pending || s.avail_full || (!r.host_more && !in_flight);
     calc.send_ok       = calc.send_fits && (send_sws || r.force_send);
-    calc.store_new     = e.seq == r.snd_nxt && r.rtx_nxt == r.snd_nxt && r.snd_end == e.seq
-                      && fit_store && (e.len == r.mss || (e.last && !in_flight));
+    calc.store_new     = s.seq_offset == 32'(r.end_offset) && r.rtx_offset == r.nxt_offset
+                      && STORED_W'(r.nxt_offset) == r.end_offset
+                      && s.fit_store && (e.len == r.mss || (e.last && !in_flight));
+    calc.usable_low    = s.wnd_below_cwnd ? s.wnd_room : s.cwnd_room;
+    calc.sched_go      = calc.sched_run && calc.send_any
+                      && (calc.send_ok || (calc.sched_persist && calc.send_fits));
+    calc.sched_forced  = calc.sched_run && calc.send_any && !calc.sched_go
+                      && (calc.sched_persist || r.force_send);
+    calc.sched_probe   = calc.sched_run && !calc.send_any && calc.sched_persist;
+    calc.send_full     = calc.rtx_pending ? s.rtx_full : s.avail_full;
 
+    // Receive decisions
+    calc.rcv_take     = calc.payload && s.rcv_order && s.rcv_new_data && s.rcv_within;
+    calc.rcv_cut      = calc.payload && s.rcv_order && s.rcv_new_data && !s.rcv_within;
+    calc.rcv_fin_only = calc.payload && s.rcv_order && !s.rcv_new_data && calc.rcv_fin_here
+                     && e.flags[FLAG_FIN];
+    calc.rcv_delay    = calc.rcv_take && !e.flags[FLAG_FIN] && !(s.len_full && r.delack_count);
+    calc.seg_ack      = calc.seg_answer || (calc.payload && !calc.rcv_delay);
 
-    // Repost after a failed read
-    done_offset    = add_sub(e.seq, 32'(e.len), r.snd_una);
-    calc.done_above = seq_le(r.snd_una, e.seq);
-    calc.done_live  = !add_sub_sub(e.seq, 32'(e.len), r.snd_una, 32'd1)[31];
-    calc.done_len   = done_offset[LEN_W-1:0];
+    // Event kinds with their conditions, so the third cycle decodes no kind
+    calc.kind_seg        = e.kind == EV_SEG;
+    calc.kind_store      = e.kind == EV_STORE;
+    calc.kind_read       = e.kind == EV_READ;
+    calc.kind_init       = e.kind == EV_INIT;
+    calc.kind_free       = e.kind == EV_FREE;
+    calc.store_ok        = calc.kind_store && calc.live && calc.gen_ok && e.store_status == ALLOC_OK;
+    calc.store_refused   = calc.kind_store && calc.live && calc.gen_ok
+                        && e.store_status inside {ALLOC_BAD_SEQ, ALLOC_QUOTA};
+    calc.done_retry      = e.kind == EV_DONE && calc.live && calc.gen_ok && e.retry;
+    calc.tick_live       = e.kind == EV_TICK && calc.live;
+    calc.tick_lost_close = calc.tick_live && calc.tick_lost;
+    calc.tick_work       = tick_ok;
+    calc.retry_close     = tick_ok && calc.rto_due && calc.retry_spent;
+    calc.rto_fire        = tick_ok && calc.rto_due && !calc.retry_spent;
+    calc.persist_fire    = tick_ok && !calc.rto_due && calc.persist_due;
+    calc.delack_fire     = tick_ok && !calc.rto_due && !calc.persist_due && calc.delack_due;
+    calc.limit_ok        = e.kind == EV_LIMIT && calc.live && calc.gen_ok && s.limit_forward;
+    calc.close_ok        = e.kind == EV_CLOSE && calc.live && calc.gen_ok;
+    calc.error_ok        = e.kind == EV_ERROR && calc.live;
   end
 
-  record_t record5_q;
+  record_t record6_q;
+  sums_t   sums6_q;
   calc_t   calc_q;
 
   always_ff @(posedge clk)
     if (rst) begin
-      stage5_q  <= '0;
-      record5_q <= '0;
+      stage6_q  <= '0;
+      record6_q <= '0;
+      sums6_q   <= '0;
       calc_q    <= '0;
     end else begin
-      stage5_q  <= stage4_q;
-      record5_q <= record_mux_q;
+      stage6_q  <= stage5_q;
+      record6_q <= record5_q;
+      sums6_q   <= sums_q;
       calc_q    <= calc;
     end
 
-  // SECOND UPDATE CYCLE
+  // THIRD UPDATE CYCLE
   // Decisions and the new record, before the timer, delayed-ACK and queue upkeep
   always_comb begin
     record_t  r, n;
     // verilator lint_off UNUSEDSIGNAL
     event_t   e;
-    // verilator lint_on UNUSEDSIGNAL
+    sums_t    s;
     calc_t    c;
+    // verilator lint_on UNUSEDSIGNAL
     request_t answer, send;
-    logic [31:0] cursor;
+    logic [FLIGHT_W-1:0] cursor, usable;
+    logic [FLIGHT_W-2:0] half_flight;
     logic [LEN_W-1:0] length;
     tx_kind_e kind;
     logic     live, room;
     logic     want_release, want_notice, want_kick, lift;
     logic     pending_next;
-    logic     first_send, ack_now, sched_go, sched_forced, sched_probe;
-    logic [31:0] first_end;
-    logic [31:0] edge_seq, seg_end_fin, rtx_plus_one, ca_excess, cwnd_grow, cwnd_recover;
-    logic [12:0] error_up;
-    logic [RTT_W-1:0] error_down, error_abs;
+    logic     first_send, ack_now;
+    logic [FLIGHT_W-1:0] first_end;
+    logic [31:0] cwnd_grow;
+    logic [RTT_W-1:0] error_abs;
     logic [14:0] srtt_sum;
     logic [12:0] rttvar_sum;
-    logic [15:0] rto_new;
+    logic [RTO_W-1:0] rto_new;
     logic [TIME_W-1:0] deadline_base, deadline_next;
     result_t  partial;
 
-    r = record5_q;
-    e = stage5_q.event_data;
+    r = record6_q;
+    e = stage6_q.event_data;
+    s = sums6_q;
     c = calc_q;
     n = r;
 
@@ -1257,335 +1579,319 @@ module tcp_control
     want_kick      = 1'b0;
     lift           = 1'b0;
     first_send     = 1'b0;
-    first_end      = c.seg_end;
+    first_end      = '0;
     ack_now        = 1'b0;
     pending_next   = c.avail_any || c.rtx_pending;
-    room     = c.room;
-    live     = c.live;
+    room           = c.room;
+    live           = c.live;
 
-    // Second-cycle arithmetic, feeding data fields only
-    edge_seq     = c.wnd_below_cwnd ? c.wnd_edge : c.cwnd_edge;
-    seg_end_fin  = c.seg_end + 1'b1;
-    rtx_plus_one = r.rtx_nxt + 1'b1;
-    ca_excess    = c.ca_sum - 32'(r.cwnd);
-    cwnd_grow    = c.delta_full ? c.cwnd_step : c.cwnd_plus_delta;
-    cwnd_recover = 32'(c.half_flight) + 32'(c.three_mss);
-    error_up     = {2'b00, r.srtt8[13:3]} - {1'b0, c.sample};
-    error_down   = c.sample - {1'b0, r.srtt8[13:3]};
-    error_abs    = error_up[12] ? error_down : error_up[RTT_W-1:0];
-    srtt_sum     = {1'b0, c.srtt_decay} + 15'(c.sample);
-    rttvar_sum   = {1'b0, c.rttvar_decay} + {1'b0, error_abs};
-    deadline_base = now + c.period_base;
+    // Arithmetic feeding data fields only
+    usable        = FLIGHT_W'(s.wnd_below_cwnd ? r.snd_wnd : r.cwnd);
+    half_flight   = r.nxt_offset[FLIGHT_W-1:1];
+    cwnd_grow     = s.delta_full ? s.cwnd_step : s.cwnd_plus_delta;
+    error_abs     = s.error_up[12] ? s.error_down : s.error_up[RTT_W-1:0];
+    srtt_sum      = {1'b0, s.srtt_decay} + 15'(s.sample);
+    rttvar_sum    = {1'b0, s.rttvar_decay} + {1'b0, error_abs};
+    deadline_base = s.deadline_base;
     deadline_next = now + c.period_next;
-    rto_new      = (c.rto_sum < 13'(RTO_MIN)) ? 16'(RTO_MIN) : 16'(c.rto_sum);
+    rto_new       = (s.rto_sum < 13'(RTO_MIN)) ? RTO_W'(RTO_MIN) : RTO_W'(s.rto_sum);
 
-    partial            = '0;
-    partial.valid      = stage5_q.valid;
-    partial.kind       = e.kind;
-    partial.conn       = e.conn;
-    partial.event_port = e.port;
-    partial.event_gen  = e.gen;
+    partial              = '0;
+    partial.valid        = stage6_q.valid;
+    partial.kind         = e.kind;
+    partial.conn         = e.conn;
+    partial.event_port   = e.port;
+    partial.event_gen    = e.gen;
     partial.count_single = c.single_error;
     partial.count_double = c.double_error;
-    partial.host_state = r.state;
+    partial.host_state   = r.state;
 
     // Double error: close unless the slot is known to be free or already closing
-    if (c.double_error && e.kind != EV_INIT
+    if (c.double_error && !c.kind_init
         && (c.identity_error || r.state == SLOT_ACTIVE)) begin
-      n.state             = SLOT_CLOSING;
+      n.state              = SLOT_CLOSING;
       partial.close        = 1'b1;
       partial.close_status = ST_DOUBLE_ERR;
     end
 
-    case (e.kind)
-      EV_SEG: begin
-        partial.verdict_valid = 1'b1;
+    // Segment
+    partial.verdict_valid = c.kind_seg;
 
-        if (c.seg_reset) begin
-          n.state              = SLOT_CLOSING;
-          partial.close        = 1'b1;
-          partial.close_status = ST_PEER_RESET;
-        end
+    if (c.seg_reset) begin
+      n.state              = SLOT_CLOSING;
+      partial.close        = 1'b1;
+      partial.close_status = ST_PEER_RESET;
+    end
 
-        // SYN, or an ACK beyond snd_nxt
-        if (c.seg_answer) ack_now = 1'b1;
-
-        // New ACK
-        if (c.new_ack) begin
-          n.snd_una = e.ack;
-          if (c.ack_covers) n.rtx_nxt = e.ack;
-          n.snd_wnd     = c.wnd_event;
-          n.snd_wnd_raw = e.window;
-          n.wnd_small   = c.wnd_event_small;
-          n.dupacks     = '0;
-          n.backoff     = '0;
-          n.retries     = '0;
-          n.force_send  = 1'b0;
-          if (r.recovery) begin
-            n.cwnd     = r.ssthresh;
-            n.recovery = 1'b0;
-            n.ca_acked = '0;
-          end else if (c.slow_start) begin
-            n.cwnd = saturate(cwnd_grow);
-          end else if (!ca_excess[31]) begin
-            n.cwnd     = saturate(c.cwnd_step);
-            n.ca_acked = saturate(ca_excess);
-          end else begin
-            n.ca_acked = saturate(c.ca_sum);
-          end
-          if (c.rtt_hit) begin
-            n.rtt_timing = 1'b0;
-            n.rtt_valid  = 1'b1;
-            if (r.rtt_valid) begin
-              n.srtt8   = srtt_sum[14] ? '1 : srtt_sum[13:0];
-              n.rttvar4 = rttvar_sum[12] ? '1 : rttvar_sum[11:0];
-            end else begin
-              n.srtt8   = {c.sample[10:0], 3'b000};
-              n.rttvar4 = {c.sample[10:0], 1'b0};
-            end
-          end
-          want_release     = 1'b1;
-          want_notice      = 1'b1;
-          n.timer_deadline = deadline_base;
-          want_kick        = pending_next;
-        end
-
-        // Same ACK: window update and duplicate ACKs
-        if (c.same_ack) begin
-          n.snd_wnd     = c.wnd_event;
-          n.snd_wnd_raw = e.window;
-          n.wnd_small   = c.wnd_event_small;
-          if (c.wnd_grew) begin
-            want_notice = 1'b1;
-            want_kick   = pending_next;
-          end
-        end
-
-        if (c.dup_inflate) begin
-          n.cwnd      = saturate(c.cwnd_step);
-          want_notice = 1'b1;
-          want_kick   = pending_next;
-        end
-
-        if (c.dup_fast) begin
-          n.dupacks        = 2'd3;
-          n.recovery       = 1'b1;
-          n.ssthresh       = c.half_above ? c.half_flight : c.two_mss;
-          n.cwnd           = c.half_above ? saturate(cwnd_recover) : c.five_mss;
-          n.ca_acked       = '0;
-          n.rtt_timing     = 1'b0;
-          n.timer_deadline = deadline_base;
-          send = make_request(TX_RETRANSMIT, r.snd_una, c.flight_full ? r.mss : c.flight_low, 1'b0);
-          partial.count_fast       = 1'b1;
-          partial.count_retransmit = 1'b1;
-        end
-
-        if (c.dup_count) n.dupacks = r.dupacks + 1'b1;
-
-        // Payload and FIN
-        if (c.payload) begin
-          if (!c.rcv_order) begin
-            ack_now = 1'b1;
-          end else if (c.rcv_new_data) begin
-            partial.verdict.skip = c.skip;
-            if (c.rcv_within) begin
-              partial.verdict.deliver = 1'b1;
-              partial.verdict.len     = c.take_end;
-              partial.verdict.fin     = e.flags[FLAG_FIN];
-              n.rcv_nxt = e.flags[FLAG_FIN] ? seg_end_fin : c.seg_end;
-              ack_now   = e.flags[FLAG_FIN];
-            end else begin
-              partial.verdict.deliver = c.take_limit != '0;
-              partial.verdict.len     = c.take_limit;
-              n.rcv_nxt = r.rcv_limit;
-              ack_now   = 1'b1;
-            end
-            if (!ack_now) begin
-              if (c.len_full && r.delack_count) begin
-                ack_now = 1'b1;
-              end else begin
-                if (c.len_full) n.delack_count = 1'b1;
-                if (!r.delack_armed) begin
-                  n.delack_armed    = 1'b1;
-                  n.delack_deadline = now[7:0] + 8'(DELACK_MS);
-                end
-              end
-            end
-          end else if (c.rcv_fin_here && e.flags[FLAG_FIN]) begin
-            partial.verdict.deliver = 1'b1;
-            partial.verdict.skip    = c.skip;
-            partial.verdict.fin     = 1'b1;
-            n.rcv_nxt = seg_end_fin;
-            ack_now   = 1'b1;
-          end else begin
-            ack_now = 1'b1;
-          end
+    // New ACK: the offsets follow snd_una
+    if (c.new_ack) begin
+      n.snd_una    = e.ack;
+      n.nxt_offset = s.nxt_after;
+      n.rtx_offset = s.ack_covers ? '0 : s.rtx_after;
+      n.end_offset = s.end_after;
+      n.rtt_offset = s.rtt_after;
+      n.snd_wnd    = s.wnd_event;
+      n.dupacks    = '0;
+      n.backoff    = '0;
+      n.retries    = '0;
+      n.force_send = 1'b0;
+      if (r.recovery) begin
+        n.cwnd     = r.ssthresh;
+        n.recovery = 1'b0;
+        n.ca_acked = '0;
+      end else if (s.slow_start) begin
+        n.cwnd = saturate(cwnd_grow);
+      end else if (!s.ca_excess[31]) begin
+        n.cwnd     = saturate(s.cwnd_step);
+        n.ca_acked = saturate(s.ca_excess);
+      end else begin
+        n.ca_acked = saturate(s.ca_sum);
+      end
+      if (c.rtt_hit) begin
+        n.rtt_timing = 1'b0;
+        n.rtt_valid  = 1'b1;
+        if (r.rtt_valid) begin
+          n.srtt8   = srtt_sum[14] ? '1 : srtt_sum[13:0];
+          n.rttvar4 = rttvar_sum[12] ? '1 : rttvar_sum[11:0];
+        end else begin
+          n.srtt8   = {s.sample[10:0], 3'b000};
+          n.rttvar4 = {s.sample[10:0], 1'b0};
         end
       end
 
-      EV_STORE: begin
-        answer = make_request(TX_HOLD, e.seq, e.len, 1'b0);
-        if (live && c.gen_ok) begin
-          if (e.store_status == ALLOC_OK) begin
-            n.snd_end   = c.seg_end;
-            n.host_more = !e.last;
-            if (c.store_new) begin
-              answer         = make_request(TX_NEW, e.seq, e.len, e.last);
-              n.snd_nxt      = c.seg_end;
-              n.rtx_nxt      = c.seg_end;
-              first_send     = 1'b1;
-            end else begin
-              pending_next = 1'b1;
-              want_kick    = 1'b1;
-            end
-          end else if (e.store_status inside {ALLOC_BAD_SEQ, ALLOC_QUOTA}) begin
-            n.state             = SLOT_CLOSING;
-            partial.close        = 1'b1;
-            partial.close_status = ST_HOST_ERROR;
-          end
+      // The notice follows once the allocator has taken the release
+      want_release      = 1'b1;
+      n.release_pending = 1'b1;
+      n.timer_deadline  = deadline_base;
+      want_kick         = pending_next;
+    end
+
+    // Same ACK: window update and duplicate ACKs
+    if (c.same_ack) begin
+      n.snd_wnd = s.wnd_event;
+      if (c.wnd_grew) begin
+        want_notice = 1'b1;
+        want_kick   = pending_next;
+      end
+    end
+
+    if (c.dup_inflate) begin
+      n.cwnd      = saturate(s.cwnd_step);
+      want_notice = 1'b1;
+      want_kick   = pending_next;
+    end
+
+    if (c.dup_fast) begin
+      n.dupacks        = 2'd3;
+      n.recovery       = 1'b1;
+      n.ssthresh       = s.half_above ? WINDOW_W'(half_flight) : WINDOW_W'({r.mss, 1'b0});
+      n.cwnd           = s.half_above ? saturate(s.cwnd_recover) : s.five_mss;
+      n.ca_acked       = '0;
+      n.rtt_timing     = 1'b0;
+      n.timer_deadline = deadline_base;
+      send = make_request(TX_RETRANSMIT, r.snd_una,
+                          s.flight_full ? r.mss : r.nxt_offset[LEN_W-1:0], 1'b0);
+      partial.count_fast       = 1'b1;
+      partial.count_retransmit = 1'b1;
+    end
+
+    if (c.dup_count) n.dupacks = r.dupacks + 1'b1;
+
+    // Payload and FIN
+    if (c.rcv_take) begin
+      partial.verdict.deliver = 1'b1;
+      partial.verdict.skip    = s.skip;
+      partial.verdict.len     = s.take_end;
+      partial.verdict.fin     = e.flags[FLAG_FIN];
+      n.rcv_nxt = e.flags[FLAG_FIN] ? s.seg_end_fin : s.seg_end;
+    end
+
+    if (c.rcv_cut) begin
+      partial.verdict.deliver = s.take_limit != '0;
+      partial.verdict.skip    = s.skip;
+      partial.verdict.len     = s.take_limit;
+      n.rcv_nxt = r.rcv_limit;
+    end
+
+    if (c.rcv_fin_only) begin
+      partial.verdict.deliver = 1'b1;
+      partial.verdict.skip    = s.skip;
+      partial.verdict.fin     = 1'b1;
+      n.rcv_nxt = s.seg_end_fin;
+    end
+
+    if (c.rcv_delay) begin
+      if (s.len_full) n.delack_count = 1'b1;
+      if (!r.delack_armed) begin
+        n.delack_armed    = 1'b1;
+        n.delack_deadline = now[DELACK_W-1:0] + DELACK_W'(DELACK_MS);
+      end
+    end
+
+    if (c.seg_ack) ack_now = 1'b1;
+
+    // Store
+    if (c.kind_store) answer = make_request(TX_HOLD, e.seq, e.len, 1'b0);
+
+    if (c.store_ok) begin
+      n.end_offset = s.end_next;
+      n.host_more  = !e.last;
+      if (c.store_new) begin
+        answer       = make_request(TX_NEW, e.seq, e.len, e.last);
+        n.nxt_offset = FLIGHT_W'(s.end_next);
+        n.rtx_offset = FLIGHT_W'(s.end_next);
+        first_send   = 1'b1;
+        first_end    = FLIGHT_W'(s.end_next);
+      end else begin
+        pending_next = 1'b1;
+        want_kick    = 1'b1;
+      end
+    end
+
+    if (c.store_refused) begin
+      n.state              = SLOT_CLOSING;
+      partial.close        = 1'b1;
+      partial.close_status = ST_HOST_ERROR;
+    end
+
+    // Completion with retry, the others only run the scheduler
+    if (c.done_retry) begin
+      if (s.done_above)
+        send = make_request(TX_RETRANSMIT, e.seq, e.len, 1'b0);
+      else if (s.done_live)
+        send = make_request(TX_RETRANSMIT, r.snd_una, s.done_len, 1'b0);
+      partial.count_retransmit = send.valid;
+    end
+
+    // Sweep
+    if (c.tick_live) begin
+      if (r.rtt_valid) n.rto = rto_new;
+      if (r.rtt_timing && s.sample[RTT_W-1]) n.rtt_timing = 1'b0;
+    end
+
+    if (c.tick_lost_close) begin
+      n.state              = SLOT_CLOSING;
+      partial.close        = 1'b1;
+      partial.close_status = ST_MEM_LOST;
+    end
+
+    if (c.tick_work) begin
+      want_release = r.release_owed;
+      want_notice  = r.notice_owed;
+    end
+
+    if (c.retry_close) begin
+      n.state              = SLOT_CLOSING;
+      partial.close        = 1'b1;
+      partial.close_status = ST_RETRY_LIMIT;
+    end
+
+    // RTO: go back to snd_una with one segment of window
+    if (c.rto_fire) begin
+      send = make_request(TX_RETRANSMIT, r.snd_una, s.flight_full ? r.mss : r.nxt_offset[LEN_W-1:0], 1'b0);
+      n.rtx_offset     = s.flight_full ? FLIGHT_W'(r.mss) : r.nxt_offset;
+      n.ssthresh       = s.half_above ? WINDOW_W'(half_flight) : WINDOW_W'({r.mss, 1'b0});
+      n.cwnd           = WINDOW_W'(r.mss);
+      n.ca_acked       = '0;
+      n.recovery       = 1'b0;
+      n.dupacks        = '0;
+      n.rtt_timing     = 1'b0;
+      n.retries        = r.retries + 1'b1;
+      partial.count_rto        = 1'b1;
+      partial.count_retransmit = 1'b1;
+    end
+
+    if (c.rto_fire || c.persist_fire) begin
+      n.backoff        = (r.backoff == 4'(BACKOFF_MAX)) ? r.backoff : r.backoff + 1'b1;
+      n.timer_deadline = deadline_next;
+    end
+
+    if (c.persist_fire) partial.count_probe = 1'b1;
+
+    if (c.delack_fire) ack_now = 1'b1;
+
+    // Release taken by the allocator
+    if (c.taken_now) begin
+      n.release_pending = 1'b0;
+      want_notice       = 1'b1;
+    end
+
+    // Host events
+    if (c.limit_ok) begin
+      n.rcv_limit     = e.ack;
+      partial.host_ok = 1'b1;
+      if (s.limit_opens) begin
+        // Without queue room the update leaves through an expired delayed ACK
+        if (room) begin
+          ack_now = 1'b1;
+        end else begin
+          n.delack_armed    = 1'b1;
+          n.delack_deadline = now[DELACK_W-1:0];
         end
       end
+    end
 
-      // Completions without retry and kicks only run the scheduler
-      EV_DONE:
-        if (live && c.gen_ok && e.retry) begin
-          if (c.done_above)
-            send = make_request(TX_RETRANSMIT, e.seq, e.len, 1'b0);
-          else if (c.done_live)
-            send = make_request(TX_RETRANSMIT, r.snd_una, c.done_len, 1'b0);
-          partial.count_retransmit = send.valid;
-        end
+    if (c.close_ok) begin
+      n.state         = SLOT_CLOSING;
+      partial.host_ok = 1'b1;
+    end
 
-      EV_TICK:
-        if (live) begin
-          if (r.rtt_valid) n.rto = rto_new;
-          if (r.rtt_timing && c.sample[RTT_W-1]) n.rtt_timing = 1'b0;
+    if (c.error_ok) begin
+      n.state              = SLOT_CLOSING;
+      partial.close        = 1'b1;
+      partial.close_status = ST_DOUBLE_ERR;
+    end
 
-          if (c.tick_lost) begin
-            n.state             = SLOT_CLOSING;
-            partial.close        = 1'b1;
-            partial.close_status = ST_MEM_LOST;
-          end else if (room) begin
-            want_release = r.release_owed;
-            want_notice  = r.notice_owed;
-            if (c.rto_due) begin
-              if (c.retry_spent) begin
-                n.state             = SLOT_CLOSING;
-                partial.close        = 1'b1;
-                partial.close_status = ST_RETRY_LIMIT;
-              end else begin
-                // Go back to snd_una with one segment of window
-                send = make_request(TX_RETRANSMIT, r.snd_una, c.flight_full ? r.mss : c.flight_low, 1'b0);
-                n.rtx_nxt     = c.flight_full ? c.una_plus_mss : r.snd_nxt;
-                n.ssthresh    = c.half_above ? c.half_flight : c.two_mss;
-                n.cwnd        = CWND_W'(r.mss);
-                n.ca_acked    = '0;
-                n.recovery    = 1'b0;
-                n.dupacks     = '0;
-                n.rtt_timing  = 1'b0;
-                n.backoff     = (r.backoff == 4'(BACKOFF_MAX)) ? r.backoff : r.backoff + 1'b1;
-                n.retries     = r.retries + 1'b1;
-                n.timer_deadline = deadline_next;
-                partial.count_rto        = 1'b1;
-                partial.count_retransmit = 1'b1;
-              end
-            end else if (c.persist_due) begin
-              n.backoff     = (r.backoff == 4'(BACKOFF_MAX)) ? r.backoff : r.backoff + 1'b1;
-              n.timer_deadline = deadline_next;
-              partial.count_probe = 1'b1;
-            end else if (c.delack_due) begin
-              ack_now = 1'b1;
-            end
-          end
-        end
+    if (c.kind_read) partial.host_ok = !c.double_error;
+    if (c.kind_init) partial.host_ok = 1'b1;
 
-      EV_LIMIT:
-        if (live && c.gen_ok && c.limit_forward) begin
-          n.rcv_limit    = e.ack;
-          partial.host_ok = 1'b1;
-          if (c.limit_opens) begin
-            // Without queue room the update leaves through an expired delayed ACK
-            if (room) begin
-              ack_now = 1'b1;
-            end else begin
-              n.delack_armed = 1'b1;
-              n.delack_deadline = now[7:0];
-            end
-          end
-        end
-
-      EV_CLOSE:
-        if (live && c.gen_ok) begin
-          n.state        = SLOT_CLOSING;
-          partial.host_ok = 1'b1;
-        end
-
-      EV_ERROR:
-        if (live) begin
-          n.state             = SLOT_CLOSING;
-          partial.close        = 1'b1;
-          partial.close_status = ST_DOUBLE_ERR;
-        end
-
-      EV_READ:
-        partial.host_ok = !c.double_error;
-
-      EV_INIT:
-        partial.host_ok = 1'b1;
-
-      EV_FREE: begin
-        n.state        = SLOT_FREE;
-        partial.host_ok = 1'b1;
-      end
-
-      default: ;
-    endcase
+    if (c.kind_free) begin
+      n.state         = SLOT_FREE;
+      partial.host_ok = 1'b1;
+    end
 
     // TRANSMIT SCHEDULING
     // A persist expiry also lets a short segment go
-    sched_go     = c.sched_run && c.send_any && (c.send_ok || (c.sched_persist && c.send_fits));
-    sched_forced = c.sched_run && c.send_any && !sched_go && (c.sched_persist || r.force_send);
-    sched_probe  = c.sched_run && !c.send_any && c.sched_persist;
-    if (c.rtx_pending) begin
-      kind   = TX_RETRANSMIT;
-      length = c.rtx_full ? r.mss : c.rtx_low;
-      cursor = c.rtx_full ? c.rtx_plus_mss : r.snd_nxt;
+    kind = c.rtx_pending ? TX_RETRANSMIT : TX_STORED;
+    if (c.send_full) begin
+      length = r.mss;
+      cursor = s.rtx_plus_mss;
     end else begin
-      kind   = TX_STORED;
-      length = c.avail_full ? r.mss : c.avail_low;
-      cursor = c.avail_full ? c.rtx_plus_mss : r.snd_end;
+      length = c.rtx_pending ? s.rtx_low : s.avail_low;
+      cursor = c.rtx_pending ? r.nxt_offset : FLIGHT_W'(r.end_offset);
     end
 
     if (c.sched_run) begin
-      if (sched_go) begin
-        send      = make_request(kind, r.rtx_nxt, length, kind == TX_STORED && !c.avail_full && !r.host_more);
-        n.rtx_nxt = cursor;
+      if (c.sched_go) begin
+        send         = make_request(kind, s.rtx_seq, length,
+                                    kind == TX_STORED && !s.avail_full && !r.host_more);
+        n.rtx_offset = cursor;
         if (kind == TX_STORED) begin
-          n.snd_nxt  = cursor;
-          first_send = 1'b1;
-          first_end  = cursor;
-        end
-        n.force_send   = 1'b0;
-        want_kick      = 1'b1;
-      end else if (sched_forced) begin
-        // Persist: what fits in a small window, or one byte beyond a closed one
-        if (c.edge_open) begin
-          send      = make_request(kind, r.rtx_nxt, c.usable_low, 1'b0);
-          n.rtx_nxt = edge_seq;
-          if (kind == TX_STORED) begin
-            n.snd_nxt  = edge_seq;
-            first_send = 1'b1;
-            first_end  = edge_seq;
-          end
-        end else begin
-          send = make_request(kind, r.rtx_nxt, LEN_W'(1), 1'b0);
-          if (kind == TX_STORED) n.snd_nxt = rtx_plus_one;
+          n.nxt_offset = cursor;
+          first_send   = 1'b1;
+          first_end    = cursor;
         end
         n.force_send = 1'b0;
-      end else if (sched_probe) begin
+        want_kick    = 1'b1;
+      end else if (c.sched_forced) begin
+        // Persist: what fits in a small window, or one byte beyond a closed one
+        if (s.edge_open) begin
+          send         = make_request(kind, s.rtx_seq, c.usable_low, 1'b0);
+          n.rtx_offset = usable;
+          if (kind == TX_STORED) begin
+            n.nxt_offset = usable;
+            first_send   = 1'b1;
+            first_end    = usable;
+          end
+        end else begin
+          send = make_request(kind, s.rtx_seq, LEN_W'(1), 1'b0);
+          if (kind == TX_STORED) n.nxt_offset = s.rtx_plus_one;
+        end
+        n.force_send = 1'b0;
+      end else if (c.sched_probe) begin
         // Nothing stored: a keepalive-style probe draws the peer's window, and the
         // lifted limit lets the host hand over one segment
-        answer       = make_request(TX_ACK, c.una_minus_one, '0, 1'b0);
+        answer       = make_request(TX_ACK, s.una_minus_one, '0, 1'b0);
         lift         = r.host_more;
         want_notice  = r.host_more;
         n.force_send = r.host_more;
@@ -1593,7 +1899,7 @@ module tcp_control
       partial.count_retransmit = partial.count_retransmit || (send.valid && kind == TX_RETRANSMIT);
     end
 
-    if (ack_now && !answer.valid) answer = make_request(TX_ACK, r.snd_nxt, '0, 1'b0);
+    if (ack_now && !answer.valid) answer = make_request(TX_ACK, s.nxt_seq, '0, 1'b0);
 
     partial.record    = n;
     partial.request_a = answer;
@@ -1620,7 +1926,7 @@ module tcp_control
     if (rst) update_q <= '0;
     else     update_q <= update;
 
-  // THIRD UPDATE CYCLE
+  // FOURTH UPDATE CYCLE
   always_comb begin
     record_t n;
 
@@ -1630,7 +1936,7 @@ module tcp_control
     if (update_q.upkeep) begin
       if (update_q.first_send && !update_q.timing_before) begin
         n.rtt_timing = 1'b1;
-        n.rtt_seq    = update_q.first_end;
+        n.rtt_offset = update_q.first_end;
         n.rtt_start  = now[RTT_W-1:0];
       end
 
@@ -1654,8 +1960,9 @@ module tcp_control
         end
       end
 
+      // A notice waits while a release is queued, and the taken event sends it
       if (update_q.want_notice) begin
-        if (update_q.notice_room) begin
+        if (update_q.notice_room && !n.release_pending) begin
           result.notice      = 1'b1;
           result.notice_lift = update_q.lift;
           n.notice_owed      = 1'b0;
@@ -1670,7 +1977,8 @@ module tcp_control
     result.record = n;
   end
 
-  assign result_pulse = result_q.valid;
+  assign result_pulse   = result_q.valid;
+  assign result_snd_nxt = result_q.record.snd_una + 32'(result_q.record.nxt_offset);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -1803,115 +2111,125 @@ module tcp_control
   always_comb begin
     release_data      = '0;
     release_data.conn = result_q.conn;
+    release_data.gen  = result_q.record.gen;
     release_data.ack  = result_q.record.snd_una;
     for (int ch = 0; ch < CHANNELS; ch++)
       release_push[ch] = result_pulse && result_q.release_ack && result_q.record.port[1] == 1'(ch);
   end
 
+  // A release that the allocator takes comes back as a taken event, which sends
+  // the notice. The taken queue has room for every release, so no event is lost.
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_release_queue
+    logic         queued, taken_room, taken_queued;
+    release_req_t taken_queue_data;
+
     // verilator lint_off PINCONNECTEMPTY
     fifo_sync #(.WIDTH($bits(release_req_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_queue (
       .clk, .rst,
       .write_valid(release_push[ch]), .write_ready(), .write_data(release_data),
-      .read_valid(release_valid[ch]), .read_ready(release_ready[ch]), .read_data(release_req[ch]),
+      .read_valid(queued), .read_ready(release_ready[ch] && taken_room), .read_data(release_req[ch]),
       .used(release_used[ch])
     );
+
+    fifo_sync #(.WIDTH($bits(release_req_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_taken (
+      .clk, .rst,
+      .write_valid(release_valid[ch] && release_ready[ch]), .write_ready(taken_room),
+      .write_data(release_req[ch]),
+      .read_valid(taken_queued), .read_ready(!taken_valid[ch] || taken_ready[ch]),
+      .read_data(taken_queue_data), .used()
+    );
     // verilator lint_on PINCONNECTEMPTY
+
+    // Queue head in flops, as for the kick queue
+    always_ff @(posedge clk)
+      if (rst) begin
+        taken_valid[ch] <= 1'b0;
+        taken_data[ch]  <= '0;
+      end else if (!taken_valid[ch] || taken_ready[ch]) begin
+        taken_valid[ch] <= taken_queued;
+        taken_data[ch]  <= taken_queue_data;
+      end
+
+    assign release_valid[ch] = queued && taken_room;
   end
 
   // NOTICES
-  // limit = min(snd_una + min(snd_wnd, cwnd), head_base + quota pages), over four cycles
+  // limit = min(snd_una + min(snd_wnd, cwnd), head_base + quota pages), over four
+  // cycles. Each stage keeps its own copy of the fields, because results, and so
+  // notices, can follow each other every second cycle.
   localparam logic [11:0] PAGE_MASK = 12'((1 << PAGE_SHIFT) - 1);
 
-  logic [3:0]        notice_stage;
-  logic [CONN_W-1:0] notice_conn;
-  logic [GEN_W-1:0]  notice_gen;
-  logic              notice_lift;
-  logic [31:0]       notice_una, notice_rtx, notice_mss;
-  logic [29:0]       notice_wnd;
-  logic [CWND_W-1:0] notice_cwnd;
-  logic [11:0]       notice_phase;
-  logic [14:0]       notice_quota;
-  logic [29:0]       notice_min;
-  logic [11:0]       notice_head_offset;
-  logic [31:0]       notice_window_edge, notice_head_base, notice_quota_end, notice_lifted;
-  logic [31:0]       notice_limit;
-  logic              notice_push;
-  notice_t           notice_data;
+  typedef struct packed {
+    logic                valid;
+    logic [CONN_W-1:0]   conn;
+    logic [GEN_W-1:0]    gen;
+    logic                lift;
+    logic [31:0]         una;
+    logic [31:0]         rtx;          // rtx_nxt, then rtx_nxt + MSS
+    logic [LEN_W-1:0]    mss;
+    logic [WINDOW_W-1:0] window;       // min(snd_wnd, cwnd) from the second stage on
+    logic [WINDOW_W-1:0] cwnd;
+    logic [11:0]         phase;        // then the head offset
+    logic [14:0]         quota;
+    logic [31:0]         window_edge;
+    logic [31:0]         head_base;    // then the quota end
+    logic [31:0]         limit;
+  } notice_stage_t;
+
+  notice_stage_t [4:0] notice_stage;
+  logic                notice_push;
+  notice_t             notice_data;
   logic [QUEUE_LOG2:0] notice_used;
 
   always_ff @(posedge clk)
     if (rst) begin
-      notice_stage       <= '0;
-      notice_conn        <= '0;
-      notice_gen         <= '0;
-      notice_lift        <= 1'b0;
-      notice_una         <= '0;
-      notice_rtx         <= '0;
-      notice_mss         <= '0;
-      notice_wnd         <= '0;
-      notice_cwnd        <= '0;
-      notice_phase       <= '0;
-      notice_quota       <= '0;
-      notice_min         <= '0;
-      notice_head_offset <= '0;
-      notice_window_edge <= '0;
-      notice_head_base   <= '0;
-      notice_quota_end   <= '0;
-      notice_lifted      <= '0;
-      notice_limit       <= '0;
+      notice_stage <= '0;
     end else begin
-      notice_stage <= {notice_stage[2:0], result_pulse && result_q.notice};
+      // Capture
+      notice_stage[0]       <= '0;
+      notice_stage[0].valid <= result_pulse && result_q.notice;
+      notice_stage[0].conn  <= result_q.conn;
+      notice_stage[0].gen   <= result_q.record.gen;
+      notice_stage[0].lift  <= result_q.notice_lift;
+      notice_stage[0].una   <= result_q.record.snd_una;
+      notice_stage[0].rtx   <= result_q.record.snd_una + 32'(result_q.record.rtx_offset);
+      notice_stage[0].mss   <= result_q.record.mss;
+      notice_stage[0].window <= result_q.record.snd_wnd;
+      notice_stage[0].cwnd  <= result_q.record.cwnd;
+      notice_stage[0].phase <= result_q.record.phase;
+      notice_stage[0].quota <= result_q.record.quota;
 
-      if (result_pulse && result_q.notice) begin
-        notice_conn  <= result_q.conn;
-        notice_gen   <= result_q.record.gen;
-        notice_lift  <= result_q.notice_lift;
-        notice_una   <= result_q.record.snd_una;
-        notice_rtx   <= result_q.record.rtx_nxt;
-        notice_mss   <= 32'(result_q.record.mss);
-        notice_wnd   <= result_q.record.snd_wnd;
-        notice_cwnd  <= result_q.record.cwnd;
-        notice_phase <= result_q.record.phase;
-        notice_quota <= result_q.record.quota;
-      end
+      // Window, head offset, lifted limit
+      notice_stage[1]        <= notice_stage[0];
+      notice_stage[1].window <= (notice_stage[0].window < notice_stage[0].cwnd) ? notice_stage[0].window
+                                                                             : notice_stage[0].cwnd;
+      notice_stage[1].phase  <= (notice_stage[0].una[11:0] - notice_stage[0].phase) & PAGE_MASK;
+      notice_stage[1].rtx    <= notice_stage[0].rtx + 32'(notice_stage[0].mss);
 
-      if (notice_stage[0]) begin
-        notice_min         <= (notice_wnd < 30'(notice_cwnd)) ? notice_wnd : 30'(notice_cwnd);
-        notice_head_offset <= (notice_una[11:0] - notice_phase) & PAGE_MASK;
-        notice_lifted      <= notice_rtx + notice_mss;
-      end
+      // Window edge and head page base
+      notice_stage[2]             <= notice_stage[1];
+      notice_stage[2].window_edge <= notice_stage[1].una + 32'(notice_stage[1].window);
+      notice_stage[2].head_base   <= notice_stage[1].una - 32'(notice_stage[1].phase);
 
-      if (notice_stage[1]) begin
-        notice_window_edge <= notice_una + 32'(notice_min);
-        notice_head_base   <= notice_una - 32'(notice_head_offset);
-      end
+      // Quota end
+      notice_stage[3]           <= notice_stage[2];
+      notice_stage[3].head_base <= notice_stage[2].head_base + (32'(notice_stage[2].quota) << PAGE_SHIFT);
 
-      if (notice_stage[2])
-        notice_quota_end <= notice_head_base + (32'(notice_quota) << PAGE_SHIFT);
-
-      if (notice_stage[3])
-        notice_limit <= min_seq(notice_window_edge, notice_quota_end);
+      // Limit, and the lifted limit of a persist probe
+      notice_stage[4]       <= notice_stage[3];
+      notice_stage[4].limit <= min_seq(notice_stage[3].window_edge, notice_stage[3].head_base);
+      notice_stage[4].rtx   <= min_seq(notice_stage[3].rtx, notice_stage[3].head_base);
     end
 
-  // The lifted limit of a persist probe is applied as the notice leaves
-  logic notice_ready_stage;
-  logic [31:0] lifted_limit;
-
-  always_ff @(posedge clk)
-    if (rst) notice_ready_stage <= 1'b0;
-    else     notice_ready_stage <= notice_stage[3];
-
-  assign lifted_limit = min_seq(notice_lifted, notice_quota_end);
-
   always_comb begin
-    notice_push         = notice_ready_stage;
-    notice_data         = '0;
-    notice_data.conn    = 16'(notice_conn);
-    notice_data.gen     = notice_gen;
-    notice_data.kind    = NOTICE_ACK;
-    notice_data.snd_una = notice_una;
-    notice_data.send_limit = (notice_lift && seq_lt(notice_limit, lifted_limit)) ? lifted_limit : notice_limit;
+    notice_push            = notice_stage[4].valid;
+    notice_data            = '0;
+    notice_data.conn       = 16'(notice_stage[4].conn);
+    notice_data.gen        = notice_stage[4].gen;
+    notice_data.kind       = NOTICE_ACK;
+    notice_data.snd_una    = notice_stage[4].una;
+    notice_data.send_limit = (notice_stage[4].lift && seq_lt(notice_stage[4].limit, notice_stage[4].rtx))
+                           ? notice_stage[4].rtx : notice_stage[4].limit;
   end
 
   // verilator lint_off PINCONNECTEMPTY
@@ -1930,7 +2248,7 @@ module tcp_control
     close_push_data.port    = result_q.record.port;
     close_push_data.gen     = result_q.record.gen;
     close_push_data.status  = result_q.close_status;
-    close_push_data.snd_nxt = result_q.record.snd_nxt;
+    close_push_data.snd_nxt = result_snd_nxt;
     close_push_data.rcv_nxt = result_q.record.rcv_nxt;
 
     kick_push           = result_pulse && result_q.kick;
@@ -1955,9 +2273,11 @@ module tcp_control
     end
 
   // COUNTERS
+  // The steps are registered first, so the counters sit apart from the manager
+  // and the result register whose conditions they share.
   localparam int COUNTERS = 14;
 
-  logic [COUNTERS-1:0]       counter_step;
+  logic [COUNTERS-1:0]       counter_step, counter_step_q;
   logic [COUNTERS-1:0][31:0] counter;
   logic [31:0]               active_count;
 
@@ -1980,13 +2300,15 @@ module tcp_control
 
   always_ff @(posedge clk)
     if (rst) begin
-      counter      <= '0;
-      active_count <= '0;
+      counter_step_q <= '0;
+      counter        <= '0;
+      active_count   <= '0;
     end else begin
+      counter_step_q <= counter_step;
       for (int i = 1; i < COUNTERS; i++)
-        if (counter_step[i]) counter[i] <= counter[i] + 1'b1;
-      if (count_install && !count_close)      active_count <= active_count + 1'b1;
-      else if (count_close && !count_install) active_count <= active_count - 1'b1;
+        if (counter_step_q[i]) counter[i] <= counter[i] + 1'b1;
+      if (counter_step_q[1] && !counter_step_q[2])      active_count <= active_count + 1'b1;
+      else if (counter_step_q[2] && !counter_step_q[1]) active_count <= active_count - 1'b1;
     end
 
   // Fields that this unit reads only in part

@@ -3,15 +3,19 @@ package tcp_pkg;
   import toe_pkg::*;
 
   // RECORD RAM
-  localparam int WORDS    = 8;
+  localparam int WORDS    = 7;
   localparam int WORD_W   = 64;
   localparam int CODE_W   = 72;
   localparam int RECORD_W = WORDS * WORD_W;
 
   // PROTOCOL CONSTANTS
-  localparam int CWND_W        = 26;
+  localparam int WINDOW_W      = 24;     // windows and cwnd saturate at 2^24 - 1 bytes
+  localparam int FLIGHT_W      = 25;     // snd_nxt - snd_una, at most one window plus a probe byte
+  localparam int STORED_W      = 27;     // snd_end - snd_una, at most one quota of 64 MB
   localparam int TIME_W        = 17;     // millisecond clock
   localparam int RTT_W         = 12;     // RTT samples up to 2,047 ms
+  localparam int RTO_W         = 13;
+  localparam int DELACK_W      = 7;
   localparam int RTO_INITIAL   = 1000;   // ms
   localparam int RTO_MIN       = 200;    // ms
   localparam int RTO_MAX       = 60000;  // ms
@@ -33,57 +37,50 @@ package tcp_pkg;
   } timer_mode_e;
 
   // The identity word (state, generation, constants) is the top word, so a double
-  // error elsewhere leaves the generation trustworthy.
+  // error elsewhere leaves the generation trustworthy. The send pointers are offsets
+  // from snd_una.
   typedef struct packed {
-    // word 7
-    slot_state_e       state;
-    logic [GEN_W-1:0]  gen;
-    logic [1:0]        port;
-    logic [LEN_W-1:0]  mss;
-    logic [3:0]        snd_wscale;
-    logic [3:0]        rcv_wscale;
-    logic [14:0]       quota;          // pages
-    logic [11:0]       phase;          // snd_seq at install, low bits
-    logic              host_more;      // last stored frame did not empty the host queue
-    logic              force_send;     // persist expiry lifts the segment rules once
-    logic              notice_owed;
-    logic              release_owed;
-    logic              recovery;       // Reno fast recovery
-    logic              rtt_valid;      // SRTT holds a sample
     // word 6
-    logic [31:0]       snd_una;
-    logic [31:0]       snd_nxt;        // highest sent
-    // word 5
-    logic [31:0]       rtx_nxt;        // next byte to send, below snd_nxt while retransmitting
-    logic [31:0]       snd_end;        // end of the stored bytes
-    // word 4
-    logic [31:0]       rcv_nxt;
-    logic [31:0]       rcv_limit;
-    // word 3
-    logic [31:0]       rtt_seq;
-    logic [29:0]       snd_wnd;        // scaled
-    logic [1:0]        dupacks;
-    // word 2
-    logic [CWND_W-1:0] cwnd;
-    logic [CWND_W-1:0] ssthresh;
-    logic [RTT_W-1:0]  rtt_start;
-    // word 1
-    logic [CWND_W-1:0] ca_acked;       // bytes counted toward the next congestion avoidance step
-    logic [13:0]       srtt8;          // ms, times 8
-    logic [11:0]       rttvar4;        // ms, times 4
-    logic              rtt_timing;
-    timer_mode_e       timer_mode;
-    logic [3:0]        backoff;
-    logic [3:0]        retries;
-    logic              delack_armed;
-    // word 0
-    logic [TIME_W-1:0] timer_deadline;  // ms time the RTO or persist timer expires
-    logic [15:0]       rto;            // ms, before backoff
-    logic [7:0]        delack_deadline;  // low bits of the ms time the delayed ACK is due
-    logic              delack_count;   // one full segment not yet acknowledged
-    logic [15:0]       snd_wnd_raw;    // peer window as sent, for window comparisons
-    logic              wnd_small;      // peer window below one MSS
-    logic [4:0]        reserved;
+    slot_state_e         state;
+    logic [GEN_W-1:0]    gen;
+    logic [1:0]          port;
+    logic [LEN_W-1:0]    mss;
+    logic [3:0]          snd_wscale;
+    logic [3:0]          rcv_wscale;
+    logic [14:0]         quota;          // pages
+    logic [11:0]         phase;          // snd_seq at install, low bits
+    logic                host_more;      // last stored frame did not empty the host queue
+    logic                force_send;     // persist expiry lifts the segment rules once
+    logic                notice_owed;
+    logic                release_owed;
+    logic                release_pending;  // the allocator has not yet taken the release to snd_una
+    logic                recovery;       // Reno fast recovery
+    // words 5 to 0
+    logic [31:0]         snd_una;
+    logic [31:0]         rcv_nxt;
+    logic [31:0]         rcv_limit;
+    logic [STORED_W-1:0] end_offset;     // snd_end - snd_una
+    logic [FLIGHT_W-1:0] nxt_offset;     // snd_nxt - snd_una
+    logic [FLIGHT_W-1:0] rtx_offset;     // rtx_nxt - snd_una
+    logic [FLIGHT_W-1:0] rtt_offset;     // end of the timed segment - snd_una
+    logic [WINDOW_W-1:0] snd_wnd;        // scaled
+    logic [WINDOW_W-1:0] cwnd;
+    logic [WINDOW_W-1:0] ssthresh;
+    logic [WINDOW_W-1:0] ca_acked;       // bytes counted toward the next congestion avoidance step
+    logic [RTT_W-1:0]    rtt_start;
+    logic [13:0]         srtt8;          // ms, times 8
+    logic [11:0]         rttvar4;        // ms, times 4
+    logic [TIME_W-1:0]   timer_deadline; // ms time the RTO or persist timer expires
+    logic [RTO_W-1:0]    rto;            // ms, before backoff
+    logic [DELACK_W-1:0] delack_deadline;  // low bits of the ms time the delayed ACK is due
+    logic [3:0]          backoff;
+    logic [2:0]          retries;        // RTO expiries since the last new ACK
+    timer_mode_e         timer_mode;
+    logic [1:0]          dupacks;
+    logic                rtt_valid;      // SRTT holds a sample
+    logic                rtt_timing;
+    logic                delack_armed;
+    logic                delack_count;   // one full segment not yet acknowledged
   } record_t;
 
   // EVENTS
@@ -98,7 +95,8 @@ package tcp_pkg;
     EV_LIMIT = 4'd7,
     EV_CLOSE = 4'd8,
     EV_FREE  = 4'd9,
-    EV_ERROR = 4'd10   // double error reported by the table or an allocator
+    EV_ERROR = 4'd10,  // double error reported by the table or an allocator
+    EV_TAKEN = 4'd11   // the allocator has taken a release
   } event_kind_e;
 
   // Host fields travel in the segment fields: LIMIT puts the limit in ack

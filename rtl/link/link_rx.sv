@@ -56,17 +56,37 @@ module link_rx
   };
 
   // WORD DECODE
+  // Kinds and header fields are decoded alongside the word register
   logic [47:0] word_q;
-  logic        link_ok, pattern_q, idle_q;
+  logic        link_ok, pattern_q, train_q, idle_q, marker_q, header_valid;
+  logic        kind_ack, kind_nak, kind_credit, kind_resume, kind_init, credit_vc_ok;
+  logic        frame_ok, control_ok, init_ok;  // link word of that kind with a good check
   // verilator lint_off UNUSEDSIGNAL
   link_word_t  link;
   // verilator lint_on UNUSEDSIGNAL
 
+  // The lock state is registered with the word, which also keeps the receiver's own copy
+  // close to its many loads
+  logic word_locked;
+
   always_ff @(posedge clk) begin
-    word_q    <= word;
-    link_ok   <= link_word_ok(word);
-    pattern_q <= (word == WORD_TRAIN) || (word == WORD_READY);
-    idle_q    <= (word == WORD_IDLE);
+    word_locked  <= locked;
+    word_q       <= word;
+    link_ok      <= link_word_ok(word);
+    pattern_q    <= (word == WORD_TRAIN) || (word == WORD_READY);
+    train_q      <= word == WORD_TRAIN;
+    frame_ok     <= link_word_ok(word) && word[39:36] == TYPE_FRAME;
+    control_ok   <= link_word_ok(word) && word[39:36] != TYPE_FRAME;
+    init_ok      <= link_word_ok(word) && word[39:36] == TYPE_INIT;
+    idle_q       <= (word == WORD_IDLE);
+    marker_q     <= word[47:40] == MARKER;
+    kind_ack     <= word[39:36] == TYPE_ACK;
+    kind_nak     <= word[39:36] == TYPE_NAK;
+    kind_credit  <= word[39:36] == TYPE_CREDIT;
+    kind_resume  <= word[39:36] == TYPE_RESUME;
+    kind_init    <= word[39:36] == TYPE_INIT;
+    credit_vc_ok <= word[35:32] < 4'(VCS);
+    header_valid <= word[35:32] < 4'(VCS) && word[19:8] != '0 && word[19:8] <= LENGTH_W'(MAX_BODY_IN);
   end
 
   assign link = link_word_t'(word_q);
@@ -103,29 +123,35 @@ module link_rx
 
   // Room for the frame and its description. A quarter less a sixteenth of the length
   // bounds its payload words from above without a divider.
-  // It is worked out as the word arrives. Pointers that move meanwhile only add room.
-  logic [STAGE_LOG2:0] staged, frame_words_bound;
+  // It is worked out as the word arrives, against free space registered a cycle earlier.
+  // The write pointer can step once in that cycle, so one word less is allowed. Pointers
+  // that move otherwise only add room.
+  logic [STAGE_LOG2:0] free_words, frame_words_bound;
 
-  assign staged            = write_ptr - fetch_ptr;
   assign frame_words_bound = (STAGE_LOG2 + 1)'((word[19:8] >> 2) - (word[19:8] >> 4) + 12'd2);
 
-  always_ff @(posedge clk)
-    staging_room <= staged + frame_words_bound <= (STAGE_LOG2 + 1)'((1 << STAGE_LOG2) - 1)
-                    && meta_used <= 5'd13;
+  // The compare is written as a subtraction so that it maps to a carry chain
+  logic [STAGE_LOG2+1:0] room_left;
+
+  assign room_left = {1'b0, free_words} - {1'b0, frame_words_bound};
+
+  always_ff @(posedge clk) begin
+    free_words   <= (STAGE_LOG2 + 1)'((1 << STAGE_LOG2) - 2) - (write_ptr - fetch_ptr);
+    staging_room <= !room_left[STAGE_LOG2+1] && meta_used <= 5'd13;
+  end
 
   // CRC
   logic [31:0] crc;
   logic        crc_data;
 
-  assign crc_data = locked && ((frame_state == BETWEEN && link_ok && link.kind == TYPE_FRAME)
-                               || frame_state == PAYLOAD);
+  assign crc_data = word_locked && ((frame_state == BETWEEN && frame_ok) || frame_state == PAYLOAD);
 
   link_crc32 u_crc (.clk, .clear(!crc_data), .valid(crc_data), .data(word_q), .crc);
 
   always_ff @(posedge clk) crc_match <= (crc == crc_received);
 
   // HEADER DECISION
-  logic             header_valid, verdict_good, verdict_bad;
+  logic             verdict_good, verdict_bad;
 
   assign verdict_good = verdict_ready && pending_accepting && crc_match;
   assign verdict_bad  = verdict_ready && pending_accepting && !crc_match;
@@ -150,7 +176,6 @@ module link_rx
   assign distance_case      = 2'(stepped) + 2'(pending && pending_accepting && (!verdict_ready || crc_match));
   assign distance_is_zero   = distance_zero[distance_case];
   assign distance_is_behind = distance_behind[distance_case];
-  assign header_valid = link.vc < 4'(VCS) && link.value != '0 && link.value <= LENGTH_W'(MAX_BODY_IN);
 
   // CONTROL WORD FIELDS
   logic [SESSION_W-1:0] init_session;
@@ -162,22 +187,32 @@ module link_rx
   assign resume_seen  = link.value[0];
   assign resume_reply = link.value[1];
 
-  logic control_word, reinit, peer_retrains, lock_lost_q, drop_frame;
+  logic control_word, reinit, reinit_q, peer_retrains, lock_lost_q, drop_frame;
   logic session_differs, echo_matches, peer_session_written;
 
-  assign control_word  = locked && frame_state == BETWEEN && link_ok && link.kind != TYPE_FRAME;
-  assign peer_retrains = !locked || (word_q == WORD_TRAIN);
-  assign reinit        = control_word && link.kind == TYPE_INIT && run && (!init_seen || session_differs);
+  assign control_word  = word_locked && frame_state == BETWEEN && control_ok;
+  assign peer_retrains = !word_locked || train_q;
+  assign reinit        = word_locked && frame_state == BETWEEN && init_ok && run && (!init_seen || session_differs);
 
   // The session compares of an INIT word are made as the word arrives, against the
   // values that the word now being decoded writes, so two INIT words in a row see
   // each other
 
-  assign peer_session_written = control_word && link.kind == TYPE_INIT && (!run || reinit);
+  assign peer_session_written = word_locked && frame_state == BETWEEN && init_ok && (!run || reinit);
+
+  // Both candidates are compared at once and only selected at the end. The stepped session
+  // is registered, which is safe because the session never steps in two cycles in a row.
+  logic [SESSION_W-1:0] session_stepped;
 
   always_ff @(posedge clk) begin
-    session_differs <= word[29:20] != (peer_session_written ? init_session : peer_session);
-    echo_matches    <= word[17:8] == ((reinit || fresh) ? session + 1'b1 : session);
+    logic differs_from_word, differs_from_peer, echo_current, echo_stepped;
+    differs_from_word = word[29:20] != init_session;
+    differs_from_peer = word[29:20] != peer_session;
+    echo_current      = word[17:8] == session;
+    echo_stepped      = word[17:8] == session_stepped;
+    session_stepped   <= session + 1'b1;
+    session_differs   <= peer_session_written ? differs_from_word : differs_from_peer;
+    echo_matches      <= (reinit || fresh) ? echo_stepped : echo_current;
   end
 
   // Counter events are registered and counted a cycle later, off the decision paths
@@ -225,6 +260,7 @@ module link_rx
       frame_good          <= 1'b0;
       frame_bad           <= 1'b0;
       lock_lost_q         <= 1'b0;
+      reinit_q            <= 1'b0;
       count_crc_errors    <= '0;
       count_frames_in     <= '0;
       count_naks          <= '0;
@@ -232,6 +268,7 @@ module link_rx
       frame_good  <= 1'b0;
       frame_bad   <= 1'b0;
       lock_lost_q <= lock_lost;
+      reinit_q    <= reinit;
       count_crc_errors <= '0;
       count_frames_in  <= '0;
       count_naks       <= '0;
@@ -265,7 +302,7 @@ module link_rx
       // FRAMES
       case (frame_state)
         BETWEEN:
-          if (locked && link_ok && link.kind == TYPE_FRAME) begin
+          if (word_locked && frame_ok) begin
             hunting <= 1'b0;
             if (!header_valid) begin
               count_crc_errors[1] <= 1'b1;
@@ -288,9 +325,9 @@ module link_rx
                 ack_requests <= ack_requests + 1'b1;
               end
             end
-          end else if (locked && !link_ok && !pattern_q && !idle_q) begin
+          end else if (word_locked && !link_ok && !pattern_q && !idle_q) begin
             // One header error for every run of words that fit nothing
-            if (!hunting || word_q[47:40] == MARKER) begin
+            if (!hunting || marker_q) begin
               count_crc_errors[2] <= 1'b1;
               frame_bad <= 1'b1;
             end
@@ -329,18 +366,18 @@ module link_rx
 
       // CONTROL WORDS
       if (control_word)
-        case (link.kind)
-          TYPE_ACK: if (run && resume_got) peer_ack <= link.seq;
+        unique case (1'b1)
+          kind_ack: if (run && resume_got) peer_ack <= link.seq;
 
-          TYPE_NAK: if (run && resume_got) begin
+          kind_nak: if (run && resume_got) begin
             peer_ack     <= link.seq;
             peer_nak     <= link.seq;
             peer_replays <= peer_replays + 1'b1;
           end
 
-          TYPE_CREDIT: if (run && resume_got && link.vc < 4'(VCS)) peer_limit[link.vc[2:0]] <= link.value;
+          kind_credit: if (run && resume_got && credit_vc_ok) peer_limit[link.vc[2:0]] <= link.value;
 
-          TYPE_RESUME: if (run) begin
+          kind_resume: if (run) begin
             peer_ack <= link.seq;
             if (resume_done ? !resume_seen : !resume_got) begin
               peer_nak     <= link.seq;
@@ -354,7 +391,7 @@ module link_rx
             end
           end
 
-          TYPE_INIT:
+          kind_init:
             if (!run || reinit) begin
               init_got     <= 1'b1;
               peer_session <= init_session;
@@ -376,7 +413,7 @@ module link_rx
         resume_done <= 1'b0;
       end
 
-      if (!locked && frame_state != BETWEEN) begin
+      if (!word_locked && frame_state != BETWEEN) begin
         frame_state <= BETWEEN;
         accepting   <= 1'b0;
         if (accepting) write_ptr <= frame_start;
@@ -392,9 +429,14 @@ module link_rx
         pending       <= 1'b0;
         verdict_ready <= 1'b0;
         write_ptr     <= commit_ptr;
-        peer_ack      <= '0;
-        peer_nak      <= '0;
-        peer_limit    <= '0;
+      end
+
+      // These fields move only while running, so their clear can follow a cycle later,
+      // off the decode path
+      if (reinit_q) begin
+        peer_ack   <= '0;
+        peer_nak   <= '0;
+        peer_limit <= '0;
       end
 
     end
@@ -429,8 +471,16 @@ module link_rx
     .read(stage_fetch), .read_addr(fetch_ptr[STAGE_LOG2-1:0]), .read_data(stage_read_data)
   );
 
-  // One committed word is read ahead into a holding register
-  assign stage_fetch = (!stage_valid || stage_take) && !stage_loaded && (fetch_ptr != commit_ptr);
+  // One committed word is read ahead into a holding register. The pointer compare is
+  // registered. A fetch is never made right after another, so the flag then always sees
+  // the current read pointer, and a commit that it misses only delays the next fetch.
+  logic committed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) committed <= 1'b0;
+    else committed <= fetch_ptr != commit_ptr;
+
+  assign stage_fetch = (!stage_valid || stage_take) && !stage_loaded && committed;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -499,8 +549,10 @@ module link_rx
   logic [LENGTH_W-1:0] bytes_in;
   logic                in_last, input_done;  // bytes_in at most 6, every byte taken
   logic [79:0]         window;
-  logic [3:0]          have, have_after_emit, added;
+  logic [3:0]          added;
   logic                emit, take;
+  logic [9:0]          have_above;  // bit p set while more than p bytes are held
+  logic [10:0]         have_exact;  // bit k set while exactly k bytes are held
 
   assign drop_frame = meta_take && !head_fits;
   assign meta_take  = !drain_active && meta_valid && drain_idle == 2'd3;
@@ -514,21 +566,68 @@ module link_rx
     else if (drain_active || meta_take) drain_idle <= '0;
     else if (drain_idle != 2'd3) drain_idle <= drain_idle + 1'b1;
 
-  assign emit = drain_active && !drain_drop && (have >= 4'd4 || (input_done && have != '0));
-  assign have_after_emit = !emit ? have : (have >= 4'd4) ? have - 4'd4 : 4'd0;
+  assign emit = drain_active && !drain_drop && (have_above[3] || (input_done && have_above[0]));
   // With a word emitted whenever four bytes are held, a window of at most eight bytes
   // always has room for six more
-  assign take  = drain_active && stage_valid && !input_done && (drain_drop || have <= 4'd8);
+  assign take  = drain_active && stage_valid && !input_done && (drain_drop || !have_above[8]);
   assign added = in_last ? 4'(bytes_in) : 4'd6;
   assign stage_take = take;
 
-  logic [79:0] window_next;
+  // The byte count is kept only as one-hot and threshold decodes. Its next value comes
+  // from four candidates, one for each outcome of the emit and take decisions, which only
+  // select at the end. The candidates are sums of products of the one-hot count and the
+  // one-hot size of the word taken, with no adder in the way.
+  logic [6:1]       added_exact;
+  logic [3:0][9:0]  above_candidate;
+  logic [3:0][10:0] exact_candidate;
+  logic [1:0]       have_case;
+
+  always_comb
+    for (int a = 1; a <= 6; a++) added_exact[a] = in_last ? bytes_in[3:0] == 4'(a) : a == 6;
 
   always_comb begin
-    window_next = emit ? (window << 32) : window;
-    window_next = window_next & ~({80{1'b1}} >> (8 * have_after_emit));
-    if (take) window_next = window_next | ({stage_word, 32'h0} >> (8 * have_after_emit));
+    above_candidate = '0;
+    exact_candidate = '0;
+    for (int c = 0; c < 4; c++)
+      for (int h = 0; h <= 10; h++) begin
+        int base;
+        base = (c >= 2) ? ((h >= 4) ? h - 4 : 0) : h;
+        if (c % 2 == 0) begin
+          for (int p = 0; p < 10; p++) if (base > p) above_candidate[c][p] |= have_exact[h];
+          exact_candidate[c][base] |= have_exact[h];
+        end else if (h % 2 == 0 && ((c >= 2) ? (h >= 4 && h <= 8) : h <= 2)) begin
+          for (int a = 1; a <= 6; a++) begin
+            for (int p = 0; p < 10; p++) if (base + a > p) above_candidate[c][p] |= have_exact[h] & added_exact[a];
+            exact_candidate[c][base + a] |= have_exact[h] & added_exact[a];
+          end
+        end
+      end
   end
+
+  assign have_case = {emit, take && !drain_drop};
+  // Window update as two candidates, without and with an emitted word, selected last.
+  // Whole words only ever arrive at an even byte count of 0, 2 or 4 after the emit, because
+  // the count stays even until the last word of the frame is taken.
+  logic [79:0] window_next;
+
+  always_comb
+    for (int p = 0; p < 10; p++) begin
+      logic [7:0] kept_byte, shifted_byte, insert_plain, insert_shifted;
+      kept_byte      = window[79 - 8*p -: 8];
+      shifted_byte   = (p < 6) ? window[79 - 8*(p + 4) -: 8] : 8'h0;
+      insert_plain   = '0;
+      insert_shifted = '0;
+      for (int k = 0; k <= 4; k += 2)
+        if (p - k >= 0 && p - k < 6) begin
+          insert_plain   |= {8{have_exact[k]}}     & stage_word[47 - 8*(p - k) -: 8];
+          insert_shifted |= {8{have_exact[k + 4]}} & stage_word[47 - 8*(p - k) -: 8];
+        end
+      if (emit)
+        window_next[79 - 8*p -: 8] = (p < 6 && have_above[p + 4]) ? shifted_byte
+                                     : take ? insert_shifted : 8'h0;
+      else
+        window_next[79 - 8*p -: 8] = have_above[p] ? kept_byte : take ? insert_plain : 8'h0;
+    end
 
   // Buffer writes leave from registers, which keeps the drain decision away from the
   // crossing buffer's pointer logic
@@ -540,8 +639,8 @@ module link_rx
       buffer_valid <= '0;
       buffer_valid[drain_vc] <= emit;
       buffer_data.data  <= window[79:48];
-      buffer_data.last  <= input_done && have <= 4'd4;
-      buffer_data.empty <= (input_done && have < 4'd4) ? 2'(4'd4 - have) : 2'd0;
+      buffer_data.last  <= input_done && !have_above[4];
+      buffer_data.empty <= input_done ? {have_exact[1] || have_exact[2], have_exact[1] || have_exact[3]} : 2'd0;
       buffer_data.error <= 1'b0;
     end
 
@@ -554,7 +653,8 @@ module link_rx
       in_last      <= 1'b0;
       input_done   <= 1'b0;
       window       <= '0;
-      have         <= '0;
+      have_above   <= '0;
+      have_exact   <= 11'd1;
       consumed     <= '0;
     end else begin
       if (meta_take) begin
@@ -564,7 +664,8 @@ module link_rx
         bytes_in     <= meta_length;
         in_last      <= meta_length <= 12'd6;
         input_done   <= 1'b0;
-        have         <= '0;
+        have_above   <= '0;
+        have_exact   <= 11'd1;
       end else if (drain_active) begin
         window <= window_next;
         if (take) begin
@@ -572,10 +673,10 @@ module link_rx
           in_last    <= bytes_in <= 12'd12;
           input_done <= in_last;
         end
-        have   <= have_after_emit + ((take && !drain_drop) ? added : 4'd0);
+        have_above <= above_candidate[have_case];
+        have_exact <= exact_candidate[have_case];
 
-
-        if ((emit && input_done && have <= 4'd4) || (drain_drop && take && in_last))
+        if ((emit && input_done && !have_above[4]) || (drain_drop && take && in_last))
           drain_active <= 1'b0;
       end
 

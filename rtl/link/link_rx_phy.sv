@@ -77,14 +77,15 @@ module link_rx_phy
     for (int k = 0; k < 12; k++)
       aligned[4*k +: 4] = rotate(raw_previous[4*k +: 4], raw_q[4*k +: 4], rotation[k]);
 
-  // Word kinds are decoded alongside the word register
+  // Word kinds are decoded from the word register, a cycle behind the word. Only the
+  // training and the lock watch use them, and both count whole words.
   logic word_train, word_ready, word_marker;
 
   always_ff @(posedge clk) begin
     word        <= aligned;
-    word_train  <= aligned == WORD_TRAIN;
-    word_ready  <= aligned == WORD_READY;
-    word_marker <= aligned[47:40] == MARKER;
+    word_train  <= word == WORD_TRAIN;
+    word_ready  <= word == WORD_READY;
+    word_marker <= word[47:40] == MARKER;
   end
 
   // Steps back to the middle of each lane's stable run, and the rotation that shows the pattern
@@ -110,6 +111,9 @@ module link_rx_phy
   logic [3:0] error_run;
   logic [6:0] ready_run;
   logic pattern_word;
+  logic [6:0] pattern_run;                // pattern words in a row while confirming
+  logic       remaining_zero, confirm_timeout;
+  logic       centre_start, centre_check;  // first and second cycle of CENTRE
 
   assign pattern_word = word_train || word_ready;
 
@@ -134,7 +138,21 @@ module link_rx_phy
       locked           <= 1'b0;
       training_started <= 1'b0;
       lock_lost        <= 1'b0;
+      pattern_run      <= '0;
+      remaining_zero   <= 1'b0;
+      confirm_timeout  <= 1'b0;
+      centre_start     <= 1'b0;
+      centre_check     <= 1'b0;
     end else begin
+      centre_start <= 1'b0;
+      centre_check <= centre_start;
+
+      // Registered a cycle ahead of use. The remaining steps change only every fourth cycle,
+      // and the confirm timer counts up by one from zero in CONFIRM.
+      remaining_zero  <= remaining == '0;
+      confirm_timeout <= state == CONFIRM && wait_count == 11'(SYNC_TIMEOUT - 1);
+      pattern_run     <= (state == CONFIRM && pattern_word) ? pattern_run + 1'b1 : '0;
+
       training_started <= 1'b0;
       delay_move       <= '0;
       count            <= count + 1'b1;
@@ -185,7 +203,8 @@ module link_rx_phy
               end
 
             if (tap == 7'(TAPS - 1)) begin
-              state <= CENTRE;
+              state        <= CENTRE;
+              centre_start <= 1'b1;
             end else begin
               // Lanes move up one tap together, a lane at its end stays
               delay_move <= ~delay_limit;
@@ -198,11 +217,11 @@ module link_rx_phy
         // Each lane keeps the first run of 8 stable taps and is moved back to its middle
         CENTRE: begin
           wait_count <= wait_count + 1'b1;
-          if (wait_count == 11'd0) begin
+          if (centre_start) begin
             delay_direction <= '1;
             remaining       <= back_steps;
             for (int k = 0; k < 12; k++) moving[k] <= found[k] || (run_length[k] == 4'd8);
-          end else if (wait_count == 11'd1) begin
+          end else if (centre_check) begin
             if (moving != '1) state <= START;
           end else if (wait_count[1:0] == 2'd0) begin
             for (int k = 0; k < 12; k++)
@@ -210,7 +229,7 @@ module link_rx_phy
                 delay_move[k] <= 1'b1;
                 remaining[k]  <= remaining[k] - 1'b1;
               end
-            if (remaining == '0) begin
+            if (remaining_zero) begin
               count <= '0;
               state <= ALIGN;
             end
@@ -227,11 +246,10 @@ module link_rx_phy
         // Lock needs 64 pattern words in a row within 1,024 words
         CONFIRM: begin
           wait_count <= wait_count + 1'b1;
-          if (!pattern_word) count <= '0;
-          if (count == 7'(READY_COUNT)) begin
+          if (pattern_run == 7'(READY_COUNT)) begin
             locked <= 1'b1;
             state  <= LOCKED;
-          end else if (wait_count == 11'(SYNC_TIMEOUT)) begin
+          end else if (confirm_timeout) begin
             count <= '0;
             state <= START;
           end

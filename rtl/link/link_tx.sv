@@ -60,7 +60,8 @@ module link_tx
   logic [REPLAY_LOG2-1:0] write_ptr;
   logic [REPLAY_LOG2-1:0] frame_start [FRAME_SLOTS];
   logic [8:0]             frame_words [FRAME_SLOTS];
-  logic new_session;
+  logic new_session, new_session_q;
+  logic count_replay, count_frame_out;  // counter events, counted a cycle later
 
   // Registered, so a new session is seen a cycle late and may be handled twice, which is
   // harmless because its handling only clears state
@@ -68,26 +69,20 @@ module link_tx
     if (rst) new_session <= 1'b0;
     else new_session <= state.session != session_seen;
 
-  // Window arithmetic, modulo the sequence space
-  function automatic logic in_window(input logic [SEQ_W-1:0] n, input logic [SEQ_W-1:0] oldest,
-                                     input logic [SEQ_W-1:0] next);
-    return (n - oldest) <= (next - oldest);
-  endfunction
-
   // REPLAY BUFFER SPACE
-  // The hold pointer and the held count are registered. They lag by up to three cycles,
-  // and the assembler waits three cycles after every frame, so the space check never runs
-  // ahead of the buffer.
-  logic [REPLAY_LOG2-1:0] hold_ptr, sending_start, oldest_start;
-  logic [REPLAY_LOG2:0]   held_words;
+  // With nothing outstanding the held words start at the frame being assembled, or at the
+  // last one assembled, which is never less than the true figure. Releases reach the room
+  // late, which only understates it.
+  logic [REPLAY_LOG2-1:0] hold_ptr, sending_start, oldest_start, start_ptr;
+  logic [REPLAY_LOG2-1:0] room;  // 1,023 less the held words
   logic                   in_frame;
 
   // A frame still on the wire keeps its words even when it has been acknowledged
   always_ff @(posedge clk) begin
-    oldest_start <= (oldest_seq == next_seq) ? write_ptr : frame_start[oldest_seq[FRAMES_LOG2-1:0]];
+    oldest_start <= (oldest_seq == next_seq) ? start_ptr : frame_start[oldest_seq[FRAMES_LOG2-1:0]];
     hold_ptr     <= (in_frame && (write_ptr - sending_start) > (write_ptr - oldest_start)) ? sending_start
                                                                                              : oldest_start;
-    held_words   <= {1'b0, write_ptr - hold_ptr};
+    room         <= hold_ptr + ~write_ptr;
   end
 
   // ASSEMBLER
@@ -107,7 +102,6 @@ module link_tx
   logic [2:0]           vc, rr;
   logic [LENGTH_W-1:0]  length;
   logic [CREDIT_W-1:0]  cost;
-  logic [REPLAY_LOG2-1:0] start_ptr;
   logic [8:0]           words;
   logic [1:0]           fixed_index, crc_wait;
   logic                 ram_write;
@@ -115,116 +109,188 @@ module link_tx
   logic                 crc_valid;
   logic [31:0]          crc;
 
-  // Eligibility and cost per channel, registered
-  logic [VCS-1:0]                eligible, eligible_q;
-  logic [VCS-1:0][CREDIT_W-1:0]  offer_cost;
+  // ELIGIBILITY
+  // Two register stages, the terms and then their product. Every term sees a change made
+  // at the end of a frame by the third cycle of SETTLE, in time for the next pick.
+  logic [VCS-1:0]                offered, offered_q, discard_q, eligible_q;
+  logic [VCS-1:0][CREDIT_W-1:0]  offer_cost, available, room_cost;
   logic [1:0]                    settle_count;
   logic [VCS-1:0][LENGTH_W-1:0]  offer_length;
   logic [VCS-1:0]                offer_discard;
+  logic                          slots_free;
+  logic [SEQ_W-1:0]              span;  // frames outstanding, registered with the releases
 
   always_comb
-    for (int v = 0; v < VCS; v++) begin
-      logic [CREDIT_W-1:0] available, need;
-      logic                offered;
+    for (int v = 0; v < VCS; v++)
       if (v < PORTS) begin
-        offered          = recv_length_valid[v];
+        offered[v]       = recv_length_valid[v];
         offer_length[v]  = recv_length[v][LENGTH_W-1:0];
         offer_discard[v] = recv_length[v][LENGTH_W];
       end else if (v == VC_NOTICE) begin
-        offered          = notice_valid;
+        offered[v]       = notice_valid;
         offer_length[v]  = 12'd12;
         offer_discard[v] = 1'b0;
       end else begin
-        offered          = cpl_valid;
+        offered[v]       = cpl_valid;
         offer_length[v]  = 12'd16;
         offer_discard[v] = 1'b0;
       end
-      available = state.peer_limit[v] - used[v];
-      need      = credit_cost(offer_length[v]);
-      eligible[v] = offered && (offer_discard[v]
-                    || (!available[CREDIT_W-1] && available >= need
-                        && held_words + (REPLAY_LOG2 + 1)'(need) + 11'd2 < (REPLAY_LOG2 + 1)'(REPLAY_WORDS)
-                        && (next_seq - oldest_seq) < SEQ_W'(FRAME_SLOTS - 1)));
-    end
 
-  // Channel number i places after vc, modulo the channel count
-  function automatic logic [2:0] channel_after(input logic [2:0] vc_from, input logic [3:0] i);
-    logic [3:0] sum;
-    sum = {1'b0, vc_from} + i;
-    return (sum >= 4'(VCS)) ? 3'(sum - 4'(VCS)) : sum[2:0];
+  // Terms
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      offered_q[v]  <= offered[v];
+      discard_q[v]  <= offer_discard[v];
+      offer_cost[v] <= credit_cost(offer_length[v]);
+      room_cost[v]  <= credit_cost(offer_length[v] + 12'd8);
+      available[v]  <= state.peer_limit[v] - used[v];
+    end
+    slots_free <= span < SEQ_W'(FRAME_SLOTS - 1);
+  end
+
+  // Product
+  always_ff @(posedge clk or posedge rst)
+    if (rst) eligible_q <= '0;
+    else for (int v = 0; v < VCS; v++)
+      eligible_q[v] <= offered_q[v] && (discard_q[v]
+                       || (!available[v][CREDIT_W-1] && available[v] >= offer_cost[v]
+                           && room_cost[v] <= CREDIT_W'(room) && slots_free));
+
+  // Round robin from the channel after the last one served, as a table of the last
+  // channel and the requests. The result is {found, channel}.
+  function automatic logic [3:0] round_robin(input logic [2:0] last, input logic [VCS-1:0] want);
+    logic [3:0] result;
+    result = '0;
+    for (int l = 0; l < VCS; l++)
+      if (last == 3'(l))
+        for (int i = VCS; i >= 1; i--)
+          if (want[(l + i) % VCS]) result = {1'b1, 3'((l + i) % VCS)};
+    return result;
   endfunction
 
-  // Round robin from the channel after the last one served. The choice is registered,
-  // and the assembler spends at least four cycles outside PICK after every pick.
-  logic [2:0] pick_vc, pick_next;
-  logic       pick_any, pick_found;
+  // The choice is registered, and the assembler spends at least four cycles outside PICK
+  // after every pick
+  logic [2:0] pick_vc;
+  logic       pick_any;
 
-  always_ff @(posedge clk) begin
-    pick_vc  <= pick_next;
-    pick_any <= pick_found;
-  end
-
-  always_comb begin
-    pick_next  = '0;
-    pick_found = 1'b0;
-    for (int i = VCS; i >= 1; i--) begin
-      logic [2:0] candidate;
-      candidate = channel_after(rr, 4'(i));
-      if (eligible_q[candidate]) begin
-        pick_next  = candidate;
-        pick_found = 1'b1;
-      end
-    end
-  end
+  always_ff @(posedge clk) {pick_any, pick_vc} <= round_robin(rr, eligible_q);
 
   // Receive data gearbox, four-byte words into six-byte words through a ten-byte window
   logic [79:0] window;
-  logic [3:0]  have;
   logic        input_done, gear_take, gear_emit;
-  logic [3:0]  word_bytes, have_after_emit;
+  logic [4:1]  word_exact;  // bit a set when the word taken holds a bytes
+  logic [7:0]  have_above;  // bit p set while more than p bytes are held
+  logic [8:0]  have_exact;  // bit k set while exactly k bytes are held
   // verilator lint_off UNUSEDSIGNAL
   word_t       source;  // the core side turns an error into a discard flag
   // verilator lint_on UNUSEDSIGNAL
   logic        source_valid;
 
-  assign source       = recv[vc[1:0]];
-  assign source_valid = recv_valid[vc[1:0]];
-  assign word_bytes   = source.last ? 4'd4 - 4'(source.empty) : 4'd4;
-  assign gear_emit    = assemble == BODY && vc < 3'(PORTS) && (have >= 4'd6 || (input_done && have != '0));
-  assign have_after_emit = !gear_emit ? have : (have >= 4'd6) ? have - 4'd6 : 4'd0;
+  // Words of the picked channel pass through a register slice, which keeps the channel
+  // multiplexer out of the gearbox. The slice fetches from the header cycle on and stops
+  // after the last word of the frame, so it is empty whenever a frame starts.
+  logic             fetch_open, fetch_valid, fetch_ready, last_fetched;
+  logic [PORTS-1:0] fetch_port;  // the picked channel as a one-hot port select
+  word_t            fetch_word;
+
+  always_comb begin
+    fetch_word = '0;
+    for (int p = 0; p < PORTS; p++) if (fetch_port[p]) fetch_word |= recv[p];
+  end
+
+  assign fetch_open  = (assemble == HEADER || assemble == BODY || assemble == DISCARD) && !last_fetched;
+  assign fetch_valid = fetch_open && (fetch_port & recv_valid) != '0;
+
+  // The size of each word is decoded on its way into the slice
+  logic [4:1] fetch_exact;
+
+  always_comb
+    for (int a = 1; a <= 4; a++) fetch_exact[a] = fetch_word.last ? 3'(4 - a) == {1'b0, fetch_word.empty} : a == 4;
+
+  link_skid #(.WIDTH($bits(word_t) + 4)) u_source (
+    .clk, .rst,
+    .in_valid(fetch_valid), .in_ready(fetch_ready), .in_data({fetch_word, fetch_exact}),
+    .out_valid(source_valid), .out_ready(gear_take), .out_data({source, word_exact})
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) last_fetched <= 1'b0;
+    else if (assemble == LOAD) last_fetched <= 1'b0;
+    else if (fetch_valid && fetch_ready && fetch_word.last) last_fetched <= 1'b1;
+  assign gear_emit    = assemble == BODY && vc < 3'(PORTS) && (have_above[5] || (input_done && have_above[0]));
+
+  // The byte count is kept only as one-hot and threshold decodes. Its next value comes
+  // from four candidates, one for each outcome of the emit and take decisions, which only
+  // select at the end. The candidates are sums of products of the one-hot count and the
+  // one-hot size of the word taken, with no adder in the way.
+  logic [3:0][7:0] above_candidate;
+  logic [3:0][8:0] exact_candidate;
+  logic [1:0]      have_case;
+
+  always_comb begin
+    above_candidate = '0;
+    exact_candidate = '0;
+    for (int c = 0; c < 4; c++)
+      for (int h = 0; h <= 8; h++) begin
+        int base;
+        base = (c >= 2) ? ((h >= 6) ? h - 6 : 0) : h;
+        if (c % 2 == 0) begin
+          for (int p = 0; p < 8; p++) if (base > p) above_candidate[c][p] |= have_exact[h];
+          exact_candidate[c][base] |= have_exact[h];
+        end else if (h % 2 == 0 && ((c >= 2) ? h >= 6 : h <= 4)) begin
+          for (int a = 1; a <= 4; a++) begin
+            for (int p = 0; p < 8; p++) if (base + a > p) above_candidate[c][p] |= have_exact[h] & word_exact[a];
+            exact_candidate[c][base + a] |= have_exact[h] & word_exact[a];
+          end
+        end
+      end
+  end
+
+  assign have_case = {gear_emit, gear_take};
   // A word is emitted whenever six bytes are held, so the window always has room for four
   assign gear_take    = (assemble == BODY || assemble == DISCARD) && vc < 3'(PORTS) && !input_done
                         && source_valid;
 
+  // Window update as two candidates, without and with an emitted word, selected last.
+  // Whole words only ever arrive at a byte count of 0, 2 or 4 after the emit, because the
+  // count stays even until the last word of the frame is taken.
   logic [79:0] window_next;
 
-  always_comb begin
-    window_next = gear_emit ? (window << 48) : window;
-    window_next = window_next & ~({80{1'b1}} >> (8 * have_after_emit));
-    if (gear_take) window_next = window_next | ({source.data, 48'h0} >> (8 * have_after_emit));
-  end
+  always_comb
+    for (int p = 0; p < 10; p++) begin
+      logic [7:0] kept_byte, shifted_byte, insert_plain, insert_shifted;
+      kept_byte      = window[79 - 8*p -: 8];
+      shifted_byte   = (p < 4) ? window[79 - 8*(p + 6) -: 8] : 8'h0;
+      insert_plain   = '0;
+      insert_shifted = '0;
+      for (int k = 0; k <= 4; k += 2)
+        if (p - k >= 0 && p - k < 4) begin
+          insert_plain |= {8{have_exact[k]}} & source.data[31 - 8*(p - k) -: 8];
+          if (k + 6 <= 8) insert_shifted |= {8{have_exact[k + 6]}} & source.data[31 - 8*(p - k) -: 8];
+        end
+      if (gear_emit)
+        window_next[79 - 8*p -: 8] = (p < 2 && have_above[p + 6]) ? shifted_byte
+                                     : gear_take ? insert_shifted : 8'h0;
+      else
+        window_next[79 - 8*p -: 8] = (p < 8 && have_above[p]) ? kept_byte : gear_take ? insert_plain : 8'h0;
+    end
 
-  always_comb begin
-    recv_ready = '0;
-    recv_ready[vc[1:0]] = gear_take;
-  end
+  assign recv_ready = fetch_port & {PORTS{fetch_open && fetch_ready}};
 
-  // Fixed bodies
-  logic [47:0] fixed_word;
+  // Fixed bodies are loaded whole with the frame and shifted out a word per cycle
+  logic [2:0][47:0] fixed_words;
 
-  always_comb begin
-    logic [127:0] cpl_bits;
-    logic [95:0]  notice_bits;
-    cpl_bits    = cpl;
-    notice_bits = notice;
-    fixed_word  = '0;
-    if (vc == 3'(VC_NOTICE)) fixed_word = (fixed_index == 2'd0) ? notice_bits[95:48] : notice_bits[47:0];
-    else case (fixed_index)
-      2'd0:    fixed_word = cpl_bits[127:80];
-      2'd1:    fixed_word = cpl_bits[79:32];
-      default: fixed_word = {cpl_bits[31:0], 16'h0};
-    endcase
-  end
+  always_ff @(posedge clk)
+    if (assemble == LOAD) begin
+      logic [127:0] cpl_bits;
+      logic [95:0]  notice_bits;
+      cpl_bits    = cpl;
+      notice_bits = notice;
+      if (vc == 3'(VC_NOTICE)) fixed_words <= {notice_bits, 48'h0};
+      else fixed_words <= {cpl_bits, 16'h0};
+    end else if (assemble == BODY) begin
+      fixed_words <= {fixed_words[1:0], 48'h0};
+    end
 
   logic fixed_last;
   assign fixed_last = (vc == 3'(VC_NOTICE)) ? fixed_index == 2'd1 : fixed_index == 2'd2;
@@ -232,28 +298,20 @@ module link_tx
   logic body_write;
   assign body_write = assemble == BODY && ((vc < 3'(PORTS)) ? gear_emit : 1'b1);
 
-  always_comb begin
-    ram_write = 1'b0;
-    ram_data  = '0;
-    crc_valid = 1'b0;
-    case (assemble)
-      HEADER: begin
-        ram_write = 1'b1;
-        ram_data  = header_word;
-        crc_valid = 1'b1;
-      end
-      BODY: begin
-        ram_write = body_write;
-        ram_data  = (vc < 3'(PORTS)) ? window[79:32] : fixed_word;
-        crc_valid = body_write;
-      end
-      CRC_WRITE: begin
-        ram_write = 1'b1;
-        ram_data  = {crc, 16'h0};
-      end
-      default: ;
-    endcase
-  end
+  // Word selection as an AND-OR of decoded states
+  logic select_header, select_window, select_fixed, select_crc;
+
+  assign select_header = assemble == HEADER;
+  assign select_window = assemble == BODY && vc < 3'(PORTS);
+  assign select_fixed  = assemble == BODY && !(vc < 3'(PORTS));
+  assign select_crc    = assemble == CRC_WRITE;
+
+  assign ram_write = select_header || body_write || select_crc;
+  assign crc_valid = select_header || body_write;
+  assign ram_data  = ({48{select_header}} & header_word)
+                   | ({48{select_window}} & window[79:32])
+                   | ({48{select_fixed}}  & fixed_words[2])
+                   | ({48{select_crc}}    & {crc, 16'h0});
 
   // Words are registered before the replay buffer and the CRC, which therefore run a
   // cycle behind the assembler
@@ -274,11 +332,7 @@ module link_tx
   assign notice_ready = assemble == CRC_WRITE && vc == 3'(VC_NOTICE);
   assign cpl_ready    = assemble == CRC_WRITE && vc == 3'(VC_CPL);
 
-  always_comb begin
-    recv_length_ready = '0;
-    if (vc < 3'(PORTS)) recv_length_ready[vc[1:0]] = (assemble == CRC_WRITE)
-                                                      || (assemble == DISCARD && input_done);
-  end
+  assign recv_length_ready = fetch_port & {PORTS{assemble == CRC_WRITE || (assemble == DISCARD && input_done)}};
 
   // FRAME TABLE
   always_ff @(posedge clk)
@@ -295,7 +349,7 @@ module link_tx
 
   logic [REPLAY_LOG2-1:0] read_ptr;
   logic [8:0]             read_left;
-  logic [47:0]            ram_read_data, literal_a, literal_b, literal_c;
+  logic [47:0]            ram_read_data, literal_b, literal_c;
   logic                   ram_read;
   select_e                select_a, select_b, select_c;
 
@@ -314,15 +368,54 @@ module link_tx
 
   // Prepared words and their flags
   logic        sync_due, init_due, init_answer_due, resume_answer_due, resume_due, nak_due, ack_due;
+  logic        want_sync, want_init, want_init_answer, want_resume_answer, want_resume, want_nak, want_ack;
+  logic        want_credit, control_wanted;
   logic        credit_send_due, frame_due, next_first;
   logic [47:0] word_init, word_init_answer, word_resume, word_resume_answer, word_nak, word_ack, word_credit;
   logic [SEQ_W-1:0]     expected_q;
   logic [REQUEST_W-1:0] init_answers_q, resume_answers_q, nak_requests_q, ack_requests_q;
-  logic [2:0]           credit_pick_q, credit_pick_sent;
-  logic                 credit_due_q;
-  logic [CREDIT_W-1:0]  credit_value_q;
+  logic [2:0]           credit_pick_q, credit_pick_sent, credit_send_vc, credit_sent_vc;
+  logic                 credit_due_q, credit_due_held, credit_sent;
+  logic [CREDIT_W-1:0]  credit_value_q, credit_send_value, credit_sent_value;
   logic [REPLAY_LOG2-1:0] next_start;
   logic [8:0]           next_words;
+
+  // The sender registers its choice as one-hot bits beside copies of the prepared words,
+  // and the word itself is selected a cycle later, off the priority chain
+  localparam int CHOICES = 9;
+  localparam logic [CHOICES-1:0] CHOOSE_TRAIN         = 9'd1 << 0;
+  localparam logic [CHOICES-1:0] CHOOSE_READY         = 9'd1 << 1;
+  localparam logic [CHOICES-1:0] CHOOSE_INIT          = 9'd1 << 2;
+  localparam logic [CHOICES-1:0] CHOOSE_INIT_ANSWER   = 9'd1 << 3;
+  localparam logic [CHOICES-1:0] CHOOSE_RESUME_ANSWER = 9'd1 << 4;
+  localparam logic [CHOICES-1:0] CHOOSE_RESUME        = 9'd1 << 5;
+  localparam logic [CHOICES-1:0] CHOOSE_NAK           = 9'd1 << 6;
+  localparam logic [CHOICES-1:0] CHOOSE_ACK           = 9'd1 << 7;
+  localparam logic [CHOICES-1:0] CHOOSE_CREDIT        = 9'd1 << 8;
+
+  logic [CHOICES-1:0]          choice;
+  logic [CHOICES-1:0][47:0]    choice_words;
+  logic [47:0]                 chosen_word;
+
+  always_ff @(posedge clk)
+    choice_words <= {word_credit, word_ack, word_nak, word_resume, word_resume_answer, word_init_answer,
+                     word_init, WORD_READY, WORD_TRAIN};
+
+  always_comb begin
+    chosen_word = WORD_IDLE;
+    for (int i = 0; i < CHOICES; i++) chosen_word |= {48{choice[i]}} & choice_words[i];
+  end
+
+  // Control words wanted in the next cycle, before the clears of the words that leave now
+  assign want_sync          = since_sync >= ($clog2(SYNC_INTERVAL) + 1)'(SYNC_INTERVAL);
+  assign want_init          = !state.run && repeat_due;
+  assign want_init_answer   = state.run && state.init_answers != init_answers_done;
+  assign want_resume_answer = state.run && state.resume_answers != resume_answers_done;
+  assign want_resume        = state.run && !state.resume_done && repeat_due;
+  assign want_nak           = state.run && state.resume_got && state.nak_requests != nak_requests_done;
+  assign want_ack           = state.run && state.resume_got
+                              && (state.expected != ack_sent || state.ack_requests != ack_requests_done);
+  assign want_credit        = state.run && state.resume_got && credit_due_held;
 
   // The second read register keeps the slow block RAM output off the word mux
   ram_sdp #(.WIDTH(48), .DEPTH(REPLAY_WORDS), .OUTPUT_REG(1)) u_replay (
@@ -331,8 +424,9 @@ module link_tx
     .read(ram_read), .read_addr(read_ptr), .read_data(ram_read_data)
   );
 
-  // Credit word to send next, from wishes registered a cycle earlier. A limit that was
-  // just sent can be sent once more, which is harmless.
+  // Credit word to send next, from wishes registered a cycle earlier. The word is built
+  // from registered copies of the pick and its limit. A limit that was just sent can be
+  // sent once or twice more, which is harmless.
   logic [2:0]     credit_pick;
   logic           credit_due;
   logic [VCS-1:0] credit_want;
@@ -340,18 +434,7 @@ module link_tx
   always_ff @(posedge clk)
     for (int v = 0; v < VCS; v++) credit_want[v] <= refresh[v] || state.own_limit[v] != limit_sent[v];
 
-  always_comb begin
-    credit_pick = '0;
-    credit_due  = 1'b0;
-    for (int i = VCS; i >= 1; i--) begin
-      logic [2:0] candidate;
-      candidate = channel_after(credit_vc, 4'(i));
-      if (credit_want[candidate]) begin
-        credit_pick = candidate;
-        credit_due  = 1'b1;
-      end
-    end
-  end
+  assign {credit_due, credit_pick} = round_robin(credit_vc, credit_want);
 
   logic frames_allowed, replay_request, release_valid, timer_replay;
   logic [SEQ_W-1:0] release_to;
@@ -359,9 +442,13 @@ module link_tx
   assign frames_allowed = operating && state.run && state.resume_got && !new_session;
 
   // Releases from ACK, NAK and RESUME values of the far end, checked two cycles before use.
-  // Values arrive through the handshake many cycles apart, so two never overlap here.
-  logic replay_request_q, release_valid_q, release_asked, replay_asked;
-  logic [SEQ_W-1:0] release_to_q, release_asked_to;
+  // Values arrive through the handshake many cycles apart, so two never overlap here. The
+  // distances from the oldest frame are registered first. The send pointer can step once
+  // meanwhile, which does not change the outcome of its compare. The span can miss the
+  // newest frame, which the far end cannot have received yet.
+  logic replay_request_q, release_valid_q, release_asked, replay_asked, release_ahead, release_moves;
+  logic timer_replay_q;
+  logic [SEQ_W-1:0] release_to_q, release_asked_to, release_distance, send_distance;
 
   assign replay_request = state.peer_replays != peer_replays_seen;
   assign release_to     = replay_request ? state.peer_nak : state.peer_ack;
@@ -375,15 +462,45 @@ module link_tx
       replay_request_q <= 1'b0;
       release_valid_q  <= 1'b0;
       release_to_q     <= '0;
+      release_ahead    <= 1'b0;
+      release_moves    <= 1'b0;
+      release_distance <= '0;
+      send_distance    <= '0;
+      span             <= '0;
+      timer_replay_q   <= 1'b0;
     end else begin
       release_asked    <= replay_request || state.peer_ack != peer_ack_seen;
       replay_asked     <= replay_request;
       release_asked_to <= release_to;
       replay_request_q <= replay_asked;
       release_to_q     <= release_asked_to;
-      release_valid_q  <= release_asked && in_window(release_asked_to, oldest_seq, next_seq) && !new_session;
+      release_distance <= release_to - oldest_seq;
+      send_distance    <= send_seq - oldest_seq;
+      span             <= next_seq - oldest_seq;
+      timer_replay_q   <= timer_replay;
+      release_valid_q  <= release_asked && release_distance <= span && !new_session;
+      release_ahead    <= replay_asked || timer_replay || timer_replay_q || send_distance < release_distance;
+      release_moves    <= release_distance != '0;
     end
-  assign timer_replay   = replay_timer == '1 && oldest_seq != next_seq;
+
+  // REPLAY TIMER
+  // The expiry is registered a cycle ahead. A timer that was not cleared in the last cycle
+  // always has frames outstanding, so the flag needs no compare of the sequence numbers.
+  // The empty window is seen a cycle late, which only starts the timer a cycle later.
+  logic timer_clear, none_outstanding;
+
+  assign timer_clear = none_outstanding || (release_valid && release_moves) || timer_replay || new_session;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      replay_timer     <= '0;
+      timer_replay     <= 1'b0;
+      none_outstanding <= 1'b1;
+    end else begin
+      none_outstanding <= oldest_seq == next_seq;
+      replay_timer <= timer_clear ? '0 : replay_timer + 1'b1;
+      timer_replay <= !timer_clear && replay_timer == '1 - 1'b1;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -398,10 +515,9 @@ module link_tx
       write_ptr           <= '0;
       assemble            <= SETTLE;
       settle_count        <= '0;
-      eligible_q          <= '0;
-      offer_cost          <= '0;
       vc                  <= '0;
       rr                  <= '0;
+      fetch_port          <= '0;
       length              <= '0;
       cost                <= '0;
       start_ptr           <= '0;
@@ -410,7 +526,8 @@ module link_tx
       fixed_index         <= '0;
       crc_wait            <= '0;
       window              <= '0;
-      have                <= '0;
+      have_above          <= '0;
+      have_exact          <= 9'd1;
       input_done          <= 1'b0;
       in_frame            <= 1'b0;
       sending_start       <= '0;
@@ -419,7 +536,7 @@ module link_tx
       ram_read            <= 1'b0;
       select_a            <= SELECT_LITERAL;
       select_b            <= SELECT_LITERAL;
-      literal_a           <= WORD_TRAIN;
+      choice              <= CHOOSE_TRAIN;
       literal_b           <= WORD_TRAIN;
       select_c            <= SELECT_LITERAL;
       literal_c           <= WORD_TRAIN;
@@ -427,7 +544,6 @@ module link_tx
       since_sync          <= '0;
       since_repeat        <= ($clog2(REPEAT_INTERVAL) + 1)'(REPEAT_INTERVAL);
       credit_timer        <= '0;
-      replay_timer        <= '0;
       init_answers_done   <= '0;
       resume_answers_done <= '0;
       ack_requests_done   <= '0;
@@ -437,6 +553,9 @@ module link_tx
       refresh             <= '0;
       credit_vc           <= '0;
       counters            <= '0;
+      count_replay        <= 1'b0;
+      count_frame_out     <= 1'b0;
+      new_session_q       <= 1'b0;
       sync_due            <= 1'b0;
       init_due            <= 1'b0;
       init_answer_due     <= 1'b0;
@@ -446,6 +565,7 @@ module link_tx
       ack_due             <= 1'b0;
       credit_send_due     <= 1'b0;
       frame_due           <= 1'b0;
+      control_wanted      <= 1'b0;
       next_first          <= 1'b0;
       word_init           <= WORD_IDLE;
       word_init_answer    <= WORD_IDLE;
@@ -463,31 +583,32 @@ module link_tx
       credit_pick_sent    <= '0;
       credit_due_q        <= 1'b0;
       credit_value_q      <= '0;
+      credit_send_vc      <= '0;
+      credit_due_held     <= 1'b0;
+      credit_send_value   <= '0;
+      credit_sent         <= 1'b0;
+      credit_sent_vc      <= '0;
+      credit_sent_value   <= '0;
       next_start          <= '0;
       next_words          <= '0;
     end else begin
       // RELEASE AND REPLAY
       peer_ack_seen     <= state.peer_ack;
       peer_replays_seen <= state.peer_replays;
-      replay_timer      <= replay_timer + 1'b1;
-      if (oldest_seq == next_seq) replay_timer <= '0;
 
       if (release_valid) begin
-        if (release_to_q != oldest_seq) replay_timer <= '0;
         oldest_seq <= release_to_q;
-        if (replay_request_q || (send_seq - oldest_seq) < (release_to_q - oldest_seq)) send_seq <= release_to_q;
+        if (release_ahead) send_seq <= release_to_q;
       end
 
-      if ((release_valid && replay_request_q) || timer_replay) counters.replays <= counters.replays + 1'b1;
-      if (timer_replay) begin
-        send_seq     <= oldest_seq;
-        replay_timer <= '0;
-      end
+      count_replay    <= (release_valid && replay_request_q) || timer_replay;
+      count_frame_out <= 1'b0;
+      new_session_q   <= new_session;
+      if (count_replay) counters.replays <= counters.replays + 1'b1;
+      if (count_frame_out) counters.frames_out <= counters.frames_out + 1'b1;
+      if (timer_replay) send_seq <= oldest_seq;
 
       // ASSEMBLY
-      eligible_q <= eligible;
-      for (int v = 0; v < VCS; v++) offer_cost[v] <= credit_cost(offer_length[v]);
-
       case (assemble)
         SETTLE: begin
           settle_count <= settle_count + 1'b1;
@@ -495,8 +616,9 @@ module link_tx
         end
 
         PICK: if (state.run && !new_session && pick_any) begin
-          vc       <= pick_vc;
-          rr       <= pick_vc;
+          vc         <= pick_vc;
+          rr         <= pick_vc;
+          fetch_port <= (pick_vc < 3'(PORTS)) ? PORTS'(1) << pick_vc[1:0] : '0;
           assemble <= LOAD;
         end
 
@@ -508,7 +630,8 @@ module link_tx
           words       <= '0;
           fixed_index <= '0;
           window      <= '0;
-          have        <= '0;
+          have_above  <= '0;
+          have_exact  <= 9'd1;
           input_done  <= 1'b0;
           assemble    <= offer_discard[vc] ? DISCARD : PREPARE;
         end
@@ -527,9 +650,10 @@ module link_tx
         BODY: begin
           if (vc < 3'(PORTS)) begin
             window <= window_next;
-            have   <= have_after_emit + (gear_take ? word_bytes : 4'd0);
+            have_above <= above_candidate[have_case];
+            have_exact <= exact_candidate[have_case];
             if (gear_take && source.last) input_done <= 1'b1;
-            if (gear_emit && input_done && have <= 4'd6) assemble <= CRC_WAIT;
+            if (gear_emit && input_done && !have_above[6]) assemble <= CRC_WAIT;
           end else begin
             fixed_index <= fixed_index + 1'b1;
             if (fixed_last) assemble <= CRC_WAIT;
@@ -569,25 +693,39 @@ module link_tx
       // SENDER, stage A chooses the word, stage B reads the replay buffer
       ram_read  <= 1'b0;
       select_a  <= SELECT_LITERAL;
-      literal_a <= WORD_IDLE;
+      choice    <= '0;
 
       if (since_sync != '1) since_sync <= since_sync + 1'b1;
       if (!repeat_due) since_repeat <= since_repeat + 1'b1;
       credit_timer <= credit_timer + 1'b1;
+
+      // The record of a sent limit follows the word by a cycle, off the sender's choice
+      credit_sent       <= 1'b0;
+      credit_sent_vc    <= credit_send_vc;
+      credit_sent_value <= credit_send_value;
+      if (credit_sent) begin
+        limit_sent[credit_sent_vc] <= credit_sent_value;
+        refresh[credit_sent_vc]    <= 1'b0;
+        credit_vc                  <= credit_sent_vc;
+      end
       if (credit_timer == '1) refresh <= '1;
 
       // Words are prepared a cycle ahead, and a flag is cleared when its word leaves
-      sync_due          <= since_sync >= ($clog2(SYNC_INTERVAL) + 1)'(SYNC_INTERVAL);
-      init_due          <= !state.run && repeat_due;
-      init_answer_due   <= state.run && state.init_answers != init_answers_done;
-      resume_answer_due <= state.run && state.resume_answers != resume_answers_done;
-      resume_due        <= state.run && !state.resume_done && repeat_due;
-      nak_due           <= state.run && state.resume_got && state.nak_requests != nak_requests_done;
-      ack_due           <= state.run && state.resume_got
-                           && (state.expected != ack_sent || state.ack_requests != ack_requests_done);
+      sync_due          <= want_sync;
+      init_due          <= want_init;
+      init_answer_due   <= want_init_answer;
+      resume_answer_due <= want_resume_answer;
+      resume_due        <= want_resume;
+      nak_due           <= want_nak;
+      ack_due           <= want_ack;
       credit_due_q      <= credit_due;
-      credit_send_due   <= state.run && state.resume_got && credit_due_q;
-      frame_due         <= frames_allowed && send_seq != next_seq && !release_valid && !timer_replay;
+      credit_due_held   <= credit_due_q;
+      credit_send_due   <= want_credit;
+      control_wanted    <= want_sync || want_init || want_init_answer || want_resume_answer || want_resume
+                           || want_nak || want_ack || want_credit;
+      // No frame starts in a cycle where a release or the timer moves the send pointer
+      frame_due         <= frames_allowed && send_seq != next_seq && !release_asked && !release_valid
+                           && !timer_replay && replay_timer != '1 - 1'b1;
 
       word_init          <= make_link_word(TYPE_INIT, 4'd0, {2'b0, state.session},
                                            {state.init_got, 1'b0, state.init_got ? state.peer_session : 10'd0});
@@ -596,8 +734,7 @@ module link_tx
       word_resume_answer <= make_link_word(TYPE_RESUME, 4'd0, state.expected, 12'd3);
       word_nak           <= make_link_word(TYPE_NAK, 4'd0, state.expected, 12'd0);
       word_ack           <= make_link_word(TYPE_ACK, 4'd0, state.expected, 12'd0);
-      word_credit        <= make_link_word(TYPE_CREDIT, {1'b0, credit_pick_q}, 12'd0,
-                                           state.own_limit[credit_pick_q]);
+      word_credit        <= make_link_word(TYPE_CREDIT, {1'b0, credit_pick_sent}, 12'd0, credit_value_q);
       expected_q         <= state.expected;
       init_answers_q     <= state.init_answers;
       resume_answers_q   <= state.resume_answers;
@@ -606,12 +743,14 @@ module link_tx
       credit_pick_q      <= credit_pick;
       credit_pick_sent   <= credit_pick_q;
       credit_value_q     <= state.own_limit[credit_pick_q];
+      credit_send_vc     <= credit_pick_sent;
+      credit_send_value  <= credit_value_q;
       next_start         <= frame_start[send_seq[FRAMES_LOG2-1:0]];
       next_words         <= frame_words[send_seq[FRAMES_LOG2-1:0]];
       next_first         <= send_seq == fresh_seq;
 
       if (!operating) begin
-        literal_a           <= rx_locked ? WORD_READY : WORD_TRAIN;
+        choice              <= rx_locked ? CHOOSE_READY : CHOOSE_TRAIN;
         in_frame            <= 1'b0;
         since_repeat        <= ($clog2(REPEAT_INTERVAL) + 1)'(REPEAT_INTERVAL);
         init_answers_done   <= state.init_answers;
@@ -625,47 +764,50 @@ module link_tx
         read_left <= read_left - 1'b1;
         if (read_left == 9'd1) in_frame <= 1'b0;
       end else if (sync_due) begin
-        literal_a  <= WORD_READY;
+        choice     <= CHOOSE_READY;
         since_sync <= '0;
         sync_due   <= 1'b0;
       end else if (init_due) begin
-        literal_a    <= word_init;
+        choice       <= CHOOSE_INIT;
         since_repeat <= '0;
         init_due     <= 1'b0;
       end else if (init_answer_due) begin
-        literal_a         <= word_init_answer;
+        choice            <= CHOOSE_INIT_ANSWER;
         init_answers_done <= init_answers_q;
         init_answer_due   <= 1'b0;
         refresh           <= '1;
       end else if (resume_answer_due) begin
-        literal_a           <= word_resume_answer;
+        choice              <= CHOOSE_RESUME_ANSWER;
         resume_answers_done <= resume_answers_q;
         resume_answer_due   <= 1'b0;
         refresh             <= '1;
       end else if (resume_due) begin
-        literal_a    <= word_resume;
+        choice       <= CHOOSE_RESUME;
         since_repeat <= '0;
         resume_due   <= 1'b0;
         refresh      <= '1;
       end else if (nak_due) begin
-        literal_a         <= word_nak;
+        choice            <= CHOOSE_NAK;
         nak_requests_done <= nak_requests_q;
         ack_sent          <= expected_q;
         nak_due           <= 1'b0;
         ack_due           <= 1'b0;
       end else if (ack_due) begin
-        literal_a         <= word_ack;
+        choice            <= CHOOSE_ACK;
         ack_requests_done <= ack_requests_q;
         ack_sent          <= expected_q;
         ack_due           <= 1'b0;
       end else if (credit_send_due) begin
-        literal_a                 <= word_credit;
-        limit_sent[credit_pick_sent] <= credit_value_q;
-        refresh[credit_pick_sent]    <= 1'b0;
-        credit_vc                    <= credit_pick_sent;
-        credit_send_due              <= 1'b0;
-        credit_due_q                 <= 1'b0;
-      end else if (frame_due) begin
+        choice                     <= CHOOSE_CREDIT;
+        credit_sent                <= 1'b1;
+        credit_send_due            <= 1'b0;
+        credit_due_held            <= 1'b0;
+        credit_due_q               <= 1'b0;
+      end
+
+      // A frame starts only when no control word was wanted a cycle ago. That covers every
+      // flag of the chain above, so the start needs none of the chain.
+      if (operating && !in_frame && frame_due && !control_wanted) begin
         select_a      <= SELECT_RAM;
         ram_read      <= 1'b1;
         read_ptr      <= next_start;
@@ -675,16 +817,23 @@ module link_tx
         send_seq      <= send_seq + 1'b1;
         frame_due     <= 1'b0;
         if (next_first) begin
-          fresh_seq <= fresh_seq + 1'b1;
-          counters.frames_out <= counters.frames_out + 1'b1;
+          fresh_seq       <= fresh_seq + 1'b1;
+          count_frame_out <= 1'b1;
         end
       end
 
       select_b  <= select_a;
-      literal_b <= literal_a;
+      literal_b <= chosen_word;
       select_c  <= select_b;
       literal_c <= literal_b;
       tx_word   <= (select_c == SELECT_RAM) ? ram_read_data : literal_c;
+
+      // Credits neither move nor go out in the first cycles of a session, so these wide
+      // clears can follow a cycle later
+      if (new_session_q) begin
+        used       <= '0;
+        limit_sent <= '0;
+      end
 
       // A new session drops every frame of the old one
       if (new_session) begin
@@ -693,15 +842,13 @@ module link_tx
         oldest_seq        <= '0;
         send_seq          <= '0;
         fresh_seq         <= '0;
-        used              <= '0;
         peer_ack_seen     <= '0;
         peer_replays_seen <= state.peer_replays;
         ack_sent          <= '0;
-        limit_sent        <= '0;
         refresh           <= '1;
         in_frame          <= 1'b0;
         // A receive frame being read is read to its end and dropped
-        if (assemble == BODY || assemble == CRC_WAIT || assemble == CRC_WRITE)
+        if (assemble == HEADER || assemble == BODY || assemble == CRC_WAIT || assemble == CRC_WRITE)
           assemble <= (vc < 3'(PORTS)) ? DISCARD : SETTLE;
         else if (assemble != DISCARD)
           assemble <= SETTLE;

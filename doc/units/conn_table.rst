@@ -201,28 +201,112 @@ Offset  Name     Access  Meaning
 0x10    DOUBLE   R       double errors, records and buckets
 ======  =======  ======  ===============================================
 
+REFUSED, SINGLE and DOUBLE are kept in a small LUT RAM with one shared adder.
+The engine raises at most one of these events a cycle and registers it, so a
+read of the register sees an event two cycles after the engine decided it.
+While the engine clears the RAMs after reset, the frame phase walks the counter
+entries and writes them zero.
+
 Results
 -------
 
-Out of context (yosys ``synth_ecp5 -nowidelut``, nextpnr static placer, core
-clock constrained at 120 MHz):
+We measure the unit out of context with the commands below, run from the
+repository root, for ``VARIANT`` 0 and 1.
 
-=======  =====  ==========  ======  ==========  ==========  ==========
-Variant  LUT4   Flip-flops  DP16KD  Seed 1      Seed 2      Seed 3
-=======  =====  ==========  ======  ==========  ==========  ==========
-A        4,677  2,627       14      127.4 MHz   126.1 MHz   116.8 MHz
-B        4,625  2,638       27      122.4 MHz   119.8 MHz   126.7 MHz
-=======  =====  ==========  ======  ==========  ==========  ==========
+.. code-block:: sh
 
-The two misses run from the state register of the maintenance engine into the
-enables of its wide registers. The requirements estimate 3,500 LUTs and 14 RAMs
-for variant A. The RAM count matches. The LUTs are about a third over, mostly in
-the two SECDED decoders with their separate error flags, the shared hash unit,
-the candidate muxes and the maintenance engine.
+   yosys -p "read_slang rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv \
+       rtl/common/async_fifo.sv rtl/common/cdc_value.sv rtl/common/fifo_sync.sv \
+       rtl/common/ram_sdp.sv rtl/common/reset_sync.sv rtl/common/secded_dec.sv \
+       rtl/common/secded_enc.sv rtl/common/sync_level.sv \
+       rtl/conntab/conntab_pkg.sv rtl/conntab/secded_flags.sv \
+       rtl/conntab/conn_lookup.sv rtl/conntab/conn_maint.sv rtl/conntab/conn_table.sv \
+       --allow-use-before-declare --top conn_table -G VARIANT=0; \
+       synth_ecp5 -nowidelut -top conn_table -json conn.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+       --placer static --json conn.json --freq 120 --seed 1
+
+Per-module figures come from the same synthesis with ``--keep-hierarchy`` and
+``-noflatten``. The unit was made smaller without a change of function, timing
+or port:
+
+- The REFUSED, SINGLE and DOUBLE counters moved from flip-flops with three
+  adders into LUT RAM with one adder (see Registers).
+- Every test for slots that point to one connection (remove, lost record, lost
+  bucket) uses one set of eight way comparators and four stash comparators.
+  The connection under test is always loaded into ``target_conn`` first.
+- A command writes through one ``with_slot`` or ``without`` network on the
+  chosen bucket, instead of one for each table.
+- The maintenance hash takes its tuple from the record register. An install
+  loads its record there before hashing, so the separate 98-bit tuple register
+  and its input multiplexer are gone.
+- The clearing after reset counts records with the sweep counter and words with
+  the table address register, instead of two counters of its own.
+- The builder answer is taken from the record register that lookups use, which
+  held the same value.
+- Stage 3 of the lookup takes its first candidate from the register that stage
+  2 filled in phase 2, instead of a second 12-way priority multiplexer.
+
+=============  =========  =========  =========  =========
+Figure         A before   A after    B before   B after
+=============  =========  =========  =========  =========
+TRELLIS_COMB   4,816      4,251      4,808      4,227
+CCU2C          110        66         110        66
+LUT RAM cells  0          16         0          16
+TRELLIS_FF     2,627      2,413      2,638      2,424
+DP16KD         14         14         27         27
+=============  =========  =========  =========  =========
+
+TRELLIS_COMB and TRELLIS_FF are the nextpnr utilisation. The CCU2C and LUT RAM
+cell (``TRELLIS_DPR16X4``) counts are from yosys ``stat``. Each LUT RAM cell
+takes two LUTs and a RAMW slot.
+
+=======  =========  =========  =========  =========  =========
+Variant  Target     Before, 1  Before, 2  After, 1   After, 2
+=======  =========  =========  =========  =========  =========
+A        120 MHz    122.1 MHz  121.9 MHz  123.3 MHz  122.9 MHz
+B        120 MHz    130.7 MHz  124.8 MHz  130.7 MHz  128.7 MHz
+=======  =========  =========  =========  =========  =========
+
+The requirements estimate 3,500 LUTs and 14 RAMs for variant A. The RAM count
+matches and the LUTs are about 750 over. The hierarchical synthesis of variant A
+gives these shares in LUT4s. It does not share logic across modules, so its sum
+(4,914 LUT4 and 69 CCU2C) is above the flat figure.
+
+=====================================================  ======  ==========
+Part                                                   LUT4    Flip-flops
+=====================================================  ======  ==========
+Maintenance engine                                     1,463   749
+Lookup pipeline                                        982     692
+Top level with the hash unit, RAM ports and registers  676     682
+SECDED decoders, flags and encoders                    1,485   0
+Read-during-write logic of the two ``ram_sdp``         308     893
+=====================================================  ======  ==========
+
+The read-during-write logic is added by yosys, because the read register of a
+non-transparent port must return the old word on a collision. The frame
+schedule never reads a word in the cycle it is written, so the logic is not
+needed here. Marking the memory of ``ram_sdp`` with the yosys ``no_rw_check``
+attribute would remove it.
+
+RAM packing
+~~~~~~~~~~~
+
+Both RAMs already use the fewest DP16KD their words allow. A 512 × 108 table
+fits three blocks in the 512 × 36 mode, and a 1,024 × 108 table six blocks in
+the 1,024 × 18 mode. A 1,024 × 182 record RAM needs eleven blocks in the
+1,024 × 18 mode (10.1 rounded up), and a 2,048 × 182 record RAM needs 21 in the
+2,048 × 9 mode (20.2 rounded up). Variant B therefore stays at 6 + 21 = 27.
+
+One SECDED word over the whole 166-bit record would need 175 bits and 20 blocks
+in variant B (10 in A). We keep the two words, because one code over both halves
+would turn two single errors in different halves into a lost record, and the
+split keeps each decode within one cycle (see Words).
 
 The smoke testbench in the build folder filled every connection with random
 tuples (no refusal in either variant), ran lookups and builder reads from all
 four ports, removed and reinstalled half, injected single and double errors in
 both RAMs, installed 14 tuples aimed at one bucket pair (12 accepted, 4 of them
 in the stash, 2 refused) and forced shared tags to exercise later candidates.
-It is not a committed test.
+It is not a committed test. The committed unit testbench
+(``make -C tests/unit conn_table``) passes all its 94 checks in both variants.

@@ -299,6 +299,13 @@ Offset  Name         Access  Meaning
 0x20    READ_ERRORS  R       reads completed with ``error``, since core reset
 ======  ===========  ======  ===================================================
 
+READS, WRITES, RESETS and READ_ERRORS are kept in a small LUT RAM with one
+shared adder. The three retire events never fall in one cycle, and a mem reset
+is counted in the first cycle without a retire. An event is registered before
+its counter is updated, so a read of the register sees it two core cycles after
+it happened. A core reset clears the four entries in its first four cycles,
+before any command can retire.
+
 SDRAM side
 ----------
 
@@ -328,25 +335,85 @@ delay is set here and nowhere else.
 Timing and resources
 --------------------
 
-Out of context (yosys ``synth_ecp5 -nowidelut``, nextpnr static placer), one
-channel. Both variants give the same netlist.
+We measure one channel out of context with the commands below, run from the
+repository root. ``VARIANT`` is unused, and both values give the same netlist.
 
-================  ==========  ==========  ==========  ==========
-Item              Target      Seed 1      Seed 2      Seed 3
-================  ==========  ==========  ==========  ==========
-mem clock         167 MHz     180.6 MHz   168.1 MHz   177.6 MHz
-core clock        120 MHz     129.0 MHz   122.1 MHz   127.8 MHz
-osc clock         33 MHz      175.3 MHz   221.0 MHz   199.5 MHz
-================  ==========  ==========  ==========  ==========
+.. code-block:: sh
 
-================  =========================================================
-Resource          Figure
-================  =========================================================
-LUT4              2,362, of them 124 in LUT RAM
-Flip-flops        1,796
-DP16KD            4, the two write buffers
-================  =========================================================
+   yosys -p "read_slang rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv \
+       rtl/common/async_fifo.sv rtl/common/cdc_value.sv rtl/common/fifo_sync.sv \
+       rtl/common/ram_sdp.sv rtl/common/reset_sync.sv rtl/common/secded_dec.sv \
+       rtl/common/secded_enc.sv rtl/common/sync_level.sv \
+       rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_queue.sv \
+       rtl/sdram/refresh_watch.sv rtl/sdram/sdram_channel.sv \
+       --allow-use-before-declare --top sdram_channel -G VARIANT=0; \
+       synth_ecp5 -nowidelut -top sdram_channel -json sdram.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+       --placer static --json sdram.json --pre-pack clocks.py --seed 1
 
-The requirements' estimate is 1,800 LUTs per channel. We are about 550 over,
-mostly in the two 64-bit crossing FIFOs in LUT RAM, the skid in front of the
-row engine and the 32-bit status counters.
+The pre-pack script ``clocks.py`` only constrains the three clocks:
+
+.. code-block:: python
+
+   ctx.addClock("clk_core", 120)
+   ctx.addClock("clk_mem", 167)
+   ctx.addClock("clk_osc", 33.3)
+
+Per-module figures come from the same synthesis with ``--keep-hierarchy`` and
+``-noflatten``.
+
+The unit was made smaller without a change of function, rate or port:
+
+- The four core-domain event counters moved from flip-flops with four adders
+  into LUT RAM with one adder (see Registers).
+- The outage watch keeps its longest gap with an equality test. Once the gap
+  has reached the longest gap it grows past it by one every cycle until the
+  next refresh, so a flag set on equality replaces a 32-bit magnitude compare.
+- The full tests of the write buffers and the command queue compare the
+  pointers bit by bit instead of subtracting them.
+- The return path counts the words still to drop after a mem reset, instead
+  of comparing a consumed count with a handed count.
+- Write-buffer entries and read-return entries fill their unused halves with
+  whatever word is at hand rather than zero, which removes a gate per bit.
+- The tRAS and tWR timers have the width of their range.
+
+==============  ==========  ==========  ==========
+Figure          Before      After       Change
+==============  ==========  ==========  ==========
+TRELLIS_COMB    2,560       2,429       -131
+CCU2C           285         203         -82
+LUT RAM cells   62          78          +16
+TRELLIS_FF      1,798       1,675       -123
+DP16KD          4           4           0
+==============  ==========  ==========  ==========
+
+TRELLIS_COMB and TRELLIS_FF are the nextpnr utilisation. The CCU2C and LUT RAM
+cell (``TRELLIS_DPR16X4``) counts are from yosys ``stat``. Each LUT RAM cell
+takes two LUTs and a RAMW slot.
+
+==========  ==========  ==========  ==========  ==========  ==========
+Clock       Target      Before, 1   Before, 2   After, 1    After, 2
+==========  ==========  ==========  ==========  ==========  ==========
+mem         167 MHz     160.3 MHz   168.2 MHz   166.9 MHz   168.4 MHz
+core        120 MHz     119.8 MHz   129.1 MHz   136.0 MHz   125.6 MHz
+osc         33 MHz      212.6 MHz   197.8 MHz   232.2 MHz   230.5 MHz
+==========  ==========  ==========  ==========  ==========  ==========
+
+Seed 2 meets every clock before and after. Seed 1 misses the mem clock by
+0.1 MHz after the change and missed both the mem and core clocks before it.
+
+The requirements' estimate is 1,800 LUTs per channel, and we are about 630
+over. The larger items are these:
+
+- The two crossing FIFOs of 65 and 68 bits hold 34 LUT RAM cells and about
+  130 LUTs of pointer logic.
+- Each write buffer goes through ``ram_sdp``, and yosys adds read-during-write
+  logic to it because the read register of a non-transparent port must return
+  the old word on a collision. That costs 74 LUTs and 139 flip-flops per buffer,
+  although the queue never reads the entry that it writes. Marking the memory
+  of ``ram_sdp`` with the yosys ``no_rw_check`` attribute would remove it. In a
+  trial of one 512 × 64 instance this left 2 DP16KD and no LUTs or flip-flops.
+- The two-entry skid in front of the row engine, which keeps the mem clock
+  above 167 MHz.
+- The 32-bit REFRESHES, OUTAGES and LONGEST_GAP values and their crossings,
+  which stay in flip-flops because they count on the mem and osc clocks.

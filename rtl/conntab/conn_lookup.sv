@@ -216,7 +216,8 @@ module conn_lookup
           end
         end
 
-        // Stage 2 reads its first candidate in every frame until it moves on
+        // Stage 2 reads its first candidate in every frame until it moves on. The
+        // choice holds into phase 3, where stage 3 takes it over.
         2'd2: begin
           first_next   <= s2_valid && s2_mask != '0;
           first_conn_q <= first_conn(s2_mask, s2_cand);
@@ -235,7 +236,7 @@ module conn_lookup
             s3_tuple      <= s2_tuple;
             s3_mask       <= drop_first(s2_mask);
             s3_cand       <= s2_cand;
-            s3_checking   <= first_conn(s2_mask, s2_cand);
+            s3_checking   <= first_conn_q;
 
             s2_valid <= s1_valid;
             s2_new   <= s1_valid;

@@ -62,9 +62,8 @@ module conn_maint
 
   // COUNTERS
   output logic [15:0] entries,
-  output logic [31:0] refused,
-  output logic [31:0] single_count,
-  output logic [31:0] double_count
+  output logic        count_valid,  // one event for the counter in count_index
+  output logic [1:0]  count_index
 );
 
   localparam int TABLE_WORDS = 2 << BUCKET_BITS;
@@ -111,20 +110,21 @@ module conn_maint
   } state_e;
 
   state_e state, after_info, after_table, record_next;
+  logic   holds0, holds1, pick_one;
 
   logic                 table_slot, info_slot;
   logic [1:0]           wait_count;
-  logic [SWEEP_W-1:0]   init_table, init_info, sweep;
+  logic [SWEEP_W-1:0]   sweep;
+  logic                 table_cleared;
   logic                 scrub_side;
   logic [BUCKET_BITS:0] scrub_table, target_word, word_addr;
   logic [CONN_W-1:0]    scrub_info, target_conn;
   logic [BUCKET_BITS-1:0] held_h0, held_h1;
   logic [TAG_W-1:0]     held_tag;
-  tuple_t               held_tuple;
   conn_info_t           record;
   bucket_t              bucket0, bucket1, write_bucket;
   logic                 double0, double1, single0, single1;
-  logic                 any_free, pick_one, holds0, holds1;
+  logic                 any_free;
   logic [STASH-1:0]     stash_hit;
   logic                 info_pending;
   logic                 cmd_ok, to_stash, insert, in_range, last_word, last_record;
@@ -133,7 +133,7 @@ module conn_maint
   assign info_slot  = phase == 2'd1;
   assign insert     = cmd.op == TABLE_INSERT;
   assign in_range   = 32'(cmd.conn) < CONNS;
-  assign hash_tuple = held_tuple;
+  assign hash_tuple = record.tuple;
   assign last_word   = 32'(sweep) == TABLE_WORDS - 1;
   assign last_record = 32'(sweep) == CONNS - 1;
   assign record_next = last_record ? ST_IDLE : ST_TABLE_LOST_READ;
@@ -155,20 +155,32 @@ module conn_maint
       end
   endfunction
 
-  function automatic logic holds(input bucket_t bucket, input logic [CONN_W-1:0] conn);
-    holds = 1'b0;
-    for (int w = 0; w < WAYS; w++) if (bucket[w].valid && bucket[w].conn == conn) holds = 1'b1;
-  endfunction
-
-  function automatic bucket_t without(input bucket_t bucket, input logic [CONN_W-1:0] conn);
+  function automatic bucket_t without(input bucket_t bucket, input logic [WAYS-1:0] match);
     without = bucket;
-    for (int w = 0; w < WAYS; w++) if (bucket[w].valid && bucket[w].conn == conn) without[w] = '0;
+    for (int w = 0; w < WAYS; w++) if (match[w]) without[w] = '0;
   endfunction
 
-  function automatic logic [STASH-1:0] stash_holds(input stash_t [STASH-1:0] entries_in,
-                                                   input logic [CONN_W-1:0] conn);
-    for (int e = 0; e < STASH; e++) stash_holds[e] = entries_in[e].valid && entries_in[e].conn == conn;
-  endfunction
+  // SLOT MATCHES
+  // Every test for slots that point to one connection uses these comparators. The
+  // connection in target_conn is the command's, the lost record, or the record that
+  // a sweep checks.
+  logic [WAYS-1:0]   match0, match1, chosen_match;
+  logic [STASH-1:0]  stash_match;
+  logic              side;
+  bucket_t           chosen;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      match0[w] = bucket0[w].valid && bucket0[w].conn == target_conn;
+      match1[w] = bucket1[w].valid && bucket1[w].conn == target_conn;
+    end
+    for (int e = 0; e < STASH; e++) stash_match[e] = stash[e].valid && stash[e].conn == target_conn;
+
+    // The bucket that a command writes, the second one only when chosen
+    side         = state == ST_CMD_DECIDE && (insert ? pick_one : !holds0);
+    chosen       = side ? bucket1 : bucket0;
+    chosen_match = side ? match1 : match0;
+  end
 
   logic [STASH-1:0] stash_free, stash_first_free;
   always_comb begin
@@ -209,9 +221,9 @@ module conn_maint
 
     case (state)
       ST_INIT: begin
-        table_write     = table_slot && init_table != SWEEP_W'(TABLE_WORDS);
-        info_write_next = info_slot && init_info != SWEEP_W'(CONNS);
-        info_addr_next  = init_info[CONN_W-1:0];
+        table_write     = table_slot && !table_cleared;
+        info_write_next = info_slot && sweep != SWEEP_W'(CONNS);
+        info_addr_next  = sweep[CONN_W-1:0];
       end
 
       ST_CMD_INFO_READ: begin
@@ -266,8 +278,7 @@ module conn_maint
       after_table   <= ST_IDLE;
       running       <= 1'b0;
       wait_count    <= '0;
-      init_table    <= '0;
-      init_info     <= '0;
+      table_cleared <= 1'b0;
       sweep         <= '0;
       scrub_side    <= 1'b0;
       scrub_table   <= '0;
@@ -279,7 +290,6 @@ module conn_maint
       held_h0       <= '0;
       held_h1       <= '0;
       held_tag      <= '0;
-      held_tuple    <= '0;
       record        <= '0;
       bucket0       <= '0;
       bucket1       <= '0;
@@ -302,13 +312,13 @@ module conn_maint
       cmd_rsp       <= '0;
       stash         <= '0;
       entries       <= '0;
-      refused       <= '0;
-      single_count  <= '0;
-      double_count  <= '0;
+      count_valid   <= 1'b0;
+      count_index   <= '0;
     end else begin
       cmd_rsp_valid <= 1'b0;
       post_table    <= 1'b0;
       post_info     <= 1'b0;
+      count_valid   <= 1'b0;
 
       // Every record read comes back in phase 0 and is kept, corrected
       if (info_read) info_pending <= 1'b1;
@@ -322,12 +332,13 @@ module conn_maint
       case (state)
         // CLEAR BOTH RAMS
         ST_INIT: begin
+          // The sweep counter numbers the records and the address register the words
           if (table_write) begin
-            init_table <= init_table + 1'b1;
-            word_addr  <= init_table[BUCKET_BITS:0] + 1'b1;
+            word_addr <= word_addr + 1'b1;
+            if (word_addr == '1) table_cleared <= 1'b1;
           end
-          if (info_write) init_info <= init_info + 1'b1;
-          if (init_table == SWEEP_W'(TABLE_WORDS) && init_info == SWEEP_W'(CONNS)) begin
+          if (info_write) sweep <= sweep + 1'b1;
+          if (table_cleared && sweep == SWEEP_W'(CONNS)) begin
             running <= 1'b1;
             state   <= ST_IDLE;
           end
@@ -343,8 +354,9 @@ module conn_maint
             word_addr   <= suspect_table_addr;
             state       <= ST_SCRUB_TABLE_READ;
           end else if (cmd_valid) begin
-            state  <= in_range ? ST_CMD_INFO_READ : ST_CMD_RESPOND;
-            cmd_ok <= 1'b0;
+            target_conn <= cmd.conn;
+            state       <= in_range ? ST_CMD_INFO_READ : ST_CMD_RESPOND;
+            cmd_ok      <= 1'b0;
           end else if (scrub_side) begin
             target_conn <= scrub_info;
             scrub_info  <= (32'(scrub_info) == CONNS - 1) ? '0 : scrub_info + 1'b1;
@@ -374,15 +386,17 @@ module conn_maint
               post_addr <= cmd.conn;
             end
             if (info_double) begin
-              double_count <= double_count + 1'b1;
+              count_valid  <= 1'b1;
+              count_index  <= COUNT_DOUBLE;
               target_conn  <= cmd.conn;
               record.valid <= 1'b0;
               state        <= ST_INFO_LOST_CLEAR;
             end else if (insert ? info_result.valid : !info_result.valid) begin
               state <= ST_CMD_RESPOND;
             end else begin
-              held_tuple <= insert ? cmd.info.tuple : info_result.tuple;
-              state      <= ST_CMD_HASH;
+              // The hash unit takes its tuple from the record register
+              if (insert) record <= cmd.info;
+              state <= ST_CMD_HASH;
             end
           end
 
@@ -425,9 +439,9 @@ module conn_maint
         ST_CMD_CHOOSE: begin
           any_free  <= free_ways(bucket0) != '0 || free_ways(bucket1) != '0;
           pick_one  <= free_ways(bucket1) > free_ways(bucket0);
-          holds0    <= holds(bucket0, cmd.conn);
-          holds1    <= holds(bucket1, cmd.conn);
-          stash_hit <= stash_holds(stash, cmd.conn);
+          holds0    <= match0 != '0;
+          holds1    <= match1 != '0;
+          stash_hit <= stash_match;
           state     <= ST_CMD_DECIDE;
         end
 
@@ -446,7 +460,8 @@ module conn_maint
           end
 
           if (double0 || double1) begin
-            double_count <= double_count + 1'b1;
+            count_valid  <= 1'b1;
+            count_index  <= COUNT_DOUBLE;
             target_word  <= double0 ? {1'b0, held_h0} : {1'b1, held_h1};
             word_addr    <= double0 ? {1'b0, held_h0} : {1'b1, held_h1};
             write_bucket <= '0;
@@ -454,13 +469,8 @@ module conn_maint
           end else if (insert) begin
             // The less full bucket takes the slot, the first table on a tie
             if (any_free) begin
-              if (pick_one) begin
-                word_addr    <= {1'b1, held_h1};
-                write_bucket <= with_slot(bucket1, '{valid: 1'b1, conn: cmd.conn, tag: held_tag});
-              end else begin
-                word_addr    <= {1'b0, held_h0};
-                write_bucket <= with_slot(bucket0, '{valid: 1'b1, conn: cmd.conn, tag: held_tag});
-              end
+              word_addr    <= side ? {1'b1, held_h1} : {1'b0, held_h0};
+              write_bucket <= with_slot(chosen, '{valid: 1'b1, conn: cmd.conn, tag: held_tag});
               cmd_ok       <= 1'b1;
               record       <= cmd.info;
               record.valid <= 1'b1;
@@ -477,7 +487,8 @@ module conn_maint
               after_info   <= ST_CMD_RESPOND;
               state        <= ST_CMD_WRITE_INFO;
             end else begin
-              refused <= refused + 1'b1;
+              count_valid <= 1'b1;
+              count_index <= COUNT_REFUSED;
             end
           end else begin
             cmd_ok       <= 1'b1;
@@ -485,8 +496,8 @@ module conn_maint
             after_info   <= ST_CMD_RESPOND;
             state        <= ST_CMD_WRITE_INFO;
             if (holds0 || holds1) begin
-              word_addr    <= holds0 ? {1'b0, held_h0} : {1'b1, held_h1};
-              write_bucket <= holds0 ? without(bucket0, cmd.conn) : without(bucket1, cmd.conn);
+              word_addr    <= side ? {1'b1, held_h1} : {1'b0, held_h0};
+              write_bucket <= without(chosen, chosen_match);
               after_table  <= ST_CMD_WRITE_INFO;
               state        <= ST_CMD_WRITE_TABLE;
             end
@@ -526,12 +537,14 @@ module conn_maint
           if (result_due) begin
             state <= ST_IDLE;
             if (table_double) begin
-              double_count <= double_count + 1'b1;
+              count_valid  <= 1'b1;
+              count_index  <= COUNT_DOUBLE;
               word_addr    <= target_word;
               write_bucket <= '0;
               state        <= ST_TABLE_LOST_CLEAR;
             end else if (table_single) begin
-              single_count <= single_count + 1'b1;
+              count_valid  <= 1'b1;
+              count_index  <= COUNT_SINGLE;
               word_addr    <= target_word;
               write_bucket <= table_result;
               after_table  <= ST_IDLE;
@@ -552,11 +565,13 @@ module conn_maint
           if (result_due) begin
             state <= ST_IDLE;
             if (info_double) begin
-              double_count <= double_count + 1'b1;
+              count_valid  <= 1'b1;
+              count_index  <= COUNT_DOUBLE;
               record.valid <= 1'b0;
               state        <= ST_INFO_LOST_CLEAR;
             end else if (info_single) begin
-              single_count <= single_count + 1'b1;
+              count_valid  <= 1'b1;
+              count_index  <= COUNT_SINGLE;
               state        <= ST_SCRUB_INFO_WRITE;
             end
           end
@@ -593,14 +608,17 @@ module conn_maint
           end
 
         ST_INFO_LOST_TEST: begin
-          write_bucket <= without(bucket0, target_conn);
-          if (!double0 && holds(bucket0, target_conn)) entries <= entries - 1'b1;
-          if (!double0 && single0) single_count <= single_count + 1'b1;
+          write_bucket <= without(chosen, chosen_match);
+          if (!double0 && match0 != '0) entries <= entries - 1'b1;
+          if (!double0 && single0) begin
+            count_valid <= 1'b1;
+            count_index <= COUNT_SINGLE;
+          end
           if (double0) begin
             post_table <= 1'b1;
             post_addr  <= CONN_W'(sweep[BUCKET_BITS:0]);
           end
-          if (!double0 && (holds(bucket0, target_conn) || single0))
+          if (!double0 && (match0 != '0 || single0))
             state <= ST_INFO_LOST_WRITE;
           else if (last_word)
             state <= ST_INFO_LOST_STASH;
@@ -624,8 +642,8 @@ module conn_maint
 
         ST_INFO_LOST_STASH: begin
           for (int e = 0; e < STASH; e++)
-            if (stash_holds(stash, target_conn)[e]) stash[e] <= '0;
-          if (stash_holds(stash, target_conn) != '0) entries <= entries - 1'b1;
+            if (stash_match[e]) stash[e] <= '0;
+          if (stash_match != '0) entries <= entries - 1'b1;
           state <= ST_IDLE;
         end
 
@@ -646,7 +664,6 @@ module conn_maint
 
         ST_TABLE_LOST_WAIT:
           if (result_due) begin
-            held_tuple <= info_result.tuple;
             if (info_double) begin
               post_info <= 1'b1;
               post_addr <= sweep[CONN_W-1:0];
@@ -679,14 +696,14 @@ module conn_maint
 
         ST_TABLE_LOST_OTHER:
           if (result_due) begin
-            bucket0 <= table_result;
-            double0 <= table_double;
-            state   <= ST_TABLE_LOST_TEST;
+            bucket0     <= table_result;
+            double0     <= table_double;
+            target_conn <= sweep[CONN_W-1:0];
+            state       <= ST_TABLE_LOST_TEST;
           end
 
         ST_TABLE_LOST_TEST:
-          if (double0 || holds(bucket0, sweep[CONN_W-1:0])
-              || stash_holds(stash, sweep[CONN_W-1:0]) != '0) begin
+          if (double0 || match0 != '0 || stash_match != '0) begin
             sweep <= sweep + 1'b1;
             state <= record_next;
           end else begin

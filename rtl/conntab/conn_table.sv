@@ -285,23 +285,17 @@ module conn_table
     end
 
   // A record with a double error, or a number outside the variant, reads as not valid
-  conn_info_t info_answer;
-  logic       info_answer_bad;
+  logic info_answer_bad;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      info_answer     <= '0;
-      info_answer_bad <= 1'b0;
-    end else begin
-      info_answer     <= conn_info_t'(info_decoded);
-      info_answer_bad <= info_decoded_double || !port_delay[1][2] || !running;
-    end
+    if (rst) info_answer_bad <= 1'b0;
+    else info_answer_bad <= info_decoded_double || !port_delay[1][2] || !running;
 
   // The other fields of a record read as not valid carry no meaning
   for (genvar p = 0; p < PORTS; p++) begin : g_info_rsp
     always_comb begin
-      info_rsp[p]       = info_answer;
-      info_rsp[p].valid = info_answer.valid && !info_answer_bad;
+      info_rsp[p]       = info_result;
+      info_rsp[p].valid = info_result.valid && !info_answer_bad;
     end
   end
 
@@ -380,7 +374,8 @@ module conn_table
   logic              error_push, error_room;
   logic [CONN_W-1:0] error_push_conn;
   logic [15:0]       entries;
-  logic [31:0]       refused, single_count, double_count;
+  logic              count_valid;
+  logic [1:0]        count_index;
 
   conn_maint #(.CONNS(CONNS), .BUCKET_BITS(BUCKET_BITS)) u_maint (
     .clk(clk),
@@ -424,10 +419,21 @@ module conn_table
     .error_room(error_room),
     .stash(stash),
     .entries(entries),
-    .refused(refused),
-    .single_count(single_count),
-    .double_count(double_count)
+    .count_valid(count_valid),
+    .count_index(count_index)
   );
+
+  // EVENT COUNTERS
+  // REFUSED, SINGLE and DOUBLE share one adder and sit in LUT RAM. The engine raises
+  // at most one event a cycle, and none before it runs. Meanwhile every entry is
+  // cleared, indexed by the frame phase.
+  logic [31:0] counts [4];
+  logic [1:0]  count_addr;
+
+  assign count_addr = running ? count_index : phase;
+
+  always_ff @(posedge clk)
+    if (count_valid || !running) counts[count_addr] <= running ? counts[count_addr] + 1'b1 : 32'h0;
 
   // Connections to close, four deep
   logic [3:0][CONN_W-1:0] error_queue;
@@ -453,6 +459,7 @@ module conn_table
   // REGISTERS
   // The top level selects the block, so only the offset within it is decoded.
   logic [2:0] stash_used;
+  logic [1:0] read_index;
   logic       unused_write_data;
 
   assign unused_write_data = ^reg_req.wdata;
@@ -461,6 +468,13 @@ module conn_table
     stash_used = '0;
     for (int e = 0; e < STASH; e++) stash_used = stash_used + 3'(stash[e].valid);
   end
+
+  always_comb
+    case (reg_req.addr[7:0])
+      REG_SINGLE: read_index = COUNT_SINGLE;
+      REG_DOUBLE: read_index = COUNT_DOUBLE;
+      default:    read_index = COUNT_REFUSED;
+    endcase
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -477,9 +491,8 @@ module conn_table
           case (reg_req.addr[7:0])
             REG_ENTRIES: reg_rsp.rdata <= 32'(entries);
             REG_STASH:   reg_rsp.rdata <= 32'(stash_used);
-            REG_REFUSED: reg_rsp.rdata <= refused;
-            REG_SINGLE:  reg_rsp.rdata <= single_count;
-            REG_DOUBLE:  reg_rsp.rdata <= double_count;
+            REG_REFUSED, REG_SINGLE, REG_DOUBLE:
+                         reg_rsp.rdata <= counts[read_index];
             default:     reg_rsp.error <= 1'b1;
           endcase
         end

@@ -25,6 +25,11 @@ package conntab_pkg;
     logic [TAG_W-1:0]  tag;
   } stash_t;
 
+  // EVENT COUNTERS, entries of the counter RAM
+  localparam logic [1:0] COUNT_REFUSED = 2'd0;
+  localparam logic [1:0] COUNT_SINGLE  = 2'd1;
+  localparam logic [1:0] COUNT_DOUBLE  = 2'd2;
+
   // REGISTER OFFSETS
   localparam logic [7:0] REG_ENTRIES = 8'h00;
   localparam logic [7:0] REG_STASH   = 8'h04;

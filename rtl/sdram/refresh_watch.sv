@@ -9,13 +9,15 @@ module refresh_watch #(
   output logic [31:0] longest_gap      // osc cycles
 );
 
-  logic toggle_sync, toggle_last, armed;
+  logic toggle_sync, toggle_last, armed, ahead;
   logic [31:0] gap;
 
   sync_level u_toggle_sync (.clk(clk), .rst(rst), .in(refresh_toggle), .out(toggle_sync));
 
   // GAP TIMER
-  // The watch arms on the first refresh, because nothing is stored before it.
+  // The watch arms on the first refresh, because nothing is stored before it. The gap
+  // grows by one a cycle, so once it has reached the longest gap it stays ahead of it
+  // until the next refresh, and an equality test replaces a magnitude compare.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       toggle_last  <= 1'b0;
@@ -23,17 +25,20 @@ module refresh_watch #(
       gap          <= '0;
       outage_count <= '0;
       longest_gap  <= '0;
+      ahead        <= 1'b0;
     end else begin
       toggle_last <= toggle_sync;
 
       if (toggle_sync != toggle_last) begin
         armed <= 1'b1;
         gap   <= '0;
-      end else if (armed && gap != '1) begin
-        gap <= gap + 1'b1;
+        ahead <= 1'b0;
+      end else begin
+        if (armed && gap != '1) gap <= gap + 1'b1;
+        if (gap == longest_gap) ahead <= 1'b1;
       end
 
-      if (armed && gap > longest_gap) longest_gap <= gap;
+      if (armed && ahead) longest_gap <= gap;
 
       if (armed && toggle_sync == toggle_last && gap == 32'(OUTAGE_LIMIT - 1))
         outage_count <= outage_count + 1'b1;

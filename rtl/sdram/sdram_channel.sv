@@ -237,30 +237,73 @@ module sdram_channel
     .sdram_dq_in(sdram_dq_in)
   );
 
+  // EVENT COUNTERS
+  // READS, WRITES, READ_ERRORS and RESETS share one adder and sit in LUT RAM. The
+  // three retire events are exclusive, and a mem reset rise waits for a cycle without
+  // them. An event is registered before its update, because retire settles late in
+  // the cycle. A core reset clears the four entries before any command can retire.
+  localparam int COUNT_READS = 0, COUNT_WRITES = 1, COUNT_READ_ERRORS = 2, COUNT_RESETS = 3;
+
+  logic [31:0] counts [4];
+  logic [1:0]  clear_index, count_index, update_index;
+  logic        clearing, restart_last, reset_pending, count_event, update, update_clear;
+
+  always_comb begin
+    count_event = 1'b1;
+    if (read_retired) count_index = 2'(COUNT_READS);
+    else if (write_retired) count_index = 2'(COUNT_WRITES);
+    else if (error_retired) count_index = 2'(COUNT_READ_ERRORS);
+    else begin
+      count_index = 2'(COUNT_RESETS);
+      count_event = reset_pending;
+    end
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      clearing      <= 1'b1;
+      clear_index   <= '0;
+      restart_last  <= 1'b0;
+      reset_pending <= 1'b0;
+      update        <= 1'b0;
+      update_clear  <= 1'b0;
+      update_index  <= '0;
+    end else begin
+      update       <= clearing || count_event;
+      update_clear <= clearing;
+      update_index <= clearing ? clear_index : count_index;
+
+      if (clearing) clear_index <= clear_index + 1'b1;
+      if (clear_index == 2'd3) clearing <= 1'b0;
+
+      restart_last <= mem_restart;
+      if (mem_restart && !restart_last) reset_pending <= 1'b1;
+      else if (!clearing && count_index == 2'(COUNT_RESETS)) reset_pending <= 1'b0;
+    end
+
+  always_ff @(posedge clk_core)
+    if (update) counts[update_index] <= update_clear ? 32'h0 : counts[update_index] + 1'b1;
+
   // REGISTERS
   // The top level selects the block, so only the offset within it is decoded.
-  logic [31:0] reads, writes, resets, read_errors;
-  logic        restart_last;
+  logic [1:0] read_index;
+
+  always_comb
+    case (reg_req.addr[7:0])
+      REG_WRITES:      read_index = 2'(COUNT_WRITES);
+      REG_READ_ERRORS: read_index = 2'(COUNT_READ_ERRORS);
+      REG_RESETS:      read_index = 2'(COUNT_RESETS);
+      default:         read_index = 2'(COUNT_READS);
+    endcase
 
   assign outage_ack = reg_valid && reg_req.write && reg_req.addr[7:0] == REG_CONTROL
                       && reg_req.wdata[0];
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      reads         <= '0;
-      writes        <= '0;
-      resets        <= '0;
-      read_errors   <= '0;
-      restart_last  <= 1'b0;
       reg_rsp_valid <= 1'b0;
       reg_rsp       <= '0;
     end else begin
-      if (read_retired) reads <= reads + 1'b1;
-      if (write_retired) writes <= writes + 1'b1;
-      if (error_retired) read_errors <= read_errors + 1'b1;
-      restart_last <= mem_restart;
-      if (mem_restart && !restart_last) resets <= resets + 1'b1;
-
       reg_rsp_valid <= reg_valid;
       if (reg_valid) begin
         reg_rsp <= '0;
@@ -271,13 +314,11 @@ module sdram_channel
             REG_STATE:       reg_rsp.rdata <= {16'h0, 2'b00, queue_used, 5'b0, read_hold,
                                                mem_restart, mem_up};
             REG_CONTROL:     reg_rsp.rdata <= '0;
-            REG_READS:       reg_rsp.rdata <= reads;
-            REG_WRITES:      reg_rsp.rdata <= writes;
+            REG_READS, REG_WRITES, REG_RESETS, REG_READ_ERRORS:
+                             reg_rsp.rdata <= counts[read_index];
             REG_REFRESHES:   reg_rsp.rdata <= refresh_count_core;
             REG_OUTAGES:     reg_rsp.rdata <= {16'h0, outage_core[47:32]};
             REG_LONGEST_GAP: reg_rsp.rdata <= outage_core[31:0];
-            REG_RESETS:      reg_rsp.rdata <= resets;
-            REG_READ_ERRORS: reg_rsp.rdata <= read_errors;
             default:         reg_rsp.error <= 1'b1;
           endcase
         end

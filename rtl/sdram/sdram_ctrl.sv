@@ -85,12 +85,15 @@ module sdram_ctrl
     logic error;
   } token_t;
 
+  localparam int RAS_W = $clog2(T_RAS + 1);
+  localparam int WR_W  = $clog2(T_WR + 1);
+
   state_e state;
-  logic [14:0] power_count;
-  logic [3:0]  init_count;
-  logic [4:0]  wait_count;
-  logic [3:0]  ras_count;
-  logic [3:0]  wr_count;
+  logic [14:0]      power_count;
+  logic [3:0]       init_count;
+  logic [3:0]       wait_count;
+  logic [RAS_W-1:0] ras_count;
+  logic [WR_W-1:0]  wr_count;
   logic [9:0]  refresh_timer;
   logic [2:0]  refresh_pending, pending_next;
   logic        wait_zero, ras_zero, wr_zero, refresh_due, refresh_urgent, refresh_tick;
@@ -267,9 +270,9 @@ module sdram_ctrl
       if (wait_count != '0) wait_count <= wait_count - 1'b1;
       if (ras_count != '0) ras_count <= ras_count - 1'b1;
       if (wr_count != '0) wr_count <= wr_count - 1'b1;
-      wait_zero <= wait_count <= 5'd1;
-      ras_zero  <= ras_count <= 4'd1;
-      wr_zero   <= wr_count <= 4'd1;
+      wait_zero <= wait_count <= 4'd1;
+      ras_zero  <= ras_count <= RAS_W'(1);
+      wr_zero   <= wr_count <= WR_W'(1);
 
       // READ TOKENS
       token[0] <= '0;
@@ -302,7 +305,7 @@ module sdram_ctrl
 
         ST_INIT_PRECHARGE: begin
           command    <= CMD_PRECHARGE;
-          wait_count <= 5'(T_RP - 1);
+          wait_count <= 4'(T_RP - 1);
           wait_zero  <= T_RP == 1;
           init_count <= 4'(INIT_REFRESHES);
           state      <= ST_INIT_REFRESH;
@@ -311,7 +314,7 @@ module sdram_ctrl
         ST_INIT_REFRESH:
           if (wait_zero) begin
             command    <= CMD_REFRESH;
-            wait_count <= 5'(T_RFC - 1);
+            wait_count <= 4'(T_RFC - 1);
             wait_zero  <= T_RFC == 1;
             init_count <= init_count - 1'b1;
             if (init_count == 4'd1) state <= ST_INIT_MODE;
@@ -320,7 +323,7 @@ module sdram_ctrl
         ST_INIT_MODE:
           if (wait_zero) begin
             command    <= CMD_MODE;
-            wait_count <= 5'(T_MRD - 1);
+            wait_count <= 4'(T_MRD - 1);
             wait_zero  <= T_MRD == 1;
             ready      <= 1'b1;
             state      <= ST_IDLE;
@@ -336,7 +339,7 @@ module sdram_ctrl
 
           if (do_refresh) begin
             command    <= CMD_REFRESH;
-            wait_count <= 5'(T_RFC - 1);
+            wait_count <= 4'(T_RFC - 1);
             wait_zero  <= T_RFC == 1;
           end
 
@@ -354,9 +357,9 @@ module sdram_ctrl
           if (do_activate) begin
             command    <= CMD_ACTIVATE;
             open_bank  <= bank;
-            wait_count <= 5'(T_RCD - 1);
+            wait_count <= 4'(T_RCD - 1);
             wait_zero  <= T_RCD == 1;
-            ras_count  <= 4'(T_RAS - 1);
+            ras_count  <= RAS_W'(T_RAS - 1);
             ras_zero   <= T_RAS == 1;
             state      <= ST_OPEN;
           end
@@ -383,7 +386,7 @@ module sdram_ctrl
           if (do_write) begin
             command      <= CMD_WRITE;
             sdram_dq_oe  <= 1'b1;
-            wr_count     <= 4'(T_WR - 1);
+            wr_count     <= WR_W'(T_WR - 1);
             wr_zero      <= T_WR == 1;
             word_sel     <= !word_sel && !job_last;
           end
@@ -404,7 +407,7 @@ module sdram_ctrl
         ST_CLOSE:
           if (do_precharge) begin
             command    <= CMD_PRECHARGE;
-            wait_count <= 5'(T_RP - 1);
+            wait_count <= 4'(T_RP - 1);
             wait_zero  <= T_RP == 1;
             state      <= ST_IDLE;
             if (job_left == '0) begin
@@ -444,18 +447,22 @@ module sdram_ctrl
       if (abort) begin
         half_valid <= 1'b0;
       end else if (arriving.valid) begin
+        // Entry data is formed the same way for every kind. A done entry and the
+        // low half of an unpaired last word carry nothing that is read.
+        up_entry.data <= {half_valid ? half_word : read_word, read_word};
         if (arriving.done) begin
-          up_valid <= 1'b1;
-          up_entry <= '{done: 1'b1, pair: 1'b0, last: 1'b0, error: 1'b0, data: '0};
-        end else if (half_valid) begin
-          up_valid   <= 1'b1;
-          up_entry   <= '{done: 1'b0, pair: 1'b1, last: arriving.last, error: arriving.error,
-                          data: {half_word, read_word}};
-          half_valid <= 1'b0;
-        end else if (arriving.last) begin
-          up_valid <= 1'b1;
-          up_entry <= '{done: 1'b0, pair: 1'b0, last: 1'b1, error: arriving.error,
-                        data: {read_word, 32'h0}};
+          up_valid       <= 1'b1;
+          up_entry.done  <= 1'b1;
+          up_entry.pair  <= 1'b0;
+          up_entry.last  <= 1'b0;
+          up_entry.error <= 1'b0;
+        end else if (half_valid || arriving.last) begin
+          up_valid       <= 1'b1;
+          up_entry.done  <= 1'b0;
+          up_entry.pair  <= half_valid;
+          up_entry.last  <= arriving.last;
+          up_entry.error <= arriving.error;
+          half_valid     <= 1'b0;
         end else begin
           half_valid <= 1'b1;
           half_word  <= read_word;

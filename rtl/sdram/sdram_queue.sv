@@ -78,7 +78,8 @@ module sdram_queue
     logic        buffer_space, word_taken, buffer_write;
     logic [63:0] buffer_wdata;
 
-    assign buffer_space = (fill_ptr[c] - retire_data_ptr[c]) != (BUFFER_LOG2 + 1)'(BUFFER_DEPTH);
+    assign buffer_space = fill_ptr[c] != {~retire_data_ptr[c][BUFFER_LOG2],
+                                          retire_data_ptr[c][BUFFER_LOG2-1:0]};
     assign req_ready[c] = !rst && !pending_valid[c];
     assign wdata_ready[c] = !rst && pending_valid[c] && pending[c].write && words_left[c] != '0
                             && (half[c] || buffer_space);
@@ -86,7 +87,8 @@ module sdram_queue
 
     assign word_taken   = wdata_valid[c] && wdata_ready[c];
     assign buffer_write = word_taken && (half[c] || words_left[c] == 10'd1);
-    assign buffer_wdata = half[c] ? {high_word[c], wdata[c]} : {wdata[c], 32'h0};
+    // The low half of an entry that ends an odd write is never read
+    assign buffer_wdata = {half[c] ? high_word[c] : wdata[c], wdata[c]};
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
@@ -138,7 +140,7 @@ module sdram_queue
 
   always_comb begin
     push_client = push_ready[1] && (!push_ready[0] || !last_push);
-    push_any    = (push_ready != '0) && queue_used != (QUEUE_LOG2 + 1)'(QUEUE_DEPTH);
+    push_any    = (push_ready != '0) && tail != {~retire_ptr[QUEUE_LOG2], retire_ptr[QUEUE_LOG2-1:0]};
     push[0]     = push_any && !push_client;
     push[1]     = push_any && push_client;
   end
@@ -189,12 +191,12 @@ module sdram_queue
   retire_info_t head;
   logic         sel, data_move, entry_end, word_last, word_drop, read_retire, write_retire, retire;
   logic [1:0]   out_free;
-  logic [9:0]   handed_words, consumed_words;
+  logic [9:0]   handed_words, drop_words;  // drop_words are already with the client
 
   always_comb begin
     head         = retire_array[retire_ptr[QUEUE_LOG2-1:0]];
     out_free     = ~rdata_valid | rdata_ready;
-    word_drop    = consumed_words < handed_words;
+    word_drop    = drop_words != '0;
     data_move    = up_valid && !up_entry.done && (word_drop || out_free[head.client]);
     entry_end    = !up_entry.pair || sel;
     word_last    = up_entry.last && entry_end;
@@ -223,7 +225,7 @@ module sdram_queue
       out_valid       <= 1'b0;
       poison_end      <= '0;
       handed_words    <= '0;
-      consumed_words  <= '0;
+      drop_words      <= '0;
       sel             <= 1'b0;
       rdata_valid     <= '0;
       rdata           <= '0;
@@ -247,7 +249,7 @@ module sdram_queue
         out_valid      <= 1'b0;
         fetch_ptr      <= retire_data_ptr;
         sel            <= 1'b0;
-        consumed_words <= '0;
+        drop_words     <= handed_words;
       end else begin
         if (header_taken) begin
           issue_ptr <= issue_ptr + 1'b1;
@@ -278,9 +280,14 @@ module sdram_queue
       end
 
       if (data_move && !mem_restart) begin
-        consumed_words <= word_last ? '0 : consumed_words + 1'b1;
-        if (word_last) handed_words <= '0;
-        else if (!word_drop) handed_words <= handed_words + 1'b1;
+        if (word_last) begin
+          handed_words <= '0;
+          drop_words   <= '0;
+        end else if (word_drop) begin
+          drop_words <= drop_words - 1'b1;
+        end else begin
+          handed_words <= handed_words + 1'b1;
+        end
       end
 
       if (write_retire)

@@ -82,6 +82,7 @@ pack: synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only \
 	  --json $(SYNTH_DIR)/toe_top.json --lpf constraints/toe.lpf \
 	  --log $(BUILD)/pack/$(VARIANT)/nextpnr.log > /dev/null
+	$(call judged,pack-$(VARIANT),$(PYTHON) scripts/check_utilization.py pack-$(VARIANT) $(BUILD)/pack/$(VARIANT)/nextpnr.log)
 
 # CHECKS WITHOUT SIMULATION
 # Each bad case in tests/cases must be refused
@@ -95,6 +96,8 @@ check-pins:
 	! $(PYTHON) scripts/check_flow.py constraints/toe.lpf tests/cases/flow_allow_fail.mk > /dev/null
 	! $(PYTHON) scripts/judge.py unit tests/cases/judge_unlisted.log > /dev/null
 	! $(PYTHON) scripts/judge.py unit tests/cases/judge_no_summary.log > /dev/null
+	! $(PYTHON) scripts/check_utilization.py bad tests/cases/util_no_table.log > /dev/null
+	! $(PYTHON) scripts/check_utilization.py bad tests/cases/util_over.log > /dev/null
 
 # TESTS
 # A failing test passes CI only as a listed miss in tests/known_misses.txt

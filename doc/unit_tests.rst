@@ -437,3 +437,59 @@ Not covered: a reclaim by owner that meets a bad entry it cannot hand to the
 repair register, an ACK beyond the tail, zero-byte requests, and two reads of one
 connection from both ports at once, which hold each other off (the card never
 presents them, because a connection's reads come from its own port).
+
+Transport control
+-----------------
+
+``tcp_control_tb`` is written in C++ because it carries a small TCP model and
+the models of every neighbour. Verilator builds it once for each variant. The
+host presents descriptors and takes every completion and notice, the connection
+table answers each command three cycles after taking it, each parser pairs every
+verdict with the oldest unanswered event of its port, each builder requires that
+every ``TX_NEW`` or ``TX_HOLD`` answers the oldest unanswered store event of its
+port and returns one ``tx_done`` for every request, and each allocator takes
+releases and answers installs and reclaims after a delay that the test sets. The
+TCP model keeps ``snd_una``, ``snd_nxt``, the stored end, ``cwnd`` and
+``ssthresh`` as the unit note gives them and computes the send limit and the
+advertised window. Every valid and ready must be low from the first edge of
+reset, and every source must hold its data until the transfer.
+
+The unit has no parameter that scales its millisecond clock, and the retry limit
+alone needs 183 s of simulated time, so the testbench writes the unit's
+millisecond counter ``now`` through ``tcp_control.vlt`` and runs a full sweep of
+the records after each jump. The delayed ACK runs on the unit's own divider, and
+``make -C tests/unit/tcp_control long`` repeats the RTO and persist cases on the
+divider alone (14 minutes for both variants, passed).
+
+The tests cover install fields and generations, every install refusal, a close
+that waits for the reclaim answer (R10), receive-limit descriptors, the sending
+rules of the specification, notices that equal the send limit, never move back
+and never rise before the allocator has taken the release (R1), four notices in
+one cycle, slow start, fast retransmit and recovery, congestion avoidance, RTO
+with backoff and the retry limit, twelve ACKs back to back while the sweep runs
+(R6), in-order, out-of-order, overlapping and FIN segments across a sequence
+wrap, the receive limit and its window update (S3), a 760-byte window with a lost
+update with and without stored bytes and a zero window (S1), stale generations
+(S2), table and allocator double errors, RST and ``refresh_lost`` closing only
+their connections, a closed loop on four ports with a lossy peer, and a reset in
+mid-traffic with accesses in the first cycle after it.
+
+=================  ======  ======  ==========
+Testbench          Passed  Failed  Cycles
+=================  ======  ======  ==========
+``tcp_control_a``  29      0       4,583,809
+``tcp_control_b``  29      0       5,438,729
+=================  ======  ======  ==========
+
+Seven faults planted in copies of ``tcp_control.sv`` were caught in both
+variants: the send limit without the quota cap, a short last frame sent with
+data in flight, a close completed without the reclaim answer, no backoff on
+expiry, the generation not compared, ``refresh_lost`` closing every connection,
+and ``seg_ready`` high in reset. The first runs found four faults, all fixed in
+the RTL: chain installs and releases carried generation 0, a notice raised the
+limit before the allocator had taken the release, and a notice that followed
+another within five cycles took over its fields.
+
+Not covered: double errors in the record RAM and the SECDED counters, a persist
+expiry that sends ``TX_RETRANSMIT`` below ``snd_nxt``, and the sweep dropping RTT
+timings older than 2,047 ms.

@@ -15,13 +15,17 @@ module ram_sdp #(
 );
 
   // A read of the address written in the same cycle returns undefined data on the
-  // device, so callers bypass that case themselves.
-  logic [WIDTH-1:0] memory [DEPTH];
+  // device, so callers bypass that case themselves. Synthesis adds no collision logic,
+  // and simulation returns unknown data for it so that a caller relying on it fails.
+  (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
   logic [WIDTH-1:0] read_q;
 
   always_ff @(posedge clk) begin
     if (write) memory[write_addr] <= write_data;
     if (read) read_q <= memory[read_addr];
+`ifndef SYNTHESIS
+    if (read && write && read_addr == write_addr) read_q <= 'x;
+`endif
   end
 
   if (OUTPUT_REG) begin : g_output_reg

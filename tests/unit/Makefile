@@ -59,4 +59,5 @@ clean:
 include seg_builder/unit.mk
 include sdram_channel/unit.mk
 include conn_table/unit.mk
+include tcp_control/unit.mk
 include page_alloc/unit.mk

@@ -10,7 +10,7 @@ variant_index = $(if $(filter B,$(1)),1,0)
 RTL_PKG   := rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv $(filter-out rtl/common/%,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 
-.PHONY: all lint sim synth pnr pack model release clean check-pins refmodel-test unit-test fault-check faults ci
+.PHONY: all lint sim sim-cases synth pnr pack model release clean check-pins refmodel-test unit-test fault-check faults ci
 
 all: lint sim synth
 
@@ -39,7 +39,11 @@ $(SYNTH_DIR)/%.json:
 # MODEL CHECKING
 MODELS := $(basename $(notdir $(wildcard models/*.m)))
 
-model: $(addprefix $(BUILD)/model/,$(addsuffix .result,$(MODELS)))
+# Models run one after another, because each uses every core and has five minutes
+model:
+	$(MAKE) -j1 model-results
+
+model-results: $(addprefix $(BUILD)/model/,$(addsuffix .result,$(MODELS)))
 
 $(BUILD)/model/%.c: models/%.m
 	mkdir -p $(dir $@)
@@ -132,3 +136,14 @@ faults:
 
 # CI
 ci: check-pins lint refmodel-test unit-test sim pack-A pack-B faults
+
+# RELEASE
+# Every full-size run, from a clean checkout; nextpnr uses one core, so seeds run side by side
+SEEDS := 1 2 3 4
+PNR_RUNS := $(foreach variant,A B,$(foreach seed,$(SEEDS),pnr-$(variant)-$(seed)))
+
+pnr-%:
+	$(MAKE) pnr VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
+
+release: model sim-cases $(PNR_RUNS)
+	$(MAKE) -C tb long xcheck coverage BUILD=$(abspath $(BUILD))/tb

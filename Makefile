@@ -37,24 +37,23 @@ $(SYNTH_DIR)/%.json:
 	ln -sf $(notdir $@) $(SYNTH_DIR)/toe_top.json
 
 # MODEL CHECKING
+# Each result is named by the content of its model, so a changed model runs again
 MODELS := $(basename $(notdir $(wildcard models/*.m)))
+model_hash = $(shell sha1sum models/$(1).m | cut -c1-12)
+MODEL_RESULTS := $(foreach model,$(MODELS),$(BUILD)/model/$(model)-$(call model_hash,$(model)).result)
 
 # Models run one after another, because each uses every core and has five minutes
 model:
 	$(MAKE) -j1 model-results
 
-model-results: $(addprefix $(BUILD)/model/,$(addsuffix .result,$(MODELS)))
-
-$(BUILD)/model/%.c: models/%.m
-	mkdir -p $(dir $@)
-	rumur --output $@ $<
-
-$(BUILD)/model/%.bin: $(BUILD)/model/%.c
-	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+model-results: $(MODEL_RESULTS)
 
 # A model that does not finish inside five minutes fails
-$(BUILD)/model/%.result: $(BUILD)/model/%.bin
-	timeout 300 $< > $(BUILD)/model/$*.log 2>&1 ; status=$$? ; \
+$(BUILD)/model/%.result:
+	mkdir -p $(BUILD)/model
+	rumur --output $(BUILD)/model/$*.c models/$(firstword $(subst -, ,$*)).m
+	cc -std=c11 -O2 -mcx16 -o $(BUILD)/model/$*.bin $(BUILD)/model/$*.c -lpthread
+	timeout 300 $(BUILD)/model/$*.bin > $(BUILD)/model/$*.log 2>&1 ; status=$$? ; \
 	tail -n 20 $(BUILD)/model/$*.log ; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/model/$*.log ; then \
 	  echo "model $* failed (exit $$status)" ; exit 1 ; fi

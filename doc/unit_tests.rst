@@ -402,9 +402,12 @@ audits under load (R11), and a reset in mid-traffic.
 =======  ======  ======  ==========
 Variant  Passed  Failed  Cycles
 =======  ======  ======  ==========
-A        23      5       10,755,263
-B        23      5       10,484,622
+A        24      4       10,755,263
+B        24      4       10,484,622
 =======  ======  ======  ==========
+
+The first runs also failed ``single_error_inject_equal_bits``: INJECT with equal
+bit numbers flipped the bit twice and stored nothing. It now flips one bit.
 
 =================================================  ======  ======
 Read cursor (S4), cycles from request to answer    A       B
@@ -422,8 +425,6 @@ cursor index left unchanged by a release, and an audit that skips one page.
 Known misses, each listed in ``tests/known_misses.txt``:
 
 - ``registers``. A write to a read-only register is answered without ``error``.
-- ``single_error_inject_equal_bits``. INJECT with equal bit numbers flips the bit
-  twice, so the entry is unchanged.
 - ``case_alloc_audit_bad_entry``. The audit stops counting at a bad entry, as the
   unit note says, while the case and the specification count every other entry.
 - ``case_alloc_repair_overtaken``. The sweep step that meets a bad page does not

@@ -15,7 +15,9 @@ Page table
 ~~~~~~~~~~
 
 The page table has one entry per page, 16,384 words of 32 bits (A) or 34 bits
-(B), in 32 DP16KD.
+(B). Every DP16KD holds one bit of all 16,384 entries, so A takes 32 blocks and
+B takes 34. Packing the 34 bits of B into 32 blocks of 2,048 × 9 would put an
+eight-way mux behind the 4.1 ns RAM output, and that path misses 120 MHz.
 
 =========  ==========  ==========  ==================================================
 Field      Bits (A)    Bits (B)    Meaning
@@ -86,13 +88,20 @@ earlier one is still writing and the pipeline needs no bypass. The RAMs are
 ``ram_sdp`` with the second read register, because the DP16KD clock-to-output
 delay leaves no time for the decoder in the same cycle.
 
+The decoders are ``alloc_secded_dec``. They read the code of ``secded_enc`` and
+correct exactly as ``secded_dec`` does, but they take the error flags from a
+lookup of the syndrome rather than from the OR of all corrected bits. This
+saves three LUT levels on the 151-bit chain record. A SAT proof with yosys
+(``miter -equiv``, ``sat -prove-asserts``) shows the two decoders equal at 26,
+27 and 142 data bits.
+
 =======  ============  =======================================================
 Cycle    Stage         Work
 =======  ============  =======================================================
 0        issue         registered round-robin grant, chain record address
                        (sweep: page entry and chain record at the pointer)
 1, 2     RAM           RAM read, RAM output register
-3        decode        ``secded_dec`` into a register
+3        decode        ``alloc_secded_dec`` into a register
 4        prepare       ``seq - head_seq``, stored bytes, free room in the tail
 5        compare       checks, page index, read and append pieces
 6        decide        the action, registered
@@ -137,6 +146,9 @@ round robin. A settled repair register takes the next pass ahead of all of
 them, and the sweep takes a pass only when no requester is eligible. A request
 is answered in the pass that finishes it, so ``ready`` and the answer come in
 the same cycle, and a walk that yields keeps its request waiting at the port.
+The four answer ports share one answer register, so the fields of
+``append_rsp`` and ``read_rsp`` hold an answer only in the cycle of their own
+``rsp_valid``.
 
 The only stalls are these.
 
@@ -388,11 +400,29 @@ uncorrectable entry stops counting and reports unbalanced. The block decodes
 only address bits 7:0, so the top level gives it ``reg_valid`` for its own
 range only. A write to INJECT is carried out by a pass of its own that flips
 the raw stored bits without a new code, so equal bit numbers give a single
-error and different ones a double error.
+error and different ones a double error. The error counters count a word in the
+cycle after the pass that read it. A write clears a counter and keeps an error
+counted in the same cycle.
 
 After reset the allocator writes every page entry as ``FREE``, linked in page
 order, and every chain record as ``IDLE``. This takes 16,384 cycles, during
 which every ready is low.
+
+Timing
+------
+
+We place the unit alone with nextpnr at 120 MHz, a third above the core
+clock, after synthesis with ``synth_ecp5 -nowidelut``.
+
+=======  ============  ============  ============  =====  ======
+Variant  Seed 1 (MHz)  Seed 2 (MHz)  Seed 3 (MHz)  LUT4   DP16KD
+=======  ============  ============  ============  =====  ======
+A        128.5         121.0         129.9         5,633  41
+B        126.6         124.0         124.2         5,721  51
+=======  ============  ============  ============  =====  ======
+
+The paths that set these figures, the changes that closed them and the
+versions we tried and dropped are in ``runs/timing-page-alloc.md``.
 
 Model
 -----

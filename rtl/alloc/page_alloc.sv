@@ -137,17 +137,34 @@ module page_alloc
 
   assign entry_write_code = entry_write_raw ? entry_raw_data : entry_code;
 
-  ram_sdp #(.WIDTH(ENTRY_CODE), .DEPTH(PAGES), .OUTPUT_REG(1)) u_pages (
+  // The table is split at bit 32, so that every DP16KD holds one bit of all 16,384
+  // entries and no mux follows the 4.1 ns RAM output. A 34-bit word (B) in 2,048 x 9
+  // blocks needs an eight-way mux there, which misses the cycle, so B takes 34 blocks.
+  localparam int ENTRY_LOW = (ENTRY_CODE > 32) ? 32 : ENTRY_CODE;
+
+  ram_sdp #(.WIDTH(ENTRY_LOW), .DEPTH(PAGES), .OUTPUT_REG(1)) u_pages (
     .clk       (clk),
     .write     (entry_write),
     .write_addr(entry_write_page),
-    .write_data(entry_write_code),
+    .write_data(entry_write_code[ENTRY_LOW-1:0]),
     .read      (entry_read),
     .read_addr (entry_read_page),
-    .read_data (entry_read_code)
+    .read_data (entry_read_code[ENTRY_LOW-1:0])
   );
 
-  secded_dec #(.DATA_W(ENTRY_BITS)) u_entry_dec (
+  if (ENTRY_CODE > ENTRY_LOW) begin : g_pages_high
+    ram_sdp #(.WIDTH(ENTRY_CODE - ENTRY_LOW), .DEPTH(PAGES), .OUTPUT_REG(1)) u_pages_high (
+      .clk       (clk),
+      .write     (entry_write),
+      .write_addr(entry_write_page),
+      .write_data(entry_write_code[ENTRY_CODE-1:ENTRY_LOW]),
+      .read      (entry_read),
+      .read_addr (entry_read_page),
+      .read_data (entry_read_code[ENTRY_CODE-1:ENTRY_LOW])
+    );
+  end
+
+  alloc_secded_dec #(.DATA_W(ENTRY_BITS)) u_entry_dec (
     .code         (entry_read_code),
     .data         (entry_read_data),
     .single       (entry_single),
@@ -198,7 +215,7 @@ module page_alloc
     .read_data (chain_read_code)
   );
 
-  secded_dec #(.DATA_W(CHAIN_BITS)) u_chain_dec (
+  alloc_secded_dec #(.DATA_W(CHAIN_BITS)) u_chain_dec (
     .code         (chain_read_code),
     .data         (chain_read_data),
     .single       (chain_single),
@@ -220,7 +237,7 @@ module page_alloc
   phase_e phase;
   op_e    op;
   use_e   use_step;
-  logic [3:0] last_grant;
+  logic [REQUESTERS-1:0] last_grant;  // one-hot
 
   logic                port;       // requesting port of the channel
   logic [CONN_W-1:0]   conn;
@@ -233,6 +250,7 @@ module page_alloc
 
   logic [PAGE_W-1:0]   free_head;
   logic [COUNT_W-1:0]  free_linked;
+  logic                free_some, free_several;  // free_linked above 0 and above 1
   logic [COUNT_W-1:0]  free_count, chained_count, held_count;
   logic [COUNT_W-1:0]  quota_sum;
 
@@ -256,14 +274,18 @@ module page_alloc
   logic               search_on;
   logic               wrap_pending;
 
-  // repair register
+  // repair requests, one register per source
+  logic               repair_clear;     // repair pass done
+  logic               walk_bad, walk_bad_free;  // refused while the register holds another page
+  logic [PAGE_W-1:0]  walk_bad_page;
+  logic               swept_bad, swept_named, swept_chain_named;
+  logic [PAGE_W-1:0]  swept_page;
+  logic [CONN_W-1:0]  swept_owner;
+  logic               wrap_free;        // search pass ended without a reference
   logic               repair_set;
-  logic               repair_load;      // from a walk, refused while the register is busy
   logic               repair_refused;
-  repair_e            repair_set_state;
-  logic [PAGE_W-1:0]  repair_set_page;
-  logic [CONN_W-1:0]  repair_set_conn;
-  logic               repair_set_held;
+
+  // repair register
   logic               written_named, written_whole, chain_named;
   logic [CONN_W-1:0]  written_named_conn, chain_named_conn;
   repair_e            repair;
@@ -284,6 +306,7 @@ module page_alloc
   logic [PAGE_W-1:0]  inject_index;
   logic [5:0]         inject_bit_a, inject_bit_b;
   logic [31:0]        single_errors, double_errors;
+  logic [1:0]         single_add, double_add;
 
   // page state transition applied one cycle after the commit
   logic               tally_step;    // swept entry to tally
@@ -293,7 +316,11 @@ module page_alloc
   logic               move_tally;
 
   // prepared arithmetic
+  logic [31:0]         seq_end;       // seq + len
+  logic [LEN_W-1:0]    len_less;      // len - 1, 0 for an empty read
   logic [31:0]         offset_seq;    // seq - head_seq
+  logic [31:0]         offset_end;    // seq + len - head_seq
+  logic [OFFSET_W+1:0] end_in_page;   // last byte counted from the base of the first page
   logic [STORED_W-1:0] stored;
   logic [OFFSET_W:0]   room;
   logic                live, below, beyond, in_sequence, release_more;
@@ -315,13 +342,22 @@ module page_alloc
   logic [OFFSET_W:0]   fill_after;
   logic [PAGE_W-1:0]   page_a, page_b;
 
+  // ANSWERS
+  // One register serves every answer port. Its contents count only in the cycle of
+  // an rsp_valid, and one pass gives at most one answer.
+  alloc_rsp_t answer;
+
+  assign append_rsp = {answer, answer};
+  assign read_rsp   = {answer, answer};
+
   // ERROR QUEUE
   logic              error_push;
   logic [CONN_W-1:0] error_push_conn;
   logic              error_space;
   logic              error_write_ready;
-  logic [2:0]        error_used;
+  logic [2:0]        error_count;
 
+  // verilator lint_off PINCONNECTEMPTY
   fifo_sync #(.WIDTH(CONN_W), .DEPTH_LOG2(2)) u_errors (
     .clk        (clk),
     .rst        (rst),
@@ -331,11 +367,23 @@ module page_alloc
     .read_valid (error_valid),
     .read_ready (error_ready),
     .read_data  (error_conn),
-    .used       (error_used)
+    .used       ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
-  // One pass pushes at most one error, and a push lands in the cycle after its commit
-  assign error_space = error_write_ready && (error_used < 3'd3);
+  // One pass pushes at most one error, and a push lands in the cycle after its commit.
+  // The queue is counted here as well, so that the issue reads its space from a flop.
+  always_ff @(posedge clk) begin
+    automatic logic [2:0] count;
+    count = error_count + 3'(error_push && error_write_ready) - 3'(error_valid && error_ready);
+    if (rst) begin
+      error_count <= '0;
+      error_space <= 1'b1;
+    end else begin
+      error_count <= count;
+      error_space <= count < 3'd3;
+    end
+  end
 
   // SLOT COMPARES
   // Candidate page of the running pass, compared with every slot one cycle later.
@@ -348,10 +396,10 @@ module page_alloc
   logic                             candidate_other;
   logic [READ_SLOTS-1:0]            reclaim_slot;
   logic                             reclaim_reads;
-  logic [READ_SLOTS-1:0][2:0]       suspect_hit;
+  logic [READ_SLOTS-1:0][2:0]       suspect_hit, suspect_hit_q, suspect_held_q;
   logic                             suspect_free;
-  logic                             suspect_slot, suspect_slot_held, suspect_held_any;
-  logic [CONN_W-1:0]                suspect_slot_conn, suspect_conn_any;
+  logic                             suspect_slot, suspect_slot_held;
+  logic [CONN_W-1:0]                suspect_slot_conn;
   logic                             search_settled;
   logic                             free_slot_found;
   logic [SLOT_W-1:0]                free_slot;
@@ -375,57 +423,58 @@ module page_alloc
                  && 2'(done_index) < slot_count[done_slot] && slot_held[done_slot][done_index];
   end
 
-  always_comb begin
-
-    free_slot_found = 1'b0;
-    free_slot = '0;
+  // Slots change only at the end of a pass, several cycles before the next one looks
+  always_ff @(posedge clk) begin
+    free_slot_found <= 1'b0;
+    free_slot <= '0;
     for (int s = READ_SLOTS - 1; s >= 0; s--)
       if (!slot_busy[s]) begin
-        free_slot_found = 1'b1;
-        free_slot = SLOT_W'(s);
+        free_slot_found <= 1'b1;
+        free_slot <= SLOT_W'(s);
       end
-
   end
 
   // Suspect compares are registered, and a pass waits one more cycle while a search is open.
-  // All slots that hold a page belong to its one owner, so their connections are ORed.
+  // The hits are kept per slot and ORed behind the register. A slot that hit cannot be
+  // registered again in the next cycle, so its connection is still the one compared.
   always_comb begin
-    suspect_conn_any = '0;
-    suspect_held_any = 1'b0;
-    for (int s = 0; s < READ_SLOTS; s++) begin
+    for (int s = 0; s < READ_SLOTS; s++)
       for (int k = 0; k < 3; k++)
         suspect_hit[s][k] = slot_busy[s] && (2'(k) < slot_count[s]) && slot_page[s][k] == repair_page;
-      if (|suspect_hit[s]) suspect_conn_any = suspect_conn_any | slot_conn[s];
-      suspect_held_any = suspect_held_any || |(suspect_hit[s] & slot_held[s]);
-    end
   end
 
   always_ff @(posedge clk) begin
-    suspect_slot <= 1'b0;
-    suspect_slot_conn <= '0;
-    suspect_slot_held <= 1'b0;
-    for (int s = 0; s < READ_SLOTS; s++)
-      if (|suspect_hit[s]) begin
-        suspect_slot <= 1'b1;
-      end
-    suspect_slot_conn <= suspect_conn_any;
-    suspect_slot_held <= suspect_held_any;
-    suspect_free <= free_linked != '0 && free_head == repair_page;
+    suspect_hit_q <= suspect_hit;
+    suspect_held_q <= suspect_hit & slot_held;
+    suspect_free <= free_some && free_head == repair_page;
     search_settled <= (repair == REPAIR_SEARCH);
+  end
+
+  // All slots that hold a page belong to its one owner, so their connections are ORed
+  always_comb begin
+    suspect_slot = |suspect_hit_q;
+    suspect_slot_held = |suspect_held_q;
+    suspect_slot_conn = '0;
+    for (int s = 0; s < READ_SLOTS; s++)
+      if (|suspect_hit_q[s]) suspect_slot_conn = suspect_slot_conn | slot_conn[s];
   end
 
   // ELIGIBILITY
   logic                  repair_busy, repair_waiting, free_short;
-  logic [REQUESTERS-1:0] eligible;
+  logic                  free_three, free_four;  // at least three and four pages linked
+  logic [REQUESTERS-1:0] eligible, eligible_above, pick;
+  logic [2*REQUESTERS-1:0] lowest;
   logic                  grant_valid;
-  logic [3:0]            grant;
-  logic [3:0]            grant_q;
+  logic [REQUESTERS-1:0] grant_q;          // one-hot
+  logic [3:0]            grant_index;
   logic                  grant_valid_q;
   logic [REQUESTERS-1:0] last_grant_mask;  // requesters above the last grant
   logic                  reclaim_step_ready;
 
   assign repair_busy    = (repair != REPAIR_NONE);
-  assign free_short     = (free_linked == '0 && need != '0) || (free_linked == COUNT_W'(1) && need == 2'd2);
+  assign free_short     = (!free_some && need != '0) || (!free_several && need == 2'd2);
+  assign free_four      = free_linked[COUNT_W-1:2] != '0;
+  assign free_three     = free_four || free_linked[1:0] == 2'b11;
   assign repair_waiting = (repair == REPAIR_CONN) || (repair == REPAIR_FREE);
 
   always_comb begin
@@ -442,33 +491,84 @@ module page_alloc
       eligible[R_READ + i]   = read_valid[i] && !read_ready[i] && !(blocked[R_READ + i] && repair_busy);
       eligible[R_APPEND + i] = append_valid[i] && !append_ready[i]
                                && !(blocked[R_APPEND + i] && repair_busy)
-                               && (free_linked >= COUNT_W'(append_wait[i]));
+                               && (append_wait[i] == '0
+                                   || (append_wait[i] == 2'd1 ? free_some : free_several));
     end
     eligible[R_RELEASE] = release_valid && !release_ready && !(blocked[R_RELEASE] && repair_busy);
     eligible[R_CHAIN]   = !chain_rsp_valid && !chain_cmd_ready && !(blocked[R_CHAIN] && repair_busy)
                           && (reclaim_on ? reclaim_step_ready : chain_cmd_valid);
     eligible[R_INJECT]  = inject_pending;
 
-    // lowest eligible above the last grant, else lowest eligible
-    grant_valid = 1'b0;
-    grant = '0;
-    for (int i = REQUESTERS - 1; i >= 0; i--)
-      if (eligible[i]) begin
-        grant_valid = 1'b1;
-        grant = 4'(i);
-      end
-    for (int i = REQUESTERS - 1; i >= 0; i--)
-      if (eligible[i] && last_grant_mask[i]) grant = 4'(i);
+    // Lowest eligible above the last grant, else lowest eligible. One carry chain finds the
+    // lowest set bit of both halves, the requesters above the last grant in the low half.
+    eligible_above = eligible & last_grant_mask;
+    lowest = {eligible, eligible_above} & (~{eligible, eligible_above} + 1'b1);
+    pick = lowest[REQUESTERS-1:0] | lowest[2*REQUESTERS-1:REQUESTERS];
+    grant_valid = eligible != '0;
   end
 
   // The grant is registered, so a pass issues on the eligibility of the cycle before
   always_ff @(posedge clk) begin
-    grant_q <= grant;
+    grant_q <= pick;
     grant_valid_q <= grant_valid && !rst;
   end
 
+  always_comb begin
+    grant_index = '0;
+    for (int i = 0; i < REQUESTERS; i++)
+      if (grant_q[i]) grant_index = grant_index | 4'(i);
+  end
+
+  // GRANTED REQUEST
+  // Its fields are loaded in every issue cycle, so that their enables do not wait for
+  // the issue decision. The grant is one-hot and selects them by AND-OR.
+  logic              issue_port;
+  logic [CONN_W-1:0] issue_conn;
+  logic [GEN_W-1:0]  issue_gen;
+  logic [31:0]       issue_seq;
+  logic [LEN_W-1:0]  issue_len;
+
+  always_comb begin
+    issue_port = grant_q[R_DONE + 1] || grant_q[R_READ + 1] || grant_q[R_APPEND + 1];
+    issue_conn = '0;
+    issue_gen = '0;
+    issue_seq = '0;
+    issue_len = '0;
+    for (int i = 0; i < 2; i++) begin
+      if (grant_q[R_READ + i]) begin
+        issue_conn = issue_conn | read_req[i].conn;
+        issue_gen = issue_gen | read_req[i].gen;
+        issue_seq = issue_seq | read_req[i].seq;
+        issue_len = issue_len | read_req[i].len;
+      end
+      if (grant_q[R_APPEND + i]) begin
+        issue_conn = issue_conn | append_req[i].conn;
+        issue_gen = issue_gen | append_req[i].gen;
+        issue_seq = issue_seq | append_req[i].seq;
+        issue_len = issue_len | append_req[i].len;
+      end
+    end
+    if (grant_q[R_RELEASE]) begin
+      issue_conn = issue_conn | release_req.conn;
+      issue_gen = issue_gen | release_req.gen;
+      issue_seq = issue_seq | release_req.ack;
+    end
+    if (grant_q[R_CHAIN]) begin
+      issue_conn = issue_conn | (reclaim_on ? reclaim_conn : chain_cmd.conn);
+      issue_gen = issue_gen | chain_cmd.gen;
+      issue_seq = issue_seq | chain_cmd.seq;
+    end
+  end
 
   // PASS HELPERS
+  // The eligibility reads flags of the free-list length instead of comparing it. Each
+  // caller gives the flags of the new length from the old one, without the adder.
+  task automatic count_linked(input logic [COUNT_W-1:0] value, input logic some, input logic several);
+    free_linked <= value;
+    free_some <= some;
+    free_several <= several;
+  endtask
+
   function automatic logic [COUNT_W-1:0] tally_delta(input page_state_e state);
     logic [COUNT_W-1:0] delta;
     delta = '0;
@@ -477,18 +577,6 @@ module page_alloc
     if (move && move_tally && move_from == state) delta = delta - 1'b1;
     return delta;
   endfunction
-
-  task automatic answer_append(input alloc_status_e status);
-    append_rsp[port].status <= status;
-    append_ready[port] <= 1'b1;
-    append_rsp_valid[port] <= 1'b1;
-  endtask
-
-  task automatic answer_read(input alloc_status_e status);
-    read_rsp[port].status <= status;
-    read_ready[port] <= 1'b1;
-    read_rsp_valid[port] <= 1'b1;
-  endtask
 
   task automatic move_page(input logic [PAGE_W-1:0] page, input page_state_e from, input page_state_e to);
     move <= 1'b1;
@@ -506,9 +594,9 @@ module page_alloc
     if (candidate_ahead) begin
       entry_write_data <= make_entry(PAGE_FREE, '0, page);
     end else begin
-      entry_write_data <= make_entry(PAGE_FREE, '0, (free_linked == '0) ? page : free_head);
+      entry_write_data <= make_entry(PAGE_FREE, '0, free_some ? free_head : page);
       free_head <= page;
-      free_linked <= free_linked + 1'b1;
+      count_linked(free_linked + 1'b1, 1'b1, free_some);
     end
   endtask
 
@@ -527,62 +615,47 @@ module page_alloc
     end
   endtask
 
-  // The repair register takes the change one cycle later
-  task automatic set_repair(input repair_e state, input logic [PAGE_W-1:0] page,
-                            input logic [CONN_W-1:0] owner, input logic held);
-    repair_set <= 1'b1;
-    repair_set_state <= state;
-    repair_set_page <= page;
-    repair_set_conn <= owner;
-    repair_set_held <= held;
-  endtask
-
   // A walk met a bad entry. The pass ends without a write.
   // The repair register refuses it when it holds another page, and the requester
   // then waits for the register to be free.
   task automatic load_conn(input logic [PAGE_W-1:0] page);
-    set_repair(REPAIR_CONN, page, conn, 1'b0);
-    repair_load <= 1'b1;
+    walk_bad <= 1'b1;
+    walk_bad_free <= 1'b0;
+    walk_bad_page <= page;
   endtask
 
   task automatic load_free(input logic [PAGE_W-1:0] page);
-    set_repair(REPAIR_FREE, page, '0, 1'b0);
-    repair_load <= 1'b1;
+    walk_bad <= 1'b1;
+    walk_bad_free <= 1'b1;
+    walk_bad_page <= page;
   endtask
 
   task automatic register_read(input logic [PAGE_W-1:0] second, input logic [PAGE_W-1:0] third);
-    alloc_rsp_t answer;
+    alloc_rsp_t granted;
     chain_t     next;
 
-    answer = '0;
-    answer.status = ALLOC_OK;
-    answer.slot = free_slot;
-    answer.count = span + 2'd1;
-    answer.extent[0] = '{page: page_a, offset: OFFSET_W'(offset_seq[SHIFT-1:0]), len: read_first};
-    if (span != '0) answer.extent[1] = '{page: second, offset: '0, len: read_second};
-    if (span == 2'd2) answer.extent[2] = '{page: third, offset: '0, len: read_third};
-    read_rsp[port] <= answer;
+    granted = '0;
+    granted.status = ALLOC_OK;
+    granted.slot = free_slot;
+    granted.count = span + 2'd1;
+    granted.extent[0] = '{page: page_a, offset: OFFSET_W'(offset_seq[SHIFT-1:0]), len: read_first};
+    if (span != '0) granted.extent[1] = '{page: second, offset: '0, len: read_second};
+    if (span == 2'd2) granted.extent[2] = '{page: third, offset: '0, len: read_third};
+    answer <= granted;
     read_ready[port] <= 1'b1;
     read_rsp_valid[port] <= 1'b1;
 
     slot_busy[free_slot] <= 1'b1;
-    slot_port[free_slot] <= port;
-    slot_conn[free_slot] <= conn;
-    slot_count[free_slot] <= span + 2'd1;
-    slot_page[free_slot] <= {third, second, page_a};
-    slot_held[free_slot] <= '0;
 
     next = record;
     next.cursor_index = cursor_after_read;
     next.cursor_page = (span == '0) ? page_a : (span == 2'd1) ? second : third;
     chain_write <= 1'b1;
-    chain_write_conn <= CONN_ADDR_W'(conn);
     chain_write_data <= next;
   endtask
 
   task automatic finish_reclaim();
     chain_write <= 1'b1;
-    chain_write_conn <= CONN_ADDR_W'(conn);
     chain_write_data <= '{state: CHAIN_IDLE, default: '0};
     quota_sum <= quota_sum - (chain_bad_q ? '0 : record.quota);
     chain_rsp_valid <= 1'b1;
@@ -598,28 +671,24 @@ module page_alloc
     entry_t       entry;
     logic         release_page;
     page_state_e  final_state;
-    logic [1:0]   doubles;
+    logic [1:0]   doubles, singles;
 
     entry = entry_q;
     doubles = '0;
+    singles = '0;
     final_state = entry.state;
     if (entry_bad_q) begin
       doubles = 2'd1;
-      if (repair == REPAIR_NONE) begin
-        set_repair(REPAIR_SEARCH, sweep_page, '0, 1'b0);
-      end else if (!(repair == REPAIR_SEARCH && repair_page == sweep_page) && owner_on) begin
+      if (repair != REPAIR_NONE && !(repair == REPAIR_SEARCH && repair_page == sweep_page) && owner_on) begin
         owner_skipped <= 1'b1;
       end
       if (audit_on) audit_bad <= 1'b1;
     end else begin
       if (entry_single_q) begin
+        singles = 2'd1;
         entry_write <= 1'b1;
         entry_write_page <= sweep_page;
         entry_write_data <= entry;
-      end
-      if (repair == REPAIR_SEARCH && entry.state == PAGE_CHAINED && entry.next == repair_page
-          && sweep_page != repair_page) begin
-        set_repair(REPAIR_CONN, repair_page, entry.owner, 1'b0);
       end
 
       release_page = owner_on && entry.state == PAGE_CHAINED && entry.owner == reclaim_conn;
@@ -632,21 +701,19 @@ module page_alloc
         if (release_page) move_page(sweep_page, PAGE_CHAINED, PAGE_FREE);
         entry_write <= 1'b1;
         entry_write_page <= sweep_page;
-        entry_write_data <= make_entry(PAGE_FREE, '0, (free_linked == '0) ? sweep_page : free_head);
+        entry_write_data <= make_entry(PAGE_FREE, '0, free_some ? free_head : sweep_page);
         free_head <= sweep_page;
-        free_linked <= free_linked + 1'b1;
+        count_linked(free_linked + 1'b1, 1'b1, free_some);
       end
 
       tally_step <= audit_on && !audit_bad;
       tally_state <= final_state;
     end
-    if (entry_single_q && !entry_bad_q) single_errors <= single_errors + 1'b1;
 
     if (32'(sweep_page) < CONNS) begin
       if (chain_bad_q) begin
         doubles = doubles + 1'b1;
         chain_write <= 1'b1;
-        chain_write_conn <= CONN_ADDR_W'(sweep_page);
         chain_write_data <= '{state: CHAIN_BROKEN, default: '0};
         if (!(reclaim_on && 32'(reclaim_conn) == 32'(sweep_page))) begin
           error_push <= 1'b1;
@@ -654,20 +721,15 @@ module page_alloc
         end
       end else begin
         if (chain_single_q) begin
-          single_errors <= single_errors + 1'b1 + (entry_single_q && !entry_bad_q);
+          singles = singles + 1'b1;
           chain_write <= 1'b1;
-          chain_write_conn <= CONN_ADDR_W'(sweep_page);
           chain_write_data <= chain_q;
-        end
-        if (repair == REPAIR_SEARCH && chain_q.state != CHAIN_IDLE && chain_q.count != '0
-            && (chain_q.head == repair_page || chain_q.tail == repair_page
-                || chain_q.cursor_page == repair_page)) begin
-          set_repair(REPAIR_CONN, repair_page, CONN_W'(sweep_page), 1'b0);
         end
         if (owner_on && chain_q.state != CHAIN_IDLE) quota_total <= quota_total + (COUNT_W + 1)'(chain_q.quota);
       end
     end
-    if (doubles != '0) double_errors <= double_errors + 32'(doubles);
+    single_add <= singles;
+    double_add <= doubles;
   endtask
 
   // End of a sweep pass and start of the jobs of the next one
@@ -684,7 +746,7 @@ module page_alloc
       quota_sum <= COUNT_W'(quota_total);
       if (!owner_skipped) owner_done <= 1'b1;
     end
-    if (search_on && repair == REPAIR_SEARCH) set_repair(REPAIR_FREE, repair_page, '0, 1'b0);
+    wrap_free <= search_on && repair == REPAIR_SEARCH;
 
     audit_on <= audit_request;
     audit_request <= 1'b0;
@@ -694,7 +756,7 @@ module page_alloc
     tally_held <= '0;
     rebuild_on <= rebuild_pending;
     rebuild_pending <= 1'b0;
-    if (rebuild_pending) free_linked <= '0;
+    if (rebuild_pending) count_linked('0, 1'b0, 1'b0);
     owner_on <= owner_pending || (owner_on && owner_skipped);
     owner_pending <= 1'b0;
     owner_skipped <= 1'b0;
@@ -718,18 +780,57 @@ module page_alloc
     chain_named_conn <= CONN_W'(chain_write_conn);
   end
 
+  // Each sweep step registers its own suspect compares, so the chain record compares
+  // reach the repair register through one flag rather than through the pass logic.
+  always_ff @(posedge clk) begin
+    swept_page <= sweep_page;
+    swept_owner <= entry_q.owner;
+    swept_bad <= phase == PH_SWEEP && entry_bad_q && repair == REPAIR_NONE;
+    swept_named <= phase == PH_SWEEP && !entry_bad_q && repair == REPAIR_SEARCH
+                   && entry_q.state == PAGE_CHAINED && entry_q.next == repair_page
+                   && sweep_page != repair_page;
+    swept_chain_named <= phase == PH_SWEEP && 32'(sweep_page) < CONNS && !chain_bad_q
+                         && repair == REPAIR_SEARCH && chain_q.state != CHAIN_IDLE && chain_q.count != '0
+                         && (chain_q.head == repair_page || chain_q.tail == repair_page
+                             || chain_q.cursor_page == repair_page);
+  end
+
+  assign repair_set = repair_clear || walk_bad || swept_bad || swept_named || swept_chain_named || wrap_free;
+
   always_ff @(posedge clk) begin
     repair_refused <= 1'b0;
     if (rst) begin
       repair <= REPAIR_NONE;
-    end else if (repair_set && repair_load && !(repair == REPAIR_NONE
-                 || (repair == REPAIR_SEARCH && repair_page == repair_set_page))) begin
-      repair_refused <= 1'b1;
-    end else if (repair_set) begin
-      repair <= repair_set_state;
-      repair_page <= repair_set_page;
-      repair_conn <= repair_set_conn;
-      repair_held <= repair_set_held;
+    end else if (walk_bad) begin
+      if (repair == REPAIR_NONE || (repair == REPAIR_SEARCH && repair_page == walk_bad_page)) begin
+        repair <= walk_bad_free ? REPAIR_FREE : REPAIR_CONN;
+        repair_page <= walk_bad_page;
+        repair_conn <= walk_bad_free ? '0 : conn;
+        repair_held <= 1'b0;
+      end else begin
+        repair_refused <= 1'b1;
+      end
+    end else if (repair_clear) begin
+      repair <= REPAIR_NONE;
+      repair_conn <= '0;
+      repair_held <= 1'b0;
+    end else if (wrap_free) begin
+      repair <= REPAIR_FREE;
+      repair_conn <= '0;
+      repair_held <= 1'b0;
+    end else if (swept_chain_named) begin
+      repair <= REPAIR_CONN;
+      repair_conn <= CONN_W'(swept_page);
+      repair_held <= 1'b0;
+    end else if (swept_named) begin
+      repair <= REPAIR_CONN;
+      repair_conn <= swept_owner;
+      repair_held <= 1'b0;
+    end else if (swept_bad) begin
+      repair <= REPAIR_SEARCH;
+      repair_page <= swept_page;
+      repair_conn <= '0;
+      repair_held <= 1'b0;
     end else if (repair == REPAIR_SEARCH && phase != PH_INIT) begin
       if (written_whole) begin
         repair <= REPAIR_NONE;
@@ -761,7 +862,7 @@ module page_alloc
       last_grant_mask <= '1;
       sweep_page <= '0;
       free_head <= '0;
-      free_linked <= TOTAL;
+      count_linked(TOTAL, 1'b1, 1'b1);
       free_count <= TOTAL;
       chained_count <= '0;
       held_count <= '0;
@@ -779,8 +880,9 @@ module page_alloc
       owner_skipped <= 1'b0;
       owner_done <= 1'b0;
       search_on <= 1'b0;
-      repair_set <= 1'b0;
-      repair_load <= 1'b0;
+      repair_clear <= 1'b0;
+      walk_bad <= 1'b0;
+      wrap_free <= 1'b0;
       wrap_pending <= 1'b0;
       tally_free <= '0;
       tally_chained <= '0;
@@ -792,8 +894,8 @@ module page_alloc
       blocked <= '0;
       append_wait <= '0;
       inject_pending <= 1'b0;
-      single_errors <= '0;
-      double_errors <= '0;
+      single_add <= '0;
+      double_add <= '0;
       entry_write <= 1'b1;
       entry_write_page <= '0;
       entry_write_data <= make_entry(PAGE_FREE, '0, PAGE_W'(1));
@@ -819,9 +921,13 @@ module page_alloc
       entry_write_raw <= 1'b0;
       chain_write <= 1'b0;
       chain_write_raw <= 1'b0;
-      repair_set <= 1'b0;
-      repair_load <= 1'b0;
-      if (repair_refused) blocked[last_grant] <= 1'b1;
+      repair_clear <= 1'b0;
+      walk_bad <= 1'b0;
+      wrap_free <= 1'b0;
+      single_add <= '0;
+      double_add <= '0;
+      for (int i = 0; i < REQUESTERS; i++)
+        if (repair_refused && last_grant[i]) blocked[i] <= 1'b1;
       entry_read <= 1'b0;
       chain_read <= 1'b0;
       move <= 1'b0;
@@ -835,12 +941,14 @@ module page_alloc
       chain_cmd_ready <= 1'b0;
       if (chain_rsp_valid && chain_rsp_ready) chain_rsp_valid <= 1'b0;
 
+      // The chain record address follows the phase alone, the write enable carries the decisions
+      chain_write_conn <= (phase == PH_SWEEP) ? CONN_ADDR_W'(sweep_page)
+                          : (op == OP_INJECT) ? CONN_ADDR_W'(inject_index) : CONN_ADDR_W'(conn);
+
       // REGISTER BUS
       if (reg_valid && reg_req.write) begin
         case (reg_req.addr[7:0])
           8'h10: if (reg_req.wdata[0]) audit_request <= 1'b1;
-          8'h20: single_errors <= '0;
-          8'h24: double_errors <= '0;
           8'h30: begin
             inject_pending <= 1'b1;
             inject_chain <= reg_req.wdata[31];
@@ -897,6 +1005,14 @@ module page_alloc
 
         // ISSUE
         PH_ISSUE: begin
+          port <= issue_port;
+          conn <= issue_conn;
+          gen <= issue_gen;
+          seq <= issue_seq;
+          len <= issue_len;
+          done_slot <= read_done_slot[issue_port];
+          chain_read_conn <= CONN_ADDR_W'(issue_conn) | (grant_q[R_INJECT] ? CONN_ADDR_W'(inject_index) : '0);
+
           if (repair_waiting && error_space) begin
             op <= OP_REPAIR;
             conn <= repair_conn;
@@ -910,70 +1026,37 @@ module page_alloc
               entry_write <= 1'b1;
               entry_write_page <= repair_page;
               entry_write_data <= make_entry(PAGE_FREE, '0, repair_page);
-              free_linked <= '0;
+              count_linked('0, 1'b0, 1'b0);
               rebuild_pending <= 1'b1;
-              set_repair(REPAIR_NONE, repair_page, '0, 1'b0);
+              repair_clear <= 1'b1;
               phase <= PH_END;
             end
           end else if (grant_valid_q && error_space && !repair_waiting) begin
             last_grant <= grant_q;
-            last_grant_mask <= ~((REQUESTERS'(2) << grant_q) - 1'b1);
-            blocked[grant_q] <= 1'b0;
+            for (int i = 0; i < REQUESTERS; i++) begin
+              last_grant_mask[i] <= (grant_q & ((REQUESTERS'(1) << i) - 1'b1)) != '0;
+              if (grant_q[i]) blocked[i] <= 1'b0;
+            end
             phase <= PH_WAIT;
             chain_read <= 1'b1;
-            case (int'(grant_q))
+            case (int'(grant_index))
               R_DONE, R_DONE + 1: begin
                 op <= OP_DONE;
-                port <= grant_q[0] ? 1'b1 : 1'b0;
-                done_slot <= read_done_slot[grant_q == 4'(R_DONE + 1)];
                 done_index <= '0;
                 chain_read <= 1'b0;
                 phase <= PH_DONE_PAGE;
               end
-              R_RELEASE: begin
-                op <= OP_RELEASE;
-                conn <= release_req.conn;
-                gen <= release_req.gen;
-                seq <= release_req.ack;
-                chain_read_conn <= CONN_ADDR_W'(release_req.conn);
-              end
-              R_READ, R_READ + 1: begin
-                op <= OP_READ;
-                port <= (grant_q == 4'(R_READ + 1));
-                conn <= read_req[grant_q == 4'(R_READ + 1)].conn;
-                gen <= read_req[grant_q == 4'(R_READ + 1)].gen;
-                seq <= read_req[grant_q == 4'(R_READ + 1)].seq;
-                len <= read_req[grant_q == 4'(R_READ + 1)].len;
-                chain_read_conn <= CONN_ADDR_W'(read_req[grant_q == 4'(R_READ + 1)].conn);
-              end
+              R_RELEASE: op <= OP_RELEASE;
+              R_READ, R_READ + 1: op <= OP_READ;
               R_APPEND, R_APPEND + 1: begin
                 op <= OP_APPEND;
-                port <= (grant_q == 4'(R_APPEND + 1));
-                append_wait[grant_q == 4'(R_APPEND + 1)] <= '0;
-                conn <= append_req[grant_q == 4'(R_APPEND + 1)].conn;
-                gen <= append_req[grant_q == 4'(R_APPEND + 1)].gen;
-                seq <= append_req[grant_q == 4'(R_APPEND + 1)].seq;
-                len <= append_req[grant_q == 4'(R_APPEND + 1)].len;
-                chain_read_conn <= CONN_ADDR_W'(append_req[grant_q == 4'(R_APPEND + 1)].conn);
+                append_wait[issue_port] <= '0;
               end
-              R_CHAIN: begin
-                if (reclaim_on) begin
-                  op <= OP_RECLAIM;
-                  conn <= reclaim_conn;
-                  chain_read_conn <= CONN_ADDR_W'(reclaim_conn);
-                end else begin
-                  op <= OP_COMMAND;
-                  conn <= chain_cmd.conn;
-                  gen <= chain_cmd.gen;
-                  seq <= chain_cmd.seq;
-                  chain_read_conn <= CONN_ADDR_W'(chain_cmd.conn);
-                end
-              end
+              R_CHAIN: op <= reclaim_on ? OP_RECLAIM : OP_COMMAND;
               default: begin
                 op <= OP_INJECT;
                 inject_pending <= 1'b0;
                 chain_read <= inject_chain;
-                chain_read_conn <= CONN_ADDR_W'(inject_index);
                 entry_read <= !inject_chain;
                 entry_read_page <= inject_index;
                 use_step <= USE_INJECT;
@@ -992,7 +1075,11 @@ module page_alloc
         end
 
         // RAM address, RAM output register, decode register
-        PH_WAIT: phase <= PH_RAM;
+        PH_WAIT: begin
+          phase <= PH_RAM;
+          seq_end <= seq + 32'(len);
+          len_less <= len - LEN_W'(len != '0);
+        end
 
         PH_RAM: phase <= PH_DECODE;
 
@@ -1003,6 +1090,9 @@ module page_alloc
           record <= chain_q;
           candidate <= chain_q.head;
           offset_seq <= seq - chain_q.head_seq;
+          offset_end <= seq_end - chain_q.head_seq;
+          end_in_page <= (OFFSET_W + 2)'(SHIFT'(seq[SHIFT-1:0] - chain_q.head_seq[SHIFT-1:0]))
+                         + (OFFSET_W + 2)'(len_less);
           stored <= (chain_q.count == '0) ? '0
                     : STORED_W'({chain_q.count - 1'b1, SHIFT'(0)}) + STORED_W'(chain_q.fill);
           room <= (chain_q.count == '0) ? '0 : (OFFSET_W + 1)'(PAGE_BYTES) - chain_q.fill;
@@ -1011,9 +1101,9 @@ module page_alloc
           if (op == OP_INJECT) begin
             chain_write <= 1'b1;
             chain_write_raw <= 1'b1;
-            chain_write_conn <= CONN_ADDR_W'(inject_index);
-            chain_raw_data <= chain_raw_q ^ (CHAIN_CODE'(1) << inject_bit_a)
-                              ^ (CHAIN_CODE'(1) << inject_bit_b);
+            // equal bit numbers flip one bit, a single error
+            chain_raw_data <= chain_raw_q ^ ((CHAIN_CODE'(1) << inject_bit_a)
+                                             | (CHAIN_CODE'(1) << inject_bit_b));
             phase <= PH_END;
           end else begin
             phase <= PH_COMPARE;
@@ -1022,13 +1112,11 @@ module page_alloc
 
         PH_COMPARE: begin
           automatic logic [1:0] pages_needed;
-          automatic logic [OFFSET_W+1:0] end_in_page;
           automatic logic [OFFSET_W:0] offset_in_page;
 
           live <= record.state == CHAIN_OPEN && record.gen == gen && !chain_bad_q;
           below <= offset_seq[31];
-          beyond <= !offset_seq[31]
-                    && ((offset_seq + 32'(len)) > 32'(stored));
+          beyond <= !offset_seq[31] && offset_end > 32'(stored);
           in_sequence <= (offset_seq == 32'(stored));
           release_more <= (record.count != '0) && !offset_seq[31]
                           && (offset_seq >= 32'(PAGE_BYTES))
@@ -1040,9 +1128,8 @@ module page_alloc
           ahead <= COUNT_W'(offset_seq >> SHIFT) > record.cursor_index;
           target_zero <= COUNT_W'(offset_seq >> SHIFT) == '0;
           offset_in_page = (OFFSET_W + 1)'(offset_seq[SHIFT-1:0]);
-          end_in_page = (OFFSET_W + 2)'(offset_in_page) + (OFFSET_W + 2)'(len) - ((len == '0) ? '0 : (OFFSET_W + 2)'(1));
           span <= 2'(end_in_page >> SHIFT);
-          read_first <= (32'(len) <= 32'(PAGE_BYTES) - 32'(offset_in_page)) ? (OFFSET_W + 1)'(len)
+          read_first <= (end_in_page >> SHIFT == '0) ? (OFFSET_W + 1)'(len)
                         : (OFFSET_W + 1)'(PAGE_BYTES) - offset_in_page;
           read_second <= (32'(end_in_page) >= 32'(PAGE_BYTES) * 2) ? (OFFSET_W + 1)'(PAGE_BYTES)
                          : (OFFSET_W + 1)'(32'(end_in_page) + 1 - 32'(PAGE_BYTES));
@@ -1129,24 +1216,23 @@ module page_alloc
 
         PH_ACT: begin
           phase <= PH_END;
+          answer <= '{status: action_status, default: '0};
 
           if (chain_bad_q) begin
             // a lost chain record closes its connection, the owner pass finds its pages
-            double_errors <= double_errors + 1'b1;
+            double_add <= 2'd1;
             chain_write <= 1'b1;
-            chain_write_conn <= CONN_ADDR_W'(conn);
             chain_write_data <= '{state: CHAIN_BROKEN, default: '0};
             if (op != OP_RECLAIM && op != OP_REPAIR && action != ACT_RECLAIM_START) begin
               error_push <= 1'b1;
               error_push_conn <= conn;
             end
           end else if (chain_single_q) begin
-            single_errors <= single_errors + 1'b1;
+            single_add <= 2'd1;
           end
 
           case (action)
             ACT_APPEND_ANSWER: begin
-              append_rsp[port] <= '{status: action_status, default: '0};
               append_ready[port] <= 1'b1;
               append_rsp_valid[port] <= 1'b1;
             end
@@ -1155,10 +1241,9 @@ module page_alloc
 
             ACT_APPEND_FILL: begin
               chain_write <= 1'b1;
-              chain_write_conn <= CONN_ADDR_W'(conn);
               chain_write_data <= with_fill(record, fill_after);
-              append_rsp[port] <= '{status: ALLOC_OK, slot: '0, count: 2'd1,
-                                    extent: {39'd0, 39'd0, {record.tail, OFFSET_W'(record.fill), (OFFSET_W + 1)'(len)}}};
+              answer <= '{status: ALLOC_OK, slot: '0, count: 2'd1,
+                          extent: {39'd0, 39'd0, {record.tail, OFFSET_W'(record.fill), (OFFSET_W + 1)'(len)}}};
               append_ready[port] <= 1'b1;
               append_rsp_valid[port] <= 1'b1;
             end
@@ -1172,7 +1257,6 @@ module page_alloc
             end
 
             ACT_READ_ANSWER: begin
-              read_rsp[port] <= '{status: action_status, default: '0};
               read_ready[port] <= 1'b1;
               read_rsp_valid[port] <= 1'b1;
             end
@@ -1216,7 +1300,6 @@ module page_alloc
               if (install_ok) begin
                 quota_sum <= quota_sum + COUNT_W'(chain_cmd.quota);
                 chain_write <= 1'b1;
-                chain_write_conn <= CONN_ADDR_W'(conn);
                 chain_write_data <= '{state: CHAIN_OPEN, gen: gen, head_seq: seq,
                                       quota: COUNT_W'(chain_cmd.quota), default: '0};
               end
@@ -1233,7 +1316,6 @@ module page_alloc
                 reclaim_by_owner <= 1'b0;
                 reclaim_walked <= 1'b0;
                 chain_write <= 1'b1;
-                chain_write_conn <= CONN_ADDR_W'(conn);
                 chain_write_data <= set_state(record, CHAIN_CLOSING);
               end else begin
                 reclaim_on <= 1'b1;
@@ -1253,11 +1335,10 @@ module page_alloc
                 end
                 if (record.state == CHAIN_OPEN || record.state == CHAIN_CLOSING) begin
                   chain_write <= 1'b1;
-                  chain_write_conn <= CONN_ADDR_W'(conn);
                   chain_write_data <= set_state(record, CHAIN_BROKEN);
                 end
               end
-              set_repair(REPAIR_NONE, repair_page, '0, 1'b0);
+              repair_clear <= 1'b1;
               if (repair_held) begin
                 entry_write <= 1'b1;
                 entry_write_page <= repair_page;
@@ -1280,9 +1361,21 @@ module page_alloc
 
         PH_USE: begin
           phase <= PH_END;
+
+          // The fields of a free slot are written in every use cycle, because they count
+          // only once slot_busy is set, so that their enables wait for no decision
+          if (free_slot_found) begin
+            slot_port[free_slot] <= port;
+            slot_conn[free_slot] <= conn;
+            slot_count[free_slot] <= span + 2'd1;
+            slot_page[free_slot] <= {(use_step == USE_GATHER_SECOND || span != '0) ? entry_q.next : page_a,
+                                     (use_step == USE_GATHER_SECOND) ? entry_q.next : (span == '0) ? page_a : page_b,
+                                     page_a};
+            slot_held[free_slot] <= '0;
+          end
           if (use_step != USE_GATHER_THIRD || op != OP_READ || span != '0) begin
-            if (entry_single_q) single_errors <= single_errors + 1'b1;
-            if (entry_bad_q) double_errors <= double_errors + 1'b1;
+            single_add <= 2'(entry_single_q);
+            double_add <= 2'(entry_bad_q);
           end
 
           case (use_step)
@@ -1290,8 +1383,8 @@ module page_alloc
               entry_write <= 1'b1;
               entry_write_raw <= 1'b1;
               entry_write_page <= inject_index;
-              entry_raw_data <= entry_raw_q ^ (ENTRY_CODE'(1) << inject_bit_a)
-                                ^ (ENTRY_CODE'(1) << inject_bit_b);
+              entry_raw_data <= entry_raw_q ^ ((ENTRY_CODE'(1) << inject_bit_a)
+                                               | (ENTRY_CODE'(1) << inject_bit_b));
             end
 
             USE_POP_FIRST, USE_POP_SECOND: begin
@@ -1305,14 +1398,14 @@ module page_alloc
                 phase <= PH_ENTRY_WAIT;
               end else begin
                 // pop and write the first new page
-                free_linked <= free_linked - COUNT_W'(need);
+                count_linked(free_linked - COUNT_W'(need), (need == 2'd2) ? free_three : free_several,
+                             (need == 2'd2) ? free_four : free_three);
                 free_head <= entry_q.next;
                 entry_write <= 1'b1;
                 entry_write_page <= page_a;
                 entry_write_data <= make_entry(PAGE_CHAINED, conn, (need == 2'd2) ? page_b : page_a);
                 move_page(page_a, PAGE_FREE, PAGE_CHAINED);
                 chain_write <= 1'b1;
-                chain_write_conn <= CONN_ADDR_W'(conn);
                 chain_write_data <= append_pages(record, page_a, page_b, need == 2'd2, count_more, fill_after);
                 phase <= PH_WRITE_SECOND;
               end
@@ -1323,7 +1416,6 @@ module page_alloc
                 load_conn(page_a);
               end else begin
                 chain_write <= 1'b1;
-                chain_write_conn <= CONN_ADDR_W'(conn);
                 chain_write_data <= hop(record, entry_q.next, cursor_more);
               end
             end
@@ -1360,7 +1452,6 @@ module page_alloc
               end else begin
                 unchain(record.head, conn);
                 chain_write <= 1'b1;
-                chain_write_conn <= CONN_ADDR_W'(conn);
                 chain_write_data <= drop_head(record, entry_q.next, next_head_seq, count_less, cursor_less);
               end
             end
@@ -1385,7 +1476,7 @@ module page_alloc
             entry_write_page <= record.tail;
             entry_write_data <= make_entry(PAGE_CHAINED, conn, page_a);
           end
-          append_rsp[port] <= append_answer(record.tail, OFFSET_W'(record.fill), page_a, page_b, first_length, rest_length);
+          answer <= append_answer(record.tail, OFFSET_W'(record.fill), page_a, page_b, first_length, rest_length);
           append_ready[port] <= 1'b1;
           append_rsp_valid[port] <= 1'b1;
         end
@@ -1429,6 +1520,21 @@ module page_alloc
 
         default: phase <= wrap_pending ? PH_WRAP : PH_ISSUE;  // PH_SETTLE
       endcase
+    end
+  end
+
+  // ERROR COUNTERS
+  // A pass hands its error counts over in a register, so the adders start from flops.
+  // A write clears the count, and an error counted in the same cycle is kept.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      single_errors <= '0;
+      double_errors <= '0;
+    end else begin
+      single_errors <= ((reg_valid && reg_req.write && reg_req.addr[7:0] == 8'h20) ? '0 : single_errors)
+                       + 32'(single_add);
+      double_errors <= ((reg_valid && reg_req.write && reg_req.addr[7:0] == 8'h24) ? '0 : double_errors)
+                       + 32'(double_add);
     end
   end
 

@@ -38,3 +38,17 @@ State Space Explored:
 ## What is not checked
 
 The model leaves out chain record errors, generations, the register bus, install refusals by the quota sum, reinstalling a slot, reads of three pages and appends refused for quota. With three bytes a flow a chain never passes its quota. The RTL registers its suspect compares, which the model does not have. The RTL makes every pass one cycle longer while a search is open so that the compares act before the next pass, as in the model. A throwaway smoke test found that timing fault in the RTL after the model had passed. The fix is in the RTL, and it is not a model result.
+
+## Rerun after the timing changes
+
+The timing work on the allocator (see the allocator timing record) changed no stage, stall or bypass of the pipeline. A pass still issues in the cycle after the last RAM write of the one before, the stall rules are the same, and every change sits inside one pass. The model is therefore unchanged. We ran `make build/model/alloc_pipeline.result` again with the default thread count, on a loaded machine (3 min 9 s wall clock):
+
+```
+	No error found.
+
+State Space Explored:
+
+	5552359 states, 19065630 rules fired in 179s.
+```
+
+The state count is the same as before. The run took 179 s of the 300 s limit, against 124 s before, because other jobs shared the machine.

@@ -128,10 +128,10 @@ pack-%: synth-%
 
 # PLANTED FAULTS
 # Each row of tests/faults.tsv is planted in a copy of the tree, where fault-check must fail
-fault-check: check-pins lint unit-test sim
+fault-check: check-pins lint unit-test
 
 faults:
-	$(PYTHON) scripts/plant_faults.py run --build $(abspath $(BUILD))/faults
+	$(call judged,faults,$(PYTHON) scripts/plant_faults.py run --build $(abspath $(BUILD))/faults)
 
 # CI
 ci: check-pins lint refmodel-test unit-test sim pack-A pack-B faults

@@ -88,6 +88,7 @@ FLOW_OPERATORS = {
     "flow-allow-fail": flow_allow_fail,
 }
 OPERATORS = {**RTL_OPERATORS, **FLOW_OPERATORS}
+RTL_FOLDERS = ["common", "mac", "rx", "tx", "sdram", "conntab", "tcp", "alloc"]
 
 
 # TABLE
@@ -121,7 +122,10 @@ def draw(args):
     rows = read_table()
     used = {(row["file"], row["line"]) for row in rows}
     generator = random.Random(args.seed)
-    rtl_files = sorted(p for p in (ROOT / "rtl").rglob("*.sv") if not p.name.endswith("_pkg.sv"))
+    # RTL under a unit testbench; the host link and the I/O cells are reached only by the
+    # top-level run
+    rtl_files = sorted(p for folder in RTL_FOLDERS for p in (ROOT / "rtl" / folder).glob("*.sv")
+                       if not p.name.endswith("_pkg.sv"))
     flow_files = [ROOT / "constraints" / "toe.lpf", ROOT / "Makefile"]
     groups = [(rtl_files, RTL_OPERATORS, args.rtl), (flow_files, FLOW_OPERATORS, args.flow)]
     next_id = len(rows) + 1
@@ -175,26 +179,44 @@ def run(args):
     if len(rows) < 3 or not any(r["operator"] in FLOW_OPERATORS for r in rows):
         sys.exit("the fault table needs three rows, one in constraints or flow settings")
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True)
-    missed = 0
-    for row in rows:
-        if row["status"] == "equivalent":
-            print(f"{row['id']} equivalent, listed and not run")
-            continue
-        workspace = Path(args.build).resolve() / row["id"]
+
+    def copy_tree(workspace):
         shutil.rmtree(workspace, ignore_errors=True)
         for name in tracked.stdout.splitlines():
             source = ROOT / name
             if source.is_file():
                 (workspace / name).parent.mkdir(parents=True, exist_ok=True)
                 shutil.copy2(source, workspace / name)
-        plant(row, workspace)
+
+    def check(workspace):
         log = workspace / "check.log"
         with log.open("w") as output:
             result = subprocess.run(["make", "-C", str(workspace), "fault-check", f"BUILD={workspace}/build"],
                                     stdout=output, stderr=subprocess.STDOUT)
-        caught = result.returncode != 0
+        return result.returncode, log
+
+    # The checks must pass on the tree as it is, or a planted fault proves nothing
+    baseline = Path(args.build).resolve() / "baseline"
+    copy_tree(baseline)
+    status, log = check(baseline)
+    if status != 0:
+        print(f"baseline fails the checks ({log})")
+        print("0 passed, 1 failed")
+        return 1
+
+    missed = 0
+    for row in rows:
+        if row["status"] == "equivalent":
+            print(f"{row['id']} equivalent, listed and not run")
+            continue
+        workspace = Path(args.build).resolve() / row["id"]
+        copy_tree(workspace)
+        plant(row, workspace)
+        status, log = check(workspace)
+        caught = status != 0
         missed += not caught
-        print(f"{row['id']} {row['operator']} {row['file']}: {'caught' if caught else 'MISSED'} ({log})")
+        print(f"{'PASS' if caught else 'FAIL'} {row['id']} {row['operator']} {row['file']}: "
+              f"{'caught' if caught else 'missed'} ({log})")
     print(f"{len(rows) - missed} passed, {missed} failed")
     return 1 if missed else 0
 

@@ -89,9 +89,9 @@ module toe_core
     if (master_req.addr[15:12] inside {4'h2, 4'h3} && master_req.addr[11:9] != 3'b000) slave_hit = 1'b0;
   end
 
-  // The host link answers its own registers at 0x6000 and unmapped addresses
+  // The host link answers its own registers at 0x6000 to 0x60FF, the top level the rest
   logic unmapped_valid;
-  assign unmapped_valid = master_valid && !slave_hit && master_req.addr[15:12] != 4'h6;
+  assign unmapped_valid = master_valid && !slave_hit && master_req.addr[15:8] != 8'h60;
   assign slave_valid = (master_valid && slave_hit) ? (SLAVES'(1) << slave_select) : '0;
 
   always_ff @(posedge clk_core) begin

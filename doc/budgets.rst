@@ -1,0 +1,296 @@
+Budgets
+=======
+
+The LFE5U-85F has 83,640 LUTs and 208 DP16KD block RAMs. The requirements
+estimate 47,600 LUTs and 138 block RAMs for variant A, and about 1,500 LUTs and
+30 block RAMs more for variant B. We derive the block RAMs from the record
+widths and RAM shapes and compare them with synthesis, and we take the LUTs from
+synthesis of each unit and of the whole design. Neither figure has been padded
+or cut to meet the estimate.
+
+Block RAMs
+----------
+
+A DP16KD holds 18 kbit in one of these shapes: 512 × 36, 1,024 × 18,
+2,048 × 9, 4,096 × 4, 8,192 × 2 or 16,384 × 1. A memory of ``D`` words of ``W``
+bits therefore takes ``ceil(W / w) * ceil(D / d)`` blocks for the best shape
+``d × w``. FIFOs and queues of 16 entries or fewer sit in LUT RAM and take no
+block.
+
+====================  ==========================  =================  ==============  ===  ===
+Unit                  Memory                      Words × bits       Shape, blocks   A    B
+====================  ==========================  =================  ==============  ===  ===
+``host_link``         inbound staging (lrx)       1,024 × 48         1,024 × 18, 3   3    3
+``host_link``         replay buffer (ltx)         1,024 × 48         1,024 × 18, 3   3    3
+``host_link``         payload VC buffers, 4       512 × 36           512 × 36, 1     4    4
+``host_link``         receive VC buffers, 4       512 × 36           512 × 36, 1     4    4
+``host_link``         descriptor VC buffer        64 × 36            512 × 36, 1     1    1
+``mac``, 4            transmit and receive FIFOs  512 × 36           512 × 36, 1     8    8
+``seg_builder``, 4    four frame buffers          512 × 32           512 × 36, 1     16   16
+``rx_parser``, 4      frame buffer                1,024 × 32         1,024 × 18, 2   8    8
+``rx_parser``, 4      delivery FIFO               512 × 36           512 × 36, 1     4    4
+``conn_table``        hash buckets, A             512 × 108          512 × 36, 3     3
+``conn_table``        hash buckets, B             1,024 × 108        1,024 × 18, 6        6
+``conn_table``        constants, A                1,024 × 182        1,024 × 18, 11  11
+``conn_table``        constants, B                2,048 × 182        2,048 × 9, 21        21
+``page_alloc``, 2     page table, A               16,384 × 32        16,384 × 1, 32  64
+``page_alloc``, 2     page table, B               16,384 × 34        16,384 × 1, 34       68
+``page_alloc``, 2     chain records, A            1,024 × 151        1,024 × 18, 9   18
+``page_alloc``, 2     chain records, B            2,048 × 151        2,048 × 9, 17        34
+``sdram_channel``, 2  write buffers, 2 a channel  512 × 64           512 × 36, 2     8    8
+``tcp_control``       TCP records, A              1,024 × 504        1,024 × 18, 28  28
+``tcp_control``       TCP records, B              2,048 × 504        2,048 × 9, 56        56
+Total                                                                                183  244
+====================  ==========================  =================  ==============  ===  ===
+
+The page table of B would fit 32 blocks of 512 × 36, but ``page_alloc`` gives
+every bit its own 16,384 × 1 block, so that no multiplexer follows the RAM
+output, and takes 34. The whole design, synthesized with
+``synth_ecp5 -nowidelut`` and packed with ``nextpnr-ecp5 --pack-only``, uses
+exactly the counts above, and so does every unit synthesized alone.
+
+Variant A takes 183 of 208 blocks (88%) and leaves 25. Variant B needs 244,
+which is 36 more than the device has, so variant B does not fit as the units
+stand. Against the requirements' table the difference is as follows.
+
+=====================  ===========  =======  =======  =====================================================
+Unit                   Estimate, A  A        B        Cause of the difference
+=====================  ===========  =======  =======  =====================================================
+``host_link``          6            15       15       48-bit staging and replay buffers, eight 2 kB VC
+                                                      buffers for the credits
+``mac``                12           8        8        one block per FIFO
+``seg_builder``        16           16       16
+``rx_parser``          12           12       12
+``conn_table``         14           14       27       tables and constants double with the connections
+``page_alloc``         64           82       102      chain records beside the page tables
+``sdram_channel``      8            8        8
+``tcp_control``        6            28       56       the whole TCP state in one 504-bit record, where the
+                                                      plan split it over several units
+Total                  138          183      244
+=====================  ===========  =======  =======  =====================================================
+
+The requirements give 138 blocks (6 + 12 + 16 + 12 + 14 + 64 + 8 + 6), 66% of
+208, for A and about 168 (81%) for B. The plan's derivation from its own split
+records gave 148 and 176. Our A is 138 + 9 − 4 + 18 + 22 = 183, and B adds
+13 + 20 + 28 = 61 blocks to A rather than 30.
+
+The blocks that do not depend on the connection count come to 127 in B (15 +
+8 + 16 + 12 + 68 + 8). Variant B fits only if the per-connection RAMs
+(constants, buckets, chain records and TCP records) take at most 208 − 127 = 81
+blocks. At best that is 81 × 18,432 / 2,048 = 729 bits per connection, against
+182 + 54 + 151 + 504 = 891 bits today (the buckets count 108 bits per two
+connections). About 160 bits a connection must go before B can be placed, or
+fewer if the page table returns to 32 blocks.
+
+LUTs
+----
+
+The LUT figures are ``TRELLIS_COMB`` cells after nextpnr packing, which counts
+carry chains and LUT RAM as the device does, so they compare with the device's
+83,640. The unit figures are those of the unit notes where a note gives this
+count, and otherwise our own synthesis of the unit alone with
+``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --pack-only``. The whole design
+was synthesized and packed the same way.
+
+======================  ===========  ========  ========  ==============================================
+Unit                    Estimate, A  A         B         Source
+======================  ===========  ========  ========  ==============================================
+``host_link``           3,000        9,848     9,848     host link note, ``link_engine`` placed
+``mac``, 4              8,000        6,496     6,496     MAC note, 1,624 a port
+``seg_builder``, 4      12,000       13,776    13,780    segment builder note, 3,444 an instance (A),
+                                                         our run for B, 3,445
+``rx_parser``, 4        10,000       10,632    10,632    receive parser note, 2,658 a port
+``conn_table``          3,500        4,251     4,227     connection table note
+``page_alloc``, 2       5,000        14,220    15,010    our run, 7,110 (A) and 7,505 (B) a channel.
+                                                         The note gives 5,633 and 5,721 LUT4
+``sdram_channel``, 2    3,600        4,858     4,858     SDRAM channel note, 2,429 a channel
+``tcp_control``         2,500        15,349    15,450    transport control note
+Global, PHY management  none         300       300       our run of ``global_regs`` and
+                                                         ``mdio_master``
+Sum of the units        47,600       79,730    80,601
+Whole design                         76,619    77,375
+======================  ===========  ========  ========  ==============================================
+
+The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
+3,600 + 2,500 = 47,600, which is 57% of the device, and 49,100 (59%) for B. The
+sum of the units comes to 79,730 LUTs in A (95% of the device) and 80,601 in B
+(96%). The whole design, synthesized later from the present source, packs into
+76,619 LUTs in A (92%) and 77,375 in B (93%), with 44,347 and 44,653
+flip-flops, and uses 183 and 244 block RAMs. It is lower than the sum because
+the unit figures were taken at different times while units were still shrinking,
+and because synthesis trims logic across unit boundaries. Both variants are far above the estimate and leave
+little room for placement and routing, and we have not placed the whole design.
+
+The largest overruns are these:
+
+- ``tcp_control`` (15,349 against 2,500) holds the ACK path, the receive
+  decisions and the connection manager as well as the timers and scheduler,
+  with SECDED decode and encode of seven 72-bit words and four update stages.
+- ``page_alloc`` (7,110 a channel against 2,500) decodes and encodes a 151-bit
+  chain record and page entries, tracks eight read slots of three pages, and
+  runs the referrer search and the sweeps.
+- ``host_link`` (9,848 against 3,000) has the 48-bit CRC-32 and header check
+  trees in both directions, the training logic for twelve lanes and the credit
+  and replay bookkeeping of six VCs each way.
+
+B costs 756 LUTs more than A in the whole design and 871 among the units,
+against the requirements' 1,500. Among the units the allocators add 790 for the wider owner field, the third
+extent and the split page table, ``tcp_control`` adds 101, the builders 4, and
+``conn_table`` saves 24.
+
+The connection table and SDRAM channel notes also find read-during-write logic
+that yosys adds to every ``ram_sdp`` read register (308 LUT4 and 893 flip-flops
+in ``conn_table``, 74 LUT4 and 139 flip-flops for each SDRAM write buffer),
+although no unit reads a word in the cycle it writes it. The ``no_rw_check``
+attribute on the memory of ``ram_sdp`` would remove it in every unit.
+
+Timing of the units alone
+-------------------------
+
+Each unit is placed and routed alone with a target a third above its clock.
+These figures come from the unit notes (nextpnr-ecp5, static placer).
+
+==================  ===========  ==============  =================================  ================
+Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
+==================  ===========  ==============  =================================  ================
+``host_link``       lrx, 150     200             169.8, 165.7                       host link
+``host_link``       ltx, 150     200             167.7, 158.0                       host link
+``host_link``       core         120             148.1, 150.8                       host link
+``host_link``       osc          25              220.5, 201.6                       host link
+``mac``             core         120             140.9, 155.9                       MAC
+``mac``             mem          167             172.0, 174.4                       MAC
+``mac``             RXC          167             180.9, 195.9                       MAC
+``seg_builder``     core         120             A 148.3, 151.2                     segment builder
+``rx_parser``       core         120             126.9, 125.9                       receive parser
+``conn_table``      core         120             A 123.3, 122.9, B 130.7, 128.7     connection table
+``page_alloc``      core         120             A 128.5, 121.0, 129.9,             page allocator
+                                                 B 126.6, 124.0, 124.2
+``sdram_channel``   mem          167             166.9, 168.4                       SDRAM channel
+``sdram_channel``   core         120             136.0, 125.6                       SDRAM channel
+``sdram_channel``   osc          33              232.2, 230.5                       SDRAM channel
+``tcp_control``     core         120             A 123.1, 126.3, B 127.3, 122.5     transport control
+==================  ===========  ==============  =================================  ================
+
+Every unit meets the clock it runs at. The host link's two word clocks miss the
+target a third above 150 MHz on both seeds, and the SDRAM channel misses
+167 MHz on seed 1 by 0.1 MHz. The builder of variant B was not placed again
+after its last change.
+
+Rates and margins
+-----------------
+
+The rates follow from a few line figures.
+
+- A full segment takes 1,538 byte times on the wire (1,460 payload, 40 IPv4 and
+  TCP header, 14 Ethernet header, 4 FCS, 8 preamble and 12 gap), 12.30 µs at
+  1 Gb/s. That is 81,274 segments and 949.3 Mb/s of payload a second a port, and
+  1,107 core cycles a segment.
+- A minimum frame takes 84 byte times (60 bytes, FCS, preamble and gap), 672 ns,
+  which is 1.488 million frames a second a port and 60.5 core cycles a frame.
+- Up to a fifth of the transmitted bytes are retransmissions, so at most four
+  fifths of the payload is new and written to SDRAM.
+- The core datapath moves 32 bits at 90 MHz (2.88 Gb/s), an SDRAM channel 32
+  bits at 125 MHz (4.0 Gb/s peak) and the host link 48 bits at 150 MHz in each
+  direction (7.2 Gb/s raw, 150 million words a second).
+
+=====================================  ===============================  ==============================  ======
+Path                                   Load                             Capacity                        Margin
+=====================================  ===============================  ==============================  ======
+Transmit, per port                     81,274 segments/s                1,107 core cycles a segment,    1.35
+                                                                        820 cycles used by the builder
+                                                                        at a fifth retransmitted
+Receive, minimum frames, per port      1 frame per 60.5 core cycles     21 cycles in the slowest        2.9
+                                                                        parser stage (raw copy)
+SDRAM, per channel                     1.52 Gb/s writes + 0.38 Gb/s     2.8 Gb/s usable (70% of 4.0)    1.47
+                                       retransmit reads = 1.90 Gb/s
+SDRAM, per channel, busy time          54% (B), 53% (A)                 70% allowed                     1.29
+Host link inbound                      80.6 M words/s                   150 M words/s                   1.86
+Host link outbound                     83.7 M words/s                   150 M words/s                   1.79
+Inbound drain into the VC buffers      3.82 Gb/s                        4.8 Gb/s                        1.26
+Lookups                                5.95 M/s                         22.5 M/s (one per 4 cycles)     3.8
+Allocator pipeline, per channel        39.6 M cycles/s                  90 M cycles/s                   2.3
+``tcp_control`` events                 18.8 M/s                         45 M/s (one per 2 cycles)       2.4
+``tcp_control``, one connection        1.49 M/s                         15 M/s (one per 6 cycles)       10
+=====================================  ===============================  ==============================  ======
+
+Transmit
+~~~~~~~~
+
+The segment builder note measured 820 core cycles a frame at a fifth
+retransmitted with its assumed neighbours, against 1,107 cycles of line time.
+The sender needs 379 cycles a full segment, and the commit step about 750 at one
+SDRAM word every two cycles, the port's half of the channel. Over five frames at
+a fifth retransmitted a port moves four frames into SDRAM and one out, 1,830
+words or 3,660 cycles, against 5,535 cycles of line time (1.51). The MAC's
+store-and-forward FIFO has the next 1,514-byte frame complete after 246 of the
+current frame's 379 words.
+
+Receive
+~~~~~~~
+
+The parser takes one word a cycle and never holds the MAC back. Its slowest
+stage copies a raw minimum frame in 21 cycles and a segment in 11 cycles after
+its verdict, against 60.5 cycles a frame. The delivery FIFO of 512 words holds
+one full segment (367 words) and 145 words more, so a port keeps full segments
+flowing when the host link takes 222 words of the previous one within a frame
+time, about 0.6 Gb/s.
+
+SDRAM
+~~~~~
+
+Two ports write at most 2 × 0.8 × 949.3 = 1,519 Mb/s and read back at most
+2 × 0.2 × 949.3 = 380 Mb/s, 1.90 Gb/s in all against 2.8 Gb/s usable. A
+1,460-byte transfer spans 366 words in at most two row pieces (A) or three page
+pieces (B), each costing 7 cycles for a write and 6 for a read, and refresh takes
+9 cycles in 488 (1.8%). The SDRAM channel note gives efficiencies of 94.5% (A)
+and 92.8% (B) for writes with refresh, and reads are held to the core half's
+2.88 Gb/s. The channel is then busy 1.519 / (4.0 × 0.928) + 0.380 / 2.88 = 54%
+of the time in B and 53% in A. Stored bytes that are sent first from SDRAM
+(``TX_STORED``, when a frame did not fit the window) add reads beyond the
+retransmissions, and they come out of the 0.9 Gb/s of headroom.
+
+Host link
+~~~~~~~~~
+
+An inbound payload frame of 1,468 body bytes is 245 payload words with a header
+and a CRC word, 247 words. Four ports at 81,274 frames a second with no
+retransmission send 80.3 M words a second, and a sync word in every 256 brings
+it to 80.6 M, 54% of the link. Descriptors and register requests are a few
+words each and do not count. The staging buffer drains into the 32-bit VC
+buffers at one word a ``lrx`` cycle, 4.8 Gb/s, against 3.82 Gb/s of payload
+bodies.
+
+Outbound, the heaviest load is minimum frames for no connection on every port,
+each sent to the host raw. A 60-byte frame makes a 68-byte body, 12 payload
+words and two more, 14 words. Four ports at 1.488 M frames a second give 83.3 M
+words a second, and 83.7 M with sync words (56%). Full segments delivered at
+line rate give 80.3 M words a second plus one 12-byte notice (4 words) for each
+new ACK, 81.6 M in all.
+
+Lookup, allocator and transport control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Minimum frames on four ports need 4 × 1.488 = 5.95 M lookups a second, one
+every 15.1 core cycles. ``conn_table`` takes one lookup in each four-cycle
+frame, and its note measured 4.02 cycles a lookup with all four parsers busy.
+A false tag match costs one more frame, about once in 2,000 lookups.
+
+The allocator note counts the worst case per channel: appends of up to two new
+pages (162,548 a second at 19 cycles), reads of three pages with one hop
+(162,548 at 30 cycles), read dones (162,548 at 11), one release per received
+minimum frame on both ports (2,976,000 at 9) and the release passes that free
+the pages of B (231,700 at 13). That is 39.6 M pipeline cycles a second, 44% of
+the core clock. The sweeps take the idle slots and pass all 16,384 entries in
+about 16,384 × 6 / (0.56 × 90 MHz) = 2.0 ms. A request waits at most one pass
+of each other requester, a repair pass and a sweep step, 167 cycles (1.9 µs),
+because walks yield after every hop.
+
+``tcp_control`` issues one event every two cycles, 45 M a second. The load is
+5.95 M segment events a second, and each can carry a new ACK that brings a kick
+and, once the allocator has taken its release, a taken event, 17.85 M in all.
+The transmit side adds a store event, a ``tx_done`` and a kick for each of the
+325,096 segments a second that the four ports send, 0.98 M, so the total is
+18.8 M. Events of one connection are at least six cycles apart, 15 M a second,
+against the 1.49 M segment events of one port. The idle slots carry the timer
+sweep, which visits all 2,048 records of B in 78 µs at that load, against the
+1 ms timer resolution.

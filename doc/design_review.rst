@@ -4,7 +4,8 @@ Design review
 The plan was broken on concrete cases before any design work, and fixed. Each
 row gives the failing case worked through the plan, its severity, the fix, and
 the test or run that shows the fixed design holds. A cell reading "open" names
-a test that is planned but has not run.
+a test that is planned but has not run. The unit tests are in ``tests/unit`` and
+described in the unit-test notes.
 
 Plan review
 -----------
@@ -27,7 +28,8 @@ Plan review
      - The send limit is an absolute sequence number, snd_una + min(window, cwnd),
        capped by the page quota counted from the head page. A repeated notice
        grants nothing twice.
-     - open: testbench case with a slow-ACKing peer and repeated notices
+     - ``tcp_control`` unit tests ``notice_limit_r1`` and ``traffic_with_stalls_r1``
+       (pass). Top-level case ``tb_r1_slow_acks``: see the testbench notes
    * - R2
      - Quotas could overcommit a channel. 512 connections at a 32-page quota, each
        holding a partial head and tail page, need 17,408 pages of 16,384, so one
@@ -35,7 +37,8 @@ Plan review
      - medium
      - Quota counted in pages with both partial pages. The quota sum of a channel
        never exceeds 16,384 and an install past it is refused.
-     - open: install test filling the quota sum, run with every connection at quota
+     - ``page_alloc`` unit tests on the quota sum and with every connection filled
+       to its quota (pass)
    * - R3
      - An ACK release could free a page between the chain walk of a retransmit read
        and its registration, so the read returned another connection's bytes under
@@ -43,46 +46,47 @@ Plan review
      - high
      - A read is one allocator operation: check against the head, walk, register
        and return the pages.
-     - open: page protocol model, allocator pipeline model, testbench case with a
-       cumulative ACK in the cycles after a retransmit request
+     - page protocol model and allocator pipeline model (no error), ``page_alloc``
+       unit test R3 with the release up to 24 cycles around the read (pass)
    * - R4
      - A single table of 256 four-way buckets overflowed near the 260th of 1,024
        installs and lost about a fifth of the connections.
      - high
      - Two-choice hashing into two tables of four-way buckets at half load, a stash
        in LUTs, and a refused and counted install when no slot is left.
-     - open: install of every random tuple for both variants, and a set aimed at
-       one bucket
+     - ``conn_table`` unit tests: every random tuple of both variants installed
+       without refusal, 14 tuples aimed at one bucket pair (pass)
    * - R5
      - Cutting at the window edge made runts. With cwnd at 44 MSS in congestion
        avoidance each ACK opened 1,493 bytes, sent as 1,460 + 33, and payload
        fell to 905 Mb/s.
      - medium
      - Sender silly-window avoidance and a limit the host fills in whole MSS.
-     - open: full-length rate run in congestion avoidance
+     - open: the long top-level rate run has not been run
    * - R6
      - The RTO deadline had two writers. A parser restart and a scheduler cwnd
        update to the same SECDED word lost one of them.
      - medium
      - All TCP state of a connection has one writer pipeline in the transport
        control unit. Parsers and builders send events.
-     - open: assertion of one write port per record RAM, back-to-back ACK and
-       timer case
+     - ``tcp_control`` unit test with twelve ACKs back to back during the sweep
+       (pass). The one-write-port assertion is not written
    * - R7
      - Lock loss cleared the link-layer sequence numbers and credits, so the card
        NAKed every replay or accepted frames twice, and credits wrapped.
      - high
      - Lock loss resets only the physical layer. Both ends exchange the next
        expected sequence numbers and credit limits, then replay.
-     - open: host-link model, testbench lock loss mid-frame with traffic both ways
+     - host-link replay model (no error). Top-level lock-loss case: see the
+       testbench notes
    * - R8
      - A cumulative ACK that jumps from 5 to 9 crossed from lrx to ltx as a Gray
        code that changes in two bits, so ltx could read 10 and free frame 10 early.
      - high
      - ACK, NAK and credit values cross as values held under a handshake or
        through a small asynchronous FIFO.
-     - open: clock-crossing list with routed bounds, testbench with coalesced ACKs
-       and CRC errors
+     - crossing list in the clock plan (routed bounds not yet checked), host-link
+       replay model with coalesced ACKs (no error)
    * - R9
      - A mem reset alone lost queued writes and left interrupted reads holding
        their pages, so a later retransmission sent stale bytes with a valid
@@ -91,16 +95,16 @@ Plan review
      - The core side owns the command queue, retires a command only when it is
        done and reissues the rest after the restart. Interrupted reads complete
        with an error and are posted again.
-     - open: testbench mem reset mid-traffic with reads in flight, exact byte
-       check and page audit
+     - ``sdram_channel`` unit test with two mem resets in mid-traffic and every
+       word read back (pass). Top-level case: see the testbench notes
    * - R10
      - A slot was reused while the sweep reclaiming its old pages still ran, so a
        page was handed to two connections.
      - high
      - A slot stays out of use until its reclaim and its reads have finished. Only
        then does the host get the completion that frees it.
-     - open: page protocol model with slot reuse, double-error injection followed
-       at once by an install
+     - page protocol model with slot reuse (no error), ``page_alloc`` unit test
+       R10 and ``tcp_control`` unit test ``close_after_reclaim`` (pass)
    * - R11
      - Sweeps raced the pipeline. An audit counted about 34 allocations and 34
        releases twice or never, and a free-list rebuild linked a page freed ahead
@@ -108,20 +112,22 @@ Plan review
      - high
      - Every sweep runs through the write pipeline with a sweep pointer. Changes
        behind the pointer adjust the tallies, pages ahead of it are left to it.
-     - open: allocator pipeline model, testbench audit and rebuild under traffic
+     - allocator pipeline model (no error), ``page_alloc`` unit test with audits
+       and a free-list rebuild under random traffic (pass)
    * - R12
      - The per-connection records did not fit the RAM budget. The page tables took
        every allocator RAM and the other records needed 19 RAMs against 14.
      - medium
      - Chain records have their own RAMs. The RAM counts are derived from the
        record widths and the requirements' estimate is kept beside them.
-     - open: synthesis utilization of both variants against the derived counts
+     - synthesis matches the derived counts (183 DP16KD in A). Variant B needs
+       more block RAM than the device has, a listed miss
    * - R13
      - The oscillator sat in bank 4, which has no clock-capable pad, so the PLL
        reference crossed general routing.
      - medium
      - The oscillator is on PCLKT0_0 in bank 0.
-     - open: pin check against the Trellis database, routed report
+     - pin check against the Trellis database (pass). Routed report: open
 
 Second plan review
 ------------------
@@ -148,7 +154,7 @@ was run for them. Each was checked against the specification and settled there.
      - The persist timer runs whenever nothing is in flight, bytes are waiting
        and the usable window is below one MSS. On expiry the rounding and the
        short-segment rule are lifted and what fits is sent, or a probe.
-     - open: testbench case with a 760-byte window and a lost window update
+     - ``tcp_control`` unit test ``persist_760_window`` cases (pass)
    * - S2
      - Payload queued for a closed connection was sent on the next flow in its
        slot. The install of the new flow used the descriptor channel and passed
@@ -157,7 +163,8 @@ was run for them. Each was checked against the specification and settled there.
      - Every install gets a generation number, returned in its completion and
        carried by payload frames and queued transmit requests. A mismatch is
        dropped.
-     - open: page protocol model, testbench close and reinstall with payload queued
+     - page protocol model (no error), generation checks in the ``seg_builder``,
+       ``page_alloc`` and ``tcp_control`` unit tests (pass)
    * - S3
      - The host could not close one connection's receive window. A slow
        application either lost acknowledged bytes or stopped every connection of
@@ -166,7 +173,7 @@ was run for them. Each was checked against the specification and settled there.
      - The host gives an absolute receive limit per connection at install and
        raises it as the application reads. The card advertises from it, drops
        payload beyond it and sends a window update when it opens.
-     - open: testbench case with one stalled receiver among active ones
+     - ``tcp_control`` unit test on the receive limit and its window update (pass)
    * - S4
      - A retransmit read walked the chain from its head. In variant B with 2 MB
        outstanding a read walked about 1,024 pages, held the pipeline for 23 us
@@ -174,7 +181,8 @@ was run for them. Each was checked against the specification and settled there.
      - high
      - A read cursor per connection lets sequential reads resume, and long walks
        yield between hops with a recheck against the head.
-     - open: allocator pipeline model, occupancy figure in the allocator notes
+     - ``page_alloc`` unit test S4: a read 1,024 pages past the cursor, with the
+       other port's appends waiting at most 27 cycles (pass)
    * - S5
      - A reset of the mem domain stopped refresh. After an outage past the
        retention time a retransmission sent decayed bytes with a fresh checksum,
@@ -183,7 +191,8 @@ was run for them. Each was checked against the specification and settled there.
      - The outage is timed from the oscillator domain. Past the retention limit
        every connection with stored bytes on that channel is closed and reported
        before any read is issued.
-     - open: testbench mem reset held past the limit, SDRAM model that decays
+     - ``sdram_channel`` unit test with a 28.2 ms outage (pass). Decay of stored
+       data is not simulated
    * - S6
      - A double error in a page entry destroyed the owner field that recovery used.
        The sweep by owner leaked the page, and a scrubber that read raw owner bits
@@ -192,5 +201,5 @@ was run for them. Each was checked against the specification and settled there.
      - A bad entry is identified by what refers to it (a read slot, a chain head
        or tail, a live entry's next field, the free-list head). That owner is
        closed and the page freed once no read holds it.
-     - open: allocator pipeline model, testbench double-error injection in a
-       middle page
+     - ``page_alloc`` unit tests on a double error in a middle page (pass). Two bad
+       pages at once is a listed miss

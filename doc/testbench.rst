@@ -1,0 +1,455 @@
+Top-level testbench
+===================
+
+The testbench runs ``toe_top`` in Verilator and drives only its pins. Around the
+card sit a host with its own implementation of the host link, four RGMII PHYs
+with a TCP peer behind each, and two SDR SDRAMs. The ECP5 primitives run on
+the models in ``sim/ecp5``, so the PLLs, the gearing and the I/O registers are
+simulated as they are built. The models are C++ behind DPI-C, and thin
+SystemVerilog modules turn their bytes and words into pin activity with
+picosecond timing. Every run checks itself and ends with one ``RESULT`` line.
+
+==========================  ========================  ===============================================
+Part                        Files                     Job
+==========================  ========================  ===============================================
+Top                         ``tb/tb_top.sv``          pins, oscillator, board reset, scenario control
+Host lanes                  ``tb/host_lanes.sv``      600 Mb/s serializer, forwarded clock, sampling
+                                                      of the outbound lanes
+Host link                   ``tb/model/link.*``       training, framing, CRC, ACK and NAK, replay,
+                                                      credits, resume and cold-reset exchange
+Host driver                 ``tb/model/host.cpp``     registers, descriptors, payload, notices,
+                                                      completions, receive data
+PHY                         ``tb/phy_model.sv``       RGMII with internal delay both ways, drifting
+                                                      receive clock
+PHY management              ``tb/mdio_model.sv``      clause 22 registers of the PHYs on each bus
+Peer                        ``tb/model/peer.cpp``     TCP peer of one port, frame and segment checks
+SDRAM                       ``tb/sdram_model.sv``     SDR SDRAM with timing checks and decay
+Scenario and final checks   ``tb/model/tb_main.cpp``  case files, events, audit, report
+Runner                      ``tb/run_cases.py``       one line per case and the summary line
+Four-state run              ``tb/xcheck_top.sv``      Icarus top of the unknown-value check
+==========================  ========================  ===============================================
+
+Host
+----
+
+The host's link layer is written from the host-link section alone and shares
+no code with the RTL. Its receiver finds the word boundary by rotating each
+lane until it reads ``1100`` or ``1110`` and locks after 64 train or ready
+words. It declares lock loss on 1,024 words without a sync word, on eight bad
+frames in a row and when the card's forwarded clock stops for 96 word times.
+The link layer keeps the next expected sequence number, a go-back-N replay
+buffer of up to 64 frames, the 8,192-word replay timer, credits in both
+directions and the session numbers of the cold-reset exchange. The codes are
+checked against the examples of the host-link section (``make -C tb
+selftest``), which also runs two host ends back to back through CRC errors, a
+cut wire, lost ACKs and a cold reset.
+
+The host link checks the card at every word:
+
+- every outbound frame stays within the credits that the host granted in the
+  current session, and none arrives on a VC before the host's CREDIT word of
+  that session,
+- the card sends at most 512 words between sync words while running,
+- a cold host receives no ACK, NAK, CREDIT or frame before it has sent an INIT
+  with ``seen`` set that echoes the card's session, and every card INIT with
+  ``seen`` set echoes the host's current session,
+- the card's session number steps by one at every new session, because only
+  configuration clears it.
+
+The driver runs one register access at a time. After the link comes up it
+reads the identification and variant words, releases the PHYs through
+``PHY_CONTROL``, writes and reads back the station addresses and waits for
+``rx_up`` on all ports. It then installs the case's connections and sends
+payload in frames of one MSS, the last one shorter with ``last`` set, only up
+to the send limit of the latest notice. It raises each receive limit by a
+quarter of the host buffer as data is read. Every notice is checked:
+
+- ``snd_una`` never goes back and never passes the bytes sent,
+- the limit never reaches past ``head_base + quota * page_size`` (review row R1),
+- the limit never passes the highest window edge that the peer advertised.
+
+Receive data must arrive in order, at the next expected sequence number,
+within the receive limit and equal to the peer's stream byte for byte. Raw
+frames must match what the peer sent, in order. A close must return ``snd_nxt``
+and ``rcv_nxt`` equal to the bytes sent and received.
+
+PHYs and peers
+--------------
+
+Each PHY drives RXC from its own clock, offset from 125 MHz by up to
+±100 ppm, and changes the receive data 2 ns before each clock edge, as the
+PHY's internal delay does. It samples the transmit pins 2 ns after each TXC
+edge. A PHY held in reset by ``phy_reset_n``, or told to stop its clock, holds
+RXC low and passes nothing. The framing layer checks the preamble, the SFD, the
+FCS, a frame of at least 64 bytes and a gap of at least 12 byte times, and
+it can send a frame once with ``RX_ER`` or a bad FCS before its good copy.
+Each MDIO bus has a model of its PHYs' management registers, which holds the
+identifier in registers 2 and 3 and keeps what is written to the others. The
+smoke run reads an identifier and writes and reads back a register on the
+other bus through the PHY management registers.
+
+The peer checks every segment of the card against the specification's
+transmitted frame: addresses, EtherType, IPv4 version and length, the
+identification that counts from 0 after a core reset, DF, TTL, protocol, both
+checksums, data offset 5, flags ACK or ACK and PSH, urgent pointer 0 and zero
+padding. The payload must equal the host's stream at its offset, lie within
+bytes the host has sent and within the peer's advertised window, and be at
+most one MSS. The ACK field never goes back and never passes what the peer
+sent, and the card's window edge never passes the receive limit that the host
+gave. A segment of a flow whose close has completed may reach the peer at most
+27 µs later, which is one maximum frame waiting in the MAC and one on the
+wire.
+
+The peer keeps bytes that arrive beyond a hole, as a TCP receiver does, and
+acknowledges every segment at once or after a delay. On request it duplicates
+or reorders its ACKs, drops segments, caps its window down to zero and takes a
+dropped segment late right after its third duplicate ACK. It sends its own
+stream to the card within the card's window, goes back to the last ACK after
+three duplicate ACKs or 200 µs without progress, and can send minimum frames
+for no connection at line rate.
+
+The card's RTO is at least 200 ms and a run lasts a few milliseconds, so every
+loss must be repaired by fast retransmit. The peer therefore drops a segment
+only after twelve segments have arrived and when four more can follow. When
+bytes that the host has handed over have not arrived for 100 µs, it sends
+three duplicate ACKs, which also recovers frames that a reset flushed from the
+MAC.
+
+SDRAM
+-----
+
+Each SDRAM model holds 4 banks of 8,192 rows of 512 words and decodes a
+command 500 ps after the rising edge of its clock, inside the hold time, so the
+sample never races the I/O cell models. Read data is driven from tAC after the
+edge before its CAS latency ends until tOH after the edge that ends it. The
+model reads CAS latency and burst length from the mode register. It reports
+an error on any of these:
+
+- a command other than NOP, PRECHARGE, REFRESH or MODE REGISTER SET before the
+  mode register is set, or within 100 µs of CKE rising,
+- a mode register set without PRECHARGE ALL and two refreshes before it, or
+  with a bank open,
+- ACTIVE to an open bank or within tRP, tRC, tRRD or tRFC,
+- READ or WRITE to a closed bank or within tRCD,
+- PRECHARGE within tRAS or tWR, REFRESH with a bank open or within tRP or tRFC,
+- more than nine refresh intervals of the part between refreshes, or more than
+  two of the channel's own 3.904 µs intervals, unless a mem reset lies in the
+  gap,
+- a WRITE while read data is still driven.
+
+With a retention time set by the case, a refresh gap longer than it inverts
+every stored word, so a read after the outage returns wrong data.
+
+The part figures are those of the SDRAM channel section, except tRRD, which
+that section does not give.
+
+=========  =========  ================
+Figure     Value      Source
+=========  =========  ================
+tCK        8 ns       mem clock
+tRCD       18 ns      part (assumed)
+tRP        18 ns      part (assumed)
+tRAS       42 ns      part (assumed)
+tRC        60 ns      part (assumed)
+tRRD       12 ns      part (assumed)
+tWR        15 ns      part (assumed)
+tRFC       66 ns      part (assumed)
+tMRD       2 clocks   part (assumed)
+tAC        5.4 ns     clock plan (assumed)
+tOH        2.7 ns     clock plan (assumed)
+tREFI      7.8125 µs  8,192 rows in 64 ms (assumed)
+=========  =========  ================
+
+End of a run
+------------
+
+A run passes when its traffic is complete (every byte of every stream
+acknowledged, seen by the peer and delivered to the host, every raw frame
+matched, every event done), every connection closes with the expected
+``snd_nxt`` and ``rcv_nxt``, and then the page audit of each channel balances:
+
+1. write 1 to ``AUDIT_CONTROL`` and read it until the result is valid,
+2. read ``AUDIT_FREE``, ``AUDIT_CHAINED``, ``AUDIT_HELD``, ``FREE``, ``CHAINED``
+   and ``HELD``,
+3. require the balanced bit, both sums equal to 16,384, and all 16,384 pages
+   free by audit and by counter.
+
+It also fails on any model error, on a time limit in simulated time, and on a
+case file line it does not understand. The link counters of the card are read
+and printed at the end.
+
+Cases
+-----
+
+Each case is a text file ``tests/cases/tb_<name>.txt``. Event times count from
+the end of the installs, and a line the testbench does not understand fails
+the run.
+
+=========================================  ==============================================
+Line                                       Meaning
+=========================================  ==============================================
+``variant A``                              build the case runs on
+``seed N``                                 seed of streams, tuples and the peers' choices
+``limit_us T``                             simulated time after which the run fails
+``host_ppm P``, ``phy_ppm PORT P``         clock offsets of the host and of each PHY
+``conn N field value ...``                 one connection in slot N
+``conns N COUNT field value ...``          COUNT connections from slot N, ports in turn
+``at T event args``                        an event at T µs
+``link_test NAME``                         one of the link model's counterexamples
+``expect_card_errors N``                   connections the card must close on its own
+``allow_card_errors N``                    connections the card may close on its own
+``conns_one_bucket N COUNT ACCEPT ...``    tuples aimed at one bucket pair, the rest refused
+``expect_failure TEXT``                    planted fault, the run passes if an error has TEXT
+``plant NAME``                             the fault planted in a check
+``rate_mbps R``                            least payload rate of each flow
+``expect_all_flood 1``                     every minimum frame must reach the host
+``sdram_retention_us T``                   decay of the SDRAM contents after a refresh gap
+=========================================  ==============================================
+
+The fields of a connection are ``port``, ``send`` and ``recv`` (bytes of each
+stream), ``mss``, ``quota``, ``peer_buffer``, ``host_buffer``, ``snd_wscale``,
+``rcv_wscale``, the peer's ``drop``, ``dupack`` and ``reorder`` probabilities,
+``ackdelay_us``, ``late``, the expected install ``status``, ``round`` (flows
+installed after a core or link reset), ``deferred`` and ``after_error``. The
+events are ``link_crc``, ``link_bad_run``, ``link_header``, ``lose_acks``,
+``link_clock_stop``, ``phy_clock_stop``, ``rx_error``, ``rx_fcs``,
+``stall_vc``, ``stall_recv``, ``peer_window``, ``reset``, ``audit``,
+``inject``, ``audit_bad``, ``expect_reg``, ``read_reg``, ``install``, ``close``,
+``reinstall``, ``raw``, ``flood`` and ``mdio_check``.
+
+========================================  ====================================================
+Case                                      Covers
+========================================  ====================================================
+``tb_smoke``                              CI run: five flows on four ports, short frames,
+                                          drops, duplicate and reordered ACKs, a link CRC
+                                          error, a receive stall, a window cap, a bad FCS,
+                                          a reset of ``rx2``, raw frames, clocks at ±100 ppm
+``tb_variant_b``                          the same kind of run on variant B
+``tb_r1_slow_acks``                       R1: slow and duplicated ACKs, repeated notices
+``tb_r2_quota``                           R2: quota sum filled, one install refused
+``tb_r3_ack_after_retransmit``            R3: cumulative ACK right after the duplicates
+``tb_r4_install_all_a``, ``_b``           R4: every slot of each variant installed and closed
+``tb_r4_one_bucket``                      R4: fourteen tuples aimed at one bucket pair
+``tb_r7_lock_loss``                       R7: stopped forwarded clock, eight bad frames
+``tb_r8_coalesced_acks``                  R8: coalesced link ACKs, CRC and header errors
+``tb_r9_mem_reset``                       R9: mem reset with retransmit reads in flight
+``tb_r11_audit_traffic``                  R11: audits of both channels under traffic
+``tb_s2_reinstall``                       S2: close and reinstall with payload queued
+``tb_s3_stalled_receiver``                S3: one stalled receiver among active ones
+``tb_s6_double_error``                    S6 and R10: double error in a middle page, install
+                                          on the same slot at once
+``tb_reset_osc``, ``_core``, ``_link``    reset of each domain alone in mid-traffic
+``tb_reset_rx``                           reset of each receive domain in turn under
+                                          back-to-back frames
+``tb_rx_clock_loss``                      RXC stopped mid-frame, frames with ``RX_ER`` and bad FCS
+``tb_link_*``                             the four counterexamples of the link model
+``tb_page_stale_append``                  counterexamples page_stale_append, alloc_stale_append
+``tb_page_notice_before_release``         counterexample page_notice_before_release
+``tb_page_stale_read``                    counterexample page_stale_read
+``tb_alloc_repair_overtaken``             counterexample alloc_repair_overtaken
+``tb_alloc_audit_bad_entry``              counterexample alloc_audit_bad_entry
+``tb_fault_*``                             planted faults that the checks must catch
+``tb_long_rate``, ``tb_long_min_frames``  release rates, not in CI
+========================================  ====================================================
+
+The mem reset case is also the reset case of the mem domain. The reset of a
+receive domain is requested over the register bus, so its end is not tied to a
+pin edge. The peers send back-to-back frames through it, which puts a frame on
+the pins within a few cycles of the release.
+
+Running
+-------
+
+=========================  ================================================================
+Command                    Runs
+=========================  ================================================================
+``make -C tb smoke``       ``tb_smoke`` on variant A
+``make -C tb cases``       every directed case, each on its own variant
+``make -C tb long``        the release rate runs
+``make -C tb coverage``    smoke and cases with line coverage, then the coverage of ``rtl/``
+``make -C tb xcheck``      the four-state run in Icarus
+``make -C tb selftest``    the link codes and the back-to-back link run
+``make -C tb trace``       one case (``CASE=...``) with an FST waveform in ``build/tb/runs``
+=========================  ================================================================
+
+``smoke``, ``cases`` and ``long`` print one line per case and end with
+``N passed, M failed``, and they exit non-zero when a case fails. ``coverage``
+prints the same lines, then the coverage table, and fails when the coverage is
+below its target. The builds go to ``build/tb/A``,
+``build/tb/B`` and their coverage twins and are kept between runs, so an
+unchanged design is not compiled again. A case's log is
+``build/tb/runs/<case>.log``, or ``build/tb/runs-coverage`` for the coverage
+runs. Verilator runs with ``--x-assign unique`` and
+``--x-initial unique`` and every run randomizes the initial values.
+
+Checks shown to fail
+--------------------
+
+Four cases plant a fault in a check and pass only when the check reports it.
+``tb_fault_host_byte`` makes the host expect one wrong byte of receive data,
+``tb_fault_peer_byte`` makes the peer expect one wrong byte of the first
+segment, ``tb_fault_audit`` reads the audit's free tally one too high, and
+``tb_fault_sdram_trcd`` makes the SDRAM model ask for two cycles more than
+tRCD. The checks of the notices were also seen to fail on wrong limits (see
+Known misses).
+
+Four-state run
+--------------
+
+``make -C tb xcheck`` elaborates the RTL with yosys (``read_slang``, ``proc``)
+and writes it out as plain Verilog, because Icarus 13 does not read every
+construct of the source. The ECP5 cells stay instances and run on the models
+of ``sim/ecp5``. The run releases the board reset at 2 µs, sends train words on
+the inbound lanes and runs the receive clocks, and from 40 µs to 80 µs it
+samples every control output every 500 ps. It fails when any of them is
+unknown.
+
+Coverage
+--------
+
+``make -C tb coverage`` builds both variants with ``--coverage-line``, runs the
+smoke and every directed case and merges the data with ``verilator_coverage``.
+``tb/line_coverage.py`` reports the share of ``rtl/`` lines hit. The target is
+90%.
+
+Results
+-------
+
+We ran the targets on the last state of the RTL we could reach, while several
+units were still changing. ``make -C tb selftest`` passed 5 of 5 checks and
+``make -C tb xcheck`` passed. The coverage figures come from a run of the same
+cases on a slightly earlier state of the RTL, in which the same cases failed in
+the same way.
+
+=============  =====  ======  ======  ========================================================
+Target         Cases  Passed  Failed  Note
+=============  =====  ======  ======  ========================================================
+``smoke``      1      0       1       28 s of simulation after a 60 s build of variant A
+``cases``      32     5       27      11 min with four runs at a time
+``coverage``   32     3       29      run before ``tb_fault_audit`` was moved to receive data
+                                      and ``tb_fault_host_byte`` was added
+``xcheck``     1      1       0       2 min, 80,000 samples from 40 to 80 µs
+``long``       2      0       2       both stop on the first miss below
+=============  =====  ======  ======  ========================================================
+
+The cases that pass are ``tb_r4_install_all_a``, ``tb_r4_install_all_b``,
+``tb_r4_one_bucket``, ``tb_fault_audit`` and ``tb_fault_host_byte``. Of the
+27 that fail, 23 stop with "traffic has not moved for 400 us" because of the
+first miss below, and one (``tb_page_stale_append``) reaches its time limit
+for the same reason. The planted faults of ``tb_fault_peer_byte`` and
+``tb_fault_sdram_trcd`` lie on the transmit path, so those two cases cannot
+show their check until the card transmits.
+
+In the four-state run no control pin was unknown in any sample, while every
+sample had an unknown data pin (SDRAM address, bank or DQ, or RGMII data), which
+the run reports without failing.
+
+Line coverage of ``rtl/`` from the smoke and the directed cases:
+
+==========  ======  ======  ========
+Folder      Lines   Hit     Coverage
+==========  ======  ======  ========
+alloc       913     715     78.3%
+common      77      77      100.0%
+conntab     772     558     72.3%
+io          119     118     99.2%
+link        1,142   1,100   96.3%
+mac         331     315     95.2%
+rx          511     456     89.2%
+sdram       456     427     93.6%
+tcp         1,274   1,158   90.9%
+top         52      44      84.6%
+tx          521     506     97.1%
+Total       6,168   5,474   88.7%
+==========  ======  ======  ========
+
+The 90% target is not met. Most of the unhit lines are error and repair paths
+of the allocator and the connection table, which the cases reach only through
+traffic that the first miss below stops.
+
+Known misses
+------------
+
+Each miss is a case that fails because the RTL does not do what its
+section says. The time is simulated time from the board reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Case
+     - Time
+     - Failure
+   * - ``tb_smoke`` and 24 more
+     - 736.7 µs
+     - No ``NOTICE_ACK`` follows an install, so the host has no send limit and
+       sends nothing. In ``tb_smoke`` connections 1, 3, 4 and 5 are installed
+       by 189.1 µs and never get a notice. Connection 2 gets its first notice
+       (``snd_una`` +0, limit +4,380) at 240.3 µs only because its peer
+       reopened its window from 2,920 to 16,384 bytes. Expected is a notice
+       with ``snd_una`` = ``snd_seq`` and the limit of the specification after
+       ``CPL_INSTALL``, because the limit moves forward at the install.
+   * - ``tb_reset_core``
+     - 219.4 µs
+     - After a core reset the card's INIT carries session 0 where the previous
+       session was 1. The host-link section says that only configuration
+       clears the session number, so 2 is expected.
+   * - ``tb_reset_link``
+     - 298.8 µs
+     - After the cold reset of the link by ``rst_link`` the card sends, on
+       receive VC 2, a 60-byte body whose header reads connection 17,355 with
+       ``raw`` set, and in an earlier run a 72-byte body beginning with payload
+       bytes. These are tails of receive frames cut by the reset. Expected are
+       whole frames only.
+   * - ``tb_long_min_frames``
+     - 1,185.6 µs
+     - Of 745 minimum frames that each peer sent at line rate for 500 µs, 651
+       per port reached the host as raw frames. Every one is expected. Where
+       the other 94 were dropped was not read out.
+   * - ``tb_alloc_audit_bad_entry``
+     - 2,372.9 µs
+     - After a double error planted in page 0 of channel 0 the audit reports
+       a valid, unbalanced result with ``AUDIT_FREE``, ``AUDIT_CHAINED`` and
+       ``AUDIT_HELD`` all 0. Expected is a sum of 16,383.
+
+A run made outside the repository, with the host taking the initial limit of
+the transport control section itself instead of waiting for a notice, passed
+``tb_smoke`` and showed two more faults that the first miss hides at present:
+
+- Two notices of one connection 22 ns apart, the first with the limit of
+  another connection (``tb_r3_ack_after_retransmit``, connection 22 at
+  239.5 µs, limit ``0x0384d65c`` from connection 20's sequence space, then
+  ``0x600dbbb7``). The same happened in ``tb_r7_lock_loss``, ``tb_reset_osc``,
+  ``tb_reset_rx``, ``tb_rx_clock_loss`` and ``tb_variant_b``. A later state of
+  the RTL no longer showed it in ``tb_smoke``.
+- A double error written through ``INJECT`` into a page of channel 0 in
+  variant A changed neither ``DOUBLE_ERRORS`` nor the audit, and no
+  connection was closed (``tb_alloc_repair_overtaken``). The same injection
+  in variant B (``tb_s6_double_error``) closed its connection as expected.
+
+Not covered
+-----------
+
+- The reference model of the send buffer and the segmenter is not in the
+  repository, so no segment is compared with a model's prediction. The peer
+  checks every header field that the specification fixes and the payload
+  against the host's stream, and bounds sequence, ACK and window.
+- Review rows S1 and S5 need the persist timer (200 ms or more) and a refresh
+  outage past 28 ms. Both are far beyond a run of a few milliseconds, and a
+  soft reset request lasts 32 core cycles, so the pins cannot hold the mem
+  domain in reset that long. The SDRAM model can decay its contents, but no
+  case uses it.
+- Review row S4 has no case of its own. Reads at the cursor happen in every run
+  with retransmissions, but no run builds the variant B backlog of 1,024 pages.
+- Review row R5 is shown only by ``tb_long_rate``, outside CI. Row R6 is a
+  property of the RTL structure and row R12 of synthesis.
+- Counterexamples page_held_exhausts_free and page_stale_release are not
+  staged. The first needs all 16,384 pages of a channel filled (64 MB in
+  variant A), the second a retransmission after an RTO of at least 200 ms.
+  Several counterexamples ask for a request held inside the allocator, which
+  the pins cannot do, so traffic on the channel's other port stands in.
+- The first cycle after a reset is reached by keeping the interface busy
+  across the release, not by timing a transfer to that cycle.
+- The SDRAM model checks no setup or hold time and sees bus contention only as
+  a WRITE during read data. RGMII at 10 and 100 Mb/s, the flash and the reload
+  output are not exercised.

@@ -1,0 +1,1008 @@
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <memory>
+#include <sstream>
+
+#include "tb.h"
+
+int variant = 0;
+int page_size = 4096;
+bool planted_stream_error = false;
+bool planted_receive_error = false;
+uint64_t tolerate_until_ps = 0;
+
+namespace {
+
+// SCENARIO
+struct Event {
+  double at_us;
+  std::string action;
+  std::vector<std::string> args;
+  bool done = false;
+};
+
+struct PhyConfig {
+  double ppm = 0;
+  bool clock_stopped = false;
+  uint64_t restart_ps = 0;
+  int error_frames = 0;   // frames sent once with RX_ER before their good copy
+  int fcs_frames = 0;     // frames sent once with a bad FCS before their good copy
+};
+
+std::string case_name;
+uint64_t seed = 1;
+double limit_us = 2000;
+double host_ppm = 0;
+std::vector<std::unique_ptr<Connection>> connections;
+std::vector<Event> events;
+int raw_length = 64;
+PhyConfig phy[PORTS];
+int expect_card_errors = 0;
+int allow_card_errors = 0;
+bool audit_off_by_one = false;  // planted fault of the audit check
+bool planted_sdram = false;     // planted fault of the SDRAM tRCD check
+std::string expected_failure;
+std::string link_test;
+std::string last_reset;
+bool close_abandoned = false;
+double rate_mbps = 0;
+bool expect_all_flood = false;
+uint64_t sdram_retention_us = 0;
+
+Random *random_source;
+HostLink *link;
+Host *host;
+Peer *peers[PORTS];
+
+// RUN STATE
+enum Phase { WAIT_LINK, SETUP, INSTALL, TRAFFIC, CLOSE, AUDIT, REPORT, FINISHED };
+const char *phase_names[] = {"wait for the link", "setup", "install", "traffic", "close", "audit", "report",
+                             "finished"};
+Phase phase = WAIT_LINK;
+int round_number = 0;
+double traffic_start_us = -1;
+bool board_reset = true;
+uint64_t board_reset_until_ps = 1000000;
+uint64_t stale_release_ps = 0;
+bool host_clock_stopped = false;
+uint64_t host_clock_restart_ps = 0;
+uint64_t mem_reset_ps = 0;
+int card_errors_seen = 0;
+std::deque<std::function<bool()>> steps;
+std::vector<std::function<bool()>> watchers;  // polled beside the steps until they return true
+
+uint64_t connection_key(int index, int direction) { return seed * 1000003ull + index * 7919ull + direction; }
+
+void fatal_config(const std::string &text) {
+  printf("ERROR scenario %s: %s\n", case_name.c_str(), text.c_str());
+  check_fail("scenario file not understood");
+}
+
+double number(const std::string &text) {
+  char *end = nullptr;
+  double value = strtod(text.c_str(), &end);
+  if (!end || *end) fatal_config("not a number: " + text);
+  return value;
+}
+
+int status_code(const std::string &name) {
+  static const std::map<std::string, int> codes = {
+      {"ok", ST_OK}, {"no_slot", ST_NO_SLOT}, {"quota", ST_QUOTA}, {"busy", ST_BUSY}, {"bad_arg", ST_BAD_ARG},
+      {"double_error", ST_DOUBLE_ERR}, {"mem_lost", ST_MEM_LOST}, {"host_error", ST_HOST_ERROR}};
+  auto found = codes.find(name);
+  if (found == codes.end()) fatal_config("unknown status " + name);
+  return found == codes.end() ? 0 : found->second;
+}
+
+void read_scenario(const std::string &path) {
+  std::ifstream file(path);
+  if (!file) {
+    fatal_config("cannot open " + path);
+    return;
+  }
+  std::string line;
+  while (std::getline(file, line)) {
+    auto hash = line.find('#');
+    if (hash != std::string::npos) line.resize(hash);
+    std::istringstream words(line);
+    std::vector<std::string> w;
+    for (std::string word; words >> word;) w.push_back(word);
+    if (w.empty()) continue;
+
+    const std::string &key = w[0];
+    if (key == "variant" && w.size() == 2) {
+      if (w[1] != (variant ? "B" : "A")) fatal_config("case is for variant " + w[1]);
+    } else if (key == "seed" && w.size() == 2) seed = uint64_t(number(w[1]));
+    else if (key == "limit_us" && w.size() == 2) limit_us = number(w[1]);
+    else if (key == "host_ppm" && w.size() == 2) host_ppm = number(w[1]);
+    else if (key == "phy_ppm" && w.size() == 3) phy[int(number(w[1])) & 3].ppm = number(w[2]);
+    else if (key == "raw_length" && w.size() == 2) raw_length = int(number(w[1]));
+    else if (key == "sdram_retention_us" && w.size() == 2) sdram_retention_us = uint64_t(number(w[1]));
+    else if (key == "expect_card_errors" && w.size() == 2) expect_card_errors = allow_card_errors = int(number(w[1]));
+    else if (key == "allow_card_errors" && w.size() == 2) allow_card_errors = int(number(w[1]));
+    else if (key == "plant" && w.size() == 2) {
+      if (w[1] == "audit_off_by_one") audit_off_by_one = true;
+      else if (w[1] == "peer_byte") planted_stream_error = true;
+      else if (w[1] == "sdram_trcd") planted_sdram = true;
+      else if (w[1] == "host_byte") planted_receive_error = true;
+      else fatal_config("unknown planted fault " + w[1]);
+    } else if (key == "link_test" && w.size() == 2) {
+      link_test = w[1];
+    } else if (key == "expect_failure" && w.size() >= 2) {
+      for (size_t i = 1; i < w.size(); i++) expected_failure += (i > 1 ? " " : "") + w[i];
+    } else if (key == "expect_all_flood" && w.size() == 2) {
+      expect_all_flood = number(w[1]) != 0;
+    } else if (key == "rate_mbps" && w.size() == 2) {
+      rate_mbps = number(w[1]);
+    } else if (key == "conns_one_bucket" && w.size() >= 4) {
+      // Tuples aimed at one bucket pair of the connection table, the first ACCEPT of them fit
+      int first = int(number(w[1])), count = int(number(w[2])), accept = int(number(w[3]));
+      for (int n = 0; n < count; n++) {
+        auto c = std::make_unique<Connection>();
+        c->index = int(connections.size());
+        c->conn = first + n;
+        c->bucket_aimed = true;
+        if (n >= accept) c->expect_status = ST_NO_SLOT;
+        for (size_t i = 4; i + 1 < w.size(); i += 2) {
+          if (w[i] == "port") c->port = int(number(w[i + 1]));
+          else if (w[i] == "quota") c->quota = int(number(w[i + 1]));
+          else if (w[i] == "recv") c->recv_bytes = uint64_t(number(w[i + 1]));
+          else fatal_config("unknown field " + w[i]);
+        }
+        connections.push_back(std::move(c));
+      }
+    } else if ((key == "conn" && w.size() >= 2) || (key == "conns" && w.size() >= 3)) {
+      bool bulk = key == "conns";
+      int count = bulk ? int(number(w[2])) : 1;
+      for (int n = 0; n < count; n++) {
+      auto c = std::make_unique<Connection>();
+      c->index = int(connections.size());
+      c->conn = int(number(w[1])) + n;
+      c->port = n % PORTS;
+      for (size_t i = bulk ? 3 : 2; i + 1 < w.size(); i += 2) {
+        const std::string &name = w[i], &value = w[i + 1];
+        if (name == "port") c->port = value == "all" ? n % PORTS : int(number(value));
+        else if (name == "send") c->send_bytes = uint64_t(number(value));
+        else if (name == "recv") c->recv_bytes = uint64_t(number(value));
+        else if (name == "mss") c->mss = int(number(value));
+        else if (name == "quota") c->quota = int(number(value));
+        else if (name == "peer_buffer") c->peer_buffer = uint32_t(number(value));
+        else if (name == "host_buffer") c->host_buffer = uint32_t(number(value));
+        else if (name == "snd_wscale") c->snd_wscale = int(number(value));
+        else if (name == "rcv_wscale") c->rcv_wscale = int(number(value));
+        else if (name == "drop") c->drop = number(value);
+        else if (name == "dupack") c->duplicate_ack = number(value);
+        else if (name == "reorder") c->reorder_ack = number(value);
+        else if (name == "ackdelay_us") c->ack_delay_us = number(value);
+        else if (name == "status") c->expect_status = status_code(value);
+        else if (name == "round") c->round = int(number(value));
+        else if (name == "late") c->late_original = number(value) != 0;
+        else if (name == "deferred") c->deferred = number(value) != 0;
+        else if (name == "after_error") {
+          c->after_error = int(number(value));
+          c->deferred = true;
+        }
+        else fatal_config("unknown connection field " + name);
+      }
+      connections.push_back(std::move(c));
+      }
+    } else if (key == "at" && w.size() >= 3) {
+      Event e;
+      e.at_us = number(w[1]);
+      e.action = w[2];
+      e.args.assign(w.begin() + 3, w.end());
+      events.push_back(e);
+    } else {
+      fatal_config("line not understood: " + line);
+    }
+  }
+}
+
+Connection *connection(const std::string &text) {
+  int conn = int(number(text));
+  Connection *best = nullptr;
+  for (auto &c : connections)
+    if (c->conn == conn && c->round == round_number && !c->deferred) best = c.get();
+  for (auto &c : connections)
+    if (c->conn == conn && c->round == round_number && c->state == Connection::OPEN) best = c.get();
+  for (auto &c : connections)
+    if (!best && c->conn == conn) best = c.get();
+  if (!best) fatal_config("no connection " + text);
+  return best;
+}
+
+// Bucket of each table for a tuple, as the connection table section gives them
+uint32_t table_crc(const Connection &c, uint32_t polynomial) {
+  uint64_t high = (uint64_t(c.port & 3) << 32) | c.local_ip;
+  uint64_t low = (uint64_t(c.remote_ip) << 32) | (uint64_t(c.local_port) << 16) | c.remote_port;
+  uint32_t crc = 0;
+  for (int bit = 97; bit >= 0; bit--) {
+    uint32_t in = bit >= 64 ? uint32_t(high >> (bit - 64)) & 1 : uint32_t(low >> bit) & 1;
+    uint32_t feedback = (crc >> 31) ^ in;
+    crc <<= 1;
+    if (feedback) crc ^= polynomial;
+  }
+  return crc;
+}
+
+void aim_at_bucket(Connection &c, Random &r) {
+  uint32_t mask = variant ? 0x1FF : 0xFF;
+  for (;;) {
+    c.remote_port = uint16_t(r.next());
+    c.remote_ip = 0x0A640000 | (r.next() & 0xFFFF);
+    if ((table_crc(c, 0x04C11DB7) & mask) == 0x2A && (table_crc(c, 0x1EDC6F41) & mask) == 0x55) return;
+  }
+}
+
+// Connection constants follow from the index and the seed, so a case only gives what it tests
+void prepare(Connection &c) {
+  Random r(connection_key(c.index, 3));
+  c.local_ip = 0x0A000001 + (c.port << 8);
+  c.remote_ip = 0x0A640000 + (c.port << 8) + 2 + c.index;
+  c.local_port = uint16_t(20000 + c.index);
+  c.remote_port = uint16_t(40000 + r.below(20000));
+  c.remote_mac = 0x02AA00000000ull | (uint64_t(c.port) << 16) | uint32_t(c.index);
+  c.snd_seq0 = uint32_t(r.next());
+  c.rcv_seq0 = uint32_t(r.next());
+  if (c.bucket_aimed) aim_at_bucket(c, r);
+  c.send_key = connection_key(c.index, 1);
+  c.recv_key = connection_key(c.index, 2);
+  c.notice_una = c.snd_seq0;
+  c.last_card_ack = c.rcv_seq0;
+  c.send_limit = c.snd_seq0;
+  c.peer_right_edge = c.snd_seq0 + ((std::min<uint32_t>(c.peer_buffer >> c.snd_wscale, 0xFFFF)) << c.snd_wscale);
+  c.card_right_edge = c.rcv_seq0 + c.host_buffer;
+}
+
+uint64_t station_mac(int port) { return 0x020000C0FFEEull + (uint64_t(port) << 8); }
+
+// STEPS OF THE HOST PROGRAM
+std::function<bool()> register_step(uint16_t address, bool write, uint32_t data,
+                                    std::function<void(uint32_t, int)> check) {
+  auto state = std::make_shared<int>(0);
+  return [=]() {
+    if (*state == 0) {
+      *state = 1;
+      auto done = [=](uint32_t value, int status) {
+        if (check) check(value, status);
+        *state = 2;
+      };
+      if (write) host->reg_write(address, data, done);
+      else host->reg_read(address, done);
+    }
+    return *state == 2;
+  };
+}
+
+std::function<bool()> expect_register(uint16_t address, uint32_t mask, uint32_t value, const char *what) {
+  return register_step(address, false, 0, [=](uint32_t got, int status) {
+    CHECK(status == ST_OK, "%s: read of 0x%04x answered with status 0x%02x", what, address, status);
+    CHECK((got & mask) == value, "%s: register 0x%04x is 0x%08x, expected 0x%08x under mask 0x%08x", what, address,
+          got, value, mask);
+  });
+}
+
+std::function<bool()> write_register(uint16_t address, uint32_t data, const char *what) {
+  return register_step(address, true, data, [=](uint32_t, int status) {
+    CHECK(status == ST_OK, "%s: write of 0x%04x answered with status 0x%02x", what, address, status);
+  });
+}
+
+// Reads a register until the condition holds, at most for the given time
+std::function<bool()> poll_register(uint16_t address, std::function<bool(uint32_t)> condition, double timeout_us,
+                                    const char *what) {
+  auto state = std::make_shared<int>(0);
+  auto start = std::make_shared<double>(-1);
+  return [=]() {
+    if (*start < 0) *start = now_us();
+    if (*state == 0) {
+      *state = 1;
+      host->reg_read(address, [=](uint32_t value, int status) {
+        if (status == ST_OK && condition(value)) *state = 3;
+        else if (now_us() - *start > timeout_us) {
+          check_fail("%s: register 0x%04x still 0x%08x after %.0f us", what, address, value, timeout_us);
+          *state = 3;
+        } else {
+          *state = 0;
+        }
+      });
+    }
+    return *state == 3;
+  };
+}
+
+void plan_setup() {
+  steps.push_back(expect_register(0x0000, 0xFFFFFFFF, 0x544F4501, "identification"));
+  uint32_t variant_word = (uint32_t(variant ? 2048 : 1024) << 16) | (uint32_t(variant ? 10 : 12) << 8) | variant;
+  steps.push_back(expect_register(0x0004, 0xFFFFFFFF, variant_word, "variant"));
+  steps.push_back(write_register(0x9008, 0, "PHY reset release"));
+  for (int port = 0; port < PORTS; port++) {
+    uint16_t base = uint16_t(0x1000 + 0x100 * port);
+    steps.push_back(write_register(base + 0x00, uint32_t(station_mac(port)), "station address"));
+    steps.push_back(write_register(base + 0x04, uint32_t(station_mac(port) >> 32), "station address"));
+    steps.push_back(expect_register(base + 0x04, 0xFFFF, uint32_t(station_mac(port) >> 32), "station address"));
+  }
+  steps.push_back(poll_register(0x0008, [](uint32_t v) { return ((v >> 8) & 0xF) == 0xF; }, 300, "receive clocks up"));
+  steps.push_back([] {
+    phase = INSTALL;
+    return true;
+  });
+}
+
+using StepQueue = std::deque<std::function<bool()>>;
+
+void in_background(StepQueue sequence) {
+  auto queue = std::make_shared<StepQueue>(std::move(sequence));
+  watchers.push_back([queue] {
+    while (!queue->empty() && queue->front()()) queue->pop_front();
+    return queue->empty();
+  });
+}
+
+// An audit result comes at the end of the next full sweep pass, up to two passes after the request
+void plan_audit_request(StepQueue &queue, int channel) {
+  queue.push_back(write_register(uint16_t(0x2010 + 0x100 * channel), 1, "audit request"));
+}
+
+void plan_audit_result(StepQueue &queue, int channel, bool closed) {
+  uint16_t base = uint16_t(0x2000 + 0x100 * channel);
+  auto tallies = std::make_shared<std::vector<uint32_t>>(8);
+  queue.push_back(poll_register(base + 0x10, [](uint32_t v) { return (v & 3) == 2; }, 4000, "audit result"));
+  const uint16_t offsets[7] = {0x10, 0x14, 0x18, 0x1C, 0x00, 0x04, 0x08};
+  for (int i = 0; i < 7; i++)
+    queue.push_back(register_step(base + offsets[i], false, 0, [=](uint32_t value, int status) {
+      CHECK(status == ST_OK, "audit of channel %d: read of 0x%04x answered 0x%02x", channel, base + offsets[i], status);
+      (*tallies)[i] = value;
+    }));
+  queue.push_back([=] {
+    uint32_t audit_free = (*tallies)[1] + (audit_off_by_one ? 1 : 0);
+    uint32_t audited = audit_free + (*tallies)[2] + (*tallies)[3];
+    uint32_t counted = (*tallies)[4] + (*tallies)[5] + (*tallies)[6];
+    log_line("audit of channel %d: control 0x%x, audit %u free %u chained %u held, counters %u %u %u", channel,
+             (*tallies)[0], audit_free, (*tallies)[2], (*tallies)[3], (*tallies)[4], (*tallies)[5], (*tallies)[6]);
+    CHECK((*tallies)[0] & 4, "audit of channel %d reports unbalanced (control 0x%08x)", channel, (*tallies)[0]);
+    CHECK(audited == PAGES, "audit of channel %d: free %u + chained %u + held %u = %u, not %d", channel, audit_free,
+          (*tallies)[2], (*tallies)[3], audited, PAGES);
+    CHECK(counted == PAGES, "channel %d: counters free %u + chained %u + held %u = %u, not %d", channel,
+          (*tallies)[4], (*tallies)[5], (*tallies)[6], counted, PAGES);
+    if (closed)
+      CHECK(audit_free == PAGES && (*tallies)[4] == PAGES,
+            "channel %d: %u pages free by audit, %u by counter after every connection closed", channel, audit_free,
+            (*tallies)[4]);
+    return true;
+  });
+}
+
+// An audit that meets an uncorrectable entry counts it in no state and reports unbalanced
+void plan_unbalanced_audit(StepQueue &queue, int channel, uint32_t expected_sum) {
+  uint16_t base = uint16_t(0x2000 + 0x100 * channel);
+  auto tallies = std::make_shared<std::vector<uint32_t>>(4);
+  plan_audit_request(queue, channel);
+  queue.push_back(poll_register(base + 0x10, [](uint32_t v) { return (v & 3) == 2; }, 4000, "audit result"));
+  for (int i = 0; i < 4; i++)
+    queue.push_back(register_step(base + 0x10 + 4 * i, false, 0, [=](uint32_t value, int) { (*tallies)[i] = value; }));
+  queue.push_back([=] {
+    uint32_t sum = (*tallies)[1] + (*tallies)[2] + (*tallies)[3];
+    log_line("audit of channel %d with a bad entry: control 0x%x, %u free %u chained %u held", channel, (*tallies)[0],
+             (*tallies)[1], (*tallies)[2], (*tallies)[3]);
+    CHECK(!((*tallies)[0] & 4), "audit of channel %d with a bad entry reports balanced", channel);
+    CHECK(sum == expected_sum && (*tallies)[1] <= PAGES && (*tallies)[2] <= PAGES && (*tallies)[3] <= PAGES,
+          "audit of channel %d with a bad entry: tallies %u + %u + %u = %u, expected %u", channel, (*tallies)[1],
+          (*tallies)[2], (*tallies)[3], sum, expected_sum);
+    return true;
+  });
+}
+
+void plan_audit(StepQueue &queue, int channel, bool closed) {
+  plan_audit_request(queue, channel);
+  plan_audit_result(queue, channel, closed);
+}
+
+void plan_report() {
+  static const char *names[] = {"frames in", "frames out", "CRC errors", "NAKs", "replays", "lock losses",
+                                "retrains", "drops"};
+  for (int i = 0; i < 8; i++)
+    steps.push_back(register_step(uint16_t(0x6004 + 4 * i), false, 0, [i](uint32_t value, int status) {
+      CHECK(status == ST_OK, "link counter read answered 0x%02x", status);
+      log_line("card link counter %s: %u", names[i], value);
+    }));
+  steps.push_back([] {
+    phase = FINISHED;
+    return true;
+  });
+}
+
+// EVENTS
+void run_event(Event &e) {
+  e.done = true;
+  log_line("event: %s", e.action.c_str());
+  const auto &a = e.args;
+  auto arg = [&](size_t i) { return i < a.size() ? number(a[i]) : 0.0; };
+
+  if (e.action == "link_crc") link->corrupt_frames(int(arg(0)));
+  else if (e.action == "link_bad_run") link->corrupt_run(int(arg(0)));
+  else if (e.action == "link_header") link->corrupt_header(int(arg(0)));
+  else if (e.action == "lose_acks") link->lose_acks(int(arg(0)));
+  else if (e.action == "link_clock_stop") {
+    host_clock_stopped = true;
+    host_clock_restart_ps = now_ps + uint64_t(arg(0) * 1000);
+  } else if (e.action == "phy_clock_stop") {
+    int port = int(arg(0));
+    phy[port].clock_stopped = true;
+    phy[port].restart_ps = now_ps + uint64_t(arg(1) * 1e6);
+    tolerate_until_ps = std::max<uint64_t>(tolerate_until_ps, phy[port].restart_ps + 20000000ull);
+  } else if (e.action == "flood") {
+    peers[int(arg(0))]->flood_until_ps = now_ps + uint64_t(arg(1) * 1e6);
+  } else if (e.action == "rx_error") phy[int(arg(0))].error_frames += std::max(1, int(arg(1)));
+  else if (e.action == "rx_fcs") phy[int(arg(0))].fcs_frames += std::max(1, int(arg(1)));
+  else if (e.action == "stall_vc") {
+    int vc = int(arg(0));
+    link->set_stall(vc, true);
+    events.push_back({e.at_us + arg(1), "unstall_vc", {a[0]}});
+  } else if (e.action == "unstall_vc") link->set_stall(int(arg(0)), false);
+  else if (e.action == "stall_recv") {
+    Connection *c = connection(a[0]);
+    if (c) c->recv_stalled = true;
+    events.push_back({e.at_us + arg(1), "unstall_recv", {a[0]}});
+  } else if (e.action == "unstall_recv") {
+    Connection *c = connection(a[0]);
+    if (c) c->recv_stalled = false;
+  } else if (e.action == "peer_window") {
+    Connection *c = connection(a[0]);
+    if (c) {
+      bool opens = uint32_t(arg(1)) > c->peer_window_cap;
+      c->peer_window_cap = uint32_t(arg(1));
+      if (opens && c->state == Connection::OPEN) peers[c->port]->window_update(*c);
+    }
+  } else if (e.action == "reset") {
+    static const std::map<std::string, int> bits = {{"osc", 0}, {"core", 1}, {"mem", 2}, {"link", 3},
+                                                    {"rx0", 4}, {"rx1", 5}, {"rx2", 6}, {"rx3", 7}};
+    auto found = bits.find(a.empty() ? "" : a[0]);
+    if (found == bits.end()) {
+      fatal_config("unknown reset domain");
+      return;
+    }
+    tolerate_until_ps = now_ps + 40000000ull;
+    if (found->first == "mem") {
+      mem_reset_ps = now_ps;
+      for (Peer *p : peers) p->allow_ident_gap();
+    }
+    last_reset = found->first;
+    if (found->first == "link" && link_test == "stale_controls") link->stale_controls = true;
+    host->reg_write(0x000C, 1u << found->second, nullptr);
+  } else if (e.action == "audit") {
+    StepQueue sequence;
+    plan_audit(sequence, int(arg(0)), false);
+    in_background(std::move(sequence));
+  } else if (e.action == "audit_bad") {
+    StepQueue sequence;
+    plan_unbalanced_audit(sequence, int(arg(0)), uint32_t(arg(1)));
+    in_background(std::move(sequence));
+  } else if (e.action == "expect_reg") {
+    StepQueue sequence;
+    uint16_t address = uint16_t(strtoul(a[0].c_str(), nullptr, 0));
+    uint32_t value = uint32_t(strtoul(a[1].c_str(), nullptr, 0));
+    sequence.push_back(expect_register(address, 0xFFFFFFFF, value, "register check"));
+    in_background(std::move(sequence));
+  } else if (e.action == "read_reg") {
+    uint16_t address = uint16_t(strtoul(a[0].c_str(), nullptr, 0));
+    host->reg_read(address, [address](uint32_t value, int status) {
+      log_line("register 0x%04x reads 0x%08x, status 0x%02x", address, value, status);
+    });
+  } else if (e.action == "mdio_check") {
+    StepQueue sequence;
+    auto idle = [](uint32_t v) { return !(v >> 31); };
+    sequence.push_back(write_register(0x9000, (2u << 30) | (1u << 21) | (2u << 16), "MDIO read"));
+    sequence.push_back(poll_register(0x9004, idle, 100, "MDIO read"));
+    sequence.push_back(expect_register(0x9004, 0xFFFF, 0x0141, "MDIO read of PHY 1 register 2"));
+    sequence.push_back(write_register(0x9000, (1u << 30) | (1u << 29) | (3u << 21) | (4u << 16) | 0xBEEF,
+                                      "MDIO write"));
+    sequence.push_back(poll_register(0x9004, idle, 100, "MDIO write"));
+    sequence.push_back(write_register(0x9000, (2u << 30) | (1u << 29) | (3u << 21) | (4u << 16), "MDIO read"));
+    sequence.push_back(poll_register(0x9004, idle, 100, "MDIO read"));
+    sequence.push_back(expect_register(0x9004, 0xFFFF, 0xBEEF, "MDIO read back of PHY 3 register 4"));
+    sequence.push_back(expect_register(0x900C, 0xF, 0, "PHY interrupts"));
+    in_background(std::move(sequence));
+  } else if (e.action == "inject") {
+    uint16_t address = uint16_t(0x2030 + 0x100 * int(arg(0)));
+    host->reg_write(address, uint32_t(strtoul(a[1].c_str(), nullptr, 0)), [address](uint32_t, int status) {
+      CHECK(status == ST_OK, "write of 0x%04x answered with status 0x%02x", address, status);
+    });
+  } else if (e.action == "install") {
+    Connection *c = connection(a[0]);
+    if (c) host->install(*c);
+  } else if (e.action == "reinstall") {
+    // Close the open flow of the slot with its payload still queued, then install the deferred one
+    int conn = int(arg(0));
+    Connection *old = nullptr, *next = nullptr;
+    for (auto &c : connections) {
+      if (c->conn != conn) continue;
+      if (c->state == Connection::OPEN && !c->deferred) old = c.get();
+      if (c->deferred && c->state == Connection::WAITING) next = c.get();
+    }
+    if (!old || !next) {
+      check_fail("reinstall %d: no open flow or no deferred flow", conn);
+      return;
+    }
+    uint64_t after = uint64_t(arg(1));
+    watchers.push_back([old, next, after] {
+      if (old->host_sent < after) return false;
+      old->early_close = true;
+      old->abandoned = true;
+      host->close(*old);
+      watchers.push_back([old, next] {
+        if (old->state != Connection::CLOSED) return false;
+        host->install(*next);
+        return true;
+      });
+      return true;
+    });
+  } else if (e.action == "close") {
+    Connection *c = connection(a[0]);
+    if (c && c->state == Connection::OPEN) {
+      c->early_close = true;
+      host->close(*c);
+    } else {
+      log_line("close of connection %s skipped, it is not open", a[0].c_str());
+    }
+  } else if (e.action == "raw") {
+    int port = int(arg(0));
+    for (int n = 0; n < std::max(1, int(arg(1))); n++) {
+      Bytes frame;
+      put48(frame, 0x02BB00000000ull | port);
+      put48(frame, station_mac(port));
+      put16(frame, RAW_ETHERTYPE);
+      for (int i = 14; i < raw_length; i++) frame.push_back(uint8_t(random_source->next()));
+      host->send_raw(port, frame);
+      peers[port]->expect_raw(frame);
+      Bytes inbound;
+      put48(inbound, station_mac(port));
+      put48(inbound, 0x02BB00000000ull | port);
+      put16(inbound, RAW_ETHERTYPE);
+      for (int i = 14; i < raw_length; i++) inbound.push_back(uint8_t(random_source->next()));
+      while (inbound.size() < 60) inbound.push_back(0);
+      peers[port]->send_raw(inbound);
+      host->raw_expected[port].push_back(inbound);
+    }
+  } else {
+    fatal_config("unknown event " + e.action);
+  }
+}
+
+// A core reset loses every connection of the card. After a cold reset of the link alone the
+// connections stay installed but lost frames in flight, so the host closes them.
+void cold_reset_seen() {
+  CHECK(last_reset == "core" || last_reset == "link" || phase < INSTALL,
+        "the card started a new link session without a core or link reset");
+  log_line("%s reset seen: round %d connections are abandoned", last_reset.c_str(), round_number);
+  host->forget_everything();
+  steps.clear();
+  watchers.clear();
+  for (auto &c : connections)
+    if (c->round == round_number && c->state != Connection::WAITING) {
+      c->abandoned = true;
+      c->early_close = true;
+      host->old_generations[c->conn].push_back(c->gen);
+    }
+  if (last_reset == "core")
+    for (Peer *p : peers) p->reset_after_core_reset();
+  close_abandoned = last_reset == "link";
+  if (phase >= INSTALL) round_number++;
+  phase = WAIT_LINK;
+}
+
+bool traffic_done() {
+  for (auto &c : connections) {
+    if (c->round != round_number || c->abandoned) continue;
+    if (c->state == Connection::REFUSED || c->state == Connection::FAILED || c->state == Connection::CLOSED) continue;
+    if (c->state != Connection::OPEN) return false;
+    uint32_t end = uint32_t(c->snd_seq0 + c->send_bytes);
+    if (c->host_sent < c->send_bytes || c->peer_received < c->send_bytes || c->notice_una != end) return false;
+    if (c->host_received < c->recv_bytes) return false;
+  }
+  for (int port = 0; port < PORTS; port++)
+    if (!host->raw_expected[port].empty() || peers[port]->raw_pending()) return false;
+  for (auto &e : events)
+    if (!e.done) return false;
+  return watchers.empty() && !host->busy();
+}
+
+void advance() {
+  for (size_t i = 0; i < watchers.size();)
+    if (watchers[i]()) watchers.erase(watchers.begin() + i);
+    else i++;
+  while (!steps.empty() && steps.front()()) steps.pop_front();
+  if (!steps.empty()) return;
+
+  switch (phase) {
+    case WAIT_LINK:
+      if (link->running()) {
+        phase = SETUP;
+        plan_setup();
+      }
+      break;
+
+    case INSTALL: {
+      bool waiting = false;
+      if (close_abandoned) {
+        for (auto &c : connections)
+          if (c->abandoned && c->state == Connection::OPEN) host->close(*c);
+        for (auto &c : connections)
+          if (c->abandoned && c->state == Connection::CLOSING) waiting = true;
+        if (waiting) break;
+        close_abandoned = false;
+      }
+      for (auto &c : connections) {
+        if (c->round != round_number) continue;
+        if (c->state == Connection::WAITING && !c->deferred) host->install(*c);
+        if (c->state == Connection::INSTALLING) waiting = true;
+      }
+      if (!waiting) {
+        phase = TRAFFIC;
+        if (traffic_start_us < 0) traffic_start_us = now_us();
+        log_line("traffic starts");
+      }
+      break;
+    }
+
+    case TRAFFIC: {
+      // A run whose streams stop moving for 400 us has stalled, and waiting for the limit adds nothing
+      static uint64_t last_progress = 0, last_change_ps = 0;
+      uint64_t progress = host->notices + host->frames_in;
+      for (auto &c : connections) progress += c->host_sent + c->peer_received + c->host_received;
+      bool waiting = !watchers.empty();
+      for (auto &e : events) waiting |= !e.done;
+      if (progress != last_progress || last_change_ps == 0 || waiting) {
+        last_progress = progress;
+        last_change_ps = now_ps;
+      } else if (now_ps > last_change_ps + 400000000ull) {
+        check_fail("traffic has not moved for 400 us");
+        for (auto &c : connections)
+          if (c->round == round_number && !c->abandoned)
+            log_line("conn %d: state %d sent %llu/%llu una +%u limit +%u peer got %llu, host got %llu/%llu", c->conn,
+                     int(c->state), (unsigned long long)c->host_sent, (unsigned long long)c->send_bytes,
+                     c->notice_una - c->snd_seq0, c->send_limit - c->snd_seq0, (unsigned long long)c->peer_received,
+                     (unsigned long long)c->host_received, (unsigned long long)c->recv_bytes);
+        break;
+      }
+      for (auto &e : events)
+        if (!e.done && now_us() >= traffic_start_us + e.at_us) run_event(e);
+      if (traffic_done()) {
+        log_line("traffic complete, closing");
+        phase = CLOSE;
+        for (auto &c : connections)
+          if (c->state == Connection::OPEN && !c->abandoned) host->close(*c);
+      }
+      break;
+    }
+
+    case CLOSE: {
+      bool open = false;
+      for (auto &c : connections)
+        if (c->state == Connection::CLOSING && !c->abandoned) open = true;
+      if (!open) {
+        phase = AUDIT;
+        for (int channel = 0; channel < CHANNELS; channel++) plan_audit_request(steps, channel);
+        for (int channel = 0; channel < CHANNELS; channel++) plan_audit_result(steps, channel, true);
+        steps.push_back([] {
+          phase = REPORT;
+          plan_report();
+          return true;
+        });
+      }
+      break;
+    }
+
+    default:
+      break;
+  }
+}
+
+// ETHERNET FRAMING AT THE PHY
+struct PhyWire {
+  Bytes out;
+  size_t out_index = 0;
+  int gap = 0;
+  int error_at = -1;
+  Bytes repeat;
+  Bytes in;
+  bool receiving = false;
+  bool error_seen = false;
+  int idle = 0;
+  bool any_frame = false;
+};
+PhyWire wire[PORTS];
+
+void wrap(PhyWire &w, const Bytes &frame, bool bad_fcs) {
+  w.out.assign(7, 0x55);
+  w.out.push_back(0xD5);
+  w.out.insert(w.out.end(), frame.begin(), frame.end());
+  uint32_t fcs = ~crc32_ethernet(frame.data(), frame.size());
+  if (bad_fcs) fcs ^= 0x00010000;
+  for (int i = 0; i < 4; i++) w.out.push_back(uint8_t(fcs >> (8 * i)));
+  w.out_index = 0;
+}
+
+void card_wire_frame(int port, PhyWire &w) {
+  const Bytes &b = w.in;
+  bool preamble = b.size() >= 8;
+  for (int i = 0; i < 7 && preamble; i++) preamble = b[i] == 0x55;
+  preamble = preamble && b[7] == 0xD5;
+  bool fcs_good = b.size() >= 8 + 64 && crc32_ethernet(&b[8], b.size() - 8) == 0xDEBB20E3u;
+  if (!preamble || !fcs_good || w.error_seen) {
+    if (now_ps < tolerate_until_ps) {
+      log_line("port %d: cut frame of %zu bytes during a reset", port, b.size());
+      return;
+    }
+    CHECK(preamble, "port %d: transmit frame without 7 preamble bytes and SFD", port);
+    CHECK(fcs_good, "port %d: transmit frame of %zu bytes with a bad FCS or under 64 bytes", port, b.size());
+    CHECK(!w.error_seen, "port %d: TX_ER asserted in a frame", port);
+    return;
+  }
+  Bytes frame(b.begin() + 8, b.end() - 4);
+  peers[port]->card_frame(frame);
+}
+
+// The link model's counterexamples, staged at the host end
+void setup_link_test() {
+  if (link_test.empty() || link_test == "stale_controls") return;
+  if (link_test == "resume_at_new_session") {
+    link->slow_init_seen = true;
+    link->on_cold_running = [] {
+      if (host_clock_restart_ps) return;
+      log_line("link test: forwarded clock stopped as the host starts operation");
+      host_clock_stopped = true;
+      host_clock_restart_ps = now_ps + 2000000;
+    };
+  } else if (link_test == "stale_init_answer") {
+    link->ignore_seen_inits = 1;
+    link->cold_after_init_seen = 5;
+  } else if (link_test == "stale_seen") {
+    link->hold_init = true;
+    watchers.push_back([] {
+      if (!link->far_session_known()) return false;
+      int old = link->far_session();
+      log_line("link test: card session %d seen, board reset", old);
+      link->stale_echo = old;
+      link->strict_echo = true;
+      link->hold_init = false;
+      board_reset = true;
+      board_reset_until_ps = now_ps + 2000000;
+      watchers.push_back([old] {
+        if (!link->far_session_known() || link->far_session() == old) return false;
+        stale_release_ps = now_ps + 30000000;
+        watchers.push_back([] {
+          if (now_ps < stale_release_ps) return false;
+          log_line("link test: the host echoes the card's new session");
+          link->stale_echo = -1;
+          return true;
+        });
+        return true;
+      });
+      return true;
+    });
+  } else {
+    fatal_config("unknown link test " + link_test);
+  }
+}
+
+}  // namespace
+
+// DPI ENTRY POINTS
+extern "C" {
+
+void tb_init(const char *path, int seed_override, int variant_index) {
+  case_name = path;
+  variant = variant_index;
+  page_size = variant ? 1024 : 4096;
+  read_scenario(path);
+  if (seed_override > 0) seed = uint64_t(seed_override);
+  random_source = new Random(seed);
+  link = new HostLink();
+  host = new Host(*link);
+  for (int port = 0; port < PORTS; port++) {
+    peers[port] = new Peer(port, *random_source);
+    peers[port]->station_mac = station_mac(port);
+    peers[port]->host = host;
+  }
+  for (auto &c : connections) {
+    prepare(*c);
+    host->conns.push_back(c.get());
+    peers[c->port]->attach(c.get());
+  }
+  link->on_cold_reset = cold_reset_seen;
+  setup_link_test();
+  host->on_conn_error = [](Connection &c, int status) {
+    card_errors_seen++;
+    c.state = Connection::FAILED;
+    CHECK(card_errors_seen <= allow_card_errors, "card closed connection %d with status 0x%02x", c.conn, status);
+
+    // A flow waiting for this slot is installed at once, and again after the slot is freed
+    for (auto &next : connections)
+      if (next->after_error == c.conn && next->state == Connection::WAITING) {
+        Connection *failed = &c, *waiting = next.get();
+        host->install(*waiting);
+        watchers.push_back([failed, waiting] {
+          if (waiting->state != Connection::WAITING) return waiting->state != Connection::INSTALLING;
+          if (failed->state != Connection::CLOSED) return false;
+          host->install(*waiting);
+          return true;
+        });
+      }
+  };
+  printf("case %s seed %llu variant %c\n", path, (unsigned long long)seed, variant ? 'B' : 'A');
+}
+
+static bool host_word_seen = false;
+
+void tb_host_receive(long long raw, long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  host_word_seen = true;
+  link->receive_raw(uint64_t(raw) & HostLink::WORD_MASK, true);
+}
+
+long long tb_host_transmit(long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  if (!host_word_seen) link->receive_raw(0, false);
+  host_word_seen = false;
+  host->tick();
+  return (long long)link->transmit_word();
+}
+
+int tb_phy_rx(int port, long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  PhyWire &w = wire[port];
+  if (w.out_index < w.out.size()) {
+    int byte = w.out[w.out_index];
+    int error = int(w.out_index) == w.error_at ? 1 : 0;
+    if (++w.out_index == w.out.size()) {
+      w.out.clear();
+      w.out_index = 0;
+      w.gap = 0;
+      w.error_at = -1;
+    }
+    return 0x200 | (error << 8) | byte;
+  }
+  if (++w.gap <= 12) return 0;
+
+  Bytes frame;
+  if (!w.repeat.empty()) {
+    frame.swap(w.repeat);
+    wrap(w, frame, false);
+  } else if (peers[port]->next_frame(frame)) {
+    if (phy[port].error_frames > 0) {
+      phy[port].error_frames--;
+      w.repeat = frame;
+      wrap(w, frame, false);
+      w.error_at = 30;
+    } else if (phy[port].fcs_frames > 0) {
+      phy[port].fcs_frames--;
+      w.repeat = frame;
+      wrap(w, frame, true);
+    } else {
+      wrap(w, frame, false);
+    }
+  } else {
+    return 0;
+  }
+  return tb_phy_rx(port, time_ps);
+}
+
+void tb_phy_tx(int port, int enable, int error, int data, long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  PhyWire &w = wire[port];
+  if (enable) {
+    if (!w.receiving) {
+      if (w.any_frame && now_ps >= tolerate_until_ps)
+        CHECK(w.idle >= 12, "port %d: %d idle bytes between transmit frames", port, w.idle);
+      w.receiving = true;
+      w.error_seen = false;
+      w.in.clear();
+    }
+    w.in.push_back(uint8_t(data));
+    if (error) w.error_seen = true;
+  } else {
+    if (w.receiving) {
+      w.receiving = false;
+      w.any_frame = true;
+      card_wire_frame(port, w);
+      w.idle = 0;
+    }
+    w.idle++;
+  }
+}
+
+// Bit 0 board reset, bit 1 finish, bit 2 forwarded clock stopped, bits 8 to 11 receive clock stopped
+int tb_control(long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  int control = 0;
+  if (board_reset && now_ps > board_reset_until_ps) {
+    board_reset = false;
+    log_line("board reset released");
+  }
+  if (board_reset) control |= 1;
+
+  if (host_clock_stopped && now_ps >= host_clock_restart_ps) host_clock_stopped = false;
+  if (host_clock_stopped) control |= 4;
+  for (int port = 0; port < PORTS; port++) {
+    if (phy[port].clock_stopped && now_ps >= phy[port].restart_ps) phy[port].clock_stopped = false;
+    if (phy[port].clock_stopped) control |= 1 << (8 + port);
+  }
+
+  // A run goes on for 50 us after its first error, to show what follows from it
+  static uint64_t first_failure_ps = 0;
+  if (failure_count() > 0 && !first_failure_ps) first_failure_ps = now_ps;
+  if (phase != FINISHED && failure_count() == 0) advance();
+  if (phase == FINISHED || failure_count() >= 20) control |= 2;
+  if (first_failure_ps && now_ps > first_failure_ps + 50000000ull) control |= 2;
+  if (!expected_failure.empty() && failure_count() > 0) control |= 2;
+  if (now_us() >= limit_us && !(control & 2)) {
+    check_fail("time limit of %.0f us reached in phase '%s'", limit_us, phase_names[phase]);
+    for (auto &c : connections)
+      if (c->round == round_number && !c->abandoned)
+        log_line("conn %d: state %d sent %llu/%llu una 0x%08x limit 0x%08x peer got %llu, host got %llu/%llu",
+                 c->conn, int(c->state), (unsigned long long)c->host_sent, (unsigned long long)c->send_bytes,
+                 c->notice_una - c->snd_seq0, c->send_limit - c->snd_seq0, (unsigned long long)c->peer_received,
+                 (unsigned long long)c->host_received, (unsigned long long)c->recv_bytes);
+    control |= 2;
+  }
+  return control;
+}
+
+int tb_phy_ppb(int port) { return int(phy[port].ppm * 1000); }
+int tb_host_ppb() { return int(host_ppm * 1000); }
+int tb_planted_sdram() { return planted_sdram ? 1 : 0; }
+long long tb_mem_reset_ps() { return (long long)mem_reset_ps; }
+long long tb_sdram_retention_ps() { return (long long)(sdram_retention_us * 1000000ull); }
+
+void tb_model_error(const char *text, long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  check_fail("%s", text);
+}
+
+int tb_finish(long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  log_line("host link: %s", link->describe().c_str());
+  for (auto &c : connections)
+    log_line("conn %d round %d: %llu bytes sent, %llu segments, %llu retransmitted, %llu dropped by the peer, "
+             "%llu bytes received",
+             c->conn, c->round, (unsigned long long)c->host_sent, (unsigned long long)c->card_segments,
+             (unsigned long long)c->card_retransmits, (unsigned long long)c->dropped,
+             (unsigned long long)c->host_received);
+  for (int port = 0; port < PORTS; port++)
+    log_line("port %d: %llu frames checked", port, (unsigned long long)peers[port]->frames_checked);
+  if (card_errors_seen < expect_card_errors)
+    check_fail("card closed %d connections, the case expects %d", card_errors_seen, expect_card_errors);
+  if (rate_mbps > 0)
+    for (auto &c : connections) {
+      double seconds = (c->last_segment_ps - c->first_segment_ps) * 1e-12;
+      double rate = seconds > 0 ? c->send_bytes * 8 / seconds / 1e6 : 0;
+      log_line("conn %d: %.1f Mb/s of payload on port %d", c->conn, rate, c->port);
+      CHECK(rate >= rate_mbps, "conn %d: %.1f Mb/s of payload, the case needs %.1f", c->conn, rate, rate_mbps);
+    }
+  for (int port = 0; port < PORTS; port++)
+    if (peers[port]->flood_frames) {
+      log_line("port %d: %llu minimum frames sent to the card, %llu reached the host", port,
+               (unsigned long long)peers[port]->flood_frames, (unsigned long long)host->flood_received[port]);
+      if (expect_all_flood)
+        CHECK(host->flood_received[port] == peers[port]->flood_frames,
+              "port %d: %llu of %llu minimum frames reached the host", port,
+              (unsigned long long)host->flood_received[port], (unsigned long long)peers[port]->flood_frames);
+    }
+
+  int failures = failure_count();
+  bool passed = failures == 0;
+  if (!expected_failure.empty()) {
+    passed = false;
+    for (const std::string &text : failure_messages)
+      if (text.find(expected_failure) != std::string::npos) passed = true;
+    printf("planted fault %s: '%s'\n", passed ? "caught" : "NOT caught", expected_failure.c_str());
+  }
+  printf("RESULT %s %s after %.1f us of simulated time, %d errors\n", passed ? "PASS" : "FAIL", case_name.c_str(),
+         now_us(), failures);
+  fflush(stdout);
+  return passed ? 0 : 1;
+}
+
+}  // extern "C"

@@ -1,0 +1,84 @@
+#include "common.h"
+#include "link.h"
+
+// The host-link document gives these words as a check of both codes
+int main() {
+  std::vector<uint64_t> frame = {0xA515003008F6ull, 0x420060000000ull, 0x000000000000ull};
+  struct Check {
+    const char *what;
+    uint64_t got, expected;
+  } checks[] = {
+      {"frame header check", crc8_link(0xA515003008F6ull), 0xF6},
+      {"frame CRC word", uint64_t(crc32_words(frame)) << 16, 0x3AA18E9B0000ull},
+      {"ACK 0x123 check", crc8_link(0xA5201230005Dull), 0x5D},
+      {"CREDIT 64 on VC 4 check", crc8_link(0xA5440000401Aull), 0x1A},
+  };
+  int failed = 0, passed = 0;
+  for (const Check &c : checks) {
+    bool ok = c.got == c.expected;
+    printf("%s: %s (0x%llx, expected 0x%llx)\n", c.what, ok ? "passed" : "FAILED", (unsigned long long)c.got,
+           (unsigned long long)c.expected);
+    ok ? passed++ : failed++;
+  }
+
+  // TWO HOST ENDS BACK TO BACK
+  // Frames cross both ways through CRC errors, a cut wire and a lost ACK, and must arrive once
+  // each and in order.
+  HostLink left(0), right(5);
+  Random random(5);
+  uint64_t sent[2][HostLink::VCS] = {}, received[2][HostLink::VCS] = {};
+  bool order_ok = true;
+  bool after_cold = false;
+  uint64_t received_at_cold = 0;
+  left.on_frame = [&](int vc, const Bytes &body) {
+    order_ok &= after_cold || get32(body.data()) == received[0][vc];
+    received[0][vc]++;
+  };
+  right.on_frame = [&](int vc, const Bytes &body) {
+    order_ok &= after_cold || get32(body.data()) == received[1][vc];
+    received[1][vc]++;
+  };
+  std::deque<uint64_t> to_left(9, 0), to_right(13, 0);
+  for (uint64_t word = 0; word < 500000; word++) {
+    if (word == 400000) {
+      // A cold reset loses frames in flight, so order is no longer checked
+      after_cold = true;
+      for (int vc = 0; vc < HostLink::VCS; vc++) received_at_cold += received[0][vc] + received[1][vc];
+      right.cold_reset();
+    }
+    now_ps = word * 6667;
+    for (int side = 0; side < 2; side++) {
+      HostLink &end = side ? right : left;
+      for (int vc = 0; vc < HostLink::VCS; vc++)
+        if (end.queued(vc) < 2 && random.chance(0.01)) {
+          Bytes body;
+          put32(body, uint32_t(sent[1 - side][vc]++));
+          body.resize(4 + random.below(vc < 4 ? 1400 : 40));
+          end.send(vc, body);
+        }
+    }
+    if (word == 100000) left.corrupt_frames(3);
+    if (word == 150000) right.corrupt_header(2);
+    if (word == 200000) right.lose_acks(5);
+    bool cut = word >= 250000 && word < 252000;
+    to_right.push_back(cut ? random.next() & HostLink::WORD_MASK : left.transmit_word());
+    to_left.push_back(right.transmit_word());
+    right.receive_raw(to_right.front(), true);
+    left.receive_raw(to_left.front(), true);
+    to_right.pop_front();
+    to_left.pop_front();
+  }
+  for (int vc = 0; vc < HostLink::VCS; vc++)
+    printf("vc %d: %llu/%llu and %llu/%llu frames\n", vc, (unsigned long long)received[1][vc],
+           (unsigned long long)sent[1][vc], (unsigned long long)received[0][vc], (unsigned long long)sent[0][vc]);
+  printf("left  %s\nright %s\n", left.describe().c_str(), right.describe().c_str());
+  bool delivered = order_ok && left.running() && right.running() && failure_count() == 0;
+  uint64_t total = 0;
+  for (int vc = 0; vc < HostLink::VCS; vc++) total += received[0][vc] + received[1][vc];
+  delivered &= total > received_at_cold + 1000 && left.counts.cold_sessions == 1;
+  printf("link loopback: %s\n", delivered ? "passed" : "FAILED");
+  delivered ? passed++ : failed++;
+
+  printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}

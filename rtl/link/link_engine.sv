@@ -90,14 +90,15 @@ module link_engine
   word_t           in_write_data;
   logic  [VCS-1:0][CREDIT_W-1:0] in_free;
   link_state_t     rx_state, tx_state;
-  rx_counters_t    rx_counters, rx_counters_core;
+  logic [RX_COUNTERS-1:0] rx_count_events;
+  rx_counters_t    rx_counters_core;
 
   link_rx u_rx (
     .clk(clk_lrx), .rst(rst_lrx_link),
     .word(aligned_word), .locked, .lock_lost, .training_started, .frame_good, .frame_bad,
     .buffer_valid(in_write_valid), .buffer_data(in_write_data),
     .buffer_free(in_free),
-    .state(rx_state), .counters(rx_counters)
+    .state(rx_state), .count_events(rx_count_events)
   );
 
   // INBOUND BUFFERS
@@ -234,12 +235,30 @@ module link_engine
   // COUNTERS AND STATUS, to core
   logic rx_locked_core, tx_operating_core;
 
-  // verilator lint_off PINCONNECTEMPTY
-  cdc_value #(.WIDTH($bits(rx_counters_t))) u_rx_counters (
-    .source_clk(clk_lrx), .source_rst(rst_lrx_link), .source_value(rx_counters),
-    .dest_clk(clk_core), .dest_rst(rst_core_link), .dest_value(rx_counters_core), .dest_update()
+  logic                           rx_copy_valid;
+  logic [$clog2(RX_COUNTERS)-1:0] rx_copy_index;
+  logic [31:0]                    rx_copy_value;
+
+  link_counters #(.COUNTERS(RX_COUNTERS)) u_rx_counters (
+    .clk(clk_lrx), .rst(rst_lrx_link), .increment(rx_count_events),
+    .core_clk(clk_core), .core_rst(rst_core_link),
+    .copy_valid(rx_copy_valid), .copy_index(rx_copy_index), .copy_value(rx_copy_value)
   );
 
+  always_ff @(posedge clk_core or posedge rst_core_link)
+    if (rst_core_link) rx_counters_core <= '0;
+    else if (rx_copy_valid)
+      case (rx_copy_index)
+        3'(COUNT_FRAMES_IN):   rx_counters_core.frames_in   <= rx_copy_value;
+        3'(COUNT_CRC_ERRORS):  rx_counters_core.crc_errors  <= rx_copy_value;
+        3'(COUNT_NAKS):        rx_counters_core.naks        <= rx_copy_value;
+        3'(COUNT_LOCK_LOSSES): rx_counters_core.lock_losses <= rx_copy_value;
+        3'(COUNT_RETRAINS):    rx_counters_core.retrains    <= rx_copy_value;
+        3'(COUNT_DROPS):       rx_counters_core.drops       <= rx_copy_value;
+        default: ;
+      endcase
+
+  // verilator lint_off PINCONNECTEMPTY
   cdc_value #(.WIDTH($bits(tx_counters_t))) u_tx_counters (
     .source_clk(clk_ltx), .source_rst(rst_ltx_link), .source_value(tx_counters),
     .dest_clk(clk_core), .dest_rst(rst_core_link), .dest_value(tx_counters_core), .dest_update()

@@ -80,6 +80,15 @@ package link_pkg;
     logic [VCS-1:0][CREDIT_W-1:0] own_limit;
   } link_state_t;
 
+  // Receiver counters, in the order of their copies to the core
+  localparam int RX_COUNTERS       = 6;
+  localparam int COUNT_FRAMES_IN   = 0;
+  localparam int COUNT_CRC_ERRORS  = 1;
+  localparam int COUNT_NAKS        = 2;
+  localparam int COUNT_LOCK_LOSSES = 3;
+  localparam int COUNT_RETRAINS    = 4;
+  localparam int COUNT_DROPS       = 5;
+
   typedef struct packed {
     logic [31:0] frames_in;
     logic [31:0] crc_errors;

@@ -21,7 +21,7 @@ module link_rx
 
   // LINK STATE FOR THE TRANSMITTER
   output link_state_t  state,
-  output rx_counters_t counters
+  output logic [RX_COUNTERS-1:0] count_events  // one bit for each counter
 );
 
   // LINK STATE
@@ -441,16 +441,17 @@ module link_rx
 
     end
 
-  // COUNTERS
+  // COUNTER EVENTS
+  // Registered, which keeps the pending counts of the counter RAM off the drain decision
   always_ff @(posedge clk or posedge rst)
-    if (rst) counters <= '0;
+    if (rst) count_events <= '0;
     else begin
-      if (count_crc_errors != '0) counters.crc_errors <= counters.crc_errors + 1'b1;
-      if (count_frames_in != '0) counters.frames_in <= counters.frames_in + 1'b1;
-      if (count_naks != '0) counters.naks <= counters.naks + 1'b1;
-      if (lock_lost && !lock_lost_q) counters.lock_losses <= counters.lock_losses + 1'b1;
-      if (training_started) counters.retrains <= counters.retrains + 1'b1;
-      if (drop_frame) counters.drops <= counters.drops + 1'b1;
+      count_events[COUNT_FRAMES_IN]   <= count_frames_in != '0;
+      count_events[COUNT_CRC_ERRORS]  <= count_crc_errors != '0;
+      count_events[COUNT_NAKS]        <= count_naks != '0;
+      count_events[COUNT_LOCK_LOSSES] <= lock_lost && !lock_lost_q;
+      count_events[COUNT_RETRAINS]    <= training_started;
+      count_events[COUNT_DROPS]       <= drop_frame;
     end
 
   // SESSION

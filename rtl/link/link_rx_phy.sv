@@ -57,9 +57,9 @@ module link_rx_phy
   end
 
   // PER-LANE STATE
-  logic [11:0]     stable, found, moving;
+  logic [11:0]     stable, found, moving, half, arrived;
   logic [11:0][3:0] first_nibble;
-  logic [11:0][6:0] run_start, target, remaining;
+  logic [11:0][6:0] middle;      // middle tap of the run so far, rounded down
   logic [11:0][3:0] run_length;  // saturates at 8
   logic [11:0][1:0] rotation;
 
@@ -88,15 +88,11 @@ module link_rx_phy
     word_marker <= word[47:40] == MARKER;
   end
 
-  // Steps back to the middle of each lane's stable run, and the rotation that shows the pattern
-  logic [11:0][6:0] back_steps;
+  // Rotation that shows the pattern
   logic [11:0][1:0] pattern_rotation;
 
   always_comb
     for (int k = 0; k < 12; k++) begin
-      logic [6:0] last_stable;
-      last_stable   = found[k] ? target[k] : tap;
-      back_steps[k] = tap - 7'(({1'b0, run_start[k]} + {1'b0, last_stable}) >> 1);
       pattern_rotation[k] = '0;
       for (int r = 3; r >= 0; r--) begin
         logic [3:0] candidate;
@@ -112,7 +108,7 @@ module link_rx_phy
   logic [6:0] ready_run;
   logic pattern_word;
   logic [6:0] pattern_run;                // pattern words in a row while confirming
-  logic       remaining_zero, confirm_timeout;
+  logic       all_arrived, confirm_timeout;
   logic       centre_start, centre_check;  // first and second cycle of CENTRE
 
   assign pattern_word = word_train || word_ready;
@@ -129,17 +125,17 @@ module link_rx_phy
       stable           <= '0;
       found            <= '0;
       moving           <= '0;
+      half             <= '0;
+      arrived          <= '0;
       first_nibble     <= '0;
-      run_start        <= '0;
+      middle           <= '0;
       run_length       <= '0;
-      target           <= '0;
-      remaining        <= '0;
       rotation         <= '0;
       locked           <= 1'b0;
       training_started <= 1'b0;
       lock_lost        <= 1'b0;
       pattern_run      <= '0;
-      remaining_zero   <= 1'b0;
+      all_arrived      <= 1'b0;
       confirm_timeout  <= 1'b0;
       centre_start     <= 1'b0;
       centre_check     <= 1'b0;
@@ -147,9 +143,9 @@ module link_rx_phy
       centre_start <= 1'b0;
       centre_check <= centre_start;
 
-      // Registered a cycle ahead of use. The remaining steps change only every fourth cycle,
+      // Registered a cycle ahead of use. The tap steps only every fourth cycle in CENTRE,
       // and the confirm timer counts up by one from zero in CONFIRM.
-      remaining_zero  <= remaining == '0;
+      all_arrived     <= arrived == '1;
       confirm_timeout <= state == CONFIRM && wait_count == 11'(SYNC_TIMEOUT - 1);
       pattern_run     <= (state == CONFIRM && pattern_word) ? pattern_run + 1'b1 : '0;
 
@@ -191,14 +187,18 @@ module link_rx_phy
             for (int k = 0; k < 12; k++)
               if (!found[k]) begin
                 if (stable[k]) begin
-                  if (run_length[k] == 4'd0) run_start[k] <= tap;
+                  // The middle moves up at every second tap that extends the run
+                  if (run_length[k] == 4'd0) begin
+                    middle[k] <= tap;
+                    half[k]   <= 1'b0;
+                  end else begin
+                    if (half[k]) middle[k] <= middle[k] + 1'b1;
+                    half[k] <= !half[k];
+                  end
                   if (run_length[k] != 4'd8) run_length[k] <= run_length[k] + 1'b1;
                 end else begin
                   run_length[k] <= '0;
-                  if (run_length[k] == 4'd8) begin
-                    found[k]  <= 1'b1;
-                    target[k] <= tap - 7'd1;
-                  end
+                  if (run_length[k] == 4'd8) found[k] <= 1'b1;
                 end
               end
 
@@ -214,24 +214,25 @@ module link_rx_phy
           end
         end
 
-        // Each lane keeps the first run of 8 stable taps and is moved back to its middle
+        // Each lane keeps the first run of 8 stable taps and is moved back to its middle.
+        // All lanes step back together from the last tap, and a lane stops for good once
+        // the common tap has reached its middle.
         CENTRE: begin
           wait_count <= wait_count + 1'b1;
+          for (int k = 0; k < 12; k++) if (tap == middle[k]) arrived[k] <= 1'b1;
           if (centre_start) begin
             delay_direction <= '1;
-            remaining       <= back_steps;
+            arrived         <= '0;
             for (int k = 0; k < 12; k++) moving[k] <= found[k] || (run_length[k] == 4'd8);
           end else if (centre_check) begin
             if (moving != '1) state <= START;
           end else if (wait_count[1:0] == 2'd0) begin
-            for (int k = 0; k < 12; k++)
-              if (remaining[k] != '0) begin
-                delay_move[k] <= 1'b1;
-                remaining[k]  <= remaining[k] - 1'b1;
-              end
-            if (remaining_zero) begin
+            if (all_arrived) begin
               count <= '0;
               state <= ALIGN;
+            end else begin
+              delay_move <= ~arrived;
+              tap        <= tap - 1'b1;
             end
           end
         end

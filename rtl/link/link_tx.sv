@@ -217,7 +217,9 @@ module link_tx
     if (rst) last_fetched <= 1'b0;
     else if (assemble == LOAD) last_fetched <= 1'b0;
     else if (fetch_valid && fetch_ready && fetch_word.last) last_fetched <= 1'b1;
-  assign gear_emit    = assemble == BODY && vc < 3'(PORTS) && (have_above[5] || (input_done && have_above[0]));
+  // A fixed body leaves the byte count at zero and the slice empty, so neither decision
+  // needs the channel
+  assign gear_emit    = assemble == BODY && (have_above[5] || (input_done && have_above[0]));
 
   // The byte count is kept only as one-hot and threshold decodes. Its next value comes
   // from four candidates, one for each outcome of the emit and take decisions, which only
@@ -248,8 +250,7 @@ module link_tx
 
   assign have_case = {gear_emit, gear_take};
   // A word is emitted whenever six bytes are held, so the window always has room for four
-  assign gear_take    = (assemble == BODY || assemble == DISCARD) && vc < 3'(PORTS) && !input_done
-                        && source_valid;
+  assign gear_take    = (assemble == BODY || assemble == DISCARD) && !input_done && source_valid;
 
   // Window update as two candidates, without and with an emitted word, selected last.
   // Whole words only ever arrive at a byte count of 0, 2 or 4 after the emit, because the
@@ -371,7 +372,6 @@ module link_tx
   logic        want_sync, want_init, want_init_answer, want_resume_answer, want_resume, want_nak, want_ack;
   logic        want_credit, control_wanted;
   logic        credit_send_due, frame_due, next_first;
-  logic [47:0] word_init, word_init_answer, word_resume, word_resume_answer, word_nak, word_ack, word_credit;
   logic [SEQ_W-1:0]     expected_q;
   logic [REQUEST_W-1:0] init_answers_q, resume_answers_q, nak_requests_q, ack_requests_q;
   logic [2:0]           credit_pick_q, credit_pick_sent, credit_send_vc, credit_sent_vc;
@@ -397,9 +397,45 @@ module link_tx
   logic [CHOICES-1:0][47:0]    choice_words;
   logic [47:0]                 chosen_word;
 
-  always_ff @(posedge clk)
-    choice_words <= {word_credit, word_ack, word_nak, word_resume, word_resume_answer, word_init_answer,
-                     word_init, WORD_READY, WORD_TRAIN};
+  // Control words are prepared as their variable fields and check codes only. The copies
+  // beside the choice are of these fields, and each word is put together behind them.
+  typedef struct packed {
+    logic [CHOICES-1:2][7:0] check;  // by choice
+    logic [SESSION_W-1:0]    session;
+    logic [SESSION_W-1:0]    peer_session;
+    logic                    init_got;
+    logic                    resume_got;
+    logic [2:0]              credit_vc;
+    logic [CREDIT_W-1:0]     credit_value;
+  } control_fields_t;
+
+  control_fields_t  control_first, control_second;
+  logic [SEQ_W-1:0] expected_second;
+
+  function automatic logic [7:0] link_check(input link_type_e kind, input logic [3:0] channel,
+                                            input logic [11:0] seq, input logic [11:0] value);
+    return header_check({MARKER, kind, channel, seq, value});
+  endfunction
+
+  always_ff @(posedge clk) begin
+    control_second  <= control_first;
+    expected_second <= expected_q;
+  end
+
+  always_comb begin
+    control_fields_t f;
+    f = control_second;
+    choice_words[0] = WORD_TRAIN;
+    choice_words[1] = WORD_READY;
+    choice_words[2] = {MARKER, TYPE_INIT, 4'd0, 2'b0, f.session, f.init_got, 1'b0,
+                       f.init_got ? f.peer_session : 10'd0, f.check[2]};
+    choice_words[3] = {MARKER, TYPE_INIT, 4'd0, 2'b0, f.session, 2'b11, f.peer_session, f.check[3]};
+    choice_words[4] = {MARKER, TYPE_RESUME, 4'd0, expected_second, 12'd3, f.check[4]};
+    choice_words[5] = {MARKER, TYPE_RESUME, 4'd0, expected_second, 11'd0, f.resume_got, f.check[5]};
+    choice_words[6] = {MARKER, TYPE_NAK, 4'd0, expected_second, 12'd0, f.check[6]};
+    choice_words[7] = {MARKER, TYPE_ACK, 4'd0, expected_second, 12'd0, f.check[7]};
+    choice_words[8] = {MARKER, TYPE_CREDIT, 1'b0, f.credit_vc, 12'd0, f.credit_value, f.check[8]};
+  end
 
   always_comb begin
     chosen_word = WORD_IDLE;
@@ -567,13 +603,7 @@ module link_tx
       frame_due           <= 1'b0;
       control_wanted      <= 1'b0;
       next_first          <= 1'b0;
-      word_init           <= WORD_IDLE;
-      word_init_answer    <= WORD_IDLE;
-      word_resume         <= WORD_IDLE;
-      word_resume_answer  <= WORD_IDLE;
-      word_nak            <= WORD_IDLE;
-      word_ack            <= WORD_IDLE;
-      word_credit         <= WORD_IDLE;
+      control_first       <= '0;
       expected_q          <= '0;
       init_answers_q      <= '0;
       resume_answers_q    <= '0;
@@ -648,13 +678,12 @@ module link_tx
         end
 
         BODY: begin
-          if (vc < 3'(PORTS)) begin
-            window <= window_next;
-            have_above <= above_candidate[have_case];
-            have_exact <= exact_candidate[have_case];
-            if (gear_take && source.last) input_done <= 1'b1;
-            if (gear_emit && input_done && !have_above[6]) assemble <= CRC_WAIT;
-          end else begin
+          window     <= window_next;
+          have_above <= above_candidate[have_case];
+          have_exact <= exact_candidate[have_case];
+          if (gear_take && source.last) input_done <= 1'b1;
+          if (gear_emit && input_done && !have_above[6]) assemble <= CRC_WAIT;
+          if (!(vc < 3'(PORTS))) begin
             fixed_index <= fixed_index + 1'b1;
             if (fixed_last) assemble <= CRC_WAIT;
           end
@@ -727,14 +756,20 @@ module link_tx
       frame_due         <= frames_allowed && send_seq != next_seq && !release_asked && !release_valid
                            && !timer_replay && replay_timer != '1 - 1'b1;
 
-      word_init          <= make_link_word(TYPE_INIT, 4'd0, {2'b0, state.session},
-                                           {state.init_got, 1'b0, state.init_got ? state.peer_session : 10'd0});
-      word_init_answer   <= make_link_word(TYPE_INIT, 4'd0, {2'b0, state.session}, {2'b11, state.peer_session});
-      word_resume        <= make_link_word(TYPE_RESUME, 4'd0, state.expected, {11'd0, state.resume_got});
-      word_resume_answer <= make_link_word(TYPE_RESUME, 4'd0, state.expected, 12'd3);
-      word_nak           <= make_link_word(TYPE_NAK, 4'd0, state.expected, 12'd0);
-      word_ack           <= make_link_word(TYPE_ACK, 4'd0, state.expected, 12'd0);
-      word_credit        <= make_link_word(TYPE_CREDIT, {1'b0, credit_pick_sent}, 12'd0, credit_value_q);
+      control_first.check[2]     <= link_check(TYPE_INIT, 4'd0, {2'b0, state.session},
+                                               {state.init_got, 1'b0, state.init_got ? state.peer_session : 10'd0});
+      control_first.check[3]     <= link_check(TYPE_INIT, 4'd0, {2'b0, state.session}, {2'b11, state.peer_session});
+      control_first.check[4]     <= link_check(TYPE_RESUME, 4'd0, state.expected, 12'd3);
+      control_first.check[5]     <= link_check(TYPE_RESUME, 4'd0, state.expected, {11'd0, state.resume_got});
+      control_first.check[6]     <= link_check(TYPE_NAK, 4'd0, state.expected, 12'd0);
+      control_first.check[7]     <= link_check(TYPE_ACK, 4'd0, state.expected, 12'd0);
+      control_first.check[8]     <= link_check(TYPE_CREDIT, {1'b0, credit_pick_sent}, 12'd0, credit_value_q);
+      control_first.session      <= state.session;
+      control_first.peer_session <= state.peer_session;
+      control_first.init_got     <= state.init_got;
+      control_first.resume_got   <= state.resume_got;
+      control_first.credit_vc    <= credit_pick_sent;
+      control_first.credit_value <= credit_value_q;
       expected_q         <= state.expected;
       init_answers_q     <= state.init_answers;
       resume_answers_q   <= state.resume_answers;

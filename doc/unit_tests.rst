@@ -402,8 +402,8 @@ audits under load (R11), and a reset in mid-traffic.
 =======  ======  ======  ==========
 Variant  Passed  Failed  Cycles
 =======  ======  ======  ==========
-A        24      4       10,755,263
-B        24      4       10,484,622
+A        27      1       10,348,333
+B        27      1       10,077,692
 =======  ======  ======  ==========
 
 The first runs also failed ``single_error_inject_equal_bits``: INJECT with equal
@@ -422,17 +422,21 @@ Four faults planted in copies of ``page_alloc.sv`` were caught in both variants:
 a page under a read going FREE at release, a quota sum of 16,385 allowed, the
 cursor index left unchanged by a release, and an audit that skips one page.
 
-Known misses, each listed in ``tests/known_misses.txt``:
+Earlier runs also failed ``registers``, ``case_alloc_audit_bad_entry``,
+``case_alloc_repair_overtaken`` and ``s6_two_bad_pages_at_once``. A write to a
+read-only register now answers ``error``. The audit counts every entry but a bad
+one. The sweep step that finds a bad page compares the chain record it read in
+the same step. A read refused by a busy repair register is blocked before the
+next grant, where it used to be granted again in every pass.
 
-- ``registers``. A write to a read-only register is answered without ``error``.
-- ``case_alloc_audit_bad_entry``. The audit stops counting at a bad entry, as the
-  unit note says, while the case and the specification count every other entry.
-- ``case_alloc_repair_overtaken``. The sweep step that meets a bad page does not
-  compare the chain record it reads, so an append presented after it is answered
-  ``ALLOC_OK`` and ``error_valid`` rises 11 cycles later.
-- ``s6_two_bad_pages_at_once``. A read into a second bad page while a referrer
-  search is open is granted again in every pass and never answered, and the
-  sweep stops.
+One known miss is left, listed in ``tests/known_misses.txt``:
+
+- ``s6_two_bad_pages_at_once``. The read into the second bad page is now
+  answered ``ALLOC_CLOSED`` and both owners are reported, but the case also
+  expects the referrer search of the first bad page to be still open 2,000
+  cycles after the read. The sweep closes it about 550 cycles after the read,
+  when it reaches the chain record of the first owner, which names the page as
+  its cursor page.
 
 Not covered: a reclaim by owner that meets a bad entry it cannot hand to the
 repair register, an ACK beyond the tail, zero-byte requests, and two reads of one

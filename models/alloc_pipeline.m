@@ -90,6 +90,7 @@ var
   audit_req: boolean;
   audit_on: boolean;
   audit_bad: boolean;
+  audit_page: Page;  -- bad entry that the audit counts in no state
   tally: array [PState] of Count;
   rebuild_pending: boolean;
   rebuild_on: boolean;
@@ -278,7 +279,7 @@ begin
     case P_CHAINED: chained_cnt := chained_cnt + 1;
     case P_HELD: held_cnt := held_cnt + 1;
   end;
-  if audit_on & !audit_bad & p < ptr then
+  if audit_on & p < ptr & !(audit_bad & p = audit_page) then
     tally[src] := tally[src] - 1;
     tally[dst] := tally[dst] + 1;
   end;
@@ -755,12 +756,31 @@ begin
   NoteRegisters();
 end;
 
+function Counter(st: PState): Count;
+begin
+  if st = P_FREE then return free_cnt; end;
+  if st = P_CHAINED then return chained_cnt; end;
+  return held_cnt;
+end;
+
 procedure Wrap();
+var n: 0..NPAGE+1;
 begin
   if audit_on then
-    assert audit_bad | (tally[P_FREE] = free_cnt & tally[P_CHAINED] = chained_cnt
-                        & tally[P_HELD] = held_cnt) "audit unbalanced";
+    if audit_bad then
+      for st: PState do
+        n := tally[st];
+        if pte[audit_page].state = st then n := n + 1; end;
+        assert n = Counter(st) "audit off by more than its bad entry";
+      end;
+    else
+      for st: PState do
+        assert tally[st] = Counter(st) "audit unbalanced";
+      end;
+    end;
     audit_on := false;
+    audit_bad := false;
+    undefine audit_page;
   end;
   if rebuild_on then
     rebuild_on := false;
@@ -812,7 +832,11 @@ begin
     elsif !(repair = R_SEARCH & repair_page = p) & owner_on then
       owner_skipped := true;
     end;
-    if audit_on then audit_bad := true; end;
+    -- one double error, so the audit meets at most one bad entry a pass
+    if audit_on then
+      audit_bad := true;
+      audit_page := p;
+    end;
   else
     if repair = R_SEARCH then
       b := repair_page;
@@ -829,7 +853,7 @@ begin
       free_len := free_len + 1;
       NoteWrite(p);
     end;
-    if audit_on & !audit_bad then tally[pte[p].state] := tally[pte[p].state] + 1; end;
+    if audit_on then tally[pte[p].state] := tally[pte[p].state] + 1; end;
   end;
 
   if p < NCONN then
@@ -995,6 +1019,7 @@ begin
   audit_req := true;
   audit_on := false;
   audit_bad := false;
+  undefine audit_page;
   for st: PState do tally[st] := 0; end;
   rebuild_pending := false;
   rebuild_on := false;

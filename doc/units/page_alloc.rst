@@ -155,7 +155,9 @@ The only stalls are these.
 - An append that needs more pages than the free list holds is not granted again
   until the list grows. It ends its pass without a write.
 - An operation that meets a double error while the repair register is busy ends
-  its pass without a write and is not granted until the register is free.
+  its pass without a write and is not granted until the register is free. Its
+  blocked bit is set in the cycle after the pass, before the next grant is
+  registered, so the refused request cannot be granted again at once.
 - No pass issues while the error queue (four entries) has fewer than two free
   entries.
 - A chain command is not accepted while the previous one has not been answered.
@@ -273,6 +275,11 @@ next wrap. At the rates below a full pass takes about 2.0 ms.
   the state of a page below the pointer moves the tally with it. At the wrap
   the three tallies are compared with the running counters, and the result is
   balanced when all three agree and no entry was bad.
+- An uncorrectable entry is counted in no state, and the audit keeps its page
+  in a register so that no later change of that page moves a tally. Every other
+  entry is counted, so the tallies of an audit that met one bad entry add up to
+  16,383. A second bad entry in the same pass has no register, and the audit
+  stops counting there. Either result is reported unbalanced.
 - Reclaim by owner frees the ``CHAINED`` entries of one connection (a slot
   holding the page makes it ``HELD``). It also sums the quotas of the records
   that are not ``IDLE`` and loads that sum into the quota sum at the wrap,
@@ -297,11 +304,13 @@ their pass without a write and load the repair register with the connection and
 ``CHAINED``. A pop that reads a bad entry at the free-list head knows that the
 page is free.
 
-When the sweep finds a bad entry first, we trust none of its bits. The page
-becomes the suspect, and a referrer search runs in the next full sweep pass. A
-reference to the suspect can only move by a write that names it, so while the
-search is open the allocator compares every such write and register with the
-suspect.
+When the sweep finds a bad entry first, we trust none of its bits. The chain
+record read in the same sweep step is compared with the page at once, and if it
+names the page as head, tail or cursor, the owner is known and no search opens.
+Otherwise the page becomes the suspect, and a referrer search runs in the next
+full sweep pass. A reference to the suspect can only move by a write that names
+it, so while the search is open the allocator compares every such write and
+register with the suspect.
 
 =====================================================  ========================
 Reference to the suspect                               Result
@@ -374,35 +383,35 @@ given.
 ======  ===============  ======  =================================================
 Offset  Name             Access  Meaning
 ======  ===============  ======  =================================================
-0x00    FREE             RO      pages ``FREE``
-0x04    CHAINED          RO      pages ``CHAINED``
-0x08    HELD             RO      pages ``HELD``
-0x0C    QUOTA_SUM        RO      quotas of installed and reclaiming connections
+0x00    FREE             R       pages ``FREE``
+0x04    CHAINED          R       pages ``CHAINED``
+0x08    HELD             R       pages ``HELD``
+0x0C    QUOTA_SUM        R       quotas of installed and reclaiming connections
 0x10    AUDIT_CONTROL    RW      write bit 0 set to request an audit. Read bit 0
                                  pending or running, bit 1 result valid, bit 2
                                  balanced
-0x14    AUDIT_FREE       RO      ``FREE`` entries counted by the last audit
-0x18    AUDIT_CHAINED    RO      ``CHAINED`` entries counted by the last audit
-0x1C    AUDIT_HELD       RO      ``HELD`` entries counted by the last audit
+0x14    AUDIT_FREE       R       ``FREE`` entries counted by the last audit
+0x18    AUDIT_CHAINED    R       ``CHAINED`` entries counted by the last audit
+0x1C    AUDIT_HELD       R       ``HELD`` entries counted by the last audit
 0x20    SINGLE_ERRORS    RW      corrected words read, cleared by any write
 0x24    DOUBLE_ERRORS    RW      uncorrectable words read, cleared by any write
-0x28    FREE_LINKED      RO      pages on the free list
-0x2C    STATUS           RO      bit 0 rebuild pending or running, bit 1 referrer
+0x28    FREE_LINKED      R       pages on the free list
+0x2C    STATUS           R       bit 0 rebuild pending or running, bit 1 referrer
                                  search open, bit 2 reclaim running, bit 3
                                  repair register busy, bits 15:8 busy read slots
-0x30    INJECT           WO      flip bits 21:16 and 29:24 of the word at index
+0x30    INJECT           W       flip bits 21:16 and 29:24 of the word at index
                                  13:0 of the page table, or of the chain records
                                  when bit 31 is set
 ======  ===============  ======  =================================================
 
-FREE, CHAINED and HELD always add up to 16,384. An audit that meets an
-uncorrectable entry stops counting and reports unbalanced. The block decodes
-only address bits 7:0, so the top level gives it ``reg_valid`` for its own
-range only. A write to INJECT is carried out by a pass of its own that flips
-the raw stored bits without a new code, so equal bit numbers give a single
-error and different ones a double error. The error counters count a word in the
-cycle after the pass that read it. A write clears a counter and keeps an error
-counted in the same cycle.
+FREE, CHAINED and HELD always add up to 16,384. An access to an offset that the
+table does not list, and a write to a read-only register, is answered with
+``error`` and changes nothing. The block decodes only address bits 7:0, so the
+top level gives it ``reg_valid`` for its own range only. A write to INJECT is
+carried out by a pass of its own that flips the raw stored bits without a new
+code, so equal bit numbers give a single error and different ones a double
+error. The error counters count a word in the cycle after the pass that read it.
+A write clears a counter and keeps an error counted in the same cycle.
 
 After reset the allocator writes every page entry as ``FREE``, linked in page
 order, and every chain record as ``IDLE``. This takes 16,384 cycles, during
@@ -417,10 +426,12 @@ clock, after synthesis with ``synth_ecp5 -nowidelut``.
 =======  ============  ============  ============  =====  ======
 Variant  Seed 1 (MHz)  Seed 2 (MHz)  Seed 3 (MHz)  LUT4   DP16KD
 =======  ============  ============  ============  =====  ======
-A        128.5         121.0         129.9         5,633  41
-B        126.6         124.0         124.2         5,721  51
+A        126.2         125.2         122.9         5,780  41
+B        119.9         126.7         128.4         5,991  51
 =======  ============  ============  ============  =====  ======
 
+B misses 120 MHz on seed 1 by 0.07 ns, on the path from the chain record write
+data through the encoder to the chain RAM, and meets it on seeds 2 and 3.
 The paths that set these figures, the changes that closed them and the
 versions we tried and dropped are in ``runs/timing-page-alloc.md``.
 
@@ -437,13 +448,15 @@ audit runs in every sweep pass.
 
 It checks that every page is in one state and in at most one list, that the
 counters add up, that the free list is complete outside a rebuild, that no page
-is freed with a read in flight, that a read is registered on the pages that
-hold its bytes, that a repair places a bad page with its true owner and state,
-that a reclaim is answered only with every page of the connection free, and
-that from every state the requests can drain and every page can come back.
+is freed with a read in flight, that a read is registered on the pages that hold
+its bytes, that an audit balances or misses exactly its one bad entry in that
+entry's true state, that a repair places a bad page with its true owner and
+state, that a reclaim is answered only with every page of the connection free,
+and that from every state the requests can drain and every page can come back.
 
 It leaves out chain record errors, generations, the register bus, install
 refusals, reinstalling a slot, reads of three pages and appends refused for
 quota. The registered compares of the RTL are not modeled either. The RTL
 holds every pass one cycle longer while a search is open so that they act as
-in the model.
+in the model. With one double error the model never meets the second bad entry
+that stops an audit's count.

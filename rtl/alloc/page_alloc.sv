@@ -264,7 +264,8 @@ module page_alloc
 
   // sweep
   logic [PAGE_W-1:0]  sweep_page;
-  logic               audit_request, audit_on, audit_bad;
+  logic               audit_request, audit_on, audit_bad, audit_lost;
+  logic [PAGE_W-1:0]  audit_bad_page;  // counted in no state
   logic               audit_valid, audit_balanced;
   logic [COUNT_W-1:0] tally_free, tally_chained, tally_held;
   logic [COUNT_W-1:0] audit_free, audit_chained, audit_held;
@@ -278,12 +279,12 @@ module page_alloc
   logic               repair_clear;     // repair pass done
   logic               walk_bad, walk_bad_free;  // refused while the register holds another page
   logic [PAGE_W-1:0]  walk_bad_page;
-  logic               swept_bad, swept_named, swept_chain_named;
+  logic               swept_bad, swept_named, swept_chain_named, swept_self_named;
   logic [PAGE_W-1:0]  swept_page;
   logic [CONN_W-1:0]  swept_owner;
   logic               wrap_free;        // search pass ended without a reference
   logic               repair_set;
-  logic               repair_refused;
+  logic               repair_refused;  // walk_bad finds the register holding another page
 
   // repair register
   logic               written_named, written_whole, chain_named;
@@ -582,7 +583,7 @@ module page_alloc
     move <= 1'b1;
     move_from <= from;
     move_to <= to;
-    move_tally <= audit_on && !audit_bad && (page < sweep_page);
+    move_tally <= audit_on && !audit_lost && (page < sweep_page) && !(audit_bad && page == audit_bad_page);
   endtask
 
   // Push a page, or leave it unlinked for a rebuild that has not reached it.
@@ -682,7 +683,15 @@ module page_alloc
       if (repair != REPAIR_NONE && !(repair == REPAIR_SEARCH && repair_page == sweep_page) && owner_on) begin
         owner_skipped <= 1'b1;
       end
-      if (audit_on) audit_bad <= 1'b1;
+
+      // The audit counts the bad page in no state, and none of its later moves either.
+      // A second bad page in the same pass would need another register, so the count stops.
+      if (audit_on && !audit_bad) begin
+        audit_bad <= 1'b1;
+        audit_bad_page <= sweep_page;
+      end else if (audit_on) begin
+        audit_lost <= 1'b1;
+      end
     end else begin
       if (entry_single_q) begin
         singles = 2'd1;
@@ -706,7 +715,7 @@ module page_alloc
         count_linked(free_linked + 1'b1, 1'b1, free_some);
       end
 
-      tally_step <= audit_on && !audit_bad;
+      tally_step <= audit_on && !audit_lost;
       tally_state <= final_state;
     end
 
@@ -751,6 +760,7 @@ module page_alloc
     audit_on <= audit_request;
     audit_request <= 1'b0;
     audit_bad <= 1'b0;
+    audit_lost <= 1'b0;
     tally_free <= '0;
     tally_chained <= '0;
     tally_held <= '0;
@@ -793,22 +803,29 @@ module page_alloc
                          && repair == REPAIR_SEARCH && chain_q.state != CHAIN_IDLE && chain_q.count != '0
                          && (chain_q.head == repair_page || chain_q.tail == repair_page
                              || chain_q.cursor_page == repair_page);
+
+    // The chain record read in the step that finds a bad entry is compared with that
+    // entry, because no later step of the pass reads the record again.
+    swept_self_named <= phase == PH_SWEEP && 32'(sweep_page) < CONNS && !chain_bad_q
+                        && entry_bad_q && repair == REPAIR_NONE && chain_q.state != CHAIN_IDLE
+                        && chain_q.count != '0
+                        && (chain_q.head == sweep_page || chain_q.tail == sweep_page
+                            || chain_q.cursor_page == sweep_page);
   end
 
   assign repair_set = repair_clear || walk_bad || swept_bad || swept_named || swept_chain_named || wrap_free;
+  assign repair_refused = walk_bad && repair != REPAIR_NONE
+                          && !(repair == REPAIR_SEARCH && repair_page == walk_bad_page);
 
   always_ff @(posedge clk) begin
-    repair_refused <= 1'b0;
     if (rst) begin
       repair <= REPAIR_NONE;
     end else if (walk_bad) begin
-      if (repair == REPAIR_NONE || (repair == REPAIR_SEARCH && repair_page == walk_bad_page)) begin
+      if (!repair_refused) begin
         repair <= walk_bad_free ? REPAIR_FREE : REPAIR_CONN;
         repair_page <= walk_bad_page;
         repair_conn <= walk_bad_free ? '0 : conn;
         repair_held <= 1'b0;
-      end else begin
-        repair_refused <= 1'b1;
       end
     end else if (repair_clear) begin
       repair <= REPAIR_NONE;
@@ -827,9 +844,9 @@ module page_alloc
       repair_conn <= swept_owner;
       repair_held <= 1'b0;
     end else if (swept_bad) begin
-      repair <= REPAIR_SEARCH;
+      repair <= swept_self_named ? REPAIR_CONN : REPAIR_SEARCH;
       repair_page <= swept_page;
-      repair_conn <= '0;
+      repair_conn <= swept_self_named ? CONN_W'(swept_page) : '0;
       repair_held <= 1'b0;
     end else if (repair == REPAIR_SEARCH && phase != PH_INIT) begin
       if (written_whole) begin
@@ -871,6 +888,7 @@ module page_alloc
       audit_request <= 1'b0;
       audit_on <= 1'b0;
       audit_bad <= 1'b0;
+      audit_lost <= 1'b0;
       audit_valid <= 1'b0;
       audit_balanced <= 1'b0;
       rebuild_pending <= 1'b0;
@@ -926,6 +944,8 @@ module page_alloc
       wrap_free <= 1'b0;
       single_add <= '0;
       double_add <= '0;
+      // A refused requester is blocked before the next grant is registered, because a
+      // grant taken from the cycle before would issue it again and clear the bit.
       for (int i = 0; i < REQUESTERS; i++)
         if (repair_refused && last_grant[i]) blocked[i] <= 1'b1;
       entry_read <= 1'b0;
@@ -1558,6 +1578,12 @@ module page_alloc
                                repair == REPAIR_SEARCH, rebuild_pending || rebuild_on};
       8'h30: ;
       default: reg_rsp.error <= 1'b1;
+    endcase
+
+    // read-only registers refuse a write
+    case (reg_req.addr[7:0])
+      8'h00, 8'h04, 8'h08, 8'h0C, 8'h14, 8'h18, 8'h1C, 8'h28, 8'h2C: if (reg_req.write) reg_rsp.error <= 1'b1;
+      default: ;
     endcase
   end
 

@@ -52,3 +52,26 @@ State Space Explored:
 ```
 
 The state count is the same as before. The run took 179 s of the 300 s limit, against 124 s before, because other jobs shared the machine.
+
+## Audit that counts past a bad entry
+
+The audit used to stop counting at the first bad entry (counterexample 3). The specification counts the bad entry in no state and every other entry, so the audit now keeps the bad page in a register, counts every other entry, and moves no tally for any later change of that page. The model has the same register (`audit_page`). The check at the wrap is stronger than before: an audit without a bad entry must balance, and an audit with one must equal the counters once the bad page is added in its true state at the wrap.
+
+Two other RTL changes of the same round needed no change to the model, because the model already did what the RTL now does. A pass that is refused by a busy repair register sets its blocked bit in the same rule, which the RTL now matches by setting the bit before the next grant is registered. The sweep rule compares the chain record of its own step with a bad entry that it has just found, which the RTL now does as well.
+
+We ran `make BUILD=build/allocfix build/allocfix/model/alloc_pipeline-0834fbcf6339.result` with the default thread count, on a loaded machine (2 min 51 s wall clock):
+
+```
+	No error found.
+
+State Space Explored:
+
+	5519854 states, 18968233 rules fired in 164s.
+```
+
+The state count is 32,505 lower than before. The tallies now go on counting after a bad entry instead of stopping, which changes the reachable tally values. Two changed copies of the model show that the new checks can fail.
+
+| Copy | Result |
+|---|---|
+| Tallies move for the bad page again | integer overflow in `tally[src] - 1` in rule `repair` after 6,978 states |
+| The sweep counts the bad entry in its state | assertion `audit off by more than its bad entry` after 290 states |

@@ -93,3 +93,33 @@ The timing work saved about 530 LUT4 in A and 780 in B against the first version
 - The lockstep testbench and the smoke test live in the build folder and are not part of the repository. On the final RTL we ran the smoke test and two lockstep seeds a variant, not three.
 - Timing was not checked with the whole design placed, and hold was not read from these out-of-context runs.
 - Under the lockstep stimulus, which keeps every requester busy, the sweep gets few idle passes, and a free-list rebuild left the free list empty for up to 1.86 million of 2 million cycles. The first version behaves the same. The sweep has no guaranteed share of the pipeline.
+
+## Four unit test misses
+
+Four changes fixed causes that the unit testbench had found, and we placed the unit again with the same flow.
+
+- A write to a read-only register now answers `error`, as the specification's register map requires.
+- The audit counts every entry but a bad one. It keeps the bad page in `audit_bad_page`, and `move_page` leaves the tallies alone for a move of that page.
+- The sweep step that finds a bad entry compares the chain record of the same step with that page (`swept_self_named`), so a record that names the page loads its owner at once and the repair pass runs before the next request.
+- A walk refused by a busy repair register set its blocked bit two cycles after the pass, one cycle after the next grant had been registered from the old bits, so the read was granted again in every pass and the sweep got no pass. `repair_refused` is now a combinational term of `walk_bad`, and the bit is set in the cycle after the pass.
+
+| Variant | Version | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | LUT4 | CCU2C | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|---|---|
+| A | before | 128.5 | 121.0 | 129.9 | 5,633 | 435 | 2,819 | 41 |
+| A | after | 126.2 | 125.2 | 122.9 | 5,780 | 435 | 2,834 | 41 |
+| B | before | 126.6 | 124.0 | 124.2 | 5,721 | 446 | 2,866 | 51 |
+| B | after | 119.9 | 126.7 | 128.4 | 5,991 | 446 | 2,881 | 51 |
+
+We synthesized the version before these changes again with the same flow and got the same cell counts as in the first table. B on seed 1 misses by 0.07 ns on the known path from `chain_write_data` through `secded_enc` to the chain RAM data input.
+
+```
+Info:      setup  0.18  8.34 Source u_chains.memory.0.16.DIA6
+Info: 2.01 ns logic, 6.32 ns routing
+ERROR: Max frequency for clock 'clk': 119.93 MHz (FAIL at 120.00 MHz)
+```
+
+The other worst paths run from the chain RAM output register to `chain_q` (A, seed 1), from `chain_write_data` to the chain RAM (A, seed 2), from `entry_q` to the held bits of the read slots (B, seed 2), from `owner_on` to the same held bits (A, seed 3) and from `repair` through the eligibility to `grant_q` (B, seed 3). None passes through the new compares.
+
+The changes cost 147 LUT4 in A and 270 in B. About 110 LUT4 of this in each variant is the compare of every moved page with `audit_bad_page`, which synthesis repeats at the call sites of `move_page`, as the trial below shows. We tried registering the moved page with the move and comparing it once, in the cycle that applies the tally. That took A to 5,665 and B to 5,887 LUT4, but the extra 14-bit register joined the decision logic in front of `move_from`, and seeds 1 and 2 placed at 116.1 and 120.3 MHz (A) and 104.9 and 113.5 MHz (B), the worst path running from `use_step` to `move_from` through ten LUT levels (9.54 ns in B, seed 1). We dropped it and did not place seed 3.
+
+After the changes the allocator's smoke test passes 35 checks in A and 36 in B, as before, and Verilator lint with `-Wall` is clean for both variants. The unit testbench passes 27 cases and fails 1 in each variant. The lockstep testbench was not run, because the changes alter answers and register reads on purpose, so it would report differences wherever a bad entry or a read-only write occurs.

@@ -19,10 +19,12 @@ Connection record
 -----------------
 
 A record is 448 bits, stored as seven 64-bit words with an 8-bit SECDED code
-each (72 bits a word, ``secded_enc`` on write and the same code decoded over
-stages 2 and 3 on read). The RAM is 1,024 x 504 in variant A and 2,048 x 504 in
-variant B, built through ``ram_sdp`` with the output register on. A cleared RAM
-word decodes as a free slot.
+each (72 bits a word). The code is that of ``secded_enc``, encoded in the
+result cycle and decoded over stages 2 and 3. The encoder takes the overall
+parity straight from the data bits, not from the check bits, so the XOR depth
+in front of the RAM write port is halved. The RAM is 1,024 x 504 in variant A
+and 2,048 x 504 in variant B, built through ``ram_sdp`` with the output
+register on. A cleared RAM word decodes as a free slot.
 
 The send pointers are kept as offsets from ``snd_una``, which makes them short
 and turns every window test into an unsigned comparison. A new ACK subtracts
@@ -136,12 +138,16 @@ copied once for each record word to keep their fanout low.
 Every event writes its record back, changed or not, so the pipeline also
 scrubs. A corrected single error is written back corrected. Stage 4 holds every
 carry chain of the update, one for each value, and three-operand sums use a
-carry-save step in front of the chain. The window tests are narrow there, 28
-bits on the offsets and windows. Stage 5 has no carry chain, and stage 6 only
-the SRTT, RTTVAR, RTO and deadline sums, each from registered values, so no
-value passes two chains in one cycle. The timer start of a record,
-the delayed-ACK clear and the owed flags are applied in stage 7 from flags
-registered in stage 6.
+carry-save step in front of the chain. Sums that only one event kind uses share
+a chain with another kind where one record field differs. The end of a segment
+less ``rcv_nxt`` also gives the end of a completion less ``snd_una``, and the
+ACK less ``snd_una`` and one MSS also gives a new receive limit less
+``rcv_nxt`` and one MSS. Flags registered in stage 3 choose the field. The
+window tests of stage 4 are narrow, 28 bits on the offsets and windows. Stage 5
+has no carry chain, and stage 6 only the SRTT, RTTVAR, RTO and deadline sums,
+each from registered values, so no value passes two chains in one cycle. The
+timer start of a record, the delayed-ACK clear and the owed flags are applied
+in stage 7 from flags registered in stage 6.
 
 The worst case load is 5.95 million segment events a second (minimum frames
 on four ports). Each of them can carry a new ACK, which brings a kick when
@@ -478,6 +484,15 @@ Registers
 All registers are read-only 32-bit counters that start at zero after a core
 reset and wrap. A write or an undecoded offset sets ``error``.
 
+The counters are kept in LUT RAM behind one adder. Each counter gathers its
+steps in a 4-bit pending count, and a sweep reads one counter a cycle and
+writes it back with its pending count added in the next. A register read
+takes the RAM's read port and holds the sweep for that cycle. Results come two
+cycles apart and the register bus runs one access at a time, so a sweep takes
+at most 28 cycles and a counter gathers at most 14 steps between visits. A
+read can therefore lag its events by up to about 30 cycles. ACTIVE is entry 0
+and steps up on an install and down on a free.
+
 ======  =================  ==================================================
 Offset  Name               Meaning
 ======  =================  ==================================================
@@ -563,11 +578,76 @@ causes and the fixes, in the order the critical path moved.
 - Counter steps shared their conditions with the manager, which pulled the
   manager's logic toward the counters. The steps are registered first.
 
-The worst paths left are the conditions of stage 5, the spacing compare into
-the arbiter and the advertised window into the request queues. The worst seed
-keeps 2.5 MHz of margin in variant B and 3.1 MHz in variant A, and between the
-versions we placed, the same logic moved by up to 10 MHz from one seed to the
-other.
+After these fixes the worst paths were the conditions of stage 5, the spacing
+compare into the arbiter and the advertised window into the request queues.
+Between the versions we placed, the same logic moved by up to 10 MHz from one
+seed to the other.
+
+Area
+~~~~
+
+The whole design packed to about 98% of the device's LUT sites in variant A,
+so we then reduced the unit's logic with its function, widths and clock
+unchanged. The starting point is the 504-bit record above, synthesized again
+after ``ram_sdp`` lost its collision logic. To find the largest consumers we
+stopped ``synth_ecp5`` before LUT mapping and counted the gates of each source
+line. The SECDED encode, syndrome and correction, the record source mux, the
+spacing compares, the event issue mux and the counters led that list. We made
+these changes.
+
+- The encoder takes the overall parity of a record word straight from the data
+  bits. Built through ``secded_enc`` it was the XOR of the check bits and the
+  data, about twice as deep, and it was the critical path in three of the four
+  runs before.
+- The 14 register counters moved into LUT RAM behind one adder, as described
+  under Registers. This removed 14 32-bit incrementers and the 14-way read mux.
+- The record clear writes the code of the result register, which is zero
+  from reset until the clear ends, so the 504-bit mux in front of the RAM
+  write port is gone. A simulation assertion checks that no result is loaded
+  during the clear. It runs only where the simulator enables assertions
+  (Verilator ``--assert``), which the unit testbench does not do by default.
+- Two pairs of stage 4 chains are shared between event kinds, as described
+  under Event pipeline.
+- The notice pipeline works on offsets from ``snd_una``. The window, the quota
+  end and the lifted limit are compared as 28-bit offsets, and a single adder
+  forms the limit, in place of 32-bit sequence sums and compares.
+
+We also tried registering the syndrome decoded as two one-hot halves so that
+stage 3 flips a bit with a two-input AND. It added about 100 LUT4 and 105 flops
+to the unit, so we dropped it.
+
+=========================  ============  ============  ============  ============
+Figure                     A, before     B, before     A, after      B, after
+=========================  ============  ============  ============  ============
+LUT4 (yosys)               10,310        10,427        9,367         9,459
+CCU2C (yosys)              1,526         1,527         1,227         1,226
+TRELLIS_DPR16X4 (yosys)    216           217           224           225
+TRELLIS_COMB (nextpnr)     15,296        15,421        13,727        13,823
+TRELLIS_FF (nextpnr)       9,001         9,020         8,511         8,524
+DP16KD                     28            56            28            56
+Fmax, seed 1               120.9 MHz     121.1 MHz     127.8 MHz     126.7 MHz
+Fmax, seed 2               122.5 MHz     124.9 MHz     135.9 MHz     130.0 MHz
+=========================  ============  ============  ============  ============
+
+The figures come from these commands, with ``VARIANT`` 0 or 1 and seeds 1 and
+2. The file list is the ECP5 cell black boxes, ``toe_pkg``, ``secded_pkg``,
+``secded_enc``, ``secded_dec``, ``ram_sdp``, ``fifo_sync``, ``tcp_pkg`` and
+``tcp_control``.
+
+.. code-block:: sh
+
+   yosys -p "read_slang <files> --top tcp_control -G VARIANT=0; \
+             synth_ecp5 -nowidelut -top tcp_control -json tcp.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+             --placer static --seed 1 --json tcp.json --freq 120
+
+Once the encoder was shortened, the record write left the critical paths. The
+four runs now end in a stage 4 chain, a stage 5 condition into ``calc_q``, the
+spacing compare into ``clear_q`` and the advertised window into a request
+queue, each with at least 6 MHz of margin. An intermediate version that added
+the pending count to a counter in the cycle of its LUT RAM read reached only
+117.4 MHz on one seed, so the read and the write of a counter are now a cycle
+apart.
 
 The unit testbench in ``tests/unit/tcp_control`` passed all 58 of its runs (29
 cases in each variant) against this RTL.
@@ -595,8 +675,10 @@ Known limitations
   16 MB in flight, a round trip of 134 ms at 1 Gb/s, and two peer windows above
   16 MB count as the same window in the duplicate ACK test.
 - Transmit requests carry the ACK and window of the moment they were queued.
+- A counter register can miss the steps of up to the last 30 cycles, because
+  the counters are updated by a sweep.
 - The record takes 28 DP16KD in variant A and 56 in variant B, and the unit
-  takes about 15,400 LUT cells against the 2,500 LUTs and 6 RAMs of the
+  takes about 13,800 LUT cells against the 2,500 LUTs and 6 RAMs of the
   requirements' row for the timers and scheduler. It holds the whole TCP state,
   which that table spreads over the connection table, the parsers and the
   scheduler, with SECDED on every record word. A record of six words (24 and

@@ -1085,16 +1085,44 @@ module tcp_control
   logic [WORDS*CODE_W-1:0]   result_code;
   logic [WORDS*CODE_W-1:0]   ram_read_data;
 
+  // The overall parity is taken from the data bits directly rather than from the check
+  // bits, which halves the XOR depth in front of the RAM. The code is that of secded_enc.
+  localparam int CHECK_W = CODE_W - WORD_W - 1;
+
+  function automatic logic [WORD_W-1:0] parity_mask();
+    logic [WORD_W-1:0] mask;
+    mask = '1;
+    for (int j = 0; j < CHECK_W; j++) mask ^= WORD_W'(secded_pkg::check_mask(WORD_W, 4'(j)));
+    return mask;
+  endfunction
+
+  localparam logic [WORD_W-1:0] PARITY_MASK = parity_mask();
+
   for (genvar w = 0; w < WORDS; w++) begin : g_encode
-    secded_enc #(.DATA_W(WORD_W)) u_encode (
-      .data(result_q.record[w*WORD_W +: WORD_W]),
-      .code(result_code[w*CODE_W +: CODE_W])
-    );
+    logic [WORD_W-1:0]  data;
+    logic [CHECK_W-1:0] check;
+
+    assign data = result_q.record[w*WORD_W +: WORD_W];
+
+    for (genvar j = 0; j < CHECK_W; j++) begin : g_check
+      localparam logic [WORD_W-1:0] MASK = WORD_W'(secded_pkg::check_mask(WORD_W, j));
+      assign check[j] = ^(data & MASK);
+    end
+
+    assign result_code[w*CODE_W +: CODE_W] = {^(data & PARITY_MASK), check, data};
   end
 
+  // The result register is zero from reset and is not loaded until the clear ends, so
+  // its code is the cleared word and the write data needs no mux.
   assign ram_write       = clearing || result_pulse;
   assign ram_write_index = clearing ? clear_index : index_t'(result_q.conn);
-  assign ram_write_data  = clearing ? '0 : result_code;
+  assign ram_write_data  = result_code;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && clearing)
+      assert (result_q.record == '0 && !result_pulse) else $error("result during the record clear");
+`endif
 
   ram_sdp #(.WIDTH(WORDS * CODE_W), .DEPTH(CONNS), .OUTPUT_REG(1)) u_records (
     .clk,
@@ -1105,8 +1133,6 @@ module tcp_control
   // SYNDROME
   // The code of secded_dec is split over two cycles, the syndrome in stage 2 and
   // the correction in stage 3, because the whole decode does not fit one cycle.
-  localparam int CHECK_W = CODE_W - WORD_W - 1;
-
   logic [WORDS-1:0][WORD_W-1:0]  stored_q;
   logic [WORDS-1:0][CHECK_W-1:0] syndrome_q;
   logic [WORDS-1:0]              parity_q;
@@ -1199,6 +1225,7 @@ module tcp_control
   record_t          record_in;
   record_t          record_mux_q;
   logic             single4_q, double4_q, identity4_q;
+  logic             done4_q, limit4_q;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -1207,12 +1234,16 @@ module tcp_control
       single4_q     <= 1'b0;
       double4_q     <= 1'b0;
       identity4_q   <= 1'b0;
+      done4_q       <= 1'b0;
+      limit4_q      <= 1'b0;
     end else begin
       stage4_q      <= stage3_q;
       record_mux_q  <= record_in;
       single4_q     <= source_ram_q && (|word_single);
       double4_q     <= source_ram_q && (|word_double) && stage3_q.event_data.kind != EV_FREE;
       identity4_q   <= source_ram_q && word_double[WORDS-1] && stage3_q.event_data.kind != EV_FREE;
+      done4_q       <= stage3_q.event_data.kind == EV_DONE;
+      limit4_q      <= stage3_q.event_data.kind == EV_LIMIT;
     end
 
   // The newest of the last two results, the RAM, or the manager's first record
@@ -1232,13 +1263,13 @@ module tcp_control
   sums_t sums;
 
   always_comb begin
-    logic [31:0] mss32;
+    logic [31:0] mss32, ack_base, end_base;
     logic [29:0] window_shifted;
     logic [NARROW_W-1:0] mss_n, len_n, nxt_n, rtx_n, end_n, rtt_n, wnd_n, cwnd_n;
     // verilator lint_off UNUSEDSIGNAL
     record_t r;
     event_t  e;
-    logic [31:0] end_offset, limit_less_old, limit_less_new, done_offset, timer_left, delack_left;
+    logic [31:0] end_offset, limit_less_old, timer_left, delack_left;
     logic [31:0] not_beyond, covers, rtt_left, full_left, flight_four, flight_less;
     logic [NARROW_W-1:0] rtx_left, avail_left, fit_wnd_mss, fit_cwnd_mss, fit_wnd_nxt, fit_cwnd_nxt;
     logic [NARROW_W-1:0] fit_wnd_end, fit_cwnd_end, fit_wnd_store, fit_cwnd_store, open_wnd, open_cwnd;
@@ -1257,6 +1288,11 @@ module tcp_control
     cwnd_n = NARROW_W'(r.cwnd);
     sums   = '0;
 
+    // A segment, a completion and a receive limit each use only their own sums, so the
+    // chains below serve two of them with the record field chosen by the event kind.
+    ack_base = limit4_q ? r.rcv_nxt : r.snd_una;
+    end_base = done4_q ? r.snd_una : r.rcv_nxt;
+
     // Acknowledgement
     sums.delta           = e.ack - r.snd_una;
     sums.ack_above       = seq_lt(r.snd_una, e.ack);
@@ -1266,7 +1302,7 @@ module tcp_control
     sums.ack_covers      = !covers[31];
     rtt_left             = sub_sub(e.ack, r.snd_una, 32'(rtt_n));
     sums.rtt_covered     = !rtt_left[31];
-    full_left            = sub_sub(e.ack, r.snd_una, mss32);
+    full_left            = sub_sub(e.ack, ack_base, mss32);
     sums.delta_full      = !full_left[31];
     sums.nxt_after       = not_beyond[FLIGHT_W-1:0];
     sums.rtx_after       = FLIGHT_W'(add_sub(r.snd_una, 32'(r.rtx_offset), e.ack));
@@ -1348,9 +1384,9 @@ module tcp_control
     // Receive
     sums.seg_end         = e.seq + 32'(e.len);
     sums.seg_end_fin     = add3_plus1(e.seq, 32'(e.len), '0);
-    end_offset           = add_sub(e.seq, 32'(e.len), r.rcv_nxt);
+    end_offset           = add_sub(e.seq, 32'(e.len), end_base);
     sums.rcv_order       = seq_le(e.seq, r.rcv_nxt);
-    sums.rcv_new_data    = !add_sub_sub(e.seq, 32'(e.len), r.rcv_nxt, 32'd1)[31];
+    sums.rcv_new_data    = !add_sub_sub(e.seq, 32'(e.len), end_base, 32'd1)[31];
     sums.rcv_end_reached = !end_offset[31];
     sums.rcv_within      = add_sub_sub(e.seq, 32'(e.len), r.rcv_limit, 32'd1)[31];
     sums.skip            = LEN_W'(r.rcv_nxt[LEN_W-1:0] - e.seq[LEN_W-1:0]);
@@ -1360,15 +1396,13 @@ module tcp_control
 
     // Receive limit, carried in the ack field
     limit_less_old     = sub_sub(r.rcv_limit, r.rcv_nxt, mss32);
-    limit_less_new     = sub_sub(e.ack, r.rcv_nxt, mss32);
     sums.limit_forward = seq_le(r.rcv_limit, e.ack);
-    sums.limit_opens   = limit_less_old[31] && !limit_less_new[31];
+    sums.limit_opens   = limit_less_old[31] && !full_left[31];
 
     // Repost after a failed read
-    done_offset     = add_sub(e.seq, 32'(e.len), r.snd_una);
     sums.done_above = seq_le(r.snd_una, e.seq);
-    sums.done_live  = !add_sub_sub(e.seq, 32'(e.len), r.snd_una, 32'd1)[31];
-    sums.done_len   = done_offset[LEN_W-1:0];
+    sums.done_live  = sums.rcv_new_data;
+    sums.done_len   = end_offset[LEN_W-1:0];
   end
 
   record_t record5_q;
@@ -2155,8 +2189,10 @@ module tcp_control
 
   // NOTICES
   // limit = min(snd_una + min(snd_wnd, cwnd), head_base + quota pages), over four
-  // cycles. Each stage keeps its own copy of the fields, because results, and so
-  // notices, can follow each other every second cycle.
+  // cycles. The terms are offsets from snd_una, below 2^27, so plain unsigned
+  // compares order them and one adder forms the limit. Each stage keeps its own copy
+  // of the fields, because results, and so notices, can follow each other every
+  // second cycle.
   localparam logic [11:0] PAGE_MASK = 12'((1 << PAGE_SHIFT) - 1);
 
   typedef struct packed {
@@ -2165,15 +2201,14 @@ module tcp_control
     logic [GEN_W-1:0]    gen;
     logic                lift;
     logic [31:0]         una;
-    logic [31:0]         rtx;          // rtx_nxt, then rtx_nxt + MSS
+    logic [NARROW_W-1:0] rtx;          // rtx_nxt, then rtx_nxt + MSS, then capped at the quota end
     logic [LEN_W-1:0]    mss;
     logic [WINDOW_W-1:0] window;       // min(snd_wnd, cwnd) from the second stage on
     logic [WINDOW_W-1:0] cwnd;
     logic [11:0]         phase;        // then the head offset
     logic [14:0]         quota;
-    logic [31:0]         window_edge;
-    logic [31:0]         head_base;    // then the quota end
-    logic [31:0]         limit;
+    logic [NARROW_W-1:0] quota_end;
+    logic [NARROW_W-1:0] limit;
   } notice_stage_t;
 
   notice_stage_t [4:0] notice_stage;
@@ -2186,39 +2221,42 @@ module tcp_control
       notice_stage <= '0;
     end else begin
       // Capture
-      notice_stage[0]       <= '0;
-      notice_stage[0].valid <= result_pulse && result_q.notice;
-      notice_stage[0].conn  <= result_q.conn;
-      notice_stage[0].gen   <= result_q.record.gen;
-      notice_stage[0].lift  <= result_q.notice_lift;
-      notice_stage[0].una   <= result_q.record.snd_una;
-      notice_stage[0].rtx   <= result_q.record.snd_una + 32'(result_q.record.rtx_offset);
-      notice_stage[0].mss   <= result_q.record.mss;
+      notice_stage[0]        <= '0;
+      notice_stage[0].valid  <= result_pulse && result_q.notice;
+      notice_stage[0].conn   <= result_q.conn;
+      notice_stage[0].gen    <= result_q.record.gen;
+      notice_stage[0].lift   <= result_q.notice_lift;
+      notice_stage[0].una    <= result_q.record.snd_una;
+      notice_stage[0].rtx    <= NARROW_W'(result_q.record.rtx_offset);
+      notice_stage[0].mss    <= result_q.record.mss;
       notice_stage[0].window <= result_q.record.snd_wnd;
-      notice_stage[0].cwnd  <= result_q.record.cwnd;
-      notice_stage[0].phase <= result_q.record.phase;
-      notice_stage[0].quota <= result_q.record.quota;
+      notice_stage[0].cwnd   <= result_q.record.cwnd;
+      notice_stage[0].phase  <= result_q.record.phase;
+      notice_stage[0].quota  <= result_q.record.quota;
 
       // Window, head offset, lifted limit
       notice_stage[1]        <= notice_stage[0];
       notice_stage[1].window <= (notice_stage[0].window < notice_stage[0].cwnd) ? notice_stage[0].window
-                                                                             : notice_stage[0].cwnd;
+                                                                              : notice_stage[0].cwnd;
       notice_stage[1].phase  <= (notice_stage[0].una[11:0] - notice_stage[0].phase) & PAGE_MASK;
-      notice_stage[1].rtx    <= notice_stage[0].rtx + 32'(notice_stage[0].mss);
-
-      // Window edge and head page base
-      notice_stage[2]             <= notice_stage[1];
-      notice_stage[2].window_edge <= notice_stage[1].una + 32'(notice_stage[1].window);
-      notice_stage[2].head_base   <= notice_stage[1].una - 32'(notice_stage[1].phase);
+      notice_stage[1].rtx    <= notice_stage[0].rtx + NARROW_W'(notice_stage[0].mss);
 
       // Quota end
-      notice_stage[3]           <= notice_stage[2];
-      notice_stage[3].head_base <= notice_stage[2].head_base + (32'(notice_stage[2].quota) << PAGE_SHIFT);
+      notice_stage[2]           <= notice_stage[1];
+      notice_stage[2].quota_end <= (NARROW_W'(notice_stage[1].quota) << PAGE_SHIFT)
+                                 - NARROW_W'(notice_stage[1].phase);
 
       // Limit, and the lifted limit of a persist probe
+      notice_stage[3]       <= notice_stage[2];
+      notice_stage[3].limit <= (NARROW_W'(notice_stage[2].window) < notice_stage[2].quota_end)
+                             ? NARROW_W'(notice_stage[2].window) : notice_stage[2].quota_end;
+      notice_stage[3].rtx   <= (notice_stage[2].rtx < notice_stage[2].quota_end)
+                             ? notice_stage[2].rtx : notice_stage[2].quota_end;
+
+      // Choice of the two
       notice_stage[4]       <= notice_stage[3];
-      notice_stage[4].limit <= min_seq(notice_stage[3].window_edge, notice_stage[3].head_base);
-      notice_stage[4].rtx   <= min_seq(notice_stage[3].rtx, notice_stage[3].head_base);
+      notice_stage[4].limit <= (notice_stage[3].lift && notice_stage[3].limit < notice_stage[3].rtx)
+                             ? notice_stage[3].rtx : notice_stage[3].limit;
     end
 
   always_comb begin
@@ -2228,8 +2266,7 @@ module tcp_control
     notice_data.gen        = notice_stage[4].gen;
     notice_data.kind       = NOTICE_ACK;
     notice_data.snd_una    = notice_stage[4].una;
-    notice_data.send_limit = (notice_stage[4].lift && seq_lt(notice_stage[4].limit, notice_stage[4].rtx))
-                           ? notice_stage[4].rtx : notice_stage[4].limit;
+    notice_data.send_limit = notice_stage[4].una + 32'(notice_stage[4].limit);
   end
 
   // verilator lint_off PINCONNECTEMPTY
@@ -2273,13 +2310,17 @@ module tcp_control
     end
 
   // COUNTERS
-  // The steps are registered first, so the counters sit apart from the manager
-  // and the result register whose conditions they share.
+  // The counters are kept in LUT RAM behind one adder. A sweep adds each counter's pending
+  // steps in turn, and ACTIVE is entry 0 with a signed step. The steps are registered first,
+  // so the counters sit apart from the manager and the result register.
   localparam int COUNTERS = 14;
 
   logic [COUNTERS-1:0]       counter_step, counter_step_q;
-  logic [COUNTERS-1:0][31:0] counter;
-  logic [31:0]               active_count;
+  logic [COUNTERS-1:0][3:0]  pending;
+  logic [3:0]                counter_sweep, update_index;
+  logic                      counter_hold, update_valid;
+  logic [31:0]               counter_ram [16];
+  logic [31:0]               counter_read, update_value, update_step;
 
   assign counter_step = {
     result_pulse && result_q.count_double,
@@ -2298,18 +2339,49 @@ module tcp_control
     1'b0
   };
 
+  // A register read takes the RAM's read port, so the sweep waits for that cycle. Results
+  // come two cycles apart and register reads at most every second cycle, so no counter
+  // gathers more than 14 steps between visits and four bits of pending steps never overflow.
+  assign counter_hold = reg_valid;
+
   always_ff @(posedge clk)
     if (rst) begin
       counter_step_q <= '0;
-      counter        <= '0;
-      active_count   <= '0;
+      pending        <= '0;
+      counter_sweep  <= '0;
     end else begin
       counter_step_q <= counter_step;
+
       for (int i = 1; i < COUNTERS; i++)
-        if (counter_step_q[i]) counter[i] <= counter[i] + 1'b1;
-      if (counter_step_q[1] && !counter_step_q[2])      active_count <= active_count + 1'b1;
-      else if (counter_step_q[2] && !counter_step_q[1]) active_count <= active_count - 1'b1;
+        pending[i] <= ((!counter_hold && counter_sweep == 4'(i)) ? 4'h0 : pending[i])
+                    + 4'(counter_step_q[i]);
+      pending[0] <= ((!counter_hold && counter_sweep == 4'h0) ? 4'h0 : pending[0])
+                  + 4'(counter_step_q[1]) - 4'(counter_step_q[2]);
+
+      if (!counter_hold)
+        counter_sweep <= (counter_sweep == 4'(COUNTERS - 1)) ? 4'h0 : counter_sweep + 1'b1;
     end
+
+  // One read port serves the sweep and the register bus
+  assign counter_read = counter_ram[counter_hold ? reg_req.addr[5:2] : counter_sweep];
+
+  // The read and the write of a counter are a cycle apart. The sweep never visits one
+  // counter in two cycles running, so the write lands before its next read. Entry 0 counts
+  // connections, which may step down.
+  always_ff @(posedge clk) begin
+    update_valid <= !counter_hold;
+    update_index <= counter_sweep;
+    update_value <= clearing ? '0 : counter_read;
+    if (clearing)
+      update_step <= '0;
+    else if (counter_sweep == 4'h0)
+      update_step <= {{28{pending[0][3]}}, pending[0]};
+    else
+      update_step <= 32'(pending[counter_sweep]);
+  end
+
+  always_ff @(posedge clk)
+    if (update_valid) counter_ram[update_index] <= update_value + update_step;
 
   // Fields that this unit reads only in part
   // verilator lint_off UNUSEDSIGNAL
@@ -2318,6 +2390,7 @@ module tcp_control
   // verilator lint_on UNUSEDSIGNAL
 
   // REGISTERS
+  // The counter RAM is cleared with the record RAM, and reads during the clear return zero.
   always_ff @(posedge clk)
     if (rst) begin
       reg_rsp_valid <= 1'b0;
@@ -2329,10 +2402,8 @@ module tcp_control
         if (reg_req.write || reg_req.addr[15:8] != 8'h40 || reg_req.addr[1:0] != 2'b00
             || reg_req.addr[7:2] >= 6'(COUNTERS))
           reg_rsp.error <= 1'b1;
-        else if (reg_req.addr[7:2] == '0)
-          reg_rsp.rdata <= active_count;
-        else
-          reg_rsp.rdata <= counter[reg_req.addr[5:2]];
+        else if (!clearing)
+          reg_rsp.rdata <= counter_read;
       end
     end
 

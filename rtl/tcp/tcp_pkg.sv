@@ -161,9 +161,4 @@ package tcp_pkg;
     logic              count_double;
   } result_t;
 
-  // SEQUENCE HELPERS
-  function automatic logic [31:0] min_seq(input logic [31:0] a, input logic [31:0] b);
-    return seq_lt(a, b) ? a : b;
-  endfunction
-
 endpackage

@@ -478,6 +478,10 @@ module tcp_control
     init_record.cwnd       = (command.mss <= 16'd1095) ? WINDOW_W'({command.mss, 2'b00}) : WINDOW_W'(4380);
     init_record.ssthresh   = '1;
     init_record.rto        = RTO_W'(RTO_INITIAL);
+
+    // The host may send nothing before its first notice, which the sweep sends on its
+    // first visit to the new record
+    init_record.notice_owed = 1'b1;
   end
 
   always_ff @(posedge clk)

@@ -104,7 +104,9 @@ number in bytes 14 and 15, so a missing or repeated frame is named at once.
   what the core saw. Frames after the release must be whole.
 - Receive clock loss. RXC stops for 3 µs in the middle of a 1,200-byte frame.
   ``rx_up`` must fall within 500 ns and rise 1,024 to 1,100 core cycles after
-  RXC returns. The cut frame may reach the core only as a prefix with a
+  RXC returns. The testbench also counts, from the hierarchy, the core cycles
+  without a heartbeat edge at the synchronizer output when ``rx_up`` falls. It
+  must be the note's 32, plus the ``rx_down`` register and the sampling edge. The cut frame may reach the core only as a prefix with a
   terminator. The frames after ``rx_up`` rises must be whole.
 - Resets. ``rst_tx`` is asserted once while a frame is on the wire and once while
   the core is writing one. The burst must be cut or a prefix of its frame, the
@@ -202,7 +204,7 @@ Testbench          Passed  Failed  Simulated time
 ``async_fifo_tb``  24      0       112.9 µs
 ``cdc_value_tb``   14      1       73.3 µs
 ``sync_cells_tb``  4       0       1.6 µs
-``mac_tb``         38      0       1,293.1 µs
+``mac_tb``         39      0       1,293.1 µs
 ``rx_parser_tb``   29      0       1,135.1 µs
 Total              139     2
 =================  ======  ======  ==============

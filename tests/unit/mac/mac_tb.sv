@@ -623,6 +623,19 @@ module mac_tb;
   // ===================================================================================
   // RECEIVE CLOCK WATCH
   // ===================================================================================
+  // WATCHDOG SILENCE
+  // Core cycles without a heartbeat edge at the synchronizer output, read from the hierarchy
+  int   quiet_cycles = 0;
+  int   quiet_at_fall = -1;
+  logic up_sampled = 0;
+
+  always @(posedge clk_core) begin
+    if (dut.heartbeat_sync != dut.heartbeat_last) quiet_cycles = 0;
+    else quiet_cycles++;
+    if (up_sampled && !rx_up) quiet_at_fall = quiet_cycles;
+    up_sampled = rx_up;
+  end
+
   realtime rx_up_fell = 0;
   realtime rx_up_rose = 0;
 
@@ -832,6 +845,9 @@ module mac_tb;
     join
     report(rx_up_fell > stop_time && rx_up_fell - stop_time < 500,
            $sformatf("rx_up falls %.0f ns after RXC stops", rx_up_fell - stop_time));
+    // The note's 32 silent cycles, plus the rx_down register and the edge that samples it
+    report(quiet_at_fall == 32 + 2,
+           $sformatf("rx_up falls after %0d core cycles without a heartbeat edge (32 + 2)", quiet_at_fall));
     send_rx(random_frame(300, number++), NATURAL_GOOD);
     wait (rx_up === 1'b1);
     @(posedge clk_core);

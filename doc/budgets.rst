@@ -153,9 +153,9 @@ These figures come from the unit notes (nextpnr-ecp5, static placer).
 ==================  ===========  ==============  =================================  ================
 Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
 ==================  ===========  ==============  =================================  ================
-``host_link``       lrx, 150     200             169.8, 165.7                       host link
-``host_link``       ltx, 150     200             167.7, 158.0                       host link
-``host_link``       core         120             148.1, 150.8                       host link
+``host_link``       lrx, 150     200             165.8, 157.1, 158.5, 166.1         host link
+``host_link``       ltx, 150     200             169.6, 163.9, 153.7, 161.8         host link
+``host_link``       core         120             141.1, 155.0, 157.3, 148.1         host link
 ``host_link``       osc          25              220.5, 201.6                       host link
 ``mac``             core         120             140.9, 155.9                       MAC
 ``mac``             mem          167             172.0, 174.4                       MAC
@@ -163,17 +163,18 @@ Unit                Clock        Target (MHz)    Fmax by seed (MHz)             
 ``seg_builder``     core         120             A 148.3, 151.2                     segment builder
 ``rx_parser``       core         120             126.9, 125.9                       receive parser
 ``conn_table``      core         120             A 123.3, 122.9, B 130.7, 128.7     connection table
-``page_alloc``      core         120             A 128.5, 121.0, 129.9,             page allocator
-                                                 B 126.6, 124.0, 124.2
+``page_alloc``      core         120             A 126.2, 125.2, 122.9,             page allocator
+                                                 B 119.9, 126.7, 128.4
 ``sdram_channel``   mem          167             166.9, 168.4                       SDRAM channel
 ``sdram_channel``   core         120             136.0, 125.6                       SDRAM channel
 ``sdram_channel``   osc          33              232.2, 230.5                       SDRAM channel
-``tcp_control``     core         120             A 123.1, 126.3, B 127.3, 122.5     transport control
+``tcp_control``     core         120             A 127.8, 135.9, B 126.7, 130.0     transport control
 ==================  ===========  ==============  =================================  ================
 
 Every unit meets the clock it runs at. The host link's two word clocks miss the
-target a third above 150 MHz on both seeds, and the SDRAM channel misses
-167 MHz on seed 1 by 0.1 MHz. The builder of variant B was not placed again
+target a third above 150 MHz on every seed, the SDRAM channel misses 167 MHz on
+seed 1 by 0.1 MHz, and the allocator of variant B misses 120 MHz on seed 1 by
+0.07 ns. The builder of variant B was not placed again
 after its last change.
 
 Rates and margins

@@ -298,9 +298,17 @@ cannot check them yet.
   ``tcp_control`` has finished closing the connections of the channel.
 - Whether the golden image can be told from the primary one through the
   registers.
-- Addresses ``0x6100`` to ``0x6FFF`` time out instead of answering ``error``.
 - A raw receive frame of more than 1,514 bytes (a tagged maximum frame, which
   the MAC and the parser pass) is longer than the host link's largest receive
   body and is dropped by the host link.
 - The persist lift lets a limit pass the peer's window edge by up to one MSS,
   which the testbench's host check does not allow.
+- The clock plan says a link reset keeps the link-layer state and resumes with a
+  replay, while the host-link note makes ``rst_link`` a cold reset that empties
+  every crossing buffer. The RTL follows the host-link note.
+- The clock plan lists a receive-clock watchdog in the oscillator domain and a
+  station-address crossing, while the MAC note keeps both in the core domain.
+  The clock plan also lacks the MAC's transmit-token FIFO and the SDRAM refresh
+  toggle and refresh count crossings.
+- The host-link note answers unknown offsets of its own block as zero, while the
+  register map answers ``error`` for an address a slave does not decode.

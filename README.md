@@ -47,8 +47,103 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-STATUS_TABLE
+Figures below come from commit 140432b unless a row names another run.
+
+| Item | State | Where it comes from |
+|---|---|---|
+| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes | `make model`, records in `runs/model-*.md` |
+| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | about 520 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
+| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim`, `doc/testbench.rst` |
+| Directed top-level cases | several fail, see the known issues | `make sim-cases` |
+| Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
+| Synthesis and packing, variant A | 76,204 of 83,640 LUT sites (91%), 44,172 FF, 183 of 208 DP16KD | `make pack VARIANT=A` at 140432b |
+| Synthesis and packing, variant B | does not fit: 240 to 244 of 208 DP16KD | `make pack VARIANT=B`, `doc/budgets.rst` |
+| Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
+| Every unit out of context a third above its clock | met except the host-link word clocks (153.7 to 169.8 against 200 MHz), one SDRAM seed and one allocator seed in B | `doc/budgets.rst` |
+| Place and route of variant A | not finished, see `runs/a-place-*.md` | `make pnr VARIANT=A` |
+| Place and route of variant B | not run, B does not fit | |
+| Planted faults | 3 drawn, each caught | `make faults`, `tests/faults.tsv` |
+| Line coverage of the RTL by the top-level testbench | 88.7% against 90%, measured before the smoke run passed | `doc/testbench.rst` |
+
 
 ## Known issues
 
-KNOWN_ISSUES
+Each item says what was run or read. Items marked open have no fix yet.
+
+Device fit and timing
+
+- Variant B needs more block RAM than the device has (240 to 244 of 208). The
+  per-connection RAMs of transport control (56), the chain records of both
+  allocators (34) and the connection table (27) cost more than the requirements'
+  estimate of about 168 in all. Narrowing the transport-control record from 64
+  to 56 blocks was the first attempt. A listed miss in CI. Open.
+- Variant A packs to 91% of the LUT sites against the requirements' estimate of
+  57%. Every unit is above its estimate except the MAC. Two rounds of area work
+  (MAC, parser, builder, SDRAM channel, connection table, transport control, host
+  link, the RAM wrapper's collision logic) took it from 100% to 91%.
+- Variant A has not been placed and routed to the end. The first run stalled in
+  legalisation at 100% use, the shell regions stalled the static placer's
+  legaliser until block RAMs were left out of them, and at 94% router1 had not
+  converged after 30 minutes. See `runs/a-place-*.md`. No timing figure of the
+  whole device exists yet, so no clock is known to be met on the device and
+  hold is unchecked.
+- The host-link word clocks reach 153.7 to 169.8 MHz out of context against the
+  200 MHz aim (a third above 150 MHz). The SDRAM mem clock misses 167 MHz on one
+  seed by 0.1 MHz, and the allocator of variant B misses 120 MHz on one of three
+  seeds by 0.07 ns.
+- The routed delay bounds of the clock-crossing list in `doc/clocks.rst` are not
+  checked on a routed design. The SDRAM data output enable is a fabric flop,
+  because nextpnr-ecp5 does not pack it into the I/O cell.
+
+Function
+
+- Top-level directed cases that fail, from the last run of `make sim-cases` (see
+  `doc/testbench.rst`): a core reset clears the host-link session number, a
+  link reset sends the tails of cut receive frames as frames of their own, and
+  94 of 745 minimum frames per port were lost in the long minimum-frame run.
+- The host-link assembler needs about 29 ltx cycles for a 68-byte receive frame,
+  about 5.2 Mframes/s against the 5.95 Mframes/s of four ports of minimum frames
+  (estimated by reading, not measured). Its inbound staging drains at 4.8 Gb/s
+  against 7.2 Gb/s on the wire, which causes replays under full load.
+- A cold link reset empties the crossing buffers. Payload frames already
+  acknowledged are then lost, the next payload frame is out of sequence and the
+  connection closes with ``ST_HOST_ERROR``. Lost completions are not repeated.
+- The allocator's `s6_two_bad_pages_at_once` unit case is a listed miss: the
+  testbench expects a referrer search to stay open longer than the sweep keeps it.
+  An audit that meets two bad entries in one pass stops counting at the second,
+  and two reads of one connection from both ports at once hold each other off
+  (the card never presents them).
+- SDRAM contents carry no check, so a flipped bit would be retransmitted under a
+  fresh, valid checksum. The refresh-outage acknowledge is a register write by
+  the host.
+- Transport control runs Reno without SND.WL1/WL2 and accepts RST without the
+  RFC 5961 check. Windows and cwnd saturate at 16 MB. A persist lift that arrives
+  while a release is pending waits for the next expiry.
+- Frames with a VLAN tag and IPv4 frames with options go to the host raw, and a
+  maximum-size VLAN frame is dropped by the host link. The MAC is gigabit only.
+- Nothing reads the configuration flash in user mode, so the host cannot write a
+  new image through the card.
+- SACK parsing is not built.
+
+Verification
+
+- The persist timer and the 28 ms refresh outage are tested in the unit
+  testbenches only, because a top-level run is a few milliseconds long. Double
+  errors in the transport-control record RAM are not injected anywhere.
+- The four-state run passes on a yosys elaboration of the RTL, because Icarus 13
+  cannot read the source. The smoke test has not been run on the synthesized
+  netlist.
+- The planted-fault check runs the pin and flow checks, lint and the unit tests
+  on each fault, not the top-level run, to keep CI near twenty minutes. Faults
+  are drawn from the RTL under a unit testbench and from the constraints and the
+  Makefile; the host link and the I/O cells are reached only by the top-level run.
+- The primitive simulation models follow our reading of the ECP5 technical
+  notes and were not compared with hardware. LVDS inputs sit on C/D pairs, which
+  nextpnr accepts and which was not checked against the data sheet.
+- The documents disagree in places listed under Open points in
+  `doc/interface.rst`, among them what a link reset clears (`doc/clocks.rst`
+  against the host-link note, whose behaviour the RTL follows) and several
+  clock-crossing entries.
+- Every package used is served: `rumur` comes from Debian.
+

@@ -55,7 +55,7 @@ Figures below come from commit 140432b unless a row names another run.
 | Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
 | Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | about 520 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
 | Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim`, `doc/testbench.rst` |
-| Directed top-level cases | several fail, see the known issues | `make sim-cases` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults) | 30 of 34 pass, 4 listed misses | `make sim-cases`, run on the tree of commit 5452774 |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
 | Synthesis and packing, variant A | 76,204 of 83,640 LUT sites (91%), 44,172 FF, 183 of 208 DP16KD | `make pack VARIANT=A` at 140432b |
 | Synthesis and packing, variant B | does not fit: 240 to 244 of 208 DP16KD | `make pack VARIANT=B`, `doc/budgets.rst` |
@@ -98,10 +98,14 @@ Device fit and timing
 
 Function
 
-- Top-level directed cases that fail, from the last run of `make sim-cases` (see
-  `doc/testbench.rst`): a core reset clears the host-link session number, a
-  link reset sends the tails of cut receive frames as frames of their own, and
-  94 of 745 minimum frames per port were lost in the long minimum-frame run.
+- Variant B closes a connection with ``ST_HOST_ERROR`` after four 536-byte
+  payload frames in the directed case `tb_variant_b`, and garbled completions
+  and frames follow. Not yet traced. Open.
+- Other directed top-level cases that fail (`tests/known_misses.txt`): a core
+  reset clears the host-link session number, the repair of a double error that a
+  request overtakes stops traffic, and the audit with a bad entry reports
+  balanced where the case expects unbalanced. In the long minimum-frame run of
+  an earlier state, 94 of 745 minimum frames per port were lost.
 - The host-link assembler needs about 29 ltx cycles for a 68-byte receive frame,
   about 5.2 Mframes/s against the 5.95 Mframes/s of four ports of minimum frames
   (estimated by reading, not measured). Its inbound staging drains at 4.8 Gb/s

@@ -9,25 +9,27 @@ simulated as they are built. The models are C++ behind DPI-C, and thin
 SystemVerilog modules turn their bytes and words into pin activity with
 picosecond timing. Every run checks itself and ends with one ``RESULT`` line.
 
-==========================  ========================  ===============================================
-Part                        Files                     Job
-==========================  ========================  ===============================================
-Top                         ``tb/tb_top.sv``          pins, oscillator, board reset, scenario control
-Host lanes                  ``tb/host_lanes.sv``      600 Mb/s serializer, forwarded clock, sampling
-                                                      of the outbound lanes
-Host link                   ``tb/model/link.*``       training, framing, CRC, ACK and NAK, replay,
-                                                      credits, resume and cold-reset exchange
-Host driver                 ``tb/model/host.cpp``     registers, descriptors, payload, notices,
-                                                      completions, receive data
-PHY                         ``tb/phy_model.sv``       RGMII with internal delay both ways, drifting
-                                                      receive clock
-PHY management              ``tb/mdio_model.sv``      clause 22 registers of the PHYs on each bus
-Peer                        ``tb/model/peer.cpp``     TCP peer of one port, frame and segment checks
-SDRAM                       ``tb/sdram_model.sv``     SDR SDRAM with timing checks and decay
-Scenario and final checks   ``tb/model/tb_main.cpp``  case files, events, audit, report
-Runner                      ``tb/run_cases.py``       one line per case and the summary line
-Four-state run              ``tb/xcheck_top.sv``      Icarus top of the unknown-value check
-==========================  ========================  ===============================================
+==========================  ==========================  ===============================================
+Part                        Files                       Job
+==========================  ==========================  ===============================================
+Top                         ``tb/tb_top.sv``            pins, oscillator, board reset, scenario control
+Host lanes                  ``tb/host_lanes.sv``        600 Mb/s serializer, forwarded clock, sampling
+                                                        of the outbound lanes
+Host link                   ``tb/model/link.*``         training, framing, CRC, ACK and NAK, replay,
+                                                        credits, resume and cold-reset exchange
+Host driver                 ``tb/model/host.cpp``       registers, descriptors, payload, notices,
+                                                        completions, receive data
+PHY                         ``tb/phy_model.sv``         RGMII with internal delay both ways, drifting
+                                                        receive clock
+PHY management              ``tb/mdio_model.sv``        clause 22 registers of the PHYs on each bus
+Peer                        ``tb/model/peer.cpp``       TCP peer of one port, frame and segment checks
+Reference model             ``tb/model/reference.cpp``  feeds ``refmodel/`` and passes it every
+                                                        transmitted frame and the page counters
+SDRAM                       ``tb/sdram_model.sv``       SDR SDRAM with timing checks and decay
+Scenario and final checks   ``tb/model/tb_main.cpp``    case files, events, audit, report
+Runner                      ``tb/run_cases.py``         one line per case and the summary line
+Four-state run              ``tb/xcheck_top.sv``        Icarus top of the unknown-value check
+==========================  ==========================  ===============================================
 
 Host
 ----
@@ -114,6 +116,54 @@ only after twelve segments have arrived and when four more can follow. When
 bytes that the host has handed over have not arrived for 100 µs, it sends
 three duplicate ACKs, which also recovers frames that a reset flushed from the
 MAC.
+
+Reference model
+---------------
+
+The testbench links ``librefmodel.a``, which ``tb/Makefile`` builds into
+``build/tb/refmodel`` before the simulation, and keeps one ``Checker`` of the
+case's variant. It tells the checker what the host sends and what the card has
+taken:
+
+- the station address of each port at the start,
+- every install that ``CPL_INSTALL`` answers with ``ST_OK``, and every close
+  once its ``CPL_CLOSE`` has arrived, including the ``CPL_CLOSE`` with tag 0 of
+  a connection the card failed,
+- every payload frame and every raw frame as the host hands it to the link,
+- the ``snd_una`` of every ``NOTICE_ACK``.
+
+The card sends a notice only after the allocator has taken the release of the
+acknowledged pages, so the notice is the point at which the checker may move
+``snd_una`` and free its own pages. Reporting the peer's ACK as it leaves the
+PHY instead would let the checker run ahead of the card.
+
+Every frame that the PHY receives with a good preamble and FCS goes to the
+checker after the peer has seen it, without preamble and FCS. The checker
+compares raw frames with the host's, checks every header field of a segment,
+the identification sequence of the port and both checksums, requires the
+payload to lie between ``snd_una`` and the stored end and to equal the host's
+bytes, and then rebuilds the whole frame from its own pages and compares it
+byte by byte. Any failure it reports fails the run, apart from three cases
+that are logged and counted as excused:
+
+- A segment that lies below the checker's ``snd_una`` within 27 µs of the
+  notice that moved it. Such a segment was built before the card took the
+  ACK and waited in the MAC, which is the same bound the peer allows after a
+  close. The peer still checks its payload against the host's stream.
+- An identification gap that the peer allowed after a mem reset flushed frames.
+- Any failure while frames cut by a reset are expected.
+
+A flow is known to the checker by the testbench's own index rather than by its
+slot, and its close is applied 27 µs after ``CPL_CLOSE``, because a slot can be
+installed again while a segment of the old flow is still on its way to the pins.
+If the checker refuses an install for the quota sum, the pending closes are
+applied first and the install is tried again. After a core reset the checker's
+identification counters restart and every flow lost in the reset is closed.
+
+At every audit the card's ``FREE``, ``CHAINED`` and ``HELD`` counters must sum
+to 16,384 pages by the checker's rule. At the final audit, when every
+connection has closed and nothing is in flight, they must equal the checker's
+own counters.
 
 SDRAM
 -----
@@ -263,7 +313,7 @@ Running
 =========================  ================================================================
 Command                    Runs
 =========================  ================================================================
-``make -C tb smoke``       ``tb_smoke`` on variant A
+``make -C tb smoke``       ``tb_smoke`` on variant A, after building ``refmodel/``
 ``make -C tb cases``       every directed case, each on its own variant
 ``make -C tb long``        the release rate runs
 ``make -C tb coverage``    smoke and cases with line coverage, then the coverage of ``rtl/``
@@ -285,13 +335,23 @@ runs. Verilator runs with ``--x-assign unique`` and
 Checks shown to fail
 --------------------
 
-Four cases plant a fault in a check and pass only when the check reports it.
-``tb_fault_host_byte`` makes the host expect one wrong byte of receive data,
-``tb_fault_peer_byte`` makes the peer expect one wrong byte of the first
-segment, ``tb_fault_audit`` reads the audit's free tally one too high, and
-``tb_fault_sdram_trcd`` makes the SDRAM model ask for two cycles more than
-tRCD. The checks of the notices were also seen to fail on wrong limits (see
-Known misses).
+Six cases plant a fault in a check and pass only when the check reports it.
+
+- ``tb_fault_host_byte`` makes the host expect one wrong byte of receive data.
+- ``tb_fault_peer_byte`` makes the peer expect one wrong byte of the first
+  segment.
+- ``tb_fault_reference_byte`` changes one payload byte of the first segment
+  before the reference model sees it and makes its TCP checksum good again, so
+  only the comparison with the host's bytes can catch it.
+- ``tb_fault_audit`` reads the audit's free tally one too high.
+- ``tb_fault_reference_pages`` hands the reference model one free page of the
+  card's counters as chained at the final audit, so the sum still holds and
+  only the comparison with the model's counters can catch it.
+- ``tb_fault_sdram_trcd`` makes the SDRAM model ask for two cycles more than
+  tRCD.
+
+The checks of the notices were also seen to fail on wrong limits (see Known
+misses).
 
 Four-state run
 --------------
@@ -315,30 +375,31 @@ smoke and every directed case and merges the data with ``verilator_coverage``.
 Results
 -------
 
-We ran the targets on the last state of the RTL we could reach, while several
-units were still changing. ``make -C tb selftest`` passed 5 of 5 checks and
-``make -C tb xcheck`` passed. The coverage figures come from a run of the same
-cases on a slightly earlier state of the RTL, in which the same cases failed in
-the same way.
+We ran ``smoke`` and ``cases`` with the reference model in place, on the RTL
+that sends the first notice after an install. ``make -C tb smoke`` took 137 s
+with a full build of variant A and 90 s when only the testbench changed. The
+other rows are from an earlier state of the RTL, which sent no notice after an
+install, and were not run again. ``make -C tb selftest`` passed 5 of 5 checks
+and ``make -C tb xcheck`` passed.
 
 =============  =====  ======  ======  ========================================================
 Target         Cases  Passed  Failed  Note
 =============  =====  ======  ======  ========================================================
-``smoke``      1      0       1       28 s of simulation after a 60 s build of variant A
-``cases``      32     5       27      11 min with four runs at a time
-``coverage``   32     3       29      run before ``tb_fault_audit`` was moved to receive data
-                                      and ``tb_fault_host_byte`` was added
+``smoke``      1      1       0       90 frames checked by the reference model
+``cases``      34     30      4       14 min with three runs at a time
+``coverage``   32     3       29      earlier RTL, before ``tb_fault_audit`` was moved to
+                                      receive data and ``tb_fault_host_byte`` was added
 ``xcheck``     1      1       0       2 min, 80,000 samples from 40 to 80 µs
-``long``       2      0       2       both stop on the first miss below
+``long``       2      0       2       earlier RTL, both stopped without a first notice
 =============  =====  ======  ======  ========================================================
 
-The cases that pass are ``tb_r4_install_all_a``, ``tb_r4_install_all_b``,
-``tb_r4_one_bucket``, ``tb_fault_audit`` and ``tb_fault_host_byte``. Of the
-27 that fail, 23 stop with "traffic has not moved for 400 us" because of the
-first miss below, and one (``tb_page_stale_append``) reaches its time limit
-for the same reason. The planted faults of ``tb_fault_peer_byte`` and
-``tb_fault_sdram_trcd`` lie on the transmit path, so those two cases cannot
-show their check until the card transmits.
+The four cases that fail are the misses below. Across the 34 cases the
+reference model checked 2,266 frames. It excused nine of them: five
+retransmissions below ``snd_una`` within 27 µs of the notice in
+``tb_r3_ack_after_retransmit`` and four identification gaps after the mem
+reset of ``tb_r9_mem_reset``. The two planted faults of the reference model
+were caught with "payload byte at 0xfb5b96ae is 0x0, the host sent 0x4" and
+"channel 0 card free 16383 chained 1 held 0, model 16384 0 0".
 
 In the four-state run no control pin was unknown in any sample, while every
 sample had an unknown data pin (SDRAM address, bank or DQ, or RGMII data), which
@@ -380,15 +441,6 @@ section says. The time is simulated time from the board reset.
    * - Case
      - Time
      - Failure
-   * - ``tb_smoke`` and 24 more
-     - 736.7 µs
-     - No ``NOTICE_ACK`` follows an install, so the host has no send limit and
-       sends nothing. In ``tb_smoke`` connections 1, 3, 4 and 5 are installed
-       by 189.1 µs and never get a notice. Connection 2 gets its first notice
-       (``snd_una`` +0, limit +4,380) at 240.3 µs only because its peer
-       reopened its window from 2,920 to 16,384 bytes. Expected is a notice
-       with ``snd_una`` = ``snd_seq`` and the limit of the specification after
-       ``CPL_INSTALL``, because the limit moves forward at the install.
    * - ``tb_reset_core``
      - 219.4 µs
      - After a core reset the card's INIT carries session 0 where the previous
@@ -400,40 +452,52 @@ section says. The time is simulated time from the board reset.
        receive VC 2, a 60-byte body whose header reads connection 17,355 with
        ``raw`` set, and in an earlier run a 72-byte body beginning with payload
        bytes. These are tails of receive frames cut by the reset. Expected are
-       whole frames only.
+       whole frames only. The case passed in the run above and failed in another
+       run on the same RTL with different timing of the host, so the miss
+       depends on where the reset cuts a frame.
    * - ``tb_long_min_frames``
      - 1,185.6 µs
      - Of 745 minimum frames that each peer sent at line rate for 500 µs, 651
        per port reached the host as raw frames. Every one is expected. Where
        the other 94 were dropped was not read out.
+   * - ``tb_variant_b``
+     - 208.2 µs
+     - The card closes connection 1,500 with ``ST_HOST_ERROR``, and the
+       completions that follow carry unknown ops and tags (0xad with tag 0xbf,
+       0x42 and 0x7c with tag 0). The case passed in another run on the same
+       RTL with different timing of the host. The cause was not read out.
    * - ``tb_alloc_audit_bad_entry``
-     - 2,372.9 µs
+     - 2,373.4 µs
      - After a double error planted in page 0 of channel 0 the audit reports
-       a valid, unbalanced result with ``AUDIT_FREE``, ``AUDIT_CHAINED`` and
-       ``AUDIT_HELD`` all 0. Expected is a sum of 16,383.
+       a balanced result with 16,384 free pages. Expected is an unbalanced
+       result that counts 16,383 pages. An earlier state of the RTL reported
+       all three tallies as 0.
+   * - ``tb_alloc_repair_overtaken``
+     - 597.7 µs
+     - After a double error written through ``INJECT`` into a page of
+       channel 0 at 196.8 µs, both SDRAM channels set their mode register
+       again at 204.1 µs and no segment reaches either peer. Traffic stops
+       with limits of 256 and 4,380 bytes given and nothing acknowledged, and
+       no connection is closed. The same injection in variant B
+       (``tb_s6_double_error``) closes its connection as expected.
 
-A run made outside the repository, with the host taking the initial limit of
-the transport control section itself instead of waiting for a notice, passed
-``tb_smoke`` and showed two more faults that the first miss hides at present:
-
-- Two notices of one connection 22 ns apart, the first with the limit of
-  another connection (``tb_r3_ack_after_retransmit``, connection 22 at
-  239.5 µs, limit ``0x0384d65c`` from connection 20's sequence space, then
-  ``0x600dbbb7``). The same happened in ``tb_r7_lock_loss``, ``tb_reset_osc``,
-  ``tb_reset_rx``, ``tb_rx_clock_loss`` and ``tb_variant_b``. A later state of
-  the RTL no longer showed it in ``tb_smoke``.
-- A double error written through ``INJECT`` into a page of channel 0 in
-  variant A changed neither ``DOUBLE_ERRORS`` nor the audit, and no
-  connection was closed (``tb_alloc_repair_overtaken``). The same injection
-  in variant B (``tb_s6_double_error``) closed its connection as expected.
+The miss that stopped most cases before, no ``NOTICE_ACK`` after an install,
+is gone in the RTL these results were taken on. Two notices of one connection
+22 ns apart, the first with the limit of another connection, were seen in
+earlier runs of ``tb_r3_ack_after_retransmit`` and five other cases. None of
+the runs above showed it.
 
 Not covered
 -----------
 
-- The reference model of the send buffer and the segmenter is not in the
-  repository, so no segment is compared with a model's prediction. The peer
-  checks every header field that the specification fixes and the payload
-  against the host's stream, and bounds sequence, ACK and window.
+- The reference model takes the ACK number and window of each segment from
+  the frame, so these are bounded by the peer's checks only.
+- A segment built before the card took an ACK is not compared with the
+  model's pages when it leaves within 27 µs of the notice. A later one fails.
+- The persist timer's ``TX_ACK`` at ``snd_una - 1`` would fail the reference
+  model's range check, but no run lasts the 200 ms it needs.
+- Pages are compared with the model's counters only at the final audit, when
+  nothing is in flight. Audits under traffic check the sum only.
 - Review rows S1 and S5 need the persist timer (200 ms or more) and a refresh
   outage past 28 ms. Both are far beyond a run of a few milliseconds, and a
   soft reset request lasts 32 core cycles, so the pins cannot hold the mem

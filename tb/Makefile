@@ -11,6 +11,8 @@ PRIMITIVES := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
 TB_FILES  := $(addprefix $(ROOT)/tb/,tb_top.sv host_lanes.sv phy_model.sv sdram_model.sv mdio_model.sv)
 TB_MODELS := $(sort $(wildcard $(ROOT)/tb/model/*.cpp))
 TB_HEADERS := $(wildcard $(ROOT)/tb/model/*.h)
+REFMODEL  := $(BUILD)/refmodel/librefmodel.a
+REFMODEL_SOURCES := $(wildcard $(ROOT)/refmodel/*.cpp $(ROOT)/refmodel/*.h)
 
 SMOKE_CASES := $(ROOT)/tests/cases/tb_smoke.txt
 LONG_CASES  := $(sort $(wildcard $(ROOT)/tests/cases/tb_long_*.txt))
@@ -28,15 +30,19 @@ CCACHE := $(if $(shell command -v ccache),-MAKEFLAGS OBJCACHE=ccache,)
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) $(CCACHE) --top-module tb_top --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   -O3 --x-assign unique --x-initial unique \
-  -CFLAGS "-O2 -std=c++17 -I$(ROOT)/tb/model" \
+  -CFLAGS "-O2 -std=c++17 -I$(ROOT)/tb/model -I$(ROOT)/refmodel" \
   -I$(ROOT)/sim/ecp5
 
+# REFERENCE MODEL
+$(REFMODEL): $(REFMODEL_SOURCES)
+	@$(MAKE) --no-print-directory -s -C $(ROOT)/refmodel BUILD=$(BUILD)/refmodel lib
+
 define simulation_build
-$(BUILD)/$(1)/Vtb_top: $(RTL_FILES) $(PRIMITIVES) $(TB_FILES) $(TB_MODELS) $(TB_HEADERS)
+$(BUILD)/$(1)/Vtb_top: $(RTL_FILES) $(PRIMITIVES) $(TB_FILES) $(TB_MODELS) $(TB_HEADERS) $(REFMODEL)
 	@mkdir -p $(BUILD)/$(1)
 	@echo "verilator: building $(BUILD)/$(1)"
 	@verilator $(VERILATOR_FLAGS) $(2) --Mdir $(BUILD)/$(1) -o Vtb_top \
-	  $(RTL_FILES) $(PRIMITIVES) $(TB_FILES) $(TB_MODELS) > $(BUILD)/$(1)/build.log 2>&1 \
+	  $(RTL_FILES) $(PRIMITIVES) $(TB_FILES) $(TB_MODELS) $(REFMODEL) > $(BUILD)/$(1)/build.log 2>&1 \
 	  || (tail -n 40 $(BUILD)/$(1)/build.log; exit 1)
 endef
 
@@ -100,5 +106,5 @@ selftest:
 	@$(BUILD)/selftest/selftest | grep -v ' us  '
 
 clean:
-	rm -rf $(BUILD)/A $(BUILD)/B $(BUILD)/A-coverage $(BUILD)/B-coverage $(BUILD)/A-trace $(BUILD)/runs \
+	rm -rf $(BUILD)/refmodel $(BUILD)/A $(BUILD)/B $(BUILD)/A-coverage $(BUILD)/B-coverage $(BUILD)/A-trace $(BUILD)/runs \
 	  $(BUILD)/runs-coverage $(BUILD)/coverage $(BUILD)/xcheck $(BUILD)/selftest

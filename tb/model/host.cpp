@@ -109,6 +109,7 @@ void Host::install(Connection &c) {
       c.state = Connection::OPEN;
       c.peer_progress_ps = now_ps;
       log_line("host: connection %d open on port %d, generation %d", c.conn, c.port, c.gen);
+      reference_install(c);
       if (!c.early_notice.empty()) {
         Bytes body;
         body.swap(c.early_notice);
@@ -131,6 +132,7 @@ void Host::close(Connection &c) {
     c.state = Connection::CLOSED;
     c.closed_ps = now_ps;
     log_line("host: connection %d closed", c.conn);
+    reference_close(c);
     if (c.early_close) return;
     CHECK(snd_nxt == uint32_t(c.snd_seq0 + c.host_sent), "close of connection %d: snd_nxt 0x%08x, expected 0x%08x",
           c.conn, snd_nxt, uint32_t(c.snd_seq0 + c.host_sent));
@@ -154,6 +156,7 @@ void Host::send_raw(int port, const Bytes &frame) {
   put8(body, 0x02);
   put32(body, 0);
   body.insert(body.end(), frame.begin(), frame.end());
+  reference_raw(port, frame);
   link_.send(port, body);
 }
 
@@ -180,6 +183,7 @@ void Host::send_payload(Connection &c) {
   for (int i = 0; i < length; i++) body.push_back(stream_byte(c.send_key, c.host_sent + i));
   log_line("host: payload conn %d +%llu, %d bytes%s", c.conn, (unsigned long long)c.host_sent, length,
            last ? ", last" : "");
+  reference_payload(c, seq, &body[8], size_t(length));
   c.host_sent += length;
   c.host_send_ps = now_ps;
   link_.send(c.port, body);
@@ -340,6 +344,7 @@ void Host::apply_notice(Connection &connection, const Bytes &body) {
         c->peer_right_edge);
 
   log_line("host: notice conn %d una +%u limit +%u", conn, una - c->snd_seq0, limit - c->snd_seq0);
+  reference_acked(*c, una);
   c->notice_una = una;
   c->send_limit = limit;
   c->have_limit = true;
@@ -369,6 +374,7 @@ void Host::completion(const Bytes &body) {
         c->state = Connection::CLOSED;
         c->closed_ps = now_ps;
         log_line("host: slot of failed connection %d is free", conn);
+        reference_close(*c);
         return;
       }
     CHECK(false, "CPL_CLOSE with tag 0 for connection %d that did not fail", conn);

@@ -152,6 +152,8 @@ bool Peer::next_frame(Bytes &frame) {
 // SEGMENTS FROM THE CARD
 void Peer::card_frame(const Bytes &f) {
   frames_checked++;
+  last_connection = nullptr;
+  last_ident_excused = false;
   CHECK(f.size() >= 60, "port %d: frame of %zu bytes after the FCS, shorter than 60", port_, f.size());
   if (f.size() < 60) return;
   uint16_t type = uint16_t(get16(&f[12]));
@@ -191,6 +193,7 @@ void Peer::card_frame(const Bytes &f) {
         destination, destination_port);
   if (!found) return;
   Connection &c = *found;
+  last_connection = found;
 
 
   // HEADERS
@@ -202,6 +205,7 @@ void Peer::card_frame(const Bytes &f) {
   if (ident != ident_expected_ && (ident_gap_allowed_ || now_ps < tolerate_until_ps)) {
     log_line("port %d: identification %u after frames cut by a reset, %u expected", port_, ident, ident_expected_);
     ident_gap_allowed_ = false;
+    last_ident_excused = true;
   } else
     CHECK(ident == ident_expected_, "conn %d: identification %u, expected %u", c.conn, ident, ident_expected_);
   ident_expected_ = uint16_t(ident + 1);

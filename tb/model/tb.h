@@ -107,6 +107,8 @@ class Peer {
   uint64_t flood_until_ps = 0;  // minimum frames for no connection
   uint64_t flood_frames = 0;
   uint64_t frames_checked = 0;
+  Connection *last_connection = nullptr;  // of the last frame from the card
+  bool last_ident_excused = false;        // its identification gap was allowed
 
  private:
   int port_;
@@ -191,3 +193,17 @@ extern int page_size;
 extern bool planted_receive_error;  // the host expects one wrong byte of receive data
 extern bool planted_stream_error;   // the peer expects one wrong byte of the host's stream
 extern uint64_t tolerate_until_ps;  // frames cut by a reset are expected until then
+extern bool planted_reference_error;  // one payload byte of a frame is changed before the reference model sees it
+
+// REFERENCE MODEL OF THE SEND BUFFER AND THE SEGMENTER
+void reference_init(int variant_index);
+void reference_station(int port, uint64_t mac);
+void reference_install(const Connection &c);
+void reference_close(const Connection &c);
+void reference_core_reset(const std::vector<Connection *> &flows);
+void reference_payload(const Connection &c, uint32_t seq, const uint8_t *data, size_t length);
+void reference_raw(int port, const Bytes &frame);
+void reference_acked(const Connection &c, uint32_t una);
+void reference_frame(int port, const Bytes &frame, Connection *c, bool ident_excused);
+void reference_pages(int channel, uint32_t free, uint32_t chained, uint32_t held, bool quiet);
+void reference_report();

@@ -42,6 +42,7 @@ int expect_card_errors = 0;
 int allow_card_errors = 0;
 bool audit_off_by_one = false;  // planted fault of the audit check
 bool planted_sdram = false;     // planted fault of the SDRAM tRCD check
+bool planted_page_error = false;  // planted fault of the reference model's page compare
 std::string expected_failure;
 std::string link_test;
 std::string last_reset;
@@ -126,6 +127,8 @@ void read_scenario(const std::string &path) {
       else if (w[1] == "peer_byte") planted_stream_error = true;
       else if (w[1] == "sdram_trcd") planted_sdram = true;
       else if (w[1] == "host_byte") planted_receive_error = true;
+      else if (w[1] == "reference_byte") planted_reference_error = true;
+      else if (w[1] == "reference_pages") planted_page_error = true;
       else fatal_config("unknown planted fault " + w[1]);
     } else if (key == "link_test" && w.size() == 2) {
       link_test = w[1];
@@ -370,6 +373,8 @@ void plan_audit_result(StepQueue &queue, int channel, bool closed) {
       CHECK(audit_free == PAGES && (*tallies)[4] == PAGES,
             "channel %d: %u pages free by audit, %u by counter after every connection closed", channel, audit_free,
             (*tallies)[4]);
+    uint32_t moved = planted_page_error && closed ? 1 : 0;
+    reference_pages(channel, (*tallies)[4] - moved, (*tallies)[5] + moved, (*tallies)[6], closed);
     return true;
   });
 }
@@ -585,8 +590,13 @@ void cold_reset_seen() {
       c->early_close = true;
       host->old_generations[c->conn].push_back(c->gen);
     }
-  if (last_reset == "core")
+  if (last_reset == "core") {
     for (Peer *p : peers) p->reset_after_core_reset();
+    std::vector<Connection *> lost;
+    for (auto &c : connections)
+      if (c->abandoned) lost.push_back(c.get());
+    reference_core_reset(lost);
+  }
   close_abandoned = last_reset == "link";
   if (phase >= INSTALL) round_number++;
   phase = WAIT_LINK;
@@ -742,6 +752,7 @@ void card_wire_frame(int port, PhyWire &w) {
   }
   Bytes frame(b.begin() + 8, b.end() - 4);
   peers[port]->card_frame(frame);
+  reference_frame(port, frame, peers[port]->last_connection, peers[port]->last_ident_excused);
 }
 
 // The link model's counterexamples, staged at the host end
@@ -801,7 +812,9 @@ void tb_init(const char *path, int seed_override, int variant_index) {
   random_source = new Random(seed);
   link = new HostLink();
   host = new Host(*link);
+  reference_init(variant);
   for (int port = 0; port < PORTS; port++) {
+    reference_station(port, station_mac(port));
     peers[port] = new Peer(port, *random_source);
     peers[port]->station_mac = station_mac(port);
     peers[port]->host = host;
@@ -972,6 +985,7 @@ int tb_finish(long long time_ps) {
              (unsigned long long)c->host_received);
   for (int port = 0; port < PORTS; port++)
     log_line("port %d: %llu frames checked", port, (unsigned long long)peers[port]->frames_checked);
+  reference_report();
   if (card_errors_seen < expect_card_errors)
     check_fail("card closed %d connections, the case expects %d", card_errors_seen, expect_card_errors);
   if (rate_mbps > 0)

@@ -1,0 +1,147 @@
+#include <set>
+
+#include "refmodel.h"
+#include "tb.h"
+
+bool planted_reference_error = false;
+
+namespace {
+
+refmodel::Checker *checker = nullptr;
+
+// A segment already handed to the MAC may wait behind one maximum frame and take another to leave
+constexpr uint64_t kTrailPs = 27000000ull;
+
+struct Closing {
+  uint64_t due_ps;
+  int key;
+};
+std::deque<Closing> closing;
+std::map<int, uint64_t> notice_ps;  // last notice that moved snd_una, by key
+std::set<int> lost;                 // flows that a core reset took from the card
+uint64_t frames_excused = 0;
+
+// The checker knows a flow by the testbench's index, because a slot can be installed again
+// while a segment of its old flow is still on its way to the pins
+int key_of(const Connection &c) { return c.index; }
+
+bool known(const Connection &c) { return checker->buffer(c.port / 2).installed(uint32_t(key_of(c))); }
+
+refmodel::Mac mac_bytes(uint64_t mac) {
+  refmodel::Mac bytes;
+  for (int i = 0; i < 6; i++) bytes[i] = uint8_t(mac >> (8 * (5 - i)));
+  return bytes;
+}
+
+void close_now(int key) {
+  checker->close(uint32_t(key));
+  notice_ps.erase(key);
+}
+
+// One payload byte flipped with a matching TCP checksum, as a card that stored a wrong byte would send
+void plant_payload_error(Bytes &frame) {
+  uint32_t total = get16(&frame[16]);
+  frame[54 + (total - 40) / 2] ^= 0x04;
+  uint16_t sum = refmodel::tcp_checksum(get32(&frame[26]), get32(&frame[30]), &frame[34], total - 20);
+  frame[50] = uint8_t(sum >> 8);
+  frame[51] = uint8_t(sum);
+}
+
+void close_due(uint64_t until_ps) {
+  while (!closing.empty() && closing.front().due_ps <= until_ps) {
+    close_now(closing.front().key);
+    closing.pop_front();
+  }
+}
+
+}  // namespace
+
+// CONNECTIONS AND STREAMS
+void reference_init(int variant_index) {
+  checker = new refmodel::Checker(variant_index ? refmodel::Variant::B : refmodel::Variant::A);
+}
+
+void reference_station(int port, uint64_t mac) { checker->set_station_mac(port, mac_bytes(mac)); }
+
+void reference_install(const Connection &c) {
+  refmodel::ConnectionInfo info;
+  info.port = c.port;
+  info.remote_mac = mac_bytes(c.remote_mac);
+  info.local_ip = c.local_ip;
+  info.remote_ip = c.remote_ip;
+  info.local_port = c.local_port;
+  info.remote_port = c.remote_port;
+  info.mss = uint16_t(c.mss);
+  info.snd_seq = c.snd_seq0;
+  info.quota = uint32_t(c.quota);
+  if (checker->install(uint32_t(key_of(c)), info)) return;
+
+  // Flows closed within the trailing time still hold quota in the model
+  close_due(UINT64_MAX);
+  CHECK(checker->install(uint32_t(key_of(c)), info),
+        "reference model refuses the install of connection %d that the card accepted", c.conn);
+}
+
+void reference_close(const Connection &c) { closing.push_back({now_ps + kTrailPs, key_of(c)}); }
+
+void reference_core_reset(const std::vector<Connection *> &flows) {
+  checker->core_reset();
+  for (const Connection *c : flows) {
+    close_now(key_of(*c));
+    lost.insert(key_of(*c));
+  }
+}
+
+// The host goes on handing over payload of a flow lost in a core reset, which the card drops
+void reference_payload(const Connection &c, uint32_t seq, const uint8_t *data, size_t length) {
+  if (lost.count(key_of(c))) return;
+  refmodel::CheckResult result = checker->host_sent(uint32_t(key_of(c)), seq, data, length);
+  CHECK(result.ok, "reference model, connection %d: %s", c.conn, result.message.c_str());
+}
+
+void reference_raw(int port, const Bytes &frame) { checker->host_raw_frame(port, frame); }
+
+void reference_acked(const Connection &c, uint32_t una) {
+  if (!known(c)) return;
+  if (una != checker->snd_una(uint32_t(key_of(c)))) notice_ps[key_of(c)] = now_ps;
+  checker->peer_acked(uint32_t(key_of(c)), una);
+}
+
+// TRANSMITTED FRAMES
+void reference_frame(int port, const Bytes &frame, Connection *c, bool ident_excused) {
+  close_due(now_ps);
+  Bytes copy = frame;
+  if (planted_reference_error && c && copy.size() > 54 && get16(&copy[16]) > 40) {
+    plant_payload_error(copy);
+    planted_reference_error = false;
+  }
+
+  refmodel::CheckResult result = checker->check_frame(port, copy.data(), copy.size());
+  if (result.ok) return;
+
+  // A retransmission built before the card took an ACK can leave after the notice of that ACK.
+  // The model has then moved snd_una past it, so its range check fails while the peer's checks hold.
+  bool below_una = result.message.find(" outside ") != std::string::npos && c && known(*c) &&
+                   notice_ps.count(key_of(*c)) && now_ps <= notice_ps[key_of(*c)] + kTrailPs &&
+                   seq_lt(get32(&frame[38]), checker->snd_una(uint32_t(key_of(*c))));
+  bool identification = result.message.rfind("identification", 0) == 0 && ident_excused;
+  if (below_una || identification || now_ps < tolerate_until_ps) {
+    frames_excused++;
+    log_line("reference model, port %d: %s (excused)", port, result.message.c_str());
+    return;
+  }
+  check_fail("reference model, port %d: %s", port, result.message.c_str());
+}
+
+// PAGE COUNTERS
+void reference_pages(int channel, uint32_t free, uint32_t chained, uint32_t held, bool quiet) {
+  refmodel::PageCounters card{free, chained, held};
+  if (quiet) close_due(UINT64_MAX);
+  refmodel::CheckResult result = quiet ? checker->compare_pages(channel, card) : checker->check_page_sum(card);
+  CHECK(result.ok, "reference model, channel %d pages: %s", channel, result.message.c_str());
+}
+
+void reference_report() {
+  log_line("reference model: %llu frames checked, %llu excused", (unsigned long long)checker->frames_checked(),
+           (unsigned long long)frames_excused);
+}

@@ -132,6 +132,12 @@ Function
 
 Verification
 
+- The top-level reference check excuses three kinds of frame instead of failing
+  the run: a segment below the model's snd_una within 27 us of the notice that
+  moved it (a retransmission built before the ACK), an identification gap after a
+  mem reset, and frames cut by a reset. They are logged and counted (9 of 2,266
+  frames over the directed cases). ACK numbers and windows of segments are only
+  bounded by the peer, not predicted.
 - The persist timer and the 28 ms refresh outage are tested in the unit
   testbenches only, because a top-level run is a few milliseconds long. Double
   errors in the transport-control record RAM are not injected anywhere.

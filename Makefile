@@ -69,11 +69,13 @@ CLOCK_TARGETS = --expect clk_core=90 --expect clk_mem=125 --expect clk_lrx=150 -
 # nextpnr stops with an error when a clock fails; the report is still read
 pnr: synth
 	mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed $(SEED) \
+	PLACEMENT_CSV=$(PNR_DIR)/placement.csv \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --router router2 --seed $(SEED) \
 	  --json $(SYNTH_DIR)/toe_top.json --lpf constraints/toe.lpf --pre-place scripts/floorplan.py \
+	  --pre-route scripts/placement_dump.py \
 	  --textcfg $(PNR_DIR)/toe_top.config --report $(PNR_DIR)/report.json \
-	  --placed-svg $(PNR_DIR)/placement.svg \
 	  --log $(PNR_DIR)/nextpnr.log > /dev/null ; echo $$? > $(PNR_DIR)/nextpnr.status
+	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/placement.csv $(PNR_DIR)/placement.png
 	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log $(CLOCK_TARGETS) \
 	  > $(PNR_DIR)/timing.txt ; status=$$? ; cat $(PNR_DIR)/timing.txt ; \
 	  test $$status -eq 0 && test "$$(cat $(PNR_DIR)/nextpnr.status)" -eq 0

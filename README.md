@@ -47,13 +47,14 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-Figures below come from commit 140432b unless a row names another run.
+Figures below come from commit 140432b and from a run of `.ci/run` in a fresh clone of
+commit 6a42207 (12 minutes, passed), unless a row names another run.
 
 | Item | State | Where it comes from |
 |---|---|---|
 | Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes | `make model`, records in `runs/model-*.md` |
 | Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | about 520 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 519 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
 | Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim`, `doc/testbench.rst` |
 | Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults) | 30 of 34 pass, 4 listed misses | `make sim-cases`, run on the tree of commit 5452774 |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
@@ -63,7 +64,7 @@ Figures below come from commit 140432b unless a row names another run.
 | Every unit out of context a third above its clock | met except the host-link word clocks (153.7 to 169.8 against 200 MHz), one SDRAM seed and one allocator seed in B | `doc/budgets.rst` |
 | Place and route of variant A | not finished, see `runs/a-place-*.md` | `make pnr VARIANT=A` |
 | Place and route of variant B | not run, B does not fit | |
-| Planted faults | 3 drawn, each caught | `make faults`, `tests/faults.tsv` |
+| Planted faults | 3 drawn, each caught (F1 only after the MAC testbench was tightened) | `make faults`, `tests/faults.tsv` |
 | Line coverage of the RTL by the top-level testbench | 88.7% against 90%, measured before the smoke run passed | `doc/testbench.rst` |
 
 

@@ -13,7 +13,7 @@ of commit 140432b (76,204 sites, 91.1%, 183 DP16KD), each placed with
 | A-3 | 74ee8d7 | static, router1, edge regions that do not overlap | stopped in the strict legaliser again |
 | A-nofp | 74ee8d7 | static, router1, no regions | placed; router1 ran 45 minutes without converging, stopped |
 | A-4 | 74ee8d7 | static, router1, regions on logic cells only | placed; router1 had not converged after 30 minutes |
-| A-6 | 140432b | static, router2, regions on logic cells only | see below |
+| A-6 | 140432b | static, router2, regions on logic cells only | in the strict legaliser (75,547 cells) after more than 25 minutes when the session's runs ended; no routed result |
 
 ## Cause of the legaliser stall
 
@@ -43,7 +43,10 @@ against 65.7 MHz). Router1 did not converge at this density.
 
 ## What follows
 
-- Router2, which handles congestion better, on the smaller netlist (A-6).
+- Router2, which handles congestion better, on the smaller netlist. The first
+  try (A-6) had not left the strict legaliser when it was stopped, although A-4,
+  with the same regions on a larger netlist, legalised in a few minutes. This is
+  not understood yet.
 - Registers on every unit boundary that crosses the device, so that a long
   route costs a cycle of latency and not the clock.
 - Further area work, because 91% use leaves the placer little room.

@@ -56,7 +56,7 @@ commit 6a42207 (12 minutes, passed), unless a row names another run.
 | Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
 | Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 519 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
 | Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim`, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults) | 30 of 34 pass, 4 listed misses | `make sim-cases`, run on the tree of commit 5452774 |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults) | 30 of 34 pass, 4 listed misses | `make sim-cases` on the RTL of commit d3f6fbd with the testbench as committed in 3b6737c |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
 | Synthesis and packing, variant A | 76,204 of 83,640 LUT sites (91%), 44,172 FF, 183 of 208 DP16KD | `make pack VARIANT=A` at 140432b |
 | Synthesis and packing, variant B | does not fit: 240 to 244 of 208 DP16KD | `make pack VARIANT=B`, `doc/budgets.rst` |
@@ -86,9 +86,10 @@ Device fit and timing
 - Variant A has not been placed and routed to the end. The first run stalled in
   legalisation at 100% use, the shell regions stalled the static placer's
   legaliser until block RAMs were left out of them, and at 94% router1 had not
-  converged after 30 minutes. See `runs/a-place-*.md`. No timing figure of the
-  whole device exists yet, so no clock is known to be met on the device and
-  hold is unchecked.
+  converged after 40 minutes. nextpnr's estimate after placement gives the core
+  clock 47 to 66 MHz against 90, and the mem, ltx and lrx clocks 79 to 103 MHz
+  against 125 and 150. See `runs/a-place-*.md`. No routed timing figure exists,
+  so no clock is known to be met on the device and hold is unchecked. Open.
 - The host-link word clocks reach 153.7 to 169.8 MHz out of context against the
   200 MHz aim (a third above 150 MHz). The SDRAM mem clock misses 167 MHz on one
   seed by 0.1 MHz, and the allocator of variant B misses 120 MHz on one of three

@@ -15,9 +15,13 @@ Page table
 ~~~~~~~~~~
 
 The page table has one entry per page, 16,384 words of 32 bits (A) or 34 bits
-(B). Every DP16KD holds one bit of all 16,384 entries, so A takes 32 blocks and
-B takes 34. Packing the 34 bits of B into 32 blocks of 2,048 × 9 would put an
-eight-way mux behind the 4.1 ns RAM output, and that path misses 120 MHz.
+(B), and takes 32 DP16KD in both variants. In A every block holds one bit of
+all 16,384 entries (16,384 × 1), so no mux follows the RAM. In B the table is
+split into eight rows of 2,048 entries by the top three page bits, and each row
+is four 2,048 × 9 blocks. The eight-way row select and the decoder do not fit
+one cycle behind the 4.1 ns RAM output, so the row is selected into a register
+of its own and decoded in the next cycle. B therefore reads a page entry in one
+cycle more than A, except for the first entry of a pass (see Pipeline).
 
 =========  ==========  ==========  ==================================================
 Field      Bits (A)    Bits (B)    Meaning
@@ -42,22 +46,35 @@ Chain records
 ~~~~~~~~~~~~~
 
 Each connection has a chain record of 142 bits plus 9 SECDED bits, in
-1,024 × 151 (A, 9 DP16KD) or 2,048 × 151 (B, 17 DP16KD) words.
+1,024 × 151 (A, 9 DP16KD) or 2,048 × 151 (B, 17 DP16KD) words. The last column
+gives the bits that each field needs for its range.
 
-==============  ====  ===========================================================
-Field           Bits  Meaning
-==============  ====  ===========================================================
-state           2     ``IDLE`` (0), ``OPEN`` (1), ``BROKEN`` (2), ``CLOSING`` (3)
-generation      8     ``gen`` of the install
-head page       14    first page of the chain
-head sequence   32    sequence number of the first byte of the head page
-tail page       14    last page of the chain
-tail fill       13    bytes stored in the tail page, 1 to the page size
-page count      15    pages in the chain, 0 when empty
-quota           15    pages the chain may hold, from the install
-cursor index    15    pages from the head to the read cursor
-cursor page     14    page at the read cursor
-==============  ====  ===========================================================
+==============  ====  ===========================================================  =======
+Field           Bits  Meaning                                                      Needs
+==============  ====  ===========================================================  =======
+state           2     ``IDLE`` (0), ``OPEN`` (1), ``BROKEN`` (2), ``CLOSING`` (3)  2
+generation      8     ``gen`` of the install                                       8
+head page       14    first page of the chain                                      14
+head sequence   32    sequence number of the first byte of the head page           32
+tail page       14    last page of the chain                                       14
+tail fill       13    bytes stored in the tail page, 1 to the page size            13 (A),
+                                                                                   11 (B)
+page count      15    pages in the chain, 0 when empty, at most 16,384             15
+quota           15    pages the chain may hold, from the install, 1 to 16,384      15
+cursor index    15    pages from the head to the read cursor, at most 16,383       14
+cursor page     14    page at the read cursor                                      14
+==============  ====  ===========================================================  =======
+
+A record of ``d`` data bits has ``d + 9`` code bits for ``d`` from 121 to 247.
+One block fewer needs at most 144 code bits (8 blocks of 1,024 × 18 in A, 16 of
+2,048 × 9 in B), so at most 135 data bits. The ranges above allow 141 bits in A
+and 139 in B, and storing the bytes of the chain (27 bits in A, 25 in B) in
+place of the page count and the tail fill saves one bit more. Neither reaches
+135, so we keep the 142-bit record of the specification. The head sequence
+keeps all 32 bits, because its low bits are the page origin of the connection
+and the full value decides ``ALLOC_BAD_SEQ`` and ``ALLOC_BELOW_HEAD``. The
+generation keeps all 8 bits, because a request can wait at the allocator while
+its slot is closed and installed again.
 
 Pages are cut at fixed points of the sequence space (see the specification,
 section Send window and storage), so the head sequence is always a page
@@ -79,21 +96,40 @@ when the page leaves its chain while the read is in flight, so the page is
 ``HELD`` and the slot must free it at read done. Several slots can hold the same
 page, and all of their held bits are set together.
 
+A slot of one or two pages repeats its last page in the unused places, so the
+24 page compares need not look at the page count, and read done frees only the
+places below the count. The pages of every slot are also written to a LUT RAM
+of eight words (``u_slot_pages``), which read done reads at its issue instead
+of selecting from the 24 registers.
+
 Pipeline
 --------
 
-One operation is in the pipeline at a time. A new operation issues in the cycle
-after the RAM writes of the previous one, so no operation reads a word that an
-earlier one is still writing and the pipeline needs no bypass. The RAMs are
-``ram_sdp`` with the second read register, because the DP16KD clock-to-output
-delay leaves no time for the decoder in the same cycle.
+One operation is in the pipeline at a time. Page entries are written in the
+cycle after the pass sets them up, and the chain record one cycle later still,
+because its code word is registered between the encoder and the RAM. The last
+chain record write of a pass therefore lands in the issue cycle of the next
+pass, and that pass reads the RAM one cycle later. No operation reads a word
+that an earlier one is still writing, and the pipeline needs no bypass. The
+RAMs are ``ram_sdp`` with the second read register, because the DP16KD
+clock-to-output delay leaves no time for the decoder in the same cycle.
 
 The decoders are ``alloc_secded_dec``. They read the code of ``secded_enc`` and
 correct exactly as ``secded_dec`` does, but they take the error flags from a
 lookup of the syndrome rather than from the OR of all corrected bits. This
-saves three LUT levels on the 151-bit chain record. A SAT proof with yosys
-(``miter -equiv``, ``sat -prove-asserts``) shows the two decoders equal at 26,
-27 and 142 data bits.
+saves three LUT levels on the 151-bit chain record. With ``raw`` set they pass
+the stored data uncorrected, and ``fix`` then gives the bits that turn the code
+of that data back into the stored word. A SAT proof with yosys (``sat -prove``)
+shows, at 26, 27 and 142 data bits, that the decoder with ``raw`` clear equals
+the one without the input, and that with ``raw`` set the encoded data XOR
+``fix`` equals the stored word. The proof fails with a model when the parity
+term of ``fix`` is left out.
+
+The chain record register of the pass is also the write data of the chain RAM.
+A pass loads it from the decoded record, changes its fields and writes it, so
+the RAM input needs no mux of its own. The append writes the record last,
+after the old tail entry, because the tail write and the answer use the old
+fields.
 
 =======  ============  =======================================================
 Cycle    Stage         Work
@@ -104,41 +140,60 @@ Cycle    Stage         Work
 3        decode        ``alloc_secded_dec`` into a register
 4        prepare       ``seq - head_seq``, stored bytes, free room in the tail
 5        compare       checks, page index, read and append pieces
-6        decide        the action, registered
+6        decide        the action, registered (B: first page entry address)
 7        act           refusals and answers, first page entry address
 +1 to 3  entry read    address, RAM, output register, then decode
+                       (B: address, RAM, output register, row select, then
+                       decode)
 +4       use           uses the decoded entry, may address the next one
 last     commit        page entry writes (one a cycle), chain record write,
                        counters, slots and the answer
 =======  ============  =======================================================
 
-A page entry step therefore takes four cycles. The grant is computed from the
-requests of the cycle before the issue, and a request answered in the current
-cycle is left out of it. An operation holds the pipeline for these cycles,
-including the cycle after its last write.
+A page entry step therefore takes four cycles in A and five in B. B addresses
+the first entry of a pass (free-list head, cursor page or head page) in the
+decide cycle, whether the action needs it or not, so that its first step also
+takes four cycles. The grant is computed from the requests of the cycle before
+the issue, and a request answered in the current cycle is left out of it. An
+operation holds the pipeline for these cycles, including the cycle after its
+last write.
 
-=================================  ======
-Pass                               Cycles
-=================================  ======
-Append within the tail page        9
-Append with one new page           15
-Append with two new pages (B)      19
-Read at the cursor, one page       10
-Read at the cursor, two pages      13
-Read at the cursor, three pages    17
-Read hop (one page of walk)        13
-Release freeing nothing            9
-Release freeing one page           13
-Read done                          11
-Install, reclaim command           9
-Reclaim step (one page)            13
-Repair of a placed page            9
-Sweep step                         6
-=================================  ======
+=================================  ======  ======
+Pass                               A       B
+=================================  ======  ======
+Append within the tail page        9       9
+Append with one new page           15      15
+Append with two new pages                  20
+Read at the cursor, one page       10      10
+Read at the cursor, two pages      13      13
+Read at the cursor, three pages            18
+Read hop (one page of walk)        13      13
+Release freeing nothing            9       9
+Release freeing one page           13      13
+Read done                          14      14
+Install, reclaim command           9       9
+Reclaim step (one page)            13      13
+Repair of a placed page            9       9
+Repair of a free page              3       3
+INJECT of a page entry             6       7
+INJECT of a chain record           7       7
+Sweep step                         6       7
+=================================  ======  ======
 
 While a referrer search is open, and after a pass that loads the repair
-register, the next issue waits one cycle more, so that the registered suspect
-compares and the repair register settle first.
+register, the next issue waits one cycle more (the settle cycle), so that the
+registered suspect compares and the repair register settle first.
+
+Every page that a pass frees or holds is first made the candidate, and the 24
+slot page registers are compared with it in the next cycle. The hits are
+registered, and their OR is registered a cycle later, so a pass uses a
+candidate at least two cycles after loading it. Read done takes four cycles
+for each of its three places for this reason. The settle cycle compares the
+suspect page of a referrer search on the same comparators, and the repair
+register reads the result in the cycle after. Slots change only in the last
+cycle of a pass, so the compare sees the slots in place. The held bits of the
+hits are set in the cycle after the commit that unchains a page, while the
+candidate and its hits still stand.
 
 The requesters are read done of port 0 and port 1, release, read of port 0 and
 port 1, append of port 0 and port 1, chain command and INJECT. They are granted
@@ -161,6 +216,8 @@ The only stalls are these.
 - No pass issues while the error queue (four entries) has fewer than two free
   entries.
 - A chain command is not accepted while the previous one has not been answered.
+- An INJECT is not granted until its two bits are shifted into place, at most
+  seven cycles after the register write.
 
 Operations
 ----------
@@ -267,7 +324,8 @@ Sweeps
 The sweep pointer steps through the 16,384 page entries, one per sweep pass, and
 reads the chain record with the same index while the pointer is below the
 number of connections. A job starts when the pointer wraps to 0 and ends at the
-next wrap. At the rates below a full pass takes about 2.0 ms.
+next wrap. At the rates below a full pass takes about 2.0 ms in A and 2.3 ms in
+B.
 
 - Scrub is always on. A single error in a page entry or a chain record is
   corrected, counted and written back.
@@ -310,7 +368,9 @@ names the page as head, tail or cursor, the owner is known and no search opens.
 Otherwise the page becomes the suspect, and a referrer search runs in the next
 full sweep pass. A reference to the suspect can only move by a write that names
 it, so while the search is open the allocator compares every such write and
-register with the suspect.
+register with the suspect. The swept entries and records are compared from the
+step after the one that opened the search, so a reference later in the same
+pass already places the suspect.
 
 =====================================================  ========================
 Reference to the suspect                               Result
@@ -332,7 +392,9 @@ The repair pass acts on the result.
   reported on ``error_valid``/``error_conn``. A ``CLOSING`` record becomes
   ``BROKEN`` too, but is not reported again. The bad page is rewritten. It
   becomes ``HELD`` when a busy slot holds it, otherwise ``FREE``, and the
-  counters move from its last known state.
+  counters move from its last known state. The repair pass keeps the bad page
+  as its candidate while it reads the chain record, so the slots are compared
+  with that page and not with the head page of the chain.
 - Free: the page is rewritten ``FREE`` and unlinked, the free list restarts
   empty and a rebuild is requested. The ports stall only for appends that need a
   page until the rebuild links pages again.
@@ -357,18 +419,19 @@ one release per received segment, which is the worst case.
 ===============================================  ============  ======  ============
 Operation                                        Rate (1/s)    Cycles  Cycles/s
 ===============================================  ============  ======  ============
-Append, B, up to two new pages                   162,548       19      3.09 M
-Read, up to three pages and one hop              162,548       30      4.88 M
-Read done                                        162,548       11      1.79 M
+Append, B, up to two new pages                   162,548       20      3.25 M
+Read, B, up to three pages and one hop           162,548       31      5.04 M
+Read done                                        162,548       14      2.28 M
 Release, one per received segment                2,976,000     9       26.78 M
 Release, pages freed (B, 1 kB)                   231,700       13      3.01 M
-Total                                                                  39.55 M
+Total                                                                  40.36 M
 ===============================================  ============  ======  ============
 
-This is 44% of the 90 MHz core clock. The sweep uses the rest, so a full sweep
-pass takes 16,384 × 6 / (0.56 × 90 MHz), about 2.0 ms. A request waits at most
-one pass of each other requester, a repair pass and a sweep step, 167 cycles
-(1.9 µs), because walks yield.
+This is 45% of the 90 MHz core clock. The sweep uses the rest, so a full sweep
+pass takes 16,384 × 7 / (0.55 × 90 MHz), about 2.3 ms in B, and
+16,384 × 6 / (0.55 × 90 MHz), about 2.0 ms, in A. A request waits at most one
+pass of each other requester, a repair pass and a sweep step, 179 cycles
+(2.0 µs) in B, because walks yield.
 
 The walk of the review's case, a variant B read 1,024 pages past the cursor,
 takes 1,024 hop passes (13,312 cycles, 148 µs for that read). Other requests
@@ -410,7 +473,11 @@ table does not list, and a write to a read-only register, is answered with
 top level gives it ``reg_valid`` for its own range only. A write to INJECT is
 carried out by a pass of its own that flips the raw stored bits without a new
 code, so equal bit numbers give a single error and different ones a double
-error. The error counters count a word in the cycle after the pass that read it.
+error. The pass reads the word with the decoder in ``raw`` mode, encodes the
+raw data again with ``fix`` to restore the stored word, and flips the two bits
+on the way to the RAM. Each bit number is decoded within a byte and shifted a
+byte a cycle into place, so the pass is granted up to seven cycles after the
+write. The error counters count a word in the cycle after the pass that read it.
 A write clears a counter and keeps an error counted in the same cycle.
 
 After reset the allocator writes every page entry as ``FREE``, linked in page
@@ -420,20 +487,46 @@ which every ready is low.
 Timing
 ------
 
-We place the unit alone with nextpnr at 120 MHz, a third above the core
-clock, after synthesis with ``synth_ecp5 -nowidelut``.
+We synthesize the unit alone with ``synth_ecp5 -nowidelut``, count
+``TRELLIS_COMB`` cells with ``nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--pack-only``, and place it with ``--out-of-context --placer static --freq 120``,
+a third above the core clock.
 
-=======  ============  ============  ============  =====  ======
-Variant  Seed 1 (MHz)  Seed 2 (MHz)  Seed 3 (MHz)  LUT4   DP16KD
-=======  ============  ============  ============  =====  ======
-A        126.2         125.2         122.9         5,780  41
-B        119.9         126.7         128.4         5,991  51
-=======  ============  ============  ============  =====  ======
+=======  ============  ============  ============  ============  =====  ==========  ======
+Variant  Seed 1 (MHz)  Seed 2 (MHz)  Seed 3 (MHz)  TRELLIS_COMB  LUT4   TRELLIS_FF  DP16KD
+=======  ============  ============  ============  ============  =====  ==========  ======
+A        121.6         124.8         127.5         5,682         4,546  2,606       41
+B        128.8         133.9         129.1         6,009         4,847  2,921       49
+=======  ============  ============  ============  ============  =====  ==========  ======
 
-B misses 120 MHz on seed 1 by 0.07 ns, on the path from the chain record write
-data through the encoder to the chain RAM, and meets it on seeds 2 and 3.
-The paths that set these figures, the changes that closed them and the
-versions we tried and dropped are in ``runs/timing-page-alloc.md``.
+The same flow gave 6,886 and 7,123 ``TRELLIS_COMB`` cells (5,780 and 5,991
+LUT4) for the previous version. The cells of A came out in three steps.
+
+- 6,886 to 6,147: the suspect compares of the referrer search use the 24 slot
+  comparators of the candidate in the settle cycle instead of 24 of their own,
+  INJECT restores the stored word through the decoder and the encoder instead
+  of keeping raw copies and muxes in front of both RAMs, and read done takes
+  its pages from the LUT RAM copy instead of a mux over the 24 slot registers.
+- 6,147 to 5,865: the INJECT bits are shifted into place instead of decoded,
+  freed and held pages are always the candidate, the chain record is read at
+  ``conn``, and the audit flags of a moved page are registered for each page
+  register instead of compared at every move.
+- 5,865 to 5,682: the pass chain record is the RAM write data, the slot hits
+  are ORed a cycle later, the swept record is compared with the suspect and the
+  swept page on one set of comparators, and the held bits are set after the
+  commit.
+
+B spends about 180 cells on the row select of its page table, in return for two
+DP16KD. The paths left at the limit run from ``phase`` to the enables of the
+chain record register (A, seeds 1 and 2, eight LUT levels, three quarters of
+the delay in routing). The earlier timing work on this unit is recorded in
+``runs/timing-page-alloc.md``.
+
+The target of 4,500 cells a channel is not met. The largest groups left are the
+chain record register and its update muxes (about 530), the chain record
+encoder and decoder (about 430), the 24 slot comparators (about 400), the
+request field muxes (about 250), the page entry write data (about 210) and the
+register read mux (about 150).
 
 Model
 -----
@@ -460,3 +553,10 @@ quota. The registered compares of the RTL are not modeled either. The RTL
 holds every pass one cycle longer while a search is open so that they act as
 in the model. With one double error the model never meets the second bad entry
 that stops an audit's count.
+
+The row select of B, the fourth cycle of each read-done place, the registered
+chain record code word and the held bits set after the commit all stay within
+a pass. The chain record write that lands in the next issue cycle comes before
+that pass reads the RAM, and the issue decides on no RAM contents, so a pass is
+still one rule. The model file did not change with this version and was not
+run again.

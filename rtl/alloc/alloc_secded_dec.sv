@@ -5,7 +5,9 @@ module alloc_secded_dec #(
   localparam int CODE_W = DATA_W + CHECK_W + 1
 ) (
   input  logic [CODE_W-1:0] code,
+  input  logic              raw,     // pass the stored data uncorrected
   output logic [DATA_W-1:0] data,
+  output logic [CHECK_W:0]  fix,     // turns the code of data back into the stored code
   output logic              single,  // corrected
   output logic              uncorrectable  // data is not to be trusted
 );
@@ -25,12 +27,13 @@ module alloc_secded_dec #(
   logic [DATA_W-1:0]  stored_data;
   logic [CHECK_W-1:0] stored_check;
   logic [CHECK_W-1:0] syndrome;
-  logic               parity_error;
+  logic               parity_error, parity_live;
   logic [DATA_W-1:0]  flip;
 
   assign stored_data  = code[DATA_W-1:0];
   assign stored_check = code[DATA_W +: CHECK_W];
   assign parity_error = ^code;
+  assign parity_live  = parity_error && !raw;
 
   for (genvar j = 0; j < CHECK_W; j++) begin : g_syndrome
     localparam logic [DATA_W-1:0] MASK = DATA_W'(secded_pkg::check_mask(DATA_W, j));
@@ -39,10 +42,13 @@ module alloc_secded_dec #(
 
   for (genvar i = 0; i < DATA_W; i++) begin : g_correct
     localparam logic [CHECK_W-1:0] POSITION = CHECK_W'(secded_pkg::data_position(i));
-    assign flip[i] = parity_error && syndrome == POSITION;
+    assign flip[i] = parity_live && syndrome == POSITION;
   end
 
   assign data = stored_data ^ flip;
+
+  // Encoding the raw data and XORing fix into the check bits gives the stored word again
+  assign fix = {parity_error ^ (^syndrome), syndrome};
 
   // The common decoder ORs every flip into its flags, three LUT levels more than this lookup.
   assign single = parity_error && NAMED[syndrome];

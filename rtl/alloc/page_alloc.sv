@@ -78,8 +78,9 @@ module page_alloc
 
   typedef enum logic [4:0] {
     PH_INIT, PH_ISSUE, PH_WAIT, PH_RAM, PH_DECODE, PH_PREPARE, PH_COMPARE, PH_DECIDE, PH_ACT,
-    PH_ENTRY_WAIT, PH_ENTRY_RAM, PH_ENTRY_DECODE, PH_USE, PH_WRITE_SECOND, PH_WRITE_TAIL,
-    PH_DONE_PAGE, PH_DONE_WAIT, PH_DONE_FREE, PH_SWEEP, PH_WRAP, PH_END, PH_SETTLE
+    PH_ENTRY_WAIT, PH_ENTRY_RAM, PH_ENTRY_SELECT, PH_ENTRY_DECODE, PH_USE, PH_WRITE_SECOND,
+    PH_WRITE_TAIL, PH_DONE_PAGE, PH_DONE_WAIT, PH_DONE_HOLD, PH_DONE_FREE, PH_SWEEP, PH_WRAP,
+    PH_REPAIR_FREE, PH_INJECT, PH_END, PH_SETTLE
   } phase_e;
 
   typedef enum logic [3:0] {
@@ -121,116 +122,152 @@ module page_alloc
   logic [PAGE_W-1:0]     entry_write_page;
   entry_t                entry_write_data;
   logic                  entry_write_raw;
-  logic [ENTRY_CODE-1:0] entry_raw_data;
   logic [ENTRY_CODE-1:0] entry_code;
   logic [ENTRY_CODE-1:0] entry_write_code;
   logic                  entry_read;
   logic [PAGE_W-1:0]     entry_read_page;
   logic [ENTRY_CODE-1:0] entry_read_code;
   logic [ENTRY_BITS-1:0] entry_read_data;
+  logic [ENTRY_CODE-1:ENTRY_BITS] entry_fix_read, entry_fix;
   logic                  entry_single, entry_double;
+
+  // INJECT
+  logic                  inject_pass;   // decoders pass the stored data uncorrected
+  logic [63:0]           inject_mask;   // bits to flip
+  logic [1:0][63:0]      inject_flip;   // one per bit number
+  logic [1:0][2:0]       inject_bytes;  // bytes still to shift
+
+  assign inject_mask = inject_flip[0] | inject_flip[1];
 
   secded_enc #(.DATA_W(ENTRY_BITS)) u_entry_enc (
     .data(pack_entry(entry_write_data)),
     .code(entry_code)
   );
 
-  assign entry_write_code = entry_write_raw ? entry_raw_data : entry_code;
+  // An INJECT pass writes the raw data back with the read syndrome XORed into the new
+  // check bits, which restores the stored word, and then flips the chosen bits.
+  assign entry_write_code = entry_code
+                            ^ (entry_write_raw ? {entry_fix, ENTRY_BITS'(0)} ^ ENTRY_CODE'(inject_mask) : '0);
 
-  // The table is split at bit 32, so that every DP16KD holds one bit of all 16,384
-  // entries and no mux follows the 4.1 ns RAM output. A 34-bit word (B) in 2,048 x 9
-  // blocks needs an eight-way mux there, which misses the cycle, so B takes 34 blocks.
-  localparam int ENTRY_LOW = (ENTRY_CODE > 32) ? 32 : ENTRY_CODE;
+  // A 32-bit entry (A) takes one 16,384 x 1 block per bit. A 34-bit entry (B) is kept in
+  // eight rows of 2,048 words, four 2,048 x 9 blocks each, so it fits 32 blocks. The row
+  // is selected in a cycle of its own behind the RAM output register, because the
+  // eight-way mux and the decoder do not fit one cycle.
+  localparam int ROWS  = (ENTRY_CODE > 32) ? 8 : 1;
+  localparam int ROW_W = $clog2(PAGES / ROWS);
+  localparam phase_e FIRST_ENTRY = (ROWS > 1) ? PH_ENTRY_RAM : PH_ENTRY_WAIT;  // after the action
 
-  ram_sdp #(.WIDTH(ENTRY_LOW), .DEPTH(PAGES), .OUTPUT_REG(1)) u_pages (
-    .clk       (clk),
-    .write     (entry_write),
-    .write_addr(entry_write_page),
-    .write_data(entry_write_code[ENTRY_LOW-1:0]),
-    .read      (entry_read),
-    .read_addr (entry_read_page),
-    .read_data (entry_read_code[ENTRY_LOW-1:0])
-  );
-
-  if (ENTRY_CODE > ENTRY_LOW) begin : g_pages_high
-    ram_sdp #(.WIDTH(ENTRY_CODE - ENTRY_LOW), .DEPTH(PAGES), .OUTPUT_REG(1)) u_pages_high (
+  if (ROWS == 1) begin : g_pages
+    ram_sdp #(.WIDTH(ENTRY_CODE), .DEPTH(PAGES), .OUTPUT_REG(1)) u_pages (
       .clk       (clk),
       .write     (entry_write),
       .write_addr(entry_write_page),
-      .write_data(entry_write_code[ENTRY_CODE-1:ENTRY_LOW]),
+      .write_data(entry_write_code),
       .read      (entry_read),
       .read_addr (entry_read_page),
-      .read_data (entry_read_code[ENTRY_CODE-1:ENTRY_LOW])
+      .read_data (entry_read_code)
     );
+  end else begin : g_page_rows
+    logic [ROWS-1:0][ENTRY_CODE-1:0] row_code;
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      ram_sdp #(.WIDTH(ENTRY_CODE), .DEPTH(PAGES / ROWS), .OUTPUT_REG(1)) u_pages (
+        .clk       (clk),
+        .write     (entry_write && entry_write_page[PAGE_W-1:ROW_W] == r),
+        .write_addr(entry_write_page[ROW_W-1:0]),
+        .write_data(entry_write_code),
+        .read      (entry_read),
+        .read_addr (entry_read_page[ROW_W-1:0]),
+        .read_data (row_code[r])
+      );
+    end
+
+    // entry_read_page holds from the read until the select
+    always_ff @(posedge clk) entry_read_code <= row_code[entry_read_page[PAGE_W-1:ROW_W]];
   end
 
   alloc_secded_dec #(.DATA_W(ENTRY_BITS)) u_entry_dec (
     .code         (entry_read_code),
+    .raw          (inject_pass),
     .data         (entry_read_data),
+    .fix          (entry_fix_read),
     .single       (entry_single),
     .uncorrectable(entry_double)
   );
 
   entry_t                entry_q;
   logic                  entry_single_q, entry_bad_q;
-  logic [ENTRY_CODE-1:0] entry_raw_q;
 
   always_ff @(posedge clk) begin
     entry_q        <= unpack_entry(entry_read_data);
     entry_single_q <= entry_single;
     entry_bad_q    <= entry_double || (!entry_double && entry_read_data[PAGE_W +: 2] == 2'd3);
-    entry_raw_q    <= entry_read_code;
+    entry_fix      <= entry_fix_read;
   end
 
   // CHAIN RECORDS
   localparam int CONN_ADDR_W = $clog2(CONNS);
 
+  logic [CONN_W-1:0]      conn;  // connection of the running pass, also the read address
   logic                   chain_write;
   logic [CONN_ADDR_W-1:0] chain_write_conn;
-  chain_t                 chain_write_data;
+  chain_t                 record;  // chain record of the pass, also the write data
   logic                   chain_write_raw;
-  logic [CHAIN_CODE-1:0]  chain_raw_data;
   logic [CHAIN_CODE-1:0]  chain_code;
   logic [CHAIN_CODE-1:0]  chain_write_code;
   logic                   chain_read;
-  logic [CONN_ADDR_W-1:0] chain_read_conn;
   logic [CHAIN_CODE-1:0]  chain_read_code;
   logic [CHAIN_BITS-1:0]  chain_read_data;
+  logic [CHAIN_CODE-1:CHAIN_BITS] chain_fix_read, chain_fix;
   logic                   chain_single, chain_double;
 
   secded_enc #(.DATA_W(CHAIN_BITS)) u_chain_enc (
-    .data(chain_write_data),
+    .data(record),
     .code(chain_code)
   );
 
-  assign chain_write_code = chain_write_raw ? chain_raw_data : chain_code;
+  assign chain_write_code = chain_code
+                            ^ (chain_write_raw ? {chain_fix, CHAIN_BITS'(0)} ^ CHAIN_CODE'(inject_mask) : '0);
+
+  // The code word is registered before the RAM, so the encoder has a cycle of its own.
+  // The write then lands in the cycle after the pass ends, still ahead of the next read.
+  logic                   chain_write_q;
+  logic [CONN_ADDR_W-1:0] chain_write_conn_q;
+  logic [CHAIN_CODE-1:0]  chain_write_code_q;
+
+  always_ff @(posedge clk) begin
+    chain_write_q      <= chain_write;
+    chain_write_conn_q <= chain_write_conn;
+    chain_write_code_q <= chain_write_code;
+  end
 
   ram_sdp #(.WIDTH(CHAIN_CODE), .DEPTH(CONNS), .OUTPUT_REG(1)) u_chains (
     .clk       (clk),
-    .write     (chain_write),
-    .write_addr(chain_write_conn),
-    .write_data(chain_write_code),
+    .write     (chain_write_q),
+    .write_addr(chain_write_conn_q),
+    .write_data(chain_write_code_q),
     .read      (chain_read),
-    .read_addr (chain_read_conn),
+    .read_addr (CONN_ADDR_W'(conn)),
     .read_data (chain_read_code)
   );
 
   alloc_secded_dec #(.DATA_W(CHAIN_BITS)) u_chain_dec (
     .code         (chain_read_code),
+    .raw          (inject_pass),
     .data         (chain_read_data),
+    .fix          (chain_fix_read),
     .single       (chain_single),
     .uncorrectable(chain_double)
   );
 
   chain_t                chain_q;
   logic                  chain_single_q, chain_bad_q;
-  logic [CHAIN_CODE-1:0] chain_raw_q;
 
   always_ff @(posedge clk) begin
     chain_q        <= chain_t'(chain_read_data);
     chain_single_q <= chain_single;
     chain_bad_q    <= chain_double;
-    chain_raw_q    <= chain_read_code;
+    chain_fix      <= chain_fix_read;
   end
 
   // STATE
@@ -240,13 +277,11 @@ module page_alloc
   logic [REQUESTERS-1:0] last_grant;  // one-hot
 
   logic                port;       // requesting port of the channel
-  logic [CONN_W-1:0]   conn;
   logic [31:0]         seq;
   logic [LEN_W-1:0]    len;
   logic [GEN_W-1:0]    gen;
   logic [SLOT_W-1:0]   done_slot;
   logic [1:0]          done_index;
-  chain_t              record;     // chain record being built for the write
 
   logic [PAGE_W-1:0]   free_head;
   logic [COUNT_W-1:0]  free_linked;
@@ -305,12 +340,12 @@ module page_alloc
   // register bus requests
   logic               inject_pending, inject_chain;
   logic [PAGE_W-1:0]  inject_index;
-  logic [5:0]         inject_bit_a, inject_bit_b;
   logic [31:0]        single_errors, double_errors;
   logic [1:0]         single_add, double_add;
 
   // page state transition applied one cycle after the commit
   logic               tally_step;    // swept entry to tally
+  logic               candidate_tally, page_a_tally, page_b_tally;  // a move of the page moves its tally
   page_state_e        tally_state;
   logic               move;
   page_state_e        move_from, move_to;
@@ -388,7 +423,10 @@ module page_alloc
 
   // SLOT COMPARES
   // Candidate page of the running pass, compared with every slot one cycle later.
-  logic [PAGE_W-1:0]                candidate;
+  // The settle cycle of a search compares the suspect page on the same comparators.
+  logic [PAGE_W-1:0]                candidate, compare_page;
+  logic                             settle;  // phase is PH_SETTLE
+  logic                             hold_slots;  // set the held bits of the candidate hits
   logic [READ_SLOTS-1:0][2:0]       candidate_hit, candidate_now;
   logic                             candidate_ahead;  // freed page must stay unlinked
   logic                             done_free;
@@ -397,7 +435,7 @@ module page_alloc
   logic                             candidate_other;
   logic [READ_SLOTS-1:0]            reclaim_slot;
   logic                             reclaim_reads;
-  logic [READ_SLOTS-1:0][2:0]       suspect_hit, suspect_hit_q, suspect_held_q;
+  logic                             suspect_check;
   logic                             suspect_free;
   logic                             suspect_slot, suspect_slot_held;
   logic [CONN_W-1:0]                suspect_slot_conn;
@@ -405,15 +443,19 @@ module page_alloc
   logic                             free_slot_found;
   logic [SLOT_W-1:0]                free_slot;
 
+  assign compare_page = settle ? repair_page : candidate;
+
   always_comb begin
     for (int s = 0; s < READ_SLOTS; s++) begin
       for (int k = 0; k < 3; k++)
-        candidate_now[s][k] = slot_busy[s] && (2'(k) < slot_count[s]) && slot_page[s][k] == candidate;
-      candidate_slot_hit[s] = |candidate_now[s];
+        candidate_now[s][k] = slot_busy[s] && slot_page[s][k] == compare_page;
+      candidate_slot_hit[s] = |candidate_hit[s];
       reclaim_slot[s] = slot_busy[s] && slot_conn[s] == reclaim_conn;
     end
   end
 
+  // The hits are ORed a cycle after the compare, so a page is used at least two cycles
+  // after it becomes the candidate. Read done waits a cycle more for this.
   always_ff @(posedge clk) begin
     candidate_hit <= candidate_now;
     candidate_held <= |candidate_slot_hit;
@@ -422,6 +464,18 @@ module page_alloc
     reclaim_reads <= |reclaim_slot;
     done_free <= slot_busy[done_slot] && slot_port[done_slot] == port
                  && 2'(done_index) < slot_count[done_slot] && slot_held[done_slot][done_index];
+  end
+
+  // A page moved by a pass was loaded at least two cycles before the move, and the sweep
+  // pointer and the audit change only in sweep passes, so these flags are ready in time.
+  function automatic logic tallied(input logic [PAGE_W-1:0] page);
+    return audit_on && !audit_lost && page < sweep_page && !(audit_bad && page == audit_bad_page);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    candidate_tally <= tallied(candidate);
+    page_a_tally <= tallied(page_a);
+    page_b_tally <= tallied(page_b);
   end
 
   // Slots change only at the end of a pass, several cycles before the next one looks
@@ -435,29 +489,22 @@ module page_alloc
       end
   end
 
-  // Suspect compares are registered, and a pass waits one more cycle while a search is open.
-  // The hits are kept per slot and ORed behind the register. A slot that hit cannot be
-  // registered again in the next cycle, so its connection is still the one compared.
-  always_comb begin
-    for (int s = 0; s < READ_SLOTS; s++)
-      for (int k = 0; k < 3; k++)
-        suspect_hit[s][k] = slot_busy[s] && (2'(k) < slot_count[s]) && slot_page[s][k] == repair_page;
-  end
-
+  // Suspect compares are made in the settle cycle that every pass takes while a search
+  // is open, and read in the cycle after it. Slots change only in the last cycle of a
+  // pass, so the slots compared are still those in place.
   always_ff @(posedge clk) begin
-    suspect_hit_q <= suspect_hit;
-    suspect_held_q <= suspect_hit & slot_held;
+    suspect_check <= settle && repair == REPAIR_SEARCH;
     suspect_free <= free_some && free_head == repair_page;
     search_settled <= (repair == REPAIR_SEARCH);
   end
 
   // All slots that hold a page belong to its one owner, so their connections are ORed
   always_comb begin
-    suspect_slot = |suspect_hit_q;
-    suspect_slot_held = |suspect_held_q;
+    suspect_slot = suspect_check && |candidate_hit;
+    suspect_slot_held = |(candidate_hit & slot_held);
     suspect_slot_conn = '0;
     for (int s = 0; s < READ_SLOTS; s++)
-      if (|suspect_hit_q[s]) suspect_slot_conn = suspect_slot_conn | slot_conn[s];
+      if (|candidate_hit[s]) suspect_slot_conn = suspect_slot_conn | slot_conn[s];
   end
 
   // ELIGIBILITY
@@ -498,7 +545,7 @@ module page_alloc
     eligible[R_RELEASE] = release_valid && !release_ready && !(blocked[R_RELEASE] && repair_busy);
     eligible[R_CHAIN]   = !chain_rsp_valid && !chain_cmd_ready && !(blocked[R_CHAIN] && repair_busy)
                           && (reclaim_on ? reclaim_step_ready : chain_cmd_valid);
-    eligible[R_INJECT]  = inject_pending;
+    eligible[R_INJECT]  = inject_pending && inject_bytes == '0;
 
     // Lowest eligible above the last grant, else lowest eligible. One carry chain finds the
     // lowest set bit of both halves, the requesters above the last grant in the low half.
@@ -561,6 +608,25 @@ module page_alloc
     end
   end
 
+  // Read done takes the pages of its slot from a copy in LUT RAM, read at the issue,
+  // instead of a wide mux over all slot registers. A slot of fewer than three pages
+  // repeats its last page, so the compares need not look at the page count.
+  logic [2:0][PAGE_W-1:0] slot_write_pages, done_pages;
+
+  assign slot_write_pages = {(use_step == USE_GATHER_SECOND || span != '0) ? entry_q.next : page_a,
+                             (use_step == USE_GATHER_SECOND) ? entry_q.next : (span == '0) ? page_a : page_b,
+                             page_a};
+
+  ram_sdp #(.WIDTH(3 * PAGE_W), .DEPTH(READ_SLOTS)) u_slot_pages (
+    .clk       (clk),
+    .write     (phase == PH_USE && free_slot_found),
+    .write_addr(free_slot),
+    .write_data(slot_write_pages),
+    .read      (phase == PH_ISSUE),
+    .read_addr (read_done_slot[issue_port]),
+    .read_data (done_pages)
+  );
+
   // PASS HELPERS
   // The eligibility reads flags of the free-list length instead of comparing it. Each
   // caller gives the flags of the new length from the old one, without the adder.
@@ -579,40 +645,37 @@ module page_alloc
     return delta;
   endfunction
 
-  task automatic move_page(input logic [PAGE_W-1:0] page, input page_state_e from, input page_state_e to);
+  task automatic move_page(input logic tally, input page_state_e from, input page_state_e to);
     move <= 1'b1;
     move_from <= from;
     move_to <= to;
-    move_tally <= audit_on && !audit_lost && (page < sweep_page) && !(audit_bad && page == audit_bad_page);
+    move_tally <= tally;
   endtask
 
-  // Push a page, or leave it unlinked for a rebuild that has not reached it.
-  // The page is always the candidate, so its compare is ready.
-  task automatic free_page(input logic [PAGE_W-1:0] page, input page_state_e from);
-    move_page(page, from, PAGE_FREE);
+  // Push the candidate page, or leave it unlinked for a rebuild that has not reached it
+  task automatic free_page(input page_state_e from);
+    move_page(candidate_tally, from, PAGE_FREE);
     entry_write <= 1'b1;
-    entry_write_page <= page;
+    entry_write_page <= candidate;
     if (candidate_ahead) begin
-      entry_write_data <= make_entry(PAGE_FREE, '0, page);
+      entry_write_data <= make_entry(PAGE_FREE, '0, candidate);
     end else begin
-      entry_write_data <= make_entry(PAGE_FREE, '0, free_some ? free_head : page);
-      free_head <= page;
+      entry_write_data <= make_entry(PAGE_FREE, '0, free_some ? free_head : candidate);
+      free_head <= candidate;
       count_linked(free_linked + 1'b1, 1'b1, free_some);
     end
   endtask
 
-  // A page leaves its chain. The candidate compare must already hold this page.
-  task automatic unchain(input logic [PAGE_W-1:0] page, input logic [CONN_W-1:0] owner);
+  // The candidate page leaves its chain
+  task automatic unchain(input logic [CONN_W-1:0] owner);
     if (candidate_held) begin
-      move_page(page, PAGE_CHAINED, PAGE_HELD);
+      move_page(candidate_tally, PAGE_CHAINED, PAGE_HELD);
       entry_write <= 1'b1;
-      entry_write_page <= page;
-      entry_write_data <= make_entry(PAGE_HELD, owner, page);
-      for (int s = 0; s < READ_SLOTS; s++)
-        for (int k = 0; k < 3; k++)
-          if (candidate_hit[s][k]) slot_held[s][k] <= 1'b1;
+      entry_write_page <= candidate;
+      entry_write_data <= make_entry(PAGE_HELD, owner, candidate);
+      hold_slots <= 1'b1;
     end else begin
-      free_page(page, PAGE_CHAINED);
+      free_page(PAGE_CHAINED);
     end
   endtask
 
@@ -652,12 +715,12 @@ module page_alloc
     next.cursor_index = cursor_after_read;
     next.cursor_page = (span == '0) ? page_a : (span == 2'd1) ? second : third;
     chain_write <= 1'b1;
-    chain_write_data <= next;
+    record <= next;
   endtask
 
   task automatic finish_reclaim();
     chain_write <= 1'b1;
-    chain_write_data <= '{state: CHAIN_IDLE, default: '0};
+    record <= '{state: CHAIN_IDLE, default: '0};
     quota_sum <= quota_sum - (chain_bad_q ? '0 : record.quota);
     chain_rsp_valid <= 1'b1;
     chain_rsp <= '{op: CHAIN_RECLAIM, conn: conn, ok: 1'b1};
@@ -696,22 +759,22 @@ module page_alloc
       if (entry_single_q) begin
         singles = 2'd1;
         entry_write <= 1'b1;
-        entry_write_page <= sweep_page;
+        entry_write_page <= candidate;
         entry_write_data <= entry;
       end
 
       release_page = owner_on && entry.state == PAGE_CHAINED && entry.owner == reclaim_conn;
       if (release_page && candidate_held) begin
         final_state = PAGE_HELD;
-        unchain(sweep_page, entry.owner);
+        unchain(entry.owner);
       end else if (release_page || (rebuild_on && entry.state == PAGE_FREE)) begin
         // link at the pointer, also during a rebuild
         final_state = PAGE_FREE;
-        if (release_page) move_page(sweep_page, PAGE_CHAINED, PAGE_FREE);
+        if (release_page) move_page(1'b0, PAGE_CHAINED, PAGE_FREE);
         entry_write <= 1'b1;
-        entry_write_page <= sweep_page;
-        entry_write_data <= make_entry(PAGE_FREE, '0, free_some ? free_head : sweep_page);
-        free_head <= sweep_page;
+        entry_write_page <= candidate;
+        entry_write_data <= make_entry(PAGE_FREE, '0, free_some ? free_head : candidate);
+        free_head <= candidate;
         count_linked(free_linked + 1'b1, 1'b1, free_some);
       end
 
@@ -719,11 +782,12 @@ module page_alloc
       tally_state <= final_state;
     end
 
+    record <= chain_q;
     if (32'(sweep_page) < CONNS) begin
       if (chain_bad_q) begin
         doubles = doubles + 1'b1;
         chain_write <= 1'b1;
-        chain_write_data <= '{state: CHAIN_BROKEN, default: '0};
+        record <= '{state: CHAIN_BROKEN, default: '0};
         if (!(reclaim_on && 32'(reclaim_conn) == 32'(sweep_page))) begin
           error_push <= 1'b1;
           error_push_conn <= CONN_W'(sweep_page);
@@ -732,7 +796,6 @@ module page_alloc
         if (chain_single_q) begin
           singles = singles + 1'b1;
           chain_write <= 1'b1;
-          chain_write_data <= chain_q;
         end
         if (owner_on && chain_q.state != CHAIN_IDLE) quota_total <= quota_total + (COUNT_W + 1)'(chain_q.quota);
       end
@@ -783,15 +846,25 @@ module page_alloc
                      && entry_write_data.next == repair_page && entry_write_page != repair_page;
     written_named_conn <= entry_write_data.owner;
     written_whole <= entry_write && !entry_write_raw && entry_write_page == repair_page;
-    chain_named <= chain_write && !chain_write_raw && chain_write_data.state != CHAIN_IDLE
-                   && chain_write_data.count != '0
-                   && (chain_write_data.head == repair_page || chain_write_data.tail == repair_page
-                       || chain_write_data.cursor_page == repair_page);
+    chain_named <= chain_write && !chain_write_raw && record.state != CHAIN_IDLE && record.count != '0
+                   && (record.head == repair_page || record.tail == repair_page
+                       || record.cursor_page == repair_page);
     chain_named_conn <= CONN_W'(chain_write_conn);
   end
 
   // Each sweep step registers its own suspect compares, so the chain record compares
   // reach the repair register through one flag rather than through the pass logic.
+  // The swept record is compared with the suspect during a search and with the swept
+  // page otherwise, on the same comparators.
+  logic [PAGE_W-1:0] swept_target;
+  logic              swept_record_names;
+
+  assign swept_target = (repair == REPAIR_NONE) ? sweep_page : repair_page;
+  assign swept_record_names = 32'(sweep_page) < CONNS && !chain_bad_q && chain_q.state != CHAIN_IDLE
+                              && chain_q.count != '0
+                              && (chain_q.head == swept_target || chain_q.tail == swept_target
+                                  || chain_q.cursor_page == swept_target);
+
   always_ff @(posedge clk) begin
     swept_page <= sweep_page;
     swept_owner <= entry_q.owner;
@@ -799,18 +872,11 @@ module page_alloc
     swept_named <= phase == PH_SWEEP && !entry_bad_q && repair == REPAIR_SEARCH
                    && entry_q.state == PAGE_CHAINED && entry_q.next == repair_page
                    && sweep_page != repair_page;
-    swept_chain_named <= phase == PH_SWEEP && 32'(sweep_page) < CONNS && !chain_bad_q
-                         && repair == REPAIR_SEARCH && chain_q.state != CHAIN_IDLE && chain_q.count != '0
-                         && (chain_q.head == repair_page || chain_q.tail == repair_page
-                             || chain_q.cursor_page == repair_page);
+    swept_chain_named <= phase == PH_SWEEP && repair == REPAIR_SEARCH && swept_record_names;
 
     // The chain record read in the step that finds a bad entry is compared with that
     // entry, because no later step of the pass reads the record again.
-    swept_self_named <= phase == PH_SWEEP && 32'(sweep_page) < CONNS && !chain_bad_q
-                        && entry_bad_q && repair == REPAIR_NONE && chain_q.state != CHAIN_IDLE
-                        && chain_q.count != '0
-                        && (chain_q.head == sweep_page || chain_q.tail == sweep_page
-                            || chain_q.cursor_page == sweep_page);
+    swept_self_named <= phase == PH_SWEEP && entry_bad_q && repair == REPAIR_NONE && swept_record_names;
   end
 
   assign repair_set = repair_clear || walk_bad || swept_bad || swept_named || swept_chain_named || wrap_free;
@@ -859,7 +925,7 @@ module page_alloc
         repair <= REPAIR_CONN;
         repair_conn <= chain_named_conn;
         repair_held <= 1'b0;
-      end else if (suspect_slot && search_settled) begin
+      end else if (suspect_slot) begin
         repair <= REPAIR_CONN;
         repair_conn <= suspect_slot_conn;
         repair_held <= suspect_slot_held;
@@ -912,6 +978,7 @@ module page_alloc
       blocked <= '0;
       append_wait <= '0;
       inject_pending <= 1'b0;
+      inject_pass <= 1'b0;
       single_add <= '0;
       double_add <= '0;
       entry_write <= 1'b1;
@@ -920,10 +987,12 @@ module page_alloc
       entry_write_raw <= 1'b0;
       chain_write <= 1'b1;
       chain_write_conn <= '0;
-      chain_write_data <= '0;
+      record <= '0;
       chain_write_raw <= 1'b0;
       entry_read <= 1'b0;
       chain_read <= 1'b0;
+      settle <= 1'b0;
+      hold_slots <= 1'b0;
       move <= 1'b0;
       error_push <= 1'b0;
       append_ready <= '0;
@@ -950,6 +1019,8 @@ module page_alloc
         if (repair_refused && last_grant[i]) blocked[i] <= 1'b1;
       entry_read <= 1'b0;
       chain_read <= 1'b0;
+      settle <= 1'b0;
+      hold_slots <= 1'b0;
       move <= 1'b0;
       error_push <= 1'b0;
       append_ready <= '0;
@@ -961,9 +1032,12 @@ module page_alloc
       chain_cmd_ready <= 1'b0;
       if (chain_rsp_valid && chain_rsp_ready) chain_rsp_valid <= 1'b0;
 
-      // The chain record address follows the phase alone, the write enable carries the decisions
-      chain_write_conn <= (phase == PH_SWEEP) ? CONN_ADDR_W'(sweep_page)
-                          : (op == OP_INJECT) ? CONN_ADDR_W'(inject_index) : CONN_ADDR_W'(conn);
+      // The held bits are set in the cycle after the unchaining commit, so that their
+      // enables wait for no decision. The candidate and its hits are still in place.
+      if (hold_slots) slot_held <= slot_held | candidate_hit;
+
+      // Every pass names its chain record in conn, so the write address needs no decision
+      chain_write_conn <= CONN_ADDR_W'(conn);
 
       // REGISTER BUS
       if (reg_valid && reg_req.write) begin
@@ -973,8 +1047,6 @@ module page_alloc
             inject_pending <= 1'b1;
             inject_chain <= reg_req.wdata[31];
             inject_index <= reg_req.wdata[PAGE_W-1:0];
-            inject_bit_a <= reg_req.wdata[21:16];
-            inject_bit_b <= reg_req.wdata[29:24];
           end
           default: ;
         endcase
@@ -1025,13 +1097,13 @@ module page_alloc
 
         // ISSUE
         PH_ISSUE: begin
+          inject_pass <= 1'b0;
           port <= issue_port;
           conn <= issue_conn;
           gen <= issue_gen;
           seq <= issue_seq;
           len <= issue_len;
           done_slot <= read_done_slot[issue_port];
-          chain_read_conn <= CONN_ADDR_W'(issue_conn) | (grant_q[R_INJECT] ? CONN_ADDR_W'(inject_index) : '0);
 
           if (repair_waiting && error_space) begin
             op <= OP_REPAIR;
@@ -1039,17 +1111,9 @@ module page_alloc
             candidate <= repair_page;
             if (repair == REPAIR_CONN) begin
               chain_read <= 1'b1;
-              chain_read_conn <= CONN_ADDR_W'(repair_conn);
               phase <= PH_WAIT;
             end else begin
-              // free page: rewrite it unlinked and restart the list
-              entry_write <= 1'b1;
-              entry_write_page <= repair_page;
-              entry_write_data <= make_entry(PAGE_FREE, '0, repair_page);
-              count_linked('0, 1'b0, 1'b0);
-              rebuild_pending <= 1'b1;
-              repair_clear <= 1'b1;
-              phase <= PH_END;
+              phase <= PH_REPAIR_FREE;
             end
           end else if (grant_valid_q && error_space && !repair_waiting) begin
             last_grant <= grant_q;
@@ -1075,6 +1139,9 @@ module page_alloc
               R_CHAIN: op <= reclaim_on ? OP_RECLAIM : OP_COMMAND;
               default: begin
                 op <= OP_INJECT;
+                inject_pass <= 1'b1;
+                conn <= CONN_W'(inject_index);
+                candidate <= inject_index;
                 inject_pending <= 1'b0;
                 chain_read <= inject_chain;
                 entry_read <= !inject_chain;
@@ -1085,10 +1152,10 @@ module page_alloc
             endcase
           end else if (error_space && !repair_waiting) begin
             op <= OP_SWEEP;
+            conn <= CONN_W'(sweep_page);
             entry_read <= 1'b1;
             entry_read_page <= sweep_page;
             chain_read <= (32'(sweep_page) < CONNS);
-            chain_read_conn <= CONN_ADDR_W'(sweep_page);
             candidate <= sweep_page;
             phase <= PH_ENTRY_WAIT;
           end
@@ -1108,7 +1175,8 @@ module page_alloc
         // SEQUENCE ARITHMETIC
         PH_PREPARE: begin
           record <= chain_q;
-          candidate <= chain_q.head;
+          // a repair pass keeps the bad page as its candidate
+          if (op != OP_REPAIR) candidate <= chain_q.head;
           offset_seq <= seq - chain_q.head_seq;
           offset_end <= seq_end - chain_q.head_seq;
           end_in_page <= (OFFSET_W + 2)'(SHIFT'(seq[SHIFT-1:0] - chain_q.head_seq[SHIFT-1:0]))
@@ -1119,12 +1187,7 @@ module page_alloc
           quota_room <= chain_q.quota - chain_q.count;
           install_fits <= chain_cmd.quota != '0 && 32'(chain_cmd.quota) + 32'(quota_sum) <= PAGES;
           if (op == OP_INJECT) begin
-            chain_write <= 1'b1;
-            chain_write_raw <= 1'b1;
-            // equal bit numbers flip one bit, a single error
-            chain_raw_data <= chain_raw_q ^ ((CHAIN_CODE'(1) << inject_bit_a)
-                                             | (CHAIN_CODE'(1) << inject_bit_b));
-            phase <= PH_END;
+            phase <= PH_INJECT;
           end else begin
             phase <= PH_COMPARE;
           end
@@ -1223,6 +1286,14 @@ module page_alloc
           install_ok <= !chain_bad_q && record.state == CHAIN_IDLE && install_fits;
           walk_hop <= behind ? !target_zero : ahead;
           walk_page <= behind ? record.head : record.cursor_page;
+
+          // The rows of B read the first page entry a cycle early, so the row select costs
+          // no cycle there. The read is wasted when the action needs no entry.
+          if (ROWS > 1) begin
+            entry_read <= op == OP_APPEND || op == OP_READ || op == OP_RELEASE || op == OP_RECLAIM;
+            entry_read_page <= (op == OP_APPEND) ? free_head
+                               : (op == OP_READ && !behind) ? record.cursor_page : record.head;
+          end
           next_head_seq <= record.head_seq + 32'(PAGE_BYTES);
           count_less <= record.count - 1'b1;
           count_more <= record.count + COUNT_W'(need);
@@ -1242,7 +1313,7 @@ module page_alloc
             // a lost chain record closes its connection, the owner pass finds its pages
             double_add <= 2'd1;
             chain_write <= 1'b1;
-            chain_write_data <= '{state: CHAIN_BROKEN, default: '0};
+            record <= '{state: CHAIN_BROKEN, default: '0};
             if (op != OP_RECLAIM && op != OP_REPAIR && action != ACT_RECLAIM_START) begin
               error_push <= 1'b1;
               error_push_conn <= conn;
@@ -1261,7 +1332,7 @@ module page_alloc
 
             ACT_APPEND_FILL: begin
               chain_write <= 1'b1;
-              chain_write_data <= with_fill(record, fill_after);
+              record <= with_fill(record, fill_after);
               answer <= '{status: ALLOC_OK, slot: '0, count: 2'd1,
                           extent: {39'd0, 39'd0, {record.tail, OFFSET_W'(record.fill), (OFFSET_W + 1)'(len)}}};
               append_ready[port] <= 1'b1;
@@ -1273,7 +1344,7 @@ module page_alloc
               entry_read_page <= free_head;
               page_a <= free_head;
               use_step <= USE_POP_FIRST;
-              phase <= PH_ENTRY_WAIT;
+              phase <= FIRST_ENTRY;
             end
 
             ACT_READ_ANSWER: begin
@@ -1291,7 +1362,7 @@ module page_alloc
               entry_read <= walk_hop || span != '0;
               entry_read_page <= walk_page;
               use_step <= walk_hop ? USE_HOP : (span != '0) ? USE_GATHER_SECOND : USE_GATHER_THIRD;
-              phase <= (walk_hop || span != '0) ? PH_ENTRY_WAIT : PH_USE;
+              phase <= (walk_hop || span != '0) ? FIRST_ENTRY : PH_USE;
             end
 
             ACT_RELEASE_TAKE: release_ready <= 1'b1;
@@ -1310,7 +1381,7 @@ module page_alloc
               entry_read <= 1'b1;
               entry_read_page <= record.head;
               use_step <= USE_FREE_HEAD;
-              phase <= PH_ENTRY_WAIT;
+              phase <= FIRST_ENTRY;
             end
 
             ACT_INSTALL: begin
@@ -1320,8 +1391,8 @@ module page_alloc
               if (install_ok) begin
                 quota_sum <= quota_sum + COUNT_W'(chain_cmd.quota);
                 chain_write <= 1'b1;
-                chain_write_data <= '{state: CHAIN_OPEN, gen: gen, head_seq: seq,
-                                      quota: COUNT_W'(chain_cmd.quota), default: '0};
+                record <= '{state: CHAIN_OPEN, gen: gen, head_seq: seq,
+                            quota: COUNT_W'(chain_cmd.quota), default: '0};
               end
             end
 
@@ -1336,7 +1407,7 @@ module page_alloc
                 reclaim_by_owner <= 1'b0;
                 reclaim_walked <= 1'b0;
                 chain_write <= 1'b1;
-                chain_write_data <= set_state(record, CHAIN_CLOSING);
+                record <= set_state(record, CHAIN_CLOSING);
               end else begin
                 reclaim_on <= 1'b1;
                 reclaim_by_owner <= 1'b1;
@@ -1355,16 +1426,16 @@ module page_alloc
                 end
                 if (record.state == CHAIN_OPEN || record.state == CHAIN_CLOSING) begin
                   chain_write <= 1'b1;
-                  chain_write_data <= set_state(record, CHAIN_BROKEN);
+                  record <= set_state(record, CHAIN_BROKEN);
                 end
               end
               repair_clear <= 1'b1;
               if (repair_held) begin
                 entry_write <= 1'b1;
-                entry_write_page <= repair_page;
-                entry_write_data <= make_entry(PAGE_HELD, conn, repair_page);
+                entry_write_page <= candidate;
+                entry_write_data <= make_entry(PAGE_HELD, conn, candidate);
               end else begin
-                unchain(repair_page, conn);
+                unchain(conn);
               end
             end
 
@@ -1375,7 +1446,9 @@ module page_alloc
         // PAGE ENTRY READS
         PH_ENTRY_WAIT: phase <= PH_ENTRY_RAM;
 
-        PH_ENTRY_RAM: phase <= PH_ENTRY_DECODE;
+        PH_ENTRY_RAM: phase <= (ROWS > 1) ? PH_ENTRY_SELECT : PH_ENTRY_DECODE;
+
+        PH_ENTRY_SELECT: phase <= PH_ENTRY_DECODE;
 
         PH_ENTRY_DECODE: phase <= (op == OP_SWEEP) ? PH_SWEEP : PH_USE;
 
@@ -1388,9 +1461,7 @@ module page_alloc
             slot_port[free_slot] <= port;
             slot_conn[free_slot] <= conn;
             slot_count[free_slot] <= span + 2'd1;
-            slot_page[free_slot] <= {(use_step == USE_GATHER_SECOND || span != '0) ? entry_q.next : page_a,
-                                     (use_step == USE_GATHER_SECOND) ? entry_q.next : (span == '0) ? page_a : page_b,
-                                     page_a};
+            slot_page[free_slot] <= slot_write_pages;
             slot_held[free_slot] <= '0;
           end
           if (use_step != USE_GATHER_THIRD || op != OP_READ || span != '0) begin
@@ -1402,9 +1473,8 @@ module page_alloc
             USE_INJECT: begin
               entry_write <= 1'b1;
               entry_write_raw <= 1'b1;
-              entry_write_page <= inject_index;
-              entry_raw_data <= entry_raw_q ^ ((ENTRY_CODE'(1) << inject_bit_a)
-                                               | (ENTRY_CODE'(1) << inject_bit_b));
+              entry_write_page <= candidate;
+              entry_write_data <= entry_q;
             end
 
             USE_POP_FIRST, USE_POP_SECOND: begin
@@ -1424,9 +1494,7 @@ module page_alloc
                 entry_write <= 1'b1;
                 entry_write_page <= page_a;
                 entry_write_data <= make_entry(PAGE_CHAINED, conn, (need == 2'd2) ? page_b : page_a);
-                move_page(page_a, PAGE_FREE, PAGE_CHAINED);
-                chain_write <= 1'b1;
-                chain_write_data <= append_pages(record, page_a, page_b, need == 2'd2, count_more, fill_after);
+                move_page(page_a_tally, PAGE_FREE, PAGE_CHAINED);
                 phase <= PH_WRITE_SECOND;
               end
             end
@@ -1436,7 +1504,7 @@ module page_alloc
                 load_conn(page_a);
               end else begin
                 chain_write <= 1'b1;
-                chain_write_data <= hop(record, entry_q.next, cursor_more);
+                record <= hop(record, entry_q.next, cursor_more);
               end
             end
 
@@ -1470,9 +1538,9 @@ module page_alloc
               if (entry_bad_q) begin
                 load_conn(record.head);
               end else begin
-                unchain(record.head, conn);
+                unchain(conn);
                 chain_write <= 1'b1;
-                chain_write_data <= drop_head(record, entry_q.next, next_head_seq, count_less, cursor_less);
+                record <= drop_head(record, entry_q.next, next_head_seq, count_less, cursor_less);
               end
             end
           endcase
@@ -1485,12 +1553,15 @@ module page_alloc
             entry_write <= 1'b1;
             entry_write_page <= page_b;
             entry_write_data <= make_entry(PAGE_CHAINED, conn, page_b);
-            move_page(page_b, PAGE_FREE, PAGE_CHAINED);
+            move_page(page_b_tally, PAGE_FREE, PAGE_CHAINED);
           end
         end
 
+        // The record is written last, because the tail write and the answer need its old fields
         PH_WRITE_TAIL: begin
           phase <= PH_END;
+          chain_write <= 1'b1;
+          record <= append_pages(record, page_a, page_b, need == 2'd2, count_more, fill_after);
           if (record.count != '0) begin
             entry_write <= 1'b1;
             entry_write_page <= record.tail;
@@ -1503,14 +1574,16 @@ module page_alloc
 
         // READ DONE
         PH_DONE_PAGE: begin
-          candidate <= slot_page[done_slot][done_index];
+          candidate <= done_pages[done_index];
           phase <= PH_DONE_WAIT;
         end
 
-        PH_DONE_WAIT: phase <= PH_DONE_FREE;
+        PH_DONE_WAIT: phase <= PH_DONE_HOLD;
+
+        PH_DONE_HOLD: phase <= PH_DONE_FREE;
 
         PH_DONE_FREE: begin
-          if (done_free && !candidate_other) free_page(candidate, PAGE_HELD);
+          if (done_free && !candidate_other) free_page(PAGE_HELD);
           if (done_index == 2'd2) begin
             if (slot_busy[done_slot] && slot_port[done_slot] == port) slot_busy[done_slot] <= 1'b0;
             read_done_ready[port] <= 1'b1;
@@ -1536,10 +1609,48 @@ module page_alloc
           wrap();
         end
 
-        PH_END: phase <= (repair == REPAIR_SEARCH || repair_set) ? PH_SETTLE : wrap_pending ? PH_WRAP : PH_ISSUE;
+        // A free bad page is rewritten unlinked, and the list restarts empty
+        PH_REPAIR_FREE: begin
+          phase <= PH_END;
+          entry_write <= 1'b1;
+          entry_write_page <= candidate;
+          entry_write_data <= make_entry(PAGE_FREE, '0, candidate);
+          count_linked('0, 1'b0, 1'b0);
+          rebuild_pending <= 1'b1;
+          repair_clear <= 1'b1;
+        end
+
+        PH_INJECT: begin
+          phase <= PH_END;
+          chain_write <= 1'b1;
+          chain_write_raw <= 1'b1;
+        end
+
+        PH_END: begin
+          phase <= (repair == REPAIR_SEARCH || repair_set) ? PH_SETTLE : wrap_pending ? PH_WRAP : PH_ISSUE;
+          settle <= repair == REPAIR_SEARCH || repair_set;
+        end
 
         default: phase <= wrap_pending ? PH_WRAP : PH_ISSUE;  // PH_SETTLE
       endcase
+    end
+  end
+
+  // INJECT BITS
+  // Each bit number is decoded within a byte and then shifted a byte a cycle, which costs
+  // flops rather than two 64-way decoders. The pass waits until both bits are in place.
+  // Equal bit numbers flip one bit, a single error.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (rst) begin
+        inject_bytes[i] <= '0;
+      end else if (reg_valid && reg_req.write && reg_req.addr[7:0] == 8'h30) begin
+        inject_flip[i] <= 64'(8'd1 << reg_req.wdata[16 + 8 * i +: 3]);
+        inject_bytes[i] <= reg_req.wdata[19 + 8 * i +: 3];
+      end else if (inject_bytes[i] != '0) begin
+        inject_flip[i] <= inject_flip[i] << 8;
+        inject_bytes[i] <= inject_bytes[i] - 1'b1;
+      end
     end
   end
 

@@ -18,13 +18,16 @@ allocators have taken come back as events through per-channel taken queues.
 Connection record
 -----------------
 
-A record is 448 bits, stored as seven 64-bit words with an 8-bit SECDED code
-each (72 bits a word). The code is that of ``secded_enc``, encoded in the
-result cycle and decoded over stages 2 and 3. The encoder takes the overall
-parity straight from the data bits, not from the check bits, so the XOR depth
-in front of the RAM write port is halved. The RAM is 1,024 x 504 in variant A
-and 2,048 x 504 in variant B, built through ``ram_sdp`` with the output
-register on. A cleared RAM word decodes as a free slot.
+A record is 432 bits, kept as two SECDED code words of the ``secded_enc`` code.
+The identity word holds the state, the generation, the constants and the short
+fields, 76 data bits with 7 check bits and the overall parity (84 bits). The
+lower word holds the sequence numbers, windows and timers, 356 data bits with 9
+check bits and the overall parity (366 bits). The code is formed in the result
+cycle and decoded over stages 2 and 3. The encoder takes the overall parity
+straight from the data bits, not from the check bits, so the XOR depth in front
+of the RAM write port is halved. The RAM is 1,024 x 450 in variant A and
+2,048 x 450 in variant B, built through ``ram_sdp`` with the output register on.
+A cleared RAM word decodes as a free slot.
 
 The send pointers are kept as offsets from ``snd_una``, which makes them short
 and turns every window test into an unsigned comparison. A new ACK subtracts
@@ -39,21 +42,27 @@ port               2      port of the connection, channel is ``port[1]``
 mss                11     maximum segment size
 snd_wscale         4      shift applied to the peer's window
 rcv_wscale         4      shift applied to our advertised window
-quota              15     page quota
+quota_less         14     page quota less one
 phase              12     low bits of ``snd_seq``, for the head page base
 host_more          1      the last stored frame did not have ``last`` set
 force_send         1      a persist expiry lifts the segment rules once
 notice_owed        1      a notice could not be queued or waits for a release
 release_owed       1      a release could not be queued
 release_pending    1      the allocator has not yet taken the release to ``snd_una``
-recovery           1      Reno fast recovery
+rtt_valid          1      SRTT holds a sample
+delack_armed       1      delayed-ACK timer running
+delack_count       1      one full segment received and not yet acknowledged
+backoff            4      timer doubling count
+retries            3      RTO expiries since the last new ACK
+timer_mode         2      off, RTO or persist, as last seen
+dupacks            2      duplicate ACK count, 3 during fast recovery
 snd_una            32     oldest unacknowledged byte
 rcv_nxt            32     next byte expected
 rcv_limit          32     absolute receive limit from the host
 end_offset         27     ``snd_end - snd_una``, the stored bytes
 nxt_offset         25     ``snd_nxt - snd_una``, highest byte sent plus one
 rtx_offset         25     ``rtx_nxt - snd_una``, next byte to send
-rtt_offset         25     end of the timed segment minus ``snd_una``
+rtt_offset         25     end of the timed segment minus ``snd_una``, zero when none
 snd_wnd            24     peer window, scaled, saturated
 cwnd               24     congestion window in bytes
 ssthresh           24     slow start threshold in bytes
@@ -62,23 +71,18 @@ rtt_start          12     millisecond time the timed segment left
 srtt8              14     SRTT in ms times 8
 rttvar4            12     RTTVAR in ms times 4
 timer_deadline     17     millisecond time the RTO or persist timer expires
-rto                13     RTO in ms before backoff
 delack_deadline    7      low bits of the millisecond time the delayed ACK is due
-backoff            4      timer doubling count
-retries            3      RTO expiries since the last new ACK
-timer_mode         2      off, RTO or persist, as last seen
-dupacks            2      duplicate ACK count
-rtt_valid          1      SRTT holds a sample
-rtt_timing         1      a segment is being timed
-delack_armed       1      delayed-ACK timer running
-delack_count       1      one full segment received and not yet acknowledged
 =================  =====  ==========================================================
 
-The first fourteen fields fill the top word. A double error in any other word
-therefore leaves the generation that is reported and reused intact.
+The first twenty fields fill the identity word. A double error in the lower
+word therefore leaves the generation that is reported and reused intact.
 
 The widths rest on these limits.
 
+- The constants take the ranges of the install descriptor: a port of four, an
+  MSS of 64 to 1,460 bytes (11 bits), window shifts of at most 14 (4 bits) and
+  the 8-bit generation. The state has three values, ``dupacks`` counts to 3 and
+  ``timer_mode`` has three values.
 - ``snd_wnd``, ``cwnd``, ``ssthresh`` and ``ca_acked`` saturate at 2^24 - 1
   bytes, so a connection has at most 16 MB in flight. At 1 Gb/s that covers a
   round trip of 134 ms.
@@ -88,12 +92,38 @@ The widths rest on these limits.
   ``snd_nxt``.
 - The stored bytes never pass the quota end, which is at most 16,384 pages of
   4 kB (2^26 bytes) above ``snd_una``, so ``end_offset`` fits 27 bits.
-- The RTO is at most 2,047 ms of SRTT plus 4,095 ms of four RTTVAR, or 1,000 ms
-  before the first sample, which fits 13 bits. The delayed ACK is due at most
-  40 ms ahead, within the 128 ms wrap of 7 bits. ``retries`` reaches 7, and the
-  eighth expiry closes the connection.
+- A quota is 3 to 16,384 pages, so the quota less one fits 14 bits. ``phase``
+  needs the 12 bits of a 4 kB page.
+- SRTT is kept up to 2,047 ms in eighths and RTTVAR up to 1,023 ms in quarters,
+  and a timing older than 2,047 ms is dropped, which the 12-bit ``rtt_start``
+  detects. The RTO deadline lies at most 60 s ahead and the delayed ACK at most
+  40 ms, within the half range of their 17-bit and 7-bit compares by sign
+  (65.5 s and 64 ms). ``retries`` reaches 7, and the eighth expiry closes the
+  connection. ``backoff`` counts to 15.
+- The sequence numbers and the receive limit are full 32-bit values.
 - The peer window is compared after scaling and saturation, for the duplicate
   ACK test and for a window increase, so two windows above 16 MB compare equal.
+
+Three values are derived rather than stored.
+
+- The RTO is formed by every event in stage 4 from ``srtt8``, ``rttvar4`` and
+  ``rtt_valid``: ``RTO = SRTT + max(1 ms, 4 RTTVAR)``, at least 200 ms, and
+  1,000 ms before the first sample. It reaches 6,142 ms and takes 13 bits.
+- Fast recovery is a duplicate count of 3. The third duplicate ACK sets it and
+  the next new ACK or an RTO clears it.
+- A segment is timed while ``rtt_offset`` is not zero. The end of a timed
+  segment always lies above ``snd_una``, and every cancel clears the offset.
+
+The lower word is one code word rather than several, because each code word
+costs its own check bits. Seven 64-bit words spent 56 bits on codes, the two
+words spend 18. The record takes ``ceil(450 / 18) = 25`` blocks of 1,024 x 18 in
+variant A and ``ceil(450 / 9) = 50`` blocks of 2,048 x 9 in variant B.
+
+Two more cuts are possible and not made. The peer window could be kept as the
+16-bit field of the segment (8 bits), and ``retries`` equals ``backoff``
+whenever the timer mode is RTO (3 bits). Together they would save one block in
+variant B and none in A, and the window would need the shift by ``snd_wscale``
+in front of the window chains of stage 4.
 
 Event pipeline
 --------------
@@ -108,46 +138,56 @@ A      arbitration among the sources, the grant is registered
 0      grant taken, event registered, RAM read address
 1      RAM array read
 2      RAM output register, SECDED syndrome and parity
-3      SECDED correction, record source mux
-4      first update cycle (every carry chain of the update)
-5      second update cycle (conditions from the registered chains)
+3      SECDED correction, record source mux, segment ends
+4      first update cycle (the chains that conditions need)
+5      second update cycle (conditions, the sums of a new ACK)
 6      third update cycle (decisions, new record, answers)
 7      fourth update cycle (timer mode, delayed ACK, RTT start, queue room)
-8      result register, SECDED encode and RAM write, verdict, queue writes
+8      result register, SECDED encode, verdict, queue writes
+9      write register and RAM write
 =====  =====================================================================
 
 An event is issued every second cycle, which gives 45 million events a
 second at 90 MHz. An event may not follow an event of the same connection in
-either of the two previous slots, so events of one connection are at least six
-cycles apart, 15 million a second, against at most 1.49 million segment events
-a second on one port. The loop runs from the result register, through the
-record source mux (stage 3) of the next event of that connection, to its
-result register. The result of an event issued three slots earlier is in the
-result register one cycle before the mux needs it, so four update cycles fit
-the same spacing that three needed.
-
-The RAM is written one cycle after the result register is loaded, so when an
-event reads the RAM, up to two newer results (of events issued three and four
-slots earlier) can still be on their way. Stage 2 compares the event's connection with the event
-in stage 7 and with the result register, and stage 3 takes the record from the
-newer matching result, from the RAM, or from the manager for an install. A read
-of the address that is written in the same cycle is covered by the same rule,
-so the undefined RAM data of that case is never used. The select flags are
-copied once for each record word to keep their fanout low.
+any of the four previous slots, so events of one connection are at least ten
+cycles apart, 9 million a second, against at most 1.49 million segment events a
+second on one port. The code of a result passes a register on its way to the
+RAM, because the 50 blocks of variant B lie too far from the encoder for one
+cycle, and is written at the end of the tenth cycle after the issue. The next
+event of that connection reads the RAM at the end of the eleventh at the
+earliest. The pipeline therefore needs no bypass, and the undefined data of a
+read and a write of one address in one cycle never reaches it. A simulation
+check stops the run when an event reads a record whose connection still has an
+event in the pipeline or a write pending. Stage 3 takes the record from the
+RAM, or from the manager for an install.
 
 Every event writes its record back, changed or not, so the pipeline also
-scrubs. A corrected single error is written back corrected. Stage 4 holds every
-carry chain of the update, one for each value, and three-operand sums use a
-carry-save step in front of the chain. Sums that only one event kind uses share
-a chain with another kind where one record field differs. The end of a segment
-less ``rcv_nxt`` also gives the end of a completion less ``snd_una``, and the
-ACK less ``snd_una`` and one MSS also gives a new receive limit less
-``rcv_nxt`` and one MSS. Flags registered in stage 3 choose the field. The
-window tests of stage 4 are narrow, 28 bits on the offsets and windows. Stage 5
-has no carry chain, and stage 6 only the SRTT, RTTVAR, RTO and deadline sums,
-each from registered values, so no value passes two chains in one cycle. The
-timer start of a record, the delayed-ACK clear and the owed flags are applied
-in stage 7 from flags registered in stage 6.
+scrubs. A corrected single error is written back corrected. The arithmetic is
+spread over stages 3 to 7 so that no value passes two carry chains in one cycle.
+
+- Stage 3 sums the event alone: the end of the segment (``seq + len``), the end
+  plus one for a FIN and the last byte (``seq + len - 1``).
+- Stage 4 holds the chains that the conditions of stage 5 need. Three-operand
+  sums use a carry-save step in front of the chain only where a sign decides
+  in stage 5 (``snd_nxt`` against the ACK, the flight and the stored bytes
+  against one MSS). The window tests compare each window with ``rtx_nxt``
+  once, and stage 5 compares the two gaps with the MSS, the frame length and
+  zero on their low 11 bits.
+- Stage 5 forms the values that a new ACK writes, each as a two-operand sum on
+  the registered distance of the ACK from ``snd_una``: the three offsets,
+  ``cwnd`` plus the acknowledged bytes, ``ca_acked`` and its excess over
+  ``cwnd``, and the RTT coverage. It also forms the RTO deadline from the RTO of
+  stage 4.
+- Stage 6 holds the SRTT and RTTVAR sums and the cap of a doubled period, and
+  stage 7 adds that period to the clock.
+
+Sums that only one event kind uses share a chain with another kind where one
+record field differs. The end of a segment less ``rcv_nxt`` also gives the end
+of a completion less ``snd_una``, the sequence of a segment less ``rcv_nxt``
+also gives that of a store or a completion less ``snd_una``, and the ACK less
+``snd_una`` also gives a new receive limit less ``rcv_nxt``. Flags registered in
+stage 3 choose the field. The timer start of a record, the delayed-ACK clear
+and the owed flags are applied in stage 7 from flags registered in stage 6.
 
 The worst case load is 5.95 million segment events a second (minimum frames
 on four ports). Each of them can carry a new ACK, which brings a kick when
@@ -170,11 +210,14 @@ The arbiter picks, in this order:
 - a sweep event
 
 No source is taken while an event of its connection went out in one of the
-two previous slots. The connection compare is made in the issue cycle, against
-the event being issued and the event in stage 1, and registered for the next
-arbitration. A source that has just become valid, or has just been granted and
-presents its next event, therefore waits one slot. The sweep is compared at the
-index it will present next, so it can take consecutive slots.
+four previous slots. The compare is made in the issue cycle, against the events
+being issued and in stages 1, 3 and 5, and registered for the next arbitration.
+A source counts only if it was valid in both cycles and not granted in between,
+so a source that has just become valid, or has just been granted and presents
+its next event, waits one slot. The sweep is compared at the index it will
+present next, so it can take consecutive slots. Only the low 6 bits of the
+connection numbers are compared. A false match delays an event by a slot and
+never lets two events of one connection come closer.
 
 A port source is eligible only while the port's request queue (16 entries)
 holds at most 2 requests. Up to seven events between that check and their
@@ -251,9 +294,11 @@ as they were when the slot was marked. Only then can the slot be installed
 again.
 
 Close by the card: the pipeline marks the slot closing and queues the
-connection with its status. The manager sends ``CPL_CONN_ERROR`` (status,
-generation, ``snd_nxt``, ``rcv_nxt``), then runs the same remove, reclaim,
-free and ``CPL_CLOSE``. The completions of a card-initiated close have tag 0.
+connection with its status. The manager reads the record with a read event,
+which changes nothing, and sends ``CPL_CONN_ERROR`` (status, generation,
+``snd_nxt``, ``rcv_nxt``). It then runs the same remove, reclaim, free and
+``CPL_CLOSE``. The completions of a card-initiated close have tag 0. No event
+changes a closing record, so the read returns the values of the close.
 
 Receive limit: the limit is accepted only if it does not move backwards.
 
@@ -387,7 +432,7 @@ request an event:
   it fits.
 
 After a request is sent, a kick is queued, so a window that opens by many
-segments is filled at one request every six cycles. A completion with
+segments is filled at one request every ten cycles. A completion with
 ``retry`` set (an SDRAM error) posts the same bytes again as ``TX_RETRANSMIT``,
 trimmed to ``snd_una``.
 
@@ -416,7 +461,7 @@ deadline rather than the start time, so the expiry test is a single 17-bit
 comparison with the millisecond clock.
 
 - RTO (RFC 6298): ``RTO = SRTT + max(1 ms, 4 RTTVAR)``, at least 200 ms,
-  computed by the sweep. It is 1 s before the first sample. A new ACK restarts
+  formed by every event from the record. It is 1 s before the first sample. A new ACK restarts
   the timer at the RTO. Each expiry doubles the backoff (up to 15) and sets the
   next deadline ``RTO << backoff`` ms ahead, at most 60,000 ms. The eighth
   expiry without a new ACK closes the connection with ``ST_RETRY_LIMIT``.
@@ -465,7 +510,7 @@ Errors
 ------
 
 - A double error in a record read closes that connection with
-  ``ST_DOUBLE_ERR``, unless the top word decodes as a free or closing slot.
+  ``ST_DOUBLE_ERR``, unless the identity word decodes as a free or closing slot.
   The event itself is dropped (no delivery, ``TX_HOLD``).
 - A double error reported by ``conn_table`` or an allocator closes the named
   connection if it is active.
@@ -533,124 +578,121 @@ Interface notes
 Resources and timing
 --------------------
 
-The record RAM follows from its width. A 504-bit word takes 28 DP16KD at
-1,024 x 18 in variant A and 56 at 2,048 x 9 in variant B. The queues are
+The record RAM follows from its width. A 450-bit word takes 25 DP16KD at
+1,024 x 18 in variant A and 50 at 2,048 x 9 in variant B. The queues are
 distributed RAM.
 
 We synthesized the unit alone with ``read_slang`` and ``synth_ecp5 -nowidelut``,
-with the ECP5 cell black boxes read first, and placed and routed it out of
-context with ``nextpnr-ecp5 --placer static`` at 120 MHz on seeds 1 and 2.
-``read_slang`` no longer needs a raised ``--unroll-limit``, because
-``secded_pkg`` now gives its check masks as constants.
-
-=========================  =================  =================  =================  =================
-Figure                     A, 576-bit record  B, 576-bit record  A, 504-bit record  B, 504-bit record
-=========================  =================  =================  =================  =================
-LUT4 (yosys)               11,213             11,320             10,363             10,456
-CCU2C (yosys)              1,493              1,500              1,526              1,527
-TRELLIS_COMB (nextpnr)     15,905             16,040             15,349             15,450
-TRELLIS_FF                 8,482              8,494              10,021             10,041
-TRELLIS_DPR16X4            186                187                216                217
-DP16KD                     32                 64                 28                 56
-Fmax, seed 1               105.5 MHz          95.6 MHz           123.1 MHz          127.3 MHz
-Fmax, seed 2               104.0 MHz          103.2 MHz          126.3 MHz          122.5 MHz
-=========================  =================  =================  =================  =================
-
-Routing was about 75% of every critical path before and is about 80% now, so
-we shortened the logic between flops rather than the wires. These were the
-causes and the fixes, in the order the critical path moved.
-
-- SECDED decode (A). The syndrome, the compare of each bit position and the
-  single and double flags ran in the cycle after the RAM output register. The
-  syndrome now has its own flops in stage 2 and the correction shares stage 3
-  with the record source mux, so no stage was added.
-- Window tests (B). Each fit test was a three-operand 32-bit sum whose sign then
-  chose the request in the same cycle. The send pointers are now offsets from
-  ``snd_una``, the sums are 28 bits wide and sit alone in stage 4, and the
-  decisions use their registered signs in stage 5.
-- Decisions of the third update cycle. The decode of the event kind fanned out
-  to every record field, and the scheduler and receive choices were made there
-  too. Stage 5 now gives flags that already hold the kind, and the scheduler
-  and receive choices.
-- The close queue count fed the manager's wide enables, the LUT RAM reads of
-  the kick and taken queue heads fed the arbiter, and the spacing compare sat in
-  front of the arbiter's priority chain. Each now has a flop on the way.
-- Counter steps shared their conditions with the manager, which pulled the
-  manager's logic toward the counters. The steps are registered first.
-
-After these fixes the worst paths were the conditions of stage 5, the spacing
-compare into the arbiter and the advertised window into the request queues.
-Between the versions we placed, the same logic moved by up to 10 MHz from one
-seed to the other.
-
-Area
-~~~~
-
-The whole design packed to about 98% of the device's LUT sites in variant A,
-so we then reduced the unit's logic with its function, widths and clock
-unchanged. The starting point is the 504-bit record above, synthesized again
-after ``ram_sdp`` lost its collision logic. To find the largest consumers we
-stopped ``synth_ecp5`` before LUT mapping and counted the gates of each source
-line. The SECDED encode, syndrome and correction, the record source mux, the
-spacing compares, the event issue mux and the counters led that list. We made
-these changes.
-
-- The encoder takes the overall parity of a record word straight from the data
-  bits. Built through ``secded_enc`` it was the XOR of the check bits and the
-  data, about twice as deep, and it was the critical path in three of the four
-  runs before.
-- The 14 register counters moved into LUT RAM behind one adder, as described
-  under Registers. This removed 14 32-bit incrementers and the 14-way read mux.
-- The record clear writes the code of the result register, which is zero
-  from reset until the clear ends, so the 504-bit mux in front of the RAM
-  write port is gone. A simulation assertion checks that no result is loaded
-  during the clear. It runs only where the simulator enables assertions
-  (Verilator ``--assert``), which the unit testbench does not do by default.
-- Two pairs of stage 4 chains are shared between event kinds, as described
-  under Event pipeline.
-- The notice pipeline works on offsets from ``snd_una``. The window, the quota
-  end and the lifted limit are compared as 28-bit offsets, and a single adder
-  forms the limit, in place of 32-bit sequence sums and compares.
-
-We also tried registering the syndrome decoded as two one-hot halves so that
-stage 3 flips a bit with a two-input AND. It added about 100 LUT4 and 105 flops
-to the unit, so we dropped it.
-
-=========================  ============  ============  ============  ============
-Figure                     A, before     B, before     A, after      B, after
-=========================  ============  ============  ============  ============
-LUT4 (yosys)               10,310        10,427        9,367         9,459
-CCU2C (yosys)              1,526         1,527         1,227         1,226
-TRELLIS_DPR16X4 (yosys)    216           217           224           225
-TRELLIS_COMB (nextpnr)     15,296        15,421        13,727        13,823
-TRELLIS_FF (nextpnr)       9,001         9,020         8,511         8,524
-DP16KD                     28            56            28            56
-Fmax, seed 1               120.9 MHz     121.1 MHz     127.8 MHz     126.7 MHz
-Fmax, seed 2               122.5 MHz     124.9 MHz     135.9 MHz     130.0 MHz
-=========================  ============  ============  ============  ============
-
-The figures come from these commands, with ``VARIANT`` 0 or 1 and seeds 1 and
-2. The file list is the ECP5 cell black boxes, ``toe_pkg``, ``secded_pkg``,
-``secded_enc``, ``secded_dec``, ``ram_sdp``, ``fifo_sync``, ``tcp_pkg`` and
-``tcp_control``.
+with the ECP5 cell black boxes read first, counted the ``TRELLIS_COMB`` cells
+with ``nextpnr-ecp5 --pack-only``, and placed and routed the unit out of context
+with ``nextpnr-ecp5 --placer static`` at 120 MHz on seeds 1 and 2. The file list
+is the ECP5 cell black boxes, ``toe_pkg``, ``secded_pkg``, ``secded_enc``,
+``secded_dec``, ``ram_sdp``, ``fifo_sync``, ``tcp_pkg`` and ``tcp_control``,
+with ``VARIANT`` 0 or 1.
 
 .. code-block:: sh
 
    yosys -p "read_slang <files> --top tcp_control -G VARIANT=0; \
              synth_ecp5 -nowidelut -top tcp_control -json tcp.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only --json tcp.json
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
              --placer static --seed 1 --json tcp.json --freq 120
 
-Once the encoder was shortened, the record write left the critical paths. The
-four runs now end in a stage 4 chain, a stage 5 condition into ``calc_q``, the
-spacing compare into ``clear_q`` and the advertised window into a request
-queue, each with at least 6 MHz of margin. An intermediate version that added
-the pending count to a counter in the cycle of its LUT RAM read reached only
-117.4 MHz on one seed, so the read and the write of a counter are now a cycle
-apart.
+=========================  ============  ============  ============  ============
+Figure                     A, before     B, before     A, after      B, after
+=========================  ============  ============  ============  ============
+LUT4 (yosys)               9,417         9,516         6,894         6,894
+CCU2C (yosys)              1,227         1,226         1,122         1,121
+TRELLIS_DPR16X4 (yosys)    224           225           204           205
+TRELLIS_COMB (nextpnr)     13,777        13,880        10,900        10,904
+TRELLIS_FF (nextpnr)       8,511         8,524         8,214         8,228
+DP16KD                     28            56            25            50
+Fmax, seed 1               134.1 MHz     125.4 MHz     140.3 MHz     131.9 MHz
+Fmax, seed 2               136.6 MHz     118.3 MHz     128.7 MHz     125.0 MHz
+=========================  ============  ============  ============  ============
+
+The before columns are the 504-bit record of seven words with the bypass of
+two results. A ``TRELLIS_DPR16X4`` counts as six ``TRELLIS_COMB`` cells after
+packing, so the LUT RAM queues take about 1,230 of them.
+
+Area
+~~~~
+
+The whole design packed to 91% of the device's LUT sites in variant A, where
+routing did not converge, so we reduced the unit's logic again with its
+function and clock unchanged. To find the largest consumers we stopped
+``synth_ecp5`` before LUT mapping, counted the gates of each source line, and
+followed the gates without a source line to the flops they feed. The stage 4
+sums, the event issue mux with the spacing compare, the SECDED code, the
+record source mux and the LUT RAM queues led that list. These changes took
+variant A from 13,777 to 10,900 ``TRELLIS_COMB`` cells, in this order.
+
+- The bypass of the two results in front of the RAM went, with its 448-bit
+  four-way mux, the result copy and the connection compares of stage 2. Events
+  of one connection are now five slots apart instead of three (13,186).
+- The spacing compare looks at 6 bits of the connection number instead of all
+  of them (12,824).
+- The record lost 16 bits and became three code words instead of seven, as
+  described under Connection record (12,704).
+- The three-operand sums of a new ACK moved to stage 5 as two-operand sums on
+  the registered distance of the ACK, the segment ends are summed in stage 3,
+  and the window fits compare one gap per window (11,709).
+- The close queue keeps only the connection and the status, and the manager
+  reads the rest of the record with a read event. The notice queue keeps only
+  the fields that vary (11,371).
+- The record became two code words (11,285).
+- The manager clears only the command fields that a reclaim sends, a
+  card-initiated close completes from the same registers as a host close, and
+  one chain serves the sequence tests of segments, stores and completions
+  (10,926).
+- The code of a result is registered on its way to the RAM, for timing
+  (10,900).
+
+The changes of the earlier round stay in place. The encoder takes the overall
+parity straight from the data bits. The 14 register counters sit in LUT RAM
+behind one adder. The record clear writes the code of the result register,
+which is zero from reset until the clear ends, so the write port needs no mux.
+A simulation assertion checks that no result is loaded during the clear. It
+runs only where the simulator enables assertions (Verilator ``--assert``),
+which the unit testbench does not do by default. The notice pipeline works on
+offsets from ``snd_una``.
+
+The largest remaining parts are the issue mux of twenty sources and its spacing
+compare (about 1,100 LUT4), the SECDED encode, syndrome and correction (about
+1,100 LUT4), the LUT RAM queues (1,230 cells), of which the four request queues
+of 114-bit entries take 696, and the update logic of stages 4 to 7.
+
+Timing
+~~~~~~
+
+Routing was about 75% of every critical path in the earlier versions, so we
+shortened the logic between flops rather than the wires. These were the causes
+and the fixes of the earlier rounds.
+
+- SECDED decode. The syndrome now has its own flops in stage 2 and the
+  correction shares stage 3 with the record source mux.
+- Window tests. The send pointers are offsets from ``snd_una``, the sums are
+  narrow and sit alone in stage 4, and the decisions use their registered
+  results in stage 5.
+- Decisions of the third update cycle. Stage 5 gives flags that already hold
+  the event kind, and the scheduler and receive choices.
+- The close queue count, the LUT RAM reads of the kick and taken queue heads
+  and the spacing compare each have a flop on the way to the manager or the
+  arbiter, and the counter steps are registered first.
+
+Before the write register, variant B reached only 115.5 MHz on seed 1. Its
+worst path ran from the result register through the encoder to the data inputs
+of the 50 record blocks, with 7.2 ns of its 8.7 ns in routing. With the
+register, the worst paths are a stage 4 chain (A, seed 1), a stage 5 condition
+(A, seed 2) and the encoder into the write register (B, seed 1), each with
+routing above 70% of the path.
+
+An earlier version that added the pending count to a counter in the cycle of
+its LUT RAM read reached only 117.4 MHz on one seed, so the read and the write
+of a counter are a cycle apart.
 
 The unit testbench in ``tests/unit/tcp_control`` passed all 58 of its runs (29
-cases in each variant) against this RTL.
+cases in each variant) against this RTL, and the top-level smoke case passed.
 
 Known limitations
 -----------------
@@ -663,7 +705,7 @@ Known limitations
 - RST is accepted at any sequence number, without the RFC 5961 check.
 - A timer start and a timer stop follow the record at the next event of the
   connection, so they can lag by up to one sweep.
-- After a double error in the top word of a record, the reported and reused
+- After a double error in the identity word of a record, the reported and reused
   generation may be wrong, and a slot already closing can be closed a second
   time.
 - The manager handles one command at a time, so a reclaim that waits for
@@ -677,10 +719,12 @@ Known limitations
 - Transmit requests carry the ACK and window of the moment they were queued.
 - A counter register can miss the steps of up to the last 30 cycles, because
   the counters are updated by a sweep.
-- The record takes 28 DP16KD in variant A and 56 in variant B, and the unit
-  takes about 13,800 LUT cells against the 2,500 LUTs and 6 RAMs of the
+- The record takes 25 DP16KD in variant A and 50 in variant B, and the unit
+  takes about 10,900 LUT cells against the 2,500 LUTs and 6 RAMs of the
   requirements' row for the timers and scheduler. It holds the whole TCP state,
   which that table spreads over the connection table, the parsers and the
-  scheduler, with SECDED on every record word. A record of six words (24 and
-  48 DP16KD) would need 64 bits fewer, which the limits above do not give
-  without dropping a field or the RTT estimator's range.
+  scheduler, with SECDED on every record word. A record of 40 blocks in B would
+  need 90 bits fewer, which the limits above do not give without
+  dropping a field, the 16 MB window or the RTT estimator's range.
+- Events of one connection are at least ten cycles apart, and a false match of
+  the 6-bit spacing tags delays an event by a slot.

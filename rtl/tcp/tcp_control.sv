@@ -89,14 +89,14 @@ module tcp_control
     $error("record_t must fill the record RAM words exactly");
   end
 
+  // The manager reads the rest of a closed record with a read event. The statuses of a
+  // card-initiated close differ only in their low three bits.
   typedef struct packed {
     logic [CONN_W-1:0] conn;
-    logic [1:0]        port;
-    logic [GEN_W-1:0]  gen;
-    status_e           status;
-    logic [31:0]       snd_nxt;
-    logic [31:0]       rcv_nxt;
+    logic [2:0]        status;
   } close_entry_t;
+
+  localparam logic [7:0] CLOSE_STATUS_BASE = 8'h10;
 
   typedef struct packed {
     logic [CONN_W-1:0] conn;
@@ -105,23 +105,15 @@ module tcp_control
 
   // Carry chains of the first update cycle, taken from the record before the event
   typedef struct packed {
-    logic [31:0]         delta;          // ack - snd_una
+    logic [31:0]         delta;          // ack - snd_una, or ack - rcv_nxt for a receive limit
+    logic                delta_zero;
     logic                ack_above;      // snd_una < ack
     logic                ack_within;     // ack <= snd_nxt
-    logic                ack_covers;     // rtx_nxt <= ack
-    logic                rtt_covered;    // end of the timed segment <= ack
-    logic                delta_full;     // at least one MSS acknowledged
-    logic [FLIGHT_W-1:0] nxt_after;      // offsets once snd_una moves to ack
-    logic [FLIGHT_W-1:0] rtx_after;
-    logic [FLIGHT_W-1:0] rtt_after;
-    logic [STORED_W-1:0] end_after;
-    logic [31:0]         cwnd_plus_delta;
-    logic [31:0]         ca_sum;
-    logic [31:0]         ca_excess;      // ca_sum - cwnd
+    logic [FLIGHT_W-1:0] nxt_after;      // snd_nxt - ack
+    logic [25:0]         ca_less;        // ca_acked - cwnd
     logic [31:0]         cwnd_step;
     logic                slow_start;
     logic [WINDOW_W-1:0] wnd_event;      // scaled and saturated
-    logic                wnd_event_small;
     logic                wnd_small;      // peer window below one MSS
     logic                in_flight;      // rtx_nxt above snd_una
     logic                sent_any;
@@ -132,19 +124,19 @@ module tcp_control
     logic                half_above;     // four MSS or more in flight
     logic [WINDOW_W-1:0] three_mss;
     logic [WINDOW_W-1:0] five_mss;
-    logic [31:0]         cwnd_recover;   // half the flight plus three MSS
     logic                rtx_full;
     logic                avail_full;
     logic [LEN_W-1:0]    rtx_low;
     logic [LEN_W-1:0]    avail_low;
     logic                wnd_below_cwnd;
-    logic                fit_mss;        // rtx_nxt + MSS within the window
-    logic                fit_nxt;
+    logic                fit_nxt;        // snd_nxt within the window
     logic                fit_end;
-    logic                fit_store;
-    logic                edge_open;      // rtx_nxt below the window edge
-    logic [LEN_W-1:0]    wnd_room;
+    logic [LEN_W-1:0]    wnd_room;       // snd_wnd - rtx_offset, low bits
     logic [LEN_W-1:0]    cwnd_room;
+    logic                wnd_wide;       // at or above 2^11
+    logic                cwnd_wide;
+    logic                wnd_shut;       // negative
+    logic                cwnd_shut;
     logic [FLIGHT_W-1:0] rtx_plus_mss;
     logic [FLIGHT_W-1:0] rtx_plus_one;
     logic [STORED_W-1:0] end_next;       // snd_end after a store
@@ -155,11 +147,10 @@ module tcp_control
     logic [RTT_W-1:0]    sample;
     logic [13:0]         srtt_decay;
     logic [11:0]         rttvar_decay;
-    logic [12:0]         rto_sum;
+    logic [RTO_W-1:0]    rto;
+    logic                rtt_timing;     // a segment is timed
     logic [12:0]         error_up;       // SRTT - sample
     logic [RTT_W-1:0]    error_down;     // sample - SRTT
-    logic [TIME_W-1:0]   deadline_base;
-    logic [31:0]         period_shift;
     logic                timer_expired;
     logic                delack_expired;
     logic [31:0]         seg_end;
@@ -170,10 +161,11 @@ module tcp_control
     logic                rcv_within;
     logic [LEN_W-1:0]    skip;
     logic [LEN_W-1:0]    take_end;
-    logic [LEN_W-1:0]    take_limit;
+    logic [LEN_W-1:0]    take_limit;     // low bits of rcv_limit - rcv_nxt
+    logic                room_wide;      // rcv_limit - rcv_nxt at or above 2^11, or negative
+    logic                room_negative;
     logic                len_full;
     logic                limit_forward;
-    logic                limit_opens;
     logic                done_above;
     logic                done_live;
     logic [LEN_W-1:0]    done_len;
@@ -201,7 +193,8 @@ module tcp_control
     logic              dup_count;
     logic              payload;
     logic              rtt_hit;
-    logic [TIME_W-1:0] period_next;   // RTO with one more doubling, at most 60 s
+    logic [TIME_W-1:0] deadline_base; // now plus the RTO
+    logic [29:0]       period_shift;  // RTO with one more doubling
     logic              tick_lost;
     logic              rto_due;
     logic              persist_due;
@@ -245,6 +238,17 @@ module tcp_control
     logic              close_ok;
     logic              error_ok;
     logic [LEN_W-1:0]  usable_low;
+    logic              edge_open;     // rtx_nxt below the window edge
+    logic              ack_covers;    // the new ACK reaches rtx_nxt
+    logic              delta_full;    // at least one MSS acknowledged or granted
+    logic              limit_opens;   // the receive limit lifts the room to one MSS
+    logic [FLIGHT_W-1:0] rtx_after;   // offsets once snd_una moves to ack
+    logic [FLIGHT_W-1:0] rtt_after;
+    logic [STORED_W-1:0] end_after;
+    logic [31:0]       cwnd_plus_delta;
+    logic [31:0]       ca_sum;
+    logic [25:0]       ca_excess;     // ca_sum - cwnd
+    logic [31:0]       cwnd_recover;  // half the flight plus three MSS
   } calc_t;
 
   typedef struct packed {
@@ -260,6 +264,8 @@ module tcp_control
     logic                mode_changed;
     timer_mode_e         mode_now;
     logic [TIME_W-1:0]   deadline_base;
+    logic                expired;        // RTO or persist expiry
+    logic [TIME_W-1:0]   period_next;    // at most 60 s
     logic                release_room;
     logic                notice_room;
   } update_t;
@@ -274,47 +280,14 @@ module tcp_control
     return (|value[31:WINDOW_W]) ? '1 : value[WINDOW_W-1:0];
   endfunction
 
-  // Three-operand sums through one carry chain
-  function automatic logic [31:0] add3_plus1(input logic [31:0] a, input logic [31:0] b,
-                                             input logic [31:0] c);
-    logic [31:0] sum;
-    logic [30:0] majority;
-    sum      = a ^ b ^ c;
-    majority = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
-    return sum + {majority, 1'b1};
-  endfunction
-
-  function automatic logic [31:0] add3(input logic [31:0] a, input logic [31:0] b,
-                                       input logic [31:0] c);
-    logic [30:0] majority;
-    majority = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
-    return (a ^ b ^ c) + {majority, 1'b0};
-  endfunction
-
-  // a + b - c
+  // a + b - c through one carry chain
   function automatic logic [31:0] add_sub(input logic [31:0] a, input logic [31:0] b,
                                           input logic [31:0] c);
-    return add3_plus1(a, b, ~c);
-  endfunction
-
-  // a + b - c - d
-  function automatic logic [31:0] add_sub_sub(input logic [31:0] a, input logic [31:0] b,
-                                              input logic [31:0] c, input logic [31:0] d);
     logic [31:0] sum;
     logic [30:0] majority;
     sum      = a ^ b ^ ~c;
     majority = (a[30:0] & b[30:0]) | (a[30:0] & ~c[30:0]) | (b[30:0] & ~c[30:0]);
-    return add3_plus1(sum, {majority, 1'b1}, ~d);
-  endfunction
-
-  // a - b - c
-  function automatic logic [31:0] sub_sub(input logic [31:0] a, input logic [31:0] b,
-                                          input logic [31:0] c);
-    logic [31:0] sum;
-    logic [30:0] majority;
-    sum      = ~a ^ b ^ c;
-    majority = (~a[30:0] & b[30:0]) | (~a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
-    return ~(sum + {majority, 1'b0});
+    return sum + {majority, 1'b1};
   endfunction
 
   // a - b - c on offsets and windows, wide enough for the sign
@@ -328,6 +301,20 @@ module tcp_control
     sum      = ~a ^ b ^ c;
     majority = (~a[NARROW_W-2:0] & b[NARROW_W-2:0]) | (~a[NARROW_W-2:0] & c[NARROW_W-2:0])
              | (b[NARROW_W-2:0] & c[NARROW_W-2:0]);
+    return ~(sum + {majority, 1'b0});
+  endfunction
+
+  // The same on values below 2^25
+  localparam int SHORT_W = 26;
+
+  function automatic logic [SHORT_W-1:0] short_sub_sub(input logic [SHORT_W-1:0] a,
+                                                       input logic [SHORT_W-1:0] b,
+                                                       input logic [SHORT_W-1:0] c);
+    logic [SHORT_W-1:0] sum;
+    logic [SHORT_W-2:0] majority;
+    sum      = ~a ^ b ^ c;
+    majority = (~a[SHORT_W-2:0] & b[SHORT_W-2:0]) | (~a[SHORT_W-2:0] & c[SHORT_W-2:0])
+             | (b[SHORT_W-2:0] & c[SHORT_W-2:0]);
     return ~(sum + {majority, 1'b0});
   endfunction
 
@@ -377,9 +364,6 @@ module tcp_control
   result_t result;
   update_t update, update_q;
   result_t result_q;
-  record_t result2_record_q;
-  logic [CONN_W-1:0] result2_conn_q;
-  logic    result_live_q, result2_live_q;
   logic    result_pulse;
   logic [31:0] result_snd_nxt;
 
@@ -407,6 +391,7 @@ module tcp_control
     M_INIT_WAIT,
     M_CLOSE_WAIT,
     M_LIMIT_WAIT,
+    M_ERROR_READ,
     M_ERROR_REPORT,
     M_REMOVE,
     M_REMOVE_WAIT,
@@ -422,6 +407,7 @@ module tcp_control
   logic [1:0]     close_port;
   logic [GEN_W-1:0] close_gen;
   logic [7:0]     close_tag;
+  status_e        close_status;
   logic [31:0]    final_snd_nxt, final_rcv_nxt;
   logic           close_fifo_valid, close_fifo_ready;
   logic           close_waiting_q;
@@ -468,7 +454,7 @@ module tcp_control
     init_record.mss        = command.mss[LEN_W-1:0];
     init_record.snd_wscale = command.snd_wscale;
     init_record.rcv_wscale = command.rcv_wscale;
-    init_record.quota      = command.quota[14:0];
+    init_record.quota_less = 14'(command.quota - 16'd1);
     init_record.phase      = command.snd_seq[11:0];
     init_record.host_more  = 1'b1;
     init_record.snd_una    = command.snd_seq;
@@ -477,7 +463,6 @@ module tcp_control
     init_record.snd_wnd    = saturate(32'(command.peer_window) << command.snd_wscale);
     init_record.cwnd       = (command.mss <= 16'd1095) ? WINDOW_W'({command.mss, 2'b00}) : WINDOW_W'(4380);
     init_record.ssthresh   = '1;
-    init_record.rto        = RTO_W'(RTO_INITIAL);
 
     // The host may send nothing before its first notice, which the sweep sends on its
     // first visit to the new record
@@ -493,6 +478,7 @@ module tcp_control
       close_port    <= '0;
       close_gen     <= '0;
       close_tag     <= '0;
+      close_status  <= ST_OK;
       final_snd_nxt <= '0;
       final_rcv_nxt <= '0;
       host_event    <= '0;
@@ -507,22 +493,17 @@ module tcp_control
         M_IDLE:
           if (!clearing && !cpl_valid) begin
             if (close_waiting_q) begin
-              cpl_valid     <= 1'b1;
-              cpl           <= '0;
-              cpl.op        <= CPL_CONN_ERROR;
-              cpl.status    <= close_fifo_data.status;
-              cpl.gen       <= close_fifo_data.gen;
-              cpl.conn      <= 16'(close_fifo_data.conn);
-              cpl.data0     <= close_fifo_data.snd_nxt;
-              cpl.data1     <= close_fifo_data.rcv_nxt;
-              command       <= '0;
-              command.conn  <= 16'(close_fifo_data.conn);
-              close_port    <= close_fifo_data.port;
-              close_gen     <= close_fifo_data.gen;
-              close_tag     <= '0;
-              final_snd_nxt <= close_fifo_data.snd_nxt;
-              final_rcv_nxt <= close_fifo_data.rcv_nxt;
-              manager_state <= M_ERROR_REPORT;
+              // The reclaim sends the sequence and quota fields, so they are cleared
+              command.conn    <= 16'(close_fifo_data.conn);
+              command.snd_seq <= '0;
+              command.quota   <= '0;
+              close_status    <= status_e'(CLOSE_STATUS_BASE | 8'(close_fifo_data.status));
+              close_tag       <= '0;
+              host_event      <= '0;
+              host_event.kind <= EV_READ;
+              host_event.conn <= CONN_W'(close_fifo_data.conn[CONN_BITS-1:0]);
+              host_request    <= 1'b1;
+              manager_state   <= M_ERROR_READ;
             end else if (desc_valid) begin
               command       <= desc;
               manager_state <= M_DECODE;
@@ -665,8 +646,26 @@ module tcp_control
           end
 
         // TEARDOWN
-        M_ERROR_REPORT:
-          if (!cpl_valid || cpl_ready) manager_state <= M_REMOVE;
+        M_ERROR_READ:
+          if (host_done) begin
+            close_port    <= host_port;
+            close_gen     <= host_gen;
+            final_snd_nxt <= result_snd_nxt;
+            final_rcv_nxt <= result_q.record.rcv_nxt;
+            manager_state <= M_ERROR_REPORT;
+          end
+
+        M_ERROR_REPORT: begin
+          cpl           <= '0;
+          cpl.op        <= CPL_CONN_ERROR;
+          cpl.status    <= close_status;
+          cpl.gen       <= close_gen;
+          cpl.conn      <= command.conn;
+          cpl.data0     <= final_snd_nxt;
+          cpl.data1     <= final_rcv_nxt;
+          cpl_valid     <= 1'b1;
+          manager_state <= M_REMOVE;
+        end
 
         M_REMOVE:
           if (!cpl_valid && table_cmd_ready) manager_state <= M_REMOVE_WAIT;
@@ -832,11 +831,14 @@ module tcp_control
     else     arbitrate <= issue_phase && !clearing && close_room_q;
 
   // SPACING CHECK
-  // An event may not follow another one of the same connection in either of the
-  // two previous slots. The compare is made in the issue cycle, against the event
-  // being issued and the one in stage 1, and used in the next arbitration. A
+  // An event may not follow another one of the same connection in any of the four
+  // previous slots, so its record read comes after the write of the last result and
+  // the pipeline needs no bypass. The compare is made in the issue cycle, against the
+  // events being issued and in stages 1, 3 and 5, and used in the next arbitration. A
   // source counts only if it was valid in both cycles and not granted in between,
-  // so the compared connection is the one it still presents.
+  // so the compared connection is the one it still presents. Only the low TAG_W bits
+  // of the connection are compared. A false match delays an event by a slot and
+  // never lets two events of one connection come closer.
   localparam int HOST_SOURCE  = SOURCES;
   localparam int TABLE_SOURCE = SOURCES + 1;
   localparam int ALLOC_SOURCE = SOURCES + 2;
@@ -844,6 +846,10 @@ module tcp_control
   localparam int TICK_SOURCE  = SOURCES + 2 + 2 * CHANNELS;
   localparam int KICK_SOURCE  = TICK_SOURCE + 1;
   localparam int ALL_SOURCES  = KICK_SOURCE + 1;
+
+  localparam int TAG_W = 6;
+
+  typedef logic [TAG_W-1:0] tag_t;
 
   logic [ALL_SOURCES-1:0]             any_valid, any_granted, seen_q, clear_q, spaced;
   logic [ALL_SOURCES-1:0][CONN_W-1:0] any_conn;
@@ -885,8 +891,10 @@ module tcp_control
       seen_q <= any_valid;
       for (int i = 0; i < ALL_SOURCES; i++)
         clear_q[i] <= !any_granted[i]
-                   && !(issue.valid && index_t'(issue.event_data.conn) == index_t'(any_conn[i]))
-                   && !(stage1_q.valid && index_t'(stage1_q.event_data.conn) == index_t'(any_conn[i]));
+                   && !(issue.valid && tag_t'(issue.event_data.conn) == tag_t'(any_conn[i]))
+                   && !(stage1_q.valid && tag_t'(stage1_q.event_data.conn) == tag_t'(any_conn[i]))
+                   && !(stage3_q.valid && tag_t'(stage3_q.event_data.conn) == tag_t'(any_conn[i]))
+                   && !(stage5_q.valid && tag_t'(stage5_q.event_data.conn) == tag_t'(any_conn[i]));
     end
 
   assign spaced     = any_valid & seen_q & clear_q;
@@ -1083,52 +1091,100 @@ module tcp_control
     end
 
   // RECORD RAM
+  // Word w holds data bits word_base(w) and up, with its check bits and the overall
+  // parity on top. The RAM word is the code words side by side.
+  function automatic int word_width(input int w);
+    return (w == WORDS - 1) ? IDENTITY_W : LOWER_W;
+  endfunction
+
+  function automatic int word_base(input int w);
+    return w * LOWER_W;
+  endfunction
+
+  function automatic int check_width(input int w);
+    return secded_pkg::check_bits(word_width(w));
+  endfunction
+
+  function automatic int code_base(input int w);
+    int base;
+    base = 0;
+    for (int k = 0; k < w; k++) base += word_width(k) + check_width(k) + 1;
+    return base;
+  endfunction
+
+  localparam int RAM_W = code_base(WORDS);
+
   logic                      ram_write;
   index_t                    ram_write_index;
-  logic [WORDS*CODE_W-1:0]   ram_write_data;
-  logic [WORDS*CODE_W-1:0]   result_code;
-  logic [WORDS*CODE_W-1:0]   ram_read_data;
+  logic [RAM_W-1:0]          ram_write_data;
+  logic [RAM_W-1:0]          result_code;
+  logic [RAM_W-1:0]          ram_read_data;
 
   // The overall parity is taken from the data bits directly rather than from the check
   // bits, which halves the XOR depth in front of the RAM. The code is that of secded_enc.
-  localparam int CHECK_W = CODE_W - WORD_W - 1;
-
-  function automatic logic [WORD_W-1:0] parity_mask();
-    logic [WORD_W-1:0] mask;
-    mask = '1;
-    for (int j = 0; j < CHECK_W; j++) mask ^= WORD_W'(secded_pkg::check_mask(WORD_W, 4'(j)));
-    return mask;
-  endfunction
-
-  localparam logic [WORD_W-1:0] PARITY_MASK = parity_mask();
-
   for (genvar w = 0; w < WORDS; w++) begin : g_encode
-    logic [WORD_W-1:0]  data;
-    logic [CHECK_W-1:0] check;
+    localparam int D = word_width(w);
+    localparam int R = check_width(w);
 
-    assign data = result_q.record[w*WORD_W +: WORD_W];
+    logic [D-1:0]        data;
+    logic [R-1:0]        check;
+    logic [R:0][D-1:0]   mask;  // check bits, then the overall parity
 
-    for (genvar j = 0; j < CHECK_W; j++) begin : g_check
-      localparam logic [WORD_W-1:0] MASK = WORD_W'(secded_pkg::check_mask(WORD_W, j));
-      assign check[j] = ^(data & MASK);
+    assign data = result_q.record[word_base(w) +: D];
+
+    // A data bit enters the overall parity when its position has an even number of
+    // ones, because it already enters an odd number of check bits otherwise
+    for (genvar i = 0; i < D; i++) begin : g_mask
+      localparam logic [15:0] POSITION = secded_pkg::data_position(i);
+      for (genvar j = 0; j < R; j++) begin : g_check
+        assign mask[j][i] = POSITION[j];
+      end
+      assign mask[R][i] = ~^POSITION;
     end
 
-    assign result_code[w*CODE_W +: CODE_W] = {^(data & PARITY_MASK), check, data};
+    for (genvar j = 0; j < R; j++) begin : g_check
+      assign check[j] = ^(data & mask[j]);
+    end
+
+    assign result_code[code_base(w) +: D + R + 1] = {^(data & mask[R]), check, data};
   end
 
   // The result register is zero from reset and is not loaded until the clear ends, so
-  // its code is the cleared word and the write data needs no mux.
-  assign ram_write       = clearing || result_pulse;
-  assign ram_write_index = clearing ? clear_index : index_t'(result_q.conn);
-  assign ram_write_data  = result_code;
+  // its code is the cleared word and the write data needs no mux. The write is
+  // registered, because the 50 blocks of variant B lie too far from the encoder for one
+  // cycle. It lands ten cycles after the issue, a cycle before the next event of the
+  // same connection reads the word.
+  always_ff @(posedge clk) begin
+    ram_write       <= clearing || result_pulse;
+    ram_write_index <= clearing ? clear_index : index_t'(result_q.conn);
+    ram_write_data  <= result_code;
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst && clearing)
       assert (result_q.record == '0 && !result_pulse) else $error("result during the record clear");
+
+  // The spacing of the arbiter keeps every record read behind the write of the last
+  // result of its connection, because the pipeline has no bypass
+  always_ff @(posedge clk)
+    if (!rst && !clearing && stage0_q.valid) begin
+      index_t reading;
+      reading = index_t'(stage0_q.event_data.conn);
+      if ((stage1_q.valid && index_t'(stage1_q.event_data.conn) == reading)
+          || (stage2_q.valid && index_t'(stage2_q.event_data.conn) == reading)
+          || (stage3_q.valid && index_t'(stage3_q.event_data.conn) == reading)
+          || (stage4_q.valid && index_t'(stage4_q.event_data.conn) == reading)
+          || (stage5_q.valid && index_t'(stage5_q.event_data.conn) == reading)
+          || (stage6_q.valid && index_t'(stage6_q.event_data.conn) == reading)
+          || (update_q.partial.valid && index_t'(update_q.partial.conn) == reading)
+          || (result_q.valid && index_t'(result_q.conn) == reading)
+          || (ram_write && ram_write_index == reading))
+        $error("record %0d read before the write of its last result", reading);
+    end
 `endif
 
-  ram_sdp #(.WIDTH(WORDS * CODE_W), .DEPTH(CONNS), .OUTPUT_REG(1)) u_records (
+  ram_sdp #(.WIDTH(RAM_W), .DEPTH(CONNS), .OUTPUT_REG(1)) u_records (
     .clk,
     .write(ram_write), .write_addr(ram_write_index), .write_data(ram_write_data),
     .read(1'b1), .read_addr(index_t'(stage0_q.event_data.conn)), .read_data(ram_read_data)
@@ -1137,99 +1193,92 @@ module tcp_control
   // SYNDROME
   // The code of secded_dec is split over two cycles, the syndrome in stage 2 and
   // the correction in stage 3, because the whole decode does not fit one cycle.
-  logic [WORDS-1:0][WORD_W-1:0]  stored_q;
-  logic [WORDS-1:0][CHECK_W-1:0] syndrome_q;
-  logic [WORDS-1:0]              parity_q;
-
-  for (genvar w = 0; w < WORDS; w++) begin : g_syndrome
-    logic [CODE_W-1:0]  code;
-    logic [CHECK_W-1:0] syndrome;
-
-    assign code = ram_read_data[w*CODE_W +: CODE_W];
-
-    for (genvar j = 0; j < CHECK_W; j++) begin : g_check
-      localparam logic [WORD_W-1:0] MASK = WORD_W'(secded_pkg::check_mask(WORD_W, j));
-      assign syndrome[j] = code[WORD_W + j] ^ (^(code[WORD_W-1:0] & MASK));
-    end
-
-    always_ff @(posedge clk) begin
-      stored_q[w]   <= code[WORD_W-1:0];
-      syndrome_q[w] <= syndrome;
-      parity_q[w]   <= ^code;
-    end
-  end
-
-  // CORRECTION
-  // Positions 1 to CODE_W - 1 hold data or check bits, so a syndrome above them
-  // with odd parity is a multiple error.
   record_t          decoded;
   logic [WORDS-1:0] word_single, word_double;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_correct
-    logic [WORD_W-1:0] flip;
+  for (genvar w = 0; w < WORDS; w++) begin : g_decode
+    localparam int D = word_width(w);
+    localparam int R = check_width(w);
 
-    for (genvar i = 0; i < WORD_W; i++) begin : g_bit
-      localparam logic [CHECK_W-1:0] POSITION = CHECK_W'(secded_pkg::data_position(i));
-      assign flip[i] = parity_q[w] && syndrome_q[w] == POSITION;
+    logic [D+R:0]        code;
+    logic [R-1:0]        syndrome, syndrome_q;
+    logic [D-1:0]        stored_q;
+    logic                parity_q;
+    logic [R-1:0][D-1:0] mask;
+
+    assign code = ram_read_data[code_base(w) +: D + R + 1];
+
+    for (genvar i = 0; i < D; i++) begin : g_mask
+      localparam logic [15:0] POSITION = secded_pkg::data_position(i);
+      for (genvar j = 0; j < R; j++) begin : g_check
+        assign mask[j][i] = POSITION[j];
+      end
     end
 
-    assign decoded[w*WORD_W +: WORD_W] = stored_q[w] ^ flip;
-    assign word_single[w] = parity_q[w] && syndrome_q[w] <= CHECK_W'(CODE_W - 1);
-    assign word_double[w] = parity_q[w] ? syndrome_q[w] > CHECK_W'(CODE_W - 1) : syndrome_q[w] != '0;
-  end
-
-  logic             source_ram_q;
-  // One copy of the source select for each record word, to keep the fanout low
-  (* keep *) logic [WORDS-1:0] select_init_q, select_result_q, select_result2_q;
-  logic             next1_live, next2_live;
-  logic [CONN_W-1:0] next1_conn, next2_conn;
-
-  // The results that stand in front of the RAM when this event reaches the source mux
-  always_comb begin
-    if (update_q.partial.valid) begin
-      next1_live = 1'b1;
-      next1_conn = update_q.partial.conn;
-      next2_live = result_live_q;
-      next2_conn = result_q.conn;
-    end else begin
-      next1_live = result_live_q;
-      next1_conn = result_q.conn;
-      next2_live = result2_live_q;
-      next2_conn = result2_conn_q;
+    for (genvar j = 0; j < R; j++) begin : g_check
+      assign syndrome[j] = code[D + j] ^ (^(code[D-1:0] & mask[j]));
     end
+
+    always_ff @(posedge clk) begin
+      stored_q   <= code[D-1:0];
+      syndrome_q <= syndrome;
+      parity_q   <= ^code;
+    end
+
+    // CORRECTION
+    // The syndrome is decoded as two one-hot halves, so each data bit needs one AND
+    // of two shared terms. Positions 1 to D + R hold data or check bits, so a larger
+    // syndrome with odd parity is a multiple error.
+    localparam int LOW_W = 4;
+    localparam int HIGH_W = R - LOW_W;
+
+    logic [(1 << LOW_W)-1:0]  low_hot;
+    logic [(1 << HIGH_W)-1:0] high_hot;
+    logic [D-1:0]             flip;
+
+    always_comb begin
+      for (int k = 0; k < (1 << LOW_W); k++)
+        low_hot[k] = syndrome_q[LOW_W-1:0] == LOW_W'(k);
+      for (int k = 0; k < (1 << HIGH_W); k++)
+        high_hot[k] = parity_q && syndrome_q[R-1:LOW_W] == HIGH_W'(k);
+    end
+
+    for (genvar i = 0; i < D; i++) begin : g_bit
+      localparam int POSITION = int'(secded_pkg::data_position(i));
+      assign flip[i] = low_hot[POSITION % (1 << LOW_W)] && high_hot[POSITION >> LOW_W];
+    end
+
+    assign decoded[word_base(w) +: D] = stored_q ^ flip;
+    assign word_single[w] = parity_q && syndrome_q <= R'(D + R);
+    assign word_double[w] = parity_q ? syndrome_q > R'(D + R) : syndrome_q != '0;
   end
+
+  logic source_ram_q;
+  (* keep *) logic [WORDS-1:0] select_init_q;  // one copy a word, to keep the fanout low
 
   always_ff @(posedge clk)
     if (rst) begin
-      stage0_q          <= '0;
-      stage1_q          <= '0;
-      stage2_q          <= '0;
-      stage3_q          <= '0;
-      source_ram_q      <= 1'b0;
-      select_init_q     <= '0;
-      select_result_q   <= '0;
-      select_result2_q  <= '0;
+      stage0_q      <= '0;
+      stage1_q      <= '0;
+      stage2_q      <= '0;
+      stage3_q      <= '0;
+      source_ram_q  <= 1'b0;
+      select_init_q <= '0;
     end else begin
-      stage0_q          <= issue;
-      stage1_q          <= stage0_q;
-      stage2_q          <= stage1_q;
-      stage3_q          <= stage2_q;
-      source_ram_q      <= stage2_q.event_data.kind != EV_INIT
-                           && !(next1_live && next1_conn == stage2_q.event_data.conn)
-                           && !(next2_live && next2_conn == stage2_q.event_data.conn);
-      select_init_q     <= {WORDS{stage2_q.event_data.kind == EV_INIT}};
-      select_result_q   <= {WORDS{stage2_q.event_data.kind != EV_INIT
-                                  && next1_live && next1_conn == stage2_q.event_data.conn}};
-      select_result2_q  <= {WORDS{stage2_q.event_data.kind != EV_INIT
-                                  && !(next1_live && next1_conn == stage2_q.event_data.conn)
-                                  && next2_live && next2_conn == stage2_q.event_data.conn}};
+      stage0_q      <= issue;
+      stage1_q      <= stage0_q;
+      stage2_q      <= stage1_q;
+      stage3_q      <= stage2_q;
+      source_ram_q  <= stage2_q.event_data.kind != EV_INIT;
+      select_init_q <= {WORDS{stage2_q.event_data.kind == EV_INIT}};
     end
 
   // RECORD SOURCE
   record_t          record_in;
   record_t          record_mux_q;
   logic             single4_q, double4_q, identity4_q;
-  logic             done4_q, limit4_q;
+  logic             done4_q, store4_q, limit4_q;
+  logic [31:0]      seg_end_q, seg_end_fin_q, seg_last_q;  // seq + len, plus one, less one
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -1239,7 +1288,11 @@ module tcp_control
       double4_q     <= 1'b0;
       identity4_q   <= 1'b0;
       done4_q       <= 1'b0;
+      store4_q      <= 1'b0;
       limit4_q      <= 1'b0;
+      seg_end_q     <= '0;
+      seg_end_fin_q <= '0;
+      seg_last_q    <= '0;
     end else begin
       stage4_q      <= stage3_q;
       record_mux_q  <= record_in;
@@ -1247,87 +1300,80 @@ module tcp_control
       double4_q     <= source_ram_q && (|word_double) && stage3_q.event_data.kind != EV_FREE;
       identity4_q   <= source_ram_q && word_double[WORDS-1] && stage3_q.event_data.kind != EV_FREE;
       done4_q       <= stage3_q.event_data.kind == EV_DONE;
+      store4_q      <= stage3_q.event_data.kind == EV_STORE;
       limit4_q      <= stage3_q.event_data.kind == EV_LIMIT;
+      seg_end_q     <= stage3_q.event_data.seq + 32'(stage3_q.event_data.len);
+      seg_end_fin_q <= stage3_q.event_data.seq + 32'({1'b0, stage3_q.event_data.len} + 12'd1);
+      seg_last_q    <= stage3_q.event_data.seq + 32'(signed'({1'b0, stage3_q.event_data.len} - 12'd1));
     end
 
-  // The newest of the last two results, the RAM, or the manager's first record
-  always_comb
-    for (int w = 0; w < WORDS; w++)
-      if (select_init_q[w])
-        record_in[w*WORD_W +: WORD_W] = init_record[w*WORD_W +: WORD_W];
-      else if (select_result_q[w])
-        record_in[w*WORD_W +: WORD_W] = result_q.record[w*WORD_W +: WORD_W];
-      else if (select_result2_q[w])
-        record_in[w*WORD_W +: WORD_W] = result2_record_q[w*WORD_W +: WORD_W];
-      else
-        record_in[w*WORD_W +: WORD_W] = decoded[w*WORD_W +: WORD_W];
+  // The RAM, or the manager's first record
+  for (genvar w = 0; w < WORDS; w++) begin : g_source
+    assign record_in[word_base(w) +: word_width(w)] =
+      select_init_q[w] ? init_record[word_base(w) +: word_width(w)] : decoded[word_base(w) +: word_width(w)];
+  end
 
   // FIRST UPDATE CYCLE
   // Every carry chain of the update is here, one per value.
   sums_t sums;
 
   always_comb begin
-    logic [31:0] mss32, ack_base, end_base;
+    logic [31:0] mss32, ack_base, seq_base, seq_left;
     logic [29:0] window_shifted;
-    logic [NARROW_W-1:0] mss_n, len_n, nxt_n, rtx_n, end_n, rtt_n, wnd_n, cwnd_n;
+    logic [NARROW_W-1:0] nxt_n, end_n, wnd_n, cwnd_n;
+    logic [SHORT_W-1:0]  mss_s, nxt_s, rtx_s, wnd_s, cwnd_s;
     // verilator lint_off UNUSEDSIGNAL
     record_t r;
     event_t  e;
-    logic [31:0] end_offset, limit_less_old, timer_left, delack_left;
-    logic [31:0] not_beyond, covers, rtt_left, full_left, flight_four, flight_less;
-    logic [NARROW_W-1:0] rtx_left, avail_left, fit_wnd_mss, fit_cwnd_mss, fit_wnd_nxt, fit_cwnd_nxt;
-    logic [NARROW_W-1:0] fit_wnd_end, fit_cwnd_end, fit_wnd_store, fit_cwnd_store, open_wnd, open_cwnd;
+    logic [31:0] end_offset, room, timer_left, delack_left;
+    logic [12:0] rto_sum;
+    logic [31:0] not_beyond, flight_four, flight_less;
+    logic [NARROW_W-1:0] avail_left;
+    logic [SHORT_W-1:0]  rtx_left, wnd_gap, cwnd_gap;
     // verilator lint_on UNUSEDSIGNAL
 
     r      = record_mux_q;
     e      = stage4_q.event_data;
     mss32  = 32'(r.mss);
-    mss_n  = NARROW_W'(r.mss);
-    len_n  = NARROW_W'(e.len);
     nxt_n  = NARROW_W'(r.nxt_offset);
-    rtx_n  = NARROW_W'(r.rtx_offset);
     end_n  = NARROW_W'(r.end_offset);
-    rtt_n  = NARROW_W'(r.rtt_offset);
     wnd_n  = NARROW_W'(r.snd_wnd);
     cwnd_n = NARROW_W'(r.cwnd);
+    mss_s  = SHORT_W'(r.mss);
+    nxt_s  = SHORT_W'(r.nxt_offset);
+    rtx_s  = SHORT_W'(r.rtx_offset);
+    wnd_s  = SHORT_W'(r.snd_wnd);
+    cwnd_s = SHORT_W'(r.cwnd);
     sums   = '0;
 
-    // A segment, a completion and a receive limit each use only their own sums, so the
-    // chains below serve two of them with the record field chosen by the event kind.
+    // A segment, a store, a completion and a receive limit each use only their own sums,
+    // so the chains below serve several of them with the record field chosen by the kind.
     ack_base = limit4_q ? r.rcv_nxt : r.snd_una;
-    end_base = done4_q ? r.snd_una : r.rcv_nxt;
+    seq_base = (done4_q || store4_q) ? r.snd_una : r.rcv_nxt;
+    seq_left = e.seq - seq_base;
 
     // Acknowledgement
-    sums.delta           = e.ack - r.snd_una;
-    sums.ack_above       = seq_lt(r.snd_una, e.ack);
-    not_beyond           = add_sub(r.snd_una, 32'(r.nxt_offset), e.ack);
-    sums.ack_within      = !not_beyond[31];
-    covers               = sub_sub(e.ack, r.snd_una, 32'(r.rtx_offset));
-    sums.ack_covers      = !covers[31];
-    rtt_left             = sub_sub(e.ack, r.snd_una, 32'(rtt_n));
-    sums.rtt_covered     = !rtt_left[31];
-    full_left            = sub_sub(e.ack, ack_base, mss32);
-    sums.delta_full      = !full_left[31];
-    sums.nxt_after       = not_beyond[FLIGHT_W-1:0];
-    sums.rtx_after       = FLIGHT_W'(add_sub(r.snd_una, 32'(r.rtx_offset), e.ack));
-    sums.rtt_after       = FLIGHT_W'(add_sub(r.snd_una, 32'(r.rtt_offset), e.ack));
-    sums.end_after       = STORED_W'(add_sub(r.snd_una, 32'(r.end_offset), e.ack));
-    sums.cwnd_plus_delta = add_sub(32'(r.cwnd), e.ack, r.snd_una);
-    sums.ca_sum          = add_sub(32'(r.ca_acked), e.ack, r.snd_una);
-    sums.ca_excess       = add_sub_sub(32'(r.ca_acked), e.ack, r.snd_una, 32'(r.cwnd));
-    sums.cwnd_step       = 32'(r.cwnd) + mss32;
-    sums.slow_start      = r.cwnd < r.ssthresh;
+    // The offsets and windows that follow a new ACK are taken from delta in the
+    // second update cycle.
+    sums.delta      = e.ack - ack_base;
+    sums.delta_zero = sums.delta == '0;
+    sums.ack_above  = !sums.delta_zero && (!sums.delta[31] || sums.delta[30:0] == '0);
+    not_beyond      = add_sub(r.snd_una, 32'(r.nxt_offset), e.ack);
+    sums.ack_within = !not_beyond[31];
+    sums.nxt_after  = not_beyond[FLIGHT_W-1:0];
+    sums.ca_less    = 26'(r.ca_acked) - 26'(r.cwnd);
+    sums.cwnd_step  = 32'(r.cwnd) + mss32;
+    sums.slow_start = r.cwnd < r.ssthresh;
 
     // Peer window
-    window_shifted       = 30'({14'b0, e.window} << r.snd_wscale);
-    sums.wnd_event       = (|window_shifted[29:WINDOW_W]) ? '1 : window_shifted[WINDOW_W-1:0];
-    sums.wnd_event_small = window_shifted < 30'(r.mss);
-    sums.wnd_small       = r.snd_wnd < WINDOW_W'(r.mss);
-    sums.in_flight       = r.rtx_offset != '0;
-    sums.sent_any        = r.nxt_offset != '0;
-    sums.stored_any      = r.end_offset != '0;
-    sums.rtx_pending     = r.nxt_offset != r.rtx_offset;
-    sums.avail_any       = STORED_W'(r.nxt_offset) != r.end_offset;
+    window_shifted   = 30'({14'b0, e.window} << r.snd_wscale);
+    sums.wnd_event   = (|window_shifted[29:WINDOW_W]) ? '1 : window_shifted[WINDOW_W-1:0];
+    sums.wnd_small   = r.snd_wnd < WINDOW_W'(r.mss);
+    sums.in_flight   = r.rtx_offset != '0;
+    sums.sent_any    = r.nxt_offset != '0;
+    sums.stored_any  = r.end_offset != '0;
+    sums.rtx_pending = r.nxt_offset != r.rtx_offset;
+    sums.avail_any   = STORED_W'(r.nxt_offset) != r.end_offset;
 
     // Loss response
     flight_less      = 32'(r.nxt_offset) - mss32;
@@ -1336,75 +1382,68 @@ module tcp_control
     sums.half_above  = !flight_four[31];
     sums.three_mss   = WINDOW_W'({r.mss, 1'b0}) + WINDOW_W'(r.mss);
     sums.five_mss    = WINDOW_W'({r.mss, 2'b00}) + WINDOW_W'(r.mss);
-    sums.cwnd_recover = add3(32'(r.nxt_offset[FLIGHT_W-1:1]), 32'(r.mss), {20'b0, r.mss, 1'b0});
 
     // Send
-    rtx_left            = narrow_sub_sub(nxt_n, rtx_n, mss_n);
-    avail_left          = narrow_sub_sub(end_n, nxt_n, mss_n);
-    sums.rtx_full       = !rtx_left[NARROW_W-1];
+    rtx_left            = short_sub_sub(nxt_s, rtx_s, mss_s);
+    avail_left          = narrow_sub_sub(end_n, nxt_n, NARROW_W'(r.mss));
+    sums.rtx_full       = !rtx_left[SHORT_W-1];
     sums.avail_full     = !avail_left[NARROW_W-1];
     sums.rtx_low        = LEN_W'(r.nxt_offset[LEN_W-1:0] - r.rtx_offset[LEN_W-1:0]);
     sums.avail_low      = LEN_W'(r.end_offset[LEN_W-1:0] - r.nxt_offset[LEN_W-1:0]);
     sums.wnd_below_cwnd = r.snd_wnd < r.cwnd;
-    fit_wnd_mss         = narrow_sub_sub(wnd_n, rtx_n, mss_n);
-    fit_cwnd_mss        = narrow_sub_sub(cwnd_n, rtx_n, mss_n);
-    fit_wnd_nxt         = narrow_sub_sub(wnd_n, nxt_n, '0);
-    fit_cwnd_nxt        = narrow_sub_sub(cwnd_n, nxt_n, '0);
-    fit_wnd_end         = narrow_sub_sub(wnd_n, end_n, '0);
-    fit_cwnd_end        = narrow_sub_sub(cwnd_n, end_n, '0);
-    fit_wnd_store       = narrow_sub_sub(wnd_n, rtx_n, len_n);
-    fit_cwnd_store      = narrow_sub_sub(cwnd_n, rtx_n, len_n);
-    open_wnd            = narrow_sub_sub(wnd_n, rtx_n, NARROW_W'(1));
-    open_cwnd           = narrow_sub_sub(cwnd_n, rtx_n, NARROW_W'(1));
-    sums.fit_mss        = !fit_wnd_mss[NARROW_W-1] && !fit_cwnd_mss[NARROW_W-1];
-    sums.fit_nxt        = !fit_wnd_nxt[NARROW_W-1] && !fit_cwnd_nxt[NARROW_W-1];
-    sums.fit_end        = !fit_wnd_end[NARROW_W-1] && !fit_cwnd_end[NARROW_W-1];
-    sums.fit_store      = !fit_wnd_store[NARROW_W-1] && !fit_cwnd_store[NARROW_W-1];
-    sums.edge_open      = !open_wnd[NARROW_W-1] && !open_cwnd[NARROW_W-1];
-    sums.wnd_room       = LEN_W'(r.snd_wnd[LEN_W-1:0] - r.rtx_offset[LEN_W-1:0]);
-    sums.cwnd_room      = LEN_W'(r.cwnd[LEN_W-1:0] - r.rtx_offset[LEN_W-1:0]);
+    sums.fit_nxt        = wnd_n >= nxt_n && cwnd_n >= nxt_n;
+    sums.fit_end        = wnd_n >= end_n && cwnd_n >= end_n;
+    wnd_gap             = wnd_s - rtx_s;
+    cwnd_gap            = cwnd_s - rtx_s;
+    sums.wnd_room       = wnd_gap[LEN_W-1:0];
+    sums.cwnd_room      = cwnd_gap[LEN_W-1:0];
+    sums.wnd_wide       = wnd_gap[SHORT_W-2:LEN_W] != '0;
+    sums.cwnd_wide      = cwnd_gap[SHORT_W-2:LEN_W] != '0;
+    sums.wnd_shut       = wnd_gap[SHORT_W-1];
+    sums.cwnd_shut      = cwnd_gap[SHORT_W-1];
     sums.rtx_plus_mss   = r.rtx_offset + FLIGHT_W'(r.mss);
     sums.rtx_plus_one   = r.rtx_offset + 1'b1;
     sums.end_next       = r.end_offset + STORED_W'(e.len);
     sums.rtx_seq        = r.snd_una + 32'(r.rtx_offset);
     sums.nxt_seq        = r.snd_una + 32'(r.nxt_offset);
     sums.una_minus_one  = r.snd_una - 1'b1;
-    sums.seq_offset     = e.seq - r.snd_una;
+    sums.seq_offset     = seq_left;
 
     // Round trip and timers
     sums.sample         = now[RTT_W-1:0] - r.rtt_start;
     sums.srtt_decay     = r.srtt8 - {3'b000, r.srtt8[13:3]};
     sums.rttvar_decay   = r.rttvar4 - {2'b00, r.rttvar4[11:2]};
-    sums.rto_sum        = {2'b00, r.srtt8[13:3]} + ((r.rttvar4 == '0) ? 13'd1 : {1'b0, r.rttvar4});
+    rto_sum             = {2'b00, r.srtt8[13:3]} + ((r.rttvar4 == '0) ? 13'd1 : {1'b0, r.rttvar4});
+    sums.rto            = !r.rtt_valid ? RTO_W'(RTO_INITIAL) : (rto_sum < 13'(RTO_MIN)) ? RTO_W'(RTO_MIN) : rto_sum;
+    sums.rtt_timing     = r.rtt_offset != '0;
     sums.error_up       = {2'b00, r.srtt8[13:3]} + {1'b0, r.rtt_start} - {1'b0, now[RTT_W-1:0]};
     sums.error_down     = now[RTT_W-1:0] - r.rtt_start - {1'b0, r.srtt8[13:3]};
-    sums.deadline_base  = now + TIME_W'(r.rto);
-    sums.period_shift   = {18'b0, r.rto, 1'b0} << r.backoff;
     timer_left          = 32'(now - r.timer_deadline);
     sums.timer_expired  = !timer_left[TIME_W-1];
     delack_left         = 32'(now[DELACK_W-1:0] - r.delack_deadline);
     sums.delack_expired = !delack_left[DELACK_W-1];
 
-    // Receive
-    sums.seg_end         = e.seq + 32'(e.len);
-    sums.seg_end_fin     = add3_plus1(e.seq, 32'(e.len), '0);
-    end_offset           = add_sub(e.seq, 32'(e.len), end_base);
-    sums.rcv_order       = seq_le(e.seq, r.rcv_nxt);
-    sums.rcv_new_data    = !add_sub_sub(e.seq, 32'(e.len), end_base, 32'd1)[31];
+    // Receive, from the segment ends summed in the cycle before
+    sums.seg_end         = seg_end_q;
+    sums.seg_end_fin     = seg_end_fin_q;
+    end_offset           = seg_end_q - seq_base;
+    sums.rcv_order       = seq_left[31] || seq_left == '0;
+    sums.rcv_new_data    = !seq_lt(seg_last_q, seq_base);
     sums.rcv_end_reached = !end_offset[31];
-    sums.rcv_within      = add_sub_sub(e.seq, 32'(e.len), r.rcv_limit, 32'd1)[31];
+    sums.rcv_within      = seq_lt(seg_last_q, r.rcv_limit);
     sums.skip            = LEN_W'(r.rcv_nxt[LEN_W-1:0] - e.seq[LEN_W-1:0]);
     sums.take_end        = end_offset[LEN_W-1:0];
-    sums.take_limit      = LEN_W'(r.rcv_limit[LEN_W-1:0] - r.rcv_nxt[LEN_W-1:0]);
     sums.len_full        = e.len >= r.mss;
 
     // Receive limit, carried in the ack field
-    limit_less_old     = sub_sub(r.rcv_limit, r.rcv_nxt, mss32);
+    room               = r.rcv_limit - r.rcv_nxt;
+    sums.take_limit    = room[LEN_W-1:0];
+    sums.room_wide     = room[31:LEN_W] != '0;
+    sums.room_negative = room[31];
     sums.limit_forward = seq_le(r.rcv_limit, e.ack);
-    sums.limit_opens   = limit_less_old[31] && !full_left[31];
 
     // Repost after a failed read
-    sums.done_above = seq_le(r.snd_una, e.seq);
+    sums.done_above = !seq_left[31] || seq_left[30:0] == '0;
     sums.done_live  = sums.rcv_new_data;
     sums.done_len   = end_offset[LEN_W-1:0];
   end
@@ -1442,8 +1481,9 @@ module tcp_control
   calc_t calc;
 
   always_comb begin
-    logic        tick_ok, send_sws, in_flight, stored_any;
+    logic        tick_ok, send_sws, in_flight, stored_any, fit_mss, fit_store;
     logic        seg_live, seg_ok, duplicate, wnd_changed, sent_any, ack_beyond;
+    logic [25:0] rtx_left_after, rtt_left_after;
     // verilator lint_off UNUSEDSIGNAL
     record_t r;
     event_t  e;
@@ -1472,8 +1512,22 @@ module tcp_control
     calc.wnd_grew = s.wnd_event > r.snd_wnd;
 
     // Round trip and timers
-    calc.rtt_hit     = r.rtt_timing && s.rtt_covered;
-    calc.period_next = (s.period_shift >= 32'(RTO_MAX)) ? TIME_W'(RTO_MAX) : s.period_shift[TIME_W-1:0];
+    // Offsets and windows after a new ACK, which moves snd_una by delta of at most 2^24
+    rtx_left_after      = 26'(r.rtx_offset) - 26'(s.delta);
+    rtt_left_after      = 26'(r.rtt_offset) - 26'(s.delta);
+    calc.ack_covers     = rtx_left_after[25] || rtx_left_after == '0;
+    calc.rtx_after      = rtx_left_after[FLIGHT_W-1:0];
+    calc.rtt_after      = rtt_left_after[FLIGHT_W-1:0];
+    calc.end_after      = r.end_offset - STORED_W'(s.delta);
+    calc.cwnd_plus_delta = 32'(26'(r.cwnd) + 26'(s.delta));
+    calc.ca_sum         = 32'(26'(r.ca_acked) + 26'(s.delta));
+    calc.ca_excess      = s.ca_less + 26'(s.delta);
+    calc.cwnd_recover   = 32'(r.nxt_offset[FLIGHT_W-1:1]) + 32'(s.three_mss);
+    calc.delta_full     = !s.delta[31] && (s.delta[30:LEN_W] != '0 || s.delta[LEN_W-1:0] >= r.mss);
+    calc.limit_opens    = (s.room_negative || (!s.room_wide && s.take_limit < r.mss)) && calc.delta_full;
+    calc.rtt_hit        = s.rtt_timing && (rtt_left_after[25] || rtt_left_after == '0);
+    calc.deadline_base = now + TIME_W'(s.rto);
+    calc.period_shift  = 30'({s.rto, 1'b0}) << r.backoff;
     calc.delack_due  = r.delack_armed && s.delack_expired;
     calc.retry_spent = r.retries >= 3'(RETRY_LIMIT - 1);
     calc.rcv_fin_here = s.rcv_end_reached && !s.rcv_new_data;
@@ -1484,15 +1538,15 @@ module tcp_control
     calc.seg_reset   = seg_live && e.flags[FLAG_RST];
     calc.seg_answer  = seg_live && !e.flags[FLAG_RST] && (e.flags[FLAG_SYN] || ack_beyond);
     calc.new_ack     = seg_ok && e.flags[FLAG_ACK] && s.ack_above && s.ack_within;
-    calc.same_ack    = seg_ok && e.flags[FLAG_ACK] && s.delta == '0;
+    calc.same_ack    = seg_ok && e.flags[FLAG_ACK] && s.delta_zero;
     duplicate        = calc.same_ack && e.len == '0 && !e.flags[FLAG_FIN] && !wnd_changed
                     && sent_any;
-    calc.dup_inflate = duplicate && r.recovery;
-    calc.dup_fast    = duplicate && !r.recovery && r.dupacks == 2'd2;
-    calc.dup_count   = duplicate && !r.recovery && r.dupacks != 2'd2;
+    calc.dup_inflate = duplicate && r.dupacks == 2'd3;
+    calc.dup_fast    = duplicate && r.dupacks == 2'd2;
+    calc.dup_count   = duplicate && r.dupacks < 2'd2;
     calc.payload     = seg_ok && (e.len != '0 || e.flags[FLAG_FIN]);
     calc.taken_now   = e.kind == EV_TAKEN && calc.live && calc.gen_ok && r.release_pending
-                    && s.delta == '0;
+                    && s.delta_zero;
 
     // Timer mode follows the record, and a change restarts the timer
     calc.rtx_pending = s.rtx_pending;
@@ -1515,13 +1569,20 @@ module tcp_control
                       || (e.kind == EV_KICK && calc.live && calc.room)
                       || (tick_ok && !calc.rto_due && (calc.persist_due || !calc.delack_due));
     calc.send_any      = calc.rtx_pending || calc.avail_any;
-    calc.send_fits     = calc.rtx_pending ? (s.rtx_full ? s.fit_mss : s.fit_nxt)
-                                          : (s.avail_full ? s.fit_mss : s.fit_end);
+    // Window fits from the gaps between each window and rtx_nxt
+    fit_mss            = !s.wnd_shut && (s.wnd_wide || s.wnd_room >= r.mss)
+                      && !s.cwnd_shut && (s.cwnd_wide || s.cwnd_room >= r.mss);
+    fit_store          = !s.wnd_shut && (s.wnd_wide || s.wnd_room >= e.len)
+                      && !s.cwnd_shut && (s.cwnd_wide || s.cwnd_room >= e.len);
+    calc.edge_open     = !s.wnd_shut && (s.wnd_wide || s.wnd_room != '0)
+                      && !s.cwnd_shut && (s.cwnd_wide || s.cwnd_room != '0);
+    calc.send_fits     = calc.rtx_pending ? (s.rtx_full ? fit_mss : s.fit_nxt)
+                                          : (s.avail_full ? fit_mss : s.fit_end);
     send_sws           = calc.rtx_pending || s.avail_full || (!r.host_more && !in_flight);
     calc.send_ok       = calc.send_fits && (send_sws || r.force_send);
     calc.store_new     = s.seq_offset == 32'(r.end_offset) && r.rtx_offset == r.nxt_offset
                       && STORED_W'(r.nxt_offset) == r.end_offset
-                      && s.fit_store && (e.len == r.mss || (e.last && !in_flight));
+                      && fit_store && (e.len == r.mss || (e.last && !in_flight));
     calc.usable_low    = s.wnd_below_cwnd ? s.wnd_room : s.cwnd_room;
     calc.sched_go      = calc.sched_run && calc.send_any
                       && (calc.send_ok || (calc.sched_persist && calc.send_fits));
@@ -1600,8 +1661,7 @@ module tcp_control
     logic [RTT_W-1:0] error_abs;
     logic [14:0] srtt_sum;
     logic [12:0] rttvar_sum;
-    logic [RTO_W-1:0] rto_new;
-    logic [TIME_W-1:0] deadline_base, deadline_next;
+    logic [TIME_W-1:0] deadline_base;
     result_t  partial;
 
     r = record6_q;
@@ -1626,13 +1686,11 @@ module tcp_control
     // Arithmetic feeding data fields only
     usable        = FLIGHT_W'(s.wnd_below_cwnd ? r.snd_wnd : r.cwnd);
     half_flight   = r.nxt_offset[FLIGHT_W-1:1];
-    cwnd_grow     = s.delta_full ? s.cwnd_step : s.cwnd_plus_delta;
+    cwnd_grow     = c.delta_full ? s.cwnd_step : c.cwnd_plus_delta;
     error_abs     = s.error_up[12] ? s.error_down : s.error_up[RTT_W-1:0];
     srtt_sum      = {1'b0, s.srtt_decay} + 15'(s.sample);
     rttvar_sum    = {1'b0, s.rttvar_decay} + {1'b0, error_abs};
-    deadline_base = s.deadline_base;
-    deadline_next = now + c.period_next;
-    rto_new       = (s.rto_sum < 13'(RTO_MIN)) ? RTO_W'(RTO_MIN) : RTO_W'(s.rto_sum);
+    deadline_base = c.deadline_base;
 
     partial              = '0;
     partial.valid        = stage6_q.valid;
@@ -1665,28 +1723,26 @@ module tcp_control
     if (c.new_ack) begin
       n.snd_una    = e.ack;
       n.nxt_offset = s.nxt_after;
-      n.rtx_offset = s.ack_covers ? '0 : s.rtx_after;
-      n.end_offset = s.end_after;
-      n.rtt_offset = s.rtt_after;
+      n.rtx_offset = c.ack_covers ? '0 : c.rtx_after;
+      n.end_offset = c.end_after;
+      n.rtt_offset = (s.rtt_timing && !c.rtt_hit) ? c.rtt_after : '0;
       n.snd_wnd    = s.wnd_event;
       n.dupacks    = '0;
       n.backoff    = '0;
       n.retries    = '0;
       n.force_send = 1'b0;
-      if (r.recovery) begin
+      if (r.dupacks == 2'd3) begin
         n.cwnd     = r.ssthresh;
-        n.recovery = 1'b0;
         n.ca_acked = '0;
       end else if (s.slow_start) begin
         n.cwnd = saturate(cwnd_grow);
-      end else if (!s.ca_excess[31]) begin
+      end else if (!c.ca_excess[25]) begin
         n.cwnd     = saturate(s.cwnd_step);
-        n.ca_acked = saturate(s.ca_excess);
+        n.ca_acked = saturate(32'(c.ca_excess));
       end else begin
-        n.ca_acked = saturate(s.ca_sum);
+        n.ca_acked = saturate(c.ca_sum);
       end
       if (c.rtt_hit) begin
-        n.rtt_timing = 1'b0;
         n.rtt_valid  = 1'b1;
         if (r.rtt_valid) begin
           n.srtt8   = srtt_sum[14] ? '1 : srtt_sum[13:0];
@@ -1721,11 +1777,10 @@ module tcp_control
 
     if (c.dup_fast) begin
       n.dupacks        = 2'd3;
-      n.recovery       = 1'b1;
       n.ssthresh       = s.half_above ? WINDOW_W'(half_flight) : WINDOW_W'({r.mss, 1'b0});
-      n.cwnd           = s.half_above ? saturate(s.cwnd_recover) : s.five_mss;
+      n.cwnd           = s.half_above ? saturate(c.cwnd_recover) : s.five_mss;
       n.ca_acked       = '0;
-      n.rtt_timing     = 1'b0;
+      n.rtt_offset     = '0;
       n.timer_deadline = deadline_base;
       send = make_request(TX_RETRANSMIT, r.snd_una,
                           s.flight_full ? r.mss : r.nxt_offset[LEN_W-1:0], 1'b0);
@@ -1803,8 +1858,7 @@ module tcp_control
 
     // Sweep
     if (c.tick_live) begin
-      if (r.rtt_valid) n.rto = rto_new;
-      if (r.rtt_timing && s.sample[RTT_W-1]) n.rtt_timing = 1'b0;
+      if (s.rtt_timing && s.sample[RTT_W-1]) n.rtt_offset = '0;
     end
 
     if (c.tick_lost_close) begin
@@ -1831,18 +1885,15 @@ module tcp_control
       n.ssthresh       = s.half_above ? WINDOW_W'(half_flight) : WINDOW_W'({r.mss, 1'b0});
       n.cwnd           = WINDOW_W'(r.mss);
       n.ca_acked       = '0;
-      n.recovery       = 1'b0;
       n.dupacks        = '0;
-      n.rtt_timing     = 1'b0;
+      n.rtt_offset     = '0;
       n.retries        = r.retries + 1'b1;
       partial.count_rto        = 1'b1;
       partial.count_retransmit = 1'b1;
     end
 
-    if (c.rto_fire || c.persist_fire) begin
-      n.backoff        = (r.backoff == 4'(BACKOFF_MAX)) ? r.backoff : r.backoff + 1'b1;
-      n.timer_deadline = deadline_next;
-    end
+    if (c.rto_fire || c.persist_fire)
+      n.backoff = (r.backoff == 4'(BACKOFF_MAX)) ? r.backoff : r.backoff + 1'b1;
 
     if (c.persist_fire) partial.count_probe = 1'b1;
 
@@ -1858,7 +1909,7 @@ module tcp_control
     if (c.limit_ok) begin
       n.rcv_limit     = e.ack;
       partial.host_ok = 1'b1;
-      if (s.limit_opens) begin
+      if (c.limit_opens) begin
         // Without queue room the update leaves through an expired delayed ACK
         if (room) begin
           ack_now = 1'b1;
@@ -1913,7 +1964,7 @@ module tcp_control
         want_kick    = 1'b1;
       end else if (c.sched_forced) begin
         // Persist: what fits in a small window, or one byte beyond a closed one
-        if (s.edge_open) begin
+        if (c.edge_open) begin
           send         = make_request(kind, s.rtx_seq, c.usable_low, 1'b0);
           n.rtx_offset = usable;
           if (kind == TX_STORED) begin
@@ -1946,7 +1997,7 @@ module tcp_control
     update               = '0;
     update.partial       = partial;
     update.upkeep        = live && !(e.kind inside {EV_READ, EV_INIT, EV_CLOSE, EV_FREE});
-    update.timing_before = r.rtt_timing;
+    update.timing_before = s.rtt_timing;
     update.first_send    = first_send;
     update.first_end     = first_end;
     update.want_release  = want_release;
@@ -1956,6 +2007,8 @@ module tcp_control
     update.mode_changed  = c.mode_changed;
     update.mode_now      = c.mode_now;
     update.deadline_base = deadline_base;
+    update.expired       = c.rto_fire || c.persist_fire;
+    update.period_next   = (c.period_shift >= 30'(RTO_MAX)) ? TIME_W'(RTO_MAX) : c.period_shift[TIME_W-1:0];
     update.release_room  = c.release_room;
     update.notice_room   = c.notice_room;
   end
@@ -1971,9 +2024,10 @@ module tcp_control
     result = update_q.partial;
     n      = result.record;
 
+    if (update_q.expired) n.timer_deadline = now + update_q.period_next;
+
     if (update_q.upkeep) begin
       if (update_q.first_send && !update_q.timing_before) begin
-        n.rtt_timing = 1'b1;
         n.rtt_offset = update_q.first_end;
         n.rtt_start  = now[RTT_W-1:0];
       end
@@ -2020,23 +2074,10 @@ module tcp_control
 
   always_ff @(posedge clk)
     if (rst) begin
-      result_q       <= '0;
-      result2_record_q <= '0;
-      result2_conn_q   <= '0;
-      result_live_q  <= 1'b0;
-      result2_live_q <= 1'b0;
+      result_q <= '0;
     end else begin
       result_q.valid <= 1'b0;
-      if (clearing) begin
-        result_live_q  <= 1'b0;
-        result2_live_q <= 1'b0;
-      end else if (result.valid) begin
-        result_q       <= result;
-        result2_record_q <= result_q.record;
-        result2_conn_q   <= result_q.conn;
-        result_live_q  <= 1'b1;
-        result2_live_q <= result_live_q;
-      end
+      if (result.valid) result_q <= result;
     end
 
   assign host_done  = result_pulse && result_q.kind inside {EV_READ, EV_INIT, EV_LIMIT, EV_CLOSE, EV_FREE};
@@ -2210,14 +2251,22 @@ module tcp_control
     logic [WINDOW_W-1:0] window;       // min(snd_wnd, cwnd) from the second stage on
     logic [WINDOW_W-1:0] cwnd;
     logic [11:0]         phase;        // then the head offset
-    logic [14:0]         quota;
+    logic [14:0]         quota;        // pages
     logic [NARROW_W-1:0] quota_end;
     logic [NARROW_W-1:0] limit;
   } notice_stage_t;
 
+  // The queue keeps only the fields that vary
+  typedef struct packed {
+    logic [CONN_W-1:0] conn;
+    logic [GEN_W-1:0]  gen;
+    logic [31:0]       snd_una;
+    logic [31:0]       send_limit;
+  } notice_entry_t;
+
   notice_stage_t [4:0] notice_stage;
   logic                notice_push;
-  notice_t             notice_data;
+  notice_entry_t       notice_data, notice_head;
   logic [QUEUE_LOG2:0] notice_used;
 
   always_ff @(posedge clk)
@@ -2236,7 +2285,7 @@ module tcp_control
       notice_stage[0].window <= result_q.record.snd_wnd;
       notice_stage[0].cwnd   <= result_q.record.cwnd;
       notice_stage[0].phase  <= result_q.record.phase;
-      notice_stage[0].quota  <= result_q.record.quota;
+      notice_stage[0].quota  <= 15'(result_q.record.quota_less);
 
       // Window, head offset, lifted limit
       notice_stage[1]        <= notice_stage[0];
@@ -2244,6 +2293,7 @@ module tcp_control
                                                                               : notice_stage[0].cwnd;
       notice_stage[1].phase  <= (notice_stage[0].una[11:0] - notice_stage[0].phase) & PAGE_MASK;
       notice_stage[1].rtx    <= notice_stage[0].rtx + NARROW_W'(notice_stage[0].mss);
+      notice_stage[1].quota  <= notice_stage[0].quota + 1'b1;
 
       // Quota end
       notice_stage[2]           <= notice_stage[1];
@@ -2265,32 +2315,35 @@ module tcp_control
 
   always_comb begin
     notice_push            = notice_stage[4].valid;
-    notice_data            = '0;
-    notice_data.conn       = 16'(notice_stage[4].conn);
+    notice_data.conn       = notice_stage[4].conn;
     notice_data.gen        = notice_stage[4].gen;
-    notice_data.kind       = NOTICE_ACK;
     notice_data.snd_una    = notice_stage[4].una;
     notice_data.send_limit = notice_stage[4].una + 32'(notice_stage[4].limit);
   end
 
   // verilator lint_off PINCONNECTEMPTY
-  fifo_sync #(.WIDTH($bits(notice_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_notice_fifo (
+  fifo_sync #(.WIDTH($bits(notice_entry_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_notice_fifo (
     .clk, .rst,
     .write_valid(notice_push), .write_ready(), .write_data(notice_data),
-    .read_valid(notice_valid), .read_ready(notice_ready), .read_data(notice),
+    .read_valid(notice_valid), .read_ready(notice_ready), .read_data(notice_head),
     .used(notice_used)
   );
   // verilator lint_on PINCONNECTEMPTY
 
+  always_comb begin
+    notice            = '0;
+    notice.conn       = 16'(notice_head.conn);
+    notice.gen        = notice_head.gen;
+    notice.kind       = NOTICE_ACK;
+    notice.snd_una    = notice_head.snd_una;
+    notice.send_limit = notice_head.send_limit;
+  end
+
   // CLOSES AND KICKS
   always_comb begin
-    close_push              = result_pulse && result_q.close;
-    close_push_data.conn    = result_q.conn;
-    close_push_data.port    = result_q.record.port;
-    close_push_data.gen     = result_q.record.gen;
-    close_push_data.status  = result_q.close_status;
-    close_push_data.snd_nxt = result_snd_nxt;
-    close_push_data.rcv_nxt = result_q.record.rcv_nxt;
+    close_push             = result_pulse && result_q.close;
+    close_push_data.conn   = result_q.conn;
+    close_push_data.status = result_q.close_status[2:0];
 
     kick_push           = result_pulse && result_q.kick;
     kick_push_data.conn = result_q.conn;

@@ -3,10 +3,12 @@ package tcp_pkg;
   import toe_pkg::*;
 
   // RECORD RAM
-  localparam int WORDS    = 7;
-  localparam int WORD_W   = 64;
-  localparam int CODE_W   = 72;
-  localparam int RECORD_W = WORDS * WORD_W;
+  // Two code words. The identity word on top holds the state, generation, constants
+  // and the short fields, the lower word the sequence numbers, windows and timers.
+  localparam int WORDS      = 2;
+  localparam int IDENTITY_W = 76;
+  localparam int LOWER_W    = 356;
+  localparam int RECORD_W   = IDENTITY_W + LOWER_W;
 
   // PROTOCOL CONSTANTS
   localparam int WINDOW_W      = 24;     // windows and cwnd saturate at 2^24 - 1 bytes
@@ -14,7 +16,7 @@ package tcp_pkg;
   localparam int STORED_W      = 27;     // snd_end - snd_una, at most one quota of 64 MB
   localparam int TIME_W        = 17;     // millisecond clock
   localparam int RTT_W         = 12;     // RTT samples up to 2,047 ms
-  localparam int RTO_W         = 13;
+  localparam int RTO_W         = 13;     // RTO before backoff, at most 6,142 ms
   localparam int DELACK_W      = 7;
   localparam int RTO_INITIAL   = 1000;   // ms
   localparam int RTO_MIN       = 200;    // ms
@@ -38,24 +40,31 @@ package tcp_pkg;
 
   // The identity word (state, generation, constants) is the top word, so a double
   // error elsewhere leaves the generation trustworthy. The send pointers are offsets
-  // from snd_una.
+  // from snd_una. The RTO follows from SRTT and RTTVAR, fast recovery is a duplicate
+  // count of 3, and a segment is timed while rtt_offset is not zero.
   typedef struct packed {
-    // word 6
+    // word 1
     slot_state_e         state;
     logic [GEN_W-1:0]    gen;
     logic [1:0]          port;
     logic [LEN_W-1:0]    mss;
     logic [3:0]          snd_wscale;
     logic [3:0]          rcv_wscale;
-    logic [14:0]         quota;          // pages
+    logic [13:0]         quota_less;     // pages less one
     logic [11:0]         phase;          // snd_seq at install, low bits
     logic                host_more;      // last stored frame did not empty the host queue
     logic                force_send;     // persist expiry lifts the segment rules once
     logic                notice_owed;
     logic                release_owed;
     logic                release_pending;  // the allocator has not yet taken the release to snd_una
-    logic                recovery;       // Reno fast recovery
-    // words 5 to 0
+    logic                rtt_valid;      // SRTT holds a sample
+    logic                delack_armed;
+    logic                delack_count;   // one full segment not yet acknowledged
+    logic [3:0]          backoff;
+    logic [2:0]          retries;        // RTO expiries since the last new ACK
+    timer_mode_e         timer_mode;
+    logic [1:0]          dupacks;        // 3 in fast recovery
+    // word 0
     logic [31:0]         snd_una;
     logic [31:0]         rcv_nxt;
     logic [31:0]         rcv_limit;
@@ -71,16 +80,7 @@ package tcp_pkg;
     logic [13:0]         srtt8;          // ms, times 8
     logic [11:0]         rttvar4;        // ms, times 4
     logic [TIME_W-1:0]   timer_deadline; // ms time the RTO or persist timer expires
-    logic [RTO_W-1:0]    rto;            // ms, before backoff
     logic [DELACK_W-1:0] delack_deadline;  // low bits of the ms time the delayed ACK is due
-    logic [3:0]          backoff;
-    logic [2:0]          retries;        // RTO expiries since the last new ACK
-    timer_mode_e         timer_mode;
-    logic [1:0]          dupacks;
-    logic                rtt_valid;      // SRTT holds a sample
-    logic                rtt_timing;
-    logic                delack_armed;
-    logic                delack_count;   // one full segment not yet acknowledged
   } record_t;
 
   // EVENTS

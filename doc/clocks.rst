@@ -167,18 +167,24 @@ osc     receive-clock watchdogs, forwarded-clock watchdog,   Watchdogs restart, 
 core    every transport unit, connection and page state,     The mem side of each SDRAM channel finishes the
         register bus, core sides of all crossings            command in progress and then sees an empty queue. MAC
                                                              receive sides drop frames while their FIFO is held.
-                                                             The host link's link layer starts cold, so the host
-                                                             must run a cold link reset (owner to confirm).
+                                                             The host link starts a new link session as for a link
+                                                             reset, with the card's session number one higher,
+                                                             while its lanes stay trained. The host sees the new
+                                                             number in the card's INIT and re-initialises its own
+                                                             end.
 mem     SDRAM controllers and refresh, MAC transmit sides,   Core keeps the SDRAM command queue, reissues unfinished
         ``sdram_io`` output enable                           commands after the reset, and reads caught by it end
                                                              with ``error``. MAC transmit ports hold ``tx_ready`` low.
                                                              A frame on the wire is cut short. SDRAM pins keep
                                                              ``cs_n`` high from the controller's reset values
                                                              (owner to confirm).
-link    gearing, lane alignment and word lock of both        Core sees ``link_up`` low. The link layer (sequence
-        directions, through ``rst_lrx`` and ``rst_ltx``      numbers, replay buffer, credit limits) keeps its state
-                                                             and resumes with a replay after training (owner to
-                                                             confirm).
+link    gearing, lane alignment and word lock of both        Core sees ``link_up`` low. Both directions retrain,
+        directions, through ``rst_lrx`` and ``rst_ltx``,     and the link re-initialises through the INIT exchange
+        and the link layer (sequence numbers, replay         with the card's session number one higher. Frames in
+        buffer, credits, every crossing buffer behind the    the crossing buffers are lost, a payload frame cut by
+        link)                                                the reset ends with a discard word, and connections
+                                                             stay installed. Only a lock loss keeps the link layer
+                                                             and resumes with a replay.
 rxN     MAC receive side of port N (preamble, FCS, receive   Core stops getting frames from port N. A partial frame
         FIFO write side), ``rgmii_io`` receive flags         ends with ``error`` and is discarded. Other ports and
                                                              the transmit side of port N run on (owner to confirm).
@@ -226,7 +232,7 @@ Refresh outage                       osc             core         two-flop level
 Far-side reset of SDRAM FIFOs        core, mem       each other   two-flop level           8.0         sdram_channel, to confirm
 Inbound frames                       lrx             core         Gray FIFO                6.7         host_link, to confirm
 Outbound frames                      core            ltx          Gray FIFO                6.7         host_link, to confirm
-Acknowledged sequence, NAK, credits  lrx             ltx          handshake or async FIFO  6.7         host_link, to confirm
+Link state of the receiver           lrx             ltx          handshake                6.7         host_link
 Link counters                        lrx, ltx        core         handshake                11.1        host_link, to confirm
 Link status, ``link_up``             lrx, ltx        core         two-flop level           11.1        host_link, to confirm
 Forwarded-clock watchdog             lrx             osc          two-flop level           40.0        host_link, to confirm

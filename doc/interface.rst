@@ -156,7 +156,10 @@ Resets
 The clock and reset plan gives what the reset of each domain alone clears and
 what the other domains see. At the host link, a core reset or ``rst_link`` is a
 cold reset. The link re-initialises with new session numbers and every frame
-still in a crossing buffer is lost. A core reset also ends every connection, so
+still in a crossing buffer is lost. The card's session number steps by one at
+either reset and is cleared only by configuration, so the host knows from the
+card's first INIT that the card's link layer started again. A core reset leaves
+the lanes trained, while ``rst_link`` retrains them. A core reset also ends every connection, so
 the host must install them again. After it, the allocators take 16,384 core
 cycles (182 µs) and ``conn_table`` up to 8,192 to clear their tables, and no
 install completes before they have finished. A mem reset loses no stored byte,
@@ -303,9 +306,6 @@ cannot check them yet.
   body and is dropped by the host link.
 - The persist lift lets a limit pass the peer's window edge by up to one MSS,
   which the testbench's host check does not allow.
-- The clock plan says a link reset keeps the link-layer state and resumes with a
-  replay, while the host-link note makes ``rst_link`` a cold reset that empties
-  every crossing buffer. The RTL follows the host-link note.
 - The clock plan lists a receive-clock watchdog in the oscillator domain and a
   station-address crossing, while the MAC note keeps both in the core domain.
   The clock plan also lacks the MAC's transmit-token FIFO and the SDRAM refresh

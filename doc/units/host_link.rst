@@ -283,8 +283,16 @@ end's limits go to zero. A core reset is a cold reset of the link, because the
 core ends of the crossing buffers are emptied with it.
 
 Every end keeps a session number that steps at each re-initialisation. The
-card's session number is cleared only by configuration, so ``rst_link`` does not
-clear it.
+card's session number is cleared only by configuration, so neither ``rst_link``
+nor a core reset clears it. Each steps it by one, and the first INIT after the
+reset carries the new number. The host therefore always sees that the card's
+link layer started again, and never a session number from before the reset.
+
+The physical layer keeps running through a core reset, so the transmitter may
+be in operation in the first cycle after it. It sends no INIT until the
+receiver's state of the new session has crossed to it. That state carries a
+valid flag, which is clear in the value taken in the first cycle after the
+reset, before the session has stepped.
 
 After training, an end that has been cold reset sends INIT instead of RESUME,
 with its session number and ``reply`` clear. Once it has received an INIT from
@@ -368,6 +376,30 @@ Verilator runs, which are not part of the repository, were used:
   taken in the testbench, at the end of each loopback run. A counter that adds
   one on every sweep, planted in a copy, made the run fail.
 
+The top-level testbench now runs the host link at the pins, and it is the only
+test of the unit. Its directed case ``tb_r8_coalesced_acks`` found a fault that
+the runs above had missed. A frame that followed a bad one was judged at its
+header as if its predecessor had passed, so it was at the expected number. When
+its own verdict came, it asked for a replay again and cleared the acceptance of
+the frame then arriving, which was the good replay. That frame had already
+written its first word, so the next frame started one word later, and the drain
+took every later frame one word out of step. Descriptors, completions and
+payload were garbled from then on. The bad verdict now also clears the
+expected-number flag of the frame being received, and no other verdict clears
+its acceptance.
+
+The case ``tb_link_retrains`` found that RETRAINS read zero after the first
+training. That training starts while the cold reset of power-up still holds the
+link layer and its counters, so its event was lost. A training is now owed until
+the link layer runs, and is counted then.
+
+With the present source, ``make -C tb smoke`` passes and ``make -C tb cases``
+passes 41 of 44 directed cases. The three that fail lie outside the host link:
+two allocator cases, and ``tb_register_timeout``, whose read of ``0x6100`` the
+top level answers with ``error`` instead of leaving it to time out. The cases
+``tb_reset_core``, ``tb_variant_b``, ``tb_r8_coalesced_acks`` and
+``tb_link_retrains`` failed before this round and pass now.
+
 Unit ports
 ----------
 
@@ -403,11 +435,13 @@ Resets
 ================================  ==============================================================
 Reset                             Effect
 ================================  ==============================================================
-``rst_link``                      cold reset of the link, both directions retrain, every
-                                  crossing buffer is emptied, ports hold ``ready`` and ``valid``
-                                  low
-``rst_core``                      the same as ``rst_link`` for the link, and the register master
-                                  drops its access, so a late slave answer is ignored
+``rst_link``                      cold reset of the link with the next session number, both
+                                  directions retrain and every crossing buffer is emptied. The
+                                  ports hold ``ready`` low and raise ``valid`` only for the
+                                  discard word that closes a payload frame cut by the reset
+``rst_core``                      the same as ``rst_link`` for the link, except that the lanes
+                                  stay trained, and the register master drops its access, so a
+                                  late slave answer is ignored
 ``rst_osc``                       the lock supervisor restarts and holds the inbound gearing in
                                   reset, so the inbound lanes retrain and the link layer is kept
 inbound gearing (``rst_lrx``)     training only, the link layer is kept
@@ -450,13 +484,12 @@ Crossing                    From, to        Method
 ==========================  ==============  ================================================
 Inbound VC buffers          lrx, core       ``async_fifo`` of ``word_t``
 Outbound VC buffers         core, ltx       ``async_fifo`` of ``word_t`` with a length FIFO
-Link control                lrx, ltx        ``cdc_value`` held under its handshake (NES,
-                                            NAK request, far-end ACK, NAK, RESUME, INIT)
-Far-end credit limits       lrx, ltx        ``cdc_value``
-Own credit limits           core, ltx       ``cdc_value``
+Link state                  lrx, ltx        ``link_handshake``, one value with the NES,
+                                            requests, far-end ACK, NAK, RESUME and INIT,
+                                            and the far-end and own credit limits
 Receiver counters           lrx, core       ``link_counters``, one counter value at a
                                             time under its handshake
-Transmitter counters        ltx, core       ``cdc_value``
+Transmitter counters        ltx, core       ``link_handshake``
 Status levels               any             ``sync_level``
 Supervisor inputs           lrx, osc        ``sync_level`` (heartbeat, lock loss, lock)
 Cold reset                  osc, all        ``reset_sync`` in each domain
@@ -466,6 +499,12 @@ Requests such as a NAK cross as a count together with their value. The
 destination acts when the count changes, so two requests that meet in one
 transfer act once with the newer value. This is safe because NAK and RESUME
 values only move forward.
+
+``link_handshake`` follows the handshake of the shared ``cdc_value``, but it
+takes its value at every request edge, the first one after a reset included.
+``cdc_value`` skips the value at its first request after a reset and so delivers
+the value it held before the reset. Both ends of each of these crossings are
+reset together by the cold reset.
 
 Resources
 ---------
@@ -485,9 +524,6 @@ Total                                                       15
 
 The requirements estimate 3,000 LUTs and 6 block RAMs for the host link and the
 register-bus master. The design was neither padded nor cut to meet the estimate.
-An earlier synthesis of ``host_link`` with its I/O cells gave 6,356 LUT4, 1,184
-carry cells (CCU2C, two LUTs each), 124 distributed RAM cells, 7,226 flip-flops
-and 15 DP16KD, about 8,700 LUTs.
 
 We measure ``link_engine`` (``host_link`` without its I/O cells) alone. The
 files are ``toe_pkg.sv``, ``secded_pkg.sv``, ``link_pkg.sv``, the other cells of
@@ -498,149 +534,196 @@ clocks are constrained to 200 MHz (``lrx``, ``ltx``), 120 MHz (``core``) and
 .. code-block:: text
 
    yosys -p "read_slang <files> --top link_engine; synth_ecp5 -nowidelut -top link_engine -json engine.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only --json engine.json
    yosys -p "read_slang <files> --top link_engine --keep-hierarchy; synth_ecp5 -nowidelut -noflatten -top link_engine; stat"
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed <n> --json engine.json --pre-pack clocks.py
 
-The flat synthesis and the placement before and after the reduction below give:
+The flat synthesis and the packing give these figures, before and after the
+changes of this section and the next.
 
-==========================  ========================  ========================
-Figure                      Before                    After
-==========================  ========================  ========================
-LUT4                        6,217                     6,226
-CCU2C                       1,185                     1,008
-TRELLIS_DPR16X4             124                       132
-DP16KD                      15                        15
-TRELLIS_COMB (placed)       10,251                    9,838
-TRELLIS_FF (placed)         6,980                     6,543
-``lrx``, seeds 1 to 4       148.3, 156.1, 160.3,      165.8, 157.1, 158.5,
-                            160.8 MHz                 166.1 MHz
-``ltx``, seeds 1 to 4       162.7, 174.3, 159.0,      169.6, 163.9, 153.7,
-                            153.2 MHz                 161.8 MHz
-``core``, seeds 1 to 4      148.1, 149.7, 151.6,      141.1, 155.0, 157.3,
-                            154.0 MHz                 148.1 MHz
-==========================  ========================  ========================
+=====================  =======  =======
+Figure                 Before   After
+=====================  =======  =======
+LUT4                   6,226    5,946
+CCU2C                  1,008    1,002
+TRELLIS_DPR16X4        132      132
+DP16KD                 15       15
+TRELLIS_FF             6,543    6,539
+TRELLIS_COMB (packed)  9,838    9,542
+=====================  =======  =======
 
-Both word clocks now reach 157 MHz on seeds 1, 2 and 4, against seed 3 alone
-before. On seed 3 ``ltx`` stays at 153.7 MHz, on a path of six LUT levels and
-5.0 ns of routing in the sender's control logic. The mapped net names do not
-show which decision it belongs to, and we have not traced it further. ``osc``
-met 25 MHz with more than 200 MHz in every run.
+The packed count is larger than the LUT4, the two LUTs of each CCU2C and the
+LUT RAM together, because the packer adds about five cells to every carry
+chain. The unit has 199 chains, 59 of them in the sixteen crossing FIFOs, so a
+short counter or compare costs more than its width suggests.
 
-With the hierarchy kept, the largest parts after the reduction are the
-transmitter (1,768 LUT4, 308 CCU2C, 36 distributed RAM cells), the receiver
-(1,060 LUT4, 180 CCU2C), the lane training (818 LUT4, 83 CCU2C), the core side
-(755 LUT4, 57 CCU2C), the two CRC-32 engines (390 LUT4 each) and the sixteen
-crossing FIFOs (34 to 74 LUT4 and 15 to 25 CCU2C each). The reduction changed
-no wire word, no port and no buffer size:
+With the hierarchy kept, the parts come to the following (``synth_ecp5
+-noflatten``, slightly above the flat figures).
+
+=====================================  =====  =====  ==========  =====
+Part                                   LUT4   CCU2C  LUT RAM     FF
+=====================================  =====  =====  ==========  =====
+Transmitter (``link_tx``)              1,718  303    36          1,400
+Crossing FIFOs, 16 (``async_fifo``)    878    325    81          1,044
+Receiver (``link_rx``)                 1,075  180    7           1,010
+Lane training (``link_rx_phy``)        821    82     0           505
+CRC-32 engines, 2                      776    0      0           132
+Core side (``link_core``)              531    57     0           587
+Register slices, 5 (``link_skid``)     230    0      0           386
+Receiver counters                      97     16     8           108
+State and counter crossings, 2         6      0      0           582
+Lock supervisor and glue               65     55     0           229
+=====================================  =====  =====  ==========  =====
+
+This round removed 296 packed cells (3.0%) without changing a wire word, a
+port or a buffer size:
+
+- Control words leave the sender's choice without their check code, and one
+  header check on the chosen word adds it two stages later. This replaces seven
+  check trees and the copies of their codes.
+- Unused bytes of a receive frame's last word are cleared as the word leaves the
+  transmitter's window, by the flags of the bytes the window holds, instead of in
+  each of the four core ports.
+- The discard word that closes a payload frame cut by a cold reset keeps the
+  data that the buffer shows, because the receiver drops it.
+
+The unit stays far above both the estimate and the 6,000 cells we aimed for.
+The crossing FIFOs and the CRC-32 engines alone take about 3,000 packed
+cells, and both follow from the shared ``async_fifo`` and the frame format. We
+see these further steps, none of them tried:
+
+- Notices and completions as 32-bit word streams through the receive gearbox,
+  which removes their 96- and 128-bit LUT RAM FIFOs and the fixed-body shift
+  register, about 220 cells. Their queues would shrink from 16 to 5 notices and 4
+  completions.
+- One shared middle computation in the lane training instead of twelve, about
+  80 cells.
+- Short counters and compares written as LUT logic instead of carry chains.
+
+Earlier reductions, which the design keeps:
 
 - The lane training tracks the middle of each lane's run during the sweep. The
   middle moves up at every second tap that extends the run, so it always equals
   half the sum of the first and last stable taps, rounded down. The lanes then
   step back together with the common tap, and a lane stops for good once the
-  tap equals its middle. This gives every lane the same number of steps back as
-  before and removes two adders and a down-counter from each of the twelve lanes
-  (96 carry cells).
+  tap equals its middle.
 - The six receiver counters sit in LUT RAM behind one adder in
   ``link_counters``. Events wait in four-bit pending counts until a sweep over
   the six counters adds them, and one counter value at a time crosses to the
-  core, which keeps the copies for the register reads. This replaces six 32-bit
-  incrementers (96 carry cells) and the 192 bits held in the former crossing.
-- The transmitter prepares its control words as variable fields and check
-  codes only, and puts each word together behind the choice.
-- The receiver registers its counter events, which keeps the pending counts off
-  the drain decision.
-- The transmitter's gearbox decisions no longer look at the channel, because a
+  core, which keeps the copies for the register reads.
+- The transmitter's gearbox decisions do not look at the channel, because a
   fixed body leaves the byte count at zero and the source slice empty.
-
-Reading the fixed bodies of notices and completions in place, instead of
-loading them into a shift register, saved 96 flip-flops but added 20 LUT4, so
-we left it out.
-
-The timing work described below added about 530 flip-flops (copies of the
-prepared control words, the registered eligibility terms, the one-hot byte counts
-and a register slice on the receive source) and took about 190 LUT4 out.
 
 Timing
 ------
 
-Each clock was timed out of context on ``link_engine`` (``host_link`` without
-its I/O cells) with nextpnr, static placer, targets a third above the clock.
-Synthesis is ``synth_ecp5 -nowidelut`` after ``read_slang`` with the ECP5 cell
-library first.
+Each clock was timed out of context on ``link_engine`` with nextpnr, static
+placer, targets a third above the clock.
 
-=========  ========  ========  ============  ============  ======
-Clock      Runs at   Target    Seed 1        Seed 2        Result
-=========  ========  ========  ============  ============  ======
-lrx        150 MHz   200 MHz   169.8 MHz     165.7 MHz     fails
-ltx        150 MHz   200 MHz   167.7 MHz     158.0 MHz     fails
-core       90 MHz    120 MHz   148.1 MHz     150.8 MHz     meets
-osc        25 MHz    25 MHz    220.5 MHz     201.6 MHz     meets
-=========  ========  ========  ============  ============  ======
+=========  ========  ========  =====================  =====================  ======
+Clock      Runs at   Target    Before, seeds 1 and 2  After, seeds 1 and 2   Result
+=========  ========  ========  =====================  =====================  ======
+lrx        150 MHz   200 MHz   165.8, 157.1 MHz       169.5, 165.9 MHz       fails
+ltx        150 MHz   200 MHz   169.6, 163.9 MHz       175.6, 164.8 MHz       fails
+core       90 MHz    120 MHz   141.1, 155.0 MHz       153.3, 149.7 MHz       meets
+osc        25 MHz    25 MHz    242.9, 232.1 MHz       193.1, 232.9 MHz       meets
+=========  ========  ========  =====================  =====================  ======
 
-These runs were made before the RAM wrapper lost its collision logic. The
-runs after it, in the resources section, spread by more than 10 percent between
-seeds.
+Neither word clock reaches 200 MHz. The changes of this round, which keep the
+wire format, the protocol and everything seen at the ports:
 
-Before this work the same runs gave 147.4 and 155.2 MHz on ``lrx`` and 138.9 MHz
-on both seeds on ``ltx``, below the clock it runs at. The critical paths then had
-six to eight LUT levels, often behind a carry chain. We removed their causes
-without changing the wire format, the protocol or anything seen at the ports:
+- The receiver computes the header check syndrome in a word stage of its own,
+  ahead of the decode, and every use of the word and the lock state moves with
+  it. The decode flags carry the lock state, so the frame and control decisions
+  start from one flag each.
+- A frame is accepted without waiting for the CRC compare of the frame before
+  it, except through the bad verdict itself. A word that meets a bad verdict is
+  still written into the staging buffer, beyond the commit point, and the write
+  pointer steps back over it.
+- The transmitter registers the distances from the sending frame and from the
+  oldest frame to the write pointer, and the room is the complement of the
+  larger one. The eligibility terms combine the flags that need no compare, so
+  the product has one LUT behind its two compares. The used count of a frame's
+  channel is summed in PREPARE.
+- The receive buffers feed slices that take the block RAM output straight into
+  flops. A DP16KD read without its output register has a clock-to-out of
+  4.26 ns at speed grade 8, and the shared ``async_fifo`` leaves that register
+  unused.
+- The lane training registers the end of each watch, and the far end's ready
+  run has a registered full flag.
+
+The same source with one small fix less, placed a little earlier, gave 179.7
+and 164.7 MHz on ``lrx`` and 179.4 and 181.9 MHz on ``ltx``, so the figures
+spread by about 8 percent between otherwise equal runs. The remaining critical
+paths are these:
+
+- ``lrx``, a control word's decision into the far-end credit limits (5.9 ns),
+  and the drain gearbox from the drain state into the window (6.0 ns), each
+  with five or six LUT levels.
+- ``ltx``, the assembler's word from its state and the port slices into the
+  replay buffer register (5.7 and 6.1 ns).
+- ``ltx`` in the earlier run, the read of a receive buffer into its slice, 4.26
+  ns of block RAM clock-to-out and 1.24 ns of routing into a flop.
+
+Every block RAM read in the unit leaves the DP16KD without its output register,
+because yosys maps inferred block RAM with ``REGMODE`` set to ``NOREG``. The
+clock-to-out of 4.26 ns leaves 0.74 ns for routing at 200 MHz, so neither word
+clock can reach the target while ``ram_sdp`` and ``async_fifo`` read that way,
+whatever the logic behind them.
+
+Earlier timing work, which the design keeps:
 
 - The receiver decodes the word kinds, the header fields and a good check per
-  kind in the register stage of the word, so the frame and control decisions
-  start from flags. The lock state is registered with the word. Session compares
-  are made against both candidates and selected at the end.
+  kind in the register stage of the word. Session compares are made against
+  both candidates and selected at the end.
 - The transmitter's eligibility is two register stages, the terms and then their
-  product, and both fit inside the four SETTLE cycles. The replay room is one
-  registered sum compared with a cost that already holds the margin. The round
-  robins are tables of the last channel and the requests.
+  product, and both fit inside the four SETTLE cycles. The round robins are
+  tables of the last channel and the requests.
 - Both gearboxes keep their byte count only as one-hot and threshold decodes.
   The window and the count each have candidates for the emit and take decisions,
   which select last. Whole words only enter at a count of 0, 2 or 4 after the
   emit, because the count stays even until the last word of a frame is taken.
 - The assembler selects its word by an AND-OR of decoded states. Fixed bodies are
-  loaded whole and shifted out, and the picked receive channel is read through a
-  register slice with a one-hot port select.
+  loaded whole and shifted out.
 - The sender registers its choice one-hot beside copies of the prepared fields
-  and check codes and puts the word together a stage later. Release distances,
-  the replay timer expiry, the record of a sent limit and counter events are
-  registered ahead of their use.
-  Wide clears after a new session or a re-initialisation follow a cycle later,
-  where no update can meet them.
-- The lane training uses flags for the first cycles of centring and for the
-  confirm count, and decodes word kinds a cycle behind the word.
-
-Two faults came to light in the logic that was rebuilt, and are fixed. Neither
-was seen in a run, both were found by reading:
-
-- With no frame outstanding, the replay room was counted from the write pointer
-  and reached the eligibility a cycle after SETTLE, so the frame just written
-  could be missed. The held words now start at the frame being assembled.
-- A frame could start in the same cycle as a release or a timer replay moved the
-  send pointer, and the step of the frame overwrote the jump. No frame starts in
-  such a cycle now.
-
-A receive frame whose header cycle meets a new session is now dropped like one
-already in its body, because its first word may be in the register slice. This
-is the frame being assembled, which a re-initialisation drops.
-
-Neither word clock reaches the 200 MHz target. In the runs of this section both
-ran at least 5 percent above the 150 MHz they run at, and seeds 3 and 4 gave
-160.8 and 161.8 MHz on ``ltx`` and 162.6 and 163.2 MHz on ``lrx``. In the later
-runs of the resources section ``ltx`` reached 157 MHz on one seed of four only,
-and the lowest was 151.7 MHz. The remaining critical paths have six or seven LUT levels after mapping, with 1.5 to 1.7 ns of
-logic and 4.2 to 4.9 ns of routing:
-
-- ``ltx``, the eligibility product (the credit and replay room compares into
-  ``eligible_q``) and the gearbox count update from the picked channel.
-- ``lrx``, the drain window update, and the header decision from the CRC verdict
-  into the NAK request.
+  and puts the word together a stage later. Release distances, the replay timer
+  expiry, the record of a sent limit and counter events are registered ahead of
+  their use. Wide clears after a new session or a re-initialisation follow a
+  cycle later, where no update can meet them.
 
 Routing is three quarters of each path, because the static placer spreads the
-unit's 10,342 logic cells widely when it is placed out of context. A further gain
-needs either another register stage in these decisions (the receive decision a
-word later, or the eligibility in three stages with a longer SETTLE) or placement
-regions that keep each word clock's logic together. Neither has been tried.
+unit widely when it is placed out of context, and the worst path moves between
+seeds. A further gain needs another register stage in the drain and fetch
+decisions, which costs a cycle a frame in the assembler or the drain, or
+placement regions that keep each word clock's logic together.
+
+Rates
+-----
+
+The assembler spends these ``ltx`` cycles on a receive frame of ``n`` input
+words of 4 bytes: SETTLE 4, PICK 1, LOAD 1, PREPARE 1, HEADER 1, BODY ``n``
+(one input word a cycle), CRC_WAIT 3 and CRC_WRITE 1, so ``n + 12`` in all.
+
+- A minimum frame makes a 68-byte receive body, 17 input words, so it takes 29
+  cycles. At 150 MHz that is 5.17 M frames/s against the 5.95 M frames/s of
+  four ports of minimum frames. The wire needs only 14 words for the frame.
+- To reach 5.95 M frames/s the assembler may spend 25.2 cycles on the frame.
+  Committing the frame (sequence number, used count, frame table and the
+  channel's pop) at the end of BODY, with its CRC word written into a reserved
+  slot during the next SETTLE, saves CRC_WAIT and CRC_WRITE and gives 25
+  cycles, 6.0 M frames/s. The sender must then never read the CRC word before it
+  is written, which has to be shown against the write pipeline of the replay
+  buffer.
+
+Inbound, the staging buffer drains one 4-byte word a ``lrx`` cycle, 4.8 Gb/s,
+while the wire carries 6 bytes a cycle, 7.2 Gb/s. The average load is 3.82 Gb/s
+of payload bodies, but a host that sends back to back fills the 6 kB of staging
+at 2.4 Gb/s, in about 20 µs, after which frames are replayed. Draining two
+words a cycle needs 72-bit payload buffers (two DP16KD each, four more in all)
+and an unpacking register in each core port.
+
+Neither change was made in this round, because both add to the area, and the
+figures above are derived by reading, not measured.
 
 Design decisions
 ----------------
@@ -675,6 +758,14 @@ Design decisions
   with the input sets worked out at elaboration. A bit-serial loop left 14 LUT
   levels in the CRC. The CRC data term is registered one stage ahead of the
   state update, so the state loop is a single parity tree.
+- The transmitter has two header checks, one for frame headers in PREPARE and
+  one on the chosen control word, because only one control word leaves in a
+  cycle. The receiver has one, on every word.
+- After a bad verdict, the frame then arriving keeps the decision it was given
+  at its header, and only the bad verdict itself clears it and steps the write
+  pointer back. A frame that stops being accepted in the middle would leave its
+  first words in the staging buffer, and every later frame would be drained out
+  of step.
 - The core side takes outbound words only on a registered room flag from each
   buffer, which keeps the crossing buffer's pointer decode out of the port's
   ready path.

@@ -71,8 +71,17 @@ module link_core
         end
       end
 
+    // The discard word keeps whatever data the buffer shows, because the receiver drops it
+    always_comb begin
+      payload[p] = buffer_data[p];
+      if (abort[p]) begin
+        payload[p].empty = 2'd0;
+        payload[p].last  = 1'b1;
+        payload[p].error = 1'b1;
+      end
+    end
+
     assign payload_valid[p] = abort[p] || buffer_valid[p];
-    assign payload[p]       = abort[p] ? '{data: 32'h0, empty: 2'd0, last: 1'b1, error: 1'b1} : buffer_data[p];
     assign buffer_ready[p]  = payload_ready[p] && !abort[p];
   end
 
@@ -263,11 +272,7 @@ module link_core
     assign recv_ready[p]       = recv_write_ready[p] && (!recv[p].last || length_write_ready[p]);
     assign recv_write_valid[p] = recv_valid[p] && recv_ready[p];
 
-    // Unused bytes of a last word are cleared, so the transmitter packs words without a mask
-    always_comb begin
-      recv_write_data[p] = recv[p];
-      if (recv[p].last) recv_write_data[p].data = recv[p].data & ~(32'hFFFF_FFFF >> (8 * (4 - int'(recv[p].empty))));
-    end
+    assign recv_write_data[p]  = recv[p];
     assign length_write_valid[p] = recv_valid[p] && recv[p].last && recv_write_ready[p];
     assign length_write_data[p] = {recv[p].error || total > 13'(MAX_BODY_OUT), total[LENGTH_W-1:0]};
 

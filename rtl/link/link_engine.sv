@@ -85,6 +85,20 @@ module link_engine
     .frame_good, .frame_bad, .lock_lost, .training_started, .heartbeat
   );
 
+  // TRAINING EVENTS
+  // The first training after power-up starts while the cold reset still holds the link layer,
+  // so a training is owed until the link layer runs and counts it
+  logic link_running, training_owed;
+
+  always_ff @(posedge clk_lrx or posedge rst_lrx_link)
+    if (rst_lrx_link) link_running <= 1'b0;
+    else link_running <= 1'b1;
+
+  always_ff @(posedge clk_lrx or posedge rst_lrx)
+    if (rst_lrx) training_owed <= 1'b0;
+    else if (training_started) training_owed <= 1'b1;
+    else if (link_running) training_owed <= 1'b0;
+
   // INBOUND LINK LAYER
   logic  [VCS-1:0] in_write_valid;
   word_t           in_write_data;
@@ -95,7 +109,8 @@ module link_engine
 
   link_rx u_rx (
     .clk(clk_lrx), .rst(rst_lrx_link),
-    .word(aligned_word), .locked, .lock_lost, .training_started, .frame_good, .frame_bad,
+    .word(aligned_word), .locked, .lock_lost, .training_started(training_owed && link_running),
+    .frame_good, .frame_bad,
     .buffer_valid(in_write_valid), .buffer_data(in_write_data),
     .buffer_free(in_free),
     .state(rx_state), .count_events(rx_count_events)
@@ -126,13 +141,13 @@ module link_engine
   // LINK STATE, lrx to ltx
   logic rx_locked_ltx, peer_training_ltx, peer_ready_ltx;
 
-  // The state changes as one value under the handshake, never as a jumping Gray count
-  // verilator lint_off PINCONNECTEMPTY
-  cdc_value #(.WIDTH($bits(link_state_t))) u_state_crossing (
+  // The state changes as one value under the handshake, never as a jumping Gray count. The
+  // first value after a cold reset is the receiver's own, marked not valid, never a value
+  // from the last session.
+  link_handshake #(.WIDTH($bits(link_state_t))) u_state_crossing (
     .source_clk(clk_lrx), .source_rst(rst_lrx_link), .source_value(rx_state),
-    .dest_clk(clk_ltx), .dest_rst(rst_ltx_link), .dest_value(tx_state), .dest_update()
+    .dest_clk(clk_ltx), .dest_rst(rst_ltx_link), .dest_value(tx_state)
   );
-  // verilator lint_on PINCONNECTEMPTY
 
   sync_level #(.WIDTH(3)) u_status_ltx (
     .clk(clk_ltx), .rst(rst_ltx), .in({locked, peer_training, peer_ready}),
@@ -164,7 +179,7 @@ module link_engine
     );
 
     // The block RAM output is slow, so it is registered before the frame assembler
-    link_skid #(.WIDTH($bits(word_t))) u_recv_slice (
+    link_skid #(.WIDTH($bits(word_t)), .CAPTURE(1)) u_recv_slice (
       .clk(clk_ltx), .rst(rst_ltx_link),
       .in_valid(fifo_recv_valid[p]), .in_ready(fifo_recv_ready[p]), .in_data(fifo_recv[p]),
       .out_valid(out_recv_valid[p]), .out_ready(out_recv_ready[p]), .out_data(out_recv[p])
@@ -258,12 +273,10 @@ module link_engine
         default: ;
       endcase
 
-  // verilator lint_off PINCONNECTEMPTY
-  cdc_value #(.WIDTH($bits(tx_counters_t))) u_tx_counters (
+  link_handshake #(.WIDTH($bits(tx_counters_t))) u_tx_counters (
     .source_clk(clk_ltx), .source_rst(rst_ltx_link), .source_value(tx_counters),
-    .dest_clk(clk_core), .dest_rst(rst_core_link), .dest_value(tx_counters_core), .dest_update()
+    .dest_clk(clk_core), .dest_rst(rst_core_link), .dest_value(tx_counters_core)
   );
-  // verilator lint_on PINCONNECTEMPTY
 
   sync_level #(.WIDTH(3)) u_status_core (
     .clk(clk_core), .rst(rst_core_link), .in({link_ready, locked, tx_operating}),

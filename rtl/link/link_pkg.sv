@@ -62,6 +62,7 @@ package link_pkg;
 
   // Link state from the receiver to the transmitter, held under a handshake
   typedef struct packed {
+    logic                         valid;  // clear in the first value after a cold reset
     logic                         run;
     logic                         init_got;
     logic                         resume_got;
@@ -192,10 +193,6 @@ package link_pkg;
     logic [39:0] bits;
     bits = {MARKER, kind, vc, seq, value};
     return {bits, header_check(bits)};
-  endfunction
-
-  function automatic logic link_word_ok(input logic [47:0] word);
-    return (word[47:40] == MARKER) && (header_check(word[47:8]) == word[7:0]);
   endfunction
 
   // Credits of a body, one per 4 bytes

@@ -37,6 +37,7 @@ module link_rx
   logic [VCS-1:0][CREDIT_W-1:0] peer_limit, own_limit, consumed;
 
   assign state = '{
+    valid:          !fresh,
     run:            run,
     init_got:       init_got,
     resume_got:     resume_got,
@@ -55,38 +56,53 @@ module link_rx
     own_limit:      own_limit
   };
 
+  // HEADER SYNDROME
+  // The check code is a parity tree of three LUT levels, so it gets a word stage of its own
+  // ahead of the decode. Every use of the word and the lock state moves with it.
+  logic [47:0] word_p;
+  logic        locked_p;
+  logic [7:0]  syndrome_p;  // zero for a good check
+
+  always_ff @(posedge clk) begin
+    word_p     <= word;
+    locked_p   <= locked;
+    syndrome_p <= header_check(word[47:8]) ^ word[7:0];
+  end
+
   // WORD DECODE
   // Kinds and header fields are decoded alongside the word register
   logic [47:0] word_q;
-  logic        link_ok, pattern_q, train_q, idle_q, marker_q, header_valid;
+  logic        train_q, marker_q, header_valid;
   logic        kind_ack, kind_nak, kind_credit, kind_resume, kind_init, credit_vc_ok;
-  logic        frame_ok, control_ok, init_ok;  // link word of that kind with a good check
+  logic        frame_ok, control_ok, init_ok;  // link word of that kind with a good check, locked
+  logic        stray_q;  // locked word that is no link word, pattern or idle
+  logic        check_ok;
   // verilator lint_off UNUSEDSIGNAL
   link_word_t  link;
   // verilator lint_on UNUSEDSIGNAL
+
+  assign check_ok = word_p[47:40] == MARKER && syndrome_p == '0;
 
   // The lock state is registered with the word, which also keeps the receiver's own copy
   // close to its many loads
   logic word_locked;
 
   always_ff @(posedge clk) begin
-    word_locked  <= locked;
-    word_q       <= word;
-    link_ok      <= link_word_ok(word);
-    pattern_q    <= (word == WORD_TRAIN) || (word == WORD_READY);
-    train_q      <= word == WORD_TRAIN;
-    frame_ok     <= link_word_ok(word) && word[39:36] == TYPE_FRAME;
-    control_ok   <= link_word_ok(word) && word[39:36] != TYPE_FRAME;
-    init_ok      <= link_word_ok(word) && word[39:36] == TYPE_INIT;
-    idle_q       <= (word == WORD_IDLE);
-    marker_q     <= word[47:40] == MARKER;
-    kind_ack     <= word[39:36] == TYPE_ACK;
-    kind_nak     <= word[39:36] == TYPE_NAK;
-    kind_credit  <= word[39:36] == TYPE_CREDIT;
-    kind_resume  <= word[39:36] == TYPE_RESUME;
-    kind_init    <= word[39:36] == TYPE_INIT;
-    credit_vc_ok <= word[35:32] < 4'(VCS);
-    header_valid <= word[35:32] < 4'(VCS) && word[19:8] != '0 && word[19:8] <= LENGTH_W'(MAX_BODY_IN);
+    word_locked  <= locked_p;
+    word_q       <= word_p;
+    train_q      <= word_p == WORD_TRAIN;
+    frame_ok     <= locked_p && check_ok && word_p[39:36] == TYPE_FRAME;
+    control_ok   <= locked_p && check_ok && word_p[39:36] != TYPE_FRAME;
+    init_ok      <= locked_p && check_ok && word_p[39:36] == TYPE_INIT;
+    stray_q      <= locked_p && !check_ok && word_p != WORD_TRAIN && word_p != WORD_READY && word_p != WORD_IDLE;
+    marker_q     <= word_p[47:40] == MARKER;
+    kind_ack     <= word_p[39:36] == TYPE_ACK;
+    kind_nak     <= word_p[39:36] == TYPE_NAK;
+    kind_credit  <= word_p[39:36] == TYPE_CREDIT;
+    kind_resume  <= word_p[39:36] == TYPE_RESUME;
+    kind_init    <= word_p[39:36] == TYPE_INIT;
+    credit_vc_ok <= word_p[35:32] < 4'(VCS);
+    header_valid <= word_p[35:32] < 4'(VCS) && word_p[19:8] != '0 && word_p[19:8] <= LENGTH_W'(MAX_BODY_IN);
   end
 
   assign link = link_word_t'(word_q);
@@ -111,7 +127,7 @@ module link_rx
   logic [LENGTH_W-1:0]  pending_length;
   logic [STAGE_LOG2:0]  pending_start, pending_end;
   logic [31:0]          crc_received;
-  logic                 crc_match;
+  logic                 crc_zero, crc_match;
 
   // STAGING POINTERS
   logic [STAGE_LOG2:0] write_ptr, commit_ptr, fetch_ptr;
@@ -128,7 +144,7 @@ module link_rx
   // that move otherwise only add room.
   logic [STAGE_LOG2:0] free_words, frame_words_bound;
 
-  assign frame_words_bound = (STAGE_LOG2 + 1)'((word[19:8] >> 2) - (word[19:8] >> 4) + 12'd2);
+  assign frame_words_bound = (STAGE_LOG2 + 1)'((word_p[19:8] >> 2) - (word_p[19:8] >> 4) + 12'd2);
 
   // The compare is written as a subtraction so that it maps to a carry chain
   logic [STAGE_LOG2+1:0] room_left;
@@ -144,11 +160,12 @@ module link_rx
   logic [31:0] crc;
   logic        crc_data;
 
-  assign crc_data = word_locked && ((frame_state == BETWEEN && frame_ok) || frame_state == PAYLOAD);
+  assign crc_data = (frame_state == BETWEEN && frame_ok) || (word_locked && frame_state == PAYLOAD);
 
   link_crc32 u_crc (.clk, .clear(!crc_data), .valid(crc_data), .data(word_q), .crc);
 
-  always_ff @(posedge clk) crc_match <= (crc == crc_received);
+  // A wrong zero field fails the frame like a wrong CRC, so its words are taken back
+  always_ff @(posedge clk) crc_match <= (crc == crc_received) && crc_zero;
 
   // HEADER DECISION
   logic             verdict_good, verdict_bad;
@@ -166,16 +183,21 @@ module link_rx
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
       logic [SEQ_W-1:0] candidate;
-      candidate = word[31:20] - expected - SEQ_W'(k);
+      candidate = word_p[31:20] - expected - SEQ_W'(k);
       distance_zero[k]   <= candidate == '0;
       distance_behind[k] <= candidate[SEQ_W-1];
     end
     stepped <= verdict_good;
   end
 
-  assign distance_case      = 2'(stepped) + 2'(pending && pending_accepting && (!verdict_ready || crc_match));
-  assign distance_is_zero   = distance_zero[distance_case];
-  assign distance_is_behind = distance_behind[distance_case];
+  // Unless the verdict in this cycle is bad, the pending frame counts whenever it is accepting,
+  // so the acceptance needs the CRC compare only through the bad verdict itself
+  logic distance_zero_good;
+
+  assign distance_case      = 2'(stepped) + 2'(pending && pending_accepting);
+  assign distance_zero_good = distance_zero[distance_case];
+  assign distance_is_zero   = verdict_bad ? distance_zero[2'(stepped)] : distance_zero_good;
+  assign distance_is_behind = verdict_bad ? distance_behind[2'(stepped)] : distance_behind[distance_case];
 
   // CONTROL WORD FIELDS
   logic [SESSION_W-1:0] init_session;
@@ -190,15 +212,15 @@ module link_rx
   logic control_word, reinit, reinit_q, peer_retrains, lock_lost_q, drop_frame;
   logic session_differs, echo_matches, peer_session_written;
 
-  assign control_word  = word_locked && frame_state == BETWEEN && control_ok;
+  assign control_word  = frame_state == BETWEEN && control_ok;
   assign peer_retrains = !word_locked || train_q;
-  assign reinit        = word_locked && frame_state == BETWEEN && init_ok && run && (!init_seen || session_differs);
+  assign reinit        = frame_state == BETWEEN && init_ok && run && (!init_seen || session_differs);
 
   // The session compares of an INIT word are made as the word arrives, against the
   // values that the word now being decoded writes, so two INIT words in a row see
   // each other
 
-  assign peer_session_written = word_locked && frame_state == BETWEEN && init_ok && (!run || reinit);
+  assign peer_session_written = frame_state == BETWEEN && init_ok && (!run || reinit);
 
   // Both candidates are compared at once and only selected at the end. The stepped session
   // is registered, which is safe because the session never steps in two cycles in a row.
@@ -206,10 +228,10 @@ module link_rx
 
   always_ff @(posedge clk) begin
     logic differs_from_word, differs_from_peer, echo_current, echo_stepped;
-    differs_from_word = word[29:20] != init_session;
-    differs_from_peer = word[29:20] != peer_session;
-    echo_current      = word[17:8] == session;
-    echo_stepped      = word[17:8] == session_stepped;
+    differs_from_word = word_p[29:20] != init_session;
+    differs_from_peer = word_p[29:20] != peer_session;
+    echo_current      = word_p[17:8] == session;
+    echo_stepped      = word_p[17:8] == session_stepped;
     session_stepped   <= session + 1'b1;
     session_differs   <= peer_session_written ? differs_from_word : differs_from_peer;
     echo_matches      <= (reinit || fresh) ? echo_stepped : echo_current;
@@ -255,6 +277,7 @@ module link_rx
       pending_end         <= '0;
       verdict_ready       <= 1'b0;
       crc_received        <= '0;
+      crc_zero            <= 1'b0;
       write_ptr           <= '0;
       commit_ptr          <= '0;
       frame_good          <= 1'b0;
@@ -291,8 +314,9 @@ module link_rx
           nak_out    <= 1'b0;
           count_frames_in[0] <= 1'b1;
         end else if (pending_at_expected) begin
-          // A bad copy of the expected frame, or one that found no room, asks again
-          accepting    <= 1'b0;
+          // A bad copy of the expected frame, or one that found no room, asks again. The frame
+          // now arriving keeps its own decision, because it was judged against this outcome,
+          // and clearing it here would leave its first words behind the write pointer.
           nak_out      <= 1'b1;
           nak_requests <= nak_requests + 1'b1;
           count_naks[0] <= 1'b1;
@@ -302,7 +326,7 @@ module link_rx
       // FRAMES
       case (frame_state)
         BETWEEN:
-          if (word_locked && frame_ok) begin
+          if (frame_ok) begin
             hunting <= 1'b0;
             if (!header_valid) begin
               count_crc_errors[1] <= 1'b1;
@@ -313,7 +337,7 @@ module link_rx
               frame_vc     <= link.vc[2:0];
               frame_length <= link.value;
               frame_start  <= verdict_bad ? pending_start : write_ptr;
-              accepting    <= run && distance_is_zero && staging_room && !verdict_bad;
+              accepting    <= run && distance_zero_good && staging_room && !verdict_bad;
               at_expected  <= run && distance_is_zero;
               if (run && !distance_is_zero && !distance_is_behind) begin
                 if (!nak_out) begin
@@ -325,7 +349,7 @@ module link_rx
                 ack_requests <= ack_requests + 1'b1;
               end
             end
-          end else if (word_locked && !link_ok && !pattern_q && !idle_q) begin
+          end else if (stray_q) begin
             // One header error for every run of words that fit nothing
             if (!hunting || marker_q) begin
               count_crc_errors[2] <= 1'b1;
@@ -342,14 +366,20 @@ module link_rx
         PAYLOAD: begin
           remaining <= remaining - 12'd6;
           if (remaining <= 12'd6) frame_state <= CHECK;
-          if (verdict_bad) accepting <= 1'b0;
+          // This frame was judged as if the pending one passed, so it is neither accepted
+          // nor at the expected number once that one fails
+          if (verdict_bad) begin
+            accepting   <= 1'b0;
+            at_expected <= 1'b0;
+          end
         end
 
         CHECK: begin
           frame_state         <= BETWEEN;
           crc_received        <= word_q[47:16];
+          crc_zero            <= word_q[15:0] == '0;
           pending             <= 1'b1;
-          pending_accepting   <= accepting && !verdict_bad && word_q[15:0] == '0;
+          pending_accepting   <= accepting && !verdict_bad;
           pending_at_expected <= at_expected;
           pending_vc          <= frame_vc;
           pending_length      <= frame_length;
@@ -416,7 +446,8 @@ module link_rx
       if (!word_locked && frame_state != BETWEEN) begin
         frame_state <= BETWEEN;
         accepting   <= 1'b0;
-        if (accepting) write_ptr <= frame_start;
+        // A bad verdict in this cycle has already stepped back further
+        if (accepting && !verdict_bad) write_ptr <= frame_start;
       end
 
       // The far end was cold reset, so this end starts a new session
@@ -464,7 +495,9 @@ module link_rx
   logic [47:0] stage_read_data, stage_word;
   logic        stage_fetch, stage_valid, stage_loaded, stage_take;
 
-  assign stage_write = frame_state == PAYLOAD && accepting && !verdict_bad;
+  // A word that meets a bad verdict is still written. It lies beyond the commit point and the
+  // write pointer steps back over it, which keeps the verdict off the write enable.
+  assign stage_write = frame_state == PAYLOAD && accepting;
 
   ram_sdp #(.WIDTH(48), .DEPTH(1 << STAGE_LOG2)) u_staging (
     .clk,

@@ -105,11 +105,13 @@ module link_rx_phy
   logic sync_missing, error_run_full;
   logic [$clog2(SYNC_TIMEOUT):0] since_sync;
   logic [3:0] error_run;
-  logic [6:0] ready_run;
+  logic [5:0] ready_run;
+  logic       ready_full;
   logic pattern_word;
   logic [6:0] pattern_run;                // pattern words in a row while confirming
   logic       all_arrived, confirm_timeout;
   logic       centre_start, centre_check;  // first and second cycle of CENTRE
+  logic       watch_end;                   // last cycle of a watch
 
   assign pattern_word = word_train || word_ready;
 
@@ -139,14 +141,17 @@ module link_rx_phy
       confirm_timeout  <= 1'b0;
       centre_start     <= 1'b0;
       centre_check     <= 1'b0;
+      watch_end        <= 1'b0;
     end else begin
       centre_start <= 1'b0;
       centre_check <= centre_start;
 
       // Registered a cycle ahead of use. The tap steps only every fourth cycle in CENTRE,
-      // and the confirm timer counts up by one from zero in CONFIRM.
+      // the confirm timer counts up by one from zero in CONFIRM, and a watch always runs
+      // its 64 words.
       all_arrived     <= arrived == '1;
       confirm_timeout <= state == CONFIRM && wait_count == 11'(SYNC_TIMEOUT - 1);
+      watch_end       <= state == WATCH && count == 7'd62;
       pattern_run     <= (state == CONFIRM && pattern_word) ? pattern_run + 1'b1 : '0;
 
       training_started <= 1'b0;
@@ -181,7 +186,7 @@ module link_rx_phy
           for (int k = 0; k < 12; k++)
             if (raw_q[4*k +: 4] != first_nibble[k] || !pattern_nibble(first_nibble[k])) stable[k] <= 1'b0;
 
-          if (count == 7'd63) begin
+          if (watch_end) begin
             count      <= '0;
             wait_count <= '0;
             for (int k = 0; k < 12; k++)
@@ -282,6 +287,7 @@ module link_rx_phy
       peer_training  <= 1'b0;
       peer_ready     <= 1'b0;
       ready_run      <= '0;
+      ready_full     <= 1'b0;
     end else begin
       if (!locked || pattern_word) since_sync <= '0;
       else if (!sync_missing) since_sync <= since_sync + 1'b1;
@@ -291,18 +297,25 @@ module link_rx_phy
       else if (frame_bad && !error_run_full) error_run <= error_run + 1'b1;
       error_run_full <= locked && (error_run == 4'(ERROR_RUN));
 
+      // ready_full marks a run of 64 ready words, registered as the count gets there
       if (!locked) begin
         peer_training <= 1'b0;
         peer_ready    <= 1'b0;
         ready_run     <= '0;
+        ready_full    <= 1'b0;
       end else if (word_train) begin
         peer_training <= 1'b1;
         peer_ready    <= 1'b0;
         ready_run     <= '0;
+        ready_full    <= 1'b0;
       end else if (word_ready) begin
         peer_training <= 1'b0;
-        if (ready_run != 7'(READY_COUNT)) ready_run <= ready_run + 1'b1;
-        else peer_ready <= 1'b1;
+        if (!ready_full) begin
+          ready_run  <= ready_run + 1'b1;
+          ready_full <= ready_run == 6'(READY_COUNT - 1);
+        end else begin
+          peer_ready <= 1'b1;
+        end
       end else if (word_marker) begin
         peer_training <= 1'b0;
         peer_ready    <= 1'b1;

@@ -57,6 +57,7 @@ module link_tx
   logic [SEQ_W-1:0]     peer_ack_seen;
   logic [REQUEST_W-1:0] peer_replays_seen;
   logic [VCS-1:0][CREDIT_W-1:0] used;
+  logic [CREDIT_W-1:0]          used_after;  // used count of the frame's channel after it
   logic [REPLAY_LOG2-1:0] write_ptr;
   logic [REPLAY_LOG2-1:0] frame_start [FRAME_SLOTS];
   logic [8:0]             frame_words [FRAME_SLOTS];
@@ -73,16 +74,20 @@ module link_tx
   // With nothing outstanding the held words start at the frame being assembled, or at the
   // last one assembled, which is never less than the true figure. Releases reach the room
   // late, which only understates it.
-  logic [REPLAY_LOG2-1:0] hold_ptr, sending_start, oldest_start, start_ptr;
+  logic [REPLAY_LOG2-1:0] sending_start, oldest_start, start_ptr;
+  logic [REPLAY_LOG2-1:0] sending_held, oldest_held;  // words from each start to the write pointer
   logic [REPLAY_LOG2-1:0] room;  // 1,023 less the held words
-  logic                   in_frame;
+  logic                   in_frame, sending_counts;
 
-  // A frame still on the wire keeps its words even when it has been acknowledged
+  // A frame still on the wire keeps its words even when it has been acknowledged. The two
+  // distances are registered before they are compared, and the room is the complement of
+  // the larger one.
   always_ff @(posedge clk) begin
-    oldest_start <= (oldest_seq == next_seq) ? start_ptr : frame_start[oldest_seq[FRAMES_LOG2-1:0]];
-    hold_ptr     <= (in_frame && (write_ptr - sending_start) > (write_ptr - oldest_start)) ? sending_start
-                                                                                             : oldest_start;
-    room         <= hold_ptr + ~write_ptr;
+    oldest_start   <= (oldest_seq == next_seq) ? start_ptr : frame_start[oldest_seq[FRAMES_LOG2-1:0]];
+    sending_held   <= write_ptr - sending_start;
+    oldest_held    <= write_ptr - oldest_start;
+    sending_counts <= in_frame;
+    room           <= ~((sending_counts && sending_held > oldest_held) ? sending_held : oldest_held);
   end
 
   // ASSEMBLER
@@ -112,12 +117,11 @@ module link_tx
   // ELIGIBILITY
   // Two register stages, the terms and then their product. Every term sees a change made
   // at the end of a frame by the third cycle of SETTLE, in time for the next pick.
-  logic [VCS-1:0]                offered, offered_q, discard_q, eligible_q;
-  logic [VCS-1:0][CREDIT_W-1:0]  offer_cost, available, room_cost;
+  logic [VCS-1:0]                offered, discard_q, open_q, eligible_q;
+  logic [VCS-1:0][CREDIT_W-1:0]  offer_cost, available, available_next, room_cost;
   logic [1:0]                    settle_count;
   logic [VCS-1:0][LENGTH_W-1:0]  offer_length;
   logic [VCS-1:0]                offer_discard;
-  logic                          slots_free;
   logic [SEQ_W-1:0]              span;  // frames outstanding, registered with the releases
 
   always_comb
@@ -136,25 +140,28 @@ module link_tx
         offer_discard[v] = 1'b0;
       end
 
-  // Terms
+  // Terms. The flags that need no compare are combined here, so the product has one LUT
+  // behind its two compares.
+  always_comb
+    for (int v = 0; v < VCS; v++) available_next[v] = state.peer_limit[v] - used[v];
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
-      offered_q[v]  <= offered[v];
-      discard_q[v]  <= offer_discard[v];
+      discard_q[v]  <= offered[v] && offer_discard[v];
+      open_q[v]     <= offered[v] && !offer_discard[v] && !available_next[v][CREDIT_W-1]
+                       && span < SEQ_W'(FRAME_SLOTS - 1);
       offer_cost[v] <= credit_cost(offer_length[v]);
       room_cost[v]  <= credit_cost(offer_length[v] + 12'd8);
-      available[v]  <= state.peer_limit[v] - used[v];
+      available[v]  <= available_next[v];
     end
-    slots_free <= span < SEQ_W'(FRAME_SLOTS - 1);
   end
 
   // Product
   always_ff @(posedge clk or posedge rst)
     if (rst) eligible_q <= '0;
     else for (int v = 0; v < VCS; v++)
-      eligible_q[v] <= offered_q[v] && (discard_q[v]
-                       || (!available[v][CREDIT_W-1] && available[v] >= offer_cost[v]
-                           && room_cost[v] <= CREDIT_W'(room) && slots_free));
+      eligible_q[v] <= discard_q[v]
+                       || (open_q[v] && available[v] >= offer_cost[v] && room_cost[v] <= CREDIT_W'(room));
 
   // Round robin from the channel after the last one served, as a table of the last
   // channel and the requests. The result is {found, channel}.
@@ -309,8 +316,15 @@ module link_tx
 
   assign ram_write = select_header || body_write || select_crc;
   assign crc_valid = select_header || body_write;
+  // Unused bytes of a receive frame's last word reach the window, so each byte of the word is
+  // kept only while the window holds it. That clears the padding of the last word.
+  logic [47:0] window_kept;
+
+  always_comb
+    for (int p = 0; p < 6; p++) window_kept[47 - 8*p -: 8] = {8{select_window && have_above[p]}};
+
   assign ram_data  = ({48{select_header}} & header_word)
-                   | ({48{select_window}} & window[79:32])
+                   | (window_kept & window[79:32])
                    | ({48{select_fixed}}  & fixed_words[2])
                    | ({48{select_crc}}    & {crc, 16'h0});
 
@@ -397,10 +411,10 @@ module link_tx
   logic [CHOICES-1:0][47:0]    choice_words;
   logic [47:0]                 chosen_word;
 
-  // Control words are prepared as their variable fields and check codes only. The copies
-  // beside the choice are of these fields, and each word is put together behind them.
+  // Control words are prepared as their variable fields only. The copies beside the choice
+  // are of these fields, each word is put together behind them, and one check code is
+  // added to the chosen word two stages later.
   typedef struct packed {
-    logic [CHOICES-1:2][7:0] check;  // by choice
     logic [SESSION_W-1:0]    session;
     logic [SESSION_W-1:0]    peer_session;
     logic                    init_got;
@@ -411,11 +425,6 @@ module link_tx
 
   control_fields_t  control_first, control_second;
   logic [SEQ_W-1:0] expected_second;
-
-  function automatic logic [7:0] link_check(input link_type_e kind, input logic [3:0] channel,
-                                            input logic [11:0] seq, input logic [11:0] value);
-    return header_check({MARKER, kind, channel, seq, value});
-  endfunction
 
   always_ff @(posedge clk) begin
     control_second  <= control_first;
@@ -428,13 +437,13 @@ module link_tx
     choice_words[0] = WORD_TRAIN;
     choice_words[1] = WORD_READY;
     choice_words[2] = {MARKER, TYPE_INIT, 4'd0, 2'b0, f.session, f.init_got, 1'b0,
-                       f.init_got ? f.peer_session : 10'd0, f.check[2]};
-    choice_words[3] = {MARKER, TYPE_INIT, 4'd0, 2'b0, f.session, 2'b11, f.peer_session, f.check[3]};
-    choice_words[4] = {MARKER, TYPE_RESUME, 4'd0, expected_second, 12'd3, f.check[4]};
-    choice_words[5] = {MARKER, TYPE_RESUME, 4'd0, expected_second, 11'd0, f.resume_got, f.check[5]};
-    choice_words[6] = {MARKER, TYPE_NAK, 4'd0, expected_second, 12'd0, f.check[6]};
-    choice_words[7] = {MARKER, TYPE_ACK, 4'd0, expected_second, 12'd0, f.check[7]};
-    choice_words[8] = {MARKER, TYPE_CREDIT, 1'b0, f.credit_vc, 12'd0, f.credit_value, f.check[8]};
+                       f.init_got ? f.peer_session : 10'd0, 8'h00};
+    choice_words[3] = {MARKER, TYPE_INIT, 4'd0, 2'b0, f.session, 2'b11, f.peer_session, 8'h00};
+    choice_words[4] = {MARKER, TYPE_RESUME, 4'd0, expected_second, 12'd3, 8'h00};
+    choice_words[5] = {MARKER, TYPE_RESUME, 4'd0, expected_second, 11'd0, f.resume_got, 8'h00};
+    choice_words[6] = {MARKER, TYPE_NAK, 4'd0, expected_second, 12'd0, 8'h00};
+    choice_words[7] = {MARKER, TYPE_ACK, 4'd0, expected_second, 12'd0, 8'h00};
+    choice_words[8] = {MARKER, TYPE_CREDIT, 1'b0, f.credit_vc, 12'd0, f.credit_value, 8'h00};
   end
 
   always_comb begin
@@ -444,7 +453,7 @@ module link_tx
 
   // Control words wanted in the next cycle, before the clears of the words that leave now
   assign want_sync          = since_sync >= ($clog2(SYNC_INTERVAL) + 1)'(SYNC_INTERVAL);
-  assign want_init          = !state.run && repeat_due;
+  assign want_init          = state.valid && !state.run && repeat_due;
   assign want_init_answer   = state.run && state.init_answers != init_answers_done;
   assign want_resume_answer = state.run && state.resume_answers != resume_answers_done;
   assign want_resume        = state.run && !state.resume_done && repeat_due;
@@ -548,6 +557,7 @@ module link_tx
       peer_ack_seen       <= '0;
       peer_replays_seen   <= '0;
       used                <= '0;
+      used_after          <= '0;
       write_ptr           <= '0;
       assemble            <= SETTLE;
       settle_count        <= '0;
@@ -666,7 +676,10 @@ module link_tx
           assemble    <= offer_discard[vc] ? DISCARD : PREPARE;
         end
 
+        // The channel and its cost are fixed from here on, and the used count changes only
+        // at CRC_WRITE, so its sum is prepared early
         PREPARE: begin
+          used_after  <= used[vc] + cost;
           header_word <= make_link_word(TYPE_FRAME, {1'b0, vc}, next_seq, length);
           assemble    <= HEADER;
         end
@@ -703,7 +716,7 @@ module link_tx
         CRC_WRITE: begin
           write_ptr <= write_ptr + 1'b1;
           next_seq  <= next_seq + 1'b1;
-          used[vc]  <= used[vc] + cost;
+          used[vc]  <= used_after;
           settle_count <= '0;
           assemble  <= SETTLE;
         end
@@ -756,14 +769,6 @@ module link_tx
       frame_due         <= frames_allowed && send_seq != next_seq && !release_asked && !release_valid
                            && !timer_replay && replay_timer != '1 - 1'b1;
 
-      control_first.check[2]     <= link_check(TYPE_INIT, 4'd0, {2'b0, state.session},
-                                               {state.init_got, 1'b0, state.init_got ? state.peer_session : 10'd0});
-      control_first.check[3]     <= link_check(TYPE_INIT, 4'd0, {2'b0, state.session}, {2'b11, state.peer_session});
-      control_first.check[4]     <= link_check(TYPE_RESUME, 4'd0, state.expected, 12'd3);
-      control_first.check[5]     <= link_check(TYPE_RESUME, 4'd0, state.expected, {11'd0, state.resume_got});
-      control_first.check[6]     <= link_check(TYPE_NAK, 4'd0, state.expected, 12'd0);
-      control_first.check[7]     <= link_check(TYPE_ACK, 4'd0, state.expected, 12'd0);
-      control_first.check[8]     <= link_check(TYPE_CREDIT, {1'b0, credit_pick_sent}, 12'd0, credit_value_q);
       control_first.session      <= state.session;
       control_first.peer_session <= state.peer_session;
       control_first.init_got     <= state.init_got;
@@ -860,7 +865,7 @@ module link_tx
       select_b  <= select_a;
       literal_b <= chosen_word;
       select_c  <= select_b;
-      literal_c <= literal_b;
+      literal_c <= {literal_b[47:8], (literal_b[47:40] == MARKER) ? header_check(literal_b[47:8]) : literal_b[7:0]};
       tx_word   <= (select_c == SELECT_RAM) ? ram_read_data : literal_c;
 
       // Credits neither move nor go out in the first cycles of a session, so these wide

@@ -28,11 +28,15 @@ RTL_HASH  = $(shell cat $(RTL_FILES) Makefile | sha1sum | cut -c1-16)
 # Black boxes of the ECP5 primitives come from the yosys install
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
+# Copies of the core reset would be merged into one flop without the keep attribute
+RESET_COPIES = toe_top/w:u_core.g_reset*u_copy.rst_out %ci:+\$$dff[Q] t:\$$dff %i
+KEEP_RESET_COPIES = select -assert-count 26 $(RESET_COPIES); setattr -set keep 1 $(RESET_COPIES)
+
 synth: $(SYNTH_DIR)/$(RTL_HASH).json
 
 $(SYNTH_DIR)/%.json:
 	mkdir -p $(SYNTH_DIR)
-	yosys -l $(SYNTH_DIR)/yosys.log -p "read_slang $(ECP5_CELLS) $(abspath $(RTL_FILES)) --top toe_top -G VARIANT=$(call variant_index,$(VARIANT)); synth_ecp5 -nowidelut -top toe_top -json $@.tmp" > /dev/null
+	yosys -l $(SYNTH_DIR)/yosys.log -p "read_slang $(ECP5_CELLS) $(abspath $(RTL_FILES)) --top toe_top -G VARIANT=$(call variant_index,$(VARIANT)); $(KEEP_RESET_COPIES); synth_ecp5 -nowidelut -top toe_top -json $@.tmp" > /dev/null
 	mv $@.tmp $@
 	ln -sf $(notdir $@) $(SYNTH_DIR)/toe_top.json
 

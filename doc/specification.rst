@@ -78,6 +78,35 @@ the receiver to discard the frame.
 
 A unit in reset holds every ``ready`` and ``valid`` that it drives low.
 
+The units are spread over the whole device, so ``toe_core`` puts a register
+stage on every channel between two units. No unit may depend on the latency of a
+channel, only on the order of transfers within it.
+
+==========================  ===================================  ==============================
+Stage                       Channels                             Behaviour
+==========================  ===================================  ==============================
+``reg_hold``                events and requests: ``seg``,        one transfer at a time, both
+                            ``store``, ``tx_req``, ``tx_done``,  handshakes from flops, at most
+                            ``lookup``, ``info``, ``append``,    one transfer in two cycles
+                            ``read``, ``read_done``,
+                            ``mem_req``, ``chain_cmd``,
+                            ``chain_rsp``, errors, ``desc``,
+                            ``notice``, ``cpl``
+``reg_slice``               ``mem_wdata``, ``mem_rdata``         skid stage, full rate, both
+                                                                 handshakes from flops
+``reg_forward``             ``payload``, ``recv``, MAC frames    full rate, ``ready`` passes
+                                                                 through
+``reg_pipe``                answers without a ready              one cycle later
+==========================  ===================================  ==============================
+
+``release`` has no stage. Transport control sends the notice that lets the host
+reuse released pages once ``page_alloc`` has taken the release, so an earlier
+handshake in a stage would let an append overtake its release.
+
+The core reset reaches every unit through a registered copy of its own, one
+cycle after ``rst_core``, so all units leave reset in the same cycle. Synthesis
+keeps the copies apart with the ``keep`` attribute.
+
 Host-link frame bodies
 ----------------------
 
@@ -308,7 +337,9 @@ Register map
 The register bus is 32 bits wide with 16-bit byte addresses, run by the
 ``host_link`` master one access at a time. A slave answers each ``reg_valid``
 pulse with one ``reg_rsp_valid`` pulse within 64 core cycles, and sets ``error``
-for an address it does not decode. The master gives up after 1,024 cycles and
+for an address it does not decode. The decode in ``toe_core`` adds a register
+stage on the way out, where every slave has its own copy of the request, and two
+on the way back, where the answers merge in groups of five. The master gives up after 1,024 cycles and
 completes with ``ST_REG_TIMEOUT``.
 
 ==========================  ====================

@@ -151,4 +151,4 @@ pnr-%:
 	$(MAKE) pnr VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
 release: model sim-cases $(PNR_RUNS)
-	$(MAKE) -C tb long xcheck coverage BUILD=$(abspath $(BUILD))/tb
+	$(MAKE) -C tb long xcheck coverage netlist-smoke BUILD=$(abspath $(BUILD))/tb

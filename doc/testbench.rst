@@ -1,10 +1,11 @@
 Top-level testbench
 ===================
 
-The testbench runs ``toe_top`` in Verilator and drives only its pins. Around the
+The testbench runs ``toe_top`` in Verilator and drives only its pins, apart from
+one case that flips stored bits of the connection table (see Cases). Around the
 card sit a host with its own implementation of the host link, four RGMII PHYs
-with a TCP peer behind each, and two SDR SDRAMs. The ECP5 primitives run on
-the models in ``sim/ecp5``, so the PLLs, the gearing and the I/O registers are
+with a TCP peer behind each, and two SDR SDRAMs. The ECP5 primitives run on the
+models in ``sim/ecp5``, so the PLLs, the gearing and the I/O registers are
 simulated as they are built. The models are C++ behind DPI-C, and thin
 SystemVerilog modules turn their bytes and words into pin activity with
 picosecond timing. Every run checks itself and ends with one ``RESULT`` line.
@@ -29,6 +30,9 @@ SDRAM                       ``tb/sdram_model.sv``       SDR SDRAM with timing ch
 Scenario and final checks   ``tb/model/tb_main.cpp``    case files, events, audit, report
 Runner                      ``tb/run_cases.py``         one line per case and the summary line
 Four-state run              ``tb/xcheck_top.sv``        Icarus top of the unknown-value check
+Block RAM model             ``tb/dp16kd_model.v``       DP16KD for the netlist run, which yosys
+                                                        does not model
+Block RAM check             ``tb/dp16kd_check.sv``      the model against the RTL RAM, random traffic
 ==========================  ==========================  ===============================================
 
 Host
@@ -254,6 +258,8 @@ Line                                       Meaning
 ``rate_mbps R``                            least payload rate of each flow
 ``expect_all_flood 1``                     every minimum frame must reach the host
 ``sdram_retention_us T``                   decay of the SDRAM contents after a refresh gap
+``expect_reloads N``                       PROGRAMN pulses the run must see
+``final check args``                       a register check after the final audit
 =========================================  ==============================================
 
 The fields of a connection are ``port``, ``send`` and ``recv`` (bytes of each
@@ -266,6 +272,38 @@ events are ``link_crc``, ``link_bad_run``, ``link_header``, ``lose_acks``,
 ``stall_vc``, ``stall_recv``, ``peer_window``, ``reset``, ``audit``,
 ``inject``, ``audit_bad``, ``expect_reg``, ``read_reg``, ``install``, ``close``,
 ``reinstall``, ``raw``, ``flood`` and ``mdio_check``.
+
+The register checks can be events or ``final`` lines. Every access waits for the
+one before it, and a check fails on a wrong status as well as on a wrong value.
+
+========================================  ====================================================
+Check                                     Passes when
+========================================  ====================================================
+``expect_reg ADDR VALUE [MASK]``          the read is ``ST_OK`` and equals VALUE under MASK
+``expect_reg_range ADDR LOW HIGH``        the read is ``ST_OK`` and lies from LOW to HIGH
+``expect_access read|write ADDR DATA S``  the access completes with S (``ok``, ``error`` for
+                                          ``ST_BAD_ARG`` or ``timeout``)
+``write_reg ADDR DATA``                   the write is ``ST_OK``
+``wait_reg ADDR VALUE US [MASK]``         the register reaches VALUE within US µs
+========================================  ====================================================
+
+Four more events serve the directed cases. ``reload KEY`` writes RELOAD, and
+the testbench times every PROGRAMN pulse once the link runs. A pulse must last
+255 core cycles within one cycle, and the count must equal ``expect_reloads``.
+``phy_interrupt PORT US`` drives ``phy_int_n`` of that PHY low. With the field
+``options 1`` the peer sends every segment with 12 bytes of options, NOP, NOP
+and timestamps or timestamps, NOP and EOL, and carries 12 bytes less payload so
+that the frame stays within the MSS. ``bad_options CONN`` makes the peer send
+one ACK whose option list ends in an option of length 1, which the host must
+receive as a raw frame.
+
+``table_flip bucket|record WORD BIT [BIT]`` inverts one or two bits of a word of
+the connection table's bucket RAM or record RAM through the design hierarchy,
+because the card has no INJECT register for this table. It is the only event
+that reaches past the pins and exists only in the RTL builds. While a flip of
+two bits is pending, raw frames of the connections it may close are taken
+without a check, since they arrive between the clearing of the slot and
+``CPL_CONN_ERROR``.
 
 ========================================  ====================================================
 Case                                      Covers
@@ -299,6 +337,24 @@ Case                                      Covers
 ``tb_alloc_repair_overtaken``             counterexample alloc_repair_overtaken
 ``tb_alloc_audit_bad_entry``              counterexample alloc_audit_bad_entry
 ``tb_fault_*``                             planted faults that the checks must catch
+``tb_register_map``                       every block's decode and read-only errors, undecoded
+                                          addresses, the global words, and exact counters of
+                                          MAC, link, parser, builder, SDRAM, transport and
+                                          table after a run with known errors
+``tb_register_timeout``                   ``0x6100`` to ``0x6FFF`` end in ``ST_REG_TIMEOUT``
+``tb_reload``                             a wrong key is ignored, the key gives one PROGRAMN
+                                          pulse of 255 core cycles
+``tb_mdio_phy``                           MDIO command while busy and with a bad opcode,
+                                          PHY_INTERRUPT, a PHY held in reset by PHY_CONTROL
+``tb_alloc_single_error``                 single errors in a page entry and a chain record,
+                                          counted once each and cleared by a write
+``tb_conntab_errors``                     single and double errors in a bucket and in a
+                                          connection record
+``tb_tcp_options``                        peer segments with options, and one with an option
+                                          list that cannot be walked
+``tb_link_retrains``                      RETRAINS and LOCK_LOSSES across a lock loss
+``tb_zero_window``                        windows closed to zero and below one MSS, then
+                                          reopened, with no persist or RTO expiry
 ``tb_long_rate``, ``tb_long_min_frames``  release rates, not in CI
 ========================================  ====================================================
 
@@ -310,32 +366,37 @@ the pins within a few cycles of the release.
 Running
 -------
 
-=========================  ================================================================
-Command                    Runs
-=========================  ================================================================
-``make -C tb smoke``       ``tb_smoke`` on variant A, after building ``refmodel/``
-``make -C tb cases``       every directed case, each on its own variant
-``make -C tb long``        the release rate runs
-``make -C tb coverage``    smoke and cases with line coverage, then the coverage of ``rtl/``
-``make -C tb xcheck``      the four-state run in Icarus
-``make -C tb selftest``    the link codes and the back-to-back link run
-``make -C tb trace``       one case (``CASE=...``) with an FST waveform in ``build/tb/runs``
-=========================  ================================================================
+==============================  ==================================================================
+Command                         Runs
+==============================  ==================================================================
+``make -C tb smoke``            ``tb_smoke`` on variant A, after building ``refmodel/``
+``make -C tb cases``            every directed case, each on its own variant
+``make -C tb long``             the release rate runs
+``make -C tb coverage``         smoke and cases with line coverage, then the coverage of ``rtl/``
+``make -C tb xcheck``           the four-state run in Icarus, on the design and on a copy with a
+                                planted fault
+``make -C tb netlist-smoke``    ``dp16kd-check``, then ``tb_smoke`` on the synthesized netlist
+                                of variant A
+``make -C tb dp16kd-check``     the DP16KD model against the RTL RAM
+``make -C tb selftest``         the link codes and the back-to-back link run
+``make -C tb trace``            one case (``CASE=...``) with an FST waveform in ``build/tb/runs``
+==============================  ==================================================================
 
 ``smoke``, ``cases`` and ``long`` print one line per case and end with
 ``N passed, M failed``, and they exit non-zero when a case fails. ``coverage``
 prints the same lines, then the coverage table, and fails when the coverage is
-below its target. The builds go to ``build/tb/A``,
-``build/tb/B`` and their coverage twins and are kept between runs, so an
+below its target. The builds go to ``build/tb/A``, ``build/tb/B``, their
+coverage twins and ``build/tb/A-netlist``, and are kept between runs, so an
 unchanged design is not compiled again. A case's log is
-``build/tb/runs/<case>.log``, or ``build/tb/runs-coverage`` for the coverage
-runs. Verilator runs with ``--x-assign unique`` and
-``--x-initial unique`` and every run randomizes the initial values.
+``build/tb/runs/<case>.log``, or in ``build/tb/runs-coverage`` and
+``build/tb/runs-netlist`` for the coverage and netlist runs. Verilator runs with
+``--x-assign unique`` and ``--x-initial unique`` and every run randomizes the
+initial values.
 
 Checks shown to fail
 --------------------
 
-Six cases plant a fault in a check and pass only when the check reports it.
+Seven cases plant a fault in a check and pass only when the check reports it.
 
 - ``tb_fault_host_byte`` makes the host expect one wrong byte of receive data.
 - ``tb_fault_peer_byte`` makes the peer expect one wrong byte of the first
@@ -349,20 +410,89 @@ Six cases plant a fault in a check and pass only when the check reports it.
   only the comparison with the model's counters can catch it.
 - ``tb_fault_sdram_trcd`` makes the SDRAM model ask for two cycles more than
   tRCD.
+- ``tb_fault_reload`` expects no reload, so the one PROGRAMN pulse that its key
+  gives must be reported.
 
 The checks of the notices were also seen to fail on wrong limits (see Known
-misses).
+misses). The register checks fail in ``tb_register_timeout`` on the design
+itself, failed in ``tb_link_retrains`` on an earlier state of the host link,
+and an expectation of card replays after inbound CRC errors, which was wrong,
+gave "register 0x6014 is 0, expected 1 to 100" while ``tb_register_map`` was
+written. The DP16KD check was
+run once by hand on a copy of the model that swaps the halves of a 36-bit read,
+and all 19,996 compared cycles differed. The planted fault of the four-state run
+is part of ``make -C tb xcheck``.
 
 Four-state run
 --------------
 
-``make -C tb xcheck`` elaborates the RTL with yosys (``read_slang``, ``proc``)
-and writes it out as plain Verilog, because Icarus 13 does not read every
-construct of the source. The ECP5 cells stay instances and run on the models
-of ``sim/ecp5``. The run releases the board reset at 2 µs, sends train words on
-the inbound lanes and runs the receive clocks, and from 40 µs to 80 µs it
-samples every control output every 500 ps. It fails when any of them is
-unknown.
+Icarus 13.0 does not read the RTL. ``iverilog -g2012 -s toe_top`` on the files
+of ``rtl/``, packages first, and ``sim/ecp5`` stops with 33 syntax errors in ten
+files, nearly all at assignment patterns with member names
+(``'{page: ..., len: ...}``) and one at a bit-select of a function result, and
+with 13 constructs it does not support yet (``inside``, packed array parameters
+and an explicit ``automatic`` on a variable). Rather than rewrite the source for
+one simulator, ``make -C tb xcheck`` takes the RTL of variant A through yosys
+(``read_slang``, ``proc``), keeps it as RTLIL and writes it out as plain Verilog
+processes and memories. The ECP5 cells stay instances and run on the models of
+``sim/ecp5``. Yosys reads every asynchronous reset of the source as an
+``$aldff`` cell, so the netlist resets as the source does. An unknown select of
+a ``proc`` multiplexer gives an unknown result where the source would take its
+``else`` branch, so the netlist tends to be more pessimistic than the source.
+
+The run releases the board reset at 2 µs, sends train words on the inbound
+lanes, runs the receive clocks and samples every output pin every 500 ps up to
+80 µs. It fails when a control pin is unknown at or after 40 µs, by when every
+domain has left reset, and it prints for each control pin when it was last
+unknown. Data pins (RGMII data, SDRAM address, bank and DQ) are counted without
+failing the run.
+
+A second netlist shows that the check fails. In it the load value of the
+``phy_hold`` register of ``mdio_master`` (PHY_CONTROL) is made unknown with
+``connect -port``, as if the register had lost its reset. ``make -C tb xcheck``
+fails unless the design passes and this copy fails with ``phy_reset_n`` named.
+
+Netlist smoke
+-------------
+
+``make -C tb netlist-smoke`` synthesizes ``toe_top`` of variant A as the
+project's synthesis does (``read_slang``, ``synth_ecp5 -nowidelut``) and
+writes the result with ``write_verilog -noattr``. Verilator builds the
+testbench around that netlist with ``NETLIST`` defined, which leaves out the
+``VARIANT`` parameter of the instance and the connection-table flips. The cells
+run on the models of the yosys install, read from ``yosys-config --datdir`` as
+libraries at build time: ``ecp5/cells_sim.v`` for LUT4, CCU2C, TRELLIS_FF and
+TRELLIS_DPR16X4, and ``simcells.v`` for the tristate drivers, which stay
+``$_TBUF_`` gates until placement. The PLL, gearing and I/O register primitives
+run on ``sim/ecp5`` as in the RTL runs.
+
+==================  ======
+Cell                Count
+==================  ======
+LUT4                51,708
+TRELLIS_FF          44,172
+CCU2C               6,469
+TRELLIS_DPR16X4     1,226
+DP16KD              183
+``$_TBUF_``         66
+==================  ======
+
+The install declares DP16KD as an empty box, so the testbench brings its own
+model in ``tb/dp16kd_model.v``. It knows the settings that yosys writes (widths
+1, 2, 4, 9, 18 and 36, no output register, the three write modes, synchronous
+and asynchronous output reset, chip select 0) and stops the run on any other.
+A 36-bit word takes two 18-bit words, low half first, and the narrow widths
+address the eight data bits of each 9-bit byte. This follows the way yosys
+splits a wide port and has been checked against the RTL RAM, not against the
+device. The netlist of variant A uses 64 blocks at width 1, 71 at width 18 and
+48 at width 36. ``dp16kd-check`` runs first. It synthesizes six RAMs of the
+shapes in ``tb/dp16kd_check.sv`` through the same flow and compares them with
+the RTL RAM over 20,000 cycles of random traffic, which covers widths 1, 4, 9,
+18 and 36 and a RAM two blocks wide.
+
+The smoke case runs with a wall-clock limit of ten hours. A failed synthesis,
+build or model check, a missing model file or a run without a ``RESULT`` line
+fails the target.
 
 Coverage
 --------
@@ -375,58 +505,90 @@ smoke and every directed case and merges the data with ``verilator_coverage``.
 Results
 -------
 
-We ran ``smoke`` and ``cases`` with the reference model in place, on the RTL
-that sends the first notice after an install. ``make -C tb smoke`` took 137 s
-with a full build of variant A and 90 s when only the testbench changed. The
-other rows are from an earlier state of the RTL, which sent no notice after an
-install, and were not run again. ``make -C tb selftest`` passed 5 of 5 checks
-and ``make -C tb xcheck`` passed.
+We ran ``coverage``, ``xcheck``, ``dp16kd-check`` and ``netlist-smoke`` with
+the new cases in place, each on the RTL as it stood when the run started. The
+netlist was synthesized nearly two hours before the last coverage run, and the RTL of
+the transport control, the allocator and the host link changed in between. The
+coverage run is also our record of ``cases``, since it runs the smoke and every
+directed case on builds that differ only in the coverage counters. ``smoke``
+ran again on its own with three of the new cases after the last testbench
+change and passed. ``cases`` was not run on its own, and ``long`` and
+``selftest`` not at all.
 
-=============  =====  ======  ======  ========================================================
-Target         Cases  Passed  Failed  Note
-=============  =====  ======  ======  ========================================================
-``smoke``      1      1       0       90 frames checked by the reference model
-``cases``      34     30      4       14 min with three runs at a time
-``coverage``   32     3       29      earlier RTL, before ``tb_fault_audit`` was moved to
-                                      receive data and ``tb_fault_host_byte`` was added
-``xcheck``     1      1       0       2 min, 80,000 samples from 40 to 80 µs
-``long``       2      0       2       earlier RTL, both stopped without a first notice
-=============  =====  ======  ======  ========================================================
+==================  =====  ======  ======  ==================================================
+Target              Cases  Passed  Failed  Note
+==================  =====  ======  ======  ==================================================
+``coverage``        45     42      3       21 min with four runs at a time on a loaded
+                                           machine, 2,766 frames checked by the reference
+                                           model, 10 excused
+``xcheck``          2      2       0       the design passes, the planted copy fails,
+                                           10 min without the elaboration and 14 min
+                                           with it
+``dp16kd-check``    1      1       0       19,996 cycles compared, no mismatch
+``netlist-smoke``   1      1       0       2,392 µs simulated in 520 s, 90 frames checked
+                                           by the reference model, both audits balanced
+==================  =====  ======  ======  ==================================================
 
-The four cases that fail are the misses below. Across the 34 cases the
-reference model checked 2,266 frames. It excused nine of them: five
-retransmissions below ``snd_una`` within 27 µs of the notice in
-``tb_r3_ack_after_retransmit`` and four identification gaps after the mem
-reset of ``tb_r9_mem_reset``. The two planted faults of the reference model
-were caught with "payload byte at 0xfb5b96ae is 0x0, the host sent 0x4" and
-"channel 0 card free 16383 chained 1 held 0, model 16384 0 0".
+The netlist run took 92 min from the RTL to the result on a machine loaded
+with about twice as many jobs as cores.
 
-In the four-state run no control pin was unknown in any sample, while every
-sample had an unknown data pin (SDRAM address, bank or DQ, or RGMII data), which
-the run reports without failing.
+===============================  ========  =========================================
+Step                             Time      Note
+===============================  ========  =========================================
+``synth_ecp5 -nowidelut``        8.5 min   65 MB of Verilog, 2.1 GB peak memory
+Verilator conversion             5.3 min   490 MB of sources, 268 MB of C++, 5.1 GB
+C++ compile, four jobs           69 min    one of the four compile units took 68 min
+``tb_smoke``                     8.7 min   4.6 µs of simulated time a second
+===============================  ========  =========================================
 
-Line coverage of ``rtl/`` from the smoke and the directed cases:
+The binary was built by the target's own rule, and the case was then started
+with the target's ``run_cases.py`` command, because testbench sources had
+changed during the build and ``make`` would have started the build again.
 
-==========  ======  ======  ========
-Folder      Lines   Hit     Coverage
-==========  ======  ======  ========
-alloc       913     715     78.3%
-common      77      77      100.0%
-conntab     772     558     72.3%
-io          119     118     99.2%
-link        1,142   1,100   96.3%
-mac         331     315     95.2%
-rx          511     456     89.2%
-sdram       456     427     93.6%
-tcp         1,274   1,158   90.9%
-top         52      44      84.6%
-tx          521     506     97.1%
-Total       6,168   5,474   88.7%
-==========  ======  ======  ========
+The three cases that fail are the misses below. ``tb_reset_core``,
+``tb_reset_link`` and ``tb_variant_b``, listed as misses before, passed.
+``tb_link_retrains`` failed in an earlier run of this round, with RETRAINS
+reading 0 after the first training, and passed in the last one, where the card
+counted two trainings.
 
-The 90% target is not met. Most of the unhit lines are error and repair paths
-of the allocator and the connection table, which the cases reach only through
-traffic that the first miss below stops.
+Line coverage of ``rtl/`` from the smoke and the 44 directed cases, beside that
+of the smoke and the 34 directed cases that existed before this round, taken
+from the same runs:
+
+==========  ======  ======  ========  ===================
+Folder      Lines   Hit     Coverage  Earlier cases only
+==========  ======  ======  ========  ===================
+alloc       950     859     90.4%     88.4%
+common      78      78      100.0%    100.0%
+conntab     696     644     92.5%     72.8%
+io          119     119     100.0%    99.2%
+link        1,239   1,211   97.7%     97.7%
+mac         331     324     97.9%     95.2%
+rx          511     495     96.9%     89.2%
+sdram       456     443     97.1%     94.1%
+tcp         1,287   1,227   95.3%     94.5%
+top         52      52      100.0%    84.6%
+tx          521     510     97.9%     97.3%
+Total       6,240   5,962   95.5%     91.7%
+==========  ======  ======  ========  ===================
+
+The 90% target is met. The new cases add 241 lines, most of them in the
+connection table's repair sweeps, the register decoders of every block, the
+option walker of the parser and the reload and PHY management paths. Of the 278
+lines still unhit, 18 sit in functions that only run during elaboration (the
+CRC masks of ``conntab_pkg``, ``secded_flags`` and ``alloc_secded_dec``), which
+Verilator counts but never executes. Most of the rest are error paths of the
+allocator and of ``tcp_control`` that need a persist or RTO expiry, a refresh
+outage or a double error met in mid-operation.
+
+In the last four-state run no control pin was unknown from 40 µs to 80 µs.
+From the board reset release at 2 µs every control pin and every data pin was
+known at every sample, except ``programn_out``, which was unknown until 2.34 µs
+because the reload timer has only a synchronous reset on the core clock. The
+planted copy failed at the first checked sample with "phy_reset_n is unknown
+(xxxx)". One earlier run on the same elaboration counted an unknown data pin in
+every sample from 40 µs. Two later runs on that netlist, one of them with the
+same testbench, counted none, and the cause was not found.
 
 Known misses
 ------------
@@ -441,11 +603,17 @@ section says. The time is simulated time from the board reset.
    * - Case
      - Time
      - Failure
+   * - ``tb_register_timeout``
+     - 191.5 µs
+     - A read of ``0x6100`` completes with ``ST_BAD_ARG``. The register map
+       says that no block answers ``0x6100`` to ``0x6FFF``, so the access must
+       end in ``ST_REG_TIMEOUT``. The top level answers every address outside
+       its blocks with ``error`` and leaves out only ``0x6000`` to ``0x60FF``.
    * - ``tb_reset_core``
      - 219.4 µs
      - After a core reset the card's INIT carries session 0 where the previous
        session was 1. The host-link section says that only configuration
-       clears the session number, so 2 is expected.
+       clears the session number, so 2 is expected. Passed in the latest run.
    * - ``tb_reset_link``
      - 298.8 µs
      - After the cold reset of the link by ``rst_link`` the card sends, on
@@ -454,7 +622,7 @@ section says. The time is simulated time from the board reset.
        bytes. These are tails of receive frames cut by the reset. Expected are
        whole frames only. The case passed in the run above and failed in another
        run on the same RTL with different timing of the host, so the miss
-       depends on where the reset cuts a frame.
+       depends on where the reset cuts a frame. Passed in the latest run.
    * - ``tb_long_min_frames``
      - 1,185.6 µs
      - Of 745 minimum frames that each peer sent at line rate for 500 µs, 651
@@ -466,6 +634,7 @@ section says. The time is simulated time from the board reset.
        completions that follow carry unknown ops and tags (0xad with tag 0xbf,
        0x42 and 0x7c with tag 0). The case passed in another run on the same
        RTL with different timing of the host. The cause was not read out.
+       Passed in the latest run.
    * - ``tb_alloc_audit_bad_entry``
      - 2,373.4 µs
      - After a double error planted in page 0 of channel 0 the audit reports
@@ -515,5 +684,15 @@ Not covered
 - The first cycle after a reset is reached by keeping the interface busy
   across the release, not by timing a transfer to that cycle.
 - The SDRAM model checks no setup or hold time and sees bus contention only as
-  a WRITE during read data. RGMII at 10 and 100 Mb/s, the flash and the reload
-  output are not exercised.
+  a WRITE during read data. RGMII at 10 and 100 Mb/s and the flash are not
+  exercised. The reload output is timed, but the device reconfiguring from the
+  flash is outside the simulation.
+- The persist and RTO expiries are checked only for their absence within a run,
+  and the refresh outage path of ``sdram_channel`` (``refresh_lost``, CONTROL)
+  is not reached, for the reasons above.
+- Connection-table errors are planted through the hierarchy, so the netlist run
+  cannot repeat them. The scrub and lookup paths that meet a double error while
+  a connection is being installed or removed are not staged.
+- The four-state run covers the first 80 µs from the board reset with the link
+  training and the PHYs idle. It is not repeated after a soft reset of one
+  domain, and it runs on a yosys elaboration, not on the source.

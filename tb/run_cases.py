@@ -24,8 +24,9 @@ def run_case(path, args):
     variant = case_variant(path, args.variant)
     build = 'A-coverage' if args.coverage and variant == 'A' else variant
     build = 'B-coverage' if args.coverage and variant == 'B' else build
+    build = f'{variant}-netlist' if args.netlist else build
     binary = os.path.join(args.build, build, 'Vtb_top')
-    runs = os.path.join(args.build, 'runs-coverage' if args.coverage else 'runs')
+    runs = os.path.join(args.build, 'runs-coverage' if args.coverage else 'runs-netlist' if args.netlist else 'runs')
     os.makedirs(runs, exist_ok=True)
     log_path = os.path.join(runs, f'{name}.log')
     command = [binary, f'+case={path}', '+verilator+rand+reset+2']
@@ -62,6 +63,7 @@ def main():
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--variant')
     parser.add_argument('--coverage', action='store_true')
+    parser.add_argument('--netlist', action='store_true')
     parser.add_argument('--timeout', type=int, default=1800)
     parser.add_argument('cases', nargs='*')
     args = parser.parse_args()

@@ -7,6 +7,7 @@ module tb_top;
   import "DPI-C" function void tb_init(input string path, input int seed, input int variant);
   import "DPI-C" function int tb_control(input longint time_ps);
   import "DPI-C" function int tb_finish(input longint time_ps);
+  import "DPI-C" function void tb_programn(input int level, input longint time_ps);
 
   // PINS
   logic        osc_25m = 1'b0;
@@ -36,7 +37,12 @@ module tb_top;
   mdio_model #(.FIRST_ADDRESS(0), .PHYS(3)) u_mdio0 (.mdc(phy_mdc[0]), .mdio(phy_mdio[0]));
   mdio_model #(.FIRST_ADDRESS(3), .PHYS(1)) u_mdio1 (.mdc(phy_mdc[1]), .mdio(phy_mdio[1]));
 
+  // A synthesized netlist has its variant built in and takes no parameter.
+`ifdef NETLIST
+  toe_top u_dut (
+`else
   toe_top #(.VARIANT(VARIANT)) u_dut (
+`endif
     .osc_25m, .board_reset_n,
     .link_rx_clk_p, .link_rx_data_p, .link_tx_clk_p, .link_tx_data_p,
     .rgmii0_txc(rgmii_txc[0]), .rgmii0_tx_ctl(rgmii_tx_ctl[0]), .rgmii0_txd(rgmii_txd[0]),
@@ -93,6 +99,34 @@ module tb_top;
     .dqm(sdram_dqm[1]), .dq(sdram1_dq)
   );
 
+  // CONFIGURATION
+  always @(programn_out) tb_programn(int'(programn_out), $time);
+
+  // CONNECTION TABLE ERRORS
+  // The card has no INJECT register for its connection table, so a case flips stored bits
+  // through the hierarchy. A netlist has no such hierarchy, and no netlist case asks for it.
+`ifndef NETLIST
+  import "DPI-C" function int tb_table_flip(output int ram, output int address, output int first, output int second);
+  int flip_ram, flip_address, flip_first, flip_second;
+  logic [127:0] flip_mask;
+
+  task automatic apply_table_flips();
+    while (tb_table_flip(flip_ram, flip_address, flip_first, flip_second) != 0) begin
+      flip_mask = 128'(1) << flip_first;
+      if (flip_second >= 0) flip_mask[flip_second] = 1'b1;
+      if (flip_ram == 0)
+        u_dut.u_core.u_table.u_table.memory[flip_address] <=
+          u_dut.u_core.u_table.u_table.memory[flip_address] ^ flip_mask;
+      else
+        u_dut.u_core.u_table.u_info.memory[flip_address] <=
+          u_dut.u_core.u_table.u_info.memory[flip_address] ^ flip_mask;
+    end
+  endtask
+`else
+  task automatic apply_table_flips();
+  endtask
+`endif
+
   // SCENARIO CONTROL
   int control;
   int failed;
@@ -112,9 +146,11 @@ module tb_top;
     forever begin
       #100000;
       control = tb_control($time);
+      apply_table_flips();
       board_reset_n = !control[0];
       host_clock_stop = control[2];
       phy_clock_stop = control[11:8];
+      phy_int_n = ~control[15:12];
       if (control[1]) begin
         failed = tb_finish($time);
         $finish;

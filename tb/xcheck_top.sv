@@ -70,15 +70,24 @@ module xcheck_top;
 
   // CHECK
   // Control pins must never be unknown once every domain is out of reset. Data pins are
-  // counted and reported, because an unknown address beside a deselect is harmless.
+  // counted and reported, because an unknown address beside a deselect is harmless. Sampling
+  // starts at the board reset release so that the report shows when each pin settles.
   longint control_unknown, data_unknown, samples;
-  logic [15:0] reported;
+  longint last_unknown [20];
+  string  names [20];
 
-  task automatic check_control(input int index, input string name, input logic [15:0] value);
+  task automatic sample_data(input int index, input string name, input logic [31:0] value);
+    names[index] = name;
+    if ($isunknown(value)) last_unknown[index] = $time;
+  endtask
+
+  task automatic sample(input int index, input string name, input logic [15:0] value);
+    names[index] = name;
     if ($isunknown(value)) begin
-      control_unknown++;
-      if (!reported[index]) $display("%0t ps: %s is unknown (%b)", $time, name, value);
-      reported[index] = 1'b1;
+      if ($time >= CHECK_FROM && last_unknown[index] < CHECK_FROM)
+        $display("%0t ps: %s is unknown (%b)", $time, name, value);
+      if ($time >= CHECK_FROM) control_unknown++;
+      last_unknown[index] = $time;
     end
   endtask
 
@@ -86,31 +95,38 @@ module xcheck_top;
     control_unknown = 0;
     data_unknown = 0;
     samples = 0;
-    reported = '0;
+    foreach (last_unknown[i]) last_unknown[i] = -1;
     #2_000_000 board_reset_n = 1'b1;
-    #(CHECK_FROM - $time);
     while ($time < CHECK_UNTIL) begin
       #500;
       samples++;
-      check_control(0, "link_tx_clk_p", 16'(link_tx_clk_p));
-      check_control(1, "link_tx_data_p", 16'(link_tx_data_p));
-      check_control(2, "rgmiiN_txc", 16'(rgmii_txc));
-      check_control(3, "rgmiiN_tx_ctl", 16'(rgmii_tx_ctl));
-      check_control(4, "phy_mdc", 16'(phy_mdc));
-      check_control(5, "phy_mdio", 16'(phy_mdio));
-      check_control(6, "phy_reset_n", 16'(phy_reset_n));
-      check_control(7, "sdramN_clk", 16'(sdram_clk));
-      check_control(8, "sdramN_cke", 16'(sdram_cke));
-      check_control(9, "sdramN_cs_n", 16'(sdram_cs_n));
-      check_control(10, "sdramN_ras_n, cas_n, we_n", 16'({sdram_ras_n, sdram_cas_n, sdram_we_n}));
-      check_control(11, "sdramN_dqm", 16'(sdram_dqm));
-      check_control(12, "flash_cs_n", 16'(flash_cs_n));
-      check_control(13, "programn_out", 16'(programn_out));
-      if ($isunknown({rgmii_txd, sdram_ba, sdram_a, sdram0_dq, sdram1_dq})) data_unknown++;
+      sample(0, "link_tx_clk_p", 16'(link_tx_clk_p));
+      sample(1, "link_tx_data_p", 16'(link_tx_data_p));
+      sample(2, "rgmiiN_txc", 16'(rgmii_txc));
+      sample(3, "rgmiiN_tx_ctl", 16'(rgmii_tx_ctl));
+      sample(4, "phy_mdc", 16'(phy_mdc));
+      sample(5, "phy_mdio", 16'(phy_mdio));
+      sample(6, "phy_reset_n", 16'(phy_reset_n));
+      sample(7, "sdramN_clk", 16'(sdram_clk));
+      sample(8, "sdramN_cke", 16'(sdram_cke));
+      sample(9, "sdramN_cs_n", 16'(sdram_cs_n));
+      sample(10, "sdramN_ras_n, cas_n, we_n", 16'({sdram_ras_n, sdram_cas_n, sdram_we_n}));
+      sample(11, "sdramN_dqm", 16'(sdram_dqm));
+      sample(12, "flash_cs_n", 16'(flash_cs_n));
+      sample(13, "programn_out", 16'(programn_out));
+      sample_data(14, "rgmiiN_txd", 32'(rgmii_txd));
+      sample_data(15, "sdramN_ba, sdramN_a", 32'({sdram_ba, sdram_a}));
+      sample_data(16, "sdram0_dq", sdram0_dq);
+      sample_data(17, "sdram1_dq", sdram1_dq);
+      if ($time >= CHECK_FROM && $isunknown({rgmii_txd, sdram_ba, sdram_a, sdram0_dq, sdram1_dq})) data_unknown++;
     end
-    $display("%0d samples from %0d to %0d ns, %0d unknown control pin groups, %0d samples with an unknown data pin",
-             samples, CHECK_FROM / 1000, CHECK_UNTIL / 1000, control_unknown, data_unknown);
-    if (control_unknown == 0) $display("xcheck passed");
+
+    for (int i = 0; i < 18; i++)
+      if (last_unknown[i] < 0) $display("%-26s never unknown", names[i]);
+      else $display("%-26s last unknown at %0d ns", names[i], last_unknown[i] / 1000);
+    $display("%0d samples from 2 to %0d us, checked from %0d us, %0d unknown control samples, %0d samples with an unknown data pin",
+             samples, CHECK_UNTIL / 1_000_000, CHECK_FROM / 1_000_000, control_unknown, data_unknown);
+    if (control_unknown == 0 && samples > 0) $display("xcheck passed");
     else $display("xcheck failed");
     $finish;
   end

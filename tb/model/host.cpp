@@ -251,8 +251,9 @@ void Host::receive(int port, const Bytes &body) {
       for (Connection *c : conns)
         if (c->port == port && get32(ip + 12) == c->remote_ip && get32(ip + 16) == c->local_ip &&
             get16(ip + 20) == c->remote_port && get16(ip + 22) == c->local_port &&
-            (c->abandoned || c->state == Connection::FAILED || c->state == Connection::CLOSED ||
-             c->state == Connection::CLOSING || c->state == Connection::INSTALLING)) {
+            (c->abandoned || c->error_planted || c->state == Connection::FAILED ||
+             c->state == Connection::CLOSED || c->state == Connection::CLOSING ||
+             c->state == Connection::INSTALLING)) {
           stale++;
           return;
         }

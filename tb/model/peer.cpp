@@ -13,7 +13,28 @@ uint16_t Peer::advertised_window(Connection &c) {
 }
 
 // SEGMENTS TO THE CARD
-Bytes Peer::build_segment(Connection &c, uint64_t offset, int length) {
+Bytes Peer::build_segment(Connection &c, uint64_t offset, int length, bool bad_options) {
+  // Options alternate between NOP, NOP, timestamps and timestamps, NOP, EOL. A bad list has an
+  // option of length 1, which the card must not walk past.
+  Bytes options;
+  if (c.tcp_options || bad_options) {
+    Bytes timestamps = {8, 10};
+    put32(timestamps, uint32_t(now_ps / 1000000));
+    put32(timestamps, 0);
+    if (bad_options) {
+      options = {1, 8, 1, 0};
+      options.insert(options.end(), timestamps.begin() + 2, timestamps.end());
+    } else if (c.option_segments++ & 1) {
+      options = timestamps;
+      options.push_back(1);
+      options.push_back(0);
+    } else {
+      options = {1, 1};
+      options.insert(options.end(), timestamps.begin(), timestamps.end());
+    }
+  }
+  int header = 20 + int(options.size());
+
   Bytes f;
   put48(f, station_mac);
   put48(f, c.remote_mac);
@@ -22,7 +43,7 @@ Bytes Peer::build_segment(Connection &c, uint64_t offset, int length) {
   size_t ip = f.size();
   put8(f, 0x45);
   put8(f, 0);
-  put16(f, 40 + length);
+  put16(f, 20 + header + length);
   put16(f, ident_out_++);
   put16(f, 0x4000);
   put8(f, 64);
@@ -39,20 +60,27 @@ Bytes Peer::build_segment(Connection &c, uint64_t offset, int length) {
   put16(f, c.local_port);
   put32(f, uint32_t(c.rcv_seq0 + offset));
   put32(f, uint32_t(c.snd_seq0 + c.peer_received));
-  put8(f, 0x50);
+  put8(f, uint8_t((header / 4) << 4));
   put8(f, length > 0 ? 0x18 : 0x10);
   put16(f, advertised_window(c));
   put16(f, 0);
   put16(f, 0);
+  f.insert(f.end(), options.begin(), options.end());
   for (int i = 0; i < length; i++) f.push_back(stream_byte(c.recv_key, offset + i));
 
   uint32_t pseudo = (c.remote_ip >> 16) + (c.remote_ip & 0xFFFF) + (c.local_ip >> 16) + (c.local_ip & 0xFFFF) + 6 +
-                    uint32_t(20 + length);
-  uint16_t sum = ones_sum(&f[tcp], 20 + length, pseudo);
+                    uint32_t(header + length);
+  uint16_t sum = ones_sum(&f[tcp], header + length, pseudo);
   f[tcp + 16] = uint8_t(~sum >> 8);
   f[tcp + 17] = uint8_t(~sum);
   while (f.size() < 60) f.push_back(0);
   return f;
+}
+
+void Peer::send_bad_options(Connection &c) {
+  Bytes frame = build_segment(c, c.peer_nxt, 0, true);
+  raw_out_.push_back(frame);
+  host->raw_expected[port_].push_back(frame);
 }
 
 void Peer::queue_ack(Connection &c, bool immediate) {
@@ -127,7 +155,9 @@ bool Peer::next_frame(Bytes &frame) {
     if (c.peer_nxt >= c.recv_bytes) continue;
     int32_t room = int32_t(c.card_right_edge - uint32_t(c.rcv_seq0 + c.peer_nxt));
     if (room <= 0) continue;
-    int length = int(std::min<uint64_t>({uint64_t(c.mss), c.recv_bytes - c.peer_nxt, uint64_t(room)}));
+    // Options take their room from the MSS, so a segment with options carries less payload.
+    uint64_t most = uint64_t(c.mss - (c.tcp_options ? 12 : 0));
+    int length = int(std::min<uint64_t>({most, c.recv_bytes - c.peer_nxt, uint64_t(room)}));
     frame = build_segment(c, c.peer_nxt, length);
     c.peer_nxt += length;
     if (c.peer_nxt > c.peer_max) c.peer_max = c.peer_nxt;

@@ -82,6 +82,9 @@ struct Connection {
   uint64_t receive_progress_ps = 0, nudge_ps = 0, host_send_ps = 0;
   Bytes early_notice;               // a notice that overtook the install completion
   std::map<uint64_t, uint64_t> out_of_order;  // start and end of bytes held beyond peer_received
+  bool tcp_options = false;         // the peer's segments carry 12 bytes of options
+  bool error_planted = false;       // a double error may close it, and its frames may reach the host raw
+  uint64_t option_segments = 0;
 };
 
 class Host;
@@ -101,6 +104,7 @@ class Peer {
   size_t raw_pending() const { return raw_expected_.size(); }
   bool busy() const;
   void window_update(Connection &c) { queue_ack(c, true); }
+  void send_bad_options(Connection &c);       // an ACK that must reach the host as a raw frame
 
   Host *host = nullptr;
   uint64_t station_mac = 0;
@@ -128,7 +132,7 @@ class Peer {
   std::deque<Bytes> raw_out_, raw_expected_;
 
   void check_segment(Connection &c, const uint8_t *ip, int payload_length);
-  Bytes build_segment(Connection &c, uint64_t offset, int length);
+  Bytes build_segment(Connection &c, uint64_t offset, int length, bool bad_options = false);
   void queue_ack(Connection &c, bool immediate);
   void advance_received(Connection &c, uint64_t end);
   uint16_t advertised_window(Connection &c);

@@ -50,6 +50,16 @@ bool close_abandoned = false;
 double rate_mbps = 0;
 bool expect_all_flood = false;
 uint64_t sdram_retention_us = 0;
+std::vector<Event> final_checks;  // register checks after the final audit
+int expect_reloads = 0;
+int reloads_seen = 0;
+uint64_t programn_fell_ps = 0;
+struct TableFlip {
+  int ram, address, first, second;  // ram 0 buckets, 1 connection records; second -1 for one bit
+};
+std::deque<TableFlip> table_flips;
+int phy_interrupt_low = 0;          // bit N drives phy_int_n[N] low
+uint64_t phy_interrupt_until_ps[PORTS] = {};
 
 Random *random_source;
 HostLink *link;
@@ -96,6 +106,9 @@ int status_code(const std::string &name) {
   return found == codes.end() ? 0 : found->second;
 }
 
+using StepQueue = std::deque<std::function<bool()>>;
+bool plan_register_check(StepQueue &queue, const std::string &action, const std::vector<std::string> &a);
+
 void read_scenario(const std::string &path) {
   std::ifstream file(path);
   if (!file) {
@@ -136,6 +149,16 @@ void read_scenario(const std::string &path) {
       for (size_t i = 1; i < w.size(); i++) expected_failure += (i > 1 ? " " : "") + w[i];
     } else if (key == "expect_all_flood" && w.size() == 2) {
       expect_all_flood = number(w[1]) != 0;
+    } else if (key == "expect_reloads" && w.size() == 2) {
+      expect_reloads = int(number(w[1]));
+    } else if (key == "final" && w.size() >= 2) {
+      Event e;
+      e.at_us = 0;
+      e.action = w[1];
+      e.args.assign(w.begin() + 2, w.end());
+      StepQueue trial;
+      if (!plan_register_check(trial, e.action, e.args)) fatal_config("final check not understood: " + line);
+      final_checks.push_back(e);
     } else if (key == "rate_mbps" && w.size() == 2) {
       rate_mbps = number(w[1]);
     } else if (key == "conns_one_bucket" && w.size() >= 4) {
@@ -181,6 +204,7 @@ void read_scenario(const std::string &path) {
         else if (name == "status") c->expect_status = status_code(value);
         else if (name == "round") c->round = int(number(value));
         else if (name == "late") c->late_original = number(value) != 0;
+        else if (name == "options") c->tcp_options = number(value) != 0;
         else if (name == "deferred") c->deferred = number(value) != 0;
         else if (name == "after_error") {
           c->after_error = int(number(value));
@@ -333,8 +357,6 @@ void plan_setup() {
   });
 }
 
-using StepQueue = std::deque<std::function<bool()>>;
-
 void in_background(StepQueue sequence) {
   auto queue = std::make_shared<StepQueue>(std::move(sequence));
   watchers.push_back([queue] {
@@ -399,12 +421,61 @@ void plan_unbalanced_audit(StepQueue &queue, int channel, uint32_t expected_sum)
   });
 }
 
+// REGISTER CHECKS OF A CASE
+uint32_t parse_word(const std::string &text) { return uint32_t(strtoul(text.c_str(), nullptr, 0)); }
+
+int access_status(const std::string &name) {
+  if (name == "ok") return ST_OK;
+  if (name == "error") return ST_BAD_ARG;
+  if (name == "timeout") return ST_REG_TIMEOUT;
+  fatal_config("unknown access status " + name);
+  return ST_OK;
+}
+
+// Returns false for an action that is not a register check
+bool plan_register_check(StepQueue &queue, const std::string &action, const std::vector<std::string> &a) {
+  if (action == "expect_reg" && (a.size() == 2 || a.size() == 3)) {
+    uint16_t address = uint16_t(parse_word(a[0]));
+    uint32_t mask = a.size() == 3 ? parse_word(a[2]) : 0xFFFFFFFF;
+    queue.push_back(expect_register(address, mask, parse_word(a[1]), "register check"));
+  } else if (action == "expect_reg_range" && a.size() == 3) {
+    uint16_t address = uint16_t(parse_word(a[0]));
+    uint32_t low = parse_word(a[1]), high = parse_word(a[2]);
+    queue.push_back(register_step(address, false, 0, [=](uint32_t value, int status) {
+      CHECK(status == ST_OK, "read of 0x%04x answered with status 0x%02x", address, status);
+      CHECK(value >= low && value <= high, "register 0x%04x is %u, expected %u to %u", address, value, low, high);
+      log_line("register 0x%04x reads %u", address, value);
+    }));
+  } else if (action == "expect_access" && a.size() == 4 && (a[0] == "read" || a[0] == "write")) {
+    bool write = a[0] == "write";
+    uint16_t address = uint16_t(parse_word(a[1]));
+    uint32_t data = parse_word(a[2]);
+    int expected = access_status(a[3]);
+    queue.push_back(register_step(address, write, data, [=](uint32_t, int status) {
+      CHECK(status == expected, "%s of 0x%04x answered with status 0x%02x, expected 0x%02x", write ? "write" : "read",
+            address, status, expected);
+    }));
+  } else if (action == "write_reg" && a.size() == 2) {
+    queue.push_back(write_register(uint16_t(parse_word(a[0])), parse_word(a[1]), "register write"));
+  } else if (action == "wait_reg" && (a.size() == 3 || a.size() == 4)) {
+    uint16_t address = uint16_t(parse_word(a[0]));
+    uint32_t value = parse_word(a[1]);
+    uint32_t mask = a.size() == 4 ? parse_word(a[3]) : 0xFFFFFFFF;
+    queue.push_back(poll_register(address, [=](uint32_t v) { return (v & mask) == value; }, number(a[2]),
+                                  "register wait"));
+  } else {
+    return false;
+  }
+  return true;
+}
+
 void plan_audit(StepQueue &queue, int channel, bool closed) {
   plan_audit_request(queue, channel);
   plan_audit_result(queue, channel, closed);
 }
 
 void plan_report() {
+  for (const Event &e : final_checks) plan_register_check(steps, e.action, e.args);
   static const char *names[] = {"frames in", "frames out", "CRC errors", "NAKs", "replays", "lock losses",
                                 "retrains", "drops"};
   for (int i = 0; i < 8; i++)
@@ -484,12 +555,30 @@ void run_event(Event &e) {
     StepQueue sequence;
     plan_unbalanced_audit(sequence, int(arg(0)), uint32_t(arg(1)));
     in_background(std::move(sequence));
-  } else if (e.action == "expect_reg") {
+  } else if (e.action == "expect_reg" || e.action == "expect_reg_range" || e.action == "expect_access" ||
+             e.action == "write_reg" || e.action == "wait_reg") {
     StepQueue sequence;
-    uint16_t address = uint16_t(strtoul(a[0].c_str(), nullptr, 0));
-    uint32_t value = uint32_t(strtoul(a[1].c_str(), nullptr, 0));
-    sequence.push_back(expect_register(address, 0xFFFFFFFF, value, "register check"));
+    if (!plan_register_check(sequence, e.action, a)) fatal_config("register check not understood: " + e.action);
     in_background(std::move(sequence));
+  } else if (e.action == "reload") {
+    uint32_t key = parse_word(a.empty() ? "0" : a[0]);
+    host->reg_write(0x0010, key, [](uint32_t, int status) {
+      CHECK(status == ST_OK, "write of RELOAD answered with status 0x%02x", status);
+    });
+  } else if (e.action == "bad_options") {
+    Connection *c = connection(a.empty() ? "" : a[0]);
+    if (c && c->state == Connection::OPEN) peers[c->port]->send_bad_options(*c);
+    else check_fail("bad_options: connection %s is not open", a.empty() ? "" : a[0].c_str());
+  } else if (e.action == "table_flip" && (a.size() == 3 || a.size() == 4) && (a[0] == "bucket" || a[0] == "record")) {
+    int second = a.size() == 4 ? int(arg(3)) : -1;
+    table_flips.push_back({a[0] == "record" ? 1 : 0, int(parse_word(a[1])), int(arg(2)), second});
+    if (a.size() == 4)
+      for (auto &c : connections)
+        if (a[0] == "record" ? c->conn == int(parse_word(a[1])) : c->bucket_aimed) c->error_planted = true;
+  } else if (e.action == "phy_interrupt") {
+    int port = int(arg(0)) & 3;
+    phy_interrupt_low |= 1 << port;
+    phy_interrupt_until_ps[port] = now_ps + uint64_t(arg(1) * 1e6);
   } else if (e.action == "read_reg") {
     uint16_t address = uint16_t(strtoul(a[0].c_str(), nullptr, 0));
     host->reg_read(address, [address](uint32_t value, int status) {
@@ -926,7 +1015,8 @@ void tb_phy_tx(int port, int enable, int error, int data, long long time_ps) {
   }
 }
 
-// Bit 0 board reset, bit 1 finish, bit 2 forwarded clock stopped, bits 8 to 11 receive clock stopped
+// Bit 0 board reset, bit 1 finish, bit 2 forwarded clock stopped, bits 8 to 11 receive clock stopped,
+// bits 12 to 15 PHY interrupt asserted
 int tb_control(long long time_ps) {
   now_ps = uint64_t(time_ps);
   int control = 0;
@@ -941,7 +1031,9 @@ int tb_control(long long time_ps) {
   for (int port = 0; port < PORTS; port++) {
     if (phy[port].clock_stopped && now_ps >= phy[port].restart_ps) phy[port].clock_stopped = false;
     if (phy[port].clock_stopped) control |= 1 << (8 + port);
+    if ((phy_interrupt_low >> port & 1) && now_ps >= phy_interrupt_until_ps[port]) phy_interrupt_low &= ~(1 << port);
   }
+  control |= phy_interrupt_low << 12;
 
   // A run goes on for 50 us after its first error, to show what follows from it
   static uint64_t first_failure_ps = 0;
@@ -963,11 +1055,43 @@ int tb_control(long long time_ps) {
   return control;
 }
 
+int tb_table_flip(int *ram, int *address, int *first, int *second) {
+  if (table_flips.empty()) return 0;
+  const TableFlip &flip = table_flips.front();
+  *ram = flip.ram;
+  *address = flip.address;
+  *first = flip.first;
+  *second = flip.second;
+  log_line("%s word 0x%03x of the connection table: bit %d%s flipped", flip.ram ? "record" : "bucket", flip.address,
+           flip.first, flip.second >= 0 ? " and another" : "");
+  table_flips.pop_front();
+  return 1;
+}
+
 int tb_phy_ppb(int port) { return int(phy[port].ppm * 1000); }
 int tb_host_ppb() { return int(host_ppm * 1000); }
 int tb_planted_sdram() { return planted_sdram ? 1 : 0; }
 long long tb_mem_reset_ps() { return (long long)mem_reset_ps; }
 long long tb_sdram_retention_ps() { return (long long)(sdram_retention_us * 1000000ull); }
+
+// PROGRAMN must stay high apart from one pulse of 255 core cycles for each reload key written.
+// Edges before the link runs are not counted, because the reload timer is only set by the
+// core reset once the core clock runs.
+void tb_programn(int level, long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  if (phase == WAIT_LINK && !link->running()) return;
+  if (!level) {
+    programn_fell_ps = now_ps;
+    return;
+  }
+  if (!programn_fell_ps) return;
+  double width_ns = (now_ps - programn_fell_ps) * 1e-3;
+  reloads_seen++;
+  log_line("PROGRAMN pulse of %.1f ns", width_ns);
+  CHECK(width_ns > 254 * 1e3 / 90.0 && width_ns < 256 * 1e3 / 90.0,
+        "PROGRAMN pulse of %.1f ns, expected 255 core cycles", width_ns);
+  programn_fell_ps = 0;
+}
 
 void tb_model_error(const char *text, long long time_ps) {
   now_ps = uint64_t(time_ps);
@@ -986,6 +1110,8 @@ int tb_finish(long long time_ps) {
   for (int port = 0; port < PORTS; port++)
     log_line("port %d: %llu frames checked", port, (unsigned long long)peers[port]->frames_checked);
   reference_report();
+  CHECK(reloads_seen == expect_reloads && !programn_fell_ps, "%d PROGRAMN pulses%s, the case expects %d", reloads_seen,
+        programn_fell_ps ? " and PROGRAMN still low" : "", expect_reloads);
   if (card_errors_seen < expect_card_errors)
     check_fail("card closed %d connections, the case expects %d", card_errors_seen, expect_card_errors);
   if (rate_mbps > 0)

@@ -34,23 +34,23 @@ Unit                  Memory                      Words × bits       Shape, blo
 ``conn_table``        constants, A                1,024 × 182        1,024 × 18, 11  11
 ``conn_table``        constants, B                2,048 × 182        2,048 × 9, 21        21
 ``page_alloc``, 2     page table, A               16,384 × 32        16,384 × 1, 32  64
-``page_alloc``, 2     page table, B               16,384 × 34        16,384 × 1, 34       68
+``page_alloc``, 2     page table, B               16,384 × 34        2,048 × 9, 32        64
 ``page_alloc``, 2     chain records, A            1,024 × 151        1,024 × 18, 9   18
 ``page_alloc``, 2     chain records, B            2,048 × 151        2,048 × 9, 17        34
 ``sdram_channel``, 2  write buffers, 2 a channel  512 × 64           512 × 36, 2     8    8
-``tcp_control``       TCP records, A              1,024 × 504        1,024 × 18, 28  28
-``tcp_control``       TCP records, B              2,048 × 504        2,048 × 9, 56        56
-Total                                                                                183  244
+``tcp_control``       TCP records, A              1,024 × 450        1,024 × 18, 25  25
+``tcp_control``       TCP records, B              2,048 × 450        2,048 × 9, 50        50
+Total                                                                                180  234
 ====================  ==========================  =================  ==============  ===  ===
 
-The page table of B would fit 32 blocks of 512 × 36, but ``page_alloc`` gives
-every bit its own 16,384 × 1 block, so that no multiplexer follows the RAM
-output, and takes 34. The whole design, synthesized with
+The page table of B is kept in eight rows of 2,048 entries, each row in four
+2,048 × 9 blocks, so it takes 32 blocks like A. The row select follows the RAM
+output register in a cycle of its own. The whole design, synthesized with
 ``synth_ecp5 -nowidelut`` and packed with ``nextpnr-ecp5 --pack-only``, uses
 exactly the counts above, and so does every unit synthesized alone.
 
-Variant A takes 183 of 208 blocks (88%) and leaves 25. Variant B needs 244,
-which is 36 more than the device has, so variant B does not fit as the units
+Variant A takes 180 of 208 blocks (87%) and leaves 28. Variant B needs 234,
+which is 26 more than the device has, so variant B does not fit as the units
 stand. Against the requirements' table the difference is as follows.
 
 =====================  ===========  =======  =======  =====================================================
@@ -62,25 +62,27 @@ Unit                   Estimate, A  A        B        Cause of the difference
 ``seg_builder``        16           16       16
 ``rx_parser``          12           12       12
 ``conn_table``         14           14       27       tables and constants double with the connections
-``page_alloc``         64           82       102      chain records beside the page tables
+``page_alloc``         64           82       98       chain records beside the page tables
 ``sdram_channel``      8            8        8
-``tcp_control``        6            28       56       the whole TCP state in one 504-bit record, where the
+``tcp_control``        6            25       50       the whole TCP state in one 450-bit record, where the
                                                       plan split it over several units
-Total                  138          183      244
+Total                  138          180      234
 =====================  ===========  =======  =======  =====================================================
 
 The requirements give 138 blocks (6 + 12 + 16 + 12 + 14 + 64 + 8 + 6), 66% of
 208, for A and about 168 (81%) for B. The plan's derivation from its own split
-records gave 148 and 176. Our A is 138 + 9 − 4 + 18 + 22 = 183, and B adds
-13 + 20 + 28 = 61 blocks to A rather than 30.
+records gave 148 and 176. Our A is 138 + 9 − 4 + 18 + 19 = 180, and B adds
+13 + 16 + 25 = 54 blocks to A rather than 30.
 
-The blocks that do not depend on the connection count come to 127 in B (15 +
-8 + 16 + 12 + 68 + 8). Variant B fits only if the per-connection RAMs
-(constants, buckets, chain records and TCP records) take at most 208 − 127 = 81
-blocks. At best that is 81 × 18,432 / 2,048 = 729 bits per connection, against
-182 + 54 + 151 + 504 = 891 bits today (the buckets count 108 bits per two
-connections). About 160 bits a connection must go before B can be placed, or
-fewer if the page table returns to 32 blocks.
+The blocks that do not depend on the connection count come to 123 in B (15 +
+8 + 16 + 12 + 64 + 8). Variant B fits only if the per-connection RAMs
+(constants, buckets, chain records and TCP records) take at most 208 − 123 = 85
+blocks. At best that is 85 × 18,432 / 2,048 = 765 bits per connection, against
+182 + 54 + 151 + 450 = 837 bits today (the buckets count 108 bits per two
+connections). About 72 bits a connection must go before B can be placed. Each
+chain record is kept by the allocator of every channel, although a connection
+uses one channel, so one chain-record RAM shared by the two allocators would
+save 17 blocks.
 
 LUTs
 ----
@@ -95,43 +97,44 @@ was synthesized and packed the same way.
 ======================  ===========  ========  ========  ==============================================
 Unit                    Estimate, A  A         B         Source
 ======================  ===========  ========  ========  ==============================================
-``host_link``           3,000        9,848     9,848     host link note, ``link_engine`` placed
+``host_link``           3,000        9,542     9,542     host link note, ``link_engine`` packed
 ``mac``, 4              8,000        6,496     6,496     MAC note, 1,624 a port
 ``seg_builder``, 4      12,000       13,776    13,780    segment builder note, 3,444 an instance (A),
                                                          our run for B, 3,445
 ``rx_parser``, 4        10,000       10,632    10,632    receive parser note, 2,658 a port
 ``conn_table``          3,500        4,251     4,227     connection table note
-``page_alloc``, 2       5,000        14,220    15,010    our run, 7,110 (A) and 7,505 (B) a channel.
-                                                         The note gives 5,633 and 5,721 LUT4
+``page_alloc``, 2       5,000        11,364    12,018    page allocator note, 5,682 (A) and 6,009 (B)
+                                                         a channel
 ``sdram_channel``, 2    3,600        4,858     4,858     SDRAM channel note, 2,429 a channel
-``tcp_control``         2,500        15,349    15,450    transport control note
+``tcp_control``         2,500        10,900    10,904    transport control note
 Global, PHY management  none         300       300       our run of ``global_regs`` and
                                                          ``mdio_master``
-Sum of the units        47,600       79,730    80,601
-Whole design                         76,619    77,375
+Sum of the units        47,600       72,119    72,757
+Whole design                         70,743    71,885
 ======================  ===========  ========  ========  ==============================================
 
 The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
 3,600 + 2,500 = 47,600, which is 57% of the device, and 49,100 (59%) for B. The
-sum of the units comes to 79,730 LUTs in A (95% of the device) and 80,601 in B
-(96%). The whole design, synthesized later from the present source, packs into
-76,619 LUTs in A (92%) and 77,375 in B (93%), with 44,347 and 44,653
-flip-flops, and uses 183 and 244 block RAMs. It is lower than the sum because
-the unit figures were taken at different times while units were still shrinking,
-and because synthesis trims logic across unit boundaries. Both variants are far above the estimate and leave
-little room for placement and routing, and we have not placed the whole design.
+sum of the units comes to 72,119 LUTs in A (86% of the device) and 72,757 in B
+(87%). The whole design of commit f6ba690 packs into 70,743 LUTs in A (85%) and
+71,885 in B (86%), with 48,810 and 49,708 flip-flops, and uses 180 and 234 block
+RAMs. It includes the register stages between units, the register-bus pipeline
+and the reset copies of ``toe_core``, which cost few LUTs but about 4,600
+flip-flops. It is lower than the sum because synthesis trims logic across unit
+boundaries. Both variants are far above the estimate and leave little room for
+placement and routing (``runs/a-route-1.md``).
 
 The largest overruns are these:
 
-- ``tcp_control`` (15,349 against 2,500) holds the ACK path, the receive
+- ``tcp_control`` (10,900 against 2,500) holds the ACK path, the receive
   decisions and the connection manager as well as the timers and scheduler,
-  with SECDED decode and encode of seven 72-bit words and four update stages.
-- ``page_alloc`` (7,110 a channel against 2,500) decodes and encodes a 151-bit
+  with SECDED decode and encode of two code words and four update stages.
+- ``page_alloc`` (5,682 a channel against 2,500) decodes and encodes a 151-bit
   chain record and page entries, tracks eight read slots of three pages, and
   runs the referrer search and the sweeps.
-- ``host_link`` (9,848 against 3,000) has the 48-bit CRC-32 and header check
-  trees in both directions, the training logic for twelve lanes and the credit
-  and replay bookkeeping of six VCs each way.
+- ``host_link`` (9,542 against 3,000) has sixteen crossing FIFOs, the 48-bit
+  CRC-32 trees in both directions, the training logic for twelve lanes and the
+  credit and replay bookkeeping of six VCs each way.
 
 B costs 756 LUTs more than A in the whole design and 871 among the units,
 against the requirements' 1,500. Among the units the allocators add 790 for the wider owner field, the third
@@ -153,28 +156,27 @@ These figures come from the unit notes (nextpnr-ecp5, static placer).
 ==================  ===========  ==============  =================================  ================
 Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
 ==================  ===========  ==============  =================================  ================
-``host_link``       lrx, 150     200             165.8, 157.1, 158.5, 166.1         host link
-``host_link``       ltx, 150     200             169.6, 163.9, 153.7, 161.8         host link
-``host_link``       core         120             141.1, 155.0, 157.3, 148.1         host link
-``host_link``       osc          25              220.5, 201.6                       host link
+``host_link``       lrx, 150     200             169.5, 165.9                       host link
+``host_link``       ltx, 150     200             175.6, 164.8                       host link
+``host_link``       core         120             153.3, 149.7                       host link
+``host_link``       osc          25              193.1, 232.9                       host link
 ``mac``             core         120             140.9, 155.9                       MAC
 ``mac``             mem          167             172.0, 174.4                       MAC
 ``mac``             RXC          167             180.9, 195.9                       MAC
 ``seg_builder``     core         120             A 148.3, 151.2                     segment builder
 ``rx_parser``       core         120             126.9, 125.9                       receive parser
 ``conn_table``      core         120             A 123.3, 122.9, B 130.7, 128.7     connection table
-``page_alloc``      core         120             A 126.2, 125.2, 122.9,             page allocator
-                                                 B 119.9, 126.7, 128.4
+``page_alloc``      core         120             A 121.6, 124.8, 127.5,             page allocator
+                                                 B 128.8, 133.9, 129.1
 ``sdram_channel``   mem          167             166.9, 168.4                       SDRAM channel
 ``sdram_channel``   core         120             136.0, 125.6                       SDRAM channel
 ``sdram_channel``   osc          33              232.2, 230.5                       SDRAM channel
-``tcp_control``     core         120             A 127.8, 135.9, B 126.7, 130.0     transport control
+``tcp_control``     core         120             A 140.3, 128.7, B 131.9, 125.0     transport control
 ==================  ===========  ==============  =================================  ================
 
 Every unit meets the clock it runs at. The host link's two word clocks miss the
 target a third above 150 MHz on every seed, the SDRAM channel misses 167 MHz on
-seed 1 by 0.1 MHz, and the allocator of variant B misses 120 MHz on seed 1 by
-0.07 ns. The builder of variant B was not placed again
+seed 1 by 0.1 MHz. The builder of variant B was not placed again
 after its last change.
 
 Rates and margins
@@ -208,10 +210,12 @@ SDRAM, per channel, busy time          54% (B), 53% (A)                 70% allo
 Host link inbound                      80.6 M words/s                   150 M words/s                   1.86
 Host link outbound                     83.7 M words/s                   150 M words/s                   1.79
 Inbound drain into the VC buffers      3.82 Gb/s                        4.8 Gb/s                        1.26
+Outbound assembler, minimum frames     5.95 M frames/s                  5.17 M frames/s (29 ``ltx``     0.87
+                                                                        cycles a frame)
 Lookups                                5.95 M/s                         22.5 M/s (one per 4 cycles)     3.8
-Allocator pipeline, per channel        39.6 M cycles/s                  90 M cycles/s                   2.3
+Allocator pipeline, per channel        40.4 M cycles/s                  90 M cycles/s                   2.2
 ``tcp_control`` events                 18.8 M/s                         45 M/s (one per 2 cycles)       2.4
-``tcp_control``, one connection        1.49 M/s                         15 M/s (one per 6 cycles)       10
+``tcp_control``, one connection        1.49 M/s                         9 M/s (one per 10 cycles)       6
 =====================================  ===============================  ==============================  ======
 
 Transmit
@@ -277,21 +281,21 @@ frame, and its note measured 4.02 cycles a lookup with all four parsers busy.
 A false tag match costs one more frame, about once in 2,000 lookups.
 
 The allocator note counts the worst case per channel: appends of up to two new
-pages (162,548 a second at 19 cycles), reads of three pages with one hop
-(162,548 at 30 cycles), read dones (162,548 at 11), one release per received
-minimum frame on both ports (2,976,000 at 9) and the release passes that free
-the pages of B (231,700 at 13). That is 39.6 M pipeline cycles a second, 44% of
-the core clock. The sweeps take the idle slots and pass all 16,384 entries in
-about 16,384 × 6 / (0.56 × 90 MHz) = 2.0 ms. A request waits at most one pass
-of each other requester, a repair pass and a sweep step, 167 cycles (1.9 µs),
-because walks yield after every hop.
+pages (162,548 a second at 20 cycles in B), reads of three pages with one hop
+(162,548 at 31 cycles in B), read dones (162,548 at 14), one release per
+received minimum frame on both ports (2,976,000 at 9) and the release passes
+that free the pages of B (231,700 at 13). That is 40.4 M pipeline cycles a
+second, 45% of the core clock. The sweeps take the idle slots and pass all
+16,384 entries in about 16,384 × 7 / (0.55 × 90 MHz) = 2.3 ms in B and 2.0 ms
+in A. A request waits at most one pass of each other requester, a repair pass
+and a sweep step, 179 cycles (2.0 µs), because walks yield after every hop.
 
 ``tcp_control`` issues one event every two cycles, 45 M a second. The load is
 5.95 M segment events a second, and each can carry a new ACK that brings a kick
 and, once the allocator has taken its release, a taken event, 17.85 M in all.
 The transmit side adds a store event, a ``tx_done`` and a kick for each of the
 325,096 segments a second that the four ports send, 0.98 M, so the total is
-18.8 M. Events of one connection are at least six cycles apart, 15 M a second,
+18.8 M. Events of one connection are at least ten cycles apart, 9 M a second,
 against the 1.49 M segment events of one port. The idle slots carry the timer
 sweep, which visits all 2,048 records of B in 78 µs at that load, against the
 1 ms timer resolution.

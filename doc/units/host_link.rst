@@ -398,7 +398,7 @@ passes 41 of 44 directed cases. The three that fail lie outside the host link:
 two allocator cases, and ``tb_register_timeout``, whose read of ``0x6100`` the
 top level answers with ``error`` instead of leaving it to time out. The cases
 ``tb_reset_core``, ``tb_variant_b``, ``tb_r8_coalesced_acks`` and
-``tb_link_retrains`` failed before this round and pass now.
+``tb_link_retrains`` failed on the host link of commit 0c5da04 and pass now.
 
 Unit ports
 ----------
@@ -575,7 +575,7 @@ State and counter crossings, 2         6      0      0           582
 Lock supervisor and glue               65     55     0           229
 =====================================  =====  =====  ==========  =====
 
-This round removed 296 packed cells (3.0%) without changing a wire word, a
+The latest area work removed 296 packed cells (3.0%) without changing a wire word, a
 port or a buffer size:
 
 - Control words leave the sender's choice without their check code, and one
@@ -629,7 +629,7 @@ core       90 MHz    120 MHz   141.1, 155.0 MHz       153.3, 149.7 MHz       mee
 osc        25 MHz    25 MHz    242.9, 232.1 MHz       193.1, 232.9 MHz       meets
 =========  ========  ========  =====================  =====================  ======
 
-Neither word clock reaches 200 MHz. The changes of this round, which keep the
+Neither word clock reaches 200 MHz. The latest changes, which keep the
 wire format, the protocol and everything seen at the ports:
 
 - The receiver computes the header check syndrome in a word stage of its own,
@@ -722,7 +722,7 @@ at 2.4 Gb/s, in about 20 µs, after which frames are replayed. Draining two
 words a cycle needs 72-bit payload buffers (two DP16KD each, four more in all)
 and an unpacking register in each core port.
 
-Neither change was made in this round, because both add to the area, and the
+Neither change has been made, because both add to the area, and the
 figures above are derived by reading, not measured.
 
 Design decisions

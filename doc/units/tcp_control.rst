@@ -648,7 +648,7 @@ variant A from 13,777 to 10,900 ``TRELLIS_COMB`` cells, in this order.
 - The code of a result is registered on its way to the RAM, for timing
   (10,900).
 
-The changes of the earlier round stay in place. The encoder takes the overall
+The earlier changes stay in place. The encoder takes the overall
 parity straight from the data bits. The 14 register counters sit in LUT RAM
 behind one adder. The record clear writes the code of the result register,
 which is zero from reset until the clear ends, so the write port needs no mux.
@@ -667,7 +667,7 @@ Timing
 
 Routing was about 75% of every critical path in the earlier versions, so we
 shortened the logic between flops rather than the wires. These were the causes
-and the fixes of the earlier rounds.
+and the fixes of the earlier versions.
 
 - SECDED decode. The syndrome now has its own flops in stage 2 and the
   correction shares stage 3 with the record source mux.

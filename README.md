@@ -41,32 +41,38 @@ Other targets, run outside CI:
 | `make pnr VARIANT=A SEED=1` | place and route one variant and seed with the shell floorplan, timing check, bitstream |
 | `make sim-cases` | every directed top-level case |
 | `make -C tb long` | the long top-level rate runs |
+| `make -C tb coverage` | smoke and every directed case with line coverage |
+| `make -C tb xcheck` | four-state run after reset, with a planted failure |
+| `make -C tb netlist-smoke` | the smoke case on the synthesized netlist of variant A (about 1.5 hours) |
+| `make release` | every full-size run, from a clean checkout |
 
 Results go to `build/`, which may be a link to a cache folder. Synthesis is
 redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-Figures below come from commit 140432b and from a run of `.ci/run` in a fresh clone of
-commit 6a42207 (12 minutes, passed), unless a row names another run.
+Figures below come from commit 51972d0 and from a run of `.ci/run` in a fresh
+clone of that commit (16 minutes on a loaded machine, passed), unless a row
+names another run.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes | `make model`, records in `runs/model-*.md` |
+| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes | `make model`, records in `runs/model-*.md` (models unchanged since) |
 | Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
 | Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 519 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
 | Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim`, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults) | 30 of 34 pass, 4 listed misses | `make sim-cases` on the RTL of commit d3f6fbd with the testbench as committed in 3b6737c |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map) | 42 of 44 pass, 2 listed misses | `make -C tb coverage` on 51972d0, `doc/testbench.rst` |
+| Line coverage of the RTL by the top-level testbench | 95.6% against 90% | `make -C tb coverage` on 51972d0 |
+| Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 51972d0 |
+| Smoke run on the synthesized netlist of variant A | passes (92 minutes from an empty build folder) | `make -C tb netlist-smoke` on 51972d0, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Synthesis and packing, variant A | 76,204 of 83,640 LUT sites (91%), 44,172 FF, 183 of 208 DP16KD | `make pack VARIANT=A` at 140432b |
-| Synthesis and packing, variant B | does not fit: 240 to 244 of 208 DP16KD | `make pack VARIANT=B`, `doc/budgets.rst` |
+| Synthesis and packing, variant A | 70,743 of 83,640 LUT sites (85%), 48,810 FF, 180 of 208 DP16KD | `make pack VARIANT=A` at f6ba690 |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 71,885 LUT sites | `make pack VARIANT=B` at f6ba690, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
-| Every unit out of context a third above its clock | met except the host-link word clocks (153.7 to 169.8 against 200 MHz), one SDRAM seed and one allocator seed in B | `doc/budgets.rst` |
-| Place and route of variant A | not finished, see `runs/a-place-*.md` | `make pnr VARIANT=A` |
+| Every unit out of context a third above its clock | met except the host-link word clocks (164.8 to 175.6 against 200 MHz) and one SDRAM seed | `doc/budgets.rst` |
+| Place and route of variant A | placed with the shell regions; not routed to the end, no routed timing or bitstream | `make pnr VARIANT=A`, `runs/a-route-1.md` |
 | Place and route of variant B | not run, B does not fit | |
-| Planted faults | 3 drawn, each caught (F1 only after the MAC testbench was tightened) | `make faults`, `tests/faults.tsv` |
-| Line coverage of the RTL by the top-level testbench | 88.7% against 90%, measured before the smoke run passed | `doc/testbench.rst` |
-
+| Planted faults | 3 drawn, each caught | `make faults`, `tests/faults.tsv` |
 
 ## Known issues
 
@@ -74,52 +80,62 @@ Each item says what was run or read. Items marked open have no fix yet.
 
 Device fit and timing
 
-- Variant B needs more block RAM than the device has (240 to 244 of 208). The
-  per-connection RAMs of transport control (56), the chain records of both
-  allocators (34) and the connection table (27) cost more than the requirements'
-  estimate of about 168 in all. Narrowing the transport-control record from 64
-  to 56 blocks was the first attempt. A listed miss in CI. Open.
-- Variant A packs to 91% of the LUT sites against the requirements' estimate of
-  57%. Every unit is above its estimate except the MAC. Two rounds of area work
-  (MAC, parser, builder, SDRAM channel, connection table, transport control, host
-  link, the RAM wrapper's collision logic) took it from 100% to 91%.
-- Variant A has not been placed and routed to the end. The first run stalled in
-  legalisation at 100% use, the shell regions stalled the static placer's
-  legaliser until block RAMs were left out of them, and at 94% router1 had not
-  converged after 40 minutes. nextpnr's estimate after placement gives the core
-  clock 47 to 66 MHz against 90, and the mem, ltx and lrx clocks 79 to 103 MHz
-  against 125 and 150. See `runs/a-place-*.md`. No routed timing figure exists,
-  so no clock is known to be met on the device and hold is unchecked. Open.
-- The host-link word clocks reach 153.7 to 169.8 MHz out of context against the
-  200 MHz aim (a third above 150 MHz). The SDRAM mem clock misses 167 MHz on one
-  seed by 0.1 MHz, and the allocator of variant B misses 120 MHz on one of three
-  seeds by 0.07 ns.
+- Variant B needs more block RAM than the device has (234 of 208). The
+  per-connection RAMs of transport control (50), the chain records of both
+  allocators (34) and the connection table (27) cost more than the
+  requirements' estimate of about 168 in all. Three attempts narrowed the
+  transport-control record (64, 56, then 50 blocks) and one put the B page table
+  into 32 blocks. Each chain record is kept by the allocators of both channels;
+  one shared chain-record RAM would save 17 blocks. A listed miss in CI. Open.
+- Variant A packs to 85% of the LUT sites against the requirements' estimate of
+  57%. Every unit but the MAC is above its estimate, most of all transport
+  control (10,900 against 2,500), the host link (9,542 against 3,000) and the
+  allocators (5,682 a channel against 2,500). Area work on every unit took it
+  from 100% to 85%.
+- Variant A has not been routed to the end, so no clock is known to be met on
+  the device and hold is unchecked. At 85% use router2 stalls with 18,000 to
+  40,000 overused wires, and router1 after timing-driven placement stalls with
+  most arcs unrouted. With wirelength-driven placement (`--no-tmdriv`, which the
+  committed flow refuses) router1 gets further but also stalls. Overuse is
+  spread over the device, two fifths of it in front of the slice inputs.
+  Placement estimates give the core clock 51 to 67 MHz against 90, mem 75 to
+  114 against 125 and the link word clocks 104 to 158 against 150. See
+  `runs/a-route-1.md`. The design has to shrink further. Open.
+- The host-link word clocks reach 164.8 to 175.6 MHz out of context against the
+  200 MHz aim. Block RAM is inferred without the DP16KD output register, whose
+  4.26 ns clock-to-out leaves too little of a 5 ns cycle. The SDRAM mem clock
+  misses 167 MHz on one seed by 0.1 MHz.
 - The routed delay bounds of the clock-crossing list in `doc/clocks.rst` are not
   checked on a routed design. The SDRAM data output enable is a fabric flop,
   because nextpnr-ecp5 does not pack it into the I/O cell.
 
 Function
 
-- Variant B closes a connection with ``ST_HOST_ERROR`` after four 536-byte
-  payload frames in the directed case `tb_variant_b`, and garbled completions
-  and frames follow. Not yet traced. Open.
-- Other directed top-level cases that fail (`tests/known_misses.txt`): a core
-  reset clears the host-link session number, the repair of a double error that a
-  request overtakes stops traffic, and the audit with a bad entry reports
-  balanced where the case expects unbalanced. In the long minimum-frame run of
-  an earlier state, 94 of 745 minimum frames per port were lost.
-- The host-link assembler needs about 29 ltx cycles for a 68-byte receive frame,
-  about 5.2 Mframes/s against the 5.95 Mframes/s of four ports of minimum frames
-  (estimated by reading, not measured). Its inbound staging drains at 4.8 Gb/s
-  against 7.2 Gb/s on the wire, which causes replays under full load.
+- Two directed top-level cases fail (`tests/known_misses.txt`). Both inject
+  their double error before the first payload, into the head of the free list,
+  so the first append repairs a free page: the audit then finds no bad entry,
+  and both ports wait for the free-list rebuild at the next sweep wrap (up to
+  about 2.3 ms). The cases do not yet test what their names say.
+- A double error at the head of the free list stalls both ports of the channel
+  until the next sweep wrap, up to about 2.3 ms.
+- The host-link assembler needs 29 ltx cycles for a 68-byte receive frame,
+  5.17 Mframes/s against the 5.95 Mframes/s of four ports of minimum frames
+  (derived by reading, not measured). Its inbound staging drains at 4.8 Gb/s
+  against 7.2 Gb/s on the wire, which causes replays under full load. The host
+  cannot tell a core reset from a link reset over the link alone.
 - A cold link reset empties the crossing buffers. Payload frames already
   acknowledged are then lost, the next payload frame is out of sequence and the
   connection closes with ``ST_HOST_ERROR``. Lost completions are not repeated.
+- The inbound staging buffer is shared by every inbound channel, so a miscount
+  there corrupts all of them. No check on drained frame lengths contains it.
 - The allocator's `s6_two_bad_pages_at_once` unit case is a listed miss: the
   testbench expects a referrer search to stay open longer than the sweep keeps it.
   An audit that meets two bad entries in one pass stops counting at the second,
   and two reads of one connection from both ports at once hold each other off
   (the card never presents them).
+- Events of one connection in transport control are at least ten cycles apart
+  (9 M a second), and a false match of the six-bit spacing tag delays an event
+  by one slot. The spacing rule is checked in simulation only.
 - SDRAM contents carry no check, so a flipped bit would be retransmitted under a
   fresh, valid checksum. The refresh-outage acknowledge is a register write by
   the host.
@@ -128,6 +144,8 @@ Function
   while a release is pending waits for the next expiry.
 - Frames with a VLAN tag and IPv4 frames with options go to the host raw, and a
   maximum-size VLAN frame is dropped by the host link. The MAC is gigabit only.
+- `programn_out` is unknown for 0.34 µs after the board reset is released,
+  because the reload timer has only a synchronous reset.
 - Nothing reads the configuration flash in user mode, so the host cannot write a
   new image through the card.
 - SACK parsing is not built.
@@ -137,25 +155,26 @@ Verification
 - The top-level reference check excuses three kinds of frame instead of failing
   the run: a segment below the model's snd_una within 27 us of the notice that
   moved it (a retransmission built before the ACK), an identification gap after a
-  mem reset, and frames cut by a reset. They are logged and counted (9 of 2,266
-  frames over the directed cases). ACK numbers and windows of segments are only
-  bounded by the peer, not predicted.
+  mem reset, and frames cut by a reset. They are logged and counted. ACK numbers
+  and windows of segments are only bounded by the peer, not predicted.
 - The persist timer and the 28 ms refresh outage are tested in the unit
   testbenches only, because a top-level run is a few milliseconds long. Double
-  errors in the transport-control record RAM are not injected anywhere.
-- The four-state run passes on a yosys elaboration of the RTL, because Icarus 13
-  cannot read the source. The smoke test has not been run on the synthesized
-  netlist.
+  errors in the transport-control record RAM are not injected anywhere, and the
+  host model can corrupt only one bit of a link CRC word, so the zero field of
+  that word is never tested.
+- No directed case places a bad link frame back to back with a long frame and
+  its replay on purpose; that order is reached by timing in `tb_variant_b` and
+  `tb_r8_coalesced_acks` only.
+- The four-state run uses a yosys elaboration of the RTL, because Icarus 13
+  cannot read the source.
 - The planted-fault check runs the pin and flow checks, lint and the unit tests
   on each fault, not the top-level run, to keep CI near twenty minutes. Faults
   are drawn from the RTL under a unit testbench and from the constraints and the
   Makefile; the host link and the I/O cells are reached only by the top-level run.
-- The primitive simulation models follow our reading of the ECP5 technical
-  notes and were not compared with hardware. LVDS inputs sit on C/D pairs, which
-  nextpnr accepts and which was not checked against the data sheet.
+- The primitive simulation models and the DP16KD model of the netlist run follow
+  our reading of the ECP5 technical notes and of yosys's mapping, and were not
+  compared with hardware. LVDS inputs sit on C/D pairs, which nextpnr accepts
+  and which was not checked against the data sheet.
 - The documents disagree in places listed under Open points in
-  `doc/interface.rst`, among them what a link reset clears (`doc/clocks.rst`
-  against the host-link note, whose behaviour the RTL follows) and several
-  clock-crossing entries.
+  `doc/interface.rst`, among them several clock-crossing entries.
 - Every package used is served: `rumur` comes from Debian.
-

@@ -57,7 +57,7 @@ The state count is the same as before. The run took 179 s of the 300 s limit, ag
 
 The audit used to stop counting at the first bad entry (counterexample 3). The specification counts the bad entry in no state and every other entry, so the audit now keeps the bad page in a register, counts every other entry, and moves no tally for any later change of that page. The model has the same register (`audit_page`). The check at the wrap is stronger than before: an audit without a bad entry must balance, and an audit with one must equal the counters once the bad page is added in its true state at the wrap.
 
-Two other RTL changes of the same round needed no change to the model, because the model already did what the RTL now does. A pass that is refused by a busy repair register sets its blocked bit in the same rule, which the RTL now matches by setting the bit before the next grant is registered. The sweep rule compares the chain record of its own step with a bad entry that it has just found, which the RTL now does as well.
+Two other RTL changes made at the same time needed no change to the model, because the model already did what the RTL now does. A pass that is refused by a busy repair register sets its blocked bit in the same rule, which the RTL now matches by setting the bit before the next grant is registered. The sweep rule compares the chain record of its own step with a bad entry that it has just found, which the RTL now does as well.
 
 We ran `make BUILD=build/allocfix build/allocfix/model/alloc_pipeline-0834fbcf6339.result` with the default thread count, on a loaded machine (2 min 51 s wall clock):
 

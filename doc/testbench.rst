@@ -610,38 +610,11 @@ section says. The time is simulated time from the board reset.
    * - Case
      - Time
      - Failure
-   * - ``tb_register_timeout``
-     - 191.5 µs
-     - A read of ``0x6100`` completes with ``ST_BAD_ARG``. The register map
-       says that no block answers ``0x6100`` to ``0x6FFF``, so the access must
-       end in ``ST_REG_TIMEOUT``. The top level answers every address outside
-       its blocks with ``error`` and leaves out only ``0x6000`` to ``0x60FF``.
-   * - ``tb_reset_core``
-     - 219.4 µs
-     - After a core reset the card's INIT carries session 0 where the previous
-       session was 1. The host-link section says that only configuration
-       clears the session number, so 2 is expected. Passed in the latest run.
-   * - ``tb_reset_link``
-     - 298.8 µs
-     - After the cold reset of the link by ``rst_link`` the card sends, on
-       receive VC 2, a 60-byte body whose header reads connection 17,355 with
-       ``raw`` set, and in an earlier run a 72-byte body beginning with payload
-       bytes. These are tails of receive frames cut by the reset. Expected are
-       whole frames only. The case passed in the run above and failed in another
-       run on the same RTL with different timing of the host, so the miss
-       depends on where the reset cuts a frame. Passed in the latest run.
    * - ``tb_long_min_frames``
      - 1,185.6 µs
      - Of 745 minimum frames that each peer sent at line rate for 500 µs, 651
        per port reached the host as raw frames. Every one is expected. Where
        the other 94 were dropped was not read out.
-   * - ``tb_variant_b``
-     - 208.2 µs
-     - The card closes connection 1,500 with ``ST_HOST_ERROR``, and the
-       completions that follow carry unknown ops and tags (0xad with tag 0xbf,
-       0x42 and 0x7c with tag 0). The case passed in another run on the same
-       RTL with different timing of the host. The cause was not read out.
-       Passed in the latest run.
    * - ``tb_alloc_audit_bad_entry``
      - 2,373.4 µs
      - After a double error planted in page 0 of channel 0 the audit reports
@@ -656,6 +629,19 @@ section says. The time is simulated time from the board reset.
        with limits of 256 and 4,380 bytes given and nothing acknowledged, and
        no connection is closed. The same injection in variant B
        (``tb_s6_double_error``) closes its connection as expected.
+   * - ``tb_alloc_audit_chain_entry``
+     - 2,373.4 µs
+     - The audit case with the double error planted at 436.2 µs, after the
+       first payload was stored. The audit again reports a balanced result
+       with 16,384 free pages. Connection 1 closes at 2,371.5 µs, before the
+       audit ends, and the case does not check whether the audit reached page
+       0 before the reclaim repaired it.
+   * - ``tb_alloc_repair_chain_overtaken``
+     - 2,625.0 µs
+     - The repair case with the double error planted at 436.9 µs. No
+       connection is closed, and after both connections have closed the audit
+       counts 16,383 free pages against 16,384 by the counters. The case does
+       not check whether page 0 was still in a chain at the injection.
 
 The miss that stopped most cases before, no ``NOTICE_ACK`` after an install,
 is gone in the RTL these results were taken on. Two notices of one connection

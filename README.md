@@ -61,7 +61,7 @@ names another run.
 | Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
 | Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 519 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
 | Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim`, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map) | 42 of 44 pass, 2 listed misses | `make -C tb coverage` on 51972d0, `doc/testbench.rst` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map) | 42 of 44 pass, 2 listed misses; two later allocator cases fail and are listed | `make -C tb coverage` on 51972d0, `doc/testbench.rst` |
 | Line coverage of the RTL by the top-level testbench | 95.6% against 90% | `make -C tb coverage` on 51972d0 |
 | Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 51972d0 |
 | Smoke run on the synthesized netlist of variant A | passes (92 minutes from an empty build folder) | `make -C tb netlist-smoke` on 51972d0, `doc/testbench.rst` |
@@ -111,11 +111,16 @@ Device fit and timing
 
 Function
 
-- Two directed top-level cases fail (`tests/known_misses.txt`). Both inject
-  their double error before the first payload, into the head of the free list,
-  so the first append repairs a free page: the audit then finds no bad entry,
-  and both ports wait for the free-list rebuild at the next sweep wrap (up to
-  about 2.3 ms). The cases do not yet test what their names say.
+- Four directed top-level cases on the allocator's double errors fail
+  (`tests/known_misses.txt`). Two inject their double error before the first
+  payload, into the head of the free list, so the first append repairs a free
+  page: the audit then finds no bad entry, and both ports wait for the
+  free-list rebuild at the next sweep wrap (up to about 2.3 ms). Two more inject
+  after the first payload: the audit again reports balanced, and in the repair
+  case no connection is closed and the final audit counts 16,383 free pages
+  against 16,384 by the counters. None of the four checks where page 0 is at
+  the injection, so whether these are faults of the allocator or of the cases
+  is not known. Open.
 - A double error at the head of the free list stalls both ports of the channel
   until the next sweep wrap, up to about 2.3 ms.
 - The host-link assembler needs 29 ltx cycles for a 68-byte receive frame,

@@ -21,9 +21,9 @@ the netlist of `make synth` for the commit named.
 | R6 | stages as committed | 70,712 | static, router1, regions | 269,515 of 324,981 arcs left after 130,000 iterations, 44 s per 1,000, stopped |
 | R8 | f6ba690 | 70,743 (85%) | static, router1, regions, seeds 2 and 3 | 310,640 and 278,082 of about 325,300 arcs left, stalled at 43 and 159 s per 1,000, stopped |
 | R11 | f6ba690, placement of a static run (seed 1) | 70,743 | router2 with alternate weights | 64,548 overused wires at iteration 1, 31,531 at 13, stopped |
-| R7 | stages as committed | 70,712 | heap, router1, regions | 73,995 of 325,311 arcs left after 84 min of routing, 11 s per 1,000 iterations, still running when this record was written |
-| R9 | f6ba690 | 70,743 | static, router1, regions, `--no-tmdriv` | 65,738 of 325,200 arcs left after 81 min of routing, 4 to 51 s per 1,000 iterations, still running when this record was written |
-| R12 | f6ba690 | 70,743 | static, router1, regions, `--no-tmdriv`, seed 2 | 133,056 of 325,145 arcs left after 38 min of routing, slowed to 23 s per 1,000 iterations, still running when this record was written |
+| R7 | stages as committed | 70,712 | heap, router1, regions | 58,963 of 325,311 arcs left after 111 min of routing, 9 s per 1,000 iterations; the count fell by about 800 a minute in the last hour; stopped |
+| R9 | f6ba690 | 70,743 | static, router1, regions, `--no-tmdriv` | 60,633 of 325,200 arcs left after 108 min of routing, 20 s per 1,000 iterations, about 200 arcs a minute in the last half hour; stopped |
+| R12 | f6ba690 | 70,743 | static, router1, regions, `--no-tmdriv`, seed 2 | 127,581 of 325,145 arcs left after 65 min of routing, stalled at 63 s per 1,000 iterations; stopped |
 
 "Stages as committed" is the RTL of f6ba690 without its last two fixes (the
 0x6100 decode and the zero field of the link CRC word), which change a few
@@ -90,9 +90,11 @@ counts on wire delays of a placement that does not route.
 
 ## What follows
 
-No run has routed variant A to the end, so no routed timing, hold or
-crossing-delay figure exists and no bitstream was written. Placement estimates
-give the core clock 51 to 67 MHz against 90.
+No run has routed variant A to the end. R7 and R9 were stopped with about
+60,000 arcs left, and at their last rates each would have needed more than
+another hour. No routed timing, hold or crossing-delay figure exists and no
+bitstream was written. Placement estimates give the core clock 51 to 67 MHz
+against 90.
 
 - The design has to shrink well below 85% before nextpnr routes it. The largest
   excesses are transport control (10,900 LUTs against 2,500), the host link

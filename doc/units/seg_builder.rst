@@ -22,7 +22,9 @@ Frame buffers
 Each buffer is a ``ram_sdp`` of 512 words of 32 bits with the output register on, so a word
 arrives two cycles after its read. A buffer holds one frame of at most 2,048 bytes, with its first
 payload byte (or the first byte of a raw frame) in bits 31:24 of word 0. At any time a buffer has
-one writer, the fill or the SDRAM read, and one reader, the SDRAM write or the sender.
+one writer, the fill or the SDRAM read, and one reader, the SDRAM write or the sender. The read
+enable of every buffer is held high, because a reader takes its word exactly two cycles after it
+sets the address and ignores the output otherwise.
 
 A pool hands out free buffers. Host frames may hold at most three of them. Without this limit,
 frames waiting for their ``TX_NEW`` or ``TX_HOLD`` could take all four buffers while
@@ -99,9 +101,10 @@ block other kinds, so ``tcp_control`` may put retransmissions and ACKs ahead of 
 A read sends ``read_req(conn, seq, len)``, and again the answer may come in the cycle the request
 is taken. On ``ALLOC_OK`` the engine issues one read command per extent, back to back, and takes
 the data in order. Buffer word ``k`` is made from SDRAM words ``k`` and ``k + 1``, and the last
-buffer word is flushed from the final SDRAM word when no further word comes. The payload sum is
-formed on the buffer words as in the fill. After the last word of the last command, or after its
-error, the engine sends ``read_done(slot)``. A retransmission never asks for a page.
+buffer word is flushed from the final SDRAM word when no further word comes. The last buffer word
+is masked as it is formed, so the buffer holds zeros past the segment, and the payload sum is
+formed on the buffer words as they are written. After the last word of the last command, or
+after its error, the engine sends ``read_done(slot)``. A retransmission never asks for a page.
 
 A request that does not lead to a frame still reaches the sender, so that ``tx_done`` keeps the
 request order.
@@ -130,14 +133,23 @@ Every segment has the layout of the specification's transmitted frames, 54 heade
 options. The payload starts two bytes into header word 13, after the urgent pointer, so the sender
 joins the low half of each buffer word with the high half of the next.
 
-The request engine adds the TCP checksum one 16-bit term a cycle. It starts from the payload sum
-and adds the pseudo-header (addresses, protocol, TCP length) and the header fields in 14 steps,
-then folds the 28-bit sum twice and inverts it. The terms go through the adder and register that
-formed the payload sum, because the two never run at the same time. The IPv4 header sum is formed in the same steps
-without the identification. The sender adds the identification when it takes the job and folds the
-result in three register stages, which are done before header word 6 can be formed. The
-identification counter starts at 0 after a reset and steps after every segment, raw frames
-excluded.
+The request engine forms both checksums in 14 steps of one 16-bit term each and two folds. It
+starts the TCP sum from the payload sum and adds the header fields in the order they are sent, then
+the protocol with the header length, then the payload length. The IPv4 sum takes the addresses, the
+payload length and the identification in the same steps. Each sum is then folded twice by the
+adder that formed it. The TCP terms and folds use the adder and register of the payload sum,
+because the two never run at the same time. The job carries the folded sums, and the sender
+inverts them into the header.
+
+Every even step completes one TCP header word from the term before and the term now. These words
+(6 to 12) go into a header memory of 16 words in LUT RAM, and the sender reads them back while it
+sends the header. Words 6 and 12 take their other half, the two checksums, from the job. The
+memory has two sets of eight words, chosen by bit 0 of the identification, and a set is written
+again only after the sender has taken the next segment.
+
+The identification belongs to the request engine. It starts at 0 after a reset and steps when a
+job with a frame goes to the sender. Raw frames do not step it, so every segment carries the count
+of segments before it.
 
 The sender takes jobs in request order and alternates with raw frames when both wait. It reads
 ahead into an eight-word FIFO. Once the MAC has taken the last word of the frame, or at once for a
@@ -267,68 +279,114 @@ and the builder alone moved by less than one cycle a frame (819.5 to 819.9 in va
 Resources and timing
 --------------------
 
-Both variants were synthesized and placed out of context at 120 MHz with these commands, the
-file list being ``rtl/common/toe_pkg.sv``, ``fifo_sync.sv`` and ``ram_sdp.sv`` of
-``rtl/common``, then ``seg_pkg.sv`` and the other files of ``rtl/tx``:
+Both variants were synthesized alone, packed and placed out of context at 120 MHz with these
+commands, the file list being ``rtl/common/toe_pkg.sv``, ``fifo_sync.sv`` and ``ram_sdp.sv`` of
+``rtl/common``, then ``seg_pkg.sv`` and the other files of ``rtl/tx``. The LUT figure is the
+``TRELLIS_COMB`` count after packing, which includes the carry chains and the LUT RAM.
 
 .. code-block:: sh
 
    yosys -p "read_slang <file list> --top seg_builder -G VARIANT=0; \
              synth_ecp5 -nowidelut -top seg_builder -json seg.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only --json seg.json
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
              --placer static --seed 1 --freq 120 --json seg.json
 
-We reduced the logic in three places. The TCP header sum reuses the payload sum's adder and
-register, the fetch marks its first SDRAM word with a flag instead of a word count, and the write
-and read commands share one ``extent_request`` behind the turn choice.
+The "Before" column is the previous source measured with the same commands and tools (Yosys 0.69,
+nextpnr 0.11.1). These give 3,280 LUTs for it, fewer than the 3,452 recorded for the same source
+with an earlier run, so figures from the two runs should not be compared.
 
 ==================================  ==============  ==============  ==============
 Variant A, one instance             Before          After           Change
 ==================================  ==============  ==============  ==============
-LUTs (``TRELLIS_COMB``)             3,566           3,452           −114
-Flip-flops                          2,384           2,349           −35
+LUTs (``TRELLIS_COMB``)             3,280           2,703           −577
+Flip-flops                          2,049           1,748           −301
 DP16KD                              4               4               0
-LUT RAM (``TRELLIS_RAMW``)          64              64              0
-Fmax out of context, seed 1         143.1 MHz       142.2 MHz
-Fmax out of context, seed 2         146.7 MHz       143.8 MHz
+LUT RAM (``TRELLIS_RAMW``)          64              72              +8
+Fmax out of context, seed 1         140.7 MHz       150.4 MHz
+Fmax out of context, seed 2         143.7 MHz       150.7 MHz
 ==================================  ==============  ==============  ==============
 
-In variant B one instance went from 3,535 to 3,445 LUTs and from 2,370 to 2,335 flip-flops,
-and it reached 137.9 MHz with seed 1 (143.3 MHz before). Four instances take about 13,800 LUTs
-and 16 block RAMs in variant A, against the requirements' estimate of 12,000 LUTs and 16 RAMs,
-so the builders stay about 15% over the estimate. The LUT count includes the carry chains and
-the LUT RAM. The largest remaining parts are the multiplexers around the four frame buffers (a
-choice of writer and read address for each buffer, and a 32-bit read path for each of the two
-readers), the header word multiplexer of the sender, the checksum terms and the held frame queue
-of 92 bits in LUT RAM. None of these can shrink without giving up a documented rate or the
-buffer pool, and the unit has no block RAM to spare for its queues.
+In variant B one instance went from 3,254 to 2,788 LUTs and from 2,035 to 1,812 flip-flops. It
+reached 147.1 and 148.7 MHz with seeds 1 and 2 (147.5 and 148.0 MHz before). The saving is
+smaller than in variant A mainly because variant B keeps three extents in each engine. Four
+instances take about 10,810 LUTs and 16 block RAMs in variant A and 11,150 LUTs in variant B,
+against the requirements' estimate of 12,000 LUTs and 16 RAMs.
+
+The LUTs came off in these steps, each measured after the one before in variant A:
+
+=========================================================================  ========
+Change                                                                     LUTs
+=========================================================================  ========
+Compares with constants and counts of a few bits as plain logic             −86
+IPv4 checksum and identification moved to the request engine, TCP fold      −88
+through the payload adder
+End of frame in the sender taken from the FIFO state, no word counters      −125
+TCP header words 6 to 12 from the header memory                             −51
+Pool limit as a plain test, alignment shifts in a 16-bit and an 8-bit step  −47
+Folded sums kept uninverted in the job, no length select for ``TX_ACK``     −35
+Last buffer word masked as it is formed, count of formed words              −61
+Buffer read enables held high, fill length test, swept count and           −2
+completion queue full state registered, for timing
+Extent registers cut to two in variant A                                    −80
+Small adds of the counter block as ripple logic                             −17
+One-word test of a command beside the adder, for timing                     +15
+=========================================================================  ========
+
+The header memory adds eight ``TRELLIS_DPR16X4`` and takes about 48 LUTs, and it removed
+about 100 from the sender's header multiplexer. The largest remaining parts are the multiplexers
+around the four frame buffers (a choice of writer and read address for each buffer, and a 32-bit
+read path for each of the two readers), the checksum terms, the remaining header multiplexer and
+the queues in LUT RAM: the held frames (92 bits), the completions (67 bits), the two read-ahead
+FIFOs, the counters and the header memory. The unit has no block RAM to spare for its queues.
+
+The ``used`` count of ``fifo_sync`` is a subtraction, so its ``write_ready`` comes late. The
+sender keeps its own registered copy of the completion queue's full state, which took the
+longest path (queue pointers to the buffer pool) out. The critical paths of both seeds in
+variant A now run from the sender's fetch count through the fetch decision back to that count,
+6.6 ns.
 
 Checks run
 ----------
 
-- Verilator lint with ``-Wall``, clean in both variants.
-- The committed testbench in ``tests/unit/seg_builder``, which compares the builder with the
-  reference model, passes all 108 of its checks in both variants after the changes above
-  (``make -C tests/unit seg_builder``).
-- Before those changes, a behavioural bench, not committed, checked every frame that reached
-  the MAC: both checksums, lengths, addresses, ports, flags, the identification sequence and
-  every payload byte against the byte pattern of its connection and sequence number. It checked every ``tx_done`` against
-  its request and every counter at the end. With stalls on every channel it ran 16 seeds of
-  200 host frames and 4 seeds of 3,000 in each variant, with SDRAM read errors, allocator
-  refusals, stale generations, malformed and raw frames mixed in.
+These checks ran on the source as it was before the reductions listed under resources:
+
+- A behavioural bench, not committed, checked every frame that reached the MAC: both checksums,
+  lengths, addresses, ports, flags, the identification sequence and every payload byte against
+  the byte pattern of its connection and sequence number. It checked every ``tx_done`` against
+  its request and every counter at the end. With stalls on every channel it ran 16 seeds of 200
+  host frames and 4 seeds of 3,000 in each variant, with SDRAM read errors, allocator refusals,
+  stale generations, malformed and raw frames mixed in.
 - The same bench with a core reset in the middle of a host frame, with SDRAM writes, reads and
   MAC frames in flight, 8 seeds in each variant. Every valid and ready was low during the reset,
   a register read in the first cycle after it answered 0, and the traffic that followed passed
   every check above.
 - A four-state run in Icarus: every valid and ready low during reset and known after it, and a
   register read in the first cycle after reset.
-- After those changes the behavioural bench ran again on 8 seeds of 200 host frames and 4 seeds
-  with a core reset in each variant, and every run passed. With one payload byte corrupted in
-  its SDRAM model the same bench reports the byte and fails. The rate cases above were also run
-  again.
+- After an earlier reduction (the TCP header sum through the payload adder, a flag for the first
+  SDRAM word of a fetch, one ``extent_request`` for both engines) the behavioural bench ran again
+  on 8 seeds of 200 host frames and 4 seeds with a core reset in each variant, and every run
+  passed. With one payload byte corrupted in its SDRAM model the same bench reports the byte and
+  fails. The rate cases above were also run again.
 
-Not run: the real neighbour units, the runs of 3,000 frames and the Icarus run after the changes
-that reduced the logic.
+The reductions listed under resources were checked with these runs:
+
+- Verilator lint with ``-Wall``, clean in both variants.
+- The committed testbench in ``tests/unit/seg_builder``, which compares the builder with the
+  reference model, all 108 checks passing in both variants (``make -C tests/unit seg_builder``).
+- A port trace comparison of the source before and after the reductions. A copy of the committed
+  testbench, which is not committed, hashes in every cycle each valid and ready and the data of
+  every channel whose valid is high. We ran seeds 1 to 9 in both variants, once as committed and
+  once with the allocator's last extent of a read shortened by 1 to 9 bytes in three reads of ten,
+  so that short SDRAM streams are covered. The traces are identical except in byte lanes the
+  ports mark unused. The last frame word of a segment read from SDRAM carries zeros past its
+  ``empty`` bytes, and a write data word can carry zeros in lanes whose byte enable is off, when
+  its buffer held such a masked word before. With the buffer word left unmasked (and the sum
+  still masked) the two seeds that differed gave identical traces.
+- The top-level smoke (``make -C tb smoke``, variant A) in a tree of the committed source with
+  these files, which passed (1 of 1 case).
+
+Not run: the real neighbour units, the behavioural bench and the Icarus run after the reductions.
 
 Limits and assumptions
 ----------------------
@@ -348,3 +406,9 @@ Limits and assumptions
   the ingest back for its duration.
 - The builder does not check a raw frame against the Ethernet maximum, only against the buffer
   size of 2,048 bytes.
+- In variant A the builder keeps two extents of an allocator answer, the most that 1,460 bytes
+  can touch with 4 kB pages. An answer with three would give a second command for the second
+  extent in place of the third.
+- The header memory holds the TCP header words of two segments. This relies on the sender taking
+  jobs in request order and on a job reaching the sender only once the one before it has been
+  taken.

@@ -79,24 +79,25 @@ module seg_builder
   logic                ingest_write, request_write;
   logic [8:0]          ingest_write_addr, request_write_addr;
   logic [31:0]         ingest_write_data, request_write_data;
-  logic                commit_reading, commit_read, send_read;
+  logic                commit_reading;
   logic [BUFFER_W-1:0] commit_buffer, send_buffer;
   logic [8:0]          commit_addr, send_addr;
   logic [31:0]         buffer_data [BUFFERS];
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     logic       from_request, to_commit;
-    logic       write, read;
+    logic       write;
     logic [8:0] write_addr, read_addr;
     logic [31:0] write_data;
 
     // Writer and reader select
+    // Every buffer reads each cycle. A reader takes the word exactly two cycles after it set the
+    // address, so no read enable is needed, which keeps the fetch decisions off the RAM enables.
     assign from_request = request_write && request_write_buffer == BUFFER_W'(b);
     assign to_commit    = commit_reading && commit_buffer == BUFFER_W'(b);
     assign write      = from_request || (ingest_write && ingest_write_buffer == BUFFER_W'(b));
     assign write_addr = from_request ? request_write_addr : ingest_write_addr;
     assign write_data = from_request ? request_write_data : ingest_write_data;
-    assign read       = to_commit ? commit_read : (send_read && send_buffer == BUFFER_W'(b));
     assign read_addr  = to_commit ? commit_addr : send_addr;
 
     ram_sdp #(.WIDTH(32), .DEPTH(BUFFER_WORDS), .OUTPUT_REG(1)) u_ram (
@@ -104,7 +105,7 @@ module seg_builder
       .write      (write),
       .write_addr (write_addr),
       .write_data (write_data),
-      .read       (read),
+      .read       (1'b1),
       .read_addr  (read_addr),
       .read_data  (buffer_data[b])
     );
@@ -116,7 +117,7 @@ module seg_builder
   // pool while the answers queue behind a retransmission that needs a buffer.
   logic [BUFFERS-1:0]  buffer_free, ingest_owned;
   logic [BUFFER_W-1:0] lowest_free, highest_free;
-  logic [2:0]          ingest_count;
+  logic                ingest_room;
   logic                ingest_alloc_want, ingest_alloc_grant;
   logic                request_alloc_want, request_alloc_grant;
   logic [BUFFERS-1:0]  ingest_release;
@@ -126,15 +127,18 @@ module seg_builder
   always_comb begin
     lowest_free  = '0;
     highest_free = '0;
-    ingest_count = '0;
     for (int b = BUFFERS - 1; b >= 0; b--) if (buffer_free[b]) lowest_free = BUFFER_W'(b);
     for (int b = 0; b < BUFFERS; b++) if (buffer_free[b]) highest_free = BUFFER_W'(b);
-    for (int b = 0; b < BUFFERS; b++) ingest_count += 3'(ingest_owned[b]);
+
+    // The limit is one below the pool size, so it is reached when all buffers but one are held
+    ingest_room = 1'b1;
+    for (int b = 0; b < BUFFERS; b++)
+      if ((ingest_owned | (BUFFERS'(1) << b)) == '1) ingest_room = 1'b0;
   end
 
   assign request_alloc_grant = request_alloc_want && (buffer_free != '0);
   assign ingest_alloc_grant  = ingest_alloc_want && (buffer_free != '0) &&
-                               (ingest_count < 3'(INGEST_BUFFERS)) &&
+                               ingest_room &&
                                !(request_alloc_grant && lowest_free == highest_free);
 
   always_ff @(posedge clk) begin
@@ -242,7 +246,6 @@ module seg_builder
     .write_data         (ingest_write_data),
     .reading            (commit_reading),
     .read_buffer        (commit_buffer),
-    .buffer_read        (commit_read),
     .read_addr          (commit_addr),
     .read_data          (buffer_data[commit_buffer]),
     .info_want          (ingest_info_want),
@@ -278,8 +281,10 @@ module seg_builder
   );
 
   // REQUESTS
-  job_t job;
-  logic job_valid, job_ready;
+  job_t        job;
+  logic        job_valid, job_ready, header_write;
+  logic [3:0]  header_addr;
+  logic [31:0] header_data;
   logic request_stale, request_bad, read_refused, memory_error;
 
   seg_request #(.VARIANT(VARIANT)) u_request (
@@ -317,6 +322,9 @@ module seg_builder
     .write_buffer    (request_write_buffer),
     .write_addr      (request_write_addr),
     .write_data      (request_write_data),
+    .header_write    (header_write),
+    .header_addr     (header_addr),
+    .header_data     (header_data),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job             (job),
@@ -333,6 +341,9 @@ module seg_builder
     .clk             (clk),
     .rst             (rst),
     .station_mac     (station_mac),
+    .header_write    (header_write),
+    .header_addr     (header_addr),
+    .header_data     (header_data),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job             (job),
@@ -340,7 +351,6 @@ module seg_builder
     .raw_ready       (raw_ready),
     .raw             (raw),
     .read_buffer     (send_buffer),
-    .buffer_read     (send_read),
     .read_addr       (send_addr),
     .read_data       (buffer_data[send_buffer]),
     .frame_valid     (send_frame_valid),
@@ -375,10 +385,10 @@ module seg_builder
       events[0] <= 2'(segment_sent);
       events[1] <= 2'(retransmit_sent);
       events[2] <= 2'(raw_sent);
-      events[3] <= ingest_stale + 2'(request_stale);
+      events[3] <= 2'(add_small(4'(ingest_stale), 2'(request_stale)));
       events[4] <= 2'(read_refused);
       events[5] <= 2'(memory_error);
-      events[6] <= 2'(ingest_bad) + 2'(request_bad);
+      events[6] <= {ingest_bad && request_bad, ingest_bad != request_bad};
       events[7] <= 2'(store_refused);
     end
   end
@@ -389,24 +399,35 @@ module seg_builder
   assign counter_value = counter[counter_addr];
 
   // Counter sweep
+  // The pending count of the next counter swept is selected a cycle ahead into its own register,
+  // which keeps the selection out of the path through the 32-bit adder.
+  logic [2:0] sweep_next;
+  logic [3:0] pending_next [COUNTERS];
+  logic [3:0] sweep_pending;  // equals pending[sweep]
+
+  always_comb begin
+    sweep_next = reg_read ? sweep : sweep + 1'b1;
+    for (int i = 0; i < COUNTERS; i++)
+      pending_next[i] = add_small((!reg_read && !clearing && sweep == 3'(i)) ? 4'd0 : pending[i],
+                                  events[i]);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep    <= '0;
-      clearing <= 1'b1;
+      sweep         <= '0;
+      sweep_pending <= '0;
+      clearing      <= 1'b1;
       for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
     end else begin
-      for (int i = 0; i < COUNTERS; i++)
-        pending[i] <= pending[i] + 4'(events[i]) -
-                      ((!reg_read && !clearing && sweep == 3'(i)) ? pending[i] : 4'd0);
-      if (!reg_read) begin
-        sweep <= sweep + 1'b1;
-        if (sweep == 3'(COUNTERS - 1)) clearing <= 1'b0;
-      end
+      pending       <= pending_next;
+      sweep         <= sweep_next;
+      sweep_pending <= pending_next[sweep_next];
+      if (!reg_read && sweep == 3'(COUNTERS - 1)) clearing <= 1'b0;
     end
   end
 
   always_ff @(posedge clk)
-    if (!reg_read) counter[sweep] <= clearing ? 32'h0 : counter_value + 32'(pending[sweep]);
+    if (!reg_read) counter[sweep] <= clearing ? 32'h0 : counter_value + 32'(sweep_pending);
 
   // Only the low address byte is decoded here, the top level decodes the block base.
   always_ff @(posedge clk) begin

@@ -25,10 +25,9 @@ module seg_ingest
   output logic [8:0]          write_addr,
   output logic [31:0]         write_data,
 
-  // BUFFER READ, data two cycles after the read
+  // BUFFER READ, data two cycles after the address
   output logic                reading,
   output logic [BUFFER_W-1:0] read_buffer,
-  output logic                buffer_read,
   output logic [8:0]          read_addr,
   input  logic [31:0]         read_data,
 
@@ -75,7 +74,7 @@ module seg_ingest
   output logic       store_refused
 );
 
-  localparam int CONNS = variant_conns(VARIANT);
+  localparam int CONN_BITS = variant_conn_bits(VARIANT);
 
   // FILL
   typedef enum logic [2:0] {
@@ -106,15 +105,14 @@ module seg_ingest
   logic [SUM_W-1:0]    fill_sum;
 
   logic                commit_take;
-  logic                fill_bad, fill_stale;
+  logic                fill_bad, fill_stale, fill_long;
 
   assign payload_ready = !rst && (fill_state == FILL_HEADER0 || fill_state == FILL_HEADER1 ||
                                   fill_state == FILL_DATA);
   assign word_accept   = payload_valid && payload_ready;
   assign alloc_want    = (fill_state == FILL_IDLE);
 
-  assign fill_bad   = fill_error || fill_overflow ||
-                      (!fill_raw && fill_bytes > 12'(MAX_PAYLOAD));
+  assign fill_bad   = fill_error || fill_overflow || (!fill_raw && fill_long);
   assign fill_stale = !fill_raw && !fill_conn_known;
 
   always_ff @(posedge clk) begin
@@ -137,7 +135,7 @@ module seg_ingest
         FILL_HEADER0:
           if (word_accept) begin
             fill_conn       <= CONN_W'(payload.data[31:16]);
-            fill_conn_known <= payload.data[31:16] < 16'(CONNS);
+            fill_conn_known <= (payload.data[31:16] >> CONN_BITS) == 16'd0;
             fill_gen        <= payload.data[15:8];
             fill_raw        <= payload.data[1];
             fill_last       <= payload.data[0];
@@ -189,6 +187,10 @@ module seg_ingest
         default: fill_state <= FILL_IDLE;
       endcase
 
+      // Registered for timing. The verdict comes at least two cycles after the last data word,
+      // and a frame without data words is bad anyway.
+      fill_long <= greater(fill_bytes, 12'(MAX_PAYLOAD));
+
       // Sum of 16-bit halves, folded later
       sum_pair_valid <= sum_word_valid;
       if (sum_word_valid) sum_pair <= 17'(sum_word[31:16]) + 17'(sum_word[15:0]);
@@ -229,7 +231,9 @@ module seg_ingest
   logic [SUM_W-1:0]    commit_sum;
   alloc_status_e       commit_status;
 
-  extent_t [MAX_EXTENTS-1:0] extents;
+  localparam int EXTENTS = variant_extents(VARIANT);
+
+  extent_t [EXTENTS-1:0] extents;  // the allocator never returns more for this page size
   logic [1:0]          extent_count;
   logic [1:0]          requests_granted, requests_accepted;
   logic [1:0]          shift;
@@ -245,7 +249,8 @@ module seg_ingest
   assign info_conn      = commit_conn;
   assign commit_current = info.valid && info.gen == commit_gen;
   assign commit_stale   = info_done && !commit_current;
-  assign stale_drops    = 2'(fill_drop && !fill_bad && fill_stale) + 2'(commit_stale);
+  assign stale_drops    = {fill_drop && !fill_bad && fill_stale && commit_stale,
+                           (fill_drop && !fill_bad && fill_stale) != commit_stale};
 
   always_comb begin
     release_mask = '0;
@@ -325,10 +330,9 @@ module seg_ingest
 
   always_ff @(posedge clk) begin
     if (append_answer) begin
-      extents <= append_rsp.extent;
+      extents <= append_rsp.extent[EXTENTS-1:0];
     end else if (mem_grant) begin
-      extents[0] <= extents[1];
-      extents[1] <= extents[2];
+      for (int i = 0; i < EXTENTS - 1; i++) extents[i] <= extents[i + 1];
     end
 
     if (rst || append_answer) begin
@@ -355,12 +359,13 @@ module seg_ingest
   logic [3:0]  pump_used;
   logic [31:0] pump_aligned;
 
-  assign pump_pending = 2'(pump_stage1) + 2'(pump_stage2) + 2'(pump_stage3);
+  assign pump_pending = {(pump_stage1 && pump_stage2) ||
+                         (pump_stage3 && (pump_stage1 || pump_stage2)),
+                         pump_stage1 ^ pump_stage2 ^ pump_stage3};
   assign pump_read    = (commit_state == COMMIT_WRITE) && (words_read != words_total) &&
-                        (5'(pump_used) + 5'(pump_pending) < 5'd8);
+                        !add_small(pump_used, pump_pending)[3];
   assign reading      = (commit_state == COMMIT_WRITE);
   assign read_buffer  = commit_buffer;
-  assign buffer_read  = pump_read;
   assign read_addr    = words_read[8:0];
   assign pump_aligned = to_memory(pump_previous, pump_word, shift);
 

@@ -12,6 +12,11 @@ package seg_pkg;
   localparam int HEADER_BYTES   = 54;
   localparam int SUM_W          = 27;   // unfolded payload sum of one buffer
 
+  // Extents of one segment at worst alignment, two with 4 kB pages and three with 1 kB pages
+  function automatic int variant_extents(input int variant);
+    return ((MAX_PAYLOAD - 2) >> variant_page_shift(variant)) + 2;
+  endfunction
+
   // HANDOFFS
   // Host frame whose store event has gone out, waiting for its TX_NEW or TX_HOLD
   typedef struct packed {
@@ -37,40 +42,58 @@ package seg_pkg;
     logic [BUFFER_W-1:0] buffer;
     tx_done_t            done;
     logic [47:0]         remote_mac;
-    tuple_t              tuple;
-    logic [31:0]         ack;
-    logic [15:0]         window;
-    logic                psh;
     logic [LEN_W-1:0]    payload_len;
-    logic [15:0]         tcp_checksum;
-    logic [19:0]         ip_partial;  // IPv4 header sum without the identification
+    logic [15:0]         identification;
+    logic [15:0]         ip_sum;   // folded, the checksum is its complement
+    logic [15:0]         tcp_sum;
   } job_t;
 
   // BYTE ALIGNMENT
+  // Both shifts go in a 16-bit and an 8-bit step, which maps to fewer LUTs than a 4-way select.
   /* verilator lint_off UNUSEDSIGNAL */
   // Word of the SDRAM stream whose byte 0 sits at lane shift, from the buffer words before and now
   function automatic logic [31:0] to_memory(input logic [31:0] previous, input logic [31:0] current,
                                             input logic [1:0] shift);
-    case (shift)
-      2'd0:    return current;
-      2'd1:    return {previous[7:0], current[31:8]};
-      2'd2:    return {previous[15:0], current[31:16]};
-      default: return {previous[23:0], current[31:24]};
-    endcase
+    logic [55:0] window;
+    logic [39:0] half_step;
+    window    = {previous[23:0], current};
+    half_step = shift[1] ? window[55:16] : window[39:0];
+    return shift[0] ? half_step[39:8] : half_step[31:0];
   endfunction
 
   // Buffer word taken from two SDRAM words whose stream starts at lane shift
   function automatic logic [31:0] from_memory(input logic [31:0] previous, input logic [31:0] current,
                                               input logic [1:0] shift);
-    case (shift)
-      2'd0:    return previous;
-      2'd1:    return {previous[23:0], current[31:24]};
-      2'd2:    return {previous[15:0], current[31:16]};
-      default: return {previous[7:0], current[31:8]};
-    endcase
+    logic [63:0] window;
+    logic [39:0] half_step;
+    window    = {previous, current};
+    half_step = shift[1] ? window[47:8] : window[63:24];
+    return shift[0] ? half_step[31:0] : half_step[39:8];
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Unsigned a > b from plain logic, so that compares with a constant need no carry chain
+  function automatic logic greater(input logic [11:0] a, input logic [11:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 12; i++) if (a[i] != b[i]) result = a[i];
+    return result;
+  endfunction
+
+  // Small count plus 0 to 3 from plain logic
+  function automatic logic [3:0] add_small(input logic [3:0] count, input logic [1:0] step);
+    logic [3:0] result;
+    logic       carry;
+    carry = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      logic addend;
+      addend    = (i < 2) ? step[i] : 1'b0;
+      result[i] = count[i] ^ addend ^ carry;
+      carry     = (count[i] && addend) || (carry && (count[i] || addend));
+    end
+    return result;
+  endfunction
 
   // Bytes kept in the last word of a stream with this many valid bytes in it
   function automatic logic [31:0] tail_mask(input logic [1:0] bytes);
@@ -95,6 +118,7 @@ package seg_pkg;
                                               input int page_shift);
     logic [1:0]          first_lane, last_lane;
     logic [OFFSET_W+1:0] span;
+    logic                short_fit, single;
     logic [MEM_ADDR_W-1:0] page_base, word_offset;
     mem_req_t            request;
 
@@ -104,10 +128,20 @@ package seg_pkg;
     page_base   = MEM_ADDR_W'(extent.page) << (page_shift - 2);
     word_offset = MEM_ADDR_W'(extent.offset >> 2) & ((MEM_ADDR_W'(1) << (page_shift - 2)) - 1'b1);
 
+    // One word exactly when 1 <= first_lane + len <= 4, decided beside the adder for timing
+    case (first_lane)
+      2'd0:    short_fit = !(extent.len[2] && extent.len[1:0] != 2'd0);
+      2'd1:    short_fit = !extent.len[2];
+      2'd2:    short_fit = !extent.len[2] && !(extent.len[1] && extent.len[0]);
+      default: short_fit = !extent.len[2] && !extent.len[1];
+    endcase
+    single = extent.len[OFFSET_W:3] == '0 && short_fit &&
+             (extent.len[2:0] != 3'd0 || first_lane != 2'd0);
+
     request.write = write;
     request.addr  = page_base | word_offset;
     request.words = 10'(span >> 2);
-    if (request.words == 10'd1) begin
+    if (single) begin
       request.first_be = lanes(first_lane, last_lane);
       request.last_be  = request.first_be;
     end else begin

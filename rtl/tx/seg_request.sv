@@ -55,6 +55,9 @@ module seg_request
   output logic [31:0]         write_data,
 
   // SENDER
+  output logic        header_write,  // TCP header words 6 to 12
+  output logic [3:0]  header_addr,
+  output logic [31:0] header_data,
   output logic job_valid,
   input  logic job_ready,
   output job_t job,
@@ -66,7 +69,7 @@ module seg_request
   output logic memory_error
 );
 
-  localparam int CONNS = variant_conns(VARIANT);
+  localparam int CONN_BITS = variant_conn_bits(VARIANT);
 
   typedef enum logic [3:0] {
     REQ_IDLE,
@@ -113,20 +116,24 @@ module seg_request
                         (request.kind == TX_NEW || request.kind == TX_HOLD);
 
   assign read_answer = read_rsp_valid && (state == REQ_READ || state == REQ_ANSWER);
-  assign length_ok  = request.len != '0 && request.len <= LEN_W'(MAX_PAYLOAD);
+  assign length_ok  = request.len != '0 && !greater(12'(request.len), 12'(MAX_PAYLOAD));
   assign held_match = held.stored && held.conn == request.conn && held.gen == request.gen &&
                       held.seq == request.seq && held.len == request.len;
 
   // FETCH STATE
-  extent_t [MAX_EXTENTS-1:0] extents;
+  localparam int EXTENTS = variant_extents(VARIANT);
+
+  extent_t [EXTENTS-1:0] extents;  // the allocator never returns more for this page size
   logic [1:0]  extent_count, requests_granted, lasts_seen;
   logic [1:0]  shift;
-  logic [9:0]  words_out, words_needed;
+  logic [9:0]  words_out, words_last;  // buffer words formed so far, index of the last one
+  logic [8:0]  out_addr;
+  logic        out_last, words_done;
   logic        word_seen;
   logic        fetch_error;
   logic        in_valid, in_first;
   logic [31:0] in_word, previous;
-  logic        out_write;
+  logic        out_form, out_write;
   logic [31:0] out_word;
   logic        sum_word_valid, sum_pair_valid;
   logic [31:0] sum_word;
@@ -136,6 +143,7 @@ module seg_request
   assign mem_want        = (state == REQ_FETCH) && (requests_granted != extent_count);
   assign mem_extent      = extents[0];
   assign mem_rdata_ready = !rst && (state == REQ_FETCH) && (lasts_seen != extent_count);
+  assign out_last        = (words_out == words_last);
   assign fetch_complete  = (lasts_seen == extent_count) && (requests_granted == extent_count) &&
                            !in_valid;
 
@@ -143,9 +151,8 @@ module seg_request
   logic [3:0]  step;
   logic [19:0] ip_sum;
   logic [15:0] tcp_term, ip_term, tcp_term_q, ip_term_q;
-  logic [16:0] tcp_fold;
-  logic        fold_second;
-  logic [15:0] tcp_checksum;
+  logic        fold, fold_second;
+  logic [15:0] identification;  // of the next segment, raw frames excluded
 
   // MAIN SEQUENCE
   always_ff @(posedge clk) begin
@@ -172,7 +179,7 @@ module seg_request
             remote_mac    <= info.remote_mac;
             tuple         <= info.tuple;
             generation_ok <= info.valid && info.gen == request.gen &&
-                             32'(request.conn) < 32'(CONNS);
+                             (request.conn >> CONN_BITS) == '0;
             held_present  <= held_valid;
             held_current  <= held_valid && held_match;
             state         <= REQ_DISPATCH;
@@ -262,9 +269,12 @@ module seg_request
         default: state <= REQ_IDLE;
       endcase
 
-      // One adder serves the payload sum and the header terms, which never overlap
-      if (sum_pair_valid || (state == REQ_SUM && step != 4'd0))
-        payload_sum <= payload_sum + 28'(sum_pair_valid ? sum_pair : 17'(tcp_term_q));
+      // One adder serves the payload sum, the header terms and the two folds, which never
+      // overlap. The header terms are zero in both fold cycles, so the fold term is ORed in.
+      if (sum_pair_valid || (state == REQ_SUM && step != 4'd0) || fold)
+        payload_sum <= (fold ? 28'(payload_sum[15:0]) : payload_sum) +
+                       (28'(sum_pair_valid ? sum_pair : 17'(tcp_term_q)) |
+                        (fold ? 28'(payload_sum[27:16]) : 28'd0));
     end
   end
 
@@ -295,20 +305,20 @@ module seg_request
   // READS FROM SDRAM
   always_ff @(posedge clk) begin
     if (read_answer) begin
-      extents <= read_rsp.extent;
+      extents <= read_rsp.extent[EXTENTS-1:0];
     end else if (mem_grant) begin
-      extents[0] <= extents[1];
-      extents[1] <= extents[2];
+      for (int i = 0; i < EXTENTS - 1; i++) extents[i] <= extents[i + 1];
     end
 
     if (read_answer) begin
       extent_count     <= read_rsp.count;
       shift            <= read_rsp.extent[0].offset[1:0];
-      words_needed     <= 10'((12'(request.len) + 12'd3) >> 2);
+      words_last       <= 10'((12'(request.len) - 12'd1) >> 2);  // length checked nonzero
       requests_granted <= '0;
       lasts_seen       <= '0;
       word_seen        <= 1'b0;
       words_out        <= '0;
+      words_done       <= 1'b0;
       fetch_error      <= 1'b0;
     end else begin
       if (mem_grant) requests_granted <= requests_granted + 1'b1;
@@ -317,45 +327,47 @@ module seg_request
         if (mem_rdata.last) lasts_seen <= lasts_seen + 1'b1;
         if (mem_rdata.error) fetch_error <= 1'b1;
       end
-      if (out_write) words_out <= words_out + 1'b1;
-      // Fewer words than the segment needs is treated like a read error
-      if (state == REQ_TAIL && words_out + 10'(!out_write) < words_needed) fetch_error <= 1'b1;
+      if (out_form) begin
+        words_out <= words_out + 1'b1;
+        if (out_last) words_done <= 1'b1;
+      end
+      // Fewer words than the segment needs is treated like a read error, the flush adds one only
+      if (state == REQ_TAIL && !words_done && !out_last) fetch_error <= 1'b1;
     end
   end
 
   // Realignment: buffer word k takes the SDRAM words k and k + 1. The last buffer word is
   // flushed from the final SDRAM word when the stream did not need one more.
+  assign out_form = !words_done && ((in_valid && !in_first) || state == REQ_TAIL);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid  <= 1'b0;
       out_write <= 1'b0;
     end else begin
       in_valid  <= mem_rdata_valid && mem_rdata_ready;
-      out_write <= 1'b0;
       if (mem_rdata_valid && mem_rdata_ready) begin
         in_word  <= mem_rdata.data;
         in_first <= !word_seen;
       end
-      if (in_valid) begin
-        previous <= in_word;
-        if (!in_first && words_out != words_needed) begin
-          out_write <= 1'b1;
-          out_word  <= from_memory(previous, in_word, shift);
-        end
-      end
-      if (state == REQ_TAIL && words_out != words_needed) begin
-        out_write <= 1'b1;
-        out_word  <= from_memory(previous, 32'h0, shift);
-      end
+      out_write <= out_form;
+      if (in_valid) previous <= in_word;
+    end
+
+    // The last word is masked as it is formed, so the buffer and the sum see the same bytes
+    if (out_form) begin
+      out_addr <= words_out[8:0];
+      out_word <= from_memory(previous, (state == REQ_TAIL) ? 32'h0 : in_word, shift) &
+                  (out_last ? tail_mask(payload_len[1:0]) : 32'hFFFF_FFFF);
     end
   end
 
   assign buffer_write = out_write;
   assign write_buffer = buffer;
   assign write_data   = out_word;
-  assign write_addr   = words_out[8:0];
+  assign write_addr   = out_addr;
 
-  // Payload sum, last word masked
+  // Payload sum
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_word_valid <= 1'b0;
@@ -365,17 +377,14 @@ module seg_request
       sum_pair_valid <= sum_word_valid;
     end
     if (out_write)
-      sum_word <= out_word & ((words_out == words_needed - 1'b1) ? tail_mask(payload_len[1:0]) :
-                                                                   32'hFFFF_FFFF);
+      sum_word <= out_word;
     if (sum_word_valid) sum_pair <= 17'(sum_word[31:16]) + 17'(sum_word[15:0]);
   end
 
   // SEGMENT CHECKSUMS
-  // One 16-bit term a step. The IPv4 sum leaves out the identification, which the sender adds.
-  logic [LEN_W-1:0] frame_len;
+  // One 16-bit term a step for each sum, then two folds
   logic [7:0]       tcp_flags;
 
-  assign frame_len = (request.kind == TX_ACK) ? '0 : payload_len;
   assign tcp_flags = request.psh ? 8'h18 : 8'h10;
 
   always_comb begin
@@ -385,41 +394,50 @@ module seg_request
       4'd1:    tcp_term = tuple.local_ip[15:0];
       4'd2:    tcp_term = tuple.remote_ip[31:16];
       4'd3:    tcp_term = tuple.remote_ip[15:0];
-      4'd4:    tcp_term = 16'd6;
-      4'd5:    tcp_term = 16'(frame_len) + 16'd20;
-      4'd6:    tcp_term = tuple.local_port;
-      4'd7:    tcp_term = tuple.remote_port;
-      4'd8:    tcp_term = request.seq[31:16];
-      4'd9:    tcp_term = request.seq[15:0];
-      4'd10:   tcp_term = request.ack[31:16];
-      4'd11:   tcp_term = request.ack[15:0];
-      4'd12:   tcp_term = {8'h50, tcp_flags};
-      4'd13:   tcp_term = request.window;
+      4'd4:    tcp_term = tuple.local_port;
+      4'd5:    tcp_term = tuple.remote_port;
+      4'd6:    tcp_term = request.seq[31:16];
+      4'd7:    tcp_term = request.seq[15:0];
+      4'd8:    tcp_term = request.ack[31:16];
+      4'd9:    tcp_term = request.ack[15:0];
+      4'd10:   tcp_term = {8'h50, tcp_flags};
+      4'd11:   tcp_term = request.window;
+      4'd12:   tcp_term = 16'd26;  // protocol and TCP header length
+      4'd13:   tcp_term = 16'(payload_len);
       default: tcp_term = '0;
     endcase
-    if (step < 4'd4) ip_term = tcp_term;
-    else if (step == 4'd4) ip_term = 16'(frame_len) + 16'd40;
+    if (step[3:2] == 2'b00) ip_term = tcp_term;
+    else if (step == 4'd4) ip_term = 16'(payload_len);
+    else if (step == 4'd5) ip_term = identification;
   end
 
+  assign fold = (state == REQ_FOLD);
+
   always_ff @(posedge clk) begin
-    if (state != REQ_SUM) begin
-      step <= '0;
-    end else begin
-      step <= step + 1'b1;
-      if (step == 4'd0) ip_sum <= 20'hC506;  // 0x4500 + 0x4000 + 0x4006
-      else ip_sum <= ip_sum + 20'(ip_term_q);
-    end
+    if (state != REQ_SUM) step <= '0;
+    else step <= step + 1'b1;
+
+    if (state == REQ_SUM && step == 4'd0) ip_sum <= 20'hC52E;  // 0x4500 + 0x4000 + 0x4006 + lengths
+    else if (state == REQ_SUM || fold)
+      ip_sum <= (fold ? 20'(ip_sum[15:0]) : ip_sum) +
+                (20'(ip_term_q) | (fold ? 20'(ip_sum[19:16]) : 20'd0));
     tcp_term_q <= tcp_term;
     ip_term_q  <= ip_term;
 
-    if (state != REQ_FOLD) begin
-      fold_second <= 1'b0;
-    end else begin
-      fold_second <= 1'b1;
-      if (!fold_second) tcp_fold <= 17'(payload_sum[15:0]) + 17'(payload_sum[27:16]);
-      else tcp_checksum <= ~(tcp_fold[15:0] + 16'(tcp_fold[16]));
-    end
+    fold_second <= fold && !fold_second;
   end
+
+  // The terms come in header order, so every even step completes header word 6 + step / 2. The
+  // segment's identification picks one of two sets, and the set is reused only after the sender
+  // has taken the next segment.
+  assign header_write = (state == REQ_SUM) && !step[0] && step != 4'd14;
+  assign header_addr  = {identification[0], step[3] ~^ step[2], !step[2], step[1]};  // 6 + step / 2
+  assign header_data  = {tcp_term_q, tcp_term};
+
+  // Identification
+  always_ff @(posedge clk)
+    if (rst) identification <= '0;
+    else if (job_valid && job_ready && frame) identification <= identification + 1'b1;
 
   // JOB
   assign job_valid = (state == REQ_HAND);
@@ -436,16 +454,13 @@ module seg_request
     job.done.ok      = ok;
     job.done.retry   = retry;
     job.remote_mac   = remote_mac;
-    job.tuple        = tuple;
-    job.ack          = request.ack;
-    job.window       = request.window;
-    job.psh          = request.psh;
-    job.payload_len  = frame_len;
-    job.tcp_checksum = tcp_checksum;
-    job.ip_partial   = ip_sum;
+    job.payload_len  = payload_len;
+    job.identification = identification;
+    job.ip_sum       = ip_sum[15:0];
+    job.tcp_sum      = payload_sum[15:0];
   end
 
   logic unused;
-  assign unused = &{1'b0, info.mss};
+  assign unused = &{1'b0, info.mss, tuple.port};
 
 endmodule

@@ -9,6 +9,9 @@ module seg_send
   input  logic [47:0] station_mac,
 
   // WORK
+  input  logic        header_write,
+  input  logic [3:0]  header_addr,
+  input  logic [31:0] header_data,
   input  logic       job_valid,
   output logic       job_ready,
   input  job_t       job,
@@ -16,9 +19,8 @@ module seg_send
   output logic       raw_ready,
   input  raw_frame_t raw,
 
-  // BUFFER READ, data two cycles after the read
+  // BUFFER READ, data two cycles after the address
   output logic [BUFFER_W-1:0] read_buffer,
-  output logic                buffer_read,
   output logic [8:0]          read_addr,
   input  logic [31:0]         read_data,
 
@@ -55,10 +57,8 @@ module seg_send
   logic [15:0]         total_length;
   logic [9:0]          words_fetch, fetched;
   logic [3:0]          index;  // header word, only counted through the header
-  logic [9:0]          words_left, pops_left;  // output words and buffer words still to go
   logic                header_phase, more_payload, pops_last, last_word;
   logic [15:0]         previous;
-  logic [15:0]         identification;
   logic                pick_raw, pick_job;
 
   assign pick_raw  = raw_valid && (!job_valid || prefer_raw);
@@ -72,10 +72,12 @@ module seg_send
   logic        fifo_valid, fifo_pop, fifo_space;
   logic [31:0] fifo_word;
 
+  logic [11:0] fetch_bytes;
+
+  assign fetch_bytes = pick_raw ? raw.len : 12'(job.payload_len);
   assign fetch = (state == SEND_STREAM) && (fetched != words_fetch) &&
-                 (5'(used) + 5'(stage1) + 5'(stage2) < 5'd8);
+                 !add_small(used, {stage1 && stage2, stage1 ^ stage2})[3];
   assign read_buffer = buffer;
-  assign buffer_read = fetch;
   assign read_addr   = fetched[8:0];
 
   always_ff @(posedge clk) begin
@@ -100,28 +102,32 @@ module seg_send
     .used        (used)
   );
 
-  // IPV4 HEADER CHECKSUM
-  // Ready three cycles after a job is taken, long before header word 6 can be formed
-  logic [20:0] ip_sum;
-  logic [16:0] ip_fold;
-  logic [15:0] ip_checksum;
+  // TCP HEADER WORDS
+  logic [31:0] header_ram [16];
+  logic [31:0] header_tcp;
 
-  always_ff @(posedge clk) begin
-    ip_sum      <= 21'(current.ip_partial) + 21'(identification);
-    ip_fold     <= 17'(ip_sum[15:0]) + 17'(ip_sum[20:16]);
-    ip_checksum <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
-  end
+  always_ff @(posedge clk) if (header_write) header_ram[header_addr] <= header_data;
+
+  // Header word n (6 to 12) sits at address n mod 8 of its set
+  assign header_tcp = header_ram[{current.identification[0], index[2:0]}];
 
   // OUTPUT WORD
   logic        needs_word, out_free, load;
   logic [31:0] header_word, next_word;
-  logic [7:0]  tcp_flags;
 
-  assign tcp_flags     = current.psh ? 8'h18 : 8'h10;
   assign needs_word    = is_raw || (!header_phase && more_payload);
   assign out_free      = !frame_valid || frame_ready;
   assign load          = (state == SEND_STREAM) && out_free && (!needs_word || fifo_valid);
   assign fifo_pop      = load && needs_word;
+
+  // The word popped is the last one of the buffer once every fetch has landed in the FIFO
+  assign pops_last = (fetched == words_fetch) && !stage1 && !stage2 && used == 4'd1;
+
+  // A segment ends with its last pop when the last buffer word holds one or two payload bytes,
+  // and otherwise one word later with the bytes left over
+  assign last_word = is_raw ? pops_last :
+                     !header_phase &&
+                     (!more_payload || (pops_last && tail_bytes[1] == tail_bytes[0]));
 
   always_comb begin
     case (index)
@@ -129,15 +135,11 @@ module seg_send
       4'd1:    header_word = {current.remote_mac[15:0], station_mac[47:32]};
       4'd2:    header_word = station_mac[31:0];
       4'd3:    header_word = 32'h0800_4500;
-      4'd4:    header_word = {total_length, identification};
+      4'd4:    header_word = {total_length, current.identification};
       4'd5:    header_word = 32'h4000_4006;
-      4'd6:    header_word = {ip_checksum, current.tuple.local_ip[31:16]};
-      4'd7:    header_word = {current.tuple.local_ip[15:0], current.tuple.remote_ip[31:16]};
-      4'd8:    header_word = {current.tuple.remote_ip[15:0], current.tuple.local_port};
-      4'd9:    header_word = {current.tuple.remote_port, current.done.seq[31:16]};
-      4'd10:   header_word = {current.done.seq[15:0], current.ack[31:16]};
-      4'd11:   header_word = {current.ack[15:0], 8'h50, tcp_flags};
-      default: header_word = {current.window, current.tcp_checksum};
+      4'd6:    header_word = {~current.ip_sum, header_tcp[15:0]};
+      4'd12:   header_word = {header_tcp[31:16], ~current.tcp_sum};
+      default: header_word = header_tcp;
     endcase
 
     // Payload follows the 2-byte urgent pointer, so it runs two bytes behind the buffer words
@@ -156,21 +158,16 @@ module seg_send
       state          <= SEND_IDLE;
       prefer_raw     <= 1'b0;
       frame_valid    <= 1'b0;
-      identification <= '0;
     end else begin
       if (load) begin
         frame_valid <= 1'b1;
         frame.data  <= next_word;
-        frame.empty <= last_word ? 2'(2'd0 - tail_bytes) : 2'd0;
+        frame.empty <= last_word ? {tail_bytes[1] ^ tail_bytes[0], tail_bytes[0]} : 2'd0;
         frame.last  <= last_word;
         frame.error <= 1'b0;
         if (header_phase) index <= index + 1'b1;
-        words_left  <= words_left - 1'b1;
-        last_word   <= (words_left == 10'd2);
         if (index == 4'(HEADER_WORDS - 1)) header_phase <= 1'b0;
         if (needs_word) begin
-          pops_left <= pops_left - 1'b1;
-          pops_last <= (pops_left == 10'd2);
           if (pops_last) more_payload <= 1'b0;
           previous  <= fifo_word[15:0];
         end
@@ -189,11 +186,7 @@ module seg_send
             is_raw       <= 1'b1;
             buffer       <= raw.buffer;
             tail_bytes   <= raw.len[1:0];
-            words_fetch  <= 10'((raw.len + 12'd3) >> 2);
-            words_left   <= 10'((raw.len + 12'd3) >> 2);
-            pops_left    <= 10'((raw.len + 12'd3) >> 2);
-            last_word    <= (raw.len <= 12'd4);
-            pops_last    <= (raw.len <= 12'd4);
+            words_fetch  <= 10'((fetch_bytes + 12'd3) >> 2);
             more_payload <= 1'b1;
             header_phase <= 1'b0;
             prefer_raw   <= 1'b0;
@@ -202,13 +195,9 @@ module seg_send
             current      <= job;
             is_raw       <= 1'b0;
             buffer       <= job.buffer;
-            tail_bytes   <= 2'(job.payload_len[1:0] + 2'(HEADER_BYTES));
+            tail_bytes   <= {!job.payload_len[1], job.payload_len[0]};  // 54 header bytes
             total_length <= 16'(job.payload_len) + 16'd40;
-            words_fetch  <= 10'((12'(job.payload_len) + 12'd3) >> 2);
-            words_left   <= 10'((12'(job.payload_len) + 12'(HEADER_BYTES) + 12'd3) >> 2);
-            pops_left    <= 10'((12'(job.payload_len) + 12'd3) >> 2);
-            last_word    <= 1'b0;
-            pops_last    <= (job.payload_len != '0) && (job.payload_len <= LEN_W'(4));
+            words_fetch  <= 10'((fetch_bytes + 12'd3) >> 2);
             more_payload <= (job.payload_len != '0);
             header_phase <= 1'b1;
             prefer_raw   <= 1'b1;
@@ -222,7 +211,6 @@ module seg_send
 
         SEND_LAST:
           if (finished) begin
-            if (!is_raw) identification <= identification + 1'b1;
             if (is_raw) state <= SEND_IDLE;
             else state <= SEND_DONE;
           end
@@ -240,12 +228,22 @@ module seg_send
   // port, so the sender must never wait for tx_done_ready. The queue holds as many completions as
   // tcp_control holds requests for one port.
   logic [4:0] done_used;
+  logic       done_full, done_write_ready;
+
+  // The queue's write_ready comes through a subtraction, so a registered copy of its full state
+  // drives the sequence and the buffer release instead
+  always_ff @(posedge clk)
+    if (rst) done_full <= 1'b0;
+    else done_full <= !(tx_done_valid && tx_done_ready) &&
+                      (done_full || (done_used == 5'd15 && state == SEND_DONE));
+
+  assign done_space = !rst && !done_full;
 
   fifo_sync #(.WIDTH($bits(tx_done_t)), .DEPTH_LOG2(4)) u_done_fifo (
     .clk         (clk),
     .rst         (rst),
     .write_valid (state == SEND_DONE),
-    .write_ready (done_space),
+    .write_ready (done_write_ready),
     .write_data  (current.done),
     .read_valid  (tx_done_valid),
     .read_ready  (tx_done_ready),
@@ -261,7 +259,7 @@ module seg_send
   assign raw_sent        = finished && is_raw;
 
   logic unused;
-  assign unused = &{1'b0, fifo_space, done_used, current.tuple.port, current.frame, current.buffer,
+  assign unused = &{1'b0, fifo_space, done_write_ready, current.frame, current.buffer,
                     current.payload_len};
 
 endmodule

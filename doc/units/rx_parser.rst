@@ -64,13 +64,18 @@ Word        Field                                         Use
 
 The IPv4 header sum covers frame bytes 14 to 33. The TCP sum starts at frame
 byte 26 and stops before byte 14 plus the total length, so it takes in the
-addresses, the TCP header and the payload and leaves out Ethernet padding. The protocol and TCP
-length of the pseudo-header are added as one value with word 5. Both sums are
-kept as 17-bit one's complement sums, and a header is good when the sum folds
-to ``0xFFFF``. The closing stage tests each sum on the unfolded total that
-takes in the last word, where a good sum is one of ``0x0FFFF``, ``0x1FFFE``,
-``0x2FFFD`` and ``0x3FFFC``, and passes only the two results to the decide
-stage. This keeps the fold adder out of the path to the descriptor queue.
+addresses, the TCP header and the payload and leaves out Ethernet padding. The
+protocol and TCP length of the pseudo-header come in with word 4 as the total
+length plus ``0xFFF1``, which subtracts 14 in one's complement arithmetic.
+
+Each sum is kept in 16 bits. The end-around carry of every addition is held in
+a register and enters the next addition as its carry-in, both in the stage that
+adds the two halves of a word and in the running sum, so a sum is its 16 bits
+plus the carries still pending. The closing stage tests each sum on the total
+that takes in the last word, together with the pending carry of that word's
+halves, and a header is good when they add up to ``0xFFFF``. Only one bit, set
+when both sums are good, goes to the decide stage. The sums restart after the
+last word of every frame, so the adders have no restart input on their path.
 
 The lookup for the tuple (port, destination address, source address,
 destination port, source port) is requested at word 9 when the frame is
@@ -93,9 +98,11 @@ A candidate with options has them walked from a 40-byte copy taken at ingest
 in LUT RAM, one option every three cycles, EOL and NOP in two. EOL ends the
 list and NOP is one byte. Any other option must have a length of at least 2
 and end within the data offset, otherwise the list is not understood and the
-frame is not offloaded. A frame
-that ends while the previous one is still being walked stops the walk, and the
-walked frame is treated the same way. At line rate the next frame ends at least
+frame is not offloaded. The walker counts the option bytes left rather than its
+position, so one subtraction both steps over an option and finds one that runs
+past the data offset, whatever its length byte holds. A frame that ends while
+the previous one is still being walked stops the walk, and the walked frame is
+treated the same way. At line rate the next frame ends at least
 15 cycles later, even with a shortened gap, which leaves time for four options,
 so only a longer list followed by a runt can meet this.
 
@@ -154,6 +161,12 @@ Field        Segment             Raw
 bytes        accepted payload    the whole Ethernet frame, padding included, no FCS
 ===========  ==================  =================================================
 
+The segment's sequence number is not carried with the action. While the copy
+waits for the verdict, it reads words 9 and 10 of the frame (bytes 38 to 41)
+back from the frame buffer, whose read port is idle then, and it adds ``skip``
+when it builds the header. The two header words pass through the same
+realignment as the payload, with a shift of zero.
+
 A frame's buffer words are released when its copy ends, and the part of its
 reservation that was not written is returned.
 
@@ -175,11 +188,16 @@ The delivery FIFO holds 512 words of 36 bits (1 DP16KD). A 1,460-byte segment
 reserves 367 words, so the FIFO holds one and 145 words more. At line rate a
 new full segment is decided every 12.3 µs, and it finds room when the host link
 has taken 222 words (888 bytes) of the previous one by then, about 0.6 Gb/s.
+Its two pointers step through one fixed sequence of all 512 addresses, a shift
+register with the zero state added, instead of counting in binary. The
+reservations cover the two output registers as well, so the RAM itself never
+holds more than 511 words and equal pointers always mean empty. A simulation
+assertion checks this bound.
 
 The lookup answers and frame descriptors wait in queues of eight, actions in a
-queue of eight and verdicts in a queue of 16, all in LUT RAM. The limit of eight
-frames in flight keeps the first two from overflowing, and the verdict queue
-holds more than the events that can be waiting.
+queue of eight and verdicts in a queue of 16, all in LUT RAM (``rx_queue``). The
+limit of eight frames in flight keeps the first two from overflowing, and the
+verdict queue holds more than the events that can be waiting.
 
 Registers
 ---------
@@ -190,10 +208,13 @@ wrap around and are read only. Every request is answered on the next cycle, and
 a write or an unknown offset is answered with ``error``.
 
 The counters live in a LUT RAM with one shared adder. Events wait in small
-pending counts, and a sweep adds them to one counter a cycle. A register read
-takes the RAM port for its cycle, so a counter lags its events by at most 12
-cycles while reads come no faster than every other cycle. For the six cycles
-after a reset the sweep clears the RAM, and a read answers 0.
+pending counts, and a sweep adds them to one counter a cycle. Every register
+request takes the RAM port for its cycle, so a counter lags its events by at
+most 12 cycles while requests come no faster than every other cycle. For the
+six cycles after a reset the sweep clears the RAM, and a read answers 0. A
+write, an unknown offset and a read during the clearing read an eighth entry
+instead, which is written with zero in every reset cycle and never counted, so
+every answer comes straight from the RAM.
 
 ======  ===============  ======  ================================================
 Offset  Name             Access  Meaning
@@ -223,72 +244,121 @@ the first cycle after it.
 Results
 -------
 
-We synthesized one parser alone and placed and routed it out of context at
-120 MHz. The parser does not depend on ``VARIANT``, so both variants build the
-same netlist.
+We synthesized one parser alone, counted its LUT sites after packing, and
+placed and routed it out of context at 120 MHz on seeds 1 and 2. The parser
+does not depend on ``VARIANT``, and ``-G VARIANT=1`` gives the same cell counts.
 
 .. code-block:: sh
 
-   yosys -p "read_slang rtl/common/toe_pkg.sv rtl/common/fifo_sync.sv \
-             rtl/common/ram_sdp.sv rtl/rx/rx_pkg.sv rtl/rx/rx_fifo.sv \
+   yosys -p "read_slang rtl/common/toe_pkg.sv rtl/common/ram_sdp.sv \
+             rtl/rx/rx_pkg.sv rtl/rx/rx_queue.sv rtl/rx/rx_fifo.sv \
              rtl/rx/rx_options.sv rtl/rx/rx_ingest.sv rtl/rx/rx_copy.sv \
-             rtl/rx/rx_parser.sv --top rx_parser; \
+             rtl/rx/rx_parser.sv --top rx_parser -G VARIANT=0; \
              synth_ecp5 -nowidelut -top rx_parser -json rx_parser.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only \
+             --out-of-context --json rx_parser.json
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
              --placer static --seed 1 --freq 120 --json rx_parser.json
 
-We reduced the logic in four places. The six counters moved from flip-flops
-with an adder each into the counter RAM, one adder now forms each running
-checksum and its closing value, the checksum test needs no fold adder and sends
-two bits instead of two 17-bit sums through the descriptor queue, and the
-``seg_event`` is driven from the decide stage's frame registers instead of a
-copy of them.
+Most LUT sites of the parser went to carry chains and LUT RAM rather than to
+plain logic. A carry chain takes two sites a cell and about four more at its
+ends, and a 16 × 4 LUT RAM cell takes four. We cut both:
+
+- The four small queues are ``rx_queue``, whose pointers count in plain logic,
+  and the delivery FIFO steps its addresses through a fixed sequence. The
+  pending counts, the frames in flight and the single steps of the option
+  walker count in plain logic too.
+- Each checksum keeps its end-around carry for the next addition, which removes
+  both fold adders, and the pseudo-header length comes in with the total
+  length, which removes a subtractor.
+- The end of the IPv4 packet is found by an equality test on the word index
+  instead of a compare for each byte lane, and one subtraction gives both the
+  header length check and the payload length, in place of two compares and
+  three adders.
+- The copy reads a segment's sequence number back from the frame buffer, so
+  actions lose 32 bits. Actions carry the data offset and 9 bits of reserved
+  words, and descriptors one drop reason and one checksum bit instead of five
+  flags. A descriptor now fills 32 LUT RAM cells and an action 16.
+- One adder in the decide stage sizes a frame for its reservation and gives a
+  raw frame's byte count. The copy clamps a verdict with two subtractions,
+  counts its reserved words and its body down, and moves the realignment in
+  two steps through which the header words pass as well.
+- A register request that misses, or comes while the counters are cleared,
+  reads the zero entry of the counter RAM, so the read data needs no mask.
 
 ==================================  ==========  ==========  ==========
 Figure, one port                    Before      After       Change
 ==================================  ==========  ==========  ==========
-LUTs (``TRELLIS_COMB``)             2,884       2,658       −226
-Flip-flops                          1,921       1,619       −302
+LUTs (``TRELLIS_COMB``)             2,569       1,984       −585
+Flip-flops                          1,462       1,360       −102
+Carry cells (``CCU2C``)             322         166         −156
+Carry chains                        58          24          −34
+LUT RAM cells (``TRELLIS_RAMW``)    85          75          −10
 DP16KD                              3           3           0
-LUT RAM cells (``TRELLIS_RAMW``)    85          85          0
-Fmax, seed 1 (target 120)           120.0 MHz   126.9 MHz
-Fmax, seed 2                        132.8 MHz   125.9 MHz
+Fmax, seed 1 (target 120)           124.8 MHz   140.0 MHz
+Fmax, seed 2                        125.0 MHz   134.5 MHz
 ==================================  ==========  ==========  ==========
 
-Four parsers take 10,632 LUTs and 12 block RAMs, against the requirements'
-estimate of 10,000 LUTs and 12 block RAMs, so the LUTs stay about 6% above the
-estimate. The counter RAM takes the eight LUT RAM cells that the descriptor
-queue gave up. The largest remaining parts are the ingest with its checksums and
-header capture, the copy with its realignment, and the queues in LUT RAM, of
-which the descriptor queue alone takes 33 cells.
+The Before column is the previous RTL measured with the same commands and tool
+versions. An earlier run of that RTL recorded 2,658 LUTs and 126.9 and
+125.9 MHz. Four parsers now take 7,936 LUTs and 12 block RAMs, against the
+requirements' estimate of 10,000 LUTs and 12 block RAMs. The critical path runs
+from the running TCP sum through its closing test into the descriptor queue.
+The largest remaining parts are the four checksum adders, the 32-bit adders of
+the counters and of the header's sequence number, the address filter, the
+realignment, and the descriptor queue.
 
 Verification
 ------------
 
 The unit testbench in ``tests/unit/rx_parser`` passes all 29 of its checks
-after the changes above (``make -C tests/unit rx_parser``). It includes the
-six counters after every run, a reset in mid-frame and the rule that every
-register request is answered on the next cycle. Verilator lint with ``-Wall`` is
-clean. A short Icarus run, which is not committed, reads the counters from the
-first cycle after reset and shows no unknown value on ``frame_ready``,
-``lookup_valid``, ``seg_valid``, ``recv_valid``, ``reg_rsp_valid`` or
-``reg_rsp``. The same run with the clearing mask removed from the read path
-shows unknown values, so the check can fail.
+(``make -C tests/unit rx_parser``), and the top-level smoke run passes. The
+unit testbench includes the six counters after every run, a reset in mid-frame
+and the rule that every register request is answered on the next cycle.
+Verilator lint with ``-Wall`` is clean.
 
-Before these changes we ran a Verilator testbench, which is not committed, with
-models of the lookup and of ``tcp_control`` that answer in order after random delays and stall at random. It sends offloaded
-segments of 0 to 1,460 payload bytes, with options (NOP, timestamp, MSS, EOL
-followed by padding, a run of NOPs), FIN, a retransmission that overlaps
-delivered bytes, frames for no connection, UDP, IPv4 options, a fragment,
-malformed option lists, broadcast, bad header and TCP checksums, a frame with
-the MAC's ``error``, another station's address, and 10 full segments and 40
-minimum frames at line rate. It then stalls the host link over 12 segments of 1,000 bytes, holds
-``lookup_ready`` low over three TCP frames, resets the parser in the middle of
-a frame and sends a frame from the first cycle after the reset, cuts the walk
-of 40 NOPs with a runt, and sends 60 minimum frames back to back at one word a
-cycle. It checks every host frame byte for byte, the counters, that all 12 ACKs
-reach ``tcp_control`` while their payload is dropped for room, and that the two
-late frames are counted, and it passes. All 60 frames of the back-to-back run were delivered. Hiding the
-reservations makes the delivery FIFO overflow assertion fire. A short Icarus
-run shows no unknown value on ``frame_ready``, ``lookup_valid``, ``seg_valid``,
-``recv_valid`` or ``reg_rsp_valid`` after reset.
+We also ran the previous RTL and the new one side by side in Verilator with
+the same inputs and compared every output port in every cycle. This was done
+with the unit testbench (102,143 cycles), with the earlier testbench described
+below (32,946 cycles), and with a random run of 3,000 frames on each of 10
+seeds. The random frames are TCP segments with random option lists, their
+corrupted, truncated and padded copies, other EtherTypes and protocols,
+fragments, IHL 6, random frames of up to 1,700 bytes, and MAC errors, sent with
+random gaps or back to back. Lookups and verdicts come after random delays,
+verdicts skip and trim at random, every neighbour stalls at random, the host
+link stops for up to 3,200 cycles, and the run resets the parser once. These
+comparisons are not committed. Both designs agree on ``frame_ready``, the
+lookups, the events and the host words in every cycle. Register answers differ
+in 2 to 13 reads a run by the events of the last few cycles, mostly one count
+or one frame's bytes, because a request that misses now also holds the sweep.
+All six counters agree once the traffic stops.
+
+For this comparison the previous option walker was given a wider sum. It adds
+an option's length to its position in 7 bits, so a length byte that takes the
+end past 127 wraps around, the walk goes on, and a malformed list can pass as
+understood. The new walker rejects such an option, as the rule above requires,
+and without the wider sum the two designs part at the first such frame.
+
+A short Icarus run, which is not committed, reads the counters from the first
+cycle after reset, hits and misses every other cycle, and shows no unknown
+value on ``frame_ready``, ``lookup_valid``, ``seg_valid``, ``recv_valid``,
+``reg_rsp_valid`` or ``reg_rsp``. The same run with the zero entry no longer
+written in reset shows unknown register answers, so the check can fail. Forcing
+every reservation to find room makes the delivery FIFO assertion fire in the
+unit testbench, and an ``rx_fifo`` of 256 words stops elaboration.
+
+The earlier Verilator testbench, which is not committed, has models of the
+lookup and of ``tcp_control`` that answer in order after random delays and
+stall at random. It sends offloaded segments of 0 to 1,460 payload bytes, with
+options (NOP, timestamp, MSS, EOL followed by padding, a run of NOPs), FIN, a
+retransmission that overlaps delivered bytes, frames for no connection, UDP,
+IPv4 options, a fragment, malformed option lists, broadcast, bad header and TCP
+checksums, a frame with the MAC's ``error``, another station's address, and 10
+full segments and 40 minimum frames at line rate. It then stalls the host link
+over 12 segments of 1,000 bytes, holds ``lookup_ready`` low over three TCP
+frames, resets the parser in the middle of a frame and sends a frame from the
+first cycle after the reset, cuts the walk of 40 NOPs with a runt, and sends 60
+minimum frames back to back at one word a cycle. It checks every host frame
+byte for byte, the counters, that all 12 ACKs reach ``tcp_control`` while their
+payload is dropped for room, and that the two late frames are counted. It
+passes on the new RTL.

@@ -41,82 +41,84 @@ module rx_copy
     FINISH
   } state_e;
 
-  state_e           state;
-  rx_action_t       current;
-  seg_verdict_t     answer;
-  logic [LEN_W-1:0] skip, length;
-  logic [11:0]      first_byte;
-  frame_hdr_t       header;
-  logic [8:0]       body_words, body_left;
-  logic [DELIVERY_W:0] written;
-  logic [31:0]      previous;
-  logic [1:0]       shift;  // payload position within the first buffer word
-  logic [31:0]      aligned;
+  state_e              state;
+  /* verilator lint_off UNUSEDSIGNAL */
+  rx_action_t          current;        // its len is kept in length
+  /* verilator lint_on UNUSEDSIGNAL */
+  seg_verdict_t        answer;
+  logic [LEN_W-1:0]    skip;
+  logic [LEN_W-1:0]    length;         // bytes still to write, counted down by words in BODY
+  logic [LEN_W:0]      left_over;      // the top bit borrows
+  logic [11:0]         first_byte;
+  logic [31:0]         header, header_next;
+  logic [DELIVERY_W:0] remaining;      // reserved words not yet written
+  logic [31:0]         previous;
+  logic [1:0]          shift;          // payload position within the first buffer word
+  logic [31:0]         aligned;
+  logic                final_word;
+  logic                locate;         // address the sequence number in the next cycle
+  logic                read_sequence;  // read of word 9
+  logic                read_second;    // read of word 10
+  logic                sequence_arrives;
+  logic [15:0]         sequence_high;
 
   assign action_ready  = state == IDLE;
   assign verdict_ready = state == VERDICT;
 
-  assign first_byte = {current.start, 2'b00}
-                    + ((current.kind == ACTION_RAW) ? 12'd0
-                                                    : 12'(current.payload_offset) + 12'(skip));
-
-  always_comb
-    case (shift)
-      2'd0:    aligned = previous;
-      2'd1:    aligned = {previous[23:0], buffer_data[31:24]};
-      2'd2:    aligned = {previous[15:0], buffer_data[31:16]};
-      default: aligned = {previous[7:0],  buffer_data[31:8]};
-    endcase
-
   // BUFFER READS
   // The buffer has an output register, so reads run two words ahead of the output. The last
-  // of them may touch the next frame and are not used.
-  assign buffer_read = state == PRIME || state == HEAD_HIGH || state == HEAD_LOW || state == BODY;
+  // of them may touch the next frame and are not used. A segment's sequence number is read
+  // back from words 9 and 10 (frame bytes 38 to 41) while the copy waits for its verdict,
+  // when the port is idle otherwise.
+  localparam logic [6:0] SEQUENCE_BYTE = 7'd38;
+
+  // The payload starts at byte 34 + 4 * data offset, which is {data offset + 8, 2'b10}
+  logic [6:0] payload_offset;
+
+  assign payload_offset = {current.data_offset[3], !current.data_offset[3],
+                           current.data_offset[2:0], 2'b10};
+
+  assign buffer_read = state == PRIME || state == HEAD_HIGH || state == HEAD_LOW || state == BODY
+                    || read_sequence || read_second;
+
+  assign first_byte = {current.start, 2'b00}
+                    + ((current.kind == ACTION_RAW)
+                       ? 12'd0
+                       : 12'(locate ? SEQUENCE_BYTE : payload_offset) + 12'(skip));
+
+  // The two header words pass through the realignment with a shift of zero, so the FIFO has
+  // a single source. The realignment moves by two bytes, then by one, and the first step
+  // keeps five bytes for the second.
+  logic [39:0] half_aligned;
+
+  assign half_aligned = shift[1] ? {previous[15:0], buffer_data[31:8]}
+                                 : {previous, buffer_data[31:24]};
+  assign aligned      = shift[0] ? half_aligned[31:0] : half_aligned[39:8];
 
   // DELIVERY WRITES
+  assign final_word = length[LEN_W-1:3] == '0 && (!length[2] || length[1:0] == 2'b00);
+
   always_comb begin
-    delivery_write = 1'b0;
-    delivery_word  = '0;
-    case (state)
-      HEAD_HIGH: begin
-        delivery_write     = 1'b1;
-        delivery_word.data = header[63:32];
-      end
-      HEAD_LOW: begin
-        delivery_write     = 1'b1;
-        delivery_word.data = header[31:0];
-        delivery_word.last = body_words == '0;
-      end
-      BODY: begin
-        delivery_write      = 1'b1;
-        delivery_word.data  = aligned;
-        delivery_word.last  = body_left == 9'd1;
-        delivery_word.empty = body_left == 9'd1 ? 2'(-length) : 2'd0;
-      end
-      default: ;
-    endcase
+    delivery_write      = state == HEAD_HIGH || state == HEAD_LOW || state == BODY;
+    delivery_word.data  = aligned;
+    delivery_word.last  = (state == HEAD_LOW) ? length == '0 : state == BODY && final_word;
+    delivery_word.empty = (state == BODY && final_word) ? 2'(-length) : 2'd0;
+    delivery_word.error = 1'b0;
   end
 
   // HEADERS
-  function automatic frame_hdr_t raw_header();
+  // The high word is built in SETUP and the sequence word in PRIME, in the same register.
+  // In PRIME the buffer output still holds word 10, because no read comes between.
+  always_comb begin
     frame_hdr_t h;
     h      = '0;
-    h.conn = RAW_CONN;
-    h.raw  = 1'b1;
-    return h;
-  endfunction
-
-  function automatic frame_hdr_t segment_header(input logic [CONN_W-1:0] conn,
-                                                input logic [GEN_W-1:0] gen, input logic fin,
-                                                input logic [31:0] seq);
-    frame_hdr_t h;
-    h      = '0;
-    h.conn = 16'(conn);
-    h.gen  = gen;
-    h.fin  = fin;
-    h.seq  = seq;
-    return h;
-  endfunction
+    h.conn = (current.kind == ACTION_RAW) ? RAW_CONN : 16'(current.conn);
+    h.gen  = (current.kind == ACTION_RAW) ? '0 : current.gen;
+    h.fin  = current.kind != ACTION_RAW && answer.fin;
+    h.raw  = current.kind == ACTION_RAW;
+    h.seq  = (current.kind == ACTION_RAW) ? '0 : {sequence_high, buffer_data[31:16]} + 32'(skip);
+    header_next = (state == SETUP) ? h[63:32] : h[31:0];
+  end
 
   logic deliver;
 
@@ -125,35 +127,49 @@ module rx_copy
 
   assign release_valid = state == FINISH;
   assign release_words = current.words;
-  assign unreserve     = state == FINISH ? current.reserved - written : '0;
+  assign unreserve     = state == FINISH ? remaining : '0;
+  assign left_over     = {1'b0, length} - {1'b0, (state == CLAMP) ? answer.skip : answer.len};
 
   always_ff @(posedge clk)
     if (rst) begin
-      state           <= IDLE;
-      current         <= '0;
-      answer          <= '0;
-      skip            <= '0;
-      length          <= '0;
-      shift           <= '0;
-      header          <= '0;
-      body_words      <= '0;
-      body_left       <= '0;
-      written         <= '0;
-      previous        <= '0;
-      buffer_addr     <= '0;
-      delivered       <= 1'b0;
-      delivered_bytes <= '0;
+      state            <= IDLE;
+      current          <= '0;
+      answer           <= '0;
+      skip             <= '0;
+      length           <= '0;
+      shift            <= '0;
+      header           <= '0;
+      remaining        <= '0;
+      previous         <= '0;
+      locate           <= 1'b0;
+      read_sequence    <= 1'b0;
+      read_second      <= 1'b0;
+      sequence_arrives <= 1'b0;
+      sequence_high    <= '0;
+      buffer_addr      <= '0;
+      delivered        <= 1'b0;
+      delivered_bytes  <= '0;
     end else begin
       delivered <= 1'b0;
-      if (delivery_write) written <= written + 1'b1;
+      if (delivery_write) remaining <= remaining - 1'b1;
+      if (buffer_read) buffer_addr <= buffer_addr + 1'b1;
+
+      // SEQUENCE NUMBER READ
+      locate           <= 1'b0;
+      read_sequence    <= locate;
+      read_second      <= read_sequence;
+      sequence_arrives <= read_second;
+      if (locate) buffer_addr <= first_byte[11:2];
+      if (sequence_arrives) sequence_high <= buffer_data[15:0];
 
       case (state)
         IDLE:
           if (action_valid) begin
-            current <= action;
-            length  <= action.len;
-            skip    <= '0;
-            written <= '0;
+            current   <= action;
+            length    <= action.len;
+            skip      <= '0;
+            remaining <= (DELIVERY_W + 1)'(action.reserved);
+            locate    <= action.kind == ACTION_SEGMENT;
             case (action.kind)
               ACTION_SEGMENT: state <= VERDICT;
               ACTION_RAW:     state <= SETUP;
@@ -168,25 +184,28 @@ module rx_copy
           end
 
         // Verdict fields are clamped to the bytes offered, so a bad verdict cannot overrun the
-        // reservation
+        // reservation. The length holds the bytes offered until CLAMP and those after the
+        // skip until TRIM.
         CLAMP: begin
-          skip  <= (answer.skip > current.len) ? current.len : answer.skip;
+          if (left_over[LEN_W]) begin
+            skip   <= length;
+            length <= '0;
+          end else begin
+            skip   <= answer.skip;
+            length <= left_over[LEN_W-1:0];
+          end
           state <= TRIM;
         end
 
         TRIM: begin
-          length <= (answer.len > current.len - skip) ? current.len - skip : answer.len;
-          state  <= SETUP;
+          if (!left_over[LEN_W]) length <= answer.len;
+          state <= SETUP;
         end
 
         SETUP: begin
-          body_words  <= 9'((length + LEN_W'(3)) >> 2);
-          body_left   <= 9'((length + LEN_W'(3)) >> 2);
-          shift       <= first_byte[1:0];
+          shift       <= 2'd0;
           buffer_addr <= first_byte[11:2];
-          header <= (current.kind == ACTION_RAW)
-              ? raw_header()
-              : segment_header(current.conn, current.gen, answer.fin, current.seq + 32'(skip));
+          header      <= header_next;
           if (deliver) begin
             state           <= PRIME;
             delivered       <= 1'b1;
@@ -197,27 +216,27 @@ module rx_copy
         end
 
         PRIME: begin
-          buffer_addr <= buffer_addr + 1'b1;
-          state       <= HEAD_HIGH;
+          previous <= header;
+          header   <= header_next;
+          state    <= HEAD_HIGH;
         end
 
         HEAD_HIGH: begin
-          buffer_addr <= buffer_addr + 1'b1;
-          state       <= HEAD_LOW;
+          previous <= header;
+          state    <= HEAD_LOW;
         end
 
         HEAD_LOW: begin
-          previous    <= buffer_data;
-          buffer_addr <= buffer_addr + 1'b1;
-          if (body_words == '0) state <= FINISH;
+          previous <= buffer_data;
+          shift    <= first_byte[1:0];
+          if (length == '0) state <= FINISH;
           else state <= BODY;
         end
 
         BODY: begin
-          previous    <= buffer_data;
-          buffer_addr <= buffer_addr + 1'b1;
-          body_left   <= body_left - 1'b1;
-          if (body_left == 9'd1) state <= FINISH;
+          previous          <= buffer_data;
+          length[LEN_W-1:2] <= length[LEN_W-1:2] - 1'b1;
+          if (final_word) state <= FINISH;
         end
 
         default: state <= IDLE;

@@ -15,7 +15,19 @@ module rx_fifo #(
   output logic [WIDTH-1:0] read_data
 );
 
-  logic [DEPTH_LOG2:0]   write_ptr, fetch_ptr;
+  // Both pointers step through the same sequence of all 512 addresses, a shift register with
+  // the zero state spliced in, which takes a few LUTs where a binary count takes a carry chain.
+  // The RAM never holds 512 words, because the writer's reservations cover the two output
+  // stages as well, so equal pointers always mean empty.
+  if (DEPTH_LOG2 != 9) begin : g_depth
+    $error("rx_fifo: the address sequence is defined for 512 words");
+  end
+
+  function automatic logic [DEPTH_LOG2-1:0] advance(input logic [DEPTH_LOG2-1:0] address);
+    return {address[DEPTH_LOG2-2:0], address[8] ^ address[4] ^ (address[7:0] == '0)};
+  endfunction
+
+  logic [DEPTH_LOG2-1:0] write_ptr, fetch_ptr;
   logic [WIDTH-1:0]      ram_data;
   logic                  ram_valid;  // ram_data holds a word not yet in the output register
   logic                  fetch, move;
@@ -26,8 +38,8 @@ module rx_fifo #(
 
   ram_sdp #(.WIDTH(WIDTH), .DEPTH(1 << DEPTH_LOG2)) u_ram (
     .clk,
-    .write(write_valid), .write_addr(write_ptr[DEPTH_LOG2-1:0]), .write_data,
-    .read(fetch), .read_addr(fetch_ptr[DEPTH_LOG2-1:0]), .read_data(ram_data)
+    .write(write_valid), .write_addr(write_ptr), .write_data,
+    .read(fetch), .read_addr(fetch_ptr), .read_data(ram_data)
   );
 
   always_ff @(posedge clk)
@@ -38,8 +50,8 @@ module rx_fifo #(
       read_valid <= 1'b0;
       read_data  <= '0;
     end else begin
-      if (write_valid) write_ptr <= write_ptr + 1'b1;
-      if (fetch) fetch_ptr <= fetch_ptr + 1'b1;
+      if (write_valid) write_ptr <= advance(write_ptr);
+      if (fetch) fetch_ptr <= advance(fetch_ptr);
 
       if (fetch) ram_valid <= 1'b1;
       else if (move) ram_valid <= 1'b0;
@@ -53,10 +65,15 @@ module rx_fifo #(
     end
 
 `ifndef SYNTHESIS
+  int unsigned stored;  // words in the RAM
+
+  always_ff @(posedge clk)
+    if (rst) stored <= 0;
+    else stored <= stored + 32'(write_valid) - 32'(fetch);
+
   always_ff @(posedge clk)
     if (!rst && write_valid)
-      assert (write_ptr - fetch_ptr != (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2))
-        else $error("rx_fifo overflow");
+      assert (stored + 32'(!fetch) < (1 << DEPTH_LOG2)) else $error("rx_fifo overflow");
 `endif
 
 endmodule

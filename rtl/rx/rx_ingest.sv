@@ -49,8 +49,10 @@ module rx_ingest
   logic                too_long;
   logic [BUFFER_W-1:0] start;
   logic                first, at_start;  // at_start: the next word begins a frame
+  logic [8:0]          index_next;
 
-  assign first = word_valid && at_start;
+  assign first      = word_valid && at_start;
+  assign index_next = index + 1'b1;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -62,7 +64,7 @@ module rx_ingest
       buffer_ptr <= '0;
     end else if (word_valid) begin
       if (word.last) index <= '0;
-      else if (index != '1) index <= index + 1'b1;
+      else if (index != '1) index <= index_next;
       at_start <= word.last;
 
       if (first) begin
@@ -79,7 +81,11 @@ module rx_ingest
   assign kept         = first ? admit_ok : keep;
   assign admitted     = first && admit_ok;
   assign refused      = first && !admit_ok;
-  assign buffer_write = word_valid && kept && index < 9'(MAX_FRAME_WORDS);
+
+  // Words from index 380 on are not kept. The flag of a frame that passed it is cleared only
+  // after its next first word, so that word ignores it.
+  assign buffer_write = word_valid && kept && (first || !too_long)
+                     && index != 9'(MAX_FRAME_WORDS);
   assign buffer_data  = word.data;
 
   // HEADER CAPTURE
@@ -194,24 +200,24 @@ module rx_ingest
     end
 
   // CHECKSUMS
-  // One's complement sums kept partly folded in 17 bits. The pseudo-header's protocol and
-  // TCP length ride in word 5, where no TCP byte lies. The two halves of a word are added
-  // in a stage of their own, so the sums trail the words by one cycle.
-  logic [16:0] ip_sum, tcp_sum, ip_pair, tcp_pair;
-  logic        pair_valid, pair_first;
-  logic [9:0]  end_word;  // first word past the IPv4 total length
-  logic [1:0]  end_lane;
+  // One's complement sums in 16 bits. The end-around carry of each adder is kept in a
+  // register and added as the carry-in of its next addition, so a sum is its 16 bits plus
+  // the carries still pending. The pseudo-header's protocol and TCP length ride in word 4,
+  // with the total length. The two halves of a word are added in a stage of their own, so
+  // the sums trail the words by one cycle.
+  logic [15:0] ip_sum, tcp_sum, ip_pair, tcp_pair;
+  logic        ip_sum_carry, tcp_sum_carry, ip_pair_carry, tcp_pair_carry;
+  logic        pair_valid, pair_last;
+  logic [9:0]  last_word;  // word and lane of the last IPv4 byte
+  logic [1:0]  last_lane;
+  logic        past_header, past_end;  // past word 8, past the last IPv4 byte
   logic [15:0] ip_high, ip_low, tcp_high, tcp_low;
   logic [3:0]  in_ip;
-
-  function automatic logic [16:0] fold(input logic [17:0] total);
-    return 17'(total[15:0]) + 17'(total[17:16]);
-  endfunction
 
   always_comb begin
     in_ip = 4'b0000;
     for (int k = 0; k < 4; k++)
-      in_ip[3-k] = 10'(index) < end_word || (10'(index) == end_word && 2'(k) < end_lane);
+      in_ip[3-k] = !past_end && (10'(index) != last_word || 2'(k) <= last_lane);
 
     ip_high  = '0;
     ip_low   = '0;
@@ -227,8 +233,13 @@ module rx_ingest
       default: ;
     endcase
     case (index)
-      9'd0, 9'd1, 9'd2, 9'd3, 9'd4: ;
-      9'd5: tcp_high = total_length - 16'd14;  // protocol 6 plus TCP length
+      9'd0, 9'd1, 9'd2, 9'd3, 9'd5: ;
+      // Protocol 6 plus the TCP length is the total length less 14, and adding 0xFFF1
+      // subtracts 14 in one's complement arithmetic
+      9'd4: begin
+        tcp_high = word.data[31:16];
+        tcp_low  = 16'hFFF1;
+      end
       9'd6: tcp_low = word.data[15:0];
       9'd7, 9'd8: begin
         tcp_high = word.data[31:16];
@@ -242,37 +253,59 @@ module rx_ingest
   end
 
   // One adder per sum serves both the running sum and the closing of a frame
-  logic [17:0] ip_total, tcp_total;
+  logic [16:0] ip_total, tcp_total;
 
-  assign ip_total  = 18'(pair_first ? '0 : ip_sum) + 18'(ip_pair);
-  assign tcp_total = 18'(pair_first ? '0 : tcp_sum) + 18'(tcp_pair);
+  assign ip_total  = 17'(ip_sum) + 17'(ip_pair) + 17'(ip_sum_carry);
+  assign tcp_total = 17'(tcp_sum) + 17'(tcp_pair) + 17'(tcp_sum_carry);
 
-  logic [11:0] end_byte;
+  logic [11:0] last_byte;
 
-  assign end_byte = 12'(total_length) + 12'd14;
+  assign last_byte = 12'(total_length) + 12'd13;
 
   always_ff @(posedge clk)
     if (rst) begin
-      pair_valid <= 1'b0;
-      pair_first <= 1'b0;
-      ip_pair    <= '0;
-      tcp_pair   <= '0;
-      ip_sum     <= '0;
-      tcp_sum    <= '0;
-      end_word   <= '0;
-      end_lane   <= '0;
+      pair_valid     <= 1'b0;
+      pair_last      <= 1'b0;
+      ip_pair        <= '0;
+      tcp_pair       <= '0;
+      ip_pair_carry  <= 1'b0;
+      tcp_pair_carry <= 1'b0;
+      ip_sum         <= '0;
+      tcp_sum        <= '0;
+      ip_sum_carry   <= 1'b0;
+      tcp_sum_carry  <= 1'b0;
+      last_word      <= '0;
+      last_lane      <= '0;
+      past_header    <= 1'b0;
+      past_end       <= 1'b0;
     end else begin
       pair_valid <= word_valid;
       if (word_valid) begin
-        pair_first <= first;
-        ip_pair    <= 17'(ip_high) + 17'(ip_low);
-        tcp_pair   <= 17'(tcp_high) + 17'(tcp_low);
-        end_word   <= end_byte[11:2];
-        end_lane   <= end_byte[1:0];
+        pair_last  <= word.last;
+        last_word  <= last_byte[11:2];
+        last_lane  <= last_byte[1:0];
+        {ip_pair_carry, ip_pair}   <= 17'(ip_high) + 17'(ip_low) + 17'(!first && ip_pair_carry);
+        {tcp_pair_carry, tcp_pair} <= 17'(tcp_high) + 17'(tcp_low)
+                                    + 17'(!first && tcp_pair_carry);
       end
+
+      // The position of the last IPv4 byte is valid from word 6 on, and earlier matches are
+      // stale, so the search starts at word 9. Every frame that can pass the length check
+      // ends its IPv4 packet at word 13 or later.
+      if (word_valid) begin
+        if (word.last) begin
+          past_header <= 1'b0;
+          past_end    <= 1'b0;
+        end else begin
+          if (index == 9'd8) past_header <= 1'b1;
+          if (past_header && 10'(index) == last_word) past_end <= 1'b1;
+        end
+      end
+      // The sums restart after the last word of a frame, which the closing stage has seen in
+      // the totals, so the adders need no restart input on their path
       if (pair_valid) begin
-        ip_sum  <= fold(ip_total);
-        tcp_sum <= fold(tcp_total);
+        {ip_sum_carry, ip_sum}   <= pair_last ? '0 : ip_total;
+        {tcp_sum_carry, tcp_sum} <= pair_last ? '0 : tcp_total;
       end
     end
 
@@ -283,32 +316,34 @@ module rx_ingest
   logic        frame_end;
   logic        closing, fresh, walk_pending, walking;
   rx_desc_t    closing_desc;
-  logic [15:0] closing_total;
   logic        closing_tcp;
   logic [8:0]  words;
-  logic [10:0] frame_bytes;
-  logic [6:0]  header_bytes, closing_header_bytes;  // IPv4 and TCP headers with options
+  logic [6:0]  header_bytes;  // IPv4 and TCP headers with options
+  logic [11:0] payload_bytes;  // the top bit borrows when the headers do not fit
+  logic        in_frame;       // the last IPv4 byte lies within the frame
   logic        lengths_ok, candidate, needs_walk;
+  localparam logic [31:0] OPTION_WORDS = 32'h00FF_E000;  // words 13 to 23
   logic [5:0]  option_area;
   logic        walk_done, walk_ok, walk_start, walk_abort, option_capture;
-  logic        ip_good_now, tcp_good_now;
+  logic        sums_good_now;
 
   assign frame_end    = word_valid && word.last && kept;
-  assign words        = too_long ? 9'(MAX_FRAME_WORDS) : index + 1'b1;
-  assign frame_bytes  = {words, 2'b00} - 11'(word.empty);
+  assign words        = too_long ? 9'(MAX_FRAME_WORDS) : index_next;
   assign header_bytes = 7'd20 + {1'b0, data_offset, 2'b00};
-  assign closing_header_bytes = 7'd20 + {1'b0, closing_desc.data_offset, 2'b00};
-  assign candidate    = closing_tcp && lengths_ok && !closing_desc.error;
+  assign payload_bytes = {1'b0, total_length[10:0]} - 12'(header_bytes);
+  assign in_frame     = past_end || (past_header && 10'(index) == last_word
+                                     && 3'(last_lane) + 3'(word.empty) <= 3'd3);
+  assign candidate    = closing_tcp && lengths_ok && closing_desc.drop != DROP_ERROR;
   assign needs_walk   = candidate && closing_desc.data_offset != 4'd5;
   assign option_area  = 6'({closing_desc.data_offset, 2'b00} - 6'd20);
 
-  // The last word's pair is still on its way into the sums in the first closing cycle. A
-  // frame of one word restarts the sums there, which is harmless because it is never a
-  // candidate.
-  assign ip_good_now  = fresh ? sum_good(ip_total) : closing_desc.ip_good;
-  assign tcp_good_now = fresh ? sum_good(tcp_total) : closing_desc.tcp_good;
+  // The last word's pair is still on its way into the sums in the first closing cycle, so
+  // the test takes the totals and the pending carries of the pairs.
+  assign sums_good_now = fresh ? sum_good(ip_total, ip_pair_carry)
+                                 && sum_good(tcp_total, tcp_pair_carry)
+                               : closing_desc.sums_good;
 
-  assign option_capture = word_valid && kept && index >= 9'd13 && index <= 9'd23;
+  assign option_capture = word_valid && kept && index[8:5] == '0 && OPTION_WORDS[index[4:0]];
   assign walk_start     = walk_pending;
   assign walk_abort     = option_capture || frame_end;
 
@@ -322,10 +357,8 @@ module rx_ingest
   always_comb begin
     desc             = closing_desc;
     desc.candidate   = candidate;
-    desc.payload_len = LEN_W'(closing_total - 16'(closing_header_bytes));
     desc.options_ok  = 1'b1;
-    desc.ip_good     = ip_good_now;
-    desc.tcp_good    = tcp_good_now;
+    desc.sums_good   = sums_good_now;
     desc_valid       = 1'b0;
     if (closing && fresh && !needs_walk) begin
       desc_valid = 1'b1;
@@ -345,15 +378,13 @@ module rx_ingest
       walk_pending  <= 1'b0;
       walking       <= 1'b0;
       closing_desc  <= '0;
-      closing_total <= '0;
       closing_tcp   <= 1'b0;
       lengths_ok    <= 1'b0;
     end else begin
       fresh        <= 1'b0;
       walk_pending <= closing && fresh && needs_walk;
       if (fresh) begin
-        closing_desc.ip_good  <= ip_good_now;
-        closing_desc.tcp_good <= tcp_good_now;
+        closing_desc.sums_good <= sums_good_now;
       end
       if (walk_start) walking <= 1'b1;
       if (desc_valid) begin
@@ -365,20 +396,21 @@ module rx_ingest
         fresh         <= 1'b1;
         walk_pending  <= 1'b0;
         walking       <= 1'b0;
-        closing_total <= total_length;
         closing_tcp   <= tcp_so_far;
-        lengths_ok    <= data_offset >= 4'd5 && total_length >= 16'(header_bytes)
-                      && 17'(total_length) + 17'd14 <= 17'(frame_bytes);
+        // A total length past 2,047 cannot fit the frame, so the rest looks at 11 bits
+        lengths_ok    <= data_offset >= 4'd5 && total_length[15:11] == '0
+                      && !payload_bytes[11] && in_frame;
         closing_desc             <= '0;
         closing_desc.start       <= start;
         closing_desc.words       <= words;
         closing_desc.empty       <= word.empty;
-        closing_desc.error       <= word.error || too_long;
-        closing_desc.filtered    <= !address_ok;
-        closing_desc.late        <= late;
+        closing_desc.drop        <= (word.error || too_long) ? DROP_ERROR
+                                  : !address_ok ? DROP_FILTERED
+                                  : late ? DROP_LATE : KEEP;
         closing_desc.lookup      <= lookup_issued || (index == 9'd9 && tcp_so_far
                                                       && !(lookup_valid && !lookup_ready));
         closing_desc.data_offset <= data_offset;
+        closing_desc.payload_len <= payload_bytes[10:0];
         closing_desc.seq         <= seq;
         closing_desc.ack         <= ack;
         closing_desc.window      <= window;

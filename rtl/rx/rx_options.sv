@@ -38,7 +38,9 @@ module rx_options (
   end
 
   // WALK
-  // An option takes three cycles (kind, length, step), EOL and NOP two.
+  // An option takes three cycles (kind, length, step), EOL and NOP two. The walk counts the
+  // option bytes left instead of its position, so one subtraction both moves it and finds an
+  // option that runs past the data offset.
   typedef enum logic [1:0] {
     IDLE,
     KIND,
@@ -47,30 +49,45 @@ module rx_options (
   } phase_e;
 
   phase_e     phase;
-  logic [5:0] position, limit;
+  logic [5:0] left;    // option bytes not yet walked
+  logic [5:0] mark;    // probe of the current option's kind byte
   logic [7:0] kind, length, probed;
-  logic [6:0] next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0] beyond;  // the top bit borrows when the option ends past the area
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign probed = lane_byte[probe[1:0]];
-  assign next   = 7'(position) + 7'(length);
+  assign beyond = {3'b000, left} - {1'b0, length};
+
+  // Steps of one are plain logic, because a six-bit carry chain takes more sites
+  function automatic logic [5:0] step(input logic [5:0] value, input logic up);
+    logic [5:0] result;
+    logic       carry;
+    carry = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      result[i] = value[i] ^ carry;
+      carry     = carry & (value[i] ~^ up);
+    end
+    return result;
+  endfunction
 
   always_ff @(posedge clk)
     if (rst) begin
-      phase    <= IDLE;
-      done     <= 1'b0;
-      ok       <= 1'b0;
-      position <= '0;
-      limit    <= '0;
-      probe    <= '0;
-      kind     <= '0;
-      length   <= '0;
+      phase  <= IDLE;
+      done   <= 1'b0;
+      ok     <= 1'b0;
+      left   <= '0;
+      mark   <= '0;
+      probe  <= '0;
+      kind   <= '0;
+      length <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        phase    <= KIND;
-        position <= '0;
-        probe    <= 6'(FIRST_LANE);
-        limit    <= area;
+        phase <= KIND;
+        left  <= area;
+        mark  <= 6'(FIRST_LANE);
+        probe <= 6'(FIRST_LANE);
       end else if (phase != IDLE && abort) begin
         phase <= IDLE;
         done  <= 1'b1;
@@ -78,13 +95,13 @@ module rx_options (
       end else begin
         case (phase)
           KIND:
-            if (position >= limit) begin
+            if (left == '0) begin
               phase <= IDLE;
               done  <= 1'b1;
               ok    <= 1'b1;
             end else begin
               kind  <= probed;
-              probe <= probe + 1'b1;
+              probe <= step(probe, 1'b1);
               phase <= LENGTH;
             end
 
@@ -95,22 +112,24 @@ module rx_options (
               done  <= 1'b1;
               ok    <= 1'b1;
             end else if (kind == 8'd1) begin
-              position <= position + 1'b1;
-              phase    <= KIND;
+              left  <= step(left, 1'b0);
+              mark  <= probe;
+              phase <= KIND;
             end else begin
               length <= probed;
               phase  <= STEP;
             end
 
           STEP:
-            if (position + 1'b1 >= limit || length < 8'd2 || next > 7'(limit)) begin
+            if (left[5:1] == '0 || length[7:1] == '0 || beyond[8]) begin
               phase <= IDLE;
               done  <= 1'b1;
               ok    <= 1'b0;
             end else begin
-              position <= next[5:0];
-              probe    <= next[5:0] + 6'(FIRST_LANE);
-              phase    <= KIND;
+              left  <= beyond[5:0];
+              mark  <= mark + length[5:0];
+              probe <= mark + length[5:0];
+              phase <= KIND;
             end
 
           default: ;

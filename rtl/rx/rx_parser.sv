@@ -61,9 +61,8 @@ module rx_parser
   // cycle and counts a frame admitted in that cycle, so it errs only towards refusing.
   always_ff @(posedge clk)
     if (rst) admit_ok <= 1'b1;
-    else admit_ok <= buffer_used < (BUFFER_W + 1)'(BUFFER_WORDS - MAX_FRAME_WORDS)
-                  && (in_flight < 4'(FRAMES_IN_FLIGHT - 1)
-                      || (in_flight == 4'(FRAMES_IN_FLIGHT - 1) && !admitted));
+    else admit_ok <= below(12'(buffer_used), 12'(BUFFER_WORDS - MAX_FRAME_WORDS))
+                  && !in_flight[3] && (in_flight[2:0] != 3'(FRAMES_IN_FLIGHT - 1) || !admitted);
 
   // Reads stay behind the frame being written, except the harmless read-ahead of the copy
   ram_sdp #(.WIDTH(32), .DEPTH(BUFFER_WORDS), .OUTPUT_REG(1)) u_buffer (
@@ -93,28 +92,28 @@ module rx_parser
   logic        answer_valid, answer_take;
   lookup_rsp_t answer;
 
-  // Fill levels and full flags of the queues are not needed
+  // Full flags of these queues are not needed
   /* verilator lint_off PINCONNECTEMPTY */
-  fifo_sync #(.WIDTH($bits(rx_desc_t)), .DEPTH_LOG2(3)) u_descriptors (
+  rx_queue #(.WIDTH($bits(rx_desc_t)), .DEPTH_LOG2(3)) u_descriptors (
     .clk, .rst,
     .write_valid(desc_write), .write_ready(), .write_data(desc_in),
-    .read_valid(desc_valid), .read_ready(desc_take), .read_data(desc), .used()
+    .read_valid(desc_valid), .read_ready(desc_take), .read_data(desc)
   );
 
-  fifo_sync #(.WIDTH($bits(lookup_rsp_t)), .DEPTH_LOG2(3)) u_answers (
+  rx_queue #(.WIDTH($bits(lookup_rsp_t)), .DEPTH_LOG2(3)) u_answers (
     .clk, .rst,
     .write_valid(lookup_rsp_valid), .write_ready(), .write_data(lookup_rsp),
-    .read_valid(answer_valid), .read_ready(answer_take), .read_data(answer), .used()
+    .read_valid(answer_valid), .read_ready(answer_take), .read_data(answer)
   );
 
   // Verdicts have no ready. At most eight actions and the copy's own frame can wait for one.
   logic         verdict_queued, verdict_take;
   seg_verdict_t verdict_queue;
 
-  fifo_sync #(.WIDTH($bits(seg_verdict_t)), .DEPTH_LOG2(4)) u_verdicts (
+  rx_queue #(.WIDTH($bits(seg_verdict_t)), .DEPTH_LOG2(4)) u_verdicts (
     .clk, .rst,
     .write_valid(verdict_valid), .write_ready(), .write_data(verdict),
-    .read_valid(verdict_queued), .read_ready(verdict_take), .read_data(verdict_queue), .used()
+    .read_valid(verdict_queued), .read_ready(verdict_take), .read_data(verdict_queue)
   );
 
   // DECIDE
@@ -131,12 +130,26 @@ module rx_parser
   /* verilator lint_on UNUSEDSIGNAL */
   lookup_rsp_t         frame_answer;
   action_kind_e        kind;
-  logic [DELIVERY_W:0] need, committed, free_words;
+  logic [DELIVERY_W:0] need, available, free_words;
   logic                action_write, action_ready;
   rx_action_t          action_out;
   logic                count_offloaded, count_raw, count_checksum, count_filtered;
   logic                decide_room;
   logic                segment_room;  // the event keeps its payload and FIN
+
+  // One adder sizes the frame. At CLASSIFY it gives the delivery words of a segment,
+  // ceil(len / 4) + 2, or of a raw frame, words + 2, and at RESERVE the raw frame's bytes.
+  logic [11:0] size_sum;
+  logic        size_segment, room;
+
+  assign size_segment = decide == CLASSIFY && frame_desc.candidate && frame_desc.options_ok
+                     && frame_answer.hit;
+  assign size_sum     = (size_segment ? 12'(frame_desc.payload_len)
+                                      : {1'b0, frame_desc.words, 2'b00})
+                      + ((decide == CLASSIFY)
+                         ? {10'd2, size_segment, size_segment}
+                         : {{10{frame_desc.empty != '0}}, 2'(-frame_desc.empty)});
+  assign room         = need <= free_words;
 
   assign desc_take   = decide == TAKE && desc_valid && (!desc.lookup || answer_valid);
   assign answer_take = desc_take && desc.lookup;
@@ -148,7 +161,7 @@ module rx_parser
   // value seen at RESERVE already holds the previous one and lags only on released words.
   always_ff @(posedge clk)
     if (rst) free_words <= '0;
-    else free_words <= (DELIVERY_W + 1)'(DELIVERY_WORDS) - committed;
+    else free_words <= available;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -173,7 +186,8 @@ module rx_parser
         TAKE:
           if (desc_take) begin
             frame_desc   <= desc;
-            frame_answer <= desc.lookup ? answer : '0;
+            frame_answer     <= answer;
+            frame_answer.hit <= desc.lookup && answer.hit;
             decide       <= CLASSIFY;
           end
 
@@ -181,22 +195,20 @@ module rx_parser
           decide <= RESERVE;
           kind   <= ACTION_DROP;
           need   <= '0;
-          if (frame_desc.error) begin
+          if (frame_desc.drop == DROP_ERROR) begin
             count_checksum <= 1'b1;
-          end else if (frame_desc.filtered) begin
+          end else if (frame_desc.drop == DROP_FILTERED) begin
             count_filtered <= 1'b1;
-          end else if (frame_desc.late) begin
+          end else if (frame_desc.drop == DROP_LATE) begin
             decide_room <= 1'b1;
-          end else if (frame_desc.candidate && !(frame_desc.ip_good && frame_desc.tcp_good)) begin
+          end else if (frame_desc.candidate && !frame_desc.sums_good) begin
             count_checksum <= 1'b1;
           end else if (frame_desc.candidate && frame_desc.options_ok && frame_answer.hit) begin
             kind <= ACTION_SEGMENT;
-            if (frame_desc.payload_len != '0 || frame_desc.flags[0])
-              need <= (DELIVERY_W + 1)'((frame_desc.payload_len + LEN_W'(3)) >> 2)
-                    + (DELIVERY_W + 1)'(2);
+            if (frame_desc.payload_len != '0 || frame_desc.flags[0]) need <= size_sum[11:2];
           end else begin
             kind <= ACTION_RAW;
-            need <= (DELIVERY_W + 1)'(frame_desc.words) + (DELIVERY_W + 1)'(2);
+            need <= size_sum[11:2];
           end
         end
 
@@ -207,26 +219,23 @@ module rx_parser
           action_out.kind           <= kind;
           action_out.start          <= frame_desc.start;
           action_out.words          <= frame_desc.words;
-          action_out.payload_offset <= 7'd34 + {1'b0, frame_desc.data_offset, 2'b00};
-          action_out.len            <= frame_desc.payload_len;
-          action_out.reserved       <= need;
+          action_out.data_offset    <= frame_desc.data_offset;
+          action_out.len            <= (kind == ACTION_RAW) ? size_sum[LEN_W-1:0]
+                                                            : frame_desc.payload_len;
+          action_out.reserved       <= need[DELIVERY_W-1:0];
           action_out.conn           <= frame_answer.conn;
           action_out.gen            <= frame_answer.gen;
-          action_out.seq            <= frame_desc.seq;
 
           if (kind == ACTION_RAW) begin
-            action_out.len <= LEN_W'({frame_desc.words, 2'b00} - 11'(frame_desc.empty));
-            action_out.payload_offset <= '0;
-            action_out.seq <= '0;
-            if (need <= free_words) count_raw <= 1'b1;
+            if (room) count_raw <= 1'b1;
             else begin
               action_out.kind     <= ACTION_DROP;
               action_out.reserved <= '0;
               decide_room         <= 1'b1;
             end
           end
-          segment_room <= !(kind == ACTION_SEGMENT && need > free_words);
-          if (kind == ACTION_SEGMENT && need > free_words) begin
+          segment_room <= !(kind == ACTION_SEGMENT && !room);
+          if (kind == ACTION_SEGMENT && !room) begin
             action_out.len      <= '0;
             action_out.reserved <= '0;
             decide_room         <= 1'b1;
@@ -255,17 +264,18 @@ module rx_parser
   logic                release_valid;
   logic [8:0]          release_words;
 
-  assign reserve_now = decide == RESERVE && need <= free_words && kind != ACTION_DROP;
+  assign reserve_now = decide == RESERVE && room && kind != ACTION_DROP;
 
   always_ff @(posedge clk)
     if (rst) begin
       in_flight   <= '0;
-      committed   <= '0;
+      available   <= (DELIVERY_W + 1)'(DELIVERY_WORDS);
       release_ptr <= '0;
     end else begin
-      in_flight <= in_flight + 4'(admitted) - 4'(desc_take);
-      committed <= committed + (reserve_now ? need : '0) - unreserve
-                 - (DELIVERY_W + 1)'(recv_valid && recv_ready);
+      if (admitted && !desc_take) in_flight <= step(in_flight, 1'b1);
+      if (desc_take && !admitted) in_flight <= step(in_flight, 1'b0);
+      available <= available - (reserve_now ? need : '0) + unreserve
+                 + (DELIVERY_W + 1)'(recv_valid && recv_ready);
       if (release_valid) release_ptr <= release_ptr + (BUFFER_W + 1)'(release_words);
     end
 
@@ -273,11 +283,10 @@ module rx_parser
   logic       action_valid, action_take;
   rx_action_t action;
 
-  fifo_sync #(.WIDTH($bits(rx_action_t)), .DEPTH_LOG2(3)) u_actions (
+  rx_queue #(.WIDTH($bits(rx_action_t)), .DEPTH_LOG2(3)) u_actions (
     .clk, .rst,
     .write_valid(action_write), .write_ready(action_ready), .write_data(action_out),
-    .read_valid(action_valid), .read_ready(action_take), .read_data(action),
-    .used()
+    .read_valid(action_valid), .read_ready(action_take), .read_data(action)
   );
 
   // COPY
@@ -303,28 +312,47 @@ module rx_parser
 
   // COUNTERS
   // Counters live in LUT RAM with one shared adder. Events wait in pending counts, and a sweep
-  // adds them to one counter a cycle. A register read takes the RAM port for its cycle, so a
-  // counter lags its events by at most 12 cycles while reads come at most every other cycle.
+  // adds them to one counter a cycle. A register request takes the RAM port for its cycle, so
+  // a counter lags its events by at most 12 cycles while requests come at most every other
+  // cycle. A request that misses, or comes while the sweep clears the RAM, reads the zero
+  // entry, which is written with zero in every reset cycle and never counted.
   localparam int COUNTERS      = 6;
   localparam int ROOM_COUNTER  = 3;  // counts refusals and decide-stage drops
   localparam int BYTES_COUNTER = 4;
+  localparam logic [2:0] ZERO_ENTRY = 3'd7;
 
   logic [COUNTERS-1:0] increment;
   logic [5:0]          pending [COUNTERS];  // refusals can come every cycle
   logic [12:0]         pending_bytes;
   logic [31:0]         counter [8];
-  logic [2:0]          sweep, counter_addr;
-  logic                clearing, reg_read, reg_hit, sweep_step;
+  logic [2:0]          sweep, counter_addr, write_entry;
+  logic                clearing, reg_hit, sweep_step;
   logic [31:0]         counter_value, counter_add;
   logic [7:0]          offset;
 
   assign increment = {count_filtered, 1'b0, refused, count_checksum, count_raw, count_offloaded};
 
+  // Pending counts add up to two events a cycle in plain logic, without a carry chain
+  function automatic logic [5:0] add_events(input logic [5:0] value, input logic first,
+                                            input logic second);
+    logic [5:0] result;
+    logic       carry;
+    result[0] = value[0] ^ first ^ second;
+    carry     = (first && second) || (value[0] && (first ^ second));
+    for (int i = 1; i < 6; i++) begin
+      result[i] = value[i] ^ carry;
+      carry     = carry && value[i];
+    end
+    return result;
+  endfunction
+
   assign offset        = reg_req.addr[7:0];
-  assign reg_hit       = !reg_req.write && offset[1:0] == 2'b00 && offset <= 8'h14;
-  assign reg_read      = reg_valid && reg_hit;
-  assign sweep_step    = !reg_read;
-  assign counter_addr  = reg_read ? offset[4:2] : sweep;
+  assign reg_hit       = !reg_req.write && offset[7:5] == '0 && offset[1:0] == 2'b00
+                      && offset[4:2] <= 3'(COUNTERS - 1);
+  assign sweep_step    = rst || !reg_valid;
+  assign write_entry   = rst ? ZERO_ENTRY : sweep;
+  assign counter_addr  = (reg_valid && !rst) ? ((reg_hit && !clearing) ? offset[4:2] : ZERO_ENTRY)
+                                             : sweep;
   assign counter_value = counter[counter_addr];
   assign counter_add   = (sweep == 3'(BYTES_COUNTER)) ? 32'(pending_bytes) : 32'(pending[sweep]);
 
@@ -336,8 +364,8 @@ module rx_parser
       for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++)
-        pending[i] <= ((sweep_step && !clearing && sweep == 3'(i)) ? 6'd0 : pending[i])
-                    + 6'(increment[i]) + ((i == ROOM_COUNTER) ? 6'(decide_room) : 6'd0);
+        pending[i] <= add_events((sweep_step && !clearing && sweep == 3'(i)) ? 6'd0 : pending[i],
+                                 increment[i], (i == ROOM_COUNTER) && decide_room);
       pending_bytes <= ((sweep_step && !clearing && sweep == 3'(BYTES_COUNTER)) ? 13'd0
                                                                                 : pending_bytes)
                      + (delivered ? 13'(delivered_bytes) : 13'd0);
@@ -348,7 +376,7 @@ module rx_parser
     end
 
   always_ff @(posedge clk)
-    if (sweep_step) counter[sweep] <= clearing ? 32'h0 : counter_value + counter_add;
+    if (sweep_step) counter[write_entry] <= (clearing || rst) ? 32'h0 : counter_value + counter_add;
 
   // REGISTERS
   always_ff @(posedge clk)
@@ -358,7 +386,7 @@ module rx_parser
     end else begin
       reg_rsp_valid <= reg_valid;
       if (reg_valid) begin
-        reg_rsp.rdata <= (reg_hit && !clearing) ? counter_value : 32'h0;
+        reg_rsp.rdata <= counter_value;
         reg_rsp.error <= !reg_hit;
       end
     end

@@ -122,8 +122,11 @@ Install and remove
 
 The connection manager offers a ``table_cmd_t``. The command is taken
 (``cmd_ready``) only when it is complete, and ``cmd_rsp`` follows in the next
-cycle. In the smoke run a command took 26 to 35 cycles from ``cmd_valid`` to
-``cmd_rsp_valid``, more when a recovery cuts in.
+cycle. The engine keeps only the table 0 bucket whole, so a command that writes
+table 1 reads that bucket a second time, which adds one to two frames. In the
+smoke run, before that second read was added, a command took 26 to 35 cycles from
+``cmd_valid`` to ``cmd_rsp_valid``, more when a recovery cut in. The figure has
+not been measured again.
 
 An install runs these steps:
 
@@ -201,11 +204,14 @@ Offset  Name     Access  Meaning
 0x10    DOUBLE   R       double errors, records and buckets
 ======  =======  ======  ===============================================
 
-REFUSED, SINGLE and DOUBLE are kept in a small LUT RAM with one shared adder.
-The engine raises at most one of these events a cycle and registers it, so a
-read of the register sees an event two cycles after the engine decided it.
-While the engine clears the RAMs after reset, the frame phase walks the counter
-entries and writes them zero.
+REFUSED, SINGLE and DOUBLE are kept in a small LUT RAM with one port and one
+shared adder. An event waits in a register until the port is free, and a
+register read takes the port first. No event is lost, because the engine raises
+at most one event every other cycle and the bus carries one access at a time. A
+read of the register sees an event three cycles after the engine decided it, or
+four when a read met the event. While the engine clears the RAMs after reset,
+the frame phase walks the counter entries and writes them zero, and the three
+registers read as zero.
 
 Results
 -------
@@ -223,71 +229,81 @@ repository root, for ``VARIANT`` 0 and 1.
        rtl/conntab/conn_lookup.sv rtl/conntab/conn_maint.sv rtl/conntab/conn_table.sv \
        --allow-use-before-declare --top conn_table -G VARIANT=0; \
        synth_ecp5 -nowidelut -top conn_table -json conn.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only --json conn.json
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
        --placer static --json conn.json --freq 120 --seed 1
 
-Per-module figures come from the same synthesis with ``--keep-hierarchy`` and
-``-noflatten``. The unit was made smaller without a change of function, timing
-or port:
-
-- The REFUSED, SINGLE and DOUBLE counters moved from flip-flops with three
-  adders into LUT RAM with one adder (see Registers).
-- Every test for slots that point to one connection (remove, lost record, lost
-  bucket) uses one set of eight way comparators and four stash comparators.
-  The connection under test is always loaded into ``target_conn`` first.
-- A command writes through one ``with_slot`` or ``without`` network on the
-  chosen bucket, instead of one for each table.
-- The maintenance hash takes its tuple from the record register. An install
-  loads its record there before hashing, so the separate 98-bit tuple register
-  and its input multiplexer are gone.
-- The clearing after reset counts records with the sweep counter and words with
-  the table address register, instead of two counters of its own.
-- The builder answer is taken from the record register that lookups use, which
-  held the same value.
-- Stage 3 of the lookup takes its first candidate from the register that stage
-  2 filled in phase 2, instead of a second 12-way priority multiplexer.
+TRELLIS_COMB and TRELLIS_FF are the utilisation that nextpnr reports after
+packing. The CCU2C and LUT RAM cell (``TRELLIS_DPR16X4``) counts are from yosys
+``stat``. Timing is placed with seeds 1 and 2. The columns before are the unit
+at commit f6ba690.
 
 =============  =========  =========  =========  =========
 Figure         A before   A after    B before   B after
 =============  =========  =========  =========  =========
-TRELLIS_COMB   4,816      4,251      4,808      4,227
-CCU2C          110        66         110        66
-LUT RAM cells  0          16         0          16
-TRELLIS_FF     2,627      2,413      2,638      2,424
+TRELLIS_COMB   4,251      3,624      4,227      3,690
+CCU2C          66         40         66         41
+LUT RAM cells  16         8          16         8
+TRELLIS_FF     2,413      2,317      2,424      2,359
 DP16KD         14         14         27         27
 =============  =========  =========  =========  =========
-
-TRELLIS_COMB and TRELLIS_FF are the nextpnr utilisation. The CCU2C and LUT RAM
-cell (``TRELLIS_DPR16X4``) counts are from yosys ``stat``. Each LUT RAM cell
-takes two LUTs and a RAMW slot.
 
 =======  =========  =========  =========  =========  =========
 Variant  Target     Before, 1  Before, 2  After, 1   After, 2
 =======  =========  =========  =========  =========  =========
-A        120 MHz    122.1 MHz  121.9 MHz  123.3 MHz  122.9 MHz
-B        120 MHz    130.7 MHz  124.8 MHz  130.7 MHz  128.7 MHz
+A        120 MHz    123.3 MHz  122.9 MHz  129.2 MHz  132.4 MHz
+B        120 MHz    130.7 MHz  128.7 MHz  130.8 MHz  127.5 MHz
 =======  =========  =========  =========  =========  =========
 
+The second seed of variant B is 1.2 MHz below its earlier figure. Its worst
+path runs from the engine state through the slot test of a record access into
+the engine registers.
+
 The requirements estimate 3,500 LUTs and 14 RAMs for variant A. The RAM count
-matches and the LUTs are about 750 over. The hierarchical synthesis of variant A
-gives these shares in LUT4s. It does not share logic across modules, so its sum
-(4,914 LUT4 and 69 CCU2C) is above the flat figure.
+matches and the LUTs are 124 over.
+
+Area
+~~~~
+
+These measures keep the function, the ports and the lookup timing:
+
+- Small adds, compares and picks (the round robin of both arbiters, the lowest
+  set bit of a mask, the free-way compare, the queue pointers, the frame phase)
+  are written as gates. yosys builds a carry chain for every add or compare,
+  however narrow, and each chain costs sites at both ends.
+- The engine keeps only the table 0 bucket whole. Of the table 1 bucket it keeps
+  the valid bits and the slot matches, and reads the bucket again before it
+  writes it (see Install and remove). The written word is the held bucket with
+  some ways replaced by the new slot or by zero, one LUT per bit, and it is
+  registered before the encoder.
+- The slot matches are computed once, by four way comparators on the word as it
+  is read, and kept with the bucket. The four stash matches are registered.
+- A slot never holds a number beyond the variant, so variant A keeps and
+  compares 10 bits of every candidate and stash entry.
+- An install loads its record from ``cmd`` into the record register, which
+  also feeds the hash unit and the encoder. The register has two sources, the
+  record read and the command.
+- One adder makes every change of ENTRIES. The table and record scrub share one
+  counter whose low bits number the table word, so the scrub order is unchanged.
+- The counters share one LUT RAM port (see Registers).
+- The first candidate of a mask is picked by an AND-OR on its lowest set bit.
+  The next candidate of stage 3 is picked a cycle ahead and registered.
+
+The hierarchical synthesis of variant A (``--keep-hierarchy`` and
+``-noflatten``) gives these shares in LUT4s. It does not share logic across
+modules, so its sum is above the flat figure.
 
 =====================================================  ======  ==========
 Part                                                   LUT4    Flip-flops
 =====================================================  ======  ==========
-Maintenance engine                                     1,463   749
-Lookup pipeline                                        982     692
-Top level with the hash unit, RAM ports and registers  676     682
+Maintenance engine                                     955     655
+Lookup pipeline                                        969     687
+Top level with the hash unit, RAM ports and registers  659     685
 SECDED decoders, flags and encoders                    1,485   0
-Read-during-write logic of the two ``ram_sdp``         308     893
+Second read registers of the two ``ram_sdp``           0       290
 =====================================================  ======  ==========
 
-The read-during-write logic is added by yosys, because the read register of a
-non-transparent port must return the old word on a collision. The frame
-schedule never reads a word in the cycle it is written, so the logic is not
-needed here. Marking the memory of ``ram_sdp`` with the yosys ``no_rw_check``
-attribute would remove it.
+The sum is 4,068 LUT4 and 43 CCU2C.
 
 RAM packing
 ~~~~~~~~~~~
@@ -308,5 +324,7 @@ tuples (no refusal in either variant), ran lookups and builder reads from all
 four ports, removed and reinstalled half, injected single and double errors in
 both RAMs, installed 14 tuples aimed at one bucket pair (12 accepted, 4 of them
 in the stash, 2 refused) and forced shared tags to exercise later candidates.
-It is not a committed test. The committed unit testbench
-(``make -C tests/unit conn_table``) passes all its 94 checks in both variants.
+It is not a committed test, and it was not run again after the area measures
+above. The committed unit testbench (``make -C tests/unit conn_table``) passes
+all 94 of its checks over both variants, and the top-level smoke case and the
+directed case ``tb_conntab_errors`` pass.

@@ -43,6 +43,9 @@ module conn_lookup
 
   localparam int CANDIDATES = 2 * WAYS + STASH;
 
+  // A slot never holds a number beyond the variant, so higher bits are not kept
+  localparam logic [CONN_W-1:0] IN_VARIANT = CONN_W'((1 << (BUCKET_BITS + 2)) - 1);
+
   // STAGE 1, hash and bucket reads
   logic             s1_valid;
   logic [1:0]       s1_port;
@@ -75,16 +78,7 @@ module conn_lookup
   logic       grant_valid;
 
   always_comb begin
-    grant       = last_grant;
-    grant_valid = 1'b0;
-    for (int k = 1; k <= PORTS; k++) begin
-      logic [1:0] port;
-      port = last_grant + 2'(k);
-      if (!grant_valid && lookup_valid[port]) begin
-        grant       = port;
-        grant_valid = 1'b1;
-      end
-    end
+    {grant_valid, grant} = round_robin(lookup_valid, last_grant);
 
     advance = !s3_valid || s3_done || (s3_have && (s3_hit || s3_mask == '0));
     for (int p = 0; p < PORTS; p++)
@@ -105,12 +99,14 @@ module conn_lookup
   // First candidate of a mask, and the mask without it
   function automatic logic [CONN_W-1:0] first_conn(input logic [CANDIDATES-1:0] mask,
                                                    input logic [CANDIDATES-1:0][CONN_W-1:0] cand);
-    first_conn = cand[0];
-    for (int i = CANDIDATES - 1; i >= 0; i--) if (mask[i]) first_conn = cand[i];
+    logic [CANDIDATES-1:0] first;
+    first      = CANDIDATES'(lowest_bit(16'(mask)));
+    first_conn = '0;
+    for (int i = 0; i < CANDIDATES; i++) first_conn |= first[i] ? cand[i] : '0;
   endfunction
 
   function automatic logic [CANDIDATES-1:0] drop_first(input logic [CANDIDATES-1:0] mask);
-    return mask & (mask - 1'b1);
+    return mask & ~CANDIDATES'(lowest_bit(16'(mask)));
   endfunction
 
   // CONFIRMATION
@@ -119,6 +115,16 @@ module conn_lookup
   // first candidate is read in phase 3, others in phase 0 while the pipeline waits.
   logic              hit, first_next;
   logic [CONN_W-1:0] first_conn_q, retry_conn;
+
+  // The next candidate of stage 3 is chosen a cycle ahead. Its mask and candidates
+  // change at least three cycles before every choice, so the registers are current.
+  logic [CONN_W-1:0]     next_conn;
+  logic [CANDIDATES-1:0] next_mask;
+
+  always_ff @(posedge clk) begin
+    next_conn <= first_conn(s3_mask, s3_cand);
+    next_mask <= drop_first(s3_mask);
+  end
   lookup_rsp_t       answer;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_answer
@@ -181,9 +187,9 @@ module conn_lookup
           answer <= '{hit: s3_hit, conn: s3_hit ? s3_checking : '0, gen: s3_hit ? answer_gen : '0};
         end else begin
           retry_due   <= 1'b1;
-          retry_conn  <= first_conn(s3_mask, s3_cand);
-          s3_checking <= first_conn(s3_mask, s3_cand);
-          s3_mask     <= drop_first(s3_mask);
+          retry_conn  <= next_conn;
+          s3_checking <= next_conn;
+          s3_mask     <= next_mask;
         end
       end
 
@@ -196,7 +202,7 @@ module conn_lookup
         2'd0:
           if (s2_new)
             for (int w = 0; w < WAYS; w++) begin
-              s2_cand[w] <= table_result[w].conn;
+              s2_cand[w] <= table_result[w].conn & IN_VARIANT;
               s2_mask[w] <= bucket_match[w];
             end
 
@@ -206,11 +212,11 @@ module conn_lookup
           if (s2_new) begin
             s2_new <= 1'b0;
             for (int w = 0; w < WAYS; w++) begin
-              s2_cand[WAYS + w] <= table_result[w].conn;
+              s2_cand[WAYS + w] <= table_result[w].conn & IN_VARIANT;
               s2_mask[WAYS + w] <= bucket_match[w];
             end
             for (int e = 0; e < STASH; e++) begin
-              s2_cand[2 * WAYS + e] <= stash[e].conn;
+              s2_cand[2 * WAYS + e] <= stash[e].conn & IN_VARIANT;
               s2_mask[2 * WAYS + e] <= stash_match[e];
             end
           end

@@ -68,6 +68,7 @@ module conn_maint
 
   localparam int TABLE_WORDS = 2 << BUCKET_BITS;
   localparam int SWEEP_W     = CONN_W + 1;
+  localparam logic [CONN_W-1:0] IN_VARIANT = CONN_W'(CONNS - 1);
 
   typedef enum logic [5:0] {
     ST_INIT,
@@ -79,6 +80,8 @@ module conn_maint
     ST_CMD_T0_ISSUE,
     ST_CMD_T1_READ,
     ST_CMD_WAIT,
+    ST_CMD_REREAD,
+    ST_CMD_REREAD_WAIT,
     ST_CMD_CHOOSE,
     ST_CMD_DECIDE,
     ST_CMD_WRITE_INFO,
@@ -117,88 +120,98 @@ module conn_maint
   logic [SWEEP_W-1:0]   sweep;
   logic                 table_cleared;
   logic                 scrub_side;
-  logic [BUCKET_BITS:0] scrub_table, target_word, word_addr;
-  logic [CONN_W-1:0]    scrub_info, target_conn;
+  logic [BUCKET_BITS:0] target_word, word_addr;
+  logic [CONN_W-1:0]    target_conn;
+  logic [$clog2(CONNS)-1:0] scrub_count;  // record, and table word in its low bits
   logic [BUCKET_BITS-1:0] held_h0, held_h1;
   logic [TAG_W-1:0]     held_tag;
   conn_info_t           record;
-  bucket_t              bucket0, bucket1, write_bucket;
+  bucket_t              bucket0;
+  logic [WAYS-1:0]      match0, match1, valid1;
+  logic                 write_fill;
+  logic [WAYS-1:0]      write_replace;
   logic                 double0, double1, single0, single1;
   logic                 any_free;
   logic [STASH-1:0]     stash_hit;
   logic                 info_pending;
   logic                 cmd_ok, to_stash, insert, in_range, last_word, last_record;
+  logic                 record_load, record_from_command;
 
   assign table_slot = phase == 2'd3 || phase == 2'd0;
   assign info_slot  = phase == 2'd1;
   assign insert     = cmd.op == TABLE_INSERT;
-  assign in_range   = 32'(cmd.conn) < CONNS;
+  assign in_range   = (cmd.conn & ~IN_VARIANT) == '0;
   assign hash_tuple = record.tuple;
   assign last_word   = 32'(sweep) == TABLE_WORDS - 1;
   assign last_record = 32'(sweep) == CONNS - 1;
   assign record_next = last_record ? ST_IDLE : ST_TABLE_LOST_READ;
 
-  // BUCKET HELPERS
-  function automatic logic [2:0] free_ways(input bucket_t bucket);
-    free_ways = '0;
-    for (int w = 0; w < WAYS; w++) if (!bucket[w].valid) free_ways = free_ways + 1'b1;
-  endfunction
-
-  function automatic bucket_t with_slot(input bucket_t bucket, input slot_t slot);
-    logic placed;
-    with_slot = bucket;
-    placed = 1'b0;
-    for (int w = 0; w < WAYS; w++)
-      if (!placed && !bucket[w].valid) begin
-        with_slot[w] = slot;
-        placed = 1'b1;
-      end
-  endfunction
-
-  function automatic bucket_t without(input bucket_t bucket, input logic [WAYS-1:0] match);
-    without = bucket;
-    for (int w = 0; w < WAYS; w++) if (match[w]) without[w] = '0;
-  endfunction
-
   // SLOT MATCHES
   // Every test for slots that point to one connection uses these comparators. The
   // connection in target_conn is the command's, the lost record, or the record that
-  // a sweep checks.
-  logic [WAYS-1:0]   match0, match1, chosen_match;
+  // a sweep checks. A bucket is compared as it is read and its matches are kept
+  // with it. The stash matches are registered, which is safe because target_conn
+  // and the stash hold for at least two cycles before every test.
+  logic [WAYS-1:0]   match_now, chosen_match, chosen_free, first_free;
   logic [STASH-1:0]  stash_match;
   logic              side;
-  bucket_t           chosen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stash_match <= '0;
+    else
+      for (int e = 0; e < STASH; e++)
+        stash_match[e] <= stash[e].valid && stash[e].conn == (target_conn & IN_VARIANT);
 
   always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      match0[w] = bucket0[w].valid && bucket0[w].conn == target_conn;
-      match1[w] = bucket1[w].valid && bucket1[w].conn == target_conn;
-    end
-    for (int e = 0; e < STASH; e++) stash_match[e] = stash[e].valid && stash[e].conn == target_conn;
+    for (int w = 0; w < WAYS; w++)
+      match_now[w] = table_result[w].valid && ((table_result[w].conn ^ target_conn) & IN_VARIANT) == '0;
 
     // The bucket that a command writes, the second one only when chosen
     side         = state == ST_CMD_DECIDE && (insert ? pick_one : !holds0);
-    chosen       = side ? bucket1 : bucket0;
     chosen_match = side ? match1 : match0;
+    for (int w = 0; w < WAYS; w++) chosen_free[w] = side ? !valid1[w] : !bucket0[w].valid;
+    first_free = WAYS'(lowest_bit(16'(chosen_free)));
   end
 
+  // BUCKET WRITE
+  // The word written is the held bucket with some of its ways replaced by the new
+  // slot or by zero.
+  slot_t new_slot;
+
+  always_comb new_slot = write_fill ? '{valid: 1'b1, conn: cmd.conn, tag: held_tag} : '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) table_wdata <= '0;
+    else
+      for (int w = 0; w < WAYS; w++)
+        table_wdata[w] <= write_replace[w] ? new_slot : bucket0[w];
+
   logic [STASH-1:0] stash_free, stash_first_free;
+  logic [WAYS-1:0]  valid0;
   always_comb begin
+    for (int w = 0; w < WAYS; w++) valid0[w] = bucket0[w].valid;
     for (int e = 0; e < STASH; e++) stash_free[e] = !stash[e].valid;
-    stash_first_free = stash_free & ~(stash_free - 1'b1);
+    stash_first_free = STASH'(lowest_bit(16'(stash_free)));
   end
 
   // RAM ACCESS
-  // The record address and the encoded record pass through registers, so a record
-  // access goes out only once the state, and with it the address and data, has
-  // held for a cycle.
-  logic              info_read_next, info_write_next, state_held;
+  // The bucket word, the record address and the encoded record pass through
+  // registers, so a write or record read goes out only once the state, and with it
+  // the address and data, has held for a cycle.
+  logic              table_write_next, info_read_next, info_write_next, state_held;
   logic [CONN_W-1:0] info_addr_next;
   state_e            state_last;
 
-  assign info_read  = info_read_next && state_held;
-  assign info_write = info_write_next && state_held;
-  assign state_held = state == state_last;
+  assign table_write = table_write_next && state_held;
+  assign info_read   = info_read_next && state_held;
+  assign info_write  = info_write_next && state_held;
+  assign state_held  = state == state_last;
+
+  // Within a state that owns a slot, its access goes out on these
+  logic table_turn, info_turn;
+
+  assign table_turn = table_slot && state_held;
+  assign info_turn  = info_slot && state_held;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -210,18 +223,17 @@ module conn_maint
     end
 
   always_comb begin
-    table_read      = 1'b0;
-    table_write     = 1'b0;
-    table_addr      = word_addr;
-    table_wdata     = write_bucket;
-    info_read_next  = 1'b0;
-    info_write_next = 1'b0;
-    info_addr_next  = target_conn;
-    info_wdata      = record;
+    table_read       = 1'b0;
+    table_write_next = 1'b0;
+    table_addr       = word_addr;
+    info_read_next   = 1'b0;
+    info_write_next  = 1'b0;
+    info_addr_next   = target_conn;
+    info_wdata       = record;
 
     case (state)
       ST_INIT: begin
-        table_write     = table_slot && !table_cleared;
+        table_write_next = table_slot && !table_cleared;
         info_write_next = info_slot && sweep != SWEEP_W'(CONNS);
         info_addr_next  = sweep[CONN_W-1:0];
       end
@@ -241,9 +253,9 @@ module conn_maint
       end
 
       ST_CMD_WRITE_TABLE, ST_SCRUB_TABLE_WRITE, ST_INFO_LOST_WRITE, ST_TABLE_LOST_CLEAR:
-        table_write = table_slot;
+        table_write_next = table_slot;
 
-      ST_SCRUB_TABLE_READ: table_read = table_slot;
+      ST_SCRUB_TABLE_READ, ST_CMD_REREAD: table_read = table_slot;
 
       ST_SCRUB_INFO_READ: info_read_next = info_slot;
 
@@ -268,8 +280,18 @@ module conn_maint
   end
 
   // SEQUENCE
-  logic result_due;
-  assign result_due = wait_count == 2'd1;
+  // Every change of the entry count goes through one adder, which counts down
+  // except for an install.
+  logic               result_due;
+  logic [15:0]        entries_moved;
+  logic [SWEEP_W-1:0] sweep_next;
+
+  assign result_due    = wait_count == 2'd1;
+  assign entries_moved = entries + ((state == ST_CMD_DECIDE && insert) ? 16'd1 : 16'hFFFF);
+  assign sweep_next    = sweep + 1'b1;
+
+  assign record_from_command = state == ST_CMD_INFO_WAIT && result_due && insert;
+  assign record_load         = record_from_command || (phase == 2'd0 && info_pending);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -281,18 +303,20 @@ module conn_maint
       table_cleared <= 1'b0;
       sweep         <= '0;
       scrub_side    <= 1'b0;
-      scrub_table   <= '0;
-      scrub_info    <= '0;
+      scrub_count   <= '0;
       target_word   <= '0;
       target_conn   <= '0;
       word_addr     <= '0;
-      write_bucket  <= '0;
+      write_fill    <= 1'b0;
+      write_replace <= '1;
       held_h0       <= '0;
       held_h1       <= '0;
       held_tag      <= '0;
       record        <= '0;
       bucket0       <= '0;
-      bucket1       <= '0;
+      match0        <= '0;
+      match1        <= '0;
+      valid1        <= '0;
       double0       <= 1'b0;
       double1       <= 1'b0;
       single0       <= 1'b0;
@@ -320,14 +344,13 @@ module conn_maint
       post_info     <= 1'b0;
       count_valid   <= 1'b0;
 
-      // Every record read comes back in phase 0 and is kept, corrected
+      // Every record read comes back in phase 0 and is kept, corrected. An install
+      // keeps its own record instead, and the hash unit takes the tuple from there.
       if (info_read) info_pending <= 1'b1;
-      if (phase == 2'd0 && info_pending) begin
-        info_pending <= 1'b0;
-        record       <= info_result;
-      end
+      if (phase == 2'd0 && info_pending) info_pending <= 1'b0;
+      if (record_load) record <= record_from_command ? cmd.info : info_result;
 
-      if (wait_count != '0) wait_count <= wait_count - 1'b1;
+      wait_count <= {&wait_count, wait_count[1] && !wait_count[0]};
 
       case (state)
         // CLEAR BOTH RAMS
@@ -337,7 +360,7 @@ module conn_maint
             word_addr <= word_addr + 1'b1;
             if (word_addr == '1) table_cleared <= 1'b1;
           end
-          if (info_write) sweep <= sweep + 1'b1;
+          if (info_write) sweep <= sweep_next;
           if (table_cleared && sweep == SWEEP_W'(CONNS)) begin
             running <= 1'b1;
             state   <= ST_IDLE;
@@ -358,14 +381,13 @@ module conn_maint
             state       <= in_range ? ST_CMD_INFO_READ : ST_CMD_RESPOND;
             cmd_ok      <= 1'b0;
           end else if (scrub_side) begin
-            target_conn <= scrub_info;
-            scrub_info  <= (32'(scrub_info) == CONNS - 1) ? '0 : scrub_info + 1'b1;
+            target_conn <= CONN_W'(scrub_count);
+            scrub_count <= scrub_count + 1'b1;
             scrub_side  <= 1'b0;
             state       <= ST_SCRUB_INFO_READ;
           end else begin
-            target_word <= scrub_table;
-            word_addr   <= scrub_table;
-            scrub_table <= scrub_table + 1'b1;
+            target_word <= scrub_count[BUCKET_BITS:0];
+            word_addr   <= scrub_count[BUCKET_BITS:0];
             scrub_side  <= 1'b1;
             state       <= ST_SCRUB_TABLE_READ;
           end
@@ -374,7 +396,7 @@ module conn_maint
         // A command is taken only when it completes, so a recovery that cuts in
         // leaves it at the input to be run again from the start.
         ST_CMD_INFO_READ:
-          if (info_read) begin
+          if (info_turn) begin
             wait_count <= 2'd3;
             state      <= ST_CMD_INFO_WAIT;
           end
@@ -394,8 +416,6 @@ module conn_maint
             end else if (insert ? info_result.valid : !info_result.valid) begin
               state <= ST_CMD_RESPOND;
             end else begin
-              // The hash unit takes its tuple from the record register
-              if (insert) record <= cmd.info;
               state <= ST_CMD_HASH;
             end
           end
@@ -413,14 +433,15 @@ module conn_maint
         end
 
         ST_CMD_T0_ISSUE:
-          if (table_read) begin
+          if (phase == 2'd0) begin
             word_addr <= {1'b1, held_h1};
             state     <= ST_CMD_T1_READ;
           end
 
         ST_CMD_T1_READ:
-          if (table_read) begin
+          if (phase == 2'd3) begin
             bucket0    <= table_result;
+            match0     <= match_now;
             single0    <= table_single;
             double0    <= table_double;
             wait_count <= 2'd3;
@@ -429,21 +450,42 @@ module conn_maint
 
         ST_CMD_WAIT:
           if (result_due) begin
-            bucket1 <= table_result;
+            match1  <= match_now;
             single1 <= table_single;
             double1 <= table_double;
+            for (int w = 0; w < WAYS; w++) valid1[w] <= table_result[w].valid;
             state   <= ST_CMD_CHOOSE;
           end
 
-        // The bucket tests get a cycle of their own
+        // The bucket tests get a cycle of their own. Only the table 0 bucket is
+        // kept whole, so a write to table 1 reads its bucket again first.
         ST_CMD_CHOOSE: begin
-          any_free  <= free_ways(bucket0) != '0 || free_ways(bucket1) != '0;
-          pick_one  <= free_ways(bucket1) > free_ways(bucket0);
+          any_free  <= !(&valid0 && &valid1);
+          pick_one  <= SECOND_MORE_FREE[{valid1, valid0}];
           holds0    <= match0 != '0;
           holds1    <= match1 != '0;
           stash_hit <= stash_match;
           state     <= ST_CMD_DECIDE;
+          if (!(double0 || double1) && (insert ? SECOND_MORE_FREE[{valid1, valid0}]
+                                               : match0 == '0 && match1 != '0)) begin
+            word_addr <= {1'b1, held_h1};
+            state     <= ST_CMD_REREAD;
+          end
         end
+
+        ST_CMD_REREAD:
+          if (table_slot) begin
+            wait_count <= 2'd3;
+            state      <= ST_CMD_REREAD_WAIT;
+          end
+
+        // A double error met here is handled as if the first read had seen it
+        ST_CMD_REREAD_WAIT:
+          if (result_due) begin
+            bucket0 <= table_result;
+            double1 <= table_double;
+            state   <= ST_CMD_DECIDE;
+          end
 
         ST_CMD_DECIDE: begin
           state    <= ST_CMD_RESPOND;
@@ -460,32 +502,32 @@ module conn_maint
           end
 
           if (double0 || double1) begin
-            count_valid  <= 1'b1;
-            count_index  <= COUNT_DOUBLE;
-            target_word  <= double0 ? {1'b0, held_h0} : {1'b1, held_h1};
-            word_addr    <= double0 ? {1'b0, held_h0} : {1'b1, held_h1};
-            write_bucket <= '0;
-            state        <= ST_TABLE_LOST_CLEAR;
+            count_valid   <= 1'b1;
+            count_index   <= COUNT_DOUBLE;
+            target_word   <= double0 ? {1'b0, held_h0} : {1'b1, held_h1};
+            word_addr     <= double0 ? {1'b0, held_h0} : {1'b1, held_h1};
+            write_replace <= '1;
+            write_fill    <= 1'b0;
+            state         <= ST_TABLE_LOST_CLEAR;
           end else if (insert) begin
             // The less full bucket takes the slot, the first table on a tie
             if (any_free) begin
-              word_addr    <= side ? {1'b1, held_h1} : {1'b0, held_h0};
-              write_bucket <= with_slot(chosen, '{valid: 1'b1, conn: cmd.conn, tag: held_tag});
-              cmd_ok       <= 1'b1;
-              record       <= cmd.info;
-              record.valid <= 1'b1;
-              entries      <= entries + 1'b1;
-              after_info   <= ST_CMD_WRITE_TABLE;
-              after_table  <= ST_CMD_RESPOND;
-              state        <= ST_CMD_WRITE_INFO;
+              word_addr     <= side ? {1'b1, held_h1} : {1'b0, held_h0};
+              write_replace <= first_free;
+              write_fill    <= 1'b1;
+              cmd_ok        <= 1'b1;
+              record.valid  <= 1'b1;
+              entries       <= entries_moved;
+              after_info    <= ST_CMD_WRITE_TABLE;
+              after_table   <= ST_CMD_RESPOND;
+              state         <= ST_CMD_WRITE_INFO;
             end else if (stash_free != '0) begin
-              cmd_ok       <= 1'b1;
-              record       <= cmd.info;
-              record.valid <= 1'b1;
-              to_stash     <= 1'b1;
-              entries      <= entries + 1'b1;
-              after_info   <= ST_CMD_RESPOND;
-              state        <= ST_CMD_WRITE_INFO;
+              cmd_ok        <= 1'b1;
+              record.valid  <= 1'b1;
+              to_stash      <= 1'b1;
+              entries       <= entries_moved;
+              after_info    <= ST_CMD_RESPOND;
+              state         <= ST_CMD_WRITE_INFO;
             end else begin
               count_valid <= 1'b1;
               count_index <= COUNT_REFUSED;
@@ -496,29 +538,30 @@ module conn_maint
             after_info   <= ST_CMD_RESPOND;
             state        <= ST_CMD_WRITE_INFO;
             if (holds0 || holds1) begin
-              word_addr    <= side ? {1'b1, held_h1} : {1'b0, held_h0};
-              write_bucket <= without(chosen, chosen_match);
-              after_table  <= ST_CMD_WRITE_INFO;
-              state        <= ST_CMD_WRITE_TABLE;
+              word_addr     <= side ? {1'b1, held_h1} : {1'b0, held_h0};
+              write_replace <= chosen_match;
+              write_fill    <= 1'b0;
+              after_table   <= ST_CMD_WRITE_INFO;
+              state         <= ST_CMD_WRITE_TABLE;
             end
-            if (holds0 || holds1 || stash_hit != '0) entries <= entries - 1'b1;
+            if (holds0 || holds1 || stash_hit != '0) entries <= entries_moved;
             for (int e = 0; e < STASH; e++)
               if (stash_hit[e]) stash[e] <= '0;
           end
         end
 
         ST_CMD_WRITE_INFO:
-          if (info_write) begin
+          if (info_turn) begin
             // The record is written ahead of its slot, so a lookup never finds a
             // slot whose record is not yet there.
             if (to_stash)
               for (int e = 0; e < STASH; e++)
-                if (stash_first_free[e]) stash[e] <= '{valid: 1'b1, conn: cmd.conn, tag: held_tag};
+                if (stash_first_free[e]) stash[e] <= '{valid: 1'b1, conn: cmd.conn & IN_VARIANT, tag: held_tag};
             state <= after_info;
           end
 
         ST_CMD_WRITE_TABLE:
-          if (table_write) state <= after_table;
+          if (table_turn) state <= after_table;
 
         ST_CMD_RESPOND: begin
           cmd_rsp_valid <= 1'b1;
@@ -528,7 +571,7 @@ module conn_maint
 
         // SCRUB
         ST_SCRUB_TABLE_READ:
-          if (table_read) begin
+          if (table_slot) begin
             wait_count <= 2'd3;
             state      <= ST_SCRUB_TABLE_WAIT;
           end
@@ -537,26 +580,28 @@ module conn_maint
           if (result_due) begin
             state <= ST_IDLE;
             if (table_double) begin
-              count_valid  <= 1'b1;
-              count_index  <= COUNT_DOUBLE;
-              word_addr    <= target_word;
-              write_bucket <= '0;
-              state        <= ST_TABLE_LOST_CLEAR;
+              count_valid   <= 1'b1;
+              count_index   <= COUNT_DOUBLE;
+              word_addr     <= target_word;
+              write_replace <= '1;
+              write_fill    <= 1'b0;
+              state         <= ST_TABLE_LOST_CLEAR;
             end else if (table_single) begin
-              count_valid  <= 1'b1;
-              count_index  <= COUNT_SINGLE;
-              word_addr    <= target_word;
-              write_bucket <= table_result;
-              after_table  <= ST_IDLE;
-              state        <= ST_SCRUB_TABLE_WRITE;
+              count_valid   <= 1'b1;
+              count_index   <= COUNT_SINGLE;
+              word_addr     <= target_word;
+              bucket0       <= table_result;
+              write_replace <= '0;
+              after_table   <= ST_IDLE;
+              state         <= ST_SCRUB_TABLE_WRITE;
             end
           end
 
         ST_SCRUB_TABLE_WRITE:
-          if (table_write) state <= ST_IDLE;
+          if (table_turn) state <= ST_IDLE;
 
         ST_SCRUB_INFO_READ:
-          if (info_read) begin
+          if (info_turn) begin
             wait_count <= 2'd3;
             state      <= ST_SCRUB_INFO_WAIT;
           end
@@ -577,13 +622,13 @@ module conn_maint
           end
 
         ST_SCRUB_INFO_WRITE:
-          if (info_write) state <= ST_IDLE;
+          if (info_turn) state <= ST_IDLE;
 
         // LOST RECORD
         // The record is cleared and the connection closed, then every bucket and
         // the stash give up the slots that point to it.
         ST_INFO_LOST_CLEAR:
-          if (info_write) state <= ST_INFO_LOST_POST;
+          if (info_turn) state <= ST_INFO_LOST_POST;
 
         ST_INFO_LOST_POST:
           if (error_room) begin
@@ -593,7 +638,7 @@ module conn_maint
           end
 
         ST_INFO_LOST_READ:
-          if (table_read) begin
+          if (table_slot) begin
             wait_count <= 2'd3;
             state      <= ST_INFO_LOST_WAIT;
           end
@@ -602,14 +647,16 @@ module conn_maint
         ST_INFO_LOST_WAIT:
           if (result_due) begin
             bucket0 <= table_result;
+            match0  <= match_now;
             single0 <= table_single;
             double0 <= table_double;
             state   <= ST_INFO_LOST_TEST;
           end
 
         ST_INFO_LOST_TEST: begin
-          write_bucket <= without(chosen, chosen_match);
-          if (!double0 && match0 != '0) entries <= entries - 1'b1;
+          write_replace <= match0;
+          write_fill    <= 1'b0;
+          if (!double0 && match0 != '0) entries <= entries_moved;
           if (!double0 && single0) begin
             count_valid <= 1'b1;
             count_index <= COUNT_SINGLE;
@@ -623,19 +670,19 @@ module conn_maint
           else if (last_word)
             state <= ST_INFO_LOST_STASH;
           else begin
-            sweep     <= sweep + 1'b1;
-            word_addr <= sweep[BUCKET_BITS:0] + 1'b1;
+            sweep     <= sweep_next;
+            word_addr <= sweep_next[BUCKET_BITS:0];
             state     <= ST_INFO_LOST_READ;
           end
         end
 
         ST_INFO_LOST_WRITE:
-          if (table_write) begin
+          if (table_turn) begin
             if (last_word) begin
-              state <= ST_INFO_LOST_STASH;
+              state     <= ST_INFO_LOST_STASH;
             end else begin
-              sweep     <= sweep + 1'b1;
-              word_addr <= sweep[BUCKET_BITS:0] + 1'b1;
+              sweep     <= sweep_next;
+              word_addr <= sweep_next[BUCKET_BITS:0];
               state     <= ST_INFO_LOST_READ;
             end
           end
@@ -643,7 +690,7 @@ module conn_maint
         ST_INFO_LOST_STASH: begin
           for (int e = 0; e < STASH; e++)
             if (stash_match[e]) stash[e] <= '0;
-          if (stash_match != '0) entries <= entries - 1'b1;
+          if (stash_match != '0) entries <= entries_moved;
           state <= ST_IDLE;
         end
 
@@ -651,13 +698,13 @@ module conn_maint
         // The bucket is cleared, then every record is checked. A connection that
         // hashes to the bucket and sits nowhere else had its slot there and is closed.
         ST_TABLE_LOST_CLEAR:
-          if (table_write) begin
+          if (table_turn) begin
             sweep <= '0;
             state <= ST_TABLE_LOST_READ;
           end
 
         ST_TABLE_LOST_READ:
-          if (info_read) begin
+          if (info_turn) begin
             wait_count <= 2'd3;
             state      <= ST_TABLE_LOST_WAIT;
           end
@@ -671,7 +718,7 @@ module conn_maint
             if (!info_double && info_result.valid) begin
               state <= ST_TABLE_LOST_HASH;
             end else begin
-              sweep <= sweep + 1'b1;
+              sweep <= sweep_next;
               state <= record_next;
             end
           end
@@ -681,30 +728,31 @@ module conn_maint
 
         ST_TABLE_LOST_CHECK:
           if ((target_word[BUCKET_BITS] ? hash_h1 : hash_h0) == target_word[BUCKET_BITS-1:0]) begin
-            word_addr <= target_word[BUCKET_BITS] ? {1'b0, hash_h0} : {1'b1, hash_h1};
-            state     <= ST_TABLE_LOST_ASK;
+            word_addr   <= target_word[BUCKET_BITS] ? {1'b0, hash_h0} : {1'b1, hash_h1};
+            target_conn <= sweep[CONN_W-1:0];
+            state       <= ST_TABLE_LOST_ASK;
           end else begin
-            sweep <= sweep + 1'b1;
+            sweep <= sweep_next;
             state <= record_next;
           end
 
         ST_TABLE_LOST_ASK:
-          if (table_read) begin
+          if (phase == 2'd0) begin
             wait_count <= 2'd3;
             state      <= ST_TABLE_LOST_OTHER;
           end
 
         ST_TABLE_LOST_OTHER:
           if (result_due) begin
-            bucket0     <= table_result;
-            double0     <= table_double;
-            target_conn <= sweep[CONN_W-1:0];
-            state       <= ST_TABLE_LOST_TEST;
+            bucket0 <= table_result;
+            match0  <= match_now;
+            double0 <= table_double;
+            state   <= ST_TABLE_LOST_TEST;
           end
 
         ST_TABLE_LOST_TEST:
           if (double0 || match0 != '0 || stash_match != '0) begin
-            sweep <= sweep + 1'b1;
+            sweep <= sweep_next;
             state <= record_next;
           end else begin
             record.valid <= 1'b0;
@@ -715,9 +763,9 @@ module conn_maint
           if (error_room) state <= ST_TABLE_LOST_CLOSE;
 
         ST_TABLE_LOST_CLOSE:
-          if (info_write) begin
-            entries <= entries - 1'b1;
-            sweep   <= sweep + 1'b1;
+          if (info_turn) begin
+            entries <= entries_moved;
+            sweep   <= sweep_next;
             state   <= record_next;
           end
 

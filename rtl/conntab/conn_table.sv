@@ -55,6 +55,7 @@ module conn_table
   localparam int KEY_CODE_W   = KEY_W + secded_pkg::check_bits(KEY_W) + 1;
   localparam int HOP_CODE_W   = NEXT_HOP_W + secded_pkg::check_bits(NEXT_HOP_W) + 1;
   localparam int INFO_CODE_W  = KEY_CODE_W + HOP_CODE_W;
+  localparam logic [CONN_W-1:0] BEYOND = ~CONN_W'(CONNS - 1);  // set bits of a number too large
 
   // Outputs of the shared cells that this unit does not need are left open
   /* verilator lint_off PINCONNECTEMPTY */
@@ -73,7 +74,7 @@ module conn_table
 
   always_ff @(posedge clk or posedge rst)
     if (rst) phase <= '0;
-    else phase <= phase + 1'b1;
+    else phase <= {phase[1] ^ phase[0], !phase[0]};
 
   // HASH UNIT
   tuple_t                 hash_in, lookup_hash_tuple, maint_hash_tuple;
@@ -173,17 +174,8 @@ module conn_table
   logic [1:0][3:0]        port_delay;  // valid, in range, port
 
   always_comb begin
-    port_slot        = phase == 2'd1;
-    port_grant       = port_last;
-    port_grant_valid = 1'b0;
-    for (int k = 1; k <= PORTS; k++) begin
-      logic [1:0] port;
-      port = port_last + 2'(k);
-      if (!port_grant_valid && info_valid[port]) begin
-        port_grant       = port;
-        port_grant_valid = 1'b1;
-      end
-    end
+    port_slot                      = phase == 2'd1;
+    {port_grant_valid, port_grant} = round_robin(info_valid, port_last);
     for (int p = 0; p < PORTS; p++)
       info_ready[p] = !rst && port_slot && port_grant_valid && port_grant == 2'(p);
 
@@ -273,7 +265,7 @@ module conn_table
         if (port_grant_valid) port_last <= port_grant;
       end
       port_delay      <= {port_delay[0],
-                          {phase == 2'd2 && port_taken, 32'(port_conn) < CONNS, port_held}};
+                          {phase == 2'd2 && port_taken, (port_conn & BEYOND) == '0, port_held}};
       info_addr_delay <= {info_addr_delay[1:0], info_read_conn};
       info_read_delay <= {info_read_delay[0], info_read};
       info_result     <= conn_info_t'(info_decoded);
@@ -424,22 +416,42 @@ module conn_table
   );
 
   // EVENT COUNTERS
-  // REFUSED, SINGLE and DOUBLE share one adder and sit in LUT RAM. The engine raises
-  // at most one event a cycle, and none before it runs. Meanwhile every entry is
-  // cleared, indexed by the frame phase.
+  // REFUSED, SINGLE and DOUBLE share one adder and one LUT RAM port. Until the engine
+  // runs, every entry is cleared, indexed by the frame phase. An event waits in a
+  // register, and a register read takes the port first. No event is lost, because
+  // events and register reads each come at most every other cycle.
   logic [31:0] counts [4];
-  logic [1:0]  count_addr;
+  logic [1:0]  count_addr, read_index, event_index;
+  logic        count_read, count_bump, event_valid;
 
-  assign count_addr = running ? count_index : phase;
+  assign count_bump = running && event_valid && !count_read;
+
+  always_comb
+    if (!running)        count_addr = phase;
+    else if (count_read) count_addr = read_index;
+    else                 count_addr = event_index;
 
   always_ff @(posedge clk)
-    if (count_valid || !running) counts[count_addr] <= running ? counts[count_addr] + 1'b1 : 32'h0;
+    if (count_bump || !running) counts[count_addr] <= running ? counts[count_addr] + 1'b1 : 32'h0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      event_valid <= 1'b0;
+      event_index <= '0;
+    end else begin
+      event_valid <= count_valid || (event_valid && !count_bump);
+      if (count_valid) event_index <= count_index;
+    end
 
   // Connections to close, four deep
   logic [3:0][CONN_W-1:0] error_queue;
   logic [2:0]             error_head, error_tail;
 
-  assign error_room  = (error_tail - error_head) != 3'd4;
+  function automatic logic [2:0] next_pointer(input logic [2:0] pointer);
+    return {pointer[2] ^ (pointer[1] && pointer[0]), pointer[1] ^ pointer[0], !pointer[0]};
+  endfunction
+
+  assign error_room  = error_tail[1:0] != error_head[1:0] || error_tail[2] == error_head[2];
   assign error_valid = error_tail != error_head;
   assign error_conn  = error_queue[error_head[1:0]];
 
@@ -451,15 +463,14 @@ module conn_table
     end else begin
       if (error_push) begin
         error_queue[error_tail[1:0]] <= error_push_conn;
-        error_tail                   <= error_tail + 1'b1;
+        error_tail                   <= next_pointer(error_tail);
       end
-      if (error_valid && error_ready) error_head <= error_head + 1'b1;
+      if (error_valid && error_ready) error_head <= next_pointer(error_head);
     end
 
   // REGISTERS
   // The top level selects the block, so only the offset within it is decoded.
   logic [2:0] stash_used;
-  logic [1:0] read_index;
   logic       unused_write_data;
 
   assign unused_write_data = ^reg_req.wdata;
@@ -469,12 +480,18 @@ module conn_table
     for (int e = 0; e < STASH; e++) stash_used = stash_used + 3'(stash[e].valid);
   end
 
-  always_comb
+  always_comb begin
+    count_read = reg_valid && !reg_req.write;
     case (reg_req.addr[7:0])
-      REG_SINGLE: read_index = COUNT_SINGLE;
-      REG_DOUBLE: read_index = COUNT_DOUBLE;
-      default:    read_index = COUNT_REFUSED;
+      REG_REFUSED: read_index = COUNT_REFUSED;
+      REG_SINGLE:  read_index = COUNT_SINGLE;
+      REG_DOUBLE:  read_index = COUNT_DOUBLE;
+      default: begin
+        read_index = COUNT_REFUSED;
+        count_read = 1'b0;
+      end
     endcase
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -492,7 +509,7 @@ module conn_table
             REG_ENTRIES: reg_rsp.rdata <= 32'(entries);
             REG_STASH:   reg_rsp.rdata <= 32'(stash_used);
             REG_REFUSED, REG_SINGLE, REG_DOUBLE:
-                         reg_rsp.rdata <= counts[read_index];
+                         reg_rsp.rdata <= running ? counts[count_addr] : '0;
             default:     reg_rsp.error <= 1'b1;
           endcase
         end

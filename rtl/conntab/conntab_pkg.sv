@@ -37,6 +37,45 @@ package conntab_pkg;
   localparam logic [7:0] REG_SINGLE  = 8'h0C;
   localparam logic [7:0] REG_DOUBLE  = 8'h10;
 
+  // SMALL LOGIC
+  // These are spelled out as gates, because yosys builds a carry chain for every
+  // add or compare, however narrow.
+
+  // Round robin: the ports after the last grant are tried in turn
+  function automatic logic [2:0] round_robin(input logic [PORTS-1:0] request, input logic [1:0] last);
+    round_robin = {1'b0, last};
+    for (int l = 0; l < PORTS; l++)
+      if (last == 2'(l))
+        for (int k = PORTS; k >= 1; k--)
+          if (request[(l + k) % PORTS]) round_robin = {1'b1, 2'((l + k) % PORTS)};
+  endfunction
+
+  // Lowest set bit of a mask
+  function automatic logic [15:0] lowest_bit(input logic [15:0] mask);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      lowest_bit[i] = mask[i] && !seen;
+      seen = seen || mask[i];
+    end
+  endfunction
+
+  // Which of two buckets has more free ways, indexed by the valid bits of both
+  function automatic logic [255:0] more_free_table();
+    int free_first, free_second;
+    for (int v = 0; v < 256; v++) begin
+      free_first  = 0;
+      free_second = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        free_first  += int'(!v[w]);
+        free_second += int'(!v[WAYS + w]);
+      end
+      more_free_table[v] = free_second > free_first;
+    end
+  endfunction
+
+  localparam logic [255:0] SECOND_MORE_FREE = more_free_table();
+
   // HASHES
   // The CRC is linear with a zero initial value, so each output bit is the parity
   // of a fixed set of tuple bits. The sets are found here once, at elaboration,

@@ -19,9 +19,11 @@ module fifo_sync #(
   logic [WIDTH-1:0] memory [DEPTH];
   logic [DEPTH_LOG2:0] write_ptr, read_ptr;
 
+  // Full and empty come from pointer compares, so no subtraction sits in front of the flags
   assign used        = write_ptr - read_ptr;
-  assign write_ready = !rst && (used != DEPTH[DEPTH_LOG2:0]);
-  assign read_valid  = !rst && (used != '0);
+  assign write_ready = !rst && !(write_ptr[DEPTH_LOG2] != read_ptr[DEPTH_LOG2]
+                                 && write_ptr[DEPTH_LOG2-1:0] == read_ptr[DEPTH_LOG2-1:0]);
+  assign read_valid  = !rst && (write_ptr != read_ptr);
   assign read_data   = memory[read_ptr[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge clk) if (write_valid && write_ready)

@@ -43,7 +43,9 @@ words are in use and fewer than eight frames are in flight between admission
 and the decide stage. This leaves room for 380 words, the 1,518 bytes that the
 MAC passes at most. A refused frame is counted in ROOM_DROPS and leaves no
 trace. The admitted frame is written word by word, and words past the 380th are
-not kept and mark the frame in error.
+not kept and mark the frame in error. This includes a frame whose last word is
+the 381st (1,521 to 1,524 bytes), which is what the MAC passes when it cuts a
+frame. Such a frame is counted with 380 words, the words that were written.
 
 Fields are taken at fixed word positions, because the Ethernet header is
 14 bytes and only IHL 5 is offloaded.
@@ -311,10 +313,13 @@ realignment, and the descriptor queue.
 Verification
 ------------
 
-The unit testbench in ``tests/unit/rx_parser`` passes all 29 of its checks
+The unit testbench in ``tests/unit/rx_parser`` passes all 55 of its checks
 (``make -C tests/unit rx_parser``), and the top-level smoke run passes. The
 unit testbench includes the six counters after every run, a reset in mid-frame
-and the rule that every register request is answered on the next cycle.
+and the rule that every register request is answered on the next cycle. Its
+later checks cover option lengths that run past the data offset, checksums that
+are good only with every carry counted, the delivery FIFO at full reservation,
+frames of 380 and 381 words, and register requests while the counters clear.
 Verilator lint with ``-Wall`` is clean.
 
 We also ran the previous RTL and the new one side by side in Verilator with

@@ -318,6 +318,7 @@ module rx_ingest
   rx_desc_t    closing_desc;
   logic        closing_tcp;
   logic [8:0]  words;
+  logic        long_frame;
   logic [6:0]  header_bytes;  // IPv4 and TCP headers with options
   logic [11:0] payload_bytes;  // the top bit borrows when the headers do not fit
   logic        in_frame;       // the last IPv4 byte lies within the frame
@@ -327,8 +328,10 @@ module rx_ingest
   logic        walk_done, walk_ok, walk_start, walk_abort, option_capture;
   logic        sums_good_now;
 
+  // A frame whose last word sits at index 380 is too long as well, although its flag is not set yet
+  assign long_frame   = (too_long && !first) || index == 9'(MAX_FRAME_WORDS);
   assign frame_end    = word_valid && word.last && kept;
-  assign words        = too_long ? 9'(MAX_FRAME_WORDS) : index_next;
+  assign words        = long_frame ? 9'(MAX_FRAME_WORDS) : index_next;
   assign header_bytes = 7'd20 + {1'b0, data_offset, 2'b00};
   assign payload_bytes = {1'b0, total_length[10:0]} - 12'(header_bytes);
   assign in_frame     = past_end || (past_header && 10'(index) == last_word
@@ -404,7 +407,7 @@ module rx_ingest
         closing_desc.start       <= start;
         closing_desc.words       <= words;
         closing_desc.empty       <= word.empty;
-        closing_desc.drop        <= (word.error || too_long) ? DROP_ERROR
+        closing_desc.drop        <= (word.error || long_frame) ? DROP_ERROR
                                   : !address_ok ? DROP_FILTERED
                                   : late ? DROP_LATE : KEEP;
         closing_desc.lookup      <= lookup_issued || (index == 9'd9 && tcp_so_far

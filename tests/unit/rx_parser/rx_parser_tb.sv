@@ -61,7 +61,8 @@ module rx_parser_tb;
     KIND_RAW,       // whole frame to the host
     KIND_CHECKSUM,  // dropped, CHECKSUM_DROPS
     KIND_FILTERED,  // dropped, FILTERED
-    KIND_LATE       // dropped, ROOM_DROPS
+    KIND_LATE,      // dropped, ROOM_DROPS
+    KIND_NO_ROOM    // raw, dropped for delivery room, ROOM_DROPS
   } kind_e;
 
   class Frame;
@@ -69,6 +70,7 @@ module rx_parser_tb;
     kind_e  kind;
     tuple_t tuple;
     bit     may_drop;        // delivery room may be missing
+    int     room = -1;       // segment payload: 1 must find room, 0 must be refused, -1 either
     // segment
     seg_event_t event_expected;
     bytes_t payload;
@@ -267,6 +269,8 @@ module rx_parser_tb;
   int     clamped_verdicts = 0;
   int     skipped_verdicts = 0;
   int     fin_deliveries = 0;
+  int     room_errors = 0;
+  bit     verdict_whole = 0;
 
   // Skip and length of a verdict, clamped to the event as the copy stage does
   function automatic void resolve(input Frame sent, input seg_event_t event_taken,
@@ -292,6 +296,7 @@ module rx_parser_tb;
     answer.deliver = 1;
     answer.len = event_taken.len;
     answer.fin = event_taken.flags[0];
+    if (verdict_whole) return answer;
     case ($urandom_range(9))
       0: answer.deliver = 0;
       1, 2: if (event_taken.len > 0) begin
@@ -404,6 +409,12 @@ module rx_parser_tb;
         event_errors++;
       end
     end
+    if (sent.room >= 0 && refused != (sent.room == 0)) begin
+      if (room_errors < 4)
+        $display("  %0t: seg_event len %0d for a payload of %0d bytes that must %s", $realtime, seg.len,
+                 sent.event_expected.len, sent.room == 1 ? "find room" : "be refused for room");
+      room_errors++;
+    end
     if (seg != expected) begin
       if (event_errors < 4)
         $display("  %0t: seg_event %p, expected %p", $realtime, seg, expected);
@@ -427,9 +438,11 @@ module rx_parser_tb;
   int    host_errors = 0;
   int    raw_drops_seen = 0;
   int    model_counter[6];   // in register order, OFFLOADED first
+  int    host_word_count = 0;
 
   function automatic void collect_host();
     if (!(recv_valid && recv_ready)) return;
+    host_word_count++;
     host_words.push_back(recv);
     if (recv.last) begin
       match_host();
@@ -576,7 +589,7 @@ module rx_parser_tb;
     case (kind)
       KIND_CHECKSUM: model_counter[2]++;
       KIND_FILTERED: model_counter[5]++;
-      KIND_LATE: model_counter[3]++;
+      KIND_LATE, KIND_NO_ROOM: model_counter[3]++;
       default: ;
     endcase
     queue_words(data, mac_error, gap_before);
@@ -631,6 +644,121 @@ module rx_parser_tb;
     endcase
     return options;
   endfunction
+
+  // ===================================================================================
+  // CRAFTED FRAMES
+  // ===================================================================================
+  // Both checksum fields of a built frame with IHL 5, recomputed after its bytes were changed
+  function automatic void refresh_sums(ref bytes_t data);
+    int total;
+    logic [31:0] sum;
+    put16(data, 24, 16'h0);
+    put16(data, 24, ~fold(add_bytes(0, data, 14, 20)));
+    total = int'({data[16], data[17]});
+    put16(data, 50, 16'h0);
+    sum = add_bytes(0, data, 26, 8);
+    sum += 32'd6 + 32'(total - 20);
+    sum = add_bytes(sum, data, 34, total - 20);
+    put16(data, 50, ~fold(sum));
+  endfunction
+
+  // A TCP frame whose bytes were changed after building. Its payload is read back from the bytes.
+  function automatic Frame submit_crafted(input spec_t spec, input bytes_t data, input kind_e kind,
+                                          input int gap_before = 10);
+    Frame sent;
+    int total;
+    int first;
+    int index;
+    sent = submit(data, kind, gap_before);
+    sent.tuple = tuple_of(spec);
+    total = int'({data[16], data[17]});
+    first = 34 + 4 * int'(data[46][7:4]);
+    for (int i = first; i < 14 + total; i++) sent.payload.push_back(data[i]);
+    lookups_expected.push_back(sent);
+    if (kind == KIND_SEGMENT) begin
+      index = find_connection(sent.tuple);
+      sent.event_expected.conn = connections[index].conn;
+      sent.event_expected.gen = connections[index].gen;
+      sent.event_expected.seq = spec.seq;
+      sent.event_expected.ack = spec.ack;
+      sent.event_expected.window = spec.window;
+      sent.event_expected.flags = spec.flags;
+      sent.event_expected.len = LEN_W'(sent.payload.size());
+      events_expected.push_back(sent);
+    end
+    return sent;
+  endfunction
+
+  int carry_index;   // connection whose addresses and ports are mostly ones
+
+  function automatic spec_t carry_spec();
+    spec_t spec;
+    spec = connection_spec(carry_index);
+    spec.seq = 32'hFFFF_FFFF;
+    spec.ack = 32'hFFFF_FFFF;
+    spec.window = 16'hFFFF;
+    spec.flags = 6'b011000;
+    return spec;
+  endfunction
+
+  // Identification and TTL are set to ones as well, and short frames are padded with ones,
+  // which the TCP sum must leave out.
+  function automatic bytes_t carry_frame(input spec_t spec, input bytes_t payload);
+    bytes_t data;
+    bytes_t no_options;
+    data = build(spec, no_options, payload);
+    put16(data, 18, 16'hFFFF);
+    data[22] = 8'hFF;
+    for (int i = 54 + payload.size(); i < data.size(); i++) data[i] = 8'hFF;
+    refresh_sums(data);
+    return data;
+  endfunction
+
+  function automatic bytes_t filled_bytes(input int count, input byte unsigned value);
+    bytes_t data;
+    for (int i = 0; i < count; i++) data.push_back(value);
+    return data;
+  endfunction
+
+  // Register requests one every other cycle, each answer checked in the cycle after its request
+  typedef struct {
+    bit         write;
+    logic [7:0] offset;
+    bit         known;
+  } request_t;
+
+  int clearing_errors = 0;
+
+  task automatic clearing_request(input request_t request);
+    #0.3;
+    reg_valid = 1;
+    reg_req.write = request.write;
+    reg_req.addr = 16'h7000 | 16'(request.offset);
+    reg_req.wdata = 32'hFFFF_FFFF;
+    @(posedge clk);
+    #0.3;
+    reg_valid = 0;
+    if (!reg_rsp_valid) begin
+      $display("  %0t: no answer in the cycle after the %s of 0x%h", $realtime, request.write ? "write" : "read",
+               request.offset);
+      clearing_errors++;
+    end else if (request.known && (reg_rsp.error || reg_rsp.rdata != 0)) begin
+      $display("  %0t: read of 0x%h answered %h with error %b, expected 0", $realtime, request.offset,
+               reg_rsp.rdata, reg_rsp.error);
+      clearing_errors++;
+    end else if (!request.known && !reg_rsp.error) begin
+      $display("  %0t: %s of 0x%h answered without error", $realtime, request.write ? "write" : "read",
+               request.offset);
+      clearing_errors++;
+    end
+    @(posedge clk);
+    #0.3;
+    if (reg_rsp_valid) begin
+      $display("  %0t: second answer to the request at 0x%h", $realtime, request.offset);
+      clearing_errors++;
+    end
+    #0.2;
+  endtask
 
   // ===================================================================================
   // REGISTERS
@@ -733,6 +861,19 @@ module rx_parser_tb;
   int     index;
   int     segments_sent;
   int     raw_sent;
+  connection_t connection;
+  bytes_t frame_bytes;
+  Frame   sent;
+  int     carry_good;
+  int     carry_bad;
+  int     words_before;
+  int     words_expected;
+  int     counters_before;
+  bytes_t last_words[3] = '{'{8'hFF, 8'hFF, 8'hFF, 8'hFF}, '{8'h80, 8'h00, 8'h80, 8'h00}, '{8'hFF, 8'hFF, 8'h00, 8'h01}};
+  request_t clearing_requests[14] = '{
+    '{0, OFFLOADED, 1}, '{1, RAW, 0}, '{0, 8'h18, 0}, '{0, CHECKSUM_DROPS, 1}, '{1, OFFLOADED, 0},
+    '{0, 8'hFC, 0}, '{0, ROOM_DROPS, 1}, '{1, FILTERED, 0}, '{0, 8'h80, 0}, '{0, BYTES, 1},
+    '{0, FILTERED, 1}, '{0, RAW, 1}, '{0, 8'h1C, 0}, '{1, BYTES, 0}};
 
   function automatic void add_connections(input int count);
     connection_t connection;
@@ -1006,6 +1147,269 @@ module rx_parser_tb;
     errors = new_faults();
     report(errors == 0, $sformatf("frame from the first cycle after reset offloaded and delivered (%0d wrong)", errors));
     check_counters("after the reset");
+
+    // OPTION LENGTHS PAST THE DATA OFFSET
+    for (int i = 0; i < 3; i++) begin
+      spec = connection_spec(6);
+      void'(submit_tcp(spec, {8'h01, 8'h01, 8'h08, 8'h0B, random_bytes(8)}, random_bytes(30), KIND_RAW));
+      spec = connection_spec(6);
+      void'(submit_tcp(spec, {8'h01, 8'h01, 8'h08, 8'h0A, random_bytes(8)}, random_bytes(30), KIND_SEGMENT));
+      spec = connection_spec(6);
+      void'(submit_tcp(spec, {8'h02, 8'h05, 8'h05, 8'hB4}, random_bytes(30), KIND_RAW));
+      spec = connection_spec(6);
+      void'(submit_tcp(spec, {8'h01, 8'h01, 8'h01, 8'h02}, {8'h04, random_bytes(29)}, KIND_RAW));
+      spec = connection_spec(6);
+      void'(submit_tcp(spec, {8'h02, 8'h04, 8'h05, 8'hB4, 8'h1E, 8'h84, 8'h00, 8'h00}, random_bytes(30),
+                       KIND_RAW));
+      spec = connection_spec(6);
+      void'(submit_tcp(spec, {8'h08, 8'hFF, random_bytes(6)}, random_bytes(30), KIND_RAW));
+      spec = connection_spec(6);
+      void'(submit_tcp(spec, {8'h05, 8'd200, random_bytes(38)}, random_bytes(30), KIND_RAW));
+      spec = connection_spec(6);
+      options = {8'h01, 8'h01, 8'h08, 8'h0A, random_bytes(8), 8'h05, 8'd200, random_bytes(26)};
+      void'(submit_tcp(spec, options, random_bytes(30), KIND_RAW));
+      spec = connection_spec(6);
+      options = filled_bytes(36, 8'h01);
+      void'(submit_tcp(spec, {options, 8'h1E, 8'h05, 8'h00, 8'h00}, random_bytes(30), KIND_RAW, 200));
+      spec = connection_spec(6);
+      void'(submit_tcp(spec, {options, 8'h1E, 8'h04, 8'h00, 8'h00}, random_bytes(30), KIND_SEGMENT, 200));
+    end
+    drain("for option lengths past the data offset");
+    errors = new_faults();
+    report(errors == 0,
+           $sformatf("options running 1 to 247 bytes past the data offset sent raw, options ending on it offloaded (%0d wrong)",
+                     errors));
+    check_counters("after option lengths past the data offset");
+
+    // CHECKSUMS THAT NEED EVERY CARRY
+    connection.tuple = tuple_of(default_spec());
+    connection.tuple.local_ip = 32'hFFFE_FFFF;
+    connection.tuple.remote_ip = 32'hFFFF_FFFE;
+    connection.tuple.local_port = 16'hFFFF;
+    connection.tuple.remote_port = 16'hFFFE;
+    connection.conn = CONN_W'(1234);
+    connection.gen = GEN_W'(200);
+    connections.push_back(connection);
+    carry_index = connections.size() - 1;
+    carry_good = 0;
+    carry_bad = 0;
+
+    // ones, ending on each byte lane
+    for (int length = 1000; length < 1004; length++) begin
+      spec = carry_spec();
+      frame_bytes = carry_frame(spec, filled_bytes(length, 8'hFF));
+      void'(submit_crafted(spec, frame_bytes, KIND_SEGMENT));
+      frame_bytes[53 + length] ^= 8'h01;
+      void'(submit_crafted(spec, frame_bytes, KIND_CHECKSUM));
+      carry_good++;
+      carry_bad++;
+    end
+
+    // short segments padded with ones
+    for (int length = 0; length < 6; length++) begin
+      spec = carry_spec();
+      frame_bytes = carry_frame(spec, filled_bytes(length, 8'hFF));
+      void'(submit_crafted(spec, frame_bytes, KIND_SEGMENT));
+      frame_bytes[length == 0 ? 49 : 53 + length] ^= 8'h80;
+      void'(submit_crafted(spec, frame_bytes, KIND_CHECKSUM));
+      carry_good++;
+      carry_bad++;
+    end
+
+    // IPv4 sum wrong only
+    spec = carry_spec();
+    frame_bytes = carry_frame(spec, filled_bytes(300, 8'hFF));
+    frame_bytes[19] ^= 8'h10;
+    void'(submit_crafted(spec, frame_bytes, KIND_CHECKSUM));
+    frame_bytes[19] ^= 8'h10;
+    frame_bytes[22] ^= 8'h01;
+    void'(submit_crafted(spec, frame_bytes, KIND_CHECKSUM));
+    carry_bad += 2;
+
+    // carries in the last word only
+    foreach (last_words[i]) begin
+      spec = carry_spec();
+      payload = {filled_bytes(198, 8'h00), last_words[i]};
+      frame_bytes = carry_frame(spec, payload);
+      void'(submit_crafted(spec, frame_bytes, KIND_SEGMENT));
+      index = frame_bytes.size() - 1;
+      frame_bytes[index] ^= 8'h01;
+      void'(submit_crafted(spec, frame_bytes, KIND_CHECKSUM));
+      carry_good++;
+      carry_bad++;
+    end
+
+    // IPv4 checksum field 0 and 0xFFFF
+    spec = carry_spec();
+    frame_bytes = carry_frame(spec, filled_bytes(100, 8'hFF));
+    put16(frame_bytes, 18, 16'h0);
+    refresh_sums(frame_bytes);
+    put16(frame_bytes, 18, {frame_bytes[24], frame_bytes[25]});
+    refresh_sums(frame_bytes);
+    if ({frame_bytes[24], frame_bytes[25]} != 16'h0000) $display("  IPv4 checksum field not zero");
+    void'(submit_crafted(spec, frame_bytes, KIND_SEGMENT));
+    put16(frame_bytes, 24, 16'hFFFF);
+    void'(submit_crafted(spec, frame_bytes, KIND_SEGMENT));
+    put16(frame_bytes, 24, 16'hFFFE);
+    void'(submit_crafted(spec, frame_bytes, KIND_CHECKSUM));
+    carry_good += 2;
+    carry_bad++;
+
+    // TCP checksum field 0 and 0xFFFF
+    spec = carry_spec();
+    frame_bytes = carry_frame(spec, filled_bytes(100, 8'hFF));
+    put16(frame_bytes, 54, 16'h0);
+    refresh_sums(frame_bytes);
+    put16(frame_bytes, 54, {frame_bytes[50], frame_bytes[51]});
+    refresh_sums(frame_bytes);
+    if ({frame_bytes[50], frame_bytes[51]} != 16'h0000) $display("  TCP checksum field not zero");
+    void'(submit_crafted(spec, frame_bytes, KIND_SEGMENT));
+    put16(frame_bytes, 50, 16'hFFFF);
+    void'(submit_crafted(spec, frame_bytes, KIND_SEGMENT));
+    put16(frame_bytes, 50, 16'hFFFE);
+    void'(submit_crafted(spec, frame_bytes, KIND_CHECKSUM));
+    carry_good += 2;
+    carry_bad++;
+
+    drain("for checksums that need every carry");
+    errors = new_faults();
+    report(errors == 0,
+           $sformatf("%0d frames whose sums carry on the last and on successive words offloaded, %0d with one bit flipped dropped (%0d wrong)",
+                     carry_good, carry_bad, errors));
+    check_counters("after checksums that need every carry");
+
+    // DELIVERY FIFO AT FULL RESERVATION
+    recv_ready_percent = 0;
+    seg_ready_percent = 100;
+    verdict_delay_max = 8;
+    verdict_whole = 1;
+    room_refusal_allowed = 1;
+    room_errors = 0;
+    words_before = host_word_count;
+    words_expected = 0;
+    for (int round = 0; round < 2; round++) begin
+      spec = connection_spec(7);
+      sent = submit_tcp(spec, none, random_bytes(1460), KIND_SEGMENT, 0);
+      sent.room = 1;
+      words_expected += 367;
+      spec = default_spec();
+      spec.protocol = 17;
+      void'(submit(build(spec, none, random_bytes(573 - 54)), KIND_NO_ROOM, 0));
+      sent = submit(build(spec, none, random_bytes(572 - 54)), KIND_RAW, 0);
+      sent.may_drop = 0;
+      words_expected += 145;
+      void'(submit(build(spec, none, none), KIND_NO_ROOM, 0));
+      spec = connection_spec(8);
+      sent = submit_tcp(spec, none, none, KIND_SEGMENT, 0);
+      sent.room = 1;
+      spec = connection_spec(8);
+      sent = submit_tcp(spec, none, random_bytes(1), KIND_SEGMENT, 0);
+      sent.room = 0;
+      for (int i = 0; i < 3; i++) begin
+        spec = connection_spec(9 + i);
+        sent = submit_tcp(spec, none, random_bytes(1460), KIND_SEGMENT, 0);
+        sent.room = 0;
+      end
+      spec = connection_spec(8);
+      spec.flags = 6'b010001;
+      sent = submit_tcp(spec, none, none, KIND_SEGMENT, 0);
+      sent.room = 0;
+      while (source.size() > 0) @(posedge clk);
+      repeat (2000) @(posedge clk);
+      recv_ready_percent = 100;
+      drain("after the delivery FIFO was filled exactly");
+      recv_ready_percent = 0;
+    end
+    recv_ready_percent = 90;
+    for (int i = 0; i < 4; i++) begin
+      spec = connection_spec(7 + i);
+      sent = submit_tcp(spec, none, random_bytes(1460), KIND_SEGMENT, 0);
+      sent.room = 1;
+      words_expected += 367;
+    end
+    drain("for full segments once the host takes words again");
+    room_refusal_allowed = 0;
+    verdict_whole = 0;
+    verdict_delay_max = 30;
+    seg_ready_percent = 80;
+    errors = new_faults();
+    words_before = host_word_count - words_before;
+    report(errors == 0 && room_errors == 0 && words_before == words_expected,
+           $sformatf("delivery FIFO filled to 512 words with the host stopped, further payloads refused and raw frames dropped, %0d of %0d words delivered exactly (%0d wrong, %0d room decisions wrong)",
+                     words_before, words_expected, errors, room_errors));
+    check_counters("after the delivery FIFO was full");
+
+    // FRAMES OF 380 AND 381 WORDS
+    for (int i = 0; i < 2; i++) begin
+      spec = connection_spec(10);
+      void'(submit_tcp(spec, none, random_bytes(1466), KIND_SEGMENT, 0));
+      spec = connection_spec(10);
+      void'(submit_tcp(spec, none, random_bytes(1470), KIND_CHECKSUM, 0));
+      spec = connection_spec(10);
+      void'(submit_tcp(spec, none, random_bytes(6), KIND_SEGMENT, 0));
+      spec = connection_spec(11);
+      void'(submit_tcp(spec, none, random_bytes(1467), KIND_CHECKSUM, 0));
+      spec = connection_spec(11);
+      void'(submit_tcp(spec, none, random_bytes(1463), KIND_SEGMENT, 0));
+      spec = default_spec();
+      spec.protocol = 17;
+      void'(submit(build(spec, none, random_bytes(1520 - 54)), KIND_RAW, 0));
+      void'(submit(build(spec, none, random_bytes(1524 - 54)), KIND_CHECKSUM, 0));
+      void'(submit(build(spec, none, random_bytes(1524 - 54)), KIND_CHECKSUM, 0, 1));
+      void'(submit(build(spec, none, random_bytes(6)), KIND_RAW, 0));
+      spec = connection_spec(10);
+      void'(submit_tcp(spec, none, random_bytes(1460), KIND_SEGMENT, 0));
+    end
+    drain("for frames of 380 and 381 words");
+    errors = new_faults();
+    report(errors == 0,
+           $sformatf("frames of 381 words dropped as too long, of 380 words and the frames after them handled normally (%0d wrong)",
+                     errors));
+    check_counters("after frames of 380 and 381 words");
+
+    // REGISTER REQUESTS WHILE THE COUNTERS CLEAR
+    for (int rotation = 0; rotation < 3; rotation++) begin
+      counters_before = 0;
+      for (int i = 0; i < 6; i++) if (model_counter[i] != 0) counters_before++;
+      @(posedge clk);
+      #0.2 rst = 1;
+      repeat (3) @(posedge clk);
+      model_counter = '{default: 0};
+      #0.1 rst = 0;
+      clearing_errors = 0;
+      for (int i = 0; i < $size(clearing_requests); i++)
+        clearing_request(clearing_requests[(i + rotation) % $size(clearing_requests)]);
+      report(clearing_errors == 0 && counters_before >= 5,
+             $sformatf("requests every other cycle from the first cycle after reset, reads 0 and writes and unknown offsets error, schedule %0d (%0d wrong, %0d counters were not zero)",
+                       rotation, clearing_errors, counters_before));
+
+      for (int i = 0; i < 6; i++) begin
+        spec = connection_spec(i);
+        void'(submit_tcp(spec, none, random_bytes(100 + 10 * i), KIND_SEGMENT));
+      end
+      spec = default_spec();
+      spec.protocol = 17;
+      void'(submit(build(spec, none, random_bytes(40)), KIND_RAW));
+      spec = connection_spec(1);
+      spec.bad_tcp_sum = 1;
+      void'(submit_tcp(spec, none, random_bytes(40), KIND_CHECKSUM));
+      spec = connection_spec(2);
+      spec.destination = 48'h0299_2233_4455;
+      void'(submit(build(spec, none, random_bytes(40)), KIND_FILTERED));
+      while (source.size() > 0) @(posedge clk);
+      repeat (100) @(posedge clk);
+      lookup_hold = 1;
+      for (int i = 0; i < 3; i++) begin
+        spec = connection_spec(3 + i);
+        void'(submit_tcp(spec, none, random_bytes(6), i == 0 ? KIND_SEGMENT : KIND_LATE, 5));
+      end
+      repeat (300) @(posedge clk);
+      lookup_hold = 0;
+      drain("after register requests while the counters clear");
+      errors = new_faults();
+      report(errors == 0, $sformatf("frames after the clearing handled (%0d wrong)", errors));
+      check_counters($sformatf("after register requests while the counters clear, schedule %0d", rotation));
+    end
 
     // SUMMARY
     report(frame_ready_errors == 0, $sformatf("frame_ready never low outside reset (%0d cycles)", frame_ready_errors));

@@ -218,9 +218,9 @@ Offset  Name             Access  Meaning
 Results
 -------
 
-We synthesized one MAC alone and placed and routed it out of context, with the
-core clock constrained to 120 MHz and the mem and RXC clocks to 167 MHz
-(``clocks.py`` holds three ``ctx.addClock`` lines):
+We synthesized one MAC alone, packed it for the LUT count and placed and routed
+it out of context, with the core clock constrained to 120 MHz and the mem and
+RXC clocks to 167 MHz (``clocks.py`` holds three ``ctx.addClock`` lines):
 
 .. code-block:: sh
 
@@ -228,32 +228,66 @@ core clock constrained to 120 MHz and the mem and RXC clocks to 167 MHz
              rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/mac/mac_pkg.sv \
              rtl/mac/mac_counters.sv rtl/mac/mac_rx.sv rtl/mac/mac_tx.sv rtl/mac/mac.sv \
              --top mac; synth_ecp5 -nowidelut -top mac -json mac.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only --json mac.json
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
              --placer static --seed 1 --json mac.json --pre-pack clocks.py
 
-The earlier design kept every counter in flip-flops with its own adder and
-mirrored all of them into the core domain continuously through ``cdc_value``.
-The counter RAMs, the shared adders and the copy RAM replace that.
+The MAC was made smaller with its ports and their timing unchanged:
+
+- The shared counter adder gets zero addends in the clearing sweep from the
+  synchronous reset of its input registers, so no multiplexer sits behind it.
+  The pending event counts are two bits wide.
+- The byte counts of both sides are zero outside their pulse, so the counters
+  add them without a qualifier.
+- Both CRC registers start a frame with the synchronous set of their
+  flip-flops. The transmit side sends the FCS through the CRC update itself,
+  because feeding the CRC its own low byte shifts it right by eight.
+- The receive side moves a whole word into its pending register a cycle after
+  the word's last byte, which removes the second copy of the outgoing word. The
+  staged FIFO word takes the terminator's constant fields from the synchronous
+  set and reset of its flip-flops.
+- The receive side counts data bytes only, and the runt test decodes that
+  count. The transmit side counts frame bytes from one, so the byte count needs
+  no adder, and its padding test is the same decode.
+- The transmit side finds the lane of a word's last byte from the word
+  register, so only the load multiplexer sits behind the block RAM output.
+- The register read data is an AND-OR of the sources, each gated by its own
+  select.
+- When the core side cuts an overlong frame it keeps the data of the cut word,
+  which never reaches the wire.
 
 ==================================  ==========  ==========  ==========
 Figure, one port                    Before      After       Change
 ==================================  ==========  ==========  ==========
-LUTs (``TRELLIS_COMB``)             1,793       1,624       −169
-Flip-flops                          1,887       1,080       −807
+LUTs (``TRELLIS_COMB``)             1,624       1,331       −293
+LUT4                                1,104       849         −255
+CCU2C                               136         123         −13
+Flip-flops                          1,080       1,019       −61
 DP16KD                              2           2           0
-LUT RAM cells (``TRELLIS_RAMW``)    1           25          +24
-Fmax, core clock (target 120)       162.2 MHz   140.9 MHz
-Fmax, mem clock (target 167)        179.7 MHz   172.0 MHz
-Fmax, RXC (target 167)              175.6 MHz   180.9 MHz
-Longest routed crossing path        1.98 ns     2.84 ns
+LUT RAM cells (``TRELLIS_DPR16X4``) 25          25          0
 ==================================  ==========  ==========  ==========
 
-With seed 2 the earlier design reached 143.1, 172.7 and 195.1 MHz and the new
-one 155.9, 174.4 and 195.9 MHz (core, mem, RXC). Four ports take
-6,496 LUTs and 8 block RAMs, against the requirements' estimate of 8,000 LUTs
-and 12 block RAMs for the four MACs with their RGMII cells and FIFOs. Note that
-each LUT RAM cell also takes the write slice beside its two RAM slices. The
-crossing paths stay well inside the 8.0 ns bound of the crossing list.
+``TRELLIS_COMB`` and the flip-flops are the nextpnr utilisation after
+``--pack-only``, the other rows are from yosys ``stat``. Four ports take
+5,324 LUTs and 8 block RAMs, against the requirements' estimate of 8,000 LUTs
+and 12 block RAMs for the four MACs with their RGMII cells and FIFOs. The
+longest routed crossing path is 2.83 ns on seed 1, well inside the 8.0 ns bound
+of the crossing list.
+
+==========  ==========  ==========  ==========  ==========  ==========
+Clock       Target      Before, 1   Before, 2   After, 1    After, 2
+==========  ==========  ==========  ==========  ==========  ==========
+core        120 MHz     140.9 MHz   155.9 MHz   171.8 MHz   155.2 MHz
+mem         167 MHz     172.0 MHz   174.4 MHz   180.4 MHz   173.9 MHz
+RXC         167 MHz     180.9 MHz   195.9 MHz   184.3 MHz   178.9 MHz
+==========  ==========  ==========  ==========  ==========  ==========
+
+Seeds 3 and 4 gave 177.3 and 157.7 MHz (core), 180.7 and 180.6 MHz (mem) and
+176.6 and 181.5 MHz (RXC) after the change, against 161.5 and 151.6, 166.0
+and 171.6, and 182.6 and 196.4 MHz before it. Every clock meets its target on
+all four seeds after the change. RXC is lower than before on seeds 2 to 4. Its
+critical path runs from the write stage of ``mac_rx`` into the carry chains of
+the receive FIFO's write side, and most of it is routing.
 
 The shared ``async_fifo`` takes its decoded read pointer and ``write_ready``
 from flops, so the block RAM write enable never hangs on the Gray decode. The
@@ -264,17 +298,19 @@ FIFO is full.
 Verification
 ------------
 
-The unit testbench in ``tests/unit/mac`` passes all 38 of its checks with the
-counter RAMs (``make -C tests/unit mac``). It covers every receive outcome, the
-eleven counters after mixed traffic, the drift and line-rate runs, an overflow,
-RXC loss and each reset alone, and it checks that every register request is
+The unit testbench in ``tests/unit/mac`` passes all 39 of its checks
+(``make -C tests/unit mac``). It covers every receive outcome, the eleven
+counters after mixed traffic, the drift and line-rate runs, an overflow, RXC
+loss and each reset alone, and it checks that every register request is
 answered on the next cycle. Verilator lint with ``-Wall`` is clean.
 
-A short Icarus run, which is not committed, reads the eleven counters from the
-first cycle after reset and shows no unknown value on ``tx_ready``,
-``rx_valid``, ``rx_up``, ``station_mac``, ``reg_rsp_valid``, ``reg_rsp`` or the
-GMII outputs. With the mask of unwritten copies removed from the read path the
-same run shows unknown values, so the check can fail.
+A short Icarus run, which is not committed, reads every register 40 times from
+the first cycles after reset and counts unknown values on ``tx_ready``,
+``rx_valid``, ``rx_up``, ``station_mac``, ``reg_rsp_valid``, ``reg_rsp`` and the
+GMII outputs. It flags one sample, on the GMII outputs at the first mem edge
+after the resets fall, and the design before the change gives the same single
+sample. With the mask of unwritten copies removed from the read
+path the run counts 24, so the check can fail.
 
 Before the counter RAMs we also ran a Verilator testbench, which is not
 committed, that looped 70 frames of random size and 30 back-to-back minimum

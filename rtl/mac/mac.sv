@@ -121,10 +121,14 @@ module mac
   assign tx_ready = !tx_flush && (tx_dropping || (data_write_ready && token_write_ready));
   assign tx_take  = tx_valid && tx_ready && !tx_dropping;
 
-  // A frame longer than the FIFO could ever release is cut and sent as discarded
+  // A frame longer than the FIFO could ever release is cut and sent as discarded. Its
+  // data never reaches the wire, so only the flags of the cut word change.
   always_comb begin
     tx_word = tx;
-    if (tx_words == 9'(MAX_FRAME_WORDS) && !tx.last) tx_word = TERMINATOR;
+    if (tx_words == 9'(MAX_FRAME_WORDS)) begin
+      tx_word.last  = 1'b1;
+      tx_word.error = tx.error || !tx.last;
+    end
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
@@ -188,7 +192,7 @@ module mac
   mac_counters #(.COUNTERS(3), .BYTES_INDEX(1)) u_tx_counts (
     .source_clk(clk_tx), .source_rst(tx_count_reset),
     .increment({tx_frame_discard, 1'b0, tx_frame_done}),
-    .bytes_valid(tx_frame_done), .bytes(tx_frame_bytes),
+    .bytes(tx_frame_bytes),
     .core_clk(clk_core), .core_rst(rst_core),
     .copy_valid(tx_copy_valid), .copy_ready(tx_copy_ready),
     .copy_index(tx_copy_index), .copy_value(tx_copy_value)
@@ -232,7 +236,7 @@ module mac
   mac_counters #(.COUNTERS(RX_COUNTERS), .BYTES_INDEX(RX_BYTES_COUNTER)) u_rx_counts (
     .source_clk(clk_rx), .source_rst(rx_count_reset),
     .increment(rx_increment),
-    .bytes_valid(rx_outcome_valid && rx_outcome == OUTCOME_GOOD), .bytes(rx_outcome_bytes),
+    .bytes(rx_outcome_bytes),
     .core_clk(clk_core), .core_rst(rst_core),
     .copy_valid(rx_copy_valid), .copy_ready(1'b1),
     .copy_index(rx_copy_index), .copy_value(rx_copy_value)
@@ -244,7 +248,6 @@ module mac
   logic [31:0] counter_copy [16];
   logic [15:0] copy_written;
   logic [3:0]  copy_address, read_address;
-  logic [31:0] counter_value;
   logic [7:0]  offset;
 
   assign offset = reg_req.addr[7:0];
@@ -252,7 +255,6 @@ module mac
   assign tx_copy_ready = !rx_copy_valid;
   assign copy_address  = rx_copy_valid ? {1'b0, rx_copy_index} : {2'b10, tx_copy_index};
   assign read_address  = offset[6] ? {2'b10, offset[3:2]} : {1'b0, offset[4:2]};
-  assign counter_value = copy_written[read_address] ? counter_copy[read_address] : 32'h0;
 
   always_ff @(posedge clk_core)
     if (rx_copy_valid || tx_copy_valid) counter_copy[copy_address] <= rx_copy_valid ? rx_copy_value
@@ -284,10 +286,37 @@ module mac
     end
 
   // REGISTERS
+  // Each source of the read data is gated by its own select, so the response is an
+  // AND-OR of the sources rather than a multiplexer tree.
   logic [31:0] station_low;
   logic [15:0] station_high;
+  logic        read, select_low, select_high, select_status, select_counter, offset_known;
+  logic [31:0] read_data;
 
   assign station_mac = {station_high, station_low};
+
+  always_comb begin
+    offset_known = 1'b1;
+    select_low = 1'b0;
+    select_high = 1'b0;
+    select_status = 1'b0;
+    select_counter = 1'b0;
+    case (offset)
+      8'h00: select_low = 1'b1;
+      8'h04: select_high = 1'b1;
+      8'h08: select_status = 1'b1;
+      8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34, 8'h38, 8'h3C, 8'h40, 8'h44, 8'h48:
+             select_counter = 1'b1;
+      default: offset_known = 1'b0;
+    endcase
+  end
+
+  assign read      = !reg_req.write;
+  assign read_data = ({32{read && select_low}} & station_low)
+                   | {{16{1'b0}}, {16{read && select_high}} & station_high}
+                   | {31'h0, read && select_status && rx_up}
+                   | ({32{read && select_counter && copy_written[read_address]}}
+                      & counter_copy[read_address]);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -298,22 +327,10 @@ module mac
     end else begin
       reg_rsp_valid <= reg_valid;
       if (reg_valid) begin
-        reg_rsp <= '0;
-        case (offset)
-          8'h00: if (reg_req.write) station_low <= reg_req.wdata;
-                 else reg_rsp.rdata <= station_low;
-          8'h04: if (reg_req.write) station_high <= reg_req.wdata[15:0];
-                 else reg_rsp.rdata <= {16'h0, station_high};
-          8'h08: if (reg_req.write) reg_rsp.error <= 1'b1;
-                 else reg_rsp.rdata <= {31'h0, rx_up};
-          8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34, 8'h38, 8'h3C:
-                 if (reg_req.write) reg_rsp.error <= 1'b1;
-                 else reg_rsp.rdata <= counter_value;
-          8'h40, 8'h44, 8'h48:
-                 if (reg_req.write) reg_rsp.error <= 1'b1;
-                 else reg_rsp.rdata <= counter_value;
-          default: reg_rsp.error <= 1'b1;
-        endcase
+        reg_rsp.rdata <= read_data;
+        reg_rsp.error <= !offset_known || (reg_req.write && !select_low && !select_high);
+        if (reg_req.write && select_low) station_low <= reg_req.wdata;
+        if (reg_req.write && select_high) station_high <= reg_req.wdata[15:0];
       end
     end
 

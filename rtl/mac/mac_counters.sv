@@ -7,8 +7,7 @@ module mac_counters #(
   input  logic                source_clk,
   input  logic                source_rst,  // clears the counters
   input  logic [COUNTERS-1:0] increment,   // one event for each set bit
-  input  logic                bytes_valid,
-  input  logic [10:0]         bytes,
+  input  logic [10:0]         bytes,       // zero in cycles without a byte count
 
   // Core side, one counter value per handshake
   input  logic                core_clk,
@@ -20,12 +19,14 @@ module mac_counters #(
 );
 
   // PENDING EVENTS
-  // The sweep visits every counter once in COUNTERS cycles. Events come two cycles apart or
-  // more and byte counts only with a frame, so four bits of events and 13 bits of bytes
-  // never overflow.
+  // The sweep visits every counter once in COUNTERS cycles. Events of one counter come two
+  // cycles apart or more on the transmit side (three counters) and six on the receive side
+  // (eight counters), so a counter gathers at most two events between visits, and three
+  // over the clearing sweep after a reset. Two bits of events and 13 bits of bytes never
+  // overflow.
   logic [INDEX_W-1:0] sweep, update_index;
   logic               clearing, update_clear;
-  logic [3:0]         pending [COUNTERS];
+  logic [1:0]         pending [COUNTERS];
   logic [12:0]        pending_bytes;
   logic [31:0]        count [COUNTERS];
   logic [31:0]        update_count, update_add, next_value;
@@ -39,10 +40,10 @@ module mac_counters #(
     end else begin
       for (int i = 0; i < COUNTERS; i++)
         if (i != BYTES_INDEX)
-          pending[i] <= (sweep == INDEX_W'(i) && !clearing ? 4'h0 : pending[i])
-                      + 4'(increment[i]);
+          pending[i] <= (sweep == INDEX_W'(i) && !clearing ? 2'h0 : pending[i])
+                      + 2'(increment[i]);
       pending_bytes <= (sweep == INDEX_W'(BYTES_INDEX) && !clearing ? 13'h0 : pending_bytes)
-                     + (bytes_valid ? 13'(bytes) : 13'h0);
+                     + 13'(bytes);
 
       sweep <= (sweep == INDEX_W'(COUNTERS - 1)) ? '0 : sweep + 1'b1;
       if (sweep == INDEX_W'(COUNTERS - 1)) clearing <= 1'b0;
@@ -50,15 +51,21 @@ module mac_counters #(
 
   // UPDATE
   // The read and the write of a counter are a cycle apart. The sweep never visits one counter
-  // in two cycles running, so the write always lands before the next read of it.
+  // in two cycles running, so the write always lands before the next read of it. A clearing
+  // sweep zeroes both addends, which the flip-flops do with their synchronous reset.
   always_ff @(posedge source_clk) begin
     update_index <= sweep;
     update_clear <= clearing;
-    update_count <= count[sweep];
-    update_add   <= (sweep == INDEX_W'(BYTES_INDEX)) ? 32'(pending_bytes) : 32'(pending[sweep]);
+    if (clearing) begin
+      update_count <= '0;
+      update_add   <= '0;
+    end else begin
+      update_count <= count[sweep];
+      update_add   <= (sweep == INDEX_W'(BYTES_INDEX)) ? 32'(pending_bytes) : 32'(pending[sweep]);
+    end
   end
 
-  assign next_value = update_clear ? 32'h0 : update_count + update_add;
+  assign next_value = update_count + update_add;
 
   always_ff @(posedge source_clk)
     count[update_index] <= next_value;

@@ -7,6 +7,13 @@ package mac_pkg;
   localparam int MAX_FRAME_WORDS = 380;
   localparam int GAP_BYTES       = 12;
 
+  // Byte count below MIN_FRAME_BYTES (60, binary 111100), decoded without a carry chain
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic below_minimum(input logic [10:0] bytes);
+    return bytes[10:6] == '0 && bytes[5:2] != 4'hF;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // ETHERNET CRC
   localparam logic [31:0] CRC_INIT    = 32'hFFFF_FFFF;
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;  // register after data and a good FCS

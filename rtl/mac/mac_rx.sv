@@ -16,7 +16,7 @@ module mac_rx
 
   output logic        outcome_valid,  // one pulse per frame after its SFD
   output rx_outcome_e outcome,
-  output logic [10:0] outcome_bytes   // data bytes of a good frame
+  output logic [10:0] outcome_bytes   // data bytes of a good frame with its outcome, else zero
 );
 
   localparam word_t TERMINATOR = {32'h0, 2'd0, 1'b1, 1'b1};  // last and error set
@@ -53,8 +53,7 @@ module mac_rx
   logic [31:0] crc;
   logic [31:0] fcs_window;     // last four bytes, oldest in [31:24]
   logic [2:0]  window_fill;
-  logic [10:0] wire_bytes;     // bytes after the SFD, FCS included, saturating
-  logic [10:0] data_bytes;
+  logic [10:0] data_bytes;     // bytes after the SFD, FCS excluded, up to the maximum
   logic        code_error, oversize;
   logic        dropped;        // refused at its start
   logic        cut;            // a word did not fit, the rest of the frame is lost
@@ -65,8 +64,8 @@ module mac_rx
   logic [1:0]  assembly_fill;
   logic [31:0] pending;        // complete word, held until it is known not to be the last
   logic        pending_valid;
-  logic [31:0] emit_word;      // pending word known not to be the last, written next cycle
-  logic        emit;
+  logic        word_done;      // assembly holds a whole word, moved to pending next
+  logic        emit;           // pending word known not to be the last
 
   logic start, data_byte, take_byte, runt, bad_fcs, frame_error;
   logic window_full, accepting;  // kept a byte ahead, so no count compare sits on a write
@@ -74,8 +73,9 @@ module mac_rx
   assign start     = rx_dv && rxd == 8'hD5 && (state == IDLE || state == PREAMBLE);
   assign data_byte = state == DATA && rx_dv && window_full;
   assign take_byte = data_byte && accepting;
+  assign emit      = word_done && pending_valid;
 
-  assign runt        = wire_bytes < 11'(MIN_FRAME_BYTES + 4);
+  assign runt        = below_minimum(data_bytes);
   assign bad_fcs     = crc != CRC_RESIDUE;
   assign frame_error = code_error || oversize || runt || bad_fcs;
 
@@ -90,7 +90,7 @@ module mac_rx
   always_comb begin
     request           = 1'b0;
     request_word      = '0;
-    request_word.data = emit ? emit_word : pending;
+    request_word.data = pending;
     if (keep) begin
       if (emit) request = 1'b1;
       if (state == FLUSH_PENDING && pending_valid) begin
@@ -119,27 +119,32 @@ module mac_rx
   assign write_data  = staged_word;
   assign terminator_pending = terminator_owed || (staged && staged_terminator);
 
+  logic stage_load;
+
+  assign stage_load = !(staged && staged_terminator && !write_ready);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       staged            <= 1'b0;
       staged_terminator <= 1'b0;
-      staged_word       <= '0;
-    end else if (!(staged && staged_terminator && !write_ready)) begin
+    end else if (stage_load) begin
       staged            <= request || terminator_owed;
       staged_terminator <= !request && terminator_owed;
-      staged_word       <= request ? request_word : TERMINATOR;
     end
+
+  // The word needs no reset because staged qualifies it, and the terminator's constant
+  // fields then come from the synchronous set and reset of the flip-flops
+  always_ff @(posedge clk)
+    if (stage_load) staged_word <= request ? request_word : TERMINATOR;
 
   // FRAMING
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state           <= IDLE;
-      crc             <= CRC_INIT;
       fcs_window      <= '0;
       window_fill     <= '0;
       window_full     <= 1'b0;
       accepting       <= 1'b0;
-      wire_bytes      <= '0;
       data_bytes      <= '0;
       code_error      <= 1'b0;
       oversize        <= 1'b0;
@@ -151,11 +156,9 @@ module mac_rx
       assembly_fill   <= '0;
       pending         <= '0;
       pending_valid   <= 1'b0;
-      emit_word       <= '0;
-      emit            <= 1'b0;
+      word_done       <= 1'b0;
       outcome_valid   <= 1'b0;
       outcome         <= OUTCOME_GOOD;
-      outcome_bytes   <= '0;
     end else begin
       outcome_valid <= 1'b0;
 
@@ -163,7 +166,7 @@ module mac_rx
         if (write_ready) written <= 1'b1;
         else cut <= 1'b1;
       end
-      if (!request && !(staged && staged_terminator && !write_ready)) terminator_owed <= 1'b0;
+      if (!request && stage_load) terminator_owed <= 1'b0;
 
       case (state)
         IDLE, PREAMBLE:
@@ -187,11 +190,9 @@ module mac_rx
       // Frame start
       if (start) begin
         state         <= DATA;
-        crc           <= CRC_INIT;
         window_fill   <= '0;
         window_full   <= 1'b0;
         accepting     <= 1'b1;
-        wire_bytes    <= '0;
         data_bytes    <= '0;
         code_error    <= 1'b0;
         oversize      <= 1'b0;
@@ -204,34 +205,32 @@ module mac_rx
 
       // Frame bytes
       if (state == DATA && rx_dv) begin
-        crc        <= crc32_byte(crc, rxd);
         fcs_window <= {fcs_window[23:0], rxd};
         if (window_fill != 3'd4) window_fill <= window_fill + 1'b1;
         if (window_fill == 3'd3) window_full <= 1'b1;
-        if (wire_bytes != '1) wire_bytes <= wire_bytes + 1'b1;
         if (rx_er) code_error <= 1'b1;
       end
 
       if (data_byte && !take_byte) oversize <= 1'b1;
       if (take_byte && data_bytes == 11'(MAX_FRAME_BYTES - 1)) accepting <= 1'b0;
 
-      emit <= take_byte && assembly_fill == 2'd3 && pending_valid && keep;
-      if (take_byte && assembly_fill == 2'd3) emit_word <= pending;
-
       if (take_byte) begin
         data_bytes <= data_bytes + 1'b1;
         assembly[31 - 8*assembly_fill -: 8] <= fcs_window[31:24];
         assembly_fill <= assembly_fill + 1'b1;
-        if (assembly_fill == 2'd3) begin
-          pending       <= {assembly[31:8], fcs_window[31:24]};
-          pending_valid <= 1'b1;
-        end
+      end
+
+      // A whole word moves to pending a cycle after its last byte, so that the old pending
+      // word is written out from a register decision
+      word_done <= take_byte && assembly_fill == 2'd3;
+      if (word_done) begin
+        pending       <= assembly;
+        pending_valid <= 1'b1;
       end
 
       // Outcome, once the last write of the frame has settled
       if (state == CLOSE) begin
         outcome_valid <= 1'b1;
-        outcome_bytes <= data_bytes;
         if (dropped || (cut && !written)) outcome <= OUTCOME_DROP;
         else if (cut) outcome <= OUTCOME_OVERFLOW;
         else if (code_error) outcome <= OUTCOME_CODE;
@@ -242,5 +241,15 @@ module mac_rx
         if (cut && written) terminator_owed <= 1'b1;
       end
     end
+
+  // CRC, without a reset as every frame starts it. The start value is the synchronous set
+  // of the flip-flops.
+  always_ff @(posedge clk)
+    if (start) crc <= CRC_INIT;
+    else if (state == DATA && rx_dv) crc <= crc32_byte(crc, rxd);
+
+  // The byte count is zero outside its pulse, so the counters add it without a qualifier
+  always_ff @(posedge clk)
+    outcome_bytes <= (state == CLOSE && !dropped && !cut && !frame_error) ? data_bytes : '0;
 
 endmodule

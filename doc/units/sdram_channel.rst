@@ -129,6 +129,10 @@ two-entry skid sits between the crossing FIFO and the row engine. The core half 
 header entry, then the write data two words an entry, so the crossing carries
 5.76 Gb/s and the mem half never waits on a client. Read data comes back packed
 two words an entry in the same way, together with one entry per finished write.
+Every entry that comes back carries the client of its command, and the entry of
+a finished write carries the write's word count, from which the core half frees
+the buffer entries. An entry with neither ``pair`` nor ``last`` set is such a
+finished write.
 
 Rate
 ----
@@ -271,9 +275,9 @@ Refresh count (32)              mem to core  held value             ``cdc_value`
 The refresh toggle flips at most once every 9 mem cycles (72 ns), longer than
 an osc cycle, and is left out of reset so that a mem reset never looks like a
 refresh. In the out-of-context run (seed 1) the routed crossings into the first
-synchronizer flops and the FIFO words took at most 2.51 ns. The longest, 5.13 ns,
-is a held value of ``cdc_value``, which is stable for at least two destination
-cycles before it is taken.
+synchronizer flops and the FIFO words took at most 1.84 ns. The longest,
+4.32 ns, is a held value of ``cdc_value``, which is stable for at least two
+destination cycles before it is taken.
 
 Registers
 ---------
@@ -305,6 +309,14 @@ is counted in the first cycle without a retire. An event is registered before
 its counter is updated, so a read of the register sees it two core cycles after
 it happened. A core reset clears the four entries in its first four cycles,
 before any command can retire.
+
+The updates and the register port share the one read port of that RAM. A read
+of one of the four counters that meets an update waits for a free cycle, and
+while it waits no command retires and no mem reset is counted. Such a read is
+therefore answered three core cycles after the request at most, and every other
+request on the next cycle. A counter read in the clearing cycles after a core
+reset waits for the clearing to end. The return path stops for one or two
+cycles for each read that waits.
 
 SDRAM side
 ----------
@@ -348,6 +360,7 @@ repository root. ``VARIANT`` is unused, and both values give the same netlist.
        rtl/sdram/refresh_watch.sv rtl/sdram/sdram_channel.sv \
        --allow-use-before-declare --top sdram_channel -G VARIANT=0; \
        synth_ecp5 -nowidelut -top sdram_channel -json sdram.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only --json sdram.json
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
        --placer static --json sdram.json --pre-pack clocks.py --seed 1
 
@@ -360,12 +373,15 @@ The pre-pack script ``clocks.py`` only constrains the three clocks:
    ctx.addClock("clk_osc", 33.3)
 
 Per-module figures come from the same synthesis with ``--keep-hierarchy`` and
-``-noflatten``.
+``-noflatten``. A LUT RAM cell (``TRELLIS_DPR16X4``) packs into about eight
+LUTs of ``TRELLIS_COMB``, so the LUT RAM counts most.
 
-The unit was made smaller without a change of function, rate or port:
+These measures keep the unit small, with its function, rate and ports
+unchanged:
 
-- The four core-domain event counters moved from flip-flops with four adders
-  into LUT RAM with one adder (see Registers).
+- The four core-domain event counters sit in LUT RAM with one adder, and the
+  RAM has one read port, shared by the updates and the register port (see
+  Registers). Yosys doubles the RAM for a second read address.
 - The outage watch keeps its longest gap with an equality test. Once the gap
   has reached the longest gap it grows past it by one every cycle until the
   next refresh, so a flag set on equality replaces a 32-bit magnitude compare.
@@ -376,43 +392,65 @@ The unit was made smaller without a change of function, rate or port:
 - Write-buffer entries and read-return entries fill their unused halves with
   whatever word is at hand rather than zero, which removes a gate per bit.
 - The tRAS and tWR timers have the width of their range.
+- The retire array is gone. The mem half returns the client with every entry
+  and the word count with every finished write, taken from the command header.
+- The last entry of an odd write is written to the write buffer a cycle after
+  its last word, from the register that holds the first word of a pair, so the
+  buffer input needs no multiplexer.
+- The read tokens of the row engine clear only their valid bits on an abort,
+  and their other fields are a plain shift register without reset.
+- The packer zeroes the words of an erroring read with the synchronous reset of
+  its data flip-flops, and the high half of an entry takes the arriving word
+  unless a first word waits in it.
+- The outage watch saturates its gap with the carry out of the adder.
+
+Whether the issue pointer lies in the poisoned stretch ahead of ``poison_end``
+is now a register. Its next value is picked, case by case in the order of the
+pointer updates, among distance tests that depend on registers only, which
+takes the distance's carry chain out of the path from ``issue_ready`` into the
+carry chains of the crossing FIFO. A simulation assertion
+(``sdram_queue poison window``) compares the register with the distance in
+every cycle. It stays silent over the unit testbench (all 63 checks pass) and
+the top-level smoke, and it fires on a copy in which the issue step is left out
+of the next value.
 
 ==============  ==========  ==========  ==========
 Figure          Before      After       Change
 ==============  ==========  ==========  ==========
-TRELLIS_COMB    2,560       2,429       -131
-CCU2C           285         203         -82
-LUT RAM cells   62          78          +16
-TRELLIS_FF      1,798       1,675       -123
+TRELLIS_COMB    2,328       2,124       −204
+LUT4            1,300       1,178       −122
+CCU2C           203         204         +1
+LUT RAM cells   78          64          −14
+TRELLIS_FF      1,397       1,448       +51
 DP16KD          4           4           0
 ==============  ==========  ==========  ==========
 
-TRELLIS_COMB and TRELLIS_FF are the nextpnr utilisation. The CCU2C and LUT RAM
-cell (``TRELLIS_DPR16X4``) counts are from yosys ``stat``. Each LUT RAM cell
-takes two LUTs and a RAMW slot.
+TRELLIS_COMB and TRELLIS_FF are the nextpnr utilisation after ``--pack-only``.
+The other rows are from yosys ``stat``. The figures before are those of the same
+commands on the RTL before the single read port of the counter RAM, the last
+five measures of the list and the registered poison flag, with the write
+buffers' ``ram_sdp`` already free of read-during-write logic (2,429 LUTs
+without that).
 
 ==========  ==========  ==========  ==========  ==========  ==========
 Clock       Target      Before, 1   Before, 2   After, 1    After, 2
 ==========  ==========  ==========  ==========  ==========  ==========
-mem         167 MHz     160.3 MHz   168.2 MHz   166.9 MHz   168.4 MHz
-core        120 MHz     119.8 MHz   129.1 MHz   136.0 MHz   125.6 MHz
-osc         33 MHz      212.6 MHz   197.8 MHz   232.2 MHz   230.5 MHz
+mem         167 MHz     163.0 MHz   165.2 MHz   180.0 MHz   190.5 MHz
+core        120 MHz     116.3 MHz   127.9 MHz   134.6 MHz   136.5 MHz
+osc         33 MHz      218.3 MHz   237.7 MHz   207.7 MHz   217.8 MHz
 ==========  ==========  ==========  ==========  ==========  ==========
 
-Seed 2 meets every clock before and after. Seed 1 misses the mem clock by
-0.1 MHz after the change and missed both the mem and core clocks before it.
+Seeds 3 and 4 gave 188.7 and 177.5 MHz (mem) and 137.4 and 133.6 MHz (core)
+after the change, against 167.0 and 183.3 MHz and 122.3 and 129.9 MHz before
+it. After the change every clock meets its target on all four seeds. Before
+it, the mem clock missed on seeds 1 and 2 and the core clock on seed 1.
 
-The requirements' estimate is 1,800 LUTs per channel, and we are about 630
+The requirements' estimate is 1,800 LUTs per channel, and we are about 320
 over. The larger items are these:
 
-- The two crossing FIFOs of 65 and 68 bits hold 34 LUT RAM cells and about
-  130 LUTs of pointer logic.
-- Each write buffer goes through ``ram_sdp``, and yosys adds read-during-write
-  logic to it because the read register of a non-transparent port must return
-  the old word on a collision. That costs 74 LUTs and 139 flip-flops per buffer,
-  although the queue never reads the entry that it writes. Marking the memory
-  of ``ram_sdp`` with the yosys ``no_rw_check`` attribute would remove it. In a
-  trial of one 512 × 64 instance this left 2 DP16KD and no LUTs or flip-flops.
+- The two crossing FIFOs of 65 and 68 bits hold 34 LUT RAM cells, about 270
+  LUTs, and their pointer logic.
+- The command queue of 32 commands of 44 bits holds 22 LUT RAM cells.
 - The two-entry skid in front of the row engine, which keeps the mem clock
   above 167 MHz.
 - The 32-bit REFRESHES, OUTAGES and LONGEST_GAP values and their crossings,

@@ -11,6 +11,9 @@ module refresh_watch #(
 
   logic toggle_sync, toggle_last, armed, ahead;
   logic [31:0] gap;
+  logic [32:0] gap_next;  // the carry out marks the saturated gap
+
+  assign gap_next = {1'b0, gap} + 33'd1;
 
   sync_level u_toggle_sync (.clk(clk), .rst(rst), .in(refresh_toggle), .out(toggle_sync));
 
@@ -34,7 +37,7 @@ module refresh_watch #(
         gap   <= '0;
         ahead <= 1'b0;
       end else begin
-        if (armed && gap != '1) gap <= gap + 1'b1;
+        if (armed && !gap_next[32]) gap <= gap_next[31:0];
         if (gap == longest_gap) ahead <= 1'b1;
       end
 

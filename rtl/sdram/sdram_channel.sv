@@ -177,6 +177,7 @@ module sdram_channel
   // CORE HALF
   logic [5:0] queue_used;
   logic       read_retired, write_retired, error_retired;
+  logic       counter_wait;  // register read waiting for the counter RAM
 
   sdram_queue #(.QUEUE_LOG2(5), .BUFFER_LOG2(9)) u_queue (
     .clk(clk_core),
@@ -194,6 +195,7 @@ module sdram_channel
     .mem_restart(mem_restart),
     .read_hold(read_hold),
     .poison_queued(outage_ack),
+    .retire_hold(counter_wait),
     .down_valid(down_write_valid),
     .down_ready(down_write_ready),
     .down_entry(down_write_entry),
@@ -242,11 +244,17 @@ module sdram_channel
   // three retire events are exclusive, and a mem reset rise waits for a cycle without
   // them. An event is registered before its update, because retire settles late in
   // the cycle. A core reset clears the four entries before any command can retire.
+  //
+  // The updates and the register port share one read port of the RAM. A register read
+  // that meets an update waits in counter_wait, which holds back every retire and the
+  // reset event, so the port is free two cycles later at the latest.
   localparam int COUNT_READS = 0, COUNT_WRITES = 1, COUNT_READ_ERRORS = 2, COUNT_RESETS = 3;
 
   logic [31:0] counts [4];
-  logic [1:0]  clear_index, count_index, update_index;
+  logic [31:0] count_value;
+  logic [1:0]  clear_index, count_index, update_index, count_address, read_index, wait_index;
   logic        clearing, restart_last, reset_pending, count_event, update, update_clear;
+  logic        counter_request, counter_read;
 
   always_comb begin
     count_event = 1'b1;
@@ -255,7 +263,7 @@ module sdram_channel
     else if (error_retired) count_index = 2'(COUNT_READ_ERRORS);
     else begin
       count_index = 2'(COUNT_RESETS);
-      count_event = reset_pending;
+      count_event = reset_pending && !counter_wait;
     end
   end
 
@@ -278,50 +286,88 @@ module sdram_channel
 
       restart_last <= mem_restart;
       if (mem_restart && !restart_last) reset_pending <= 1'b1;
-      else if (!clearing && count_index == 2'(COUNT_RESETS)) reset_pending <= 1'b0;
+      else if (!clearing && count_event && count_index == 2'(COUNT_RESETS)) reset_pending <= 1'b0;
     end
 
+  assign count_address = update ? update_index : counter_wait ? wait_index : read_index;
+  assign count_value   = counts[count_address];
+  assign counter_read  = (counter_request || counter_wait) && !update;
+
   always_ff @(posedge clk_core)
-    if (update) counts[update_index] <= update_clear ? 32'h0 : counts[update_index] + 1'b1;
+    if (update) counts[update_index] <= update_clear ? 32'h0 : count_value + 1'b1;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      counter_wait <= 1'b0;
+      wait_index   <= '0;
+    end else begin
+      if (counter_request) wait_index <= read_index;
+      counter_wait <= (counter_request || counter_wait) && update;
+    end
 
   // REGISTERS
-  // The top level selects the block, so only the offset within it is decoded.
-  logic [1:0] read_index;
+  // The top level selects the block, so only the offset within it is decoded. Each source
+  // of the read data is gated by its own select, so the response is an AND-OR of the
+  // sources rather than a multiplexer tree.
+  logic [7:0]  offset;
+  logic        read, offset_known;
+  logic        select_state, select_counter, select_refreshes, select_outages, select_gap;
+  logic [31:0] read_data;
 
-  always_comb
-    case (reg_req.addr[7:0])
-      REG_WRITES:      read_index = 2'(COUNT_WRITES);
-      REG_READ_ERRORS: read_index = 2'(COUNT_READ_ERRORS);
-      REG_RESETS:      read_index = 2'(COUNT_RESETS);
-      default:         read_index = 2'(COUNT_READS);
+  assign offset = reg_req.addr[7:0];
+  assign read   = reg_valid && !reg_req.write;
+
+  assign counter_request = read && select_counter;
+
+  always_comb begin
+    offset_known     = 1'b1;
+    select_state     = 1'b0;
+    select_counter   = 1'b0;
+    select_refreshes = 1'b0;
+    select_outages   = 1'b0;
+    select_gap       = 1'b0;
+    read_index       = 2'(COUNT_READS);
+    case (offset)
+      REG_STATE:       select_state = 1'b1;
+      REG_CONTROL:     ;
+      REG_READS:       select_counter = 1'b1;
+      REG_WRITES: begin
+        select_counter = 1'b1;
+        read_index     = 2'(COUNT_WRITES);
+      end
+      REG_READ_ERRORS: begin
+        select_counter = 1'b1;
+        read_index     = 2'(COUNT_READ_ERRORS);
+      end
+      REG_RESETS: begin
+        select_counter = 1'b1;
+        read_index     = 2'(COUNT_RESETS);
+      end
+      REG_REFRESHES:   select_refreshes = 1'b1;
+      REG_OUTAGES:     select_outages = 1'b1;
+      REG_LONGEST_GAP: select_gap = 1'b1;
+      default:         offset_known = 1'b0;
     endcase
+  end
 
-  assign outage_ack = reg_valid && reg_req.write && reg_req.addr[7:0] == REG_CONTROL
-                      && reg_req.wdata[0];
+  assign read_data = {16'h0, {16{read && select_state}} & {2'b00, queue_used, 5'b0, read_hold,
+                                                             mem_restart, mem_up}}
+                   | ({32{counter_read}} & count_value)
+                   | ({32{read && select_refreshes}} & refresh_count_core)
+                   | {16'h0, {16{read && select_outages}} & outage_core[47:32]}
+                   | ({32{read && select_gap}} & outage_core[31:0]);
+
+  assign outage_ack = reg_valid && reg_req.write && offset == REG_CONTROL && reg_req.wdata[0];
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       reg_rsp_valid <= 1'b0;
       reg_rsp       <= '0;
     end else begin
-      reg_rsp_valid <= reg_valid;
-      if (reg_valid) begin
-        reg_rsp <= '0;
-        if (reg_req.write) begin
-          reg_rsp.error <= reg_req.addr[7:0] != REG_CONTROL;
-        end else begin
-          case (reg_req.addr[7:0])
-            REG_STATE:       reg_rsp.rdata <= {16'h0, 2'b00, queue_used, 5'b0, read_hold,
-                                               mem_restart, mem_up};
-            REG_CONTROL:     reg_rsp.rdata <= '0;
-            REG_READS, REG_WRITES, REG_RESETS, REG_READ_ERRORS:
-                             reg_rsp.rdata <= counts[read_index];
-            REG_REFRESHES:   reg_rsp.rdata <= refresh_count_core;
-            REG_OUTAGES:     reg_rsp.rdata <= {16'h0, outage_core[47:32]};
-            REG_LONGEST_GAP: reg_rsp.rdata <= outage_core[31:0];
-            default:         reg_rsp.error <= 1'b1;
-          endcase
-        end
+      reg_rsp_valid <= (reg_valid && !(counter_request && update)) || (counter_wait && !update);
+      if (reg_valid || counter_wait) begin
+        reg_rsp.rdata <= read_data;
+        reg_rsp.error <= reg_valid && (reg_req.write ? offset != REG_CONTROL : !offset_known);
       end
     end
 

@@ -79,10 +79,11 @@ module sdram_ctrl
   } state_e;
 
   typedef struct packed {
-    logic valid;
-    logic done;
-    logic last;
-    logic error;
+    logic       done;
+    logic       last;
+    logic       error;
+    logic       client;
+    logic [9:0] words;  // of a finished write
   } token_t;
 
   localparam int RAS_W = $clog2(T_RAS + 1);
@@ -106,6 +107,8 @@ module sdram_ctrl
   logic                  done_pending;
   logic [MEM_ADDR_W-1:0] job_addr;
   logic [9:0]            job_left;
+  logic                  job_client;
+  logic [9:0]            job_words;
   logic [3:0]            job_first_be;
   logic [3:0]            job_last_be;
   logic [1:0]            open_bank;
@@ -124,12 +127,14 @@ module sdram_ctrl
   // handshake depends on registers only.
   down_entry_t [1:0] skid;
   down_entry_t       entry;
+  mem_cmd_t          fetched;
   logic [1:0]        skid_count;
   logic              skid_head, skid_tail, entry_valid, take;
 
   assign down_ready  = skid_count != 2'd2;
   assign entry_valid = skid_count != 2'd0;
   assign entry       = skid[skid_head];
+  assign fetched     = entry.payload[$bits(mem_cmd_t)-1:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -203,7 +208,8 @@ module sdram_ctrl
 
   // ENGINE
   logic [3:0] command;
-  token_t     token [READ_LATENCY+1];
+  logic [READ_LATENCY:0] token_valid;
+  token_t                token [READ_LATENCY+1];  // qualified by token_valid, so without reset
 
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
 
@@ -243,7 +249,7 @@ module sdram_ctrl
       sdram_dqm       <= '0;
       sdram_dq_out    <= '0;
       sdram_dq_oe     <= 1'b0;
-      for (int i = 0; i <= READ_LATENCY; i++) token[i] <= '0;
+      token_valid     <= '0;
     end else begin
       command     <= CMD_NOP;
       sdram_dq_oe <= 1'b0;
@@ -275,8 +281,8 @@ module sdram_ctrl
       wr_zero   <= wr_count <= WR_W'(1);
 
       // READ TOKENS
-      token[0] <= '0;
-      for (int i = 1; i <= READ_LATENCY; i++) token[i] <= abort ? '0 : token[i-1];
+      token_valid[0] <= do_done || do_poison || do_read;
+      for (int i = 1; i <= READ_LATENCY; i++) token_valid[i] <= !abort && token_valid[i-1];
 
       // REFRESH TIMER
       refresh_tick <= 1'b0;
@@ -343,13 +349,9 @@ module sdram_ctrl
             wait_zero  <= T_RFC == 1;
           end
 
-          if (do_done) begin
-            token[0]     <= '{valid: 1'b1, done: 1'b1, last: 1'b0, error: 1'b0};
-            done_pending <= 1'b0;
-          end
+          if (do_done) done_pending <= 1'b0;
 
           if (do_poison) begin
-            token[0] <= '{valid: 1'b1, done: 1'b0, last: job_last, error: 1'b1};
             job_left <= job_left - 1'b1;
             if (job_last) job_valid <= 1'b0;
           end
@@ -365,8 +367,6 @@ module sdram_ctrl
           end
 
           if (do_fetch) begin
-            mem_cmd_t fetched;
-            fetched      = entry.payload[$bits(mem_cmd_t)-1:0];
             job_valid    <= 1'b1;
             job_write    <= fetched.write;
             job_poison   <= fetched.poison;
@@ -391,10 +391,7 @@ module sdram_ctrl
             word_sel     <= !word_sel && !job_last;
           end
 
-          if (do_read) begin
-            command  <= CMD_READ;
-            token[0] <= '{valid: 1'b1, done: 1'b0, last: job_last, error: 1'b0};
-          end
+          if (do_read) command <= CMD_READ;
 
           if (do_write || do_read) begin
             job_addr  <= job_addr + 1'b1;
@@ -427,47 +424,74 @@ module sdram_ctrl
   always_ff @(posedge clk)
     if (refresh_issued) refresh_toggle <= ~refresh_toggle;
 
+  // Every token takes the client and word count of the current job. A done token is
+  // issued before or with the fetch of the next job, so it still sees its own write. Its
+  // last flag is never read.
+  always_ff @(posedge clk)
+    if (do_fetch) begin
+      job_client <= fetched.client;
+      job_words  <= fetched.words;
+    end
+
+  always_ff @(posedge clk) begin
+    token[0] <= '{done: do_done, last: job_last, error: do_poison, client: job_client,
+                  words: job_words};
+    for (int i = 1; i <= READ_LATENCY; i++) token[i] <= token[i-1];
+  end
+
   // PACKER
   token_t      arriving;
+  logic        arriving_valid;
   logic        half_valid;
-  logic [31:0] half_word;
-  logic [31:0] read_word;
+  logic [31:0] half_word, entry_data;
+  logic        entry_client, entry_pair, entry_last, entry_error;
 
-  assign arriving  = token[READ_LATENCY];
-  assign read_word = arriving.error ? 32'h0 : sdram_dq_in;
+  assign arriving       = token[READ_LATENCY];
+  assign arriving_valid = token_valid[READ_LATENCY];
+  assign up_entry       = '{client: entry_client, pair: entry_pair, last: entry_last,
+                            error: entry_error, data: {half_word, entry_data}};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      half_valid <= 1'b0;
-      half_word  <= '0;
-      up_valid   <= 1'b0;
-      up_entry   <= '0;
+      half_valid   <= 1'b0;
+      up_valid     <= 1'b0;
+      entry_client <= 1'b0;
+      entry_pair   <= 1'b0;
+      entry_last   <= 1'b0;
+      entry_error  <= 1'b0;
     end else begin
       up_valid <= 1'b0;
       if (abort) begin
         half_valid <= 1'b0;
-      end else if (arriving.valid) begin
-        // Entry data is formed the same way for every kind. A done entry and the
-        // low half of an unpaired last word carry nothing that is read.
-        up_entry.data <= {half_valid ? half_word : read_word, read_word};
+      end else if (arriving_valid) begin
+        entry_client <= arriving.client;
         if (arriving.done) begin
-          up_valid       <= 1'b1;
-          up_entry.done  <= 1'b1;
-          up_entry.pair  <= 1'b0;
-          up_entry.last  <= 1'b0;
-          up_entry.error <= 1'b0;
+          up_valid    <= 1'b1;
+          entry_pair  <= 1'b0;
+          entry_last  <= 1'b0;
+          entry_error <= 1'b0;
         end else if (half_valid || arriving.last) begin
-          up_valid       <= 1'b1;
-          up_entry.done  <= 1'b0;
-          up_entry.pair  <= half_valid;
-          up_entry.last  <= arriving.last;
-          up_entry.error <= arriving.error;
-          half_valid     <= 1'b0;
+          up_valid    <= 1'b1;
+          entry_pair  <= half_valid;
+          entry_last  <= arriving.last;
+          entry_error <= arriving.error;
+          half_valid  <= 1'b0;
         end else begin
           half_valid <= 1'b1;
-          half_word  <= read_word;
         end
       end
     end
+
+  // Entry data is read only under up_valid, so it needs no reset. Every word of an erroring
+  // read is zero, which the synchronous reset of the flip-flops gives. The high half takes
+  // each arriving word unless a first word waits in it, so an unpaired last word also goes
+  // out there. The low half of such an entry is never read, and that of a done entry
+  // carries the word count.
+  always_ff @(posedge clk) begin
+    if (arriving.error) entry_data <= '0;
+    else if (arriving.done) entry_data <= 32'(arriving.words);
+    else entry_data <= sdram_dq_in;
+    if (!half_valid) half_word <= arriving.error ? 32'h0 : sdram_dq_in;
+  end
 
 endmodule

@@ -7,6 +7,7 @@ package sdram_pkg;
   // A header entry, followed by the write data two words an entry
   typedef struct packed {
     logic                  poison;  // answer with error words, no SDRAM access
+    logic                  client;  // returned with every entry of the command
     logic                  write;
     logic [MEM_ADDR_W-1:0] addr;
     logic [9:0]            words;
@@ -20,8 +21,10 @@ package sdram_pkg;
   } down_entry_t;
 
   // MEM TO CORE
+  // An entry with neither pair nor last reports a finished write, with its word count
+  // in data[9:0]. Every read entry has one of the two flags.
   typedef struct packed {
-    logic        done;   // write finished, carries no data
+    logic        client;
     logic        pair;   // both words valid
     logic        last;
     logic        error;

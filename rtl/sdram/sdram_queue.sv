@@ -25,6 +25,7 @@ module sdram_queue
   input  logic mem_restart,    // mem half in reset
   input  logic read_hold,      // refresh outage not yet acknowledged
   input  logic poison_queued,  // every queued read completes with error
+  input  logic retire_hold,    // no retire and no read word in this cycle
 
   // CORE TO MEM
   output logic        down_valid,
@@ -51,11 +52,6 @@ module sdram_queue
     mem_req_t req;
   } queued_t;
 
-  typedef struct packed {
-    logic       client;
-    logic [9:0] words;
-  } retire_info_t;
-
   logic [1:0]                  push;
   logic [1:0][BUFFER_LOG2:0]   fill_ptr, fetch_ptr, retire_data_ptr;
   logic [1:0]                  buffer_read;
@@ -73,6 +69,7 @@ module sdram_queue
   logic     [1:0]       half;
   logic     [1:0][31:0] high_word;
   logic     [1:0]       push_ready;
+  logic     [1:0]       late_write;  // odd last word, written from high_word a cycle later
 
   for (genvar c = 0; c < 2; c++) begin : g_client
     logic        buffer_space, word_taken, buffer_write;
@@ -85,10 +82,13 @@ module sdram_queue
                             && (half[c] || buffer_space);
     assign push_ready[c] = pending_valid[c] && (!pending[c].write || words_left[c] == '0);
 
+    // An odd write ends with an entry written a cycle after its last word, from high_word,
+    // so the entry needs no multiplexer. Its low half is never read. The write may enter
+    // the queue in that cycle, because its data is fetched three cycles later at the
+    // earliest.
     assign word_taken   = wdata_valid[c] && wdata_ready[c];
-    assign buffer_write = word_taken && (half[c] || words_left[c] == 10'd1);
-    // The low half of an entry that ends an odd write is never read
-    assign buffer_wdata = {half[c] ? high_word[c] : wdata[c], wdata[c]};
+    assign buffer_write = (word_taken && half[c]) || late_write[c];
+    assign buffer_wdata = {high_word[c], wdata[c]};
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
@@ -98,7 +98,10 @@ module sdram_queue
         half[c]          <= 1'b0;
         high_word[c]     <= '0;
         fill_ptr[c]      <= '0;
+        late_write[c]    <= 1'b0;
       end else begin
+        late_write[c] <= word_taken && !half[c] && words_left[c] == 10'd1;
+
         if (req_valid[c] && req_ready[c]) begin
           pending_valid[c] <= 1'b1;
           pending[c]       <= req[c];
@@ -131,8 +134,7 @@ module sdram_queue
   end
 
   // QUEUE
-  queued_t      issue_array  [QUEUE_DEPTH];
-  retire_info_t retire_array [QUEUE_DEPTH];
+  queued_t             issue_array [QUEUE_DEPTH];
   logic [QUEUE_LOG2:0] tail, issue_ptr, retire_ptr, retire_next;  // retire_next is retire_ptr + 1
   logic                last_push, push_client, push_any;
 
@@ -146,11 +148,8 @@ module sdram_queue
   end
 
   always_ff @(posedge clk)
-    if (push_any) begin
-      issue_array[tail[QUEUE_LOG2-1:0]]  <= '{client: push_client, req: pending[push_client]};
-      retire_array[tail[QUEUE_LOG2-1:0]] <= '{client: push_client,
-                                              words:  pending[push_client].words};
-    end
+    if (push_any)
+      issue_array[tail[QUEUE_LOG2-1:0]] <= '{client: push_client, req: pending[push_client]};
 
   // ISSUE
   // Reads queued ahead of poison_end complete with error words. The boundary
@@ -158,19 +157,73 @@ module sdram_queue
   queued_t             issue_entry;
   logic [QUEUE_LOG2:0] issue_offset, poison_end, poison_ahead;
   logic                issue_poison, issue_ready, header_taken, out_valid;
+  logic                retire;  // the oldest command completes
   mem_cmd_t            header;
+
+  // The issue pointer lies in the poisoned stretch when poison_end is 1 to QUEUE_DEPTH
+  // commands ahead of it
+  function automatic logic ahead(input logic [QUEUE_LOG2:0] distance);
+    return distance != '0 && (!distance[QUEUE_LOG2] || distance[QUEUE_LOG2-1:0] == '0);
+  endfunction
+
+  // The same for the command after the issue pointer, ahead(distance - 1)
+  function automatic logic ahead_of_next(input logic [QUEUE_LOG2:0] distance);
+    return (!distance[QUEUE_LOG2] && distance[QUEUE_LOG2-1:1] != '0)
+           || distance[QUEUE_LOG2:1] == {1'b1, {(QUEUE_LOG2 - 1){1'b0}}};
+  endfunction
+
+  // POISON WINDOW
+  // Whether the issue pointer is in the poisoned stretch is registered, because the
+  // distance takes a carry chain and issue_ready feeds the carry chains of the crossing
+  // FIFO. The next value follows the pointer updates below case by case, from distances
+  // that depend on registers only, so the late signals only choose among them. When
+  // poison_end moves to the tail, the issue pointer is at most QUEUE_DEPTH behind it, so
+  // equality tests give the distance checks.
+  logic [QUEUE_LOG2:0] poison_span, issue_step;
+  logic                poison_at_oldest, in_poison, in_poison_next;
+
+  assign poison_span      = poison_end - retire_ptr;
+  assign poison_at_oldest = retire && poison_end == retire_ptr;
+  assign issue_step       = issue_ptr + 1'b1;
+
+  always_comb
+    if (mem_restart) begin
+      if (poison_queued) in_poison_next = tail != retire_ptr;
+      else if (issue_offset > poison_span) in_poison_next = issue_ptr != retire_ptr;
+      else if (poison_at_oldest) in_poison_next = 1'b1;
+      else in_poison_next = ahead(poison_span);
+    end else if (poison_queued) begin
+      in_poison_next = tail != issue_ptr && !(header_taken && tail == issue_step);
+    end else if (poison_at_oldest) begin
+      // poison_end moves to retire_next, one past poison_ahead
+      in_poison_next = header_taken ? ahead(poison_ahead) : !poison_ahead[QUEUE_LOG2];
+    end else begin
+      in_poison_next = header_taken ? ahead_of_next(poison_ahead) : ahead(poison_ahead);
+    end
+
+  // The check sits under the reset, as the registers may hold anything before the first
+  // clock edge in reset
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      in_poison <= 1'b0;
+    end else begin
+`ifndef SYNTHESIS
+      assert (in_poison == ahead(poison_ahead)) else $error("sdram_queue poison window");
+`endif
+      in_poison <= in_poison_next;
+    end
 
   always_comb begin
     issue_entry  = issue_array[issue_ptr[QUEUE_LOG2-1:0]];
     issue_offset = issue_ptr - retire_ptr;
     poison_ahead = poison_end - issue_ptr;
-    issue_poison = !issue_entry.req.write && poison_ahead != '0
-                   && (!poison_ahead[QUEUE_LOG2] || poison_ahead[QUEUE_LOG2-1:0] == '0);
+    issue_poison = !issue_entry.req.write && in_poison;
     issue_ready  = issue_ptr != tail && mem_up && !mem_restart && fetch_left == '0 && !out_valid
                    && (issue_entry.req.write || issue_poison || !read_hold);
 
     header          = '0;
     header.poison   = issue_poison;
+    header.client   = issue_entry.client;
     header.write    = issue_entry.req.write;
     header.addr     = issue_entry.req.addr;
     header.words    = issue_entry.req.words;
@@ -187,22 +240,22 @@ module sdram_queue
 
   // RETURN
   // A read caught by a mem reset is served again from its first word, and the words
-  // that the client already has are dropped.
-  retire_info_t head;
-  logic         sel, data_move, entry_end, word_last, word_drop, read_retire, write_retire, retire;
-  logic [1:0]   out_free;
-  logic [9:0]   handed_words, drop_words;  // drop_words are already with the client
+  // that the client already has are dropped. Entries come back in queue order and carry
+  // their client.
+  logic       sel, done, data_move, entry_end, word_last, word_drop, read_retire, write_retire;
+  logic [1:0] out_free;
+  logic [9:0] handed_words, drop_words;  // drop_words are already with the client
 
   always_comb begin
-    head         = retire_array[retire_ptr[QUEUE_LOG2-1:0]];
     out_free     = ~rdata_valid | rdata_ready;
+    done         = !up_entry.pair && !up_entry.last;
     word_drop    = drop_words != '0;
-    data_move    = up_valid && !up_entry.done && (word_drop || out_free[head.client]);
+    data_move    = up_valid && !done && (word_drop || out_free[up_entry.client]) && !retire_hold;
     entry_end    = !up_entry.pair || sel;
     word_last    = up_entry.last && entry_end;
-    up_ready     = (up_valid && up_entry.done) || (data_move && entry_end);
+    write_retire = up_valid && done && !retire_hold;
+    up_ready     = write_retire || (data_move && entry_end);
     read_retire  = data_move && word_last;
-    write_retire = up_valid && up_entry.done;
     retire       = read_retire || write_retire;
   end
 
@@ -232,9 +285,9 @@ module sdram_queue
     end else begin
       if (poison_queued)
         poison_end <= tail;
-      else if (mem_restart && issue_offset > poison_end - retire_ptr)
+      else if (mem_restart && issue_offset > poison_span)
         poison_end <= issue_ptr;
-      else if (retire && poison_end == retire_ptr)
+      else if (poison_at_oldest)
         poison_end <= retire_next;
 
       if (push_any) begin
@@ -252,7 +305,7 @@ module sdram_queue
         drop_words     <= handed_words;
       end else begin
         if (header_taken) begin
-          issue_ptr <= issue_ptr + 1'b1;
+          issue_ptr <= issue_step;
           if (issue_entry.req.write) begin
             fetch_left   <= (BUFFER_LOG2 + 1)'((issue_entry.req.words + 10'd1) >> 1);
             fetch_client <= issue_entry.client;
@@ -273,10 +326,10 @@ module sdram_queue
         if (rdata_valid[c] && rdata_ready[c]) rdata_valid[c] <= 1'b0;
 
       if (data_move && !word_drop) begin
-        rdata_valid[head.client] <= 1'b1;
-        rdata[head.client]       <= '{data:  sel ? up_entry.data[31:0] : up_entry.data[63:32],
-                                      last:  word_last,
-                                      error: up_entry.error};
+        rdata_valid[up_entry.client] <= 1'b1;
+        rdata[up_entry.client]       <= '{data:  sel ? up_entry.data[31:0] : up_entry.data[63:32],
+                                          last:  word_last,
+                                          error: up_entry.error};
       end
 
       if (data_move && !mem_restart) begin
@@ -291,8 +344,8 @@ module sdram_queue
       end
 
       if (write_retire)
-        retire_data_ptr[head.client] <= retire_data_ptr[head.client]
-                                        + (BUFFER_LOG2 + 1)'((head.words + 10'd1) >> 1);
+        retire_data_ptr[up_entry.client] <= retire_data_ptr[up_entry.client]
+                                            + (BUFFER_LOG2 + 1)'((up_entry.data[9:0] + 10'd1) >> 1);
 
       // The next pointer is kept ready, because retire settles late in the cycle
       if (retire) begin

@@ -12,8 +12,8 @@ with its types in ``rtl/tcp/tcp_pkg.sv``.
 Every record is read, updated and written back by a single pipeline, so each
 field has exactly one writer. Events enter through an arbiter, one every two
 core cycles. The pipeline writes its answers into per-port request queues,
-per-channel release queues, a notice queue and a close queue. Releases that the
-allocators have taken come back as events through per-channel taken queues.
+per-channel release queues, a notice queue and a close queue. A release that an
+allocator has taken comes back as a taken event.
 
 Connection record
 -----------------
@@ -165,14 +165,15 @@ Every event writes its record back, changed or not, so the pipeline also
 scrubs. A corrected single error is written back corrected. The arithmetic is
 spread over stages 3 to 7 so that no value passes two carry chains in one cycle.
 
-- Stage 3 sums the event alone: the end of the segment (``seq + len``), the end
-  plus one for a FIN and the last byte (``seq + len - 1``).
-- Stage 4 holds the chains that the conditions of stage 5 need. Three-operand
-  sums use a carry-save step in front of the chain only where a sign decides
-  in stage 5 (``snd_nxt`` against the ACK, the flight and the stored bytes
-  against one MSS). The window tests compare each window with ``rtx_nxt``
-  once, and stage 5 compares the two gaps with the MSS, the frame length and
-  zero on their low 11 bits.
+- Stage 3 sums the event alone: the end of the segment (``seq + len``) and the
+  next byte to receive (``seq + len``, plus one for a FIN).
+- Stage 4 holds the chains that the conditions of stage 5 need. The only
+  three-operand sum, ``snd_nxt`` against the ACK, uses a carry-save step in
+  front of its chain. The last byte of a segment is compared through the end
+  plus the inverted base, so it needs no sum of its own. The window tests
+  compare each window with ``rtx_nxt`` once, the retransmit and stored gaps are
+  ``snd_nxt - rtx_nxt`` and ``snd_end - snd_nxt``, and stage 5 compares these
+  gaps with the MSS, the frame length and zero on their low 11 bits.
 - Stage 5 forms the values that a new ACK writes, each as a two-operand sum on
   the registered distance of the ACK from ``snd_una``: the three offsets,
   ``cwnd`` plus the acknowledged bytes, ``ca_acked`` and its excess over
@@ -210,12 +211,15 @@ The arbiter picks, in this order:
 - a sweep event
 
 No source is taken while an event of its connection went out in one of the
-four previous slots. The compare is made in the issue cycle, against the events
-being issued and in stages 1, 3 and 5, and registered for the next arbitration.
-A source counts only if it was valid in both cycles and not granted in between,
-so a source that has just become valid, or has just been granted and presents
-its next event, waits one slot. The sweep is compared at the index it will
-present next, so it can take consecutive slots. Only the low 6 bits of the
+four previous slots. In every issue cycle each source compares its connection
+with the event being issued and keeps the results of the three slots before,
+and the next arbitration uses them. A grant, or an issue cycle in which the
+source is not valid, fills the history with matches, because the next
+connection was not compared against those slots. A source that presents a new
+event therefore waits three slots (six cycles) before it can be taken. The
+sweep changes its connection at every grant, so it is compared in full, at the
+index it will present next, against the event being issued and those in stages
+1, 3 and 5, and it can take consecutive slots. Only the low 6 bits of the
 connection numbers are compared. A false match delays an event by a slot and
 never lets two events of one connection come closer.
 
@@ -226,8 +230,8 @@ has its own queue and its own eligibility, so a stalled builder holds back only
 its own port. Sweep events and host events look at the room of the record's
 port when they reach stage 4 and skip their transmit work if it is short. No
 event is issued while the close queue holds more than 9 entries, as seen two
-cycles before the arbitration. The heads of the kick and taken queues are held
-in flops in front of the arbiter.
+cycles before the arbitration. The head of the kick queue and the taken
+releases are held in flops in front of the arbiter.
 
 Releases and notices never stall the pipeline. When their queue is short of
 room, the record keeps ``release_owed`` or ``notice_owed`` and the next sweep
@@ -245,10 +249,10 @@ page would otherwise be refused with ``ALLOC_QUOTA`` and closed with
 
 - A new ACK queues a release (connection, generation, ``snd_una``) and sets
   ``release_pending``. It sends no notice.
-- Each channel has a taken queue of 16 entries beside its release queue. When
-  the allocator takes a release (``release_valid`` and ``release_ready``), the
-  release moves into the taken queue. ``release_valid`` is held low while the
-  taken queue is full, so no taken event is lost.
+- When the allocator takes a release (``release_valid`` and
+  ``release_ready``), the release is kept in flops as the channel's taken
+  event. ``release_valid`` is held low until that event is issued, so no taken
+  event is lost and each channel has at most one waiting.
 - A taken event whose generation matches and whose ACK equals ``snd_una``
   clears ``release_pending`` and sends the notice with the current values. An
   older one, for an ACK that a newer release has passed, does nothing.
@@ -572,22 +576,24 @@ Interface notes
 - The release, notice and request queues are written only when their room
   flags allow it, so their ``write_ready`` is not watched. The kick queue drops
   a kick when full, and the sweep catches the work up.
-- ``release_valid`` is held low while the channel's taken queue is full. Once
-  asserted it stays up until the allocator takes the release.
+- ``release_valid`` is held low while the channel's last taken release waits
+  for its event. Once asserted it stays up until the allocator takes the
+  release.
 
 Resources and timing
 --------------------
 
 The record RAM follows from its width. A 450-bit word takes 25 DP16KD at
 1,024 x 18 in variant A and 50 at 2,048 x 9 in variant B. The queues are
-distributed RAM.
+distributed RAM of 16 entries in ``tcp_queue``, whose pointers and count are
+plain logic rather than carry chains.
 
 We synthesized the unit alone with ``read_slang`` and ``synth_ecp5 -nowidelut``,
 with the ECP5 cell black boxes read first, counted the ``TRELLIS_COMB`` cells
 with ``nextpnr-ecp5 --pack-only``, and placed and routed the unit out of context
 with ``nextpnr-ecp5 --placer static`` at 120 MHz on seeds 1 and 2. The file list
 is the ECP5 cell black boxes, ``toe_pkg``, ``secded_pkg``, ``secded_enc``,
-``secded_dec``, ``ram_sdp``, ``fifo_sync``, ``tcp_pkg`` and ``tcp_control``,
+``secded_dec``, ``ram_sdp``, ``tcp_pkg``, ``tcp_queue`` and ``tcp_control``,
 with ``VARIANT`` 0 or 1.
 
 .. code-block:: sh
@@ -601,19 +607,20 @@ with ``VARIANT`` 0 or 1.
 =========================  ============  ============  ============  ============
 Figure                     A, before     B, before     A, after      B, after
 =========================  ============  ============  ============  ============
-LUT4 (yosys)               9,417         9,516         6,894         6,894
-CCU2C (yosys)              1,227         1,226         1,122         1,121
-TRELLIS_DPR16X4 (yosys)    224           225           204           205
-TRELLIS_COMB (nextpnr)     13,777        13,880        10,900        10,904
-TRELLIS_FF (nextpnr)       8,511         8,524         8,214         8,228
-DP16KD                     28            56            25            50
-Fmax, seed 1               134.1 MHz     125.4 MHz     140.3 MHz     131.9 MHz
-Fmax, seed 2               136.6 MHz     118.3 MHz     128.7 MHz     125.0 MHz
+LUT4 (yosys)               6,894         6,894         6,046         6,113
+CCU2C (yosys)              1,122         1,121         883           883
+TRELLIS_DPR16X4 (yosys)    204           205           178           179
+TRELLIS_COMB (nextpnr)     10,900        10,904        9,218         9,291
+TRELLIS_FF (nextpnr)       8,214         8,228         7,996         8,014
+DP16KD                     25            50            25            50
+Fmax, seed 1               140.3 MHz     131.9 MHz     129.7 MHz     129.0 MHz
+Fmax, seed 2               128.7 MHz     125.0 MHz     139.7 MHz     138.8 MHz
 =========================  ============  ============  ============  ============
 
-The before columns are the 504-bit record of seven words with the bypass of
-two results. A ``TRELLIS_DPR16X4`` counts as six ``TRELLIS_COMB`` cells after
-packing, so the LUT RAM queues take about 1,230 of them.
+The before columns are the unit at the start of the last area round, with the
+record of two code words and no bypass. A ``TRELLIS_DPR16X4`` counts as six
+``TRELLIS_COMB`` cells after packing, so the LUT RAM queues take about 1,070
+of them.
 
 Area
 ~~~~
@@ -648,7 +655,48 @@ variant A from 13,777 to 10,900 ``TRELLIS_COMB`` cells, in this order.
 - The code of a result is registered on its way to the RAM, for timing
   (10,900).
 
-The earlier changes stay in place. The encoder takes the overall
+The design still packed to 85% of the LUT sites and did not route, so the
+next round took variant A from 10,900 to 9,218 cells, in this order.
+
+- Only the valid bits of the pipeline, notice and output registers are reset.
+  The reset now reaches about 1,630 loads in the unit instead of 6,420. The taken
+  queues became one taken release per channel in flops, the last byte of a
+  segment is no longer summed, the notice forms the quota end in one chain,
+  and the first record takes the peer window from the shifter of stage 4
+  (10,552).
+- ``cwnd`` and ``ca_acked`` are AND-OR selections of their sources, because
+  the events that set them exclude each other (10,462).
+- So are the send offsets, the first send and request b (10,257).
+- One sum in stage 3 gives ``seq + len`` plus one for a FIN, the only value
+  that moves ``rcv_nxt`` forward (10,172).
+- The retransmit and stored gaps are two-operand sums compared with the MSS in
+  stage 5, and the store test reuses the equalities of stage 4 (10,063).
+- Compares against constants (argument checks, RTO floor and cap, room flags,
+  syndrome range) are plain logic through ``below`` in ``tcp_pkg`` (9,894).
+- The queues keep their pointers and count in plain logic (9,790).
+- The manager takes ``snd_nxt`` from the sum of stage 4, which close and read
+  events leave unchanged, and the completion takes its close values straight
+  from their registers, which are cleared after every completion (9,755).
+- A backoff of 8 or more caps the timer period at once, so the shift covers
+  three bits (9,716).
+- ``rcv_nxt`` is an AND-OR selection, and whether a segment reaches new data
+  follows from its end offset (9,661).
+- The spacing compare keeps a history per source, so a source compares its
+  connection only with the event being issued (9,365).
+- A persist lift takes the larger of the window and ``rtx_nxt + MSS`` before
+  the single cap at the quota end, the manager leaves the fields of a host
+  event that its kind does not read, and stage 5 forms the ``cwnd`` of a fast
+  retransmit and the floor after recovery or an RTO (9,218).
+
+Two changes were measured and dropped. Taking the overall parity of a read
+from the syndrome and the data bits at even positions cost 56 to 98 cells
+more, and taking the encoder parity over all code bits cost 14 more, because
+yosys and ABC already share the XOR trees. We also ran the unit testbench on a
+copy of the arbiter that ignored the history, and the spacing check of the
+simulation stopped both variants with "read before the write of its last
+result".
+
+Some changes of the first version stay in place. The encoder takes the overall
 parity straight from the data bits. The 14 register counters sit in LUT RAM
 behind one adder. The record clear writes the code of the result register,
 which is zero from reset until the clear ends, so the write port needs no mux.
@@ -657,10 +705,13 @@ runs only where the simulator enables assertions (Verilator ``--assert``),
 which the unit testbench does not do by default. The notice pipeline works on
 offsets from ``snd_una``.
 
-The largest remaining parts are the issue mux of twenty sources and its spacing
-compare (about 1,100 LUT4), the SECDED encode, syndrome and correction (about
-1,100 LUT4), the LUT RAM queues (1,230 cells), of which the four request queues
-of 114-bit entries take 696, and the update logic of stages 4 to 7.
+The largest remaining parts are the LUT RAM queues (178 TRELLIS_DPR16X4, about
+1,070 cells), of which the four request queues of 114-bit entries take 696,
+the issue mux of twenty sources (about 780 cells, a third of them for ``seq``),
+the SECDED encoder (about 490), syndrome (about 430) and correction with the
+record source mux (about 650), the update logic of stages 4 to 7, the spacing
+compare (about 310) and the notice pipeline (about 230). These figures follow the LUT4 and CCU2C cells of
+the synthesized netlist of variant A to the flops they feed.
 
 Timing
 ~~~~~~
@@ -676,23 +727,33 @@ and the fixes of the earlier versions.
   results in stage 5.
 - Decisions of the third update cycle. Stage 5 gives flags that already hold
   the event kind, and the scheduler and receive choices.
-- The close queue count, the LUT RAM reads of the kick and taken queue heads
-  and the spacing compare each have a flop on the way to the manager or the
-  arbiter, and the counter steps are registered first.
+- The close queue count, the LUT RAM read of the kick queue head and the
+  spacing compare each have a flop on the way to the manager or the arbiter,
+  and the counter steps are registered first.
 
 Before the write register, variant B reached only 115.5 MHz on seed 1. Its
 worst path ran from the result register through the encoder to the data inputs
 of the 50 record blocks, with 7.2 ns of its 8.7 ns in routing. With the
-register, the worst paths are a stage 4 chain (A, seed 1), a stage 5 condition
+register, the worst paths were a stage 4 chain (A, seed 1), a stage 5 condition
 (A, seed 2) and the encoder into the write register (B, seed 1), each with
-routing above 70% of the path.
+routing above 70% of the path. After the last area round they are the stored
+gap against the MSS on its way to the scheduler decision in stage 5 (A, seed
+1), the advertised window shift into the request queues (A, seed 2), the third
+update cycle (B, seed 1) and a stage 5 condition (B, seed 2), again with about
+three quarters of each path in routing. The slower seed rose from 128.7 to
+129.7 MHz in A and from 125.0 to 129.0 MHz in B, while seed 1 lost 10.6 MHz in
+A and 2.9 MHz in B. The compare of the stored gap with the MSS moved from a
+carry-save chain in stage 4 to stage 5, in front of the scheduler decision,
+and is the first path to shorten if the core clock needs more margin.
 
 An earlier version that added the pending count to a counter in the cycle of
 its LUT RAM read reached only 117.4 MHz on one seed, so the read and the write
 of a counter are a cycle apart.
 
 The unit testbench in ``tests/unit/tcp_control`` passed all 58 of its runs (29
-cases in each variant) against this RTL, and the top-level smoke case passed.
+cases in each variant) against this RTL. At the top level the smoke case
+passed, and the directed cases passed except the four allocator cases that the
+list of known misses names.
 
 Known limitations
 -----------------
@@ -720,11 +781,16 @@ Known limitations
 - A counter register can miss the steps of up to the last 30 cycles, because
   the counters are updated by a sweep.
 - The record takes 25 DP16KD in variant A and 50 in variant B, and the unit
-  takes about 10,900 LUT cells against the 2,500 LUTs and 6 RAMs of the
+  takes about 9,300 LUT cells against the 2,500 LUTs and 6 RAMs of the
   requirements' row for the timers and scheduler. It holds the whole TCP state,
   which that table spreads over the connection table, the parsers and the
   scheduler, with SECDED on every record word. A record of 40 blocks in B would
   need 90 bits fewer, which the limits above do not give without
   dropping a field, the 16 MB window or the RTT estimator's range.
 - Events of one connection are at least ten cycles apart, and a false match of
-  the 6-bit spacing tags delays an event by a slot.
+  the 6-bit spacing tags delays an event by a slot. Every source except the
+  sweep waits three slots (six cycles) with each new event for its spacing
+  history, which adds that much to the latency of every verdict, transmit
+  request and host command.
+- Each channel holds one taken release, so the allocator sees ``release_valid``
+  low from each taken release until its event is issued.

@@ -124,8 +124,10 @@ module tcp_control
     logic                half_above;     // four MSS or more in flight
     logic [WINDOW_W-1:0] three_mss;
     logic [WINDOW_W-1:0] five_mss;
-    logic                rtx_full;
-    logic                avail_full;
+    logic                rtx_wide;       // snd_nxt - rtx_nxt at or above 2^11
+    logic                avail_wide;     // snd_end - snd_nxt at or above 2^11
+    logic                rtx_negative;
+    logic                avail_negative;
     logic [LEN_W-1:0]    rtx_low;
     logic [LEN_W-1:0]    avail_low;
     logic                wnd_below_cwnd;
@@ -153,8 +155,7 @@ module tcp_control
     logic [RTT_W-1:0]    error_down;     // sample - SRTT
     logic                timer_expired;
     logic                delack_expired;
-    logic [31:0]         seg_end;
-    logic [31:0]         seg_end_fin;
+    logic [31:0]         seg_next;       // seq + len, plus one for a FIN
     logic                rcv_order;
     logic                rcv_new_data;
     logic                rcv_end_reached;
@@ -194,7 +195,8 @@ module tcp_control
     logic              payload;
     logic              rtt_hit;
     logic [TIME_W-1:0] deadline_base; // now plus the RTO
-    logic [29:0]       period_shift;  // RTO with one more doubling
+    logic [20:0]       period_shift;  // RTO with one more doubling, for backoff below 8
+    logic              period_capped; // backoff of 8 or more passes 60 s at any RTO
     logic              tick_lost;
     logic              rto_due;
     logic              persist_due;
@@ -214,6 +216,7 @@ module tcp_control
     logic              sched_forced;  // persist: what fits, or one byte beyond the window
     logic              sched_probe;   // persist with nothing stored
     logic              send_full;     // the request is a whole MSS
+    logic              avail_full;    // a whole MSS stored beyond snd_nxt
     logic              rcv_take;      // in-order payload within the limit
     logic              rcv_cut;       // in-order payload cut at the limit
     logic              rcv_fin_only;  // FIN at rcv_nxt after data already received
@@ -248,7 +251,8 @@ module tcp_control
     logic [31:0]       cwnd_plus_delta;
     logic [31:0]       ca_sum;
     logic [25:0]       ca_excess;     // ca_sum - cwnd
-    logic [31:0]       cwnd_recover;  // half the flight plus three MSS
+    logic [WINDOW_W-1:0] cwnd_loss;   // cwnd after a fast retransmit
+    logic [WINDOW_W-1:0] cwnd_base;   // ssthresh after recovery, one MSS after an RTO
   } calc_t;
 
   typedef struct packed {
@@ -290,33 +294,11 @@ module tcp_control
     return sum + {majority, 1'b1};
   endfunction
 
-  // a - b - c on offsets and windows, wide enough for the sign
+  // Offsets and windows with a sign bit
   localparam int NARROW_W = STORED_W + 1;
-
-  function automatic logic [NARROW_W-1:0] narrow_sub_sub(input logic [NARROW_W-1:0] a,
-                                                         input logic [NARROW_W-1:0] b,
-                                                         input logic [NARROW_W-1:0] c);
-    logic [NARROW_W-1:0] sum;
-    logic [NARROW_W-2:0] majority;
-    sum      = ~a ^ b ^ c;
-    majority = (~a[NARROW_W-2:0] & b[NARROW_W-2:0]) | (~a[NARROW_W-2:0] & c[NARROW_W-2:0])
-             | (b[NARROW_W-2:0] & c[NARROW_W-2:0]);
-    return ~(sum + {majority, 1'b0});
-  endfunction
 
   // The same on values below 2^25
   localparam int SHORT_W = 26;
-
-  function automatic logic [SHORT_W-1:0] short_sub_sub(input logic [SHORT_W-1:0] a,
-                                                       input logic [SHORT_W-1:0] b,
-                                                       input logic [SHORT_W-1:0] c);
-    logic [SHORT_W-1:0] sum;
-    logic [SHORT_W-2:0] majority;
-    sum      = ~a ^ b ^ c;
-    majority = (~a[SHORT_W-2:0] & b[SHORT_W-2:0]) | (~a[SHORT_W-2:0] & c[SHORT_W-2:0])
-             | (b[SHORT_W-2:0] & c[SHORT_W-2:0]);
-    return ~(sum + {majority, 1'b0});
-  endfunction
 
   function automatic request_t make_request(input tx_kind_e kind, input logic [31:0] seq,
                                             input logic [LEN_W-1:0] len, input logic psh);
@@ -365,11 +347,10 @@ module tcp_control
   update_t update, update_q;
   result_t result_q;
   logic    result_pulse;
-  logic [31:0] result_snd_nxt;
 
   record_t init_record;
   logic    host_request;
-  event_t  host_event;
+  event_t  host_event;  // each kind reads only the fields its state sets
   logic    host_done;
 
   logic [PORTS-1:0]    tx_room_q;
@@ -409,6 +390,7 @@ module tcp_control
   logic [7:0]     close_tag;
   status_e        close_status;
   logic [31:0]    final_snd_nxt, final_rcv_nxt;
+  cpl_t           completion;
   logic           close_fifo_valid, close_fifo_ready;
   logic           close_waiting_q;
   close_entry_t   close_fifo_data;
@@ -435,11 +417,11 @@ module tcp_control
       conn_ok         <= 1'b0;
       install_args_ok <= 1'b0;
     end else if (manager_state == M_IDLE) begin
-      conn_ok         <= desc.conn < 16'(CONNS);
-      install_args_ok <= desc.conn < 16'(CONNS) && desc.port < 8'(PORTS)
-                      && desc.mss >= 16'd64 && desc.mss <= 16'd1460
-                      && desc.snd_wscale <= 4'd14 && desc.rcv_wscale <= 4'd14
-                      && desc.quota >= 16'd3 && desc.quota <= 16'(PAGES)
+      conn_ok         <= below(32'(desc.conn), CONNS);
+      install_args_ok <= below(32'(desc.conn), CONNS) && below(32'(desc.port), PORTS)
+                      && !below(32'(desc.mss), 64) && below(32'(desc.mss), 1461)
+                      && desc.snd_wscale != 4'd15 && desc.rcv_wscale != 4'd15
+                      && !below(32'(desc.quota), 3) && below(32'(desc.quota), PAGES + 1)
                       && seq_le(desc.rcv_seq, desc.rcv_limit);
     end
   assign channel       = command.port[1];
@@ -460,8 +442,7 @@ module tcp_control
     init_record.snd_una    = command.snd_seq;
     init_record.rcv_nxt    = command.rcv_seq;
     init_record.rcv_limit  = command.rcv_limit;
-    init_record.snd_wnd    = saturate(32'(command.peer_window) << command.snd_wscale);
-    init_record.cwnd       = (command.mss <= 16'd1095) ? WINDOW_W'({command.mss, 2'b00}) : WINDOW_W'(4380);
+    init_record.cwnd       = below(32'(command.mss), 1096) ? WINDOW_W'({command.mss, 2'b00}) : WINDOW_W'(4380);
     init_record.ssthresh   = '1;
 
     // The host may send nothing before its first notice, which the sweep sends on its
@@ -483,7 +464,7 @@ module tcp_control
       final_rcv_nxt <= '0;
       host_event    <= '0;
       cpl_valid     <= 1'b0;
-      cpl           <= '0;
+      completion <= '0;
     end else begin
       if (issue_fire && issue.event_data.kind inside {EV_READ, EV_INIT, EV_LIMIT, EV_CLOSE, EV_FREE})
         host_request <= 1'b0;
@@ -499,7 +480,6 @@ module tcp_control
               command.quota   <= '0;
               close_status    <= status_e'(CLOSE_STATUS_BASE | 8'(close_fifo_data.status));
               close_tag       <= '0;
-              host_event      <= '0;
               host_event.kind <= EV_READ;
               host_event.conn <= CONN_W'(close_fifo_data.conn[CONN_BITS-1:0]);
               host_request    <= 1'b1;
@@ -511,16 +491,15 @@ module tcp_control
           end
 
         M_DECODE: begin
-          host_event      <= '0;
           host_event.conn <= CONN_W'(command.conn[CONN_BITS-1:0]);
           host_event.gen  <= command.gen;
           host_event.ack  <= command.rcv_limit;
-          cpl             <= '0;
-          cpl.op          <= cpl_op_e'(command.op);
-          cpl.tag         <= command.tag;
-          cpl.conn        <= command.conn;
-          cpl.gen         <= command.gen;
-          cpl.status      <= ST_BAD_ARG;
+          completion        <= '0;
+          completion.op     <= cpl_op_e'(command.op);
+          completion.tag    <= command.tag;
+          completion.conn   <= command.conn;
+          completion.gen    <= command.gen;
+          completion.status <= ST_BAD_ARG;
           case (command.op)
             OP_INSTALL:
               if (install_args_ok) begin
@@ -563,9 +542,9 @@ module tcp_control
             if (host_ok && host_state == SLOT_FREE) begin
               manager_state <= M_INSERT;
             end else begin
-              cpl.status    <= ST_BUSY;
-              cpl_valid     <= 1'b1;
-              manager_state <= M_COMPLETE;
+              completion.status <= ST_BUSY;
+              cpl_valid         <= 1'b1;
+              manager_state     <= M_COMPLETE;
             end
           end
 
@@ -577,9 +556,9 @@ module tcp_control
             if (table_rsp.ok) begin
               manager_state <= M_CHAIN;
             end else begin
-              cpl.status    <= ST_NO_SLOT;
-              cpl_valid     <= 1'b1;
-              manager_state <= M_COMPLETE;
+              completion.status <= ST_NO_SLOT;
+              cpl_valid         <= 1'b1;
+              manager_state     <= M_COMPLETE;
             end
           end
 
@@ -589,10 +568,11 @@ module tcp_control
         M_CHAIN_WAIT:
           if (chain_rsp_valid[channel]) begin
             if (chain_rsp[channel].ok) begin
-              host_event.kind <= EV_INIT;
-              host_event.gen  <= new_gen;
-              host_request    <= 1'b1;
-              manager_state   <= M_INIT_WAIT;
+              host_event.kind   <= EV_INIT;
+              host_event.gen    <= new_gen;
+              host_event.window <= command.peer_window;
+              host_request      <= 1'b1;
+              manager_state     <= M_INIT_WAIT;
             end else begin
               manager_state <= M_UNDO;
             end
@@ -603,17 +583,17 @@ module tcp_control
 
         M_UNDO_WAIT:
           if (table_rsp_valid) begin
-            cpl.status    <= ST_QUOTA;
-            cpl_valid     <= 1'b1;
-            manager_state <= M_COMPLETE;
+            completion.status <= ST_QUOTA;
+            cpl_valid         <= 1'b1;
+            manager_state     <= M_COMPLETE;
           end
 
         M_INIT_WAIT:
           if (host_done) begin
-            cpl.status    <= ST_OK;
-            cpl.gen       <= new_gen;
-            cpl_valid     <= 1'b1;
-            manager_state <= M_COMPLETE;
+            completion.status <= ST_OK;
+            completion.gen    <= new_gen;
+            cpl_valid         <= 1'b1;
+            manager_state     <= M_COMPLETE;
           end
 
         // CLOSE AND RECEIVE LIMIT
@@ -623,24 +603,24 @@ module tcp_control
               close_port    <= host_port;
               close_gen     <= host_gen;
               close_tag     <= command.tag;
-              final_snd_nxt <= result_snd_nxt;
+              final_snd_nxt <= result_q.snd_nxt;
               final_rcv_nxt <= result_q.record.rcv_nxt;
               manager_state <= M_REMOVE;
             end else begin
-              cpl.status    <= ST_STALE_GEN;
-              cpl_valid     <= 1'b1;
-              manager_state <= M_COMPLETE;
+              completion.status <= ST_STALE_GEN;
+              cpl_valid         <= 1'b1;
+              manager_state     <= M_COMPLETE;
             end
           end
 
         M_LIMIT_WAIT:
           if (host_done) begin
             if (host_ok)
-              cpl.status <= ST_OK;
+              completion.status <= ST_OK;
             else if (host_state == SLOT_ACTIVE && host_gen == command.gen)
-              cpl.status <= ST_BAD_ARG;
+              completion.status <= ST_BAD_ARG;
             else
-              cpl.status <= ST_STALE_GEN;
+              completion.status <= ST_STALE_GEN;
             cpl_valid     <= 1'b1;
             manager_state <= M_COMPLETE;
           end
@@ -650,21 +630,19 @@ module tcp_control
           if (host_done) begin
             close_port    <= host_port;
             close_gen     <= host_gen;
-            final_snd_nxt <= result_snd_nxt;
+            final_snd_nxt <= result_q.snd_nxt;
             final_rcv_nxt <= result_q.record.rcv_nxt;
             manager_state <= M_ERROR_REPORT;
           end
 
         M_ERROR_REPORT: begin
-          cpl           <= '0;
-          cpl.op        <= CPL_CONN_ERROR;
-          cpl.status    <= close_status;
-          cpl.gen       <= close_gen;
-          cpl.conn      <= command.conn;
-          cpl.data0     <= final_snd_nxt;
-          cpl.data1     <= final_rcv_nxt;
-          cpl_valid     <= 1'b1;
-          manager_state <= M_REMOVE;
+          completion        <= '0;
+          completion.op     <= CPL_CONN_ERROR;
+          completion.status <= close_status;
+          completion.gen    <= close_gen;
+          completion.conn   <= command.conn;
+          cpl_valid         <= 1'b1;
+          manager_state     <= M_REMOVE;
         end
 
         M_REMOVE:
@@ -678,7 +656,6 @@ module tcp_control
 
         M_RECLAIM_WAIT:
           if (chain_rsp_valid[close_channel]) begin
-            host_event      <= '0;
             host_event.kind <= EV_FREE;
             host_event.conn <= CONN_W'(command.conn[CONN_BITS-1:0]);
             host_request    <= 1'b1;
@@ -687,24 +664,34 @@ module tcp_control
 
         M_FREE_WAIT:
           if (host_done) begin
-            cpl           <= '0;
-            cpl.op        <= CPL_CLOSE;
-            cpl.tag       <= close_tag;
-            cpl.status    <= ST_OK;
-            cpl.gen       <= close_gen;
-            cpl.conn      <= command.conn;
-            cpl.data0     <= final_snd_nxt;
-            cpl.data1     <= final_rcv_nxt;
-            cpl_valid     <= 1'b1;
-            manager_state <= M_COMPLETE;
+            completion        <= '0;
+            completion.op     <= CPL_CLOSE;
+            completion.tag    <= close_tag;
+            completion.status <= ST_OK;
+            completion.gen    <= close_gen;
+            completion.conn   <= command.conn;
+            cpl_valid         <= 1'b1;
+            manager_state     <= M_COMPLETE;
           end
 
         M_COMPLETE:
-          if (cpl_valid && cpl_ready) manager_state <= M_IDLE;
+          if (cpl_valid && cpl_ready) begin
+            final_snd_nxt <= '0;
+            final_rcv_nxt <= '0;
+            manager_state <= M_IDLE;
+          end
 
         default: manager_state <= M_IDLE;
       endcase
     end
+
+  // The close values reach the completion straight from their registers, which hold
+  // zero outside a close
+  always_comb begin
+    cpl       = completion;
+    cpl.data0 = final_snd_nxt;
+    cpl.data1 = final_rcv_nxt;
+  end
 
   // The close queue is seen through a flop, because its count feeds the wide enables
   // of the manager. Only the manager reads the queue, so the flag never runs ahead of it.
@@ -762,15 +749,13 @@ module tcp_control
 
   // CLOSE QUEUE
   // The room flags stop issue before the close, transmit, release and notice queues
-  // fill, so their write_ready is not watched. A full kick queue drops the kick.
-  // verilator lint_off PINCONNECTEMPTY
-  fifo_sync #(.WIDTH($bits(close_entry_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_close_fifo (
+  // fill, so a write never finds them full. A full kick queue drops the kick.
+  tcp_queue #(.WIDTH($bits(close_entry_t))) u_close_fifo (
     .clk, .rst,
-    .write_valid(close_push), .write_ready(), .write_data(close_push_data),
+    .write_valid(close_push), .write_data(close_push_data),
     .read_valid(close_fifo_valid), .read_ready(close_fifo_ready), .read_data(close_fifo_data),
     .used(close_used)
   );
-  // verilator lint_on PINCONNECTEMPTY
 
   // TAKEN RELEASES
   logic         [CHANNELS-1:0] taken_valid, taken_ready;
@@ -784,22 +769,22 @@ module tcp_control
   kick_entry_t  kick_data, kick_push_data, kick_queue_data;
 
   // verilator lint_off PINCONNECTEMPTY
-  fifo_sync #(.WIDTH($bits(kick_entry_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_kick_fifo (
+  tcp_queue #(.WIDTH($bits(kick_entry_t))) u_kick_fifo (
     .clk, .rst,
-    .write_valid(kick_push), .write_ready(), .write_data(kick_push_data),
+    .write_valid(kick_push), .write_data(kick_push_data),
     .read_valid(kick_queued), .read_ready(!kick_valid || kick_ready), .read_data(kick_queue_data),
     .used()
   );
   // verilator lint_on PINCONNECTEMPTY
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst)
       kick_valid <= 1'b0;
-      kick_data  <= '0;
-    end else if (!kick_valid || kick_ready) begin
+    else if (!kick_valid || kick_ready)
       kick_valid <= kick_queued;
-      kick_data  <= kick_queue_data;
-    end
+
+  always_ff @(posedge clk)
+    if (!kick_valid || kick_ready) kick_data <= kick_queue_data;
 
   // EVENT ARBITER
   // Host commands and errors first, then a starving sweep, kicks, the port
@@ -833,12 +818,14 @@ module tcp_control
   // SPACING CHECK
   // An event may not follow another one of the same connection in any of the four
   // previous slots, so its record read comes after the write of the last result and
-  // the pipeline needs no bypass. The compare is made in the issue cycle, against the
-  // events being issued and in stages 1, 3 and 5, and used in the next arbitration. A
-  // source counts only if it was valid in both cycles and not granted in between,
-  // so the compared connection is the one it still presents. Only the low TAG_W bits
-  // of the connection are compared. A false match delays an event by a slot and
-  // never lets two events of one connection come closer.
+  // the pipeline needs no bypass. In each issue cycle a source compares its connection
+  // with the event being issued and keeps the results of the three slots before, and
+  // the next arbitration uses them. A grant or a cycle without valid sets the history
+  // to matches, because the next connection was not compared, so a new event waits
+  // three slots. The sweep changes its connection at every grant, so it is compared
+  // in full, at the index it will present next, against the event being issued and
+  // those in stages 1, 3 and 5. Only the low TAG_W bits are compared. A false match
+  // delays an event by a slot and never lets two events of one connection come closer.
   localparam int HOST_SOURCE  = SOURCES;
   localparam int TABLE_SOURCE = SOURCES + 1;
   localparam int ALLOC_SOURCE = SOURCES + 2;
@@ -883,18 +870,31 @@ module tcp_control
                    grant_host, source_grant};
   end
 
+  logic [ALL_SOURCES-1:0]      issue_match;
+  logic [ALL_SOURCES-1:0][2:0] history_q;  // matches with the events of the three slots before
+
+  always_comb
+    for (int i = 0; i < ALL_SOURCES; i++)
+      issue_match[i] = issue.valid && tag_t'(issue.event_data.conn) == tag_t'(any_conn[i]);
+
   always_ff @(posedge clk)
     if (rst) begin
-      seen_q  <= '0;
-      clear_q <= '0;
+      seen_q    <= '0;
+      clear_q   <= '0;
+      history_q <= '1;
     end else begin
       seen_q <= any_valid;
-      for (int i = 0; i < ALL_SOURCES; i++)
-        clear_q[i] <= !any_granted[i]
-                   && !(issue.valid && tag_t'(issue.event_data.conn) == tag_t'(any_conn[i]))
-                   && !(stage1_q.valid && tag_t'(stage1_q.event_data.conn) == tag_t'(any_conn[i]))
-                   && !(stage3_q.valid && tag_t'(stage3_q.event_data.conn) == tag_t'(any_conn[i]))
-                   && !(stage5_q.valid && tag_t'(stage5_q.event_data.conn) == tag_t'(any_conn[i]));
+      for (int i = 0; i < ALL_SOURCES; i++) begin
+        if (i == TICK_SOURCE)
+          clear_q[i] <= !any_granted[i] && !issue_match[i]
+                     && !(stage1_q.valid && tag_t'(stage1_q.event_data.conn) == tag_t'(any_conn[i]))
+                     && !(stage3_q.valid && tag_t'(stage3_q.event_data.conn) == tag_t'(any_conn[i]))
+                     && !(stage5_q.valid && tag_t'(stage5_q.event_data.conn) == tag_t'(any_conn[i]));
+        else
+          clear_q[i] <= any_valid[i] && !any_granted[i] && !issue_match[i] && history_q[i] == '0;
+        if (issue_phase)
+          history_q[i] <= (any_valid[i] && !any_granted[i]) ? {history_q[i][1:0], issue_match[i]} : 3'b111;
+      end
     end
 
   assign spaced     = any_valid & seen_q & clear_q;
@@ -1249,63 +1249,50 @@ module tcp_control
     end
 
     assign decoded[word_base(w) +: D] = stored_q ^ flip;
-    assign word_single[w] = parity_q && syndrome_q <= R'(D + R);
-    assign word_double[w] = parity_q ? syndrome_q > R'(D + R) : syndrome_q != '0;
+    assign word_single[w] = parity_q && below(32'(syndrome_q), D + R + 1);
+    assign word_double[w] = parity_q ? !below(32'(syndrome_q), D + R + 1) : syndrome_q != '0;
   end
 
   logic source_ram_q;
   (* keep *) logic [WORDS-1:0] select_init_q;  // one copy a word, to keep the fanout low
 
-  always_ff @(posedge clk)
+  // Only the valid bits of the pipeline registers are reset
+  always_ff @(posedge clk) begin
+    stage0_q      <= issue;
+    stage1_q      <= stage0_q;
+    stage2_q      <= stage1_q;
+    stage3_q      <= stage2_q;
+    source_ram_q  <= stage2_q.event_data.kind != EV_INIT;
+    select_init_q <= {WORDS{stage2_q.event_data.kind == EV_INIT}};
     if (rst) begin
-      stage0_q      <= '0;
-      stage1_q      <= '0;
-      stage2_q      <= '0;
-      stage3_q      <= '0;
-      source_ram_q  <= 1'b0;
-      select_init_q <= '0;
-    end else begin
-      stage0_q      <= issue;
-      stage1_q      <= stage0_q;
-      stage2_q      <= stage1_q;
-      stage3_q      <= stage2_q;
-      source_ram_q  <= stage2_q.event_data.kind != EV_INIT;
-      select_init_q <= {WORDS{stage2_q.event_data.kind == EV_INIT}};
+      stage0_q.valid <= 1'b0;
+      stage1_q.valid <= 1'b0;
+      stage2_q.valid <= 1'b0;
+      stage3_q.valid <= 1'b0;
     end
+  end
 
   // RECORD SOURCE
   record_t          record_in;
   record_t          record_mux_q;
   logic             single4_q, double4_q, identity4_q;
   logic             done4_q, store4_q, limit4_q;
-  logic [31:0]      seg_end_q, seg_end_fin_q, seg_last_q;  // seq + len, plus one, less one
+  logic [31:0]      seg_end_q, seg_next_q;  // seq + len, and plus one for a FIN
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      stage4_q      <= '0;
-      record_mux_q  <= '0;
-      single4_q     <= 1'b0;
-      double4_q     <= 1'b0;
-      identity4_q   <= 1'b0;
-      done4_q       <= 1'b0;
-      store4_q      <= 1'b0;
-      limit4_q      <= 1'b0;
-      seg_end_q     <= '0;
-      seg_end_fin_q <= '0;
-      seg_last_q    <= '0;
-    end else begin
-      stage4_q      <= stage3_q;
-      record_mux_q  <= record_in;
-      single4_q     <= source_ram_q && (|word_single);
-      double4_q     <= source_ram_q && (|word_double) && stage3_q.event_data.kind != EV_FREE;
-      identity4_q   <= source_ram_q && word_double[WORDS-1] && stage3_q.event_data.kind != EV_FREE;
-      done4_q       <= stage3_q.event_data.kind == EV_DONE;
-      store4_q      <= stage3_q.event_data.kind == EV_STORE;
-      limit4_q      <= stage3_q.event_data.kind == EV_LIMIT;
-      seg_end_q     <= stage3_q.event_data.seq + 32'(stage3_q.event_data.len);
-      seg_end_fin_q <= stage3_q.event_data.seq + 32'({1'b0, stage3_q.event_data.len} + 12'd1);
-      seg_last_q    <= stage3_q.event_data.seq + 32'(signed'({1'b0, stage3_q.event_data.len} - 12'd1));
-    end
+  always_ff @(posedge clk) begin
+    stage4_q      <= stage3_q;
+    record_mux_q  <= record_in;
+    single4_q     <= source_ram_q && (|word_single);
+    double4_q     <= source_ram_q && (|word_double) && stage3_q.event_data.kind != EV_FREE;
+    identity4_q   <= source_ram_q && word_double[WORDS-1] && stage3_q.event_data.kind != EV_FREE;
+    done4_q       <= stage3_q.event_data.kind == EV_DONE;
+    store4_q      <= stage3_q.event_data.kind == EV_STORE;
+    limit4_q      <= stage3_q.event_data.kind == EV_LIMIT;
+    seg_end_q     <= stage3_q.event_data.seq + 32'(stage3_q.event_data.len);
+    seg_next_q    <= stage3_q.event_data.seq
+                   + 32'({1'b0, stage3_q.event_data.len} + 12'(stage3_q.event_data.flags[FLAG_FIN]));
+    if (rst) stage4_q.valid <= 1'b0;
+  end
 
   // The RAM, or the manager's first record
   for (genvar w = 0; w < WORDS; w++) begin : g_source
@@ -1321,15 +1308,15 @@ module tcp_control
     logic [31:0] mss32, ack_base, seq_base, seq_left;
     logic [29:0] window_shifted;
     logic [NARROW_W-1:0] nxt_n, end_n, wnd_n, cwnd_n;
-    logic [SHORT_W-1:0]  mss_s, nxt_s, rtx_s, wnd_s, cwnd_s;
+    logic [SHORT_W-1:0]  nxt_s, rtx_s, wnd_s, cwnd_s;
     // verilator lint_off UNUSEDSIGNAL
     record_t r;
     event_t  e;
-    logic [31:0] end_offset, room, timer_left, delack_left;
+    logic [31:0] end_offset, last_room, room, timer_left, delack_left;
     logic [12:0] rto_sum;
     logic [31:0] not_beyond, flight_four, flight_less;
-    logic [NARROW_W-1:0] avail_left;
-    logic [SHORT_W-1:0]  rtx_left, wnd_gap, cwnd_gap;
+    logic [NARROW_W-1:0] avail_gap;
+    logic [SHORT_W-1:0]  rtx_gap, wnd_gap, cwnd_gap;
     // verilator lint_on UNUSEDSIGNAL
 
     r      = record_mux_q;
@@ -1339,7 +1326,6 @@ module tcp_control
     end_n  = NARROW_W'(r.end_offset);
     wnd_n  = NARROW_W'(r.snd_wnd);
     cwnd_n = NARROW_W'(r.cwnd);
-    mss_s  = SHORT_W'(r.mss);
     nxt_s  = SHORT_W'(r.nxt_offset);
     rtx_s  = SHORT_W'(r.rtx_offset);
     wnd_s  = SHORT_W'(r.snd_wnd);
@@ -1384,12 +1370,14 @@ module tcp_control
     sums.five_mss    = WINDOW_W'({r.mss, 2'b00}) + WINDOW_W'(r.mss);
 
     // Send
-    rtx_left            = short_sub_sub(nxt_s, rtx_s, mss_s);
-    avail_left          = narrow_sub_sub(end_n, nxt_n, NARROW_W'(r.mss));
-    sums.rtx_full       = !rtx_left[SHORT_W-1];
-    sums.avail_full     = !avail_left[NARROW_W-1];
-    sums.rtx_low        = LEN_W'(r.nxt_offset[LEN_W-1:0] - r.rtx_offset[LEN_W-1:0]);
-    sums.avail_low      = LEN_W'(r.end_offset[LEN_W-1:0] - r.nxt_offset[LEN_W-1:0]);
+    rtx_gap             = nxt_s - rtx_s;
+    avail_gap           = end_n - nxt_n;
+    sums.rtx_low        = rtx_gap[LEN_W-1:0];
+    sums.avail_low      = avail_gap[LEN_W-1:0];
+    sums.rtx_wide       = rtx_gap[SHORT_W-2:LEN_W] != '0;
+    sums.avail_wide     = avail_gap[NARROW_W-2:LEN_W] != '0;
+    sums.rtx_negative   = rtx_gap[SHORT_W-1];
+    sums.avail_negative = avail_gap[NARROW_W-1];
     sums.wnd_below_cwnd = r.snd_wnd < r.cwnd;
     sums.fit_nxt        = wnd_n >= nxt_n && cwnd_n >= nxt_n;
     sums.fit_end        = wnd_n >= end_n && cwnd_n >= end_n;
@@ -1414,7 +1402,7 @@ module tcp_control
     sums.srtt_decay     = r.srtt8 - {3'b000, r.srtt8[13:3]};
     sums.rttvar_decay   = r.rttvar4 - {2'b00, r.rttvar4[11:2]};
     rto_sum             = {2'b00, r.srtt8[13:3]} + ((r.rttvar4 == '0) ? 13'd1 : {1'b0, r.rttvar4});
-    sums.rto            = !r.rtt_valid ? RTO_W'(RTO_INITIAL) : (rto_sum < 13'(RTO_MIN)) ? RTO_W'(RTO_MIN) : rto_sum;
+    sums.rto            = !r.rtt_valid ? RTO_W'(RTO_INITIAL) : below(32'(rto_sum), RTO_MIN) ? RTO_W'(RTO_MIN) : rto_sum;
     sums.rtt_timing     = r.rtt_offset != '0;
     sums.error_up       = {2'b00, r.srtt8[13:3]} + {1'b0, r.rtt_start} - {1'b0, now[RTT_W-1:0]};
     sums.error_down     = now[RTT_W-1:0] - r.rtt_start - {1'b0, r.srtt8[13:3]};
@@ -1423,14 +1411,16 @@ module tcp_control
     delack_left         = 32'(now[DELACK_W-1:0] - r.delack_deadline);
     sums.delack_expired = !delack_left[DELACK_W-1];
 
-    // Receive, from the segment ends summed in the cycle before
-    sums.seg_end         = seg_end_q;
-    sums.seg_end_fin     = seg_end_fin_q;
+    // Receive, from the segment ends summed in the cycle before. The last byte lies at
+    // or above a base when the end lies 1 to 2^31 above it, and the last byte less the
+    // limit is the end plus the inverted limit, so the last byte needs no sum of its own.
+    sums.seg_next        = seg_next_q;
     end_offset           = seg_end_q - seq_base;
+    last_room            = seg_end_q + ~r.rcv_limit;
     sums.rcv_order       = seq_left[31] || seq_left == '0;
-    sums.rcv_new_data    = !seq_lt(seg_last_q, seq_base);
+    sums.rcv_new_data    = end_offset[31] ^ (end_offset[30:0] != '0);
     sums.rcv_end_reached = !end_offset[31];
-    sums.rcv_within      = seq_lt(seg_last_q, r.rcv_limit);
+    sums.rcv_within      = last_room[31];
     sums.skip            = LEN_W'(r.rcv_nxt[LEN_W-1:0] - e.seq[LEN_W-1:0]);
     sums.take_end        = end_offset[LEN_W-1:0];
     sums.len_full        = e.len >= r.mss;
@@ -1453,37 +1443,28 @@ module tcp_control
   logic    single5_q, double5_q, identity5_q;
   logic    live5_q, gen_ok5_q, room5_q;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      stage5_q    <= '0;
-      record5_q   <= '0;
-      sums_q      <= '0;
-      single5_q   <= 1'b0;
-      double5_q   <= 1'b0;
-      identity5_q <= 1'b0;
-      live5_q     <= 1'b0;
-      gen_ok5_q   <= 1'b0;
-      room5_q     <= 1'b0;
-    end else begin
-      stage5_q    <= stage4_q;
-      record5_q   <= record_mux_q;
-      sums_q      <= sums;
-      single5_q   <= single4_q;
-      double5_q   <= double4_q;
-      identity5_q <= identity4_q;
-      live5_q     <= record_mux_q.state == SLOT_ACTIVE && !double4_q;
-      gen_ok5_q   <= record_mux_q.gen == stage4_q.event_data.gen;
-      room5_q     <= tx_room_q[record_mux_q.port];
-    end
+  always_ff @(posedge clk) begin
+    stage5_q    <= stage4_q;
+    record5_q   <= record_mux_q;
+    sums_q      <= sums;
+    single5_q   <= single4_q;
+    double5_q   <= double4_q;
+    identity5_q <= identity4_q;
+    live5_q     <= record_mux_q.state == SLOT_ACTIVE && !double4_q;
+    gen_ok5_q   <= record_mux_q.gen == stage4_q.event_data.gen;
+    room5_q     <= tx_room_q[record_mux_q.port];
+    if (rst) stage5_q.valid <= 1'b0;
+  end
 
   // SECOND UPDATE CYCLE
   // Conditions from the registered chains, with no carry chain of their own
   calc_t calc;
 
   always_comb begin
-    logic        tick_ok, send_sws, in_flight, stored_any, fit_mss, fit_store;
+    logic        tick_ok, send_sws, in_flight, stored_any, fit_mss, fit_store, rtx_full;
     logic        seg_live, seg_ok, duplicate, wnd_changed, sent_any, ack_beyond;
     logic [25:0] rtx_left_after, rtt_left_after;
+    logic [31:0] cwnd_recover;   // half the flight plus three MSS
     // verilator lint_off UNUSEDSIGNAL
     record_t r;
     event_t  e;
@@ -1522,14 +1503,17 @@ module tcp_control
     calc.cwnd_plus_delta = 32'(26'(r.cwnd) + 26'(s.delta));
     calc.ca_sum         = 32'(26'(r.ca_acked) + 26'(s.delta));
     calc.ca_excess      = s.ca_less + 26'(s.delta);
-    calc.cwnd_recover   = 32'(r.nxt_offset[FLIGHT_W-1:1]) + 32'(s.three_mss);
+    cwnd_recover        = 32'(r.nxt_offset[FLIGHT_W-1:1]) + 32'(s.three_mss);
+    calc.cwnd_loss      = s.half_above ? saturate(cwnd_recover) : s.five_mss;
+    calc.cwnd_base      = (e.kind == EV_TICK) ? WINDOW_W'(r.mss) : r.ssthresh;
     calc.delta_full     = !s.delta[31] && (s.delta[30:LEN_W] != '0 || s.delta[LEN_W-1:0] >= r.mss);
     calc.limit_opens    = (s.room_negative || (!s.room_wide && s.take_limit < r.mss)) && calc.delta_full;
     calc.rtt_hit        = s.rtt_timing && (rtt_left_after[25] || rtt_left_after == '0);
     calc.deadline_base = now + TIME_W'(s.rto);
-    calc.period_shift  = 30'({s.rto, 1'b0}) << r.backoff;
+    calc.period_shift  = 21'({s.rto, 1'b0}) << r.backoff[2:0];
+    calc.period_capped = r.backoff[3];
     calc.delack_due  = r.delack_armed && s.delack_expired;
-    calc.retry_spent = r.retries >= 3'(RETRY_LIMIT - 1);
+    calc.retry_spent = !below(32'(r.retries), RETRY_LIMIT - 1);
     calc.rcv_fin_here = s.rcv_end_reached && !s.rcv_new_data;
 
     // Segment decisions
@@ -1576,12 +1560,13 @@ module tcp_control
                       && !s.cwnd_shut && (s.cwnd_wide || s.cwnd_room >= e.len);
     calc.edge_open     = !s.wnd_shut && (s.wnd_wide || s.wnd_room != '0)
                       && !s.cwnd_shut && (s.cwnd_wide || s.cwnd_room != '0);
-    calc.send_fits     = calc.rtx_pending ? (s.rtx_full ? fit_mss : s.fit_nxt)
-                                          : (s.avail_full ? fit_mss : s.fit_end);
-    send_sws           = calc.rtx_pending || s.avail_full || (!r.host_more && !in_flight);
+    rtx_full           = !s.rtx_negative && (s.rtx_wide || s.rtx_low >= r.mss);
+    calc.avail_full    = !s.avail_negative && (s.avail_wide || s.avail_low >= r.mss);
+    calc.send_fits     = calc.rtx_pending ? (rtx_full ? fit_mss : s.fit_nxt)
+                                          : (calc.avail_full ? fit_mss : s.fit_end);
+    send_sws           = calc.rtx_pending || calc.avail_full || (!r.host_more && !in_flight);
     calc.send_ok       = calc.send_fits && (send_sws || r.force_send);
-    calc.store_new     = s.seq_offset == 32'(r.end_offset) && r.rtx_offset == r.nxt_offset
-                      && STORED_W'(r.nxt_offset) == r.end_offset
+    calc.store_new     = s.seq_offset == 32'(r.end_offset) && !s.rtx_pending && !s.avail_any
                       && fit_store && (e.len == r.mss || (e.last && !in_flight));
     calc.usable_low    = s.wnd_below_cwnd ? s.wnd_room : s.cwnd_room;
     calc.sched_go      = calc.sched_run && calc.send_any
@@ -1589,7 +1574,7 @@ module tcp_control
     calc.sched_forced  = calc.sched_run && calc.send_any && !calc.sched_go
                       && (calc.sched_persist || r.force_send);
     calc.sched_probe   = calc.sched_run && !calc.send_any && calc.sched_persist;
-    calc.send_full     = calc.rtx_pending ? s.rtx_full : s.avail_full;
+    calc.send_full     = calc.rtx_pending ? rtx_full : calc.avail_full;
 
     // Receive decisions
     calc.rcv_take     = calc.payload && s.rcv_order && s.rcv_new_data && s.rcv_within;
@@ -1625,18 +1610,13 @@ module tcp_control
   sums_t   sums6_q;
   calc_t   calc_q;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      stage6_q  <= '0;
-      record6_q <= '0;
-      sums6_q   <= '0;
-      calc_q    <= '0;
-    end else begin
-      stage6_q  <= stage5_q;
-      record6_q <= record5_q;
-      sums6_q   <= sums_q;
-      calc_q    <= calc;
-    end
+  always_ff @(posedge clk) begin
+    stage6_q  <= stage5_q;
+    record6_q <= record5_q;
+    sums6_q   <= sums_q;
+    calc_q    <= calc;
+    if (rst) stage6_q.valid <= 1'b0;
+  end
 
   // THIRD UPDATE CYCLE
   // Decisions and the new record, before the timer, delayed-ACK and queue upkeep
@@ -1650,14 +1630,15 @@ module tcp_control
     request_t answer, send;
     logic [FLIGHT_W-1:0] cursor, usable;
     logic [FLIGHT_W-2:0] half_flight;
-    logic [LEN_W-1:0] length;
-    tx_kind_e kind;
+    logic     retransmit_head, done_again, done_head, sched_send, sched_usable, sched_one;
+    logic     store_first, stored, rtx_keep, nxt_keep;
     logic     live, room;
     logic     want_release, want_notice, want_kick, lift;
     logic     pending_next;
     logic     first_send, ack_now;
     logic [FLIGHT_W-1:0] first_end;
-    logic [31:0] cwnd_grow;
+    logic        cwnd_base, cwnd_step, cwnd_plus, cwnd_loss, cwnd_keep;
+    logic        ca_excess, ca_sum, ca_keep;
     logic [RTT_W-1:0] error_abs;
     logic [14:0] srtt_sum;
     logic [12:0] rttvar_sum;
@@ -1671,13 +1652,10 @@ module tcp_control
     n = r;
 
     answer         = '0;
-    send           = '0;
     want_release   = 1'b0;
     want_notice    = 1'b0;
     want_kick      = 1'b0;
     lift           = 1'b0;
-    first_send     = 1'b0;
-    first_end      = '0;
     ack_now        = 1'b0;
     pending_next   = c.avail_any || c.rtx_pending;
     room           = c.room;
@@ -1686,7 +1664,6 @@ module tcp_control
     // Arithmetic feeding data fields only
     usable        = FLIGHT_W'(s.wnd_below_cwnd ? r.snd_wnd : r.cwnd);
     half_flight   = r.nxt_offset[FLIGHT_W-1:1];
-    cwnd_grow     = c.delta_full ? s.cwnd_step : c.cwnd_plus_delta;
     error_abs     = s.error_up[12] ? s.error_down : s.error_up[RTT_W-1:0];
     srtt_sum      = {1'b0, s.srtt_decay} + 15'(s.sample);
     rttvar_sum    = {1'b0, s.rttvar_decay} + {1'b0, error_abs};
@@ -1701,6 +1678,7 @@ module tcp_control
     partial.count_single = c.single_error;
     partial.count_double = c.double_error;
     partial.host_state   = r.state;
+    partial.snd_nxt      = s.nxt_seq;
 
     // Double error: close unless the slot is known to be free or already closing
     if (c.double_error && !c.kind_init
@@ -1722,8 +1700,6 @@ module tcp_control
     // New ACK: the offsets follow snd_una
     if (c.new_ack) begin
       n.snd_una    = e.ack;
-      n.nxt_offset = s.nxt_after;
-      n.rtx_offset = c.ack_covers ? '0 : c.rtx_after;
       n.end_offset = c.end_after;
       n.rtt_offset = (s.rtt_timing && !c.rtt_hit) ? c.rtt_after : '0;
       n.snd_wnd    = s.wnd_event;
@@ -1731,17 +1707,6 @@ module tcp_control
       n.backoff    = '0;
       n.retries    = '0;
       n.force_send = 1'b0;
-      if (r.dupacks == 2'd3) begin
-        n.cwnd     = r.ssthresh;
-        n.ca_acked = '0;
-      end else if (s.slow_start) begin
-        n.cwnd = saturate(cwnd_grow);
-      end else if (!c.ca_excess[25]) begin
-        n.cwnd     = saturate(s.cwnd_step);
-        n.ca_acked = saturate(32'(c.ca_excess));
-      end else begin
-        n.ca_acked = saturate(c.ca_sum);
-      end
       if (c.rtt_hit) begin
         n.rtt_valid  = 1'b1;
         if (r.rtt_valid) begin
@@ -1770,22 +1735,15 @@ module tcp_control
     end
 
     if (c.dup_inflate) begin
-      n.cwnd      = saturate(s.cwnd_step);
       want_notice = 1'b1;
       want_kick   = pending_next;
     end
 
     if (c.dup_fast) begin
       n.dupacks        = 2'd3;
-      n.ssthresh       = s.half_above ? WINDOW_W'(half_flight) : WINDOW_W'({r.mss, 1'b0});
-      n.cwnd           = s.half_above ? saturate(c.cwnd_recover) : s.five_mss;
-      n.ca_acked       = '0;
       n.rtt_offset     = '0;
       n.timer_deadline = deadline_base;
-      send = make_request(TX_RETRANSMIT, r.snd_una,
-                          s.flight_full ? r.mss : r.nxt_offset[LEN_W-1:0], 1'b0);
-      partial.count_fast       = 1'b1;
-      partial.count_retransmit = 1'b1;
+      partial.count_fast = 1'b1;
     end
 
     if (c.dup_count) n.dupacks = r.dupacks + 1'b1;
@@ -1796,22 +1754,24 @@ module tcp_control
       partial.verdict.skip    = s.skip;
       partial.verdict.len     = s.take_end;
       partial.verdict.fin     = e.flags[FLAG_FIN];
-      n.rcv_nxt = e.flags[FLAG_FIN] ? s.seg_end_fin : s.seg_end;
     end
 
     if (c.rcv_cut) begin
       partial.verdict.deliver = s.take_limit != '0;
       partial.verdict.skip    = s.skip;
       partial.verdict.len     = s.take_limit;
-      n.rcv_nxt = r.rcv_limit;
     end
 
     if (c.rcv_fin_only) begin
       partial.verdict.deliver = 1'b1;
       partial.verdict.skip    = s.skip;
       partial.verdict.fin     = 1'b1;
-      n.rcv_nxt = s.seg_end_fin;
     end
+
+    // The three receive cases exclude each other
+    n.rcv_nxt = ({32{!(c.rcv_take || c.rcv_cut || c.rcv_fin_only)}} & r.rcv_nxt)
+              | ({32{c.rcv_take || c.rcv_fin_only}} & s.seg_next)
+              | ({32{c.rcv_cut}} & r.rcv_limit);
 
     if (c.rcv_delay) begin
       if (s.len_full) n.delack_count = 1'b1;
@@ -1830,11 +1790,7 @@ module tcp_control
       n.end_offset = s.end_next;
       n.host_more  = !e.last;
       if (c.store_new) begin
-        answer       = make_request(TX_NEW, e.seq, e.len, e.last);
-        n.nxt_offset = FLIGHT_W'(s.end_next);
-        n.rtx_offset = FLIGHT_W'(s.end_next);
-        first_send   = 1'b1;
-        first_end    = FLIGHT_W'(s.end_next);
+        answer = make_request(TX_NEW, e.seq, e.len, e.last);
       end else begin
         pending_next = 1'b1;
         want_kick    = 1'b1;
@@ -1845,15 +1801,6 @@ module tcp_control
       n.state              = SLOT_CLOSING;
       partial.close        = 1'b1;
       partial.close_status = ST_HOST_ERROR;
-    end
-
-    // Completion with retry, the others only run the scheduler
-    if (c.done_retry) begin
-      if (s.done_above)
-        send = make_request(TX_RETRANSMIT, e.seq, e.len, 1'b0);
-      else if (s.done_live)
-        send = make_request(TX_RETRANSMIT, r.snd_una, s.done_len, 1'b0);
-      partial.count_retransmit = send.valid;
     end
 
     // Sweep
@@ -1878,19 +1825,17 @@ module tcp_control
       partial.close_status = ST_RETRY_LIMIT;
     end
 
-    // RTO: go back to snd_una with one segment of window
+    // RTO expiry
     if (c.rto_fire) begin
-      send = make_request(TX_RETRANSMIT, r.snd_una, s.flight_full ? r.mss : r.nxt_offset[LEN_W-1:0], 1'b0);
-      n.rtx_offset     = s.flight_full ? FLIGHT_W'(r.mss) : r.nxt_offset;
-      n.ssthresh       = s.half_above ? WINDOW_W'(half_flight) : WINDOW_W'({r.mss, 1'b0});
-      n.cwnd           = WINDOW_W'(r.mss);
-      n.ca_acked       = '0;
       n.dupacks        = '0;
       n.rtt_offset     = '0;
       n.retries        = r.retries + 1'b1;
-      partial.count_rto        = 1'b1;
-      partial.count_retransmit = 1'b1;
+      partial.count_rto = 1'b1;
     end
+
+    // Fast retransmit and RTO halve the flight alike
+    if (c.dup_fast || c.rto_fire)
+      n.ssthresh = s.half_above ? WINDOW_W'(half_flight) : WINDOW_W'({r.mss, 1'b0});
 
     if (c.rto_fire || c.persist_fire)
       n.backoff = (r.backoff == 4'(BACKOFF_MAX)) ? r.backoff : r.backoff + 1'b1;
@@ -1932,7 +1877,12 @@ module tcp_control
     end
 
     if (c.kind_read) partial.host_ok = !c.double_error;
-    if (c.kind_init) partial.host_ok = 1'b1;
+
+    // The first record takes the peer window from the shifter of the first update cycle
+    if (c.kind_init) begin
+      n.snd_wnd       = s.wnd_event;
+      partial.host_ok = 1'b1;
+    end
 
     if (c.kind_free) begin
       n.state         = SLOT_FREE;
@@ -1940,55 +1890,101 @@ module tcp_control
     end
 
     // TRANSMIT SCHEDULING
-    // A persist expiry also lets a short segment go
-    kind = c.rtx_pending ? TX_RETRANSMIT : TX_STORED;
-    if (c.send_full) begin
-      length = r.mss;
-      cursor = s.rtx_plus_mss;
-    end else begin
-      length = c.rtx_pending ? s.rtx_low : s.avail_low;
-      cursor = c.rtx_pending ? r.nxt_offset : FLIGHT_W'(r.end_offset);
+    // A persist expiry also lets a short segment go: what fits in a small window, or
+    // one byte beyond a closed one
+    if (c.sched_go) begin
+      n.force_send = 1'b0;
+      want_kick    = 1'b1;
     end
 
-    if (c.sched_run) begin
-      if (c.sched_go) begin
-        send         = make_request(kind, s.rtx_seq, length,
-                                    kind == TX_STORED && !s.avail_full && !r.host_more);
-        n.rtx_offset = cursor;
-        if (kind == TX_STORED) begin
-          n.nxt_offset = cursor;
-          first_send   = 1'b1;
-          first_end    = cursor;
-        end
-        n.force_send = 1'b0;
-        want_kick    = 1'b1;
-      end else if (c.sched_forced) begin
-        // Persist: what fits in a small window, or one byte beyond a closed one
-        if (c.edge_open) begin
-          send         = make_request(kind, s.rtx_seq, c.usable_low, 1'b0);
-          n.rtx_offset = usable;
-          if (kind == TX_STORED) begin
-            n.nxt_offset = usable;
-            first_send   = 1'b1;
-            first_end    = usable;
-          end
-        end else begin
-          send = make_request(kind, s.rtx_seq, LEN_W'(1), 1'b0);
-          if (kind == TX_STORED) n.nxt_offset = s.rtx_plus_one;
-        end
-        n.force_send = 1'b0;
-      end else if (c.sched_probe) begin
-        // Nothing stored: a keepalive-style probe draws the peer's window, and the
-        // lifted limit lets the host hand over one segment
-        answer       = make_request(TX_ACK, s.una_minus_one, '0, 1'b0);
-        lift         = r.host_more;
-        want_notice  = r.host_more;
-        n.force_send = r.host_more;
-      end
-      partial.count_retransmit = partial.count_retransmit || (send.valid && kind == TX_RETRANSMIT);
+    if (c.sched_forced) n.force_send = 1'b0;
+
+    // Nothing stored: a keepalive-style probe draws the peer's window, and the lifted
+    // limit lets the host hand over one segment
+    if (c.sched_probe) begin
+      answer       = make_request(TX_ACK, s.una_minus_one, '0, 1'b0);
+      lift         = r.host_more;
+      want_notice  = r.host_more;
+      n.force_send = r.host_more;
     end
 
     if (ack_now && !answer.valid) answer = make_request(TX_ACK, s.nxt_seq, '0, 1'b0);
+
+    // SEND OFFSETS AND REQUEST B
+    // The fast retransmit, a completion with retry, the RTO and the scheduler belong to
+    // different event kinds, so the send offsets and request b are AND-OR selections
+    retransmit_head = c.dup_fast || c.rto_fire;
+    done_again      = c.done_retry && s.done_above;
+    done_head       = c.done_retry && !s.done_above && s.done_live;
+    sched_send      = c.sched_go || c.sched_forced;
+    sched_usable    = c.sched_forced && c.edge_open;
+    sched_one       = c.sched_forced && !c.edge_open;
+    store_first     = c.store_ok && c.store_new;
+    stored          = !c.rtx_pending;
+    cursor          = c.send_full ? s.rtx_plus_mss : c.rtx_pending ? r.nxt_offset : FLIGHT_W'(r.end_offset);
+
+    rtx_keep = !(c.new_ack || store_first || c.rto_fire || c.sched_go || sched_usable);
+    n.rtx_offset = ({FLIGHT_W{rtx_keep}} & r.rtx_offset)
+                 | ({FLIGHT_W{c.new_ack && !c.ack_covers}} & c.rtx_after)
+                 | ({FLIGHT_W{store_first}} & FLIGHT_W'(s.end_next))
+                 | ({FLIGHT_W{c.rto_fire && s.flight_full}} & FLIGHT_W'(r.mss))
+                 | ({FLIGHT_W{c.rto_fire && !s.flight_full}} & r.nxt_offset)
+                 | ({FLIGHT_W{c.sched_go}} & cursor)
+                 | ({FLIGHT_W{sched_usable}} & usable);
+
+    nxt_keep = !(c.new_ack || store_first || (sched_send && stored));
+    n.nxt_offset = ({FLIGHT_W{nxt_keep}} & r.nxt_offset)
+                 | ({FLIGHT_W{c.new_ack}} & s.nxt_after)
+                 | ({FLIGHT_W{store_first}} & FLIGHT_W'(s.end_next))
+                 | ({FLIGHT_W{c.sched_go && stored}} & cursor)
+                 | ({FLIGHT_W{sched_usable && stored}} & usable)
+                 | ({FLIGHT_W{sched_one && stored}} & s.rtx_plus_one);
+
+    first_send = store_first || ((c.sched_go || sched_usable) && stored);
+    first_end  = ({FLIGHT_W{store_first}} & FLIGHT_W'(s.end_next))
+               | ({FLIGHT_W{c.sched_go && stored}} & cursor)
+               | ({FLIGHT_W{sched_usable && stored}} & usable);
+
+    send.valid = retransmit_head || done_again || done_head || sched_send;
+    send.kind  = (sched_send && stored) ? TX_STORED : TX_RETRANSMIT;
+    send.seq   = ({32{retransmit_head || done_head}} & r.snd_una)
+               | ({32{done_again}} & e.seq)
+               | ({32{sched_send}} & s.rtx_seq);
+    send.len   = ({LEN_W{(retransmit_head && s.flight_full) || (c.sched_go && c.send_full)}} & r.mss)
+               | ({LEN_W{retransmit_head && !s.flight_full}} & r.nxt_offset[LEN_W-1:0])
+               | ({LEN_W{done_again}} & e.len)
+               | ({LEN_W{done_head}} & s.done_len)
+               | ({LEN_W{c.sched_go && !c.send_full && c.rtx_pending}} & s.rtx_low)
+               | ({LEN_W{c.sched_go && !c.send_full && stored}} & s.avail_low)
+               | ({LEN_W{sched_usable}} & c.usable_low)
+               | ({LEN_W{sched_one}} & LEN_W'(1));
+    send.psh   = c.sched_go && stored && !c.avail_full && !r.host_more;
+
+    partial.count_retransmit = retransmit_head || done_again || done_head || (sched_send && c.rtx_pending);
+
+    // CONGESTION WINDOW
+    // The events that set cwnd and ca_acked exclude each other, so each field is an
+    // AND-OR of its sources rather than a chain of muxes
+    cwnd_base = (c.new_ack && r.dupacks == 2'd3) || c.rto_fire;
+    cwnd_step = (c.new_ack && r.dupacks != 2'd3 && (s.slow_start ? c.delta_full : !c.ca_excess[25]))
+             || c.dup_inflate;
+    cwnd_plus = c.new_ack && r.dupacks != 2'd3 && s.slow_start && !c.delta_full;
+    cwnd_loss = c.dup_fast;
+    cwnd_keep = !(cwnd_base || cwnd_step || cwnd_plus || cwnd_loss);
+
+    n.cwnd = ({WINDOW_W{cwnd_keep}} & r.cwnd)
+           | ({WINDOW_W{cwnd_base}} & c.cwnd_base)
+           | ({WINDOW_W{cwnd_step}} & saturate(s.cwnd_step))
+           | ({WINDOW_W{cwnd_plus}} & saturate(c.cwnd_plus_delta))
+           | ({WINDOW_W{cwnd_loss}} & c.cwnd_loss);
+
+    ca_excess = c.new_ack && r.dupacks != 2'd3 && !s.slow_start && !c.ca_excess[25];
+    ca_sum    = c.new_ack && r.dupacks != 2'd3 && !s.slow_start && c.ca_excess[25];
+    ca_keep   = !(c.new_ack || c.dup_fast || c.rto_fire) || (c.new_ack && r.dupacks != 2'd3 && s.slow_start);
+
+    n.ca_acked = ({WINDOW_W{ca_keep}} & r.ca_acked)
+               | ({WINDOW_W{ca_excess}} & saturate(32'(c.ca_excess)))
+               | ({WINDOW_W{ca_sum}} & saturate(c.ca_sum));
 
     partial.record    = n;
     partial.request_a = answer;
@@ -2008,14 +2004,16 @@ module tcp_control
     update.mode_now      = c.mode_now;
     update.deadline_base = deadline_base;
     update.expired       = c.rto_fire || c.persist_fire;
-    update.period_next   = (c.period_shift >= 30'(RTO_MAX)) ? TIME_W'(RTO_MAX) : c.period_shift[TIME_W-1:0];
+    update.period_next   = (c.period_capped || !below(32'(c.period_shift), RTO_MAX))
+                         ? TIME_W'(RTO_MAX) : c.period_shift[TIME_W-1:0];
     update.release_room  = c.release_room;
     update.notice_room   = c.notice_room;
   end
 
-  always_ff @(posedge clk)
-    if (rst) update_q <= '0;
-    else     update_q <= update;
+  always_ff @(posedge clk) begin
+    update_q <= update;
+    if (rst) update_q.partial.valid <= 1'b0;
+  end
 
   // FOURTH UPDATE CYCLE
   always_comb begin
@@ -2070,7 +2068,6 @@ module tcp_control
   end
 
   assign result_pulse   = result_q.valid;
-  assign result_snd_nxt = result_q.record.snd_una + 32'(result_q.record.nxt_offset);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -2110,33 +2107,27 @@ module tcp_control
 
   always_ff @(posedge clk)
     if (rst) begin
-      out1_valid   <= 1'b0;
-      out2_valid   <= 1'b0;
-      out_port     <= '0;
-      out_conn     <= '0;
-      out_gen      <= '0;
-      out_ack      <= '0;
-      out_room     <= '0;
-      out_wscale   <= '0;
-      out_a        <= '0;
-      out_b        <= '0;
-      out_window_q <= '0;
+      out1_valid <= 1'b0;
+      out2_valid <= 1'b0;
     end else begin
       out1_valid <= result_pulse && (result_q.request_a.valid || result_q.request_b.valid);
       out2_valid <= out1_valid && out_b.valid;
-      if (result_pulse) begin
-        out_port   <= (result_q.kind inside {EV_SEG, EV_STORE, EV_DONE}) ? result_q.event_port
-                                                                         : result_q.record.port;
-        out_conn   <= result_q.conn;
-        out_gen    <= (result_q.kind == EV_STORE) ? result_q.event_gen : result_q.record.gen;
-        out_ack    <= result_q.record.rcv_nxt;
-        out_room   <= result_q.record.rcv_limit - result_q.record.rcv_nxt;
-        out_wscale <= result_q.record.rcv_wscale;
-        out_a      <= result_q.request_a;
-        out_b      <= result_q.request_b;
-      end
-      if (out1_valid) out_window_q <= out_window;
     end
+
+  always_ff @(posedge clk) begin
+    if (result_pulse) begin
+      out_port   <= (result_q.kind inside {EV_SEG, EV_STORE, EV_DONE}) ? result_q.event_port
+                                                                       : result_q.record.port;
+      out_conn   <= result_q.conn;
+      out_gen    <= (result_q.kind == EV_STORE) ? result_q.event_gen : result_q.record.gen;
+      out_ack    <= result_q.record.rcv_nxt;
+      out_room   <= result_q.record.rcv_limit - result_q.record.rcv_nxt;
+      out_wscale <= result_q.record.rcv_wscale;
+      out_a      <= result_q.request_a;
+      out_b      <= result_q.request_b;
+    end
+    if (out1_valid) out_window_q <= out_window;
+  end
 
   // The window saturates at 65,535 once a bit above the scaled field is set
   always_comb begin
@@ -2172,14 +2163,12 @@ module tcp_control
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_tx_queue
-    // verilator lint_off PINCONNECTEMPTY
-    fifo_sync #(.WIDTH($bits(tx_req_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_queue (
+    tcp_queue #(.WIDTH($bits(tx_req_t))) u_queue (
       .clk, .rst,
-      .write_valid(queue_push[p]), .write_ready(), .write_data(queue_data),
+      .write_valid(queue_push[p]), .write_data(queue_data),
       .read_valid(tx_req_valid[p]), .read_ready(tx_req_ready[p]), .read_data(tx_req[p]),
       .used(queue_used[p])
     );
-    // verilator lint_on PINCONNECTEMPTY
   end
 
   // RELEASES
@@ -2197,39 +2186,30 @@ module tcp_control
   end
 
   // A release that the allocator takes comes back as a taken event, which sends
-  // the notice. The taken queue has room for every release, so no event is lost.
+  // the notice. The taken release waits in flops for its event, and the next release
+  // is offered only after that event is issued, so no taken event is lost.
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_release_queue
-    logic         queued, taken_room, taken_queued;
-    release_req_t taken_queue_data;
+    logic queued;
 
-    // verilator lint_off PINCONNECTEMPTY
-    fifo_sync #(.WIDTH($bits(release_req_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_queue (
+    tcp_queue #(.WIDTH($bits(release_req_t))) u_queue (
       .clk, .rst,
-      .write_valid(release_push[ch]), .write_ready(), .write_data(release_data),
-      .read_valid(queued), .read_ready(release_ready[ch] && taken_room), .read_data(release_req[ch]),
+      .write_valid(release_push[ch]), .write_data(release_data),
+      .read_valid(queued), .read_ready(release_ready[ch] && !taken_valid[ch]), .read_data(release_req[ch]),
       .used(release_used[ch])
     );
 
-    fifo_sync #(.WIDTH($bits(release_req_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_taken (
-      .clk, .rst,
-      .write_valid(release_valid[ch] && release_ready[ch]), .write_ready(taken_room),
-      .write_data(release_req[ch]),
-      .read_valid(taken_queued), .read_ready(!taken_valid[ch] || taken_ready[ch]),
-      .read_data(taken_queue_data), .used()
-    );
-    // verilator lint_on PINCONNECTEMPTY
-
-    // Queue head in flops, as for the kick queue
     always_ff @(posedge clk)
-      if (rst) begin
+      if (rst)
         taken_valid[ch] <= 1'b0;
-        taken_data[ch]  <= '0;
-      end else if (!taken_valid[ch] || taken_ready[ch]) begin
-        taken_valid[ch] <= taken_queued;
-        taken_data[ch]  <= taken_queue_data;
-      end
+      else if (release_valid[ch] && release_ready[ch])
+        taken_valid[ch] <= 1'b1;
+      else if (taken_ready[ch])
+        taken_valid[ch] <= 1'b0;
 
-    assign release_valid[ch] = queued && taken_room;
+    always_ff @(posedge clk)
+      if (release_valid[ch] && release_ready[ch]) taken_data[ch] <= release_req[ch];
+
+    assign release_valid[ch] = queued && !taken_valid[ch];
   end
 
   // NOTICES
@@ -2246,14 +2226,14 @@ module tcp_control
     logic [GEN_W-1:0]    gen;
     logic                lift;
     logic [31:0]         una;
-    logic [NARROW_W-1:0] rtx;          // rtx_nxt, then rtx_nxt + MSS, then capped at the quota end
+    logic [NARROW_W-1:0] rtx;          // rtx_nxt, then rtx_nxt + MSS
     logic [LEN_W-1:0]    mss;
     logic [WINDOW_W-1:0] window;       // min(snd_wnd, cwnd) from the second stage on
     logic [WINDOW_W-1:0] cwnd;
-    logic [11:0]         phase;        // then the head offset
-    logic [14:0]         quota;        // pages
+    logic [11:0]         phase;        // then the head offset, inverted
+    logic [14:0]         quota;        // pages less one
     logic [NARROW_W-1:0] quota_end;
-    logic [NARROW_W-1:0] limit;
+    logic [NARROW_W-1:0] limit;        // the window or the lifted limit, then capped at the quota end
   } notice_stage_t;
 
   // The queue keeps only the fields that vary
@@ -2269,49 +2249,48 @@ module tcp_control
   notice_entry_t       notice_data, notice_head;
   logic [QUEUE_LOG2:0] notice_used;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      notice_stage <= '0;
-    end else begin
-      // Capture
-      notice_stage[0]        <= '0;
-      notice_stage[0].valid  <= result_pulse && result_q.notice;
-      notice_stage[0].conn   <= result_q.conn;
-      notice_stage[0].gen    <= result_q.record.gen;
-      notice_stage[0].lift   <= result_q.notice_lift;
-      notice_stage[0].una    <= result_q.record.snd_una;
-      notice_stage[0].rtx    <= NARROW_W'(result_q.record.rtx_offset);
-      notice_stage[0].mss    <= result_q.record.mss;
-      notice_stage[0].window <= result_q.record.snd_wnd;
-      notice_stage[0].cwnd   <= result_q.record.cwnd;
-      notice_stage[0].phase  <= result_q.record.phase;
-      notice_stage[0].quota  <= 15'(result_q.record.quota_less);
+  always_ff @(posedge clk) begin
+    // Capture
+    notice_stage[0]        <= '0;
+    notice_stage[0].valid  <= result_pulse && result_q.notice;
+    notice_stage[0].conn   <= result_q.conn;
+    notice_stage[0].gen    <= result_q.record.gen;
+    notice_stage[0].lift   <= result_q.notice_lift;
+    notice_stage[0].una    <= result_q.record.snd_una;
+    notice_stage[0].rtx    <= NARROW_W'(result_q.record.rtx_offset);
+    notice_stage[0].mss    <= result_q.record.mss;
+    notice_stage[0].window <= result_q.record.snd_wnd;
+    notice_stage[0].cwnd   <= result_q.record.cwnd;
+    notice_stage[0].phase  <= result_q.record.phase;
+    notice_stage[0].quota  <= 15'(result_q.record.quota_less);
 
-      // Window, head offset, lifted limit
-      notice_stage[1]        <= notice_stage[0];
-      notice_stage[1].window <= (notice_stage[0].window < notice_stage[0].cwnd) ? notice_stage[0].window
-                                                                              : notice_stage[0].cwnd;
-      notice_stage[1].phase  <= (notice_stage[0].una[11:0] - notice_stage[0].phase) & PAGE_MASK;
-      notice_stage[1].rtx    <= notice_stage[0].rtx + NARROW_W'(notice_stage[0].mss);
-      notice_stage[1].quota  <= notice_stage[0].quota + 1'b1;
+    // Window, head offset, lifted limit
+    notice_stage[1]        <= notice_stage[0];
+    notice_stage[1].window <= (notice_stage[0].window < notice_stage[0].cwnd) ? notice_stage[0].window
+                                                                            : notice_stage[0].cwnd;
+    notice_stage[1].phase  <= (notice_stage[0].phase + ~notice_stage[0].una[11:0]) & PAGE_MASK;
+    notice_stage[1].rtx    <= notice_stage[0].rtx + NARROW_W'(notice_stage[0].mss);
 
-      // Quota end
-      notice_stage[2]           <= notice_stage[1];
-      notice_stage[2].quota_end <= (NARROW_W'(notice_stage[1].quota) << PAGE_SHIFT)
-                                 - NARROW_W'(notice_stage[1].phase);
+    // Quota end. With the head offset inverted, quota pages less the offset is the
+    // quota less one above the inverted offset, plus one, in a single chain. A persist
+    // lift takes the larger of the window and rtx_nxt + MSS, because capping both at
+    // the quota end and taking the larger gives the same limit.
+    notice_stage[2]           <= notice_stage[1];
+    notice_stage[2].quota_end <= ((NARROW_W'(notice_stage[1].quota) << PAGE_SHIFT)
+                                  | NARROW_W'(notice_stage[1].phase)) + 1'b1;
+    notice_stage[2].limit     <= (notice_stage[1].lift && NARROW_W'(notice_stage[1].window) < notice_stage[1].rtx)
+                               ? notice_stage[1].rtx : NARROW_W'(notice_stage[1].window);
 
-      // Limit, and the lifted limit of a persist probe
-      notice_stage[3]       <= notice_stage[2];
-      notice_stage[3].limit <= (NARROW_W'(notice_stage[2].window) < notice_stage[2].quota_end)
-                             ? NARROW_W'(notice_stage[2].window) : notice_stage[2].quota_end;
-      notice_stage[3].rtx   <= (notice_stage[2].rtx < notice_stage[2].quota_end)
-                             ? notice_stage[2].rtx : notice_stage[2].quota_end;
+    // Limit
+    notice_stage[3]       <= notice_stage[2];
+    notice_stage[3].limit <= (notice_stage[2].limit < notice_stage[2].quota_end)
+                           ? notice_stage[2].limit : notice_stage[2].quota_end;
 
-      // Choice of the two
-      notice_stage[4]       <= notice_stage[3];
-      notice_stage[4].limit <= (notice_stage[3].lift && notice_stage[3].limit < notice_stage[3].rtx)
-                             ? notice_stage[3].rtx : notice_stage[3].limit;
-    end
+    notice_stage[4] <= notice_stage[3];
+
+    if (rst)
+      for (int k = 0; k < 5; k++) notice_stage[k].valid <= 1'b0;
+  end
 
   always_comb begin
     notice_push            = notice_stage[4].valid;
@@ -2321,14 +2300,12 @@ module tcp_control
     notice_data.send_limit = notice_stage[4].una + 32'(notice_stage[4].limit);
   end
 
-  // verilator lint_off PINCONNECTEMPTY
-  fifo_sync #(.WIDTH($bits(notice_entry_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_notice_fifo (
+  tcp_queue #(.WIDTH($bits(notice_entry_t))) u_notice_fifo (
     .clk, .rst,
-    .write_valid(notice_push), .write_ready(), .write_data(notice_data),
+    .write_valid(notice_push), .write_data(notice_data),
     .read_valid(notice_valid), .read_ready(notice_ready), .read_data(notice_head),
     .used(notice_used)
   );
-  // verilator lint_on PINCONNECTEMPTY
 
   always_comb begin
     notice            = '0;
@@ -2359,11 +2336,11 @@ module tcp_control
       close_room_q   <= 1'b0;
     end else begin
       for (int p = 0; p < PORTS; p++)
-        tx_room_q[p] <= queue_used[p] <= (QUEUE_LOG2+1)'(TX_ROOM);
+        tx_room_q[p] <= below(32'(queue_used[p]), TX_ROOM + 1);
       for (int ch = 0; ch < CHANNELS; ch++)
-        release_room_q[ch] <= release_used[ch] <= (QUEUE_LOG2+1)'(RELEASE_ROOM);
-      notice_room_q <= notice_used <= (QUEUE_LOG2+1)'(NOTICE_ROOM);
-      close_room_q  <= close_used <= (QUEUE_LOG2+1)'(CLOSE_ROOM);
+        release_room_q[ch] <= below(32'(release_used[ch]), RELEASE_ROOM + 1);
+      notice_room_q <= below(32'(notice_used), NOTICE_ROOM + 1);
+      close_room_q  <= below(32'(close_used), CLOSE_ROOM + 1);
     end
 
   // COUNTERS
@@ -2443,7 +2420,8 @@ module tcp_control
   // Fields that this unit reads only in part
   // verilator lint_off UNUSEDSIGNAL
   logic unused;
-  assign unused = ^{table_rsp.conn, table_error_conn, reg_req.wdata, command.reserved, close_port[0]};
+  assign unused = ^{table_rsp.conn, table_error_conn, reg_req.wdata, command.reserved, close_port[0],
+                    completion.data0, completion.data1};
   // verilator lint_on UNUSEDSIGNAL
 
   // REGISTERS
@@ -2457,7 +2435,7 @@ module tcp_control
       reg_rsp       <= '0;
       if (reg_valid) begin
         if (reg_req.write || reg_req.addr[15:8] != 8'h40 || reg_req.addr[1:0] != 2'b00
-            || reg_req.addr[7:2] >= 6'(COUNTERS))
+            || !below(32'(reg_req.addr[7:2]), COUNTERS))
           reg_rsp.error <= 1'b1;
         else if (!clearing)
           reg_rsp.rdata <= counter_read;

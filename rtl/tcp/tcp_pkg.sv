@@ -83,6 +83,30 @@ package tcp_pkg;
     logic [DELACK_W-1:0] delack_deadline;  // low bits of the ms time the delayed ACK is due
   } record_t;
 
+  // a < b bit by bit from the bottom. With a constant b this folds into a few LUTs,
+  // where the compare operator would take a carry chain.
+  function automatic logic below(input logic [31:0] a, input logic [31:0] b);
+    logic less;
+    less = 1'b0;
+    for (int i = 0; i < 32; i++)
+      less = (!a[i] && b[i]) || (a[i] == b[i] && less);
+    return less;
+  endfunction
+
+  // A count one up, one down or held, in plain logic rather than a carry chain
+  function automatic logic [4:0] step(input logic [4:0] value, input logic up, input logic down);
+    logic [4:0] next;
+    logic       carry_up, carry_down;
+    carry_up   = up && !down;
+    carry_down = down && !up;
+    for (int i = 0; i < 5; i++) begin
+      next[i]    = value[i] ^ (carry_up || carry_down);
+      carry_up   = carry_up && value[i];
+      carry_down = carry_down && !value[i];
+    end
+    return next;
+  endfunction
+
   // EVENTS
   typedef enum logic [3:0] {
     EV_SEG   = 4'd0,
@@ -99,7 +123,8 @@ package tcp_pkg;
     EV_TAKEN = 4'd11   // the allocator has taken a release
   } event_kind_e;
 
-  // Host fields travel in the segment fields: LIMIT puts the limit in ack
+  // Host fields travel in the segment fields: LIMIT puts the limit in ack, INIT the peer
+  // window in window
   typedef struct packed {
     event_kind_e       kind;
     logic [1:0]        port;
@@ -141,6 +166,7 @@ package tcp_pkg;
     logic [1:0]        event_port;
     logic [GEN_W-1:0]  event_gen;
     record_t           record;
+    logic [31:0]       snd_nxt;   // before the event, for the manager's close values
     logic              verdict_valid;
     seg_verdict_t      verdict;
     request_t          request_a;

@@ -393,12 +393,30 @@ training. That training starts while the cold reset of power-up still holds the
 link layer and its counters, so its event was lost. A training is now owed until
 the link layer runs, and is counted then.
 
-With the present source, ``make -C tb smoke`` passes and ``make -C tb cases``
-passes 41 of 44 directed cases. The three that fail lie outside the host link:
-two allocator cases, and ``tb_register_timeout``, whose read of ``0x6100`` the
-top level answers with ``error`` instead of leaving it to time out. The cases
-``tb_reset_core``, ``tb_variant_b``, ``tb_r8_coalesced_acks`` and
+The cases ``tb_reset_core``, ``tb_variant_b``, ``tb_r8_coalesced_acks`` and
 ``tb_link_retrains`` failed on the host link of commit 0c5da04 and pass now.
+With the present source, ``make -C tb smoke`` passes and ``make -C tb cases``
+passes 42 of 46 directed cases. The four that fail are allocator cases
+(``tb_alloc_audit_bad_entry``, ``tb_alloc_audit_chain_entry``,
+``tb_alloc_repair_chain_overtaken`` and ``tb_alloc_repair_overtaken``), and
+they fail with the same messages at the same simulated times on the host link
+before the buffer changes.
+
+The crossing buffers of ``link_fifo`` were run beside ``async_fifo`` in a
+throwaway Verilator run, not part of the repository, on random traffic for 2 ms
+of each clock ratio (write clock slower and faster than the read clock):
+
+- A 16-word buffer with a full flag, free count and room flag, and one with a
+  full flag only, matched ``async_fifo`` on every write ready, free count, room
+  flag, read valid and read word, with 91,791 and 81,200 words read.
+- The 512-word buffer with two output registers returned every written word
+  once and in order (122,980 and 91,312 words) and filled to 512 words.
+- A read word flipped in the comparison made the run fail, and so did a copy of
+  the buffer that passes back the fetch pointer, which overfilled it to 513
+  words.
+
+The buffers without a full flag were not run this way. Their free count is the
+same code as in the first buffer, and the top-level testbench covers them.
 
 Unit ports
 ----------
@@ -482,8 +500,8 @@ Clock crossings
 ==========================  ==============  ================================================
 Crossing                    From, to        Method
 ==========================  ==============  ================================================
-Inbound VC buffers          lrx, core       ``async_fifo`` of ``word_t``
-Outbound VC buffers         core, ltx       ``async_fifo`` of ``word_t`` with a length FIFO
+Inbound VC buffers          lrx, core       ``link_fifo`` of ``word_t``
+Outbound VC buffers         core, ltx       ``link_fifo`` of ``word_t`` with a length FIFO
 Link state                  lrx, ltx        ``link_handshake``, one value with the NES,
                                             requests, far-end ACK, NAK, RESUME and INIT,
                                             and the far-end and own credit limits
@@ -494,6 +512,40 @@ Status levels               any             ``sync_level``
 Supervisor inputs           lrx, osc        ``sync_level`` (heartbeat, lock loss, lock)
 Cold reset                  osc, all        ``reset_sync`` in each domain
 ==========================  ==============  ================================================
+
+The buffers are ``link_fifo``, the Gray-pointer FIFO of ``async_fifo`` with a
+first-word-fall-through output, built with only the flags that each buffer
+uses.
+
+=======================  ======  ==========  ==========  =================
+Buffers                  Words   Full flag   Write side  Output registers
+=======================  ======  ==========  ==========  =================
+Inbound payload, four    512     none        free count  1
+Descriptors              64      none        free count  1
+Register requests        16      none        free count  1
+Outbound receive, four   512     yes         room flag   2
+Receive lengths, four    16      yes                     1
+Notices                  16      yes                     1
+Completions              16      yes         room flag   1
+=======================  ======  ==========  ==========  =================
+
+- An inbound buffer has no full flag, because the link layer starts a frame
+  only when all of it fits in the free count.
+- The full and room flags compare the write pointer in Gray code with the read
+  pointer one lap ahead, and the read pointer is taken a cycle after its
+  synchronizer. The room flag is set while at least two words are free,
+  because it is registered and lags by a cycle the write that it allows.
+- Each output register takes the read pointer of the stage in front of it when
+  it empties or refills, so the pointer passed back steps by at most one word a
+  cycle and needs no counter of its own.
+- The receive buffers register the block RAM output once more before the
+  transmitter. A flop marks both registers full, so the transmitter's ready
+  reaches the block RAM enable through one LUT.
+- A reset of either side empties both sides, as in ``async_fifo``.
+
+A length record is 12 bits: the discard flag, the frame's 32-bit words (the
+last one included) and the unused bytes of its last word. A body above 1,522
+bytes only ever travels with the discard flag, so 9 bits hold the word count.
 
 Requests such as a NAK cross as a count together with their value. The
 destination acts when the count changes, so two requests that meet in one
@@ -539,23 +591,19 @@ clocks are constrained to 200 MHz (``lrx``, ``ltx``), 120 MHz (``core``) and
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed <n> --json engine.json --pre-pack clocks.py
 
 The flat synthesis and the packing give these figures, before and after the
-changes of this section and the next.
+changes below. The earlier source gives 9,558 packed cells with these commands,
+against the 9,542 recorded when it was written.
 
 =====================  =======  =======
 Figure                 Before   After
 =====================  =======  =======
-LUT4                   6,226    5,946
-CCU2C                  1,008    1,002
-TRELLIS_DPR16X4        132      132
+LUT4                   5,960    5,867
+CCU2C                  1,003    606
+TRELLIS_DPR16X4        132      128
 DP16KD                 15       15
-TRELLIS_FF             6,543    6,539
-TRELLIS_COMB (packed)  9,838    9,542
+TRELLIS_FF             6,540    6,281
+TRELLIS_COMB (packed)  9,558    8,279
 =====================  =======  =======
-
-The packed count is larger than the LUT4, the two LUTs of each CCU2C and the
-LUT RAM together, because the packer adds about five cells to every carry
-chain. The unit has 199 chains, 59 of them in the sixteen crossing FIFOs, so a
-short counter or compare costs more than its width suggests.
 
 With the hierarchy kept, the parts come to the following (``synth_ecp5
 -noflatten``, slightly above the flat figures).
@@ -563,20 +611,64 @@ With the hierarchy kept, the parts come to the following (``synth_ecp5
 =====================================  =====  =====  ==========  =====
 Part                                   LUT4   CCU2C  LUT RAM     FF
 =====================================  =====  =====  ==========  =====
-Transmitter (``link_tx``)              1,718  303    36          1,400
-Crossing FIFOs, 16 (``async_fifo``)    878    325    81          1,044
-Receiver (``link_rx``)                 1,075  180    7           1,010
-Lane training (``link_rx_phy``)        821    82     0           505
-CRC-32 engines, 2                      776    0      0           132
-Core side (``link_core``)              531    57     0           587
-Register slices, 5 (``link_skid``)     230    0      0           386
+Transmitter (``link_tx``)              1,706  257    36          1,263
+Crossing FIFOs, 16 (``link_fifo``)     972    138    77          1,338
+Receiver (``link_rx``)                 1,080  174    7           1,011
+Lane training (``link_rx_phy``)        908    16     0           505
+CRC-32 engines, 2                      790    0      0           132
+Core side (``link_core``)              663    21     0           579
+Register slice (``link_skid``)         46     0      0           82
 Receiver counters                      97     16     8           108
 State and counter crossings, 2         6      0      0           582
-Lock supervisor and glue               65     55     0           229
+Lock supervisor and glue               55     8      0           224
 =====================================  =====  =====  ==========  =====
 
-The latest area work removed 296 packed cells (3.0%) without changing a wire word, a
-port or a buffer size:
+The FF column leaves out the synchronizer and reset flops.
+
+The changes removed 1,279 packed cells (13.4%) without changing a wire word, a
+unit port or a buffer depth:
+
+- The sixteen crossing buffers moved from ``async_fifo`` to ``link_fifo`` (see
+  the clock crossings), 917 cells. The inbound buffers lost their full flags,
+  and their free count is one subtraction instead of two. No buffer decodes its
+  read pointer except for a free count, and no read side keeps a counter for
+  the pointer it passes back. The second output register of the receive
+  buffers replaces the four two-entry slices behind them.
+- The length records carry the word count instead of the byte count, 142
+  cells together with the Gray flags of the buffers. A credit is one 32-bit
+  word, so the transmitter takes a frame's cost as its word count and its
+  replay room as two words more, and forms the byte length once, in LOAD. The
+  core ports count words instead of bytes, so their byte adders and the cost
+  adders of the eligibility terms go.
+- The transmitter reads a notice or completion body in place from its buffer
+  output, which holds until the CRC word is written, so the 144-bit fixed-body
+  shift register goes (63 cells).
+- Counters of up to seven bits step through a ripple in LUT logic (``step`` in
+  ``link_pkg``) instead of a carry chain. Trading 75 CCU2C for 73 LUT4 in this
+  way saved 157 packed cells. The ten-bit pointers of the block RAM buffers
+  gained nothing from the same change, so they keep their carry chains.
+
+The unit stays far above both the estimate and the 7,000 cells we aimed for.
+We see these further steps, none of them tried. The cell figures are estimates.
+
+- The length records as a handshake of one record at a time, about 190 cells.
+  A port could then queue only two or three frames ahead of the transmitter
+  instead of sixteen, so it would hold back receive data sooner while the link
+  waits for credits.
+- Notices and completions written as 48-bit words, two and three a body,
+  which cuts their LUT RAM from 56 to 24 TRELLIS_DPR16X4 cells and removes the
+  multiplexer behind it. The queues would shrink to 8 notices and 5
+  completions, and the ``notice`` and ``cpl`` ports would take a body only
+  every second or third core cycle.
+- One read port on the frame table, which keeps two copies of the frame starts
+  in LUT RAM for the oldest and the sending frame, about 100 cells. The two
+  reads would then alternate, and a frame could start a cycle later after a
+  release.
+- The receiver counter copies in LUT RAM beside the register read, about 60
+  cells, with a valid bit per counter so that a read before the first copy
+  after a reset still returns zero.
+
+Earlier reductions, which the design keeps:
 
 - Control words leave the sender's choice without their check code, and one
   header check on the chosen word adds it two stages later. This replaces seven
@@ -586,22 +678,6 @@ port or a buffer size:
   each of the four core ports.
 - The discard word that closes a payload frame cut by a cold reset keeps the
   data that the buffer shows, because the receiver drops it.
-
-The unit stays far above both the estimate and the 6,000 cells we aimed for.
-The crossing FIFOs and the CRC-32 engines alone take about 3,000 packed
-cells, and both follow from the shared ``async_fifo`` and the frame format. We
-see these further steps, none of them tried:
-
-- Notices and completions as 32-bit word streams through the receive gearbox,
-  which removes their 96- and 128-bit LUT RAM FIFOs and the fixed-body shift
-  register, about 220 cells. Their queues would shrink from 16 to 5 notices and 4
-  completions.
-- One shared middle computation in the lane training instead of twelve, about
-  80 cells.
-- Short counters and compares written as LUT logic instead of carry chains.
-
-Earlier reductions, which the design keeps:
-
 - The lane training tracks the middle of each lane's run during the sweep. The
   middle moves up at every second tap that extends the run, so it always equals
   half the sum of the first and last stable taps, rounded down. The lanes then
@@ -623,14 +699,26 @@ placer, targets a third above the clock.
 =========  ========  ========  =====================  =====================  ======
 Clock      Runs at   Target    Before, seeds 1 and 2  After, seeds 1 and 2   Result
 =========  ========  ========  =====================  =====================  ======
-lrx        150 MHz   200 MHz   165.8, 157.1 MHz       169.5, 165.9 MHz       fails
-ltx        150 MHz   200 MHz   169.6, 163.9 MHz       175.6, 164.8 MHz       fails
-core       90 MHz    120 MHz   141.1, 155.0 MHz       153.3, 149.7 MHz       meets
-osc        25 MHz    25 MHz    242.9, 232.1 MHz       193.1, 232.9 MHz       meets
+lrx        150 MHz   200 MHz   169.5, 165.9 MHz       175.2, 167.1 MHz       fails
+ltx        150 MHz   200 MHz   175.6, 164.8 MHz       164.5, 185.0 MHz       fails
+core       90 MHz    120 MHz   153.3, 149.7 MHz       169.6, 159.2 MHz       meets
+osc        25 MHz    25 MHz    193.1, 232.9 MHz       222.6, 247.9 MHz       meets
 =========  ========  ========  =====================  =====================  ======
 
-Neither word clock reaches 200 MHz. The latest changes, which keep the
-wire format, the protocol and everything seen at the ports:
+Neither word clock reaches 200 MHz. The area changes above touch the timing
+only through the receive buffers, whose fetch now follows the transmitter's
+ready with two output registers behind the block RAM. A flop that marks both
+registers full keeps the buffer's share of that path to one LUT. The worst
+``ltx`` path of seed 1 still runs from the assembler state through the ready
+into the block RAM enable of a receive buffer (6.1 ns, six LUT levels, 4.4 ns of
+routing), because the ready is decoded from the assembler state in the same
+cycle. A registered flag for a word to fetch, judged against the write pointer
+of a cycle earlier, moved the worst path onto that flag and placed at 151.8 and
+168.9 MHz on ``ltx``, so it was not kept. Without the full flop the two seeds
+gave 174.7 and 154.9 MHz on ``ltx``.
+
+Earlier timing changes, which keep the wire format, the protocol and everything
+seen at the ports:
 
 - The receiver computes the header check syndrome in a word stage of its own,
   ahead of the decode, and every use of the word and the lock state moves with
@@ -645,30 +733,29 @@ wire format, the protocol and everything seen at the ports:
   larger one. The eligibility terms combine the flags that need no compare, so
   the product has one LUT behind its two compares. The used count of a frame's
   channel is summed in PREPARE.
-- The receive buffers feed slices that take the block RAM output straight into
-  flops. A DP16KD read without its output register has a clock-to-out of
-  4.26 ns at speed grade 8, and the shared ``async_fifo`` leaves that register
-  unused.
+- The receive buffers take the block RAM output straight into flops. A DP16KD
+  read without its output register has a clock-to-out of 4.26 ns at speed
+  grade 8, and inferred block RAM leaves that register unused.
 - The lane training registers the end of each watch, and the far end's ready
   run has a registered full flag.
 
-The same source with one small fix less, placed a little earlier, gave 179.7
-and 164.7 MHz on ``lrx`` and 179.4 and 181.9 MHz on ``ltx``, so the figures
-spread by about 8 percent between otherwise equal runs. The remaining critical
-paths are these:
+An earlier source with one small fix less gave 179.7 and 164.7 MHz on ``lrx``
+and 179.4 and 181.9 MHz on ``ltx``, so the figures spread by about 8 percent
+between otherwise equal runs. The three placements of nearly equal sources above
+spread from 151.8 to 185.0 MHz on ``ltx``. The remaining critical paths are
+these:
 
-- ``lrx``, a control word's decision into the far-end credit limits (5.9 ns),
-  and the drain gearbox from the drain state into the window (6.0 ns), each
-  with five or six LUT levels.
-- ``ltx``, the assembler's word from its state and the port slices into the
-  replay buffer register (5.7 and 6.1 ns).
-- ``ltx`` in the earlier run, the read of a receive buffer into its slice, 4.26
-  ns of block RAM clock-to-out and 1.24 ns of routing into a flop.
+- ``lrx``, a control word's decision into the far-end credit limits (5.7 ns,
+  five LUT levels), and the drain gearbox from the drain state into the window
+  (6.0 ns, seven LUT levels).
+- ``ltx``, the assembler state through the ready into a receive buffer's block
+  RAM enable (6.1 ns), and the length of the picked channel in LOAD, from the
+  round robin through the offer multiplexer and the byte subtraction (5.4 ns).
 
 Every block RAM read in the unit leaves the DP16KD without its output register,
 because yosys maps inferred block RAM with ``REGMODE`` set to ``NOREG``. The
 clock-to-out of 4.26 ns leaves 0.74 ns for routing at 200 MHz, so neither word
-clock can reach the target while ``ram_sdp`` and ``async_fifo`` read that way,
+clock can reach the target while ``ram_sdp`` and ``link_fifo`` read that way,
 whatever the logic behind them.
 
 Earlier timing work, which the design keeps:
@@ -684,7 +771,7 @@ Earlier timing work, which the design keeps:
   which select last. Whole words only enter at a count of 0, 2 or 4 after the
   emit, because the count stays even until the last word of a frame is taken.
 - The assembler selects its word by an AND-OR of decoded states. Fixed bodies are
-  loaded whole and shifted out.
+  read in place from their buffer outputs.
 - The sender registers its choice one-hot beside copies of the prepared fields
   and puts the word together a stage later. Release distances, the replay timer
   expiry, the record of a sent limit and counter events are registered ahead of

@@ -28,7 +28,7 @@ module link_core
   input  logic  [PORTS-1:0] recv_write_ready,  // room for a word, registered
   output logic  [PORTS-1:0] length_write_valid,
   input  logic  [PORTS-1:0] length_write_ready,
-  output logic  [PORTS-1:0][LENGTH_W:0] length_write_data,
+  output recv_length_t [PORTS-1:0] length_write_data,
 
   input  logic    cpl_valid,
   output logic    cpl_ready,
@@ -109,7 +109,7 @@ module link_core
           desc_count <= '0;
           desc_valid <= (desc_count == 4'd10);
         end else if (desc_count != 4'd15) begin
-          desc_count <= desc_count + 1'b1;
+          desc_count <= 4'(step(16'(desc_count)));
         end
       end
     end
@@ -137,7 +137,7 @@ module link_core
           request_count <= '0;
           request_valid <= (request_count == 2'd1);
         end else if (request_count != 2'd3) begin
-          request_count <= request_count + 1'b1;
+          request_count <= 2'(step(16'(request_count)));
         end
       end
     end
@@ -263,23 +263,31 @@ module link_core
     else if (cpl_write_valid && cpl_write_ready) prefer_register <= !register_wins;
 
   // RECEIVE PORTS
-  // Bytes are counted on the way in, and the length follows the last word
-  for (genvar p = 0; p < PORTS; p++) begin : g_recv
-    logic [LENGTH_W-1:0] bytes;
-    logic [LENGTH_W:0]   total;
+  // Words are counted on the way in, and the count follows the last word. A body above
+  // 1,522 bytes has more than 381 words, or 381 words with fewer than two unused bytes.
+  localparam int FULL_WORDS = MAX_BODY_OUT / 4;  // whole words of the largest body
 
-    assign total = {1'b0, bytes} + (recv[p].last ? 13'd4 - 13'(recv[p].empty) : 13'd4);
+  for (genvar p = 0; p < PORTS; p++) begin : g_recv
+    logic [RECV_WORDS_W:0] taken, counted;  // words of the frame taken, and with the one at the port
+    logic                  too_long;
+
+    assign counted  = (RECV_WORDS_W + 1)'(step(16'(taken)));
+    assign too_long = taken > (RECV_WORDS_W + 1)'(FULL_WORDS)
+                      || (taken == (RECV_WORDS_W + 1)'(FULL_WORDS) && recv[p].empty < 2'(4 - MAX_BODY_OUT % 4));
+
     assign recv_ready[p]       = recv_write_ready[p] && (!recv[p].last || length_write_ready[p]);
     assign recv_write_valid[p] = recv_valid[p] && recv_ready[p];
 
     assign recv_write_data[p]  = recv[p];
     assign length_write_valid[p] = recv_valid[p] && recv[p].last && recv_write_ready[p];
-    assign length_write_data[p] = {recv[p].error || total > 13'(MAX_BODY_OUT), total[LENGTH_W-1:0]};
+    assign length_write_data[p]  = '{discard: recv[p].error || too_long,
+                                     words:   counted[RECV_WORDS_W-1:0],
+                                     empty:   recv[p].empty};
 
     always_ff @(posedge clk or posedge rst)
-      if (rst) bytes <= '0;
-      else if (link_reset) bytes <= '0;
-      else if (recv_valid[p] && recv_ready[p]) bytes <= recv[p].last ? '0 : total[LENGTH_W-1:0];
+      if (rst) taken <= '0;
+      else if (link_reset) taken <= '0;
+      else if (recv_valid[p] && recv_ready[p]) taken <= recv[p].last ? '0 : counted;
   end
 
 endmodule

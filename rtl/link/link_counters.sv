@@ -1,5 +1,7 @@
 // Event counters kept in LUT RAM behind one adder and copied to the core one at a time.
-module link_counters #(
+module link_counters
+  import link_pkg::*;
+#(
   parameter int COUNTERS = 6,
   localparam int INDEX_W = $clog2(COUNTERS)
 ) (
@@ -32,7 +34,7 @@ module link_counters #(
     end else begin
       for (int i = 0; i < COUNTERS; i++)
         pending[i] <= ((sweep == INDEX_W'(i) && !clearing) ? 4'h0 : pending[i]) + 4'(increment[i]);
-      sweep <= (sweep == INDEX_W'(COUNTERS - 1)) ? '0 : sweep + 1'b1;
+      sweep <= (sweep == INDEX_W'(COUNTERS - 1)) ? '0 : INDEX_W'(step(16'(sweep)));
       if (sweep == INDEX_W'(COUNTERS - 1)) clearing <= 1'b0;
     end
 
@@ -67,7 +69,7 @@ module link_counters #(
       copy_next <= '0;
     end else if (copy_now) begin
       request   <= ~request;
-      copy_next <= (copy_next == INDEX_W'(COUNTERS - 1)) ? '0 : copy_next + 1'b1;
+      copy_next <= (copy_next == INDEX_W'(COUNTERS - 1)) ? '0 : INDEX_W'(step(16'(copy_next)));
     end
 
   always_ff @(posedge clk) if (copy_now) copy <= {update_index, next_value};

@@ -120,22 +120,22 @@ module link_engine
   logic  [VCS-1:0] in_read_valid, in_read_ready;
   word_t [VCS-1:0] in_read_data;
 
-  // The link layer starts a frame only when all of it fits, so the write ready is not used
+  // The link layer starts a frame only when all of it fits, so the buffers need no full flag
   for (genvar v = 0; v < VCS; v++) begin : g_inbound
     localparam int DEPTH_LOG2 = (v < PORTS) ? PAYLOAD_LOG2 : (v == VC_DESC) ? DESC_LOG2 : REG_LOG2;
-    logic [DEPTH_LOG2:0] write_used;
+    logic [DEPTH_LOG2:0] write_free;
 
     // verilator lint_off PINCONNECTEMPTY
-    async_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(DEPTH_LOG2)) u_buffer (
+    link_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(DEPTH_LOG2), .CHECKED(0), .MEASURED(1)) u_buffer (
       .write_clk(clk_lrx), .write_rst(rst_lrx_link),
       .write_valid(in_write_valid[v]), .write_ready(), .write_data(in_write_data),
-      .write_used,
+      .write_free, .write_room(),
       .read_clk(clk_core), .read_rst(rst_core_link),
       .read_valid(in_read_valid[v]), .read_ready(in_read_ready[v]), .read_data(in_read_data[v])
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    assign in_free[v] = CREDIT_W'(1 << DEPTH_LOG2) - CREDIT_W'(write_used);
+    assign in_free[v] = CREDIT_W'(write_free);
   end
 
   // LINK STATE, lrx to ltx
@@ -155,78 +155,58 @@ module link_engine
   );
 
   // OUTBOUND BUFFERS
-  logic  [PORTS-1:0] recv_write_valid, recv_write_ready, length_write_valid, length_write_ready;
+  logic  [PORTS-1:0] recv_write_valid, length_write_valid, length_write_ready;
   word_t [PORTS-1:0] recv_write_data;
-  logic  [PORTS-1:0][LENGTH_W:0] length_write_data;
+  recv_length_t [PORTS-1:0] length_write_data, out_length;
   logic  [PORTS-1:0] out_recv_valid, out_recv_ready, out_length_valid, out_length_ready;
-  logic  [PORTS-1:0] fifo_recv_valid, fifo_recv_ready;
-  word_t [PORTS-1:0] out_recv, fifo_recv;
-  logic  [PORTS-1:0][LENGTH_W:0] out_length;
+  word_t [PORTS-1:0] out_recv;
 
   logic  [PORTS-1:0] recv_room;
   logic              cpl_room;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_outbound
-    logic [RECV_LOG2:0] write_used;
-
+    // The block RAM output is slow, so it is registered once more before the frame assembler
     // verilator lint_off PINCONNECTEMPTY
-    async_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(RECV_LOG2)) u_buffer (
+    link_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(RECV_LOG2), .MEASURED(1), .STAGED(1)) u_buffer (
       .write_clk(clk_core), .write_rst(rst_core_link),
-      .write_valid(recv_write_valid[p]), .write_ready(recv_write_ready[p]), .write_data(recv_write_data[p]),
-      .write_used,
+      .write_valid(recv_write_valid[p]), .write_ready(), .write_data(recv_write_data[p]),
+      .write_free(), .write_room(recv_room[p]),
       .read_clk(clk_ltx), .read_rst(rst_ltx_link),
-      .read_valid(fifo_recv_valid[p]), .read_ready(fifo_recv_ready[p]), .read_data(fifo_recv[p])
+      .read_valid(out_recv_valid[p]), .read_ready(out_recv_ready[p]), .read_data(out_recv[p])
     );
 
-    // The block RAM output is slow, so it is registered before the frame assembler
-    link_skid #(.WIDTH($bits(word_t)), .CAPTURE(1)) u_recv_slice (
-      .clk(clk_ltx), .rst(rst_ltx_link),
-      .in_valid(fifo_recv_valid[p]), .in_ready(fifo_recv_ready[p]), .in_data(fifo_recv[p]),
-      .out_valid(out_recv_valid[p]), .out_ready(out_recv_ready[p]), .out_data(out_recv[p])
-    );
-
-    async_fifo #(.WIDTH(LENGTH_W + 1), .DEPTH_LOG2(4)) u_length (
+    link_fifo #(.WIDTH($bits(recv_length_t)), .DEPTH_LOG2(4)) u_length (
       .write_clk(clk_core), .write_rst(rst_core_link),
       .write_valid(length_write_valid[p]), .write_ready(length_write_ready[p]),
-      .write_data(length_write_data[p]), .write_used(),
+      .write_data(length_write_data[p]),
+      .write_free(), .write_room(),
       .read_clk(clk_ltx), .read_rst(rst_ltx_link),
       .read_valid(out_length_valid[p]), .read_ready(out_length_ready[p]), .read_data(out_length[p])
     );
     // verilator lint_on PINCONNECTEMPTY
-
-    // Registered room, so the write side's pointer decode stays out of the port's ready path.
-    // The write ready term covers the flush that follows a reset of the other side.
-    always_ff @(posedge clk_core or posedge rst_core_link)
-      if (rst_core_link) recv_room[p] <= 1'b0;
-      else recv_room[p] <= recv_write_ready[p] && write_used <= (RECV_LOG2 + 1)'((1 << RECV_LOG2) - 2);
   end
 
-  logic    notice_out_valid, notice_out_ready, cpl_write_valid, cpl_write_ready, cpl_out_valid, cpl_out_ready;
+  logic    notice_out_valid, notice_out_ready, cpl_write_valid, cpl_out_valid, cpl_out_ready;
   notice_t notice_out;
   cpl_t    cpl_write_data, cpl_out;
 
   // verilator lint_off PINCONNECTEMPTY
-  async_fifo #(.WIDTH($bits(notice_t)), .DEPTH_LOG2(4)) u_notice (
+  link_fifo #(.WIDTH($bits(notice_t)), .DEPTH_LOG2(4)) u_notice (
     .write_clk(clk_core), .write_rst(rst_core_link),
-    .write_valid(notice_valid), .write_ready(notice_ready), .write_data(notice), .write_used(),
+    .write_valid(notice_valid), .write_ready(notice_ready), .write_data(notice),
+    .write_free(), .write_room(),
     .read_clk(clk_ltx), .read_rst(rst_ltx_link),
     .read_valid(notice_out_valid), .read_ready(notice_out_ready), .read_data(notice_out)
   );
 
-  logic [4:0] cpl_used;
-
-  async_fifo #(.WIDTH($bits(cpl_t)), .DEPTH_LOG2(4)) u_cpl (
+  link_fifo #(.WIDTH($bits(cpl_t)), .DEPTH_LOG2(4), .MEASURED(1)) u_cpl (
     .write_clk(clk_core), .write_rst(rst_core_link),
-    .write_valid(cpl_write_valid), .write_ready(cpl_write_ready), .write_data(cpl_write_data),
-    .write_used(cpl_used),
+    .write_valid(cpl_write_valid), .write_ready(), .write_data(cpl_write_data),
+    .write_free(), .write_room(cpl_room),
     .read_clk(clk_ltx), .read_rst(rst_ltx_link),
     .read_valid(cpl_out_valid), .read_ready(cpl_out_ready), .read_data(cpl_out)
   );
   // verilator lint_on PINCONNECTEMPTY
-
-  always_ff @(posedge clk_core or posedge rst_core_link)
-    if (rst_core_link) cpl_room <= 1'b0;
-    else cpl_room <= cpl_write_ready && cpl_used <= 5'd14;
 
   // OUTBOUND LINK LAYER
   logic         tx_operating, link_ready;

@@ -81,6 +81,16 @@ package link_pkg;
     logic [VCS-1:0][CREDIT_W-1:0] own_limit;
   } link_state_t;
 
+  // Receive frame record from a core port to the transmitter. A frame longer than the
+  // largest body only ever travels with the discard flag, so the word count is short.
+  localparam int RECV_WORDS_W = $clog2((MAX_BODY_OUT + 3) / 4 + 1);
+
+  typedef struct packed {
+    logic                    discard;
+    logic [RECV_WORDS_W-1:0] words;  // 32-bit words, the last one included
+    logic [1:0]              empty;  // unused bytes of the last word
+  } recv_length_t;
+
   // Receiver counters, in the order of their copies to the core
   localparam int RX_COUNTERS       = 6;
   localparam int COUNT_FRAMES_IN   = 0;
@@ -193,6 +203,20 @@ package link_pkg;
     logic [39:0] bits;
     bits = {MARKER, kind, vc, seq, value};
     return {bits, header_check(bits)};
+  endfunction
+
+  // COUNTERS
+  // Short counters step through this ripple in LUT logic, which packs tighter than a carry
+  // chain. Callers cast the result down to their own width.
+  function automatic logic [15:0] step(input logic [15:0] value);
+    logic [15:0] sum;
+    logic        carry;
+    carry = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      sum[i] = value[i] ^ carry;
+      carry  = carry & value[i];
+    end
+    return sum;
   endfunction
 
   // Credits of a body, one per 4 bytes

@@ -318,7 +318,7 @@ module link_rx
           // now arriving keeps its own decision, because it was judged against this outcome,
           // and clearing it here would leave its first words behind the write pointer.
           nak_out      <= 1'b1;
-          nak_requests <= nak_requests + 1'b1;
+          nak_requests <= REQUEST_W'(step(16'(nak_requests)));
           count_naks[0] <= 1'b1;
         end
       end
@@ -342,11 +342,11 @@ module link_rx
               if (run && !distance_is_zero && !distance_is_behind) begin
                 if (!nak_out) begin
                   nak_out      <= 1'b1;
-                  nak_requests <= nak_requests + 1'b1;
+                  nak_requests <= REQUEST_W'(step(16'(nak_requests)));
                   count_naks[1] <= 1'b1;
                 end
               end else if (run && distance_is_behind) begin
-                ack_requests <= ack_requests + 1'b1;
+                ack_requests <= REQUEST_W'(step(16'(ack_requests)));
               end
             end
           end else if (stray_q) begin
@@ -358,7 +358,7 @@ module link_rx
             hunting <= 1'b1;
             if (!nak_out && run && resume_got) begin
               nak_out      <= 1'b1;
-              nak_requests <= nak_requests + 1'b1;
+              nak_requests <= REQUEST_W'(step(16'(nak_requests)));
               count_naks[2] <= 1'b1;
             end
           end
@@ -402,7 +402,7 @@ module link_rx
           kind_nak: if (run && resume_got) begin
             peer_ack     <= link.seq;
             peer_nak     <= link.seq;
-            peer_replays <= peer_replays + 1'b1;
+            peer_replays <= REQUEST_W'(step(16'(peer_replays)));
           end
 
           kind_credit: if (run && resume_got && credit_vc_ok) peer_limit[link.vc[2:0]] <= link.value;
@@ -411,13 +411,13 @@ module link_rx
             peer_ack <= link.seq;
             if (resume_done ? !resume_seen : !resume_got) begin
               peer_nak     <= link.seq;
-              peer_replays <= peer_replays + 1'b1;
+              peer_replays <= REQUEST_W'(step(16'(peer_replays)));
             end
             if (!resume_done) begin
               resume_got <= 1'b1;
               if (resume_seen) resume_done <= 1'b1;
             end else if (!resume_reply) begin
-              resume_answers <= resume_answers + 1'b1;
+              resume_answers <= REQUEST_W'(step(16'(resume_answers)));
             end
           end
 
@@ -431,7 +431,7 @@ module link_rx
                 resume_done <= 1'b1;
               end
             end else if (!init_reply) begin
-              init_answers <= init_answers + 1'b1;
+              init_answers <= REQUEST_W'(step(16'(init_answers)));
             end
 
           default: ;
@@ -549,8 +549,8 @@ module link_rx
       meta_write_ptr <= '0;
       meta_read_ptr  <= '0;
     end else begin
-      if (verdict_good) meta_write_ptr <= meta_write_ptr + 1'b1;
-      if (meta_take) meta_read_ptr <= meta_read_ptr + 1'b1;
+      if (verdict_good) meta_write_ptr <= 5'(step(16'(meta_write_ptr)));
+      if (meta_take) meta_read_ptr <= 5'(step(16'(meta_read_ptr)));
     end
 
   assign meta_used = meta_write_ptr - meta_read_ptr;
@@ -569,7 +569,7 @@ module link_rx
       head_fits   <= 1'b0;
     end else begin
       if (meta_used == '0 || meta_take) head_age <= '0;
-      else if (head_age != 2'd2) head_age <= head_age + 1'b1;
+      else if (head_age != 2'd2) head_age <= 2'(step(16'(head_age)));
       {meta_vc, meta_length, meta_cost} <= meta[meta_read_ptr[3:0]];
       head_fits <= free_q[meta_vc] >= meta_cost;
     end
@@ -598,7 +598,7 @@ module link_rx
   always_ff @(posedge clk or posedge rst)
     if (rst) drain_idle <= '0;
     else if (drain_active || meta_take) drain_idle <= '0;
-    else if (drain_idle != 2'd3) drain_idle <= drain_idle + 1'b1;
+    else if (drain_idle != 2'd3) drain_idle <= 2'(step(16'(drain_idle)));
 
   assign emit = drain_active && !drain_drop && (have_above[3] || (input_done && have_above[0]));
   // With a word emitted whenever four bytes are held, a window of at most eight bytes

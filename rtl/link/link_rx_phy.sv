@@ -152,11 +152,11 @@ module link_rx_phy
       all_arrived     <= arrived == '1;
       confirm_timeout <= state == CONFIRM && wait_count == 11'(SYNC_TIMEOUT - 1);
       watch_end       <= state == WATCH && count == 7'd62;
-      pattern_run     <= (state == CONFIRM && pattern_word) ? pattern_run + 1'b1 : '0;
+      pattern_run     <= (state == CONFIRM && pattern_word) ? 7'(step(16'(pattern_run))) : '0;
 
       training_started <= 1'b0;
       delay_move       <= '0;
-      count            <= count + 1'b1;
+      count            <= 7'(step(16'(count)));
 
       case (state)
         START: begin
@@ -197,10 +197,10 @@ module link_rx_phy
                     middle[k] <= tap;
                     half[k]   <= 1'b0;
                   end else begin
-                    if (half[k]) middle[k] <= middle[k] + 1'b1;
+                    if (half[k]) middle[k] <= 7'(step(16'(middle[k])));
                     half[k] <= !half[k];
                   end
-                  if (run_length[k] != 4'd8) run_length[k] <= run_length[k] + 1'b1;
+                  if (run_length[k] != 4'd8) run_length[k] <= 4'(step(16'(run_length[k])));
                 end else begin
                   run_length[k] <= '0;
                   if (run_length[k] == 4'd8) found[k] <= 1'b1;
@@ -213,7 +213,7 @@ module link_rx_phy
             end else begin
               // Lanes move up one tap together, a lane at its end stays
               delay_move <= ~delay_limit;
-              tap        <= tap + 1'b1;
+              tap        <= 7'(step(16'(tap)));
               state      <= SETTLE;
             end
           end
@@ -294,7 +294,7 @@ module link_rx_phy
       sync_missing <= locked && (since_sync == ($clog2(SYNC_TIMEOUT) + 1)'(SYNC_TIMEOUT));
 
       if (!locked || frame_good) error_run <= '0;
-      else if (frame_bad && !error_run_full) error_run <= error_run + 1'b1;
+      else if (frame_bad && !error_run_full) error_run <= 4'(step(16'(error_run)));
       error_run_full <= locked && (error_run == 4'(ERROR_RUN));
 
       // ready_full marks a run of 64 ready words, registered as the count gets there
@@ -311,7 +311,7 @@ module link_rx_phy
       end else if (word_ready) begin
         peer_training <= 1'b0;
         if (!ready_full) begin
-          ready_run  <= ready_run + 1'b1;
+          ready_run  <= 6'(step(16'(ready_run)));
           ready_full <= ready_run == 6'(READY_COUNT - 1);
         end else begin
           peer_ready <= 1'b1;
@@ -330,7 +330,7 @@ module link_rx_phy
       beat_count <= '0;
       heartbeat  <= 1'b0;
     end else begin
-      beat_count <= beat_count + 1'b1;
+      beat_count <= 5'(step(16'(beat_count)));
       if (beat_count == '1) heartbeat <= ~heartbeat;
     end
 

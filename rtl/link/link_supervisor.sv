@@ -1,5 +1,7 @@
 // Lock supervision of the inbound lanes, timed on the oscillator clock.
-module link_supervisor (
+module link_supervisor
+  import link_pkg::*;
+(
   input  logic clk,              // osc
   input  logic rst,
   input  logic gearing_running,  // osc domain
@@ -44,7 +46,7 @@ module link_supervisor (
       case (state)
         HOLD: begin
           restart    <= 1'b1;
-          hold_count <= hold_count + 1'b1;
+          hold_count <= $bits(hold_count)'(step(16'(hold_count)));
           if (hold_count == '1) begin
             restart <= 1'b0;
             state   <= START;
@@ -59,7 +61,8 @@ module link_supervisor (
         end
 
         WATCH: begin
-          stopped_count <= (heartbeat_seen != heartbeat_last) ? '0 : stopped_count + 1'b1;
+          stopped_count <= (heartbeat_seen != heartbeat_last) ? '0
+                           : $bits(stopped_count)'(step(16'(stopped_count)));
           train_count   <= locked_seen ? '0 : train_count + 1'b1;
           if (lock_lost_seen || stopped_count == '1 || train_count == '1) begin
             restart    <= 1'b1;

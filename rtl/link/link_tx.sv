@@ -19,7 +19,7 @@ module link_tx
   input  word_t [PORTS-1:0] recv,
   input  logic  [PORTS-1:0] recv_length_valid,
   output logic  [PORTS-1:0] recv_length_ready,
-  input  logic  [PORTS-1:0][LENGTH_W:0] recv_length,  // discard flag and bytes
+  input  recv_length_t [PORTS-1:0] recv_length,
   input  logic    notice_valid,
   output logic    notice_ready,
   input  notice_t notice,
@@ -46,7 +46,7 @@ module link_tx
       operating  <= 1'b0;
       ready_sent <= '0;
     end else if (!operating) begin
-      if (ready_sent != 7'(READY_COUNT)) ready_sent <= ready_sent + 1'b1;
+      if (ready_sent != 7'(READY_COUNT)) ready_sent <= 7'(step(16'(ready_sent)));
       else if (peer_ready) operating <= 1'b1;
     end
 
@@ -120,7 +120,8 @@ module link_tx
   logic [VCS-1:0]                offered, discard_q, open_q, eligible_q;
   logic [VCS-1:0][CREDIT_W-1:0]  offer_cost, available, available_next, room_cost;
   logic [1:0]                    settle_count;
-  logic [VCS-1:0][LENGTH_W-1:0]  offer_length;
+  logic [VCS-1:0][RECV_WORDS_W-1:0] offer_words;
+  logic [VCS-1:0][1:0]           offer_empty;
   logic [VCS-1:0]                offer_discard;
   logic [SEQ_W-1:0]              span;  // frames outstanding, registered with the releases
 
@@ -128,15 +129,18 @@ module link_tx
     for (int v = 0; v < VCS; v++)
       if (v < PORTS) begin
         offered[v]       = recv_length_valid[v];
-        offer_length[v]  = recv_length[v][LENGTH_W-1:0];
-        offer_discard[v] = recv_length[v][LENGTH_W];
+        offer_words[v]   = recv_length[v].words;
+        offer_empty[v]   = recv_length[v].empty;
+        offer_discard[v] = recv_length[v].discard;
       end else if (v == VC_NOTICE) begin
         offered[v]       = notice_valid;
-        offer_length[v]  = 12'd12;
+        offer_words[v]   = RECV_WORDS_W'(3);
+        offer_empty[v]   = 2'd0;
         offer_discard[v] = 1'b0;
       end else begin
         offered[v]       = cpl_valid;
-        offer_length[v]  = 12'd16;
+        offer_words[v]   = RECV_WORDS_W'(4);
+        offer_empty[v]   = 2'd0;
         offer_discard[v] = 1'b0;
       end
 
@@ -150,8 +154,11 @@ module link_tx
       discard_q[v]  <= offered[v] && offer_discard[v];
       open_q[v]     <= offered[v] && !offer_discard[v] && !available_next[v][CREDIT_W-1]
                        && span < SEQ_W'(FRAME_SLOTS - 1);
-      offer_cost[v] <= credit_cost(offer_length[v]);
-      room_cost[v]  <= credit_cost(offer_length[v] + 12'd8);
+      // A credit is one 32-bit word, and two words more bound the frame's header and CRC in
+      // the replay buffer
+      offer_cost[v] <= CREDIT_W'(offer_words[v]);
+      room_cost[v]  <= CREDIT_W'({RECV_WORDS_W'(step(16'(offer_words[v][RECV_WORDS_W-1:1]))),
+                                  offer_words[v][0]});
       available[v]  <= available_next[v];
     end
   end
@@ -285,20 +292,22 @@ module link_tx
 
   assign recv_ready = fetch_port & {PORTS{fetch_open && fetch_ready}};
 
-  // Fixed bodies are loaded whole with the frame and shifted out a word per cycle
-  logic [2:0][47:0] fixed_words;
+  // Fixed bodies are read in place, because their buffer outputs hold until the CRC word
+  logic [47:0] fixed_word;
 
-  always_ff @(posedge clk)
-    if (assemble == LOAD) begin
-      logic [127:0] cpl_bits;
-      logic [95:0]  notice_bits;
-      cpl_bits    = cpl;
-      notice_bits = notice;
-      if (vc == 3'(VC_NOTICE)) fixed_words <= {notice_bits, 48'h0};
-      else fixed_words <= {cpl_bits, 16'h0};
-    end else if (assemble == BODY) begin
-      fixed_words <= {fixed_words[1:0], 48'h0};
-    end
+  always_comb begin
+    logic [127:0] cpl_bits;
+    logic [95:0]  notice_bits;
+    cpl_bits    = cpl;
+    notice_bits = notice;
+    if (vc == 3'(VC_NOTICE)) fixed_word = fixed_index[0] ? notice_bits[47:0] : notice_bits[95:48];
+    else
+      case (fixed_index)
+        2'd0:    fixed_word = cpl_bits[127:80];
+        2'd1:    fixed_word = cpl_bits[79:32];
+        default: fixed_word = {cpl_bits[31:0], 16'h0};
+      endcase
+  end
 
   logic fixed_last;
   assign fixed_last = (vc == 3'(VC_NOTICE)) ? fixed_index == 2'd1 : fixed_index == 2'd2;
@@ -325,7 +334,7 @@ module link_tx
 
   assign ram_data  = ({48{select_header}} & header_word)
                    | (window_kept & window[79:32])
-                   | ({48{select_fixed}}  & fixed_words[2])
+                   | ({48{select_fixed}}  & fixed_word)
                    | ({48{select_crc}}    & {crc, 16'h0});
 
   // Words are registered before the replay buffer and the CRC, which therefore run a
@@ -651,7 +660,7 @@ module link_tx
       // ASSEMBLY
       case (assemble)
         SETTLE: begin
-          settle_count <= settle_count + 1'b1;
+          settle_count <= 2'(step(16'(settle_count)));
           if (settle_count == 2'd3) assemble <= PICK;
         end
 
@@ -664,7 +673,7 @@ module link_tx
 
         // The channel was picked a cycle earlier, so its offer is only selected here
         LOAD: begin
-          length      <= offer_length[vc];
+          length      <= {(LENGTH_W - 2)'(offer_words[vc]), 2'b00} - LENGTH_W'(offer_empty[vc]);
           cost        <= offer_cost[vc];
           start_ptr   <= write_ptr;
           words       <= '0;
@@ -697,7 +706,7 @@ module link_tx
           if (gear_take && source.last) input_done <= 1'b1;
           if (gear_emit && input_done && !have_above[6]) assemble <= CRC_WAIT;
           if (!(vc < 3'(PORTS))) begin
-            fixed_index <= fixed_index + 1'b1;
+            fixed_index <= 2'(step(16'(fixed_index)));
             if (fixed_last) assemble <= CRC_WAIT;
           end
           if (body_write) begin
@@ -709,7 +718,7 @@ module link_tx
 
         // The CRC register holds the last word's step three cycles after it
         CRC_WAIT: begin
-          crc_wait <= crc_wait + 1'b1;
+          crc_wait <= 2'(step(16'(crc_wait)));
           if (crc_wait == 2'd2) assemble <= CRC_WRITE;
         end
 

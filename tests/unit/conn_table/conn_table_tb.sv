@@ -711,6 +711,429 @@ module conn_table_tb #(
   endtask
 
   // ===================================================================================
+  // TABLE WORDS AND COUNTER READS
+  // ===================================================================================
+  // Table words are decoded here, apart from the unit, to compare the stored slots.
+  logic [$bits(conntab_pkg::bucket_t)+7:0] probe_code;
+  logic [$bits(conntab_pkg::bucket_t)-1:0] probe_data;
+  logic                                    probe_single, probe_double;
+
+  secded_dec #(.DATA_W($bits(conntab_pkg::bucket_t))) u_probe_dec (
+    .code(probe_code),
+    .data(probe_data),
+    .single(probe_single),
+    .uncorrectable(probe_double)
+  );
+
+  task automatic read_bucket(input int word, output conntab_pkg::bucket_t bucket, output bit bad);
+    probe_code = dut.u_table.memory[word];
+    #0.01;
+    bucket = conntab_pkg::bucket_t'(probe_data);
+    bad    = probe_double;
+  endtask
+
+  function automatic bit same_slot(input conntab_pkg::slot_t a, input conntab_pkg::slot_t b);
+    if (!a.valid && !b.valid) return 1;
+    return a.valid == b.valid && (a.conn & CONN_W'(CONNS - 1)) == (b.conn & CONN_W'(CONNS - 1)) && a.tag == b.tag;
+  endfunction
+
+  function automatic int next_free_conn(input int from);
+    for (int c = from; c < CONNS; c++) if (!installed[c]) return c;
+    return -1;
+  endfunction
+
+  // Counter reads are checked against bounds taken at their transfer. A refusal answered
+  // at least four cycles before the transfer must be counted, and nothing counted may
+  // exceed the model.
+  longint tick = 0;
+  longint refusal_answers[$];
+  logic [31:0] counter_last[3];
+  bit          counter_watch = 0;
+  int          counter_base[3];
+  int          counter_reads = 0;
+  int          counter_faults = 0;
+  int          reads_on_event = 0;
+  int          reads_after_event = 0;
+  bit          event_last = 0;
+  string       counter_fault_text = "";
+
+  typedef struct {
+    int     index;
+    int     lower;
+    int     upper;
+  } counter_read_t;
+
+  counter_read_t counter_flight[$];
+
+  always @(posedge clk) begin
+    counter_read_t item;
+    int            answered;
+    tick++;
+    if (rst) begin
+      counter_flight.delete();
+      event_last = 0;
+    end else begin
+      if (reg_rsp_valid && counter_flight.size() > 0) begin
+        item = counter_flight.pop_front();
+        counter_reads++;
+        if (reg_rsp.error || reg_rsp.rdata < 32'(item.lower) || reg_rsp.rdata > 32'(item.upper) ||
+            reg_rsp.rdata < counter_last[item.index]) begin
+          if (counter_faults == 0)
+            counter_fault_text = $sformatf("%s read %0d at %0.3f ns, expected %0d to %0d, %0d before, error %b",
+                                           register_name(8'(REFUSED + 4 * item.index)), reg_rsp.rdata, $realtime,
+                                           item.lower, item.upper, counter_last[item.index], reg_rsp.error);
+          counter_faults++;
+        end
+        counter_last[item.index] = reg_rsp.rdata;
+      end
+
+      if (counter_watch && cmd_rsp_valid && !cmd_rsp.ok) refusal_answers.push_back(tick);
+
+      if (counter_watch && reg_valid && !reg_req.write && reg_req.addr[7:0] >= REFUSED && reg_req.addr[7:0] <= DOUBLE) begin
+        item.index = (int'(reg_req.addr[7:0]) - int'(REFUSED)) / 4;
+        answered = 0;
+        foreach (refusal_answers[i]) if (refusal_answers[i] <= tick - 4) answered++;
+        case (item.index)
+          0: begin item.lower = counter_base[0] + answered; item.upper = model_refused; end
+          1: begin item.lower = counter_base[1];            item.upper = model_single;  end
+          default: begin item.lower = model_double;         item.upper = model_double;  end
+        endcase
+        counter_flight.push_back(item);
+        if (dut.u_maint.count_valid) reads_on_event++;
+        if (event_last) reads_after_event++;
+      end
+      event_last = dut.u_maint.count_valid;
+    end
+  end
+
+  task automatic watch_counters(input int refused_base, input int single_base);
+    counter_base      = '{refused_base, single_base, 0};
+    counter_last      = '{default: 0};
+    counter_reads     = 0;
+    counter_faults    = 0;
+    reads_on_event    = 0;
+    reads_after_event = 0;
+    refusal_answers.delete();
+    counter_fault_text = "";
+    counter_watch     = 1;
+  endtask
+
+  tuple_t pair[$];              // tuples on one bucket pair
+  int     pair_conns[$];
+  bit     counters_reading = 0;
+
+  // Refused installs on the full bucket pair, every other one after a single error in its
+  // table 0 bucket
+  task automatic refused_installs(input int word0, output int refusals, output int singles);
+    bit ok;
+    counters_reading = 1;
+    refusals = 0;
+    singles  = 0;
+    for (int i = 16; i < 40; i++) begin
+      if (i % 2) begin
+        dut.u_table.memory[word0][20 + i] = ~dut.u_table.memory[word0][20 + i];
+        model_single++;
+        singles++;
+      end
+      install(next_free_conn(0), random_info(pair[i]), ok);
+      refusals += !ok;
+      repeat ($urandom_range(40, 60)) @(posedge clk);
+    end
+    counters_reading = 0;
+  endtask
+
+  // The three counters in turn, one read every other cycle with a cycle more now and then
+  initial begin
+    logic [31:0] value;
+    bit          error;
+    int          shift;
+    shift = 0;
+    forever begin
+      wait (counters_reading);
+      register_access(0, 8'(REFUSED + 4 * (shift % 3)), value, error);
+      shift++;
+      if (shift % 7 == 0) @(posedge clk);
+    end
+  end
+
+  // Two bits of a table word are flipped after the engine has read it once in a command,
+  // found as a table 1 read one to four cycles after the read of the table 0 bucket.
+  bit inject_armed = 0;
+  bit injected = 0;
+  bit reread = 0;
+  int inject_word0, inject_word1;
+
+  initial begin
+    longint read0_tick;
+    int     waited;
+    forever begin
+      wait (inject_armed);
+      read0_tick = -100;
+      injected   = 0;
+      reread     = 0;
+      waited     = 0;
+      while (!reread && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+        if (dut.u_table.read && int'(dut.u_table.read_addr) == inject_word0) read0_tick = tick;
+        else if (dut.u_table.read && int'(dut.u_table.read_addr) == inject_word1) begin
+          if (injected) reread = 1;
+          else if (tick - read0_tick <= 4) begin
+            @(posedge clk);
+            #0.2;
+            dut.u_table.memory[inject_word1][5] = ~dut.u_table.memory[inject_word1][5];
+            dut.u_table.memory[inject_word1][9] = ~dut.u_table.memory[inject_word1][9];
+            injected = 1;
+          end
+        end
+      end
+      inject_armed = 0;
+    end
+  end
+
+  // TABLE 1 INSTALLS KEEP THE OTHER WAYS
+  // Ten tuples on one bucket pair fill both buckets and two stash entries. A table 1
+  // member is removed and a new tuple installed into its way, once for every way.
+  task automatic check_table1_installs();
+    conntab_pkg::bucket_t before0, before1, after0, after1;
+    conntab_pkg::slot_t   expected_slot;
+    conntab_pkg::stash_t [conntab_pkg::STASH-1:0] stash_before;
+    bit                   ok, bad, kept;
+    int                   word0, word1, spare, taken, moved;
+    string                seen;
+    tuple_t               base;
+
+    find_kernel(0);
+    base = random_tuple();
+    pair.delete();
+    pair.push_back(base);
+    for (int i = 1; i < 40; i++) pair.push_back(aimed_tuple(base));
+    word0 = bucket0(base);
+    word1 = BUCKETS + bucket1(base);
+    pair_conns.delete();
+    spare = 0;
+    for (int i = 0; i < 10; i++) begin
+      spare = next_free_conn(spare);
+      install(spare, random_info(pair[i]), ok);
+      pair_conns.push_back(spare);
+    end
+    report(command_mismatches == 0 && table0_members[word0].size() == WAYS &&
+           table1_members[word1 - BUCKETS].size() == WAYS && stash_members.size() == 2,
+           $sformatf("ten tuples on buckets %0d and %0d: four in each bucket, two in the stash", word0, word1 - BUCKETS));
+
+    kept  = 1;
+    taken = 10;
+    seen  = "";
+    for (int way = 0; way < WAYS; way++) begin
+      read_bucket(word1, before1, bad);
+      remove(int'(before1[way].conn), ok);
+      kept &= ok;
+      read_bucket(word0, before0, bad);
+      read_bucket(word1, before1, bad);
+      stash_before = dut.u_maint.stash;
+      spare = next_free_conn(0);
+      install(spare, random_info(pair[taken]), ok);
+      pair_conns.push_back(spare);
+      taken++;
+      read_bucket(word0, after0, bad);
+      read_bucket(word1, after1, bad);
+      kept &= ok && !bad && where_of[spare] == WHERE_TABLE1 && after0 == before0 && dut.u_maint.stash == stash_before;
+      expected_slot = '{valid: 1'b1, conn: CONN_W'(spare), tag: tag_of(pair[taken - 1])};
+      moved = 0;
+      for (int w = 0; w < WAYS; w++)
+        if (!same_slot(after1[w], w == way ? expected_slot : before1[w])) moved++;
+      kept &= moved == 0;
+      seen = {seen, $sformatf(" %0d", moved)};
+    end
+    report(kept, $sformatf("install into a freed way of table 1 bucket %0d, each way once: table 0 bucket, stash and the other ways unchanged (ways differing:%s)",
+                           word1 - BUCKETS, seen));
+    lookups_frozen = 1;
+    foreach (pair_conns[i]) if (installed[pair_conns[i]]) queue_lookup(i % PORTS, record[pair_conns[i]].tuple);
+    wait_ports_idle();
+    lookups_frozen = 0;
+    report(fresh_violations("lookup") == 0, "every member of the bucket pair found after the installs into table 1");
+    check_registers("registers after the installs into table 1");
+  endtask
+
+  // COUNTER READS MEETING EVENTS
+  // The stash is filled, so every further install on the pair is refused. Every other
+  // refusal also meets a single error in the table 0 bucket. The counters are read in
+  // every allowed slot meanwhile.
+  task automatic check_counter_events();
+    bit  ok;
+    int  spare, word0, refusals, singles;
+
+    word0 = bucket0(pair[0]);
+    spare = next_free_conn(0);
+    install(spare, random_info(pair[14]), ok);
+    spare = next_free_conn(0);
+    install(spare, random_info(pair[15]), ok);
+    report(ok && stash_members.size() == STASH_SLOTS, "stash filled from the bucket pair");
+    check_registers("registers before the counter reads");
+
+    watch_counters(model_refused, model_single);
+    refused_installs(word0, refusals, singles);
+    counter_watch = 0;
+    repeat (20) @(posedge clk);
+    report(counter_faults == 0 && counter_reads > 200,
+           $sformatf("%0d counter reads every other cycle during %0d refused installs and %0d single errors: each read within its bounds, never falling%s",
+                     counter_reads, refusals, singles, counter_faults == 0 ? "" : {" (", counter_fault_text, ")"}));
+    report(reads_on_event > 0 && reads_after_event > 0,
+           $sformatf("counter reads in the cycle of an event (%0d) and in the cycle after (%0d)", reads_on_event, reads_after_event));
+    check_registers("counts exact after the reads that met events");
+  endtask
+
+  // DOUBLE ERROR BETWEEN THE READS OF A REMOVE
+  // A table 1 member of the full pair is removed while its bucket gets a double error
+  // after the first read. The other three table 1 members are lost with the bucket and
+  // reported. The removed connection ends either answered removed or reported lost.
+  task automatic check_double_in_remove();
+    conntab_pkg::bucket_t after1;
+    bit  ok, bad, clean;
+    int  word0, word1, victim, reports_ok;
+    int  lost_members[$];
+    real rate;
+
+    word0 = bucket0(pair[0]);
+    word1 = BUCKETS + bucket1(pair[0]);
+    lost_members = table1_members[word1 - BUCKETS];
+    victim = lost_members[$urandom_range(0, lost_members.size() - 1)];
+    errors_reported.delete();
+    error_reports = 0;
+    model_double++;
+    inject_word0 = word0;
+    inject_word1 = word1;
+    inject_armed = 1;
+    command(TABLE_REMOVE, victim, '0, ok);
+    wait (!inject_armed);
+    repeat (100) @(posedge clk);
+    report(injected && reread, $sformatf("double error placed in table 1 bucket %0d between the two reads of a remove", word1 - BUCKETS));
+
+    reports_ok = 1;
+    foreach (lost_members[i])
+      if (lost_members[i] != victim && !(errors_reported.exists(lost_members[i]) && errors_reported[lost_members[i]] == 1))
+        reports_ok = 0;
+    if (error_reports != lost_members.size() - 1 + (errors_reported.exists(victim) ? 1 : 0)) reports_ok = 0;
+    if (ok == errors_reported.exists(victim)) reports_ok = 0;
+    report(reports_ok, $sformatf("remove of %0d answered ok %b, its bucket lost: the other %0d table 1 members reported once each, %0d reports in all",
+                                 victim, ok, lost_members.size() - 1, error_reports));
+    foreach (lost_members[i]) model_forget(lost_members[i]);
+
+    read_bucket(word1, after1, bad);
+    clean = !bad;
+    for (int w = 0; w < WAYS; w++) if (after1[w].valid) clean = 0;
+    report(clean, $sformatf("table 1 bucket %0d empty and without error after the remove", word1 - BUCKETS));
+    foreach (lost_members[i]) queue_info(i % PORTS, lost_members[i], 1);
+    wait_ports_idle();
+    report(fresh_violations("constants") == 0, "records of the removed and lost connections read not valid");
+    sweep_lookups("after the double error during a remove, every other connection", rate);
+    check_registers("registers after the double error during a remove");
+  endtask
+
+  // DOUBLE ERROR BETWEEN THE READS OF AN INSTALL
+  // Five tuples on a new pair leave three slots in table 0 and two in table 1, so the
+  // sixth goes to table 1. Its bucket gets a double error after the first read.
+  task automatic check_double_in_install();
+    conntab_pkg::bucket_t after1;
+    bit  ok, bad, clean, reports_ok, new_lost;
+    int  word0, word1, newcomer, spare;
+    int  lost_members[$], kept_members[$];
+    real rate;
+    tuple_t base;
+    conn_info_t newcomer_info;
+
+    base = random_tuple();
+    pair.delete();
+    pair.push_back(base);
+    for (int i = 1; i < 6; i++) pair.push_back(aimed_tuple(base));
+    word0 = bucket0(base);
+    word1 = BUCKETS + bucket1(base);
+    spare = 0;
+    for (int i = 0; i < 5; i++) begin
+      spare = next_free_conn(spare);
+      install(spare, random_info(pair[i]), ok);
+    end
+    lost_members = table1_members[word1 - BUCKETS];
+    kept_members = table0_members[word0];
+    report(command_mismatches == 0 && kept_members.size() == 3 && lost_members.size() == 2,
+           $sformatf("five tuples on buckets %0d and %0d: three in table 0, two in table 1", word0, word1 - BUCKETS));
+
+    newcomer = next_free_conn(0);
+    newcomer_info = random_info(pair[5]);
+    errors_reported.delete();
+    error_reports = 0;
+    model_double++;
+    inject_word0 = word0;
+    inject_word1 = word1;
+    inject_armed = 1;
+    install(newcomer, newcomer_info, ok);
+    wait (!inject_armed);
+    repeat (100) @(posedge clk);
+    report(injected && reread, $sformatf("double error placed in table 1 bucket %0d between the two reads of an install", word1 - BUCKETS));
+
+    new_lost = errors_reported.exists(newcomer);
+    reports_ok = ok && error_reports == lost_members.size() + new_lost;
+    foreach (lost_members[i])
+      if (!(errors_reported.exists(lost_members[i]) && errors_reported[lost_members[i]] == 1)) reports_ok = 0;
+    if (new_lost && errors_reported[newcomer] != 1) reports_ok = 0;
+    report(reports_ok, $sformatf("install of %0d answered ok %b, its bucket lost: the %0d earlier table 1 members reported once each, %0d reports in all",
+                                 newcomer, ok, lost_members.size(), error_reports));
+    foreach (lost_members[i]) model_forget(lost_members[i]);
+    if (new_lost && installed[newcomer]) model_forget(newcomer);
+
+    read_bucket(word1, after1, bad);
+    clean = !bad;
+    for (int w = 0; w < WAYS; w++)
+      if (after1[w].valid && !(installed[newcomer] && (after1[w].conn & CONN_W'(CONNS - 1)) == CONN_W'(newcomer) &&
+                               after1[w].tag == tag_of(pair[5])))
+        clean = 0;
+    report(clean, $sformatf("table 1 bucket %0d holds no slot but the new one and no error after the install", word1 - BUCKETS));
+    foreach (lost_members[i]) queue_info(i % PORTS, lost_members[i], 1);
+    queue_info(3, newcomer, !installed[newcomer]);
+    wait_ports_idle();
+    report(fresh_violations("constants") == 0, "records of the lost connections read not valid, the new one as installed");
+    sweep_lookups("after the double error during an install, every other connection", rate);
+    check_registers("registers after the double error during an install");
+  endtask
+
+  // COUNTER READS DURING THE CLEARING
+  task automatic check_counters_in_clearing();
+    logic [31:0] value;
+    bit    ok, error, counts_before;
+    int    reads, faults, victim;
+    string seen;
+
+    counts_before = model_refused > 0 && model_single > 0 && model_double > 0;
+    @(posedge clk);
+    #2.9 rst = 1;
+    repeat (5) @(posedge clk);
+    model_clear();
+    #1.3 rst = 0;
+    reads  = 0;
+    faults = 0;
+    seen   = "";
+    for (int i = 0; 2 * i < CLEAR_CYCLES + 400; i++) begin
+      register_access(0, 8'(REFUSED + 4 * (i % 3)), value, error);
+      reads++;
+      if (error || value != 0) begin
+        if (faults == 0) seen = $sformatf(", first %s %0d error %b at read %0d", register_name(8'(REFUSED + 4 * (i % 3))), value, error, i);
+        faults++;
+      end
+    end
+    report(counts_before && faults == 0,
+           $sformatf("%0d counter reads every other cycle from the end of the reset to past the clearing, all zero%s", reads, seen));
+
+    victim = $urandom_range(0, CONNS - 1);
+    install(victim, random_info(random_tuple()), ok);
+    dut.u_info.memory[victim][7] = ~dut.u_info.memory[victim][7];
+    model_single++;
+    queue_info(2, victim);
+    wait_ports_idle();
+    repeat (200) @(posedge clk);
+    check_registers("counts exact after the clearing and one single error");
+  endtask
+
+  // ===================================================================================
   // SEQUENCE
   // ===================================================================================
   initial begin
@@ -979,6 +1402,13 @@ module conn_table_tb #(
     queue_lookup(1, base, 1);
     wait_ports_idle();
     check_registers("registers after the reset");
+
+    // TABLE 1 WRITES AND COUNTER PORT
+    check_table1_installs();
+    check_counter_events();
+    check_double_in_remove();
+    check_double_in_install();
+    check_counters_in_clearing();
 
     // SUMMARY
     report_rule("reset outputs", "every ready and valid low at each edge in reset");

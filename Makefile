@@ -32,11 +32,18 @@ ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RESET_COPIES = toe_top/w:u_core.g_reset*u_copy.rst_out %ci:+\$$dff[Q] t:\$$dff %i
 KEEP_RESET_COPIES = select -assert-count 26 $(RESET_COPIES); setattr -set keep 1 $(RESET_COPIES)
 
+# Sums and compares of up to 16 bits are built from LUTs, because a carry chain takes an
+# extra cell at each end and costs more sites than the logic it replaces. The allocator
+# keeps its chains, since its page-number sums sit on its critical paths.
+SOFT_ALU = t:\$$alu r:Y_WIDTH<=16 %i a:src=*rtl/alloc/* %d
+SYNTH_ECP5 = synth_ecp5 -nowidelut -top toe_top -run :map_gates; techmap -map +/techmap.v $(SOFT_ALU); \
+  synth_ecp5 -nowidelut -top toe_top -run map_gates:
+
 synth: $(SYNTH_DIR)/$(RTL_HASH).json
 
 $(SYNTH_DIR)/%.json:
 	mkdir -p $(SYNTH_DIR)
-	yosys -l $(SYNTH_DIR)/yosys.log -p "read_slang $(ECP5_CELLS) $(abspath $(RTL_FILES)) --top toe_top -G VARIANT=$(call variant_index,$(VARIANT)); $(KEEP_RESET_COPIES); synth_ecp5 -nowidelut -top toe_top -json $@.tmp" > /dev/null
+	yosys -l $(SYNTH_DIR)/yosys.log -p "read_slang $(ECP5_CELLS) $(abspath $(RTL_FILES)) --top toe_top -G VARIANT=$(call variant_index,$(VARIANT)); $(KEEP_RESET_COPIES); $(SYNTH_ECP5) -json $@.tmp" > /dev/null
 	mv $@.tmp $@
 	ln -sf $(notdir $@) $(SYNTH_DIR)/toe_top.json
 

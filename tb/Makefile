@@ -120,7 +120,8 @@ xcheck: $(XCHECK)/rtl.vvp $(XCHECK)/planted.vvp
 # read from the install, and the I/O and clock primitives on those of sim/ecp5. The install
 # declares DP16KD as an empty box, so it is read as a library and the model in tb/ takes over.
 # Tristate pins stay yosys gates ($_TBUF_) until placement, so the gate library is read too.
-# The reset copies are kept as in the synthesis of the top-level Makefile.
+# The reset copies are kept and short sums built from LUTs as in the synthesis of the
+# top-level Makefile.
 ECP5_SIM = $(shell yosys-config --datdir)/ecp5/cells_sim.v
 YOSYS_GATES = $(shell yosys-config --datdir)/simcells.v
 NETLIST  := $(BUILD)/netlist
@@ -130,7 +131,9 @@ $(NETLIST)/toe_top.v: $(RTL_FILES)
 	@echo "yosys: synthesizing toe_top, variant A"
 	@yosys -l $(NETLIST)/yosys.log -p "read_slang $(ECP5_CELLS) $(RTL_FILES) --top toe_top -G VARIANT=0; \
 	  setattr -set keep 1 toe_top/w:u_core.g_reset*u_copy.rst_out %ci:+\$$dff[Q] t:\$$dff %i; \
-	  synth_ecp5 -nowidelut -top toe_top; write_verilog -noattr $@.tmp" > /dev/null \
+	  synth_ecp5 -nowidelut -top toe_top -run :map_gates; \
+	  techmap -map +/techmap.v t:\$$alu r:Y_WIDTH<=16 %i a:src=*rtl/alloc/* %d; \
+	  synth_ecp5 -nowidelut -top toe_top -run map_gates:; write_verilog -noattr $@.tmp" > /dev/null \
 	  || (grep -i -A3 -m3 'error' $(NETLIST)/yosys.log; exit 1)
 	@mv $@.tmp $@
 

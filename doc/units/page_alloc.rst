@@ -97,10 +97,16 @@ when the page leaves its chain while the read is in flight, so the page is
 page, and all of their held bits are set together.
 
 A slot of one or two pages repeats its last page in the unused places, so the
-24 page compares need not look at the page count, and read done frees only the
+page compares need not look at the page count, and read done frees only the
 places below the count. The pages of every slot are also written to a LUT RAM
 of eight words (``u_slot_pages``), which read done reads at its issue instead
-of selecting from the 24 registers.
+of selecting from the slot registers.
+
+A read of A touches two pages at most (``len`` is below 2,048 and a page holds
+4,096 bytes), so a slot of A keeps two places. Its third place would only
+repeat the second, which read done never frees, so A compares 16 slot pages and
+B compares 24. For the same reason an append of A takes one new page at most,
+and the logic of a second new page is left out there.
 
 Pipeline
 --------
@@ -130,6 +136,28 @@ A pass loads it from the decoded record, changes its fields and writes it, so
 the RAM input needs no mux of its own. The append writes the record last,
 after the old tail entry, because the tail write and the answer use the old
 fields.
+
+Every field of that register takes the decoded record, one or two values that
+the pass prepared (the count and the cursor index each come from one adder in
+the decide cycle), or zero through the synchronous reset of its flops. A use
+step updates the record whether or not its entry was bad, because a bad entry
+ends the pass without a write and the next pass loads the record again. The
+page entry register, the answer register and the free-list head are built the
+same way. The entry register is loaded in every cycle of a phase that may
+write an entry and counts only when the write follows, so its enables depend
+on the phase alone. The answer is cleared in the action cycle and filled in by
+the fill, read or append that answers, and nothing else writes it in between.
+
+An install takes its sequence number and generation from ``chain_cmd`` itself,
+which the handshake holds until ``chain_cmd_ready``, and ``reclaim_conn``
+follows ``chain_cmd.conn`` between reclaims, so the granted request fields need
+no chain command source.
+
+Equality compares of two words are built by ``alloc_equal`` from two-bit pieces
+that are kept as nets. Left to itself the LUT mapper spends one LUT on every bit
+of such a compare and about 70% more LUTs in all. The connections of the slots
+that hold the suspect page, and the rows of the B page table, are ORed from
+kept pairs for the same reason.
 
 =======  ============  =======================================================
 Cycle    Stage         Work
@@ -184,11 +212,13 @@ While a referrer search is open, and after a pass that loads the repair
 register, the next issue waits one cycle more (the settle cycle), so that the
 registered suspect compares and the repair register settle first.
 
-Every page that a pass frees or holds is first made the candidate, and the 24
-slot page registers are compared with it in the next cycle. The hits are
+Every page that a pass frees or holds is first made the candidate, and the slot
+page registers are compared with it in the next cycle. The hits are
 registered, and their OR is registered a cycle later, so a pass uses a
 candidate at least two cycles after loading it. Read done takes four cycles
-for each of its three places for this reason. The settle cycle compares the
+for each of its three places for this reason, in A as well. An append makes
+each new page the candidate in turn, so the audit flag of its move is that of
+the candidate too. The settle cycle compares the
 suspect page of a referrer search on the same comparators, and the repair
 register reads the result in the cycle after. Slots change only in the last
 cycle of a pass, so the compare sees the slots in place. The held bits of the
@@ -492,41 +522,61 @@ We synthesize the unit alone with ``synth_ecp5 -nowidelut``, count
 --pack-only``, and place it with ``--out-of-context --placer static --freq 120``,
 a third above the core clock.
 
-=======  ============  ============  ============  ============  =====  ==========  ======
-Variant  Seed 1 (MHz)  Seed 2 (MHz)  Seed 3 (MHz)  TRELLIS_COMB  LUT4   TRELLIS_FF  DP16KD
-=======  ============  ============  ============  ============  =====  ==========  ======
-A        121.6         124.8         127.5         5,682         4,546  2,606       41
-B        128.8         133.9         129.1         6,009         4,847  2,921       49
-=======  ============  ============  ============  ============  =====  ==========  ======
+=======  ============  ============  ============  ============  =====  =====  ==========  ======
+Variant  Seed 1 (MHz)  Seed 2 (MHz)  Seed 3 (MHz)  TRELLIS_COMB  LUT4   CCU2C  TRELLIS_FF  DP16KD
+=======  ============  ============  ============  ============  =====  =====  ==========  ======
+A        130.0         135.9         130.4         4,302         3,442  319    2,390       41
+B        128.4         136.1         133.1         4,871         3,965  326    2,861       49
+=======  ============  ============  ============  ============  =====  =====  ==========  ======
 
-The same flow gave 6,886 and 7,123 ``TRELLIS_COMB`` cells (5,780 and 5,991
-LUT4) for the previous version. The cells of A came out in three steps.
+The previous version gave 5,682 and 6,009 cells (4,546 and 4,847 LUT4) with
+A at 121.6, 124.8 and 127.5 MHz and B at 128.8, 133.9 and 129.1 MHz. Its
+figures in turn came down from 6,886 and 7,123 cells in three earlier steps,
+which moved the suspect compares onto the candidate comparators, restored the
+INJECT word through the decoder and encoder, and made the pass chain record the
+RAM write data.
 
-- 6,886 to 6,147: the suspect compares of the referrer search use the 24 slot
-  comparators of the candidate in the settle cycle instead of 24 of their own,
-  INJECT restores the stored word through the decoder and the encoder instead
-  of keeping raw copies and muxes in front of both RAMs, and read done takes
-  its pages from the LUT RAM copy instead of a mux over the 24 slot registers.
-- 6,147 to 5,865: the INJECT bits are shifted into place instead of decoded,
-  freed and held pages are always the candidate, the chain record is read at
-  ``conn``, and the audit flags of a moved page are registered for each page
-  register instead of compared at every move.
-- 5,865 to 5,682: the pass chain record is the RAM write data, the slot hits
-  are ORed a cycle later, the swept record is compared with the suspect and the
-  swept page on one set of comparators, and the held bits are set after the
-  commit.
+The cells of A came out in these steps, measured one after another.
 
-B spends about 180 cells on the row select of its page table, in return for two
-DP16KD. The paths left at the limit run from ``phase`` to the enables of the
-chain record register (A, seeds 1 and 2, eight LUT levels, three quarters of
-the delay in routing). The earlier timing work on this unit is recorded in
+- Equality compares built by ``alloc_equal`` (slot pages, slot connections,
+  suspect compares, audit tallies, tail sequence) and the paired OR of the
+  connections of the slots that hold the suspect, about 290 cells.
+- The chain record register with one or two sources a field and the zero
+  through the flop reset, about 330 cells, and one adder each for the count,
+  the cursor index and every page counter, about 140 cells.
+- Two places a slot in A (16 comparators and a narrower ``u_slot_pages``) and
+  no logic for a second new page in A, about 260 cells.
+- The page entry register, the answer register and the free-list head loaded
+  by phase, about 200 cells.
+- Fewer carry chains elsewhere (the free-list length, the read end compared in
+  28 bits instead of 32, the stored bytes, the error counter clear, compares
+  with constants), about 150 cells.
+
+Cell counts of single builds scatter by about 30 cells when the netlist changes
+in ways that do not change the logic (a moved declaration, for example), so
+steps smaller than that were judged by their carry chains and sources.
+
+No change is meant to be visible at the ports. The unit testbench prints the
+same lines as for the previous version, cycle counts included, in both
+variants.
+
+A is faster than the previous version on every seed. B is 0.4 MHz slower on
+seed 1 and faster on seeds 2 and 3. The paths left at the limit run from the
+chain record RAM through the decoder to ``chain_q`` (A, seed 1), from ``phase``
+to the chain record register (B, seed 1) and from ``len`` through the append
+page count (B, seed 3), with three quarters of the delay in routing. B spends
+about 170 cells on the row select of its page table, in return for two DP16KD.
+The earlier timing work on this unit is recorded in
 ``runs/timing-page-alloc.md``.
 
-The target of 4,500 cells a channel is not met. The largest groups left are the
-chain record register and its update muxes (about 530), the chain record
-encoder and decoder (about 430), the 24 slot comparators (about 400), the
-request field muxes (about 250), the page entry write data (about 210) and the
-register read mux (about 150).
+The aim of 4,300 cells a channel is not met. A is 2 cells above it and B 571.
+The largest groups left in A are the chain record decoder (about 320), the
+chain record register (about 230), the chain record encoder with the INJECT
+flips (about 210), the page entry register with its encoder (about 215), the
+16 slot comparators (about 175), the request field muxes (about 175), the
+register read mux (about 145) and the repair register connection (about 115).
+B adds the row select (about 170), eight more slot comparators (about 80) and
+the third extent of its answers.
 
 Model
 -----

@@ -61,6 +61,8 @@ module page_alloc
   localparam logic [COUNT_W-1:0] TOTAL = COUNT_W'(PAGES);
   localparam logic [STORED_W-1:0] PAGE_BYTES = STORED_W'(1) << SHIFT;
   localparam logic [PAGE_W-1:0] LAST_PAGE = PAGE_W'(PAGES - 1);
+  localparam int PLACES = ((2**SHIFT - 1 + 2**LEN_W - 2) >> SHIFT) + 1;  // pages a read can touch
+  localparam int NEW_PAGES = (2**LEN_W - 1 + 2**SHIFT - 1) >> SHIFT;     // pages an append can take
 
   // REQUESTERS, granted round robin
   localparam int REQUESTERS = 9;
@@ -182,8 +184,24 @@ module page_alloc
       );
     end
 
-    // entry_read_page holds from the read until the select
-    always_ff @(posedge clk) entry_read_code <= row_code[entry_read_page[PAGE_W-1:ROW_W]];
+    // The row is selected by AND-OR from a one-hot copy of the row number, taken two rows
+    // to a LUT. entry_read_page holds from the read until the select.
+    logic [ROWS-1:0]       row_hot;
+    logic [ENTRY_CODE-1:0] entry_read_code_next;
+    (* keep *) logic [ROWS/2-1:0][ENTRY_CODE-1:0] row_pair;
+
+    always_ff @(posedge clk) row_hot <= ROWS'(1) << entry_read_page[PAGE_W-1:ROW_W];
+
+    always_comb begin
+      entry_read_code_next = '0;
+      for (int r = 0; r < ROWS / 2; r++) begin
+        row_pair[r] = ({ENTRY_CODE{row_hot[2 * r]}} & row_code[2 * r])
+                      | ({ENTRY_CODE{row_hot[2 * r + 1]}} & row_code[2 * r + 1]);
+        entry_read_code_next = entry_read_code_next | row_pair[r];
+      end
+    end
+
+    always_ff @(posedge clk) entry_read_code <= entry_read_code_next;
   end
 
   alloc_secded_dec #(.DATA_W(ENTRY_BITS)) u_entry_dec (
@@ -308,6 +326,7 @@ module page_alloc
   logic               owner_pending, owner_on, owner_skipped, owner_done;
   logic [COUNT_W:0]   quota_total;
   logic               search_on;
+  logic               sweep_release;  // reclaim by owner frees the swept entry
   logic               wrap_pending;
 
   // repair requests, one register per source
@@ -320,6 +339,7 @@ module page_alloc
   logic               wrap_free;        // search pass ended without a reference
   logic               repair_set;
   logic               repair_refused;  // walk_bad finds the register holding another page
+  logic               swept_next, sweep_at_suspect, walk_at_suspect;  // pages equal to the suspect
 
   // repair register
   logic               written_named, written_whole, chain_named;
@@ -345,17 +365,15 @@ module page_alloc
 
   // page state transition applied one cycle after the commit
   logic               tally_step;    // swept entry to tally
-  logic               candidate_tally, page_a_tally, page_b_tally;  // a move of the page moves its tally
+  logic               candidate_tally, page_a_tally;  // a move of the page moves its tally
   page_state_e        tally_state;
   logic               move;
   page_state_e        move_from, move_to;
   logic               move_tally;
 
   // prepared arithmetic
-  logic [31:0]         seq_end;       // seq + len
   logic [LEN_W-1:0]    len_less;      // len - 1, 0 for an empty read
   logic [31:0]         offset_seq;    // seq - head_seq
-  logic [31:0]         offset_end;    // seq + len - head_seq
   logic [OFFSET_W+1:0] end_in_page;   // last byte counted from the base of the first page
   logic [STORED_W-1:0] stored;
   logic [OFFSET_W:0]   room;
@@ -365,6 +383,8 @@ module page_alloc
   logic                behind, ahead, target_zero;
   logic [OFFSET_W:0]   first_length;
   logic [LEN_W-1:0]    rest_length;
+  logic                append_in_tail, append_two;      // the append fills the tail page, takes two pages
+  logic [OFFSET_W:0]   new_first_len, new_second_len;  // bytes in the new pages
   logic [OFFSET_W:0]   read_first, read_second, read_third;
   logic [1:0]          need;
   logic                over_quota, install_fits;
@@ -374,7 +394,7 @@ module page_alloc
   logic                install_ok, walk_hop;
   logic [PAGE_W-1:0]   walk_page;
   logic [31:0]         next_head_seq;
-  logic [COUNT_W-1:0]  count_less, count_more, cursor_less, cursor_more, cursor_after_read;
+  logic [COUNT_W-1:0]  count_after, cursor_after;
   logic [OFFSET_W:0]   fill_after;
   logic [PAGE_W-1:0]   page_a, page_b;
 
@@ -429,8 +449,9 @@ module page_alloc
   logic                             hold_slots;  // set the held bits of the candidate hits
   logic [READ_SLOTS-1:0][2:0]       candidate_hit, candidate_now;
   logic                             candidate_ahead;  // freed page must stay unlinked
+  logic                             candidate_below;  // below the sweep pointer
   logic                             done_free;
-  logic [READ_SLOTS-1:0]            candidate_slot_hit;
+  (* keep *) logic [READ_SLOTS-1:0] candidate_slot_hit;  // kept, or every connection bit ORs the hits again
   logic                             candidate_held;
   logic                             candidate_other;
   logic [READ_SLOTS-1:0]            reclaim_slot;
@@ -444,14 +465,34 @@ module page_alloc
   logic [SLOT_W-1:0]                free_slot;
 
   assign compare_page = settle ? repair_page : candidate;
+  assign candidate_below = candidate < sweep_page;
 
-  always_comb begin
-    for (int s = 0; s < READ_SLOTS; s++) begin
-      for (int k = 0; k < 3; k++)
-        candidate_now[s][k] = slot_busy[s] && slot_page[s][k] == compare_page;
-      candidate_slot_hit[s] = |candidate_hit[s];
-      reclaim_slot[s] = slot_busy[s] && slot_conn[s] == reclaim_conn;
+  for (genvar s = 0; s < READ_SLOTS; s++) begin : g_slot_compare
+    logic [2:0] page_equal;
+    logic       conn_equal;
+
+    for (genvar k = 0; k < PLACES; k++) begin : g_place
+      alloc_equal #(.WIDTH(PAGE_W)) u_page (
+        .a    (slot_page[s][k]),
+        .b    (compare_page),
+        .equal(page_equal[k])
+      );
     end
+
+    // A slot of A repeats its second page in the third place, which read done never frees
+    if (PLACES < 3) begin : g_unused
+      assign page_equal[2] = 1'b0;
+    end
+
+    alloc_equal #(.WIDTH(CONN_BITS)) u_conn (
+      .a    (slot_conn[s][CONN_BITS-1:0]),
+      .b    (reclaim_conn[CONN_BITS-1:0]),
+      .equal(conn_equal)
+    );
+
+    assign candidate_now[s] = {3{slot_busy[s]}} & page_equal;
+    assign candidate_slot_hit[s] = |candidate_hit[s];
+    assign reclaim_slot[s] = slot_busy[s] && conn_equal;
   end
 
   // The hits are ORed a cycle after the compare, so a page is used at least two cycles
@@ -460,23 +501,21 @@ module page_alloc
     candidate_hit <= candidate_now;
     candidate_held <= |candidate_slot_hit;
     candidate_other <= |(candidate_slot_hit & ~(READ_SLOTS'(1) << done_slot));
-    candidate_ahead <= rebuild_on && candidate >= sweep_page;
+    candidate_ahead <= rebuild_on && !candidate_below;
     reclaim_reads <= |reclaim_slot;
     done_free <= slot_busy[done_slot] && slot_port[done_slot] == port
                  && 2'(done_index) < slot_count[done_slot] && slot_held[done_slot][done_index];
   end
 
   // A page moved by a pass was loaded at least two cycles before the move, and the sweep
-  // pointer and the audit change only in sweep passes, so these flags are ready in time.
-  function automatic logic tallied(input logic [PAGE_W-1:0] page);
-    return audit_on && !audit_lost && page < sweep_page && !(audit_bad && page == audit_bad_page);
-  endfunction
+  // pointer and the audit change only in sweep passes, so the flag is ready in time.
+  // A pop makes each new page the candidate in turn and keeps the flag of the first.
+  logic candidate_bad;  // the bad page of the audit
 
-  always_ff @(posedge clk) begin
-    candidate_tally <= tallied(candidate);
-    page_a_tally <= tallied(page_a);
-    page_b_tally <= tallied(page_b);
-  end
+  alloc_equal #(.WIDTH(PAGE_W)) u_candidate_bad (.a(candidate), .b(audit_bad_page), .equal(candidate_bad));
+
+  always_ff @(posedge clk)
+    candidate_tally <= audit_on && !audit_lost && candidate_below && !(audit_bad && candidate_bad);
 
   // Slots change only at the end of a pass, several cycles before the next one looks
   always_ff @(posedge clk) begin
@@ -492,19 +531,28 @@ module page_alloc
   // Suspect compares are made in the settle cycle that every pass takes while a search
   // is open, and read in the cycle after it. Slots change only in the last cycle of a
   // pass, so the slots compared are still those in place.
+  logic head_is_suspect;
+
+  alloc_equal #(.WIDTH(PAGE_W)) u_head_suspect (.a(free_head), .b(repair_page), .equal(head_is_suspect));
+
   always_ff @(posedge clk) begin
     suspect_check <= settle && repair == REPAIR_SEARCH;
-    suspect_free <= free_some && free_head == repair_page;
+    suspect_free <= free_some && head_is_suspect;
     search_settled <= (repair == REPAIR_SEARCH);
   end
 
-  // All slots that hold a page belong to its one owner, so their connections are ORed
+  // All slots that hold a page belong to its one owner, so their connections are ORed.
+  // The OR is built from pairs of slots, one LUT each, which the mapper does not find alone.
+  (* keep *) logic [READ_SLOTS/2-1:0][CONN_W-1:0] suspect_pair_conn;
+
   always_comb begin
     suspect_slot = suspect_check && |candidate_hit;
     suspect_slot_held = |(candidate_hit & slot_held);
+    for (int s = 0; s < READ_SLOTS / 2; s++)
+      suspect_pair_conn[s] = ({CONN_W{candidate_slot_hit[2 * s]}} & slot_conn[2 * s])
+                             | ({CONN_W{candidate_slot_hit[2 * s + 1]}} & slot_conn[2 * s + 1]);
     suspect_slot_conn = '0;
-    for (int s = 0; s < READ_SLOTS; s++)
-      if (|candidate_hit[s]) suspect_slot_conn = suspect_slot_conn | slot_conn[s];
+    for (int s = 0; s < READ_SLOTS / 2; s++) suspect_slot_conn = suspect_slot_conn | suspect_pair_conn[s];
   end
 
   // ELIGIBILITY
@@ -569,7 +617,8 @@ module page_alloc
 
   // GRANTED REQUEST
   // Its fields are loaded in every issue cycle, so that their enables do not wait for
-  // the issue decision. The grant is one-hot and selects them by AND-OR.
+  // the issue decision. The grant is one-hot and selects them by AND-OR. An install takes
+  // its sequence and generation from chain_cmd itself, which is held until chain_cmd_ready.
   logic              issue_port;
   logic [CONN_W-1:0] issue_conn;
   logic [GEN_W-1:0]  issue_gen;
@@ -601,35 +650,53 @@ module page_alloc
       issue_gen = issue_gen | release_req.gen;
       issue_seq = issue_seq | release_req.ack;
     end
-    if (grant_q[R_CHAIN]) begin
-      issue_conn = issue_conn | (reclaim_on ? reclaim_conn : chain_cmd.conn);
-      issue_gen = issue_gen | chain_cmd.gen;
-      issue_seq = issue_seq | chain_cmd.seq;
-    end
+    if (grant_q[R_CHAIN]) issue_conn = issue_conn | reclaim_conn;
   end
 
   // Read done takes the pages of its slot from a copy in LUT RAM, read at the issue,
   // instead of a wide mux over all slot registers. A slot of fewer than three pages
   // repeats its last page, so the compares need not look at the page count.
-  logic [2:0][PAGE_W-1:0] slot_write_pages, done_pages;
+  // A slot of A has two places, and its third place repeats the second without a copy.
+  logic [2:0][PAGE_W-1:0]      slot_write_pages, done_pages;
+  logic [PLACES-1:0][PAGE_W-1:0] done_places;
 
-  assign slot_write_pages = {(use_step == USE_GATHER_SECOND || span != '0) ? entry_q.next : page_a,
-                             (use_step == USE_GATHER_SECOND) ? entry_q.next : (span == '0) ? page_a : page_b,
-                             page_a};
+  always_comb begin
+    slot_write_pages[0] = page_a;
+    slot_write_pages[1] = (use_step == USE_GATHER_SECOND) ? entry_q.next : (span == '0) ? page_a : page_b;
+    slot_write_pages[2] = (use_step == USE_GATHER_SECOND || span != '0) ? entry_q.next : page_a;
+    if (PLACES < 3) slot_write_pages[2] = slot_write_pages[1];
+  end
 
-  ram_sdp #(.WIDTH(3 * PAGE_W), .DEPTH(READ_SLOTS)) u_slot_pages (
+  ram_sdp #(.WIDTH(PLACES * PAGE_W), .DEPTH(READ_SLOTS)) u_slot_pages (
     .clk       (clk),
     .write     (phase == PH_USE && free_slot_found),
     .write_addr(free_slot),
-    .write_data(slot_write_pages),
+    .write_data(slot_write_pages[PLACES-1:0]),
     .read      (phase == PH_ISSUE),
     .read_addr (read_done_slot[issue_port]),
-    .read_data (done_pages)
+    .read_data (done_places)
   );
+
+  if (PLACES < 3) begin : g_two_places
+    assign done_pages = {done_places[1], done_places};
+  end else begin : g_three_places
+    assign done_pages = done_places;
+  end
 
   // PASS HELPERS
   // The eligibility reads flags of the free-list length instead of comparing it. Each
   // caller gives the flags of the new length from the old one, without the adder.
+  // An append pops one or two pages off the list and every other pass pushes one. The
+  // step is registered, because need is settled long before the first pop of an append.
+  logic               appending;  // the pass is an append
+  logic [COUNT_W-1:0] linked_delta, linked_step;
+
+  always_ff @(posedge clk) appending <= op == OP_APPEND;
+
+  always_ff @(posedge clk) linked_delta <= appending ? -COUNT_W'(need) : COUNT_W'(1);
+
+  assign linked_step = free_linked + linked_delta;
+
   task automatic count_linked(input logic [COUNT_W-1:0] value, input logic some, input logic several);
     free_linked <= value;
     free_some <= some;
@@ -645,6 +712,14 @@ module page_alloc
     return delta;
   endfunction
 
+  // A move adds one to the counter of its new state and takes one from that of its old state
+  function automatic logic [COUNT_W-1:0] count_step(input logic [COUNT_W-1:0] count, input page_state_e state);
+    logic add, take;
+    add = move && (move_to == state || (state == PAGE_HELD && move_to == 2'd3));
+    take = move && (move_from == state || (state == PAGE_HELD && move_from == 2'd3)) && !add;
+    return count + {{(COUNT_W - 1){take}}, add || take};
+  endfunction
+
   task automatic move_page(input logic tally, input page_state_e from, input page_state_e to);
     move <= 1'b1;
     move_from <= from;
@@ -656,23 +731,16 @@ module page_alloc
   task automatic free_page(input page_state_e from);
     move_page(candidate_tally, from, PAGE_FREE);
     entry_write <= 1'b1;
-    entry_write_page <= candidate;
-    if (candidate_ahead) begin
-      entry_write_data <= make_entry(PAGE_FREE, '0, candidate);
-    end else begin
-      entry_write_data <= make_entry(PAGE_FREE, '0, free_some ? free_head : candidate);
-      free_head <= candidate;
-      count_linked(free_linked + 1'b1, 1'b1, free_some);
+    if (!candidate_ahead) begin
+      count_linked(linked_step, 1'b1, free_some);
     end
   endtask
 
   // The candidate page leaves its chain
-  task automatic unchain(input logic [CONN_W-1:0] owner);
+  task automatic unchain();
     if (candidate_held) begin
       move_page(candidate_tally, PAGE_CHAINED, PAGE_HELD);
       entry_write <= 1'b1;
-      entry_write_page <= candidate;
-      entry_write_data <= make_entry(PAGE_HELD, owner, candidate);
       hold_slots <= 1'b1;
     end else begin
       free_page(PAGE_CHAINED);
@@ -694,33 +762,16 @@ module page_alloc
     walk_bad_page <= page;
   endtask
 
-  task automatic register_read(input logic [PAGE_W-1:0] second, input logic [PAGE_W-1:0] third);
-    alloc_rsp_t granted;
-    chain_t     next;
-
-    granted = '0;
-    granted.status = ALLOC_OK;
-    granted.slot = free_slot;
-    granted.count = span + 2'd1;
-    granted.extent[0] = '{page: page_a, offset: OFFSET_W'(offset_seq[SHIFT-1:0]), len: read_first};
-    if (span != '0) granted.extent[1] = '{page: second, offset: '0, len: read_second};
-    if (span == 2'd2) granted.extent[2] = '{page: third, offset: '0, len: read_third};
-    answer <= granted;
+  task automatic register_read();
     read_ready[port] <= 1'b1;
     read_rsp_valid[port] <= 1'b1;
 
     slot_busy[free_slot] <= 1'b1;
-
-    next = record;
-    next.cursor_index = cursor_after_read;
-    next.cursor_page = (span == '0) ? page_a : (span == 2'd1) ? second : third;
     chain_write <= 1'b1;
-    record <= next;
   endtask
 
   task automatic finish_reclaim();
     chain_write <= 1'b1;
-    record <= '{state: CHAIN_IDLE, default: '0};
     quota_sum <= quota_sum - (chain_bad_q ? '0 : record.quota);
     chain_rsp_valid <= 1'b1;
     chain_rsp <= '{op: CHAIN_RECLAIM, conn: conn, ok: 1'b1};
@@ -732,18 +783,15 @@ module page_alloc
 
   // One page entry and one chain record at the sweep pointer
   task automatic sweep_step();
-    entry_t       entry;
-    logic         release_page;
     page_state_e  final_state;
     logic [1:0]   doubles, singles;
 
-    entry = entry_q;
     doubles = '0;
     singles = '0;
-    final_state = entry.state;
+    final_state = entry_q.state;
     if (entry_bad_q) begin
       doubles = 2'd1;
-      if (repair != REPAIR_NONE && !(repair == REPAIR_SEARCH && repair_page == sweep_page) && owner_on) begin
+      if (repair != REPAIR_NONE && !(repair == REPAIR_SEARCH && sweep_at_suspect) && owner_on) begin
         owner_skipped <= 1'b1;
       end
 
@@ -759,35 +807,27 @@ module page_alloc
       if (entry_single_q) begin
         singles = 2'd1;
         entry_write <= 1'b1;
-        entry_write_page <= candidate;
-        entry_write_data <= entry;
       end
 
-      release_page = owner_on && entry.state == PAGE_CHAINED && entry.owner == reclaim_conn;
-      if (release_page && candidate_held) begin
+      if (sweep_release && candidate_held) begin
         final_state = PAGE_HELD;
-        unchain(entry.owner);
-      end else if (release_page || (rebuild_on && entry.state == PAGE_FREE)) begin
+        unchain();
+      end else if (sweep_release || (rebuild_on && entry_q.state == PAGE_FREE)) begin
         // link at the pointer, also during a rebuild
         final_state = PAGE_FREE;
-        if (release_page) move_page(1'b0, PAGE_CHAINED, PAGE_FREE);
+        if (sweep_release) move_page(1'b0, PAGE_CHAINED, PAGE_FREE);
         entry_write <= 1'b1;
-        entry_write_page <= candidate;
-        entry_write_data <= make_entry(PAGE_FREE, '0, free_some ? free_head : candidate);
-        free_head <= candidate;
-        count_linked(free_linked + 1'b1, 1'b1, free_some);
+        count_linked(linked_step, 1'b1, free_some);
       end
 
       tally_step <= audit_on && !audit_lost;
       tally_state <= final_state;
     end
 
-    record <= chain_q;
     if (32'(sweep_page) < CONNS) begin
       if (chain_bad_q) begin
         doubles = doubles + 1'b1;
         chain_write <= 1'b1;
-        record <= '{state: CHAIN_BROKEN, default: '0};
         if (!(reclaim_on && 32'(reclaim_conn) == 32'(sweep_page))) begin
           error_push <= 1'b1;
           error_push_conn <= CONN_W'(sweep_page);
@@ -805,14 +845,19 @@ module page_alloc
   endtask
 
   // End of a sweep pass and start of the jobs of the next one
+  logic [2:0] tallies_equal;
+
+  alloc_equal #(.WIDTH(COUNT_W)) u_free_tally (.a(tally_free), .b(free_count), .equal(tallies_equal[0]));
+  alloc_equal #(.WIDTH(COUNT_W)) u_chained_tally (.a(tally_chained), .b(chained_count), .equal(tallies_equal[1]));
+  alloc_equal #(.WIDTH(COUNT_W)) u_held_tally (.a(tally_held), .b(held_count), .equal(tallies_equal[2]));
+
   task automatic wrap();
     if (audit_on) begin
       audit_valid <= 1'b1;
       audit_free <= tally_free;
       audit_chained <= tally_chained;
       audit_held <= tally_held;
-      audit_balanced <= !audit_bad && tally_free == free_count && tally_chained == chained_count
-                        && tally_held == held_count;
+      audit_balanced <= !audit_bad && tallies_equal == 3'b111;
     end
     if (owner_on) begin
       quota_sum <= COUNT_W'(quota_total);
@@ -841,14 +886,22 @@ module page_alloc
   // A reference to the suspect page can only move through these writes and
   // registers, so they place it while the referrer search is open. The compares
   // are registered, and a pass waits one more cycle while a search is open.
+  logic       written_next, written_page;
+  logic [2:0] record_pages;  // head, tail and cursor page of the written record
+
+  alloc_equal #(.WIDTH(PAGE_W)) u_written_next (.a(entry_write_data.next), .b(repair_page), .equal(written_next));
+  alloc_equal #(.WIDTH(PAGE_W)) u_written_page (.a(entry_write_page), .b(repair_page), .equal(written_page));
+  alloc_equal #(.WIDTH(PAGE_W)) u_record_head (.a(record.head), .b(repair_page), .equal(record_pages[0]));
+  alloc_equal #(.WIDTH(PAGE_W)) u_record_tail (.a(record.tail), .b(repair_page), .equal(record_pages[1]));
+  alloc_equal #(.WIDTH(PAGE_W)) u_record_cursor (.a(record.cursor_page), .b(repair_page), .equal(record_pages[2]));
+
   always_ff @(posedge clk) begin
     written_named <= entry_write && !entry_write_raw && entry_write_data.state == PAGE_CHAINED
-                     && entry_write_data.next == repair_page && entry_write_page != repair_page;
+                     && written_next && !written_page;
     written_named_conn <= entry_write_data.owner;
-    written_whole <= entry_write && !entry_write_raw && entry_write_page == repair_page;
+    written_whole <= entry_write && !entry_write_raw && written_page;
     chain_named <= chain_write && !chain_write_raw && record.state != CHAIN_IDLE && record.count != '0
-                   && (record.head == repair_page || record.tail == repair_page
-                       || record.cursor_page == repair_page);
+                   && record_pages != '0;
     chain_named_conn <= CONN_W'(chain_write_conn);
   end
 
@@ -858,20 +911,26 @@ module page_alloc
   // page otherwise, on the same comparators.
   logic [PAGE_W-1:0] swept_target;
   logic              swept_record_names;
+  logic [2:0]        swept_pages;  // head, tail and cursor page of the swept record
 
   assign swept_target = (repair == REPAIR_NONE) ? sweep_page : repair_page;
+
+  alloc_equal #(.WIDTH(PAGE_W)) u_swept_head (.a(chain_q.head), .b(swept_target), .equal(swept_pages[0]));
+  alloc_equal #(.WIDTH(PAGE_W)) u_swept_tail (.a(chain_q.tail), .b(swept_target), .equal(swept_pages[1]));
+  alloc_equal #(.WIDTH(PAGE_W)) u_swept_cursor (.a(chain_q.cursor_page), .b(swept_target), .equal(swept_pages[2]));
+  alloc_equal #(.WIDTH(PAGE_W)) u_swept_next (.a(entry_q.next), .b(repair_page), .equal(swept_next));
+  alloc_equal #(.WIDTH(PAGE_W)) u_sweep_suspect (.a(sweep_page), .b(repair_page), .equal(sweep_at_suspect));
+  alloc_equal #(.WIDTH(PAGE_W)) u_walk_suspect (.a(walk_bad_page), .b(repair_page), .equal(walk_at_suspect));
+
   assign swept_record_names = 32'(sweep_page) < CONNS && !chain_bad_q && chain_q.state != CHAIN_IDLE
-                              && chain_q.count != '0
-                              && (chain_q.head == swept_target || chain_q.tail == swept_target
-                                  || chain_q.cursor_page == swept_target);
+                              && chain_q.count != '0 && swept_pages != '0;
 
   always_ff @(posedge clk) begin
     swept_page <= sweep_page;
     swept_owner <= entry_q.owner;
     swept_bad <= phase == PH_SWEEP && entry_bad_q && repair == REPAIR_NONE;
     swept_named <= phase == PH_SWEEP && !entry_bad_q && repair == REPAIR_SEARCH
-                   && entry_q.state == PAGE_CHAINED && entry_q.next == repair_page
-                   && sweep_page != repair_page;
+                   && entry_q.state == PAGE_CHAINED && swept_next && !sweep_at_suspect;
     swept_chain_named <= phase == PH_SWEEP && repair == REPAIR_SEARCH && swept_record_names;
 
     // The chain record read in the step that finds a bad entry is compared with that
@@ -881,7 +940,7 @@ module page_alloc
 
   assign repair_set = repair_clear || walk_bad || swept_bad || swept_named || swept_chain_named || wrap_free;
   assign repair_refused = walk_bad && repair != REPAIR_NONE
-                          && !(repair == REPAIR_SEARCH && repair_page == walk_bad_page);
+                          && !(repair == REPAIR_SEARCH && walk_at_suspect);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -890,49 +949,275 @@ module page_alloc
       if (!repair_refused) begin
         repair <= walk_bad_free ? REPAIR_FREE : REPAIR_CONN;
         repair_page <= walk_bad_page;
-        repair_conn <= walk_bad_free ? '0 : conn;
-        repair_held <= 1'b0;
       end
     end else if (repair_clear) begin
       repair <= REPAIR_NONE;
-      repair_conn <= '0;
-      repair_held <= 1'b0;
     end else if (wrap_free) begin
       repair <= REPAIR_FREE;
-      repair_conn <= '0;
-      repair_held <= 1'b0;
-    end else if (swept_chain_named) begin
+    end else if (swept_chain_named || swept_named) begin
       repair <= REPAIR_CONN;
-      repair_conn <= CONN_W'(swept_page);
-      repair_held <= 1'b0;
-    end else if (swept_named) begin
-      repair <= REPAIR_CONN;
-      repair_conn <= swept_owner;
-      repair_held <= 1'b0;
     end else if (swept_bad) begin
       repair <= swept_self_named ? REPAIR_CONN : REPAIR_SEARCH;
       repair_page <= swept_page;
-      repair_conn <= swept_self_named ? CONN_W'(swept_page) : '0;
-      repair_held <= 1'b0;
     end else if (repair == REPAIR_SEARCH && phase != PH_INIT) begin
-      if (written_whole) begin
-        repair <= REPAIR_NONE;
-      end else if (written_named) begin
-        repair <= REPAIR_CONN;
-        repair_conn <= written_named_conn;
-        repair_held <= 1'b0;
-      end else if (chain_named) begin
-        repair <= REPAIR_CONN;
-        repair_conn <= chain_named_conn;
-        repair_held <= 1'b0;
-      end else if (suspect_slot) begin
-        repair <= REPAIR_CONN;
-        repair_conn <= suspect_slot_conn;
-        repair_held <= suspect_slot_held;
-      end else if (suspect_free && search_settled) begin
-        repair <= REPAIR_FREE;
-      end
+      if (written_whole) repair <= REPAIR_NONE;
+      else if (written_named || chain_named || suspect_slot) repair <= REPAIR_CONN;
+      else if (suspect_free && search_settled) repair <= REPAIR_FREE;
     end
+  end
+
+  // The connection and the held bit count only in REPAIR_CONN, so they are loaded only on
+  // the way there. The sources exclude each other by the priority above and are ORed.
+  logic take_walk, take_swept_page, take_swept_owner, take_written, take_chain, take_slot, searched;
+
+  always_comb begin
+    take_walk        = walk_bad && !repair_refused && !walk_bad_free;
+    take_swept_page  = !walk_bad && !repair_clear && !wrap_free
+                       && (swept_chain_named || (!swept_named && swept_bad && swept_self_named));
+    take_swept_owner = !walk_bad && !repair_clear && !wrap_free && !swept_chain_named && swept_named;
+    searched         = !walk_bad && !repair_clear && !wrap_free && !swept_chain_named && !swept_named
+                       && !swept_bad && repair == REPAIR_SEARCH && phase != PH_INIT && !written_whole;
+    take_written     = searched && written_named;
+    take_chain       = searched && !written_named && chain_named;
+    take_slot        = searched && !written_named && !chain_named && suspect_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_walk || take_swept_page || take_swept_owner || take_written || take_chain || take_slot) begin
+      repair_conn <= ({CONN_W{take_walk}} & conn) | ({CONN_W{take_swept_page}} & CONN_W'(swept_page))
+                     | ({CONN_W{take_swept_owner}} & swept_owner) | ({CONN_W{take_written}} & written_named_conn)
+                     | ({CONN_W{take_chain}} & chain_named_conn) | ({CONN_W{take_slot}} & suspect_slot_conn);
+      repair_held <= take_slot && suspect_slot_held;
+    end
+  end
+
+  // CHAIN RECORD OF THE PASS
+  // Each field takes the decoded record, one or two values prepared by the pass, or zero
+  // through the synchronous reset of its flops, so the update costs a small mux a bit.
+  // A use step updates the record whether or not its entry was bad, because a bad entry
+  // ends the pass without a write and the next pass loads the record again. A read of
+  // three pages updates it at the second page too, and the third page overwrites that.
+  logic record_load, record_lost, record_finish, record_install, record_closing, record_breaking;
+  logic record_fill, record_hop, record_read, record_drop, record_append, record_first;
+  logic acting;            // phase is PH_ACT, from a flop
+  logic sweep_has_record;  // the sweep pointer is below the number of connections
+
+  // The decide cycle is always followed by the action cycle. The sweep pointer moves only
+  // at the end of a sweep step, so its flag may be a cycle late.
+  always_ff @(posedge clk) begin
+    acting <= !rst && phase == PH_DECIDE;
+    sweep_has_record <= 32'(sweep_page) < CONNS;
+  end
+
+  always_comb begin
+    record_load     = phase == PH_PREPARE || (phase == PH_SWEEP && !(sweep_has_record && chain_bad_q));
+    record_lost     = (phase == PH_SWEEP && sweep_has_record && chain_bad_q)
+                      || (acting && chain_bad_q && action != ACT_FINISH);
+    record_finish   = acting && action == ACT_FINISH;
+    record_install  = acting && action == ACT_INSTALL && install_ok;
+    record_closing  = acting && action == ACT_RECLAIM_START && !chain_bad_q
+                      && record.state == CHAIN_OPEN;
+    record_breaking = acting && action == ACT_REPAIR && !chain_bad_q
+                      && (record.state == CHAIN_OPEN || record.state == CHAIN_CLOSING);
+    record_fill     = acting && action == ACT_APPEND_FILL;
+    record_hop      = phase == PH_USE && use_step == USE_HOP;
+    record_read     = phase == PH_USE && (use_step == USE_GATHER_SECOND || use_step == USE_GATHER_THIRD);
+    record_drop     = phase == PH_USE && use_step == USE_FREE_HEAD;
+    record_append   = phase == PH_WRITE_TAIL;
+    record_first    = record_append && record.count == '0;  // the first page of an empty chain
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || record_finish) record.state <= CHAIN_IDLE;
+    else if (record_lost || record_breaking) record.state <= CHAIN_BROKEN;
+    else if (record_load) record.state <= chain_q.state;
+    else if (record_install) record.state <= CHAIN_OPEN;
+    else if (record_closing) record.state <= CHAIN_CLOSING;
+
+    if (rst || record_lost || record_finish) record.gen <= '0;
+    else if (record_load || record_install) record.gen <= record_load ? chain_q.gen : chain_cmd.gen;
+
+    if (rst || record_lost || record_finish) record.head_seq <= '0;
+    else if (record_load) record.head_seq <= chain_q.head_seq;
+    else if (record_install) record.head_seq <= chain_cmd.seq;
+    else if (record_drop) record.head_seq <= next_head_seq;
+
+    if (rst || record_lost || record_finish) record.quota <= '0;
+    else if (record_load || record_install) record.quota <= record_load ? chain_q.quota : COUNT_W'(chain_cmd.quota);
+
+    if (rst || record_lost || record_finish || record_install) record.head <= '0;
+    else if (record_load) record.head <= chain_q.head;
+    else if (record_drop) record.head <= entry_q.next;
+    else if (record_first) record.head <= page_a;
+
+    if (rst || record_lost || record_finish || record_install) record.tail <= '0;
+    else if (record_load) record.tail <= chain_q.tail;
+    else if (record_append) record.tail <= (need == 2'd2) ? page_b : page_a;
+
+    if (rst || record_lost || record_finish || record_install) record.fill <= '0;
+    else if (record_load) record.fill <= chain_q.fill;
+    else if (record_fill || record_append) record.fill <= fill_after;
+
+    if (rst || record_lost || record_finish || record_install) record.count <= '0;
+    else if (record_load) record.count <= chain_q.count;
+    else if (record_drop || record_append) record.count <= count_after;
+
+    if (rst || record_lost || record_finish || record_install || record_first) record.cursor_index <= '0;
+    else if (record_load) record.cursor_index <= chain_q.cursor_index;
+    else if (record_hop || record_read || (record_drop && record.cursor_index != '0))
+      record.cursor_index <= cursor_after;
+
+    if (rst || record_lost || record_finish || record_install) record.cursor_page <= '0;
+    else if (record_load) record.cursor_page <= chain_q.cursor_page;
+    else if (record_hop || (record_drop && record.cursor_index == '0) || (record_read && span != '0))
+      record.cursor_page <= entry_q.next;
+    else if (record_read || record_first) record.cursor_page <= page_a;
+  end
+
+  // SEQUENCE ARITHMETIC
+  localparam int FILL_TOP_W = OFFSET_W + 1 - SHIFT;
+
+  logic [FILL_TOP_W-1:0] fill_pages;       // fill in whole pages
+  logic [COUNT_W-1:0]    fill_pages_less;  // the same less one
+
+  assign fill_pages = chain_q.fill[OFFSET_W:SHIFT];
+  assign fill_pages_less = (fill_pages == '0) ? '1 : COUNT_W'(fill_pages - 1'b1);
+
+  logic offset_at_tail;
+
+  alloc_equal #(.WIDTH(STORED_W)) u_at_tail (.a(offset_seq[STORED_W-1:0]), .b(stored), .equal(offset_at_tail));
+
+  // ANSWER
+  // Every action cycle loads the status and clears the rest. A fill answers there, and a
+  // read or an append with new pages answers later in its pass, and nothing between writes
+  // the answer, so the extents that such an answer leaves out are still clear. An append
+  // that fills the tail page shifts its new pages one extent on.
+  logic answer_fill, answer_append, answer_tail;
+
+  assign answer_fill   = acting && action == ACT_APPEND_FILL;
+  assign answer_append = phase == PH_WRITE_TAIL;
+  assign answer_tail   = answer_fill || (answer_append && append_in_tail);
+
+  always_ff @(posedge clk) begin
+    if (acting) answer.status <= action_status;
+    else if (record_read || answer_append) answer.status <= ALLOC_OK;
+
+    if (acting) answer.slot <= '0;
+    else if (record_read) answer.slot <= free_slot;
+
+    if (acting) answer.count <= answer_fill ? 2'd1 : 2'd0;
+    else if (record_read) answer.count <= span + 2'd1;
+    else if (answer_append) answer.count <= 2'(append_in_tail) + (append_two ? 2'd2 : 2'd1);
+
+    if (answer_tail) answer.extent[0] <= '{page: record.tail, offset: OFFSET_W'(record.fill), len: first_length};
+    else if (acting) answer.extent[0] <= '0;
+    else if (record_read)
+      answer.extent[0] <= '{page: page_a, offset: OFFSET_W'(offset_seq[SHIFT-1:0]), len: read_first};
+    else if (answer_append) answer.extent[0] <= '{page: page_a, offset: '0, len: new_first_len};
+
+    if (acting) answer.extent[1] <= '0;
+    else if (record_read && span != '0)
+      answer.extent[1] <= '{page: (use_step == USE_GATHER_SECOND) ? entry_q.next : page_b, offset: '0, len: read_second};
+    else if (answer_append && append_in_tail) answer.extent[1] <= '{page: page_a, offset: '0, len: new_first_len};
+    else if (answer_append && append_two) answer.extent[1] <= '{page: page_b, offset: '0, len: new_second_len};
+
+    if (acting) answer.extent[2] <= '0;
+    else if (record_read && span == 2'd2) answer.extent[2] <= '{page: entry_q.next, offset: '0, len: read_third};
+    else if (answer_append && append_in_tail && append_two)
+      answer.extent[2] <= '{page: page_b, offset: '0, len: new_second_len};
+  end
+
+  // PAGE ENTRY WRITE
+  // The entry register is loaded in every cycle of a phase that may write, and holds
+  // nothing of value when no write follows, so its enables depend on the phase alone.
+  // Each field then takes one of a few sources.
+  logic [PAGE_W-1:0] push_next;  // link of a freed page
+  logic              sweep_held, sweep_link;
+
+  logic swept_reclaiming;  // the swept entry belongs to the connection being reclaimed
+
+  alloc_equal #(.WIDTH(CONN_W)) u_swept_owner (.a(entry_q.owner), .b(reclaim_conn), .equal(swept_reclaiming));
+
+  assign sweep_release = owner_on && entry_q.state == PAGE_CHAINED && swept_reclaiming;
+  assign sweep_held = sweep_release && candidate_held;
+  assign sweep_link = !sweep_held && (sweep_release || (rebuild_on && entry_q.state == PAGE_FREE));
+  assign push_next = (free_some && !candidate_ahead) ? free_head : candidate;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_write_page <= '0;
+      entry_write_data <= make_entry(PAGE_FREE, '0, PAGE_W'(1));
+    end else begin
+      case (phase)
+        PH_INIT: begin
+          entry_write_page <= entry_write_page + 1'b1;
+          entry_write_data <= make_entry(PAGE_FREE, '0, (entry_write_page + 1'b1 == LAST_PAGE) ? LAST_PAGE
+                                                                                          : entry_write_page + PAGE_W'(2));
+        end
+
+        // repair pass, and the head page of a release or reclaim step
+        PH_ACT, PH_USE: begin
+          entry_write_page <= candidate;
+          if ((acting && repair_held) || candidate_held) entry_write_data <= make_entry(PAGE_HELD, conn, candidate);
+          else entry_write_data <= make_entry(PAGE_FREE, '0, push_next);
+
+          if (phase == PH_USE && (use_step == USE_POP_FIRST || use_step == USE_POP_SECOND)) begin
+            entry_write_page <= page_a;
+            entry_write_data <= make_entry(PAGE_CHAINED, conn, (need == 2'd2) ? page_b : page_a);
+          end else if (phase == PH_USE && use_step == USE_INJECT) begin
+            entry_write_data <= entry_q;
+          end
+        end
+
+        PH_DONE_FREE: begin
+          entry_write_page <= candidate;
+          entry_write_data <= make_entry(PAGE_FREE, '0, push_next);
+        end
+
+        PH_SWEEP: begin
+          entry_write_page <= candidate;
+          if (sweep_held) entry_write_data <= make_entry(PAGE_HELD, entry_q.owner, candidate);
+          else if (sweep_link) entry_write_data <= make_entry(PAGE_FREE, '0, free_some ? free_head : candidate);
+          else entry_write_data <= entry_q;
+        end
+
+        PH_REPAIR_FREE: begin
+          entry_write_page <= candidate;
+          entry_write_data <= make_entry(PAGE_FREE, '0, candidate);
+        end
+
+        PH_WRITE_SECOND: begin
+          entry_write_page <= page_b;
+          entry_write_data <= make_entry(PAGE_CHAINED, conn, page_b);
+        end
+
+        PH_WRITE_TAIL: begin
+          entry_write_page <= record.tail;
+          entry_write_data <= make_entry(PAGE_CHAINED, conn, page_a);
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // FREE LIST HEAD
+  // A push makes the candidate the head and a pop moves the head on, in the same cycles
+  // as their page entry writes
+  logic head_freed;  // a repair, release or reclaim step frees the candidate rather than holds it
+  logic head_push, head_pop;
+
+  assign head_freed = ((acting && action == ACT_REPAIR && !repair_held)
+                       || (phase == PH_USE && use_step == USE_FREE_HEAD && !entry_bad_q)) && !candidate_held;
+  assign head_push = ((head_freed || (phase == PH_DONE_FREE && done_free && !candidate_other)) && !candidate_ahead)
+                     || (phase == PH_SWEEP && !entry_bad_q && sweep_link);
+  assign head_pop = phase == PH_USE && (use_step == USE_POP_FIRST || use_step == USE_POP_SECOND) && !entry_bad_q
+                    && !(use_step == USE_POP_FIRST && need == 2'd2);
+
+  // Only an append pops, and an append never pushes, so the pass alone picks the source
+  always_ff @(posedge clk) begin
+    if (rst) free_head <= '0;
+    else if (head_push || head_pop) free_head <= appending ? entry_q.next : candidate;
   end
 
   // PIPELINE
@@ -944,7 +1229,6 @@ module page_alloc
       last_grant <= '0;
       last_grant_mask <= '1;
       sweep_page <= '0;
-      free_head <= '0;
       count_linked(TOTAL, 1'b1, 1'b1);
       free_count <= TOTAL;
       chained_count <= '0;
@@ -982,12 +1266,9 @@ module page_alloc
       single_add <= '0;
       double_add <= '0;
       entry_write <= 1'b1;
-      entry_write_page <= '0;
-      entry_write_data <= make_entry(PAGE_FREE, '0, PAGE_W'(1));
       entry_write_raw <= 1'b0;
       chain_write <= 1'b1;
       chain_write_conn <= '0;
-      record <= '0;
       chain_write_raw <= 1'b0;
       entry_read <= 1'b0;
       chain_read <= 1'b0;
@@ -1039,6 +1320,10 @@ module page_alloc
       // Every pass names its chain record in conn, so the write address needs no decision
       chain_write_conn <= CONN_ADDR_W'(conn);
 
+      // Between reclaims the connection follows chain_cmd, so a granted command issues with
+      // it from here, and a reclaim keeps the connection that it started with
+      if (!reclaim_on) reclaim_conn <= chain_cmd.conn;
+
       // REGISTER BUS
       if (reg_valid && reg_req.write) begin
         case (reg_req.addr[7:0])
@@ -1056,18 +1341,9 @@ module page_alloc
       if (repair != REPAIR_SEARCH) search_on <= 1'b0;
 
       // COUNTERS
-      if (move) begin
-        case (move_from)
-          PAGE_FREE:    free_count <= free_count - 1'b1;
-          PAGE_CHAINED: chained_count <= chained_count - 1'b1;
-          default:      held_count <= held_count - 1'b1;
-        endcase
-        case (move_to)
-          PAGE_FREE:    free_count <= free_count + 1'b1;
-          PAGE_CHAINED: chained_count <= chained_count + 1'b1;
-          default:      held_count <= held_count + 1'b1;
-        endcase
-      end
+      free_count <= count_step(free_count, PAGE_FREE);
+      chained_count <= count_step(chained_count, PAGE_CHAINED);
+      held_count <= count_step(held_count, PAGE_HELD);
 
       // AUDIT TALLIES
       // A swept entry is counted one cycle after its step, and a move below the
@@ -1081,11 +1357,8 @@ module page_alloc
         // INITIALIZATION
         PH_INIT: begin
           entry_write <= 1'b1;
-          entry_write_page <= entry_write_page + 1'b1;
-          entry_write_data <= make_entry(PAGE_FREE, '0,
-                                         (entry_write_page + 1'b1 == LAST_PAGE) ? LAST_PAGE
-                                                                               : entry_write_page + PAGE_W'(2));
-          if (32'(entry_write_page) + 1 < CONNS) begin
+          // the record written last is number CONNS - 1, and CONNS is a power of two
+          if (entry_write_page[PAGE_W-1:CONN_ADDR_W] == '0 && entry_write_page[CONN_ADDR_W-1:0] != '1) begin
             chain_write <= 1'b1;
             chain_write_conn <= chain_write_conn + 1'b1;
           end
@@ -1164,7 +1437,6 @@ module page_alloc
         // RAM address, RAM output register, decode register
         PH_WAIT: begin
           phase <= PH_RAM;
-          seq_end <= seq + 32'(len);
           len_less <= len - LEN_W'(len != '0);
         end
 
@@ -1174,15 +1446,15 @@ module page_alloc
 
         // SEQUENCE ARITHMETIC
         PH_PREPARE: begin
-          record <= chain_q;
           // a repair pass keeps the bad page as its candidate
           if (op != OP_REPAIR) candidate <= chain_q.head;
           offset_seq <= seq - chain_q.head_seq;
-          offset_end <= seq_end - chain_q.head_seq;
           end_in_page <= (OFFSET_W + 2)'(SHIFT'(seq[SHIFT-1:0] - chain_q.head_seq[SHIFT-1:0]))
                          + (OFFSET_W + 2)'(len_less);
+          // The low bits of the fill need no adder, and the count takes the rest of it with
+          // the minus one in a single adder
           stored <= (chain_q.count == '0) ? '0
-                    : STORED_W'({chain_q.count - 1'b1, SHIFT'(0)}) + STORED_W'(chain_q.fill);
+                    : {chain_q.count + fill_pages_less, chain_q.fill[SHIFT-1:0]};
           room <= (chain_q.count == '0) ? '0 : (OFFSET_W + 1)'(PAGE_BYTES) - chain_q.fill;
           quota_room <= chain_q.quota - chain_q.count;
           install_fits <= chain_cmd.quota != '0 && 32'(chain_cmd.quota) + 32'(quota_sum) <= PAGES;
@@ -1199,11 +1471,14 @@ module page_alloc
 
           live <= record.state == CHAIN_OPEN && record.gen == gen && !chain_bad_q;
           below <= offset_seq[31];
-          beyond <= !offset_seq[31] && offset_end > 32'(stored);
-          in_sequence <= (offset_seq == 32'(stored));
+          // the end of the read lies past every stored byte once the offset does
+          beyond <= !offset_seq[31] && (offset_seq[31:STORED_W] != '0
+                                        || (STORED_W + 1)'(offset_seq[STORED_W-1:0]) + (STORED_W + 1)'(len)
+                                           > (STORED_W + 1)'(stored));
+          in_sequence <= offset_seq[31:STORED_W] == '0 && offset_at_tail;
           release_more <= (record.count != '0) && !offset_seq[31]
-                          && (offset_seq >= 32'(PAGE_BYTES))
-                          && (record.count > 1 || record.fill == (OFFSET_W + 1)'(PAGE_BYTES));
+                          && offset_seq[31:SHIFT] != '0
+                          && (record.count[COUNT_W-1:1] != '0 || record.fill == (OFFSET_W + 1)'(PAGE_BYTES));
 
           // read position against the cursor
           target <= COUNT_W'(offset_seq >> SHIFT);
@@ -1211,7 +1486,9 @@ module page_alloc
           ahead <= COUNT_W'(offset_seq >> SHIFT) > record.cursor_index;
           target_zero <= COUNT_W'(offset_seq >> SHIFT) == '0;
           offset_in_page = (OFFSET_W + 1)'(offset_seq[SHIFT-1:0]);
-          span <= 2'(end_in_page >> SHIFT);
+          // A read of A touches two pages at most and an append takes one new page at most,
+          // so the third page and the second new page are left out there
+          span <= (PLACES > 2) ? 2'(end_in_page >> SHIFT) : {1'b0, (end_in_page >> SHIFT) != '0};
           read_first <= (end_in_page >> SHIFT == '0) ? (OFFSET_W + 1)'(len)
                         : (OFFSET_W + 1)'(PAGE_BYTES) - offset_in_page;
           read_second <= (32'(end_in_page) >= 32'(PAGE_BYTES) * 2) ? (OFFSET_W + 1)'(PAGE_BYTES)
@@ -1221,7 +1498,8 @@ module page_alloc
           // append pieces and pages
           first_length <= (32'(len) <= 32'(room)) ? (OFFSET_W + 1)'(len) : room;
           rest_length <= (32'(len) <= 32'(room)) ? '0 : len - LEN_W'(room);
-          pages_needed = (32'(len) <= 32'(room)) ? 2'd0 : (32'(len) > 32'(room) + 32'(PAGE_BYTES)) ? 2'd2 : 2'd1;
+          pages_needed = (32'(len) <= 32'(room)) ? 2'd0
+                         : (NEW_PAGES > 1 && 32'(len) > 32'(room) + 32'(PAGE_BYTES)) ? 2'd2 : 2'd1;
           need <= pages_needed;
           over_quota <= (pages_needed == 2'd2) ? (quota_room < COUNT_W'(2))
                         : (pages_needed == 2'd1) ? (quota_room == '0) : 1'b0;
@@ -1285,7 +1563,7 @@ module page_alloc
           // record values for the write, ready before the entry arrives
           install_ok <= !chain_bad_q && record.state == CHAIN_IDLE && install_fits;
           walk_hop <= behind ? !target_zero : ahead;
-          walk_page <= behind ? record.head : record.cursor_page;
+          walk_page <= (behind || op != OP_READ) ? record.head : record.cursor_page;
 
           // The rows of B read the first page entry a cycle early, so the row select costs
           // no cycle there. The read is wasted when the action needs no entry.
@@ -1295,11 +1573,17 @@ module page_alloc
                                : (op == OP_READ && !behind) ? record.cursor_page : record.head;
           end
           next_head_seq <= record.head_seq + 32'(PAGE_BYTES);
-          count_less <= record.count - 1'b1;
-          count_more <= record.count + COUNT_W'(need);
-          cursor_less <= record.cursor_index - 1'b1;
-          cursor_more <= behind ? COUNT_W'(1) : record.cursor_index + 1'b1;
-          cursor_after_read <= target + COUNT_W'(span);
+          // One adder each for the count and the cursor. A release or reclaim step drops the
+          // head page, a hop moves the cursor one page on and a read leaves it on its last page.
+          count_after <= record.count + ((op == OP_APPEND) ? COUNT_W'(need) : '1);
+          if (op != OP_READ) cursor_after <= record.cursor_index - 1'b1;
+          else if (behind ? !target_zero : ahead) cursor_after <= (behind ? '0 : record.cursor_index) + 1'b1;
+          else cursor_after <= target + COUNT_W'(span);
+          append_in_tail <= first_length != '0;
+          append_two <= NEW_PAGES > 1 && 32'(rest_length) > 32'(PAGE_BYTES);
+          new_first_len <= (32'(rest_length) > 32'(PAGE_BYTES)) ? (OFFSET_W + 1)'(PAGE_BYTES)
+                                                                : (OFFSET_W + 1)'(rest_length);
+          new_second_len <= (OFFSET_W + 1)'(32'(rest_length) - 32'(PAGE_BYTES));
           fill_after <= (need == 2'd0) ? record.fill + (OFFSET_W + 1)'(len)
                         : (need == 2'd2) ? (OFFSET_W + 1)'(32'(rest_length) - 32'(PAGE_BYTES))
                         : (OFFSET_W + 1)'(rest_length);
@@ -1307,13 +1591,11 @@ module page_alloc
 
         PH_ACT: begin
           phase <= PH_END;
-          answer <= '{status: action_status, default: '0};
 
           if (chain_bad_q) begin
             // a lost chain record closes its connection, the owner pass finds its pages
             double_add <= 2'd1;
             chain_write <= 1'b1;
-            record <= '{state: CHAIN_BROKEN, default: '0};
             if (op != OP_RECLAIM && op != OP_REPAIR && action != ACT_RECLAIM_START) begin
               error_push <= 1'b1;
               error_push_conn <= conn;
@@ -1332,9 +1614,6 @@ module page_alloc
 
             ACT_APPEND_FILL: begin
               chain_write <= 1'b1;
-              record <= with_fill(record, fill_after);
-              answer <= '{status: ALLOC_OK, slot: '0, count: 2'd1,
-                          extent: {39'd0, 39'd0, {record.tail, OFFSET_W'(record.fill), (OFFSET_W + 1)'(len)}}};
               append_ready[port] <= 1'b1;
               append_rsp_valid[port] <= 1'b1;
             end
@@ -1343,6 +1622,7 @@ module page_alloc
               entry_read <= 1'b1;
               entry_read_page <= free_head;
               page_a <= free_head;
+              candidate <= free_head;
               use_step <= USE_POP_FIRST;
               phase <= FIRST_ENTRY;
             end
@@ -1353,11 +1633,6 @@ module page_alloc
             end
 
             ACT_READ_WALK: begin
-              // the cursor goes back to the head for a read behind it
-              if (behind) begin
-                record.cursor_index <= '0;
-                record.cursor_page <= record.head;
-              end
               page_a <= walk_page;
               entry_read <= walk_hop || span != '0;
               entry_read_page <= walk_page;
@@ -1378,8 +1653,9 @@ module page_alloc
             ACT_WALKED: reclaim_walked <= 1'b1;
 
             ACT_FREE_HEAD: begin
+              page_a <= walk_page;
               entry_read <= 1'b1;
-              entry_read_page <= record.head;
+              entry_read_page <= walk_page;
               use_step <= USE_FREE_HEAD;
               phase <= FIRST_ENTRY;
             end
@@ -1391,14 +1667,11 @@ module page_alloc
               if (install_ok) begin
                 quota_sum <= quota_sum + COUNT_W'(chain_cmd.quota);
                 chain_write <= 1'b1;
-                record <= '{state: CHAIN_OPEN, gen: gen, head_seq: seq,
-                            quota: COUNT_W'(chain_cmd.quota), default: '0};
               end
             end
 
             ACT_RECLAIM_START: begin
               chain_cmd_ready <= 1'b1;
-              reclaim_conn <= conn;
               if (!chain_bad_q && record.state == CHAIN_IDLE) begin
                 chain_rsp_valid <= 1'b1;
                 chain_rsp <= '{op: CHAIN_RECLAIM, conn: conn, ok: 1'b1};
@@ -1407,7 +1680,6 @@ module page_alloc
                 reclaim_by_owner <= 1'b0;
                 reclaim_walked <= 1'b0;
                 chain_write <= 1'b1;
-                record <= set_state(record, CHAIN_CLOSING);
               end else begin
                 reclaim_on <= 1'b1;
                 reclaim_by_owner <= 1'b1;
@@ -1426,16 +1698,13 @@ module page_alloc
                 end
                 if (record.state == CHAIN_OPEN || record.state == CHAIN_CLOSING) begin
                   chain_write <= 1'b1;
-                  record <= set_state(record, CHAIN_BROKEN);
                 end
               end
               repair_clear <= 1'b1;
               if (repair_held) begin
                 entry_write <= 1'b1;
-                entry_write_page <= candidate;
-                entry_write_data <= make_entry(PAGE_HELD, conn, candidate);
               end else begin
-                unchain(conn);
+                unchain();
               end
             end
 
@@ -1473,8 +1742,6 @@ module page_alloc
             USE_INJECT: begin
               entry_write <= 1'b1;
               entry_write_raw <= 1'b1;
-              entry_write_page <= candidate;
-              entry_write_data <= entry_q;
             end
 
             USE_POP_FIRST, USE_POP_SECOND: begin
@@ -1482,19 +1749,18 @@ module page_alloc
                 load_free(use_step == USE_POP_FIRST ? page_a : page_b);
               end else if (use_step == USE_POP_FIRST && need == 2'd2) begin
                 page_b <= entry_q.next;
+                candidate <= entry_q.next;
+                page_a_tally <= candidate_tally;
                 entry_read <= 1'b1;
                 entry_read_page <= entry_q.next;
                 use_step <= USE_POP_SECOND;
                 phase <= PH_ENTRY_WAIT;
               end else begin
                 // pop and write the first new page
-                count_linked(free_linked - COUNT_W'(need), (need == 2'd2) ? free_three : free_several,
+                count_linked(linked_step, (need == 2'd2) ? free_three : free_several,
                              (need == 2'd2) ? free_four : free_three);
-                free_head <= entry_q.next;
                 entry_write <= 1'b1;
-                entry_write_page <= page_a;
-                entry_write_data <= make_entry(PAGE_CHAINED, conn, (need == 2'd2) ? page_b : page_a);
-                move_page(page_a_tally, PAGE_FREE, PAGE_CHAINED);
+                move_page((use_step == USE_POP_FIRST) ? candidate_tally : page_a_tally, PAGE_FREE, PAGE_CHAINED);
                 phase <= PH_WRITE_SECOND;
               end
             end
@@ -1504,7 +1770,6 @@ module page_alloc
                 load_conn(page_a);
               end else begin
                 chain_write <= 1'b1;
-                record <= hop(record, entry_q.next, cursor_more);
               end
             end
 
@@ -1519,28 +1784,27 @@ module page_alloc
                   use_step <= USE_GATHER_THIRD;
                   phase <= PH_ENTRY_WAIT;
                 end else begin
-                  register_read(entry_q.next, entry_q.next);
+                  register_read();
                 end
               end
             end
 
             USE_GATHER_THIRD: begin
               if (span == '0) begin
-                register_read(page_a, page_a);
+                register_read();
               end else if (entry_bad_q) begin
                 load_conn(page_b);
               end else begin
-                register_read(page_b, entry_q.next);
+                register_read();
               end
             end
 
             default: begin  // USE_FREE_HEAD
               if (entry_bad_q) begin
-                load_conn(record.head);
+                load_conn(page_a);
               end else begin
-                unchain(conn);
+                unchain();
                 chain_write <= 1'b1;
-                record <= drop_head(record, entry_q.next, next_head_seq, count_less, cursor_less);
               end
             end
           endcase
@@ -1551,9 +1815,7 @@ module page_alloc
           phase <= PH_WRITE_TAIL;
           if (need == 2'd2) begin
             entry_write <= 1'b1;
-            entry_write_page <= page_b;
-            entry_write_data <= make_entry(PAGE_CHAINED, conn, page_b);
-            move_page(page_b_tally, PAGE_FREE, PAGE_CHAINED);
+            move_page(candidate_tally, PAGE_FREE, PAGE_CHAINED);
           end
         end
 
@@ -1561,13 +1823,9 @@ module page_alloc
         PH_WRITE_TAIL: begin
           phase <= PH_END;
           chain_write <= 1'b1;
-          record <= append_pages(record, page_a, page_b, need == 2'd2, count_more, fill_after);
           if (record.count != '0) begin
             entry_write <= 1'b1;
-            entry_write_page <= record.tail;
-            entry_write_data <= make_entry(PAGE_CHAINED, conn, page_a);
           end
-          answer <= append_answer(record.tail, OFFSET_W'(record.fill), page_a, page_b, first_length, rest_length);
           append_ready[port] <= 1'b1;
           append_rsp_valid[port] <= 1'b1;
         end
@@ -1613,8 +1871,6 @@ module page_alloc
         PH_REPAIR_FREE: begin
           phase <= PH_END;
           entry_write <= 1'b1;
-          entry_write_page <= candidate;
-          entry_write_data <= make_entry(PAGE_FREE, '0, candidate);
           count_linked('0, 1'b0, 1'b0);
           rebuild_pending <= 1'b1;
           repair_clear <= 1'b1;
@@ -1662,10 +1918,11 @@ module page_alloc
       single_errors <= '0;
       double_errors <= '0;
     end else begin
-      single_errors <= ((reg_valid && reg_req.write && reg_req.addr[7:0] == 8'h20) ? '0 : single_errors)
-                       + 32'(single_add);
-      double_errors <= ((reg_valid && reg_req.write && reg_req.addr[7:0] == 8'h24) ? '0 : double_errors)
-                       + 32'(double_add);
+      // the clear is the synchronous reset of the upper bits rather than a mux before the adder
+      if (reg_valid && reg_req.write && reg_req.addr[7:0] == 8'h20) single_errors <= 32'(single_add);
+      else single_errors <= single_errors + 32'(single_add);
+      if (reg_valid && reg_req.write && reg_req.addr[7:0] == 8'h24) double_errors <= 32'(double_add);
+      else double_errors <= double_errors + 32'(double_add);
     end
   end
 
@@ -1697,75 +1954,5 @@ module page_alloc
       default: ;
     endcase
   end
-
-  // RECORD UPDATES
-  function automatic chain_t set_state(input chain_t r, input chain_state_e state);
-    chain_t n = r;
-    n.state = state;
-    return n;
-  endfunction
-
-  function automatic chain_t with_fill(input chain_t r, input logic [OFFSET_W:0] fill);
-    chain_t n = r;
-    n.fill = fill;
-    return n;
-  endfunction
-
-  function automatic chain_t hop(input chain_t r, input logic [PAGE_W-1:0] next,
-                                 input logic [COUNT_W-1:0] index);
-    chain_t n = r;
-    n.cursor_page = next;
-    n.cursor_index = index;
-    return n;
-  endfunction
-
-  function automatic chain_t drop_head(input chain_t r, input logic [PAGE_W-1:0] next,
-                                       input logic [31:0] head_seq, input logic [COUNT_W-1:0] count,
-                                       input logic [COUNT_W-1:0] cursor);
-    chain_t n = r;
-    n.count = count;
-    n.head_seq = head_seq;
-    n.head = next;
-    if (r.cursor_index == '0) n.cursor_page = next;
-    else n.cursor_index = cursor;
-    return n;
-  endfunction
-
-  function automatic chain_t append_pages(input chain_t r, input logic [PAGE_W-1:0] first,
-                                          input logic [PAGE_W-1:0] second, input logic two,
-                                          input logic [COUNT_W-1:0] count, input logic [OFFSET_W:0] fill);
-    chain_t n = r;
-    if (r.count == '0) begin
-      n.head = first;
-      n.cursor_page = first;
-      n.cursor_index = '0;
-    end
-    n.tail = two ? second : first;
-    n.fill = fill;
-    n.count = count;
-    return n;
-  endfunction
-
-  function automatic alloc_rsp_t append_answer(input logic [PAGE_W-1:0] tail, input logic [OFFSET_W-1:0] fill,
-                                               input logic [PAGE_W-1:0] first,
-                                               input logic [PAGE_W-1:0] second,
-                                               input logic [OFFSET_W:0] in_tail,
-                                               input logic [LEN_W-1:0] rest);
-    alloc_rsp_t a;
-    logic [1:0] n;
-    a = '0;
-    a.status = ALLOC_OK;
-    n = '0;
-    if (in_tail != '0) begin
-      a.extent[0] = '{page: tail, offset: fill, len: in_tail};
-      n = 2'd1;
-    end
-    a.extent[n] = '{page: first, offset: '0,
-                    len: (32'(rest) > 32'(PAGE_BYTES)) ? (OFFSET_W + 1)'(PAGE_BYTES) : (OFFSET_W + 1)'(rest)};
-    if (32'(rest) > 32'(PAGE_BYTES))
-      a.extent[n + 1'b1] = '{page: second, offset: '0, len: (OFFSET_W + 1)'(32'(rest) - 32'(PAGE_BYTES))};
-    a.count = n + ((32'(rest) > 32'(PAGE_BYTES)) ? 2'd2 : 2'd1);
-    return a;
-  endfunction
 
 endmodule

@@ -1314,6 +1314,7 @@ module tcp_control
     event_t  e;
     logic [31:0] end_offset, last_room, room, timer_left, delack_left;
     logic [12:0] rto_sum;
+    logic        rtt_wrapped;
     logic [31:0] not_beyond, flight_four, flight_less;
     logic [NARROW_W-1:0] avail_gap;
     logic [SHORT_W-1:0]  rtx_gap, wnd_gap, cwnd_gap;
@@ -1404,7 +1405,11 @@ module tcp_control
     rto_sum             = {2'b00, r.srtt8[13:3]} + ((r.rttvar4 == '0) ? 13'd1 : {1'b0, r.rttvar4});
     sums.rto            = !r.rtt_valid ? RTO_W'(RTO_INITIAL) : below(32'(rto_sum), RTO_MIN) ? RTO_W'(RTO_MIN) : rto_sum;
     sums.rtt_timing     = r.rtt_offset != '0;
-    sums.error_up       = {2'b00, r.srtt8[13:3]} + {1'b0, r.rtt_start} - {1'b0, now[RTT_W-1:0]};
+    // The millisecond count wraps every 4,096 ms. A sample timed across the wrap makes the
+    // 13-bit sum 4,096 too large, so its sign bit is flipped back.
+    rtt_wrapped         = now[RTT_W-1:0] < r.rtt_start;
+    sums.error_up       = ({2'b00, r.srtt8[13:3]} + {1'b0, r.rtt_start} - {1'b0, now[RTT_W-1:0]})
+                        ^ {rtt_wrapped, 12'd0};
     sums.error_down     = now[RTT_W-1:0] - r.rtt_start - {1'b0, r.srtt8[13:3]};
     timer_left          = 32'(now - r.timer_deadline);
     sums.timer_expired  = !timer_left[TIME_W-1];

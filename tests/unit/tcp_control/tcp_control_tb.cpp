@@ -1838,6 +1838,166 @@ void test_rto_sample() {
   finish(r);
 }
 
+// RFC 6298 in the record's units, SRTT in eighths and RTTVAR in quarters of a millisecond.
+// Fractions of a millisecond are dropped by the shifts, and both fields saturate.
+struct RttModel {
+  bool valid = false;
+  uint32_t srtt8 = 0, rttvar4 = 0;
+
+  void sample(uint32_t ms) {
+    if (!valid) {
+      srtt8 = ms << 3;
+      rttvar4 = ms << 1;
+      valid = true;
+      return;
+    }
+    uint32_t srtt = srtt8 >> 3;
+    uint32_t error = srtt > ms ? srtt - ms : ms - srtt;
+    rttvar4 = std::min<uint32_t>(rttvar4 - (rttvar4 >> 2) + error, 4095);
+    srtt8 = std::min<uint32_t>(srtt8 - (srtt8 >> 3) + ms, 16383);
+  }
+
+  uint32_t srtt() const { return srtt8 >> 3; }
+  uint32_t rto() const {
+    return valid ? std::max<uint32_t>(srtt() + std::max<uint32_t>(rttvar4, 1), 200) : 1000;
+  }
+};
+
+// Moves the clock forward to the given phase of a modulus with nothing in flight. Steps stay
+// far below the half range of the 17-bit deadline compares.
+void move_clock_to(uint32_t phase, uint32_t modulus) {
+  uint32_t distance = (phase - bench->now()) & (modulus - 1);
+  while (distance > 0) {
+    uint32_t step = std::min<uint32_t>(distance, 30000);
+    bench->set_now(bench->now() + step);
+    bench->run(kSweepCycles);
+    distance -= step;
+  }
+}
+
+// The unit's divider keeps running under the jumps, so a tick inside a timed segment or a
+// measurement would add a millisecond. Each of them is started early enough in the
+// 90,000-cycle period to end before the next tick.
+uint64_t tick_cycle = 0;
+
+void find_tick() {
+  uint32_t start = bench->now();
+  if (!bench->run_until([&] { return bench->now() != start; }, 100000)) fail("no millisecond tick in 100,000 cycles");
+  tick_cycle = bench->cycle;
+}
+
+void before_tick(uint64_t cycles) {
+  uint64_t left = 90000 - (bench->cycle - tick_cycle) % 90000;
+  if (left < cycles) bench->run(left + 10);
+}
+
+// Times one segment from the given millisecond to its ACK
+void timed_segment(Flow& f, uint32_t phase, uint32_t modulus, uint32_t sample_ms, const std::string& what) {
+  before_tick(6 * kSweepCycles + 2000);
+  move_clock_to(phase, modulus);
+  uint32_t send = bench->now();
+  expect_eq(what + " ms at the send", phase, send & (modulus - 1));
+  std::optional<TxReq> a = store(f, f.mss, false);
+  expect_request(what + " timed segment", a, TX_NEW, f.snd_nxt - f.mss, f.mss);
+  settle(100);
+  bench->set_now(send + sample_ms);
+  peer_ack(f, f.snd_una + f.mss, 65535);
+  expect_eq(what + " ms at the ACK", (send + sample_ms) & 0x1ffff, bench->now());
+  f.new_ack(f.snd_una + f.mss);
+  bench->run(2 * kSweepCycles);
+}
+
+// Sends one segment, waits for its RTO expiry and acknowledges the retransmission.
+// Returns the milliseconds from the send to the expiry, or -1.
+int64_t measure_rto(Flow& f, uint32_t expected, const std::string& what) {
+  before_tick(6 * kSweepCycles + 2000);
+  size_t mark = bench->requests.size();
+  std::optional<TxReq> a = store(f, f.mss, false);
+  expect_request(what + " probe segment", a, TX_NEW, f.snd_nxt - f.mss, f.mss);
+  bench->run(kSweepCycles);
+  auto retransmitted = [&] { return !requests_of(f, mark, {TX_RETRANSMIT}).empty(); };
+  int64_t at = wait_ms(retransmitted, expected - 3, expected + 10);
+  settle(100);
+  if (at >= 0) {
+    peer_ack(f, f.snd_una + f.mss, 65535);
+    f.new_ack(f.snd_una + f.mss);
+    bench->run(2 * kSweepCycles);
+  }
+  return at;
+}
+
+void test_rtt_wrap() {
+  Result r;
+  begin(r, "rtt_sample_across_wrap");
+  find_tick();
+
+  struct Case {
+    uint32_t sample;
+    std::vector<uint32_t> before;  // samples that set SRTT first
+    uint32_t wrap_modulus;         // 2^17 for the wrap of the whole clock
+  };
+  std::vector<uint32_t> long_history = {900};
+  long_history.insert(long_history.end(), 25, 2047);
+  const Case cases[] = {
+      {1, {0}, 4096},    {1, {100}, 4096},   {50, {10}, 4096},           {50, {300}, 4096},
+      {300, {150}, 4096}, {300, {600}, 1u << 17}, {2000, {900}, 4096}, {2000, long_history, 4096},
+  };
+
+  // Each case runs once with the sample across a multiple of 4,096 ms and once within
+  // one 4,096 ms period. Every other sample is taken at 100 ms into a period.
+  uint32_t index = 70;
+  for (const Case& c : cases) {
+    RttModel model;
+    for (uint32_t s : c.before) model.sample(s);
+    std::string label = std::to_string(c.sample) + " ms sample with SRTT " + std::to_string(model.srtt());
+    if (model.rto() <= c.sample) {
+      fail(label + ": the RTO of " + std::to_string(model.rto()) + " ms expires before the ACK");
+      continue;
+    }
+    model.sample(c.sample);
+    uint32_t rto_after = model.rto();
+    uint32_t follow = std::min<uint32_t>(rto_after - 20, 2000);
+    RttModel followed = model;
+    followed.sample(follow);
+
+    int64_t seen[2][2] = {};
+    for (int wrapped = 0; wrapped < 2; ++wrapped) {
+      std::string what = label + (wrapped ? " across the wrap" : " within a period");
+      Flow f = make_flow(index, index % 4);
+      ++index;
+      if (!install(f)) break;
+
+      // history away from the wrap
+      RttModel history;
+      for (uint32_t s : c.before) {
+        if (history.rto() <= s) fail(what + ": history sample " + std::to_string(s) + " beyond the RTO");
+        timed_segment(f, 100, 4096, s, what);
+        history.sample(s);
+      }
+
+      // the sample under test, centred on the wrap or early in a period
+      if (wrapped)
+        timed_segment(f, c.wrap_modulus - (c.sample + 1) / 2, c.wrap_modulus, c.sample, what);
+      else
+        timed_segment(f, 100, 4096, c.sample, what);
+      seen[wrapped][0] = measure_rto(f, rto_after, what);
+      expect_ms(what + ", RTO after it", rto_after, seen[wrapped][0], 0);
+
+      // a later sample weighs SRTT and RTTVAR differently
+      timed_segment(f, 100, 4096, follow, what);
+      seen[wrapped][1] = measure_rto(f, followed.rto(), what);
+      expect_ms(what + ", RTO after a further " + std::to_string(follow) + " ms sample", followed.rto(),
+                seen[wrapped][1], 0);
+      retire(f);
+    }
+    expect_eq(label + ", RTO across the wrap against within a period (ms)", uint64_t(seen[0][0]),
+              uint64_t(seen[1][0]));
+    expect_eq(label + ", RTO after the further sample, across the wrap against within a period (ms)",
+              uint64_t(seen[0][1]), uint64_t(seen[1][1]));
+  }
+  finish(r);
+}
+
 void test_receive() {
   Result r;
   begin(r, "receive_path");
@@ -2768,6 +2928,7 @@ int main(int argc, char** argv) {
       {"reset_mid_traffic", test_reset_mid_traffic},
       {"back_to_back_ack_and_timer_r6", test_back_to_back_acks},
       {"rto_from_samples", test_rto_sample},
+      {"rtt_sample_across_wrap", test_rtt_wrap},
       {"persist_760_window_nothing_stored_s1", test_persist_probe},
       {"persist_760_window_bytes_stored_s1", test_persist_stored},
       {"persist_zero_window_probe", test_zero_window_probe},

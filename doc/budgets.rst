@@ -89,95 +89,98 @@ LUTs
 
 The LUT figures are ``TRELLIS_COMB`` cells after nextpnr packing, which counts
 carry chains and LUT RAM as the device does, so they compare with the device's
-83,640. The unit figures are those of the unit notes where a note gives this
-count, and otherwise our own synthesis of the unit alone with
-``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --pack-only``. The whole design
-was synthesized and packed the same way.
+83,640. Each carry chain costs an extra cell at each end, and each
+``TRELLIS_DPR16X4`` takes six sites (two RAM slices and the write slice beside
+them). The unit figures come from the unit notes, each unit synthesized alone
+with ``synth_ecp5 -nowidelut`` and packed with ``nextpnr-ecp5 --pack-only``.
+
+The whole design is synthesized by ``make synth``, which builds sums and
+compares of up to 16 bits from LUTs instead of carry chains (the allocator keeps
+its chains), and packed by ``make pack``. At commit 6d0e681 this step took
+variant A from 61,346 to 59,474 sites.
 
 ======================  ===========  ========  ========  ==============================================
 Unit                    Estimate, A  A         B         Source
 ======================  ===========  ========  ========  ==============================================
-``host_link``           3,000        9,542     9,542     host link note, ``link_engine`` packed
-``mac``, 4              8,000        6,496     6,496     MAC note, 1,624 a port
-``seg_builder``, 4      12,000       13,776    13,780    segment builder note, 3,444 an instance (A),
-                                                         our run for B, 3,445
-``rx_parser``, 4        10,000       10,632    10,632    receive parser note, 2,658 a port
-``conn_table``          3,500        4,251     4,227     connection table note
-``page_alloc``, 2       5,000        11,364    12,018    page allocator note, 5,682 (A) and 6,009 (B)
+``host_link``           3,000        8,279     8,279     host link note, ``link_engine`` packed
+``mac``, 4              8,000        5,324     5,324     MAC note, 1,331 a port
+``seg_builder``, 4      12,000       10,812    11,152    segment builder note, 2,703 (A) and 2,788 (B)
+                                                         an instance
+``rx_parser``, 4        10,000       7,936     7,936     receive parser note, 1,984 a port
+``conn_table``          3,500        3,624     3,690     connection table note
+``page_alloc``, 2       5,000        8,604     9,742     page allocator note, 4,302 (A) and 4,871 (B)
                                                          a channel
-``sdram_channel``, 2    3,600        4,858     4,858     SDRAM channel note, 2,429 a channel
-``tcp_control``         2,500        10,900    10,904    transport control note
+``sdram_channel``, 2    3,600        4,248     4,248     SDRAM channel note, 2,124 a channel
+``tcp_control``         2,500        9,218     9,291     transport control note
 Global, PHY management  none         300       300       our run of ``global_regs`` and
                                                          ``mdio_master``
-Sum of the units        47,600       72,119    72,757
-Whole design                         70,743    71,885
+Sum of the units        47,600       58,345    59,962
+Whole design                         57,305    58,799    ``make pack`` at 1d973f4
 ======================  ===========  ========  ========  ==============================================
 
 The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
 3,600 + 2,500 = 47,600, which is 57% of the device, and 49,100 (59%) for B. The
-sum of the units comes to 72,119 LUTs in A (86% of the device) and 72,757 in B
-(87%). The whole design of commit f6ba690 packs into 70,743 LUTs in A (85%) and
-71,885 in B (86%), with 48,810 and 49,708 flip-flops, and uses 180 and 234 block
-RAMs. It includes the register stages between units, the register-bus pipeline
-and the reset copies of ``toe_core``, which cost few LUTs but about 4,600
-flip-flops. It is lower than the sum because synthesis trims logic across unit
-boundaries. Both variants are far above the estimate and leave little room for
-placement and routing (``runs/a-route-1.md``).
+sum of the units comes to 58,345 LUTs in A (70% of the device) and 59,962 in B
+(72%). The whole design of commit 1d973f4 packs into 57,305 LUTs in A (68.5%)
+and 58,799 in B (70.3%), with 46,366 and 47,620 flip-flops, and uses 180 and
+234 block RAMs. It includes the register stages between units, the
+register-bus pipeline and the reset copies of ``toe_core``. It is lower than
+the sum because synthesis trims logic across unit boundaries and builds the
+short sums from LUTs. Commit f6ba690 packed into 70,743 LUTs (85%), which
+nextpnr could not route (``runs/a-route-1.md``).
 
 The largest overruns are these:
 
-- ``tcp_control`` (10,900 against 2,500) holds the ACK path, the receive
+- ``tcp_control`` (9,218 against 2,500) holds the ACK path, the receive
   decisions and the connection manager as well as the timers and scheduler,
-  with SECDED decode and encode of two code words and four update stages.
-- ``page_alloc`` (5,682 a channel against 2,500) decodes and encodes a 151-bit
-  chain record and page entries, tracks eight read slots of three pages, and
-  runs the referrer search and the sweeps.
-- ``host_link`` (9,542 against 3,000) has sixteen crossing FIFOs, the 48-bit
+  with SECDED decode and encode of two code words. Its LUT RAM request queues
+  take about 1,070 sites and the SECDED code about 1,580.
+- ``host_link`` (8,279 against 3,000) has its crossing FIFOs, the 48-bit
   CRC-32 trees in both directions, the training logic for twelve lanes and the
   credit and replay bookkeeping of six VCs each way.
+- ``page_alloc`` (4,302 a channel against 2,500) decodes and encodes a 151-bit
+  chain record and page entries, tracks eight read slots, and runs the
+  referrer search and the sweeps.
 
-B costs 756 LUTs more than A in the whole design and 871 among the units,
-against the requirements' 1,500. Among the units the allocators add 790 for the wider owner field, the third
-extent and the split page table, ``tcp_control`` adds 101, the builders 4, and
-``conn_table`` saves 24.
+B costs 1,494 LUTs more than A in the whole design and 1,617 among the units,
+against the requirements' 1,500. Among the units the allocators add 1,138 for
+the wider owner field, the third extent and the split page table, the builders
+340, ``tcp_control`` 73, and ``conn_table`` 66.
 
-The connection table and SDRAM channel notes also find read-during-write logic
-that yosys adds to every ``ram_sdp`` read register (308 LUT4 and 893 flip-flops
-in ``conn_table``, 74 LUT4 and 139 flip-flops for each SDRAM write buffer),
-although no unit reads a word in the cycle it writes it. The ``no_rw_check``
-attribute on the memory of ``ram_sdp`` would remove it in every unit.
 
 Timing of the units alone
 -------------------------
 
 Each unit is placed and routed alone with a target a third above its clock.
-These figures come from the unit notes (nextpnr-ecp5, static placer).
+These figures come from the unit notes (nextpnr-ecp5, static placer, the unit
+synthesized by the note's command, which keeps every carry chain).
 
 ==================  ===========  ==============  =================================  ================
 Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
 ==================  ===========  ==============  =================================  ================
-``host_link``       lrx, 150     200             169.5, 165.9                       host link
-``host_link``       ltx, 150     200             175.6, 164.8                       host link
-``host_link``       core         120             153.3, 149.7                       host link
-``host_link``       osc          25              193.1, 232.9                       host link
-``mac``             core         120             140.9, 155.9                       MAC
-``mac``             mem          167             172.0, 174.4                       MAC
-``mac``             RXC          167             180.9, 195.9                       MAC
-``seg_builder``     core         120             A 148.3, 151.2                     segment builder
-``rx_parser``       core         120             126.9, 125.9                       receive parser
-``conn_table``      core         120             A 123.3, 122.9, B 130.7, 128.7     connection table
-``page_alloc``      core         120             A 121.6, 124.8, 127.5,             page allocator
-                                                 B 128.8, 133.9, 129.1
-``sdram_channel``   mem          167             166.9, 168.4                       SDRAM channel
-``sdram_channel``   core         120             136.0, 125.6                       SDRAM channel
-``sdram_channel``   osc          33              232.2, 230.5                       SDRAM channel
-``tcp_control``     core         120             A 140.3, 128.7, B 131.9, 125.0     transport control
+``host_link``       lrx, 150     200             175.2, 167.1                       host link
+``host_link``       ltx, 150     200             164.5, 185.0                       host link
+``host_link``       core         120             169.6, 159.2                       host link
+``host_link``       osc          25              222.6, 247.9                       host link
+``mac``             core         120             171.8, 155.2                       MAC
+``mac``             mem          167             180.4, 173.9                       MAC
+``mac``             RXC          167             184.3, 178.9                       MAC
+``seg_builder``     core         120             A 150.4, 150.7, B 147.1, 148.7     segment builder
+``rx_parser``       core         120             140.0, 134.5                       receive parser
+``conn_table``      core         120             A 129.2, 132.4, B 130.8, 127.5     connection table
+``page_alloc``      core         120             A 130.0, 135.9, 130.4,             page allocator
+                                                 B 128.4, 136.1, 133.1
+``sdram_channel``   mem          167             180.0, 190.5                       SDRAM channel
+``sdram_channel``   core         120             134.6, 136.5                       SDRAM channel
+``sdram_channel``   osc          33              207.7, 217.8                       SDRAM channel
+``tcp_control``     core         120             A 129.7, 139.7, B 129.0, 138.8     transport control
 ==================  ===========  ==============  =================================  ================
 
-Every unit meets the clock it runs at. The host link's two word clocks miss the
-target a third above 150 MHz on every seed, the SDRAM channel misses 167 MHz on
-seed 1 by 0.1 MHz. The builder of variant B was not placed again
-after its last change.
+Every unit meets its target a third up except the host link's two word clocks,
+which miss 200 MHz on every seed. Out of context the figures move by 5 to
+30 MHz between seeds and between netlists of almost the same logic, so a
+difference of a few MHz between two rows says little.
+
 
 Rates and margins
 -----------------

@@ -183,6 +183,20 @@ the payload bytes that the verdict selects.
 - Reset. The parser and its models are reset in the middle of an 800-byte frame,
   and the first word of the next segment is offered in the first cycle after the
   reset. It must be offloaded and delivered.
+- Option lengths. Options whose length byte runs one byte past the data offset,
+  lies outside the option area, or reads 132, 200 and 255 must send the frame
+  raw, and a control option that ends exactly at the offset must be offloaded.
+- Carries. Frames whose checksums are good only with every end-around carry
+  counted (all-ones headers and payloads, every last-word lane, checksum fields
+  of 0x0000 and 0xFFFF) must be offloaded, and each with one bit flipped dropped.
+- Full reservation. With the host stopped, a segment of 367 words and a raw
+  frame of exactly the 145 words left must be admitted and one word more
+  refused, and every word is accounted for after the release.
+- Frame length. Frames of 380 words pass, and frames of 381 words, with and
+  without the MAC's ``error``, are dropped and counted in CHECKSUM_DROPS, with
+  normal frames admitted after them.
+- Register requests during the counter clearing after reset answer 0 for reads
+  and ``error`` for writes and unknown offsets.
 
 The six counters are read after every phase and compared with the model. Writes
 and unknown offsets must be answered with ``error``, every request on the next
@@ -205,8 +219,8 @@ Testbench          Passed  Failed  Simulated time
 ``cdc_value_tb``   14      1       73.3 µs
 ``sync_cells_tb``  4       0       1.6 µs
 ``mac_tb``         39      0       1,293.1 µs
-``rx_parser_tb``   29      0       1,135.1 µs
-Total              139     2
+``rx_parser_tb``   55      0       1,809.1 µs
+Total              165     2
 =================  ======  ======  ==============
 
 We planted three faults, each in a copy of the RTL tree under ``build/unit``, and
@@ -365,13 +379,23 @@ in the two RAMs through the testbench hierarchy.
 - Constants, remove and reinstall, single errors corrected, written back and
   counted once, double errors closing exactly the owning connections, and a
   reset in mid-traffic with accesses in the first cycle after it.
+- Table 1 writes. Each way of a table 1 bucket is freed and installed again, and
+  the other ways, the table 0 bucket and the stash must read back unchanged. A
+  double error planted between the engine's first and second read of a table 1
+  bucket, during an install and during a remove, must be counted once and report
+  every other member of the bucket exactly once. The note does not say which
+  answer the interrupted remove gets, so either answer is accepted as long as the
+  connection is not left valid.
+- Counters. Reads every other cycle while refusals and single errors arrive,
+  including reads in the cycle of an event, must never lose an event, and reads
+  during the clearing after reset must answer 0.
 
 =====================  ======  ======  ==============
 Testbench              Passed  Failed  Simulated time
 =====================  ======  ======  ==============
 ``sdram_channel_tb``   63      0       32.2 ms
-``conn_table_tb`` A    48      0       2.2 ms
-``conn_table_tb`` B    46      0       4.3 ms
+``conn_table_tb`` A    72      0       2.5 ms
+``conn_table_tb`` B    70      0       4.9 ms
 =====================  ======  ======  ==============
 
 Six faults planted in copies of single RTL files were caught: no rewind of the
@@ -468,6 +492,11 @@ the records after each jump. The delayed ACK runs on the unit's own divider, and
 ``make -C tests/unit/tcp_control long`` repeats the RTO and persist cases on the
 divider alone (14 minutes for both variants, passed).
 
+Round-trip samples timed across the wrap of the 12-bit millisecond count (1, 50,
+300 and 2,000 ms, with SRTT above and below each) must give the same RTO,
+read from when the retransmission fires, as the same samples timed inside one
+period, and both must equal an RFC 6298 model in the record's units.
+
 The tests cover install fields and generations, every install refusal, a close
 that waits for the reclaim answer (R10), receive-limit descriptors, the sending
 rules of the specification, notices that equal the send limit, never move back
@@ -484,8 +513,8 @@ mid-traffic with accesses in the first cycle after it.
 =================  ======  ======  ==========
 Testbench          Passed  Failed  Cycles
 =================  ======  ======  ==========
-``tcp_control_a``  29      0       4,583,809
-``tcp_control_b``  29      0       5,438,729
+``tcp_control_a``  30      0       5,622,535
+``tcp_control_b``  30      0       7,204,739
 =================  ======  ======  ==========
 
 Seven faults planted in copies of ``tcp_control.sv`` were caught in both

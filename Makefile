@@ -10,7 +10,7 @@ variant_index = $(if $(filter B,$(1)),1,0)
 RTL_PKG   := rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv $(filter-out rtl/common/%,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 
-.PHONY: all lint sim sim-cases synth pnr pack model release clean check-pins refmodel-test unit-test fault-check faults ci
+.PHONY: all lint sim sim-cases synth tied pnr pack model release clean check-pins refmodel-test unit-test fault-check faults ci
 
 all: lint sim synth
 
@@ -21,9 +21,10 @@ lint:
 	verilator --lint-only -Wall $(LINT_WAIVERS) -Isim/ecp5 $(RTL_FILES) sim/ecp5/*.v --top-module toe_top
 
 # SYNTHESIS
-# Stages are redone when the content of their inputs changes, not their dates
+# Stages are redone when the content of their inputs changes, not their dates. The hash
+# covers the RTL and this section of the Makefile.
 SYNTH_DIR = $(BUILD)/synth/$(VARIANT)
-RTL_HASH  = $(shell cat $(RTL_FILES) Makefile | sha1sum | cut -c1-16)
+RTL_HASH  = $(shell (cat $(RTL_FILES) ; sed -n '/^\# SYNTHESIS/,/^\# NETLIST/p' Makefile) | sha1sum | cut -c1-16)
 
 # Black boxes of the ECP5 primitives come from the yosys install
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
@@ -46,6 +47,18 @@ $(SYNTH_DIR)/%.json:
 	yosys -l $(SYNTH_DIR)/yosys.log -p "read_slang $(ECP5_CELLS) $(abspath $(RTL_FILES)) --top toe_top -G VARIANT=$(call variant_index,$(VARIANT)); $(KEEP_RESET_COPIES); $(SYNTH_ECP5) -json $@.tmp" > /dev/null
 	mv $@.tmp $@
 	ln -sf $(notdir $@) $(SYNTH_DIR)/toe_top.json
+
+# NETLIST FOR THE DEVICE
+# Constant inputs of each LUT RAM get a driver of their own beside it, because nextpnr
+# would drive all of them from one LUT, a net of thousands of loads across the device
+TIE_HASH = $(shell cat scripts/tie_constants.py | sha1sum | cut -c1-8)
+TIED_JSON = $(SYNTH_DIR)/$(RTL_HASH)-tied-$(TIE_HASH).json
+
+tied: $(TIED_JSON)
+
+$(SYNTH_DIR)/%-tied-$(TIE_HASH).json: $(SYNTH_DIR)/%.json
+	$(PYTHON) scripts/tie_constants.py $< $@.tmp
+	mv $@.tmp $@
 
 # MODEL CHECKING
 # Each result is named by the content of its model, so a changed model runs again
@@ -78,11 +91,11 @@ PNR_DIR = $(BUILD)/pnr/$(VARIANT)-$(SEED)
 CLOCK_TARGETS = --expect clk_core=90 --expect clk_mem=125 --expect clk_lrx=150 --expect clk_ltx=150
 
 # nextpnr stops with an error when a clock fails; the report is still read
-pnr: synth
+pnr: tied
 	mkdir -p $(PNR_DIR)
 	PLACEMENT_CSV=$(PNR_DIR)/placement.csv \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --router router2 --seed $(SEED) \
-	  --json $(SYNTH_DIR)/toe_top.json --lpf constraints/toe.lpf --pre-place scripts/floorplan.py \
+	  --json $(TIED_JSON) --lpf constraints/toe.lpf --pre-place scripts/floorplan.py \
 	  --pre-route scripts/placement_dump.py \
 	  --textcfg $(PNR_DIR)/toe_top.config --report $(PNR_DIR)/report.json \
 	  --log $(PNR_DIR)/nextpnr.log > /dev/null ; echo $$? > $(PNR_DIR)/nextpnr.status
@@ -93,10 +106,10 @@ pnr: synth
 	ecppack --compress $(PNR_DIR)/toe_top.config $(PNR_DIR)/toe_top.bit
 
 # Packing checks every cell and pin against the device without placing
-pack: synth
+pack: tied
 	mkdir -p $(BUILD)/pack/$(VARIANT)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only \
-	  --json $(SYNTH_DIR)/toe_top.json --lpf constraints/toe.lpf \
+	  --json $(TIED_JSON) --lpf constraints/toe.lpf \
 	  --log $(BUILD)/pack/$(VARIANT)/nextpnr.log > /dev/null
 	$(call judged,pack-$(VARIANT),$(PYTHON) scripts/check_utilization.py pack-$(VARIANT) $(BUILD)/pack/$(VARIANT)/nextpnr.log)
 

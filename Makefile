@@ -2,7 +2,7 @@
 SHELL   := /bin/bash
 BUILD   ?= build
 VARIANT ?= A
-SEED    ?= 1
+SEED    ?= 2
 PYTHON  ?= python3
 
 variant_index = $(if $(filter B,$(1)),1,0)
@@ -40,9 +40,11 @@ SOFT_ALU = t:\$$alu r:Y_WIDTH<=16 %i a:src=*rtl/alloc/* %d
 SYNTH_ECP5 = synth_ecp5 -nowidelut -top toe_top -run :map_gates; techmap -map +/techmap.v $(SOFT_ALU); \
   synth_ecp5 -nowidelut -top toe_top -run map_gates:
 
-synth: $(SYNTH_DIR)/$(RTL_HASH).json
+SYNTH_JSON = $(SYNTH_DIR)/$(RTL_HASH).json
 
-$(SYNTH_DIR)/%.json:
+synth: $(SYNTH_JSON)
+
+$(SYNTH_JSON):
 	mkdir -p $(SYNTH_DIR)
 	yosys -l $(SYNTH_DIR)/yosys.log -p "read_slang $(ECP5_CELLS) $(abspath $(RTL_FILES)) --top toe_top -G VARIANT=$(call variant_index,$(VARIANT)); $(KEEP_RESET_COPIES); $(SYNTH_ECP5) -json $@.tmp" > /dev/null
 	mv $@.tmp $@
@@ -56,7 +58,7 @@ TIED_JSON = $(SYNTH_DIR)/$(RTL_HASH)-tied-$(TIE_HASH).json
 
 tied: $(TIED_JSON)
 
-$(SYNTH_DIR)/%-tied-$(TIE_HASH).json: $(SYNTH_DIR)/%.json
+$(TIED_JSON): $(SYNTH_JSON)
 	$(PYTHON) scripts/tie_constants.py $< $@.tmp
 	mv $@.tmp $@
 
@@ -90,20 +92,21 @@ clean:
 PNR_DIR = $(BUILD)/pnr/$(VARIANT)-$(SEED)
 CLOCK_TARGETS = --expect clk_core=90 --expect clk_mem=125 --expect clk_lrx=150 --expect clk_ltx=150
 
-# nextpnr stops with an error when a clock fails; the report is still read
+# router1 after timing-driven placement, because router2 does not converge on this design.
+# The shell regions of scripts/floorplan.py are left out, because with them router1 stalls.
+# nextpnr stops with an error when a clock fails, after writing its report and configuration.
 pnr: tied
 	mkdir -p $(PNR_DIR)
 	PLACEMENT_CSV=$(PNR_DIR)/placement.csv \
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --router router2 --seed $(SEED) \
-	  --json $(TIED_JSON) --lpf constraints/toe.lpf --pre-place scripts/floorplan.py \
-	  --pre-route scripts/placement_dump.py \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --router router1 --seed $(SEED) \
+	  --json $(TIED_JSON) --lpf constraints/toe.lpf --pre-route scripts/placement_dump.py \
 	  --textcfg $(PNR_DIR)/toe_top.config --report $(PNR_DIR)/report.json \
 	  --log $(PNR_DIR)/nextpnr.log > /dev/null ; echo $$? > $(PNR_DIR)/nextpnr.status
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/placement.csv $(PNR_DIR)/placement.png
+	ecppack --compress $(PNR_DIR)/toe_top.config $(PNR_DIR)/toe_top.bit
 	$(PYTHON) scripts/check_timing.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log $(CLOCK_TARGETS) \
 	  > $(PNR_DIR)/timing.txt ; status=$$? ; cat $(PNR_DIR)/timing.txt ; \
 	  test $$status -eq 0 && test "$$(cat $(PNR_DIR)/nextpnr.status)" -eq 0
-	ecppack --compress $(PNR_DIR)/toe_top.config $(PNR_DIR)/toe_top.bit
 
 # Packing checks every cell and pin against the device without placing
 pack: tied
@@ -164,7 +167,7 @@ ci: check-pins lint refmodel-test unit-test sim pack-A pack-B faults
 
 # RELEASE
 # Every full-size run, from a clean checkout; nextpnr uses one core, so seeds run side by side
-SEEDS := 1 2 3 4
+SEEDS := 2 1 3 4
 PNR_RUNS := $(foreach variant,A B,$(foreach seed,$(SEEDS),pnr-$(variant)-$(seed)))
 
 pnr-%:

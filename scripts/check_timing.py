@@ -42,6 +42,8 @@ def main():
                 errors.append(f"{name} constrained below {target} MHz")
 
     # HOLD
+    # nextpnr lists hold violations after its setup summary only when there are any, so an
+    # absent list counts as none only where the setup summary is present
     holds = re.findall(r"Hold/min time violation.*", log)
     if holds:
         errors.append(f"{len(holds)} hold violations")

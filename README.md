@@ -38,7 +38,7 @@ Other targets, run outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | the three Murphi models, one after another, five minutes each at most (Debian package `rumur`) |
-| `make pnr VARIANT=A SEED=1` | place and route one variant and seed with the shell floorplan, timing check, bitstream |
+| `make pnr VARIANT=A SEED=2` | place and route one variant and seed (seed 2 by default), bitstream, timing check |
 | `make sim-cases` | every directed top-level case |
 | `make -C tb long` | the long top-level rate runs |
 | `make -C tb coverage` | smoke and every directed case with line coverage |
@@ -51,26 +51,28 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-Figures below come from commit 51972d0 and from a run of `.ci/run` in a fresh
-clone of that commit (16 minutes on a loaded machine, passed), unless a row
-names another run.
+Figures below come from commit a1ae220 and from a run of `.ci/run` in a fresh
+clone of that commit (12 minutes, passed), unless a row names another run. The
+RTL and testbenches of a1ae220 are those of 084b2c6.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes | `make model`, records in `runs/model-*.md` (models unchanged since) |
+| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes | `make model`, records in `runs/model-*.md`; not run again after the allocator change of c1e1a29 |
 | Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 519 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
 | Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim`, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map) | 42 of 44 pass, 2 listed misses; two later allocator cases fail and are listed | `make -C tb coverage` on 51972d0, `doc/testbench.rst` |
-| Line coverage of the RTL by the top-level testbench | 95.6% against 90% | `make -C tb coverage` on 51972d0 |
-| Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 51972d0 |
-| Smoke run on the synthesized netlist of variant A | passes (92 minutes from an empty build folder) | `make -C tb netlist-smoke` on 51972d0, `doc/testbench.rst` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map) | 42 of 46 pass, 4 listed misses | `make -C tb coverage` on 084b2c6, `doc/testbench.rst` |
+| Line coverage of the RTL by the top-level testbench | 96.4% against 90% | `make -C tb coverage` on 084b2c6 |
+| Long top-level rate runs | not run at this commit | `make -C tb long` |
+| Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 084b2c6 |
+| Smoke run on the synthesized netlist of variant A | passes (84 minutes from an empty build folder) | `make -C tb netlist-smoke` on 084b2c6, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Synthesis and packing, variant A | 70,743 of 83,640 LUT sites (85%), 48,810 FF, 180 of 208 DP16KD | `make pack VARIANT=A` at f6ba690 |
-| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 71,885 LUT sites | `make pack VARIANT=B` at f6ba690, `doc/budgets.rst` |
+| Synthesis and packing, variant A | 57,371 of 83,640 LUT sites (68.6%), 46,366 FF, 180 of 208 DP16KD | `make pack VARIANT=A` |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 58,859 LUT sites (70.4%) | `make pack VARIANT=B`, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
 | Every unit out of context a third above its clock | met except the host-link word clocks (164.8 to 175.6 against 200 MHz) and one SDRAM seed | `doc/budgets.rst` |
-| Place and route of variant A | placed with the shell regions; not routed to the end, no routed timing or bitstream | `make pnr VARIANT=A`, `runs/a-route-1.md` |
+| Place and route of variant A, seed 2 | routed; core 88.3 MHz against 90, mem 115.4 against 125, link word clocks 107.6 and 118.9 against 150, PHY receive clocks 104.7 to 142.1 against 125; bitstream packs | `make pnr VARIANT=A`, run A-2 of `runs/a-route-2.md` |
+| Place and route of variant A, seeds 1, 3 and 4 | seed 3 stalled in router1 and was stopped; seeds 1 and 4 had not finished routing when these figures were taken | `runs/a-route-2.md` |
 | Place and route of variant B | not run, B does not fit | |
 | Planted faults | 3 drawn, each caught | `make faults`, `tests/faults.tsv` |
 
@@ -87,27 +89,41 @@ Device fit and timing
   transport-control record (64, 56, then 50 blocks) and one put the B page table
   into 32 blocks. Each chain record is kept by the allocators of both channels;
   one shared chain-record RAM would save 17 blocks. A listed miss in CI. Open.
-- Variant A packs to 85% of the LUT sites against the requirements' estimate of
-  57%. Every unit but the MAC is above its estimate, most of all transport
-  control (10,900 against 2,500), the host link (9,542 against 3,000) and the
-  allocators (5,682 a channel against 2,500). Area work on every unit took it
-  from 100% to 85%.
-- Variant A has not been routed to the end, so no clock is known to be met on
-  the device and hold is unchecked. At 85% use router2 stalls with 18,000 to
-  40,000 overused wires, and router1 after timing-driven placement stalls with
-  most arcs unrouted. With wirelength-driven placement (`--no-tmdriv`, which the
-  committed flow refuses) router1 gets further but also stalls. Overuse is
-  spread over the device, two fifths of it in front of the slice inputs.
-  Placement estimates give the core clock 51 to 67 MHz against 90, mem 75 to
-  114 against 125 and the link word clocks 104 to 158 against 150. See
-  `runs/a-route-1.md`. The design has to shrink further. Open.
+- Variant A packs to 68.6% of the LUT sites against the requirements'
+  estimate of 57%. The MACs, builders and parsers are below their
+  estimates and the other units above, most of all transport control (9,218 against 2,500), the host link
+  (8,279 against 3,000) and the allocators (4,302 a channel against 2,500).
+  Area work on every unit took the design from 100% to 68.6%.
+- Variant A misses six of its nine clocks after routing at seed 2: core 88.3
+  MHz against 90, mem 115.4 against 125, the link word clocks 107.6 (lrx) and
+  118.9 (ltx) against 150, and PHY receive clocks 1 and 3 at 104.7 and 117.2
+  against 125. Wire is two thirds or more of each worst path. The core, link
+  and MAC counter paths run through sums of up to 16 bits that synthesis
+  builds from LUTs to save area, 11 to 13 levels each. See
+  `runs/a-route-2.md`. Open.
+- Routing is slow and depends on the seed. Seed 2 routes in 41 minutes; seed 3
+  stalled in router1 with 143,000 of 289,000 arcs left, and seeds 1 and 4 were
+  still routing after 45 and 74 minutes.
+  router2 does not converge on this design at any setting tried: its overuse
+  falls for 7 to 11 iterations and then rises. The committed flow uses
+  router1.
+- The shell regions of `scripts/floorplan.py` are not applied, because router1
+  stalled on the static placements made with them (two seeds) and on one heap
+  placement, while two more heap placements route slowly. The shell is therefore not held to the same regions in both
+  variants, as the requirements ask. The cause of the stall is not known.
+  Open.
+- The out-of-context unit figures in `doc/budgets.rst` come from syntheses that
+  keep every carry chain, while the whole design builds short sums from LUTs,
+  so they overstate what the units reach in the design.
 - The host-link word clocks reach 164.8 to 175.6 MHz out of context against the
   200 MHz aim. Block RAM is inferred without the DP16KD output register, whose
   4.26 ns clock-to-out leaves too little of a 5 ns cycle. The SDRAM mem clock
   misses 167 MHz on one seed by 0.1 MHz.
-- The routed delay bounds of the clock-crossing list in `doc/clocks.rst` are not
-  checked on a routed design. The SDRAM data output enable is a fabric flop,
-  because nextpnr-ecp5 does not pack it into the I/O cell.
+- The routed delays between clock domains are reported per pair of domains
+  (`runs/a-route-2.md`), not per crossing of the list in `doc/clocks.rst`, so
+  the bounds of that list are not checked one by one. The SDRAM data output
+  enable is a fabric flop, because nextpnr-ecp5 does not pack it into the I/O
+  cell, and its 2.5 ns bound is not checked.
 
 Function
 
@@ -172,6 +188,9 @@ Verification
   `tb_r8_coalesced_acks` only.
 - The four-state run uses a yosys elaboration of the RTL, because Icarus 13
   cannot read the source.
+- The netlist smoke run reads the synthesized netlist before
+  `scripts/tie_constants.py`, so the LUTs that the tie step adds for constant
+  LUT RAM inputs are not simulated.
 - The planted-fault check runs the pin and flow checks, lint and the unit tests
   on each fault, not the top-level run, to keep CI near twenty minutes. Faults
   are drawn from the RTL under a unit testbench and from the constraints and the

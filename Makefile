@@ -2,7 +2,7 @@
 SHELL   := /bin/bash
 BUILD   ?= build
 VARIANT ?= A
-SEED    ?= 2
+SEED    ?= 1
 PYTHON  ?= python3
 
 variant_index = $(if $(filter B,$(1)),1,0)
@@ -34,9 +34,11 @@ RESET_COPIES = toe_top/w:u_core.g_reset*u_copy.rst_out %ci:+\$$dff[Q] t:\$$dff %
 KEEP_RESET_COPIES = select -assert-count 26 $(RESET_COPIES); setattr -set keep 1 $(RESET_COPIES)
 
 # Sums and compares of up to 16 bits are built from LUTs, because a carry chain takes an
-# extra cell at each end and costs more sites than the logic it replaces. The allocator
-# keeps its chains, since its page-number sums sit on its critical paths.
-SOFT_ALU = t:\$$alu r:Y_WIDTH<=16 %i a:src=*rtl/alloc/* %d
+# extra cell at each end and costs more sites than the logic it replaces. The allocator,
+# the MACs, the host link and the parsers keep their chains, since their counter and
+# length sums sit on the critical paths of the routed design.
+SOFT_ALU = t:\$$alu r:Y_WIDTH<=16 %i a:src=*rtl/alloc/* %d a:src=*rtl/mac/* %d a:src=*rtl/link/* %d \
+  a:src=*rtl/rx/* %d
 SYNTH_ECP5 = synth_ecp5 -nowidelut -top toe_top -run :map_gates; techmap -map +/techmap.v $(SOFT_ALU); \
   synth_ecp5 -nowidelut -top toe_top -run map_gates:
 
@@ -167,7 +169,7 @@ ci: check-pins lint refmodel-test unit-test sim pack-A pack-B faults
 
 # RELEASE
 # Every full-size run, from a clean checkout; nextpnr uses one core, so seeds run side by side
-SEEDS := 2 1 3 4
+SEEDS := 1 2 3 4
 PNR_RUNS := $(foreach variant,A B,$(foreach seed,$(SEEDS),pnr-$(variant)-$(seed)))
 
 pnr-%:

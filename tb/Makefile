@@ -132,7 +132,8 @@ $(NETLIST)/toe_top.v: $(RTL_FILES)
 	@yosys -l $(NETLIST)/yosys.log -p "read_slang $(ECP5_CELLS) $(RTL_FILES) --top toe_top -G VARIANT=0; \
 	  setattr -set keep 1 toe_top/w:u_core.g_reset*u_copy.rst_out %ci:+\$$dff[Q] t:\$$dff %i; \
 	  synth_ecp5 -nowidelut -top toe_top -run :map_gates; \
-	  techmap -map +/techmap.v t:\$$alu r:Y_WIDTH<=16 %i a:src=*rtl/alloc/* %d; \
+	  techmap -map +/techmap.v t:\$$alu r:Y_WIDTH<=16 %i a:src=*rtl/alloc/* %d a:src=*rtl/mac/* %d \
+	    a:src=*rtl/link/* %d a:src=*rtl/rx/* %d; \
 	  synth_ecp5 -nowidelut -top toe_top -run map_gates:; write_verilog -noattr $@.tmp" > /dev/null \
 	  || (grep -i -A3 -m3 'error' $(NETLIST)/yosys.log; exit 1)
 	@mv $@.tmp $@

@@ -115,22 +115,23 @@ Unit                    Estimate, A  A         B         Source
 Global, PHY management  none         300       300       our run of ``global_regs`` and
                                                          ``mdio_master``
 Sum of the units        47,600       58,345    59,962
-Whole design                         57,371    58,859    ``make pack`` at a1ae220
+Whole design                         58,127    59,676    ``make pack`` at a63736e
 ======================  ===========  ========  ========  ==============================================
 
 The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
 3,600 + 2,500 = 47,600, which is 57% of the device, and 49,100 (59%) for B. The
 sum of the units comes to 58,345 LUTs in A (70% of the device) and 59,962 in B
-(72%). The whole design packs into 57,371 LUTs in A (68.6%) and 58,859 in B
-(70.4%), with 46,366 and 47,620 flip-flops, and uses 180 and 234 block RAMs
-(``make pack`` at a1ae220, whose RTL is that of 1d973f4). It includes the
+(72%). The whole design packs into 58,127 LUTs in A (69.5%) and 59,676 in B
+(71.3%), with 46,366 and 47,620 flip-flops, and uses 180 and 234 block RAMs
+(``make pack`` at a63736e, whose RTL is that of 1d973f4). It includes the
 register stages between units, the register-bus pipeline, the reset copies of
 ``toe_core`` and the 66 (A) and 60 (B) LUTs that ``scripts/tie_constants.py``
 adds to drive constant LUT RAM inputs. It is lower than the sum because
-synthesis trims logic across unit boundaries and builds the short sums from
-LUTs. Commit f6ba690 packed into 70,743 LUTs (85%), which nextpnr could not
-route (``runs/a-route-1.md``). At 68.6% variant A routes on seed 2
-(``runs/a-route-2.md``).
+synthesis trims logic across unit boundaries and builds the short sums of most
+units from LUTs. Commit f6ba690 packed into 70,743 LUTs (85%), which nextpnr
+could not route (``runs/a-route-1.md``). At 68.6% (a1ae220) variant A routed
+on seed 2 (``runs/a-route-2.md``), and at 69.5%, with the carry chains of the
+MACs, the host link and the parsers kept, on seed 1 (``runs/a-route-3.md``).
 
 The largest overruns are these:
 
@@ -185,30 +186,34 @@ which miss 200 MHz on every seed. Out of context the figures move by 5 to
 difference of a few MHz between two rows says little.
 
 These unit syntheses keep every carry chain, while the whole design builds sums
-of up to 16 bits from LUTs, so the figures above overstate what the units reach
-inside the design.
+of up to 16 bits from LUTs in every unit but the allocators, MACs, host link
+and parsers, so the figures above overstate what the other units reach inside
+the design.
 
 
 Timing of the whole design
 --------------------------
 
-Variant A placed and routed at seed 2 (``make pnr``, run A-2 of
-``runs/a-route-2.md``) reaches these figures.
+Variant A placed and routed at seed 1 (``make pnr`` at a63736e, run B-1 of
+``runs/a-route-3.md``) reaches these figures. The run at seed 2 of a1ae220,
+whose synthesis built the sums of the MACs, the host link and the parsers from
+LUTs, stands beside it (run A-2 of ``runs/a-route-2.md``).
 
-===========  ============  =============
-Clock        Target (MHz)  Routed (MHz)
-===========  ============  =============
-core         90            88.3
-mem          125           115.4
-lrx          150           107.6
-ltx          150           118.9
-rx0 to rx3   125           139.7, 104.7, 142.1, 117.2
-osc          25            126.6
-===========  ============  =============
+===========  ============  ==========================  ==========================
+Clock        Target (MHz)  Seed 1, a63736e (MHz)       Seed 2, a1ae220 (MHz)
+===========  ============  ==========================  ==========================
+core         90            84.6                        88.3
+mem          125           138.8                       115.4
+lrx          150           134.7                       107.6
+ltx          150           140.6                       118.9
+rx0 to rx3   125           143.4, 128.0, 167.8, 129.8  139.7, 104.7, 142.1, 117.2
+osc          25            129.5                       126.6
+===========  ============  ==========================  ==========================
 
 The unit figures a third above each clock did not survive the full device.
-Wire makes up two thirds or more of each worst path, and the paths through the
-short LUT-built sums have 11 to 13 levels.
+Wire makes up two thirds or more of each worst path. The LUT-built sums gave
+the shell paths 11 to 13 levels, and with their carry chains kept mem and the
+PHY clocks meet their targets.
 
 
 Rates and margins

@@ -469,11 +469,11 @@ run on ``sim/ecp5`` as in the RTL runs.
 ==================  ======
 Cell                Count
 ==================  ======
-LUT4                51,708
-TRELLIS_FF          44,172
-CCU2C               6,469
-TRELLIS_DPR16X4     1,226
-DP16KD              183
+LUT4                42,519
+TRELLIS_FF          46,366
+CCU2C               3,447
+TRELLIS_DPR16X4     1,143
+DP16KD              180
 ``$_TBUF_``         66
 ==================  ======
 
@@ -484,7 +484,7 @@ and asynchronous output reset, chip select 0) and stops the run on any other.
 A 36-bit word takes two 18-bit words, low half first, and the narrow widths
 address the eight data bits of each 9-bit byte. This follows the way yosys
 splits a wide port and has been checked against the RTL RAM, not against the
-device. The netlist of variant A uses 64 blocks at width 1, 71 at width 18 and
+device. The netlist of variant A uses 64 blocks at width 1, 68 at width 18 and
 48 at width 36. ``dp16kd-check`` runs first. It synthesizes six RAMs of the
 shapes in ``tb/dp16kd_check.sv`` through the same flow and compares them with
 the RTL RAM over 20,000 cycles of random traffic, which covers widths 1, 4, 9,
@@ -505,22 +505,22 @@ smoke and every directed case and merges the data with ``verilator_coverage``.
 Results
 -------
 
-The figures below come from two sets of runs. The last ``coverage`` and
-``xcheck`` runs used the RTL of commit 51972d0, which has the register stages
-between units. The earlier runs, among them ``dp16kd-check`` and
-``netlist-smoke``, used the RTL as it stood before that, with the new cases in
-place; their netlist was synthesized nearly two hours before the last coverage
-run. The coverage run is also our record of ``cases``, since it runs the smoke
-and every directed case on builds that differ only in the coverage counters.
-``long`` and ``selftest`` were not run.
+The figures below come from runs on two commits with the same RTL and
+testbenches. ``coverage`` and ``xcheck`` ran on commit 084b2c6, and
+``netlist-smoke`` on commit a63736e, whose synthesis keeps the carry chains of
+the MACs, the host link and the parsers. The coverage run is also our record
+of ``cases``, since it runs the smoke and every directed case on builds that
+differ only in the coverage counters. ``long`` and ``selftest`` were not run.
 
-On commit 51972d0, ``coverage`` ran the smoke and the 44 directed cases: 43
-passed and the two listed allocator misses failed, and line coverage of
-``rtl/`` was 95.6% (6,016 of 6,290 lines). ``xcheck`` passed on the design and
-caught the planted copy. ``netlist-smoke`` ran through ``make`` from an empty
-build folder: ``dp16kd-check`` passed and ``tb_smoke`` passed on the netlist
-(2,392 µs simulated in 287 s), 92 minutes in all. The table gives the earlier
-runs.
+On commit 084b2c6, ``coverage`` ran the smoke and the 46 directed cases: 43
+passed and the four listed allocator misses failed, and line coverage of
+``rtl/`` was 96.4%. ``xcheck`` passed on the design and caught the planted
+copy. On commit a63736e, ``netlist-smoke`` ran through ``make`` from an empty
+build folder: ``dp16kd-check`` passed (19,996 cycles, no mismatch) and
+``tb_smoke`` passed on the netlist (2,392 µs simulated in 240 s, 90 frames
+checked by the reference model, both audits balanced at 16,384 free pages),
+66 minutes in all. The cell counts above are those of this netlist. The table
+gives the runs before these, on earlier RTL.
 
 ==================  =====  ======  ======  ==================================================
 Target              Cases  Passed  Failed  Note
@@ -536,7 +536,7 @@ Target              Cases  Passed  Failed  Note
                                            by the reference model, both audits balanced
 ==================  =====  ======  ======  ==================================================
 
-The netlist run took 92 min from the RTL to the result on a machine loaded
+That netlist run took 92 min from the RTL to the result on a machine loaded
 with about twice as many jobs as cores.
 
 ===============================  ========  =========================================

@@ -43,7 +43,7 @@ Other targets, run outside CI:
 | `make -C tb long` | the long top-level rate runs |
 | `make -C tb coverage` | smoke and every directed case with line coverage |
 | `make -C tb xcheck` | four-state run after reset, with a planted failure |
-| `make -C tb netlist-smoke` | the smoke case on the synthesized netlist of variant A (about 1.5 hours) |
+| `make -C tb netlist-smoke` | the smoke case on the synthesized netlist of variant A (about an hour) |
 | `make release` | every full-size run, from a clean checkout |
 
 Results go to `build/`, which may be a link to a cache folder. Synthesis is
@@ -51,13 +51,15 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-Figures below come from commit a1ae220 and from a run of `.ci/run` in a fresh
-clone of that commit (12 minutes, passed), unless a row names another run. The
-RTL and testbenches of a1ae220 are those of 084b2c6.
+Figures below come from commit a63736e and from a run of `.ci/run` in a fresh
+clone of the commit that adds this text, which changes only documents, unless a
+row names another run. The RTL and testbenches of a63736e are those of
+084b2c6, and its synthesis differs from theirs only in the carry chains kept in
+the MACs, the host link and the parsers.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes | `make model`, records in `runs/model-*.md`; not run again after the allocator change of c1e1a29 |
+| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the pipeline model was not read again against the allocator change of c1e1a29, whose unit-test output is identical line for line to the RTL before it |
 | Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
 | Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
 | Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim`, `doc/testbench.rst` |
@@ -65,14 +67,14 @@ RTL and testbenches of a1ae220 are those of 084b2c6.
 | Line coverage of the RTL by the top-level testbench | 96.4% against 90% | `make -C tb coverage` on 084b2c6 |
 | Long top-level rate runs | not run at this commit | `make -C tb long` |
 | Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 084b2c6 |
-| Smoke run on the synthesized netlist of variant A | passes (84 minutes from an empty build folder) | `make -C tb netlist-smoke` on 084b2c6, `doc/testbench.rst` |
+| Smoke run on the synthesized netlist of variant A | passes (66 minutes from an empty build folder) | `make -C tb netlist-smoke` on a63736e, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Synthesis and packing, variant A | 57,371 of 83,640 LUT sites (68.6%), 46,366 FF, 180 of 208 DP16KD | `make pack VARIANT=A` |
-| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 58,859 LUT sites (70.4%) | `make pack VARIANT=B`, `doc/budgets.rst` |
+| Synthesis and packing, variant A | 58,127 of 83,640 LUT sites (69.5%), 46,366 FF, 180 of 208 DP16KD | `make pack VARIANT=A` |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 59,676 LUT sites (71.3%) | `make pack VARIANT=B`, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
 | Every unit out of context a third above its clock | met except the host-link word clocks (164.8 to 175.6 against 200 MHz) and one SDRAM seed | `doc/budgets.rst` |
-| Place and route of variant A, seed 2 | routed; core 88.3 MHz against 90, mem 115.4 against 125, link word clocks 107.6 and 118.9 against 150, PHY receive clocks 104.7 to 142.1 against 125; bitstream packs | `make pnr VARIANT=A`, run A-2 of `runs/a-route-2.md` |
-| Place and route of variant A, seeds 1, 3 and 4 | seed 3 stalled in router1 and was stopped; seeds 1 and 4 had not finished routing when these figures were taken | `runs/a-route-2.md` |
+| Place and route of variant A, seed 1 | routed; core 84.6 MHz against 90, link word clocks 134.7 (lrx) and 140.6 (ltx) against 150; mem 138.8 against 125 and PHY receive clocks 128.0 to 167.8 against 125 met; bitstream packs | `make pnr VARIANT=A`, run B-1 of `runs/a-route-3.md` |
+| Place and route of variant A, seeds 2, 3 and 4 | seeds 2 and 3 stalled in router1 and were stopped, seed 4 was still routing after 72 minutes when these figures were taken | `runs/a-route-3.md` |
 | Place and route of variant B | not run, B does not fit | |
 | Planted faults | 3 drawn, each caught | `make faults`, `tests/faults.tsv` |
 
@@ -89,41 +91,47 @@ Device fit and timing
   transport-control record (64, 56, then 50 blocks) and one put the B page table
   into 32 blocks. Each chain record is kept by the allocators of both channels;
   one shared chain-record RAM would save 17 blocks. A listed miss in CI. Open.
-- Variant A packs to 68.6% of the LUT sites against the requirements'
-  estimate of 57%. The MACs, builders and parsers are below their
-  estimates and the other units above, most of all transport control (9,218 against 2,500), the host link
-  (8,279 against 3,000) and the allocators (4,302 a channel against 2,500).
-  Area work on every unit took the design from 100% to 68.6%.
-- Variant A misses six of its nine clocks after routing at seed 2: core 88.3
-  MHz against 90, mem 115.4 against 125, the link word clocks 107.6 (lrx) and
-  118.9 (ltx) against 150, and PHY receive clocks 1 and 3 at 104.7 and 117.2
-  against 125. Wire is two thirds or more of each worst path. The core, link
-  and MAC counter paths run through sums of up to 16 bits that synthesis
-  builds from LUTs to save area, 11 to 13 levels each. See
-  `runs/a-route-2.md`. Open.
-- Routing is slow and depends on the seed. Seed 2 routes in 41 minutes; seed 3
-  stalled in router1 with 143,000 of 289,000 arcs left, and seeds 1 and 4 were
-  still routing after 45 and 74 minutes.
-  router2 does not converge on this design at any setting tried: its overuse
-  falls for 7 to 11 iterations and then rises. The committed flow uses
+- Variant A packs to 69.5% of the LUT sites against the requirements'
+  estimate of 57%. By the unit figures of `doc/budgets.rst` the MACs, builders
+  and parsers are below their estimates and the other units above, most of all
+  transport control (9,218 against 2,500), the host link (8,279 against 3,000)
+  and the allocators (4,302 a channel against 2,500). Area work on every unit
+  took the design from 100% to 68.6%, and the carry chains kept for timing add
+  0.9%.
+- Variant A misses three of its nine clocks after routing at seed 1: core 84.6
+  MHz against 90 and the link word clocks 134.7 (lrx) and 140.6 (ltx) against
+  150. Wire is four fifths of the core's worst path, from transport control to
+  a builder's segment stage, and the ltx worst path is its reset net. Keeping
+  carry chains in the MACs, link and parsers raised mem from 96.7 to 138.8 MHz
+  and the link and PHY clocks by 16 to 41 MHz at a cost of 756 LUT sites and
+  2.6 MHz of core on this seed. At a1ae220 seed 2 reached 88.3 MHz on the core
+  but missed six clocks. See `runs/a-route-3.md` and `runs/a-route-2.md`. Open.
+- Routing is slow and depends on the seed. Seed 1 routes in about 80 minutes.
+  Seeds 2 and 3 stalled in router1, and seed 4 was still routing after 72
+  minutes. router2 does not converge on this design at any setting tried. Its
+  overuse falls for 7 to 11 iterations and then rises. The committed flow uses
   router1.
 - The shell regions of `scripts/floorplan.py` are not applied, because router1
-  stalled on the static placements made with them (two seeds) and on one heap
-  placement, while two more heap placements route slowly. The shell is therefore not held to the same regions in both
-  variants, as the requirements ask. The cause of the stall is not known.
-  Open.
+  stalled on the static placements made with them (two seeds of a1ae220). Heap
+  placements with them routed on one seed of three, with the core at 72.4 MHz.
+  Router2 congestion maps put the extra overuse in the middle of the device,
+  where the core units that talk to the shell meet. The shell is therefore not
+  held to the same regions in both variants, as the requirements ask. Open.
 - The out-of-context unit figures in `doc/budgets.rst` come from syntheses that
-  keep every carry chain, while the whole design builds short sums from LUTs,
-  so they overstate what the units reach in the design.
+  keep every carry chain, while the whole design builds short sums from LUTs in
+  every unit but the allocators, MACs, host link and parsers, so they overstate
+  what the other units reach in the design.
 - The host-link word clocks reach 164.8 to 175.6 MHz out of context against the
   200 MHz aim. Block RAM is inferred without the DP16KD output register, whose
   4.26 ns clock-to-out leaves too little of a 5 ns cycle. The SDRAM mem clock
   misses 167 MHz on one seed by 0.1 MHz.
 - The routed delays between clock domains are reported per pair of domains
-  (`runs/a-route-2.md`), not per crossing of the list in `doc/clocks.rst`, so
-  the bounds of that list are not checked one by one. The SDRAM data output
-  enable is a fabric flop, because nextpnr-ecp5 does not pack it into the I/O
-  cell, and its 2.5 ns bound is not checked.
+  (`runs/a-route-3.md`), not per crossing of the list in `doc/clocks.rst`. Every
+  pair is within the smallest bound listed for it except osc to rx1 and rx2,
+  whose worst paths are asynchronous reset assertions. The release paths of
+  those pairs and the crossings one by one are not checked. The SDRAM data
+  output enable is a fabric flop, because nextpnr-ecp5 does not pack it into
+  the I/O cell, and its 2.5 ns bound is not checked.
 
 Function
 
@@ -190,7 +198,8 @@ Verification
   cannot read the source.
 - The netlist smoke run reads the synthesized netlist before
   `scripts/tie_constants.py`, so the LUTs that the tie step adds for constant
-  LUT RAM inputs are not simulated.
+  LUT RAM inputs are not simulated. It synthesizes with its own copy of the
+  yosys commands of the top-level Makefile.
 - The planted-fault check runs the pin and flow checks, lint and the unit tests
   on each fault, not the top-level run, to keep CI near twenty minutes. Faults
   are drawn from the RTL under a unit testbench and from the constraints and the

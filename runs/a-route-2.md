@@ -104,13 +104,15 @@ All runs read the tied netlist of 1d973f4 unless the row says otherwise.
 | S6r1 | placement of S6, router1 with timing-driven routing off | 58,817 arcs left after 46 minutes; stopped |
 | S9 | heap with beta 0.7, router1, none, 2 | 109,127 arcs left after 23 minutes; stopped |
 | S10 | static, router1, none, 3 | 143,345 arcs left after 21 minutes, 170 s per 1,000; stopped |
-| A-1 | `make pnr VARIANT=A SEED=1` | 30,421 arcs left after 45 minutes of routing, 13 s per 1,000; still routing when this record was written |
-| S11 | static, router1, none, 4 | 30,927 arcs left after 74 minutes, 25 s per 1,000; still routing |
-| S13, S14 | heap, router1, regions, 2 and 3 | 28,285 and 67,968 arcs left after 55 and 54 minutes; still routing |
-| S15, S16 | as S4, seeds 2 and 1, netlist with carry chains kept in the MAC, link and parser | S15 stalled at 157,904 arcs left (92 s per 1,000), stopped; S16 30,423 left after 36 minutes, still routing |
+| A-1 | `make pnr VARIANT=A SEED=1` | routed in 81 minutes of router1 (89 in all); core 87.15, mem 96.72, lrx 118.29, ltx 109.63, rx0 to rx3 133.74, 87.28, 134.59, 109.59 MHz |
+| S11 | static, router1, none, 4 | 18,024 arcs left after 113 minutes, 53 s per 1,000; stopped |
+| S13 | heap, router1, regions, 2 | routed in 92 minutes of router1; core 72.39, mem 117.25, lrx 137.19, ltx 121.40, rx0 to rx3 118.15, 141.72, 136.31, 132.71 MHz |
+| S14 | heap, router1, regions, 3 | 25,560 arcs left after 93 minutes; stopped |
+| S15 | as S4 (seed 2), netlist with carry chains kept in the MAC, link and parser | 157,904 arcs left after 13 minutes, 92 s per 1,000; stopped |
+| S16 | as A-1 (seed 1), same netlist as S15 | routed in 73 minutes of router1; core 84.57, mem 138.75, lrx 134.70, ltx 140.63, rx0 to rx3 143.35, 128.01, 167.81, 129.79 MHz |
 
 `--no-tmdriv` is refused by `scripts/check_flow.py` for the committed flow. S7
-was run to see whether placement without timing routes at all; it does, and its
+was run to see whether placement without timing routes at all. It does, and its
 core clock is 19 MHz slower than S4's.
 
 ## Constant net
@@ -138,18 +140,56 @@ into the router.
 ## Shell regions
 
 With the regions of `scripts/floorplan.py`, router1 stalled early on both
-static placements (S3, S12), and the heap placement of seed 1 stopped
-converging at about 40,000 arcs (S5). Heap placements of seeds 2 and 3 with the
-regions were still routing slowly when this record was written. The cause is
-not known, and we did not measure how full the regions were. The committed flow
-leaves the regions out, so the shell is not yet pinned to the same regions in
-both variants.
+static placements (S3, S12). Heap placements with the regions routed slowly:
+seed 1 stopped converging at about 40,000 arcs (S5), seed 3 had 25,560 arcs
+left after 93 minutes when it was stopped (S14), and seed 2 routed in 92
+minutes (S13). In S13 the PHY receive clocks but rx0 meet 125 MHz, while the
+core falls to 72.4 MHz on a register-bus path from the link receiver to the
+global registers, 13.81 ns with 11.80 ns of wire.
+
+The router2 congestion maps at iteration 7 of two static placements, one with
+the regions (S6, seed 3) and one without (seed 2), show where the regions hurt.
+With them the overuse totals 44,926 against 25,717, and in 8-by-8 tile blocks
+it peaks at 1,811 against 970. The peak lies at columns 32 to 80 and rows 24 to
+64, where transport control, builder 2, parsers 0 and 3, allocator 0 and the
+connection table meet. We read this as the regions pulling the shell logic to
+the edges, so that the core units that talk to it are packed tighter in the
+middle. The regions themselves keep no core logic out of the edge strips. The
+nets with the most overused wires in both maps are the reset copies
+(`unit_rst[3]`, `unit_rst[14]`), the ready signals of the builder stages
+(`seg_ready`, `store_ready`) and a few of the LUT RAM tie drivers that serve
+many cells.
+
+The committed flow leaves the regions out, so the shell is not yet pinned to
+the same regions in both variants.
+
+## Carry chains in the shell
+
+The worst paths of mem, lrx, ltx and the PHY receive clocks ran through short
+sums built from LUTs. S16 kept the carry chains of every sum in `rtl/mac`,
+`rtl/link` and `rtl/rx` and routed seed 1 with 58,127 LUT sites (69.5%, 756
+more). Against A-1, the same seed with the committed netlist:
+
+| Clock | Target | A-1 | S16 |
+|---|---|---|---|
+| core | 90 | 87.15 | 84.57 |
+| mem | 125 | 96.72 | 138.75 |
+| lrx | 150 | 118.29 | 134.70 |
+| ltx | 150 | 109.63 | 140.63 |
+| rx0 to rx3 | 125 | 87.28 to 134.59 | 128.01 to 167.81 |
+
+Six of nine clocks meet their targets in S16 against three in A-1. The core
+worst path of S16 goes from the transmit-room register of transport control to
+the ready flop of a builder's segment stage, 11 levels and 9.44 ns of wire in
+11.82 ns. The ltx worst path is the ltx reset fanning out to a synchronizer,
+all wire. Seed 2 of this netlist stalled (S15). The flow takes these chains
+from a63736e on (`runs/a-route-3.md`).
 
 ## What failed or was not checked
 
-- Six of nine clocks miss their target. Core is 1.9% short.
-- Seeds 1, 3 and 4 of the committed flow: seed 3 stalled (S10), seeds 1 and 4
-  had not finished when this record was written.
+- At a1ae220, six of nine clocks miss their target on seed 2 and on seed 1.
+  Core is 1.9% short on seed 2.
+- Seeds 3 and 4 of the flow at a1ae220 stalled in router1 (S10, S11).
 - The routed crossing bounds of `doc/clocks.rst` are not split by crossing.
 - Variant B was not placed, because it needs 234 DP16KD of 208.
 

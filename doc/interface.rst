@@ -45,7 +45,10 @@ RGMII
 ~~~~~
 
 Each port sends frames as 7 bytes of ``0x55``, the SFD, the frame padded with
-zero bytes to 60, the FCS and at least 12 idle byte times. ``TX_ER`` stays low.
+zero bytes to 60, the FCS and at least 12 idle byte times. ``TX_ER`` stays low,
+except that a frame cut on the wire by a mem reset can end with one byte that
+has ``TX_ER`` set, because the reset clears ``TX_CTL`` between the two halves
+of a byte.
 A 60-byte frame takes 84 byte times, so a port can send and receive 1.488
 million frames a second.
 
@@ -105,8 +108,9 @@ What the host must do
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Install a tuple once. The table does not look for a second copy.
-- Reuse a slot only after its ``CPL_CLOSE``. An install into a slot that is
-  active or closing is answered ``ST_BUSY``.
+- Reuse a slot only after its ``CPL_CLOSE``. An install into an active slot is
+  answered ``ST_BUSY``, and one into a closing slot resolves as under Where
+  requests meet.
 - Keep the quotas of the connections on one channel within 16,384 pages, or the
   install is refused with ``ST_QUOTA``.
 - Send payload for a connection at the next byte the card expects, in frames of
@@ -127,6 +131,10 @@ What the card guarantees
 
 - Every descriptor gets exactly one completion with its tag. A card-initiated
   close gives ``CPL_CONN_ERROR`` and then ``CPL_CLOSE``, both with tag 0.
+- After a ``CPL_INSTALL`` with ``ST_OK`` the card sends one ``NOTICE_ACK``
+  with ``snd_una`` equal to ``snd_seq`` and the limit of the send rule. It
+  travels on the notice VC and may arrive before the completion. The host sends
+  no payload for the connection before it.
 - ``snd_una`` in the notices of one connection never goes back, and a limit,
   apart from the persist lift, never passes
   ``head_base + quota * page_size``.
@@ -157,7 +165,8 @@ The clock and reset plan gives what the reset of each domain alone clears and
 what the other domains see. At the host link, a core reset or ``rst_link`` is a
 cold reset. The link re-initialises with new session numbers and every frame
 still in a crossing buffer is lost. The card's session number steps by one at
-either reset and is cleared only by configuration, so the host knows from the
+either reset, and only once at a reset that asserts both together, such as the
+board reset. It is cleared only by configuration, so the host knows from the
 card's first INIT that the card's link layer started again. A core reset leaves
 the lanes trained, while ``rst_link`` retrains them. A core reset also ends every connection, so
 the host must install them again. After it, the allocators take 16,384 core
@@ -203,9 +212,11 @@ both outcomes are correct.
        was registered before the close can still be sent.
      - either
    * - Install into a slot that is being reclaimed
-     - ``CPL_INSTALL`` with ``ST_BUSY``. The allocator and ``conn_table`` refuse
-       the slot too until the reclaim has finished.
-     - fixed
+     - The connection manager takes no descriptor while it runs a close, so the
+       install waits and completes normally after ``CPL_CLOSE``. It gets
+       ``ST_BUSY`` only when it meets a card-initiated close that transport
+       control has marked and the manager has not yet taken.
+     - either
    * - Register access and an audit sweep
      - FREE, CHAINED and HELD add up to 16,384 whenever they are read. The audit
        registers hold the last finished audit. A state change behind the sweep

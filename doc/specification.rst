@@ -216,33 +216,39 @@ Completions
 register completions and those of ``tcp_control`` share the channel in the order
 they arise.
 
-==================  ===================  ==========================================================
-Op                  Status               Cause and data
-==================  ===================  ==========================================================
-``CPL_INSTALL``     ``ST_OK``            installed, ``gen`` is the new generation
-``CPL_INSTALL``     ``ST_BAD_ARG``       an argument out of range (``conn``, port, MSS, window
-                                         scales, quota, ``rcv_limit`` below ``rcv_seq``)
-``CPL_INSTALL``     ``ST_BUSY``          slot active, closing or unreadable
-``CPL_INSTALL``     ``ST_NO_SLOT``       no slot for the tuple in the hash tables or the stash
-``CPL_INSTALL``     ``ST_QUOTA``         the channel's quota sum would pass 16,384 pages
-``CPL_CLOSE``       ``ST_OK``            slot free again, ``data0`` ``snd_nxt`` and ``data1``
-                                         ``rcv_nxt`` as they were at the close
-``CPL_CLOSE``       ``ST_STALE_GEN``     slot not active with that generation, nothing done
-``CPL_CLOSE``       ``ST_BAD_ARG``       ``conn`` out of range
-``CPL_RCV_LIMIT``   ``ST_OK``            limit set
-``CPL_RCV_LIMIT``   ``ST_BAD_ARG``       limit below the current one, or ``conn`` out of range
-``CPL_RCV_LIMIT``   ``ST_STALE_GEN``     slot not active with that generation
-``CPL_CONN_ERROR``  see below            the card closed the connection on its own, tag 0,
-                                         ``data0`` ``snd_nxt``, ``data1`` ``rcv_nxt``. A
-                                         ``CPL_CLOSE`` with tag 0 follows when the slot is free
-``CPL_REG_READ``    ``ST_OK``            ``data0`` holds the read data
-``CPL_REG_WRITE``   ``ST_OK``            written, ``data0`` zero
-both register ops   ``ST_BAD_ARG``       the slave answered with ``error``
-both register ops   ``ST_REG_TIMEOUT``   no answer within 1,024 core cycles
-==================  ===================  ==========================================================
+=========================  =========================  ==================================================
+Op                         Status                     Cause and data
+=========================  =========================  ==================================================
+``CPL_INSTALL`` (0x01)     ``ST_OK`` (0x00)           installed, ``gen`` is the new generation
+``CPL_INSTALL`` (0x01)     ``ST_BAD_ARG`` (0x04)      an argument out of range (``conn``, port, MSS,
+                                                      window scales, quota, ``rcv_limit`` below
+                                                      ``rcv_seq``)
+``CPL_INSTALL`` (0x01)     ``ST_BUSY`` (0x03)         slot active, closing or unreadable
+``CPL_INSTALL`` (0x01)     ``ST_NO_SLOT`` (0x01)      no slot for the tuple in the hash tables or the
+                                                      stash
+``CPL_INSTALL`` (0x01)     ``ST_QUOTA`` (0x02)        the channel's quota sum would pass 16,384 pages
+``CPL_CLOSE`` (0x02)       ``ST_OK`` (0x00)           slot free again, ``data0`` ``snd_nxt`` and
+                                                      ``data1`` ``rcv_nxt`` as they were at the close
+``CPL_CLOSE`` (0x02)       ``ST_STALE_GEN`` (0x05)    slot not active with that generation, nothing
+                                                      done
+``CPL_CLOSE`` (0x02)       ``ST_BAD_ARG`` (0x04)      ``conn`` out of range
+``CPL_RCV_LIMIT`` (0x03)   ``ST_OK`` (0x00)           limit set
+``CPL_RCV_LIMIT`` (0x03)   ``ST_BAD_ARG`` (0x04)      limit below the current one, or ``conn`` out of
+                                                      range
+``CPL_RCV_LIMIT`` (0x03)   ``ST_STALE_GEN`` (0x05)    slot not active with that generation
+``CPL_CONN_ERROR`` (0x20)  see below                  the card closed the connection on its own, tag
+                                                      0, ``data0`` ``snd_nxt``, ``data1`` ``rcv_nxt``.
+                                                      A ``CPL_CLOSE`` with tag 0 follows when the slot
+                                                      is free
+``CPL_REG_READ`` (0x10)    ``ST_OK`` (0x00)           ``data0`` holds the read data
+``CPL_REG_WRITE`` (0x11)   ``ST_OK`` (0x00)           written, ``data0`` zero
+both register ops          ``ST_BAD_ARG`` (0x04)      the slave answered with ``error``
+both register ops          ``ST_REG_TIMEOUT`` (0x06)  no answer within 1,024 core cycles
+=========================  =========================  ==================================================
 
-The statuses of ``CPL_CONN_ERROR`` are ``ST_DOUBLE_ERR``, ``ST_PEER_RESET``,
-``ST_RETRY_LIMIT``, ``ST_MEM_LOST`` and ``ST_HOST_ERROR``.
+The statuses of ``CPL_CONN_ERROR`` are ``ST_DOUBLE_ERR`` (0x10),
+``ST_PEER_RESET`` (0x11), ``ST_RETRY_LIMIT`` (0x12), ``ST_MEM_LOST`` (0x13) and
+``ST_HOST_ERROR`` (0x14).
 A descriptor with an unknown opcode completes with its own opcode and
 ``ST_BAD_ARG``. A register request with an unknown op completes as
 ``CPL_REG_READ`` with ``ST_BAD_ARG``.
@@ -276,11 +282,16 @@ Page entry          26, 32 (A),         16,384 a       ``page_alloc``     ``page
 ==================  ==================  =============  =================  ====================
 
 - A hash bucket holds four slots, each a valid bit, an 11-bit connection number
-  and a 13-bit tag (the tuple folded by XOR). The first table is indexed by the
-  low bits of the CRC-32 of the tuple and the second by the CRC-32C. The tables
-  have 2,048 (A) or 4,096 (B) slots, twice the connections, and four stash
-  entries in registers take the overflow. A hit is confirmed against the stored
-  tuple.
+  and a 13-bit tag. The tables have 2,048 (A) or 4,096 (B) slots, twice the
+  connections, and four stash entries in registers take the overflow. A hit is
+  confirmed against the stored tuple.
+- The hashed tuple is ``tuple_t``, ``{port[1:0], local_ip, remote_ip,
+  local_port, remote_port}``, 98 bits with ``remote_port[0]`` as bit 0. Both
+  CRCs take it most significant bit first, start from zero and use no
+  reflection and no final inversion. The first table is indexed by the low 8
+  (A) or 9 (B) bits of the CRC-32 (polynomial ``0x04C11DB7``) and the second by
+  those of the CRC-32C (``0x1EDC6F41``). Bit ``k`` of the tag is the XOR of
+  tuple bits ``k``, ``k + 13``, ``k + 26`` and so on.
 - The connection constants are ``conn_info_t`` (valid, generation, tuple, next
   hop and MSS). They are kept as two code words, the tuple half (valid,
   generation, tuple, 107 bits) and the next-hop half (remote MAC and MSS, 59
@@ -394,7 +405,8 @@ MAC
 Offset  Name             Access  Meaning
 ======  ===============  ======  ================================================
 0x00    STATION_LOW      RW      ``station_mac[31:0]``
-0x04    STATION_HIGH     RW      ``station_mac[47:32]`` in bits 15:0
+0x04    STATION_HIGH     RW      ``station_mac[47:32]`` in bits 15:0, bits
+                                 31:16 read zero and are ignored on a write
 0x08    STATUS           R       bit 0 ``rx_up``
 0x20    RX_FRAMES        R       good frames
 0x24    RX_BYTES         R       bytes of good frames, FCS excluded
@@ -468,6 +480,11 @@ Offset  Name         Access  Meaning
 0x20    READ_ERRORS  R       reads completed with ``error``, since core reset
 ======  ===========  ======  ===================================================
 
+RESETS counts a mem reset that is still asserted when the core reset ends, and
+every later one. After a board reset it reads 1 when PLL_MEM locks no earlier
+than PLL_CORE, as in simulation, where both lock together. It can read 0 when
+PLL_MEM locks first.
+
 Transport control
 ~~~~~~~~~~~~~~~~~
 
@@ -523,13 +540,18 @@ Offset  Name             Access  Meaning
 0x04    FRAMES_IN        R       inbound frames accepted
 0x08    FRAMES_OUT       R       outbound frames sent for the first time
 0x0C    CRC_ERRORS       R       inbound frames with a bad CRC or header check
-0x10    NAKS             R       NAKs sent
+0x10    NAKS             R       NAK requests of the receiver. Requests that
+                                 meet before a NAK word leaves send one word,
+                                 so NAKS can exceed the NAK words sent
 0x14    REPLAYS          R       replays started by a NAK, a RESUME or the timer
 0x18    LOCK_LOSSES      R       lock losses declared by the receiver
 0x1C    RETRAINS         R       trainings started, the first included
 0x20    DROPS            R       inbound frames dropped because their buffer was
                                  full
 ======  ===============  ======  ====================================================
+
+The counters lag their events by up to 1 µs, so a read may or may not count
+the request frame that carries it, or a completion sent just before.
 
 Receive parser
 ~~~~~~~~~~~~~~
@@ -751,6 +773,11 @@ zero-window probe. The persist timer covers it. On expiry:
 Notices
 ~~~~~~~
 
+After a ``CPL_INSTALL`` with ``ST_OK`` the card sends one ``NOTICE_ACK`` with
+``snd_una`` equal to ``snd_seq`` and the limit of Send window and storage, by
+the first sweep of the new record. It travels on its own VC and may arrive
+before the completion. The host sends no payload for the connection before it.
+
 A new ACK queues the release of the acknowledged pages, and its
 ``NOTICE_ACK`` is sent only when the allocator has taken that release. Until
 then the allocator still counts the acknowledged pages against the quota, and a
@@ -819,7 +846,9 @@ An install checks its arguments, checks that the slot is free (neither active
 nor closing), inserts the tuple into ``conn_table`` with a new generation (the
 slot's last plus one, modulo 256), installs an empty chain in the channel's
 allocator, which may refuse it for the quota sum, and writes the first TCP
-record. ``CPL_INSTALL`` returns the status and the generation.
+record. ``CPL_INSTALL`` returns the status and the generation. A core reset
+sets the last generation of every slot to 0, so the first install into a slot
+gets 1. A refused install leaves the last generation of the slot unchanged.
 
 A close by the host marks the slot closing, after which every event for it is
 dropped. The tuple is removed and the chain reclaimed. When the allocator answers

@@ -185,8 +185,9 @@ frame is charged once, at its first transmission, and replays are free. A
 receiver grants at most 2,047 credits ahead of the used count.
 
 A receiver sends all its limits after every INIT answer and every RESUME that
-it sends, whenever a limit moves, and again every 4,096 words, so a lost CREDIT
-word is repaired. The card's limits start at the depth of each inbound buffer.
+it sends, whenever a limit moves, and again each time they fall due, every
+4,096 words, so a lost CREDIT word is repaired. The card's limits start at the
+depth of each inbound buffer.
 
 ==========================  ============  ===========================
 Inbound VC                  Buffer        Initial limit (credits)
@@ -199,6 +200,26 @@ register requests           64 bytes      16
 The host grants the outbound limits. A limit is zero until the first CREDIT word
 for its VC arrives, and the card needs at least 381 credits on a receive VC, 3
 on notices and 4 on completions to send one frame of the largest size.
+
+A control word leaves only between frames, so the repeated CREDIT words are
+not exactly 4,096 words apart. On the card the six leave one at a time in
+round-robin order, and one frame, replayed or new, can leave after each of
+them. The last therefore waits for at most six frames, the one on the wire and
+one after each of the first five. The bound on the spacing follows from these
+figures of the transmitter:
+
+- The first CREDIT word leaves 5 words after the limits fall due on an idle
+  link, and a frame that starts within the first 4 words holds it back.
+- A frame is at most 256 words (a 1,522-byte receive body).
+- Each later CREDIT word follows the one before within 7 words and one frame,
+  a repeated word of the same VC included.
+- Sync, NAK and ACK words go first at a frame boundary and cost up to 6 words
+  at each of the six boundaries.
+
+The last CREDIT word thus leaves at most 4 + 256 + 5 × (7 + 256) + 6 × 6 =
+1,611 words after the limits fall due, and two CREDIT words of one VC are at
+most 4,096 + 1,611 - 5 = 5,702 words (38.0 µs) apart while the link is in
+operation and no INIT or RESUME exchange runs.
 
 Acknowledgement and replay
 --------------------------
@@ -224,8 +245,12 @@ The transmitter keeps every frame in its replay buffer until it is acknowledged.
   is ignored.
 - NAK with ``n`` replays from frame ``n`` after the frame on the wire ends.
   Later frames are sent again in order.
-- When frames are outstanding and no ACK or NAK has released one for 8,193 word
-  clocks (54.6 µs), the transmitter replays from the oldest unacknowledged frame.
+- A replay timer of 8,193 word clocks (54.6 µs) replays from the oldest
+  unacknowledged frame when it expires. It is held at zero while no frame waits
+  for its acknowledgement, and it restarts at every release that frees a frame
+  and at its own expiry. It therefore counts from the latest of the last
+  release, its last expiry and the assembly of the oldest unacknowledged frame,
+  not from the time that frame leaves.
 
 The card's replay buffer holds 1,024 words and at most 63 frames. It holds the
 CRC word of each frame, so a replay resends the same words.
@@ -244,6 +269,12 @@ A receiver declares lock loss on any of these:
 The ``osc`` domain then holds the inbound gearing in reset for 16 oscillator
 cycles and restarts training. A training that has not locked within 65,536
 oscillator cycles (2.6 ms) is restarted the same way.
+
+The monitor bit toggles every 32 words (213 ns), and a pause of the forwarded
+clock stretches one toggle interval to 213 ns plus the pause. The oscillator
+samples the bit to within one of its cycles (40 ns), so a pause of more than
+about 390 ns can be taken as a stopped clock and one of more than about 430 ns
+always is.
 
 Lock loss resets only the physical layer.
 
@@ -284,9 +315,11 @@ core ends of the crossing buffers are emptied with it.
 
 Every end keeps a session number that steps at each re-initialisation. The
 card's session number is cleared only by configuration, so neither ``rst_link``
-nor a core reset clears it. Each steps it by one, and the first INIT after the
-reset carries the new number. The host therefore always sees that the card's
-link layer started again, and never a session number from before the reset.
+nor a core reset clears it. Each steps it by one, and a reset that asserts both
+``rst_link`` and the core reset, such as the board reset, steps it once. The
+first INIT after the reset carries the new number. The host therefore always
+sees that the card's link layer started again, and never a session number from
+before the reset.
 
 The physical layer keeps running through a core reset, so the transmitter may
 be in operation in the first cycle after it. It sends no INIT until the
@@ -375,6 +408,11 @@ Verilator runs, which are not part of the repository, were used:
 - the receiver counter copies in the core against a count of the same events
   taken in the testbench, at the end of each loopback run. A counter that adds
   one on every sweep, planted in a copy, made the run fail.
+- ``link_tx`` alone, offering receive frames of 256 words on all four ports,
+  with random NAK replays, ACK and NAK requests and moving own limits, for
+  2 million ``ltx`` cycles (13 ms) on each of 48 settings and seeds. The
+  longest spacing of two CREDIT words of one VC was 5,094 words, within the
+  bound under Credits.
 
 The top-level testbench now runs the host link at the pins, and it is the only
 test of the unit. Its directed case ``tb_r8_coalesced_acks`` found a fault that
@@ -482,7 +520,9 @@ Offset  Name             Access  Meaning
 0x04    FRAMES_IN        R       inbound frames accepted
 0x08    FRAMES_OUT       R       outbound frames sent for the first time
 0x0C    CRC_ERRORS       R       inbound frames with a bad CRC or header check
-0x10    NAKS             R       NAKs sent
+0x10    NAKS             R       NAK requests of the receiver. Requests that
+                                 meet before a NAK word leaves send one word,
+                                 so NAKS can exceed the NAK words sent
 0x14    REPLAYS          R       replays started by a NAK, a RESUME or the timer
 0x18    LOCK_LOSSES      R       lock losses declared by the receiver (no sync
                                  word, or a run of bad frames)

@@ -38,7 +38,7 @@ Other targets, run outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | the three Murphi models, one after another, five minutes each at most (Debian package `rumur`) |
-| `make pnr VARIANT=A SEED=2` | place and route one variant and seed (seed 2 by default), bitstream, timing check |
+| `make pnr VARIANT=A SEED=2` | place and route one variant and seed (seed 1 by default), bitstream, timing check |
 | `make sim-cases` | every directed top-level case |
 | `make -C tb long` | the long top-level rate runs |
 | `make -C tb coverage` | smoke and every directed case with line coverage |

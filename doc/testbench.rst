@@ -305,6 +305,47 @@ two bits is pending, raw frames of the connections it may close are taken
 without a check, since they arrive between the clearing of the slot and
 ``CPL_CONN_ERROR``.
 
+The host-link cases use the events below. Their figures are checked when the
+run ends, and a figure that cannot be taken (too few frames) fails the run.
+
+==========================================  ====================================================
+Event                                       Effect
+==========================================  ====================================================
+``payload_queue N``                         the host keeps up to N payload frames of a port
+                                            waiting in its link layer, 2 by default
+``raw_burst PORT N``                        N raw frames of ``raw_length`` bytes to the port,
+                                            queued at once, with no frames back
+``raw_pattern PORT LENGTH BYTE``            one raw frame of LENGTH bytes filled with BYTE
+                                            after its Ethernet header
+``min_burst PORT N``                        the peer sends N minimum frames for no connection
+                                            back to back
+``link_bad_header KIND N [VC]``             the next new frame (on VC) leaves with a bad
+                                            header on its first N copies, replays included
+``descriptor_length LENGTH SLOT``           a descriptor frame of LENGTH bytes closing SLOT
+                                            with generation 0
+``tx_period LENGTH FIRST LAST BYTES``       on every port, frames FIRST to LAST of LENGTH bytes
+                                            on the transmit pins come at most BYTES byte
+                                            times apart on average
+``host_rx_rate FIRST LAST MFPS``            minimum frames FIRST to LAST reach the host at
+                                            MFPS Mframes/s or more
+``link_expect COUNT LOW HIGH``              a count of the host's link layer lies from LOW
+                                            to HIGH at the end
+==========================================  ====================================================
+
+A header fault is ``check`` (check bit 0 inverted), ``vc`` (VC 6), ``zero``
+(length 0) or ``long`` (length 1,469). The last three keep a right check. A
+descriptor frame of 44 bytes must be answered, and any answer to a frame of
+another length fails the run. Its tag is never used again, so a late answer
+cannot be taken for another descriptor's.
+
+The period is taken from the ends of the frames in byte times, counted from the
+transmit clock of the PHY, so it needs no tolerance for clock offsets. Other
+frames between the measured ones (pure ACKs in a run with receive traffic) keep
+the wire busy, so their length, preamble, FCS and gap are taken out of the span.
+The receive rate is the slope of a least-squares line through the arrival times
+at the host, because the assembly of the outbound frames moves single arrivals
+by up to a few frames while the slope over 600 frames moves far less.
+
 ========================================  ====================================================
 Case                                      Covers
 ========================================  ====================================================
@@ -331,6 +372,22 @@ Case                                      Covers
                                           back-to-back frames
 ``tb_rx_clock_loss``                      RXC stopped mid-frame, frames with ``RX_ER`` and bad FCS
 ``tb_link_*``                             the four counterexamples of the link model
+``tb_host_tx_rate_a``, ``_b``             one flow a port of 85 full segments, the host queues
+                                          three payload frames a port: segments 21 to 85 every
+                                          1,538 byte times and no NAK
+``tb_host_tx_rate_duplex``                the same on variant A with 85 segments back from
+                                          each peer
+``tb_host_raw_rate``                      200 raw 60-byte frames a port, frames 21 to 200 every
+                                          84 byte times and no NAK
+``tb_host_min_frames``                    200 minimum frames a port back to back, all reach the
+                                          host and frames 101 to 700 at 5.95 Mframes/s
+``tb_host_descriptor_length``             descriptor frames of 40 to 48 bytes, only 44 bytes
+                                          is executed
+``tb_host_header_skip``                   a header check error before a body of 0xA5 words is
+                                          one CRC error and one NAK, and the replay is taken
+``tb_host_header_fields``                 headers with a bad VC or length and a right check,
+                                          four and seven in a row, one CRC error each and no
+                                          lock loss
 ``tb_page_stale_append``                  counterexamples page_stale_append, alloc_stale_append
 ``tb_page_notice_before_release``         counterexample page_notice_before_release
 ``tb_page_stale_read``                    counterexample page_stale_read

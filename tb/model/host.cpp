@@ -71,13 +71,26 @@ void Host::send_descriptor(int op, Connection &c, std::function<void(const uint8
 void Host::issue_descriptors() {
   while (!descriptor_queue_.empty() && pending_.size() < 100 && link_.queued(4) < 4) {
     int tag = next_desc_tag_;
-    while (pending_.count(tag)) tag = tag == 0x7F ? 1 : tag + 1;
+    while (pending_.count(tag) || dropped_tags_.count(tag)) tag = tag == 0x7F ? 1 : tag + 1;
     next_desc_tag_ = tag == 0x7F ? 1 : tag + 1;
     Pending &next = descriptor_queue_.front();
     link_.send(4, descriptor(next.op, tag, *next.conn));
     pending_[tag] = std::move(next.done);
     descriptor_queue_.pop_front();
   }
+}
+
+// A descriptor frame of any length. Its tag stays out of use, so a late answer to a frame the
+// card should have dropped cannot be taken for another descriptor's.
+void Host::send_descriptor_frame(Bytes body, bool answered, std::function<void(const uint8_t *)> done) {
+  int tag = next_desc_tag_;
+  while (pending_.count(tag) || dropped_tags_.count(tag)) tag = tag == 0x7F ? 1 : tag + 1;
+  next_desc_tag_ = tag == 0x7F ? 1 : tag + 1;
+  if (body.size() > 1) body[1] = uint8_t(tag);
+  if (answered) pending_[tag] = std::move(done);
+  else dropped_tags_[tag] = body.size();
+  log_line("host: descriptor frame of %zu bytes, tag 0x%02x", body.size(), tag);
+  link_.send(4, body);
 }
 
 bool Host::stale_generation(int conn, int gen) {
@@ -161,10 +174,11 @@ void Host::send_raw(int port, const Bytes &frame) {
 }
 
 // PAYLOAD
-// At most two frames of a port wait in the link, so the limit of a later notice applies.
+// Only a few frames of a port wait in the link, two unless the case asks for more, so the limit
+// of a later notice applies.
 void Host::send_payload(Connection &c) {
   if (c.state != Connection::OPEN || !c.have_limit || c.host_sent >= c.send_bytes) return;
-  if (link_.queued(c.port) >= 2) return;
+  if (int(link_.queued(c.port)) >= payload_depth) return;
   uint64_t left = c.send_bytes - c.host_sent;
   int length = int(std::min<uint64_t>(left, c.mss));
   bool last = uint64_t(length) == left;
@@ -243,6 +257,7 @@ void Host::receive(int port, const Bytes &body) {
     CHECK(conn == int(RAW_CONN), "raw receive frame with connection %d", conn);
     if (length >= 12 && get48(&body[8 + 6]) == (0x0200000000F0ull | uint64_t(port))) {
       flood_received[port]++;
+      flood_arrivals.push_back(now_ps);
       return;
     }
     // Segments of flows that the card no longer holds come up raw and are expected
@@ -379,6 +394,12 @@ void Host::completion(const Bytes &body) {
         return;
       }
     CHECK(false, "CPL_CLOSE with tag 0 for connection %d that did not fail", conn);
+    return;
+  }
+  auto dropped = dropped_tags_.find(tag);
+  if (dropped != dropped_tags_.end()) {
+    check_fail("descriptor frame of %zu bytes with tag 0x%02x was executed, completion op 0x%02x status 0x%02x",
+               dropped->second, tag, op, body[2]);
     return;
   }
   auto found = pending_.find(tag);

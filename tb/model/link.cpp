@@ -569,8 +569,37 @@ uint64_t HostLink::transmit_word() {
     wire_.front() ^= 1ull;
     log_line("host link: frame %d sent with a bad header check", frame.seq);
   }
+  bool fault_due = header_fault_seq_ >= 0 ? frame.seq == header_fault_seq_
+                                          : first && (header_fault_vc_ < 0 || frame.vc == header_fault_vc_);
+  if (header_fault_left_ > 0 && fault_due) {
+    header_fault_seq_ = frame.seq;
+    wire_.front() = faulty_header(wire_.front());
+    counts.bad_headers_sent++;
+    log_line("host link: frame %d on VC %d sent with header %012llx", frame.seq, frame.vc,
+             (unsigned long long)wire_.front());
+    if (--header_fault_left_ == 0) header_fault_seq_ = -1;
+  }
   wire_index_ = 1;
   return wire_[0];
+}
+
+// HEADER FAULTS
+void HostLink::bad_header(HeaderFault fault, int count, int vc) {
+  header_fault_ = fault;
+  header_fault_left_ = count;
+  header_fault_vc_ = vc;
+  header_fault_seq_ = -1;
+}
+
+// A field fault keeps the check right, so only the field itself can make the header bad
+uint64_t HostLink::faulty_header(uint64_t header) {
+  if (header_fault_ == HEADER_CHECK) return header ^ 1ull;
+  int type = (header >> 36) & 0xF, vc = (header >> 32) & 0xF;
+  int seq = (header >> 20) & 0xFFF, value = (header >> 8) & 0xFFF;
+  if (header_fault_ == HEADER_VC) vc = VCS;
+  else if (header_fault_ == HEADER_ZERO) value = 0;
+  else value = 1469;
+  return control_word(type, vc, seq, value);
 }
 
 std::string HostLink::describe() const {
@@ -578,13 +607,13 @@ std::string HostLink::describe() const {
   snprintf(text, sizeof text,
            "sent %llu replayed %llu received %llu duplicates %llu crc_errors %llu header_errors %llu "
            "naks_sent %llu naks_received %llu lock_losses %llu card_retrains %llu cold %llu resumes %llu "
-           "sync_gap_max %llu",
+           "sync_gap_max %llu bad_headers_sent %llu",
            (unsigned long long)counts.frames_sent, (unsigned long long)counts.frames_replayed,
            (unsigned long long)counts.frames_received, (unsigned long long)counts.duplicates,
            (unsigned long long)counts.crc_errors, (unsigned long long)counts.header_errors,
            (unsigned long long)counts.naks_sent, (unsigned long long)counts.naks_received,
            (unsigned long long)counts.lock_losses, (unsigned long long)counts.far_retrains,
            (unsigned long long)counts.cold_sessions, (unsigned long long)counts.resumes,
-           (unsigned long long)counts.sync_gap_max);
+           (unsigned long long)counts.sync_gap_max, (unsigned long long)counts.bad_headers_sent);
   return text;
 }

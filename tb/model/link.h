@@ -39,6 +39,8 @@ class HostLink {
   void corrupt_run(int count) { corrupt_run_ += count; }  // replays included
   void corrupt_header(int count) { corrupt_header_ += count; }
   void lose_acks(int count) { drop_acks_ += count; }
+  enum HeaderFault { HEADER_CHECK, HEADER_VC, HEADER_ZERO, HEADER_LONG };
+  void bad_header(HeaderFault fault, int count, int vc);  // next new frame, first copy and replays
   void cold_reset();                     // new session of this end, with a retrain
 
   // Settings that stage the link model's counterexamples
@@ -57,7 +59,7 @@ class HostLink {
     uint64_t frames_sent = 0, frames_replayed = 0, frames_received = 0, duplicates = 0;
     uint64_t crc_errors = 0, header_errors = 0, naks_sent = 0, naks_received = 0;
     uint64_t lock_losses = 0, far_retrains = 0, cold_sessions = 0, resumes = 0;
-    uint64_t bad_acks = 0, words = 0, sync_gap_max = 0;
+    uint64_t bad_acks = 0, words = 0, sync_gap_max = 0, bad_headers_sent = 0;
   } counts;
 
   std::string describe() const;
@@ -138,9 +140,12 @@ class HostLink {
   int since_sync_ = 0;
   int corrupt_crc_ = 0, corrupt_header_ = 0, drop_acks_ = 0, corrupt_run_ = 0;
   std::deque<uint64_t> stale_words_;
+  HeaderFault header_fault_ = HEADER_CHECK;
+  int header_fault_left_ = 0, header_fault_vc_ = -1, header_fault_seq_ = -1;
 
   void release(int n, bool replay, const char *what);
   bool admit_frame();
   uint64_t control_word(int type, int vc, int seq, int value);
+  uint64_t faulty_header(uint64_t header);
   uint64_t init_word(bool reply);
 };

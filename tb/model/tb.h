@@ -162,6 +162,11 @@ class Host {
   uint64_t frames_in = 0, notices = 0, completions = 0;
   uint64_t flood_received[PORTS] = {};
 
+  // HOST LINK CASES
+  int payload_depth = 2;                    // payload frames of a port that may wait in the link
+  std::vector<uint64_t> flood_arrivals;     // minimum frames, in order of arrival
+  void send_descriptor_frame(Bytes body, bool answered, std::function<void(const uint8_t *)> done);
+
  private:
   HostLink &link_;
   struct Request {
@@ -181,6 +186,7 @@ class Host {
   int next_register_tag_ = 0x80;
   int next_desc_tag_ = 1;
   bool register_busy_ = false;
+  std::map<int, size_t> dropped_tags_;     // tags of descriptor frames the card must drop, with their length
 
   void frame(int vc, const Bytes &body);
   void receive(int port, const Bytes &body);

@@ -489,6 +489,188 @@ void plan_report() {
   });
 }
 
+// HOST LINK CASES
+// Figures of the host link that a case asks for, measured on the pins and at the host and
+// checked when the run ends.
+struct TransmitPeriod {
+  int length, first, last;
+  double most_bytes;
+};
+std::vector<TransmitPeriod> transmit_periods;
+std::map<int, std::vector<uint64_t>> transmit_ends[PORTS];  // end of each frame in byte times, by length
+uint64_t transmit_bytes[PORTS] = {};
+
+struct ArrivalRate {
+  size_t first, last;
+  double least_mfps;
+};
+std::vector<ArrivalRate> arrival_rates;
+
+struct LinkExpectation {
+  std::string field;
+  uint64_t low, high;
+};
+std::vector<LinkExpectation> link_expectations;
+
+// Called at the end of every frame on the transmit pins. Every byte time is either a frame byte
+// or counted in idle, so the sum is an exact byte clock of the port.
+void transmit_frame_timed(int port, size_t frame_bytes, int idle) {
+  transmit_bytes[port] += idle + frame_bytes;
+  if (frame_bytes >= 12) transmit_ends[port][int(frame_bytes) - 12].push_back(transmit_bytes[port]);
+}
+
+const uint64_t *link_count(const std::string &field) {
+  static const std::map<std::string, uint64_t HostLink::Counts::*> fields = {
+      {"frames_sent", &HostLink::Counts::frames_sent}, {"frames_replayed", &HostLink::Counts::frames_replayed},
+      {"naks_received", &HostLink::Counts::naks_received}, {"far_retrains", &HostLink::Counts::far_retrains},
+      {"lock_losses", &HostLink::Counts::lock_losses}, {"bad_headers_sent", &HostLink::Counts::bad_headers_sent},
+      {"cold_sessions", &HostLink::Counts::cold_sessions}};
+  auto found = fields.find(field);
+  if (found == fields.end()) fatal_config("unknown host link count " + field);
+  return found == fields.end() ? nullptr : &(link->counts.*(found->second));
+}
+
+Bytes raw_outbound(int port, int length, int fill) {
+  Bytes frame;
+  put48(frame, 0x02BB00000000ull | port);
+  put48(frame, station_mac(port));
+  put16(frame, RAW_ETHERTYPE);
+  for (int i = 14; i < length; i++) frame.push_back(uint8_t(fill >= 0 ? fill : random_source->next()));
+  return frame;
+}
+
+// Returns false for an event that is not one of these
+bool host_link_event(const Event &e) {
+  const auto &a = e.args;
+  auto arg = [&](size_t i) { return i < a.size() ? number(a[i]) : 0.0; };
+
+  if (e.action == "payload_queue" && a.size() == 1) {
+    host->payload_depth = int(arg(0));
+  } else if (e.action == "raw_burst" && a.size() == 2) {
+    int port = int(arg(0)) & 3;
+    for (int n = 0; n < int(arg(1)); n++) {
+      Bytes frame = raw_outbound(port, raw_length, -1);
+      host->send_raw(port, frame);
+      peers[port]->expect_raw(frame);
+    }
+  } else if (e.action == "raw_pattern" && a.size() == 3) {
+    int port = int(arg(0)) & 3;
+    Bytes frame = raw_outbound(port, int(arg(1)), int(parse_word(a[2])) & 0xFF);
+    host->send_raw(port, frame);
+    peers[port]->expect_raw(frame);
+  } else if (e.action == "min_burst" && a.size() == 2) {
+    // The frames of the peer's flood, queued all at once, so they leave with the least gap
+    int port = int(arg(0)) & 3;
+    for (int n = 0; n < int(arg(1)); n++) {
+      Bytes frame;
+      put48(frame, station_mac(port));
+      put48(frame, 0x020000000000ull | (0xF0 + port));
+      put16(frame, 0x0800);
+      while (frame.size() < 60) frame.push_back(0);
+      frame[14] = 0x46;
+      peers[port]->send_raw(frame);
+      peers[port]->flood_frames++;
+    }
+  } else if (e.action == "link_bad_header" && (a.size() == 2 || a.size() == 3)) {
+    static const std::map<std::string, HostLink::HeaderFault> faults = {
+        {"check", HostLink::HEADER_CHECK}, {"vc", HostLink::HEADER_VC}, {"zero", HostLink::HEADER_ZERO},
+        {"long", HostLink::HEADER_LONG}};
+    auto found = faults.find(a[0]);
+    if (found == faults.end()) fatal_config("unknown header fault " + a[0]);
+    else link->bad_header(found->second, int(arg(1)), a.size() == 3 ? int(arg(2)) : -1);
+  } else if (e.action == "descriptor_length" && a.size() == 2) {
+    int length = int(arg(0)), slot = int(arg(1));
+    Bytes body;
+    put8(body, OP_CLOSE);
+    put8(body, 0);
+    put16(body, slot);
+    body.resize(length, 0);
+    host->send_descriptor_frame(body, length == 44, [length, slot](const uint8_t *cpl) {
+      log_line("host: descriptor frame of %d bytes, close of slot %d, answered op 0x%02x status 0x%02x", length, slot,
+               cpl[0], cpl[2]);
+      CHECK(cpl[0] == CPL_CLOSE && get16(cpl + 4) == uint32_t(slot),
+            "descriptor frame of 44 bytes closing slot %d answered with op 0x%02x for slot %u", slot, cpl[0],
+            get16(cpl + 4));
+    });
+  } else if (e.action == "tx_period" && a.size() == 4) {
+    transmit_periods.push_back({int(arg(0)), int(arg(1)), int(arg(2)), arg(3)});
+  } else if (e.action == "host_rx_rate" && a.size() == 3) {
+    arrival_rates.push_back({size_t(arg(0)), size_t(arg(1)), arg(2)});
+  } else if (e.action == "link_expect" && a.size() == 3) {
+    link_count(a[0]);
+    link_expectations.push_back({a[0], uint64_t(arg(1)), uint64_t(arg(2))});
+  } else {
+    return false;
+  }
+  return true;
+}
+
+void check_host_link_figures() {
+  for (const TransmitPeriod &p : transmit_periods)
+    for (int port = 0; port < PORTS; port++) {
+      const std::vector<uint64_t> &ends = transmit_ends[port][p.length];
+      if (int(ends.size()) < p.last || p.last <= p.first) {
+        check_fail("port %d: %zu frames of %d bytes on the transmit pins, the period needs frames %d to %d", port,
+                   ends.size(), p.length, p.first, p.last);
+        continue;
+      }
+      // Other frames between them (pure ACKs) keep the wire busy and are taken out by their own byte times
+      int others = 0;
+      uint64_t other_bytes = 0;
+      for (const auto &length : transmit_ends[port])
+        if (length.first != p.length)
+          for (uint64_t end : length.second)
+            if (end > ends[p.first - 1] && end < ends[p.last - 1]) {
+              others++;
+              other_bytes += length.first + 12 + 12;
+            }
+      double period = double(ends[p.last - 1] - ends[p.first - 1] - other_bytes) / (p.last - p.first);
+      uint64_t longest = 0;
+      for (int n = p.first; n < p.last; n++) longest = std::max(longest, ends[n] - ends[n - 1]);
+      log_line("port %d: %d-byte frames %d to %d every %.1f byte times (%.3f us) without %d other frames, longest gap "
+               "%llu", port, p.length, p.first, p.last, period, period * 0.008, others, (unsigned long long)longest);
+      CHECK(period <= p.most_bytes,
+            "port %d: %d-byte frames %d to %d leave every %.1f byte times (%.3f us) without %d other frames, line "
+            "rate is one every %.0f (%.3f us)",
+            port, p.length, p.first, p.last, period, period * 0.008, others, p.most_bytes, p.most_bytes * 0.008);
+    }
+
+  // Least-squares slope of arrival time over frame number, which the jitter of the outbound
+  // assembly moves far less than it moves the end points
+  for (const ArrivalRate &r : arrival_rates) {
+    const std::vector<uint64_t> &times = host->flood_arrivals;
+    if (times.size() < r.last || r.last <= r.first) {
+      check_fail("%zu minimum frames reached the host, the receive rate needs frames %zu to %zu", times.size(),
+                 r.first, r.last);
+      continue;
+    }
+    double count = double(r.last - r.first + 1), mean_n = 0, mean_t = 0;
+    for (size_t n = r.first; n <= r.last; n++) {
+      mean_n += n / count;
+      mean_t += (times[n - 1] - times[r.first - 1]) / count;
+    }
+    double covariance = 0, variance = 0;
+    for (size_t n = r.first; n <= r.last; n++) {
+      double dn = n - mean_n, dt = double(times[n - 1] - times[r.first - 1]) - mean_t;
+      covariance += dn * dt;
+      variance += dn * dn;
+    }
+    double mfps = covariance > 0 ? 1e6 * variance / covariance : 0;
+    double span_us = (times[r.last - 1] - times[r.first - 1]) * 1e-6;
+    log_line("host: minimum frames %zu to %zu arrive at %.3f Mframes/s over %.1f us, first frame at %.1f us, last at "
+             "%.1f us", r.first, r.last, mfps, span_us, times.front() * 1e-6, times.back() * 1e-6);
+    CHECK(mfps >= r.least_mfps, "host: minimum frames %zu to %zu arrive at %.3f Mframes/s, the requirement is %.3f",
+          r.first, r.last, mfps, r.least_mfps);
+  }
+
+  for (const LinkExpectation &x : link_expectations) {
+    uint64_t value = *link_count(x.field);
+    log_line("host link: %s %llu", x.field.c_str(), (unsigned long long)value);
+    CHECK(value >= x.low && value <= x.high, "host link: %s is %llu, expected %llu to %llu", x.field.c_str(),
+          (unsigned long long)value, (unsigned long long)x.low, (unsigned long long)x.high);
+  }
+}
+
 // EVENTS
 void run_event(Event &e) {
   e.done = true;
@@ -496,6 +678,7 @@ void run_event(Event &e) {
   const auto &a = e.args;
   auto arg = [&](size_t i) { return i < a.size() ? number(a[i]) : 0.0; };
 
+  if (host_link_event(e)) return;
   if (e.action == "link_crc") link->corrupt_frames(int(arg(0)));
   else if (e.action == "link_bad_run") link->corrupt_run(int(arg(0)));
   else if (e.action == "link_header") link->corrupt_header(int(arg(0)));
@@ -1009,6 +1192,7 @@ void tb_phy_tx(int port, int enable, int error, int data, long long time_ps) {
       w.receiving = false;
       w.any_frame = true;
       card_wire_frame(port, w);
+      transmit_frame_timed(port, w.in.size(), w.idle);
       w.idle = 0;
     }
     w.idle++;
@@ -1110,6 +1294,7 @@ int tb_finish(long long time_ps) {
   for (int port = 0; port < PORTS; port++)
     log_line("port %d: %llu frames checked", port, (unsigned long long)peers[port]->frames_checked);
   reference_report();
+  check_host_link_figures();
   CHECK(reloads_seen == expect_reloads && !programn_fell_ps, "%d PROGRAMN pulses%s, the case expects %d", reloads_seen,
         programn_fell_ps ? " and PROGRAMN still low" : "", expect_reloads);
   if (card_errors_seen < expect_card_errors)

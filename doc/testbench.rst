@@ -318,7 +318,8 @@ Event                                       Effect
 ``raw_pattern PORT LENGTH BYTE``            one raw frame of LENGTH bytes filled with BYTE
                                             after its Ethernet header
 ``min_burst PORT N``                        the peer sends N minimum frames for no connection
-                                            back to back
+                                            back to back, and the run closes only after they
+                                            have arrived or 300 µs have passed
 ``link_bad_header KIND N [VC]``             the next new frame (on VC) leaves with a bad
                                             header on its first N copies, replays included
 ``descriptor_length LENGTH SLOT``           a descriptor frame of LENGTH bytes closing SLOT

@@ -571,6 +571,15 @@ bool host_link_event(const Event &e) {
       peers[port]->send_raw(frame);
       peers[port]->flood_frames++;
     }
+
+    // The audit's register traffic would share the outbound link with the burst, so the run
+    // waits for every frame, or 300 us, before it closes
+    uint64_t until_ps = now_ps + 300000000ull;
+    watchers.push_back([until_ps] {
+      uint64_t sent = 0;
+      for (Peer *peer : peers) sent += peer->flood_frames;
+      return host->flood_arrivals.size() >= sent || now_ps >= until_ps;
+    });
   } else if (e.action == "link_bad_header" && (a.size() == 2 || a.size() == 3)) {
     static const std::map<std::string, HostLink::HeaderFault> faults = {
         {"check", HostLink::HEADER_CHECK}, {"vc", HostLink::HEADER_VC}, {"zero", HostLink::HEADER_ZERO},

@@ -34,6 +34,7 @@ module sdram_model #(
   import "DPI-C" function longint tb_sdram_retention_ps();
   import "DPI-C" function longint tb_mem_reset_ps();
   import "DPI-C" function int tb_planted_sdram();
+  import "DPI-C" function void tb_sdram_refresh(input int channel, input int count, input longint time_ps);
 
   // OUTPUT DRIVER
   logic [31:0] drive_data;
@@ -57,6 +58,7 @@ module sdram_model #(
   longint      write_done [4];
   longint      last_activate, last_refresh, last_mode, last_precharge_all;
   int          refreshes_since_precharge;
+  int          refreshes = 0;  // since configuration, power-up ones included
   logic        mode_set, initialised, restart_seen;
   int          cas_latency, burst_length;
   logic        single_write;
@@ -279,6 +281,8 @@ module sdram_model #(
     if ($time - last_refresh < T_RFC) fail("REFRESH within tRFC of a refresh");
     refresh_seen();
     refreshes_since_precharge++;
+    refreshes++;
+    tb_sdram_refresh(CHANNEL, refreshes, $time);
   endtask
 
   task automatic mode_register();

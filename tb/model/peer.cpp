@@ -95,6 +95,63 @@ void Peer::queue_ack(Connection &c, bool immediate) {
 }
 
 bool Peer::next_frame(Bytes &frame) {
+  raw_chosen_ = false;
+  if (!choose_frame(frame)) {
+    wire_idle_ = true;
+    return false;
+  }
+  if (raw_chosen_) full_run_ = 0;
+  else count_sent(frame);
+  wire_idle_ = false;
+  return true;
+}
+
+// OFFLOADED SEGMENTS AND BURSTS
+Connection *Peer::segment_connection(const Bytes &f, int &payload_length) {
+  if (f.size() < 54 || get16(&f[12]) != 0x0800 || f[23] != 6) return nullptr;
+  const uint8_t *ip = &f[14];
+  const uint8_t *tcp = ip + 4 * (ip[0] & 0xF);
+  payload_length = int(get16(ip + 2)) - 4 * (ip[0] & 0xF) - 4 * (tcp[12] >> 4);
+  for (Connection *c : conns_)
+    if (get32(ip + 12) == c->remote_ip && get32(ip + 16) == c->local_ip && get16(tcp) == c->remote_port &&
+        get16(tcp + 2) == c->local_port)
+      return c;
+  return nullptr;
+}
+
+// Every segment of an open flow must become one event of the card. A burst counts when two full
+// segments and a short one leave back to back while the card holds at least ten segments of
+// the port that have not reached the peer.
+void Peer::count_sent(const Bytes &frame) {
+  int payload_length = 0;
+  Connection *c = segment_connection(frame, payload_length);
+  if (!c || c->state != Connection::OPEN || c->abandoned) {
+    full_run_ = 0;
+    return;
+  }
+  offloaded_sent++;
+  bool back_to_back = !wire_idle_;
+  if (payload_length >= c->mss - (c->tcp_options ? 12 : 0)) {
+    full_run_ = back_to_back ? full_run_ + 1 : 1;
+    return;
+  }
+  if (payload_length == 0 && back_to_back && full_run_ >= 2) {
+    uint64_t backlog = 0;
+    for (Connection *other : conns_)
+      if (other->state == Connection::OPEN && !other->abandoned && other->host_sent > other->peer_received)
+        backlog += (other->host_sent - other->peer_received) / uint64_t(other->mss);
+    if (backlog >= 10) loaded_bursts++;
+  }
+  full_run_ = 0;
+}
+
+bool Peer::choose_frame(Bytes &frame) {
+  // The second full segment of a pair goes ahead of any ACK
+  if (pair_open_) {
+    pair_open_ = false;
+    if (next_data(frame)) return true;
+  }
+
   // ACKS, DUPLICATED OR REORDERED ON REQUEST
   if (!late_acks_.empty() && late_acks_.front().due_ps <= now_ps) {
     frame = std::move(late_acks_.front().frame);
@@ -107,12 +164,12 @@ bool Peer::next_frame(Bytes &frame) {
     if (ack.frame.empty()) {
       Connection &c = *ack.conn;
       c.ack_owed = false;
-      if (c.abandoned || c.state != Connection::OPEN) return next_frame(frame);
+      if (c.abandoned || c.state != Connection::OPEN) return choose_frame(frame);
       ack.frame = build_segment(c, c.peer_nxt, 0);
       if (random_.chance(c.duplicate_ack)) acks_.push_front({now_ps, nullptr, ack.frame});
       if (late_acks_.empty() && c.peer_received < c.send_bytes && random_.chance(c.reorder_ack)) {
         late_acks_.push_back({now_ps + 5000000, nullptr, ack.frame});
-        return next_frame(frame);
+        return choose_frame(frame);
       }
       if (!late_acks_.empty()) {
         acks_.push_front({now_ps, nullptr, std::move(late_acks_.front().frame)});
@@ -140,10 +197,30 @@ bool Peer::next_frame(Bytes &frame) {
   if (!raw_out_.empty()) {
     frame = std::move(raw_out_.front());
     raw_out_.pop_front();
+    raw_chosen_ = true;
     return true;
   }
 
-  // DATA WITHIN THE CARD'S WINDOW
+  if (next_data(frame)) {
+    pair_open_ = send_pairs && data_full_;
+    return true;
+  }
+
+  if (now_ps < flood_until_ps) {
+    frame.clear();
+    put48(frame, station_mac);
+    put48(frame, 0x020000000000ull | (0xF0 + port_));
+    put16(frame, 0x0800);
+    while (frame.size() < 60) frame.push_back(0);
+    frame[14] = 0x46;  // IHL 6 goes to the host whole as a raw frame
+    flood_frames++;
+    return true;
+  }
+  return false;
+}
+
+// DATA WITHIN THE CARD'S WINDOW
+bool Peer::next_data(Bytes &frame) {
   for (size_t i = 0; i < conns_.size(); i++) {
     Connection &c = *conns_[(next_conn_ + i) % conns_.size()];
     if (c.state != Connection::OPEN || c.abandoned) continue;
@@ -159,21 +236,11 @@ bool Peer::next_frame(Bytes &frame) {
     uint64_t most = uint64_t(c.mss - (c.tcp_options ? 12 : 0));
     int length = int(std::min<uint64_t>({most, c.recv_bytes - c.peer_nxt, uint64_t(room)}));
     frame = build_segment(c, c.peer_nxt, length);
+    data_full_ = uint64_t(length) == most;
     c.peer_nxt += length;
     if (c.peer_nxt > c.peer_max) c.peer_max = c.peer_nxt;
     c.ack_owed = false;
     next_conn_ = (next_conn_ + i + 1) % conns_.size();
-    return true;
-  }
-
-  if (now_ps < flood_until_ps) {
-    frame.clear();
-    put48(frame, station_mac);
-    put48(frame, 0x020000000000ull | (0xF0 + port_));
-    put16(frame, 0x0800);
-    while (frame.size() < 60) frame.push_back(0);
-    frame[14] = 0x46;  // IHL 6 goes to the host whole as a raw frame
-    flood_frames++;
     return true;
   }
   return false;

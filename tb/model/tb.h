@@ -114,6 +114,11 @@ class Peer {
   Connection *last_connection = nullptr;  // of the last frame from the card
   bool last_ident_excused = false;        // its identification gap was allowed
 
+  // Segments of open flows sent to the card, and bursts of two full segments and a pure ACK
+  uint64_t offloaded_sent = 0;
+  uint64_t loaded_bursts = 0;
+  bool send_pairs = false;                // full data segments leave in pairs, ACKs after them
+
  private:
   int port_;
   Random &random_;
@@ -130,6 +135,13 @@ class Peer {
   std::deque<Pending> acks_;
   std::deque<Pending> late_acks_;  // reordered, sent after the next ACK or when due
   std::deque<Bytes> raw_out_, raw_expected_;
+
+  bool pair_open_ = false, data_full_ = false, raw_chosen_ = false, wire_idle_ = true;
+  int full_run_ = 0;
+  bool choose_frame(Bytes &frame);
+  bool next_data(Bytes &frame);
+  Connection *segment_connection(const Bytes &frame, int &payload_length);
+  void count_sent(const Bytes &frame);
 
   void check_segment(Connection &c, const uint8_t *ip, int payload_length);
   Bytes build_segment(Connection &c, uint64_t offset, int length, bool bad_options = false);

@@ -109,6 +109,33 @@ int status_code(const std::string &name) {
 using StepQueue = std::deque<std::function<bool()>>;
 bool plan_register_check(StepQueue &queue, const std::string &action, const std::vector<std::string> &a);
 
+// RECEIVE ADMISSION, REFRESH WATCH AND IDLE RECORD CASES
+int host_credits[3] = {};     // granted on the receive VCs, notices and completions, 0 for the default
+int pair_ports = 0;           // bit N: the peer of port N sends full segments in pairs
+bool refresh_reset_armed = false;
+int refresh_reset_channel = 0, refresh_reset_parity = 0;
+int refresh_count[CHANNELS] = {};  // REFRESH commands seen by each SDRAM since configuration
+
+bool read_setting_line(const std::vector<std::string> &w) {
+  if (w[0] == "host_credits" && w.size() == 4) {
+    for (int i = 0; i < 3; i++) host_credits[i] = int(number(w[i + 1]));
+  } else if (w[0] == "peer_pairs" && w.size() == 2) {
+    pair_ports |= 1 << (int(number(w[1])) & 3);
+  } else {
+    return false;
+  }
+  return true;
+}
+
+void apply_settings() {
+  for (int port = 0; port < PORTS; port++) peers[port]->send_pairs = (pair_ports >> port) & 1;
+  if (!host_credits[0]) return;
+  for (int vc = 0; vc < HostLink::VCS; vc++) link->set_capacity(vc, host_credits[vc < 4 ? 0 : vc - 3]);
+
+  // The host grants its credits when a session starts, so its link starts a new one before training
+  link->cold_reset();
+}
+
 void read_scenario(const std::string &path) {
   std::ifstream file(path);
   if (!file) {
@@ -125,6 +152,7 @@ void read_scenario(const std::string &path) {
     if (w.empty()) continue;
 
     const std::string &key = w[0];
+    if (read_setting_line(w)) continue;
     if (key == "variant" && w.size() == 2) {
       if (w[1] != (variant ? "B" : "A")) fatal_config("case is for variant " + w[1]);
     } else if (key == "seed" && w.size() == 2) seed = uint64_t(number(w[1]));
@@ -421,6 +449,124 @@ void plan_unbalanced_audit(StepQueue &queue, int channel, uint32_t expected_sum)
   });
 }
 
+// CHECKS AND EVENTS OF THE ADMISSION, REFRESH WATCH AND IDLE RECORD CASES
+bool plan_counter_check(StepQueue &queue, const std::string &action, const std::vector<std::string> &a) {
+  if (action == "expect_offloaded" && (a.size() == 1 || a.size() == 2)) {
+    int port = int(number(a[0])) & 3;
+    uint64_t least = a.size() == 2 ? uint64_t(number(a[1])) : 0;
+    auto room_drops = std::make_shared<uint32_t>(0);
+    queue.push_back(register_step(uint16_t(0x700C + 0x100 * port), false, 0, [=](uint32_t value, int status) {
+      CHECK(status == ST_OK, "read of ROOM_DROPS of port %d answered with status 0x%02x", port, status);
+      *room_drops = value;
+    }));
+    queue.push_back(register_step(uint16_t(0x7000 + 0x100 * port), false, 0, [=](uint32_t value, int status) {
+      const Peer &peer = *peers[port];
+      CHECK(status == ST_OK, "read of OFFLOADED of port %d answered with status 0x%02x", port, status);
+      log_line("port %d: OFFLOADED %u, ROOM_DROPS %u, the peer sent %llu segments of open flows and %llu loaded "
+               "bursts", port, value, *room_drops, (unsigned long long)peer.offloaded_sent,
+               (unsigned long long)peer.loaded_bursts);
+      CHECK(value == peer.offloaded_sent, "port %d: OFFLOADED is %u, but the peer sent %llu segments of open flows",
+            port, value, (unsigned long long)peer.offloaded_sent);
+      CHECK(peer.loaded_bursts >= least,
+            "port %d: %llu bursts of two full segments and a pure ACK under transmit load, the case needs %llu", port,
+            (unsigned long long)peer.loaded_bursts, (unsigned long long)least);
+    }));
+  } else if (action == "expect_refresh_gap" && a.size() == 1) {
+    // One refresh interval is 488 mem cycles (97.6 osc cycles), a refresh is never more than one
+    // interval late, and the toggle takes up to two osc cycles more through its synchronizer.
+    int channel = int(number(a[0])) & 1;
+    uint16_t address = uint16_t(0x3018 + 0x100 * channel);
+    queue.push_back(register_step(address, false, 0, [=](uint32_t value, int status) {
+      CHECK(status == ST_OK, "read of LONGEST_GAP of channel %d answered with status 0x%02x", channel, status);
+      log_line("SDRAM channel %d: LONGEST_GAP %u osc cycles, %d refreshes since configuration", channel, value,
+               refresh_count[channel]);
+      CHECK(value >= 96 && value <= 198,
+            "SDRAM channel %d: LONGEST_GAP is %u osc cycles, expected 96 to 198 (one to two refresh intervals)",
+            channel, value);
+    }));
+  } else {
+    return false;
+  }
+  return true;
+}
+
+// Installs a slot while the card answers ST_BUSY, from the first double error counted on the channel
+void install_after_error(Connection *c, int channel, double deadline_us) {
+  struct Progress {
+    bool counted = false, reading = false;
+    double start_us = -1, first_us = -1, next_us = 0;
+    int busy = 0;
+  };
+  auto progress = std::make_shared<Progress>();
+  c->after_error = c->conn;
+  uint16_t double_errors = uint16_t(0x2024 + 0x100 * channel);
+  watchers.push_back([=] {
+    Progress &p = *progress;
+    if (p.start_us < 0) p.start_us = now_us();
+    if (!p.counted) {
+      if (now_us() > p.start_us + 4000) {
+        check_fail("DOUBLE_ERRORS of channel %d still 0 after 4,000 us", channel);
+        return true;
+      }
+      if (!p.reading) {
+        p.reading = true;
+        host->reg_read(double_errors, [=](uint32_t value, int status) {
+          progress->reading = false;
+          if (status != ST_OK || value == 0) return;
+          progress->counted = true;
+          log_line("DOUBLE_ERRORS of channel %d reads %u, connection %d is installed from now on", channel, value,
+                   c->conn);
+        });
+      }
+      return false;
+    }
+
+    if (c->state == Connection::INSTALLING) return false;
+    if (c->state == Connection::OPEN) {
+      log_line("connection %d installed %.1f us after the first try, %d ST_BUSY answers before", c->conn,
+               now_us() - p.first_us, p.busy);
+      return true;
+    }
+    if (c->state != Connection::WAITING) {
+      check_fail("connection %d: install refused after %d ST_BUSY answers, expected ST_BUSY until the record is "
+                 "reclaimed and then ST_OK", c->conn, p.busy);
+      return true;
+    }
+    if (c->busy_seen) {
+      p.busy++;
+      c->busy_seen = false;
+    }
+    if (p.first_us >= 0 && now_us() > p.first_us + deadline_us) {
+      check_fail("connection %d: still ST_BUSY %.0f us after the first install, %d tries", c->conn, deadline_us,
+                 p.busy);
+      return true;
+    }
+    if (now_us() < p.next_us) return false;
+    if (p.first_us < 0) p.first_us = now_us();
+    p.next_us = now_us() + 100;
+    host->install(*c);
+    return false;
+  });
+}
+
+bool run_staged_event(Event &e) {
+  const auto &a = e.args;
+  if (e.action == "board_reset" && a.size() == 2 && (a[1] == "odd" || a[1] == "even")) {
+    refresh_reset_channel = int(number(a[0])) & 1;
+    refresh_reset_parity = a[1] == "odd" ? 1 : 0;
+    refresh_reset_armed = true;
+
+    // The traffic phase holds until the card starts a new link session, which clears the watchers
+    watchers.push_back([] { return false; });
+  } else if (e.action == "install_after_error" && a.size() == 3) {
+    Connection *c = connection(a[0]);
+    if (c) install_after_error(c, int(number(a[1])) & 1, number(a[2]));
+  } else {
+    return false;
+  }
+  return true;
+}
+
 // REGISTER CHECKS OF A CASE
 uint32_t parse_word(const std::string &text) { return uint32_t(strtoul(text.c_str(), nullptr, 0)); }
 
@@ -434,6 +580,7 @@ int access_status(const std::string &name) {
 
 // Returns false for an action that is not a register check
 bool plan_register_check(StepQueue &queue, const std::string &action, const std::vector<std::string> &a) {
+  if (plan_counter_check(queue, action, a)) return true;
   if (action == "expect_reg" && (a.size() == 2 || a.size() == 3)) {
     uint16_t address = uint16_t(parse_word(a[0]));
     uint32_t mask = a.size() == 3 ? parse_word(a[2]) : 0xFFFFFFFF;
@@ -686,6 +833,7 @@ void run_event(Event &e) {
   log_line("event: %s", e.action.c_str());
   const auto &a = e.args;
   auto arg = [&](size_t i) { return i < a.size() ? number(a[i]) : 0.0; };
+  if (run_staged_event(e)) return;
 
   if (host_link_event(e)) return;
   if (e.action == "link_crc") link->corrupt_frames(int(arg(0)));
@@ -1107,6 +1255,7 @@ void tb_init(const char *path, int seed_override, int variant_index) {
   }
   link->on_cold_reset = cold_reset_seen;
   setup_link_test();
+  apply_settings();
   host->on_conn_error = [](Connection &c, int status) {
     card_errors_seen++;
     c.state = Connection::FAILED;
@@ -1284,6 +1433,24 @@ void tb_programn(int level, long long time_ps) {
   CHECK(width_ns > 254 * 1e3 / 90.0 && width_ns < 256 * 1e3 / 90.0,
         "PROGRAMN pulse of %.1f ns, expected 255 core cycles", width_ns);
   programn_fell_ps = 0;
+}
+
+// A case can ask for a board reset right after a refresh that leaves the count odd or even
+void tb_sdram_refresh(int channel, int count, long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  refresh_count[channel & 1] = count;
+  if (!refresh_reset_armed || channel != refresh_reset_channel || (count & 1) != refresh_reset_parity) return;
+  refresh_reset_armed = false;
+  log_line("board reset after refresh %d of SDRAM channel %d, %d on channel %d", count, channel,
+           refresh_count[channel ^ 1], channel ^ 1);
+  board_reset = true;
+  board_reset_until_ps = now_ps + 2000000;
+  last_reset = "core";
+  mem_reset_ps = now_ps;
+
+  // A frame cut by the reset ends at the PHY only when the host releases the PHYs again after the
+  // link has trained, about 80 us later
+  tolerate_until_ps = now_ps + 120000000ull;
 }
 
 void tb_model_error(const char *text, long long time_ps) {

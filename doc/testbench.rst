@@ -114,6 +114,18 @@ stream to the card within the card's window, goes back to the last ACK after
 three duplicate ACKs or 200 µs without progress, and can send minimum frames
 for no connection at line rate.
 
+Every segment that the peer sends for an open flow must become one event of
+the card, so the peer counts them, apart from the ACK with a bad option list,
+and a case compares the count with OFFLOADED of the port. On request the peer
+sends its full segments in pairs, ahead of any ACK that falls due in between,
+so that its ACKs follow two full segments back to back. It also counts the
+loaded bursts, in which two full segments and a pure ACK leave back to back
+while the card holds at least ten segments of the port that the host has
+handed over and the peer has not yet received. Two of those can wait in the
+host link, and we allow five for the builder's buffers, the MAC and the wire,
+so a loaded burst stands for at least three transmit requests of the port
+queued in ``tcp_control``. The pins cannot show the queue itself.
+
 The card's RTO is at least 200 ms and a run lasts a few milliseconds, so every
 loss must be repaired by fast retransmit. The peer therefore drops a segment
 only after twelve segments have arrived and when four more can follow. When
@@ -192,7 +204,10 @@ an error on any of these:
 - a WRITE while read data is still driven.
 
 With a retention time set by the case, a refresh gap longer than it inverts
-every stored word, so a read after the outage returns wrong data.
+every stored word, so a read after the outage returns wrong data. The model
+counts every REFRESH since configuration, the power-up ones included, and
+reports the count to the testbench, which can assert the board reset right
+after a refresh that leaves the count odd or even.
 
 The part figures are those of the SDRAM channel section, except tRRD, which
 that section does not give.
@@ -260,6 +275,9 @@ Line                                       Meaning
 ``sdram_retention_us T``                   decay of the SDRAM contents after a refresh gap
 ``expect_reloads N``                       PROGRAMN pulses the run must see
 ``final check args``                       a register check after the final audit
+``host_credits R N C``                     outbound credits the host grants on the receive
+                                           VCs, notices and completions
+``peer_pairs PORT``                        the peer of PORT sends full segments in pairs
 =========================================  ==============================================
 
 The fields of a connection are ``port``, ``send`` and ``recv`` (bytes of each
@@ -271,7 +289,8 @@ events are ``link_crc``, ``link_bad_run``, ``link_header``, ``lose_acks``,
 ``link_clock_stop``, ``phy_clock_stop``, ``rx_error``, ``rx_fcs``,
 ``stall_vc``, ``stall_recv``, ``peer_window``, ``reset``, ``audit``,
 ``inject``, ``audit_bad``, ``expect_reg``, ``read_reg``, ``install``, ``close``,
-``reinstall``, ``raw``, ``flood`` and ``mdio_check``.
+``reinstall``, ``raw``, ``flood``, ``mdio_check``, ``board_reset`` and
+``install_after_error``.
 
 The register checks can be events or ``final`` lines. Every access waits for the
 one before it, and a check fails on a wrong status as well as on a wrong value.
@@ -285,7 +304,22 @@ Check                                     Passes when
                                           ``ST_BAD_ARG`` or ``timeout``)
 ``write_reg ADDR DATA``                   the write is ``ST_OK``
 ``wait_reg ADDR VALUE US [MASK]``         the register reaches VALUE within US µs
+``expect_offloaded PORT [N]``             OFFLOADED of PORT equals the segments of open flows
+                                          that its peer sent, with at least N loaded bursts
+``expect_refresh_gap CHAN``               LONGEST_GAP of channel CHAN is 96 to 198 osc cycles
 ========================================  ====================================================
+
+The refresh gap bounds follow from the SDRAM channel section. One refresh
+interval is 488 mem cycles (97.6 osc cycles), a refresh is never more than one
+interval late, and the toggle takes up to two osc cycles more through its
+synchronizer.
+
+``board_reset CHAN odd|even`` asserts the board reset for 2 µs right after the
+next REFRESH that leaves the count of channel CHAN odd or even, and the run then
+goes on as after a core reset. ``install_after_error CONN CHAN US`` waits until
+DOUBLE_ERRORS of the allocator of CHAN is not zero, then installs the deferred
+connection CONN every 100 µs while the card answers ``ST_BUSY``. Any other
+refusal, or ``ST_BUSY`` for longer than US µs from the first try, fails the run.
 
 Four more events serve the directed cases. ``reload KEY`` writes RELOAD, and
 the testbench times every PROGRAMN pulse once the link runs. A pulse must last
@@ -413,6 +447,17 @@ Case                                      Covers
 ``tb_link_retrains``                      RETRAINS and LOCK_LOSSES across a lock loss
 ``tb_zero_window``                        windows closed to zero and below one MSS, then
                                           reopened, with no persist or RTO expiry
+``tb_register_decode``                    errors for the addresses of every block's range that
+                                          it does not decode, reads and writes, and no effect
+                                          of the writes (RELOAD key, PHY_CONTROL)
+``tb_alloc_idle_record_error``            double error in the chain record of a slot that is
+                                          not installed, then installs of that slot answered
+                                          ``ST_BUSY`` at most until the record is reclaimed
+``tb_refresh_gap_board_reset``            board reset right after an odd refresh count,
+                                          LONGEST_GAP of both channels afterwards
+``tb_rx_admission_busy_tx``               four ports with least credits, full segments in
+                                          pairs and ACKs behind them while port 0 has
+                                          transmit requests queued, OFFLOADED of every port
 ``tb_long_rate``, ``tb_long_min_frames``  release rates, not in CI
 ========================================  ====================================================
 
@@ -700,6 +745,36 @@ section says. The time is simulated time from the board reset.
        connection is closed, and after both connections have closed the audit
        counts 16,383 free pages against 16,384 by the counters. The case does
        not check whether page 0 was still in a chain at the injection.
+
+   * - ``tb_register_decode``
+     - 189.5 µs
+     - A read of ``0x0100`` completes ``ST_OK`` where an error is expected, and
+       so do ``0x0104``, ``0x0208``, ``0x080C``, ``0x0F00`` and the writes to
+       ``0x0100``, ``0x0A0C`` and ``0x0110``. The write of the reload key to
+       ``0x0110`` gives a PROGRAMN pulse of 2,833 ns. Reads of ``0x5100``,
+       ``0x5104`` and ``0x5A10`` complete ``ST_OK`` as well. The run ends
+       before the later accesses. A copy without the global addresses, run
+       once by hand, failed on the same three reads of the connection table
+       alone, so the other unused ranges are answered with an error.
+   * - ``tb_alloc_idle_record_error``
+     - 1,288.2 µs
+     - DOUBLE_ERRORS of channel 0 counts the planted error, and the first
+       install of slot 5 after it is answered ``ST_QUOTA``, although the
+       quotas of channel 0 would add up to 16 pages with it.
+   * - ``tb_refresh_gap_board_reset``
+     - 2,615.5 µs
+     - The board reset came after refresh 15 of channel 0 (14 of channel 1).
+       LONGEST_GAP of channel 0 reads 5,052 osc cycles, the power-up after the
+       reset, against 96 to 198. The same case with an even count, run once by
+       hand, read 153 and 143.
+   * - ``tb_rx_admission_busy_tx``
+     - 4,630.0 µs
+     - OFFLOADED of port 0 is 369 where its peer sent 379 segments of open
+       flows, and ROOM_DROPS of port 0 is 13. The other three ports match. The
+       peer of port 0 went back to its last ACK eight times and sent three
+       duplicate ACKs once for want of progress. The peers of the other ports
+       went back six times in all, so not every go-back follows a refused
+       segment.
 
 The miss that stopped most cases before, no ``NOTICE_ACK`` after an install,
 is gone in the RTL these results were taken on. Two notices of one connection

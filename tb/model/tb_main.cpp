@@ -1,5 +1,6 @@
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <fstream>
 #include <memory>
 #include <sstream>
@@ -37,6 +38,12 @@ double host_ppm = 0;
 std::vector<std::unique_ptr<Connection>> connections;
 std::vector<Event> events;
 int raw_length = 64;
+
+// A receive reset stops the heartbeat of the port's clock watchdog, so the port drops frames
+// until rx_up returns 11.4 us after the reset. Raw frames of the peer wait for that.
+const uint64_t RX_OUTAGE_PS = 12500000ull;
+uint64_t rx_outage_until_ps[PORTS] = {};
+std::deque<std::pair<int, Bytes>> deferred_raw;
 PhyConfig phy[PORTS];
 int expect_card_errors = 0;
 int allow_card_errors = 0;
@@ -886,7 +893,14 @@ void run_event(Event &e) {
     }
     last_reset = found->first;
     if (found->first == "link" && link_test == "stale_controls") link->stale_controls = true;
-    host->reg_write(0x000C, 1u << found->second, nullptr);
+    int rx_port = found->second - 4;
+    if (rx_port < 0) {
+      host->reg_write(0x000C, 1u << found->second, nullptr);
+    } else {
+      rx_outage_until_ps[rx_port] = UINT64_MAX;
+      host->reg_write(0x000C, 1u << found->second,
+                      [rx_port](uint32_t, int) { rx_outage_until_ps[rx_port] = now_ps + RX_OUTAGE_PS; });
+    }
   } else if (e.action == "audit") {
     StepQueue sequence;
     plan_audit(sequence, int(arg(0)), false);
@@ -996,7 +1010,8 @@ void run_event(Event &e) {
       put16(inbound, RAW_ETHERTYPE);
       for (int i = 14; i < raw_length; i++) inbound.push_back(uint8_t(random_source->next()));
       while (inbound.size() < 60) inbound.push_back(0);
-      peers[port]->send_raw(inbound);
+      if (now_ps < rx_outage_until_ps[port]) deferred_raw.push_back({port, inbound});
+      else peers[port]->send_raw(inbound);
       host->raw_expected[port].push_back(inbound);
     }
   } else {
@@ -1107,6 +1122,13 @@ void advance() {
       }
       for (auto &e : events)
         if (!e.done && now_us() >= traffic_start_us + e.at_us) run_event(e);
+      for (auto frame = deferred_raw.begin(); frame != deferred_raw.end();)
+        if (now_ps >= rx_outage_until_ps[frame->first]) {
+          peers[frame->first]->send_raw(frame->second);
+          frame = deferred_raw.erase(frame);
+        } else {
+          frame++;
+        }
       if (traffic_done()) {
         log_line("traffic complete, closing");
         phase = CLOSE;

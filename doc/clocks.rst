@@ -119,19 +119,23 @@ Resets
 ------
 
 Every domain has its own active-high reset, asserted asynchronously and
-released by a three-flop ``reset_sync`` on the domain's own clock.
+released by a three-flop ``reset_sync`` on the domain's own clock. Every domain
+but osc also has a notice, an osc-domain level that rises four osc cycles
+(160 ns) before the domain's reset asserts and falls before the reset is
+released. The notices are the ``reset_notice`` outputs of ``clock_reset``,
+numbered like the soft reset bits.
 
-==============================  ========  ==========================================  ========
-Reset                           Released  Asserted by                                 Soft bit
-==============================  ========  ==========================================  ========
-``rst_osc``                     osc       board reset, soft reset                     0
-``rst_core``                    core      board reset, soft reset, PLL_CORE unlocked  1
-``rst_mem``                     mem       board reset, soft reset, PLL_MEM unlocked   2
-``rst_link``                    osc       board reset, soft reset                     3
-``rst_rx[0]`` to ``rst_rx[3]``  rxN       board reset, soft reset                     4 to 7
-``rst_lrx``                     lrx       ``rst_link``, restart                       none
-``rst_ltx``                     ltx       ``rst_link``, restart, PLL_LINK unlocked    none
-==============================  ========  ==========================================  ========
+==============================  ========  ==========================================  ========  ======
+Reset                           Released  Asserted by                                 Soft bit  Notice
+==============================  ========  ==========================================  ========  ======
+``rst_osc``                     osc       board reset, soft reset                     0         none
+``rst_core``                    core      board reset, soft reset, PLL_CORE unlocked  1         yes
+``rst_mem``                     mem       board reset, soft reset, PLL_MEM unlocked   2         yes
+``rst_link``                    osc       board reset, soft reset                     3         yes
+``rst_rx[0]`` to ``rst_rx[3]``  rxN       board reset, soft reset                     4 to 7    yes
+``rst_lrx``                     lrx       ``rst_link``, restart                       none      none
+``rst_ltx``                     ltx       ``rst_link``, restart, PLL_LINK unlocked    none      none
+==============================  ========  ==========================================  ========  ======
 
 The MAC adds its own receive-clock watchdog to ``rst_rx``, as the spec's port
 list for ``mac`` states. ``rst_link`` is released on the osc clock because the
@@ -139,21 +143,50 @@ gearing sequencers, which it resets, run there.
 
 Soft reset requests come from a core-domain vector, one bit a domain, so that
 a testbench can reset each domain alone. The bits are levels. A bit is taken
-into the osc domain by a two-flop synchronizer, and its domain stays in reset
-while the bit is set and for 16 osc cycles (640 ns) after it clears. Only the
-board reset clears these osc flops, so a request bit held in a register that
-``rst_core`` itself clears still gives a whole reset. A request must stay set
-for at least two osc cycles (80 ns) unless it is held until its reset asserts.
-A board reset release reaches the osc domain after three osc cycles and each
-other domain three of its own cycles later.
+into the osc domain by a two-flop synchronizer, and a loss of lock of PLL_CORE
+or PLL_MEM is taken the same way as a request of its domain. A request raises
+the notice at once. The domain reset asserts four osc cycles later and stays
+asserted while the request is seen and for 20 osc cycles (800 ns) after it
+clears. Only the board reset clears these osc flops, so a request bit held in a
+register that ``rst_core`` itself clears still gives a whole reset. A request
+must stay set for at least two osc cycles (80 ns) unless it is held until its
+reset asserts.
+
+The board reset asserts every reset and notice at once. Its release reaches
+the osc domain after three osc cycles. Each other domain follows five osc
+cycles later, or 20 osc cycles after its PLL is seen locked, and then three
+cycles of its own clock.
 
 What each reset clears
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A port whose logic is in reset holds its ``ready`` and ``valid`` low, as the
 specification requires. A port whose logic sits behind a crossing into a domain
-in reset must hold its ``ready`` low too, so each unit passes the reset of the
-far domain through a two-flop synchronizer to its own side of the crossing.
+in reset must hold its ``ready`` low too. Each unit takes the reset of the far
+domain and its notice through a ``far_reset`` cell, a two-flop synchronizer
+and an output register on its own clock, so every flag that its running logic
+reads changes only on its own clock edges. The cell gives two levels:
+
+- ``hold`` is high from the notice until the far reset has been released. The
+  unit holds its ports and consumers off with it, so nothing reads a crossing
+  flag while the far pointers jump.
+- ``flush`` follows the far reset itself and empties the near side of each
+  crossing once the far side is in reset.
+
+Because the notice leads the reset by four osc cycles (160 ns) and the cell
+takes at most four cycles of the slowest receiving clock (44 ns at 90 MHz),
+the near side is held off before any far pointer moves. The loss of RXC is
+seen by the MAC watchdog in the core domain, and its ``rx_down`` flop flushes
+the core side of the receive FIFO at once.
+
+The MAC receive side takes ``rx_down`` through a ``far_reset`` on RXC, and
+the receive reset follows that flop, so a core reset or a lost RXC never
+clears an rx flop between its clock edges. While RXC is stopped the receive
+side keeps its state, including the FIFO write pointer. This is safe because
+``rx_down`` rises with the core reset and stays high until RXC has run for
+1,024 core cycles (11.4 us), which keeps the core side of the FIFO in reset
+long after the receive side has been reset by three RXC edges.
+
 The entries marked "owner to confirm" describe the behaviour the spec assigns to
 another unit and must be confirmed by that unit's owner.
 
@@ -190,9 +223,43 @@ rxN     MAC receive side of port N (preamble, FCS, receive   Core stops getting 
                                                              the transmit side of port N run on (owner to confirm).
 ======  ===================================================  ========================================================
 
-The shared ``async_fifo`` resets its two sides separately. If only one side is
-reset, the other side keeps its pointer and the two no longer agree, so a unit
-that owns such a FIFO must reset both sides together (see the crossing list).
+The shared ``async_fifo`` and ``link_fifo`` take each side's own reset and
+empty both sides when either is reset. Each side sees the far reset through a
+two-flop ``sync_level`` on its own clock, so its flags never change between
+its clock edges. In the cycles before that flush the far pointer may jump, and
+the unit's ``hold`` covers them.
+
+Far-side reset rule
+~~~~~~~~~~~~~~~~~~~
+
+A reset crossing is correct when it meets these structural rules, which a
+netlist or source check can test without timing:
+
+- In its own domain the output of ``reset_sync`` drives only asynchronous reset
+  or preset pins and the data inputs of ``reset_copy`` flops.
+- A reset or notice of domain A reaches domain B only at the data input of a
+  ``sync_level`` clocked by B inside ``far_reset``, ``async_fifo`` or
+  ``link_fifo``, or at the ``rst_in`` of a ``reset_sync`` clocked by B. The
+  second form is used only for the link layer on lrx and ltx, whose clocks may
+  stop, and its output resets the whole of B's side of each crossing it
+  serves.
+- Where the clock of B may stop but a request of A stays high until that clock
+  has run (``rx_down`` for the MAC receive side), the request is taken through
+  a ``far_reset`` clocked by B and its ``flush`` drives the ``rst_in`` of B's
+  ``reset_sync``. Every flop of B then changes only on its own clock edges.
+- A flop of B that reads a flag of a crossing and is not reset together with
+  that crossing's far side is held off by the ``hold`` of a ``far_reset`` for
+  the far domain.
+- A flop of B that reads a flop of B reset by the second form is reset by the
+  same sources, or it only holds data behind a valid flag that is.
+
+The link layer does not meet the last rule yet. A cold reset asserts
+``rst_lrx_link`` and ``rst_ltx_link`` between clock edges, so the flops that
+read the link layer without its reset can take a torn value in the cycle the
+reset asserts. These are the physical layer's error run, the outbound word at
+the ODDRX2F lanes, the counter copies and the session number, besides data
+and pipeline registers that are reloaded before the reset is released.
+``make check-resets`` lists each of them.
 
 Clock crossings
 ---------------
@@ -223,13 +290,18 @@ MAC receive counters                 rxN             core         handshake     
 MAC transmit counters                mem             core         handshake                11.1        mac, to confirm
 MAC station address                  core            mem, rxN     handshake                8.0         mac, to confirm
 Receive clock watchdog               rxN             osc, core    two-flop level           11.1        mac, to confirm
+Receive reset request, ``rx_down``   core            rxN          two-flop level           8.0         mac
 Far-side reset of MAC FIFOs          core, mem, rxN  each other   two-flop level           8.0         mac, to confirm
+Reset notices                        osc             core, mem    two-flop level           8.0         ``far_reset``
 SDRAM commands                       core            mem          Gray FIFO                8.0         sdram_channel, to confirm
 SDRAM write data                     core            mem          Gray FIFO                8.0         sdram_channel, to confirm
 SDRAM read data, completions         mem             core         Gray FIFO                8.0         sdram_channel, to confirm
 SDRAM counters                       mem             core         handshake                11.1        sdram_channel, to confirm
 Refresh outage                       osc             core         two-flop level           11.1        sdram_channel, to confirm
 Far-side reset of SDRAM FIFOs        core, mem       each other   two-flop level           8.0         sdram_channel, to confirm
+Far-side reset of link buffers       osc, lrx, ltx   core         two-flop level           11.1        host_link, to confirm
+Cold reset of the link layer         osc, core       lrx, ltx     reset release            6.7         host_link
+Cold reset seen by training count    osc, core       lrx          two-flop level           6.7         host_link
 Inbound frames                       lrx             core         Gray FIFO                6.7         host_link, to confirm
 Outbound frames                      core            ltx          Gray FIFO                6.7         host_link, to confirm
 Link state of the receiver           lrx             ltx          handshake                6.7         host_link
@@ -242,6 +314,7 @@ Gearing running                      osc             lrx, ltx     reset release 
 ECLKSYNCB ``STOP``                   osc             edge clock   primitive synchronizer   40.0        ``gearing_reset``
 CLKDIVF and DDR cell ``RST``         osc             edge clock   edge clock stopped       40.0        ``gearing_reset``
 Soft reset requests                  core            osc          two-flop level           40.0        ``clock_reset``
+PLL_CORE and PLL_MEM lock            PLL             osc          two-flop level           40.0        ``clock_reset``
 Board reset                          pin             osc          reset release            40.0        ``clock_reset``
 Domain resets                        osc, PLL lock   each domain  reset release            one period  ``clock_reset``
 MDIO input, PHY interrupts           pins            core         two-flop level           11.1        ``mdio_master``

@@ -110,7 +110,9 @@ and sit in ``seq[9:0]`` with ``seq[11:10]`` zero.
 A link word with a wrong check is dropped and counted as a header error, and so
 is a FRAME header with a VC above 5, a length of zero or a length above the
 largest body of its direction. The receiver then skips words until the next
-valid link word. Control words of an unknown type are ignored. Control words are
+valid link word. Each header error counts once in CRC_ERRORS and once toward
+lock loss, and the words skipped after it count nothing, even when they carry
+the marker byte. Control words of an unknown type are ignored. Control words are
 single words and are only sent between frames.
 
 Frames
@@ -476,7 +478,7 @@ Ports                                  Clock       Use
 
 Inbound payload leaves as ``word_t`` streams with the ``frame_hdr_t`` in the
 first two words. A descriptor frame of any length other than 44 bytes is
-dropped. ``link_up`` is high while both ends are in operation after the
+dropped, and so is a register request frame of any length other than 8 bytes. ``link_up`` is high while both ends are in operation after the
 cold-reset exchange and the RESUME exchange.
 
 A payload frame that is cut by a ``rst_link`` cold reset ends with a word that
@@ -492,9 +494,11 @@ Resets
 Reset                             Effect
 ================================  ==============================================================
 ``rst_link``                      cold reset of the link with the next session number, both
-                                  directions retrain and every crossing buffer is emptied. The
-                                  ports hold ``ready`` low and raise ``valid`` only for the
-                                  discard word that closes a payload frame cut by the reset
+                                  directions retrain and every crossing buffer is emptied. From
+                                  the link notice, four osc cycles before ``rst_link``, the core
+                                  side reads no buffer flag, and its ports hold ``ready`` low
+                                  and raise ``valid`` only for the discard word that closes a
+                                  payload frame cut by the reset
 ``rst_core``                      the same as ``rst_link`` for the link, except that the lanes
                                   stay trained, and the register master drops its access, so a
                                   late slave answer is ignored
@@ -550,7 +554,10 @@ Receiver counters           lrx, core       ``link_counters``, one counter value
 Transmitter counters        ltx, core       ``link_handshake``
 Status levels               any             ``sync_level``
 Supervisor inputs           lrx, osc        ``sync_level`` (heartbeat, lock loss, lock)
-Cold reset                  osc, all        ``reset_sync`` in each domain
+Cold reset of link layer    osc, core to    ``reset_sync``
+                            lrx, ltx
+Link reset at the core      osc to core     ``far_reset``, hold from the notice to the end
+                                            of ``rst_link``
 ==========================  ==============  ================================================
 
 The buffers are ``link_fifo``, the Gray-pointer FIFO of ``async_fifo`` with a
@@ -581,7 +588,8 @@ Completions              16      yes         room flag   1
 - The receive buffers register the block RAM output once more before the
   transmitter. A flop marks both registers full, so the transmitter's ready
   reaches the block RAM enable through one LUT.
-- A reset of either side empties both sides, as in ``async_fifo``.
+- A reset of either side empties both sides, as in ``async_fifo``. Each side
+  sees the far reset through a two-flop synchronizer on its own clock.
 
 A length record is 12 bits: the discard flag, the frame's 32-bit words (the
 last one included) and the unused bytes of its last word. A body above 1,522
@@ -644,6 +652,9 @@ DP16KD                 15       15
 TRELLIS_FF             6,540    6,281
 TRELLIS_COMB (packed)  9,558    8,279
 =====================  =======  =======
+
+The overlap of the picker with the assembler adds 58 LUT4, 17 CCU2C and 70
+flip-flops, 104 packed cells (8,383 in all), and no block RAM.
 
 With the hierarchy kept, the parts come to the following (``synth_ecp5
 -noflatten``, slightly above the flat figures).
@@ -757,6 +768,26 @@ of a cycle earlier, moved the worst path onto that flag and placed at 151.8 and
 168.9 MHz on ``ltx``, so it was not kept. Without the full flop the two seeds
 gave 174.7 and 154.9 MHz on ``ltx``.
 
+The overlap of the picker with the assembler was timed the same way on seeds
+1 to 4.
+
+=====  ==============================  ==============================
+Clock  Before, seeds 1 to 4            After, seeds 1 to 4
+=====  ==============================  ==============================
+lrx    175.2, 167.1, 171.3, 153.8 MHz  163.5, 158.7, 151.8, 171.2 MHz
+ltx    164.5, 185.0, 167.8, 166.3 MHz  171.9, 183.5, 175.0, 171.8 MHz
+core   169.6, 159.2, 152.0, 151.3 MHz  163.5, 153.2, 155.9, 170.8 MHz
+osc    222.6, 248.0, 196.5, 218.4 MHz  217.8, 221.9, 234.7, 219.9 MHz
+=====  ==============================  ==============================
+
+The change adds no logic to the ``lrx`` and ``core`` domains, so their spread
+comes from placement alone. The worst ``ltx`` paths after it are the used-count
+sum of PREPARE, from the picked channel through the count multiplexer and the
+carry chain (5.8 ns, seed 1), and the assembler state through the ready into a
+receive buffer's block RAM enable (5.5 ns, seed 2). Clearing the gearbox at the
+start of a frame put the start decision in front of the window and placed at
+149.2 MHz on ``ltx`` with seed 2, so the gearbox clears by state outside BODY.
+
 Earlier timing changes, which keep the wire format, the protocol and everything
 seen at the ports:
 
@@ -804,7 +835,8 @@ Earlier timing work, which the design keeps:
   kind in the register stage of the word. Session compares are made against
   both candidates and selected at the end.
 - The transmitter's eligibility is two register stages, the terms and then their
-  product, and both fit inside the four SETTLE cycles. The round robins are
+  product, and both fit inside the five SETTLE cycles that follow the start of
+  a frame. The round robins are
   tables of the last channel and the requests.
 - Both gearboxes keep their byte count only as one-hot and threshold decodes.
   The window and the count each have candidates for the emit and take decisions,
@@ -827,30 +859,80 @@ placement regions that keep each word clock's logic together.
 Rates
 -----
 
+The transmitter works on two frames at a time. While the assembler writes one
+frame, the picker chooses the next, loads its length record and prepares its
+header, and the assembler starts it in the cycle after SEAL. SEAL commits a
+frame (sequence number, frame table and the channel's pop) and keeps the next
+replay buffer word for its CRC word, which is written there two cycles later,
+when the CRC register holds the step of the last word.
+
 The assembler spends these ``ltx`` cycles on a receive frame of ``n`` input
-words of 4 bytes: SETTLE 4, PICK 1, LOAD 1, PREPARE 1, HEADER 1, BODY ``n``
-(one input word a cycle), CRC_WAIT 3 and CRC_WRITE 1, so ``n + 12`` in all.
+words of 4 bytes: HEADER 1, BODY ``n + 1`` or ``n + 2`` (one input word a
+cycle, then one or two cycles while the window empties) and SEAL 1.
 
-- A minimum frame makes a 68-byte receive body, 17 input words, so it takes 29
-  cycles. At 150 MHz that is 5.17 M frames/s against the 5.95 M frames/s of
-  four ports of minimum frames. The wire needs only 14 words for the frame.
-- To reach 5.95 M frames/s the assembler may spend 25.2 cycles on the frame.
-  Committing the frame (sequence number, used count, frame table and the
-  channel's pop) at the end of BODY, with its CRC word written into a reserved
-  slot during the next SETTLE, saves CRC_WAIT and CRC_WRITE and gives 25
-  cycles, 6.0 M frames/s. The sender must then never read the CRC word before it
-  is written, which has to be shown against the write pipeline of the replay
-  buffer.
+- A minimum frame makes a 68-byte receive body, 17 input words and 12 payload
+  words, so it takes 1 + 19 + 1 = 21 cycles. At 150 MHz that is 7.14 M
+  frames/s against the 5.95 M frames/s of four ports of minimum frames, a
+  margin of 1.20. The wire needs 14 words for the frame.
+- The picker needs nine cycles from one start to the next loaded frame: five
+  in SETTLE, in which the charge of the started frame reaches the eligibility
+  terms, then PICK, LOAD and PREPARE. Notices and completions, which take four
+  and five assembler cycles, therefore follow each other every nine cycles.
+- A notice or completion started straight after SEAL waits one BODY cycle for
+  the CRC word of the frame before it. A receive body does not, because it
+  writes nothing in its first two cycles.
 
-Inbound, the staging buffer drains one 4-byte word a ``lrx`` cycle, 4.8 Gb/s,
-while the wire carries 6 bytes a cycle, 7.2 Gb/s. The average load is 3.82 Gb/s
-of payload bodies, but a host that sends back to back fills the 6 kB of staging
-at 2.4 Gb/s, in about 20 µs, after which frames are replayed. Draining two
-words a cycle needs 72-bit payload buffers (two DP16KD each, four more in all)
-and an unpacking register in each core port.
+The picker gives a frame its sequence number and charges its credits in
+PREPARE, before the frame is written. The eligibility therefore masks the
+channel being assembled until its pop, counts the frames picked but not yet
+sealed against the 63 frames of the replay buffer, and takes the replay room to
+the end of the assembling frame's whole charge (its word count and two) rather
+than to the write pointer.
 
-Neither change has been made, because both add to the area, and the
-figures above are derived by reading, not measured.
+The CRC word of a frame is in the replay buffer three cycles after SEAL. The
+sender can start the frame two cycles after SEAL at the earliest, and it reads
+the frame's last word no sooner than six cycles after SEAL, for a notice of
+four words. In simulation ``link_tx`` reports an error for a replay buffer read
+of a CRC slot between SEAL and the write of its word, and for a frame word in
+the cycle of a CRC word. Each check was seen to fire on a copy of the RTL with
+a planted fault.
+
+We measured the rate in the top-level testbench. Minimum frames for no
+connection arrived on all four ports for 300 µs, the host held back the four
+receive channels for the first 80 µs, and FRAMES_OUT was read every 5 to 20 µs
+while the card's buffers drained. The assembler of 8800fdf spent 31 cycles on a
+minimum frame.
+
+==================================  ==========  ========  ===============
+Assembler                           FRAMES_OUT  Over      Rate
+==================================  ==========  ========  ===============
+8800fdf, 31 cycles a minimum frame  685         139.7 µs  4.91 M frames/s
+Now, 21 cycles a minimum frame      1,009       139.9 µs  7.21 M frames/s
+==================================  ==========  ========  ===============
+
+The ratio of the two rates gives 21.1 cycles a frame. Both rates, and the
+flood itself (6.00 M frames/s measured against 5.95), read about 1% high in
+this testbench, which we have not traced. With ample credits every frame of a
+200 µs flood on four ports reached the host, and ``tb_host_min_frames`` checks
+at least 5.95 M frames/s over the middle of a burst of 200 minimum frames a
+port.
+
+Inbound, two drain lanes read the staging buffer in alternate ``lrx``
+cycles. A lane cuts the six-byte words of one frame into four-byte words for
+its VC buffer and reads a staging word every second cycle, 3.6 Gb/s. Together
+the lanes read one word a cycle, 7.2 Gb/s, the rate at which the wire fills the
+staging buffer. A frame of ``n`` payload words takes ``n + 2`` cycles on the
+wire and about ``2n + 4`` cycles in its lane, so two lanes that hold frames of
+different channels keep up with a host that sends back to back. Frames of one
+channel go through one lane at a time, at 3.6 Gb/s, above the 2.88 Gb/s at
+which a core port reads its buffer.
+
+In top-level testbench runs with one connection a port at MSS 1,460, and the
+host sending as soon as its credits and the latest notice allowed, every port
+sent a segment every 12.304 µs and the card sent no NAK (``tb_host_tx_rate_a``,
+``tb_host_tx_rate_b``, ``tb_host_tx_rate_duplex``). With 200 raw 60-byte frames
+a port sent back to back within the credits, every port sent a frame every
+672 ns with no NAK (``tb_host_raw_rate``).
 
 Design decisions
 ----------------
@@ -859,17 +941,23 @@ Design decisions
   their CRC is checked, and only accepted frames are written to a VC buffer. A
   frame that fails costs no buffer space, so a replay cannot overfill a buffer
   that the sender charged once.
-- The staging buffer is drained into 32-bit VC buffers at one ``word_t`` per
-  ``lrx`` clock, 4.8 Gb/s against the 3.8 Gb/s inbound load. A frame is drained
-  only when its whole cost fits its VC buffer, so its words never wait for room
-  and a slow consumer never holds up another VC. A frame that does not fit
-  exceeds the card's credits, so it is dropped and counted in DROPS.
-- The link can deliver 7.2 Gb/s, faster than the drain. The inbound credits
-  cover 8.5 kB and the staging buffer holds 6 kB, so a host that keeps sending
-  at full rate to fast consumers can fill it.
-- A frame that finds the staging buffer full is treated like a CRC error and is
-  replayed. The room check bounds the payload words by a quarter less a
-  sixteenth of the length, so no divider is needed.
+- The staging buffer is drained into the 32-bit VC buffers by two lanes that
+  read it in alternate cycles. A lane takes the next frame description once
+  its channel has had no write for four cycles, so the registered free count
+  includes every word written and frames of one channel stay in order. A frame
+  is drained only when its whole cost fits its VC buffer, so its words never
+  wait for room and a slow consumer never holds up another VC. A frame that
+  does not fit exceeds the card's credits, so it is dropped and counted in
+  DROPS.
+- The lanes keep up with the wire while the host sends the frames of its
+  channels in turn. A long run of frames of one channel, sent while other
+  channels hold credits, is drained at 3.6 Gb/s, and with fast consumers it can
+  still fill the staging buffer.
+- A frame that finds the staging buffer full, or 29 of the 32 frame
+  descriptions in use, is treated like a CRC error and is replayed. The room
+  check compares the length with six times the free words, so a frame needs
+  exactly its payload words and no divider. The free count is taken two cycles
+  before the header is judged, so two words are held back.
 - The card's credit limit for a VC is the count of words it has written to the
   VC buffer in this session plus the free space of that buffer. Both move
   together on a write, so the limit moves only when the core frees a word and

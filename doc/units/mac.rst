@@ -104,8 +104,9 @@ a two-flop synchronizer and watches its edges.
 
 The receive side is held in reset while ``rx_up`` is low. The reset is asserted
 asynchronously and released through a three-flop synchronizer on RXC, so it
-stays asserted until RXC runs again. The receive FIFO is flushed on both sides
-and the frame in progress is lost. The transmit side and the other ports are
+stays asserted until RXC runs again. The core side of the receive FIFO is
+flushed by the ``rx_down`` flop itself on the same core edge, and the frame in
+progress is lost. The transmit side and the other ports are
 not affected.
 
 At 100 Mb/s RXC runs at 25 MHz and its heartbeat edges are 160 ns apart, so
@@ -115,22 +116,35 @@ port reads as down.
 Resets
 ------
 
-Every FIFO is reset on both sides together, so its pointers never disagree.
-The core-side reset of each FIFO is released on the core clock and the far side
-on its own clock. Counters live in the domain where they count and are
-cleared only by that domain's own reset input.
+Every FIFO is emptied on both sides when either side is reset, so its pointers
+never disagree. Each side takes its own domain's reset and sees the far reset
+through two flops on its own clock. Counters live in the domain where they
+count and are cleared only by that domain's own reset input.
+
+The logic that keeps running is held off from the notice of the far reset,
+which comes four osc cycles before the reset, until the far reset has been
+released. Each hold comes from a ``far_reset`` cell on the holding side's clock:
+
+- ``rst_tx`` holds the core side, so ``tx_ready`` is low and a frame that the
+  core was writing is dropped to its last word.
+- ``rst_rx`` holds the core side of the receive FIFO, which then sends a
+  terminator if a frame was open.
+- ``rst_core`` holds the transmit tokens on the mem side, so no frame starts,
+  and then resets the transmit side on the mem clock. A frame on the wire is
+  cut short at that reset.
 
 =====================  ========================================================
 Reset                  Effect
 =====================  ========================================================
 ``rst_core``           ``station_mac`` cleared. ``rx_up`` low until RXC
                        qualifies again, which holds the receive side in reset.
-                       Both FIFOs flushed, a frame on the wire cut short.
+                       Both FIFOs flushed, no frame started from the notice
+                       on, a frame on the wire cut short.
                        Counters kept, their core copies read zero until the
                        next snapshot.
 ``rst_tx``             Transmit FIFO flushed, a frame on the wire cut short,
-                       transmit counters cleared. ``tx_ready`` is low during
-                       the reset. A frame that the core was writing when the
+                       transmit counters cleared. ``tx_ready`` is low from the
+                       notice to the end of the reset. A frame that the core was writing when the
                        reset began is accepted to its last word and discarded.
 ``rst_rx``             Receive side and FIFO reset, receive counters cleared.
                        The heartbeat stops with it, so a reset longer than
@@ -141,9 +155,9 @@ RXC lost               As ``rst_rx``, but the counters are kept.
 When the receive FIFO is flushed while the core has taken part of a frame, the
 core side sends a terminator word before anything else, so the parser never
 joins two frames. While the logic behind a port is in reset the MAC holds its
-``tx_ready`` or ``rx_valid`` low. ``tx_ready`` rises about seven core cycles
-after the last of ``rst_core`` and ``rst_tx`` falls, once both sides of the
-FIFO have left their reset. The register port answers from the first cycle
+``tx_ready`` or ``rx_valid`` low. ``tx_ready`` rises a few core cycles after
+the last of ``rst_core`` and ``rst_tx`` falls, once both sides of the FIFO have
+left their flush. The register port answers from the first cycle
 after ``rst_core``.
 
 Clock crossings
@@ -158,8 +172,11 @@ Receive frames              rxN          core         Gray FIFO, 512 × 36, bloc
 Transmit counters           mem          core         one counter a handshake, 34 bits
 Receive counters            rxN          core         one counter a handshake, 35 bits
 RXC heartbeat               rxN          core         ``sync_level``
-FIFO far-side resets        core, mem,   each other   ``reset_sync``
+FIFO far-side resets        core, mem,   each other   ``sync_level`` in the FIFO
                             rxN
+Reset holds                 osc, mem,    core, mem    ``far_reset``
+                            rxN, core
+RXC loss                    core         rxN          ``reset_sync``
 ==========================  ===========  ===========  ==========================================
 
 ``station_mac`` is used by the parser and the segment builder, which both run on
@@ -225,7 +242,8 @@ RXC clocks to 167 MHz (``clocks.py`` holds three ``ctx.addClock`` lines):
 .. code-block:: sh
 
    yosys -p "read_slang rtl/common/toe_pkg.sv rtl/common/sync_level.sv \
-             rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/mac/mac_pkg.sv \
+             rtl/common/reset_sync.sv rtl/common/far_reset.sv rtl/common/async_fifo.sv \
+             rtl/mac/mac_pkg.sv \
              rtl/mac/mac_counters.sv rtl/mac/mac_rx.sv rtl/mac/mac_tx.sv rtl/mac/mac.sv \
              --top mac; synth_ecp5 -nowidelut -top mac -json mac.json; stat"
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only --json mac.json

@@ -264,8 +264,10 @@ earlier flow never reaches the next flow in the same slot.
 ``seq``, the generation, count 0 and the quota, and adds the quota to the quota
 sum of the channel. It answers ``ok`` clear and changes nothing when the record is not
 ``IDLE``, when the quota is 0 or above 16,384, or when the quota sum would pass
-16,384 pages. The quota of a connection stays in the sum until its reclaim is
-answered.
+16,384 pages. An install that reads the chain record with a double error is
+refused too, and the record is rewritten ``BROKEN`` and reported on
+``error_conn`` in the same pass, as under Double errors. The quota of a
+connection stays in the sum until its reclaim is answered.
 
 Append
 ~~~~~~
@@ -433,7 +435,9 @@ A double error in a chain record reports that connection, and the record is
 rewritten ``BROKEN`` with count 0 and quota 0. Its pages are reclaimed by owner
 and the owner pass restores the quota sum.
 
-The connection manager answers every ``error_conn`` with ``CHAIN_RECLAIM``. For
+The connection manager answers every ``error_conn`` with ``CHAIN_RECLAIM``, also
+for a slot that is not installed on this channel, and installs the slot again
+only after that reclaim is answered. For
 connection 7 with the chain P1, P2, P3 and a double error in P2, a read or
 release that walks into P2 loads the repair register with connection 7. The
 repair pass reports connection 7 and frees P2. The reclaim by owner then frees

@@ -186,6 +186,12 @@ At line rate:
   the frame in the copy stage let a verdict come up to 16 frames, about 970
   cycles (10.8 µs), after its event.
 
+Both need ``tcp_control`` to take a segment event soon after it is offered.
+It takes segment events whatever the port's transmit side has queued, so a busy
+transmitter does not hold frames in the buffer. A pure ACK or FIN that follows
+two full segments at line rate then finds at most the second of them, 379
+words, in use and is admitted.
+
 The delivery FIFO holds 512 words of 36 bits (1 DP16KD). A 1,460-byte segment
 reserves 367 words, so the FIFO holds one and 145 words more. At line rate a
 new full segment is decided every 12.3 µs, and it finds room when the host link

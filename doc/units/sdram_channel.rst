@@ -196,13 +196,22 @@ Resets
 ------
 
 Each crossing FIFO is cleared on both sides when either domain resets, so its
-pointers always agree.
+pointers always agree. Each half sees the other half's reset and its notice
+through a ``far_reset`` cell on its own clock. The core half takes the mem
+reset as ``mem_restart`` and the mem half takes the core reset as ``abort``.
+Both are high from the notice, four osc cycles before the far reset asserts,
+until the far reset has been released, and they cover the flush of the near
+FIFO sides. While ``mem_restart`` is high the core half sends no command and
+takes no completion, so no word is taken twice or lost in the cycles in which
+the far pointer jumps.
 
 Mem domain alone
 ~~~~~~~~~~~~~~~~
 
-- The core half rewinds its issue pointer to the oldest unfinished command and
-  waits for the mem half to finish power-up.
+- The core half rewinds its issue pointer to the oldest unfinished command when
+  ``mem_restart`` rises and waits for the mem half to finish power-up.
+- Commands that the mem half carries out between the notice and its reset are
+  sent again, because their completions are not taken.
 - Every write not yet reported done is sent again with its data from the write
   buffer. Writing the same bytes twice is harmless.
 - Every read already sent to the mem half is caught by the reset. The core half
@@ -214,8 +223,9 @@ Mem domain alone
 Core domain alone
 ~~~~~~~~~~~~~~~~~
 
-The queue and the write buffers are cleared. The mem half drops its current
-command, closes its row and goes on refreshing, so stored data survives. Every
+The queue and the write buffers are cleared. From the notice the mem half
+drops its current command, closes its row and goes on refreshing, so stored
+data survives. Every
 client port holds its ready and valid low during the reset.
 
 Osc domain alone
@@ -240,7 +250,10 @@ oscillator tolerance. With the normal 64 ms period no stop at all would be safe,
 which is why the refresh rate is doubled.
 
 - The watch counts osc cycles (25 MHz) since the last refresh. It arms at the
-  first refresh after the osc reset, because nothing is stored before it.
+  first refresh after the osc reset, because nothing is stored before it. The
+  refresh toggle keeps its level through every reset, so the watch takes no
+  edge in its first three cycles after a reset, while its synchronizer and its
+  copy of the toggle fill with that level.
 - When the count reaches 700,000 (28 ms) the watch counts an outage, and the
   core half pulses ``refresh_lost`` once, while the stop may still last.
 - From that pulse the core half issues no read until the outage is
@@ -265,8 +278,8 @@ Signal                          Direction    Kind                   Cells
 Commands, write data (65 bits)  core to mem  FIFO, Gray pointers    ``async_fifo``
 Read data, completions (68)     mem to core  FIFO, Gray pointers    ``async_fifo``
 Mem half ready                  mem to core  level                  ``sync_level``
-Mem reset                       mem to core  reset, then level      ``reset_sync``, ``sync_level``
-Core reset                      core to mem  reset, then level      ``reset_sync``, ``sync_level``
+Mem reset and notice            mem to core  level                  ``far_reset``
+Core reset and notice           core to mem  level                  ``far_reset``
 Refresh toggle                  mem to osc   level                  ``sync_level``
 Outage count, longest gap (48)  osc to core  held value             ``cdc_value``
 Refresh count (32)              mem to core  held value             ``cdc_value``
@@ -353,9 +366,9 @@ repository root. ``VARIANT`` is unused, and both values give the same netlist.
 .. code-block:: sh
 
    yosys -p "read_slang rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv \
-       rtl/common/async_fifo.sv rtl/common/cdc_value.sv rtl/common/fifo_sync.sv \
-       rtl/common/ram_sdp.sv rtl/common/reset_sync.sv rtl/common/secded_dec.sv \
-       rtl/common/secded_enc.sv rtl/common/sync_level.sv \
+       rtl/common/async_fifo.sv rtl/common/cdc_value.sv rtl/common/far_reset.sv \
+       rtl/common/fifo_sync.sv rtl/common/ram_sdp.sv rtl/common/reset_sync.sv \
+       rtl/common/secded_dec.sv rtl/common/secded_enc.sv rtl/common/sync_level.sv \
        rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_queue.sv \
        rtl/sdram/refresh_watch.sv rtl/sdram/sdram_channel.sv \
        --allow-use-before-declare --top sdram_channel -G VARIANT=0; \

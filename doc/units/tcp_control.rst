@@ -223,15 +223,31 @@ index it will present next, against the event being issued and those in stages
 connection numbers are compared. A false match delays an event by a slot and
 never lets two events of one connection come closer.
 
-A port source is eligible only while the port's request queue (16 entries)
-holds at most 2 requests. Up to seven events between that check and their
-queue writes can each add two requests, so the queue never overflows. Each port
-has its own queue and its own eligibility, so a stalled builder holds back only
-its own port. Sweep events and host events look at the room of the record's
-port when they reach stage 4 and skip their transmit work if it is short. No
-event is issued while the close queue holds more than 9 entries, as seen two
-cycles before the arbitration. The head of the kick queue and the taken
-releases are held in flops in front of the arbiter.
+A store or completion source, and the kick at the head of the kick queue, is
+eligible only while the port's request queue (16 entries) holds at most 2
+requests. Up to seven events between that check and their queue writes can each
+add two requests, so the queue never overflows. Each port has its own queue and
+its own eligibility, so a stalled builder holds back only its own port. Sweep
+events and host events look at the room of the record's port when they reach
+stage 4 and skip their transmit work if it is short. No event is issued while
+the close queue holds more than 9 entries, as seen two cycles before the
+arbitration. The head of the kick queue and the taken releases are held in
+flops in front of the arbiter.
+
+Segment events are taken whatever the request queue holds, so a busy transmit
+side never delays a verdict or the parser's frame buffer behind it. A segment
+event looks at its port's queue in stage 4 and finds room while the queue holds
+at most 8 requests. The queue takes at most one write a cycle, and eight cycles
+pass from the count behind that flag to the event's second write, so the queue
+still never overflows. Without room the segment's requests are put off:
+
+- An ACK that the segment calls for (out of order, below ``rcv_nxt``, beyond
+  the limit, FIN, SYN, an ACK beyond ``snd_nxt`` or the second full segment)
+  arms the delayed ACK with a deadline of now. The sweep sends it as a
+  ``TX_ACK`` with the current values once the queue has room, so several put-off
+  ACKs of one connection leave as one.
+- A third duplicate ACK is not counted, and the next duplicate ACK that finds
+  room starts the fast retransmit.
 
 Releases and notices never stall the pipeline. When their queue is short of
 room, the record keeps ``release_owed`` or ``notice_owed`` and the next sweep
@@ -279,9 +295,21 @@ Install:
    is the slot's last generation plus one.
 4. ``CHAIN_INSTALL`` to the allocator of the port's channel with ``snd_seq``,
    the quota and the new generation. If the allocator refuses, a
-   ``TABLE_REMOVE`` undoes the insert.
+   ``TABLE_REMOVE`` undoes the insert, and the refusal is sorted as below.
 5. An init event writes the first record.
 6. ``CPL_INSTALL`` returns the status and the new generation.
+
+The allocator refuses an install both for the quota sum and for a chain record
+that is not ``IDLE``, and ``chain_rsp`` does not say which. A record that is not
+``IDLE`` while the slot is free has had a double error, which the allocator
+reports on ``error_conn`` no later than its refusal. After the undo the manager
+waits until the channel's error input has been low for two cycles (the stage in
+front of it drops its valid for one cycle between two errors) and then issues a
+read event, which follows the events of those errors through the pipeline. If
+one of them queued a reclaim of the slot on the install's channel after the
+descriptor was offered, the install completes with ``ST_BUSY``, otherwise with
+``ST_QUOTA``. The queued reclaim runs before the next descriptor, so the next
+install of the slot finds the record ``IDLE``.
 
 The first record has ``snd_una`` at ``snd_seq`` and every send offset at zero,
 ``rcv_nxt`` at ``rcv_seq``, the scaled peer window, ``ssthresh``
@@ -306,12 +334,12 @@ changes a closing record, so the read returns the values of the close.
 
 Receive limit: the limit is accepted only if it does not move backwards.
 
-==============================  =======================================================
+==============================  ==============================================================================
 Completion and status           Cause
-==============================  =======================================================
+==============================  ==============================================================================
 ``CPL_INSTALL ST_OK``           installed, ``gen`` is the new generation
 ``CPL_INSTALL ST_BAD_ARG``      an argument out of range
-``CPL_INSTALL ST_BUSY``         slot active, closing or unreadable
+``CPL_INSTALL ST_BUSY``         slot active, closing or unreadable, or its chain record waits for a reclaim
 ``CPL_INSTALL ST_NO_SLOT``      ``conn_table`` found no slot for the tuple
 ``CPL_INSTALL ST_QUOTA``        the channel's quota sum would pass 16,384 pages
 ``CPL_CLOSE ST_OK``             slot free again
@@ -321,7 +349,7 @@ Completion and status           Cause
 ``CPL_RCV_LIMIT ST_BAD_ARG``    limit below the current one, or ``conn`` out of range
 ``CPL_RCV_LIMIT ST_STALE_GEN``  slot not active with that generation
 ``CPL_CONN_ERROR``              the card closed the connection, with one of the statuses under Errors
-==============================  =======================================================
+==============================  ==============================================================================
 
 An unknown descriptor opcode completes with its own opcode and ``ST_BAD_ARG``.
 
@@ -360,7 +388,8 @@ the bytes acknowledged, at most one MSS an ACK. In congestion avoidance
 window grows by one MSS (byte counting as in RFC 3465). ``cwnd`` saturates at
 2^24 - 1.
 
-The third duplicate ACK starts fast retransmit and Reno fast recovery:
+The third duplicate ACK starts fast retransmit and Reno fast recovery, when
+the port's queue has room for a segment's requests:
 ``ssthresh`` becomes half the outstanding data (at least 2 MSS), ``cwnd``
 becomes ``ssthresh`` plus 3 MSS, and one ``TX_RETRANSMIT`` of at most one MSS
 leaves from ``snd_una``. Each further duplicate ACK adds one MSS to ``cwnd``
@@ -394,8 +423,9 @@ its port.
 
 Delayed ACK: the second full-size in-order segment is acknowledged at once.
 Any other delivery starts a 40 ms timer if none runs, and the sweep sends
-``TX_ACK`` when it expires. Any transmit request for the connection carries the
-current ACK and clears the delayed ACK.
+``TX_ACK`` when it expires. An ACK that is due at once while the port's queue
+holds more than 8 requests waits for the next sweep of the record. Any transmit
+request for the connection carries the current ACK and clears the delayed ACK.
 
 The advertised window is filled in as a request is queued:
 
@@ -516,8 +546,18 @@ Errors
 - A double error in a record read closes that connection with
   ``ST_DOUBLE_ERR``, unless the identity word decodes as a free or closing slot.
   The event itself is dropped (no delivery, ``TX_HOLD``).
-- A double error reported by ``conn_table`` or an allocator closes the named
-  connection if it is active.
+- A double error reported by ``conn_table`` closes the named connection if it
+  is active.
+- A double error reported by an allocator closes the named connection if it is
+  active on that allocator's channel. For any other slot (free, closing, or
+  active on the other channel) the event leaves the record as it is and queues
+  a reclaim of the slot on that channel in the close queue. The manager takes it
+  like a card-initiated close but sends only ``CHAIN_RECLAIM`` to that channel
+  and waits for its answer, with no completion, table command or free event.
+  The chain record thus becomes ``IDLE`` again before the manager takes the next
+  descriptor. The manager clears its reclaim-only flag when that answer comes,
+  because a host close reaches the same wait without passing the close queue
+  and would otherwise end there without its free event and ``CPL_CLOSE``.
 - RST, the retry limit and an append refused with ``ALLOC_BAD_SEQ`` or
   ``ALLOC_QUOTA`` close the connection with ``ST_PEER_RESET``,
   ``ST_RETRY_LIMIT`` and ``ST_HOST_ERROR``.
@@ -621,6 +661,19 @@ The before columns are the unit at the start of the last area round, with the
 record of two code words and no bypass. A ``TRELLIS_DPR16X4`` counts as six
 ``TRELLIS_COMB`` cells after packing, so the LUT RAM queues take about 1,070
 of them.
+
+The after columns predate the room flags of segment events, the reclaim of
+allocator errors and the sorting of refused installs. With these the unit
+takes the figures below, with the block RAM and LUT RAM counts of the table.
+
+=========================  ============  ============
+Figure                     A             B
+=========================  ============  ============
+TRELLIS_COMB (nextpnr)     9,300         9,314
+TRELLIS_FF (nextpnr)       7,993         8,011
+Fmax, seed 1               141.6 MHz     123.5 MHz
+Fmax, seed 2               130.7 MHz     128.4 MHz
+=========================  ============  ============
 
 Area
 ~~~~
@@ -746,14 +799,25 @@ A and 2.9 MHz in B. The compare of the stored gap with the MSS moved from a
 carry-save chain in stage 4 to stage 5, in front of the scheduler decision,
 and is the first path to shorten if the core clock needs more margin.
 
+In the figures of the current RTL the worst paths are the advertised window
+shift into the request queues (A, both seeds), the issue mux into the spacing
+history (B, seed 1) and a stage 4 sum (B, seed 2), with 68 to 78% of each path
+in routing. None of them passes the logic of the room flags or of the
+manager's refusal check.
+
 An earlier version that added the pending count to a counter in the cycle of
 its LUT RAM read reached only 117.4 MHz on one seed, so the read and the write
 of a counter are a cycle apart.
 
-The unit testbench in ``tests/unit/tcp_control`` passed all 58 of its runs (29
+The unit testbench in ``tests/unit/tcp_control`` passed all 60 of its runs (30
 cases in each variant) against this RTL. At the top level the smoke case
 passed, and the directed cases passed except the four allocator cases that the
-list of known misses names.
+list of known misses names. The case ``tb_alloc_idle_record_error`` covers the
+reclaim that follows an allocator error for a free slot. It installs the slot
+2,185 us after the first try, with no ``ST_BUSY`` answer before, and then closes
+all three connections with the audit balanced. No case has yet been written for
+a segment that meets a request queue above 8 requests or for the ``ST_BUSY`` of
+a refused install.
 
 Known limitations
 -----------------
@@ -778,6 +842,10 @@ Known limitations
   16 MB in flight, a round trip of 134 ms at 1 Gb/s, and two peer windows above
   16 MB count as the same window in the duplicate ACK test.
 - Transmit requests carry the ACK and window of the moment they were queued.
+- While a port's request queue holds more than 8 requests, an ACK due at once
+  waits for the next sweep of its record (up to 78 us at the worst case load),
+  and a peer that sends only three duplicate ACKs then gets no fast retransmit
+  and waits for the RTO.
 - A counter register can miss the steps of up to the last 30 cycles, because
   the counters are updated by a sweep.
 - The record takes 25 DP16KD in variant A and 50 in variant B, and the unit

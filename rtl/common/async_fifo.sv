@@ -38,10 +38,17 @@ module async_fifo #(
   logic                write_flush, read_flush;
 
   // RESETS
-  // A reset of either side empties both, so the pointers never disagree after one
-  // domain is reset alone. Each side stays flushed until the other has left reset.
-  reset_sync u_write_flush (.clk(write_clk), .rst_in(write_rst || read_rst), .rst_out(write_flush));
-  reset_sync u_read_flush (.clk(read_clk), .rst_in(read_rst || write_rst), .rst_out(read_flush));
+  // A reset of either side empties both, so the pointers never disagree after one domain
+  // is reset alone. Each flush is the output flop of a two-flop synchronizer of the far
+  // reset, preset by the side's own reset, so the flags change only on the side's own
+  // clock. The far pointer may jump in the cycles before the flush, and a unit that keeps
+  // running must hold its consumers off from the far reset's notice until the flush ends.
+  sync_level #(.RESET_VALUE(1'b1)) u_read_rst_sync (
+    .clk(write_clk), .rst(write_rst), .in(read_rst), .out(write_flush)
+  );
+  sync_level #(.RESET_VALUE(1'b1)) u_write_rst_sync (
+    .clk(read_clk), .rst(read_rst), .in(write_rst), .out(read_flush)
+  );
 
   // WRITE SIDE
 

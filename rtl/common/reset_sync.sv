@@ -9,6 +9,8 @@ module reset_sync #(
 
   (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
+  initial chain = '1;
+
   always_ff @(posedge clk or posedge rst_in)
     if (rst_in) chain <= '1;
     else chain <= {chain[STAGES-2:0], 1'b0};

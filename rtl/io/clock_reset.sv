@@ -22,10 +22,12 @@ module clock_reset (
   output logic rst_core,
   output logic rst_mem,
   output logic rst_link,          // released on clk_osc, where the gearing sequencers run
-  output logic [3:0] rst_rx
+  output logic [3:0] rst_rx,
+  output logic [7:1] reset_notice  // osc domain, bits as soft_reset, lead each domain reset
 );
 
   localparam int HOLD_CYCLES = 16;
+  localparam int LEAD_CYCLES = 4;  // osc cycles from a notice to its domain reset
 
   assign clk_osc = osc_25m;
 
@@ -113,42 +115,63 @@ module clock_reset (
 
   // verilator lint_on PINCONNECTEMPTY
 
-  // SOFT RESET REQUESTS
+  // RESET REQUESTS
   // Requests are held in the osc domain, whose flops only the board reset clears. A request bit
-  // that the core reset itself clears therefore still gives a full reset of its domain.
-  logic [7:0] soft_seen;
-  logic [7:0] request;
+  // that the core reset itself clears therefore still gives a full reset of its domain. A PLL
+  // that loses lock raises the request of its domain like a soft reset bit.
+  logic [7:0] soft_seen, seen, request;
+  logic [1:0] unlocked;  // mem, core
 
   sync_level #(.WIDTH(8)) u_soft_sync (.clk(clk_osc), .rst(rst_board), .in(soft_reset), .out(soft_seen));
+
+  sync_level #(.WIDTH(2), .RESET_VALUE(2'b11)) u_lock_sync (
+    .clk(clk_osc), .rst(rst_board), .in({!mem_pll_lock, !core_pll_lock}), .out(unlocked)
+  );
+
+  assign seen = soft_seen | {5'b0, unlocked, 1'b0};
 
   for (genvar d = 0; d < 8; d++) begin : g_hold
     logic [$clog2(HOLD_CYCLES)-1:0] remaining;
 
     always_ff @(posedge clk_osc or posedge rst_board)
       if (rst_board) remaining <= '0;
-      else if (soft_seen[d]) remaining <= ($clog2(HOLD_CYCLES))'(HOLD_CYCLES - 1);
+      else if (seen[d]) remaining <= ($clog2(HOLD_CYCLES))'(HOLD_CYCLES - 1);
       else if (remaining != '0) remaining <= remaining - 1'b1;
 
     always_ff @(posedge clk_osc or posedge rst_board)
-      if (rst_board) request[d] <= 1'b0;
-      else request[d] <= soft_seen[d] || (remaining != '0);
+      if (rst_board) request[d] <= 1'b1;
+      else request[d] <= seen[d] || (remaining != '0);
   end
+
+  // NOTICES
+  // Every domain reset but the osc one asserts LEAD_CYCLES after its notice. Units that keep
+  // running take the notice through their own synchronizer and hold their side of each
+  // crossing off before the far pointers can move.
+  logic [7:1] late;
+
+  for (genvar d = 1; d < 8; d++) begin : g_lead
+    logic [LEAD_CYCLES-1:0] line;
+
+    always_ff @(posedge clk_osc or posedge rst_board)
+      if (rst_board) line <= '1;
+      else line <= {line[LEAD_CYCLES-2:0], request[d]};
+
+    assign late[d] = line[LEAD_CYCLES-1];
+  end
+
+  assign reset_notice = request[7:1];
 
   // DOMAIN RESETS
   reset_sync u_osc_sync (.clk(clk_osc), .rst_in(rst_board || request[0]), .rst_out(rst_osc));
 
-  reset_sync u_core_sync (
-    .clk(clk_core), .rst_in(rst_board || request[1] || !core_pll_lock), .rst_out(rst_core)
-  );
+  reset_sync u_core_sync (.clk(clk_core), .rst_in(rst_board || late[1]), .rst_out(rst_core));
 
-  reset_sync u_mem_sync (
-    .clk(clk_mem), .rst_in(rst_board || request[2] || !mem_pll_lock), .rst_out(rst_mem)
-  );
+  reset_sync u_mem_sync (.clk(clk_mem), .rst_in(rst_board || late[2]), .rst_out(rst_mem));
 
-  reset_sync u_link_sync (.clk(clk_osc), .rst_in(rst_board || request[3]), .rst_out(rst_link));
+  reset_sync u_link_sync (.clk(clk_osc), .rst_in(rst_board || late[3]), .rst_out(rst_link));
 
   for (genvar p = 0; p < 4; p++) begin : g_rx
-    reset_sync u_rx_sync (.clk(clk_rx[p]), .rst_in(rst_board || request[4 + p]), .rst_out(rst_rx[p]));
+    reset_sync u_rx_sync (.clk(clk_rx[p]), .rst_in(rst_board || late[4 + p]), .rst_out(rst_rx[p]));
   end
 
 endmodule

@@ -10,6 +10,7 @@ module host_link
   input  logic clk_link_eclk90,  // PLL_LINK, 300 MHz at 90 degrees
   input  logic link_pll_lock,
   input  logic rst_link,         // board and soft reset of ltx and lrx
+  input  logic link_notice,      // osc domain, before rst_link
 
   // LVDS PINS
   input  logic        rx_clk_p,
@@ -75,7 +76,7 @@ module host_link
 
   // LINK LAYERS
   link_engine u_engine (
-    .clk_core, .rst_core, .clk_osc, .rst_osc, .rst_link,
+    .clk_core, .rst_core, .clk_osc, .rst_osc, .rst_link, .link_notice,
     .clk_lrx, .rst_lrx, .rx_word, .delay_loadn, .delay_move, .delay_direction, .delay_limit,
     .restart, .rx_gearing_running,
     .clk_ltx, .rst_ltx, .tx_word,

@@ -5,7 +5,7 @@ module link_core
 (
   input  logic clk,          // core
   input  logic rst,          // core reset
-  input  logic link_reset,   // cold reset of the link, also empties the crossing buffers
+  input  logic link_reset,   // cold reset of the link, from its notice until the buffers are empty
 
   // INBOUND BUFFERS
   input  logic  [VCS-1:0] buffer_valid,
@@ -51,6 +51,18 @@ module link_core
   input  tx_counters_t tx_counters
 );
 
+  // BUFFER FLAGS
+  // No flag of a crossing buffer is read while a link reset holds the ports, because the
+  // far pointers jump before the buffers are emptied
+  logic [VCS-1:0]   inbound_valid;
+  logic [PORTS-1:0] recv_room, length_room;
+  logic             cpl_room;
+
+  assign inbound_valid = buffer_valid & ~{VCS{link_reset}};
+  assign recv_room     = recv_write_ready & ~{PORTS{link_reset}};
+  assign length_room   = length_write_ready & ~{PORTS{link_reset}};
+  assign cpl_room      = cpl_write_ready && !link_reset;
+
   // PAYLOAD PORTS
   // A frame cut by a link reset is closed with a discard word
   logic [PORTS-1:0] in_frame, abort;
@@ -81,8 +93,8 @@ module link_core
       end
     end
 
-    assign payload_valid[p] = abort[p] || buffer_valid[p];
-    assign buffer_ready[p]  = payload_ready[p] && !abort[p];
+    assign payload_valid[p] = abort[p] || inbound_valid[p];
+    assign buffer_ready[p]  = payload_ready[p] && !abort[p] && !link_reset;
   end
 
   // DESCRIPTORS
@@ -90,7 +102,7 @@ module link_core
   logic [351:0] desc_bits;
   logic [3:0]   desc_count;
 
-  assign buffer_ready[VC_DESC] = !desc_valid;
+  assign buffer_ready[VC_DESC] = !desc_valid && !link_reset;
   assign desc = desc_t'(desc_bits);
 
   always_ff @(posedge clk or posedge rst)
@@ -103,11 +115,11 @@ module link_core
       desc_valid <= 1'b0;
     end else begin
       if (desc_valid && desc_ready) desc_valid <= 1'b0;
-      if (buffer_valid[VC_DESC] && buffer_ready[VC_DESC]) begin
+      if (inbound_valid[VC_DESC] && buffer_ready[VC_DESC]) begin
         desc_bits <= {desc_bits[319:0], buffer_data[VC_DESC].data};
         if (buffer_data[VC_DESC].last) begin
           desc_count <= '0;
-          desc_valid <= (desc_count == 4'd10);
+          desc_valid <= desc_count == 4'd10 && buffer_data[VC_DESC].empty == 2'd0;
         end else if (desc_count != 4'd15) begin
           desc_count <= 4'(step(16'(desc_count)));
         end
@@ -119,7 +131,7 @@ module link_core
   logic [1:0]  request_count;
   logic        request_valid, request_take;
 
-  assign buffer_ready[VC_REG] = !request_valid;
+  assign buffer_ready[VC_REG] = !request_valid && !link_reset;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -131,11 +143,11 @@ module link_core
       request_valid <= 1'b0;
     end else begin
       if (request_take) request_valid <= 1'b0;
-      if (buffer_valid[VC_REG] && buffer_ready[VC_REG]) begin
+      if (inbound_valid[VC_REG] && buffer_ready[VC_REG]) begin
         request_bits <= {request_bits[31:0], buffer_data[VC_REG].data};
         if (buffer_data[VC_REG].last) begin
           request_count <= '0;
-          request_valid <= (request_count == 2'd1);
+          request_valid <= request_count == 2'd1 && buffer_data[VC_REG].empty == 2'd0;
         end else if (request_count != 2'd3) begin
           request_count <= 2'(step(16'(request_count)));
         end
@@ -253,14 +265,14 @@ module link_core
   logic register_wins;
 
   assign register_wins   = master == MASTER_DONE && (prefer_register || !cpl_valid);
-  assign cpl_write_valid = cpl_write_ready && (master == MASTER_DONE || cpl_valid);
+  assign cpl_write_valid = cpl_room && (master == MASTER_DONE || cpl_valid);
   assign cpl_write_data  = register_wins ? reg_cpl : cpl;
-  assign reg_cpl_take    = register_wins && cpl_write_ready;
-  assign cpl_ready       = !register_wins && cpl_write_ready;
+  assign reg_cpl_take    = register_wins && cpl_room;
+  assign cpl_ready       = !register_wins && cpl_room;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) prefer_register <= 1'b0;
-    else if (cpl_write_valid && cpl_write_ready) prefer_register <= !register_wins;
+    else if (cpl_write_valid) prefer_register <= !register_wins;
 
   // RECEIVE PORTS
   // Words are counted on the way in, and the count follows the last word. A body above
@@ -275,11 +287,11 @@ module link_core
     assign too_long = taken > (RECV_WORDS_W + 1)'(FULL_WORDS)
                       || (taken == (RECV_WORDS_W + 1)'(FULL_WORDS) && recv[p].empty < 2'(4 - MAX_BODY_OUT % 4));
 
-    assign recv_ready[p]       = recv_write_ready[p] && (!recv[p].last || length_write_ready[p]);
+    assign recv_ready[p]       = recv_room[p] && (!recv[p].last || length_room[p]);
     assign recv_write_valid[p] = recv_valid[p] && recv_ready[p];
 
     assign recv_write_data[p]  = recv[p];
-    assign length_write_valid[p] = recv_valid[p] && recv[p].last && recv_write_ready[p];
+    assign length_write_valid[p] = recv_valid[p] && recv[p].last && recv_room[p];
     assign length_write_data[p]  = '{discard: recv[p].error || too_long,
                                      words:   counted[RECV_WORDS_W-1:0],
                                      empty:   recv[p].empty};

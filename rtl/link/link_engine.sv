@@ -8,6 +8,7 @@ module link_engine
   input  logic clk_osc,
   input  logic rst_osc,
   input  logic rst_link,  // board and soft reset, released on clk_osc
+  input  logic link_notice,  // osc domain, before rst_link
 
   // INBOUND WORDS
   input  logic        clk_lrx,
@@ -54,18 +55,23 @@ module link_engine
 );
 
   // COLD RESET
-  // A core reset empties the core ends of the crossing buffers, so it cold-resets the link too
-  logic cold, rst_lrx_link, rst_ltx_link;
-  // The core side also clears its frame state synchronously on this reset
+  // A core reset empties the core ends of the crossing buffers, so it cold-resets the link too.
+  // The core side sees a link reset only through its own synchronizer, and holds its ports
+  // off from the notice until the buffers have been emptied.
+  logic cold, link_hold;
   // verilator lint_off SYNCASYNCNET
-  logic rst_core_link;
+  logic rst_lrx_link, rst_ltx_link, rst_core_link;  // also sampled by the buffers' far sides
   // verilator lint_on SYNCASYNCNET
 
   assign cold = rst_link || rst_core;
 
   reset_sync u_lrx_reset  (.clk(clk_lrx),  .rst_in(cold), .rst_out(rst_lrx_link));
   reset_sync u_ltx_reset  (.clk(clk_ltx),  .rst_in(cold), .rst_out(rst_ltx_link));
-  reset_sync u_core_reset (.clk(clk_core), .rst_in(cold), .rst_out(rst_core_link));
+
+  far_reset u_link_reset_core (
+    .clk(clk_core), .rst(rst_core), .far_notice(link_notice), .far_reset(rst_link),
+    .flush(rst_core_link), .hold(link_hold)
+  );
 
   // LOCK SUPERVISION
   logic [47:0] aligned_word;
@@ -87,21 +93,32 @@ module link_engine
 
   // TRAINING EVENTS
   // The first training after power-up starts while the cold reset still holds the link layer,
-  // so a training is owed until the link layer runs and counts it
-  logic link_running, training_owed;
+  // so a training is owed until the link layer runs and counts it. The link layer counts it in
+  // the cycle before the flag clears, four cycles after clk_lrx sees the cold reset end, which
+  // is later than the link layer's own release even when either synchronizer resolves a cycle
+  // early. Nothing here reads the link layer, because a cold reset clears it between edges.
+  logic       training_owed, cold_seen;
+  logic [3:0] running_seen;
 
-  always_ff @(posedge clk_lrx or posedge rst_lrx_link)
-    if (rst_lrx_link) link_running <= 1'b0;
-    else link_running <= 1'b1;
+  // verilator lint_off PINCONNECTEMPTY
+  far_reset u_cold_lrx (
+    .clk(clk_lrx), .rst(rst_lrx), .far_notice(1'b0), .far_reset(cold),
+    .flush(cold_seen), .hold()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  always_ff @(posedge clk_lrx or posedge rst_lrx)
+    if (rst_lrx) running_seen <= '0;
+    else running_seen <= cold_seen ? '0 : {running_seen[2:0], 1'b1};
 
   always_ff @(posedge clk_lrx or posedge rst_lrx)
     if (rst_lrx) training_owed <= 1'b0;
     else if (training_started) training_owed <= 1'b1;
-    else if (link_running) training_owed <= 1'b0;
+    else if (running_seen[3]) training_owed <= 1'b0;
 
   // INBOUND LINK LAYER
   logic  [VCS-1:0] in_write_valid;
-  word_t           in_write_data;
+  word_t [VCS-1:0] in_write_data;
   logic  [VCS-1:0][CREDIT_W-1:0] in_free;
   link_state_t     rx_state, tx_state;
   logic [RX_COUNTERS-1:0] rx_count_events;
@@ -109,7 +126,7 @@ module link_engine
 
   link_rx u_rx (
     .clk(clk_lrx), .rst(rst_lrx_link),
-    .word(aligned_word), .locked, .lock_lost, .training_started(training_owed && link_running),
+    .word(aligned_word), .locked, .lock_lost, .training_started(training_owed && running_seen[3]),
     .frame_good, .frame_bad,
     .buffer_valid(in_write_valid), .buffer_data(in_write_data),
     .buffer_free(in_free),
@@ -128,7 +145,7 @@ module link_engine
     // verilator lint_off PINCONNECTEMPTY
     link_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(DEPTH_LOG2), .CHECKED(0), .MEASURED(1)) u_buffer (
       .write_clk(clk_lrx), .write_rst(rst_lrx_link),
-      .write_valid(in_write_valid[v]), .write_ready(), .write_data(in_write_data),
+      .write_valid(in_write_valid[v]), .write_ready(), .write_data(in_write_data[v]),
       .write_free, .write_room(),
       .read_clk(clk_core), .read_rst(rst_core_link),
       .read_valid(in_read_valid[v]), .read_ready(in_read_ready[v]), .read_data(in_read_data[v])
@@ -265,7 +282,7 @@ module link_engine
 
   // CORE SIDE
   link_core u_core (
-    .clk(clk_core), .rst(rst_core), .link_reset(rst_core_link),
+    .clk(clk_core), .rst(rst_core), .link_reset(link_hold),
     .buffer_valid(in_read_valid), .buffer_ready(in_read_ready), .buffer_data(in_read_data),
     .payload_valid, .payload_ready, .payload, .desc_valid, .desc_ready, .desc,
     .recv_valid, .recv_ready, .recv,

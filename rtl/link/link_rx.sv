@@ -16,7 +16,7 @@ module link_rx
 
   // CHANNEL BUFFERS
   output logic  [VCS-1:0] buffer_valid,
-  output word_t           buffer_data,
+  output word_t [VCS-1:0] buffer_data,
   input  logic  [VCS-1:0][CREDIT_W-1:0] buffer_free,  // words, lags the reader
 
   // LINK STATE FOR THE TRANSMITTER
@@ -72,7 +72,7 @@ module link_rx
   // WORD DECODE
   // Kinds and header fields are decoded alongside the word register
   logic [47:0] word_q;
-  logic        train_q, marker_q, header_valid;
+  logic        train_q, header_valid;
   logic        kind_ack, kind_nak, kind_credit, kind_resume, kind_init, credit_vc_ok;
   logic        frame_ok, control_ok, init_ok;  // link word of that kind with a good check, locked
   logic        stray_q;  // locked word that is no link word, pattern or idle
@@ -95,7 +95,6 @@ module link_rx
     control_ok   <= locked_p && check_ok && word_p[39:36] != TYPE_FRAME;
     init_ok      <= locked_p && check_ok && word_p[39:36] == TYPE_INIT;
     stray_q      <= locked_p && !check_ok && word_p != WORD_TRAIN && word_p != WORD_READY && word_p != WORD_IDLE;
-    marker_q     <= word_p[47:40] == MARKER;
     kind_ack     <= word_p[39:36] == TYPE_ACK;
     kind_nak     <= word_p[39:36] == TYPE_NAK;
     kind_credit  <= word_p[39:36] == TYPE_CREDIT;
@@ -130,30 +129,33 @@ module link_rx
   logic                 crc_zero, crc_match;
 
   // STAGING POINTERS
-  logic [STAGE_LOG2:0] write_ptr, commit_ptr, fetch_ptr;
+  localparam int LANES     = 2;
+  localparam int META_LOG2 = 5;
+
+  logic [STAGE_LOG2:0] write_ptr, commit_ptr, release_ptr;
   logic [VCS-1:0][CREDIT_W-1:0] free_q, consumed_q;
-  logic [1:0]          drain_idle;
   logic                stage_write;
-  logic [4:0]          meta_used;
+  logic [META_LOG2:0]  meta_used;
   logic                staging_room;
 
-  // Room for the frame and its description. A quarter less a sixteenth of the length
-  // bounds its payload words from above without a divider.
-  // It is worked out as the word arrives, against free space registered a cycle earlier.
-  // The write pointer can step once in that cycle, so one word less is allowed. Pointers
-  // that move otherwise only add room.
-  logic [STAGE_LOG2:0] free_words, frame_words_bound;
+  // Room for the frame, exact to the word. Six times the free words is compared with the
+  // length, which needs no divider. The free count is taken two cycles before the header
+  // is judged, and the write pointer can step twice in between, so two words are held back.
+  // The count then goes below zero while the last frame fills them, which reads as no room.
+  // Pointers that move otherwise only add room.
+  logic [STAGE_LOG2:0]   used_words;
+  logic [STAGE_LOG2+1:0] free_words;
+  logic [STAGE_LOG2+3:0] free_bytes;
+  logic [STAGE_LOG2+4:0] room_left;  // a subtraction, so that the compare maps to a carry chain
 
-  assign frame_words_bound = (STAGE_LOG2 + 1)'((word_p[19:8] >> 2) - (word_p[19:8] >> 4) + 12'd2);
-
-  // The compare is written as a subtraction so that it maps to a carry chain
-  logic [STAGE_LOG2+1:0] room_left;
-
-  assign room_left = {1'b0, free_words} - {1'b0, frame_words_bound};
+  assign used_words = write_ptr - release_ptr;
+  assign room_left  = {1'b0, free_bytes} - (STAGE_LOG2 + 5)'(word_p[19:8]);
 
   always_ff @(posedge clk) begin
-    free_words   <= (STAGE_LOG2 + 1)'((1 << STAGE_LOG2) - 2) - (write_ptr - fetch_ptr);
-    staging_room <= !room_left[STAGE_LOG2+1] && meta_used <= 5'd13;
+    free_words   <= (STAGE_LOG2 + 2)'((1 << STAGE_LOG2) - 2) - {1'b0, used_words};
+    free_bytes   <= free_words[STAGE_LOG2+1] ? '0
+                  : (STAGE_LOG2 + 4)'({free_words[STAGE_LOG2:0], 2'b00}) + (STAGE_LOG2 + 4)'({free_words[STAGE_LOG2:0], 1'b0});
+    staging_room <= !room_left[STAGE_LOG2+4] && meta_used <= (META_LOG2 + 1)'((1 << META_LOG2) - 3);
   end
 
   // CRC
@@ -327,7 +329,9 @@ module link_rx
       case (frame_state)
         BETWEEN:
           if (frame_ok) begin
-            hunting <= 1'b0;
+            // A header with a bad field starts the hunt too, or its first payload word
+            // would count as a second header error
+            hunting <= !header_valid;
             if (!header_valid) begin
               count_crc_errors[1] <= 1'b1;
               frame_bad <= 1'b1;
@@ -351,7 +355,7 @@ module link_rx
             end
           end else if (stray_q) begin
             // One header error for every run of words that fit nothing
-            if (!hunting || marker_q) begin
+            if (!hunting) begin
               count_crc_errors[2] <= 1'b1;
               frame_bad <= 1'b1;
             end
@@ -395,6 +399,10 @@ module link_rx
       if (verdict_bad) write_ptr <= pending_start;
 
       // CONTROL WORDS
+      // A valid control word ends the hunt as a frame header does. It is kept out of the
+      // chain above, which leads to the NAK request.
+      if (control_word) hunting <= 1'b0;
+
       if (control_word)
         unique case (1'b1)
           kind_ack: if (run && resume_got) peer_ack <= link.seq;
@@ -492,8 +500,13 @@ module link_rx
   // verilator lint_on SYNCASYNCNET
 
   // STAGING BUFFER
-  logic [47:0] stage_read_data, stage_word;
-  logic        stage_fetch, stage_valid, stage_loaded, stage_take;
+  // Two drain lanes read the staging buffer in alternate cycles, so together they take one
+  // six-byte word a cycle, the rate of the wire
+  logic [47:0]                    stage_read_data;
+  logic                           fetch_slot;  // lane that may read in this cycle
+  logic [LANES-1:0]               stage_fetch, stage_valid, stage_loaded, stage_take, fetch_more;
+  logic [LANES-1:0][47:0]         stage_word;
+  logic [LANES-1:0][STAGE_LOG2:0] fetch_ptr, fetch_end;
 
   // A word that meets a bad verdict is still written. It lies beyond the commit point and the
   // write pointer steps back over it, which keeps the verdict off the write enable.
@@ -502,33 +515,30 @@ module link_rx
   ram_sdp #(.WIDTH(48), .DEPTH(1 << STAGE_LOG2)) u_staging (
     .clk,
     .write(stage_write), .write_addr(write_ptr[STAGE_LOG2-1:0]), .write_data(word_q),
-    .read(stage_fetch), .read_addr(fetch_ptr[STAGE_LOG2-1:0]), .read_data(stage_read_data)
+    .read(|stage_fetch), .read_addr(fetch_ptr[fetch_slot][STAGE_LOG2-1:0]), .read_data(stage_read_data)
   );
 
-  // One committed word is read ahead into a holding register. The pointer compare is
-  // registered. A fetch is never made right after another, so the flag then always sees
-  // the current read pointer, and a commit that it misses only delays the next fetch.
-  logic committed;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) committed <= 1'b0;
-    else committed <= fetch_ptr != commit_ptr;
-
-  assign stage_fetch = (!stage_valid || stage_take) && !stage_loaded && committed;
+  // Each lane reads ahead one word of its own frame into a holding register. A lane only
+  // ever reads a committed frame, so no read meets the write address.
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      stage_fetch[l] = fetch_slot == 1'(l) && fetch_more[l] && (!stage_valid[l] || stage_take[l]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      fetch_ptr    <= '0;
-      stage_valid  <= 1'b0;
-      stage_loaded <= 1'b0;
+      fetch_slot   <= 1'b0;
+      stage_valid  <= '0;
+      stage_loaded <= '0;
       stage_word   <= '0;
     end else begin
+      fetch_slot   <= !fetch_slot;
       stage_loaded <= stage_fetch;
-      if (stage_fetch) fetch_ptr <= fetch_ptr + 1'b1;
-      if (stage_take) stage_valid <= 1'b0;
-      if (stage_loaded) begin
-        stage_valid <= 1'b1;
-        stage_word  <= stage_read_data;
+      for (int l = 0; l < LANES; l++) begin
+        if (stage_take[l]) stage_valid[l] <= 1'b0;
+        if (stage_loaded[l]) begin
+          stage_valid[l] <= 1'b1;
+          stage_word[l]  <= stage_read_data;
+        end
       end
     end
 
@@ -537,27 +547,50 @@ module link_rx
   logic [2:0]          meta_vc;
   logic [LENGTH_W-1:0] meta_length;
   logic [CREDIT_W-1:0] meta_cost;
+  logic [STAGE_LOG2:0] meta_start, meta_end;
 
-  logic [3 + LENGTH_W + CREDIT_W - 1:0] meta [16];
-  logic [4:0] meta_write_ptr, meta_read_ptr;
+  logic [3 + LENGTH_W + CREDIT_W + 2 * (STAGE_LOG2 + 1) - 1:0] meta [1 << META_LOG2];
+  logic [META_LOG2:0] meta_write_ptr, meta_read_ptr;
 
   always_ff @(posedge clk)
-    if (verdict_good) meta[meta_write_ptr[3:0]] <= {pending_vc, pending_length, credit_cost(pending_length)};
+    if (verdict_good)
+      meta[meta_write_ptr[META_LOG2-1:0]] <= {pending_vc, pending_length, credit_cost(pending_length),
+                                              pending_start, pending_end};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       meta_write_ptr <= '0;
       meta_read_ptr  <= '0;
     end else begin
-      if (verdict_good) meta_write_ptr <= 5'(step(16'(meta_write_ptr)));
-      if (meta_take) meta_read_ptr <= 5'(step(16'(meta_read_ptr)));
+      if (verdict_good) meta_write_ptr <= (META_LOG2 + 1)'(step(16'(meta_write_ptr)));
+      if (meta_take) meta_read_ptr <= (META_LOG2 + 1)'(step(16'(meta_read_ptr)));
     end
 
   assign meta_used = meta_write_ptr - meta_read_ptr;
 
-  // The head description and its fit are registered, so a description is used only
-  // once it has been present for two cycles
-  logic       head_fits;
+  // CHANNEL QUIET TIME
+  // The free count of a channel buffer lags its writes by three cycles, so a frame for a
+  // channel is started only when no lane has written to it for that long. This also keeps
+  // the frames of one channel in order.
+  logic [LANES-1:0]      drain_active;
+  logic [LANES-1:0][2:0] drain_vc;
+  logic [VCS-1:0][1:0]   quiet_count;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) quiet_count <= '1;
+    else
+      for (int v = 0; v < VCS; v++) begin
+        logic busy;
+        busy = '0;
+        for (int l = 0; l < LANES; l++) busy |= drain_active[l] && drain_vc[l] == 3'(v);
+        if (busy) quiet_count[v] <= '0;
+        else if (quiet_count[v] != 2'd3) quiet_count[v] <= 2'(step(16'(quiet_count[v])));
+      end
+
+  // The head description, its fit and its quiet time are registered, so a description is
+  // used only once it has been present for two cycles. The quiet flag is taken a cycle
+  // early, at a count of two, because no lane can start on the channel in between.
+  logic       head_fits, head_quiet;
   logic [1:0] head_age;
 
   always_ff @(posedge clk or posedge rst)
@@ -566,159 +599,226 @@ module link_rx
       meta_vc     <= '0;
       meta_length <= '0;
       meta_cost   <= '0;
+      meta_start  <= '0;
+      meta_end    <= '0;
       head_fits   <= 1'b0;
+      head_quiet  <= 1'b0;
     end else begin
       if (meta_used == '0 || meta_take) head_age <= '0;
       else if (head_age != 2'd2) head_age <= 2'(step(16'(head_age)));
-      {meta_vc, meta_length, meta_cost} <= meta[meta_read_ptr[3:0]];
-      head_fits <= free_q[meta_vc] >= meta_cost;
+      {meta_vc, meta_length, meta_cost, meta_start, meta_end} <= meta[meta_read_ptr[META_LOG2-1:0]];
+      head_fits  <= free_q[meta_vc] >= meta_cost;
+      head_quiet <= quiet_count[meta_vc][1];
     end
 
   assign meta_valid = head_age == 2'd2;
 
-  // DRAIN TO THE CHANNEL BUFFERS
-  // Six-byte staging words are cut into four-byte words through a ten-byte window
-  logic                drain_active, drain_drop;
-  logic [2:0]          drain_vc;
-  logic [LENGTH_W-1:0] bytes_in;
-  logic                in_last, input_done;  // bytes_in at most 6, every byte taken
-  logic [79:0]         window;
-  logic [3:0]          added;
-  logic                emit, take;
-  logic [9:0]          have_above;  // bit p set while more than p bytes are held
-  logic [10:0]         have_exact;  // bit k set while exactly k bytes are held
+  // LANE CHOICE
+  // Lane 1 takes a frame only while lane 0 is busy. The staging words are released behind
+  // the older frame still being read.
+  logic lane_pick, older;
+  logic [STAGE_LOG2:0] taken_end;
 
+  assign lane_pick = drain_active[0];
+  assign meta_take = meta_valid && head_quiet && !(drain_active[0] && drain_active[1]);
   assign drop_frame = meta_take && !head_fits;
-  assign meta_take  = !drain_active && meta_valid && drain_idle == 2'd3;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      older       <= 1'b0;
+      taken_end   <= '0;
+      release_ptr <= '0;
+    end else begin
+      if (meta_take) begin
+        taken_end <= meta_end;
+        older     <= fetch_more[!lane_pick] ? !lane_pick : lane_pick;
+      end
+      release_ptr <= fetch_more[older]  ? fetch_ptr[older]
+                   : fetch_more[!older] ? fetch_ptr[!older] : taken_end;
+    end
+
+  // DRAIN TO THE CHANNEL BUFFERS
+  // Six-byte staging words are cut into four-byte words through a ten-byte window in each lane
+  logic [LANES-1:0]                drain_drop;
+  logic [LANES-1:0][LENGTH_W-1:0]  bytes_in;
+  logic [LANES-1:0]                in_last, input_done;  // bytes_in at most 6, every byte taken
+  logic [LANES-1:0][79:0]          window;
+  logic [LANES-1:0][3:0]           added;
+  logic [LANES-1:0]                emit, take;
+  logic [LANES-1:0]                emit_open, fill_open, drop_open;  // lane state terms, registered
+  logic [LANES-1:0][9:0]           have_above;  // bit p set while more than p bytes are held
+  logic [LANES-1:0][10:0]          have_exact;  // bit k set while exactly k bytes are held
+  word_t [LANES-1:0]               lane_word;
 
   // A frame is started only when its whole cost fits its buffer, so the words of a frame
-  // never wait for room and one slow reader never holds up the other channels. The check
-  // waits three cycles after the previous frame, so the registered free count includes
-  // every word written.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) drain_idle <= '0;
-    else if (drain_active || meta_take) drain_idle <= '0;
-    else if (drain_idle != 2'd3) drain_idle <= 2'(step(16'(drain_idle)));
-
-  assign emit = drain_active && !drain_drop && (have_above[3] || (input_done && have_above[0]));
-  // With a word emitted whenever four bytes are held, a window of at most eight bytes
-  // always has room for six more
-  assign take  = drain_active && stage_valid && !input_done && (drain_drop || !have_above[8]);
-  assign added = in_last ? 4'(bytes_in) : 4'd6;
-  assign stage_take = take;
+  // never wait for room and one slow reader never holds up the other channels.
+  // The terms of the lane state that emit and take need are kept in flops of their own,
+  // which takes a LUT level off the gearbox.
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      emit[l]       = emit_open[l] && (have_above[l][3] || (input_done[l] && have_above[l][0]));
+      // With a word emitted whenever four bytes are held, a window of at most eight bytes
+      // always has room for six more
+      take[l]       = stage_valid[l] && ((fill_open[l] && !have_above[l][8]) || drop_open[l]);
+      added[l]      = in_last[l] ? 4'(bytes_in[l]) : 4'd6;
+      stage_take[l] = take[l];
+    end
 
   // The byte count is kept only as one-hot and threshold decodes. Its next value comes
   // from four candidates, one for each outcome of the emit and take decisions, which only
   // select at the end. The candidates are sums of products of the one-hot count and the
   // one-hot size of the word taken, with no adder in the way.
-  logic [6:1]       added_exact;
-  logic [3:0][9:0]  above_candidate;
-  logic [3:0][10:0] exact_candidate;
-  logic [1:0]       have_case;
+  logic [LANES-1:0][6:1]       added_exact;
+  logic [LANES-1:0][3:0][9:0]  above_candidate;
+  logic [LANES-1:0][3:0][10:0] exact_candidate;
+  logic [LANES-1:0][1:0]       have_case;
 
   always_comb
-    for (int a = 1; a <= 6; a++) added_exact[a] = in_last ? bytes_in[3:0] == 4'(a) : a == 6;
+    for (int l = 0; l < LANES; l++)
+      for (int a = 1; a <= 6; a++) added_exact[l][a] = in_last[l] ? bytes_in[l][3:0] == 4'(a) : a == 6;
 
   always_comb begin
     above_candidate = '0;
     exact_candidate = '0;
-    for (int c = 0; c < 4; c++)
-      for (int h = 0; h <= 10; h++) begin
-        int base;
-        base = (c >= 2) ? ((h >= 4) ? h - 4 : 0) : h;
-        if (c % 2 == 0) begin
-          for (int p = 0; p < 10; p++) if (base > p) above_candidate[c][p] |= have_exact[h];
-          exact_candidate[c][base] |= have_exact[h];
-        end else if (h % 2 == 0 && ((c >= 2) ? (h >= 4 && h <= 8) : h <= 2)) begin
-          for (int a = 1; a <= 6; a++) begin
-            for (int p = 0; p < 10; p++) if (base + a > p) above_candidate[c][p] |= have_exact[h] & added_exact[a];
-            exact_candidate[c][base + a] |= have_exact[h] & added_exact[a];
+    for (int l = 0; l < LANES; l++)
+      for (int c = 0; c < 4; c++)
+        for (int h = 0; h <= 10; h++) begin
+          int base;
+          base = (c >= 2) ? ((h >= 4) ? h - 4 : 0) : h;
+          if (c % 2 == 0) begin
+            for (int p = 0; p < 10; p++) if (base > p) above_candidate[l][c][p] |= have_exact[l][h];
+            exact_candidate[l][c][base] |= have_exact[l][h];
+          end else if (h % 2 == 0 && ((c >= 2) ? (h >= 4 && h <= 8) : h <= 2)) begin
+            for (int a = 1; a <= 6; a++) begin
+              for (int p = 0; p < 10; p++)
+                if (base + a > p) above_candidate[l][c][p] |= have_exact[l][h] & added_exact[l][a];
+              exact_candidate[l][c][base + a] |= have_exact[l][h] & added_exact[l][a];
+            end
           end
         end
-      end
   end
 
-  assign have_case = {emit, take && !drain_drop};
+  always_comb
+    for (int l = 0; l < LANES; l++) have_case[l] = {emit[l], stage_valid[l] && fill_open[l] && !have_above[l][8]};
+
   // Window update as two candidates, without and with an emitted word, selected last.
   // Whole words only ever arrive at an even byte count of 0, 2 or 4 after the emit, because
   // the count stays even until the last word of the frame is taken.
-  logic [79:0] window_next;
+  logic [LANES-1:0][79:0] window_next;
 
   always_comb
-    for (int p = 0; p < 10; p++) begin
-      logic [7:0] kept_byte, shifted_byte, insert_plain, insert_shifted;
-      kept_byte      = window[79 - 8*p -: 8];
-      shifted_byte   = (p < 6) ? window[79 - 8*(p + 4) -: 8] : 8'h0;
-      insert_plain   = '0;
-      insert_shifted = '0;
-      for (int k = 0; k <= 4; k += 2)
-        if (p - k >= 0 && p - k < 6) begin
-          insert_plain   |= {8{have_exact[k]}}     & stage_word[47 - 8*(p - k) -: 8];
-          insert_shifted |= {8{have_exact[k + 4]}} & stage_word[47 - 8*(p - k) -: 8];
-        end
-      if (emit)
-        window_next[79 - 8*p -: 8] = (p < 6 && have_above[p + 4]) ? shifted_byte
-                                     : take ? insert_shifted : 8'h0;
-      else
-        window_next[79 - 8*p -: 8] = have_above[p] ? kept_byte : take ? insert_plain : 8'h0;
+    for (int l = 0; l < LANES; l++)
+      for (int p = 0; p < 10; p++) begin
+        logic [7:0] kept_byte, shifted_byte, insert_plain, insert_shifted;
+        kept_byte      = window[l][79 - 8*p -: 8];
+        shifted_byte   = (p < 6) ? window[l][79 - 8*(p + 4) -: 8] : 8'h0;
+        insert_plain   = '0;
+        insert_shifted = '0;
+        for (int k = 0; k <= 4; k += 2)
+          if (p - k >= 0 && p - k < 6) begin
+            insert_plain   |= {8{have_exact[l][k]}}     & stage_word[l][47 - 8*(p - k) -: 8];
+            insert_shifted |= {8{have_exact[l][k + 4]}} & stage_word[l][47 - 8*(p - k) -: 8];
+          end
+        if (emit[l])
+          window_next[l][79 - 8*p -: 8] = (p < 6 && have_above[l][p + 4]) ? shifted_byte
+                                          : take[l] ? insert_shifted : 8'h0;
+        else
+          window_next[l][79 - 8*p -: 8] = have_above[l][p] ? kept_byte : take[l] ? insert_plain : 8'h0;
+      end
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      lane_word[l].data  = window[l][79:48];
+      lane_word[l].last  = input_done[l] && !have_above[l][4];
+      lane_word[l].empty = input_done[l] ? {have_exact[l][1] || have_exact[l][2], have_exact[l][1] || have_exact[l][3]}
+                                         : 2'd0;
+      lane_word[l].error = 1'b0;
     end
 
   // Buffer writes leave from registers, which keeps the drain decision away from the
-  // crossing buffer's pointer logic
+  // crossing buffer's pointer logic. The two lanes never hold the same channel.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       buffer_valid <= '0;
       buffer_data  <= '0;
-    end else begin
-      buffer_valid <= '0;
-      buffer_valid[drain_vc] <= emit;
-      buffer_data.data  <= window[79:48];
-      buffer_data.last  <= input_done && !have_above[4];
-      buffer_data.empty <= input_done ? {have_exact[1] || have_exact[2], have_exact[1] || have_exact[3]} : 2'd0;
-      buffer_data.error <= 1'b0;
-    end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      drain_active <= 1'b0;
-      drain_drop   <= 1'b0;
-      drain_vc     <= '0;
-      bytes_in     <= '0;
-      in_last      <= 1'b0;
-      input_done   <= 1'b0;
-      window       <= '0;
-      have_above   <= '0;
-      have_exact   <= 11'd1;
-      consumed     <= '0;
-    end else begin
-      if (meta_take) begin
-        drain_active <= 1'b1;
-        drain_drop   <= drop_frame;
-        drain_vc     <= meta_vc;
-        bytes_in     <= meta_length;
-        in_last      <= meta_length <= 12'd6;
-        input_done   <= 1'b0;
-        have_above   <= '0;
-        have_exact   <= 11'd1;
-      end else if (drain_active) begin
-        window <= window_next;
-        if (take) begin
-          bytes_in   <= bytes_in - 12'(added);
-          in_last    <= bytes_in <= 12'd12;
-          input_done <= in_last;
-        end
-        have_above <= above_candidate[have_case];
-        have_exact <= exact_candidate[have_case];
-
-        if ((emit && input_done && !have_above[4]) || (drain_drop && take && in_last))
-          drain_active <= 1'b0;
+    end else
+      for (int v = 0; v < VCS; v++) begin
+        logic second;
+        second = drain_active[1] && drain_vc[1] == 3'(v);
+        buffer_valid[v] <= second ? emit[1] : emit[0] && drain_vc[0] == 3'(v);
+        buffer_data[v]  <= second ? lane_word[1] : lane_word[0];
       end
 
-      // A word counts as consumed when it is written, in step with the free count
-      for (int v = 0; v < VCS; v++) if (buffer_valid[v]) consumed[v] <= consumed[v] + 1'b1;
+  // LANE STATE
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      drain_active <= '0;
+      drain_drop   <= '0;
+      emit_open    <= '0;
+      fill_open    <= '0;
+      drop_open    <= '0;
+      drain_vc     <= '0;
+      bytes_in     <= '0;
+      in_last      <= '0;
+      input_done   <= '0;
+      window       <= '0;
+      have_above   <= '0;
+      have_exact   <= {LANES{11'd1}};
+      fetch_ptr    <= '0;
+      fetch_end    <= '0;
+      fetch_more   <= '0;
+    end else
+      for (int l = 0; l < LANES; l++) begin
+        if (meta_take && lane_pick == 1'(l)) begin
+          drain_active[l] <= 1'b1;
+          drain_drop[l]   <= drop_frame;
+          emit_open[l]    <= !drop_frame;
+          fill_open[l]    <= !drop_frame;
+          drop_open[l]    <= drop_frame;
+          drain_vc[l]     <= meta_vc;
+          bytes_in[l]     <= meta_length;
+          in_last[l]      <= meta_length <= 12'd6;
+          input_done[l]   <= 1'b0;
+          have_above[l]   <= '0;
+          have_exact[l]   <= 11'd1;
+          fetch_ptr[l]    <= meta_start;
+          fetch_end[l]    <= meta_end;
+          fetch_more[l]   <= 1'b1;
+        end else begin
+          // The compare sees the pointer a cycle late, which is safe because a lane
+          // reads at most every second cycle
+          if (stage_fetch[l]) fetch_ptr[l] <= fetch_ptr[l] + 1'b1;
+          fetch_more[l] <= fetch_ptr[l] != fetch_end[l];
 
-      if (reinit) consumed <= '0;
-    end
+          if (drain_active[l]) begin
+            window[l] <= window_next[l];
+            if (take[l]) begin
+              bytes_in[l]   <= bytes_in[l] - 12'(added[l]);
+              in_last[l]    <= bytes_in[l] <= 12'd12;
+              input_done[l] <= in_last[l];
+              if (in_last[l]) begin
+                fill_open[l] <= 1'b0;
+                drop_open[l] <= 1'b0;
+              end
+            end
+            have_above[l] <= above_candidate[l][have_case[l]];
+            have_exact[l] <= exact_candidate[l][have_case[l]];
+
+            if ((emit[l] && input_done[l] && !have_above[l][4]) || (drain_drop[l] && take[l] && in_last[l])) begin
+              drain_active[l] <= 1'b0;
+              emit_open[l]    <= 1'b0;
+              fill_open[l]    <= 1'b0;
+              drop_open[l]    <= 1'b0;
+            end
+          end
+        end
+      end
+
+  // A word counts as consumed when it is written, in step with the free count
+  always_ff @(posedge clk or posedge rst)
+    if (rst) consumed <= '0;
+    else if (reinit) consumed <= '0;
+    else for (int v = 0; v < VCS; v++) if (buffer_valid[v]) consumed[v] <= consumed[v] + 1'b1;
 
   // OWN LIMITS
   // A written word counts as consumed and as used space, so a limit moves only when

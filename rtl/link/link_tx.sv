@@ -52,12 +52,13 @@ module link_tx
 
   // LINK STATE
   logic [SEQ_W-1:0]     next_seq, oldest_seq, send_seq;
+  logic [SEQ_W-1:0]     assign_seq;  // next frame to take a sequence number, ahead of next_seq
   logic [SEQ_W-1:0]     fresh_seq;  // first frame never sent
   logic [SESSION_W-1:0] session_seen;
   logic [SEQ_W-1:0]     peer_ack_seen;
   logic [REQUEST_W-1:0] peer_replays_seen;
   logic [VCS-1:0][CREDIT_W-1:0] used;
-  logic [CREDIT_W-1:0]          used_after;  // used count of the frame's channel after it
+  logic [CREDIT_W-1:0]          used_after;  // used count of the loaded frame's channel after it
   logic [REPLAY_LOG2-1:0] write_ptr;
   logic [REPLAY_LOG2-1:0] frame_start [FRAME_SLOTS];
   logic [8:0]             frame_words [FRAME_SLOTS];
@@ -75,55 +76,79 @@ module link_tx
   // last one assembled, which is never less than the true figure. Releases reach the room
   // late, which only understates it.
   logic [REPLAY_LOG2-1:0] sending_start, oldest_start, start_ptr;
+  logic [REPLAY_LOG2-1:0] reserve_ptr;  // end of the room charged to the frame being assembled
   logic [REPLAY_LOG2-1:0] sending_held, oldest_held;  // words from each start to the write pointer
   logic [REPLAY_LOG2-1:0] room;  // 1,023 less the held words
   logic                   in_frame, sending_counts;
 
   // A frame still on the wire keeps its words even when it has been acknowledged. The two
   // distances are registered before they are compared, and the room is the complement of
-  // the larger one.
+  // the larger one. They are taken to the end of the assembling frame's whole charge rather
+  // than to the write pointer, because the next frame is picked before this one is written.
   always_ff @(posedge clk) begin
     oldest_start   <= (oldest_seq == next_seq) ? start_ptr : frame_start[oldest_seq[FRAMES_LOG2-1:0]];
-    sending_held   <= write_ptr - sending_start;
-    oldest_held    <= write_ptr - oldest_start;
+    sending_held   <= reserve_ptr - sending_start;
+    oldest_held    <= reserve_ptr - oldest_start;
     sending_counts <= in_frame;
     room           <= ~((sending_counts && sending_held > oldest_held) ? sending_held : oldest_held);
   end
 
-  // ASSEMBLER
-  typedef enum logic [3:0] {
+  // PICKER
+  // The next frame is picked, loaded and its header prepared while the assembler still
+  // writes the current one
+  typedef enum logic [2:0] {
     SETTLE,
     PICK,
     LOAD,
     PREPARE,
+    HELD
+  } pick_e;
+
+  pick_e                picker;
+  logic [2:0]           load_vc, rr;
+  logic [PORTS-1:0]     load_port;
+  logic                 load_discard, charge;
+  logic [LENGTH_W-1:0]  load_length;
+  logic [CREDIT_W-1:0]  load_cost;
+  logic [REPLAY_LOG2-1:0] load_room;
+  logic [47:0]          header_word;
+  logic                 launch;  // the loaded frame goes to the assembler
+
+  // ASSEMBLER
+  typedef enum logic [2:0] {
+    IDLE,
     HEADER,
     BODY,
-    CRC_WAIT,
-    CRC_WRITE,
+    SEAL,
     DISCARD
   } assemble_e;
 
   assemble_e            assemble;
-  logic [2:0]           vc, rr;
-  logic [LENGTH_W-1:0]  length;
-  logic [CREDIT_W-1:0]  cost;
+  logic [2:0]           vc;
+  logic [VCS-1:0]       busy;  // channel of the frame being assembled, until its pop
   logic [8:0]           words;
-  logic [1:0]           fixed_index, crc_wait;
+  logic [1:0]           fixed_index;
   logic                 ram_write;
-  logic [47:0]          ram_data, header_word;
+  logic [47:0]          ram_data;
   logic                 crc_valid;
   logic [31:0]          crc;
 
+  // The CRC word is written into a slot kept for it at SEAL, two cycles later, when the
+  // CRC register holds the last word's step
+  logic [REPLAY_LOG2-1:0] crc_slot;
+  logic                   seal_q, crc_write;
+
   // ELIGIBILITY
   // Two register stages, the terms and then their product. Every term sees a change made
-  // at the end of a frame by the third cycle of SETTLE, in time for the next pick.
+  // at a launch by the fourth cycle of SETTLE, in time for the next pick.
   logic [VCS-1:0]                offered, discard_q, open_q, eligible_q;
   logic [VCS-1:0][CREDIT_W-1:0]  offer_cost, available, available_next, room_cost;
-  logic [1:0]                    settle_count;
+  logic [2:0]                    settle_count;
   logic [VCS-1:0][RECV_WORDS_W-1:0] offer_words;
   logic [VCS-1:0][1:0]           offer_empty;
   logic [VCS-1:0]                offer_discard;
   logic [SEQ_W-1:0]              span;  // frames outstanding, registered with the releases
+  logic [SEQ_W-1:0]              open_span;  // the same with the frames picked but not yet sealed
 
   always_comb
     for (int v = 0; v < VCS; v++)
@@ -145,15 +170,16 @@ module link_tx
       end
 
   // Terms. The flags that need no compare are combined here, so the product has one LUT
-  // behind its two compares.
+  // behind its two compares. The channel being assembled still offers its own frame until
+  // the pop, so it is masked.
   always_comb
     for (int v = 0; v < VCS; v++) available_next[v] = state.peer_limit[v] - used[v];
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
-      discard_q[v]  <= offered[v] && offer_discard[v];
-      open_q[v]     <= offered[v] && !offer_discard[v] && !available_next[v][CREDIT_W-1]
-                       && span < SEQ_W'(FRAME_SLOTS - 1);
+      discard_q[v]  <= offered[v] && !busy[v] && offer_discard[v];
+      open_q[v]     <= offered[v] && !busy[v] && !offer_discard[v] && !available_next[v][CREDIT_W-1]
+                       && open_span < SEQ_W'(FRAME_SLOTS - 1);
       // A credit is one 32-bit word, and two words more bound the frame's header and CRC in
       // the replay buffer
       offer_cost[v] <= CREDIT_W'(offer_words[v]);
@@ -182,8 +208,8 @@ module link_tx
     return result;
   endfunction
 
-  // The choice is registered, and the assembler spends at least four cycles outside PICK
-  // after every pick
+  // The choice is registered, and the picker spends five cycles in SETTLE after every
+  // launch
   logic [2:0] pick_vc;
   logic       pick_any;
 
@@ -200,7 +226,7 @@ module link_tx
   // verilator lint_on UNUSEDSIGNAL
   logic        source_valid;
 
-  // Words of the picked channel pass through a register slice, which keeps the channel
+  // Words of the assembled channel pass through a register slice, which keeps the channel
   // multiplexer out of the gearbox. The slice fetches from the header cycle on and stops
   // after the last word of the frame, so it is empty whenever a frame starts.
   logic             fetch_open, fetch_valid, fetch_ready, last_fetched;
@@ -229,7 +255,7 @@ module link_tx
 
   always_ff @(posedge clk or posedge rst)
     if (rst) last_fetched <= 1'b0;
-    else if (assemble == LOAD) last_fetched <= 1'b0;
+    else if (launch) last_fetched <= 1'b0;
     else if (fetch_valid && fetch_ready && fetch_word.last) last_fetched <= 1'b1;
   // A fixed body leaves the byte count at zero and the slice empty, so neither decision
   // needs the channel
@@ -292,7 +318,7 @@ module link_tx
 
   assign recv_ready = fetch_port & {PORTS{fetch_open && fetch_ready}};
 
-  // Fixed bodies are read in place, because their buffer outputs hold until the CRC word
+  // Fixed bodies are read in place, because their buffer outputs hold until SEAL
   logic [47:0] fixed_word;
 
   always_comb begin
@@ -313,15 +339,17 @@ module link_tx
   assign fixed_last = (vc == 3'(VC_NOTICE)) ? fixed_index == 2'd1 : fixed_index == 2'd2;
 
   logic body_write;
-  assign body_write = assemble == BODY && ((vc < 3'(PORTS)) ? gear_emit : 1'b1);
-
-  // Word selection as an AND-OR of decoded states
   logic select_header, select_window, select_fixed, select_crc;
 
+  // A fixed body waits for the cycle of the previous frame's CRC word. A receive body never
+  // meets it, because its first two cycles emit nothing and no header is written then.
+  assign body_write = assemble == BODY && ((vc < 3'(PORTS)) ? gear_emit : !crc_write);
+
+  // Word selection as an AND-OR of decoded states
   assign select_header = assemble == HEADER;
   assign select_window = assemble == BODY && vc < 3'(PORTS);
-  assign select_fixed  = assemble == BODY && !(vc < 3'(PORTS));
-  assign select_crc    = assemble == CRC_WRITE;
+  assign select_fixed  = assemble == BODY && !(vc < 3'(PORTS)) && !crc_write;
+  assign select_crc    = crc_write;
 
   assign ram_write = select_header || body_write || select_crc;
   assign crc_valid = select_header || body_write;
@@ -346,21 +374,26 @@ module link_tx
   always_ff @(posedge clk) begin
     write_q     <= ram_write;
     data_q      <= ram_data;
-    address_q   <= write_ptr;
+    address_q   <= select_crc ? crc_slot : write_ptr;
     crc_valid_q <= crc_valid;
-    crc_clear_q <= assemble == PICK || assemble == SETTLE;
+    crc_clear_q <= assemble == SEAL || assemble == IDLE || assemble == DISCARD;
   end
 
   link_crc32 u_crc (.clk, .clear(crc_clear_q), .valid(crc_valid_q), .data(data_q), .crc);
 
-  assign notice_ready = assemble == CRC_WRITE && vc == 3'(VC_NOTICE);
-  assign cpl_ready    = assemble == CRC_WRITE && vc == 3'(VC_CPL);
+  assign notice_ready = assemble == SEAL && vc == 3'(VC_NOTICE);
+  assign cpl_ready    = assemble == SEAL && vc == 3'(VC_CPL);
 
-  assign recv_length_ready = fetch_port & {PORTS{assemble == CRC_WRITE || (assemble == DISCARD && input_done)}};
+  assign recv_length_ready = fetch_port & {PORTS{assemble == SEAL || (assemble == DISCARD && input_done)}};
+
+  // A loaded frame starts at once after SEAL, two cycles after SEAL from IDLE, so that its
+  // header never meets the CRC word, or when a discarded frame ends
+  assign launch = picker == HELD && state.run && !new_session
+                  && (assemble == SEAL || (assemble == IDLE && !seal_q) || (assemble == DISCARD && input_done));
 
   // FRAME TABLE
   always_ff @(posedge clk)
-    if (assemble == CRC_WRITE) begin
+    if (assemble == SEAL) begin
       frame_start[next_seq[FRAMES_LOG2-1:0]] <= start_ptr;
       frame_words[next_seq[FRAMES_LOG2-1:0]] <= words + 1'b1;
     end
@@ -521,6 +554,7 @@ module link_tx
       release_distance <= '0;
       send_distance    <= '0;
       span             <= '0;
+      open_span        <= '0;
       timer_replay_q   <= 1'b0;
     end else begin
       release_asked    <= replay_request || state.peer_ack != peer_ack_seen;
@@ -531,6 +565,7 @@ module link_tx
       release_distance <= release_to - oldest_seq;
       send_distance    <= send_seq - oldest_seq;
       span             <= next_seq - oldest_seq;
+      open_span        <= assign_seq - oldest_seq;
       timer_replay_q   <= timer_replay;
       release_valid_q  <= release_asked && release_distance <= span && !new_session;
       release_ahead    <= replay_asked || timer_replay || timer_replay_q || send_distance < release_distance;
@@ -559,6 +594,7 @@ module link_tx
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       next_seq            <= '0;
+      assign_seq          <= '0;
       oldest_seq          <= '0;
       send_seq            <= '0;
       fresh_seq           <= '0;
@@ -568,18 +604,28 @@ module link_tx
       used                <= '0;
       used_after          <= '0;
       write_ptr           <= '0;
-      assemble            <= SETTLE;
+      picker              <= SETTLE;
       settle_count        <= '0;
-      vc                  <= '0;
+      load_vc             <= '0;
+      load_port           <= '0;
+      load_discard        <= 1'b0;
+      load_length         <= '0;
+      load_cost           <= '0;
+      load_room           <= '0;
+      charge              <= 1'b0;
       rr                  <= '0;
-      fetch_port          <= '0;
-      length              <= '0;
-      cost                <= '0;
-      start_ptr           <= '0;
       header_word         <= '0;
+      assemble            <= IDLE;
+      vc                  <= '0;
+      busy                <= '0;
+      fetch_port          <= '0;
+      start_ptr           <= '0;
+      reserve_ptr         <= '0;
+      crc_slot            <= '0;
+      seal_q              <= 1'b0;
+      crc_write           <= 1'b0;
       words               <= '0;
       fixed_index         <= '0;
-      crc_wait            <= '0;
       window              <= '0;
       have_above          <= '0;
       have_exact          <= 9'd1;
@@ -657,46 +703,65 @@ module link_tx
       if (count_frame_out) counters.frames_out <= counters.frames_out + 1'b1;
       if (timer_replay) send_seq <= oldest_seq;
 
-      // ASSEMBLY
-      case (assemble)
+      // PICKER
+      charge <= 1'b0;
+
+      case (picker)
         SETTLE: begin
-          settle_count <= 2'(step(16'(settle_count)));
-          if (settle_count == 2'd3) assemble <= PICK;
+          settle_count <= 3'(step(16'(settle_count)));
+          if (settle_count == 3'd4) picker <= PICK;
         end
 
         PICK: if (state.run && !new_session && pick_any) begin
-          vc         <= pick_vc;
-          rr         <= pick_vc;
-          fetch_port <= (pick_vc < 3'(PORTS)) ? PORTS'(1) << pick_vc[1:0] : '0;
-          assemble <= LOAD;
+          load_vc   <= pick_vc;
+          rr        <= pick_vc;
+          load_port <= (pick_vc < 3'(PORTS)) ? PORTS'(1) << pick_vc[1:0] : '0;
+          picker    <= LOAD;
         end
 
         // The channel was picked a cycle earlier, so its offer is only selected here
         LOAD: begin
-          length      <= {(LENGTH_W - 2)'(offer_words[vc]), 2'b00} - LENGTH_W'(offer_empty[vc]);
-          cost        <= offer_cost[vc];
-          start_ptr   <= write_ptr;
-          words       <= '0;
-          fixed_index <= '0;
-          window      <= '0;
-          have_above  <= '0;
-          have_exact  <= 9'd1;
-          input_done  <= 1'b0;
-          assemble    <= offer_discard[vc] ? DISCARD : PREPARE;
+          load_length  <= {(LENGTH_W - 2)'(offer_words[load_vc]), 2'b00} - LENGTH_W'(offer_empty[load_vc]);
+          load_cost    <= offer_cost[load_vc];
+          load_room    <= REPLAY_LOG2'(room_cost[load_vc]);
+          load_discard <= offer_discard[load_vc];
+          picker       <= PREPARE;
         end
 
-        // The channel and its cost are fixed from here on, and the used count changes only
-        // at CRC_WRITE, so its sum is prepared early
+        // A frame takes its sequence number and its credits here, and the used count is
+        // written a cycle later from the registered sum
         PREPARE: begin
-          used_after  <= used[vc] + cost;
-          header_word <= make_link_word(TYPE_FRAME, {1'b0, vc}, next_seq, length);
-          assemble    <= HEADER;
+          used_after  <= used[load_vc] + load_cost;
+          header_word <= make_link_word(TYPE_FRAME, {1'b0, load_vc}, assign_seq, load_length);
+          charge      <= !load_discard;
+          if (!load_discard) assign_seq <= assign_seq + 1'b1;
+          picker      <= HELD;
         end
 
+        HELD: if (launch) begin
+          settle_count <= '0;
+          picker       <= SETTLE;
+        end
+
+        default: picker <= SETTLE;
+      endcase
+
+      if (charge) used[load_vc] <= used_after;
+
+      // ASSEMBLY
+      seal_q    <= assemble == SEAL;
+      crc_write <= seal_q;
+
+      case (assemble)
+        IDLE: ;
+
+        // The header slot opens the frame's charge in the replay buffer
         HEADER: begin
-          write_ptr <= write_ptr + 1'b1;
-          words     <= words + 1'b1;
-          assemble  <= BODY;
+          write_ptr   <= write_ptr + 1'b1;
+          words       <= words + 1'b1;
+          start_ptr   <= write_ptr;
+          reserve_ptr <= write_ptr + load_room;
+          assemble    <= BODY;
         end
 
         BODY: begin
@@ -704,42 +769,55 @@ module link_tx
           have_above <= above_candidate[have_case];
           have_exact <= exact_candidate[have_case];
           if (gear_take && source.last) input_done <= 1'b1;
-          if (gear_emit && input_done && !have_above[6]) assemble <= CRC_WAIT;
-          if (!(vc < 3'(PORTS))) begin
+          if (gear_emit && input_done && !have_above[6]) assemble <= SEAL;
+          if (!(vc < 3'(PORTS)) && !crc_write) begin
             fixed_index <= 2'(step(16'(fixed_index)));
-            if (fixed_last) assemble <= CRC_WAIT;
+            if (fixed_last) assemble <= SEAL;
           end
           if (body_write) begin
             write_ptr <= write_ptr + 1'b1;
             words     <= words + 1'b1;
           end
-          crc_wait <= '0;
         end
 
-        // The CRC register holds the last word's step three cycles after it
-        CRC_WAIT: begin
-          crc_wait <= 2'(step(16'(crc_wait)));
-          if (crc_wait == 2'd2) assemble <= CRC_WRITE;
-        end
-
-        CRC_WRITE: begin
+        // The frame is committed here with a slot kept for its CRC word, and the next
+        // frame can start in the following cycle
+        SEAL: begin
+          crc_slot  <= write_ptr;
           write_ptr <= write_ptr + 1'b1;
           next_seq  <= next_seq + 1'b1;
-          used[vc]  <= used_after;
-          settle_count <= '0;
-          assemble  <= SETTLE;
+          busy      <= '0;
+          assemble  <= IDLE;
         end
 
         DISCARD: begin
           if (gear_take && source.last) input_done <= 1'b1;
           if (input_done) begin
-            settle_count <= '0;
-            assemble     <= SETTLE;
+            busy     <= '0;
+            assemble <= IDLE;
           end
         end
 
-        default: assemble <= PICK;
+        default: assemble <= IDLE;
       endcase
+
+      // The gearbox and the counts clear outside the frame, by state, which keeps the launch
+      // decision off their wide inputs
+      if (assemble != BODY) begin
+        window      <= '0;
+        have_above  <= '0;
+        have_exact  <= 9'd1;
+        fixed_index <= '0;
+      end
+      if (assemble != HEADER && assemble != BODY) words <= '0;
+
+      if (launch) begin
+        vc         <= load_vc;
+        busy       <= VCS'(1) << load_vc;
+        fetch_port <= load_port;
+        input_done <= 1'b0;
+        assemble   <= load_discard ? DISCARD : HEADER;
+      end
 
       // SENDER, stage A chooses the word, stage B reads the replay buffer
       ram_read  <= 1'b0;
@@ -888,6 +966,7 @@ module link_tx
       if (new_session) begin
         session_seen      <= state.session;
         next_seq          <= '0;
+        assign_seq        <= '0;
         oldest_seq        <= '0;
         send_seq          <= '0;
         fresh_seq         <= '0;
@@ -896,13 +975,39 @@ module link_tx
         ack_sent          <= '0;
         refresh           <= '1;
         in_frame          <= 1'b0;
-        // A receive frame being read is read to its end and dropped
-        if (assemble == HEADER || assemble == BODY || assemble == CRC_WAIT || assemble == CRC_WRITE)
-          assemble <= (vc < 3'(PORTS)) ? DISCARD : SETTLE;
-        else if (assemble != DISCARD)
-          assemble <= SETTLE;
+        // A receive frame being read is read to its end and dropped. A loaded frame is
+        // dropped too and picked again, and the clear of the used counts covers its charge.
+        if ((assemble == HEADER || assemble == BODY) && vc < 3'(PORTS)) begin
+          assemble <= DISCARD;
+        end else if (assemble != DISCARD) begin
+          assemble <= IDLE;
+          busy     <= '0;
+        end
+        picker       <= SETTLE;
         settle_count <= '0;
+        charge       <= 1'b0;
       end
     end
+
+  // The CRC word reaches the replay buffer three cycles after SEAL, while the sender reads
+  // a new frame's last word at the earliest six cycles after it. Both orders are checked,
+  // with the slot held as pending from SEAL to the buffer write of its word.
+`ifndef SYNTHESIS
+  logic crc_pending, crc_write_q;
+
+  always_ff @(posedge clk) crc_write_q <= crc_write;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) crc_pending <= 1'b0;
+    else if (assemble == SEAL) crc_pending <= 1'b1;
+    else if (crc_write_q) crc_pending <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (crc_write && (select_header || body_write)) $error("link_tx: frame word in the CRC slot cycle");
+      if (ram_read && ((assemble == SEAL && read_ptr == write_ptr) || (crc_pending && read_ptr == crc_slot)))
+        $error("link_tx: replay buffer read of a CRC slot before its write");
+    end
+`endif
 
 endmodule

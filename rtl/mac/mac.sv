@@ -14,6 +14,9 @@ module mac
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic clk_osc,  // the watchdog runs on clk_core
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic core_notice,  // osc domain, before rst_core
+  input  logic mem_notice,   // osc domain, before rst_tx
+  input  logic rx_notice,    // osc domain, before rst_rx
 
   // TRANSMIT, core domain, Ethernet frame without FCS
   input  logic  tx_valid,
@@ -47,28 +50,45 @@ module mac
   localparam word_t TERMINATOR = {32'h0, 2'd0, 1'b1, 1'b1};  // last and error set
 
   // RESETS
-  // A FIFO is always reset on both sides together, so its pointers never disagree.
-  // The flushes are also read as levels in the core domain, which is safe because they
-  // are released on clk_core.
-  /* verilator lint_off SYNCASYNCNET */
-  logic tx_reset, tx_flush, tx_count_reset;
-  logic rx_reset, rx_flush, rx_count_reset;
-  /* verilator lint_on SYNCASYNCNET */
-  logic rx_down;
+  // Each FIFO side takes its own domain's reset and empties itself when the far side resets.
+  // Logic that keeps running holds its side off from the far reset's notice, so it never
+  // reads a flag while the far pointer jumps.
+  // verilator lint_off SYNCASYNCNET
+  logic tx_reset, rx_reset, rx_down;  // also sampled by the far side's FIFO synchronizer
+  // verilator lint_on SYNCASYNCNET
+  logic tx_hold, tx_count_reset, mem_hold;
+  logic rx_hold, rx_count_reset, rx_far_hold, rx_down_seen;
 
-  logic tx_request, rx_request;
+  far_reset u_core_reset_tx (
+    .clk(clk_tx), .rst(rst_tx), .far_notice(core_notice), .far_reset(rst_core),
+    .flush(tx_reset), .hold(tx_hold)
+  );
+  // verilator lint_off PINCONNECTEMPTY
+  far_reset u_mem_reset_core (
+    .clk(clk_core), .rst(rst_core), .far_notice(mem_notice), .far_reset(rst_tx),
+    .flush(), .hold(mem_hold)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+  reset_sync u_tx_count_reset (.clk(clk_tx), .rst_in(rst_tx), .rst_out(tx_count_reset));
 
-  assign tx_request = rst_tx || rst_core;
-  assign rx_request = rst_rx || rst_core || rx_down;
+  // The rx side takes rx_down through a synchronizer on its own clock, so a core reset or a
+  // lost RXC never clears an rx flop between its clock edges. While RXC is stopped the write
+  // pointer keeps its value, which is safe because rx_down holds the core side in reset until
+  // RXC has run for 11.4 us, long after the rx side has seen it.
+  // verilator lint_off PINCONNECTEMPTY
+  far_reset u_rx_reset_core (
+    .clk(clk_core), .rst(rst_core), .far_notice(rx_notice), .far_reset(rst_rx),
+    .flush(), .hold(rx_far_hold)
+  );
+  far_reset u_rx_down_rx (
+    .clk(clk_rx), .rst(rst_rx), .far_notice(1'b0), .far_reset(rx_down),
+    .flush(rx_down_seen), .hold()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+  reset_sync u_rx_reset       (.clk(clk_rx), .rst_in(rst_rx || rx_down_seen), .rst_out(rx_reset));
+  reset_sync u_rx_count_reset (.clk(clk_rx), .rst_in(rst_rx),                 .rst_out(rx_count_reset));
 
-  reset_sync u_tx_reset       (.clk(clk_tx),   .rst_in(tx_request), .rst_out(tx_reset));
-  reset_sync u_tx_flush       (.clk(clk_core), .rst_in(tx_request), .rst_out(tx_flush));
-  reset_sync u_tx_count_reset (.clk(clk_tx),   .rst_in(rst_tx),     .rst_out(tx_count_reset));
-
-  // The rx side stays in reset while its clock is missing, as the release needs clk_rx edges
-  reset_sync u_rx_reset       (.clk(clk_rx),   .rst_in(rx_request), .rst_out(rx_reset));
-  reset_sync u_rx_flush       (.clk(clk_core), .rst_in(rx_request), .rst_out(rx_flush));
-  reset_sync u_rx_count_reset (.clk(clk_rx),   .rst_in(rst_rx),     .rst_out(rx_count_reset));
+  assign rx_hold = rx_far_hold || rx_down;
 
   // RECEIVE CLOCK WATCHDOG
   localparam int SILENCE_W = $clog2(WATCHDOG_SILENCE) + 1;
@@ -118,7 +138,7 @@ module mac
   word_t       tx_word;
   logic        data_write_ready, token_write_ready;
 
-  assign tx_ready = !tx_flush && (tx_dropping || (data_write_ready && token_write_ready));
+  assign tx_ready = !mem_hold && (tx_dropping || (data_write_ready && token_write_ready));
   assign tx_take  = tx_valid && tx_ready && !tx_dropping;
 
   // A frame longer than the FIFO could ever release is cut and sent as discarded. Its
@@ -136,7 +156,7 @@ module mac
       tx_open     <= 1'b0;
       tx_dropping <= 1'b0;
       tx_words    <= '0;
-    end else if (tx_flush) begin
+    end else if (mem_hold) begin
       if (tx_open) tx_dropping <= 1'b1;
       tx_open  <= 1'b0;
       tx_words <= '0;
@@ -154,7 +174,7 @@ module mac
   word_t tx_fifo_word;
 
   async_fifo #(.WIDTH($bits(word_t)), .DEPTH_LOG2(9)) u_tx_fifo (
-    .write_clk(clk_core), .write_rst(tx_flush),
+    .write_clk(clk_core), .write_rst(rst_core),
     .write_valid(tx_take), .write_ready(data_write_ready), .write_data(tx_word),
     .write_used(),
     .read_clk(clk_tx), .read_rst(tx_reset),
@@ -163,7 +183,7 @@ module mac
 
   // The token is written with the last word, so the whole frame is visible before its token
   async_fifo #(.WIDTH(1), .DEPTH_LOG2(4)) u_tx_tokens (
-    .write_clk(clk_core), .write_rst(tx_flush),
+    .write_clk(clk_core), .write_rst(rst_core),
     .write_valid(tx_take && tx_word.last), .write_ready(token_write_ready),
     .write_data(tx_word.error), .write_used(),
     .read_clk(clk_tx), .read_rst(tx_reset),
@@ -173,10 +193,15 @@ module mac
   // TRANSMIT, WIRE SIDE
   logic        tx_frame_done, tx_frame_discard;
   logic [10:0] tx_frame_bytes;
+  logic        tx_token_take;
+
+  // A frame starts only from its token, and all its words are in the FIFO by then, so holding
+  // the tokens alone lets the frame on the wire finish
+  assign tx_token_ready = tx_token_take && !tx_hold;
 
   mac_tx u_tx (
     .clk(clk_tx), .rst(tx_reset),
-    .token_valid(tx_token_valid), .token_ready(tx_token_ready), .token_discard(tx_token_discard),
+    .token_valid(tx_token_valid && !tx_hold), .token_ready(tx_token_take), .token_discard(tx_token_discard),
     .fifo_valid(tx_word_valid), .fifo_ready(tx_word_ready), .fifo_word(tx_fifo_word),
     .gmii_txd, .gmii_tx_en,
     .frame_done(tx_frame_done), .frame_bytes(tx_frame_bytes), .frame_discard(tx_frame_discard)
@@ -219,7 +244,7 @@ module mac
     .write_clk(clk_rx), .write_rst(rx_reset),
     .write_valid(rx_write_valid), .write_ready(rx_write_ready), .write_data(rx_write_data),
     .write_used(),
-    .read_clk(clk_core), .read_rst(rx_flush),
+    .read_clk(clk_core), .read_rst(rx_down),
     .read_valid(rx_fifo_valid), .read_ready(rx_fifo_ready), .read_data(rx_fifo_word)
   );
 
@@ -265,13 +290,13 @@ module mac
     else if (rx_copy_valid || tx_copy_valid) copy_written[copy_address] <= 1'b1;
 
   // RECEIVE, CORE SIDE
-  // A flush in the middle of a frame leaves the parser with an open frame, so it gets a
+  // A hold in the middle of a frame leaves the parser with an open frame, so it gets a
   // terminator word with the error flag before anything else.
   logic rx_open, rx_cut;
 
-  assign rx_valid      = rx_cut || (rx_fifo_valid && !rx_flush);
+  assign rx_valid      = rx_cut || (rx_fifo_valid && !rx_hold);
   assign rx            = rx_cut ? TERMINATOR : rx_fifo_word;
-  assign rx_fifo_ready = rx_ready && !rx_cut && !rx_flush;
+  assign rx_fifo_ready = rx_ready && !rx_cut && !rx_hold;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -280,7 +305,7 @@ module mac
     end else if (rx_valid && rx_ready) begin
       rx_open <= !rx.last;
       if (rx_cut) rx_cut <= 1'b0;
-    end else if (rx_flush && rx_open) begin
+    end else if (rx_hold && rx_open) begin
       rx_open <= 1'b0;
       rx_cut  <= 1'b1;
     end

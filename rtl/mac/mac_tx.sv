@@ -82,10 +82,18 @@ module mac_tx
       spare       <= fifo_word;
     end
 
-  // Store and forward leaves no room for an underrun, so one is a design fault
+  // Store and forward leaves no room for an underrun, so one is a design fault. The check
+  // waits for the first reset, because the state is random before it in simulation.
 `ifndef SYNTHESIS
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or posedge rst)
+    if (rst) reset_seen <= 1'b1;
+
   always_ff @(posedge clk)
-    if (state == DATA) assert (word_valid) else $error("mac_tx underrun");
+    if (reset_seen && state == DATA) assert (word_valid) else $error("mac_tx underrun");
 `endif
 
   // FRAMING

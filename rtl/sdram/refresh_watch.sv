@@ -9,13 +9,22 @@ module refresh_watch #(
   output logic [31:0] longest_gap      // osc cycles
 );
 
-  logic toggle_sync, toggle_last, armed, ahead;
+  logic toggle_sync, toggle_last, armed, ahead, toggled;
+  logic [2:0] filling;
   logic [31:0] gap;
   logic [32:0] gap_next;  // the carry out marks the saturated gap
 
   assign gap_next = {1'b0, gap} + 33'd1;
 
   sync_level u_toggle_sync (.clk(clk), .rst(rst), .in(refresh_toggle), .out(toggle_sync));
+
+  // The toggle keeps its level through every reset. The synchronizer and toggle_last need
+  // three cycles after a reset to hold that level, and no edge is taken before.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) filling <= '1;
+    else filling <= {filling[1:0], 1'b0};
+
+  assign toggled = toggle_sync != toggle_last && !filling[2];
 
   // GAP TIMER
   // The watch arms on the first refresh, because nothing is stored before it. The gap
@@ -32,7 +41,7 @@ module refresh_watch #(
     end else begin
       toggle_last <= toggle_sync;
 
-      if (toggle_sync != toggle_last) begin
+      if (toggled) begin
         armed <= 1'b1;
         gap   <= '0;
         ahead <= 1'b0;
@@ -43,7 +52,7 @@ module refresh_watch #(
 
       if (armed && ahead) longest_gap <= gap;
 
-      if (armed && toggle_sync == toggle_last && gap == 32'(OUTAGE_LIMIT - 1))
+      if (armed && !toggled && gap == 32'(OUTAGE_LIMIT - 1))
         outage_count <= outage_count + 1'b1;
     end
 

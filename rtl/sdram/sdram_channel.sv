@@ -4,12 +4,17 @@ module sdram_channel
 #(
   parameter int VARIANT = 0
 ) (
+  // Each reset is also sampled by far_reset on the other half's clock
+  // verilator lint_off SYNCASYNCNET
   input  logic clk_core,
   input  logic rst_core,
   input  logic clk_mem,
   input  logic rst_mem,
+  // verilator lint_on SYNCASYNCNET
   input  logic clk_osc,
   input  logic rst_osc,
+  input  logic core_notice,  // osc domain, before rst_core
+  input  logic mem_notice,   // osc domain, before rst_mem
 
   // CLIENTS, core domain, ports 2*channel and 2*channel + 1
   input  logic       [1:0] req_valid,
@@ -58,56 +63,64 @@ module sdram_channel
   localparam int UP_LOG2   = 4;
 
   // RESETS ACROSS THE HALVES
-  // Each crossing FIFO is cleared on both sides when either domain resets, so its
-  // pointers never disagree.
-  logic mem_reset_core, core_reset_mem, mem_restart, abort;
-  logic core_fifo_rst, mem_fifo_rst;
+  // Each crossing FIFO empties both sides when either domain resets. The half that keeps
+  // running is held off from the notice of the far reset until its own side has been
+  // flushed, so no flag it reads changes while the far pointer jumps.
+  logic mem_restart, abort;
 
-  reset_sync u_mem_reset_core (.clk(clk_core), .rst_in(rst_mem), .rst_out(mem_reset_core));
-  reset_sync u_core_reset_mem (.clk(clk_mem), .rst_in(rst_core), .rst_out(core_reset_mem));
-
-  sync_level u_mem_restart (.clk(clk_core), .rst(rst_core), .in(mem_reset_core), .out(mem_restart));
-  sync_level u_abort (.clk(clk_mem), .rst(rst_mem), .in(core_reset_mem), .out(abort));
-
-  assign core_fifo_rst = rst_core || mem_reset_core;
-  assign mem_fifo_rst  = rst_mem || core_reset_mem;
+  // RESETS counts the rises of mem_restart, so it starts low and a core reset alone counts none
+  far_reset #(.RESET_VALUE(1'b0)) u_mem_reset_core (
+    .clk(clk_core), .rst(rst_core), .far_notice(mem_notice), .far_reset(rst_mem),
+    .flush(), .hold(mem_restart)
+  );
+  far_reset u_core_reset_mem (
+    .clk(clk_mem), .rst(rst_mem), .far_notice(core_notice), .far_reset(rst_core),
+    .flush(), .hold(abort)
+  );
 
   // CORE TO MEM
-  logic        down_write_valid, down_write_ready, down_read_valid, down_read_ready;
+  logic        down_write_valid, down_ready_core, down_read_valid, down_read_ready;
   down_entry_t down_write_entry, down_read_entry;
+
+  logic down_take, down_room;
+
+  assign down_take = down_write_valid && !mem_restart;
+  assign down_ready_core = down_room && !mem_restart;
 
   async_fifo #(.WIDTH($bits(down_entry_t)), .DEPTH_LOG2(DOWN_LOG2)) u_down (
     .write_clk(clk_core),
-    .write_rst(core_fifo_rst),
-    .write_valid(down_write_valid),
-    .write_ready(down_write_ready),
+    .write_rst(rst_core),
+    .write_valid(down_take),
+    .write_ready(down_room),
     .write_data(down_write_entry),
     .write_used(),
     .read_clk(clk_mem),
-    .read_rst(mem_fifo_rst),
+    .read_rst(rst_mem),
     .read_valid(down_read_valid),
     .read_ready(down_read_ready),
     .read_data(down_read_entry)
   );
 
   // MEM TO CORE
-  logic                up_write_valid, up_read_valid, up_read_ready;
+  logic                up_write_valid, up_fifo_valid, up_read_valid, up_read_ready;
   up_entry_t           up_write_entry, up_read_entry;
   logic [UP_LOG2:0]    up_used;
 
   async_fifo #(.WIDTH($bits(up_entry_t)), .DEPTH_LOG2(UP_LOG2)) u_up (
     .write_clk(clk_mem),
-    .write_rst(mem_fifo_rst),
+    .write_rst(rst_mem),
     .write_valid(up_write_valid),
     .write_ready(),
     .write_data(up_write_entry),
     .write_used(up_used),
     .read_clk(clk_core),
-    .read_rst(core_fifo_rst),
-    .read_valid(up_read_valid),
-    .read_ready(up_read_ready),
+    .read_rst(rst_core),
+    .read_valid(up_fifo_valid),
+    .read_ready(up_read_ready && !mem_restart),
     .read_data(up_read_entry)
   );
+
+  assign up_read_valid = up_fifo_valid && !mem_restart;
 
   // STATUS CROSSINGS
   logic        mem_ready, mem_up, refresh_toggle;
@@ -197,7 +210,7 @@ module sdram_channel
     .poison_queued(outage_ack),
     .retire_hold(counter_wait),
     .down_valid(down_write_valid),
-    .down_ready(down_write_ready),
+    .down_ready(down_ready_core),
     .down_entry(down_write_entry),
     .up_valid(up_read_valid),
     .up_ready(up_read_ready),

@@ -78,6 +78,7 @@ module tcp_control
 
   localparam int QUEUE_LOG2   = 4;
   localparam int TX_ROOM      = 2;   // a port queue of 16 keeps room for every event in flight
+  localparam int SEG_ROOM     = 8;   // a segment's flag of stage 4 sees at most eight writes to its last
   localparam int RELEASE_ROOM = 12;
   localparam int NOTICE_ROOM  = 8;
   localparam int CLOSE_ROOM   = 9;
@@ -94,6 +95,8 @@ module tcp_control
   typedef struct packed {
     logic [CONN_W-1:0] conn;
     logic [2:0]        status;
+    logic              reclaim;  // chain reclaim alone, on channel
+    logic              channel;
   } close_entry_t;
 
   localparam logic [7:0] CLOSE_STATUS_BASE = 8'h10;
@@ -180,6 +183,7 @@ module tcp_control
     logic              single_error;
     logic              live;
     logic              room;
+    logic              seg_room;      // the event port's queue takes a segment's requests
     logic              release_room;
     logic              notice_room;
     timer_mode_e       mode_now;
@@ -240,6 +244,7 @@ module tcp_control
     logic              limit_ok;
     logic              close_ok;
     logic              error_ok;
+    logic              chain_reclaim; // allocator error for a slot not active on that channel
     logic [LEN_W-1:0]  usable_low;
     logic              edge_open;     // rtx_nxt below the window edge
     logic              ack_covers;    // the new ACK reaches rtx_nxt
@@ -353,7 +358,7 @@ module tcp_control
   event_t  host_event;  // each kind reads only the fields its state sets
   logic    host_done;
 
-  logic [PORTS-1:0]    tx_room_q;
+  logic [PORTS-1:0]    tx_room_q, seg_room_q;
   logic [CHANNELS-1:0] release_room_q;
   logic                notice_room_q;
   logic                close_room_q;
@@ -369,6 +374,8 @@ module tcp_control
     M_CHAIN_WAIT,
     M_UNDO,
     M_UNDO_WAIT,
+    M_REFUSED,
+    M_REFUSED_WAIT,
     M_INIT_WAIT,
     M_CLOSE_WAIT,
     M_LIMIT_WAIT,
@@ -408,6 +415,9 @@ module tcp_control
 
   logic install_args_ok;
   logic conn_ok;
+  logic errors_quiet_q;   // no allocator error offered on the install's channel last cycle
+  logic reclaim_only;     // the close entry asks for a chain reclaim alone
+  logic install_reclaim;  // a reclaim of the installing slot's chain was queued
   logic channel;
   logic close_channel;
 
@@ -460,6 +470,7 @@ module tcp_control
       close_gen     <= '0;
       close_tag     <= '0;
       close_status  <= ST_OK;
+      reclaim_only  <= 1'b0;
       final_snd_nxt <= '0;
       final_rcv_nxt <= '0;
       host_event    <= '0;
@@ -480,10 +491,17 @@ module tcp_control
               command.quota   <= '0;
               close_status    <= status_e'(CLOSE_STATUS_BASE | 8'(close_fifo_data.status));
               close_tag       <= '0;
-              host_event.kind <= EV_READ;
-              host_event.conn <= CONN_W'(close_fifo_data.conn[CONN_BITS-1:0]);
-              host_request    <= 1'b1;
-              manager_state   <= M_ERROR_READ;
+              reclaim_only    <= close_fifo_data.reclaim;
+              if (close_fifo_data.reclaim) begin
+                close_port    <= {close_fifo_data.channel, 1'b0};
+                close_gen     <= '0;
+                manager_state <= M_RECLAIM;
+              end else begin
+                host_event.kind <= EV_READ;
+                host_event.conn <= CONN_W'(close_fifo_data.conn[CONN_BITS-1:0]);
+                host_request    <= 1'b1;
+                manager_state   <= M_ERROR_READ;
+              end
             end else if (desc_valid) begin
               command       <= desc;
               manager_state <= M_DECODE;
@@ -582,8 +600,23 @@ module tcp_control
           if (table_cmd_ready) manager_state <= M_UNDO_WAIT;
 
         M_UNDO_WAIT:
-          if (table_rsp_valid) begin
-            completion.status <= ST_QUOTA;
+          if (table_rsp_valid) manager_state <= M_REFUSED;
+
+        // The allocator refuses a chain record that is not idle as well as a quota. A
+        // record with a double error has been reported, so once the channel's errors are
+        // taken a read event trails their events, and a reclaim queued for this slot
+        // means the refusal was not for the quota. The error stage drops its valid for a
+        // cycle between two errors, so the input must be low for two cycles.
+        M_REFUSED:
+          if (!alloc_error_valid[channel] && errors_quiet_q) begin
+            host_event.kind <= EV_READ;
+            host_request    <= 1'b1;
+            manager_state   <= M_REFUSED_WAIT;
+          end
+
+        M_REFUSED_WAIT:
+          if (host_done) begin
+            completion.status <= install_reclaim ? ST_BUSY : ST_QUOTA;
             cpl_valid         <= 1'b1;
             manager_state     <= M_COMPLETE;
           end
@@ -656,10 +689,17 @@ module tcp_control
 
         M_RECLAIM_WAIT:
           if (chain_rsp_valid[close_channel]) begin
-            host_event.kind <= EV_FREE;
-            host_event.conn <= CONN_W'(command.conn[CONN_BITS-1:0]);
-            host_request    <= 1'b1;
-            manager_state   <= M_FREE_WAIT;
+            // The flag is cleared here, because a host close takes this state without
+            // passing the close queue that sets it
+            if (reclaim_only) begin
+              reclaim_only  <= 1'b0;
+              manager_state <= M_IDLE;
+            end else begin
+              host_event.kind <= EV_FREE;
+              host_event.conn <= CONN_W'(command.conn[CONN_BITS-1:0]);
+              host_request    <= 1'b1;
+              manager_state   <= M_FREE_WAIT;
+            end
           end
 
         M_FREE_WAIT:
@@ -698,6 +738,30 @@ module tcp_control
   always_ff @(posedge clk)
     if (rst) close_waiting_q <= 1'b0;
     else     close_waiting_q <= close_fifo_valid && !close_fifo_ready;
+
+  // A reclaim queued in the two cycles before close_waiting_q rises can meet a descriptor
+  // taken for the same slot, so the idle manager compares the waiting descriptor too.
+  logic reclaim_match, install_flow;
+
+  always_comb begin
+    index_t watch_conn;
+    logic   watch_channel;
+    watch_conn    = (manager_state == M_IDLE) ? index_t'(desc.conn) : index_t'(command.conn);
+    watch_channel = (manager_state == M_IDLE) ? desc.port[1] : command.port[1];
+    reclaim_match = close_push && close_push_data.reclaim && close_push_data.channel == watch_channel
+                 && index_t'(close_push_data.conn) == watch_conn
+                 && (manager_state != M_IDLE || desc_valid);
+    install_flow  = manager_state inside {M_IDLE, M_DECODE, M_CHECK, M_INSERT, M_INSERT_WAIT, M_CHAIN,
+                                          M_CHAIN_WAIT, M_UNDO, M_UNDO_WAIT, M_REFUSED, M_REFUSED_WAIT};
+  end
+
+  always_ff @(posedge clk) errors_quiet_q <= !alloc_error_valid[channel];
+
+  always_ff @(posedge clk)
+    if (rst || !install_flow || (close_fifo_ready && !reclaim_match))
+      install_reclaim <= 1'b0;
+    else if (reclaim_match)
+      install_reclaim <= 1'b1;
 
   assign desc_ready       = !rst && !clearing && manager_state == M_IDLE && !cpl_valid && !close_waiting_q;
   assign close_fifo_ready = !clearing && manager_state == M_IDLE && !cpl_valid && close_waiting_q;
@@ -741,10 +805,12 @@ module tcp_control
   // Manager counters
   assign count_install    = manager_state == M_INIT_WAIT && host_done;
   assign count_close      = manager_state == M_FREE_WAIT && host_done;
-  assign count_conn_error = manager_state == M_IDLE && !clearing && !cpl_valid && close_waiting_q;
-  assign count_busy       = manager_state == M_CHECK && host_done && !(host_ok && host_state == SLOT_FREE);
+  assign count_conn_error = manager_state == M_IDLE && !clearing && !cpl_valid && close_waiting_q
+                         && !close_fifo_data.reclaim;
+  assign count_busy       = (manager_state == M_CHECK && host_done && !(host_ok && host_state == SLOT_FREE))
+                         || (manager_state == M_REFUSED_WAIT && host_done && install_reclaim);
   assign count_no_slot    = manager_state == M_INSERT_WAIT && table_rsp_valid && !table_rsp.ok;
-  assign count_quota      = manager_state == M_UNDO_WAIT && table_rsp_valid;
+  assign count_quota      = manager_state == M_REFUSED_WAIT && host_done && !install_reclaim;
   assign count_bad_arg    = manager_state == M_DECODE && command.op == OP_INSTALL && !install_args_ok;
 
   // CLOSE QUEUE
@@ -901,8 +967,9 @@ module tcp_control
   assign sweep_next = (sweep_index == index_t'(CONNS - 1)) ? '0 : sweep_index + 1'b1;
 
   always_comb begin
+    // Segment events take no queue room here, so a busy builder never holds up a verdict
     for (int p = 0; p < PORTS; p++) begin
-      source_valid[p]             = spaced[p] && tx_room_q[p];
+      source_valid[p]             = spaced[p];
       source_valid[PORTS + p]     = spaced[PORTS + p] && tx_room_q[p];
       source_valid[2 * PORTS + p] = spaced[2 * PORTS + p] && tx_room_q[p];
     end
@@ -993,7 +1060,10 @@ module tcp_control
     end
     for (int ch = 0; ch < CHANNELS; ch++)
       if (grant_alloc_error[ch]) begin
-        candidate.conn   = CONN_W'(alloc_error_conn[ch][CONN_BITS-1:0]);
+        candidate      = '0;
+        candidate.kind = EV_CHAIN_ERROR;
+        candidate.conn = CONN_W'(alloc_error_conn[ch][CONN_BITS-1:0]);
+        candidate.port = {1'(ch), 1'b0};
         issue.event_data = issue.event_data | candidate;
       end
 
@@ -1446,7 +1516,7 @@ module tcp_control
   record_t record5_q;
   sums_t   sums_q;
   logic    single5_q, double5_q, identity5_q;
-  logic    live5_q, gen_ok5_q, room5_q;
+  logic    live5_q, gen_ok5_q, room5_q, seg_room5_q;
 
   always_ff @(posedge clk) begin
     stage5_q    <= stage4_q;
@@ -1458,6 +1528,7 @@ module tcp_control
     live5_q     <= record_mux_q.state == SLOT_ACTIVE && !double4_q;
     gen_ok5_q   <= record_mux_q.gen == stage4_q.event_data.gen;
     room5_q     <= tx_room_q[record_mux_q.port];
+    seg_room5_q <= seg_room_q[stage4_q.event_data.port];
     if (rst) stage5_q.valid <= 1'b0;
   end
 
@@ -1487,6 +1558,7 @@ module tcp_control
     calc.single_error   = single5_q;
     calc.live           = live5_q;
     calc.room           = room5_q;
+    calc.seg_room       = seg_room5_q;
     calc.release_room   = release_room_q[r.port[1]];
     calc.notice_room    = notice_room_q;
 
@@ -1531,7 +1603,7 @@ module tcp_control
     duplicate        = calc.same_ack && e.len == '0 && !e.flags[FLAG_FIN] && !wnd_changed
                     && sent_any;
     calc.dup_inflate = duplicate && r.dupacks == 2'd3;
-    calc.dup_fast    = duplicate && r.dupacks == 2'd2;
+    calc.dup_fast    = duplicate && r.dupacks == 2'd2 && calc.seg_room;
     calc.dup_count   = duplicate && r.dupacks < 2'd2;
     calc.payload     = seg_ok && (e.len != '0 || e.flags[FLAG_FIN]);
     calc.taken_now   = e.kind == EV_TAKEN && calc.live && calc.gen_ok && r.release_pending
@@ -1608,7 +1680,10 @@ module tcp_control
     calc.delack_fire     = tick_ok && !calc.rto_due && !calc.persist_due && calc.delack_due;
     calc.limit_ok        = e.kind == EV_LIMIT && calc.live && calc.gen_ok && s.limit_forward;
     calc.close_ok        = e.kind == EV_CLOSE && calc.live && calc.gen_ok;
-    calc.error_ok        = e.kind == EV_ERROR && calc.live;
+    calc.error_ok        = calc.live
+                        && (e.kind == EV_ERROR || (e.kind == EV_CHAIN_ERROR && r.port[1] == e.port[1]));
+    calc.chain_reclaim   = e.kind == EV_CHAIN_ERROR && !calc.double_error
+                        && !(calc.live && r.port[1] == e.port[1]);
   end
 
   record_t record6_q;
@@ -1786,7 +1861,15 @@ module tcp_control
       end
     end
 
-    if (c.seg_ack) ack_now = 1'b1;
+    // Without queue room the answer leaves through an expired delayed ACK
+    if (c.seg_ack) begin
+      if (c.seg_room) begin
+        ack_now = 1'b1;
+      end else begin
+        n.delack_armed    = 1'b1;
+        n.delack_deadline = now[DELACK_W-1:0];
+      end
+    end
 
     // Store
     if (c.kind_store) answer = make_request(TX_HOLD, e.seq, e.len, 1'b0);
@@ -1879,6 +1962,13 @@ module tcp_control
       n.state              = SLOT_CLOSING;
       partial.close        = 1'b1;
       partial.close_status = ST_DOUBLE_ERR;
+    end
+
+    // An allocator error for a slot that is not active on that channel leaves the record
+    // alone and asks the manager for the reclaim of that channel's chain record
+    if (c.chain_reclaim) begin
+      partial.close         = 1'b1;
+      partial.close_reclaim = 1'b1;
     end
 
     if (c.kind_read) partial.host_ok = !c.double_error;
@@ -2323,9 +2413,11 @@ module tcp_control
 
   // CLOSES AND KICKS
   always_comb begin
-    close_push             = result_pulse && result_q.close;
-    close_push_data.conn   = result_q.conn;
-    close_push_data.status = result_q.close_status[2:0];
+    close_push              = result_pulse && result_q.close;
+    close_push_data.conn    = result_q.conn;
+    close_push_data.status  = result_q.close_status[2:0];
+    close_push_data.reclaim = result_q.close_reclaim;
+    close_push_data.channel = result_q.event_port[1];
 
     kick_push           = result_pulse && result_q.kick;
     kick_push_data.conn = result_q.conn;
@@ -2336,12 +2428,15 @@ module tcp_control
   always_ff @(posedge clk)
     if (rst) begin
       tx_room_q      <= '0;
+      seg_room_q     <= '0;
       release_room_q <= '0;
       notice_room_q  <= 1'b0;
       close_room_q   <= 1'b0;
     end else begin
-      for (int p = 0; p < PORTS; p++)
-        tx_room_q[p] <= below(32'(queue_used[p]), TX_ROOM + 1);
+      for (int p = 0; p < PORTS; p++) begin
+        tx_room_q[p]  <= below(32'(queue_used[p]), TX_ROOM + 1);
+        seg_room_q[p] <= below(32'(queue_used[p]), SEG_ROOM + 1);
+      end
       for (int ch = 0; ch < CHANNELS; ch++)
         release_room_q[ch] <= below(32'(release_used[ch]), RELEASE_ROOM + 1);
       notice_room_q <= below(32'(notice_used), NOTICE_ROOM + 1);

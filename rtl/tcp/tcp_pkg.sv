@@ -119,8 +119,9 @@ package tcp_pkg;
     EV_LIMIT = 4'd7,
     EV_CLOSE = 4'd8,
     EV_FREE  = 4'd9,
-    EV_ERROR = 4'd10,  // double error reported by the table or an allocator
-    EV_TAKEN = 4'd11   // the allocator has taken a release
+    EV_ERROR = 4'd10,  // double error reported by the table
+    EV_TAKEN = 4'd11,  // the allocator has taken a release
+    EV_CHAIN_ERROR = 4'd12  // double error reported by the allocator of channel port[1]
   } event_kind_e;
 
   // Host fields travel in the segment fields: LIMIT puts the limit in ack, INIT the peer
@@ -176,6 +177,7 @@ package tcp_pkg;
     logic              notice_lift;
     logic              close;
     status_e           close_status;
+    logic              close_reclaim;  // reclaim the chain of event_port[1] only
     logic              kick;
     logic              host_ok;
     slot_state_e       host_state;

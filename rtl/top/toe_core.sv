@@ -16,6 +16,7 @@ module toe_core
   input  logic rst_link,
   input  logic [PORTS-1:0] clk_rx,
   input  logic [PORTS-1:0] rst_rx,
+  input  logic [7:1] reset_notice,  // osc domain, bits as soft_reset
 
   // HOST LINK PINS
   input  logic        link_rx_clk_p,
@@ -71,7 +72,9 @@ module toe_core
   localparam int RESET_STAGES  = RESET_BUILDER + PORTS;
   localparam int RESET_COPIES  = RESET_STAGES + PORTS;
 
+  // verilator lint_off SYNCASYNCNET
   logic [RESET_COPIES-1:0] unit_rst;
+  // verilator lint_on SYNCASYNCNET
 
   for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_reset
     reset_copy u_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(unit_rst[copy]));
@@ -113,6 +116,7 @@ module toe_core
     endcase
     if (master_req.addr[15:12] inside {4'h1, 4'h7, 4'h8} && master_req.addr[11:10] != 2'b00) slave_hit = 1'b0;
     if (master_req.addr[15:12] inside {4'h2, 4'h3} && master_req.addr[11:9] != 3'b000) slave_hit = 1'b0;
+    if (master_req.addr[15:12] inside {4'h0, 4'h4, 4'h5, 4'h9} && master_req.addr[11:8] != 4'h0) slave_hit = 1'b0;
   end
 
   // Request and response each take a register stage, because the slaves are spread over the
@@ -194,6 +198,7 @@ module toe_core
   host_link u_link (
     .clk_core, .rst_core(unit_rst[RESET_LINK]), .clk_osc, .rst_osc,
     .clk_link_eclk, .clk_link_eclk90, .link_pll_lock, .rst_link,
+    .link_notice(reset_notice[3]),
     .rx_clk_p(link_rx_clk_p), .rx_data_p(link_rx_data_p),
     .tx_clk_p(link_tx_clk_p), .tx_data_p(link_tx_data_p),
     .payload_valid(payload_source_valid), .payload_ready(payload_source_ready), .payload(payload_source),
@@ -273,6 +278,7 @@ module toe_core
     mac #(.PORT(port)) u_mac (
       .clk_core, .rst_core(unit_rst[RESET_MAC + port]), .clk_tx(clk_mem), .rst_tx(rst_mem),
       .clk_rx(clk_rx[port]), .rst_rx(rst_rx[port]), .clk_osc,
+      .core_notice(reset_notice[1]), .mem_notice(reset_notice[2]), .rx_notice(reset_notice[4 + port]),
       .tx_valid(mac_tx_valid[port]), .tx_ready(mac_tx_ready[port]), .tx(mac_tx[port]),
       .rx_valid(mac_rx_source_valid[port]), .rx_ready(mac_rx_source_ready[port]), .rx(mac_rx_source[port]),
       .rx_up(rx_up[port]), .station_mac(station_mac[port]),
@@ -570,6 +576,7 @@ module toe_core
 
     sdram_channel #(.VARIANT(VARIANT)) u_sdram (
       .clk_core, .rst_core(unit_rst[RESET_SDRAM + channel]), .clk_mem, .rst_mem, .clk_osc, .rst_osc,
+      .core_notice(reset_notice[1]), .mem_notice(reset_notice[2]),
       .req_valid(mem_req_valid[P0 +: 2]), .req_ready(mem_req_ready[P0 +: 2]), .req(mem_req[P0 +: 2]),
       .wdata_valid(mem_wdata_valid[P0 +: 2]), .wdata_ready(mem_wdata_ready[P0 +: 2]),
       .wdata(mem_wdata[P0 +: 2]),

@@ -78,9 +78,12 @@ module toe_top
   // CLOCKS AND RESETS
   logic clk_osc, clk_core, clk_mem, clk_link_eclk, clk_link_eclk90;
   logic core_pll_lock, mem_pll_lock, link_pll_lock;
+  // verilator lint_off SYNCASYNCNET
   logic rst_osc, rst_core, rst_mem, rst_link;
+  // verilator lint_on SYNCASYNCNET
   logic [PORTS-1:0] clk_rx, rst_rx;
   logic [7:0] soft_reset;
+  logic [7:1] reset_notice;
   logic reload;
 
   clock_reset u_clocks (
@@ -89,7 +92,7 @@ module toe_top
     .clk_rx,
     .core_pll_lock, .mem_pll_lock, .link_pll_lock,
     .soft_reset,
-    .rst_osc, .rst_core, .rst_mem, .rst_link, .rst_rx
+    .rst_osc, .rst_core, .rst_mem, .rst_link, .rst_rx, .reset_notice
   );
 
   // RGMII CELLS
@@ -159,7 +162,7 @@ module toe_top
   toe_core #(.VARIANT(VARIANT)) u_core (
     .clk_osc, .rst_osc, .clk_core, .rst_core, .clk_mem, .rst_mem,
     .clk_link_eclk, .clk_link_eclk90, .link_pll_lock, .rst_link,
-    .clk_rx, .rst_rx,
+    .clk_rx, .rst_rx, .reset_notice,
     .link_rx_clk_p, .link_rx_data_p, .link_tx_clk_p, .link_tx_data_p,
     .gmii_txd, .gmii_tx_en, .gmii_tx_er, .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,

@@ -68,6 +68,13 @@ module mac_tb;
   logic       reg_rsp_valid;
   reg_rsp_t   reg_rsp;
 
+  // The core and rx notices rise with their resets. The mem notice leads rst_tx by four osc
+  // cycles, as clock_reset gives it, because the core side holds tx_ready low from the notice.
+  logic       core_notice, mem_notice = 1, rx_notice;
+
+  assign core_notice = rst_core;
+  assign rx_notice   = rst_rx;
+
   mac #(.PORT(0)) dut (.*);
 
   // FRAME HELPERS
@@ -714,6 +721,7 @@ module mac_tb;
     // RESET AND QUALIFY
     repeat (5) @(posedge clk_tx);
     #1 rst_tx = 0;
+    mem_notice = 0;
     repeat (5) @(posedge clk_rx);
     #1 rst_rx = 0;
     repeat (5) @(posedge clk_core);
@@ -869,10 +877,14 @@ module mac_tb;
     while (!gmii_tx_en) @(posedge clk_tx);
     repeat (200) @(posedge clk_tx);
     #1;
+    mem_notice = 1;
+    repeat (4) @(posedge clk_osc);
+    #1;
     disturb_tx();
     rst_tx = 1;
     repeat (20) @(posedge clk_tx);
     #1 rst_tx = 0;
+    mem_notice = 0;
     tx_model_frames = 0;
     tx_model_bytes = 0;
     tx_model_discards = 0;
@@ -888,10 +900,14 @@ module mac_tb;
     send_tx(random_frame(1400, number++));
     while (tx_word_index < 100) @(posedge clk_core);
     #1;
+    mem_notice = 1;
+    repeat (4) @(posedge clk_osc);
+    #1;
     disturb_tx();
     rst_tx = 1;
     repeat (20) @(posedge clk_tx);
     #1 rst_tx = 0;
+    mem_notice = 0;
     tx_model_frames = 0;
     tx_model_bytes = 0;
     tx_model_discards = 0;

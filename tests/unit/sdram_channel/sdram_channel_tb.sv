@@ -85,6 +85,12 @@ module sdram_channel_tb;
   logic                   sdram_dq_oe;
   logic [31:0]            sdram_dq_in = '0;
 
+  // Each notice rises with its reset, without the lead that clock_reset gives
+  logic                   core_notice, mem_notice;
+
+  assign core_notice = rst_core;
+  assign mem_notice  = rst_mem;
+
   sdram_channel #(.VARIANT(0)) dut (.*);
 
   // CHECK REPORTS

@@ -10,7 +10,8 @@ variant_index = $(if $(filter B,$(1)),1,0)
 RTL_PKG   := rtl/common/toe_pkg.sv rtl/common/secded_pkg.sv $(filter-out rtl/common/%,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 
-.PHONY: all lint sim sim-cases synth tied pnr pack model release clean check-pins refmodel-test unit-test fault-check faults ci
+.PHONY: all lint sim sim-cases synth tied pnr pack model release clean check-pins check-resets refmodel-test unit-test \
+  fault-check faults ci
 
 all: lint sim synth
 
@@ -133,6 +134,33 @@ check-pins:
 	! $(PYTHON) scripts/check_utilization.py bad tests/cases/util_no_table.log > /dev/null
 	! $(PYTHON) scripts/check_utilization.py bad tests/cases/util_over.log > /dev/null
 
+# Far-side resets and unsynchronized crossings, on the elaborated netlist of both variants.
+# The good cases must pass and each bad case in tests/cases must be refused. A far-reset reader
+# passes only with a waiver in tests/reset_waivers.txt, and a waiver that waives nothing fails.
+DOMAIN_RESETS = --board-reset u_clocks.rst_board --domain-reset u_clocks.rst_osc --domain-reset u_clocks.rst_core \
+  --domain-reset u_clocks.rst_mem --domain-reset u_clocks.rst_rx --domain-reset u_core.u_link.rst_lrx \
+  --domain-reset u_core.u_link.rst_ltx
+CASE_RESETS = --board-reset rst_board --domain-reset rst_a --domain-reset rst_b
+
+check-resets:
+	$(PYTHON) scripts/check_resets.py --work $(BUILD)/resets/cases --top good_resets_level $(CASE_RESETS) \
+	  tests/cases/good_resets_level.sv
+	for case in tests/cases/resets_*.sv; do \
+	  if $(PYTHON) scripts/check_resets.py --work $(BUILD)/resets/cases --top $$(basename $$case .sv) $(CASE_RESETS) \
+	    $$case > /dev/null; then echo "$$case passed the reset check" ; exit 1 ; fi ; \
+	done
+	! $(PYTHON) scripts/check_resets.py --netlist tests/cases/resets_truncated.json > /dev/null
+	$(PYTHON) scripts/check_resets.py --work $(BUILD)/resets/cases --top resets_waived_data $(CASE_RESETS) \
+	  --waivers tests/cases/resets_waived_data.txt tests/cases/resets_waived_data.sv
+	for waivers in tests/cases/resets_waiver_*.txt; do \
+	  if $(PYTHON) scripts/check_resets.py --work $(BUILD)/resets/cases --top resets_waived_data $(CASE_RESETS) \
+	    --waivers $$waivers tests/cases/resets_waived_data.sv > /dev/null; then echo "$$waivers passed the reset check" ; exit 1 ; fi ; \
+	done
+	status=0 ; for index in 0 1 ; do \
+	  $(PYTHON) scripts/check_resets.py --work $(BUILD)/resets/variant-$$index -G VARIANT=$$index $(DOMAIN_RESETS) \
+	    --waivers tests/reset_waivers.txt $(RTL_FILES) || status=1 ; \
+	done ; exit $$status
+
 # TESTS
 # A failing test passes CI only as a listed miss in tests/known_misses.txt
 judged = mkdir -p $(BUILD)/logs ; $(2) 2>&1 | tee $(BUILD)/logs/$(1).log ; \
@@ -165,7 +193,7 @@ faults:
 	$(call judged,faults,$(PYTHON) scripts/plant_faults.py run --build $(abspath $(BUILD))/faults)
 
 # CI
-ci: check-pins lint refmodel-test unit-test sim pack-A pack-B faults
+ci: check-pins check-resets lint refmodel-test unit-test sim pack-A pack-B faults
 
 # RELEASE
 # Every full-size run, from a clean checkout; nextpnr uses one core, so seeds run side by side

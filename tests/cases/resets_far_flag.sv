@@ -1,0 +1,43 @@
+// Far reset of domain b taken into domain a through an asynchronously asserting synchronizer and read as a level.
+module resets_far_flag (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic board_reset_n,
+  input  logic request_b,   // soft reset of domain b
+  output logic taken
+);
+
+  logic rst_board, rst_a, rst_b, flush;
+  logic [3:0] count;
+
+  reset_sync u_board (.clk(clk_a), .rst_in(!board_reset_n), .rst_out(rst_board));
+  reset_sync u_reset_a (.clk(clk_a), .rst_in(rst_board), .rst_out(rst_a));
+  reset_sync u_reset_b (.clk(clk_b), .rst_in(rst_board || request_b), .rst_out(rst_b));
+  reset_sync u_flush (.clk(clk_a), .rst_in(rst_b), .rst_out(flush));
+
+  always_ff @(posedge clk_a or posedge rst_a)
+    if (rst_a) count <= '0;
+    else count <= count + 1'b1;
+
+  always_ff @(posedge clk_a or posedge rst_a)
+    if (rst_a) taken <= 1'b0;
+    else taken <= count[0] && !flush;
+
+endmodule
+
+// Reset asserted at once and released on the destination clock.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst_out
+);
+
+  logic [2:0] chain;
+
+  always_ff @(posedge clk or posedge rst_in)
+    if (rst_in) chain <= '1;
+    else chain <= {chain[1:0], 1'b0};
+
+  assign rst_out = chain[2];
+
+endmodule

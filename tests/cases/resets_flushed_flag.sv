@@ -1,0 +1,44 @@
+// Ready flag cleared by the far reset of domain b and read by a register that only the reset of domain a clears.
+module resets_flushed_flag (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic board_reset_n,
+  input  logic request_b,
+  output logic [3:0] taken
+);
+
+  logic rst_board, rst_a, rst_b, flush, ready;
+
+  reset_sync u_board (.clk(clk_a), .rst_in(!board_reset_n), .rst_out(rst_board));
+  reset_sync u_reset_a (.clk(clk_a), .rst_in(rst_board), .rst_out(rst_a));
+  reset_sync u_reset_b (.clk(clk_b), .rst_in(rst_board || request_b), .rst_out(rst_b));
+  reset_sync u_flush (.clk(clk_a), .rst_in(rst_a || rst_b), .rst_out(flush));
+
+  // FLUSHED SIDE
+  always_ff @(posedge clk_a or posedge flush)
+    if (flush) ready <= 1'b0;
+    else ready <= 1'b1;
+
+  // READER
+  always_ff @(posedge clk_a or posedge rst_a)
+    if (rst_a) taken <= '0;
+    else if (ready) taken <= taken + 1'b1;
+
+endmodule
+
+// Reset asserted at once and released on the destination clock.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst_out
+);
+
+  logic [2:0] chain;
+
+  always_ff @(posedge clk or posedge rst_in)
+    if (rst_in) chain <= '1;
+    else chain <= {chain[1:0], 1'b0};
+
+  assign rst_out = chain[2];
+
+endmodule

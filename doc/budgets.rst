@@ -111,7 +111,7 @@ Unit                    Estimate, A  A         B         Source
 ``page_alloc``, 2       5,000        8,604     9,742     page allocator note, 4,302 (A) and 4,871 (B)
                                                          a channel
 ``sdram_channel``, 2    3,600        4,248     4,248     SDRAM channel note, 2,124 a channel
-``tcp_control``         2,500        9,218     9,291     transport control note
+``tcp_control``         2,500        9,300     9,314     transport control note
 Global, PHY management  none         300       300       our run of ``global_regs`` and
                                                          ``mdio_master``
 Sum of the units        47,600       58,345    59,962
@@ -135,7 +135,7 @@ MACs, the host link and the parsers kept, on seed 1 (``runs/a-route-3.md``).
 
 The largest overruns are these:
 
-- ``tcp_control`` (9,218 against 2,500) holds the ACK path, the receive
+- ``tcp_control`` (9,300 against 2,500) holds the ACK path, the receive
   decisions and the connection manager as well as the timers and scheduler,
   with SECDED decode and encode of two code words. Its LUT RAM request queues
   take about 1,070 sites and the SECDED code about 1,580.
@@ -177,7 +177,7 @@ Unit                Clock        Target (MHz)    Fmax by seed (MHz)             
 ``sdram_channel``   mem          167             180.0, 190.5                       SDRAM channel
 ``sdram_channel``   core         120             134.6, 136.5                       SDRAM channel
 ``sdram_channel``   osc          33              207.7, 217.8                       SDRAM channel
-``tcp_control``     core         120             A 129.7, 139.7, B 129.0, 138.8     transport control
+``tcp_control``     core         120             A 141.6, 130.7, B 123.5, 128.4     transport control
 ==================  ===========  ==============  =================================  ================
 
 Every unit meets its target a third up except the host link's two word clocks,
@@ -246,8 +246,9 @@ SDRAM, per channel                     1.52 Gb/s writes + 0.38 Gb/s     2.8 Gb/s
 SDRAM, per channel, busy time          54% (B), 53% (A)                 70% allowed                     1.29
 Host link inbound                      80.6 M words/s                   150 M words/s                   1.86
 Host link outbound                     83.7 M words/s                   150 M words/s                   1.79
-Inbound drain into the VC buffers      3.82 Gb/s                        4.8 Gb/s                        1.26
-Outbound assembler, minimum frames     5.95 M frames/s                  5.17 M frames/s (29 ``ltx``     0.87
+Inbound drain into the VC buffers      7.2 Gb/s from a host sending     7.2 Gb/s, two lanes of 3.6      1.0
+                                       back to back, 3.82 Gb/s average  Gb/s
+Outbound assembler, minimum frames     5.95 M frames/s                  7.14 M frames/s (21 ``ltx``     1.20
                                                                         cycles a frame)
 Lookups                                5.95 M/s                         22.5 M/s (one per 4 cycles)     3.8
 Allocator pipeline, per channel        40.4 M cycles/s                  90 M cycles/s                   2.2
@@ -298,9 +299,12 @@ An inbound payload frame of 1,468 body bytes is 245 payload words with a header
 and a CRC word, 247 words. Four ports at 81,274 frames a second with no
 retransmission send 80.3 M words a second, and a sync word in every 256 brings
 it to 80.6 M, 54% of the link. Descriptors and register requests are a few
-words each and do not count. The staging buffer drains into the 32-bit VC
-buffers at one word a ``lrx`` cycle, 4.8 Gb/s, against 3.82 Gb/s of payload
-bodies.
+words each and do not count. Two drain lanes read the staging buffer in turn,
+one 48-bit word a ``lrx`` cycle, 7.2 Gb/s, as fast as the wire fills it. A host
+that uses its credits sends back to back, so the drain needs this rate and not
+only the 3.82 Gb/s of payload bodies. Each lane writes its VC buffer from a
+staging word every second cycle, 3.6 Gb/s, against the 2.88 Gb/s at which a
+core port reads.
 
 Outbound, the heaviest load is minimum frames for no connection on every port,
 each sent to the host raw. A 60-byte frame makes a 68-byte body, 12 payload

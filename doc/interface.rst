@@ -110,7 +110,9 @@ What the host must do
 - Install a tuple once. The table does not look for a second copy.
 - Reuse a slot only after its ``CPL_CLOSE``. An install into an active slot is
   answered ``ST_BUSY``, and one into a closing slot resolves as under Where
-  requests meet.
+  requests meet. An install into a slot whose chain record on the port's
+  channel waits for a reclaim after a double error is answered ``ST_BUSY``, and
+  an install after that reclaim is taken.
 - Keep the quotas of the connections on one channel within 16,384 pages, or the
   install is refused with ``ST_QUOTA``.
 - Send payload for a connection at the next byte the card expects, in frames of

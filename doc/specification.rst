@@ -223,7 +223,9 @@ Op                         Status                     Cause and data
 ``CPL_INSTALL`` (0x01)     ``ST_BAD_ARG`` (0x04)      an argument out of range (``conn``, port, MSS,
                                                       window scales, quota, ``rcv_limit`` below
                                                       ``rcv_seq``)
-``CPL_INSTALL`` (0x01)     ``ST_BUSY`` (0x03)         slot active, closing or unreadable
+``CPL_INSTALL`` (0x01)     ``ST_BUSY`` (0x03)         slot active, closing or unreadable, or its chain
+                                                      record on the channel waits for a reclaim after a
+                                                      double error
 ``CPL_INSTALL`` (0x01)     ``ST_NO_SLOT`` (0x01)      no slot for the tuple in the hash tables or the
                                                       stash
 ``CPL_INSTALL`` (0x01)     ``ST_QUOTA`` (0x02)        the channel's quota sum would pass 16,384 pages
@@ -258,7 +260,8 @@ Register requests
 
 A register request is 8 bytes: ``tag`` (byte 0), ``op`` (1, ``0x00`` read,
 ``0x01`` write), ``addr`` (2-3) and ``wdata`` (4-7, zero for a read). Its
-completion has ``gen`` and ``conn`` zero.
+completion has ``gen`` and ``conn`` zero. A register request frame of another
+length is dropped by the host link.
 
 Connection records
 ------------------
@@ -732,7 +735,9 @@ connection has at most 16 MB in flight, which covers a round trip of 134 ms at
 - The third duplicate ACK sets ``ssthresh`` to half the outstanding data, at
   least 2 MSS, sets ``cwnd`` to ``ssthresh`` plus 3 MSS and retransmits one MSS
   from ``snd_una``. Each further duplicate ACK adds one MSS to ``cwnd``, and
-  the next new ACK sets ``cwnd`` to ``ssthresh``.
+  the next new ACK sets ``cwnd`` to ``ssthresh``. A third duplicate ACK that
+  arrives while the port's transmit request queue holds more than 8 requests is
+  not counted, and the next duplicate ACK starts the fast retransmit.
 - An ACK beyond ``snd_nxt`` is answered with an ACK and the segment dropped. An
   ACK below ``snd_una`` is ignored.
 
@@ -823,7 +828,10 @@ goes on while the host link is down, and the peer sends the bytes again.
 Every second full-size in-order segment is acknowledged at once. Any other
 delivery starts the delayed-ACK timer, and every transmit request carries the
 current ACK and clears the delayed ACK. A transmit request carries the ACK and
-window of the moment it was queued.
+window of the moment it was queued. An ACK due at once while the port's
+transmit request queue holds more than 8 requests is sent instead by the next
+sweep of the connection's record, as one ``TX_ACK`` with the values of that
+moment.
 
 The host gives an absolute receive limit at install and raises it with
 ``OP_RCV_LIMIT`` as its application reads. A limit that moves backwards is
@@ -888,9 +896,13 @@ Page entry                    corrected, counted,         the page is placed by 
                               written back by the scrub   owner is closed with ``ST_DOUBLE_ERR`` and the
                               or the operation            page freed once no read holds it. A free page
                                                           restarts the free list and a rebuild
-Chain record                  corrected, counted,         connection closed with ``ST_DOUBLE_ERR``,
-                              written back                record ``BROKEN``, pages reclaimed by owner
-                                                          and the quota sum rebuilt by the sweep
+Chain record                  corrected, counted,         connection closed with ``ST_DOUBLE_ERR`` if
+                              written back                it is active on that channel, record
+                                                          ``BROKEN``, pages reclaimed by owner and the
+                                                          quota sum rebuilt by the sweep. For a slot
+                                                          not active on that channel nothing is
+                                                          closed, and the record is reclaimed before
+                                                          the next descriptor is taken
 TCP record word               corrected and written back  connection closed with ``ST_DOUBLE_ERR``
                               by the event that read it   unless the top word reads free or closing,
                                                           and the event dropped

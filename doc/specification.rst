@@ -704,8 +704,9 @@ rule. A failed store is answered with ``TX_HOLD``, which then means discard.
 
 Retransmissions are ``TX_RETRANSMIT`` requests of at most one MSS starting at a
 segment boundary at or above ``snd_una``. A request can be stale by the time the
-builder takes it. The allocator then answers ``ALLOC_BELOW_HEAD`` and the
-builder reports ``tx_done`` with ``ok`` clear. The builder checks ``gen`` of
+builder takes it. When it starts below the head page the allocator answers
+``ALLOC_BELOW_HEAD`` and the builder reports ``tx_done`` with ``ok`` clear.
+Otherwise it is built from the head page and can repeat bytes below ``snd_una``. The builder checks ``gen`` of
 every request and every payload frame against the connection constants and
 drops a mismatch. Every request ends in exactly one ``tx_done``. A ``tx_done``
 with ``retry`` set (an SDRAM error or no free read slot) makes ``tcp_control``

@@ -166,6 +166,10 @@ that are logged and counted as excused:
   notice that moved it. Such a segment was built before the card took the
   ACK and waited in the MAC, which is the same bound the peer allows after a
   close. The peer still checks its payload against the host's stream.
+- A segment that lies below the checker's ``snd_una`` but starts in the page
+  that holds ``snd_una``. The allocator keeps that page until an ACK passes its
+  end, so a ``TX_RETRANSMIT`` request queued before the ACK can still be built
+  from it later. The peer still checks its payload.
 - An identification gap that the peer allowed after a mem reset flushed frames.
 - Any failure while frames cut by a reset are expected.
 
@@ -713,11 +717,6 @@ section says. The time is simulated time from the board reset.
    * - Case
      - Time
      - Failure
-   * - ``tb_long_min_frames``
-     - 1,185.6 µs
-     - Of 745 minimum frames that each peer sent at line rate for 500 µs, 651
-       per port reached the host as raw frames. Every one is expected. Where
-       the other 94 were dropped was not read out.
    * - ``tb_alloc_audit_bad_entry``
      - 2,373.4 µs
      - After a double error planted in page 0 of channel 0 the audit reports
@@ -746,35 +745,13 @@ section says. The time is simulated time from the board reset.
        counts 16,383 free pages against 16,384 by the counters. The case does
        not check whether page 0 was still in a chain at the injection.
 
-   * - ``tb_register_decode``
-     - 189.5 µs
-     - A read of ``0x0100`` completes ``ST_OK`` where an error is expected, and
-       so do ``0x0104``, ``0x0208``, ``0x080C``, ``0x0F00`` and the writes to
-       ``0x0100``, ``0x0A0C`` and ``0x0110``. The write of the reload key to
-       ``0x0110`` gives a PROGRAMN pulse of 2,833 ns. Reads of ``0x5100``,
-       ``0x5104`` and ``0x5A10`` complete ``ST_OK`` as well. The run ends
-       before the later accesses. A copy without the global addresses, run
-       once by hand, failed on the same three reads of the connection table
-       alone, so the other unused ranges are answered with an error.
-   * - ``tb_alloc_idle_record_error``
-     - 1,288.2 µs
-     - DOUBLE_ERRORS of channel 0 counts the planted error, and the first
-       install of slot 5 after it is answered ``ST_QUOTA``, although the
-       quotas of channel 0 would add up to 16 pages with it.
-   * - ``tb_refresh_gap_board_reset``
-     - 2,615.5 µs
-     - The board reset came after refresh 15 of channel 0 (14 of channel 1).
-       LONGEST_GAP of channel 0 reads 5,052 osc cycles, the power-up after the
-       reset, against 96 to 198. The same case with an even count, run once by
-       hand, read 153 and 143.
    * - ``tb_rx_admission_busy_tx``
-     - 4,630.0 µs
-     - OFFLOADED of port 0 is 369 where its peer sent 379 segments of open
-       flows, and ROOM_DROPS of port 0 is 13. The other three ports match. The
-       peer of port 0 went back to its last ACK eight times and sent three
-       duplicate ACKs once for want of progress. The peers of the other ports
-       went back six times in all, so not every go-back follows a refused
-       segment.
+     - 3,536.6 µs
+     - OFFLOADED equals the segments that the peers sent on all four ports
+       and ROOM_DROPS is 0, but the peer of port 0 saw 2 bursts of two full
+       segments and a pure ACK under transmit load where the case needs 3 as
+       the sign that its port was loaded. Longer zero windows (80 µs) stopped
+       the traffic for 400 µs in a trial run, which was not traced.
 
 The miss that stopped most cases before, no ``NOTICE_ACK`` after an install,
 is gone in the RTL these results were taken on. Two notices of one connection

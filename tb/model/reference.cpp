@@ -4,6 +4,7 @@
 #include "tb.h"
 
 bool planted_reference_error = false;
+extern int page_size;
 
 namespace {
 
@@ -124,6 +125,15 @@ void reference_frame(int port, const Bytes &frame, Connection *c, bool ident_exc
   bool below_una = result.message.find(" outside ") != std::string::npos && c && known(*c) &&
                    notice_ps.count(key_of(*c)) && now_ps <= notice_ps[key_of(*c)] + kTrailPs &&
                    seq_lt(get32(&frame[38]), checker->snd_una(uint32_t(key_of(*c))));
+
+  // A retransmission request queued before an ACK is built later from the head page, which the
+  // allocator keeps until the ACK passes its end, so it may still repeat bytes below snd_una
+  if (!below_una && result.message.find(" outside ") != std::string::npos && c && known(*c)) {
+    uint32_t una = checker->snd_una(uint32_t(key_of(*c)));
+    uint32_t head_page = c->snd_seq0 + (una - c->snd_seq0) / uint32_t(page_size) * uint32_t(page_size);
+    uint32_t start = get32(&frame[38]);
+    below_una = seq_lt(start, una) && !seq_lt(start, head_page);
+  }
   bool identification = result.message.rfind("identification", 0) == 0 && ident_excused;
   if (below_una || identification || now_ps < tolerate_until_ps) {
     frames_excused++;

@@ -461,7 +461,8 @@ Case                                      Covers
                                           LONGEST_GAP of both channels afterwards
 ``tb_rx_admission_busy_tx``               four ports with least credits, full segments in
                                           pairs and ACKs behind them while port 0 has
-                                          transmit requests queued, OFFLOADED of every port
+                                          transmit requests queued and its peer drops a
+                                          segment now and then, OFFLOADED of every port
 ``tb_long_rate``, ``tb_long_min_frames``  release rates, not in CI
 ========================================  ====================================================
 
@@ -744,14 +745,6 @@ section says. The time is simulated time from the board reset.
        connection is closed, and after both connections have closed the audit
        counts 16,383 free pages against 16,384 by the counters. The case does
        not check whether page 0 was still in a chain at the injection.
-
-   * - ``tb_rx_admission_busy_tx``
-     - 3,536.6 µs
-     - OFFLOADED equals the segments that the peers sent on all four ports
-       and ROOM_DROPS is 0, but the peer of port 0 saw 2 bursts of two full
-       segments and a pure ACK under transmit load where the case needs 3 as
-       the sign that its port was loaded. Longer zero windows (80 µs) stopped
-       the traffic for 400 µs in a trial run, which was not traced.
 
 The miss that stopped most cases before, no ``NOTICE_ACK`` after an install,
 is gone in the RTL these results were taken on. Two notices of one connection

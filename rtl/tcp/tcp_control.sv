@@ -967,11 +967,12 @@ module tcp_control
   assign sweep_next = (sweep_index == index_t'(CONNS - 1)) ? '0 : sweep_index + 1'b1;
 
   always_comb begin
-    // Segment events take no queue room here, so a busy builder never holds up a verdict
+    // Segment and completion events take no queue room here. A busy builder never holds up a
+    // verdict, and a builder that waits for its completion to be taken can always drain its queue.
     for (int p = 0; p < PORTS; p++) begin
       source_valid[p]             = spaced[p];
       source_valid[PORTS + p]     = spaced[PORTS + p] && tx_room_q[p];
-      source_valid[2 * PORTS + p] = spaced[2 * PORTS + p] && tx_room_q[p];
+      source_valid[2 * PORTS + p] = spaced[2 * PORTS + p];
     end
 
     tick_clear = spaced[TICK_SOURCE];
@@ -1626,7 +1627,7 @@ module tcp_control
     // Scheduler decisions
     tick_ok            = e.kind == EV_TICK && calc.live && !calc.tick_lost && calc.room;
     calc.sched_persist = tick_ok && !calc.rto_due && calc.persist_due;
-    calc.sched_run     = (e.kind == EV_DONE && calc.live && calc.gen_ok && !e.retry)
+    calc.sched_run     = (e.kind == EV_DONE && calc.live && calc.gen_ok && !e.retry && calc.seg_room)
                       || (e.kind == EV_KICK && calc.live && calc.room)
                       || (tick_ok && !calc.rto_due && (calc.persist_due || !calc.delack_due));
     calc.send_any      = calc.rtx_pending || calc.avail_any;
@@ -1670,7 +1671,7 @@ module tcp_control
     calc.store_ok        = calc.kind_store && calc.live && calc.gen_ok && e.store_status == ALLOC_OK;
     calc.store_refused   = calc.kind_store && calc.live && calc.gen_ok
                         && e.store_status inside {ALLOC_BAD_SEQ, ALLOC_QUOTA};
-    calc.done_retry      = e.kind == EV_DONE && calc.live && calc.gen_ok && e.retry;
+    calc.done_retry      = e.kind == EV_DONE && calc.live && calc.gen_ok && e.retry && calc.seg_room;
     calc.tick_live       = e.kind == EV_TICK && calc.live;
     calc.tick_lost_close = calc.tick_live && calc.tick_lost;
     calc.tick_work       = tick_ok;

@@ -102,7 +102,7 @@ variant A from 61,346 to 59,474 sites.
 ======================  ===========  ========  ========  ==============================================
 Unit                    Estimate, A  A         B         Source
 ======================  ===========  ========  ========  ==============================================
-``host_link``           3,000        8,279     8,279     host link note, ``link_engine`` packed
+``host_link``           3,000        9,403     9,403     ``link_engine`` packed at 4560435
 ``mac``, 4              8,000        5,324     5,324     MAC note, 1,331 a port
 ``seg_builder``, 4      12,000       10,812    11,152    segment builder note, 2,703 (A) and 2,788 (B)
                                                          an instance
@@ -114,16 +114,18 @@ Unit                    Estimate, A  A         B         Source
 ``tcp_control``         2,500        9,300     9,314     transport control note
 Global, PHY management  none         300       300       our run of ``global_regs`` and
                                                          ``mdio_master``
-Sum of the units        47,600       58,345    59,962
-Whole design                         58,127    59,676    ``make pack`` at a63736e
+Sum of the units        47,600       59,551    61,109
+Whole design                         59,452    60,760    ``make pack`` at 4560435
 ======================  ===========  ========  ========  ==============================================
 
 The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
 3,600 + 2,500 = 47,600, which is 57% of the device, and 49,100 (59%) for B. The
-sum of the units comes to 58,345 LUTs in A (70% of the device) and 59,962 in B
-(72%). The whole design packs into 58,127 LUTs in A (69.5%) and 59,676 in B
-(71.3%), with 46,366 and 47,620 flip-flops, and uses 180 and 234 block RAMs
-(``make pack`` at a63736e, whose RTL is that of 1d973f4). It includes the
+sum of the units comes to 59,551 LUTs in A (71% of the device) and 61,109 in B
+(73%). The MAC and SDRAM channel figures come from their notes and were not
+measured again after the reset change of a14f4b1. The whole design packs into
+59,452 LUTs in A (71.1%) and 60,760 in B (72.6%), with 46,941 and 48,195
+flip-flops, and uses 180 and 234 block RAMs (``make pack`` at 4560435, whose RTL
+is that of a14f4b1). It includes the
 register stages between units, the register-bus pipeline, the reset copies of
 ``toe_core`` and the 66 (A) and 60 (B) LUTs that ``scripts/tie_constants.py``
 adds to drive constant LUT RAM inputs. It is lower than the sum because
@@ -139,7 +141,7 @@ The largest overruns are these:
   decisions and the connection manager as well as the timers and scheduler,
   with SECDED decode and encode of two code words. Its LUT RAM request queues
   take about 1,070 sites and the SECDED code about 1,580.
-- ``host_link`` (8,279 against 3,000) has its crossing FIFOs, the 48-bit
+- ``host_link`` (9,403 against 3,000) has its crossing FIFOs, the 48-bit
   CRC-32 trees in both directions, the training logic for twelve lanes and the
   credit and replay bookkeeping of six VCs each way.
 - ``page_alloc`` (4,302 a channel against 2,500) decodes and encodes a 151-bit
@@ -162,10 +164,10 @@ synthesized by the note's command, which keeps every carry chain).
 ==================  ===========  ==============  =================================  ================
 Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
 ==================  ===========  ==============  =================================  ================
-``host_link``       lrx, 150     200             175.2, 167.1                       host link
-``host_link``       ltx, 150     200             164.5, 185.0                       host link
-``host_link``       core         120             169.6, 159.2                       host link
-``host_link``       osc          25              222.6, 247.9                       host link
+``host_link``       lrx, 150     200             155.1, 158.3                       host link
+``host_link``       ltx, 150     200             163.4, 158.0                       host link
+``host_link``       core         120             145.7, 154.2                       host link
+``host_link``       osc          25              253.5, 250.8                       host link
 ``mac``             core         120             171.8, 155.2                       MAC
 ``mac``             mem          167             180.4, 173.9                       MAC
 ``mac``             RXC          167             184.3, 178.9                       MAC

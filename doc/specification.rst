@@ -710,7 +710,9 @@ Otherwise it is built from the head page and can repeat bytes below ``snd_una``.
 every request and every payload frame against the connection constants and
 drops a mismatch. Every request ends in exactly one ``tx_done``. A ``tx_done``
 with ``retry`` set (an SDRAM error or no free read slot) makes ``tcp_control``
-post the same bytes again, trimmed to ``snd_una``.
+post the same bytes again, trimmed to ``snd_una``, unless the port's
+transmit request queue holds more than 8 requests. The bytes then wait for a
+retransmission by duplicate ACKs or the timer.
 
 The send side keeps three pointers: ``snd_nxt`` (highest sent), ``rtx_nxt``
 (next to send, below ``snd_nxt`` while retransmitting) and ``snd_end`` (end of

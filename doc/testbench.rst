@@ -463,6 +463,9 @@ Case                                      Covers
                                           pairs and ACKs behind them while port 0 has
                                           transmit requests queued and its peer drops a
                                           segment now and then, OFFLOADED of every port
+``tb_tx_done_long_queue``                 the admission case with zero windows of 80 µs, so
+                                          that segment events fill the transmit queue of
+                                          port 0 while its builder waits for a completion
 ``tb_long_rate``, ``tb_long_min_frames``  release rates, not in CI
 ========================================  ====================================================
 
@@ -613,97 +616,72 @@ smoke and every directed case and merges the data with ``verilator_coverage``.
 Results
 -------
 
-The figures below come from runs on two commits with the same RTL and
-testbenches. ``coverage`` and ``xcheck`` ran on commit 084b2c6, and
-``netlist-smoke`` on commit a63736e, whose synthesis keeps the carry chains of
-the MACs, the host link and the parsers. The coverage run is also our record
-of ``cases``, since it runs the smoke and every directed case on builds that
-differ only in the coverage counters. ``long`` and ``selftest`` were not run.
-
-On commit 084b2c6, ``coverage`` ran the smoke and the 46 directed cases: 43
-passed and the four listed allocator misses failed, and line coverage of
-``rtl/`` was 96.4%. ``xcheck`` passed on the design and caught the planted
-copy. On commit a63736e, ``netlist-smoke`` ran through ``make`` from an empty
-build folder: ``dp16kd-check`` passed (19,996 cycles, no mismatch) and
-``tb_smoke`` passed on the netlist (2,392 µs simulated in 240 s, 90 frames
-checked by the reference model, both audits balanced at 16,384 free pages),
-66 minutes in all. The cell counts above are those of this netlist. The table
-gives the runs before these, on earlier RTL.
+``coverage``, ``long`` and ``xcheck`` ran on commit 4560435 (RTL of a14f4b1),
+``cases`` on 941a963, which changes the eligibility of transmit completions in
+``tcp_control`` and adds ``tb_tx_done_long_queue``, with the testbench of
+aad91c0 and the admission case of 1dc1a63. ``selftest`` was not run.
 
 ==================  =====  ======  ======  ==================================================
 Target              Cases  Passed  Failed  Note
 ==================  =====  ======  ======  ==================================================
-``coverage``        45     42      3       21 min with four runs at a time on a loaded
-                                           machine, 2,766 frames checked by the reference
-                                           model, 10 excused
-``xcheck``          2      2       0       the design passes, the planted copy fails,
-                                           10 min without the elaboration and 14 min
-                                           with it
-``dp16kd-check``    1      1       0       19,996 cycles compared, no mismatch
-``netlist-smoke``   1      1       0       2,392 µs simulated in 520 s, 90 frames checked
-                                           by the reference model, both audits balanced
+``coverage``        59     54      5       the four listed allocator misses and
+                                           ``tb_rx_admission_busy_tx``; 5,311 frames checked
+                                           by the reference model, 10 excused
+``cases``           59     54      5       the four listed allocator misses and
+                                           ``tb_tx_done_long_queue``, all listed
+``long``            2      2       0       949.3 to 949.4 Mb/s of payload a port in
+                                           ``tb_long_rate`` (18.4 ms simulated, 7 min), 743 to
+                                           745 minimum frames a port, all delivered, in
+                                           ``tb_long_min_frames``
+``xcheck``          2      2       0       the design passes, the planted copy fails
 ==================  =====  ======  ======  ==================================================
 
-That netlist run took 92 min from the RTL to the result on a machine loaded
-with about twice as many jobs as cores.
+In the coverage run ``tb_rx_admission_busy_tx`` failed on the reference
+model's 27 µs bound for a segment below ``snd_una``, 46 µs after the notice.
+With the rule for segments that start in the head page and with drops on its
+port-0 flows, so that the port reaches its load condition, it passes. The
+cases written for the defects mended in a14f4b1 failed on 8800fdf, each for the
+reason given in its row of the case table, and pass on 941a963.
+``tb_tx_done_long_queue`` stopped for good at 730.7 µs on a14f4b1, when port 0
+waited for a completion that waited for queue room. On 941a963 it runs past
+that point and fails at 806.5 µs on the reference model's 27 µs bound.
 
-===============================  ========  =========================================
-Step                             Time      Note
-===============================  ========  =========================================
-``synth_ecp5 -nowidelut``        8.5 min   65 MB of Verilog, 2.1 GB peak memory
-Verilator conversion             5.3 min   490 MB of sources, 268 MB of C++, 5.1 GB
-C++ compile, four jobs           69 min    one of the four compile units took 68 min
-``tb_smoke``                     8.7 min   4.6 µs of simulated time a second
-===============================  ========  =========================================
+Line coverage of ``rtl/`` from the smoke and the 58 directed cases:
 
-The binary was built by the target's own rule, and the case was then started
-with the target's ``run_cases.py`` command, because testbench sources had
-changed during the build and ``make`` would have started the build again.
+==========  ======  ======  ========
+Folder      Lines   Hit     Coverage
+==========  ======  ======  ========
+alloc       948     903     95.3%
+common      111     111     100.0%
+conntab     738     676     91.6%
+io          123     123     100.0%
+link        1,405   1,379   98.1%
+mac         330     322     97.6%
+rx          554     536     96.8%
+sdram       498     482     96.8%
+tcp         1,292   1,250   96.7%
+top         73      73      100.0%
+tx          503     493     98.0%
+Total       6,575   6,348   96.5%
+==========  ======  ======  ========
 
-The three cases that fail are the misses below. ``tb_reset_core``,
-``tb_reset_link`` and ``tb_variant_b``, listed as misses before, passed.
-``tb_link_retrains`` failed in an earlier run, with RETRAINS
-reading 0 after the first training, and passed in the last one, where the card
-counted two trainings.
+The 90% target is met. Of the lines still unhit, some sit in functions that
+only run during elaboration (the CRC masks of ``conntab_pkg``,
+``secded_flags`` and ``alloc_secded_dec``), which Verilator counts but never
+executes. Most of the rest are error paths of the allocator and of
+``tcp_control`` that need a persist or RTO expiry, a refresh outage or a
+double error met in mid-operation.
 
-Line coverage of ``rtl/`` from the smoke and the 44 directed cases, beside that
-of the smoke and the 34 directed cases that existed before the ten new ones, taken
-from the same runs:
+In the four-state run no control pin was unknown from 40 µs to 80 µs. After
+the board reset release at 2 µs the SDRAM command and address pins were
+unknown until 2.35 µs and ``programn_out`` and the PHY management pins until
+2.34 µs. The planted copy failed at the first checked sample with
+"phy_reset_n is unknown".
 
-==========  ======  ======  ========  ===================
-Folder      Lines   Hit     Coverage  Earlier cases only
-==========  ======  ======  ========  ===================
-alloc       950     859     90.4%     88.4%
-common      78      78      100.0%    100.0%
-conntab     696     644     92.5%     72.8%
-io          119     119     100.0%    99.2%
-link        1,239   1,211   97.7%     97.7%
-mac         331     324     97.9%     95.2%
-rx          511     495     96.9%     89.2%
-sdram       456     443     97.1%     94.1%
-tcp         1,287   1,227   95.3%     94.5%
-top         52      52      100.0%    84.6%
-tx          521     510     97.9%     97.3%
-Total       6,240   5,962   95.5%     91.7%
-==========  ======  ======  ========  ===================
-
-The 90% target is met. The new cases add 241 lines, most of them in the
-connection table's repair sweeps, the register decoders of every block, the
-option walker of the parser and the reload and PHY management paths. Of the 278
-lines still unhit, 18 sit in functions that only run during elaboration (the
-CRC masks of ``conntab_pkg``, ``secded_flags`` and ``alloc_secded_dec``), which
-Verilator counts but never executes. Most of the rest are error paths of the
-allocator and of ``tcp_control`` that need a persist or RTO expiry, a refresh
-outage or a double error met in mid-operation.
-
-In the last four-state run no control pin was unknown from 40 µs to 80 µs.
-From the board reset release at 2 µs every control pin and every data pin was
-known at every sample, except ``programn_out``, which was unknown until 2.34 µs
-because the reload timer has only a synchronous reset on the core clock. The
-planted copy failed at the first checked sample with "phy_reset_n is unknown
-(xxxx)". One earlier run on the same elaboration counted an unknown data pin in
-every sample from 40 µs. Two later runs on that netlist, one of them with the
-same testbench, counted none, and the cause was not found.
+``netlist-smoke`` ran from an empty netlist folder in about 62 minutes beside
+the routing runs: ``dp16kd-check`` passed, and ``tb_smoke`` passed on the
+netlist of variant A (2,393 µs simulated in 251 s, 87 frames checked by the
+reference model, none excused).
 
 Known misses
 ------------
@@ -739,6 +717,13 @@ section says. The time is simulated time from the board reset.
        with 16,384 free pages. Connection 1 closes at 2,371.5 µs, before the
        audit ends, and the case does not check whether the audit reached page
        0 before the reclaim repaired it.
+   * - ``tb_tx_done_long_queue``
+     - 806.5 µs
+     - A retransmission of connection 21 at offset 13,140 left 33 µs after the
+       notice that acknowledged it, below the page that holds ``snd_una``, where
+       the reference check allows 27 µs for a segment built before an ACK.
+       Whether its read was registered before the release, so that it waited
+       in the builder's buffers, was not traced.
    * - ``tb_alloc_repair_chain_overtaken``
      - 2,625.0 µs
      - The repair case with the double error planted at 436.9 µs. No

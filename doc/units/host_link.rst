@@ -788,6 +788,11 @@ receive buffer's block RAM enable (5.5 ns, seed 2). Clearing the gearbox at the
 start of a frame put the start decision in front of the window and placed at
 149.2 MHz on ``ltx`` with seed 2, so the gearbox clears by state outside BODY.
 
+With the two drain lanes of the receiver and the far-reset cells as well
+(commit a14f4b1), ``link_engine`` packs into 9,403 cells with 15 DP16KD and
+reaches these figures on seeds 1 and 2: ``lrx`` 155.1 and 158.3 MHz, ``ltx``
+163.4 and 158.0 MHz, ``core`` 145.7 and 154.2 MHz, ``osc`` 253.5 and 250.8 MHz.
+
 Earlier timing changes, which keep the wire format, the protocol and everything
 seen at the ports:
 

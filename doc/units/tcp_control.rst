@@ -223,8 +223,8 @@ index it will present next, against the event being issued and those in stages
 connection numbers are compared. A false match delays an event by a slot and
 never lets two events of one connection come closer.
 
-A store or completion source, and the kick at the head of the kick queue, is
-eligible only while the port's request queue (16 entries) holds at most 2
+A store source, and the kick at the head of the kick queue, is eligible only
+while the port's request queue (16 entries) holds at most 2
 requests. Up to seven events between that check and their queue writes can each
 add two requests, so the queue never overflows. Each port has its own queue and
 its own eligibility, so a stalled builder holds back only its own port. Sweep
@@ -248,6 +248,14 @@ still never overflows. Without room the segment's requests are put off:
   ACKs of one connection leave as one.
 - A third duplicate ACK is not counted, and the next duplicate ACK that finds
   room starts the fast retransmit.
+
+Completion events are taken whatever the queue holds too, because a builder
+reads its next request only after its completion has been taken, and a queue
+filled by segment events would otherwise wait for a completion that waits for
+the queue. A completion posts its follow-up request (the next send of the
+connection, or the retry of a failed read) under the same stage 4 flag as a
+segment. Without room the sweep schedules the next send, and the bytes of a
+failed read wait for a retransmission by duplicate ACKs or the timer.
 
 Releases and notices never stall the pipeline. When their queue is short of
 room, the record keeps ``release_owed`` or ``notice_owed`` and the next sweep

@@ -115,7 +115,7 @@ Unit                    Estimate, A  A         B         Source
 Global, PHY management  none         300       300       our run of ``global_regs`` and
                                                          ``mdio_master``
 Sum of the units        47,600       59,551    61,109
-Whole design                         59,452    60,760    ``make pack`` at 4560435
+Whole design                         59,337    60,920    ``make pack`` at 0535b43
 ======================  ===========  ========  ========  ==============================================
 
 The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
@@ -123,9 +123,9 @@ The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
 sum of the units comes to 59,551 LUTs in A (71% of the device) and 61,109 in B
 (73%). The MAC and SDRAM channel figures come from their notes and were not
 measured again after the reset change of a14f4b1. The whole design packs into
-59,452 LUTs in A (71.1%) and 60,760 in B (72.6%), with 46,941 and 48,195
-flip-flops, and uses 180 and 234 block RAMs (``make pack`` at 4560435, whose RTL
-is that of a14f4b1). It includes the
+59,337 LUTs in A (70.9%) and 60,920 in B (72.8%), with 46,941 and 48,195
+flip-flops, and uses 180 and 234 block RAMs (``make pack`` at 0535b43, whose RTL
+is that of 941a963). It includes the
 register stages between units, the register-bus pipeline, the reset copies of
 ``toe_core`` and the 66 (A) and 60 (B) LUTs that ``scripts/tie_constants.py``
 adds to drive constant LUT RAM inputs. It is lower than the sum because
@@ -196,26 +196,27 @@ the design.
 Timing of the whole design
 --------------------------
 
-Variant A placed and routed at seed 1 (``make pnr`` at a63736e, run B-1 of
-``runs/a-route-3.md``) reaches these figures. The run at seed 2 of a1ae220,
-whose synthesis built the sums of the MACs, the host link and the parsers from
-LUTs, stands beside it (run A-2 of ``runs/a-route-2.md``).
+Variant A placed and routed by ``make pnr`` on four seeds at 0535b43 (runs D-1
+to D-4 of ``runs/a-route-5.md``) and at 4560435, whose RTL differs by the
+eligibility of transmit completions (run C-1 of ``runs/a-route-4.md``), reaches
+these figures.
 
-===========  ============  ==========================  ==========================
-Clock        Target (MHz)  Seed 1, a63736e (MHz)       Seed 2, a1ae220 (MHz)
-===========  ============  ==========================  ==========================
-core         90            84.6                        88.3
-mem          125           138.8                       115.4
-lrx          150           134.7                       107.6
-ltx          150           140.6                       118.9
-rx0 to rx3   125           143.4, 128.0, 167.8, 129.8  139.7, 104.7, 142.1, 117.2
-osc          25            129.5                       126.6
-===========  ============  ==========================  ==========================
+===========  ============  ==========================  ===========================  ==========================
+Clock        Target (MHz)  Seed 1, 4560435 (MHz)       Seed 2, 0535b43 (MHz)        Seed 3, 0535b43 (MHz)
+===========  ============  ==========================  ===========================  ==========================
+core         90            91.1                        84.7                         82.0
+mem          125           76.1                        118.1                        127.5
+lrx          150           136.0                       135.5                        146.9
+ltx          150           157.4                       145.0                        143.3
+rx0 to rx3   125           178.4, 149.2, 175.7, 159.2  153.8, 174.3, 146.2, 124.97  151.1, 167.6, 176.8, 127.3
+osc          25            109.5                       124.0                        125.3
+===========  ============  ==========================  ===========================  ==========================
+
+Seeds 1 and 4 of 0535b43 were still routing when these figures were taken.
 
 The unit figures a third above each clock did not survive the full device.
-Wire makes up two thirds or more of each worst path. The LUT-built sums gave
-the shell paths 11 to 13 levels, and with their carry chains kept mem and the
-PHY clocks meet their targets.
+Wire makes up two thirds or more of each worst path, and the same netlist moves
+by 10 to 50 MHz between seeds.
 
 
 Rates and margins

@@ -51,30 +51,34 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-Figures below come from commit a63736e and from a run of `.ci/run` in a fresh
-clone of the commit that adds this text, which changes only documents, unless a
-row names another run. The RTL and testbenches of a63736e are those of
-084b2c6, and its synthesis differs from theirs only in the carry chains kept in
-the MACs, the host link and the parsers.
+The RTL is that of 941a963: one change for the defects found after the first
+routing of variant A (a14f4b1) and one that takes transmit completions at any
+queue level (941a963), found by simulation after the routing of a14f4b1. Rows
+name the commit they were run on. A run of `.ci/run` in a fresh clone of 0535b43
+passed in 13 minutes.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the pipeline model was not read again against the allocator change of c1e1a29, whose unit-test output is identical line for line to the RTL before it |
+| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the models were not changed since, and were not read again against the RTL changes of c1e1a29 and a14f4b1 |
 | Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test`, `doc/unit_tests.rst` |
-| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim`, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map) | 42 of 46 pass, 4 listed misses | `make -C tb coverage` on 084b2c6, `doc/testbench.rst` |
-| Line coverage of the RTL by the top-level testbench | 96.4% against 90% | `make -C tb coverage` on 084b2c6 |
-| Long top-level rate runs | not run at this commit | `make -C tb long` |
-| Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 084b2c6 |
-| Smoke run on the synthesized netlist of variant A | passes (66 minutes from an empty build folder) | `make -C tb netlist-smoke` on a63736e, `doc/testbench.rst` |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` on 941a963, `doc/unit_tests.rst` |
+| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` on 941a963, `doc/testbench.rst` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission) | 54 of 59 pass, 5 listed misses (four allocator double-error cases and `tb_tx_done_long_queue`) | `make sim-cases` on 941a963, `doc/testbench.rst` |
+| Line coverage of the RTL by the top-level testbench | 96.5% against 90% | `make -C tb coverage` on 4560435 (RTL of a14f4b1), not run on 941a963 |
+| Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` on 941a963 |
+| Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 941a963, `doc/units/host_link.rst` |
+| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 941a963 |
+| Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 4560435 |
+| Smoke run on the synthesized netlist of variant A | passes (about 62 minutes from the RTL, with other runs on the machine) | `make -C tb netlist-smoke` on 4560435, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Synthesis and packing, variant A | 58,127 of 83,640 LUT sites (69.5%), 46,366 FF, 180 of 208 DP16KD | `make pack VARIANT=A` |
-| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 59,676 LUT sites (71.3%) | `make pack VARIANT=B`, `doc/budgets.rst` |
+| Far-side resets, static check of both variants | passes with 354 waived readers of the lrx and ltx cold reset, four of them open hazards; 1,337 violations at 8800fdf | `make check-resets` in CI, `tests/reset_waivers.txt` |
+| Synthesis and packing, variant A | 59,337 of 83,640 LUT sites (70.9%), 46,941 FF, 180 of 208 DP16KD | `make pack VARIANT=A` on 0535b43 (RTL of 941a963) |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 60,920 LUT sites (72.8%) | `make pack VARIANT=B` on 0535b43, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
-| Every unit out of context a third above its clock | met except the host-link word clocks (164.8 to 175.6 against 200 MHz) and one SDRAM seed | `doc/budgets.rst` |
-| Place and route of variant A, seed 1 | routed; core 84.6 MHz against 90, link word clocks 134.7 (lrx) and 140.6 (ltx) against 150; mem 138.8 against 125 and PHY receive clocks 128.0 to 167.8 against 125 met; bitstream packs | `make pnr VARIANT=A`, run B-1 of `runs/a-route-3.md` |
-| Place and route of variant A, seeds 2, 3 and 4 | seeds 2 and 3 stalled in router1 and were stopped, seed 4 was still routing after 72 minutes when these figures were taken | `runs/a-route-3.md` |
+| Every unit out of context a third above its clock | met except the host-link word clocks (155.1 to 163.4 against 200 MHz) and one SDRAM seed | `doc/budgets.rst` |
+| Place and route of variant A, seed 1 | still routing (20,064 arcs left after 65 minutes) when these figures were taken | `make pnr VARIANT=A` on 0535b43, run D-1 of `runs/a-route-5.md` |
+| Place and route of variant A, seeds 2, 3 and 4 | seeds 2 and 3 routed, no seed meets every clock: seed 2 core 84.7, mem 118.1, lrx 135.5, ltx 145.0, rx3 124.97 MHz missed; seed 3 core 82.0, lrx 146.9, ltx 143.3 missed, mem 127.5 and every PHY clock met; seed 4 still routing | runs D-2 to D-4 of `runs/a-route-5.md` |
+| Place and route of a14f4b1 (before the completion change) | seed 1 core 91.1 and ltx 157.4 met, mem 76.1 and lrx 136.0 missed; seed 2 five clocks missed; seeds 3 and 4 stopped | `runs/a-route-4.md` |
 | Place and route of variant B | not run, B does not fit | |
 | Planted faults | 3 drawn, each caught | `make faults`, `tests/faults.tsv` |
 
@@ -91,26 +95,26 @@ Device fit and timing
   transport-control record (64, 56, then 50 blocks) and one put the B page table
   into 32 blocks. Each chain record is kept by the allocators of both channels;
   one shared chain-record RAM would save 17 blocks. A listed miss in CI. Open.
-- Variant A packs to 69.5% of the LUT sites against the requirements'
+- Variant A packs to 70.9% of the LUT sites against the requirements'
   estimate of 57%. By the unit figures of `doc/budgets.rst` the MACs, builders
   and parsers are below their estimates and the other units above, most of all
-  transport control (9,218 against 2,500), the host link (8,279 against 3,000)
+  the host link (9,403 against 3,000), transport control (9,300 against 2,500)
   and the allocators (4,302 a channel against 2,500). Area work on every unit
-  took the design from 100% to 68.6%, and the carry chains kept for timing add
-  0.9%.
-- Variant A misses three of its nine clocks after routing at seed 1: core 84.6
-  MHz against 90 and the link word clocks 134.7 (lrx) and 140.6 (ltx) against
-  150. Wire is four fifths of the core's worst path, from transport control to
-  a builder's segment stage, and the ltx worst path is its reset net. Keeping
-  carry chains in the MACs, link and parsers raised mem from 96.7 to 138.8 MHz
-  and the link and PHY clocks by 16 to 41 MHz at a cost of 756 LUT sites and
-  2.6 MHz of core on this seed. At a1ae220 seed 2 reached 88.3 MHz on the core
-  but missed six clocks. See `runs/a-route-3.md` and `runs/a-route-2.md`. Open.
-- Routing is slow and depends on the seed. Seed 1 routes in about 80 minutes.
-  Seeds 2 and 3 stalled in router1, and seed 4 was still routing after 72
-  minutes. router2 does not converge on this design at any setting tried. Its
-  overuse falls for 7 to 11 iterations and then rises. The committed flow uses
-  router1.
+  took the design from 100% to 68.6%, the carry chains kept for timing add
+  0.9%, and the mends of a14f4b1 and 941a963 (mostly the two inbound drain
+  lanes of the host link) 1.4%.
+- No routed seed of variant A meets every clock (`runs/a-route-5.md`,
+  `runs/a-route-4.md`). The core reaches 82.0 to 91.1 MHz against 90, lrx 135.5
+  to 146.9 and ltx 133.6 to 157.4 against 150, and mem 76.1 to 127.5 against
+  125, across routed seeds of netlists that differ by a few lines. The worst
+  core paths run between units placed apart (transport control, the parsers
+  and the connection table) and are 85 to 88 percent wire. The mem misses come
+  from the transmit side of one MAC placed in two groups far apart. Open.
+- Routing depends on the seed and takes 30 to 90 minutes a seed on this
+  design. At a63736e seeds 2 and 3 stalled in router1; at a14f4b1 and
+  941a963 every seed made progress. router2 does not converge on this design
+  at any setting tried. Its overuse falls for 7 to 11 iterations and then
+  rises. The committed flow uses router1.
 - The shell regions of `scripts/floorplan.py` are not applied, because router1
   stalled on the static placements made with them (two seeds of a1ae220). Heap
   placements with them routed on one seed of three, with the core at 72.4 MHz.
@@ -121,9 +125,10 @@ Device fit and timing
   keep every carry chain, while the whole design builds short sums from LUTs in
   every unit but the allocators, MACs, host link and parsers, so they overstate
   what the other units reach in the design.
-- The host-link word clocks reach 164.8 to 175.6 MHz out of context against the
-  200 MHz aim. Block RAM is inferred without the DP16KD output register, whose
-  4.26 ns clock-to-out leaves too little of a 5 ns cycle. The SDRAM mem clock
+- The host-link word clocks reach 155.1 to 163.4 MHz out of context against the
+  200 MHz aim (two seeds at a14f4b1, 164.5 to 185.0 before it). Block RAM is
+  inferred without the DP16KD output register, whose 4.26 ns clock-to-out
+  leaves too little of a 5 ns cycle. The SDRAM mem clock
   misses 167 MHz on one seed by 0.1 MHz.
 - The routed delays between clock domains are reported per pair of domains
   (`runs/a-route-3.md`), not per crossing of the list in `doc/clocks.rst`. Every
@@ -147,11 +152,62 @@ Function
   is not known. Open.
 - A double error at the head of the free list stalls both ports of the channel
   until the next sweep wrap, up to about 2.3 ms.
-- The host-link assembler needs 29 ltx cycles for a 68-byte receive frame,
-  5.17 Mframes/s against the 5.95 Mframes/s of four ports of minimum frames
-  (derived by reading, not measured). Its inbound staging drains at 4.8 Gb/s
-  against 7.2 Gb/s on the wire, which causes replays under full load. The host
-  cannot tell a core reset from a link reset over the link alone.
+- The two inbound drain lanes of the host link keep up with the wire only
+  while the host sends the frames of its channels in turn. A long run of frames
+  of one channel, sent while other channels hold credits, drains at 3.6 Gb/s
+  and can still fill the staging buffer, and more than about 45 back-to-back
+  frames of under 12 bytes on one channel reach the limit of 29 frame
+  descriptions. Both are replayed, not lost. Derived by reading, no case sends
+  either. The host cannot tell a core reset from a link reset over the link
+  alone.
+- The outbound picker needs nine ltx cycles from one frame start to the next,
+  so notices and completions leave at most one every nine cycles.
+- While a port's transmit request queue holds more than 8 requests, an ACK due
+  at once waits for the next sweep of its record (up to 78 µs), a third
+  duplicate ACK is not counted, and put-off ACKs of a connection leave as one,
+  so the peer sees fewer duplicate ACKs.
+- A transmit completion that meets more than 8 requests in its port's queue
+  posts nothing. The sweep then schedules the connection's next send, but the
+  bytes of a failed read (an SDRAM error or no free read slot) wait for a
+  retransmission by duplicate ACKs or the RTO of at least 200 ms. Not reached
+  by any case.
+- A retransmission request can wait behind a long port queue and leave after
+  the ACK that covers it. From the page that holds `snd_una` this repeats
+  acknowledged bytes, which the specification allows. In
+  `tb_tx_done_long_queue` a retransmission left 33 µs after its notice from
+  below that page, which the reference check refuses (listed miss); whether
+  its read was registered before the release was not traced. Open.
+- By reading of `tcp_control`: no event issues while the close queue holds
+  more than 9 entries, but events in flight can fill it to 16, after which the
+  manager pops one entry and waits for a read event that cannot issue. A
+  `refresh_lost` sweep with 16 or more active connections on a channel could
+  reach this. While more than 9 closes are queued, segment events of every port
+  wait too. A kick whose port lacks room holds back the kicks of other ports.
+  No case reaches either. Open.
+- After an allocator double error in the chain record of a slot that is not
+  active, the connection manager runs the reclaim sweep before its next
+  descriptor, so every descriptor waits about 2 ms (2,185 µs in
+  `tb_alloc_idle_record_error`). The allocator's answer does not say why an
+  install was refused, so the manager infers `ST_BUSY` from the reclaims it
+  queued, relying on the allocator's error reaching transport control at least
+  three cycles before the manager checks; no assertion covers that order.
+- The link layers of lrx and ltx still take the cold reset asynchronously,
+  because their clocks can stop. `make check-resets` waives their readers in
+  `tests/reset_waivers.txt`, four of them as open hazards: the host-link output
+  lanes can send one torn word at a cold reset, the bad-frame run of the lane
+  training can tear and cause one extra retrain, the session step enable
+  changes between lrx edges, and the core can take one torn receiver counter on
+  a link reset alone. A synchronous cold reset with a request held until lrx
+  and ltx have run would remove them. Open.
+- RESETS of an SDRAM channel counts a mem reset still asserted when the core
+  reset ends, so after a board reset it reads 1 only when PLL_MEM locks no
+  earlier than PLL_CORE, as in simulation.
+- A loss of lock of PLL_CORE or PLL_MEM resets its domain about 250 ns later,
+  through the same request path as a soft reset. After a core reset the MAC
+  receive side runs for about six RXC cycles before it resets, so a frame cut
+  then can move a receive counter by one. The core end of the transmitter's
+  counter handshake can take a value from ltx in the cycle before its own
+  flush.
 - A cold link reset empties the crossing buffers. Payload frames already
   acknowledged are then lost, the next payload frame is out of sequence and the
   connection closes with ``ST_HOST_ERROR``. Lost completions are not repeated.
@@ -196,6 +252,29 @@ Verification
   `tb_r8_coalesced_acks` only.
 - The four-state run uses a yosys elaboration of the RTL, because Icarus 13
   cannot read the source.
+- `make check-resets` cannot tell a data register from a control register,
+  so it reports both, and 354 readers of the lrx and ltx cold reset are waived
+  by reasoning (buffer contents written again after the pointers restart,
+  pipeline registers reloaded at every edge, data behind a cleared valid flag,
+  handshake holds). Each waiver was judged from the enables of the register,
+  not from every downstream reader. The check does not prove that a held value
+  is sampled only under its handshake or that a Gray pointer steps by one, and
+  it does not check routed delays or recovery and removal.
+- The rate cases take the end of slow start (segment 21) from the
+  specification's initial window, not from a measurement, and take pure ACKs
+  between measured segments out of the span by their length. No case runs
+  register traffic during a burst of minimum frames, the full-duplex rate case
+  runs on variant A only, and the effect of a header error on random payload
+  (one skipped word in 256 with the marker byte) is not tested. All rates in
+  this testbench read about 1% high against the offered load, which was not
+  traced.
+- `tb_rx_admission_busy_tx` cannot see the transmit request queue. It takes
+  two full segments and a pure ACK leaving back to back while the card holds at
+  least ten unacknowledged segments of the port as the sign of three or more
+  queued requests, and requires at least three such bursts.
+- Raw frames of a peer wait out the 11.4 µs receive outage that follows a
+  receive reset of their port, so no case checks a raw frame sent into that
+  outage.
 - The netlist smoke run reads the synthesized netlist before
   `scripts/tie_constants.py`, so the LUTs that the tie step adds for constant
   LUT RAM inputs are not simulated. It synthesizes with its own copy of the

@@ -238,28 +238,57 @@ netlist or source check can test without timing:
 - In its own domain the output of ``reset_sync`` drives only asynchronous reset
   or preset pins and the data inputs of ``reset_copy`` flops.
 - A reset or notice of domain A reaches domain B only at the data input of a
-  ``sync_level`` clocked by B inside ``far_reset``, ``async_fifo`` or
+  ``sync_level`` clocked by B, alone or inside ``far_reset``, ``async_fifo`` or
   ``link_fifo``, or at the ``rst_in`` of a ``reset_sync`` clocked by B. The
-  second form is used only for the link layer on lrx and ltx, whose clocks may
-  stop, and its output resets the whole of B's side of each crossing it
-  serves.
+  second form is used only for the domain resets of ``clock_reset`` and the
+  gearing word resets.
 - Where the clock of B may stop but a request of A stays high until that clock
-  has run (``rx_down`` for the MAC receive side), the request is taken through
-  a ``far_reset`` clocked by B and its ``flush`` drives the ``rst_in`` of B's
-  ``reset_sync``. Every flop of B then changes only on its own clock edges.
+  has run (``rx_down`` for the MAC receive side, the cold reset request of the
+  host link), the request is taken through a synchronizer clocked by B and its
+  output drives the ``rst_in`` of B's ``reset_sync``. Every flop of B then
+  changes only on its own clock edges.
 - A flop of B that reads a flag of a crossing and is not reset together with
   that crossing's far side is held off by the ``hold`` of a ``far_reset`` for
   the far domain.
 - A flop of B that reads a flop of B reset by the second form is reset by the
   same sources, or it only holds data behind a valid flag that is.
 
-The link layer does not meet the last rule yet. A cold reset asserts
-``rst_lrx_link`` and ``rst_ltx_link`` between clock edges, so the flops that
-read the link layer without its reset can take a torn value in the cycle the
-reset asserts. These are the physical layer's error run, the outbound word at
-the ODDRX2F lanes, the counter copies and the session number, besides data
-and pipeline registers that are reloaded before the reset is released.
-``make check-resets`` lists each of them.
+Cold reset of the host link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link layers on lrx and ltx are reset by ``rst_link`` and by the core reset.
+Either word clock can be stopped when the reset comes, by a lost forwarded
+clock, an unlocked PLL_LINK or the gearing sequence, so the reset is held as a
+request in the osc domain:
+
+- ``rst_link`` sets the request at once, and the core reset sets it through a
+  two-flop synchronizer on the osc clock.
+- lrx and ltx each take the request through a two-flop ``sync_level`` without
+  reset, whose output drives the ``rst_in`` of that domain's ``reset_sync``.
+  ``rst_lrx_link`` and ``rst_ltx_link`` therefore assert and release a few
+  flop delays after an edge of their own clock.
+- The request is dropped once the reset sources have ended and the osc domain
+  sees both ``rst_lrx_link`` and ``rst_ltx_link`` asserted through a two-flop
+  synchronizer. Both link layers are then in reset at the same time, which the
+  lrx to ltx handshakes rely on.
+- The core side takes the request through its ``far_reset``. Its ``hold``
+  holds the core ports off from the link notice, and its ``flush`` keeps the
+  core ends of the crossing buffers empty, until the request is dropped.
+
+The word-side synchronizers have no reset, because a gearing reset (a retrain)
+must keep the link layer. They have two stages against the three of
+``reset_sync``, so the request that is set at power-up reaches each chain before
+the chain, which starts asserted, can release.
+
+While a word clock is stopped its link layer keeps its state. When the clock
+runs again, the link layer runs for two edges before its reset asserts. In
+those edges the gearing reset still holds the physical layer, so no frame is
+taken, and the core side and the other word side are held or in reset, so
+nothing that the stale link layer sends is used. The flops that read the link
+layer without its reset (the outbound word at the ODDRX2F lanes, the error run
+of the physical layer, the session number and the counter copy) see it change
+only after their own clock edges, so ``make check-resets`` finds no far-side
+reset in lrx or ltx and needs no waiver.
 
 Clock crossings
 ---------------
@@ -279,7 +308,9 @@ design of both variants.
   one destination period only limits the latency.
 - Reset release (``reset_sync``). The released reset must reach every flop of the
   domain within one period of that domain's clock, because nextpnr-ecp5 does not
-  time recovery to asynchronous resets.
+  time recovery to asynchronous resets. The link layer resets assert from an
+  lrx or ltx flop in the same way, so their assertion must also reach every
+  flop and its readers within one word clock period.
 
 ===================================  ==============  ===========  =======================  ==========  ==============================
 Crossing                             From            To           Kind                     Bound (ns)  Owner
@@ -300,8 +331,9 @@ SDRAM counters                       mem             core         handshake     
 Refresh outage                       osc             core         two-flop level           11.1        sdram_channel, to confirm
 Far-side reset of SDRAM FIFOs        core, mem       each other   two-flop level           8.0         sdram_channel, to confirm
 Far-side reset of link buffers       osc, lrx, ltx   core         two-flop level           11.1        host_link, to confirm
-Cold reset of the link layer         osc, core       lrx, ltx     reset release            6.7         host_link
-Cold reset seen by training count    osc, core       lrx          two-flop level           6.7         host_link
+Cold reset request of the link       core            osc          two-flop level           40.0        host_link
+Cold reset of the link layer         osc             lrx, ltx     two-flop level           6.7         host_link
+Link layer reset taken               lrx, ltx        osc          two-flop level           40.0        host_link
 Inbound frames                       lrx             core         Gray FIFO                6.7         host_link, to confirm
 Outbound frames                      core            ltx          Gray FIFO                6.7         host_link, to confirm
 Link state of the receiver           lrx             ltx          handshake                6.7         host_link

@@ -315,6 +315,15 @@ crossing buffer behind the link are emptied, used counts go to zero and the far
 end's limits go to zero. A core reset is a cold reset of the link, because the
 core ends of the crossing buffers are emptied with it.
 
+Either word clock may be stopped when a cold reset comes, so the reset is held as
+a request on the osc clock until both link layers are in reset. Each of lrx and
+ltx takes it through its own synchronizer, and its link layer enters and leaves
+reset on its own clock edges. The core side holds its ports off from the link
+notice until the request is dropped. A cold reset while the forwarded clock is
+lost therefore keeps the core ports of the link held, and the transmitter in
+reset sending train words, until the host's clock returns. The clock and reset
+plan gives the reset path.
+
 Every end keeps a session number that steps at each re-initialisation. The
 card's session number is cleared only by configuration, so neither ``rst_link``
 nor a core reset clears it. Each steps it by one, and a reset that asserts both
@@ -498,7 +507,8 @@ Reset                             Effect
                                   the link notice, four osc cycles before ``rst_link``, the core
                                   side reads no buffer flag, and its ports hold ``ready`` low
                                   and raise ``valid`` only for the discard word that closes a
-                                  payload frame cut by the reset
+                                  payload frame cut by the reset. The hold lasts until both
+                                  link layers have taken the reset
 ``rst_core``                      the same as ``rst_link`` for the link, except that the lanes
                                   stay trained, and the register master drops its access, so a
                                   late slave answer is ignored
@@ -554,10 +564,12 @@ Receiver counters           lrx, core       ``link_counters``, one counter value
 Transmitter counters        ltx, core       ``link_handshake``
 Status levels               any             ``sync_level``
 Supervisor inputs           lrx, osc        ``sync_level`` (heartbeat, lock loss, lock)
-Cold reset of link layer    osc, core to    ``reset_sync``
-                            lrx, ltx
-Link reset at the core      osc to core     ``far_reset``, hold from the notice to the end
-                                            of ``rst_link``
+Cold reset request          core to osc     ``sync_level``, request held until both link
+                                            layers are in reset
+Cold reset of link layer    osc to lrx,     ``sync_level`` without reset, then
+                            ltx             ``reset_sync``
+Link reset at the core      osc to core     ``far_reset`` of the request, hold from the
+                                            notice until the request is dropped
 ==========================  ==============  ================================================
 
 The buffers are ``link_fifo``, the Gray-pointer FIFO of ``async_fifo`` with a
@@ -603,8 +615,8 @@ values only move forward.
 ``link_handshake`` follows the handshake of the shared ``cdc_value``, but it
 takes its value at every request edge, the first one after a reset included.
 ``cdc_value`` skips the value at its first request after a reset and so delivers
-the value it held before the reset. Both ends of each of these crossings are
-reset together by the cold reset.
+the value it held before the reset. Both ends of each of these crossings are in
+reset together before the cold reset request is dropped.
 
 Resources
 ---------

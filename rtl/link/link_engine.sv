@@ -56,20 +56,42 @@ module link_engine
 
   // COLD RESET
   // A core reset empties the core ends of the crossing buffers, so it cold-resets the link too.
-  // The core side sees a link reset only through its own synchronizer, and holds its ports
-  // off from the notice until the buffers have been emptied.
-  logic cold, link_hold;
+  // The request is held on clk_osc until the link layers of both word clocks are in reset,
+  // because either clock can be stopped when it comes. Each word domain takes the request
+  // through its own synchronizer, so its link layer enters and leaves reset on its own clock
+  // edges. The core side holds its ports off and keeps its ends of the buffers empty from the
+  // notice until the request has been dropped.
+  logic       core_reset_seen, cold_request, cold_ltx, link_hold;
+  logic [1:0] cold_taken;  // ltx, lrx
   // verilator lint_off SYNCASYNCNET
   logic rst_lrx_link, rst_ltx_link, rst_core_link;  // also sampled by the buffers' far sides
+  logic cold_lrx;  // also read by the training events
   // verilator lint_on SYNCASYNCNET
 
-  assign cold = rst_link || rst_core;
+  sync_level #(.RESET_VALUE(1'b1)) u_core_reset_osc (
+    .clk(clk_osc), .rst(rst_link), .in(rst_core), .out(core_reset_seen)
+  );
 
-  reset_sync u_lrx_reset  (.clk(clk_lrx),  .rst_in(cold), .rst_out(rst_lrx_link));
-  reset_sync u_ltx_reset  (.clk(clk_ltx),  .rst_in(cold), .rst_out(rst_ltx_link));
+  sync_level #(.WIDTH(2)) u_taken_osc (
+    .clk(clk_osc), .rst(rst_link), .in({rst_ltx_link, rst_lrx_link}), .out(cold_taken)
+  );
+
+  always_ff @(posedge clk_osc or posedge rst_link)
+    if (rst_link) cold_request <= 1'b1;
+    else if (core_reset_seen) cold_request <= 1'b1;
+    else if (&cold_taken) cold_request <= 1'b0;
+
+  // The word-side synchronizers have no reset, because a retrain must not reset the link
+  // layer. Their two stages are shorter than the three of reset_sync, so the request held
+  // at power-up reaches each chain before the chain can release.
+  sync_level u_cold_lrx (.clk(clk_lrx), .rst(1'b0), .in(cold_request), .out(cold_lrx));
+  sync_level u_cold_ltx (.clk(clk_ltx), .rst(1'b0), .in(cold_request), .out(cold_ltx));
+
+  reset_sync u_lrx_reset (.clk(clk_lrx), .rst_in(cold_lrx), .rst_out(rst_lrx_link));
+  reset_sync u_ltx_reset (.clk(clk_ltx), .rst_in(cold_ltx), .rst_out(rst_ltx_link));
 
   far_reset u_link_reset_core (
-    .clk(clk_core), .rst(rst_core), .far_notice(link_notice), .far_reset(rst_link),
+    .clk(clk_core), .rst(rst_core), .far_notice(link_notice), .far_reset(cold_request),
     .flush(rst_core_link), .hold(link_hold)
   );
 
@@ -94,22 +116,14 @@ module link_engine
   // TRAINING EVENTS
   // The first training after power-up starts while the cold reset still holds the link layer,
   // so a training is owed until the link layer runs and counts it. The link layer counts it in
-  // the cycle before the flag clears, four cycles after clk_lrx sees the cold reset end, which
-  // is later than the link layer's own release even when either synchronizer resolves a cycle
-  // early. Nothing here reads the link layer, because a cold reset clears it between edges.
-  logic       training_owed, cold_seen;
+  // the cycle before the flag clears, four cycles after cold_lrx falls, which is one cycle after
+  // the link layer's own release from the same flop.
+  logic       training_owed;
   logic [3:0] running_seen;
-
-  // verilator lint_off PINCONNECTEMPTY
-  far_reset u_cold_lrx (
-    .clk(clk_lrx), .rst(rst_lrx), .far_notice(1'b0), .far_reset(cold),
-    .flush(cold_seen), .hold()
-  );
-  // verilator lint_on PINCONNECTEMPTY
 
   always_ff @(posedge clk_lrx or posedge rst_lrx)
     if (rst_lrx) running_seen <= '0;
-    else running_seen <= cold_seen ? '0 : {running_seen[2:0], 1'b1};
+    else running_seen <= cold_lrx ? '0 : {running_seen[2:0], 1'b1};
 
   always_ff @(posedge clk_lrx or posedge rst_lrx)
     if (rst_lrx) training_owed <= 1'b0;

@@ -71,7 +71,7 @@ passed in 13 minutes.
 | Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 4560435 |
 | Smoke run on the synthesized netlist of variant A | passes (about 62 minutes from the RTL, with other runs on the machine) | `make -C tb netlist-smoke` on 4560435, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Far-side resets, static check of both variants | passes with 354 waived readers of the lrx and ltx cold reset, four of them open hazards; 1,337 violations at 8800fdf | `make check-resets` in CI, `tests/reset_waivers.txt` |
+| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI, `tests/reset_waivers.txt` |
 | Synthesis and packing, variant A | 59,337 of 83,640 LUT sites (70.9%), 46,941 FF, 180 of 208 DP16KD | `make pack VARIANT=A` on 0535b43 (RTL of 941a963) |
 | Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 60,920 LUT sites (72.8%) | `make pack VARIANT=B` on 0535b43, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
@@ -191,14 +191,13 @@ Function
   install was refused, so the manager infers `ST_BUSY` from the reclaims it
   queued, relying on the allocator's error reaching transport control at least
   three cycles before the manager checks; no assertion covers that order.
-- The link layers of lrx and ltx still take the cold reset asynchronously,
-  because their clocks can stop. `make check-resets` waives their readers in
-  `tests/reset_waivers.txt`, four of them as open hazards: the host-link output
-  lanes can send one torn word at a cold reset, the bad-frame run of the lane
-  training can tear and cause one extra retrain, the session step enable
-  changes between lrx edges, and the core can take one torn receiver counter on
-  a link reset alone. A synchronous cold reset with a request held until lrx
-  and ltx have run would remove them. Open.
+- The cold reset of the host link is held on the osc clock until the link
+  layers of lrx and ltx have both taken it on their own clock edges. Its
+  assertion, like every reset release, must reach each flop of the link layer
+  and its readers within one word clock period (6.7 ns), which nextpnr does not
+  time. A cold reset while the host's forwarded clock is lost keeps the core
+  ports of the link held until the clock returns, and the link layer whose
+  clock was stopped runs two edges on its old state before its reset asserts.
 - RESETS of an SDRAM channel counts a mem reset still asserted when the core
   reset ends, so after a board reset it reads 1 only when PLL_MEM locks no
   earlier than PLL_CORE, as in simulation.
@@ -253,13 +252,10 @@ Verification
 - The four-state run uses a yosys elaboration of the RTL, because Icarus 13
   cannot read the source.
 - `make check-resets` cannot tell a data register from a control register,
-  so it reports both, and 354 readers of the lrx and ltx cold reset are waived
-  by reasoning (buffer contents written again after the pointers restart,
-  pipeline registers reloaded at every edge, data behind a cleared valid flag,
-  handshake holds). Each waiver was judged from the enables of the register,
-  not from every downstream reader. The check does not prove that a held value
-  is sampled only under its handshake or that a Gray pointer steps by one, and
-  it does not check routed delays or recovery and removal.
+  so a data register that reads a far-reset register would need a waiver like
+  a control register (none does at present). The check does not prove that a held value is sampled only under its handshake or that a
+  Gray pointer steps by one, and it does not check routed delays or recovery
+  and removal.
 - The rate cases take the end of slow start (segment 21) from the
   specification's initial window, not from a measurement, and take pure ACKs
   between measured segments out of the span by their length. No case runs

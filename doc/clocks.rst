@@ -86,6 +86,12 @@ The host link asks for a restart with ``restart`` after a lock loss. The
 restart touches only the gearing, the lane delays keep their taps, and
 ``rst_lrx`` or ``rst_ltx`` stays asserted until the sequence ends.
 
+``rst_link`` is taken like a restart request, through the same two-flop
+synchronizer, and the sequencer has no reset of its own. Its flops start from
+configuration with ``STOP`` and ``RST`` asserted, as in step 3. A link reset
+therefore stops the edge clock before it resets the divider and the DDR cells,
+and never cuts a word clock pulse short.
+
 Word bit order
 --------------
 

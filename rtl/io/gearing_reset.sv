@@ -3,7 +3,6 @@ module gearing_reset #(
   parameter int STEP_CYCLES = 8  // osc cycles between steps, 320 ns
 ) (
   input  logic clk_osc,
-  input  logic rst,        // asynchronous, osc domain
   input  logic hold,       // any domain, keeps the gearing in reset while high
 
   output logic eclk_stop,  // to ECLKSYNCB STOP
@@ -23,16 +22,21 @@ module gearing_reset #(
   logic  hold_seen;
   logic  [$clog2(STEP_CYCLES)-1:0] count;
 
-  sync_level #(.RESET_VALUE(1'b1)) u_hold_sync (.clk(clk_osc), .rst(rst), .in(hold), .out(hold_seen));
+  sync_level u_hold_sync (.clk(clk_osc), .rst(1'b0), .in(hold), .out(hold_seen));
 
   // SEQUENCE
-  always_ff @(posedge clk_osc or posedge rst)
-    if (rst) begin
-      step       <= RESETTING;
-      count      <= '0;
-      eclk_stop  <= 1'b1;
-      gear_reset <= 1'b1;
-    end else if (hold_seen && step == RUNNING) begin
+  // No flop here has a reset. They start in RESETTING from configuration, and the link reset
+  // is a hold like any other, so the divider and the DDR cells are reset only after the edge
+  // clock has stopped and a word clock edge is never cut short.
+  initial begin
+    step       = RESETTING;
+    count      = '0;
+    eclk_stop  = 1'b1;
+    gear_reset = 1'b1;
+  end
+
+  always_ff @(posedge clk_osc)
+    if (hold_seen && step == RUNNING) begin
       step      <= STOPPING;
       count     <= '0;
       eclk_stop <= 1'b1;

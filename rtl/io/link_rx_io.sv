@@ -27,7 +27,7 @@ module link_rx_io (
   logic eclk_stop, gear_reset, eclk;
 
   gearing_reset u_sequence (
-    .clk_osc(clk_osc), .rst(rst_link), .hold(restart),
+    .clk_osc(clk_osc), .hold(rst_link || restart),
     .eclk_stop(eclk_stop), .gear_reset(gear_reset), .running(gearing_running)
   );
 

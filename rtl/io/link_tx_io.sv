@@ -24,7 +24,7 @@ module link_tx_io (
   logic eclk_stop, gear_reset, eclk, eclk90;
 
   gearing_reset u_sequence (
-    .clk_osc(clk_osc), .rst(rst_link), .hold(restart || !link_pll_lock),
+    .clk_osc(clk_osc), .hold(rst_link || restart || !link_pll_lock),
     .eclk_stop(eclk_stop), .gear_reset(gear_reset), .running(gearing_running)
   );
 

@@ -287,10 +287,10 @@ must keep the link layer. They have two stages against the three of
 the chain, which starts asserted, can release.
 
 While a word clock is stopped its link layer keeps its state. When the clock
-runs again, the link layer runs for two edges before its reset asserts. In
-those edges the gearing reset still holds the physical layer, so no frame is
-taken, and the core side and the other word side are held or in reset, so
-nothing that the stale link layer sends is used. The flops that read the link
+runs again, the link layer runs for two edges before its reset asserts.
+Nothing that it takes or sends in those edges is used, because the core side
+and the other word side are held or in reset until the request is dropped, and
+its own reset then clears it. The flops that read the link
 layer without its reset (the outbound word at the ODDRX2F lanes, the error run
 of the physical layer, the session number and the counter copy) see it change
 only after their own clock edges, so ``make check-resets`` finds no far-side

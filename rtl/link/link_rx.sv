@@ -58,22 +58,29 @@ module link_rx
 
   // HEADER SYNDROME
   // The check code is a parity tree of three LUT levels, so it gets a word stage of its own
-  // ahead of the decode. Every use of the word and the lock state moves with it.
-  logic [47:0] word_p;
-  logic        locked_p;
-  logic [7:0]  syndrome_p;  // zero for a good check
+  // ahead of the decode. Every use of the word and the lock state moves with it. The wide
+  // compares of the word are made in the same stage.
+  logic [47:0]    word_p;
+  logic           locked_p, marker_p, train_p, pattern_p;
+  logic [7:0]     syndrome_p;  // zero for a good check
+  logic [VCS-1:0] credit_p;    // CREDIT word of each channel, check not yet known
 
   always_ff @(posedge clk) begin
     word_p     <= word;
     locked_p   <= locked;
     syndrome_p <= header_check(word[47:8]) ^ word[7:0];
+    marker_p   <= word[47:40] == MARKER;
+    train_p    <= word == WORD_TRAIN;
+    pattern_p  <= word == WORD_TRAIN || word == WORD_READY || word == WORD_IDLE;
+    for (int v = 0; v < VCS; v++) credit_p[v] <= word[39:36] == TYPE_CREDIT && word[35:32] == 4'(v);
   end
 
   // WORD DECODE
   // Kinds and header fields are decoded alongside the word register
   logic [47:0] word_q;
   logic        train_q, header_valid;
-  logic        kind_ack, kind_nak, kind_credit, kind_resume, kind_init, credit_vc_ok;
+  logic        kind_ack, kind_nak, kind_resume, kind_init;
+  logic [VCS-1:0] credit_for;  // locked CREDIT word with a good check, for each channel
   logic        frame_ok, control_ok, init_ok;  // link word of that kind with a good check, locked
   logic        stray_q;  // locked word that is no link word, pattern or idle
   logic        check_ok;
@@ -81,7 +88,7 @@ module link_rx
   link_word_t  link;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign check_ok = word_p[47:40] == MARKER && syndrome_p == '0;
+  assign check_ok = marker_p && syndrome_p == '0;
 
   // The lock state is registered with the word, which also keeps the receiver's own copy
   // close to its many loads
@@ -90,17 +97,16 @@ module link_rx
   always_ff @(posedge clk) begin
     word_locked  <= locked_p;
     word_q       <= word_p;
-    train_q      <= word_p == WORD_TRAIN;
+    train_q      <= train_p;
     frame_ok     <= locked_p && check_ok && word_p[39:36] == TYPE_FRAME;
     control_ok   <= locked_p && check_ok && word_p[39:36] != TYPE_FRAME;
     init_ok      <= locked_p && check_ok && word_p[39:36] == TYPE_INIT;
-    stray_q      <= locked_p && !check_ok && word_p != WORD_TRAIN && word_p != WORD_READY && word_p != WORD_IDLE;
+    stray_q      <= locked_p && !check_ok && !pattern_p;
     kind_ack     <= word_p[39:36] == TYPE_ACK;
     kind_nak     <= word_p[39:36] == TYPE_NAK;
-    kind_credit  <= word_p[39:36] == TYPE_CREDIT;
+    credit_for   <= {VCS{locked_p && check_ok}} & credit_p;
     kind_resume  <= word_p[39:36] == TYPE_RESUME;
     kind_init    <= word_p[39:36] == TYPE_INIT;
-    credit_vc_ok <= word_p[35:32] < 4'(VCS);
     header_valid <= word_p[35:32] < 4'(VCS) && word_p[19:8] != '0 && word_p[19:8] <= LENGTH_W'(MAX_BODY_IN);
   end
 
@@ -170,10 +176,12 @@ module link_rx
   always_ff @(posedge clk) crc_match <= (crc == crc_received) && crc_zero;
 
   // HEADER DECISION
-  logic             verdict_good, verdict_bad;
+  // The verdict of an accepted frame is armed a cycle ahead, so only the CRC compare is
+  // left in the cycle of the verdict
+  logic             verdict_good, verdict_bad, verdict_armed;
 
-  assign verdict_good = verdict_ready && pending_accepting && crc_match;
-  assign verdict_bad  = verdict_ready && pending_accepting && !crc_match;
+  assign verdict_good = verdict_armed && crc_match;
+  assign verdict_bad  = verdict_armed && !crc_match;
 
   // A frame whose predecessor is still being checked is judged as if that one passed.
   // The distance to the expected number is prepared a word ahead for the three cases
@@ -223,6 +231,11 @@ module link_rx
   // each other
 
   assign peer_session_written = frame_state == BETWEEN && init_ok && (!run || reinit);
+
+  // A pending frame is never in CHECK, so its acceptance holds into the verdict cycle
+  always_ff @(posedge clk or posedge rst)
+    if (rst) verdict_armed <= 1'b0;
+    else verdict_armed <= pending && !verdict_ready && !reinit && pending_accepting;
 
   // Both candidates are compared at once and only selected at the end. The stepped session
   // is registered, which is safe because the session never steps in two cycles in a row.
@@ -310,7 +323,7 @@ module link_rx
           count_crc_errors[0] <= 1'b1;
         end
 
-        if (pending_accepting && crc_match) begin
+        if (verdict_good) begin
           expected   <= expected + 1'b1;
           commit_ptr <= pending_end;
           nak_out    <= 1'b0;
@@ -403,6 +416,10 @@ module link_rx
       // chain above, which leads to the NAK request.
       if (control_word) hunting <= 1'b0;
 
+      // A credit word writes the limit of the channel decoded with the word
+      for (int v = 0; v < VCS; v++)
+        if (frame_state == BETWEEN && credit_for[v] && run && resume_got) peer_limit[v] <= link.value;
+
       if (control_word)
         unique case (1'b1)
           kind_ack: if (run && resume_got) peer_ack <= link.seq;
@@ -412,8 +429,6 @@ module link_rx
             peer_nak     <= link.seq;
             peer_replays <= REQUEST_W'(step(16'(peer_replays)));
           end
-
-          kind_credit: if (run && resume_got && credit_vc_ok) peer_limit[link.vc[2:0]] <= link.value;
 
           kind_resume: if (run) begin
             peer_ack <= link.seq;
@@ -611,6 +626,15 @@ module link_rx
       head_quiet <= quiet_count[meta_vc][1];
     end
 
+  // The size of the first word a lane takes is decoded in the same stage as the fit
+  logic       head_short;  // the whole frame fits one word
+  logic [6:1] head_exact;
+
+  always_ff @(posedge clk) begin
+    head_short <= meta_length <= 12'd6;
+    for (int a = 1; a <= 6; a++) head_exact[a] <= (meta_length <= 12'd6) ? meta_length[3:0] == 4'(a) : a == 6;
+  end
+
   assign meta_valid = head_age == 2'd2;
 
   // LANE CHOICE
@@ -668,14 +692,10 @@ module link_rx
   // from four candidates, one for each outcome of the emit and take decisions, which only
   // select at the end. The candidates are sums of products of the one-hot count and the
   // one-hot size of the word taken, with no adder in the way.
-  logic [LANES-1:0][6:1]       added_exact;
+  logic [LANES-1:0][6:1]       added_exact;  // size of the next word taken, registered
   logic [LANES-1:0][3:0][9:0]  above_candidate;
   logic [LANES-1:0][3:0][10:0] exact_candidate;
   logic [LANES-1:0][1:0]       have_case;
-
-  always_comb
-    for (int l = 0; l < LANES; l++)
-      for (int a = 1; a <= 6; a++) added_exact[l][a] = in_last[l] ? bytes_in[l][3:0] == 4'(a) : a == 6;
 
   always_comb begin
     above_candidate = '0;
@@ -750,6 +770,15 @@ module link_rx
       end
 
   // LANE STATE
+  // Written out for LUTs, because a compare with a carry chain adds its routing to the
+  // word size decision
+  function automatic logic at_most_twelve(input logic [LENGTH_W-1:0] bytes);
+    return bytes[LENGTH_W-1:4] == '0 && !(bytes[3] && bytes[2] && (bytes[1] || bytes[0]));
+  endfunction
+
+  // A lane takes a frame only while it is idle, and it always ends a frame with an empty
+  // window, so the window and the byte count follow the lane's own activity alone and
+  // never the frame choice
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       drain_active <= '0;
@@ -769,7 +798,27 @@ module link_rx
       fetch_more   <= '0;
     end else
       for (int l = 0; l < LANES; l++) begin
-        if (meta_take && lane_pick == 1'(l)) begin
+        if (drain_active[l]) begin
+          window[l] <= window_next[l];
+          if (take[l]) begin
+            bytes_in[l]   <= bytes_in[l] - 12'(added[l]);
+            in_last[l]    <= at_most_twelve(bytes_in[l]);
+            input_done[l] <= in_last[l];
+            if (in_last[l]) begin
+              fill_open[l] <= 1'b0;
+              drop_open[l] <= 1'b0;
+            end
+          end
+          have_above[l] <= above_candidate[l][have_case[l]];
+          have_exact[l] <= exact_candidate[l][have_case[l]];
+
+          if ((emit[l] && input_done[l] && !have_above[l][4]) || (drain_drop[l] && take[l] && in_last[l])) begin
+            drain_active[l] <= 1'b0;
+            emit_open[l]    <= 1'b0;
+            fill_open[l]    <= 1'b0;
+            drop_open[l]    <= 1'b0;
+          end
+        end else if (meta_take && lane_pick == 1'(l)) begin
           drain_active[l] <= 1'b1;
           drain_drop[l]   <= drop_frame;
           emit_open[l]    <= !drop_frame;
@@ -777,42 +826,32 @@ module link_rx
           drop_open[l]    <= drop_frame;
           drain_vc[l]     <= meta_vc;
           bytes_in[l]     <= meta_length;
-          in_last[l]      <= meta_length <= 12'd6;
+          in_last[l]      <= head_short;
           input_done[l]   <= 1'b0;
-          have_above[l]   <= '0;
-          have_exact[l]   <= 11'd1;
-          fetch_ptr[l]    <= meta_start;
-          fetch_end[l]    <= meta_end;
-          fetch_more[l]   <= 1'b1;
+        end
+
+        if (meta_take && lane_pick == 1'(l)) begin
+          fetch_ptr[l]  <= meta_start;
+          fetch_end[l]  <= meta_end;
+          fetch_more[l] <= 1'b1;
         end else begin
           // The compare sees the pointer a cycle late, which is safe because a lane
           // reads at most every second cycle
           if (stage_fetch[l]) fetch_ptr[l] <= fetch_ptr[l] + 1'b1;
           fetch_more[l] <= fetch_ptr[l] != fetch_end[l];
-
-          if (drain_active[l]) begin
-            window[l] <= window_next[l];
-            if (take[l]) begin
-              bytes_in[l]   <= bytes_in[l] - 12'(added[l]);
-              in_last[l]    <= bytes_in[l] <= 12'd12;
-              input_done[l] <= in_last[l];
-              if (in_last[l]) begin
-                fill_open[l] <= 1'b0;
-                drop_open[l] <= 1'b0;
-              end
-            end
-            have_above[l] <= above_candidate[l][have_case[l]];
-            have_exact[l] <= exact_candidate[l][have_case[l]];
-
-            if ((emit[l] && input_done[l] && !have_above[l][4]) || (drain_drop[l] && take[l] && in_last[l])) begin
-              drain_active[l] <= 1'b0;
-              emit_open[l]    <= 1'b0;
-              fill_open[l]    <= 1'b0;
-              drop_open[l]    <= 1'b0;
-            end
-          end
         end
       end
+
+  // A frame of up to six bytes is taken whole. Otherwise the count is at least seven, and
+  // it reaches the last word after six bytes when it is at most twelve.
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++)
+      for (int a = 1; a <= 6; a++)
+        if (drain_active[l]) begin
+          if (take[l]) added_exact[l][a] <= !in_last[l] && (at_most_twelve(bytes_in[l]) ? bytes_in[l][3:0] == 4'(a + 6) : a == 6);
+        end else if (meta_take && lane_pick == 1'(l)) begin
+          added_exact[l][a] <= head_exact[a];
+        end
 
   // A word counts as consumed when it is written, in step with the free count
   always_ff @(posedge clk or posedge rst)
@@ -828,5 +867,21 @@ module link_rx
     consumed_q <= consumed;
     for (int v = 0; v < VCS; v++) own_limit[v] <= consumed_q[v] + free_q[v];
   end
+
+  // CHECKS
+  // The armed verdict, the idle lanes and the word size against their former forms
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (verdict_armed != (verdict_ready && pending_accepting)) $error("link_rx: verdict armed out of step");
+      for (int l = 0; l < LANES; l++) begin
+        if (!drain_active[l] && (have_above[l] != '0 || have_exact[l] != 11'd1))
+          $error("link_rx: idle lane %0d holds bytes", l);
+        for (int a = 1; a <= 6; a++)
+          if (drain_active[l] && added_exact[l][a] != (in_last[l] ? bytes_in[l][3:0] == 4'(a) : a == 6))
+            $error("link_rx: lane %0d word size out of step", l);
+      end
+    end
+`endif
 
 endmodule

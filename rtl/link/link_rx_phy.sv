@@ -111,9 +111,14 @@ module link_rx_phy
   logic [6:0] pattern_run;                // pattern words in a row while confirming
   logic       all_arrived, confirm_timeout;
   logic       centre_start, centre_check;  // first and second cycle of CENTRE
+  logic       centre_step;                 // a step cycle of CENTRE, every fourth
   logic       watch_end;                   // last cycle of a watch
 
   assign pattern_word = word_train || word_ready;
+
+  // Registered a cycle ahead of the step. A wait count of three in CENTRE is always followed
+  // by another CENTRE cycle, and the first cycle of CENTRE has a wait count of zero.
+  always_ff @(posedge clk) centre_step <= state == CENTRE && wait_count[1:0] == 2'd3;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -231,7 +236,7 @@ module link_rx_phy
             for (int k = 0; k < 12; k++) moving[k] <= found[k] || (run_length[k] == 4'd8);
           end else if (centre_check) begin
             if (moving != '1) state <= START;
-          end else if (wait_count[1:0] == 2'd0) begin
+          end else if (centre_step) begin
             if (all_arrived) begin
               count <= '0;
               state <= ALIGN;
@@ -321,6 +326,12 @@ module link_rx_phy
         peer_ready    <= 1'b1;
       end
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == CENTRE && centre_step != (!centre_start && !centre_check && wait_count[1:0] == 2'd0))
+      $error("link_rx_phy: centre step out of step");
+`endif
 
   // HEARTBEAT
   logic [4:0] beat_count;

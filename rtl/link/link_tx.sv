@@ -142,6 +142,7 @@ module link_tx
   // at a launch by the fourth cycle of SETTLE, in time for the next pick.
   logic [VCS-1:0]                offered, discard_q, open_q, eligible_q;
   logic [VCS-1:0][CREDIT_W-1:0]  offer_cost, available, available_next, room_cost;
+  logic [VCS-1:0][LENGTH_W-1:0]  offer_length;  // bytes
   logic [2:0]                    settle_count;
   logic [VCS-1:0][RECV_WORDS_W-1:0] offer_words;
   logic [VCS-1:0][1:0]           offer_empty;
@@ -182,6 +183,7 @@ module link_tx
       // A credit is one 32-bit word, and two words more bound the frame's header and CRC in
       // the replay buffer
       offer_cost[v] <= CREDIT_W'(offer_words[v]);
+      offer_length[v] <= {(LENGTH_W - 2)'(offer_words[v]), 2'b00} - LENGTH_W'(offer_empty[v]);
       room_cost[v]  <= CREDIT_W'({RECV_WORDS_W'(step(16'(offer_words[v][RECV_WORDS_W-1:1]))),
                                   offer_words[v][0]});
       available[v]  <= available_next[v];
@@ -226,8 +228,9 @@ module link_tx
   logic        source_valid;
 
   // Words of the assembled channel pass through a register slice, which keeps the channel
-  // multiplexer out of the gearbox. The slice fetches from the header cycle on and stops
-  // after the last word of the frame, so it is empty whenever a frame starts.
+  // multiplexer out of the gearbox. The slice fetches from the launch on and stops after
+  // the last word of the frame, so it is empty whenever a frame starts. A receive frame
+  // fetches only in HEADER, BODY and DISCARD, which holds the assembler state off the ready.
   logic             fetch_open, fetch_valid, fetch_ready, last_fetched;
   logic [PORTS-1:0] fetch_port;  // the picked channel as a one-hot port select
   word_t            fetch_word;
@@ -237,7 +240,7 @@ module link_tx
     for (int p = 0; p < PORTS; p++) if (fetch_port[p]) fetch_word |= recv[p];
   end
 
-  assign fetch_open  = (assemble == HEADER || assemble == BODY || assemble == DISCARD) && !last_fetched;
+  assign fetch_open  = !last_fetched;
   assign fetch_valid = fetch_open && (fetch_port & recv_valid) != '0;
 
   // The size of each word is decoded on its way into the slice
@@ -257,8 +260,13 @@ module link_tx
     else if (launch) last_fetched <= 1'b0;
     else if (fetch_valid && fetch_ready && fetch_word.last) last_fetched <= 1'b1;
   // A fixed body leaves the byte count at zero and the slice empty, so neither decision
-  // needs the channel
-  assign gear_emit    = assemble == BODY && (have_above[5] || (input_done && have_above[0]));
+  // needs the channel. The window follows the decisions without the state, because only
+  // the counts of a BODY cycle read it.
+  logic data_emit, data_take;
+
+  assign data_emit = have_above[5] || (input_done && have_above[0]);
+  assign data_take = !input_done && source_valid;
+  assign gear_emit = assemble == BODY && data_emit;
 
   // The byte count is kept only as one-hot and threshold decodes. Its next value comes
   // from four candidates, one for each outcome of the emit and take decisions, which only
@@ -287,9 +295,9 @@ module link_tx
       end
   end
 
-  assign have_case = {gear_emit, gear_take};
+  assign have_case = {gear_emit, assemble == BODY && data_take};
   // A word is emitted whenever six bytes are held, so the window always has room for four
-  assign gear_take    = (assemble == BODY || assemble == DISCARD) && !input_done && source_valid;
+  assign gear_take = (assemble == BODY || assemble == DISCARD) && data_take;
 
   // Window update as two candidates, without and with an emitted word, selected last.
   // Whole words only ever arrive at a byte count of 0, 2 or 4 after the emit, because the
@@ -308,11 +316,11 @@ module link_tx
           insert_plain |= {8{have_exact[k]}} & source.data[31 - 8*(p - k) -: 8];
           if (k + 6 <= 8) insert_shifted |= {8{have_exact[k + 6]}} & source.data[31 - 8*(p - k) -: 8];
         end
-      if (gear_emit)
+      if (data_emit)
         window_next[79 - 8*p -: 8] = (p < 2 && have_above[p + 6]) ? shifted_byte
-                                     : gear_take ? insert_shifted : 8'h0;
+                                     : data_take ? insert_shifted : 8'h0;
       else
-        window_next[79 - 8*p -: 8] = (p < 8 && have_above[p]) ? kept_byte : gear_take ? insert_plain : 8'h0;
+        window_next[79 - 8*p -: 8] = (p < 8 && have_above[p]) ? kept_byte : data_take ? insert_plain : 8'h0;
     end
 
   assign recv_ready = fetch_port & {PORTS{fetch_open && fetch_ready}};
@@ -717,9 +725,10 @@ module link_tx
           picker    <= LOAD;
         end
 
-        // The channel was picked a cycle earlier, so its offer is only selected here
+        // The channel was picked a cycle earlier, so its offer is only selected here. An
+        // offer holds from its eligibility until its pop, so its registered terms are current.
         LOAD: begin
-          load_length  <= {(LENGTH_W - 2)'(offer_words[load_vc]), 2'b00} - LENGTH_W'(offer_empty[load_vc]);
+          load_length  <= offer_length[load_vc];
           load_cost    <= offer_cost[load_vc];
           load_room    <= REPLAY_LOG2'(room_cost[load_vc]);
           load_discard <= offer_discard[load_vc];
@@ -763,9 +772,6 @@ module link_tx
         end
 
         BODY: begin
-          window     <= window_next;
-          have_above <= above_candidate[have_case];
-          have_exact <= exact_candidate[have_case];
           if (gear_take && source.last) input_done <= 1'b1;
           if (gear_emit && input_done && !have_above[6]) assemble <= SEAL;
           if (!(vc < 3'(PORTS)) && !crc_write) begin
@@ -799,14 +805,17 @@ module link_tx
         default: assemble <= IDLE;
       endcase
 
-      // The gearbox and the counts clear outside the frame, by state, which keeps the launch
-      // decision off their wide inputs
-      if (assemble != BODY) begin
-        window      <= '0;
-        have_above  <= '0;
-        have_exact  <= 9'd1;
-        fixed_index <= '0;
+      // The counts change only in BODY, and every frame that ends there leaves them empty,
+      // so they are cleared only when a new session cuts a frame. The window needs no clear,
+      // because the counts mask every byte.
+      window     <= window_next;
+      have_above <= above_candidate[have_case];
+      have_exact <= exact_candidate[have_case];
+      if (new_session) begin
+        have_above <= '0;
+        have_exact <= 9'd1;
       end
+      if (assemble != BODY) fixed_index <= '0;
       if (assemble != HEADER && assemble != BODY) words <= '0;
 
       if (launch) begin
@@ -989,7 +998,9 @@ module link_tx
 
   // The CRC word reaches the replay buffer three cycles after SEAL, while the sender reads
   // a new frame's last word at the earliest six cycles after it. Both orders are checked,
-  // with the slot held as pending from SEAL to the buffer write of its word.
+  // with the slot held as pending from SEAL to the buffer write of its word. An open fetch of
+  // a receive channel is checked to fall inside HEADER, BODY or DISCARD, and the gearbox
+  // is checked to be empty at the header.
 `ifndef SYNTHESIS
   logic crc_pending, crc_write_q;
 
@@ -1002,6 +1013,10 @@ module link_tx
 
   always_ff @(posedge clk)
     if (!rst) begin
+      if (fetch_port != '0 && !last_fetched && !(assemble inside {HEADER, BODY, DISCARD}))
+        $error("link_tx: receive fetch open outside the frame");
+      if (assemble == HEADER && (have_above != '0 || have_exact != 9'd1))
+        $error("link_tx: gearbox not empty at a frame start");
       if (crc_write && (select_header || body_write)) $error("link_tx: frame word in the CRC slot cycle");
       if (ram_read && ((assemble == SEAL && read_ptr == write_ptr) || (crc_pending && read_ptr == crc_slot)))
         $error("link_tx: replay buffer read of a CRC slot before its write");

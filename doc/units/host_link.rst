@@ -598,8 +598,9 @@ Completions              16      yes         room flag   1
   it empties or refills, so the pointer passed back steps by at most one word a
   cycle and needs no counter of its own.
 - The receive buffers register the block RAM output once more before the
-  transmitter. A flop marks both registers full, so the transmitter's ready
-  reaches the block RAM enable through one LUT.
+  transmitter, in the output register of the DP16KD itself (``link_ram``). A
+  flop marks both registers full, so the transmitter's ready reaches the block
+  RAM enable through one LUT.
 - A reset of either side empties both sides, as in ``async_fifo``. Each side
   sees the far reset through a two-flop synchronizer on its own clock.
 
@@ -823,7 +824,8 @@ seen at the ports:
   channel is summed in PREPARE.
 - The receive buffers take the block RAM output straight into flops. A DP16KD
   read without its output register has a clock-to-out of 4.26 ns at speed
-  grade 8, and inferred block RAM leaves that register unused.
+  grade 8, and inferred block RAM leaves that register unused. The output
+  register is now used, as described below.
 - The lane training registers the end of each watch, and the far end's ready
   run has a registered full flag.
 
@@ -840,11 +842,25 @@ these:
   RAM enable (6.1 ns), and the length of the picked channel in LOAD, from the
   round robin through the offer multiplexer and the byte subtraction (5.4 ns).
 
-Every block RAM read in the unit leaves the DP16KD without its output register,
-because yosys maps inferred block RAM with ``REGMODE`` set to ``NOREG``. The
-clock-to-out of 4.26 ns leaves 0.74 ns for routing at 200 MHz, so neither word
-clock can reach the target while ``ram_sdp`` and ``link_fifo`` read that way,
-whatever the logic behind them.
+Yosys maps inferred block RAM with ``REGMODE`` set to ``NOREG``, and the
+clock-to-out of 4.26 ns leaves 0.74 ns for routing at 200 MHz. The reads that
+already had a second register behind the block RAM, the receive buffers and the
+replay buffer, therefore go through ``link_ram``, which places the DP16KD
+blocks itself with the output register in use (clock-to-out 0.74 ns in
+nextpnr). Its simulation model has the same two registers, so every cycle seen
+outside is unchanged. The staging buffer and the inbound VC buffers still read
+without the register.
+
+A 36-bit block has the register set on both ports and its enable on both
+output enables, which is how nextpnr lowers a PDPW16KD. This was checked in
+nextpnr and in the RTL simulation model only, not on a device, and the DP16KD
+model of the netlist testbench (``tb/dp16kd_model.v``) knows no output register,
+so a netlist run stops at these blocks until the model learns it. The reset and
+crossing check (``scripts/check_resets.py``) does not know the DP16KD cell
+either, so ``make check-resets`` stops at the first of these blocks. Checked on
+the simulation model instead, it reports only the registers of ``link_ram``,
+which take the place of the waived second registers of the receive and replay
+buffers, and the crossing of the receive buffers' words into its latch.
 
 Earlier timing work, which the design keeps:
 
@@ -872,6 +888,74 @@ unit widely when it is placed out of context, and the worst path moves between
 seeds. A further gain needs another register stage in the drain and fetch
 decisions, which costs a cycle a frame in the assembler or the drain, or
 placement regions that keep each word clock's logic together.
+
+The word-clock paths of the routed design (``runs/a-route-4.md``,
+``runs/a-route-5.md``) were then cut without changing a cycle at the ports or a
+rate. Out of context on seeds 1 to 4 the source before and after gives:
+
+=====  ==============================  ==============================
+Clock  Before, seeds 1 to 4            After, seeds 1 to 4
+=====  ==============================  ==============================
+lrx    155.1, 158.3, 154.2, 172.2 MHz  179.3, 176.8, 176.0, 174.0 MHz
+ltx    163.4, 158.0, 164.9, 162.8 MHz  181.1, 188.6, 192.5, 187.0 MHz
+core   145.7, 154.2, 143.5, 140.5 MHz  148.1, 143.9, 136.6, 138.2 MHz
+osc    253.5, 250.8, 251.3, 270.6 MHz  243.8, 236.6, 247.4, 244.6 MHz
+=====  ==============================  ==============================
+
+Both word clocks still miss 200 MHz on every seed, by 4 to 10% on ``ltx`` and
+10 to 13% on ``lrx``. The synthesized netlist has 6,750 LUT4, 659 CCU2C, 6,706
+flip-flops and 15 DP16KD, against 6,771, 651, 6,814 and 15 before. The changes:
+
+- The receiver arms the verdict of an accepted frame a cycle ahead, from the
+  pending frame, so a bad CRC reaches the write pointer through one LUT. A
+  pending frame is never in CHECK, so its acceptance cannot change in between.
+- A drain lane takes a frame only while idle and always ends one with an empty
+  window, so its window and byte count follow the lane's own activity and not
+  the frame choice (``drop_frame``). The size of the next staging word taken is
+  kept one-hot in flops, and the size of a frame's first word is decoded with
+  the head description.
+- The marker, pattern and credit channel compares of a received word are made
+  in the syndrome stage, and a credit word writes its channel's limit from that
+  decode.
+- The lane training registers the step cycle of CENTRE a cycle ahead.
+- The transmitter fetches a receive frame while its last word is not yet
+  fetched, without the assembler state, because the fetch only ever runs in
+  HEADER, BODY or DISCARD. The gearbox window and counts follow the decisions
+  without the state. The counts change only in BODY and every frame that ends
+  there leaves them empty, so they are cleared only when a new session cuts a
+  frame.
+- The byte length of each offered frame is registered with the other
+  eligibility terms, so LOAD only selects it. An offer holds from its
+  eligibility until its pop.
+- The receive buffers and the replay buffer read through the DP16KD output
+  register, as above.
+
+In simulation ``link_rx`` reports an error when the armed verdict differs from
+the verdict of the pending frame, when an idle lane holds bytes, and when a
+lane's word size differs from its byte count. ``link_rx_phy`` reports a step
+cycle out of step with the wait count, and ``link_tx`` reports a fetch open
+outside HEADER, BODY and DISCARD and a gearbox that is not empty at a header.
+Each check was seen to fire on a copy of the RTL with a planted fault. The
+top-level logs of ``tb_host_min_frames``, ``tb_host_tx_rate_duplex``,
+``tb_link_retrains``, ``tb_smoke`` and ``tb_tx_done_long_queue`` (a listed miss)
+are the same as with the source before, line for line, event times and link
+counters included.
+
+The worst paths after the changes are these, each of four to ten logic cells
+with about 4 ns of routing:
+
+- ``lrx``, the head fit of the drain, from the head channel through the free
+  count multiplexer and the compare with the cost (5.6 and 5.8 ns, seeds 1 and
+  4), the head description through the frame choice into a lane's state
+  (5.7 ns), and the centring of the lane training (5.7 ns).
+- ``ltx``, the replay room compare of the eligibility product (5.5 ns), the
+  assembler state into the replay buffer write pointer and the gearbox (5.3
+  and 5.2 ns), and the replay timer through the sender's frame start into
+  ``in_frame`` (5.4 ns).
+
+The drain gearbox loop, the staging buffer read without the output register
+and the empty compare of a receive buffer into its fetch came within a few
+percent of these in the runs before the last.
 
 Rates
 -----

@@ -127,6 +127,43 @@ module tb_top;
   endtask
 `endif
 
+  // SEND BUFFER READS
+  // The reference check matches a retransmission below snd_una to the read that built it, so
+  // every read that the page allocator registers and every move of a chain head is reported.
+  // A netlist has no such hierarchy, and the check then falls back to the trailing time and
+  // the head page at departure.
+`ifndef NETLIST
+  import "DPI-C" function void tb_read_registered(input int port, input int conn, input int gen, input int seq,
+                                                  input longint time_ps);
+  import "DPI-C" function void tb_chain_head(input int channel, input int conn, input int seq, input int event_kind,
+                                             input longint time_ps);
+  import "DPI-C" function void tb_reads_observed();
+
+  initial tb_reads_observed();
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_alloc_watch
+    always @(posedge u_dut.u_core.clk_core) begin
+      for (int side = 0; side < 2; side++)
+        if (u_dut.u_core.g_channel[channel].u_alloc.read_valid[side]
+            && u_dut.u_core.g_channel[channel].u_alloc.read_ready[side]
+            && u_dut.u_core.g_channel[channel].u_alloc.read_rsp_valid[side]
+            && u_dut.u_core.g_channel[channel].u_alloc.read_rsp[side].status == toe_pkg::ALLOC_OK)
+          tb_read_registered(2 * channel + side, int'(u_dut.u_core.g_channel[channel].u_alloc.read_req[side].conn),
+                             int'(u_dut.u_core.g_channel[channel].u_alloc.read_req[side].gen),
+                             int'(u_dut.u_core.g_channel[channel].u_alloc.read_req[side].seq), $time);
+
+      // Install, head page dropped, chain gone
+      if (u_dut.u_core.g_channel[channel].u_alloc.record_install)
+        tb_chain_head(channel, int'(u_dut.u_core.g_channel[channel].u_alloc.conn),
+                      int'(u_dut.u_core.g_channel[channel].u_alloc.chain_cmd.seq), 0, $time);
+      if (u_dut.u_core.g_channel[channel].u_alloc.record_drop && !u_dut.u_core.g_channel[channel].u_alloc.entry_bad_q)
+        tb_chain_head(channel, int'(u_dut.u_core.g_channel[channel].u_alloc.conn), 0, 1, $time);
+      if (u_dut.u_core.g_channel[channel].u_alloc.record_lost || u_dut.u_core.g_channel[channel].u_alloc.record_finish)
+        tb_chain_head(channel, int'(u_dut.u_core.g_channel[channel].u_alloc.conn), 0, 2, $time);
+    end
+  end
+`endif
+
   // SCENARIO CONTROL
   int control;
   int failed;

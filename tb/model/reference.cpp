@@ -4,6 +4,7 @@
 #include "tb.h"
 
 bool planted_reference_error = false;
+bool planted_read_error = false;
 extern int page_size;
 
 namespace {
@@ -21,6 +22,32 @@ std::deque<Closing> closing;
 std::map<int, uint64_t> notice_ps;  // last notice that moved snd_una, by key
 std::set<int> lost;                 // flows that a core reset took from the card
 uint64_t frames_excused = 0;
+
+// SEND BUFFER READS
+struct Read {
+  int gen;
+  uint32_t seq;
+  bool head_known;
+  uint32_t head;  // first sequence of the chain's head page at the registration
+  uint64_t registered_ps;
+};
+bool reads_observed = false;
+std::map<std::pair<int, int>, std::deque<Read>> reads;  // by port and slot, oldest first
+std::map<std::pair<int, int>, uint32_t> chain_heads;   // by channel and slot
+
+// A builder sends its segments in the order of its reads, so the oldest read of the same bytes is taken
+bool take_read(int port, const Connection &c, uint32_t start, Read &read) {
+  auto found = reads.find({port, c.conn});
+  if (found == reads.end()) return false;
+  std::deque<Read> &list = found->second;
+  for (auto it = list.begin(); it != list.end(); ++it)
+    if (it->gen == c.gen && it->seq == start) {
+      read = *it;
+      list.erase(it);
+      return true;
+    }
+  return false;
+}
 
 // The checker knows a flow by the testbench's index, because a slot can be installed again
 // while a segment of its old flow is still on its way to the pins
@@ -91,6 +118,7 @@ void reference_core_reset(const std::vector<Connection *> &flows) {
     close_now(key_of(*c));
     lost.insert(key_of(*c));
   }
+  reads.clear();
 }
 
 // The host goes on handing over payload of a flow lost in a core reset, which the card drops
@@ -117,30 +145,57 @@ void reference_frame(int port, const Bytes &frame, Connection *c, bool ident_exc
     planted_reference_error = false;
   }
 
+  // The read is taken for every segment, so that a later one of the same bytes is not matched to it
+  uint32_t start = get32(&frame[38]);
+  bool payload = frame.size() > 54 && get16(&frame[16]) > 40;
+  Read read{};
+  bool read_found = c && payload && reads_observed && take_read(port, *c, start, read);
+
   refmodel::CheckResult result = checker->check_frame(port, copy.data(), copy.size());
   if (result.ok) return;
 
-  // A retransmission built before the card took an ACK can leave after the notice of that ACK.
-  // The model has then moved snd_una past it, so its range check fails while the peer's checks hold.
-  bool below_una = result.message.find(" outside ") != std::string::npos && c && known(*c) &&
-                   notice_ps.count(key_of(*c)) && now_ps <= notice_ps[key_of(*c)] + kTrailPs &&
-                   seq_lt(get32(&frame[38]), checker->snd_una(uint32_t(key_of(*c))));
-
-  // A retransmission request queued before an ACK is built later from the head page, which the
-  // allocator keeps until the ACK passes its end, so it may still repeat bytes below snd_una
-  if (!below_una && result.message.find(" outside ") != std::string::npos && c && known(*c)) {
+  bool below = result.message.find(" outside ") != std::string::npos && c && known(*c) &&
+               seq_lt(start, checker->snd_una(uint32_t(key_of(*c))));
+  bool below_una = false;
+  std::string reason;
+  if (below && !payload) {
+    // A pure ACK has no read to match, so the trailing time of the notice still applies to one
+    // handed to the MAC before the card took the ACK
+    below_una = notice_ps.count(key_of(*c)) && now_ps <= notice_ps[key_of(*c)] + kTrailPs;
+  } else if (below && reads_observed) {
+    // A retransmission may repeat bytes below snd_una when its read was registered while its
+    // first page was still the chain's head or later. The allocator holds every page of a
+    // registered read until the read is done, so no byte of it comes from a released page.
+    if (read_found && planted_read_error) {
+      read.head = start - (start - read.head) % uint32_t(page_size) + uint32_t(page_size);
+      planted_read_error = false;
+    }
+    below_una = read_found && read.head_known && !seq_lt(start, read.head);
+    char text[120];
+    if (!read_found)
+      snprintf(text, sizeof text, "no registered read");
+    else if (!read.head_known)
+      snprintf(text, sizeof text, "read registered at %.1f us with no chain", read.registered_ps * 1e-6);
+    else
+      snprintf(text, sizeof text, "read registered at %.1f us when the chain head was 0x%08x",
+               read.registered_ps * 1e-6, read.head);
+    reason = text;
+  } else if (below) {
+    // Without the reads, the trailing time and the head page at departure are all there is
     uint32_t una = checker->snd_una(uint32_t(key_of(*c)));
     uint32_t head_page = c->snd_seq0 + (una - c->snd_seq0) / uint32_t(page_size) * uint32_t(page_size);
-    uint32_t start = get32(&frame[38]);
-    below_una = seq_lt(start, una) && !seq_lt(start, head_page);
+    below_una = (notice_ps.count(key_of(*c)) && now_ps <= notice_ps[key_of(*c)] + kTrailPs) ||
+                !seq_lt(start, head_page);
   }
+  std::string message = reason.empty() ? result.message : result.message + ", " + reason;
+
   bool identification = result.message.rfind("identification", 0) == 0 && ident_excused;
   if (below_una || identification || now_ps < tolerate_until_ps) {
     frames_excused++;
-    log_line("reference model, port %d: %s (excused)", port, result.message.c_str());
+    log_line("reference model, port %d: %s (excused)", port, message.c_str());
     return;
   }
-  check_fail("reference model, port %d: %s", port, result.message.c_str());
+  check_fail("reference model, port %d: %s", port, message.c_str());
 }
 
 // PAGE COUNTERS
@@ -155,3 +210,24 @@ void reference_report() {
   log_line("reference model: %llu frames checked, %llu excused", (unsigned long long)checker->frames_checked(),
            (unsigned long long)frames_excused);
 }
+
+// DPI ENTRY POINTS
+extern "C" {
+
+void tb_reads_observed() { reads_observed = true; }
+
+void tb_read_registered(int port, int conn, int gen, int seq, long long time_ps) {
+  auto head = chain_heads.find({port / 2, conn});
+  bool head_known = head != chain_heads.end();
+  reads[{port, conn}].push_back({gen, uint32_t(seq), head_known, head_known ? head->second : 0, uint64_t(time_ps)});
+}
+
+// Kinds: 0 install at seq, 1 head page released, 2 chain gone
+void tb_chain_head(int channel, int conn, int seq, int kind, long long) {
+  std::pair<int, int> key{channel, conn};
+  if (kind == 0) chain_heads[key] = uint32_t(seq);
+  else if (kind == 2) chain_heads.erase(key);
+  else if (chain_heads.count(key)) chain_heads[key] += uint32_t(page_size);
+}
+
+}  // extern "C"

@@ -216,6 +216,7 @@ extern bool planted_receive_error;  // the host expects one wrong byte of receiv
 extern bool planted_stream_error;   // the peer expects one wrong byte of the host's stream
 extern uint64_t tolerate_until_ps;  // frames cut by a reset are expected until then
 extern bool planted_reference_error;  // one payload byte of a frame is changed before the reference model sees it
+extern bool planted_read_error;  // one retransmission is taken as read after its first page was released
 
 // REFERENCE MODEL OF THE SEND BUFFER AND THE SEGMENTER
 void reference_init(int variant_index);

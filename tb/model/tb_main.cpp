@@ -177,6 +177,7 @@ void read_scenario(const std::string &path) {
       else if (w[1] == "host_byte") planted_receive_error = true;
       else if (w[1] == "reference_byte") planted_reference_error = true;
       else if (w[1] == "reference_pages") planted_page_error = true;
+      else if (w[1] == "reference_read") planted_read_error = true;
       else fatal_config("unknown planted fault " + w[1]);
     } else if (key == "link_test" && w.size() == 2) {
       link_test = w[1];

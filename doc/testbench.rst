@@ -159,19 +159,46 @@ compares raw frames with the host's, checks every header field of a segment,
 the identification sequence of the port and both checksums, requires the
 payload to lie between ``snd_una`` and the stored end and to equal the host's
 bytes, and then rebuilds the whole frame from its own pages and compares it
-byte by byte. Any failure it reports fails the run, apart from three cases
-that are logged and counted as excused:
+byte by byte. Any failure it reports fails the run, apart from the cases below,
+which are logged and counted as excused:
 
-- A segment that lies below the checker's ``snd_una`` within 27 µs of the
-  notice that moved it. Such a segment was built before the card took the
-  ACK and waited in the MAC, which is the same bound the peer allows after a
-  close. The peer still checks its payload against the host's stream.
-- A segment that lies below the checker's ``snd_una`` but starts in the page
-  that holds ``snd_una``. The allocator keeps that page until an ACK passes its
-  end, so a ``TX_RETRANSMIT`` request queued before the ACK can still be built
-  from it later. The peer still checks its payload.
+- A segment that lies below the checker's ``snd_una`` and whose read was
+  registered while its first page was the head of its chain or later in it. The
+  allocator keeps the page that holds ``snd_una`` until an ACK passes its end
+  and holds every page of a registered read until the read is done, so a
+  ``TX_RETRANSMIT`` request queued before an ACK can still be built later and
+  repeat acknowledged bytes. The peer still checks its payload.
+- A pure ACK that lies below the checker's ``snd_una`` within 27 µs of the
+  notice that moved it. It carries the ``snd_nxt`` of the time it was built and
+  may wait in the MAC behind one maximum frame, which is the same bound the
+  peer allows after a close. It has no read to match.
 - An identification gap that the peer allowed after a mem reset flushed frames.
 - Any failure while frames cut by a reset are expected.
+
+The reads are taken from both instances of ``page_alloc`` through the
+hierarchy, on the core clock. A read is registered in the cycle in which
+``read_valid``, ``read_ready`` and ``read_rsp_valid`` of its side are set and
+``read_rsp`` has the status ``ALLOC_OK``.
+
+=========================================  ==========================================
+Event                                      Recorded
+=========================================  ==========================================
+read registered                            port, slot, generation and start of
+                                           ``read_req``, with the head of that moment
+``record_install``                         head at ``chain_cmd.seq``
+``record_drop`` without ``entry_bad_q``    head one page further (release or reclaim)
+``record_lost`` or ``record_finish``       no head
+=========================================  ==========================================
+
+The head is counted by the testbench from these events rather than read from
+the chain record. A segment with payload is matched to the oldest unmatched
+read of its port, slot, generation and start sequence, whether or not the
+checker refuses it, because a builder sends its segments in the order of its
+reads. A segment below ``snd_una`` is refused when no read matches, when the
+chain was unknown at the registration, or when its start was below the head at
+the registration. The netlist has no such hierarchy, so the netlist run falls
+back to the 27 µs bound and to the page that holds ``snd_una`` at departure for
+every segment.
 
 A flow is known to the checker by the testbench's own index rather than by its
 slot, and its close is applied 27 µs after ``CPL_CLOSE``, because a slot can be
@@ -507,7 +534,7 @@ initial values.
 Checks shown to fail
 --------------------
 
-Seven cases plant a fault in a check and pass only when the check reports it.
+Eight cases plant a fault in a check and pass only when the check reports it.
 
 - ``tb_fault_host_byte`` makes the host expect one wrong byte of receive data.
 - ``tb_fault_peer_byte`` makes the peer expect one wrong byte of the first
@@ -515,6 +542,10 @@ Seven cases plant a fault in a check and pass only when the check reports it.
 - ``tb_fault_reference_byte`` changes one payload byte of the first segment
   before the reference model sees it and makes its TCP checksum good again, so
   only the comparison with the host's bytes can catch it.
+- ``tb_fault_reference_read`` runs the traffic of ``tb_tx_done_long_queue``
+  and moves the recorded head of the first matched retransmission below
+  ``snd_una`` one page past its start, as if the read had been registered after
+  the release of that page. The check must refuse the segment.
 - ``tb_fault_audit`` reads the audit's free tally one too high.
 - ``tb_fault_reference_pages`` hands the reference model one free page of the
   card's counters as chained at the final audit, so the sum still holds and
@@ -531,7 +562,10 @@ and an expectation of card replays after inbound CRC errors, which was wrong,
 gave "register 0x6014 is 0, expected 1 to 100" while ``tb_register_map`` was
 written. The DP16KD check was
 run once by hand on a copy of the model that swaps the halves of a 36-bit read,
-and all 19,996 compared cycles differed. The planted fault of the four-state run
+and all 19,996 compared cycles differed. The matching of segments to reads was
+run once by hand on a copy of ``tb/tb_top.sv`` that leaves out the reads of
+connection 21 registered between 760 µs and 770 µs, and
+``tb_tx_done_long_queue`` then failed at 806.5 µs with "no registered read". The planted fault of the four-state run
 is part of ``make -C tb xcheck``.
 
 Four-state run
@@ -617,9 +651,9 @@ Results
 -------
 
 ``coverage``, ``long`` and ``xcheck`` ran on commit 4560435 (RTL of a14f4b1),
-``cases`` on 941a963, which changes the eligibility of transmit completions in
-``tcp_control`` and adds ``tb_tx_done_long_queue``, with the testbench of
-aad91c0 and the admission case of 1dc1a63. ``selftest`` was not run.
+``smoke`` and ``cases`` on the RTL of 941a963, which changes the eligibility
+of transmit completions in ``tcp_control``, with the reference check that
+matches each segment below ``snd_una`` to its read. ``selftest`` was not run.
 
 ==================  =====  ======  ======  ==================================================
 Target              Cases  Passed  Failed  Note
@@ -627,8 +661,10 @@ Target              Cases  Passed  Failed  Note
 ``coverage``        59     54      5       the four listed allocator misses and
                                            ``tb_rx_admission_busy_tx``; 5,311 frames checked
                                            by the reference model, 10 excused
-``cases``           59     54      5       the four listed allocator misses and
-                                           ``tb_tx_done_long_queue``, all listed
+``smoke``           1      1       0       87 frames checked by the reference model, none
+                                           excused
+``cases``           60     56      4       the four listed allocator misses; 5,841 frames
+                                           checked by the reference model, 16 excused
 ``long``            2      2       0       949.3 to 949.4 Mb/s of payload a port in
                                            ``tb_long_rate`` (18.4 ms simulated, 7 min), 743 to
                                            745 minimum frames a port, all delivered, in
@@ -644,7 +680,17 @@ cases written for the defects mended in a14f4b1 failed on 8800fdf, each for the
 reason given in its row of the case table, and pass on 941a963.
 ``tb_tx_done_long_queue`` stopped for good at 730.7 µs on a14f4b1, when port 0
 waited for a completion that waited for queue room. On 941a963 it runs past
-that point and fails at 806.5 µs on the reference model's 27 µs bound.
+that point, and it failed at 806.5 µs on the reference model's 27 µs bound
+until the check matched reads. That segment (connection 21 at offset 13,140)
+had its read registered at 765.4 µs, when the head of its chain was at offset
+12,288, so it is now excused, and the case passes at 4,640 µs.
+
+Of the 16 excused segments in ``cases``, 12 are retransmissions below
+``snd_una`` matched to their reads (five in ``tb_tx_done_long_queue``, five in
+``tb_r3_ack_after_retransmit`` and one each in ``tb_rx_admission_busy_tx`` and
+``tb_zero_window``) and four are identification gaps after a mem reset. No
+pure ACK was excused. ``tb_fault_reference_read`` was refused at 567.3 µs with
+"read registered at 538.0 µs when the chain head was 0xc2230759".
 
 Line coverage of ``rtl/`` from the smoke and the 58 directed cases:
 
@@ -717,13 +763,6 @@ section says. The time is simulated time from the board reset.
        with 16,384 free pages. Connection 1 closes at 2,371.5 µs, before the
        audit ends, and the case does not check whether the audit reached page
        0 before the reclaim repaired it.
-   * - ``tb_tx_done_long_queue``
-     - 806.5 µs
-     - A retransmission of connection 21 at offset 13,140 left 33 µs after the
-       notice that acknowledged it, below the page that holds ``snd_una``, where
-       the reference check allows 27 µs for a segment built before an ACK.
-       Whether its read was registered before the release, so that it waited
-       in the builder's buffers, was not traced.
    * - ``tb_alloc_repair_chain_overtaken``
      - 2,625.0 µs
      - The repair case with the double error planted at 436.9 µs. No
@@ -742,8 +781,13 @@ Not covered
 
 - The reference model takes the ACK number and window of each segment from
   the frame, so these are bounded by the peer's checks only.
-- A segment built before the card took an ACK is not compared with the
-  model's pages when it leaves within 27 µs of the notice. A later one fails.
+- An excused segment below ``snd_una`` is not compared with the model's
+  pages. That no byte of it was read from SDRAM after its page was freed rests
+  on the allocator's hold of the pages of a registered read, because the
+  testbench matches reads by registration and does not follow the SDRAM
+  commands of the builder.
+- A read that gives no segment stays in the list and can be matched by a
+  later segment of the same port, slot, generation and start.
 - The persist timer's ``TX_ACK`` at ``snd_una - 1`` would fail the reference
   model's range check, but no run lasts the 200 ms it needs.
 - Pages are compared with the model's counters only at the final audit, when

@@ -172,11 +172,13 @@ Function
   retransmission by duplicate ACKs or the RTO of at least 200 ms. Not reached
   by any case.
 - A retransmission request can wait behind a long port queue and leave after
-  the ACK that covers it. From the page that holds `snd_una` this repeats
-  acknowledged bytes, which the specification allows. In
-  `tb_tx_done_long_queue` a retransmission left 33 µs after its notice from
-  below that page, which the reference check refuses (listed miss); whether
-  its read was registered before the release was not traced. Open.
+  the ACK that covers it, repeating acknowledged bytes. In
+  `tb_tx_done_long_queue` the request of connection 21 at offset 13,140 was
+  queued at 744.5 µs and acknowledged at 746.4 µs. Its read was registered at
+  765.4 µs on the head page and done at 769.8 µs, the release to 17,520 freed
+  that page at 772.6 µs, and the segment left at 806.5 µs. The specification
+  allows this, and the reference check now excuses such a segment by the head
+  at its read's registration, so the case passes.
 - By reading of `tcp_control`: no event issues while the close queue holds
   more than 9 entries, but events in flight can fill it to 16, after which the
   manager pops one entry and waits for a read event that cannot issue. A

@@ -351,9 +351,10 @@ Register map
 The register bus is 32 bits wide with 16-bit byte addresses, run by the
 ``host_link`` master one access at a time. A slave answers each ``reg_valid``
 pulse with one ``reg_rsp_valid`` pulse within 64 core cycles, and sets ``error``
-for an address it does not decode. The decode in ``toe_core`` adds a register
-stage on the way out, where every slave has its own copy of the request, and two
-on the way back, where the answers merge in groups of five. The master gives up after 1,024 cycles and
+for an address it does not decode. The decode in ``toe_core`` adds two register
+stages on the way out, one that holds the decoded slave and one where every
+slave has its own copy of the request, and two on the way back, where the
+answers merge in groups of five. The master gives up after 1,024 cycles and
 completes with ``ST_REG_TIMEOUT``.
 
 ==========================  ====================

@@ -120,9 +120,10 @@ fields carry no meaning.
 Install and remove
 ------------------
 
-The connection manager offers a ``table_cmd_t``. The command is taken
-(``cmd_ready``) only when it is complete, and ``cmd_rsp`` follows in the next
-cycle. The engine keeps only the table 0 bucket whole, so a command that writes
+The connection manager offers a ``table_cmd_t``. The engine works from a
+registered copy of it, one cycle behind, because transport control is placed
+apart. The command is taken (``cmd_ready``) only when it is complete, and
+``cmd_rsp`` follows in the next cycle. The engine keeps only the table 0 bucket whole, so a command that writes
 table 1 reads that bucket a second time, which adds one to two frames. In the
 smoke run, before that second read was added, a command took 26 to 35 cycles from
 ``cmd_valid`` to ``cmd_rsp_valid``, more when a recovery cut in. The figure has

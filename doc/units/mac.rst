@@ -14,9 +14,11 @@ Transmit
 
 The core sends an Ethernet frame without FCS on ``tx``. The MAC stores it in
 the transmit FIFO and, when its last word is in, writes a one-bit token into a
-second FIFO of 16 entries. The transmit side on the mem clock starts a frame
-only when it holds a token, so the whole frame is in the FIFO before its first
-byte leaves (store and forward).
+second FIFO of 16 entries. The transmit side on the mem clock moves a token into
+a register of its own and starts a frame only from that register, so the whole
+frame is in the FIFO before its first byte leaves (store and forward). The next
+token is taken while a frame is sent, so frames still follow each other after
+twelve idle cycles.
 
 On the wire a frame is:
 
@@ -39,8 +41,8 @@ its token would never come.
 Store and forward rules out an underrun. The token is written in the same core
 cycle as the frame's last word, and both FIFO pointers cross to the mem clock
 through two-flop synchronizers, so the data is visible at most one mem cycle
-after the token. The first word is needed eight cycles after the token is
-taken, and later words every four cycles, by which time the FIFO's output
+after the token. The first word is needed nine cycles after the token
+leaves its FIFO, and later words every four cycles, by which time the FIFO's output
 register and the MAC's two word registers have long been refilled. The transmit
 side asserts this in simulation (``mac_tx underrun``).
 
@@ -129,7 +131,7 @@ released. Each hold comes from a ``far_reset`` cell on the holding side's clock:
   core was writing is dropped to its last word.
 - ``rst_rx`` holds the core side of the receive FIFO, which then sends a
   terminator if a frame was open.
-- ``rst_core`` holds the transmit tokens on the mem side, so no frame starts,
+- ``rst_core`` holds the start of frames on the mem side, so no frame starts,
   and then resets the transmit side on the mem clock. A frame on the wire is
   cut short at that reset.
 

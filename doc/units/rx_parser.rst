@@ -21,7 +21,7 @@ Stage        Work                                                            Cyc
 ===========  ==============================================================  =======================
 Ingest       admission, buffer write, header capture, checksum sums,         one a word, never stalls
              lookup request
-Closing      length checks, walk of the TCP options                          1, and for a walk 2
+Closing      length checks, walk of the TCP options, descriptor register     2, and for a walk 2
                                                                              more and 3 an option
 Decide       lookup answer, classification, delivery room, ``seg_event``     4 and the wait for
                                                                              ``seg_ready``

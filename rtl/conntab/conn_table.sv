@@ -369,14 +369,25 @@ module conn_table
   logic              count_valid;
   logic [1:0]        count_index;
 
+  // Commands are taken from a register, because transport control is placed apart. The
+  // manager holds a command until its ready, so the copy is cleared in the cycle after ready.
+  logic       held_cmd_valid;
+  table_cmd_t held_cmd;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) held_cmd_valid <= 1'b0;
+    else held_cmd_valid <= cmd_valid && !cmd_ready;
+
+  always_ff @(posedge clk) held_cmd <= cmd;
+
   conn_maint #(.CONNS(CONNS), .BUCKET_BITS(BUCKET_BITS)) u_maint (
     .clk(clk),
     .rst(rst),
     .phase(phase),
     .running(running),
-    .cmd_valid(cmd_valid),
+    .cmd_valid(held_cmd_valid),
     .cmd_ready(cmd_ready),
-    .cmd(cmd),
+    .cmd(held_cmd),
     .cmd_rsp_valid(cmd_rsp_valid),
     .cmd_rsp(cmd_rsp),
     .hash_tuple(maint_hash_tuple),

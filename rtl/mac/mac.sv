@@ -196,12 +196,13 @@ module mac
   logic        tx_token_take;
 
   // A frame starts only from its token, and all its words are in the FIFO by then, so holding
-  // the tokens alone lets the frame on the wire finish
-  assign tx_token_ready = tx_token_take && !tx_hold;
+  // the start alone lets the frame on the wire finish
+  assign tx_token_ready = tx_token_take;
 
   mac_tx u_tx (
     .clk(clk_tx), .rst(tx_reset),
-    .token_valid(tx_token_valid && !tx_hold), .token_ready(tx_token_take), .token_discard(tx_token_discard),
+    .token_valid(tx_token_valid), .token_ready(tx_token_take), .token_discard(tx_token_discard),
+    .hold(tx_hold),
     .fifo_valid(tx_word_valid), .fifo_ready(tx_word_ready), .fifo_word(tx_fifo_word),
     .gmii_txd, .gmii_tx_en,
     .frame_done(tx_frame_done), .frame_bytes(tx_frame_bytes), .frame_discard(tx_frame_discard)

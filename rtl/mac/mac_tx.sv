@@ -10,6 +10,7 @@ module mac_tx
   input  logic        token_valid,
   output logic        token_ready,
   input  logic        token_discard,
+  input  logic        hold,           // start no frame
 
   input  logic        fifo_valid,
   output logic        fifo_ready,
@@ -52,8 +53,24 @@ module mac_tx
   // Feeding the CRC its own low byte shifts it right by eight, which sends the FCS
   assign send_byte = (state == DATA) ? data_byte : (state == FCS) ? crc[7:0] : 8'h00;
 
-  assign begin_frame = token_valid && may_start;
-  assign token_ready = begin_frame;
+  // The token waits in a register of its own, because the token FIFO can be placed apart
+  // from the framing logic. It is loaded during the frame before, so frames still follow
+  // each other at the minimum gap.
+  logic token_held, held_discard;
+
+  assign token_ready = !token_held;
+  assign begin_frame = token_held && may_start && !hold;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      token_held   <= 1'b0;
+      held_discard <= 1'b0;
+    end else if (begin_frame) begin
+      token_held <= 1'b0;
+    end else if (token_valid && !token_held) begin
+      token_held   <= 1'b1;
+      held_discard <= token_discard;
+    end
 
   assign word_ready = (state == DATA && word_end) || (state == DISCARD && word_valid);
 
@@ -170,11 +187,11 @@ module mac_tx
       if (state == DISCARD && word_valid && word.last) may_start <= 1'b1;
 
       if (begin_frame) begin
-        if (token_discard) state <= DISCARD;
+        if (held_discard) state <= DISCARD;
         else state <= PREAMBLE;
         may_start     <= 1'b0;
         count         <= '0;
-        frame_discard <= token_discard;
+        frame_discard <= held_discard;
       end
     end
 

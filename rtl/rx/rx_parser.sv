@@ -92,11 +92,22 @@ module rx_parser
   logic        answer_valid, answer_take;
   lookup_rsp_t answer;
 
+  // The descriptor is registered before its queue, because the closing logic of the ingest
+  // stage is deep and the queue's LUT RAM may be placed apart from it
+  logic     desc_staged;
+  rx_desc_t desc_stage;
+
+  always_ff @(posedge clk) begin
+    desc_staged <= desc_write;
+    desc_stage  <= desc_in;
+    if (rst) desc_staged <= 1'b0;
+  end
+
   // Full flags of these queues are not needed
   /* verilator lint_off PINCONNECTEMPTY */
   rx_queue #(.WIDTH($bits(rx_desc_t)), .DEPTH_LOG2(3)) u_descriptors (
     .clk, .rst,
-    .write_valid(desc_write), .write_ready(), .write_data(desc_in),
+    .write_valid(desc_staged), .write_ready(), .write_data(desc_stage),
     .read_valid(desc_valid), .read_ready(desc_take), .read_data(desc)
   );
 

@@ -119,21 +119,36 @@ module toe_core
     if (master_req.addr[15:12] inside {4'h0, 4'h4, 4'h5, 4'h9} && master_req.addr[11:8] != 4'h0) slave_hit = 1'b0;
   end
 
-  // Request and response each take a register stage, because the slaves are spread over the
-  // whole device. The master holds one request at a time, so the added latency costs nothing.
-  // Each slave has its own copy of the request, loaded only for its own accesses, so that
-  // the copies stay apart and each is placed by its slave.
+  // The request takes two register stages and the response one, because the slaves are spread
+  // over the whole device. The first stage holds the decoded slave, so that the load enable
+  // of each copy is one gate from flops. The master holds one request at a time, so the
+  // added latency costs nothing. Each slave has its own copy of the request, loaded only for
+  // its own accesses, so that the copies stay apart and each is placed by its slave.
+  logic                  decode_valid, decode_unmapped;
+  logic     [SLAVES-1:0] decode_select;
+  reg_req_t              decode_req;
   reg_req_t [SLAVES-1:0] bus_req;
 
   always_ff @(posedge clk_core) begin
-    for (int i = 0; i < SLAVES; i++)
-      if (master_valid && slave_hit && slave_select == 5'(i)) bus_req[i] <= master_req;
-    slave_valid <= (master_valid && slave_hit) ? (SLAVES'(1) << slave_select) : '0;
+    decode_valid  <= master_valid && slave_hit;
+    decode_select <= SLAVES'(1) << slave_select;
+    decode_req    <= master_req;
     // The host link answers 0x6000 to 0x60FF, and 0x6100 to 0x6FFF are left to time out
-    unmapped <= master_valid && !slave_hit && master_req.addr[15:12] != 4'h6;
+    decode_unmapped <= master_valid && !slave_hit && master_req.addr[15:12] != 4'h6;
+    if (unit_rst[RESET_BUS]) begin
+      decode_valid    <= 1'b0;
+      decode_unmapped <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < SLAVES; i++)
+      if (decode_valid && decode_select[i]) bus_req[i] <= decode_req;
+    slave_valid <= decode_valid ? decode_select : '0;
+    unmapped    <= decode_unmapped;
     if (unit_rst[RESET_BUS]) begin
       slave_valid <= '0;
-      unmapped <= 1'b0;
+      unmapped    <= 1'b0;
     end
   end
 

@@ -205,12 +205,12 @@ Offset  Name     Access  Meaning
 0x10    DOUBLE   R       double errors, records and buckets
 ======  =======  ======  ===============================================
 
-REFUSED, SINGLE and DOUBLE are kept in a small LUT RAM with one port and one
-shared adder. An event waits in a register until the port is free, and a
-register read takes the port first. No event is lost, because the engine raises
-at most one event every other cycle and the bus carries one access at a time. A
-read of the register sees an event three cycles after the engine decided it, or
-four when a read met the event. While the engine clears the RAMs after reset,
+REFUSED, SINGLE and DOUBLE are kept in a small LUT RAM with one shared adder.
+An event waits in a register for one cycle and is then added, and register
+reads use a read port of their own, so a read never delays an event. No event
+is lost, because the engine raises at most one event every other cycle. A read
+of the register sees an event three cycles after the engine decided it, and a
+read in the cycle of the increment returns the count before it. While the engine clears the RAMs after reset,
 the frame phase walks the counter entries and writes them zero, and the three
 registers read as zero.
 
@@ -286,7 +286,8 @@ These measures keep the function, the ports and the lookup timing:
   record read and the command.
 - One adder makes every change of ENTRIES. The table and record scrub share one
   counter whose low bits number the table word, so the scrub order is unchanged.
-- The counters share one LUT RAM port (see Registers).
+- The counters share one adder, and the LUT RAM has a second read port for the
+  register reads (see Registers).
 - The first candidate of a mask is picked by an AND-OR on its lowest set bit.
   The next candidate of stage 3 is picked a cycle ahead and registered.
 

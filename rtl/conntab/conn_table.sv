@@ -427,23 +427,19 @@ module conn_table
   );
 
   // EVENT COUNTERS
-  // REFUSED, SINGLE and DOUBLE share one adder and one LUT RAM port. Until the engine
-  // runs, every entry is cleared, indexed by the frame phase. An event waits in a
-  // register, and a register read takes the port first. No event is lost, because
-  // events and register reads each come at most every other cycle.
+  // REFUSED, SINGLE and DOUBLE share one adder. Until the engine runs, every entry is
+  // cleared, indexed by the frame phase. An event waits in a register, and register reads
+  // have a read port of their own, so the increment path starts at flops alone. A read in
+  // the cycle of an increment returns the count before it.
   logic [31:0] counts [4];
-  logic [1:0]  count_addr, read_index, event_index;
-  logic        count_read, count_bump, event_valid;
+  logic [1:0]  write_index, read_index, event_index;
+  logic        count_bump, event_valid;
 
-  assign count_bump = running && event_valid && !count_read;
-
-  always_comb
-    if (!running)        count_addr = phase;
-    else if (count_read) count_addr = read_index;
-    else                 count_addr = event_index;
+  assign count_bump  = running && event_valid;
+  assign write_index = running ? event_index : phase;
 
   always_ff @(posedge clk)
-    if (count_bump || !running) counts[count_addr] <= running ? counts[count_addr] + 1'b1 : 32'h0;
+    if (count_bump || !running) counts[write_index] <= running ? counts[write_index] + 1'b1 : 32'h0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -491,18 +487,12 @@ module conn_table
     for (int e = 0; e < STASH; e++) stash_used = stash_used + 3'(stash[e].valid);
   end
 
-  always_comb begin
-    count_read = reg_valid && !reg_req.write;
+  always_comb
     case (reg_req.addr[7:0])
-      REG_REFUSED: read_index = COUNT_REFUSED;
-      REG_SINGLE:  read_index = COUNT_SINGLE;
-      REG_DOUBLE:  read_index = COUNT_DOUBLE;
-      default: begin
-        read_index = COUNT_REFUSED;
-        count_read = 1'b0;
-      end
+      REG_SINGLE: read_index = COUNT_SINGLE;
+      REG_DOUBLE: read_index = COUNT_DOUBLE;
+      default:    read_index = COUNT_REFUSED;
     endcase
-  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -520,7 +510,7 @@ module conn_table
             REG_ENTRIES: reg_rsp.rdata <= 32'(entries);
             REG_STASH:   reg_rsp.rdata <= 32'(stash_used);
             REG_REFUSED, REG_SINGLE, REG_DOUBLE:
-                         reg_rsp.rdata <= running ? counts[count_addr] : '0;
+                         reg_rsp.rdata <= running ? counts[read_index] : '0;
             default:     reg_rsp.error <= 1'b1;
           endcase
         end

@@ -904,7 +904,7 @@ module tcp_control
 
   typedef logic [TAG_W-1:0] tag_t;
 
-  logic [ALL_SOURCES-1:0]             any_valid, any_granted, seen_q, clear_q, spaced;
+  logic [ALL_SOURCES-1:0]             any_valid, any_granted, seen_q, spaced;
   logic [ALL_SOURCES-1:0][CONN_W-1:0] any_conn;
 
   always_comb begin
@@ -936,34 +936,42 @@ module tcp_control
                    grant_host, source_grant};
   end
 
-  logic [ALL_SOURCES-1:0]      issue_match;
+  logic [ALL_SOURCES-1:0]      issue_match, match_q, waiting_q, clear;
   logic [ALL_SOURCES-1:0][2:0] history_q;  // matches with the events of the three slots before
+  logic                        sweep_apart_q;
 
   always_comb
     for (int i = 0; i < ALL_SOURCES; i++)
       issue_match[i] = issue.valid && tag_t'(issue.event_data.conn) == tag_t'(any_conn[i]);
 
+  // The compares of an issue cycle are registered and used in the arbitration cycle after
+  // it, and the history takes them in that cycle, so the compare path ends at a flop.
+  // Arbitration cycles always follow issue cycles.
   always_ff @(posedge clk)
     if (rst) begin
-      seen_q    <= '0;
-      clear_q   <= '0;
-      history_q <= '1;
+      seen_q        <= '0;
+      waiting_q     <= '0;
+      match_q       <= '0;
+      sweep_apart_q <= 1'b0;
+      history_q     <= '1;
     end else begin
-      seen_q <= any_valid;
-      for (int i = 0; i < ALL_SOURCES; i++) begin
-        if (i == TICK_SOURCE)
-          clear_q[i] <= !any_granted[i] && !issue_match[i]
-                     && !(stage1_q.valid && tag_t'(stage1_q.event_data.conn) == tag_t'(any_conn[i]))
-                     && !(stage3_q.valid && tag_t'(stage3_q.event_data.conn) == tag_t'(any_conn[i]))
-                     && !(stage5_q.valid && tag_t'(stage5_q.event_data.conn) == tag_t'(any_conn[i]));
-        else
-          clear_q[i] <= any_valid[i] && !any_granted[i] && !issue_match[i] && history_q[i] == '0;
-        if (issue_phase)
-          history_q[i] <= (any_valid[i] && !any_granted[i]) ? {history_q[i][1:0], issue_match[i]} : 3'b111;
-      end
+      seen_q        <= any_valid;
+      waiting_q     <= any_valid & ~any_granted;
+      match_q       <= issue_match;
+      sweep_apart_q <= !(stage1_q.valid && tag_t'(stage1_q.event_data.conn) == tag_t'(any_conn[TICK_SOURCE]))
+                    && !(stage3_q.valid && tag_t'(stage3_q.event_data.conn) == tag_t'(any_conn[TICK_SOURCE]))
+                    && !(stage5_q.valid && tag_t'(stage5_q.event_data.conn) == tag_t'(any_conn[TICK_SOURCE]));
+      if (!issue_phase)
+        for (int i = 0; i < ALL_SOURCES; i++)
+          history_q[i] <= waiting_q[i] ? {history_q[i][1:0], match_q[i]} : 3'b111;
     end
 
-  assign spaced     = any_valid & seen_q & clear_q;
+  always_comb
+    for (int i = 0; i < ALL_SOURCES; i++)
+      if (i == TICK_SOURCE) clear[i] = waiting_q[i] && !match_q[i] && sweep_apart_q;
+      else clear[i] = waiting_q[i] && !match_q[i] && history_q[i] == '0;
+
+  assign spaced     = any_valid & seen_q & clear;
   assign sweep_next = (sweep_index == index_t'(CONNS - 1)) ? '0 : sweep_index + 1'b1;
 
   always_comb begin

@@ -210,6 +210,7 @@ module rx_ingest
   logic        pair_valid, pair_last;
   logic [9:0]  last_word;  // word and lane of the last IPv4 byte
   logic [1:0]  last_lane;
+  logic        at_last_word;  // index equals last_word, compared a word ahead
   logic        past_header, past_end;  // past word 8, past the last IPv4 byte
   logic [15:0] ip_high, ip_low, tcp_high, tcp_low;
   logic [3:0]  in_ip;
@@ -217,7 +218,7 @@ module rx_ingest
   always_comb begin
     in_ip = 4'b0000;
     for (int k = 0; k < 4; k++)
-      in_ip[3-k] = !past_end && (10'(index) != last_word || 2'(k) <= last_lane);
+      in_ip[3-k] = !past_end && (!at_last_word || 2'(k) <= last_lane);
 
     ip_high  = '0;
     ip_low   = '0;
@@ -276,6 +277,7 @@ module rx_ingest
       tcp_sum_carry  <= 1'b0;
       last_word      <= '0;
       last_lane      <= '0;
+      at_last_word   <= 1'b0;
       past_header    <= 1'b0;
       past_end       <= 1'b0;
     end else begin
@@ -284,6 +286,8 @@ module rx_ingest
         pair_last  <= word.last;
         last_word  <= last_byte[11:2];
         last_lane  <= last_byte[1:0];
+        // The next index against the next last_word, which takes the same last_byte
+        at_last_word <= {1'b0, word.last ? 9'd0 : (index != '1) ? index_next : index} == last_byte[11:2];
         {ip_pair_carry, ip_pair}   <= 17'(ip_high) + 17'(ip_low) + 17'(!first && ip_pair_carry);
         {tcp_pair_carry, tcp_pair} <= 17'(tcp_high) + 17'(tcp_low)
                                     + 17'(!first && tcp_pair_carry);

@@ -9,8 +9,8 @@ module mdio_master
   input  logic rst,
 
   // REGISTERS, core domain
-  input  logic     reg_valid,
-  input  reg_req_t reg_req,
+  input  logic     bus_valid,
+  input  reg_req_t bus_req,
   output logic     reg_rsp_valid,
   output reg_rsp_t reg_rsp,
 
@@ -38,6 +38,17 @@ module mdio_master
   sync_level #(.WIDTH(4), .RESET_VALUE(4'hF)) u_int_sync (.clk(clk), .rst(rst), .in(phy_int_n), .out(interrupt));
 
   // REGISTER ACCESS
+  // The request is registered here, because the bus copy can be placed apart from the pins
+  // and the command decode loads the whole frame register
+  logic     reg_valid;
+  reg_req_t reg_req;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reg_valid <= 1'b0;
+    else reg_valid <= bus_valid;
+
+  always_ff @(posedge clk) reg_req <= bus_req;
+
   logic        busy, read_op, bus;
   logic [31:0] last_command;
   logic [15:0] read_data;

@@ -153,7 +153,7 @@ module toe_top
 
   mdio_master u_mdio (
     .clk(clk_core), .rst(rst_core),
-    .reg_valid(mdio_reg_valid), .reg_req(mdio_reg_req),
+    .bus_valid(mdio_reg_valid), .bus_req(mdio_reg_req),
     .reg_rsp_valid(mdio_reg_rsp_valid), .reg_rsp(mdio_reg_rsp),
     .phy_mdc, .phy_mdio, .phy_reset_n, .phy_int_n
   );

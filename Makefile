@@ -103,7 +103,7 @@ pnr: tied
 	PLACEMENT_CSV=$(PNR_DIR)/placement.csv \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --router router1 --seed $(SEED) \
 	  --json $(TIED_JSON) --lpf constraints/toe.lpf --pre-route scripts/placement_dump.py \
-	  --textcfg $(PNR_DIR)/toe_top.config --report $(PNR_DIR)/report.json \
+	  --textcfg $(PNR_DIR)/toe_top.config --report $(PNR_DIR)/report.json --detailed-timing-report \
 	  --log $(PNR_DIR)/nextpnr.log > /dev/null ; echo $$? > $(PNR_DIR)/nextpnr.status
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/placement.csv $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/toe_top.config $(PNR_DIR)/toe_top.bit

@@ -104,6 +104,7 @@ pnr: tied
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --router router1 --seed $(SEED) \
 	  --json $(TIED_JSON) --lpf constraints/toe.lpf --pre-route scripts/placement_dump.py \
 	  --textcfg $(PNR_DIR)/toe_top.config --report $(PNR_DIR)/report.json --detailed-timing-report \
+	  --write $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log > /dev/null ; echo $$? > $(PNR_DIR)/nextpnr.status
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/placement.csv $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/toe_top.config $(PNR_DIR)/toe_top.bit

@@ -598,9 +598,8 @@ Completions              16      yes         room flag   1
   it empties or refills, so the pointer passed back steps by at most one word a
   cycle and needs no counter of its own.
 - The receive buffers register the block RAM output once more before the
-  transmitter, in the output register of the DP16KD itself (``link_ram``). A
-  flop marks both registers full, so the transmitter's ready reaches the block
-  RAM enable through one LUT.
+  transmitter. A flop marks both registers full, so the transmitter's ready
+  reaches the block RAM enable through one LUT.
 - A reset of either side empties both sides, as in ``async_fifo``. Each side
   sees the far reset through a two-flop synchronizer on its own clock.
 
@@ -824,8 +823,7 @@ seen at the ports:
   channel is summed in PREPARE.
 - The receive buffers take the block RAM output straight into flops. A DP16KD
   read without its output register has a clock-to-out of 4.26 ns at speed
-  grade 8, and inferred block RAM leaves that register unused. The output
-  register is now used, as described below.
+  grade 8, and inferred block RAM leaves that register unused.
 - The lane training registers the end of each watch, and the far end's ready
   run has a registered full flag.
 
@@ -842,25 +840,11 @@ these:
   RAM enable (6.1 ns), and the length of the picked channel in LOAD, from the
   round robin through the offer multiplexer and the byte subtraction (5.4 ns).
 
-Yosys maps inferred block RAM with ``REGMODE`` set to ``NOREG``, and the
-clock-to-out of 4.26 ns leaves 0.74 ns for routing at 200 MHz. The reads that
-already had a second register behind the block RAM, the receive buffers and the
-replay buffer, therefore go through ``link_ram``, which places the DP16KD
-blocks itself with the output register in use (clock-to-out 0.74 ns in
-nextpnr). Its simulation model has the same two registers, so every cycle seen
-outside is unchanged. The staging buffer and the inbound VC buffers still read
-without the register.
-
-A 36-bit block has the register set on both ports and its enable on both
-output enables, which is how nextpnr lowers a PDPW16KD. This was checked in
-nextpnr and in the RTL simulation model only, not on a device, and the DP16KD
-model of the netlist testbench (``tb/dp16kd_model.v``) knows no output register,
-so a netlist run stops at these blocks until the model learns it. The reset and
-crossing check (``scripts/check_resets.py``) does not know the DP16KD cell
-either, so ``make check-resets`` stops at the first of these blocks. Checked on
-the simulation model instead, it reports only the registers of ``link_ram``,
-which take the place of the waived second registers of the receive and replay
-buffers, and the crossing of the receive buffers' words into its latch.
+Every block RAM read in the unit leaves the DP16KD without its output register,
+because yosys maps inferred block RAM with ``REGMODE`` set to ``NOREG``. The
+clock-to-out of 4.26 ns leaves 0.74 ns for routing at 200 MHz, so neither word
+clock can reach the target while ``ram_sdp`` and ``link_fifo`` read that way,
+whatever the logic behind them.
 
 Earlier timing work, which the design keeps:
 
@@ -903,7 +887,12 @@ osc    253.5, 250.8, 251.3, 270.6 MHz  243.8, 236.6, 247.4, 244.6 MHz
 =====  ==============================  ==============================
 
 Both word clocks still miss 200 MHz on every seed, by 4 to 10% on ``ltx`` and
-10 to 13% on ``lrx``. The synthesized netlist has 6,750 LUT4, 659 CCU2C, 6,706
+10 to 13% on ``lrx``. The After column also had the receive buffers and the
+replay buffer read through the DP16KD output register, in blocks placed by the
+RTL. That change was taken out again, because a 36-bit block then has its port
+A output enable driven from the read clock while nextpnr times that pin on the
+write clock, and how the device treats that enable in 36-bit mode could not be
+checked here. The source without it was not measured out of context. The synthesized netlist has 6,750 LUT4, 659 CCU2C, 6,706
 flip-flops and 15 DP16KD, against 6,771, 651, 6,814 and 15 before. The changes:
 
 - The receiver arms the verdict of an accepted frame a cycle ahead, from the
@@ -927,8 +916,6 @@ flip-flops and 15 DP16KD, against 6,771, 651, 6,814 and 15 before. The changes:
 - The byte length of each offered frame is registered with the other
   eligibility terms, so LOAD only selects it. An offer holds from its
   eligibility until its pop.
-- The receive buffers and the replay buffer read through the DP16KD output
-  register, as above.
 
 In simulation ``link_rx`` reports an error when the armed verdict differs from
 the verdict of the pending frame, when an idle lane holds bytes, and when a

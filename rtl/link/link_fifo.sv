@@ -59,9 +59,7 @@ module link_fifo #(
   localparam pointer_t LAP_GRAY = pointer_t'(3) << (DEPTH_LOG2 - 1);
   localparam pointer_t LAP_BIN  = pointer_t'(1) << DEPTH_LOG2;
 
-  // verilator lint_off UNUSEDSIGNAL
-  logic [WIDTH-1:0] memory [DEPTH];  // read only without the block RAM stage
-  // verilator lint_on UNUSEDSIGNAL
+  logic [WIDTH-1:0] memory [DEPTH];
   pointer_t write_bin, write_gray, write_bin_step, write_gray_step, read_gray_sync;
   pointer_t fetch_bin, fetch_gray, fetch_bin_step, read_gray, write_gray_sync;
   logic     write_fire, fetch, output_free, write_flush, read_flush;
@@ -163,6 +161,7 @@ module link_fifo #(
   // by at most one word a cycle and needs no counter of its own.
   if (STAGED) begin : g_staged
     logic             stage_valid, stage_free, stage_blocked;
+    logic [WIDTH-1:0] stage_data;
     pointer_t         stage_gray;
 
     // Both registers full is kept as a flop of its own, so the reader's ready reaches the
@@ -170,12 +169,11 @@ module link_fifo #(
     assign stage_free = !stage_blocked || read_ready;
     assign fetch      = stage_free && fetch_gray != write_gray_sync && !read_flush;
 
-    // The second register is the block RAM's own output register, because the clock-to-out
-    // without it leaves no time for routing at the word clock
-    link_ram #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) u_block (
-      .write_clk, .write(write_fire), .write_addr(write_bin[DEPTH_LOG2-1:0]), .write_data,
-      .read_clk, .read(fetch), .read_addr(fetch_bin[DEPTH_LOG2-1:0]), .output_load(output_free), .read_data
-    );
+    always_ff @(posedge read_clk) if (fetch)
+      stage_data <= memory[fetch_bin[DEPTH_LOG2-1:0]];
+
+    always_ff @(posedge read_clk) if (output_free)
+      read_data <= stage_data;
 
     always_ff @(posedge read_clk or posedge read_flush)
       if (read_flush) begin

@@ -32,7 +32,8 @@ module link_tx
   output tx_counters_t counters
 );
 
-  localparam int FRAME_SLOTS = 1 << FRAMES_LOG2;
+  localparam int REPLAY_WORDS = 1 << REPLAY_LOG2;
+  localparam int FRAME_SLOTS  = 1 << FRAMES_LOG2;
 
   // TRAINING PATTERN
   logic [6:0] ready_sent;
@@ -511,10 +512,11 @@ module link_tx
                               && (state.expected != ack_sent || state.ack_requests != ack_requests_done);
   assign want_credit        = state.run && state.resume_got && credit_due_held;
 
-  // The block RAM's output register keeps its slow array output off the word mux
-  link_ram #(.WIDTH(48), .DEPTH_LOG2(REPLAY_LOG2)) u_replay (
-    .write_clk(clk), .write(write_q), .write_addr(address_q), .write_data(data_q),
-    .read_clk(clk), .read(ram_read), .read_addr(read_ptr), .output_load(1'b1), .read_data(ram_read_data)
+  // The second read register keeps the slow block RAM output off the word mux
+  ram_sdp #(.WIDTH(48), .DEPTH(REPLAY_WORDS), .OUTPUT_REG(1)) u_replay (
+    .clk,
+    .write(write_q), .write_addr(address_q), .write_data(data_q),
+    .read(ram_read), .read_addr(read_ptr), .read_data(ram_read_data)
   );
 
   // Credit word to send next, from wishes registered a cycle earlier. The word is built

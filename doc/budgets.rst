@@ -164,10 +164,10 @@ synthesized by the note's command, which keeps every carry chain).
 ==================  ===========  ==============  =================================  ================
 Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
 ==================  ===========  ==============  =================================  ================
-``host_link``       lrx, 150     200             179.3, 176.8, 176.0, 174.0         host link
-``host_link``       ltx, 150     200             181.1, 188.6, 192.5, 187.0         host link
-``host_link``       core         120             148.1, 143.9, 136.6, 138.2         host link
-``host_link``       osc          25              243.8, 236.6, 247.4, 244.6         host link
+``host_link``       lrx, 150     200             178.1, 178.8                       host link
+``host_link``       ltx, 150     200             185.1, 175.0                       host link
+``host_link``       core         120             137.5, 147.2                       host link
+``host_link``       osc          25              270.4, 266.7                       host link
 ``mac``             core         120             171.8, 155.2                       MAC
 ``mac``             mem          167             180.4, 173.9                       MAC
 ``mac``             RXC          167             184.3, 178.9                       MAC
@@ -183,8 +183,8 @@ Unit                Clock        Target (MHz)    Fmax by seed (MHz)             
 ==================  ===========  ==============  =================================  ================
 
 Every unit meets its target a third up except the host link's two word clocks,
-which miss 200 MHz on every seed, by 4 to 10% on ``ltx`` and 10 to 13% on
-``lrx``. Out of context the figures move by 5 to
+which miss 200 MHz on every seed, by 7 to 13% on ``ltx`` and 11% on ``lrx``
+(4df20c7). Out of context the figures move by 5 to
 30 MHz between seeds and between netlists of almost the same logic, so a
 difference of a few MHz between two rows says little.
 

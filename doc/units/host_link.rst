@@ -892,7 +892,9 @@ replay buffer read through the DP16KD output register, in blocks placed by the
 RTL. That change was taken out again, because a 36-bit block then has its port
 A output enable driven from the read clock while nextpnr times that pin on the
 write clock, and how the device treats that enable in 36-bit mode could not be
-checked here. The source without it was not measured out of context. The synthesized netlist has 6,750 LUT4, 659 CCU2C, 6,706
+checked here. Without it, the source of 4df20c7 gives 178.1 and 178.8 MHz on
+``lrx``, 185.1 and 175.0 MHz on ``ltx`` and 137.5 and 147.2 MHz on ``core``
+(seeds 1 and 2, same commands). The synthesized netlist has 6,750 LUT4, 659 CCU2C, 6,706
 flip-flops and 15 DP16KD, against 6,771, 651, 6,814 and 15 before. The changes:
 
 - The receiver arms the verdict of an accepted frame a cycle ahead, from the

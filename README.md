@@ -239,9 +239,13 @@ Function
 Verification
 
 - The top-level reference check excuses three kinds of frame instead of failing
-  the run: a segment below the model's snd_una within 27 us of the notice that
-  moved it (a retransmission built before the ACK), an identification gap after a
-  mem reset, and frames cut by a reset. They are logged and counted. ACK numbers
+  the run: a segment below the model's snd_una whose read was registered at or
+  above the chain head of that moment (a pure ACK, which has no read, within
+  27 µs of the notice that moved snd_una), an identification gap after a mem
+  reset, and frames cut by a reset. They are logged and counted. The head is
+  followed from the allocator's install and drop events in RTL runs only, so a
+  netlist run keeps the 27 µs rule for every segment, and the testbench does
+  not follow the SDRAM reads themselves. ACK numbers
   and windows of segments are only bounded by the peer, not predicted.
 - The persist timer and the 28 ms refresh outage are tested in the unit
   testbenches only, because a top-level run is a few milliseconds long. Double

@@ -175,28 +175,38 @@ which are logged and counted as excused:
 - An identification gap that the peer allowed after a mem reset flushed frames.
 - Any failure while frames cut by a reset are expected.
 
-The reads are taken from both instances of ``page_alloc`` through the
-hierarchy, on the core clock. A read is registered in the cycle in which
-``read_valid``, ``read_ready`` and ``read_rsp_valid`` of its side are set and
-``read_rsp`` has the status ``ALLOC_OK``.
+The reads are taken from both instances of ``page_alloc`` and the segments from
+the request engine of every ``seg_builder``, through the hierarchy, on the core
+clock. A read is registered in the cycle in which ``read_valid``, ``read_ready``
+and ``read_rsp_valid`` of its side are set and ``read_rsp`` has the status
+``ALLOC_OK``. A segment is recorded when its job goes to the sender with a frame.
 
 =========================================  ==========================================
 Event                                      Recorded
 =========================================  ==========================================
 read registered                            port, slot, generation and start of
                                            ``read_req``, with the head of that moment
+segment to the sender (``TX_ACK`` left     port and identification, with the last
+out)                                       read of the port for ``TX_STORED`` and
+                                           ``TX_RETRANSMIT`` when slot, generation and
+                                           start agree, or a mark of the host frame
+                                           for ``TX_NEW``
 ``record_install``                         head at ``chain_cmd.seq``
 ``record_drop`` without ``entry_bad_q``    head one page further (release or reclaim)
 ``record_lost`` or ``record_finish``       no head
 =========================================  ==========================================
 
 The head is counted by the testbench from these events rather than read from
-the chain record. A segment with payload is matched to the oldest unmatched
-read of its port, slot, generation and start sequence, whether or not the
-checker refuses it, because a builder sends its segments in the order of its
-reads. A segment below ``snd_una`` is refused when no read matches, when the
-chain was unknown at the registration, or when its start was below the head at
-the registration. The netlist has no such hierarchy, so the netlist run falls
+the chain record. A builder has one read in flight, from the read request to the
+job, so the last read of the port belongs to the segment handed over. A segment
+with payload is matched by its port and identification, and its slot,
+generation and start must agree with the record, whether or not the checker
+refuses it. The order of reads is not enough, because a ``TX_NEW`` that
+waited in a long request queue can leave after a retransmission of the same
+bytes has registered its read. A segment below ``snd_una`` is refused when no
+read matches, when it was sent from its host frame, when the chain was unknown
+at the registration, or when its start was below the head at the registration.
+The netlist has no such hierarchy, so the netlist run falls
 back to the 27 µs bound and to the page that holds ``snd_una`` at departure for
 every segment.
 
@@ -565,8 +575,13 @@ run once by hand on a copy of the model that swaps the halves of a 36-bit read,
 and all 19,996 compared cycles differed. The matching of segments to reads was
 run once by hand on a copy of ``tb/tb_top.sv`` that leaves out the reads of
 connection 21 registered between 760 µs and 770 µs, and
-``tb_tx_done_long_queue`` then failed at 806.5 µs with "no registered read". The planted fault of the four-state run
-is part of ``make -C tb xcheck``.
+``tb_tx_done_long_queue`` then failed at 806.5 µs with "no registered read".
+The match by identification was run by hand on two copies of
+``tb/model/reference.cpp``. Without the read of connection 24 at offset 4,380
+the case failed at 1,423.4 µs with "no registered read", and with that
+retransmission recorded as sent from its host frame it failed at the same time
+with "sent from its host frame". The planted fault of the four-state run is
+part of ``make -C tb xcheck``.
 
 Four-state run
 --------------
@@ -685,6 +700,18 @@ until the check matched reads. That segment (connection 21 at offset 13,140)
 had its read registered at 765.4 µs, when the head of its chain was at offset
 12,288, so it is now excused, and the case passes at 4,640 µs.
 
+With reads matched in their order, ``tb_tx_done_long_queue`` later failed at
+1,423.4 µs with "no registered read" for connection 24 at offset 4,380. The
+``TX_NEW`` of that frame reached the builder at 1,368.5 µs, 128 µs after the
+host handed it over, and a fast retransmission of the same bytes registered
+its read at 1,394.1 µs while the first segment was still on its way to the
+peer. The first segment took that read, and the retransmission, which left the
+builder at 1,406.5 µs, found none. Matched by identification, the
+retransmission has its read, with the head at offset 4,096, and is excused.
+The case passes at 4,640.6 µs with four excused segments, and
+``tb_fault_reference_read`` is refused at 675.8 µs with "read registered at
+647.1 µs when the chain head was 0xcc5ccd38".
+
 Of the 16 excused segments in ``cases``, 12 are retransmissions below
 ``snd_una`` matched to their reads (five in ``tb_tx_done_long_queue``, five in
 ``tb_r3_ack_after_retransmit`` and one each in ``tb_rx_admission_busy_tx`` and
@@ -786,8 +813,6 @@ Not covered
   on the allocator's hold of the pages of a registered read, because the
   testbench matches reads by registration and does not follow the SDRAM
   commands of the builder.
-- A read that gives no segment stays in the list and can be matched by a
-  later segment of the same port, slot, generation and start.
 - The persist timer's ``TX_ACK`` at ``snd_una - 1`` would fail the reference
   model's range check, but no run lasts the 200 ms it needs.
 - Pages are compared with the model's counters only at the final audit, when

@@ -129,7 +129,8 @@ module tb_top;
 
   // SEND BUFFER READS
   // The reference check matches a retransmission below snd_una to the read that built it, so
-  // every read that the page allocator registers and every move of a chain head is reported.
+  // every read that the page allocator registers, every move of a chain head and every segment
+  // that a builder hands to its sender are reported.
   // A netlist has no such hierarchy, and the check then falls back to the trailing time and
   // the head page at departure.
 `ifndef NETLIST
@@ -137,6 +138,8 @@ module tb_top;
                                                   input longint time_ps);
   import "DPI-C" function void tb_chain_head(input int channel, input int conn, input int seq, input int event_kind,
                                              input longint time_ps);
+  import "DPI-C" function void tb_segment_built(input int port, input int from_read, input int conn, input int gen,
+                                                input int seq, input int identification, input longint time_ps);
   import "DPI-C" function void tb_reads_observed();
 
   initial tb_reads_observed();
@@ -161,6 +164,20 @@ module tb_top;
       if (u_dut.u_core.g_channel[channel].u_alloc.record_lost || u_dut.u_core.g_channel[channel].u_alloc.record_finish)
         tb_chain_head(channel, int'(u_dut.u_core.g_channel[channel].u_alloc.conn), 0, 2, $time);
     end
+  end
+
+  // Segments with payload, from the host frame or from SDRAM
+  for (genvar port = 0; port < 4; port++) begin : g_segment_watch
+    always @(posedge u_dut.u_core.clk_core)
+      if (u_dut.u_core.g_port[port].u_builder.u_request.job_valid
+          && u_dut.u_core.g_port[port].u_builder.u_request.job_ready
+          && u_dut.u_core.g_port[port].u_builder.u_request.job.frame
+          && u_dut.u_core.g_port[port].u_builder.u_request.job.done.kind != toe_pkg::TX_ACK)
+        tb_segment_built(port, int'(u_dut.u_core.g_port[port].u_builder.u_request.job.done.kind != toe_pkg::TX_NEW),
+                         int'(u_dut.u_core.g_port[port].u_builder.u_request.job.done.conn),
+                         int'(u_dut.u_core.g_port[port].u_builder.u_request.job.done.gen),
+                         int'(u_dut.u_core.g_port[port].u_builder.u_request.job.done.seq),
+                         int'(u_dut.u_core.g_port[port].u_builder.u_request.job.identification), $time);
   end
 `endif
 

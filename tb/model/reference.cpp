@@ -25,28 +25,27 @@ uint64_t frames_excused = 0;
 
 // SEND BUFFER READS
 struct Read {
+  int conn;
   int gen;
   uint32_t seq;
+  bool held;  // sent from the host frame in the builder, so no read
   bool head_known;
   uint32_t head;  // first sequence of the chain's head page at the registration
   uint64_t registered_ps;
 };
 bool reads_observed = false;
-std::map<std::pair<int, int>, std::deque<Read>> reads;  // by port and slot, oldest first
-std::map<std::pair<int, int>, uint32_t> chain_heads;   // by channel and slot
+std::map<int, Read> read_in_flight;                    // by port, the last read registered
+std::map<std::pair<int, int>, Read> segments;          // by port and identification
+std::map<std::pair<int, int>, uint32_t> chain_heads;  // by channel and slot
 
-// A builder sends its segments in the order of its reads, so the oldest read of the same bytes is taken
-bool take_read(int port, const Connection &c, uint32_t start, Read &read) {
-  auto found = reads.find({port, c.conn});
-  if (found == reads.end()) return false;
-  std::deque<Read> &list = found->second;
-  for (auto it = list.begin(); it != list.end(); ++it)
-    if (it->gen == c.gen && it->seq == start) {
-      read = *it;
-      list.erase(it);
-      return true;
-    }
-  return false;
+// A segment is known by the identification that its builder gave it, because a TX_NEW from the
+// host frame may leave after a retransmission of the same bytes has registered its read
+bool take_read(int port, const Connection &c, uint32_t start, int identification, Read &read) {
+  auto found = segments.find({port, identification});
+  if (found == segments.end()) return false;
+  read = found->second;
+  segments.erase(found);
+  return read.conn == c.conn && read.gen == c.gen && read.seq == start;
 }
 
 // The checker knows a flow by the testbench's index, because a slot can be installed again
@@ -118,7 +117,8 @@ void reference_core_reset(const std::vector<Connection *> &flows) {
     close_now(key_of(*c));
     lost.insert(key_of(*c));
   }
-  reads.clear();
+  read_in_flight.clear();
+  segments.clear();
 }
 
 // The host goes on handing over payload of a flow lost in a core reset, which the card drops
@@ -145,11 +145,10 @@ void reference_frame(int port, const Bytes &frame, Connection *c, bool ident_exc
     planted_reference_error = false;
   }
 
-  // The read is taken for every segment, so that a later one of the same bytes is not matched to it
   uint32_t start = get32(&frame[38]);
   bool payload = frame.size() > 54 && get16(&frame[16]) > 40;
   Read read{};
-  bool read_found = c && payload && reads_observed && take_read(port, *c, start, read);
+  bool read_found = c && payload && reads_observed && take_read(port, *c, start, get16(&frame[18]), read);
 
   refmodel::CheckResult result = checker->check_frame(port, copy.data(), copy.size());
   if (result.ok) return;
@@ -166,14 +165,17 @@ void reference_frame(int port, const Bytes &frame, Connection *c, bool ident_exc
     // A retransmission may repeat bytes below snd_una when its read was registered while its
     // first page was still the chain's head or later. The allocator holds every page of a
     // registered read until the read is done, so no byte of it comes from a released page.
-    if (read_found && planted_read_error) {
+    if (read_found && !read.held && planted_read_error) {
       read.head = start - (start - read.head) % uint32_t(page_size) + uint32_t(page_size);
       planted_read_error = false;
     }
-    below_una = read_found && read.head_known && !seq_lt(start, read.head);
+    below_una = read_found && !read.held && read.head_known && !seq_lt(start, read.head);
     char text[120];
     if (!read_found)
       snprintf(text, sizeof text, "no registered read");
+    else if (read.held)
+      snprintf(text, sizeof text, "sent from its host frame, handed to the sender at %.1f us",
+               read.registered_ps * 1e-6);
     else if (!read.head_known)
       snprintf(text, sizeof text, "read registered at %.1f us with no chain", read.registered_ps * 1e-6);
     else
@@ -219,7 +221,24 @@ void tb_reads_observed() { reads_observed = true; }
 void tb_read_registered(int port, int conn, int gen, int seq, long long time_ps) {
   auto head = chain_heads.find({port / 2, conn});
   bool head_known = head != chain_heads.end();
-  reads[{port, conn}].push_back({gen, uint32_t(seq), head_known, head_known ? head->second : 0, uint64_t(time_ps)});
+  read_in_flight[port] = {conn, gen, uint32_t(seq), false, head_known, head_known ? head->second : 0,
+                          uint64_t(time_ps)};
+}
+
+// A builder has one read in flight, so a segment built from SDRAM takes the port's last read
+void tb_segment_built(int port, int from_read, int conn, int gen, int seq, int identification, long long time_ps) {
+  std::pair<int, int> key{port, identification};
+  segments.erase(key);
+  if (!from_read) {
+    segments[key] = {conn, gen, uint32_t(seq), true, false, 0, uint64_t(time_ps)};
+    return;
+  }
+
+  auto found = read_in_flight.find(port);
+  if (found == read_in_flight.end()) return;
+  const Read &read = found->second;
+  if (read.conn == conn && read.gen == gen && read.seq == uint32_t(seq)) segments[key] = read;
+  read_in_flight.erase(found);
 }
 
 // Kinds: 0 install at seq, 1 head page released, 2 chain gone

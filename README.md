@@ -51,36 +51,38 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-The RTL is that of 941a963: one change for the defects found after the first
-routing of variant A (a14f4b1) and one that takes transmit completions at any
-queue level (941a963), found by simulation after the routing of a14f4b1. Rows
-name the commit they were run on. A run of `.ci/run` in a fresh clone of 0535b43
-passed in 13 minutes.
+The RTL is that of 4df20c7. After the first routing of variant A it took one
+change for the defects found then (a14f4b1), one that takes transmit completions
+at any queue level (941a963), the host-link cold reset on the word-clock edges
+with the word-clock path cuts (5e52880 to 8072bcb), and register stages on the
+routed critical paths of the core and mem clocks (b5276b8 to 0615e7a). Rows name
+the commit they were run on. A run of `.ci/run` in a fresh clone of d316b59,
+with an empty HOME, passed in 12 minutes.
 
 | Item | State | Where it comes from |
 |---|---|---|
 | Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the models were not changed since, and were not read again against the RTL changes of c1e1a29 and a14f4b1 |
-| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` on 941a963, `doc/unit_tests.rst` |
-| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` on 941a963, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission) | 54 of 59 pass, 5 listed misses (four allocator double-error cases and `tb_tx_done_long_queue`) | `make sim-cases` on 941a963, `doc/testbench.rst` |
-| Line coverage of the RTL by the top-level testbench | 96.5% against 90% | `make -C tb coverage` on 4560435 (RTL of a14f4b1), not run on 941a963 |
-| Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` on 941a963 |
-| Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 941a963, `doc/units/host_link.rst` |
-| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 941a963 |
-| Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 4560435 |
-| Smoke run on the synthesized netlist of variant A | passes (about 62 minutes from the RTL, with other runs on the machine) | `make -C tb netlist-smoke` on 4560435, `doc/testbench.rst` |
+| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on d316b59 |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on d316b59, `doc/unit_tests.rst` |
+| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on d316b59, `doc/testbench.rst` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions) | 56 of 60 pass, 4 listed misses (the allocator double-error cases); 5,832 frames checked by the reference model, 12 excused | `make sim-cases` on f894cda, `doc/testbench.rst` |
+| Line coverage of the RTL by the top-level testbench | 96.6% against 90% | `make -C tb coverage` on d316b59 (RTL of 4df20c7, testbench before f894cda) |
+| Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` on f894cda |
+| Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on f894cda, `doc/units/host_link.rst` |
+| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on d316b59 (RTL of 4df20c7) |
+| Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 4df20c7 |
+| Smoke run on the synthesized netlist of variant A | passes (about 70 minutes from the RTL, with other runs on the machine) | `make -C tb netlist-smoke` on 4df20c7, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI, `tests/reset_waivers.txt` |
-| Synthesis and packing, variant A | 59,337 of 83,640 LUT sites (70.9%), 46,941 FF, 180 of 208 DP16KD | `make pack VARIANT=A` on 0535b43 (RTL of 941a963) |
-| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 60,920 LUT sites (72.8%) | `make pack VARIANT=B` on 0535b43, `doc/budgets.rst` |
+| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on d316b59, `tests/reset_waivers.txt` |
+| Synthesis and packing, variant A | 59,513 of 83,640 LUT sites (71.2%), 47,873 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on d316b59 |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 61,009 LUT sites (72.9%) | `make pack VARIANT=B` in CI on d316b59, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
-| Every unit out of context a third above its clock | met except the host-link word clocks (155.1 to 163.4 against 200 MHz) and one SDRAM seed | `doc/budgets.rst` |
-| Place and route of variant A, seed 1 | still routing (20,064 arcs left after 65 minutes) when these figures were taken | `make pnr VARIANT=A` on 0535b43, run D-1 of `runs/a-route-5.md` |
-| Place and route of variant A, seeds 2, 3 and 4 | seeds 2 and 3 routed, no seed meets every clock: seed 2 core 84.7, mem 118.1, lrx 135.5, ltx 145.0, rx3 124.97 MHz missed; seed 3 core 82.0, lrx 146.9, ltx 143.3 missed, mem 127.5 and every PHY clock met; seed 4 still routing | runs D-2 to D-4 of `runs/a-route-5.md` |
-| Place and route of a14f4b1 (before the completion change) | seed 1 core 91.1 and ltx 157.4 met, mem 76.1 and lrx 136.0 missed; seed 2 five clocks missed; seeds 3 and 4 stopped | `runs/a-route-4.md` |
+| Every unit out of context a third above its clock | met except the host-link word clocks (lrx 178.1 and 178.8, ltx 185.1 and 175.0 against 200 MHz on 4df20c7) and one SDRAM seed | `doc/budgets.rst` |
+| Place and route of variant A, seed 1 | routed in 3,940 s, core 95.8 MHz met, mem 110.9, lrx 133.0 and ltx 132.9 MHz missed, every PHY clock met; bitstream packs | `make pnr VARIANT=A` on 5717c0c (RTL of 4df20c7), run E-1 of `runs/a-route-7.md` |
+| Place and route of variant A, seeds 2, 3 and 4 | seed 2 routed: core 95.2 MHz met, mem 74.5, lrx 143.5, ltx 130.8 and rx2 114.2 MHz missed; seed 3 still routing (about 30,000 arcs left after 71 minutes) when these figures were taken; seed 4 stalled in router1 and was stopped | runs E-2 to E-4 of `runs/a-route-7.md` |
+| Place and route of 941a963 and a14f4b1 | no seed met every clock; core 82.0 to 91.1 MHz | `runs/a-route-4.md`, `runs/a-route-5.md`, endpoints and a trial in `runs/a-route-6.md` |
 | Place and route of variant B | not run, B does not fit | |
-| Planted faults | 3 drawn, each caught | `make faults`, `tests/faults.tsv` |
+| Planted faults | 3 drawn, each caught | `make faults` in CI on d316b59, `tests/faults.tsv` |
 
 ## Known issues
 
@@ -95,24 +97,30 @@ Device fit and timing
   transport-control record (64, 56, then 50 blocks) and one put the B page table
   into 32 blocks. Each chain record is kept by the allocators of both channels;
   one shared chain-record RAM would save 17 blocks. A listed miss in CI. Open.
-- Variant A packs to 70.9% of the LUT sites against the requirements'
+- Variant A packs to 71.2% of the LUT sites against the requirements'
   estimate of 57%. By the unit figures of `doc/budgets.rst` the MACs, builders
   and parsers are below their estimates and the other units above, most of all
   the host link (9,403 against 3,000), transport control (9,300 against 2,500)
   and the allocators (4,302 a channel against 2,500). Area work on every unit
   took the design from 100% to 68.6%, the carry chains kept for timing add
-  0.9%, and the mends of a14f4b1 and 941a963 (mostly the two inbound drain
-  lanes of the host link) 1.4%.
-- No routed seed of variant A meets every clock (`runs/a-route-5.md`,
-  `runs/a-route-4.md`). The core reaches 82.0 to 91.1 MHz against 90, lrx 135.5
-  to 146.9 and ltx 133.6 to 157.4 against 150, and mem 76.1 to 127.5 against
-  125, across routed seeds of netlists that differ by a few lines. The worst
-  core paths run between units placed apart (transport control, the parsers
-  and the connection table) and are 85 to 88 percent wire. The mem misses come
-  from the transmit side of one MAC placed in two groups far apart. Open.
+  0.9%, the mends of a14f4b1 and 941a963 (mostly the two inbound drain lanes of
+  the host link) 1.4%, and the register stages and host-link changes since then
+  0.3%.
+- No routed seed of variant A meets every clock (`runs/a-route-7.md`). With the
+  register stages of b5276b8 to 0615e7a the core meets 90 MHz on both routed
+  seeds (95.8 and 95.2 MHz, against 82.0 to 91.1 before). mem misses on the
+  transmit side of one MAC in each seed (110.9 and 74.5 MHz against 125): its
+  framing logic and its 36-bit word register are placed in two groups far
+  apart, and the load enable of the word register runs through the framing
+  state and the end-of-word test. lrx (133.0, 143.5) and ltx (132.9, 130.8)
+  miss 150 MHz on two or three endpoints each, the receiver's frame drop
+  decision and the transmitter's replay data, at about 7.5 ns with 5.2 ns of
+  wire, although `link_engine` reaches 175 to 185 MHz out of context. rx2 misses
+  on seed 2. Open.
 - Routing depends on the seed and takes 30 to 90 minutes a seed on this
-  design. At a63736e seeds 2 and 3 stalled in router1; at a14f4b1 and
-  941a963 every seed made progress. router2 does not converge on this design
+  design. At a63736e seeds 2 and 3 stalled in router1, and at 4df20c7 seed 4
+  (stopped with 173,164 arcs left after 71 minutes), as did seed 1 of the trial
+  in `runs/a-route-6.md`. router2 does not converge on this design
   at any setting tried. Its overuse falls for 7 to 11 iterations and then
   rises. The committed flow uses router1.
 - The shell regions of `scripts/floorplan.py` are not applied, because router1
@@ -125,15 +133,19 @@ Device fit and timing
   keep every carry chain, while the whole design builds short sums from LUTs in
   every unit but the allocators, MACs, host link and parsers, so they overstate
   what the other units reach in the design.
-- The host-link word clocks reach 155.1 to 163.4 MHz out of context against the
-  200 MHz aim (two seeds at a14f4b1, 164.5 to 185.0 before it). Block RAM is
-  inferred without the DP16KD output register, whose 4.26 ns clock-to-out
-  leaves too little of a 5 ns cycle. The SDRAM mem clock
+- The host-link word clocks reach 175.0 to 185.1 MHz out of context against the
+  200 MHz aim (two seeds at 4df20c7). Block RAM is inferred without the DP16KD
+  output register, whose 4.26 ns clock-to-out leaves too little of a 5 ns
+  cycle. A version that placed the blocks with that register (ad95fa8) reached
+  174.0 to 192.5 MHz and was taken out, because in 36-bit mode its port A
+  output enable was driven from the read clock while nextpnr times it on the
+  write clock, and the device's use of that enable could not be checked here. The SDRAM mem clock
   misses 167 MHz on one seed by 0.1 MHz.
 - The routed delays between clock domains are reported per pair of domains
-  (`runs/a-route-3.md`), not per crossing of the list in `doc/clocks.rst`. Every
-  pair is within the smallest bound listed for it except osc to rx1 and rx2,
-  whose worst paths are asynchronous reset assertions. The release paths of
+  (`runs/a-route-7.md`), not per crossing of the list in `doc/clocks.rst`. In
+  seed 1 every pair is within the smallest bound listed for it. In seed 2 osc to
+  mem, rx1 and rx2 pass it (9.39, 8.16 and 8.24 ns against 8.0), on asynchronous
+  assertions of the board reset into reset synchronizers. The release paths of
   those pairs and the crossings one by one are not checked. The SDRAM data
   output enable is a fabric flop, because nextpnr-ecp5 does not pack it into
   the I/O cell, and its 2.5 ns bound is not checked.
@@ -200,6 +212,10 @@ Function
   time. A cold reset while the host's forwarded clock is lost keeps the core
   ports of the link held until the clock returns, and the link layer whose
   clock was stopped runs two edges on its old state before its reset asserts.
+  A cold reset that comes while the link layers are still held from the one
+  before merges with it, so the session steps once for both, and a link reset
+  reaches the gearing about 400 ns after the request (two synchronizer and
+  eight step cycles of osc).
 - RESETS of an SDRAM channel counts a mem reset still asserted when the core
   reset ends, so after a board reset it reads 1 only when PLL_MEM locks no
   earlier than PLL_CORE, as in simulation.
@@ -256,7 +272,15 @@ Verification
   its replay on purpose; that order is reached by timing in `tb_variant_b` and
   `tb_r8_coalesced_acks` only.
 - The four-state run uses a yosys elaboration of the RTL, because Icarus 13
-  cannot read the source.
+  cannot read the source. At 4df20c7 it counts every sample from 40 µs as
+  having an unknown data pin (80,001 samples, none at 4560435), while its
+  per-pin report has every data pin known after 2.35 µs and a printed sample of
+  those pins shows no unknown bit. Control pins are never unknown. The cause was
+  not traced.
+- The reference check matches a retransmission to its read by the IP
+  identification that the builder gives the segment, and takes the port's last
+  registered read for it, which relies on the builder holding one read at a
+  time. The 27 µs bound for pure ACKs is reached by no case.
 - `make check-resets` cannot tell a data register from a control register,
   so a data register that reads a far-reset register would need a waiver like
   a control register (none does at present). The check does not prove that a held value is sampled only under its handshake or that a

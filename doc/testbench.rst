@@ -665,21 +665,21 @@ smoke and every directed case and merges the data with ``verilator_coverage``.
 Results
 -------
 
-``coverage``, ``long`` and ``xcheck`` ran on commit 4560435 (RTL of a14f4b1),
-``smoke`` and ``cases`` on the RTL of 941a963, which changes the eligibility
-of transmit completions in ``tcp_control``, with the reference check that
-matches each segment below ``snd_una`` to its read. ``selftest`` was not run.
+Every target below ran on the RTL of 4df20c7. ``cases`` ran with the
+testbench of f894cda, which matches retransmissions to their reads by
+identification, and ``coverage`` with the testbench before it. ``selftest``
+was not run.
 
 ==================  =====  ======  ======  ==================================================
 Target              Cases  Passed  Failed  Note
 ==================  =====  ======  ======  ==================================================
-``coverage``        59     54      5       the four listed allocator misses and
-                                           ``tb_rx_admission_busy_tx``; 5,311 frames checked
-                                           by the reference model, 10 excused
+``coverage``        61     56      5       the four listed allocator misses and
+                                           ``tb_tx_done_long_queue``, which needs the
+                                           matching of f894cda
 ``smoke``           1      1       0       87 frames checked by the reference model, none
                                            excused
-``cases``           60     56      4       the four listed allocator misses; 5,841 frames
-                                           checked by the reference model, 16 excused
+``cases``           60     56      4       the four listed allocator misses; 5,832 frames
+                                           checked by the reference model, 12 excused
 ``long``            2      2       0       949.3 to 949.4 Mb/s of payload a port in
                                            ``tb_long_rate`` (18.4 ms simulated, 7 min), 743 to
                                            745 minimum frames a port, all delivered, in
@@ -687,55 +687,39 @@ Target              Cases  Passed  Failed  Note
 ``xcheck``          2      2       0       the design passes, the planted copy fails
 ==================  =====  ======  ======  ==================================================
 
-In the coverage run ``tb_rx_admission_busy_tx`` failed on the reference
-model's 27 µs bound for a segment below ``snd_una``, 46 µs after the notice.
-With the rule for segments that start in the head page and with drops on its
-port-0 flows, so that the port reaches its load condition, it passes. The
-cases written for the defects mended in a14f4b1 failed on 8800fdf, each for the
-reason given in its row of the case table, and pass on 941a963.
-``tb_tx_done_long_queue`` stopped for good at 730.7 µs on a14f4b1, when port 0
-waited for a completion that waited for queue room. On 941a963 it runs past
-that point, and it failed at 806.5 µs on the reference model's 27 µs bound
-until the check matched reads. That segment (connection 21 at offset 13,140)
-had its read registered at 765.4 µs, when the head of its chain was at offset
-12,288, so it is now excused, and the case passes at 4,640 µs.
-
-With reads matched in their order, ``tb_tx_done_long_queue`` later failed at
-1,423.4 µs with "no registered read" for connection 24 at offset 4,380. The
-``TX_NEW`` of that frame reached the builder at 1,368.5 µs, 128 µs after the
-host handed it over, and a fast retransmission of the same bytes registered
-its read at 1,394.1 µs while the first segment was still on its way to the
-peer. The first segment took that read, and the retransmission, which left the
-builder at 1,406.5 µs, found none. Matched by identification, the
-retransmission has its read, with the head at offset 4,096, and is excused.
-The case passes at 4,640.6 µs with four excused segments, and
-``tb_fault_reference_read`` is refused at 675.8 µs with "read registered at
-647.1 µs when the chain head was 0xcc5ccd38".
-
-Of the 16 excused segments in ``cases``, 12 are retransmissions below
-``snd_una`` matched to their reads (five in ``tb_tx_done_long_queue``, five in
+Of the 12 excused segments in ``cases``, 8 are retransmissions below
+``snd_una`` matched to their reads (four in ``tb_tx_done_long_queue``, two in
 ``tb_r3_ack_after_retransmit`` and one each in ``tb_rx_admission_busy_tx`` and
 ``tb_zero_window``) and four are identification gaps after a mem reset. No
-pure ACK was excused. ``tb_fault_reference_read`` was refused at 567.3 µs with
-"read registered at 538.0 µs when the chain head was 0xc2230759".
+pure ACK was excused. ``tb_fault_reference_read`` was refused at 675.8 µs with
+"read registered at 647.1 µs when the chain head was 0xcc5ccd38".
 
-Line coverage of ``rtl/`` from the smoke and the 58 directed cases:
+The cases written for the defects mended in a14f4b1 failed on 8800fdf, each for
+the reason given in its row of the case table, and pass now.
+``tb_tx_done_long_queue`` stopped for good at 730.7 µs on a14f4b1, when port 0
+waited for a completion that waited for queue room. Since 941a963 it runs to
+the end, and with retransmissions matched to their reads it passes at
+4,640.6 µs. Its segments below ``snd_una`` were all read from the page at the
+head of their chain, some of them after the ACK that covered them (connection
+21 at offset 13,140 read 19 µs after its ACK and sent 60 µs after it).
+
+Line coverage of ``rtl/`` from the smoke and the 60 directed cases:
 
 ==========  ======  ======  ========
 Folder      Lines   Hit     Coverage
 ==========  ======  ======  ========
 alloc       948     903     95.3%
 common      111     111     100.0%
-conntab     738     676     91.6%
-io          123     123     100.0%
-link        1,405   1,379   98.1%
-mac         330     322     97.6%
-rx          554     536     96.8%
+conntab     735     673     91.6%
+io          127     127     100.0%
+link        1,436   1,412   98.3%
+mac         339     331     97.6%
+rx          560     542     96.8%
 sdram       498     482     96.8%
-tcp         1,292   1,250   96.7%
-top         73      73      100.0%
+tcp         1,298   1,256   96.8%
+top         81      81      100.0%
 tx          503     493     98.0%
-Total       6,575   6,348   96.5%
+Total       6,636   6,411   96.6%
 ==========  ======  ======  ========
 
 The 90% target is met. Of the lines still unhit, some sit in functions that
@@ -749,11 +733,14 @@ In the four-state run no control pin was unknown from 40 µs to 80 µs. After
 the board reset release at 2 µs the SDRAM command and address pins were
 unknown until 2.35 µs and ``programn_out`` and the PHY management pins until
 2.34 µs. The planted copy failed at the first checked sample with
-"phy_reset_n is unknown".
+"phy_reset_n is unknown". The run also counts every sample from 40 µs as
+having an unknown data pin (80,001), although its per-pin report has every
+data pin known after 2.35 µs and a printed sample shows no unknown bit. At
+4560435 the count was 0. The cause was not traced.
 
-``netlist-smoke`` ran from an empty netlist folder in about 62 minutes beside
+``netlist-smoke`` ran from an empty netlist folder in about 70 minutes beside
 the routing runs: ``dp16kd-check`` passed, and ``tb_smoke`` passed on the
-netlist of variant A (2,393 µs simulated in 251 s, 87 frames checked by the
+netlist of variant A (2,393 µs simulated in 242 s, 87 frames checked by the
 reference model, none excused).
 
 Known misses

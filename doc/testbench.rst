@@ -700,8 +700,9 @@ the reason given in its row of the case table, and pass now.
 waited for a completion that waited for queue room. Since 941a963 it runs to
 the end, and with retransmissions matched to their reads it passes at
 4,640.6 µs. Its segments below ``snd_una`` were all read from the page at the
-head of their chain, some of them after the ACK that covered them (connection
-21 at offset 13,140 read 19 µs after its ACK and sent 60 µs after it).
+head of their chain, some of them after the ACK that covered them (on 941a963,
+connection 21 at offset 13,140 was read 19 µs after its ACK and sent 60 µs
+after it).
 
 Line coverage of ``rtl/`` from the smoke and the 60 directed cases:
 

@@ -212,8 +212,9 @@ The arbiter picks, in this order:
 
 No source is taken while an event of its connection went out in one of the
 four previous slots. In every issue cycle each source compares its connection
-with the event being issued and keeps the results of the three slots before,
-and the next arbitration uses them. A grant, or an issue cycle in which the
+with the event being issued. The compare is registered, and in the arbitration
+cycle that always follows, the history takes it and the arbitration uses it
+with the results of the three slots before. A grant, or an issue cycle in which the
 source is not valid, fills the history with matches, because the next
 connection was not compared against those slots. A source that presents a new
 event therefore waits three slots (six cycles) before it can be taken. The

@@ -123,9 +123,9 @@ The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
 sum of the units comes to 59,551 LUTs in A (71% of the device) and 61,109 in B
 (73%). The MAC and SDRAM channel figures come from their notes and were not
 measured again after the reset change of a14f4b1. The whole design packs into
-59,337 LUTs in A (70.9%) and 60,920 in B (72.8%), with 46,941 and 48,195
-flip-flops, and uses 180 and 234 block RAMs (``make pack`` at 0535b43, whose RTL
-is that of 941a963). It includes the
+59,513 LUTs in A (71.2%) and 61,009 in B (72.9%), with 47,873 and 49,128
+flip-flops, and uses 180 and 234 block RAMs (``make pack`` at d316b59, whose RTL
+is that of 4df20c7). It includes the
 register stages between units, the register-bus pipeline, the reset copies of
 ``toe_core`` and the 66 (A) and 60 (B) LUTs that ``scripts/tie_constants.py``
 adds to drive constant LUT RAM inputs. It is lower than the sum because
@@ -197,27 +197,29 @@ the design.
 Timing of the whole design
 --------------------------
 
-Variant A placed and routed by ``make pnr`` on four seeds at 0535b43 (runs D-1
-to D-4 of ``runs/a-route-5.md``) and at 4560435, whose RTL differs by the
-eligibility of transmit completions (run C-1 of ``runs/a-route-4.md``), reaches
-these figures.
+Variant A placed and routed by ``make pnr`` at 5717c0c (RTL of 4df20c7, runs E-1
+and E-2 of ``runs/a-route-7.md``) reaches these figures, beside seed 3 of
+941a963 (run D-3 of ``runs/a-route-5.md``).
 
-===========  ============  ==========================  ===========================  ==========================
-Clock        Target (MHz)  Seed 1, 4560435 (MHz)       Seed 2, 0535b43 (MHz)        Seed 3, 0535b43 (MHz)
-===========  ============  ==========================  ===========================  ==========================
-core         90            91.1                        84.7                         82.0
-mem          125           76.1                        118.1                        127.5
-lrx          150           136.0                       135.5                        146.9
-ltx          150           157.4                       145.0                        143.3
-rx0 to rx3   125           178.4, 149.2, 175.7, 159.2  153.8, 174.3, 146.2, 124.97  151.1, 167.6, 176.8, 127.3
-osc          25            109.5                       124.0                        125.3
-===========  ============  ==========================  ===========================  ==========================
+===========  ============  ==========================  ==========================  ==========================
+Clock        Target (MHz)  Seed 1, 4df20c7 (MHz)       Seed 2, 4df20c7 (MHz)       Seed 3, 941a963 (MHz)
+===========  ============  ==========================  ==========================  ==========================
+core         90            95.8                        95.2                        82.0
+mem          125           110.9                       74.5                        127.5
+lrx          150           133.0                       143.5                       146.9
+ltx          150           132.9                       130.8                       143.3
+rx0 to rx3   125           169.2, 146.7, 153.5, 137.0  152.0, 164.7, 114.2, 150.8  151.1, 167.6, 176.8, 127.3
+osc          25            126.4                       128.6                       125.3
+===========  ============  ==========================  ==========================  ==========================
 
-Seeds 1 and 4 of 0535b43 were still routing when these figures were taken.
+Seed 4 of 4df20c7 stalled in router1 and was stopped, and seed 3 was still
+routing when these figures were taken.
 
-The unit figures a third above each clock did not survive the full device.
-Wire makes up two thirds or more of each worst path, and the same netlist moves
-by 10 to 50 MHz between seeds.
+The unit figures a third above each clock did not survive the full device for
+mem and the word clocks. Wire makes up two thirds or more of each worst path,
+and the same netlist moves by 10 to 50 MHz between seeds. The core met its
+clock once its worst paths between units each started or ended at a register
+placed with its logic (``runs/a-route-6.md``).
 
 
 Rates and margins

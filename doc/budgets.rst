@@ -212,8 +212,8 @@ rx0 to rx3   125           169.2, 146.7, 153.5, 137.0  152.0, 164.7, 114.2, 150.
 osc          25            126.4                       128.6                       125.3
 ===========  ============  ==========================  ==========================  ==========================
 
-Seed 4 of 4df20c7 stalled in router1 and was stopped, and seed 3 was still
-routing when these figures were taken.
+Seed 4 of 4df20c7 stalled in router1 and was stopped. Seed 3 routed later with
+core 95.7, mem 108.6, lrx 137.7 and ltx 147.2 MHz.
 
 The unit figures a third above each clock did not survive the full device for
 mem and the word clocks. Wire makes up two thirds or more of each worst path,

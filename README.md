@@ -56,8 +56,8 @@ change for the defects found then (a14f4b1), one that takes transmit completions
 at any queue level (941a963), the host-link cold reset on the word-clock edges
 with the word-clock path cuts (5e52880 to 8072bcb), and register stages on the
 routed critical paths of the core and mem clocks (b5276b8 to 0615e7a). Rows name
-the commit they were run on. A run of `.ci/run` in a fresh clone of d316b59,
-with an empty HOME, passed in 12 minutes.
+the commit they were run on. A run of `.ci/run` in a fresh clone of 8a1c1b4,
+with an empty HOME, passed in 14 minutes.
 
 | Item | State | Where it comes from |
 |---|---|---|
@@ -79,7 +79,7 @@ with an empty HOME, passed in 12 minutes.
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
 | Every unit out of context a third above its clock | met except the host-link word clocks (lrx 178.1 and 178.8, ltx 185.1 and 175.0 against 200 MHz on 4df20c7) and one SDRAM seed | `doc/budgets.rst` |
 | Place and route of variant A, seed 1 | routed in 3,940 s, core 95.8 MHz met, mem 110.9, lrx 133.0 and ltx 132.9 MHz missed, every PHY clock met; bitstream packs | `make pnr VARIANT=A` on 5717c0c (RTL of 4df20c7), run E-1 of `runs/a-route-7.md` |
-| Place and route of variant A, seeds 2, 3 and 4 | seed 2 routed: core 95.2 MHz met, mem 74.5, lrx 143.5, ltx 130.8 and rx2 114.2 MHz missed; seed 3 still routing (about 30,000 arcs left after 71 minutes) when these figures were taken; seed 4 stalled in router1 and was stopped | runs E-2 to E-4 of `runs/a-route-7.md` |
+| Place and route of variant A, seeds 2, 3 and 4 | seed 2 routed: core 95.2 MHz met, mem 74.5, lrx 143.5, ltx 130.8 and rx2 114.2 MHz missed; seed 3 routed: core 95.7 MHz met, mem 108.6, lrx 137.7 and ltx 147.2 MHz missed; seed 4 stalled in router1 and was stopped | runs E-2 to E-4 of `runs/a-route-7.md` |
 | Place and route of 941a963 and a14f4b1 | no seed met every clock; core 82.0 to 91.1 MHz | `runs/a-route-4.md`, `runs/a-route-5.md`, endpoints and a trial in `runs/a-route-6.md` |
 | Place and route of variant B | not run, B does not fit | |
 | Planted faults | 3 drawn, each caught | `make faults` in CI on d316b59, `tests/faults.tsv` |
@@ -108,7 +108,7 @@ Device fit and timing
   0.3%.
 - No routed seed of variant A meets every clock (`runs/a-route-7.md`). With the
   register stages of b5276b8 to 0615e7a the core meets 90 MHz on both routed
-  seeds (95.8 and 95.2 MHz, against 82.0 to 91.1 before). mem misses on the
+  seeds (95.8, 95.2 and 95.7 MHz, against 82.0 to 91.1 before). mem misses on the
   transmit side of one MAC in each seed (110.9 and 74.5 MHz against 125): its
   framing logic and its 36-bit word register are placed in two groups far
   apart, and the load enable of the word register runs through the framing

@@ -15,7 +15,7 @@ LUT sites (71.2%), 47,873 flip-flops and 180 DP16KD.
 |---|---|---|---|
 | 1 | E-1 | 3,940 s | routed, bitstream packs, three clocks missed |
 | 2 | E-2 | 3,960 s | routed, bitstream packs, four clocks missed |
-| 3 | E-3 | 30,313 arcs left after 4,240 s | see below |
+| 3 | E-3 | 5,401 s | routed, bitstream packs, three clocks missed |
 | 4 | E-4 | 173,164 arcs left after 4,255 s, at about 300 s a thousand arcs | stopped |
 
 Fmax after routing, in MHz:
@@ -81,9 +81,11 @@ crossings one by one were not checked.
 
 ## What failed or was not checked
 
-- No seed meets every clock. E-1 misses mem, lrx and ltx, E-2 also rx2.
-- E-4 stalled in router1 and was stopped. E-3 was still routing when this
-  record was written.
+- No seed meets every clock. E-1 and E-3 miss mem, lrx and ltx, E-2 also rx2.
+- E-4 stalled in router1 and was stopped. E-3 routed after the rest of this
+  record was written: core 95.69, mem 108.58, lrx 137.68, ltx 147.19, rx0 125.27,
+  rx1 159.77, rx2 181.95, rx3 148.81 and osc 112.04 MHz. Its paths and crossings
+  were not listed.
 - The shell regions are still left out, and variant B was not placed.
 
 The picture (`a-route-7.png`) is the placement of E-1.

@@ -543,7 +543,8 @@ Offset  Name             Access  Meaning
                                  transmitter in operation
 0x04    FRAMES_IN        R       inbound frames accepted
 0x08    FRAMES_OUT       R       outbound frames sent for the first time
-0x0C    CRC_ERRORS       R       inbound frames with a bad CRC or header check
+0x0C    CRC_ERRORS       R       inbound frames with a bad CRC, and header errors
+                                 as counted in the host-link note under Link words
 0x10    NAKS             R       NAK requests of the receiver. Requests that
                                  meet before a NAK word leaves send one word,
                                  so NAKS can exceed the NAK words sent

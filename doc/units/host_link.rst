@@ -112,8 +112,10 @@ is a FRAME header with a VC above 5, a length of zero or a length above the
 largest body of its direction. The receiver then skips words until the next
 valid link word. Each header error counts once in CRC_ERRORS and once toward
 lock loss, and the words skipped after it count nothing, even when they carry
-the marker byte. Control words of an unknown type are ignored. Control words are
-single words and are only sent between frames.
+the marker byte, because such a word cannot be told from a payload word. A
+second bad header that arrives before the next valid link word therefore counts
+nothing. Control words of an unknown type are ignored. Control words are single
+words and are only sent between frames.
 
 Frames
 ------
@@ -533,7 +535,8 @@ Offset  Name             Access  Meaning
                                  transmitter in operation
 0x04    FRAMES_IN        R       inbound frames accepted
 0x08    FRAMES_OUT       R       outbound frames sent for the first time
-0x0C    CRC_ERRORS       R       inbound frames with a bad CRC or header check
+0x0C    CRC_ERRORS       R       inbound frames with a bad CRC, and header errors
+                                 as counted under Link words
 0x10    NAKS             R       NAK requests of the receiver. Requests that
                                  meet before a NAK word leaves send one word,
                                  so NAKS can exceed the NAK words sent

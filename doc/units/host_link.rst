@@ -671,22 +671,21 @@ TRELLIS_COMB (packed)  9,558    8,279
 The overlap of the picker with the assembler adds 58 LUT4, 17 CCU2C and 70
 flip-flops, 104 packed cells (8,383 in all), and no block RAM.
 
-With the hierarchy kept, the parts come to the following (``synth_ecp5
--noflatten``, slightly above the flat figures).
+With the hierarchy kept, the parts of the present source come to the
+following (``synth_ecp5 -noflatten``).
 
 =====================================  =====  =====  ==========  =====
 Part                                   LUT4   CCU2C  LUT RAM     FF
 =====================================  =====  =====  ==========  =====
-Transmitter (``link_tx``)              1,706  257    36          1,263
-Crossing FIFOs, 16 (``link_fifo``)     972    138    77          1,338
-Receiver (``link_rx``)                 1,080  174    7           1,011
-Lane training (``link_rx_phy``)        908    16     0           505
-CRC-32 engines, 2                      790    0      0           132
-Core side (``link_core``)              663    21     0           579
-Register slice (``link_skid``)         46     0      0           82
-Receiver counters                      97     16     8           108
+Transmitter (``link_tx``)              1,791  292    36          1,532
+Crossing FIFOs, 16 (``link_fifo``)     976    138    77          1,338
+Receiver (``link_rx``)                 1,703  236    24          1,630
+Lane training (``link_rx_phy``)        859    16     0           521
+CRC-32 engines, 2                      780    0      0           132
+Core side (``link_core``)              692    21     0           579
+Receiver counters                      98     16     8           108
 State and counter crossings, 2         6      0      0           582
-Lock supervisor and glue               55     8      0           224
+Lock supervisor and glue               60     8      0           228
 =====================================  =====  =====  ==========  =====
 
 The FF column leaves out the synchronizer and reset flops.
@@ -933,21 +932,57 @@ top-level logs of ``tb_host_min_frames``, ``tb_host_tx_rate_duplex``,
 are the same as with the source before, line for line, event times and link
 counters included.
 
-The worst paths after the changes are these, each of four to ten logic cells
-with about 4 ns of routing:
+The routed design still missed both word clocks (``runs/a-route-7.md``), so
+the paths of both word clocks above about 4.8 ns out of context were cut again,
+with no cycle changed at the ports. Seeds 1 and 2, same commands:
 
-- ``lrx``, the head fit of the drain, from the head channel through the free
-  count multiplexer and the compare with the cost (5.6 and 5.8 ns, seeds 1 and
-  4), the head description through the frame choice into a lane's state
-  (5.7 ns), and the centring of the lane training (5.7 ns).
-- ``ltx``, the replay room compare of the eligibility product (5.5 ns), the
-  assembler state into the replay buffer write pointer and the gearbox (5.3
-  and 5.2 ns), and the replay timer through the sender's frame start into
-  ``in_frame`` (5.4 ns).
+=====  ================  ================
+Clock  Before            After
+=====  ================  ================
+lrx    178.1, 178.8 MHz  188.9, 181.7 MHz
+ltx    185.1, 175.0 MHz  188.1, 185.8 MHz
+core   137.5, 147.2 MHz  143.9, 142.3 MHz
+=====  ================  ================
 
-The drain gearbox loop, the staging buffer read without the output register
-and the empty compare of a receive buffer into its fetch came within a few
-percent of these in the runs before the last.
+The changes:
+
+- The drain compares the head cost with the free count of every channel and
+  selects the registered result by the head channel, so no multiplexer sits in
+  front of the compare. The staging room reads a description count kept in a
+  register of its own. The head's readiness is one flop, and each lane has its
+  own start term.
+- The emit, take and fill decisions of each drain lane are registered from the
+  lane state of the next cycle. The window is an AND-OR of kept, shifted and
+  inserted bytes.
+- The sequence field less one and two is registered in the syndrome stage, so
+  each distance is one subtraction and its zero test an equality. The word
+  kinds are decoded there too, and ACK, NAK and RESUME have flags of their own.
+- The staging buffer's write port is registered once more. A frame is read
+  only after its verdict, several cycles after its last word, so the later
+  write never meets a read of its address.
+- The lane training registers the settle end, the last tap, the pattern check
+  of the first nibble, the arrival compare, the all-lanes-found flag and the
+  full pattern run ahead of their use.
+- The assembler state is one flop a state, with receive and fixed bodies apart,
+  and the replay word is an AND-OR of state flops over the header word, the
+  window, the CRC and a fixed-body word registered a cycle ahead. The launch is
+  one LUT of a flag set a cycle ahead.
+- The source slice is part of ``link_tx``. Its take comes from a flag set a
+  cycle ahead, and its spare entry loads whenever it is empty.
+- The sender's last read, the oldest-frame compare of the replay room and the
+  credit refresh timer are registered a cycle ahead, and the used count of the
+  loaded channel is taken in LOAD.
+
+In simulation each registered decision, flag and count is compared every cycle
+with the term it replaces, and each check was seen to fire on a copy with a
+planted fault. The top-level logs of the host-link, link, lock and reset cases
+and of ``tb_smoke`` are the same as with the source before, line for line.
+
+The worst paths left out of context are the block RAM reads into flops (5.1 to
+5.4 ns, 4.26 ns of it the clock-to-out), the receiver's write pointer (5.2 and
+5.5 ns), where the verdict, the step and the new-session reset meet, the NAK
+request count (5.5 ns), a drain lane's start term (5.3 ns) and the sender's
+credit word choice (5.1 and 5.3 ns). About three quarters of each is wire.
 
 Rates
 -----

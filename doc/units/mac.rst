@@ -42,9 +42,16 @@ Store and forward rules out an underrun. The token is written in the same core
 cycle as the frame's last word, and both FIFO pointers cross to the mem clock
 through two-flop synchronizers, so the data is visible at most one mem cycle
 after the token. The first word is needed nine cycles after the token
-leaves its FIFO, and later words every four cycles, by which time the FIFO's output
-register and the MAC's two word registers have long been refilled. The transmit
-side asserts this in simulation (``mac_tx underrun``).
+leaves its FIFO, and later words every four cycles.
+
+Words leave the block RAM into a staging register beside it, which loads on the
+FIFO read alone. The framing logic keeps the current and the next word in
+registers of its own, and the staging side reads only while it holds a credit
+for a free place there. Two credits cover the two framing words and the words on
+the way. A used word returns its credit a cycle later, and the word read with it
+reaches the framing registers three cycles after that, before the four cycles of
+the word in use have passed. The transmit side asserts both rules in simulation
+(``mac_tx underrun`` and ``mac_tx word queue overflow``).
 
 Line rate needs the next frame complete by the end of the gap. A 1,514-byte
 frame needs 379 words. While one such frame drains at a word every 32 ns, the
@@ -294,20 +301,22 @@ and 12 block RAMs for the four MACs with their RGMII cells and FIFOs. The
 longest routed crossing path is 2.83 ns on seed 1, well inside the 8.0 ns bound
 of the crossing list.
 
-==========  ==========  ==========  ==========  ==========  ==========
-Clock       Target      Before, 1   Before, 2   After, 1    After, 2
-==========  ==========  ==========  ==========  ==========  ==========
-core        120 MHz     140.9 MHz   155.9 MHz   171.8 MHz   155.2 MHz
-mem         167 MHz     172.0 MHz   174.4 MHz   180.4 MHz   173.9 MHz
-RXC         167 MHz     180.9 MHz   195.9 MHz   184.3 MHz   178.9 MHz
-==========  ==========  ==========  ==========  ==========  ==========
+The present source gives these figures on seeds 1 to 4:
 
-Seeds 3 and 4 gave 177.3 and 157.7 MHz (core), 180.7 and 180.6 MHz (mem) and
-176.6 and 181.5 MHz (RXC) after the change, against 161.5 and 151.6, 166.0
-and 171.6, and 182.6 and 196.4 MHz before it. Every clock meets its target on
-all four seeds after the change. RXC is lower than before on seeds 2 to 4. Its
-critical path runs from the write stage of ``mac_rx`` into the carry chains of
-the receive FIFO's write side, and most of it is routing.
+==========  ==========  ==========================================
+Clock       Target      Fmax, seeds 1 to 4
+==========  ==========  ==========================================
+core        120 MHz     166.3, 174.8, 166.9, 162.4 MHz
+mem         167 MHz     182.0, 174.0, 184.0, 172.3 MHz
+RXC         167 MHz     200.6, 166.0, 187.7, 180.5 MHz
+==========  ==========  ==========================================
+
+RXC misses its target on seed 2 by 1.0 MHz. Its critical path runs from the
+write stage of ``mac_rx`` into the carry chains of the receive FIFO's write
+side, and most of it is routing. The staging register and the credit queue of
+the transmit side leave that logic alone, and the source without them gives
+182.5, 181.6, 171.6 and 182.9 MHz on RXC and 173.9, 180.1, 181.9 and 183.0 MHz
+on mem with the same commands.
 
 The shared ``async_fifo`` takes its decoded read pointer and ``write_ready``
 from flops, so the block RAM write enable never hangs on the Gray decode. The

@@ -61,25 +61,35 @@ module link_rx
   // ahead of the decode. Every use of the word and the lock state moves with it. The wide
   // compares of the word are made in the same stage.
   logic [47:0]    word_p;
-  logic           locked_p, marker_p, train_p, pattern_p;
+  logic           locked_p, marker_p, train_p, pattern_p;  // marker_p only for a locked word
+  logic           frame_kind_p, init_kind_p, ack_kind_p, nak_kind_p, resume_kind_p;
   logic [7:0]     syndrome_p;  // zero for a good check
   logic [VCS-1:0] credit_p;    // CREDIT word of each channel, check not yet known
+  logic [2:0][SEQ_W-1:0] sequence_less;  // sequence field less 0, 1 and 2, for the distances
 
   always_ff @(posedge clk) begin
     word_p     <= word;
     locked_p   <= locked;
     syndrome_p <= header_check(word[47:8]) ^ word[7:0];
-    marker_p   <= word[47:40] == MARKER;
+    marker_p   <= locked && word[47:40] == MARKER;
     train_p    <= word == WORD_TRAIN;
     pattern_p  <= word == WORD_TRAIN || word == WORD_READY || word == WORD_IDLE;
     for (int v = 0; v < VCS; v++) credit_p[v] <= word[39:36] == TYPE_CREDIT && word[35:32] == 4'(v);
+    for (int k = 0; k < 3; k++) sequence_less[k] <= word[31:20] - SEQ_W'(k);
+
+    frame_kind_p  <= word[39:36] == TYPE_FRAME;
+    init_kind_p   <= word[39:36] == TYPE_INIT;
+    ack_kind_p    <= word[39:36] == TYPE_ACK;
+    nak_kind_p    <= word[39:36] == TYPE_NAK;
+    resume_kind_p <= word[39:36] == TYPE_RESUME;
   end
 
   // WORD DECODE
-  // Kinds and header fields are decoded alongside the word register
+  // Kinds and header fields are decoded alongside the word register, from a check flag
+  // that already holds the lock state and from kinds decoded in the syndrome stage
   logic [47:0] word_q;
   logic        train_q, header_valid;
-  logic        kind_ack, kind_nak, kind_resume, kind_init;
+  logic        ack_ok, nak_ok, resume_ok;  // control word of that kind with a good check, locked
   logic [VCS-1:0] credit_for;  // locked CREDIT word with a good check, for each channel
   logic        frame_ok, control_ok, init_ok;  // link word of that kind with a good check, locked
   logic        stray_q;  // locked word that is no link word, pattern or idle
@@ -98,15 +108,14 @@ module link_rx
     word_locked  <= locked_p;
     word_q       <= word_p;
     train_q      <= train_p;
-    frame_ok     <= locked_p && check_ok && word_p[39:36] == TYPE_FRAME;
-    control_ok   <= locked_p && check_ok && word_p[39:36] != TYPE_FRAME;
-    init_ok      <= locked_p && check_ok && word_p[39:36] == TYPE_INIT;
+    frame_ok     <= check_ok && frame_kind_p;
+    control_ok   <= check_ok && !frame_kind_p;
+    init_ok      <= check_ok && init_kind_p;
     stray_q      <= locked_p && !check_ok && !pattern_p;
-    kind_ack     <= word_p[39:36] == TYPE_ACK;
-    kind_nak     <= word_p[39:36] == TYPE_NAK;
-    credit_for   <= {VCS{locked_p && check_ok}} & credit_p;
-    kind_resume  <= word_p[39:36] == TYPE_RESUME;
-    kind_init    <= word_p[39:36] == TYPE_INIT;
+    ack_ok       <= check_ok && ack_kind_p;
+    nak_ok       <= check_ok && nak_kind_p;
+    credit_for   <= {VCS{check_ok}} & credit_p;
+    resume_ok    <= check_ok && resume_kind_p;
     header_valid <= word_p[35:32] < 4'(VCS) && word_p[19:8] != '0 && word_p[19:8] <= LENGTH_W'(MAX_BODY_IN);
   end
 
@@ -141,7 +150,7 @@ module link_rx
   logic [STAGE_LOG2:0] write_ptr, commit_ptr, release_ptr;
   logic [VCS-1:0][CREDIT_W-1:0] free_q, consumed_q;
   logic                stage_write;
-  logic [META_LOG2:0]  meta_used;
+  logic [META_LOG2:0]  meta_count;  // descriptions held, kept beside the pointers
   logic                staging_room;
 
   // Room for the frame, exact to the word. Six times the free words is compared with the
@@ -161,7 +170,7 @@ module link_rx
     free_words   <= (STAGE_LOG2 + 2)'((1 << STAGE_LOG2) - 2) - {1'b0, used_words};
     free_bytes   <= free_words[STAGE_LOG2+1] ? '0
                   : (STAGE_LOG2 + 4)'({free_words[STAGE_LOG2:0], 2'b00}) + (STAGE_LOG2 + 4)'({free_words[STAGE_LOG2:0], 1'b0});
-    staging_room <= !room_left[STAGE_LOG2+4] && meta_used <= (META_LOG2 + 1)'((1 << META_LOG2) - 3);
+    staging_room <= !room_left[STAGE_LOG2+4] && meta_count <= (META_LOG2 + 1)'((1 << META_LOG2) - 3);
   end
 
   // CRC
@@ -186,28 +195,37 @@ module link_rx
   // A frame whose predecessor is still being checked is judged as if that one passed.
   // The distance to the expected number is prepared a word ahead for the three cases
   // of a step of the expected number and a pending frame, and only selected here.
-  logic [2:0] distance_zero, distance_behind;
-  logic       stepped, distance_is_zero, distance_is_behind;
-  logic [1:0] distance_case;
+  logic [2:0] distance_zero, distance_behind, distance_ahead;
+  logic       stepped, distance_is_zero, distance_is_behind, distance_is_ahead;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
       logic [SEQ_W-1:0] candidate;
-      candidate = word_p[31:20] - expected - SEQ_W'(k);
-      distance_zero[k]   <= candidate == '0;
+      // Equality needs no carry, only the sign of the distance does
+      candidate = sequence_less[k] - expected;
+      distance_zero[k]   <= sequence_less[k] == expected;
       distance_behind[k] <= candidate[SEQ_W-1];
+      distance_ahead[k]  <= sequence_less[k] != expected && !candidate[SEQ_W-1];
     end
     stepped <= verdict_good;
   end
 
   // Unless the verdict in this cycle is bad, the pending frame counts whenever it is accepting,
-  // so the acceptance needs the CRC compare only through the bad verdict itself
-  logic distance_zero_good;
+  // so the acceptance needs the CRC compare only through the bad verdict itself. The step
+  // of the expected number picks a pair of neighbouring candidates first, and the pending
+  // frame picks within the pair last.
+  logic       distance_zero_good, pending_counts, pending_passes;
+  logic [1:0] zero_pair, behind_pair, ahead_pair;  // without and with the pending frame
 
-  assign distance_case      = 2'(stepped) + 2'(pending && pending_accepting);
-  assign distance_zero_good = distance_zero[distance_case];
-  assign distance_is_zero   = verdict_bad ? distance_zero[2'(stepped)] : distance_zero_good;
-  assign distance_is_behind = verdict_bad ? distance_behind[2'(stepped)] : distance_behind[distance_case];
+  assign pending_counts     = pending && pending_accepting;
+  assign pending_passes     = pending_counts && !verdict_bad;
+  assign zero_pair          = stepped ? distance_zero[2:1] : distance_zero[1:0];
+  assign behind_pair        = stepped ? distance_behind[2:1] : distance_behind[1:0];
+  assign ahead_pair         = stepped ? distance_ahead[2:1] : distance_ahead[1:0];
+  assign distance_zero_good = zero_pair[pending_counts];
+  assign distance_is_zero   = zero_pair[pending_passes];
+  assign distance_is_behind = behind_pair[pending_passes];
+  assign distance_is_ahead  = ahead_pair[pending_passes];
 
   // CONTROL WORD FIELDS
   logic [SESSION_W-1:0] init_session;
@@ -356,7 +374,7 @@ module link_rx
               frame_start  <= verdict_bad ? pending_start : write_ptr;
               accepting    <= run && distance_zero_good && staging_room && !verdict_bad;
               at_expected  <= run && distance_is_zero;
-              if (run && !distance_is_zero && !distance_is_behind) begin
+              if (run && distance_is_ahead) begin
                 if (!nak_out) begin
                   nak_out      <= 1'b1;
                   nak_requests <= REQUEST_W'(step(16'(nak_requests)));
@@ -420,45 +438,44 @@ module link_rx
       for (int v = 0; v < VCS; v++)
         if (frame_state == BETWEEN && credit_for[v] && run && resume_got) peer_limit[v] <= link.value;
 
-      if (control_word)
-        unique case (1'b1)
-          kind_ack: if (run && resume_got) peer_ack <= link.seq;
+      // Each kind has its own decode flag, so no kind is decoded behind the control flag
+      if (frame_state == BETWEEN) begin
+        if (ack_ok && run && resume_got) peer_ack <= link.seq;
 
-          kind_nak: if (run && resume_got) begin
-            peer_ack     <= link.seq;
+        if (nak_ok && run && resume_got) begin
+          peer_ack     <= link.seq;
+          peer_nak     <= link.seq;
+          peer_replays <= REQUEST_W'(step(16'(peer_replays)));
+        end
+
+        if (resume_ok && run) begin
+          peer_ack <= link.seq;
+          if (resume_done ? !resume_seen : !resume_got) begin
             peer_nak     <= link.seq;
             peer_replays <= REQUEST_W'(step(16'(peer_replays)));
           end
-
-          kind_resume: if (run) begin
-            peer_ack <= link.seq;
-            if (resume_done ? !resume_seen : !resume_got) begin
-              peer_nak     <= link.seq;
-              peer_replays <= REQUEST_W'(step(16'(peer_replays)));
-            end
-            if (!resume_done) begin
-              resume_got <= 1'b1;
-              if (resume_seen) resume_done <= 1'b1;
-            end else if (!resume_reply) begin
-              resume_answers <= REQUEST_W'(step(16'(resume_answers)));
-            end
+          if (!resume_done) begin
+            resume_got <= 1'b1;
+            if (resume_seen) resume_done <= 1'b1;
+          end else if (!resume_reply) begin
+            resume_answers <= REQUEST_W'(step(16'(resume_answers)));
           end
+        end
 
-          kind_init:
-            if (!run || reinit) begin
-              init_got     <= 1'b1;
-              peer_session <= init_session;
-              if (init_seen && echo_matches && !reinit) begin
-                run         <= 1'b1;
-                resume_got  <= 1'b1;
-                resume_done <= 1'b1;
-              end
-            end else if (!init_reply) begin
-              init_answers <= REQUEST_W'(step(16'(init_answers)));
+        if (init_ok) begin
+          if (!run || reinit) begin
+            init_got     <= 1'b1;
+            peer_session <= init_session;
+            if (init_seen && echo_matches && !reinit) begin
+              run         <= 1'b1;
+              resume_got  <= 1'b1;
+              resume_done <= 1'b1;
             end
-
-          default: ;
-        endcase
+          end else if (!init_reply) begin
+            init_answers <= REQUEST_W'(step(16'(init_answers)));
+          end
+        end
+      end
 
       // RETRAIN
       if (peer_retrains && run) begin
@@ -527,9 +544,25 @@ module link_rx
   // write pointer steps back over it, which keeps the verdict off the write enable.
   assign stage_write = frame_state == PAYLOAD && accepting;
 
+  // The write port is registered once more, so the write pointer and its decisions are not
+  // placed by the block RAM. A frame is read only after its verdict, several cycles after its
+  // last word, so the later write never meets a read.
+  logic                  stage_write_q;
+  logic [STAGE_LOG2-1:0] stage_address_q;
+  logic [47:0]           stage_data_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stage_write_q <= 1'b0;
+    else stage_write_q <= stage_write;
+
+  always_ff @(posedge clk) begin
+    stage_address_q <= write_ptr[STAGE_LOG2-1:0];
+    stage_data_q    <= word_q;
+  end
+
   ram_sdp #(.WIDTH(48), .DEPTH(1 << STAGE_LOG2)) u_staging (
     .clk,
-    .write(stage_write), .write_addr(write_ptr[STAGE_LOG2-1:0]), .write_data(word_q),
+    .write(stage_write_q), .write_addr(stage_address_q), .write_data(stage_data_q),
     .read(|stage_fetch), .read_addr(fetch_ptr[fetch_slot][STAGE_LOG2-1:0]), .read_data(stage_read_data)
   );
 
@@ -581,7 +614,12 @@ module link_rx
       if (meta_take) meta_read_ptr <= (META_LOG2 + 1)'(step(16'(meta_read_ptr)));
     end
 
-  assign meta_used = meta_write_ptr - meta_read_ptr;
+  // The count is kept in a register of its own, so the room check and the head age
+  // decode it without the subtraction of the two pointers
+  always_ff @(posedge clk or posedge rst)
+    if (rst) meta_count <= '0;
+    else if (verdict_good && !meta_take) meta_count <= meta_count + 1'b1;
+    else if (meta_take && !verdict_good) meta_count <= meta_count - 1'b1;
 
   // CHANNEL QUIET TIME
   // The free count of a channel buffer lags its writes by three cycles, so a frame for a
@@ -605,8 +643,12 @@ module link_rx
   // The head description, its fit and its quiet time are registered, so a description is
   // used only once it has been present for two cycles. The quiet flag is taken a cycle
   // early, at a count of two, because no lane can start on the channel in between.
-  logic       head_fits, head_quiet;
-  logic [1:0] head_age;
+  // The cost is compared with the free count of every channel, and the channel of the same
+  // description selects the result, which keeps the count multiplexer off the carry chain.
+  logic           head_fits, head_quiet;
+  logic           head_ready;  // valid and quiet, registered from the values they take next
+  logic [1:0]     head_age;
+  logic [VCS-1:0] fits_for, head_channel;  // head_channel is one-hot
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -616,36 +658,48 @@ module link_rx
       meta_cost   <= '0;
       meta_start  <= '0;
       meta_end    <= '0;
-      head_fits   <= 1'b0;
-      head_quiet  <= 1'b0;
+      fits_for     <= '0;
+      head_channel <= '0;
+      head_quiet   <= 1'b0;
+      head_ready   <= 1'b0;
     end else begin
-      if (meta_used == '0 || meta_take) head_age <= '0;
+      if (meta_count == '0 || meta_take) head_age <= '0;
       else if (head_age != 2'd2) head_age <= 2'(step(16'(head_age)));
       {meta_vc, meta_length, meta_cost, meta_start, meta_end} <= meta[meta_read_ptr[META_LOG2-1:0]];
-      head_fits  <= free_q[meta_vc] >= meta_cost;
+      for (int v = 0; v < VCS; v++) begin
+        fits_for[v]     <= free_q[v] >= meta_cost;
+        head_channel[v] <= meta_vc == 3'(v);
+      end
       head_quiet <= quiet_count[meta_vc][1];
+      head_ready <= !(meta_count == '0 || meta_take) && head_age != 2'd0 && quiet_count[meta_vc][1];
     end
 
   // The size of the first word a lane takes is decoded in the same stage as the fit
   logic       head_short;  // the whole frame fits one word
   logic [6:1] head_exact;
+  logic [5:0] head_above;
 
   always_ff @(posedge clk) begin
     head_short <= meta_length <= 12'd6;
     for (int a = 1; a <= 6; a++) head_exact[a] <= (meta_length <= 12'd6) ? meta_length[3:0] == 4'(a) : a == 6;
+    for (int p = 0; p < 6; p++) head_above[p] <= (meta_length <= 12'd6) ? meta_length[3:0] > 4'(p) : 1'b1;
   end
 
   assign meta_valid = head_age == 2'd2;
+  assign head_fits  = |(fits_for & head_channel);
 
   // LANE CHOICE
   // Lane 1 takes a frame only while lane 0 is busy. The staging words are released behind
   // the older frame still being read.
   logic lane_pick, older;
   logic [STAGE_LOG2:0] taken_end;
+  logic [LANES-1:0]    lane_start;
 
-  assign lane_pick = drain_active[0];
-  assign meta_take = meta_valid && head_quiet && !(drain_active[0] && drain_active[1]);
-  assign drop_frame = meta_take && !head_fits;
+  assign lane_pick     = drain_active[0];
+  assign lane_start[0] = head_ready && !drain_active[0];
+  assign lane_start[1] = head_ready && drain_active[0] && !drain_active[1];
+  assign meta_take     = |lane_start;
+  assign drop_frame    = meta_take && !head_fits;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -668,7 +722,7 @@ module link_rx
   logic [LANES-1:0]                in_last, input_done;  // bytes_in at most 6, every byte taken
   logic [LANES-1:0][79:0]          window;
   logic [LANES-1:0][3:0]           added;
-  logic [LANES-1:0]                emit, take;
+  logic [LANES-1:0]                emit, take, fill_take;  // registered from their next values
   logic [LANES-1:0]                emit_open, fill_open, drop_open;  // lane state terms, registered
   logic [LANES-1:0][9:0]           have_above;  // bit p set while more than p bytes are held
   logic [LANES-1:0][10:0]          have_exact;  // bit k set while exactly k bytes are held
@@ -676,23 +730,24 @@ module link_rx
 
   // A frame is started only when its whole cost fits its buffer, so the words of a frame
   // never wait for room and one slow reader never holds up the other channels.
-  // The terms of the lane state that emit and take need are kept in flops of their own,
-  // which takes a LUT level off the gearbox.
+  // A lane emits a word while it holds four bytes, or any once its input is done. It takes
+  // a word while it holds at most eight, because a window of at most eight bytes always has
+  // room for six more. Both decisions are registered from the lane state of the next cycle,
+  // so the gearbox, the byte count and the fetch start from flops.
   always_comb
     for (int l = 0; l < LANES; l++) begin
-      emit[l]       = emit_open[l] && (have_above[l][3] || (input_done[l] && have_above[l][0]));
-      // With a word emitted whenever four bytes are held, a window of at most eight bytes
-      // always has room for six more
-      take[l]       = stage_valid[l] && ((fill_open[l] && !have_above[l][8]) || drop_open[l]);
       added[l]      = in_last[l] ? 4'(bytes_in[l]) : 4'd6;
       stage_take[l] = take[l];
     end
 
   // The byte count is kept only as one-hot and threshold decodes. Its next value comes
   // from four candidates, one for each outcome of the emit and take decisions, which only
-  // select at the end. The candidates are sums of products of the one-hot count and the
-  // one-hot size of the word taken, with no adder in the way.
+  // select at the end. A candidate without a take is the count itself or the count less
+  // four, read straight from the decodes. A candidate with a take is a sum of products of
+  // the even count and the size of the word taken, which is kept one-hot and as thresholds
+  // in flops, so no adder and no wide OR is in the way.
   logic [LANES-1:0][6:1]       added_exact;  // size of the next word taken, registered
+  logic [LANES-1:0][5:0]       added_above;  // bit p set while that size is more than p
   logic [LANES-1:0][3:0][9:0]  above_candidate;
   logic [LANES-1:0][3:0][10:0] exact_candidate;
   logic [LANES-1:0][1:0]       have_case;
@@ -700,50 +755,87 @@ module link_rx
   always_comb begin
     above_candidate = '0;
     exact_candidate = '0;
-    for (int l = 0; l < LANES; l++)
-      for (int c = 0; c < 4; c++)
-        for (int h = 0; h <= 10; h++) begin
-          int base;
-          base = (c >= 2) ? ((h >= 4) ? h - 4 : 0) : h;
-          if (c % 2 == 0) begin
-            for (int p = 0; p < 10; p++) if (base > p) above_candidate[l][c][p] |= have_exact[l][h];
-            exact_candidate[l][c][base] |= have_exact[l][h];
-          end else if (h % 2 == 0 && ((c >= 2) ? (h >= 4 && h <= 8) : h <= 2)) begin
-            for (int a = 1; a <= 6; a++) begin
-              for (int p = 0; p < 10; p++)
-                if (base + a > p) above_candidate[l][c][p] |= have_exact[l][h] & added_exact[l][a];
-              exact_candidate[l][c][base + a] |= have_exact[l][h] & added_exact[l][a];
-            end
-          end
-        end
+    for (int l = 0; l < LANES; l++) begin
+      // Without a take
+      above_candidate[l][0] = have_above[l];
+      exact_candidate[l][0] = have_exact[l];
+      above_candidate[l][2] = 10'(have_above[l][9:4]);
+      exact_candidate[l][2] = {4'd0, have_exact[l][10:5], !have_above[l][4]};
+
+      // With a take, at a count of 0 or 2, and of 4, 6 or 8 with an emit
+      for (int h = 0; h <= 8; h += 2) begin
+        int base;
+        base = (h >= 4) ? h - 4 : h;
+        for (int p = 0; p < 10; p++)
+          if (p - base < 0) above_candidate[l][(h >= 4) ? 3 : 1][p] |= have_exact[l][h];
+          else if (p - base <= 5) above_candidate[l][(h >= 4) ? 3 : 1][p] |= have_exact[l][h] & added_above[l][p - base];
+        for (int a = 1; a <= 6; a++)
+          exact_candidate[l][(h >= 4) ? 3 : 1][base + a] |= have_exact[l][h] & added_exact[l][a];
+      end
+    end
   end
 
   always_comb
-    for (int l = 0; l < LANES; l++) have_case[l] = {emit[l], stage_valid[l] && fill_open[l] && !have_above[l][8]};
+    for (int l = 0; l < LANES; l++) have_case[l] = {emit[l], fill_take[l]};
 
-  // Window update as two candidates, without and with an emitted word, selected last.
+  // Next lane state for the decisions. An idle lane holds no bytes and no open flag, so a
+  // lane that starts neither emits nor fills in its first cycle, and takes only a word
+  // that has arrived.
+  logic [LANES-1:0]       stage_valid_next, input_done_next, fill_open_next, drop_open_next;
+  logic [LANES-1:0][9:0]  above_next;
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      stage_valid_next[l] = stage_loaded[l] || (stage_valid[l] && !take[l]);
+      input_done_next[l]  = take[l] ? in_last[l] : input_done[l];
+      fill_open_next[l]   = fill_open[l] && !(take[l] && in_last[l]);
+      drop_open_next[l]   = drop_open[l] && !(take[l] && in_last[l]);
+      above_next[l]       = above_candidate[l][have_case[l]];
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      emit      <= '0;
+      take      <= '0;
+      fill_take <= '0;
+    end else
+      for (int l = 0; l < LANES; l++)
+        if (drain_active[l]) begin
+          emit[l]      <= emit_open[l] && (above_next[l][3] || (input_done_next[l] && above_next[l][0]));
+          take[l]      <= stage_valid_next[l] && ((fill_open_next[l] && !above_next[l][8]) || drop_open_next[l]);
+          fill_take[l] <= stage_valid_next[l] && fill_open_next[l] && !above_next[l][8];
+        end else begin
+          emit[l]      <= 1'b0;
+          take[l]      <= lane_start[l] && stage_valid_next[l];
+          fill_take[l] <= lane_start[l] && stage_valid_next[l] && !drop_frame;
+        end
+
+  // WINDOW UPDATE
   // Whole words only ever arrive at an even byte count of 0, 2 or 4 after the emit, because
-  // the count stays even until the last word of the frame is taken.
+  // the count stays even until the last word of the frame is taken. A byte is kept, shifted
+  // by four, or inserted from the word taken at that count, and the three never meet. The
+  // insert position depends only on the count, so three insert selects serve every byte.
   logic [LANES-1:0][79:0] window_next;
+  logic [LANES-1:0][4:0] insert_at;  // count 0, 2 or 4 after the emit, bits 0, 2 and 4
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      insert_at[l] = '0;
+      for (int k = 0; k <= 4; k += 2)
+        insert_at[l][k] = take[l] && (emit[l] ? have_exact[l][k + 4] : have_exact[l][k]);
+    end
 
   always_comb
     for (int l = 0; l < LANES; l++)
       for (int p = 0; p < 10; p++) begin
-        logic [7:0] kept_byte, shifted_byte, insert_plain, insert_shifted;
-        kept_byte      = window[l][79 - 8*p -: 8];
-        shifted_byte   = (p < 6) ? window[l][79 - 8*(p + 4) -: 8] : 8'h0;
-        insert_plain   = '0;
-        insert_shifted = '0;
+        logic [7:0] kept_byte, shifted_byte, byte_next;
+        kept_byte    = window[l][79 - 8*p -: 8];
+        shifted_byte = (p < 6) ? window[l][79 - 8*(p + 4) -: 8] : 8'h0;
+        byte_next    = ({8{!emit[l] && have_above[l][p]}} & kept_byte)
+                     | ({8{emit[l] && p < 6 && have_above[l][(p < 6) ? p + 4 : 9]}} & shifted_byte);
         for (int k = 0; k <= 4; k += 2)
-          if (p - k >= 0 && p - k < 6) begin
-            insert_plain   |= {8{have_exact[l][k]}}     & stage_word[l][47 - 8*(p - k) -: 8];
-            insert_shifted |= {8{have_exact[l][k + 4]}} & stage_word[l][47 - 8*(p - k) -: 8];
-          end
-        if (emit[l])
-          window_next[l][79 - 8*p -: 8] = (p < 6 && have_above[l][p + 4]) ? shifted_byte
-                                          : take[l] ? insert_shifted : 8'h0;
-        else
-          window_next[l][79 - 8*p -: 8] = have_above[l][p] ? kept_byte : take[l] ? insert_plain : 8'h0;
+          if (p - k >= 0 && p - k < 6) byte_next |= {8{insert_at[l][k]}} & stage_word[l][47 - 8*(p - k) -: 8];
+        window_next[l][79 - 8*p -: 8] = byte_next;
       end
 
   always_comb
@@ -818,7 +910,7 @@ module link_rx
             fill_open[l]    <= 1'b0;
             drop_open[l]    <= 1'b0;
           end
-        end else if (meta_take && lane_pick == 1'(l)) begin
+        end else if (lane_start[l]) begin
           drain_active[l] <= 1'b1;
           drain_drop[l]   <= drop_frame;
           emit_open[l]    <= !drop_frame;
@@ -830,7 +922,7 @@ module link_rx
           input_done[l]   <= 1'b0;
         end
 
-        if (meta_take && lane_pick == 1'(l)) begin
+        if (lane_start[l]) begin
           fetch_ptr[l]  <= meta_start;
           fetch_end[l]  <= meta_end;
           fetch_more[l] <= 1'b1;
@@ -846,17 +938,25 @@ module link_rx
   // it reaches the last word after six bytes when it is at most twelve.
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++)
-      for (int a = 1; a <= 6; a++)
-        if (drain_active[l]) begin
-          if (take[l]) added_exact[l][a] <= !in_last[l] && (at_most_twelve(bytes_in[l]) ? bytes_in[l][3:0] == 4'(a + 6) : a == 6);
-        end else if (meta_take && lane_pick == 1'(l)) begin
-          added_exact[l][a] <= head_exact[a];
+      if (drain_active[l]) begin
+        if (take[l]) begin
+          for (int a = 1; a <= 6; a++)
+            added_exact[l][a] <= !in_last[l] && (at_most_twelve(bytes_in[l]) ? bytes_in[l][3:0] == 4'(a + 6) : a == 6);
+          for (int p = 0; p < 6; p++)
+            added_above[l][p] <= !in_last[l] && (at_most_twelve(bytes_in[l]) ? bytes_in[l][3:0] > 4'(p + 6) : 1'b1);
         end
+      end else if (lane_start[l]) begin
+        added_exact[l] <= head_exact;
+        added_above[l] <= head_above;
+      end
 
-  // A word counts as consumed when it is written, in step with the free count
+  // A word counts as consumed when it is written, in step with the free count. The clear
+  // at a new session follows a cycle later, off the decision path, and counts the word
+  // written in that cycle. The register copy below is cleared in the same cycle, so no
+  // count of the old session reaches a limit.
   always_ff @(posedge clk or posedge rst)
     if (rst) consumed <= '0;
-    else if (reinit) consumed <= '0;
+    else if (reinit_q) for (int v = 0; v < VCS; v++) consumed[v] <= CREDIT_W'(buffer_valid[v]);
     else for (int v = 0; v < VCS; v++) if (buffer_valid[v]) consumed[v] <= consumed[v] + 1'b1;
 
   // OWN LIMITS
@@ -864,22 +964,51 @@ module link_rx
   // the reader frees a word. Both terms are registered alike to keep them in step.
   always_ff @(posedge clk) begin
     free_q     <= buffer_free;
-    consumed_q <= consumed;
+    consumed_q <= reinit_q ? '0 : consumed;
     for (int v = 0; v < VCS; v++) own_limit[v] <= consumed_q[v] + free_q[v];
   end
 
   // CHECKS
-  // The armed verdict, the idle lanes and the word size against their former forms
+  // The armed verdict, the idle lanes, the word size, the description count and the head
+  // fit against their former forms
 `ifndef SYNTHESIS
+  logic head_fits_former;
+  logic [VCS-1:0][CREDIT_W-1:0] consumed_former, consumed_former_q;
+
+  always_ff @(posedge clk) head_fits_former <= free_q[meta_vc] >= meta_cost;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) consumed_former <= '0;
+    else if (reinit) consumed_former <= '0;
+    else for (int v = 0; v < VCS; v++) if (buffer_valid[v]) consumed_former[v] <= consumed_former[v] + 1'b1;
+
+  always_ff @(posedge clk) consumed_former_q <= consumed_former;
+
   always_ff @(posedge clk)
     if (!rst) begin
       if (verdict_armed != (verdict_ready && pending_accepting)) $error("link_rx: verdict armed out of step");
+      if (meta_count != meta_write_ptr - meta_read_ptr) $error("link_rx: description count out of step");
+      if (consumed_q != consumed_former_q) $error("link_rx: consumed words out of step");
+      if (meta_valid && head_fits != head_fits_former) $error("link_rx: head fit out of step");
+      if (head_ready != (meta_valid && head_quiet)) $error("link_rx: head ready out of step");
       for (int l = 0; l < LANES; l++) begin
+        if (emit[l] != (emit_open[l] && (have_above[l][3] || (input_done[l] && have_above[l][0])))
+            || take[l] != (stage_valid[l] && ((fill_open[l] && !have_above[l][8]) || drop_open[l]))
+            || fill_take[l] != (stage_valid[l] && fill_open[l] && !have_above[l][8]))
+          $error("link_rx: lane %0d decisions out of step", l);
+        if (!drain_active[l] && (emit_open[l] || fill_open[l] || drop_open[l]))
+          $error("link_rx: idle lane %0d is open", l);
         if (!drain_active[l] && (have_above[l] != '0 || have_exact[l] != 11'd1))
           $error("link_rx: idle lane %0d holds bytes", l);
         for (int a = 1; a <= 6; a++)
           if (drain_active[l] && added_exact[l][a] != (in_last[l] ? bytes_in[l][3:0] == 4'(a) : a == 6))
             $error("link_rx: lane %0d word size out of step", l);
+        for (int p = 0; p < 6; p++)
+          if (drain_active[l] && added_above[l][p] != |(added_exact[l] >> p))
+            $error("link_rx: lane %0d word size thresholds out of step", l);
+        for (int p = 0; p < 10; p++)
+          if (have_above[l][p] != |(have_exact[l] >> (p + 1)))
+            $error("link_rx: lane %0d byte count thresholds out of step", l);
       end
     end
 `endif

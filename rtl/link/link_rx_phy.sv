@@ -58,6 +58,8 @@ module link_rx_phy
 
   // PER-LANE STATE
   logic [11:0]     stable, found, moving, half, arrived;
+  logic [11:0]     first_good;   // first nibble of the watch is a pattern nibble
+  logic [11:0]     at_middle;    // tap equals the middle, a cycle late
   logic [11:0][3:0] first_nibble;
   logic [11:0][6:0] middle;      // middle tap of the run so far, rounded down
   logic [11:0][3:0] run_length;  // saturates at 8
@@ -113,6 +115,14 @@ module link_rx_phy
   logic       centre_start, centre_check;  // first and second cycle of CENTRE
   logic       centre_step;                 // a step cycle of CENTRE, every fourth
   logic       watch_end;                   // last cycle of a watch
+  logic       settle_end;                  // last cycle of a settle
+  logic       tap_last;                    // tap at the end of the sweep, a cycle late
+  logic       all_moving;                  // every lane found its run, set with moving
+  logic       pattern_full;                // pattern run at the lock count, set with it
+  logic [11:0] run_found;
+
+  always_comb
+    for (int k = 0; k < 12; k++) run_found[k] = found[k] || run_length[k] == 4'd8;
 
   assign pattern_word = word_train || word_ready;
 
@@ -135,6 +145,8 @@ module link_rx_phy
       half             <= '0;
       arrived          <= '0;
       first_nibble     <= '0;
+      first_good       <= '0;
+      at_middle        <= '0;
       middle           <= '0;
       run_length       <= '0;
       rotation         <= '0;
@@ -147,17 +159,25 @@ module link_rx_phy
       centre_start     <= 1'b0;
       centre_check     <= 1'b0;
       watch_end        <= 1'b0;
+      settle_end       <= 1'b0;
+      tap_last         <= 1'b0;
+      all_moving       <= 1'b0;
+      pattern_full     <= 1'b0;
     end else begin
       centre_start <= 1'b0;
       centre_check <= centre_start;
 
       // Registered a cycle ahead of use. The tap steps only every fourth cycle in CENTRE,
-      // the confirm timer counts up by one from zero in CONFIRM, and a watch always runs
-      // its 64 words.
+      // the confirm timer counts up by one from zero in CONFIRM, and a watch and a settle
+      // always run their whole count from zero. The tap holds through SETTLE and WATCH.
       all_arrived     <= arrived == '1;
       confirm_timeout <= state == CONFIRM && wait_count == 11'(SYNC_TIMEOUT - 1);
       watch_end       <= state == WATCH && count == 7'd62;
+      settle_end      <= state == SETTLE && count == 7'd14;
+      tap_last        <= tap == 7'(TAPS - 1);
+      for (int k = 0; k < 12; k++) at_middle[k] <= tap == middle[k];
       pattern_run     <= (state == CONFIRM && pattern_word) ? 7'(step(16'(pattern_run))) : '0;
+      pattern_full    <= state == CONFIRM && pattern_word && pattern_run == 7'(READY_COUNT - 1);
 
       training_started <= 1'b0;
       delay_move       <= '0;
@@ -180,16 +200,19 @@ module link_rx_phy
           end
         end
 
-        SETTLE: if (count == 7'd15) begin
+        SETTLE: if (settle_end) begin
           count        <= '0;
           stable       <= '1;
-          for (int k = 0; k < 12; k++) first_nibble[k] <= raw_q[4*k +: 4];
+          for (int k = 0; k < 12; k++) begin
+            first_nibble[k] <= raw_q[4*k +: 4];
+            first_good[k]   <= pattern_nibble(raw_q[4*k +: 4]);
+          end
           state        <= WATCH;
         end
 
         WATCH: begin
           for (int k = 0; k < 12; k++)
-            if (raw_q[4*k +: 4] != first_nibble[k] || !pattern_nibble(first_nibble[k])) stable[k] <= 1'b0;
+            if (raw_q[4*k +: 4] != first_nibble[k] || !first_good[k]) stable[k] <= 1'b0;
 
           if (watch_end) begin
             count      <= '0;
@@ -212,7 +235,7 @@ module link_rx_phy
                 end
               end
 
-            if (tap == 7'(TAPS - 1)) begin
+            if (tap_last) begin
               state        <= CENTRE;
               centre_start <= 1'b1;
             end else begin
@@ -226,16 +249,18 @@ module link_rx_phy
 
         // Each lane keeps the first run of 8 stable taps and is moved back to its middle.
         // All lanes step back together from the last tap, and a lane stops for good once
-        // the common tap has reached its middle.
+        // the common tap has reached its middle. The arrival is seen a cycle after the tap
+        // steps, which still leaves it two cycles ahead of the next step.
         CENTRE: begin
           wait_count <= wait_count + 1'b1;
-          for (int k = 0; k < 12; k++) if (tap == middle[k]) arrived[k] <= 1'b1;
+          for (int k = 0; k < 12; k++) if (at_middle[k]) arrived[k] <= 1'b1;
           if (centre_start) begin
             delay_direction <= '1;
             arrived         <= '0;
-            for (int k = 0; k < 12; k++) moving[k] <= found[k] || (run_length[k] == 4'd8);
+            moving     <= run_found;
+            all_moving <= &run_found;
           end else if (centre_check) begin
-            if (moving != '1) state <= START;
+            if (!all_moving) state <= START;
           end else if (centre_step) begin
             if (all_arrived) begin
               count <= '0;
@@ -257,7 +282,7 @@ module link_rx_phy
         // Lock needs 64 pattern words in a row within 1,024 words
         CONFIRM: begin
           wait_count <= wait_count + 1'b1;
-          if (pattern_run == 7'(READY_COUNT)) begin
+          if (pattern_full) begin
             locked <= 1'b1;
             state  <= LOCKED;
           end else if (confirm_timeout) begin
@@ -329,8 +354,21 @@ module link_rx_phy
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && state == CENTRE && centre_step != (!centre_start && !centre_check && wait_count[1:0] == 2'd0))
-      $error("link_rx_phy: centre step out of step");
+    if (!rst) begin
+      if (state == CENTRE && centre_step != (!centre_start && !centre_check && wait_count[1:0] == 2'd0))
+        $error("link_rx_phy: centre step out of step");
+      if (state == CENTRE && centre_check && all_moving != (moving == '1))
+        $error("link_rx_phy: lane run flag out of step");
+      if (pattern_full != (pattern_run == 7'(READY_COUNT)))
+        $error("link_rx_phy: pattern run flag out of step");
+      if (settle_end != (state == SETTLE && count == 7'd15))
+        $error("link_rx_phy: settle end out of step");
+      if (state == WATCH && watch_end && tap_last != (tap == 7'(TAPS - 1)))
+        $error("link_rx_phy: last tap out of step");
+      for (int k = 0; k < 12; k++)
+        if (state == CENTRE && (centre_check || centre_step) && at_middle[k] != (tap == middle[k]))
+          $error("link_rx_phy: lane %0d arrival out of step", k);
+    end
 `endif
 
   // HEARTBEAT

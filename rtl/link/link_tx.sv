@@ -80,13 +80,14 @@ module link_tx
   logic [REPLAY_LOG2-1:0] sending_held, oldest_held;  // words from each start to the write pointer
   logic [REPLAY_LOG2-1:0] room;  // 1,023 less the held words
   logic                   in_frame, sending_counts;
+  logic                   oldest_current;  // oldest_seq equals next_seq, nothing is held
 
   // A frame still on the wire keeps its words even when it has been acknowledged. The two
   // distances are registered before they are compared, and the room is the complement of
   // the larger one. They are taken to the end of the assembling frame's whole charge rather
   // than to the write pointer, because the next frame is picked before this one is written.
   always_ff @(posedge clk) begin
-    oldest_start   <= (oldest_seq == next_seq) ? start_ptr : frame_start[oldest_seq[FRAMES_LOG2-1:0]];
+    oldest_start   <= oldest_current ? start_ptr : frame_start[oldest_seq[FRAMES_LOG2-1:0]];
     sending_held   <= reserve_ptr - sending_start;
     oldest_held    <= reserve_ptr - oldest_start;
     sending_counts <= in_frame;
@@ -109,22 +110,30 @@ module link_tx
   logic [PORTS-1:0]     load_port;
   logic                 load_discard, charge;
   logic [LENGTH_W-1:0]  load_length;
-  logic [CREDIT_W-1:0]  load_cost;
+  logic [CREDIT_W-1:0]  load_cost, load_used;
+  logic                 load_notice;
   logic [REPLAY_LOG2-1:0] load_room;
   logic [47:0]          header_word;
   logic                 launch;  // the loaded frame goes to the assembler
 
   // ASSEMBLER
-  typedef enum logic [2:0] {
-    IDLE,
-    HEADER,
-    BODY,
-    SEAL,
-    DISCARD
-  } assemble_e;
+  // One flop a state, with the body split by channel kind, so the word select and the
+  // launch need no state decode
+  typedef struct packed {
+    logic idle;
+    logic header;
+    logic body_rx;     // receive body through the gearbox
+    logic body_fixed;  // notice or completion body, read in place
+    logic seal;
+    logic discard;
+  } assemble_t;
 
-  assemble_e            assemble;
+  localparam assemble_t ASSEMBLE_IDLE = '{idle: 1'b1, default: 1'b0};
+
+  assemble_t            assemble, assemble_next;
   logic [2:0]           vc;
+  logic                 vc_rx, vc_notice;  // decodes of vc
+  logic                 input_done_next, draining, fixed_write, launch_ready;
   logic [VCS-1:0]       busy;  // channel of the frame being assembled, until its pop
   logic [8:0]           words;
   logic [1:0]           fixed_index;
@@ -228,38 +237,51 @@ module link_tx
   // verilator lint_on UNUSEDSIGNAL
   logic        source_valid;
 
-  // Words of the assembled channel pass through a register slice, which keeps the channel
+  // Words of the assembled channel pass through a two-entry slice, which keeps the channel
   // multiplexer out of the gearbox. The slice fetches from the launch on and stops after
-  // the last word of the frame, so it is empty whenever a frame starts. A receive frame
-  // fetches only in HEADER, BODY and DISCARD, which holds the assembler state off the ready.
-  logic             fetch_open, fetch_valid, fetch_ready, last_fetched;
+  // the last word of the frame, so it is empty whenever a frame starts. The take comes
+  // from a flag set a cycle ahead from the next assembler state, and the spare entry loads
+  // whenever it is empty, so both enables hang on flops.
+  logic             last_fetched, spare_valid, fetch_fire, slice_flow;
   logic [PORTS-1:0] fetch_port;  // the picked channel as a one-hot port select
-  word_t            fetch_word;
-
-  always_comb begin
-    fetch_word = '0;
-    for (int p = 0; p < PORTS; p++) if (fetch_port[p]) fetch_word |= recv[p];
-  end
-
-  assign fetch_open  = !last_fetched;
-  assign fetch_valid = fetch_open && (fetch_port & recv_valid) != '0;
+  word_t            fetch_word, spare_word;
+  logic [4:1]       fetch_exact, spare_exact;
 
   // The size of each word is decoded on its way into the slice
-  logic [4:1] fetch_exact;
+  always_comb begin
+    fetch_word  = '0;
+    fetch_exact = '0;
+    for (int p = 0; p < PORTS; p++)
+      if (fetch_port[p]) begin
+        fetch_word |= recv[p];
+        for (int a = 1; a <= 4; a++)
+          fetch_exact[a] |= recv[p].last ? 3'(4 - a) == {1'b0, recv[p].empty} : a == 4;
+      end
+  end
 
-  always_comb
-    for (int a = 1; a <= 4; a++) fetch_exact[a] = fetch_word.last ? 3'(4 - a) == {1'b0, fetch_word.empty} : a == 4;
-
-  link_skid #(.WIDTH($bits(word_t) + 4)) u_source (
-    .clk, .rst,
-    .in_valid(fetch_valid), .in_ready(fetch_ready), .in_data({fetch_word, fetch_exact}),
-    .out_valid(source_valid), .out_ready(gear_take), .out_data({source, word_exact})
-  );
+  assign recv_ready = fetch_port & {PORTS{!last_fetched && !spare_valid}};
+  assign fetch_fire = (recv_ready & recv_valid) != '0;
+  assign gear_take  = draining && source_valid;
+  assign slice_flow = draining || !source_valid;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) last_fetched <= 1'b0;
-    else if (launch) last_fetched <= 1'b0;
-    else if (fetch_valid && fetch_ready && fetch_word.last) last_fetched <= 1'b1;
+    if (rst) begin
+      source_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+      last_fetched <= 1'b0;
+    end else begin
+      if (slice_flow) source_valid <= spare_valid || fetch_fire;
+      spare_valid <= !slice_flow && (spare_valid || fetch_fire);
+      if (launch) last_fetched <= 1'b0;
+      else if (fetch_fire && fetch_word.last) last_fetched <= 1'b1;
+    end
+
+  // The spare entry is read only while it is valid, so it takes every word until then
+  always_ff @(posedge clk) begin
+    if (slice_flow) {source, word_exact} <= spare_valid ? {spare_word, spare_exact} : {fetch_word, fetch_exact};
+    if (!spare_valid) {spare_word, spare_exact} <= {fetch_word, fetch_exact};
+  end
+
   // A fixed body leaves the byte count at zero and the slice empty, so neither decision
   // needs the channel. The window follows the decisions without the state, because only
   // the counts of a BODY cycle read it.
@@ -267,7 +289,7 @@ module link_tx
 
   assign data_emit = have_above[5] || (input_done && have_above[0]);
   assign data_take = !input_done && source_valid;
-  assign gear_emit = assemble == BODY && data_emit;
+  assign gear_emit = assemble.body_rx && data_emit;
 
   // The byte count is kept only as one-hot and threshold decodes. Its next value comes
   // from four candidates, one for each outcome of the emit and take decisions, which only
@@ -296,82 +318,103 @@ module link_tx
       end
   end
 
-  assign have_case = {gear_emit, assemble == BODY && data_take};
   // A word is emitted whenever six bytes are held, so the window always has room for four
-  assign gear_take = (assemble == BODY || assemble == DISCARD) && data_take;
+  assign have_case = {gear_emit, assemble.body_rx && data_take};
 
   // Window update as two candidates, without and with an emitted word, selected last.
   // Whole words only ever arrive at a byte count of 0, 2 or 4 after the emit, because the
-  // count stays even until the last word of the frame is taken.
+  // count stays even until the last word of the frame is taken. Bytes at or above the count
+  // are never read, so the insert is not gated by the take and picks its source byte by the
+  // count alone.
   logic [79:0] window_next;
 
   always_comb
     for (int p = 0; p < 10; p++) begin
       logic [7:0] kept_byte, shifted_byte, insert_plain, insert_shifted;
+      logic       plain_found, shifted_found;
       kept_byte      = window[79 - 8*p -: 8];
       shifted_byte   = (p < 4) ? window[79 - 8*(p + 6) -: 8] : 8'h0;
       insert_plain   = '0;
       insert_shifted = '0;
-      for (int k = 0; k <= 4; k += 2)
+      plain_found    = 1'b0;
+      shifted_found  = 1'b0;
+      for (int k = 4; k >= 0; k -= 2)
         if (p - k >= 0 && p - k < 4) begin
-          insert_plain |= {8{have_exact[k]}} & source.data[31 - 8*(p - k) -: 8];
-          if (k + 6 <= 8) insert_shifted |= {8{have_exact[k + 6]}} & source.data[31 - 8*(p - k) -: 8];
+          if (!plain_found || have_exact[k]) insert_plain = source.data[31 - 8*(p - k) -: 8];
+          plain_found = 1'b1;
+          if (k + 6 <= 8) begin
+            if (!shifted_found || have_exact[k + 6]) insert_shifted = source.data[31 - 8*(p - k) -: 8];
+            shifted_found = 1'b1;
+          end
         end
       if (data_emit)
-        window_next[79 - 8*p -: 8] = (p < 2 && have_above[p + 6]) ? shifted_byte
-                                     : data_take ? insert_shifted : 8'h0;
+        window_next[79 - 8*p -: 8] = (p < 2 && have_above[p + 6]) ? shifted_byte : insert_shifted;
       else
-        window_next[79 - 8*p -: 8] = (p < 8 && have_above[p]) ? kept_byte : data_take ? insert_plain : 8'h0;
+        window_next[79 - 8*p -: 8] = (p < 8 && have_above[p]) ? kept_byte : insert_plain;
     end
 
-  assign recv_ready = fetch_port & {PORTS{fetch_open && fetch_ready}};
+  // Fixed bodies are read in place, because their buffer outputs hold until SEAL. The word
+  // is registered a cycle ahead, so the replay word select sees a flop.
 
-  // Fixed bodies are read in place, because their buffer outputs hold until SEAL
+  logic [1:0]  fixed_index_next;
   logic [47:0] fixed_word;
+  logic        fixed_last;
+  logic [4:0]  fixed_pick;  // notice first and second, completion first to third
 
-  always_comb begin
-    logic [127:0] cpl_bits;
-    logic [95:0]  notice_bits;
-    cpl_bits    = cpl;
-    notice_bits = notice;
-    if (vc == 3'(VC_NOTICE)) fixed_word = fixed_index[0] ? notice_bits[47:0] : notice_bits[95:48];
-    else
-      case (fixed_index)
-        2'd0:    fixed_word = cpl_bits[127:80];
-        2'd1:    fixed_word = cpl_bits[79:32];
-        default: fixed_word = {cpl_bits[31:0], 16'h0};
-      endcase
+  assign fixed_index_next = fixed_write ? 2'(step(16'(fixed_index)))
+                            : (assemble.body_rx || assemble.body_fixed) ? fixed_index : 2'd0;
+  assign fixed_last       = vc_notice ? fixed_index == 2'd1 : fixed_index == 2'd2;
+
+  // The part to read next is itself registered a cycle ahead. It matters only in a header
+  // or a fixed body that still writes in the next cycle, so the channel is the loaded one
+  // outside a frame, the index is zero outside a fixed body, and a new session and the
+  // last word of a body, which both end it, are left out.
+  logic       pick_frame, pick_notice;
+  logic [1:0] pick_base, pick_index;
+
+  assign pick_frame  = assemble.header || assemble.body_fixed;
+  assign pick_notice = pick_frame ? vc_notice : load_notice;
+  assign pick_base   = fixed_write ? 2'(step(16'(fixed_index))) : pick_frame ? fixed_index : 2'd0;
+  assign pick_index  = (pick_frame && !seal_q) ? 2'(step(16'(pick_base))) : pick_base;
+
+  always_ff @(posedge clk) begin
+    fixed_pick[0] <= pick_notice && !pick_index[0];
+    fixed_pick[1] <= pick_notice && pick_index[0];
+    fixed_pick[2] <= !pick_notice && pick_index == 2'd0;
+    fixed_pick[3] <= !pick_notice && pick_index == 2'd1;
+    fixed_pick[4] <= !pick_notice && pick_index[1];
   end
 
-  logic fixed_last;
-  assign fixed_last = (vc == 3'(VC_NOTICE)) ? fixed_index == 2'd1 : fixed_index == 2'd2;
+  always_ff @(posedge clk) begin
+    logic [127:0] c;
+    logic [95:0]  n;
+    c = cpl;
+    n = notice;
+    fixed_word <= ({48{fixed_pick[0]}} & n[95:48]) | ({48{fixed_pick[1]}} & n[47:0])
+                | ({48{fixed_pick[2]}} & c[127:80]) | ({48{fixed_pick[3]}} & c[79:32])
+                | ({48{fixed_pick[4]}} & {c[31:0], 16'h0});
+  end
 
   logic body_write;
-  logic select_header, select_window, select_fixed, select_crc;
 
   // A fixed body waits for the cycle of the previous frame's CRC word. A receive body never
   // meets it, because its first two cycles emit nothing and no header is written then.
-  assign body_write = assemble == BODY && ((vc < 3'(PORTS)) ? gear_emit : !crc_write);
+  assign body_write = gear_emit || fixed_write;
+  assign ram_write  = assemble.header || body_write || crc_write;
+  assign crc_valid  = assemble.header || body_write;
 
-  // Word selection as an AND-OR of decoded states
-  assign select_header = assemble == HEADER;
-  assign select_window = assemble == BODY && vc < 3'(PORTS);
-  assign select_fixed  = assemble == BODY && !(vc < 3'(PORTS)) && !crc_write;
-  assign select_crc    = crc_write;
-
-  assign ram_write = select_header || body_write || select_crc;
-  assign crc_valid = select_header || body_write;
-  // Unused bytes of a receive frame's last word reach the window, so each byte of the word is
-  // kept only while the window holds it. That clears the padding of the last word.
+  // Word selection as an AND-OR of state flops. Unused bytes of a receive frame's last word
+  // reach the window, so each byte of the word is kept only while the window holds it. That
+  // clears the padding of the last word.
   logic [47:0] window_kept;
 
   always_comb
-    for (int p = 0; p < 6; p++) window_kept[47 - 8*p -: 8] = {8{select_window && have_above[p]}};
+    for (int p = 0; p < 6; p++) window_kept[47 - 8*p -: 8] = {8{assemble.body_rx && have_above[p]}};
 
-  assign ram_data  = ({48{select_header}} & header_word)
+  assign ram_data  = ({48{assemble.header}} & header_word)
                    | (window_kept & window[79:32])
-                   | ({48{select_fixed}}  & fixed_word)
-                   | ({48{select_crc}}    & {crc, 16'h0});
+                   | ({48{fixed_write}} & fixed_word)
+                   | ({48{crc_write}}   & {crc, 16'h0});
 
   // Words are registered before the replay buffer and the CRC, which therefore run a
   // cycle behind the assembler
@@ -382,26 +425,95 @@ module link_tx
   always_ff @(posedge clk) begin
     write_q     <= ram_write;
     data_q      <= ram_data;
-    address_q   <= select_crc ? crc_slot : write_ptr;
+    address_q   <= crc_write ? crc_slot : write_ptr;
     crc_valid_q <= crc_valid;
-    crc_clear_q <= assemble == SEAL || assemble == IDLE || assemble == DISCARD;
+    crc_clear_q <= assemble.seal || assemble.idle || assemble.discard;
   end
 
   link_crc32 u_crc (.clk, .clear(crc_clear_q), .valid(crc_valid_q), .data(data_q), .crc);
 
-  assign notice_ready = assemble == SEAL && vc == 3'(VC_NOTICE);
-  assign cpl_ready    = assemble == SEAL && vc == 3'(VC_CPL);
+  assign notice_ready = assemble.seal && vc == 3'(VC_NOTICE);
+  assign cpl_ready    = assemble.seal && vc == 3'(VC_CPL);
 
-  assign recv_length_ready = fetch_port & {PORTS{assemble == SEAL || (assemble == DISCARD && input_done)}};
+  assign recv_length_ready = fetch_port & {PORTS{assemble.seal || (assemble.discard && input_done)}};
 
   // A loaded frame starts at once after SEAL, two cycles after SEAL from IDLE, so that its
-  // header never meets the CRC word, or when a discarded frame ends
-  assign launch = picker == HELD && state.run && !new_session
-                  && (assemble == SEAL || (assemble == IDLE && !seal_q) || (assemble == DISCARD && input_done));
+  // header never meets the CRC word, or when a discarded frame ends. The picker and
+  // assembler terms are registered a cycle ahead as launch_ready.
+  assign launch = launch_ready && state.run && !new_session;
+
+  // NEXT ASSEMBLER STATE
+  // With the input done, a receive body emits whenever it holds a byte
+  logic seal_rx;
+
+  assign seal_rx = input_done && have_above[0] && !have_above[6];
+
+  always_comb begin
+    assemble_next        = assemble;
+    assemble_next.header = 1'b0;
+    assemble_next.seal   = 1'b0;
+    input_done_next      = input_done || (gear_take && source.last);
+
+    if (assemble.seal) assemble_next.idle = 1'b1;
+    if (assemble.header) begin
+      assemble_next.body_rx    = vc_rx;
+      assemble_next.body_fixed = !vc_rx;
+    end
+    if (assemble.body_rx && seal_rx) begin
+      assemble_next.body_rx = 1'b0;
+      assemble_next.seal    = 1'b1;
+    end
+    if (fixed_write && fixed_last) begin
+      assemble_next.body_fixed = 1'b0;
+      assemble_next.seal       = 1'b1;
+    end
+    if (assemble.discard && input_done) begin
+      assemble_next.discard = 1'b0;
+      assemble_next.idle    = 1'b1;
+    end
+
+    // A launch only comes from SEAL, IDLE or DISCARD, so the body flags are already clear
+    if (launch) begin
+      assemble_next.idle    = 1'b0;
+      assemble_next.header  = !load_discard;
+      assemble_next.discard = load_discard;
+      input_done_next       = 1'b0;
+    end
+
+    // A receive frame being read is read to its end and dropped. A loaded frame is dropped
+    // too and picked again, and the clear of the used counts covers its charge.
+    if (new_session) begin
+      if ((assemble.header && vc_rx) || assemble.body_rx) assemble_next = '{discard: 1'b1, default: 1'b0};
+      else if (!assemble.discard) assemble_next = ASSEMBLE_IDLE;
+    end
+  end
+
+  // The slice and fixed-word enables and the launch terms follow the next state. The CRC
+  // slot cycle after a SEAL is the seal_q of now. An assembler that is free in the next
+  // cycle is in SEAL then, or is idle and not just out of SEAL, or discards and has taken
+  // its last word.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      assemble     <= ASSEMBLE_IDLE;
+      input_done   <= 1'b0;
+      draining     <= 1'b0;
+      fixed_write  <= 1'b0;
+      launch_ready <= 1'b0;
+    end else begin
+      assemble     <= assemble_next;
+      input_done   <= input_done_next;
+      draining     <= (assemble_next.body_rx || assemble_next.body_fixed || assemble_next.discard)
+                      && !input_done_next;
+      fixed_write  <= assemble_next.body_fixed && !seal_q;
+      launch_ready <= !new_session && (picker == PREPARE || (picker == HELD && !launch))
+                      && (assemble_next.seal
+                          || (!launch && (assemble.idle
+                                          || (assemble.discard && (input_done || (source_valid && source.last))))));
+    end
 
   // FRAME TABLE
   always_ff @(posedge clk)
-    if (assemble == SEAL) begin
+    if (assemble.seal) begin
       frame_start[next_seq[FRAMES_LOG2-1:0]] <= start_ptr;
       frame_words[next_seq[FRAMES_LOG2-1:0]] <= words + 1'b1;
     end
@@ -414,6 +526,7 @@ module link_tx
 
   logic [REPLAY_LOG2-1:0] read_ptr;
   logic [8:0]             read_left;
+  logic                   read_last;  // read_left is one
   logic [47:0]            ram_read_data, literal_b, literal_c;
   logic                   ram_read;
   select_e                select_a, select_b, select_c;
@@ -424,6 +537,7 @@ module link_tx
 
   assign repeat_due = since_repeat == ($clog2(REPEAT_INTERVAL) + 1)'(REPEAT_INTERVAL);
   logic [$clog2(CREDIT_INTERVAL)-1:0] credit_timer;
+  logic                               credit_timer_full;  // credit_timer is all ones
   logic [$clog2(REPLAY_TIMEOUT)-1:0]  replay_timer;
   logic [REQUEST_W-1:0] init_answers_done, resume_answers_done, ack_requests_done, nak_requests_done;
   logic [SEQ_W-1:0]     ack_sent;
@@ -580,6 +694,14 @@ module link_tx
       release_moves    <= release_distance != '0;
     end
 
+  // The compare of the oldest and the next frame is made for the room a cycle ahead, so
+  // the frame start read goes straight into the select. A SEAL always leaves a frame
+  // outstanding, because a release never goes past the next frame.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) oldest_current <= 1'b1;
+    else oldest_current <= new_session
+                           || (!assemble.seal && (release_valid ? release_to_q == next_seq : oldest_current));
+
   // REPLAY TIMER
   // The expiry is registered a cycle ahead. A timer that was not cleared in the last cycle
   // always has frames outstanding, so the flag needs no compare of the sequence numbers.
@@ -619,12 +741,15 @@ module link_tx
       load_discard        <= 1'b0;
       load_length         <= '0;
       load_cost           <= '0;
+      load_used           <= '0;
+      load_notice         <= 1'b0;
       load_room           <= '0;
       charge              <= 1'b0;
       rr                  <= '0;
       header_word         <= '0;
-      assemble            <= IDLE;
       vc                  <= '0;
+      vc_rx               <= 1'b1;
+      vc_notice           <= 1'b0;
       busy                <= '0;
       fetch_port          <= '0;
       start_ptr           <= '0;
@@ -637,8 +762,8 @@ module link_tx
       window              <= '0;
       have_above          <= '0;
       have_exact          <= 9'd1;
-      input_done          <= 1'b0;
       in_frame            <= 1'b0;
+      read_last           <= 1'b0;
       sending_start       <= '0;
       read_ptr            <= '0;
       read_left           <= '0;
@@ -653,6 +778,7 @@ module link_tx
       since_sync          <= '0;
       since_repeat        <= ($clog2(REPEAT_INTERVAL) + 1)'(REPEAT_INTERVAL);
       credit_timer        <= '0;
+      credit_timer_full   <= 1'b0;
       init_answers_done   <= '0;
       resume_answers_done <= '0;
       ack_requests_done   <= '0;
@@ -734,13 +860,16 @@ module link_tx
           load_cost    <= offer_cost[load_vc];
           load_room    <= REPLAY_LOG2'(room_cost[load_vc]);
           load_discard <= offer_discard[load_vc];
+          load_used    <= used[load_vc];
+          load_notice  <= load_vc == 3'(VC_NOTICE);
           picker       <= PREPARE;
         end
 
         // A frame takes its sequence number and its credits here, and the used count is
-        // written a cycle later from the registered sum
+        // written a cycle later from the registered sum. The count was taken in LOAD, and
+        // it cannot move in between, because the last charge was written before the pick.
         PREPARE: begin
-          used_after  <= used[load_vc] + load_cost;
+          used_after  <= load_used + load_cost;
           header_word <= make_link_word(TYPE_FRAME, {1'b0, load_vc}, assign_seq, load_length);
           charge      <= !load_discard;
           if (!load_discard) assign_seq <= assign_seq + 1'b1;
@@ -758,54 +887,26 @@ module link_tx
       if (charge) used[load_vc] <= used_after;
 
       // ASSEMBLY
-      seal_q    <= assemble == SEAL;
+      seal_q    <= assemble.seal;
       crc_write <= seal_q;
 
-      case (assemble)
-        IDLE: ;
+      // The header slot opens the frame's charge in the replay buffer
+      if (assemble.header) begin
+        start_ptr   <= write_ptr;
+        reserve_ptr <= write_ptr + load_room;
+      end
+      if (assemble.header || body_write || assemble.seal) write_ptr <= write_ptr + 1'b1;
+      if (assemble.header || body_write) words <= words + 1'b1;
+      else if (!assemble.body_rx && !assemble.body_fixed) words <= '0;
+      fixed_index <= fixed_index_next;
 
-        // The header slot opens the frame's charge in the replay buffer
-        HEADER: begin
-          write_ptr   <= write_ptr + 1'b1;
-          words       <= words + 1'b1;
-          start_ptr   <= write_ptr;
-          reserve_ptr <= write_ptr + load_room;
-          assemble    <= BODY;
-        end
-
-        BODY: begin
-          if (gear_take && source.last) input_done <= 1'b1;
-          if (gear_emit && input_done && !have_above[6]) assemble <= SEAL;
-          if (!(vc < 3'(PORTS)) && !crc_write) begin
-            fixed_index <= 2'(step(16'(fixed_index)));
-            if (fixed_last) assemble <= SEAL;
-          end
-          if (body_write) begin
-            write_ptr <= write_ptr + 1'b1;
-            words     <= words + 1'b1;
-          end
-        end
-
-        // The frame is committed here with a slot kept for its CRC word, and the next
-        // frame can start in the following cycle
-        SEAL: begin
-          crc_slot  <= write_ptr;
-          write_ptr <= write_ptr + 1'b1;
-          next_seq  <= next_seq + 1'b1;
-          busy      <= '0;
-          assemble  <= IDLE;
-        end
-
-        DISCARD: begin
-          if (gear_take && source.last) input_done <= 1'b1;
-          if (input_done) begin
-            busy     <= '0;
-            assemble <= IDLE;
-          end
-        end
-
-        default: assemble <= IDLE;
-      endcase
+      // The frame is committed at SEAL with a slot kept for its CRC word, and the next frame
+      // can start in the following cycle
+      if (assemble.seal) begin
+        crc_slot <= write_ptr;
+        next_seq <= next_seq + 1'b1;
+      end
+      if (assemble.seal || (assemble.discard && input_done)) busy <= '0;
 
       // The counts change only in BODY, and every frame that ends there leaves them empty,
       // so they are cleared only when a new session cuts a frame. The window needs no clear,
@@ -817,15 +918,13 @@ module link_tx
         have_above <= '0;
         have_exact <= 9'd1;
       end
-      if (assemble != BODY) fixed_index <= '0;
-      if (assemble != HEADER && assemble != BODY) words <= '0;
 
       if (launch) begin
         vc         <= load_vc;
+        vc_rx      <= load_vc < 3'(PORTS);
+        vc_notice  <= load_notice;
         busy       <= VCS'(1) << load_vc;
         fetch_port <= load_port;
-        input_done <= 1'b0;
-        assemble   <= load_discard ? DISCARD : HEADER;
       end
 
       // SENDER, stage A chooses the word, stage B reads the replay buffer
@@ -835,7 +934,8 @@ module link_tx
 
       if (since_sync != '1) since_sync <= since_sync + 1'b1;
       if (!repeat_due) since_repeat <= since_repeat + 1'b1;
-      credit_timer <= credit_timer + 1'b1;
+      credit_timer      <= credit_timer + 1'b1;
+      credit_timer_full <= credit_timer == '1 - 1'b1;
 
       // The record of a sent limit follows the word by a cycle, off the sender's choice
       credit_sent       <= 1'b0;
@@ -846,7 +946,7 @@ module link_tx
         refresh[credit_sent_vc]    <= 1'b0;
         credit_vc                  <= credit_sent_vc;
       end
-      if (credit_timer == '1) refresh <= '1;
+      if (credit_timer_full) refresh <= '1;
 
       // Words are prepared a cycle ahead, and a flag is cleared when its word leaves
       sync_due          <= want_sync;
@@ -898,7 +998,8 @@ module link_tx
         ram_read  <= 1'b1;
         read_ptr  <= read_ptr + 1'b1;
         read_left <= read_left - 1'b1;
-        if (read_left == 9'd1) in_frame <= 1'b0;
+        read_last <= read_left == 9'd2;
+        if (read_last) in_frame <= 1'b0;
       end else if (sync_due) begin
         choice     <= CHOOSE_READY;
         since_sync <= '0;
@@ -949,6 +1050,7 @@ module link_tx
         read_ptr      <= next_start;
         sending_start <= next_start;
         read_left     <= next_words - 1'b1;
+        read_last     <= 1'b0;  // a frame has at least three words
         in_frame      <= 1'b1;
         send_seq      <= send_seq + 1'b1;
         frame_due     <= 1'b0;
@@ -984,14 +1086,7 @@ module link_tx
         ack_sent          <= '0;
         refresh           <= '1;
         in_frame          <= 1'b0;
-        // A receive frame being read is read to its end and dropped. A loaded frame is
-        // dropped too and picked again, and the clear of the used counts covers its charge.
-        if ((assemble == HEADER || assemble == BODY) && vc < 3'(PORTS)) begin
-          assemble <= DISCARD;
-        end else if (assemble != DISCARD) begin
-          assemble <= IDLE;
-          busy     <= '0;
-        end
+        if (!((assemble.header && vc_rx) || assemble.body_rx || assemble.discard)) busy <= '0;
         picker       <= SETTLE;
         settle_count <= '0;
         charge       <= 1'b0;
@@ -1002,26 +1097,66 @@ module link_tx
   // a new frame's last word at the earliest six cycles after it. Both orders are checked,
   // with the slot held as pending from SEAL to the buffer write of its word. An open fetch of
   // a receive channel is checked to fall inside HEADER, BODY or DISCARD, and the gearbox
-  // is checked to be empty at the header.
+  // is checked to be empty at the header. Every flop that is set a cycle ahead is checked
+  // against the term it replaces, the launch against its full condition, and the fixed word
+  // against its buffer output, which must be valid and hold through the body.
 `ifndef SYNTHESIS
+  // Fixed body word by index
+  function automatic logic [47:0] fixed_part(input logic notice_body, input logic [1:0] index,
+                                             input notice_t notice_bits, input cpl_t cpl_bits);
+    logic [127:0] c;
+    logic [95:0]  n;
+    c = cpl_bits;
+    n = notice_bits;
+    if (notice_body) return index[0] ? n[47:0] : n[95:48];
+    case (index)
+      2'd0:    return c[127:80];
+      2'd1:    return c[79:32];
+      default: return {c[31:0], 16'h0};
+    endcase
+  endfunction
+
   logic crc_pending, crc_write_q;
 
   always_ff @(posedge clk) crc_write_q <= crc_write;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) crc_pending <= 1'b0;
-    else if (assemble == SEAL) crc_pending <= 1'b1;
+    else if (assemble.seal) crc_pending <= 1'b1;
     else if (crc_write_q) crc_pending <= 1'b0;
 
   always_ff @(posedge clk)
     if (!rst) begin
-      if (fetch_port != '0 && !last_fetched && !(assemble inside {HEADER, BODY, DISCARD}))
+      if (!$onehot(assemble)) $error("link_tx: assembler state not one-hot");
+      if (fetch_port != '0 && !last_fetched && !(assemble.header || assemble.body_rx || assemble.body_fixed
+                                                 || assemble.discard))
         $error("link_tx: receive fetch open outside the frame");
-      if (assemble == HEADER && (have_above != '0 || have_exact != 9'd1))
+      if (assemble.header && (have_above != '0 || have_exact != 9'd1))
         $error("link_tx: gearbox not empty at a frame start");
-      if (crc_write && (select_header || body_write)) $error("link_tx: frame word in the CRC slot cycle");
-      if (ram_read && ((assemble == SEAL && read_ptr == write_ptr) || (crc_pending && read_ptr == crc_slot)))
+      if (assemble.body_fixed && (have_exact != 9'd1 || source_valid))
+        $error("link_tx: gearbox or slice not empty in a fixed body");
+      if (crc_write && (assemble.header || body_write)) $error("link_tx: frame word in the CRC slot cycle");
+      if (ram_read && ((assemble.seal && read_ptr == write_ptr) || (crc_pending && read_ptr == crc_slot)))
         $error("link_tx: replay buffer read of a CRC slot before its write");
+
+      if (launch != (picker == HELD && state.run && !new_session
+                     && (assemble.seal || (assemble.idle && !seal_q) || (assemble.discard && input_done))))
+        $error("link_tx: launch differs from its condition");
+      if (draining != ((assemble.body_rx || assemble.body_fixed || assemble.discard) && !input_done))
+        $error("link_tx: draining differs from the assembler state");
+      if (fixed_write != (assemble.body_fixed && !crc_write))
+        $error("link_tx: fixed write differs from the assembler state");
+      if (vc_rx != (vc < 3'(PORTS)) || vc_notice != (vc == 3'(VC_NOTICE)))
+        $error("link_tx: channel decode differs from the channel");
+      if (oldest_current != (oldest_seq == next_seq))
+        $error("link_tx: oldest frame flag differs from the sequence numbers");
+      if (picker == PREPARE && load_used != used[load_vc])
+        $error("link_tx: used count moved between LOAD and PREPARE");
+      if (in_frame && read_last != (read_left == 9'd1))
+        $error("link_tx: last read flag differs from the count");
+      if (fixed_write && (!(vc_notice ? notice_valid : cpl_valid)
+                          || fixed_word != fixed_part(vc_notice, fixed_index, notice, cpl)))
+        $error("link_tx: fixed word differs from its buffer output");
     end
 `endif
 

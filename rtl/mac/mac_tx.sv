@@ -75,28 +75,51 @@ module mac_tx
   assign word_ready = (state == DATA && word_end) || (state == DISCARD && word_valid);
 
   // WORD REGISTERS
-  // The block RAM output is slow, so words wait in a register before their bytes go out,
-  // and nothing but the load multiplexer sits behind it. A spare register lets the FIFO
-  // read enable hang on a flop alone.
-  word_t spare;
-  logic  spare_valid, take;
+  // The block RAM output is slow, so each word is first staged in a register beside the
+  // FIFO that loads on the read alone. The framing logic keeps the next two words in
+  // registers of its own and returns a credit for each word it uses, a cycle later. The
+  // load enables of the staged and framing words are therefore never driven from afar.
+  word_t       staged, queued;
+  logic        staged_valid, queued_valid, used_q;
+  logic [1:0]  credit;  // free places in the framing queue, counting words on the way
+  logic        has_credit, take;
 
-  assign fifo_ready = !spare_valid;
-  assign take       = fifo_valid && !spare_valid;
+  assign fifo_ready = has_credit;
+  assign take       = fifo_valid && has_credit;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      word_valid  <= 1'b0;
-      word        <= '0;
-      spare_valid <= 1'b0;
-      spare       <= '0;
-    end else if (!word_valid || word_ready) begin
-      word_valid  <= spare_valid || take;
-      word        <= spare_valid ? spare : fifo_word;
-      spare_valid <= 1'b0;
-    end else if (take) begin
-      spare_valid <= 1'b1;
-      spare       <= fifo_word;
+      credit       <= 2'd2;
+      has_credit   <= 1'b1;
+      staged_valid <= 1'b0;
+    end else begin
+      credit       <= credit - 2'(take) + 2'(used_q);
+      has_credit   <= credit - 2'(take) + 2'(used_q) != 2'd0;
+      staged_valid <= take;
+    end
+
+  always_ff @(posedge clk)
+    if (take) staged <= fifo_word;
+
+  // The credits keep the framing queue from taking a third word
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      word_valid   <= 1'b0;
+      word         <= '0;
+      queued_valid <= 1'b0;
+      queued       <= '0;
+      used_q       <= 1'b0;
+    end else begin
+      used_q <= word_ready;
+      if (!word_valid || word_ready) begin
+        word_valid   <= queued_valid || staged_valid;
+        word         <= queued_valid ? queued : staged;
+        queued_valid <= queued_valid && staged_valid;
+        queued       <= staged;
+      end else if (staged_valid) begin
+        queued_valid <= 1'b1;
+        queued       <= staged;
+      end
     end
 
   // Store and forward leaves no room for an underrun, so one is a design fault. The check
@@ -111,6 +134,10 @@ module mac_tx
 
   always_ff @(posedge clk)
     if (reset_seen && state == DATA) assert (word_valid) else $error("mac_tx underrun");
+
+  always_ff @(posedge clk)
+    if (reset_seen && !rst && staged_valid && word_valid && queued_valid && !word_ready)
+      $error("mac_tx word queue overflow");
 `endif
 
   // FRAMING

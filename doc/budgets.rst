@@ -103,7 +103,7 @@ variant A from 61,346 to 59,474 sites.
 Unit                    Estimate, A  A         B         Source
 ======================  ===========  ========  ========  ==============================================
 ``host_link``           3,000        9,403     9,403     ``link_engine`` packed at 4560435
-``mac``, 4              8,000        5,324     5,324     MAC note, 1,331 a port
+``mac``, 4              8,000        5,340     5,340     MAC note, 1,335 a port
 ``seg_builder``, 4      12,000       10,812    11,152    segment builder note, 2,703 (A) and 2,788 (B)
                                                          an instance
 ``rx_parser``, 4        10,000       7,936     7,936     receive parser note, 1,984 a port
@@ -114,13 +114,13 @@ Unit                    Estimate, A  A         B         Source
 ``tcp_control``         2,500        9,300     9,314     transport control note
 Global, PHY management  none         300       300       our run of ``global_regs`` and
                                                          ``mdio_master``
-Sum of the units        47,600       59,551    61,109
+Sum of the units        47,600       59,567    61,125
 Whole design                         59,337    60,920    ``make pack`` at 0535b43
 ======================  ===========  ========  ========  ==============================================
 
 The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
 3,600 + 2,500 = 47,600, which is 57% of the device, and 49,100 (59%) for B. The
-sum of the units comes to 59,551 LUTs in A (71% of the device) and 61,109 in B
+sum of the units comes to 59,567 LUTs in A (71% of the device) and 61,125 in B
 (73%). The MAC and SDRAM channel figures come from their notes and were not
 measured again after the reset change of a14f4b1. The whole design packs into
 59,513 LUTs in A (71.2%) and 61,009 in B (72.9%), with 47,873 and 49,128
@@ -164,13 +164,13 @@ synthesized by the note's command, which keeps every carry chain).
 ==================  ===========  ==============  =================================  ================
 Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
 ==================  ===========  ==============  =================================  ================
-``host_link``       lrx, 150     200             178.1, 178.8                       host link
-``host_link``       ltx, 150     200             185.1, 175.0                       host link
-``host_link``       core         120             137.5, 147.2                       host link
-``host_link``       osc          25              270.4, 266.7                       host link
-``mac``             core         120             171.8, 155.2                       MAC
-``mac``             mem          167             180.4, 173.9                       MAC
-``mac``             RXC          167             184.3, 178.9                       MAC
+``host_link``       lrx, 150     200             188.9, 181.7                       host link
+``host_link``       ltx, 150     200             188.1, 185.8                       host link
+``host_link``       core         120             143.9, 142.3                       host link
+``host_link``       osc          25              285.9, 269.0                       host link
+``mac``             core         120             166.3, 174.8, 166.9, 162.4         MAC
+``mac``             mem          167             182.0, 174.0, 184.0, 172.3         MAC
+``mac``             RXC          167             200.6, 166.0, 187.7, 180.5         MAC
 ``seg_builder``     core         120             A 150.4, 150.7, B 147.1, 148.7     segment builder
 ``rx_parser``       core         120             140.0, 134.5                       receive parser
 ``conn_table``      core         120             A 129.2, 132.4, B 130.8, 127.5     connection table
@@ -183,8 +183,9 @@ Unit                Clock        Target (MHz)    Fmax by seed (MHz)             
 ==================  ===========  ==============  =================================  ================
 
 Every unit meets its target a third up except the host link's two word clocks,
-which miss 200 MHz on every seed, by 7 to 13% on ``ltx`` and 11% on ``lrx``
-(4df20c7). Out of context the figures move by 5 to
+which miss 200 MHz on both seeds, by 6 and 7% on ``ltx`` and 6 and 9% on
+``lrx``, and the MAC's RXC, which misses 167 MHz on seed 2 by 1.0 MHz (3064a06).
+Out of context the figures move by 5 to
 30 MHz between seeds and between netlists of almost the same logic, so a
 difference of a few MHz between two rows says little.
 

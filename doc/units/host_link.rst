@@ -934,7 +934,8 @@ counters included.
 
 The routed design still missed both word clocks (``runs/a-route-7.md``), so
 the paths of both word clocks above about 4.8 ns out of context were cut again,
-with no cycle changed at the ports. Seeds 1 and 2, same commands:
+with no cycle changed at the ports. Seeds 1 and 2, same commands, before
+(4df20c7) and after (3064a06):
 
 =====  ================  ================
 Clock  Before            After

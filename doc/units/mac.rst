@@ -295,13 +295,15 @@ LUT RAM cells (``TRELLIS_DPR16X4``) 25          25          0
 ==================================  ==========  ==========  ==========
 
 ``TRELLIS_COMB`` and the flip-flops are the nextpnr utilisation after
-``--pack-only``, the other rows are from yosys ``stat``. Four ports take
-5,324 LUTs and 8 block RAMs, against the requirements' estimate of 8,000 LUTs
+``--pack-only``, the other rows are from yosys ``stat``. The staging register
+and the credit queue of the transmit side, added later, bring a port to 1,335
+LUTs, 853 LUT4 and 1,067 flip-flops (3064a06). Four ports take 5,340 LUTs and
+8 block RAMs, against the requirements' estimate of 8,000 LUTs
 and 12 block RAMs for the four MACs with their RGMII cells and FIFOs. The
 longest routed crossing path is 2.83 ns on seed 1, well inside the 8.0 ns bound
 of the crossing list.
 
-The present source gives these figures on seeds 1 to 4:
+The source of 3064a06 gives these figures on seeds 1 to 4:
 
 ==========  ==========  ==========================================
 Clock       Target      Fmax, seeds 1 to 4

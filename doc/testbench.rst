@@ -665,17 +665,14 @@ smoke and every directed case and merges the data with ``verilator_coverage``.
 Results
 -------
 
-Every target below ran on the RTL of 4df20c7. ``cases`` ran with the
-testbench of f894cda, which matches retransmissions to their reads by
-identification, and ``coverage`` with the testbench before it. ``selftest``
-was not run.
+Every target below but ``netlist-smoke`` ran at 3064a06, and ``netlist-smoke``
+passed on the RTL of 4df20c7. ``selftest`` was not run.
 
 ==================  =====  ======  ======  ==================================================
 Target              Cases  Passed  Failed  Note
 ==================  =====  ======  ======  ==================================================
-``coverage``        61     56      5       the four listed allocator misses and
-                                           ``tb_tx_done_long_queue``, which needs the
-                                           matching of f894cda
+``coverage``        61     57      4       the four listed allocator misses; 96.7% of
+                                           the ``rtl/`` lines
 ``smoke``           1      1       0       87 frames checked by the reference model, none
                                            excused
 ``cases``           60     56      4       the four listed allocator misses; 5,832 frames
@@ -684,7 +681,8 @@ Target              Cases  Passed  Failed  Note
                                            ``tb_long_rate`` (18.4 ms simulated, 7 min), 743 to
                                            745 minimum frames a port, all delivered, in
                                            ``tb_long_min_frames``
-``xcheck``          2      2       0       the design passes, the planted copy fails
+``xcheck``          2      2       0       the design passes with no unknown sample
+                                           from 40 µs, the planted copy fails
 ==================  =====  ======  ======  ==================================================
 
 Of the 12 excused segments in ``cases``, 8 are retransmissions below
@@ -713,14 +711,14 @@ alloc       948     903     95.3%
 common      111     111     100.0%
 conntab     735     673     91.6%
 io          127     127     100.0%
-link        1,436   1,412   98.3%
-mac         339     331     97.6%
+link        1,580   1,560   98.7%
+mac         356     348     97.8%
 rx          560     542     96.8%
 sdram       498     482     96.8%
 tcp         1,298   1,256   96.8%
 top         81      81      100.0%
 tx          503     493     98.0%
-Total       6,636   6,411   96.6%
+Total       6,797   6,576   96.7%
 ==========  ======  ======  ========
 
 The 90% target is met. Of the lines still unhit, some sit in functions that
@@ -734,10 +732,10 @@ In the four-state run no control pin was unknown from 40 µs to 80 µs. After
 the board reset release at 2 µs the SDRAM command and address pins were
 unknown until 2.35 µs and ``programn_out`` and the PHY management pins until
 2.34 µs. The planted copy failed at the first checked sample with
-"phy_reset_n is unknown". The run also counts every sample from 40 µs as
-having an unknown data pin (80,001), although its per-pin report has every
-data pin known after 2.35 µs and a printed sample shows no unknown bit. At
-4560435 the count was 0. The cause was not traced.
+"phy_reset_n is unknown". No sample from 40 µs had an unknown data pin, and the host-link
+data pins were last unknown at 4.8 µs. At 4df20c7 the same run counted every
+sample from 40 µs as having an unknown data pin (80,001) while its per-pin
+report had every data pin known; that cause was not traced.
 
 ``netlist-smoke`` ran from an empty netlist folder in about 70 minutes beside
 the routing runs: ``dp16kd-check`` passed, and ``tb_smoke`` passed on the

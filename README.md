@@ -51,35 +51,37 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-The RTL is that of 4df20c7. After the first routing of variant A it took one
+The RTL is that of 3064a06. After the first routing of variant A it took one
 change for the defects found then (a14f4b1), one that takes transmit completions
 at any queue level (941a963), the host-link cold reset on the word-clock edges
-with the word-clock path cuts (5e52880 to 8072bcb), and register stages on the
-routed critical paths of the core and mem clocks (b5276b8 to 0615e7a). Rows name
-the commit they were run on. A run of `.ci/run` in a fresh clone of 8a1c1b4,
-with an empty HOME, passed in 14 minutes.
+with the word-clock path cuts (5e52880 to 8072bcb), register stages on the
+routed critical paths of the core and mem clocks (b5276b8 to 0615e7a), and the
+MAC transmit staging register with further word-clock cuts (3064a06). Rows name
+the commit they were run on. A run of `.ci/run` in a fresh clone of FILLCI,
+with an empty HOME, passed in FILLMIN minutes.
 
 | Item | State | Where it comes from |
 |---|---|---|
 | Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the models were not changed since, and were not read again against the RTL changes of c1e1a29 and a14f4b1 |
-| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on d316b59 |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on d316b59, `doc/unit_tests.rst` |
-| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on d316b59, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions) | 56 of 60 pass, 4 listed misses (the allocator double-error cases); 5,832 frames checked by the reference model, 12 excused | `make sim-cases` on f894cda, `doc/testbench.rst` |
-| Line coverage of the RTL by the top-level testbench | 96.6% against 90% | `make -C tb coverage` on d316b59 (RTL of 4df20c7, testbench before f894cda) |
-| Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` on f894cda |
-| Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on f894cda, `doc/units/host_link.rst` |
-| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on d316b59 (RTL of 4df20c7) |
-| Four-state run after reset (yosys elaboration in Icarus) | passes, planted copy caught | `make -C tb xcheck` on 4df20c7 |
-| Smoke run on the synthesized netlist of variant A | passes (about 70 minutes from the RTL, with other runs on the machine) | `make -C tb netlist-smoke` on 4df20c7, `doc/testbench.rst` |
+| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on FILLCI |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on FILLCI, `doc/unit_tests.rst` |
+| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on FILLCI, `doc/testbench.rst` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions) | 56 of 60 pass, 4 listed misses (the allocator double-error cases); 5,832 frames checked by the reference model, 12 excused | `make sim-cases` on 3064a06, `doc/testbench.rst` |
+| Line coverage of the RTL by the top-level testbench | 96.7% against 90% | `make -C tb coverage` on 3064a06 |
+| Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` in `make sim-cases` on 3064a06 |
+| Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 3064a06, `doc/units/host_link.rst` |
+| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 3064a06 |
+| Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control or data sample from 40 µs, planted copy caught | `make -C tb xcheck` on 3064a06 |
+| Smoke run on the synthesized netlist of variant A | passed on 4df20c7 (about 70 minutes from the RTL); not run on 3064a06 | `make -C tb netlist-smoke` on 4df20c7, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on d316b59, `tests/reset_waivers.txt` |
-| Synthesis and packing, variant A | 59,513 of 83,640 LUT sites (71.2%), 47,873 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on d316b59 |
-| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 61,009 LUT sites (72.9%) | `make pack VARIANT=B` in CI on d316b59, `doc/budgets.rst` |
+| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on FILLCI, `tests/reset_waivers.txt` |
+| Synthesis and packing, variant A | 59,383 of 83,640 LUT sites (71.0%), 48,254 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on FILLCI |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 60,807 LUT sites (72.7%) | `make pack VARIANT=B` in CI on FILLCI, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
-| Every unit out of context a third above its clock | met except the host-link word clocks (lrx 178.1 and 178.8, ltx 185.1 and 175.0 against 200 MHz on 4df20c7) and one SDRAM seed | `doc/budgets.rst` |
-| Place and route of variant A, seed 1 | routed in 3,940 s, core 95.8 MHz met, mem 110.9, lrx 133.0 and ltx 132.9 MHz missed, every PHY clock met; bitstream packs | `make pnr VARIANT=A` on 5717c0c (RTL of 4df20c7), run E-1 of `runs/a-route-7.md` |
-| Place and route of variant A, seeds 2, 3 and 4 | seed 2 routed: core 95.2 MHz met, mem 74.5, lrx 143.5, ltx 130.8 and rx2 114.2 MHz missed; seed 3 routed: core 95.7 MHz met, mem 108.6, lrx 137.7 and ltx 147.2 MHz missed; seed 4 stalled in router1 and was stopped | runs E-2 to E-4 of `runs/a-route-7.md` |
+| Every unit out of context a third above its clock | met except the host-link word clocks (lrx 188.9 and 181.7, ltx 188.1 and 185.8 against 200 MHz on 3064a06), the MAC's RXC on one seed of four (166.0 against 167 MHz) and one SDRAM seed | `doc/budgets.rst` |
+| Place and route of variant A, seeds 2 and 3 | seed 2 routed in 6,227 s: mem 138.3 and ltx 152.1 MHz met, core 84.0 and lrx 120.5 MHz missed; seed 3 routed in 3,121 s: core 93.1, mem 138.7 and ltx 154.2 MHz met, lrx 120.4, rx1 99.9 and rx2 95.1 MHz missed; bitstreams pack | `make pnr VARIANT=A` on 3064a06, runs F-2 and F-3 of `runs/a-route-8.md` |
+| Place and route of variant A, seeds 1 and 4 | FILLSEEDS | runs F-1 and F-4 of `runs/a-route-8.md` |
+| Place and route of 4df20c7 | no seed met every clock: core 95.2 to 95.8 MHz met, mem 74.5 to 110.9, lrx 133.0 to 143.5, ltx 130.8 to 147.2 MHz missed; seed 4 stalled | runs E-1 to E-4 of `runs/a-route-7.md` |
 | Place and route of 941a963 and a14f4b1 | no seed met every clock; core 82.0 to 91.1 MHz | `runs/a-route-4.md`, `runs/a-route-5.md`, endpoints and a trial in `runs/a-route-6.md` |
 | Place and route of variant B | not run, B does not fit | |
 | Planted faults | 3 drawn, each caught | `make faults` in CI on d316b59, `tests/faults.tsv` |
@@ -97,7 +99,7 @@ Device fit and timing
   transport-control record (64, 56, then 50 blocks) and one put the B page table
   into 32 blocks. Each chain record is kept by the allocators of both channels;
   one shared chain-record RAM would save 17 blocks. A listed miss in CI. Open.
-- Variant A packs to 71.2% of the LUT sites against the requirements'
+- Variant A packs to 71.0% of the LUT sites against the requirements'
   estimate of 57%. By the unit figures of `doc/budgets.rst` the MACs, builders
   and parsers are below their estimates and the other units above, most of all
   the host link (9,403 against 3,000), transport control (9,300 against 2,500)
@@ -105,22 +107,29 @@ Device fit and timing
   took the design from 100% to 68.6%, the carry chains kept for timing add
   0.9%, the mends of a14f4b1 and 941a963 (mostly the two inbound drain lanes of
   the host link) 1.4%, and the register stages and host-link changes since then
-  0.3%.
-- No routed seed of variant A meets every clock (`runs/a-route-7.md`). With the
-  register stages of b5276b8 to 0615e7a the core meets 90 MHz on both routed
-  seeds (95.8, 95.2 and 95.7 MHz, against 82.0 to 91.1 before). mem misses on the
-  transmit side of one MAC in each seed (110.9 and 74.5 MHz against 125): its
-  framing logic and its 36-bit word register are placed in two groups far
-  apart, and the load enable of the word register runs through the framing
-  state and the end-of-word test. lrx (133.0, 143.5) and ltx (132.9, 130.8)
-  miss 150 MHz on two or three endpoints each, the receiver's frame drop
-  decision and the transmitter's replay data, at about 7.5 ns with 5.2 ns of
-  wire, although `link_engine` reaches 175 to 185 MHz out of context. rx2 misses
-  on seed 2. Open.
-- Routing depends on the seed and takes 30 to 90 minutes a seed on this
-  design. At a63736e seeds 2 and 3 stalled in router1, and at 4df20c7 seed 4
-  (stopped with 173,164 arcs left after 71 minutes), as did seed 1 of the trial
-  in `runs/a-route-6.md`. router2 does not converge on this design
+  0.1% (at 3064a06).
+- No routed seed of variant A meets every clock (`runs/a-route-8.md`). At
+  3064a06 the MAC transmit staging register brings mem to 138.3 and 138.7 MHz
+  (74.5 to 110.9 before) and ltx meets 150 MHz (152.1, 154.2), but lrx falls to
+  120.5 and 120.4 MHz, below the 133.0 to 143.5 MHz of 4df20c7, on the
+  receiver's frame decisions (CRC match, verdict and sequence distances into
+  the NAK, ACK and resume requests, 8.3 ns with 6.1 ns of wire) and on the
+  syndrome stage fed from the lane training (7.6 ns). Why the full device
+  places these wider than before was not traced; out of context they take 5.0
+  to 5.5 ns. The core misses on seed 2 (84.0 MHz, connection-table
+  maintenance and parser counters, all wire). Open.
+- The MAC receive side has the form of the transmit miss that 3064a06 mended:
+  its staged FIFO word register sits by the receive FIFO's block RAM while its
+  load enable and terminator set come from the framing state by the RGMII
+  pins. rx1 and rx2 miss on seed 3 (99.9 and 95.1 MHz) on this path. The
+  remaining mem path is the MAC transmit CRC fed from the framing byte
+  multiplexer (7.2 ns on seed 3). Neither is mended. Open.
+- Routing depends on the seed and takes 50 minutes to over two hours a seed on
+  this design, with four seeds and the simulation runs on the machine. At
+  a63736e seeds 2 and 3 stalled in router1, and at 4df20c7 seed 4 (stopped with
+  173,164 arcs left after 71 minutes), as did seed 1 of the trial in
+  `runs/a-route-6.md`. At 3064a06 seeds 1 and 4 routed almost no arc in their
+  first 3,280 and 1,940 s, ripping up on every try, and then went on. router2 does not converge on this design
   at any setting tried. Its overuse falls for 7 to 11 iterations and then
   rises. The committed flow uses router1.
 - The shell regions of `scripts/floorplan.py` are not applied, because router1
@@ -133,25 +142,33 @@ Device fit and timing
   keep every carry chain, while the whole design builds short sums from LUTs in
   every unit but the allocators, MACs, host link and parsers, so they overstate
   what the other units reach in the design.
-- The host-link word clocks reach 175.0 to 185.1 MHz out of context against the
-  200 MHz aim (two seeds at 4df20c7). Block RAM is inferred without the DP16KD
+- The host-link word clocks reach 181.7 to 188.9 MHz out of context against the
+  200 MHz aim (two seeds at 3064a06). Block RAM is inferred without the DP16KD
   output register, whose 4.26 ns clock-to-out leaves too little of a 5 ns
   cycle. A version that placed the blocks with that register (ad95fa8) reached
   174.0 to 192.5 MHz and was taken out, because in 36-bit mode its port A
   output enable was driven from the read clock while nextpnr times it on the
-  write clock, and the device's use of that enable could not be checked here. The SDRAM mem clock
-  misses 167 MHz on one seed by 0.1 MHz.
+  write clock, and the device's use of that enable could not be checked here.
+  The MAC's RXC misses 167 MHz out of context on one seed of four (166.0 MHz),
+  and the SDRAM mem clock on one seed by 0.1 MHz.
 - The routed delays between clock domains are reported per pair of domains
-  (`runs/a-route-7.md`), not per crossing of the list in `doc/clocks.rst`. In
-  seed 1 every pair is within the smallest bound listed for it. In seed 2 osc to
-  mem, rx1 and rx2 pass it (9.39, 8.16 and 8.24 ns against 8.0), on asynchronous
-  assertions of the board reset into reset synchronizers. The release paths of
+  (`runs/a-route-8.md`), not per crossing of the list in `doc/clocks.rst`. On
+  seeds 2 and 3 of 3064a06 osc to rx1 and rx2 pass the smallest bound listed
+  for them (up to 9.01 ns against 8.0), on asynchronous assertions of the board
+  reset into reset synchronizers, as on seed 2 of 4df20c7; every other pair is
+  within its bound. The release paths of
   those pairs and the crossings one by one are not checked. The SDRAM data
   output enable is a fabric flop, because nextpnr-ecp5 does not pack it into
   the I/O cell, and its 2.5 ns bound is not checked.
 
 Function
 
+- By reading of `link_rx`: if a frame's good verdict falls in the same cycle
+  as a re-initialisation (an INIT two words after its CRC word), the write
+  pointer is set back to the commit pointer from before that frame while the
+  frame is committed, so later frames could overwrite its staging words before
+  it is drained. No case reaches this order, and the behaviour was left as it
+  was. Open.
 - Four directed top-level cases on the allocator's double errors fail
   (`tests/known_misses.txt`). Two inject their double error before the first
   payload, into the head of the free list, so the first append repairs a free
@@ -272,11 +289,10 @@ Verification
   its replay on purpose; that order is reached by timing in `tb_variant_b` and
   `tb_r8_coalesced_acks` only.
 - The four-state run uses a yosys elaboration of the RTL, because Icarus 13
-  cannot read the source. At 4df20c7 it counts every sample from 40 µs as
-  having an unknown data pin (80,001 samples, none at 4560435), while its
-  per-pin report has every data pin known after 2.35 µs and a printed sample of
-  those pins shows no unknown bit. Control pins are never unknown. The cause was
-  not traced.
+  cannot read the source. At 4df20c7 it counted every sample from 40 µs as
+  having an unknown data pin (80,001 samples) while its per-pin report had
+  every data pin known. At 3064a06 it counts none. The cause of the earlier
+  count was not traced.
 - The reference check matches a retransmission to its read by the IP
   identification that the builder gives the segment, and takes the port's last
   registered read for it, which relies on the builder holding one read at a

@@ -57,15 +57,15 @@ at any queue level (941a963), the host-link cold reset on the word-clock edges
 with the word-clock path cuts (5e52880 to 8072bcb), register stages on the
 routed critical paths of the core and mem clocks (b5276b8 to 0615e7a), and the
 MAC transmit staging register with further word-clock cuts (3064a06). Rows name
-the commit they were run on. A run of `.ci/run` in a fresh clone of FILLCI,
-with an empty HOME, passed in FILLMIN minutes.
+the commit they were run on. A run of `.ci/run` in a fresh clone of 1c26c6a,
+with an empty HOME, passed in 14 minutes.
 
 | Item | State | Where it comes from |
 |---|---|---|
 | Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the models were not changed since, and were not read again against the RTL changes of c1e1a29 and a14f4b1 |
-| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on FILLCI |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on FILLCI, `doc/unit_tests.rst` |
-| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on FILLCI, `doc/testbench.rst` |
+| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on 1c26c6a |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on 1c26c6a, `doc/unit_tests.rst` |
+| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on 1c26c6a, `doc/testbench.rst` |
 | Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions) | 56 of 60 pass, 4 listed misses (the allocator double-error cases); 5,832 frames checked by the reference model, 12 excused | `make sim-cases` on 3064a06, `doc/testbench.rst` |
 | Line coverage of the RTL by the top-level testbench | 96.7% against 90% | `make -C tb coverage` on 3064a06 |
 | Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` in `make sim-cases` on 3064a06 |
@@ -74,13 +74,13 @@ with an empty HOME, passed in FILLMIN minutes.
 | Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control or data sample from 40 µs, planted copy caught | `make -C tb xcheck` on 3064a06 |
 | Smoke run on the synthesized netlist of variant A | passed on 4df20c7 (about 70 minutes from the RTL); not run on 3064a06 | `make -C tb netlist-smoke` on 4df20c7, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on FILLCI, `tests/reset_waivers.txt` |
-| Synthesis and packing, variant A | 59,383 of 83,640 LUT sites (71.0%), 48,254 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on FILLCI |
-| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 60,807 LUT sites (72.7%) | `make pack VARIANT=B` in CI on FILLCI, `doc/budgets.rst` |
+| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on 1c26c6a, `tests/reset_waivers.txt` |
+| Synthesis and packing, variant A | 59,383 of 83,640 LUT sites (71.0%), 48,254 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on 1c26c6a |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 60,807 LUT sites (72.7%) | `make pack VARIANT=B` in CI on 1c26c6a, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
 | Every unit out of context a third above its clock | met except the host-link word clocks (lrx 188.9 and 181.7, ltx 188.1 and 185.8 against 200 MHz on 3064a06), the MAC's RXC on one seed of four (166.0 against 167 MHz) and one SDRAM seed | `doc/budgets.rst` |
 | Place and route of variant A, seeds 2 and 3 | seed 2 routed in 6,227 s: mem 138.3 and ltx 152.1 MHz met, core 84.0 and lrx 120.5 MHz missed; seed 3 routed in 3,121 s: core 93.1, mem 138.7 and ltx 154.2 MHz met, lrx 120.4, rx1 99.9 and rx2 95.1 MHz missed; bitstreams pack | `make pnr VARIANT=A` on 3064a06, runs F-2 and F-3 of `runs/a-route-8.md` |
-| Place and route of variant A, seeds 1 and 4 | FILLSEEDS | runs F-1 and F-4 of `runs/a-route-8.md` |
+| Place and route of variant A, seeds 1 and 4 | not finished: seed 1 had 58,007 arcs left and seed 4 24,977 after 8,800 s of router1 | runs F-1 and F-4 of `runs/a-route-8.md` |
 | Place and route of 4df20c7 | no seed met every clock: core 95.2 to 95.8 MHz met, mem 74.5 to 110.9, lrx 133.0 to 143.5, ltx 130.8 to 147.2 MHz missed; seed 4 stalled | runs E-1 to E-4 of `runs/a-route-7.md` |
 | Place and route of 941a963 and a14f4b1 | no seed met every clock; core 82.0 to 91.1 MHz | `runs/a-route-4.md`, `runs/a-route-5.md`, endpoints and a trial in `runs/a-route-6.md` |
 | Place and route of variant B | not run, B does not fit | |

@@ -198,29 +198,30 @@ the design.
 Timing of the whole design
 --------------------------
 
-Variant A placed and routed by ``make pnr`` at 5717c0c (RTL of 4df20c7, runs E-1
-and E-2 of ``runs/a-route-7.md``) reaches these figures, beside seed 3 of
-941a963 (run D-3 of ``runs/a-route-5.md``).
+Variant A placed and routed by ``make pnr`` at 3064a06 (runs F-2 and F-3 of
+``runs/a-route-8.md``) reaches these figures, beside seed 1 of 4df20c7 (run
+E-1 of ``runs/a-route-7.md``).
 
 ===========  ============  ==========================  ==========================  ==========================
-Clock        Target (MHz)  Seed 1, 4df20c7 (MHz)       Seed 2, 4df20c7 (MHz)       Seed 3, 941a963 (MHz)
+Clock        Target (MHz)  Seed 1, 4df20c7 (MHz)       Seed 2, 3064a06 (MHz)       Seed 3, 3064a06 (MHz)
 ===========  ============  ==========================  ==========================  ==========================
-core         90            95.8                        95.2                        82.0
-mem          125           110.9                       74.5                        127.5
-lrx          150           133.0                       143.5                       146.9
-ltx          150           132.9                       130.8                       143.3
-rx0 to rx3   125           169.2, 146.7, 153.5, 137.0  152.0, 164.7, 114.2, 150.8  151.1, 167.6, 176.8, 127.3
-osc          25            126.4                       128.6                       125.3
+core         90            95.8                        84.0                        93.1
+mem          125           110.9                       138.3                       138.7
+lrx          150           133.0                       120.5                       120.4
+ltx          150           132.9                       152.1                       154.2
+rx0 to rx3   125           169.2, 146.7, 153.5, 137.0  140.8, 169.5, 127.1, 171.5  147.9, 99.9, 95.1, 137.9
+osc          25            126.4                       112.9                       116.6
 ===========  ============  ==========================  ==========================  ==========================
 
-Seed 4 of 4df20c7 stalled in router1 and was stopped. Seed 3 routed later with
-core 95.7, mem 108.6, lrx 137.7 and ltx 147.2 MHz.
+Seeds 1 and 4 of 3064a06 had not finished routing when these were written.
 
 The unit figures a third above each clock did not survive the full device for
-mem and the word clocks. Wire makes up two thirds or more of each worst path,
-and the same netlist moves by 10 to 50 MHz between seeds. The core met its
-clock once its worst paths between units each started or ended at a register
-placed with its logic (``runs/a-route-6.md``).
+lrx, for the core on seed 2 and for two PHY clocks on seed 3. Wire makes up two
+thirds or more of each worst path, and the same netlist moves by 10 to 50 MHz
+between seeds. mem met once the MAC transmit word register was kept beside its
+block RAM and loaded on the FIFO read alone, and the core met on 4df20c7 once
+its worst paths between units each started or ended at a register placed with
+its logic (``runs/a-route-6.md``).
 
 
 Rates and margins

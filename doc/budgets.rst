@@ -213,7 +213,7 @@ rx0 to rx3   125           169.2, 146.7, 153.5, 137.0  140.8, 169.5, 127.1, 171.
 osc          25            126.4                       112.9                       116.6
 ===========  ============  ==========================  ==========================  ==========================
 
-Seeds 1 and 4 of 3064a06 had not finished routing when these were written.
+Seeds 1 and 4 of 3064a06 were stopped in router1 unfinished.
 
 The unit figures a third above each clock did not survive the full device for
 lrx, for the core on seed 2 and for two PHY clocks on seed 3. Wire makes up two

@@ -80,7 +80,7 @@ with an empty HOME, passed in 14 minutes.
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
 | Every unit out of context a third above its clock | met except the host-link word clocks (lrx 188.9 and 181.7, ltx 188.1 and 185.8 against 200 MHz on 3064a06), the MAC's RXC on one seed of four (166.0 against 167 MHz) and one SDRAM seed | `doc/budgets.rst` |
 | Place and route of variant A, seeds 2 and 3 | seed 2 routed in 6,227 s: mem 138.3 and ltx 152.1 MHz met, core 84.0 and lrx 120.5 MHz missed; seed 3 routed in 3,121 s: core 93.1, mem 138.7 and ltx 154.2 MHz met, lrx 120.4, rx1 99.9 and rx2 95.1 MHz missed; bitstreams pack | `make pnr VARIANT=A` on 3064a06, runs F-2 and F-3 of `runs/a-route-8.md` |
-| Place and route of variant A, seeds 1 and 4 | not finished: seed 1 had 58,007 arcs left and seed 4 24,977 after 8,800 s of router1 | runs F-1 and F-4 of `runs/a-route-8.md` |
+| Place and route of variant A, seeds 1 and 4 | stopped unfinished: seed 1 had 42,691 arcs left and seed 4 14,770 after 11,200 s of router1 | runs F-1 and F-4 of `runs/a-route-8.md` |
 | Place and route of 4df20c7 | no seed met every clock: core 95.2 to 95.8 MHz met, mem 74.5 to 110.9, lrx 133.0 to 143.5, ltx 130.8 to 147.2 MHz missed; seed 4 stalled | runs E-1 to E-4 of `runs/a-route-7.md` |
 | Place and route of 941a963 and a14f4b1 | no seed met every clock; core 82.0 to 91.1 MHz | `runs/a-route-4.md`, `runs/a-route-5.md`, endpoints and a trial in `runs/a-route-6.md` |
 | Place and route of variant B | not run, B does not fit | |

@@ -13,10 +13,10 @@ Two trial runs, T2-1 and T2-2, placed 4df20c7 with the MAC change alone (seeds
 
 | Seed | Run | Router1 | Outcome |
 |---|---|---|---|
-| 1 | F-1 | 58,007 arcs left after 8,817 s | not finished |
+| 1 | F-1 | 42,691 arcs left after 11,262 s | stopped |
 | 2 | F-2 | 6,227 s | routed, bitstream packs, core and lrx missed |
 | 3 | F-3 | 3,121 s | routed, bitstream packs, lrx, rx1 and rx2 missed |
-| 4 | F-4 | 24,977 arcs left after 8,833 s | not finished |
+| 4 | F-4 | 14,770 arcs left after 11,187 s | stopped |
 
 Fmax after routing, in MHz:
 
@@ -124,8 +124,8 @@ release paths and the crossings one by one were not checked.
 ## What failed or was not checked
 
 - No routed seed meets every clock.
-- Seeds 1 and 4 had not finished routing when this record was written. Each
-  routed almost no arc in its first 3,280 and 1,940 s of router1.
+- Seeds 1 and 4 were stopped unfinished after about 11,200 s of router1. Each
+  routed almost no arc in its first 3,280 and 1,940 s.
 - In F-2 osc to rx1 and rx2 (8.53, 9.01 ns) pass the 8.0 ns bound on the same
   board reset assertion; the crossing table above is that of F-3.
 - The shell regions are still left out, and variant B was not placed.

@@ -30,9 +30,11 @@ RTL_HASH  = $(shell (cat $(RTL_FILES) ; sed -n '/^\# SYNTHESIS/,/^\# NETLIST/p' 
 # Black boxes of the ECP5 primitives come from the yosys install
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-# Copies of the core reset would be merged into one flop without the keep attribute
-RESET_COPIES = toe_top/w:u_core.g_reset*u_copy.rst_out %ci:+\$$dff[Q] t:\$$dff %i
-KEEP_RESET_COPIES = select -assert-count 26 $(RESET_COPIES); setattr -set keep 1 $(RESET_COPIES)
+# Copies of the core reset and of the board reset would be merged into one flop each
+# without the keep attribute
+RESET_COPIES = toe_top/w:u_core.g_reset*u_copy.rst_out toe_top/w:u_clocks.g_hold*u_board_copy.rst_out %u \
+  %ci:+\$$dff[Q] t:\$$dff %i
+KEEP_RESET_COPIES = select -assert-count 34 $(RESET_COPIES); setattr -set keep 1 $(RESET_COPIES)
 
 # Sums and compares of up to 16 bits are built from LUTs, because a carry chain takes an
 # extra cell at each end and costs more sites than the logic it replaces. The allocator,

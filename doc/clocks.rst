@@ -129,7 +129,11 @@ released by a three-flop ``reset_sync`` on the domain's own clock. Every domain
 but osc also has a notice, an osc-domain level that rises four osc cycles
 (160 ns) before the domain's reset asserts and falls before the reset is
 released. The notices are the ``reset_notice`` outputs of ``clock_reset``,
-numbered like the soft reset bits.
+numbered like the soft reset bits. The request and notice flops of each domain
+are placed by the units that read the notice, so each domain takes the board
+reset through a ``reset_copy`` of its own. They set one osc cycle after the
+board reset asserts, while every domain reset is already asserted, and all of
+them release in the same cycle.
 
 ==============================  ========  ==========================================  ========  ======
 Reset                           Released  Asserted by                                 Soft bit  Notice

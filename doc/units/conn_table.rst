@@ -214,6 +214,13 @@ read in the cycle of the increment returns the count before it. While the engine
 the frame phase walks the counter entries and writes them zero, and the three
 registers read as zero.
 
+The sum is registered next to the LUT RAM and written one cycle later. Both
+the increment and the register read take the registered sum when they address
+the entry it is for, so every read returns what an immediate write would give.
+ENTRIES moves in the same way. The engine sets a step flag, the count moves a
+cycle later, and the register adds a flagged step, so a read sees each change
+in the cycle after the engine decided it, as before.
+
 Results
 -------
 
@@ -262,6 +269,51 @@ the engine registers.
 
 The requirements estimate 3,500 LUTs and 14 RAMs for variant A. The RAM count
 matches and the LUTs are 124 over.
+
+Timing
+~~~~~~
+
+In the routed design (variant A, seed 2) the core clock missed at 84.0 MHz.
+The worst path took 11.9 ns, 9.5 ns of it wire, from the engine state at one
+edge of the device through the decode of an install into the ENTRIES adder at
+the other edge. Close behind came the stash enables (37 registers), the write
+data of the counter LUT RAM and the engine registers loaded from a table read.
+The block RAMs of the unit spread over the whole device, so the engine, its
+small LUT RAMs and their loads are placed far apart. We made four changes:
+
+- ENTRIES moves a cycle after the decision, from a step flag and a direction
+  flag, so its adder starts at flops (see Registers).
+- The stash is written from three flags that the engine sets on entry to
+  ``ST_CMD_DECIDE`` and ``ST_INFO_LOST_STASH`` and for the record write of
+  ``ST_CMD_WRITE_INFO``, instead of from the decode of the state. A simulation
+  check compares each flag with the state in every cycle.
+- The held bucket (about 100 flops) is loaded under two flags set a cycle
+  ahead, from the state and a wait count of 2, and checked in the same way.
+- The counter sum is registered next to the LUT RAM and forwarded to both
+  reads (see Registers). A simulation check compares every read with counters
+  written at once.
+
+Out of context (variant A, 120 MHz, ``--placer static``) the unit gives:
+
+=========================  ==========  ==========
+Figure                     Before      After
+=========================  ==========  ==========
+LUT4 (yosys)               3,450       3,599
+TRELLIS_FF                 2,497       2,539
+Fmax, seed 1               126.8 MHz   127.6 MHz
+Fmax, seed 2               128.9 MHz   130.7 MHz
+Endpoints over 7.03 ns, 1  99          46
+Endpoints over 7.03 ns, 2  83          39
+=========================  ==========  ==========
+
+Out of context the unit is compact, so these figures do not show the wire that
+the full device adds, and the endpoint count is the better guide. The ENTRIES,
+stash, bucket and counter paths have left the worst endpoints. The worst paths
+now run from the record RAM output through its decoder into the builder
+answer, and from the lookup stage registers through the frame advance into the
+enables of those stages. The frame phase still drives most decisions of the
+unit from one pair of registers. The forwarding multiplexers cost most of the
+added LUTs, which puts the unit further over the estimate.
 
 Area
 ~~~~
@@ -328,5 +380,7 @@ both RAMs, installed 14 tuples aimed at one bucket pair (12 accepted, 4 of them
 in the stash, 2 refused) and forced shared tags to exercise later candidates.
 It is not a committed test, and it was not run again after the area measures
 above. The committed unit testbench (``make -C tests/unit conn_table``) passes
-all 94 of its checks over both variants, and the top-level smoke case and the
-directed case ``tb_conntab_errors`` pass.
+all 142 of its checks over both variants, and the top-level smoke case and the
+directed case ``tb_conntab_errors`` pass. With the read forwarding of the
+counters removed, the checks of the unit testbench still pass, and only the
+comparison with direct counters stops the run.

@@ -985,6 +985,66 @@ The worst paths left out of context are the block RAM reads into flops (5.1 to
 request count (5.5 ns), a drain lane's start term (5.3 ns) and the sender's
 credit word choice (5.1 and 5.3 ns). About three quarters of each is wire.
 
+Routed, 3064a06 still missed ``lrx`` at 120.5 and 120.4 MHz (seeds 2 and 3,
+``runs/a-route-8.md``). The worst path ran from the CRC compare through the
+verdict, the pending frame's pass and the distance selection into the NAK
+request count (8.3 ns, 6.1 ns of it wire), because the receiver's decision
+logic was placed across 33 columns. The syndrome tree sat at the far end of the
+word nets from the physical layer (7.6 ns). We cut the receiver again, with no
+cycle changed at the ports:
+
+- The good and bad verdicts of a pending frame are registers. The CRC word is
+  compared bit by bit in CHECK with the step that the CRC register takes at the
+  same edge, so the cycle after CHECK only tests the 32 differences for zero and
+  arms the verdict. A CHECK cycle always follows a payload word, and the compare
+  is used only in the cycle after CHECK.
+- Whether the pending frame counts, and whether it passes, are registered from
+  their next values, so the distance of a header to the expected number is
+  selected by flops.
+- ``link_rx_phy`` builds the header check beside its word register and sends it
+  with the word, and the syndrome stage of ``link_rx`` only registers it.
+- Each drain lane keeps in a flop whether its byte count is at most twelve. The
+  flag is loaded from the head description at a start and from an
+  eighteen-byte compare at each take, and the word size decode starts from it.
+
+Out of context, same commands, before (3064a06) and after:
+
+=====  ==============================  ==============================
+Clock  Before, seeds 1 to 4            After, seeds 1 to 4
+=====  ==============================  ==============================
+lrx    188.9, 181.7, 177.9, 167.5 MHz  188.4, 172.1, 187.2, 188.6 MHz
+ltx    188.1, 185.8, 187.7, 186.2 MHz  183.4, 181.2, 188.0, 187.6 MHz
+core   143.9, 142.3, 144.5, 143.2 MHz  145.7, 152.0, 142.8, 139.3 MHz
+=====  ==============================  ==============================
+
+Neither word clock reaches 200 MHz. On every seed the worst ``lrx`` path is now
+the read of the staging buffer into a drain lane's holding register (5.3 to
+5.8 ns), and 4.26 ns of it is the DP16KD clock-to-out without the output
+register, so no cut in the logic brings ``lrx`` to 200 MHz out of context while
+that read stays as it is. Seed 2 placed that block RAM 19 rows from its holding
+registers. Before the cut, seeds 3 and 4 were limited by the NAK request count
+(5.6 ns) and the same read (6.0 ns). The frame decision came down, with the NAK
+request count at 4.4 to 4.7 ns (4.8 to 5.6 ns before) and the write pointer at
+4.5 to 4.9 ns (5.1 to 5.5 ns), and the syndrome stage is a plain register hop
+(1.2 to 1.3 ns, 4.1 to 4.5 ns before). The new stages are the bitwise CRC compare (4.7 to 5.3 ns, three
+LUT levels from the CRC state and the CRC word) and the header check in
+``link_rx_phy`` (4.9 to 5.2 ns, two LUT levels of lane rotation and three of
+parity). The ``ltx`` and ``core`` logic is unchanged, so their spread comes from
+placement alone.
+
+In simulation ``link_rx`` compares the registered verdicts, the pending count
+and pass, the CRC compare and each lane's byte count flag on every cycle with
+the terms they replace. A wrong word slice in the compare, a pass without the
+CRC, a good verdict without the CRC and a twelve-byte compare at the take were
+each planted in a copy, and ``tb_r8_coalesced_acks`` stopped on the matching
+check every time. The top-level logs of ``tb_smoke``, ``tb_r7_lock_loss``,
+``tb_r8_coalesced_acks``, the three reset cases of the link, ``rx`` and ``osc``
+domains, ``tb_rx_clock_loss`` and every ``tb_host_*`` and ``tb_link_*`` case of
+variant A are the same as with the source before, line for line.
+
+A good verdict that meets a re-initialisation in the same cycle is handled as
+before, since the registered verdict equals the former one on every cycle.
+
 Rates
 -----
 

@@ -53,6 +53,13 @@ reaches the framing registers three cycles after that, before the four cycles of
 the word in use have passed. The transmit side asserts both rules in simulation
 (``mac_tx underrun`` and ``mac_tx word queue overflow``).
 
+The framing logic writes each byte into a line stage together with its enable
+and two flags, one for bytes that go into the CRC and one for FCS bytes. The
+CRC and the GMII outputs are fed from these flops, so the CRC takes no input
+from the framing byte multiplexer and the GMII outputs follow the framing state
+by two cycles. The CRC is set to its start value in every cycle in which the
+stage carries neither kind of byte, and each FCS byte shifts it right by eight.
+
 Line rate needs the next frame complete by the end of the gap. A 1,514-byte
 frame needs 379 words. While one such frame drains at a word every 32 ns, the
 core writes the next at a word every 11.1 ns, so the next frame is complete
@@ -72,8 +79,19 @@ Every byte goes into the CRC, and a good frame leaves the residue
 reaches the core. Data bytes are packed four to a word, byte 0 in
 ``data[31:24]``. A full word waits until the next one fills or the frame ends,
 so the last word always carries ``last`` and ``empty``, and ``error`` when the
-frame is bad. Words go through a registered write stage into the receive FIFO
-and are read on the core side at up to one word per core cycle.
+frame is bad. The core side reads the receive FIFO at up to one word per core
+cycle.
+
+Words reach the FIFO through two registers. The framing logic, which sits by
+the pins, registers each word request in a handoff register. The write stage
+beside the FIFO loads the word on a handoff alone and keeps its write request
+in a flop of its own, which also starts the FIFO's pointer logic. The stage
+alone decides whether a data word is lost, and it reports every written data
+word, lost data word and written terminator to the framing logic a cycle later.
+The outcome of a frame therefore comes seven cycles after the input flop of
+``gmii_rx_dv`` first reads low, and an SFD is recognized from that cycle on. The
+gap and the preamble before the next SFD must together take at least seven byte
+times.
 
 Each frame after its SFD has exactly one outcome, and the first that applies
 is counted.
@@ -97,7 +115,8 @@ good        none of the above                                     frame
 The MAC is never back-pressured. When the FIFO has no room the frame is
 dropped or cut, never stalled. A cut frame is closed with a terminator word
 (data zero, ``empty`` 0, ``last`` and ``error`` set) as soon as the FIFO has
-room, and every frame that starts before then is dropped whole. The parser
+room. Every frame whose SFD comes before the cycle after the terminator's write
+is dropped whole. The parser
 takes a word in every cycle, so in operation the receive FIFO does not fill.
 
 Receive clock watchdog
@@ -266,13 +285,12 @@ The MAC was made smaller with its ports and their timing unchanged:
   The pending event counts are two bits wide.
 - The byte counts of both sides are zero outside their pulse, so the counters
   add them without a qualifier.
-- Both CRC registers start a frame with the synchronous set of their
-  flip-flops. The transmit side sends the FCS through the CRC update itself,
-  because feeding the CRC its own low byte shifts it right by eight.
+- The receive CRC starts a frame with the synchronous set of its flip-flops.
+  The transmit CRC sends the FCS by shifting itself right by eight.
 - The receive side moves a whole word into its pending register a cycle after
   the word's last byte, which removes the second copy of the outgoing word. The
-  staged FIFO word takes the terminator's constant fields from the synchronous
-  set and reset of its flip-flops.
+  handoff word takes the terminator's constant fields from the synchronous set
+  and reset of its flip-flops.
 - The receive side counts data bytes only, and the runt test decodes that
   count. The transmit side counts frame bytes from one, so the byte count needs
   no adder, and its padding test is the same decode.
@@ -296,29 +314,30 @@ LUT RAM cells (``TRELLIS_DPR16X4``) 25          25          0
 
 ``TRELLIS_COMB`` and the flip-flops are the nextpnr utilisation after
 ``--pack-only``, the other rows are from yosys ``stat``. The staging register
-and the credit queue of the transmit side, added later, bring a port to 1,335
-LUTs, 853 LUT4 and 1,067 flip-flops (3064a06). Four ports take 5,340 LUTs and
-8 block RAMs, against the requirements' estimate of 8,000 LUTs
-and 12 block RAMs for the four MACs with their RGMII cells and FIFOs. The
-longest routed crossing path is 2.83 ns on seed 1, well inside the 8.0 ns bound
-of the crossing list.
+and the credit queue of the transmit side, the transmit line stage and the
+receive handoff and write stage, all added later, bring a port to 1,359 LUTs,
+877 LUT4 and 1,127 flip-flops. Four ports take 5,436 LUTs and 8 block RAMs,
+against the requirements' estimate of 8,000 LUTs and 12 block RAMs for the four
+MACs with their RGMII cells and FIFOs. The longest routed crossing path is
+2.83 ns on seed 1, well inside the 8.0 ns bound of the crossing list.
 
-The source of 3064a06 gives these figures on seeds 1 to 4:
+With the same commands on seeds 1 to 4, the line stage and the receive write
+stage raise every clock on every seed (before is 3064a06):
 
-==========  ==========  ==========================================
-Clock       Target      Fmax, seeds 1 to 4
-==========  ==========  ==========================================
-core        120 MHz     166.3, 174.8, 166.9, 162.4 MHz
-mem         167 MHz     182.0, 174.0, 184.0, 172.3 MHz
-RXC         167 MHz     200.6, 166.0, 187.7, 180.5 MHz
-==========  ==========  ==========================================
+==========  ==========  ==============================  ==============================
+Clock       Target      Before, seeds 1 to 4 (MHz)      After, seeds 1 to 4 (MHz)
+==========  ==========  ==============================  ==============================
+core        120 MHz     166.3, 174.8, 166.9, 162.4      172.1, 192.5, 171.8, 177.3
+mem         167 MHz     182.0, 174.0, 184.0, 172.3      189.7, 184.0, 188.8, 187.6
+RXC         167 MHz     200.6, 166.0, 187.7, 180.5      211.1, 213.9, 210.2, 210.1
+==========  ==========  ==============================  ==============================
 
-RXC misses its target on seed 2 by 1.0 MHz. Its critical path runs from the
-write stage of ``mac_rx`` into the carry chains of the receive FIFO's write
-side, and most of it is routing. The staging register and the credit queue of
-the transmit side leave that logic alone, and the source without them gives
-182.5, 181.6, 171.6 and 182.9 MHz on RXC and 173.9, 180.1, 181.9 and 183.0 MHz
-on mem with the same commands.
+Before the change the critical RXC path ran from the write stage of ``mac_rx``
+into the carry chains of the receive FIFO's write side. After it, RXC is
+limited by the stage's own lost-word flag (4.7 to 4.8 ns). On mem the worst
+paths are the block RAM output into the staging register (5.3 ns, of which
+4.26 ns is the block RAM's clock to output) and the load enable of the framing
+word registers (5.4 ns on seed 2).
 
 The shared ``async_fifo`` takes its decoded read pointer and ``write_ready``
 from flops, so the block RAM write enable never hangs on the Gray decode. The
@@ -335,13 +354,21 @@ counters after mixed traffic, the drift and line-rate runs, an overflow, RXC
 loss and each reset alone, and it checks that every register request is
 answered on the next cycle. Verilator lint with ``-Wall`` is clean.
 
+In simulation the receive side reports a handoff while a terminator waits, and
+it compares its write request flop and its byte-count decision in every cycle
+with the terms they replace. Each of the three checks was seen to fire on a
+fault planted in a copy. The overflow case of the testbench cuts its frame at
+an earlier word, so a frame whose first lost word is the last flush word is not
+reached.
+
 A short Icarus run, which is not committed, reads every register 40 times from
 the first cycles after reset and counts unknown values on ``tx_ready``,
 ``rx_valid``, ``rx_up``, ``station_mac``, ``reg_rsp_valid``, ``reg_rsp`` and the
 GMII outputs. It flags one sample, on the GMII outputs at the first mem edge
 after the resets fall, and the design before the change gives the same single
 sample. With the mask of unwritten copies removed from the read
-path the run counts 24, so the check can fail.
+path the run counts 24, so the check can fail. The run was not repeated after
+the transmit line stage and the receive write stage were added.
 
 Before the counter RAMs we also ran a Verilator testbench, which is not
 committed, that looped 70 frames of random size and 30 back-to-back minimum

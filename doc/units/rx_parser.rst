@@ -222,7 +222,14 @@ most 12 cycles while requests come no faster than every other cycle. For the
 six cycles after a reset the sweep clears the RAM, and a read answers 0. A
 write, an unknown offset and a read during the clearing read an eighth entry
 instead, which is written with zero in every reset cycle and never counted, so
-every answer comes straight from the RAM.
+the read data needs no mask.
+
+Each sum of the sweep is registered next to the RAM and written in the next
+cycle. A register read of the entry still in that register takes the
+registered sum, so every answer equals what an immediate write would give. The
+sweep never reads that entry, because it has moved on to the next counter, and
+its adder reads the RAM alone. Pending counts are cleared from a one-hot copy
+of the sweep.
 
 ======  ===============  ======  ================================================
 Offset  Name             Access  Meaning
@@ -316,6 +323,26 @@ The largest remaining parts are the four checksum adders, the 32-bit adders of
 the counters and of the header's sequence number, the address filter, the
 realignment, and the descriptor queue.
 
+Timing
+~~~~~~
+
+In the routed design (variant A, seed 2) the write data of the counter LUT RAM
+of one parser arrived at 10.4 to 11.2 ns against the 11.1 ns of the core clock,
+and a pending count at 10.6 ns. The RAM read, the adder and the write ran in
+one cycle. The sum is now registered next to the RAM and forwarded to a
+register read (see Registers), and the pending counts are cleared from a
+one-hot copy of the sweep. Out of context (120 MHz, ``--placer static``) the
+parser gives:
+
+=============  ==========  ==========
+Figure         Before      After
+=============  ==========  ==========
+LUT4 (yosys)   1,112       1,111
+TRELLIS_FF     1,490       1,532
+Fmax, seed 1   143.7 MHz   148.9 MHz
+Fmax, seed 2   145.8 MHz   143.0 MHz
+=============  ==========  ==========
+
 Verification
 ------------
 
@@ -327,6 +354,13 @@ later checks cover option lengths that run past the data offset, checksums that
 are good only with every carry counted, the delivery FIFO at full reservation,
 frames of 380 and 381 words, and register requests while the counters clear.
 Verilator lint with ``-Wall`` is clean.
+
+In simulation the parser compares every register answer with counters written
+at once, without the stage, and checks that the sweep never reads its staged
+entry and that the one-hot sweep matches the sweep. A wrong staged sum stops
+the unit testbench at the comparison. The unit testbench does not read a
+counter in the cycle after a sweep has changed it, so it passes with the
+forwarding removed, and the forwarding is not exercised there.
 
 We also ran the previous RTL and the new one side by side in Verilator with
 the same inputs and compared every output port in every cycle. This was done

@@ -218,6 +218,15 @@ The counters live in LUT RAM and share one adder, which serves one counter a cyc
 in small pending counts, so a counter can lag its events by up to nine cycles. For eight cycles
 after a reset the counters are being cleared, and a read answers 0.
 
+The pending count that the adder takes next is registered a cycle ahead. Both of its
+candidates, the counter that a register read holds and the one after it, are computed from
+flops, and the register request only chooses between them. A simulation check compares the
+choice with a selection by the next sweep position. Out of context at 120 MHz the unit reached
+131.9 and 140.7 MHz on seeds 1 and 2 before this change and 144.4 and 144.6 MHz after it. There
+the request is an input port without delay, so the path from the pending counts to this register
+grew from 5.6 to 6.4 ns, while the request, which comes from far away in the full design, now
+passes a single LUT.
+
 Rates
 -----
 

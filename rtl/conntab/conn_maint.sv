@@ -279,16 +279,82 @@ module conn_maint
     endcase
   end
 
+  // ENTRY COUNT
+  // The sequence only flags a change, and the count moves a cycle later through one
+  // adder, which counts down except for an install. The port adds a flagged change at
+  // once, so it reads exactly as if the count had moved in the cycle of the decision.
+  logic        entries_step, entries_up;
+  logic [15:0] entries_count, entries_moved;
+
+  assign entries_moved = entries_count + (entries_up ? 16'd1 : 16'hFFFF);
+  assign entries       = entries_step ? entries_moved : entries_count;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) entries_count <= '0;
+    else if (entries_step) entries_count <= entries_moved;
+
+  // STASH
+  // Stash writes are enabled from flags that the sequence sets on entry to the
+  // state, so that the wide enables start at single flops. The flags copy the state,
+  // which the checks below confirm in simulation.
+  logic stash_install, deciding, lost_stash, removing;
+
+  assign removing = deciding && !(double0 || double1) && !insert;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stash <= '0;
+    else
+      for (int e = 0; e < STASH; e++) begin
+        // The record is written ahead of its slot, so a lookup never finds a
+        // slot whose record is not yet there.
+        if (stash_install && to_stash && stash_first_free[e])
+          stash[e] <= '{valid: 1'b1, conn: cmd.conn & IN_VARIANT, tag: held_tag};
+        if ((removing && stash_hit[e]) || (lost_stash && stash_match[e])) stash[e] <= '0;
+      end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (deciding != (state == ST_CMD_DECIDE) || lost_stash != (state == ST_INFO_LOST_STASH)
+                 || stash_install != (state == ST_CMD_WRITE_INFO && info_turn)))
+      $error("conn_maint state flag differs from the state");
+`endif
+
   // SEQUENCE
-  // Every change of the entry count goes through one adder, which counts down
-  // except for an install.
   logic               result_due;
-  logic [15:0]        entries_moved;
   logic [SWEEP_W-1:0] sweep_next;
 
   assign result_due    = wait_count == 2'd1;
-  assign entries_moved = entries + ((state == ST_CMD_DECIDE && insert) ? 16'd1 : 16'hFFFF);
   assign sweep_next    = sweep + 1'b1;
+
+  // BUCKET LOAD
+  // The held bucket is loaded under flags set a cycle ahead, when the state and
+  // the wait count show that a read result is due next, so its wide enable starts
+  // at flops. A scrub keeps the bucket only for a single error.
+  logic bucket_take, scrub_take;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bucket_take <= 1'b0;
+      scrub_take  <= 1'b0;
+    end else begin
+      bucket_take <= (state == ST_CMD_T1_READ && phase == 2'd2)
+                  || (wait_count == 2'd2 && (state == ST_CMD_REREAD_WAIT || state == ST_INFO_LOST_WAIT
+                                             || state == ST_TABLE_LOST_OTHER));
+      scrub_take  <= wait_count == 2'd2 && state == ST_SCRUB_TABLE_WAIT;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bucket0 <= '0;
+    else if (bucket_take || (scrub_take && table_single && !table_double)) bucket0 <= table_result;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (bucket_take != ((state == ST_CMD_T1_READ && phase == 2'd3)
+                                 || (result_due && (state == ST_CMD_REREAD_WAIT || state == ST_INFO_LOST_WAIT
+                                                    || state == ST_TABLE_LOST_OTHER)))
+                 || scrub_take != (result_due && state == ST_SCRUB_TABLE_WAIT)))
+      $error("conn_maint bucket load flag differs from the state");
+`endif
 
   assign record_from_command = state == ST_CMD_INFO_WAIT && result_due && insert;
   assign record_load         = record_from_command || (phase == 2'd0 && info_pending);
@@ -313,7 +379,6 @@ module conn_maint
       held_h1       <= '0;
       held_tag      <= '0;
       record        <= '0;
-      bucket0       <= '0;
       match0        <= '0;
       match1        <= '0;
       valid1        <= '0;
@@ -334,15 +399,25 @@ module conn_maint
       post_addr     <= '0;
       cmd_rsp_valid <= 1'b0;
       cmd_rsp       <= '0;
-      stash         <= '0;
-      entries       <= '0;
       count_valid   <= 1'b0;
       count_index   <= '0;
+      entries_step  <= 1'b0;
+      entries_up    <= 1'b0;
+      stash_install <= 1'b0;
+      deciding      <= 1'b0;
+      lost_stash    <= 1'b0;
     end else begin
       cmd_rsp_valid <= 1'b0;
       post_table    <= 1'b0;
       post_info     <= 1'b0;
       count_valid   <= 1'b0;
+      entries_step  <= 1'b0;
+      entries_up    <= 1'b0;
+      deciding      <= 1'b0;
+      lost_stash    <= 1'b0;
+
+      // A record write of ST_CMD_WRITE_INFO goes out in the phase after phase 0
+      stash_install <= state == ST_CMD_WRITE_INFO && phase == 2'd0;
 
       // Every record read comes back in phase 0 and is kept, corrected. An install
       // keeps its own record instead, and the hash unit takes the tuple from there.
@@ -440,7 +515,6 @@ module conn_maint
 
         ST_CMD_T1_READ:
           if (phase == 2'd3) begin
-            bucket0    <= table_result;
             match0     <= match_now;
             single0    <= table_single;
             double0    <= table_double;
@@ -465,10 +539,12 @@ module conn_maint
           holds0    <= match0 != '0;
           holds1    <= match1 != '0;
           stash_hit <= stash_match;
+          deciding  <= 1'b1;
           state     <= ST_CMD_DECIDE;
           if (!(double0 || double1) && (insert ? SECOND_MORE_FREE[{valid1, valid0}]
                                                : match0 == '0 && match1 != '0)) begin
             word_addr <= {1'b1, held_h1};
+            deciding  <= 1'b0;
             state     <= ST_CMD_REREAD;
           end
         end
@@ -482,9 +558,9 @@ module conn_maint
         // A double error met here is handled as if the first read had seen it
         ST_CMD_REREAD_WAIT:
           if (result_due) begin
-            bucket0 <= table_result;
-            double1 <= table_double;
-            state   <= ST_CMD_DECIDE;
+            double1  <= table_double;
+            deciding <= 1'b1;
+            state    <= ST_CMD_DECIDE;
           end
 
         ST_CMD_DECIDE: begin
@@ -517,7 +593,8 @@ module conn_maint
               write_fill    <= 1'b1;
               cmd_ok        <= 1'b1;
               record.valid  <= 1'b1;
-              entries       <= entries_moved;
+              entries_step  <= 1'b1;
+              entries_up    <= 1'b1;
               after_info    <= ST_CMD_WRITE_TABLE;
               after_table   <= ST_CMD_RESPOND;
               state         <= ST_CMD_WRITE_INFO;
@@ -525,7 +602,8 @@ module conn_maint
               cmd_ok        <= 1'b1;
               record.valid  <= 1'b1;
               to_stash      <= 1'b1;
-              entries       <= entries_moved;
+              entries_step  <= 1'b1;
+              entries_up    <= 1'b1;
               after_info    <= ST_CMD_RESPOND;
               state         <= ST_CMD_WRITE_INFO;
             end else begin
@@ -544,21 +622,12 @@ module conn_maint
               after_table   <= ST_CMD_WRITE_INFO;
               state         <= ST_CMD_WRITE_TABLE;
             end
-            if (holds0 || holds1 || stash_hit != '0) entries <= entries_moved;
-            for (int e = 0; e < STASH; e++)
-              if (stash_hit[e]) stash[e] <= '0;
+            if (holds0 || holds1 || stash_hit != '0) entries_step <= 1'b1;
           end
         end
 
         ST_CMD_WRITE_INFO:
-          if (info_turn) begin
-            // The record is written ahead of its slot, so a lookup never finds a
-            // slot whose record is not yet there.
-            if (to_stash)
-              for (int e = 0; e < STASH; e++)
-                if (stash_first_free[e]) stash[e] <= '{valid: 1'b1, conn: cmd.conn & IN_VARIANT, tag: held_tag};
-            state <= after_info;
-          end
+          if (info_turn) state <= after_info;
 
         ST_CMD_WRITE_TABLE:
           if (table_turn) state <= after_table;
@@ -590,7 +659,6 @@ module conn_maint
               count_valid   <= 1'b1;
               count_index   <= COUNT_SINGLE;
               word_addr     <= target_word;
-              bucket0       <= table_result;
               write_replace <= '0;
               after_table   <= ST_IDLE;
               state         <= ST_SCRUB_TABLE_WRITE;
@@ -646,7 +714,6 @@ module conn_maint
         // Bucket words of the sweeps are kept and tested a cycle later
         ST_INFO_LOST_WAIT:
           if (result_due) begin
-            bucket0 <= table_result;
             match0  <= match_now;
             single0 <= table_single;
             double0 <= table_double;
@@ -656,7 +723,7 @@ module conn_maint
         ST_INFO_LOST_TEST: begin
           write_replace <= match0;
           write_fill    <= 1'b0;
-          if (!double0 && match0 != '0) entries <= entries_moved;
+          if (!double0 && match0 != '0) entries_step <= 1'b1;
           if (!double0 && single0) begin
             count_valid <= 1'b1;
             count_index <= COUNT_SINGLE;
@@ -665,11 +732,12 @@ module conn_maint
             post_table <= 1'b1;
             post_addr  <= CONN_W'(sweep[BUCKET_BITS:0]);
           end
-          if (!double0 && (match0 != '0 || single0))
+          if (!double0 && (match0 != '0 || single0)) begin
             state <= ST_INFO_LOST_WRITE;
-          else if (last_word)
-            state <= ST_INFO_LOST_STASH;
-          else begin
+          end else if (last_word) begin
+            lost_stash <= 1'b1;
+            state      <= ST_INFO_LOST_STASH;
+          end else begin
             sweep     <= sweep_next;
             word_addr <= sweep_next[BUCKET_BITS:0];
             state     <= ST_INFO_LOST_READ;
@@ -679,7 +747,8 @@ module conn_maint
         ST_INFO_LOST_WRITE:
           if (table_turn) begin
             if (last_word) begin
-              state     <= ST_INFO_LOST_STASH;
+              lost_stash <= 1'b1;
+              state      <= ST_INFO_LOST_STASH;
             end else begin
               sweep     <= sweep_next;
               word_addr <= sweep_next[BUCKET_BITS:0];
@@ -688,9 +757,7 @@ module conn_maint
           end
 
         ST_INFO_LOST_STASH: begin
-          for (int e = 0; e < STASH; e++)
-            if (stash_match[e]) stash[e] <= '0;
-          if (stash_match != '0) entries <= entries_moved;
+          if (stash_match != '0) entries_step <= 1'b1;
           state <= ST_IDLE;
         end
 
@@ -744,7 +811,6 @@ module conn_maint
 
         ST_TABLE_LOST_OTHER:
           if (result_due) begin
-            bucket0 <= table_result;
             match0  <= match_now;
             double0 <= table_double;
             state   <= ST_TABLE_LOST_TEST;
@@ -764,9 +830,9 @@ module conn_maint
 
         ST_TABLE_LOST_CLOSE:
           if (info_turn) begin
-            entries <= entries_moved;
-            sweep   <= sweep_next;
-            state   <= record_next;
+            entries_step <= 1'b1;
+            sweep        <= sweep_next;
+            state        <= record_next;
           end
 
         default: state <= ST_IDLE;

@@ -431,15 +431,49 @@ module conn_table
   // cleared, indexed by the frame phase. An event waits in a register, and register reads
   // have a read port of their own, so the increment path starts at flops alone. A read in
   // the cycle of an increment returns the count before it.
+  //
+  // The sum is registered next to the LUT RAM and written a cycle later. Both reads take
+  // the staged sum when they address its entry, so they return what the RAM would hold
+  // had it been written at once.
   logic [31:0] counts [4];
-  logic [1:0]  write_index, read_index, event_index;
-  logic        count_bump, event_valid;
+  logic [1:0]  write_index, read_index, event_index, staged_index;
+  logic        count_bump, event_valid, staged_write;
+  logic [31:0] staged_count, event_count, read_count;
 
   assign count_bump  = running && event_valid;
   assign write_index = running ? event_index : phase;
+  assign event_count = (staged_write && staged_index == event_index) ? staged_count
+                                                                    : counts[event_index];
+  assign read_count  = (staged_write && staged_index == read_index) ? staged_count
+                                                                   : counts[read_index];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      staged_write <= 1'b0;
+      staged_index <= '0;
+      staged_count <= '0;
+    end else begin
+      staged_write <= count_bump || !running;
+      staged_index <= write_index;
+      staged_count <= running ? event_count + 1'b1 : 32'h0;
+    end
 
   always_ff @(posedge clk)
-    if (count_bump || !running) counts[write_index] <= running ? counts[write_index] + 1'b1 : 32'h0;
+    if (staged_write) counts[staged_index] <= staged_count;
+
+`ifndef SYNTHESIS
+  // Counts written at once, as without the stage, for comparison in simulation
+  logic [31:0] direct_counts [4];
+
+  always_ff @(posedge clk)
+    if (count_bump || !running)
+      direct_counts[write_index] <= running ? direct_counts[write_index] + 1'b1 : 32'h0;
+
+  always_ff @(posedge clk)
+    if (!rst && running && (read_count != direct_counts[read_index]
+                            || (count_bump && event_count != direct_counts[event_index])))
+      $error("conn_table staged count differs from the direct count");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -510,7 +544,7 @@ module conn_table
             REG_ENTRIES: reg_rsp.rdata <= 32'(entries);
             REG_STASH:   reg_rsp.rdata <= 32'(stash_used);
             REG_REFUSED, REG_SINGLE, REG_DOUBLE:
-                         reg_rsp.rdata <= running ? counts[read_index] : '0;
+                         reg_rsp.rdata <= running ? read_count : '0;
             default:     reg_rsp.error <= 1'b1;
           endcase
         end

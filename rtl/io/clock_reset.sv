@@ -130,17 +130,30 @@ module clock_reset (
 
   assign seen = soft_seen | {5'b0, unlocked, 1'b0};
 
+  // The request and notice flops of each domain are placed by the units that take the
+  // notice, so each domain clears them from a copy of the board reset of its own. With one
+  // asynchronous set net from the board synchronizer to all of them, router1 ripped up its own
+  // arcs into one far tile for thousands of seconds. Every copy is a cycle late, so all of them
+  // release together.
+  logic [7:0] board_copy;
+
   for (genvar d = 0; d < 8; d++) begin : g_hold
     logic [$clog2(HOLD_CYCLES)-1:0] remaining;
 
-    always_ff @(posedge clk_osc or posedge rst_board)
-      if (rst_board) remaining <= '0;
+    reset_copy u_board_copy (.clk(clk_osc), .rst_in(rst_board), .rst_out(board_copy[d]));
+
+    always_ff @(posedge clk_osc or posedge board_copy[d])
+      if (board_copy[d]) remaining <= '0;
       else if (seen[d]) remaining <= ($clog2(HOLD_CYCLES))'(HOLD_CYCLES - 1);
       else if (remaining != '0) remaining <= remaining - 1'b1;
 
-    always_ff @(posedge clk_osc or posedge rst_board)
-      if (rst_board) request[d] <= 1'b1;
-      else request[d] <= seen[d] || (remaining != '0);
+    logic held;
+
+    always_ff @(posedge clk_osc or posedge board_copy[d])
+      if (board_copy[d]) held <= 1'b1;
+      else held <= seen[d] || (remaining != '0);
+
+    assign request[d] = held;
   end
 
   // NOTICES
@@ -152,8 +165,8 @@ module clock_reset (
   for (genvar d = 1; d < 8; d++) begin : g_lead
     logic [LEAD_CYCLES-1:0] line;
 
-    always_ff @(posedge clk_osc or posedge rst_board)
-      if (rst_board) line <= '1;
+    always_ff @(posedge clk_osc or posedge board_copy[d])
+      if (board_copy[d]) line <= '1;
       else line <= {line[LEAD_CYCLES-2:0], request[d]};
 
     assign late[d] = line[LEAD_CYCLES-1];

@@ -97,6 +97,7 @@ module link_engine
 
   // LOCK SUPERVISION
   logic [47:0] aligned_word;
+  logic [7:0]  aligned_check;
   logic        locked, peer_training, peer_ready, lock_lost, training_started, heartbeat;
   logic        frame_good, frame_bad;
 
@@ -109,7 +110,7 @@ module link_engine
   link_rx_phy u_rx_phy (
     .clk(clk_lrx), .rst(rst_lrx), .raw_word(rx_word),
     .delay_loadn, .delay_move, .delay_direction, .delay_limit,
-    .word(aligned_word), .locked, .peer_training, .peer_ready,
+    .word(aligned_word), .word_check(aligned_check), .locked, .peer_training, .peer_ready,
     .frame_good, .frame_bad, .lock_lost, .training_started, .heartbeat
   );
 
@@ -140,7 +141,7 @@ module link_engine
 
   link_rx u_rx (
     .clk(clk_lrx), .rst(rst_lrx_link),
-    .word(aligned_word), .locked, .lock_lost, .training_started(training_owed && running_seen[3]),
+    .word(aligned_word), .word_check(aligned_check), .locked, .lock_lost, .training_started(training_owed && running_seen[3]),
     .frame_good, .frame_bad,
     .buffer_valid(in_write_valid), .buffer_data(in_write_data),
     .buffer_free(in_free),

@@ -8,6 +8,7 @@ module link_rx
 
   // ALIGNED WORDS
   input  logic [47:0] word,
+  input  logic [7:0]  word_check,  // header check of the word, registered with it
   input  logic        locked,
   input  logic        lock_lost,
   input  logic        training_started,
@@ -57,9 +58,10 @@ module link_rx
   };
 
   // HEADER SYNDROME
-  // The check code is a parity tree of three LUT levels, so it gets a word stage of its own
-  // ahead of the decode. Every use of the word and the lock state moves with it. The wide
-  // compares of the word are made in the same stage.
+  // The check code is a parity tree of three LUT levels. The physical layer builds it beside
+  // its own word register, and this stage only carries it, so no tree hangs on the long
+  // nets from the word register. Every use of the word and the lock state moves with it.
+  // The wide compares of the word are made in the same stage.
   logic [47:0]    word_p;
   logic           locked_p, marker_p, train_p, pattern_p;  // marker_p only for a locked word
   logic           frame_kind_p, init_kind_p, ack_kind_p, nak_kind_p, resume_kind_p;
@@ -70,7 +72,7 @@ module link_rx
   always_ff @(posedge clk) begin
     word_p     <= word;
     locked_p   <= locked;
-    syndrome_p <= header_check(word[47:8]) ^ word[7:0];
+    syndrome_p <= word_check;
     marker_p   <= locked && word[47:40] == MARKER;
     train_p    <= word == WORD_TRAIN;
     pattern_p  <= word == WORD_TRAIN || word == WORD_READY || word == WORD_IDLE;
@@ -174,23 +176,36 @@ module link_rx
   end
 
   // CRC
-  logic [31:0] crc;
+  logic [31:0] crc, crc_step;
   logic        crc_data;
 
   assign crc_data = (frame_state == BETWEEN && frame_ok) || (word_locked && frame_state == PAYLOAD);
 
   link_crc32 u_crc (.clk, .clear(!crc_data), .valid(crc_data), .data(word_q), .crc);
 
-  // A wrong zero field fails the frame like a wrong CRC, so its words are taken back
-  always_ff @(posedge clk) crc_match <= (crc == crc_received) && crc_zero;
+  // The received CRC is compared bit by bit in CHECK with the step of the last payload
+  // word, which the CRC register takes at the same edge. A CHECK cycle always follows a
+  // payload word, and the result is used only in the cycle after CHECK. A wrong zero field
+  // fails the frame like a wrong CRC, so its words are taken back.
+  // The data term is the same register as the one in the CRC unit, and synthesis merges them.
+  logic [31:0] last_term, crc_differs;
+  logic        match_next;
+
+  assign crc_step = ~(crc32_state_term(~crc) ^ last_term);
+
+  always_ff @(posedge clk) begin
+    last_term   <= crc32_data_term(word_q);
+    crc_differs <= crc_step ^ word_q[47:16];
+  end
+
+  assign match_next = crc_differs == '0 && crc_zero;
+
+  always_ff @(posedge clk) crc_match <= match_next;
 
   // HEADER DECISION
-  // The verdict of an accepted frame is armed a cycle ahead, so only the CRC compare is
-  // left in the cycle of the verdict
-  logic             verdict_good, verdict_bad, verdict_armed;
-
-  assign verdict_good = verdict_armed && crc_match;
-  assign verdict_bad  = verdict_armed && !crc_match;
+  // The verdict of an accepted frame is registered from the CRC compare and its arming, so
+  // the request, sequence and pointer registers see it straight from flops
+  logic verdict_good, verdict_bad, verdict_armed, armed_next;
 
   // A frame whose predecessor is still being checked is judged as if that one passed.
   // The distance to the expected number is prepared a word ahead for the three cases
@@ -217,8 +232,6 @@ module link_rx
   logic       distance_zero_good, pending_counts, pending_passes;
   logic [1:0] zero_pair, behind_pair, ahead_pair;  // without and with the pending frame
 
-  assign pending_counts     = pending && pending_accepting;
-  assign pending_passes     = pending_counts && !verdict_bad;
   assign zero_pair          = stepped ? distance_zero[2:1] : distance_zero[1:0];
   assign behind_pair        = stepped ? distance_behind[2:1] : distance_behind[1:0];
   assign ahead_pair         = stepped ? distance_ahead[2:1] : distance_ahead[1:0];
@@ -251,9 +264,26 @@ module link_rx
   assign peer_session_written = frame_state == BETWEEN && init_ok && (!run || reinit);
 
   // A pending frame is never in CHECK, so its acceptance holds into the verdict cycle
+  assign armed_next = pending_counts && !verdict_ready && !reinit;
+
+  // The pending frame counts, and passes, as it will in the next cycle. A frame becomes
+  // pending in CHECK and is otherwise kept until its verdict or a re-initialisation, which
+  // is exactly when it is armed.
   always_ff @(posedge clk or posedge rst)
-    if (rst) verdict_armed <= 1'b0;
-    else verdict_armed <= pending && !verdict_ready && !reinit && pending_accepting;
+    if (rst) begin
+      verdict_armed  <= 1'b0;
+      verdict_good   <= 1'b0;
+      verdict_bad    <= 1'b0;
+      pending_counts <= 1'b0;
+      pending_passes <= 1'b0;
+    end else begin
+      verdict_armed  <= armed_next;
+      verdict_good   <= armed_next && match_next;
+      verdict_bad    <= armed_next && !match_next;
+      pending_counts <= (frame_state == CHECK) ? accepting && !verdict_bad : armed_next;
+      pending_passes <= (frame_state == CHECK) ? accepting && !verdict_bad && !(armed_next && !match_next)
+                                               : armed_next && match_next;
+    end
 
   // Both candidates are compared at once and only selected at the end. The stepped session
   // is registered, which is safe because the session never steps in two cycles in a row.
@@ -676,11 +706,13 @@ module link_rx
 
   // The size of the first word a lane takes is decoded in the same stage as the fit
   logic       head_short;  // the whole frame fits one word
+  logic       head_twelve; // the frame fits two words
   logic [6:1] head_exact;
   logic [5:0] head_above;
 
   always_ff @(posedge clk) begin
-    head_short <= meta_length <= 12'd6;
+    head_short  <= meta_length <= 12'd6;
+    head_twelve <= meta_length <= 12'd12;
     for (int a = 1; a <= 6; a++) head_exact[a] <= (meta_length <= 12'd6) ? meta_length[3:0] == 4'(a) : a == 6;
     for (int p = 0; p < 6; p++) head_above[p] <= (meta_length <= 12'd6) ? meta_length[3:0] > 4'(p) : 1'b1;
   end
@@ -868,6 +900,15 @@ module link_rx
     return bytes[LENGTH_W-1:4] == '0 && !(bytes[3] && bytes[2] && (bytes[1] || bytes[0]));
   endfunction
 
+  function automatic logic at_most_eighteen(input logic [LENGTH_W-1:0] bytes);
+    return bytes[LENGTH_W-1:5] == '0 && !(bytes[4] && (bytes[3] || bytes[2] || (bytes[1] && bytes[0])));
+  endfunction
+
+  // Whether the byte count is at most twelve is kept in a flop of its own, so the word size
+  // decode starts from it. A take of a word that is not the last removes six bytes, and the
+  // last one empties the lane.
+  logic [LANES-1:0] bytes_twelve;
+
   // A lane takes a frame only while it is idle, and it always ends a frame with an empty
   // window, so the window and the byte count follow the lane's own activity alone and
   // never the frame choice
@@ -882,6 +923,7 @@ module link_rx
       bytes_in     <= '0;
       in_last      <= '0;
       input_done   <= '0;
+      bytes_twelve <= '0;
       window       <= '0;
       have_above   <= '0;
       have_exact   <= {LANES{11'd1}};
@@ -894,8 +936,9 @@ module link_rx
           window[l] <= window_next[l];
           if (take[l]) begin
             bytes_in[l]   <= bytes_in[l] - 12'(added[l]);
-            in_last[l]    <= at_most_twelve(bytes_in[l]);
-            input_done[l] <= in_last[l];
+            in_last[l]      <= bytes_twelve[l];
+            bytes_twelve[l] <= in_last[l] || at_most_eighteen(bytes_in[l]);
+            input_done[l]   <= in_last[l];
             if (in_last[l]) begin
               fill_open[l] <= 1'b0;
               drop_open[l] <= 1'b0;
@@ -919,6 +962,7 @@ module link_rx
           drain_vc[l]     <= meta_vc;
           bytes_in[l]     <= meta_length;
           in_last[l]      <= head_short;
+          bytes_twelve[l] <= head_twelve;
           input_done[l]   <= 1'b0;
         end
 
@@ -941,9 +985,9 @@ module link_rx
       if (drain_active[l]) begin
         if (take[l]) begin
           for (int a = 1; a <= 6; a++)
-            added_exact[l][a] <= !in_last[l] && (at_most_twelve(bytes_in[l]) ? bytes_in[l][3:0] == 4'(a + 6) : a == 6);
+            added_exact[l][a] <= !in_last[l] && (bytes_twelve[l] ? bytes_in[l][3:0] == 4'(a + 6) : a == 6);
           for (int p = 0; p < 6; p++)
-            added_above[l][p] <= !in_last[l] && (at_most_twelve(bytes_in[l]) ? bytes_in[l][3:0] > 4'(p + 6) : 1'b1);
+            added_above[l][p] <= !in_last[l] && (bytes_twelve[l] ? bytes_in[l][3:0] > 4'(p + 6) : 1'b1);
         end
       end else if (lane_start[l]) begin
         added_exact[l] <= head_exact;
@@ -987,6 +1031,12 @@ module link_rx
   always_ff @(posedge clk)
     if (!rst) begin
       if (verdict_armed != (verdict_ready && pending_accepting)) $error("link_rx: verdict armed out of step");
+      if (pending && !verdict_ready && match_next != ((crc == crc_received) && crc_zero))
+        $error("link_rx: CRC compare out of step");
+      if (verdict_good != (verdict_armed && crc_match) || verdict_bad != (verdict_armed && !crc_match))
+        $error("link_rx: verdict out of step");
+      if (pending_counts != (pending && pending_accepting)) $error("link_rx: pending count out of step");
+      if (pending_passes != (pending && pending_accepting && !verdict_bad)) $error("link_rx: pending pass out of step");
       if (meta_count != meta_write_ptr - meta_read_ptr) $error("link_rx: description count out of step");
       if (consumed_q != consumed_former_q) $error("link_rx: consumed words out of step");
       if (meta_valid && head_fits != head_fits_former) $error("link_rx: head fit out of step");
@@ -996,6 +1046,8 @@ module link_rx
             || take[l] != (stage_valid[l] && ((fill_open[l] && !have_above[l][8]) || drop_open[l]))
             || fill_take[l] != (stage_valid[l] && fill_open[l] && !have_above[l][8]))
           $error("link_rx: lane %0d decisions out of step", l);
+        if (drain_active[l] && bytes_twelve[l] != at_most_twelve(bytes_in[l]))
+          $error("link_rx: lane %0d byte count flag out of step", l);
         if (!drain_active[l] && (emit_open[l] || fill_open[l] || drop_open[l]))
           $error("link_rx: idle lane %0d is open", l);
         if (!drain_active[l] && (have_above[l] != '0 || have_exact[l] != 11'd1))

@@ -14,6 +14,7 @@ module link_rx_phy
 
   // ALIGNED WORDS
   output logic [47:0] word,
+  output logic [7:0]  word_check,     // header check syndrome of the word, zero when good
   output logic        locked,
   output logic        peer_training,  // last pattern word was a train word
   output logic        peer_ready,     // far end has sent ready words or link words
@@ -80,11 +81,13 @@ module link_rx_phy
       aligned[4*k +: 4] = rotate(raw_previous[4*k +: 4], raw_q[4*k +: 4], rotation[k]);
 
   // Word kinds are decoded from the word register, a cycle behind the word. Only the
-  // training and the lock watch use them, and both count whole words.
+  // training and the lock watch use them, and both count whole words. The header check is
+  // built here from the lanes, where the word register sits, and leaves with the word.
   logic word_train, word_ready, word_marker;
 
   always_ff @(posedge clk) begin
     word        <= aligned;
+    word_check  <= header_check(aligned[47:8]) ^ aligned[7:0];
     word_train  <= word == WORD_TRAIN;
     word_ready  <= word == WORD_READY;
     word_marker <= word[47:40] == MARKER;

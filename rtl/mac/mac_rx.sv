@@ -19,15 +19,15 @@ module mac_rx
   output logic [10:0] outcome_bytes   // data bytes of a good frame with its outcome, else zero
 );
 
-  localparam word_t TERMINATOR = {32'h0, 2'd0, 1'b1, 1'b1};  // last and error set
-
   typedef enum logic [3:0] {
     IDLE,
     PREAMBLE,
     DATA,
     FLUSH_PENDING,
     FLUSH_PARTIAL,
-    SETTLE,
+    SETTLE_HANDOFF,
+    SETTLE_WRITE,
+    SETTLE_RESULT,
     CLOSE,
     SKIP
   } state_e;
@@ -58,7 +58,9 @@ module mac_rx
   logic        dropped;        // refused at its start
   logic        cut;            // a word did not fit, the rest of the frame is lost
   logic        written;        // at least one word of the frame is in the FIFO
-  logic        terminator_owed;
+  logic        terminator_owed, terminator_busy;
+  logic        fcs_bad, frame_bad;  // registered from the settled frame state
+  logic        bytes_due;           // a good frame closes in this cycle
 
   logic [31:0] assembly;
   logic [1:0]  assembly_fill;
@@ -67,7 +69,7 @@ module mac_rx
   logic        word_done;      // assembly holds a whole word, moved to pending next
   logic        emit;           // pending word known not to be the last
 
-  logic start, data_byte, take_byte, runt, bad_fcs, frame_error;
+  logic start, data_byte, take_byte, runt;
   logic window_full, accepting;  // kept a byte ahead, so no count compare sits on a write
 
   assign start     = rx_dv && rxd == 8'hD5 && (state == IDLE || state == PREAMBLE);
@@ -75,67 +77,111 @@ module mac_rx
   assign take_byte = data_byte && accepting;
   assign emit      = word_done && pending_valid;
 
-  assign runt        = below_minimum(data_bytes);
-  assign bad_fcs     = crc != CRC_RESIDUE;
-  assign frame_error = code_error || oversize || runt || bad_fcs;
+  assign runt = below_minimum(data_bytes);
 
   // WRITE REQUESTS
-  // The terminator is owed only while no kept frame is open, so the two never meet.
+  // Every word of a kept frame goes to the write stage, which alone knows whether a word was
+  // lost. The terminator is owed only while no kept frame is open, so the two never meet.
   logic  request;
   word_t request_word;
-  logic  keep;
-
-  assign keep = !dropped && !cut;
 
   always_comb begin
     request           = 1'b0;
     request_word      = '0;
     request_word.data = pending;
-    if (keep) begin
+    if (!dropped) begin
       if (emit) request = 1'b1;
       if (state == FLUSH_PENDING && pending_valid) begin
         request            = 1'b1;
         request_word.last  = assembly_fill == 2'd0;
-        request_word.error = frame_error;
+        request_word.error = frame_bad;
       end
       if (state == FLUSH_PARTIAL && assembly_fill != 2'd0) begin
         request            = 1'b1;
         request_word.data  = assembly;
         request_word.empty = 2'(3'd4 - {1'b0, assembly_fill});
         request_word.last  = 1'b1;
-        request_word.error = frame_error;
+        request_word.error = frame_bad;
       end
+    end
+    if (terminator_owed) begin
+      request_word.data  = '0;
+      request_word.last  = 1'b1;
+      request_word.error = 1'b1;
     end
   end
 
-  // WRITE STAGE
-  // Requests are registered to keep the FIFO's full check off the framing logic. A data word
-  // that finds the FIFO full is lost and cuts the frame, while the terminator waits for room.
-  logic  staged, staged_terminator;
-  word_t staged_word;
-  logic  terminator_pending;
-
-  assign write_valid = staged && (staged_terminator || !cut);
-  assign write_data  = staged_word;
-  assign terminator_pending = terminator_owed || (staged && staged_terminator);
-
-  logic stage_load;
-
-  assign stage_load = !(staged && staged_terminator && !write_ready);
+  // HANDOFF
+  // Requests are registered by the framing logic, which sits by the pins, and cross to the
+  // write stage by the FIFO with no logic on the way
+  logic  handoff_valid, handoff_terminator;
+  word_t handoff_word;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      staged            <= 1'b0;
-      staged_terminator <= 1'b0;
-    end else if (stage_load) begin
-      staged            <= request || terminator_owed;
-      staged_terminator <= !request && terminator_owed;
+      handoff_valid      <= 1'b0;
+      handoff_terminator <= 1'b0;
+    end else begin
+      handoff_valid      <= request || terminator_owed;
+      handoff_terminator <= terminator_owed;
     end
 
-  // The word needs no reset because staged qualifies it, and the terminator's constant
-  // fields then come from the synchronous set and reset of the flip-flops
   always_ff @(posedge clk)
-    if (stage_load) staged_word <= request ? request_word : TERMINATOR;
+    handoff_word <= request_word;
+
+  // WRITE STAGE
+  // The stage sits beside the FIFO and decides from its own flops and write_ready. A data
+  // word that finds the FIFO full is lost, and the rest of its frame with it, while the
+  // terminator waits for room. The results go back to the framing logic a cycle later.
+  logic  staged, staged_terminator, lost, lost_next;
+  word_t staged_word;
+  logic  staged_data, terminator_wait;
+  logic  data_written, data_lost, terminator_written;
+
+  assign staged_data     = staged && !staged_terminator;
+  assign terminator_wait = staged && staged_terminator && !write_ready;
+  assign write_data      = staged_word;
+
+  always_comb
+    if (staged_data && staged_word.last) lost_next = 1'b0;
+    else if (staged_data && !write_ready) lost_next = 1'b1;
+    else lost_next = lost;
+
+  // The write request is a flop of its own, because it starts the carry chains of the FIFO
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      staged             <= 1'b0;
+      staged_terminator  <= 1'b0;
+      write_valid        <= 1'b0;
+      lost               <= 1'b0;
+      data_written       <= 1'b0;
+      data_lost          <= 1'b0;
+      terminator_written <= 1'b0;
+    end else begin
+      if (!terminator_wait) begin
+        staged            <= handoff_valid;
+        staged_terminator <= handoff_terminator;
+      end
+      write_valid <= terminator_wait || (handoff_valid && (handoff_terminator || !lost_next));
+      lost        <= lost_next;
+
+      data_written       <= write_valid && !staged_terminator && write_ready;
+      data_lost          <= write_valid && !staged_terminator && !write_ready;
+      terminator_written <= staged && staged_terminator && write_ready;
+    end
+
+  // Nothing is handed off while the terminator waits, so the word loads on a handoff alone
+  always_ff @(posedge clk)
+    if (handoff_valid) staged_word <= handoff_word;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && handoff_valid && terminator_wait) $error("mac_rx handoff while the terminator waits");
+
+  always_ff @(posedge clk)
+    if (!rst && write_valid != (staged && (staged_terminator || !lost)))
+      $error("mac_rx write request differs from the staged word");
+`endif
 
   // FRAMING
   always_ff @(posedge clk or posedge rst)
@@ -152,6 +198,10 @@ module mac_rx
       cut             <= 1'b0;
       written         <= 1'b0;
       terminator_owed <= 1'b0;
+      terminator_busy <= 1'b0;
+      fcs_bad         <= 1'b0;
+      frame_bad       <= 1'b0;
+      bytes_due       <= 1'b0;
       assembly        <= '0;
       assembly_fill   <= '0;
       pending         <= '0;
@@ -160,13 +210,17 @@ module mac_rx
       outcome_valid   <= 1'b0;
       outcome         <= OUTCOME_GOOD;
     end else begin
-      outcome_valid <= 1'b0;
+      outcome_valid   <= 1'b0;
+      terminator_owed <= 1'b0;
 
-      if (write_valid && !staged_terminator) begin
-        if (write_ready) written <= 1'b1;
-        else cut <= 1'b1;
-      end
-      if (!request && stage_load) terminator_owed <= 1'b0;
+      // Write results, and the frame checks once the frame state has settled
+      if (data_written) written <= 1'b1;
+      if (data_lost) cut <= 1'b1;
+      if (terminator_written) terminator_busy <= 1'b0;
+
+      fcs_bad   <= crc != CRC_RESIDUE;
+      frame_bad <= code_error || oversize || runt || crc != CRC_RESIDUE;
+      bytes_due <= state == SETTLE_RESULT && !dropped && !cut && !data_lost && !frame_bad;
 
       case (state)
         IDLE, PREAMBLE:
@@ -180,8 +234,12 @@ module mac_rx
         FLUSH_PENDING:
           state <= FLUSH_PARTIAL;
         FLUSH_PARTIAL:
-          state <= SETTLE;
-        SETTLE:
+          state <= SETTLE_HANDOFF;
+        SETTLE_HANDOFF:
+          state <= SETTLE_WRITE;
+        SETTLE_WRITE:
+          state <= SETTLE_RESULT;
+        SETTLE_RESULT:
           state <= CLOSE;
         default:
           state <= IDLE;
@@ -196,7 +254,7 @@ module mac_rx
         data_bytes    <= '0;
         code_error    <= 1'b0;
         oversize      <= 1'b0;
-        dropped       <= terminator_pending;
+        dropped       <= terminator_busy;
         cut           <= 1'b0;
         written       <= 1'b0;
         assembly_fill <= '0;
@@ -236,9 +294,12 @@ module mac_rx
         else if (code_error) outcome <= OUTCOME_CODE;
         else if (runt) outcome <= OUTCOME_RUNT;
         else if (oversize) outcome <= OUTCOME_OVERSIZE;
-        else if (bad_fcs) outcome <= OUTCOME_FCS;
+        else if (fcs_bad) outcome <= OUTCOME_FCS;
         else outcome <= OUTCOME_GOOD;
-        if (cut && written) terminator_owed <= 1'b1;
+        if (cut && written) begin
+          terminator_owed <= 1'b1;
+          terminator_busy <= 1'b1;
+        end
       end
     end
 
@@ -250,6 +311,12 @@ module mac_rx
 
   // The byte count is zero outside its pulse, so the counters add it without a qualifier
   always_ff @(posedge clk)
-    outcome_bytes <= (state == CLOSE && !dropped && !cut && !frame_error) ? data_bytes : '0;
+    outcome_bytes <= bytes_due ? data_bytes : '0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && bytes_due != (state == CLOSE && !dropped && !cut && !frame_bad))
+      $error("mac_rx byte count decision differs from the closing frame");
+`endif
 
 endmodule

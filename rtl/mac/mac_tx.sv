@@ -42,16 +42,16 @@ module mac_tx
   logic [10:0] count;  // preamble or gap bytes so far, frame bytes including the current one
   logic [1:0]  lane;
   logic [31:0] crc;
-  logic [7:0]  data_byte, send_byte;
+  logic [7:0]  data_byte;
   logic        last_byte, begin_frame;
   logic        may_start;  // idle or the twelfth gap cycle, flagged a cycle ahead
+  logic [7:0]  line_byte;  // byte for the line stage
+  logic        line_en, line_feed, line_fcs;  // on the wire, into the CRC, an FCS byte
 
   assign data_byte = 8'(word.data >> {~lane, 3'b000});  // lane 0 is data[31:24]
   // The lane of the last byte is 3 - empty, which is ~empty
   assign word_end  = word.last ? lane == ~word.empty : lane == 2'd3;
   assign last_byte = word.last && lane == ~word.empty;
-  // Feeding the CRC its own low byte shifts it right by eight, which sends the FCS
-  assign send_byte = (state == DATA) ? data_byte : (state == FCS) ? crc[7:0] : 8'h00;
 
   // The token waits in a register of its own, because the token FIFO can be placed apart
   // from the framing logic. It is loaded during the frame before, so frames still follow
@@ -146,22 +146,26 @@ module mac_tx
       state         <= IDLE;
       count         <= '0;
       lane          <= '0;
-      gmii_txd      <= '0;
-      gmii_tx_en    <= 1'b0;
+      line_byte     <= '0;
+      line_en       <= 1'b0;
+      line_feed     <= 1'b0;
+      line_fcs      <= 1'b0;
       frame_done    <= 1'b0;
       frame_discard <= 1'b0;
       may_start     <= 1'b1;
     end else begin
       frame_done    <= 1'b0;
       frame_discard <= 1'b0;
-      gmii_tx_en    <= 1'b0;
-      gmii_txd      <= '0;
+      line_en       <= 1'b0;
+      line_byte     <= '0;
+      line_feed     <= 1'b0;
+      line_fcs      <= 1'b0;
 
       case (state)
         PREAMBLE: begin
-          gmii_tx_en <= 1'b1;
-          gmii_txd   <= (count == 11'd7) ? 8'hD5 : 8'h55;
-          count      <= count + 1'b1;
+          line_en   <= 1'b1;
+          line_byte <= (count == 11'd7) ? 8'hD5 : 8'h55;
+          count     <= count + 1'b1;
           if (count == 11'd7) begin
             state <= DATA;
             count <= 11'd1;
@@ -170,27 +174,28 @@ module mac_tx
         end
 
         DATA: begin
-          gmii_tx_en <= 1'b1;
-          gmii_txd   <= data_byte;
-          count      <= count + 1'b1;
-          lane       <= lane + 1'b1;
+          line_en   <= 1'b1;
+          line_byte <= data_byte;
+          line_feed <= 1'b1;
+          count     <= count + 1'b1;
+          lane      <= lane + 1'b1;
           if (last_byte) begin
             if (below_minimum(count)) state <= PAD;
             else state <= FCS;
-            frame_done  <= 1'b1;
+            frame_done <= 1'b1;
           end
         end
 
         PAD: begin
-          gmii_tx_en <= 1'b1;
-          count      <= count + 1'b1;
+          line_en   <= 1'b1;
+          line_feed <= 1'b1;
+          count     <= count + 1'b1;
           if (count == 11'(MIN_FRAME_BYTES)) state <= FCS;
         end
 
-        // FCS goes out complemented, low byte first
         FCS: begin
-          gmii_tx_en <= 1'b1;
-          gmii_txd   <= ~crc[7:0];
+          line_en  <= 1'b1;
+          line_fcs <= 1'b1;
           if (lane == 2'd3) begin
             state <= GAP;
             count <= '0;
@@ -222,11 +227,23 @@ module mac_tx
       end
     end
 
-  // CRC over data and padding, then shifted out. It has no reset, as every frame starts it
-  // with the synchronous set of the flip-flops.
+  // LINE STAGE
+  // Bytes leave through one more register, so the CRC is fed from flops and never through
+  // the framing byte multiplexer. The FCS goes out complemented, low byte first, and the
+  // CRC is set between frames.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      gmii_tx_en <= 1'b0;
+      gmii_txd   <= '0;
+    end else begin
+      gmii_tx_en <= line_en;
+      gmii_txd   <= line_fcs ? ~crc[7:0] : line_byte;
+    end
+
   always_ff @(posedge clk)
-    if (begin_frame) crc <= CRC_INIT;
-    else if (state == DATA || state == PAD || state == FCS) crc <= crc32_byte(crc, send_byte);
+    if (line_feed) crc <= crc32_byte(crc, line_byte);
+    else if (line_fcs) crc <= {8'h00, crc[31:8]};
+    else crc <= CRC_INIT;
 
   // The byte count is zero outside its pulse, so the counters add it without a qualifier
   always_ff @(posedge clk)

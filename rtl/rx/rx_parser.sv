@@ -327,6 +327,10 @@ module rx_parser
   // a counter lags its events by at most 12 cycles while requests come at most every other
   // cycle. A request that misses, or comes while the sweep clears the RAM, reads the zero
   // entry, which is written with zero in every reset cycle and never counted.
+  //
+  // The sum is registered next to the RAM and written a cycle later. A register read of
+  // the entry still in that stage takes the staged sum. The sweep itself never reads it,
+  // because the sweep has moved on to the next entry, so its adder reads the RAM alone.
   localparam int COUNTERS      = 6;
   localparam int ROOM_COUNTER  = 3;  // counts refusals and decide-stage drops
   localparam int BYTES_COUNTER = 4;
@@ -338,8 +342,12 @@ module rx_parser
   logic [31:0]         counter [8];
   logic [2:0]          sweep, counter_addr, write_entry;
   logic                clearing, reg_hit, sweep_step;
-  logic [31:0]         counter_value, counter_add;
+  logic [31:0]         counter_value, counter_read, counter_add;
   logic [7:0]          offset;
+  logic                write_staged;
+  logic [COUNTERS-1:0] sweep_hot;  // sweep, one-hot
+  logic [2:0]          staged_entry;
+  logic [31:0]         staged_value;
 
   assign increment = {count_filtered, 1'b0, refused, count_checksum, count_raw, count_offloaded};
 
@@ -364,30 +372,64 @@ module rx_parser
   assign write_entry   = rst ? ZERO_ENTRY : sweep;
   assign counter_addr  = (reg_valid && !rst) ? ((reg_hit && !clearing) ? offset[4:2] : ZERO_ENTRY)
                                              : sweep;
-  assign counter_value = counter[counter_addr];
+  assign counter_read  = counter[counter_addr];
+  assign counter_value = (write_staged && staged_entry == counter_addr) ? staged_value : counter_read;
   assign counter_add   = (sweep == 3'(BYTES_COUNTER)) ? 32'(pending_bytes) : 32'(pending[sweep]);
 
   always_ff @(posedge clk)
     if (rst) begin
       sweep         <= '0;
+      sweep_hot     <= COUNTERS'(1);
       clearing      <= 1'b1;
       pending_bytes <= '0;
       for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++)
-        pending[i] <= add_events((sweep_step && !clearing && sweep == 3'(i)) ? 6'd0 : pending[i],
+        pending[i] <= add_events((sweep_step && !clearing && sweep_hot[i]) ? 6'd0 : pending[i],
                                  increment[i], (i == ROOM_COUNTER) && decide_room);
-      pending_bytes <= ((sweep_step && !clearing && sweep == 3'(BYTES_COUNTER)) ? 13'd0
+      pending_bytes <= ((sweep_step && !clearing && sweep_hot[BYTES_COUNTER]) ? 13'd0
                                                                                 : pending_bytes)
                      + (delivered ? 13'(delivered_bytes) : 13'd0);
       if (sweep_step) begin
-        sweep <= (sweep == 3'(COUNTERS - 1)) ? 3'd0 : sweep + 1'b1;
+        sweep     <= (sweep == 3'(COUNTERS - 1)) ? 3'd0 : sweep + 1'b1;
+        sweep_hot <= {sweep_hot[COUNTERS-2:0], sweep_hot[COUNTERS-1]};
         if (sweep == 3'(COUNTERS - 1)) clearing <= 1'b0;
       end
     end
 
   always_ff @(posedge clk)
-    if (sweep_step) counter[write_entry] <= (clearing || rst) ? 32'h0 : counter_value + counter_add;
+    if (rst) begin
+      write_staged <= 1'b1;
+      staged_entry <= ZERO_ENTRY;
+      staged_value <= '0;
+    end else begin
+      write_staged <= sweep_step;
+      staged_entry <= write_entry;
+      staged_value <= clearing ? 32'h0 : counter_read + counter_add;
+    end
+
+  always_ff @(posedge clk)
+    if (write_staged) counter[staged_entry] <= staged_value;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && sweep_step && write_staged && staged_entry == sweep)
+      $error("rx_parser counter sweep reads its staged entry");
+
+  // Counters written at once, as without the stage, for comparison in simulation
+  logic [31:0] direct_counter [8];
+
+  always_ff @(posedge clk)
+    if (sweep_step)
+      direct_counter[write_entry] <= (clearing || rst) ? 32'h0 : direct_counter[counter_addr] + counter_add;
+
+  always_ff @(posedge clk)
+    if (!rst && !clearing && counter_value != direct_counter[counter_addr])
+      $error("rx_parser staged counter differs from the direct counter");
+
+  always_ff @(posedge clk)
+    if (!rst && sweep_hot != COUNTERS'(1) << sweep) $error("rx_parser one-hot sweep differs from the sweep");
+`endif
 
   // REGISTERS
   always_ff @(posedge clk)

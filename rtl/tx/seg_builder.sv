@@ -400,13 +400,19 @@ module seg_builder
 
   // Counter sweep
   // The pending count of the next counter swept is selected a cycle ahead into its own register,
-  // which keeps the selection out of the path through the 32-bit adder.
-  logic [2:0] sweep_next;
+  // which keeps the selection out of the path through the 32-bit adder. Both candidates, the
+  // counter held by a register read and the one after it, come from flops, so the request
+  // only picks one. Neither is the counter that the sweep clears in the same cycle.
+  logic [2:0] sweep_next, sweep_after;
   logic [3:0] pending_next [COUNTERS];
   logic [3:0] sweep_pending;  // equals pending[sweep]
+  logic [3:0] pending_held, pending_after;
 
   always_comb begin
-    sweep_next = reg_read ? sweep : sweep + 1'b1;
+    sweep_after   = sweep + 1'b1;
+    sweep_next    = reg_read ? sweep : sweep_after;
+    pending_held  = add_small(pending[sweep], events[sweep]);
+    pending_after = add_small(pending[sweep_after], events[sweep_after]);
     for (int i = 0; i < COUNTERS; i++)
       pending_next[i] = add_small((!reg_read && !clearing && sweep == 3'(i)) ? 4'd0 : pending[i],
                                   events[i]);
@@ -421,10 +427,16 @@ module seg_builder
     end else begin
       pending       <= pending_next;
       sweep         <= sweep_next;
-      sweep_pending <= pending_next[sweep_next];
+      sweep_pending <= reg_read ? pending_held : pending_after;
       if (!reg_read && sweep == 3'(COUNTERS - 1)) clearing <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (reg_read ? pending_held : pending_after) != pending_next[sweep_next])
+      $error("seg_builder pending count of the next counter differs from its selection");
+`endif
 
   always_ff @(posedge clk)
     if (!reg_read) counter[sweep] <= clearing ? 32'h0 : counter_value + 32'(sweep_pending);

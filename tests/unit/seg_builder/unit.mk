@@ -6,6 +6,7 @@ all: $(BUILD)/seg_builder.log
 
 seg_builder: $(BUILD)/seg_builder.log
 	@grep -E '^(PASS|FAIL) ' $<
+	@! grep -q '^FAIL ' $<
 
 $(BUILD)/seg_builder.log: FORCE
 	@mkdir -p $(BUILD)/seg_builder

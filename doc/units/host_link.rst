@@ -387,87 +387,26 @@ dropping of owed answers on a retrain, the rule that a cold end ignores ACK, NAK
 and CREDIT, and the answer to any RESUME once the exchange has ended. Each has a
 testbench case in ``tests/cases/link_*.txt``.
 
-RTL checks so far
------------------
+Verification
+------------
 
-The unit testbench and the host model are written from this document and had
-not been run against the RTL when it was written. Until then, these throwaway
-Verilator runs, which are not part of the repository, were used:
+The top-level testbench runs the host link at the pins, through a host model
+written from this note, and it is the only committed test of the unit. The
+cases aimed at the link are ``tb_r7_lock_loss``, ``tb_r8_coalesced_acks``,
+``tb_reset_link``, ``tb_reset_core``, ``tb_reset_osc``, every ``tb_link_*``
+case and every ``tb_host_*`` case. ``tb_r8_coalesced_acks`` sends a bad frame
+followed at once by its replay, which is the case of the last rule under
+Design decisions.
 
-- two ``link_engine`` instances back to back, 60 receive frames on each of the
-  four ports, 40 notices and 40 completions, with random consumer stalls,
-  injected bit errors and a forwarded clock stopped for 3 µs. Every byte
-  arrived once and in order.
-- the same with an error burst of 20 µs, which the receiver took as a lock
-  loss, and with a core reset of one end in mid-traffic. After the cold reset
-  the frames that arrived were whole and in order, with the expected gap.
-- the register-bus master with a slave that answers, answers with an error and
-  never answers, the own registers, an unknown op, and a descriptor of 44 and
-  one of 40 bytes.
-- both check codes against the example frame above.
-- the restructured gearboxes against the former window and byte count
-  arithmetic, on every cycle of the three loopback runs (about 100,000 checks a
-  run), with no difference. A wrong insert position and a wrong word size,
-  planted in copies of the receiver, both made the run fail.
-- the lane training against the former centring arithmetic, both side by side
-  on the same lanes for 40,000 words with a short stable run before the real
-  one and runs that reach the last tap, on six seeds. Every output matched on
-  every cycle and every lane ended on the middle of its run. A middle that moves
-  on the wrong taps, planted in a copy, made the comparison fail.
-- the transmitter beside the version before the reduction, fed with the same
-  inputs in each of the three loopback runs (about 166,000 cycles a run), with
-  every output equal on every cycle. A NAK word with an ACK check code, planted
-  in a copy, made the run fail.
-- the receiver counter copies in the core against a count of the same events
-  taken in the testbench, at the end of each loopback run. A counter that adds
-  one on every sweep, planted in a copy, made the run fail.
-- ``link_tx`` alone, offering receive frames of 256 words on all four ports,
-  with random NAK replays, ACK and NAK requests and moving own limits, for
-  2 million ``ltx`` cycles (13 ms) on each of 48 settings and seeds. The
-  longest spacing of two CREDIT words of one VC was 5,094 words, within the
-  bound under Credits.
+The first training starts while the cold reset of power-up still holds the link
+layer and its counters. A training is therefore owed until the link layer runs,
+and it is counted in RETRAINS then (``tb_link_retrains``).
 
-The top-level testbench now runs the host link at the pins, and it is the only
-test of the unit. Its directed case ``tb_r8_coalesced_acks`` found a fault that
-the runs above had missed. A frame that followed a bad one was judged at its
-header as if its predecessor had passed, so it was at the expected number. When
-its own verdict came, it asked for a replay again and cleared the acceptance of
-the frame then arriving, which was the good replay. That frame had already
-written its first word, so the next frame started one word later, and the drain
-took every later frame one word out of step. Descriptors, completions and
-payload were garbled from then on. The bad verdict now also clears the
-expected-number flag of the frame being received, and no other verdict clears
-its acceptance.
-
-The case ``tb_link_retrains`` found that RETRAINS read zero after the first
-training. That training starts while the cold reset of power-up still holds the
-link layer and its counters, so its event was lost. A training is now owed until
-the link layer runs, and is counted then.
-
-The cases ``tb_reset_core``, ``tb_variant_b``, ``tb_r8_coalesced_acks`` and
-``tb_link_retrains`` failed on the host link of commit 0c5da04 and pass now.
-With the present source, ``make -C tb smoke`` passes and ``make -C tb cases``
-passes 42 of 46 directed cases. The four that fail are allocator cases
-(``tb_alloc_audit_bad_entry``, ``tb_alloc_audit_chain_entry``,
-``tb_alloc_repair_chain_overtaken`` and ``tb_alloc_repair_overtaken``), and
-they fail with the same messages at the same simulated times on the host link
-before the buffer changes.
-
-The crossing buffers of ``link_fifo`` were run beside ``async_fifo`` in a
-throwaway Verilator run, not part of the repository, on random traffic for 2 ms
-of each clock ratio (write clock slower and faster than the read clock):
-
-- A 16-word buffer with a full flag, free count and room flag, and one with a
-  full flag only, matched ``async_fifo`` on every write ready, free count, room
-  flag, read valid and read word, with 91,791 and 81,200 words read.
-- The 512-word buffer with two output registers returned every written word
-  once and in order (122,980 and 91,312 words) and filled to 512 words.
-- A read word flipped in the comparison made the run fail, and so did a copy of
-  the buffer that passes back the fetch pointer, which overfilled it to 513
-  words.
-
-The buffers without a full flag were not run this way. Their free count is the
-same code as in the first buffer, and the top-level testbench covers them.
+In simulation ``link_rx``, ``link_rx_phy`` and ``link_tx`` compare every
+registered decision, flag and count of the stages under Timing with the term it
+replaces, in every cycle. ``link_tx`` also checks the order of the CRC word and
+the sender (see Rates). Each of these checks was seen to fire on a fault
+planted in a copy of the RTL.
 
 Unit ports
 ----------
@@ -638,7 +577,7 @@ Total                                                       15
 ==========================================  ==============  ======
 
 The requirements estimate 3,000 LUTs and 6 block RAMs for the host link and the
-register-bus master. The design was neither padded nor cut to meet the estimate.
+register-bus master. The design is neither padded nor cut to meet the estimate.
 
 We measure ``link_engine`` (``host_link`` without its I/O cells) alone. The
 files are ``toe_pkg.sv``, ``secded_pkg.sv``, ``link_pkg.sv``, the other cells of
@@ -653,67 +592,75 @@ clocks are constrained to 200 MHz (``lrx``, ``ltx``), 120 MHz (``core``) and
    yosys -p "read_slang <files> --top link_engine --keep-hierarchy; synth_ecp5 -nowidelut -noflatten -top link_engine; stat"
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed <n> --json engine.json --pre-pack clocks.py
 
-The flat synthesis and the packing give these figures, before and after the
-changes below. The earlier source gives 9,558 packed cells with these commands,
-against the 9,542 recorded when it was written.
+The flat synthesis and the packing of 960473b give these figures.
 
-=====================  =======  =======
-Figure                 Before   After
-=====================  =======  =======
-LUT4                   5,960    5,867
-CCU2C                  1,003    606
-TRELLIS_DPR16X4        132      128
-DP16KD                 15       15
-TRELLIS_FF             6,540    6,281
-TRELLIS_COMB (packed)  9,558    8,279
-=====================  =======  =======
+=====================  =======
+Figure                 Count
+=====================  =======
+LUT4                   6,521
+CCU2C                  709
+TRELLIS_DPR16X4        145
+DP16KD                 15
+TRELLIS_FF             7,136
+TRELLIS_COMB (packed)  9,309
+=====================  =======
 
-The overlap of the picker with the assembler adds 58 LUT4, 17 CCU2C and 70
-flip-flops, 104 packed cells (8,383 in all), and no block RAM.
-
-With the hierarchy kept, the parts of the present source come to the
-following (``synth_ecp5 -noflatten``).
+With the hierarchy kept, the parts come to the following.
 
 =====================================  =====  =====  ==========  =====
 Part                                   LUT4   CCU2C  LUT RAM     FF
 =====================================  =====  =====  ==========  =====
-Transmitter (``link_tx``)              1,791  292    36          1,532
+Transmitter (``link_tx``)              1,784  291    36          1,532
 Crossing FIFOs, 16 (``link_fifo``)     976    138    77          1,338
-Receiver (``link_rx``)                 1,703  236    24          1,630
-Lane training (``link_rx_phy``)        859    16     0           521
+Receiver (``link_rx``)                 1,969  241    24          1,667
+Lane training (``link_rx_phy``)        923    16     0           529
 CRC-32 engines, 2                      780    0      0           132
-Core side (``link_core``)              692    21     0           579
-Receiver counters                      98     16     8           108
+Core side (``link_core``)              703    21     0           579
+Receiver counters                      97     16     8           108
 State and counter crossings, 2         6      0      0           582
-Lock supervisor and glue               60     8      0           228
+Lock supervisor and glue               59     8      0           228
 =====================================  =====  =====  ==========  =====
 
-The FF column leaves out the synchronizer and reset flops.
+The FF column leaves out the synchronizer and reset flops and the second read
+register of the replay buffer. The parts add up to more LUT4 than the
+flat synthesis, which optimizes across their boundaries.
 
-The changes removed 1,279 packed cells (13.4%) without changing a wire word, a
-unit port or a buffer depth:
+The unit keeps its area down in these ways, none of which changes a wire word,
+a unit port or a buffer depth:
 
-- The sixteen crossing buffers moved from ``async_fifo`` to ``link_fifo`` (see
-  the clock crossings), 917 cells. The inbound buffers lost their full flags,
-  and their free count is one subtraction instead of two. No buffer decodes its
-  read pointer except for a free count, and no read side keeps a counter for
-  the pointer it passes back. The second output register of the receive
-  buffers replaces the four two-entry slices behind them.
-- The length records carry the word count instead of the byte count, 142
-  cells together with the Gray flags of the buffers. A credit is one 32-bit
-  word, so the transmitter takes a frame's cost as its word count and its
-  replay room as two words more, and forms the byte length once, in LOAD. The
-  core ports count words instead of bytes, so their byte adders and the cost
-  adders of the eligibility terms go.
+- The sixteen crossing buffers are ``link_fifo`` cells with only the flags
+  each one uses (see Clock crossings). No buffer decodes its read pointer
+  except for a free count, and no read side keeps a counter for the pointer it
+  passes back.
+- The length records carry the word count. A credit is one 32-bit word, so the
+  transmitter takes a frame's cost as its word count and its replay room as two
+  words more. The byte length of each offered frame is formed from its word
+  count with the eligibility terms. The core ports count words, not bytes.
 - The transmitter reads a notice or completion body in place from its buffer
-  output, which holds until the CRC word is written, so the 144-bit fixed-body
-  shift register goes (63 cells).
-- Counters of up to seven bits step through a ripple in LUT logic (``step`` in
-  ``link_pkg``) instead of a carry chain. Trading 75 CCU2C for 73 LUT4 in this
-  way saved 157 packed cells. The ten-bit pointers of the block RAM buffers
-  gained nothing from the same change, so they keep their carry chains.
+  output, which holds until SEAL.
+- Short counters step through a ripple in LUT logic (``step`` in
+  ``link_pkg``), which packs tighter than a carry chain. The ten-bit pointers of
+  the block RAM buffers keep their carry chains.
+- Control words leave the sender's choice without their check code, and one
+  header check on the chosen word adds it two stages later.
+- Unused bytes of a receive frame's last word are cleared as the word leaves the
+  transmitter's window, by the flags of the bytes the window holds, instead of
+  in each of the four core ports.
+- The discard word that closes a payload frame cut by a cold reset keeps the
+  data that the buffer shows, because the receiver drops it.
+- The lane training tracks the middle of each lane's run during the sweep. The
+  middle moves up at every second tap that extends the run, so it always equals
+  half the sum of the first and last stable taps, rounded down. The lanes then
+  step back together with the common tap, and a lane stops for good once the
+  tap equals its middle.
+- The six receiver counters sit in LUT RAM behind one adder in
+  ``link_counters``. Events wait in four-bit pending counts until a sweep over
+  the six counters adds them, and one counter value at a time crosses to the
+  core, which keeps the copies for the register reads.
+- The transmitter's gearbox decisions do not look at the channel, because a
+  fixed body leaves the byte count at zero and the source slice empty.
 
-The unit stays far above both the estimate and the 7,000 cells we aimed for.
+The unit is far above both the estimate and the 7,000 packed cells we aim for.
 We see these further steps, none of them tried. The cell figures are estimates.
 
 - The length records as a handshake of one record at a time, about 190 cells.
@@ -733,317 +680,172 @@ We see these further steps, none of them tried. The cell figures are estimates.
   cells, with a valid bit per counter so that a read before the first copy
   after a reset still returns zero.
 
-Earlier reductions, which the design keeps:
-
-- Control words leave the sender's choice without their check code, and one
-  header check on the chosen word adds it two stages later. This replaces seven
-  check trees and the copies of their codes.
-- Unused bytes of a receive frame's last word are cleared as the word leaves the
-  transmitter's window, by the flags of the bytes the window holds, instead of in
-  each of the four core ports.
-- The discard word that closes a payload frame cut by a cold reset keeps the
-  data that the buffer shows, because the receiver drops it.
-- The lane training tracks the middle of each lane's run during the sweep. The
-  middle moves up at every second tap that extends the run, so it always equals
-  half the sum of the first and last stable taps, rounded down. The lanes then
-  step back together with the common tap, and a lane stops for good once the
-  tap equals its middle.
-- The six receiver counters sit in LUT RAM behind one adder in
-  ``link_counters``. Events wait in four-bit pending counts until a sweep over
-  the six counters adds them, and one counter value at a time crosses to the
-  core, which keeps the copies for the register reads.
-- The transmitter's gearbox decisions do not look at the channel, because a
-  fixed body leaves the byte count at zero and the source slice empty.
-
 Timing
 ------
 
-Each clock was timed out of context on ``link_engine`` with nextpnr, static
-placer, targets a third above the clock.
+We time ``link_engine`` out of context with the commands under Resources, with
+the static placer and each word clock and ``core`` a third above its rate. The
+figures are those of 960473b.
 
-=========  ========  ========  =====================  =====================  ======
-Clock      Runs at   Target    Before, seeds 1 and 2  After, seeds 1 and 2   Result
-=========  ========  ========  =====================  =====================  ======
-lrx        150 MHz   200 MHz   169.5, 165.9 MHz       175.2, 167.1 MHz       fails
-ltx        150 MHz   200 MHz   175.6, 164.8 MHz       164.5, 185.0 MHz       fails
-core       90 MHz    120 MHz   153.3, 149.7 MHz       169.6, 159.2 MHz       meets
-osc        25 MHz    25 MHz    193.1, 232.9 MHz       222.6, 247.9 MHz       meets
-=========  ========  ========  =====================  =====================  ======
+=====  =======  =======  ==========================  ======
+Clock  Runs at  Target   Seeds 1 to 4 (MHz)          Result
+=====  =======  =======  ==========================  ======
+lrx    150 MHz  200 MHz  188.4, 172.1, 187.2, 188.6  fails
+ltx    150 MHz  200 MHz  183.4, 181.2, 188.0, 187.6  fails
+core   90 MHz   120 MHz  145.7, 152.0, 142.8, 139.3  meets
+=====  =======  =======  ==========================  ======
 
-Neither word clock reaches 200 MHz. The area changes above touch the timing
-only through the receive buffers, whose fetch now follows the transmitter's
-ready with two output registers behind the block RAM. A flop that marks both
-registers full keeps the buffer's share of that path to one LUT. The worst
-``ltx`` path of seed 1 still runs from the assembler state through the ready
-into the block RAM enable of a receive buffer (6.1 ns, six LUT levels, 4.4 ns of
-routing), because the ready is decoded from the assembler state in the same
-cycle. A registered flag for a word to fetch, judged against the write pointer
-of a cycle earlier, moved the worst path onto that flag and placed at 151.8 and
-168.9 MHz on ``ltx``, so it was not kept. Without the full flop the two seeds
-gave 174.7 and 154.9 MHz on ``ltx``.
+``osc`` reaches 271.4 MHz on seed 1 against its 25 MHz. The routed figures of
+the whole design are kept in the run records under ``runs/``.
 
-The overlap of the picker with the assembler was timed the same way on seeds
-1 to 4.
-
-=====  ==============================  ==============================
-Clock  Before, seeds 1 to 4            After, seeds 1 to 4
-=====  ==============================  ==============================
-lrx    175.2, 167.1, 171.3, 153.8 MHz  163.5, 158.7, 151.8, 171.2 MHz
-ltx    164.5, 185.0, 167.8, 166.3 MHz  171.9, 183.5, 175.0, 171.8 MHz
-core   169.6, 159.2, 152.0, 151.3 MHz  163.5, 153.2, 155.9, 170.8 MHz
-osc    222.6, 248.0, 196.5, 218.4 MHz  217.8, 221.9, 234.7, 219.9 MHz
-=====  ==============================  ==============================
-
-The change adds no logic to the ``lrx`` and ``core`` domains, so their spread
-comes from placement alone. The worst ``ltx`` paths after it are the used-count
-sum of PREPARE, from the picked channel through the count multiplexer and the
-carry chain (5.8 ns, seed 1), and the assembler state through the ready into a
-receive buffer's block RAM enable (5.5 ns, seed 2). Clearing the gearbox at the
-start of a frame put the start decision in front of the window and placed at
-149.2 MHz on ``ltx`` with seed 2, so the gearbox clears by state outside BODY.
-
-With the two drain lanes of the receiver and the far-reset cells as well
-(commit a14f4b1), ``link_engine`` packs into 9,403 cells with 15 DP16KD and
-reaches these figures on seeds 1 and 2: ``lrx`` 155.1 and 158.3 MHz, ``ltx``
-163.4 and 158.0 MHz, ``core`` 145.7 and 154.2 MHz, ``osc`` 253.5 and 250.8 MHz.
-
-Earlier timing changes, which keep the wire format, the protocol and everything
-seen at the ports:
-
-- The receiver computes the header check syndrome in a word stage of its own,
-  ahead of the decode, and every use of the word and the lock state moves with
-  it. The decode flags carry the lock state, so the frame and control decisions
-  start from one flag each.
-- A frame is accepted without waiting for the CRC compare of the frame before
-  it, except through the bad verdict itself. A word that meets a bad verdict is
-  still written into the staging buffer, beyond the commit point, and the write
-  pointer steps back over it.
-- The transmitter registers the distances from the sending frame and from the
-  oldest frame to the write pointer, and the room is the complement of the
-  larger one. The eligibility terms combine the flags that need no compare, so
-  the product has one LUT behind its two compares. The used count of a frame's
-  channel is summed in PREPARE.
-- The receive buffers take the block RAM output straight into flops. A DP16KD
-  read without its output register has a clock-to-out of 4.26 ns at speed
-  grade 8, and inferred block RAM leaves that register unused.
-- The lane training registers the end of each watch, and the far end's ready
-  run has a registered full flag.
-
-An earlier source with one small fix less gave 179.7 and 164.7 MHz on ``lrx``
-and 179.4 and 181.9 MHz on ``ltx``, so the figures spread by about 8 percent
-between otherwise equal runs. The three placements of nearly equal sources above
-spread from 151.8 to 185.0 MHz on ``ltx``. The remaining critical paths are
-these:
-
-- ``lrx``, a control word's decision into the far-end credit limits (5.7 ns,
-  five LUT levels), and the drain gearbox from the drain state into the window
-  (6.0 ns, seven LUT levels).
-- ``ltx``, the assembler state through the ready into a receive buffer's block
-  RAM enable (6.1 ns), and the length of the picked channel in LOAD, from the
-  round robin through the offer multiplexer and the byte subtraction (5.4 ns).
+Block RAM reads
+~~~~~~~~~~~~~~~
 
 Every block RAM read in the unit leaves the DP16KD without its output register,
 because yosys maps inferred block RAM with ``REGMODE`` set to ``NOREG``. The
-clock-to-out of 4.26 ns leaves 0.74 ns for routing at 200 MHz, so neither word
-clock can reach the target while ``ram_sdp`` and ``link_fifo`` read that way,
-whatever the logic behind them.
+clock-to-out is then 4.26 ns at speed grade 8, which leaves 0.74 ns for routing
+at 200 MHz. The staging buffer, the receive buffers and the replay buffer are
+therefore read straight into a fabric flop beside the block.
 
-Earlier timing work, which the design keeps:
+We do not place the DP16KD output register from the RTL. In a 36-bit block its
+port A output enable is driven from the read clock, while nextpnr times that
+pin on the write clock, and how the device treats that enable in 36-bit mode
+could not be checked.
 
-- The receiver decodes the word kinds, the header fields and a good check per
-  kind in the register stage of the word. Session compares are made against
-  both candidates and selected at the end.
-- The transmitter's eligibility is two register stages, the terms and then their
-  product, and both fit inside the five SETTLE cycles that follow the start of
-  a frame. The round robins are
-  tables of the last channel and the requests.
+These reads are the worst paths left:
+
+- On every seed the worst ``lrx`` path is the read of the staging buffer into a
+  drain lane's holding register (5.3 to 5.8 ns). Seed 2 places that block RAM 19
+  rows from its holding registers. No cut in the logic brings ``lrx`` to 200 MHz
+  out of context while this read stays as it is.
+- On seed 1 the worst ``ltx`` paths are the reads of the four receive buffers
+  into their second output register (5.3 to 5.5 ns) and of the replay buffer
+  into its second read register (5.1 ns). The worst logic path there is the
+  output-free term of a receive buffer (5.1 ns). The other seeds' ``ltx`` paths
+  are not listed here.
+
+The next ``lrx`` paths are the bitwise CRC compare (4.7 to 5.3 ns, three LUT
+levels from the CRC state and the CRC word), the header check in
+``link_rx_phy`` (4.9 to 5.2 ns, two LUT levels of lane rotation and three of
+parity), the write pointer (4.5 to 4.9 ns) and the NAK request count (4.4 to
+4.7 ns). On seed 1 a drain lane's start term takes 5.1 ns. The syndrome stage is
+a plain register hop (1.2 to 1.3 ns).
+
+Receiver
+~~~~~~~~
+
+The receiver's decisions fan out to the request counts, the expected number
+and the staging pointers, and the word nets from the lane training are long, so
+each decision starts from flops.
+
+- ``link_rx_phy`` builds the header check beside its word register and sends it
+  with the word. The syndrome stage of ``link_rx`` only registers it, so no
+  parity tree hangs on the long word nets.
+- The syndrome stage also makes the wide compares of the word (marker, pattern
+  words, word kinds and the credit channel) and registers the sequence field
+  less one and two. The word stage then decodes each kind with a good check
+  from one flag that already holds the lock state, and ACK, NAK, RESUME, INIT
+  and CREDIT of each channel have flags of their own.
+- The distance of a header to the expected number is prepared a word ahead for
+  the three cases of a step of the expected number and a pending frame. Each
+  distance is one subtraction, and its zero test an equality. Flops select the
+  case (the step, and whether the pending frame counts and passes).
+- A frame is accepted without waiting for the CRC compare of the frame before
+  it, except through the bad verdict itself. It is judged as if its
+  predecessor passed.
+- The CRC word is compared bit by bit in CHECK with the step that the CRC
+  register takes at the same edge. The cycle after CHECK only tests the 32
+  differences for zero and arms the verdict, and the good and bad verdicts are
+  flops. This holds because a CHECK cycle always follows a payload word and the
+  compare is used only in the cycle after CHECK.
+- Whether the pending frame counts, and whether it passes, are registered from
+  their next values. A frame becomes pending in CHECK and is kept until its
+  verdict or a re-initialisation, which is exactly when it is armed.
+- A word that meets a bad verdict is still written into the staging buffer,
+  beyond the commit point, and the write pointer steps back over it. This
+  keeps the verdict off the write enable.
+- The staging buffer's write port is registered once more, so the write pointer
+  and its decisions are not placed by the block RAM. A frame is read only after
+  its verdict, several cycles after its last word, so the later write never
+  meets a read of its address.
+- Session compares are made against both candidates and selected at the end.
+  The stepped session is registered, which is safe because the session never
+  steps in two cycles in a row.
+- The clears of the far-end values and the consumed counts after a
+  re-initialisation follow a cycle later, because these values move only while
+  running. Counter events are registered and counted a cycle later.
+
+Drain lanes
+~~~~~~~~~~~
+
+- The head description, its fit and its quiet time are registered, and the
+  head's readiness is one flop. The cost is compared with the free count of
+  every channel and the one-hot head channel selects the result, so no
+  multiplexer sits in front of the compare. The description count has a
+  register of its own, and each lane has its own start term.
+- A lane takes a frame only while idle and always ends one with an empty
+  window, so its window and byte count follow the lane's own activity and not
+  the frame choice.
+- The emit, take and fill decisions of each lane are registered from the lane
+  state of the next cycle. The byte count is kept only as one-hot and threshold
+  decodes, and the size of the next word taken is kept one-hot in flops. The
+  window is an AND-OR of kept, shifted and inserted bytes.
+- Each lane keeps in a flop whether its byte count is at most twelve. The flag
+  is loaded from the head description at a start and from an eighteen-byte
+  compare at each take, and the word size decode starts from it.
+- Buffer writes leave from registers, which keeps the drain decision away from
+  the crossing buffer's pointer logic.
+
+Lane training
+~~~~~~~~~~~~~
+
+The training counters run fixed sequences, so their compares are registered a
+cycle ahead of use: the settle end, the watch end, the last tap, the step cycle
+of CENTRE, the arrival of each lane at its middle, the all-lanes-found and
+all-arrived flags, the confirm time-out and the full pattern run. The pattern
+check of each lane's first nibble is registered at the start of a watch, and
+the far end's ready run has a registered full flag.
+
+Transmitter
+~~~~~~~~~~~
+
+- The eligibility is two register stages, the terms and then their product,
+  and both fit inside the five SETTLE cycles that follow the start of a frame.
+  The terms combine the flags that need no compare, so the product has one LUT
+  behind its two compares. The byte length of each offer is registered with
+  the terms, so LOAD only selects it. An offer holds from its eligibility until
+  its pop.
+- The distances from the sending frame and from the oldest frame to the end of
+  the charged room are registered, and the room is the complement of the larger
+  one. The compare of the oldest and the next frame is registered a cycle ahead.
+- The round robins are tables of the last channel and the requests, and the
+  choice is registered. The used count of the loaded channel is taken in LOAD
+  and summed in PREPARE.
+- The assembler state is one flop a state, with receive and fixed bodies apart.
+  The replay word is an AND-OR of state flops over the header word, the window,
+  the CRC and a fixed-body word registered a cycle ahead. The launch is one LUT
+  of a flag set a cycle ahead.
+- Words of the assembled channel pass through a two-entry source slice. Its
+  take comes from a flag set a cycle ahead from the next assembler state, and
+  its spare entry loads whenever it is empty. The slice fetches a receive frame
+  while its last word is not yet fetched, without the assembler state, because
+  the fetch only ever runs in HEADER, BODY or DISCARD.
 - Both gearboxes keep their byte count only as one-hot and threshold decodes.
-  The window and the count each have candidates for the emit and take decisions,
+  The window and the count have candidates for the emit and take decisions,
   which select last. Whole words only enter at a count of 0, 2 or 4 after the
   emit, because the count stays even until the last word of a frame is taken.
-- The assembler selects its word by an AND-OR of decoded states. Fixed bodies are
-  read in place from their buffer outputs.
+  The transmitter's counts change only in BODY and every frame that ends there
+  leaves them empty, so they are cleared only when a new session cuts a frame.
+- Words are registered before the replay buffer and the CRC.
 - The sender registers its choice one-hot beside copies of the prepared fields
-  and puts the word together a stage later. Release distances, the replay timer
-  expiry, the record of a sent limit and counter events are registered ahead of
-  their use. Wide clears after a new session or a re-initialisation follow a
-  cycle later, where no update can meet them.
+  and puts the word together a stage later. Its last read, the release
+  distances, the replay timer expiry, the credit refresh timer and the record of
+  a sent limit are registered ahead of their use. Wide clears after a new
+  session follow a cycle later, where no update can meet them.
 
-Routing is three quarters of each path, because the static placer spreads the
-unit widely when it is placed out of context, and the worst path moves between
-seeds. A further gain needs another register stage in the drain and fetch
-decisions, which costs a cycle a frame in the assembler or the drain, or
-placement regions that keep each word clock's logic together.
-
-The word-clock paths of the routed design (``runs/a-route-4.md``,
-``runs/a-route-5.md``) were then cut without changing a cycle at the ports or a
-rate. Out of context on seeds 1 to 4 the source before and after gives:
-
-=====  ==============================  ==============================
-Clock  Before, seeds 1 to 4            After, seeds 1 to 4
-=====  ==============================  ==============================
-lrx    155.1, 158.3, 154.2, 172.2 MHz  179.3, 176.8, 176.0, 174.0 MHz
-ltx    163.4, 158.0, 164.9, 162.8 MHz  181.1, 188.6, 192.5, 187.0 MHz
-core   145.7, 154.2, 143.5, 140.5 MHz  148.1, 143.9, 136.6, 138.2 MHz
-osc    253.5, 250.8, 251.3, 270.6 MHz  243.8, 236.6, 247.4, 244.6 MHz
-=====  ==============================  ==============================
-
-Both word clocks still miss 200 MHz on every seed, by 4 to 10% on ``ltx`` and
-10 to 13% on ``lrx``. The After column also had the receive buffers and the
-replay buffer read through the DP16KD output register, in blocks placed by the
-RTL. That change was taken out again, because a 36-bit block then has its port
-A output enable driven from the read clock while nextpnr times that pin on the
-write clock, and how the device treats that enable in 36-bit mode could not be
-checked here. Without it, the source of 4df20c7 gives 178.1 and 178.8 MHz on
-``lrx``, 185.1 and 175.0 MHz on ``ltx`` and 137.5 and 147.2 MHz on ``core``
-(seeds 1 and 2, same commands). The synthesized netlist has 6,750 LUT4, 659 CCU2C, 6,706
-flip-flops and 15 DP16KD, against 6,771, 651, 6,814 and 15 before. The changes:
-
-- The receiver arms the verdict of an accepted frame a cycle ahead, from the
-  pending frame, so a bad CRC reaches the write pointer through one LUT. A
-  pending frame is never in CHECK, so its acceptance cannot change in between.
-- A drain lane takes a frame only while idle and always ends one with an empty
-  window, so its window and byte count follow the lane's own activity and not
-  the frame choice (``drop_frame``). The size of the next staging word taken is
-  kept one-hot in flops, and the size of a frame's first word is decoded with
-  the head description.
-- The marker, pattern and credit channel compares of a received word are made
-  in the syndrome stage, and a credit word writes its channel's limit from that
-  decode.
-- The lane training registers the step cycle of CENTRE a cycle ahead.
-- The transmitter fetches a receive frame while its last word is not yet
-  fetched, without the assembler state, because the fetch only ever runs in
-  HEADER, BODY or DISCARD. The gearbox window and counts follow the decisions
-  without the state. The counts change only in BODY and every frame that ends
-  there leaves them empty, so they are cleared only when a new session cuts a
-  frame.
-- The byte length of each offered frame is registered with the other
-  eligibility terms, so LOAD only selects it. An offer holds from its
-  eligibility until its pop.
-
-In simulation ``link_rx`` reports an error when the armed verdict differs from
-the verdict of the pending frame, when an idle lane holds bytes, and when a
-lane's word size differs from its byte count. ``link_rx_phy`` reports a step
-cycle out of step with the wait count, and ``link_tx`` reports a fetch open
-outside HEADER, BODY and DISCARD and a gearbox that is not empty at a header.
-Each check was seen to fire on a copy of the RTL with a planted fault. The
-top-level logs of ``tb_host_min_frames``, ``tb_host_tx_rate_duplex``,
-``tb_link_retrains``, ``tb_smoke`` and ``tb_tx_done_long_queue`` (a listed miss)
-are the same as with the source before, line for line, event times and link
-counters included.
-
-The routed design still missed both word clocks (``runs/a-route-7.md``), so
-the paths of both word clocks above about 4.8 ns out of context were cut again,
-with no cycle changed at the ports. Seeds 1 and 2, same commands, before
-(4df20c7) and after (3064a06):
-
-=====  ================  ================
-Clock  Before            After
-=====  ================  ================
-lrx    178.1, 178.8 MHz  188.9, 181.7 MHz
-ltx    185.1, 175.0 MHz  188.1, 185.8 MHz
-core   137.5, 147.2 MHz  143.9, 142.3 MHz
-=====  ================  ================
-
-The changes:
-
-- The drain compares the head cost with the free count of every channel and
-  selects the registered result by the head channel, so no multiplexer sits in
-  front of the compare. The staging room reads a description count kept in a
-  register of its own. The head's readiness is one flop, and each lane has its
-  own start term.
-- The emit, take and fill decisions of each drain lane are registered from the
-  lane state of the next cycle. The window is an AND-OR of kept, shifted and
-  inserted bytes.
-- The sequence field less one and two is registered in the syndrome stage, so
-  each distance is one subtraction and its zero test an equality. The word
-  kinds are decoded there too, and ACK, NAK and RESUME have flags of their own.
-- The staging buffer's write port is registered once more. A frame is read
-  only after its verdict, several cycles after its last word, so the later
-  write never meets a read of its address.
-- The lane training registers the settle end, the last tap, the pattern check
-  of the first nibble, the arrival compare, the all-lanes-found flag and the
-  full pattern run ahead of their use.
-- The assembler state is one flop a state, with receive and fixed bodies apart,
-  and the replay word is an AND-OR of state flops over the header word, the
-  window, the CRC and a fixed-body word registered a cycle ahead. The launch is
-  one LUT of a flag set a cycle ahead.
-- The source slice is part of ``link_tx``. Its take comes from a flag set a
-  cycle ahead, and its spare entry loads whenever it is empty.
-- The sender's last read, the oldest-frame compare of the replay room and the
-  credit refresh timer are registered a cycle ahead, and the used count of the
-  loaded channel is taken in LOAD.
-
-In simulation each registered decision, flag and count is compared every cycle
-with the term it replaces, and each check was seen to fire on a copy with a
-planted fault. The top-level logs of the host-link, link, lock and reset cases
-and of ``tb_smoke`` are the same as with the source before, line for line.
-
-The worst paths left out of context are the block RAM reads into flops (5.1 to
-5.4 ns, 4.26 ns of it the clock-to-out), the receiver's write pointer (5.2 and
-5.5 ns), where the verdict, the step and the new-session reset meet, the NAK
-request count (5.5 ns), a drain lane's start term (5.3 ns) and the sender's
-credit word choice (5.1 and 5.3 ns). About three quarters of each is wire.
-
-Routed, 3064a06 still missed ``lrx`` at 120.5 and 120.4 MHz (seeds 2 and 3,
-``runs/a-route-8.md``). The worst path ran from the CRC compare through the
-verdict, the pending frame's pass and the distance selection into the NAK
-request count (8.3 ns, 6.1 ns of it wire), because the receiver's decision
-logic was placed across 33 columns. The syndrome tree sat at the far end of the
-word nets from the physical layer (7.6 ns). We cut the receiver again, with no
-cycle changed at the ports:
-
-- The good and bad verdicts of a pending frame are registers. The CRC word is
-  compared bit by bit in CHECK with the step that the CRC register takes at the
-  same edge, so the cycle after CHECK only tests the 32 differences for zero and
-  arms the verdict. A CHECK cycle always follows a payload word, and the compare
-  is used only in the cycle after CHECK.
-- Whether the pending frame counts, and whether it passes, are registered from
-  their next values, so the distance of a header to the expected number is
-  selected by flops.
-- ``link_rx_phy`` builds the header check beside its word register and sends it
-  with the word, and the syndrome stage of ``link_rx`` only registers it.
-- Each drain lane keeps in a flop whether its byte count is at most twelve. The
-  flag is loaded from the head description at a start and from an
-  eighteen-byte compare at each take, and the word size decode starts from it.
-
-Out of context, same commands, before (3064a06) and after:
-
-=====  ==============================  ==============================
-Clock  Before, seeds 1 to 4            After, seeds 1 to 4
-=====  ==============================  ==============================
-lrx    188.9, 181.7, 177.9, 167.5 MHz  188.4, 172.1, 187.2, 188.6 MHz
-ltx    188.1, 185.8, 187.7, 186.2 MHz  183.4, 181.2, 188.0, 187.6 MHz
-core   143.9, 142.3, 144.5, 143.2 MHz  145.7, 152.0, 142.8, 139.3 MHz
-=====  ==============================  ==============================
-
-Neither word clock reaches 200 MHz. On every seed the worst ``lrx`` path is now
-the read of the staging buffer into a drain lane's holding register (5.3 to
-5.8 ns), and 4.26 ns of it is the DP16KD clock-to-out without the output
-register, so no cut in the logic brings ``lrx`` to 200 MHz out of context while
-that read stays as it is. Seed 2 placed that block RAM 19 rows from its holding
-registers. Before the cut, seeds 3 and 4 were limited by the NAK request count
-(5.6 ns) and the same read (6.0 ns). The frame decision came down, with the NAK
-request count at 4.4 to 4.7 ns (4.8 to 5.6 ns before) and the write pointer at
-4.5 to 4.9 ns (5.1 to 5.5 ns), and the syndrome stage is a plain register hop
-(1.2 to 1.3 ns, 4.1 to 4.5 ns before). The new stages are the bitwise CRC compare (4.7 to 5.3 ns, three
-LUT levels from the CRC state and the CRC word) and the header check in
-``link_rx_phy`` (4.9 to 5.2 ns, two LUT levels of lane rotation and three of
-parity). The ``ltx`` and ``core`` logic is unchanged, so their spread comes from
-placement alone.
-
-In simulation ``link_rx`` compares the registered verdicts, the pending count
-and pass, the CRC compare and each lane's byte count flag on every cycle with
-the terms they replace. A wrong word slice in the compare, a pass without the
-CRC, a good verdict without the CRC and a twelve-byte compare at the take were
-each planted in a copy, and ``tb_r8_coalesced_acks`` stopped on the matching
-check every time. The top-level logs of ``tb_smoke``, ``tb_r7_lock_loss``,
-``tb_r8_coalesced_acks``, the three reset cases of the link, ``rx`` and ``osc``
-domains, ``tb_rx_clock_loss`` and every ``tb_host_*`` and ``tb_link_*`` case of
-variant A are the same as with the source before, line for line.
-
-A good verdict that meets a re-initialisation in the same cycle is handled as
-before, since the registered verdict equals the former one on every cycle.
+A further gain needs another register stage in the drain and fetch decisions,
+which costs a cycle a frame in the assembler or the drain, or placement regions
+that keep each word clock's logic together.
 
 Rates
 -----
@@ -1083,28 +885,10 @@ sender can start the frame two cycles after SEAL at the earliest, and it reads
 the frame's last word no sooner than six cycles after SEAL, for a notice of
 four words. In simulation ``link_tx`` reports an error for a replay buffer read
 of a CRC slot between SEAL and the write of its word, and for a frame word in
-the cycle of a CRC word. Each check was seen to fire on a copy of the RTL with
-a planted fault.
+the cycle of a CRC word.
 
-We measured the rate in the top-level testbench. Minimum frames for no
-connection arrived on all four ports for 300 µs, the host held back the four
-receive channels for the first 80 µs, and FRAMES_OUT was read every 5 to 20 µs
-while the card's buffers drained. The assembler of 8800fdf spent 31 cycles on a
-minimum frame.
-
-==================================  ==========  ========  ===============
-Assembler                           FRAMES_OUT  Over      Rate
-==================================  ==========  ========  ===============
-8800fdf, 31 cycles a minimum frame  685         139.7 µs  4.91 M frames/s
-Now, 21 cycles a minimum frame      1,009       139.9 µs  7.21 M frames/s
-==================================  ==========  ========  ===============
-
-The ratio of the two rates gives 21.1 cycles a frame. Both rates, and the
-flood itself (6.00 M frames/s measured against 5.95), read about 1% high in
-this testbench, which we have not traced. With ample credits every frame of a
-200 µs flood on four ports reached the host, and ``tb_host_min_frames`` checks
-at least 5.95 M frames/s over the middle of a burst of 200 minimum frames a
-port.
+``tb_host_min_frames`` checks at least 5.95 M frames/s over the middle of a
+burst of 200 minimum frames a port.
 
 Inbound, two drain lanes read the staging buffer in alternate ``lrx``
 cycles. A lane cuts the six-byte words of one frame into four-byte words for
@@ -1131,9 +915,10 @@ Design decisions
   frame that fails costs no buffer space, so a replay cannot overfill a buffer
   that the sender charged once.
 - The staging buffer is drained into the 32-bit VC buffers by two lanes that
-  read it in alternate cycles. A lane takes the next frame description once
-  its channel has had no write for four cycles, so the registered free count
-  includes every word written and frames of one channel stay in order. A frame
+  read it in alternate cycles. The free count of a VC buffer lags its writes
+  by three cycles, so a lane takes the next frame description only when no lane
+  has written to its channel for that long. The free count then includes every
+  word written, and frames of one channel stay in order. A frame
   is drained only when its whole cost fits its VC buffer, so its words never
   wait for room and a slow consumer never holds up another VC. A frame that
   does not fit exceeds the card's credits, so it is dropped and counted in
@@ -1142,7 +927,7 @@ Design decisions
   channels in turn. A long run of frames of one channel, sent while other
   channels hold credits, is drained at 3.6 Gb/s, and with fast consumers it can
   still fill the staging buffer.
-- A frame that finds the staging buffer full, or 29 of the 32 frame
+- A frame that finds the staging buffer full, or more than 29 of the 32 frame
   descriptions in use, is treated like a CRC error and is replayed. The room
   check compares the length with six times the free words, so a frame needs
   exactly its payload words and no divider. The free count is taken two cycles
@@ -1159,8 +944,8 @@ Design decisions
 - The word boundary is found by a fabric rotation instead of ALIGNWD, so the
   search does not depend on the gearing's slip step.
 - The CRC-32 and the header check are built as one parity tree per check bit,
-  with the input sets worked out at elaboration. A bit-serial loop left 14 LUT
-  levels in the CRC. The CRC data term is registered one stage ahead of the
+  with the input sets worked out at elaboration, rather than as a bit-serial
+  loop, which is 14 LUT levels deep in the CRC. The CRC data term is registered one stage ahead of the
   state update, so the state loop is a single parity tree.
 - The transmitter has two header checks, one for frame headers in PREPARE and
   one on the chosen control word, because only one control word leaves in a

@@ -17,7 +17,7 @@ the transmit FIFO and, when its last word is in, writes a one-bit token into a
 second FIFO of 16 entries. The transmit side on the mem clock moves a token into
 a register of its own and starts a frame only from that register, so the whole
 frame is in the FIFO before its first byte leaves (store and forward). The next
-token is taken while a frame is sent, so frames still follow each other after
+token is taken while a frame is sent, so frames follow each other after
 twelve idle cycles.
 
 On the wire a frame is:
@@ -41,8 +41,8 @@ its token would never come.
 Store and forward rules out an underrun. The token is written in the same core
 cycle as the frame's last word, and both FIFO pointers cross to the mem clock
 through two-flop synchronizers, so the data is visible at most one mem cycle
-after the token. The first word is needed nine cycles after the token
-leaves its FIFO, and later words every four cycles.
+after the token. The first word is needed ten cycles after the token is taken
+from its FIFO, and later words every four cycles.
 
 Words leave the block RAM into a staging register beside it, which loads on the
 FIFO read alone. The framing logic keeps the current and the next word in
@@ -115,9 +115,9 @@ good        none of the above                                     frame
 The MAC is never back-pressured. When the FIFO has no room the frame is
 dropped or cut, never stalled. A cut frame is closed with a terminator word
 (data zero, ``empty`` 0, ``last`` and ``error`` set) as soon as the FIFO has
-room. Every frame whose SFD comes before the cycle after the terminator's write
-is dropped whole. The parser
-takes a word in every cycle, so in operation the receive FIFO does not fill.
+room. A frame whose SFD reaches the input flop no later than the cycle after
+the terminator is written is dropped whole. The parser takes a word in every
+cycle, so in operation the receive FIFO does not fill.
 
 Receive clock watchdog
 ----------------------
@@ -263,9 +263,9 @@ Offset  Name             Access  Meaning
 Results
 -------
 
-We synthesized one MAC alone, packed it for the LUT count and placed and routed
-it out of context, with the core clock constrained to 120 MHz and the mem and
-RXC clocks to 167 MHz (``clocks.py`` holds three ``ctx.addClock`` lines):
+We synthesize one MAC alone, pack it for the LUT count and place and route it
+out of context, with the core clock constrained to 120 MHz and the mem and RXC
+clocks to 167 MHz (``clocks.py`` holds three ``ctx.addClock`` lines):
 
 .. code-block:: sh
 
@@ -278,7 +278,25 @@ RXC clocks to 167 MHz (``clocks.py`` holds three ``ctx.addClock`` lines):
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
              --placer static --seed 1 --json mac.json --pre-pack clocks.py
 
-The MAC was made smaller with its ports and their timing unchanged:
+The figures below are those of 960473b.
+
+===================================  ======
+Figure, one port                     Count
+===================================  ======
+LUTs (``TRELLIS_COMB``)              1,359
+LUT4                                 877
+CCU2C                                123
+Flip-flops                           1,127
+DP16KD                               2
+LUT RAM cells (``TRELLIS_DPR16X4``)  25
+===================================  ======
+
+``TRELLIS_COMB`` and the flip-flops are the nextpnr utilisation after
+``--pack-only``, the other rows are from yosys ``stat``. Four ports take 5,436
+LUTs and 8 block RAMs, against the requirements' estimate of 8,000 LUTs and 12
+block RAMs for the four MACs with their RGMII cells and FIFOs.
+
+The MAC keeps its area down in these ways:
 
 - The shared counter adder gets zero addends in the clearing sweep from the
   synchronous reset of its input registers, so no multiplexer sits behind it.
@@ -287,57 +305,58 @@ The MAC was made smaller with its ports and their timing unchanged:
   add them without a qualifier.
 - The receive CRC starts a frame with the synchronous set of its flip-flops.
   The transmit CRC sends the FCS by shifting itself right by eight.
-- The receive side moves a whole word into its pending register a cycle after
-  the word's last byte, which removes the second copy of the outgoing word. The
-  handoff word takes the terminator's constant fields from the synchronous set
-  and reset of its flip-flops.
 - The receive side counts data bytes only, and the runt test decodes that
   count. The transmit side counts frame bytes from one, so the byte count needs
   no adder, and its padding test is the same decode.
 - The transmit side finds the lane of a word's last byte from the word
-  register, so only the load multiplexer sits behind the block RAM output.
+  register.
 - The register read data is an AND-OR of the sources, each gated by its own
   select.
 - When the core side cuts an overlong frame it keeps the data of the cut word,
   which never reaches the wire.
 
-==================================  ==========  ==========  ==========
-Figure, one port                    Before      After       Change
-==================================  ==========  ==========  ==========
-LUTs (``TRELLIS_COMB``)             1,624       1,331       −293
-LUT4                                1,104       849         −255
-CCU2C                               136         123         −13
-Flip-flops                          1,080       1,019       −61
-DP16KD                              2           2           0
-LUT RAM cells (``TRELLIS_DPR16X4``) 25          25          0
-==================================  ==========  ==========  ==========
+Timing
+------
 
-``TRELLIS_COMB`` and the flip-flops are the nextpnr utilisation after
-``--pack-only``, the other rows are from yosys ``stat``. The staging register
-and the credit queue of the transmit side, the transmit line stage and the
-receive handoff and write stage, all added later, bring a port to 1,359 LUTs,
-877 LUT4 and 1,127 flip-flops. Four ports take 5,436 LUTs and 8 block RAMs,
-against the requirements' estimate of 8,000 LUTs and 12 block RAMs for the four
-MACs with their RGMII cells and FIFOs. The longest routed crossing path is
-2.83 ns on seed 1, well inside the 8.0 ns bound of the crossing list.
+Out of context every clock meets its target on every seed.
 
-With the same commands on seeds 1 to 4, the line stage and the receive write
-stage raise every clock on every seed (before is 3064a06):
+==========  ==========  ==========  ==============================
+Clock       Runs at     Target      Seeds 1 to 4 (MHz)
+==========  ==========  ==========  ==============================
+core        90 MHz      120 MHz     172.1, 192.5, 171.8, 177.3
+mem         125 MHz     167 MHz     189.7, 184.0, 188.8, 187.6
+RXC         125 MHz     167 MHz     211.1, 213.9, 210.2, 210.1
+==========  ==========  ==========  ==============================
 
-==========  ==========  ==============================  ==============================
-Clock       Target      Before, seeds 1 to 4 (MHz)      After, seeds 1 to 4 (MHz)
-==========  ==========  ==============================  ==============================
-core        120 MHz     166.3, 174.8, 166.9, 162.4      172.1, 192.5, 171.8, 177.3
-mem         167 MHz     182.0, 174.0, 184.0, 172.3      189.7, 184.0, 188.8, 187.6
-RXC         167 MHz     200.6, 166.0, 187.7, 180.5      211.1, 213.9, 210.2, 210.1
-==========  ==========  ==============================  ==============================
+In the full design the FIFOs and their block RAMs can be placed away from the
+RGMII pins, so each side splits its work between logic by the pins and logic by
+the FIFO, with flops between the two.
 
-Before the change the critical RXC path ran from the write stage of ``mac_rx``
-into the carry chains of the receive FIFO's write side. After it, RXC is
-limited by the stage's own lost-word flag (4.7 to 4.8 ns). On mem the worst
-paths are the block RAM output into the staging register (5.3 ns, of which
-4.26 ns is the block RAM's clock to output) and the load enable of the framing
-word registers (5.4 ns on seed 2).
+On the receive side the handoff register and the write stage (see Receive) are
+the flops between the two parts, and the write stage decides on a lost word
+from its own flops and ``write_ready``. In addition:
+
+- A whole word moves to the pending register a cycle after its last byte, so
+  the old pending word is written out from a register decision. The window
+  fill and the acceptance of the next byte are kept a byte ahead, so no count
+  compare sits on a write.
+- The FCS and frame checks are registered from the settled frame state, and the
+  byte count of a good frame is gated by a flop decided a cycle ahead.
+
+The worst RXC path is the write stage's own lost-word flag (4.7 to 4.8 ns).
+
+On the transmit side the token register, the staging register and the line
+stage (see Transmit) are the flops between the two parts. The block RAM output
+is slow, so the staging register loads on the FIFO read alone, and the framing
+registers load under their credits, so neither load enable is driven from
+afar. The start permit of the next frame is flagged a cycle ahead.
+
+The worst mem paths are the block RAM output into the staging register
+(5.3 ns, of which 4.26 ns is the block RAM's clock to output, because inferred
+block RAM leaves the DP16KD output register unused) and the load enable of the
+framing word registers. That enable is a framing decision of two or three LUT
+levels (the word's last lane against the state), and it is the worst mem path
+on seed 2 (5.43 ns).
 
 The shared ``async_fifo`` takes its decoded read pointer and ``write_ready``
 from flops, so the block RAM write enable never hangs on the Gray decode. The
@@ -355,24 +374,23 @@ loss and each reset alone, and it checks that every register request is
 answered on the next cycle. Verilator lint with ``-Wall`` is clean.
 
 In simulation the receive side reports a handoff while a terminator waits, and
-it compares its write request flop and its byte-count decision in every cycle
-with the terms they replace. Each of the three checks was seen to fire on a
-fault planted in a copy. The overflow case of the testbench cuts its frame at
-an earlier word, so a frame whose first lost word is the last flush word is not
+it compares its write request flop and its byte-count flop in every cycle with
+the terms they replace. Each of these three checks was seen to fire on a fault
+planted in a copy. The overflow case of the testbench cuts its frame at an
+earlier word, so a frame whose first lost word is the last flush word is not
 reached.
 
 A short Icarus run, which is not committed, reads every register 40 times from
 the first cycles after reset and counts unknown values on ``tx_ready``,
 ``rx_valid``, ``rx_up``, ``station_mac``, ``reg_rsp_valid``, ``reg_rsp`` and the
 GMII outputs. It flags one sample, on the GMII outputs at the first mem edge
-after the resets fall, and the design before the change gives the same single
-sample. With the mask of unwritten copies removed from the read
-path the run counts 24, so the check can fail. The run was not repeated after
-the transmit line stage and the receive write stage were added.
+after the resets fall. With the mask of unwritten copies removed from the read
+path the run counts 24, so the check can fail. The run has not been made on an
+RTL with the transmit line stage and the receive write stage.
 
-Before the counter RAMs we also ran a Verilator testbench, which is not
-committed, that looped 70 frames of random size and 30 back-to-back minimum
-frames through the wire and back on an RXC 1,000 ppm slow. Forcing the transmit
-word register empty in the middle of a frame made the underrun assertion fire.
-That run was not repeated on the present design. Line rate was checked
-on the transmit gap only, not measured over a long run.
+A Verilator testbench, which is not committed, looped 70 frames of random size
+and 30 back-to-back minimum frames through the wire and back on an RXC
+1,000 ppm slow. Forcing the transmit word register empty in the middle of a
+frame made the underrun assertion fire. That run was made on an RTL without the
+counter RAMs and has not been repeated. Line rate is checked on the transmit gap
+only, not measured over a long run.

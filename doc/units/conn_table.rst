@@ -104,9 +104,10 @@ Cycles count from the edge that transfers the request to the first cycle with
 The answer fields are shared by the four ports and qualified by each port's
 valid.
 
-With all four parsers busy the smoke run took 4.02 cycles a lookup, against the
-15.1 that minimum-size frames at line rate on four ports need. A false tag match
-costs one more frame and comes in about one lookup in 2,000 at full load.
+With all four parsers busy the smoke testbench (see Verification) took 4.02
+cycles a lookup, against the 15.1 that minimum-size frames at line rate on four
+ports need. A false tag match costs one more frame and comes in about one lookup
+in 2,000 at full load.
 
 Connection constants
 --------------------
@@ -123,11 +124,10 @@ Install and remove
 The connection manager offers a ``table_cmd_t``. The engine works from a
 registered copy of it, one cycle behind, because transport control is placed
 apart. The command is taken (``cmd_ready``) only when it is complete, and
-``cmd_rsp`` follows in the next cycle. The engine keeps only the table 0 bucket whole, so a command that writes
-table 1 reads that bucket a second time, which adds one to two frames. In the
-smoke run, before that second read was added, a command took 26 to 35 cycles from
-``cmd_valid`` to ``cmd_rsp_valid``, more when a recovery cut in. The figure has
-not been measured again.
+``cmd_rsp`` follows in the next cycle. The engine keeps only the table 0
+bucket whole, so a command that writes table 1 reads that bucket a second time,
+which adds one to two frames. The time from ``cmd_valid`` to ``cmd_rsp_valid``
+has not been measured with this second read.
 
 An install runs these steps:
 
@@ -206,26 +206,65 @@ Offset  Name     Access  Meaning
 ======  =======  ======  ===============================================
 
 REFUSED, SINGLE and DOUBLE are kept in a small LUT RAM with one shared adder.
-An event waits in a register for one cycle and is then added, and register
+An event waits in a register for one cycle and is then added. The sum is
+registered next to the LUT RAM and written in the following cycle. Register
 reads use a read port of their own, so a read never delays an event. No event
-is lost, because the engine raises at most one event every other cycle. A read
-of the register sees an event three cycles after the engine decided it, and a
-read in the cycle of the increment returns the count before it. While the engine clears the RAMs after reset,
-the frame phase walks the counter entries and writes them zero, and the three
-registers read as zero.
+is lost, because the engine raises at most one event every other cycle.
 
-The sum is registered next to the LUT RAM and written one cycle later. Both
-the increment and the register read take the registered sum when they address
-the entry it is for, so every read returns what an immediate write would give.
-ENTRIES moves in the same way. The engine sets a step flag, the count moves a
-cycle later, and the register adds a flagged step, so a read sees each change
-in the cycle after the engine decided it, as before.
+Both the increment and the register read take the registered sum when they
+address the entry it is for, so every read returns what an immediate write
+would give. A read of the register sees an event three cycles after the engine
+decided it, and a read in the cycle of the increment returns the count before
+it. While the engine clears the RAMs after reset, the frame phase walks the
+counter entries and writes them zero, and the three registers read as zero.
+
+ENTRIES is kept by the engine. The engine sets a step flag and a direction flag
+in the cycle of its decision, and the count moves a cycle later through its one
+adder. The register port adds a flagged step to the count, so a read sees each
+change in the cycle after the engine decided it.
+
+Timing
+------
+
+The block RAMs of the unit spread over the whole device, so the engine, its
+small LUT RAMs and the wide registers that it loads are placed far apart. Every
+wide enable of the engine and every counter write therefore starts at flops.
+
+==================================  =========================================  =============================
+Flops                               Set                                        Drive
+==================================  =========================================  =============================
+``entries_step``, ``entries_up``    with the decision to change ENTRIES        the ENTRIES adder
+``deciding``                        on entry to ``ST_CMD_DECIDE``              stash clear of a remove
+``lost_stash``                      on entry to ``ST_INFO_LOST_STASH``         stash clear for a lost record
+``stash_install``                   in phase 0 of ``ST_CMD_WRITE_INFO``        stash write of an install
+``bucket_take``                     a cycle before a bucket read result is     load of the held bucket
+                                    due in the command and recovery states     (100 flops)
+``scrub_take``                      a cycle before a scrub read result is due  the same, for a single error
+``staged_write``, ``staged_count``  at the increment or clear of a counter     counter LUT RAM write
+==================================  =========================================  =============================
+
+The stash flags and the bucket flags copy a decode of the state one cycle
+early. They are right only while the state moves as the flags assume, so in
+simulation each is checked against the term that it replaces:
+
+- ``conn_maint`` compares ``deciding``, ``lost_stash`` and ``stash_install`` in
+  every cycle with the state, and ``stash_install`` with the record turn of
+  ``ST_CMD_WRITE_INFO``.
+- ``conn_maint`` compares ``bucket_take`` and ``scrub_take`` in every cycle with
+  the state, the frame phase and the due read result.
+- ``conn_table`` keeps counters written at once, without the stage, and
+  compares both the increment read and the register read with them in every
+  cycle.
+
+Each of these checks was seen to stop the unit testbench on a fault planted in
+a copy of the source. ENTRIES has no check of its own in the RTL, and the unit
+testbench reads it against its model.
 
 Results
 -------
 
 We measure the unit out of context with the commands below, run from the
-repository root, for ``VARIANT`` 0 and 1.
+repository root. ``VARIANT`` is 0 for variant A.
 
 .. code-block:: sh
 
@@ -241,84 +280,40 @@ repository root, for ``VARIANT`` 0 and 1.
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
        --placer static --json conn.json --freq 120 --seed 1
 
-TRELLIS_COMB and TRELLIS_FF are the utilisation that nextpnr reports after
-packing. The CCU2C and LUT RAM cell (``TRELLIS_DPR16X4``) counts are from yosys
-``stat``. Timing is placed with seeds 1 and 2. The columns before are the unit
-at commit f6ba690.
+The source of commit 960473b gives these figures for variant A at a 120 MHz
+aim. The cell counts are from yosys ``stat``. An endpoint is counted when its
+worst path takes more than 7.03 ns, which is 1.3 ns inside the 8.33 ns period.
 
-=============  =========  =========  =========  =========
-Figure         A before   A after    B before   B after
-=============  =========  =========  =========  =========
-TRELLIS_COMB   4,251      3,624      4,227      3,690
-CCU2C          66         40         66         41
-LUT RAM cells  16         8          16         8
-TRELLIS_FF     2,413      2,317      2,424      2,359
-DP16KD         14         14         27         27
-=============  =========  =========  =========  =========
+=================================  ==========
+Figure                             Variant A
+=================================  ==========
+LUT4                               3,599
+TRELLIS_FF                         2,539
+DP16KD                             14
+Fmax, seed 1                       127.6 MHz
+Fmax, seed 2                       130.7 MHz
+Endpoints above 7.03 ns, seed 1    46
+Endpoints above 7.03 ns, seed 2    39
+=================================  ==========
 
-=======  =========  =========  =========  =========  =========
-Variant  Target     Before, 1  Before, 2  After, 1   After, 2
-=======  =========  =========  =========  =========  =========
-A        120 MHz    123.3 MHz  122.9 MHz  129.2 MHz  132.4 MHz
-B        120 MHz    130.7 MHz  128.7 MHz  130.8 MHz  127.5 MHz
-=======  =========  =========  =========  =========  =========
-
-The second seed of variant B is 1.2 MHz below its earlier figure. Its worst
-path runs from the engine state through the slot test of a record access into
-the engine registers.
-
-The requirements estimate 3,500 LUTs and 14 RAMs for variant A. The RAM count
-matches and the LUTs are 124 over.
-
-Timing
-~~~~~~
-
-In the routed design (variant A, seed 2) the core clock missed at 84.0 MHz.
-The worst path took 11.9 ns, 9.5 ns of it wire, from the engine state at one
-edge of the device through the decode of an install into the ENTRIES adder at
-the other edge. Close behind came the stash enables (37 registers), the write
-data of the counter LUT RAM and the engine registers loaded from a table read.
-The block RAMs of the unit spread over the whole device, so the engine, its
-small LUT RAMs and their loads are placed far apart. We made four changes:
-
-- ENTRIES moves a cycle after the decision, from a step flag and a direction
-  flag, so its adder starts at flops (see Registers).
-- The stash is written from three flags that the engine sets on entry to
-  ``ST_CMD_DECIDE`` and ``ST_INFO_LOST_STASH`` and for the record write of
-  ``ST_CMD_WRITE_INFO``, instead of from the decode of the state. A simulation
-  check compares each flag with the state in every cycle.
-- The held bucket (about 100 flops) is loaded under two flags set a cycle
-  ahead, from the state and a wait count of 2, and checked in the same way.
-- The counter sum is registered next to the LUT RAM and forwarded to both
-  reads (see Registers). A simulation check compares every read with counters
-  written at once.
-
-Out of context (variant A, 120 MHz, ``--placer static``) the unit gives:
-
-=========================  ==========  ==========
-Figure                     Before      After
-=========================  ==========  ==========
-LUT4 (yosys)               3,450       3,599
-TRELLIS_FF                 2,497       2,539
-Fmax, seed 1               126.8 MHz   127.6 MHz
-Fmax, seed 2               128.9 MHz   130.7 MHz
-Endpoints over 7.03 ns, 1  99          46
-Endpoints over 7.03 ns, 2  83          39
-=========================  ==========  ==========
+Variant B has not been measured at this commit.
 
 Out of context the unit is compact, so these figures do not show the wire that
-the full device adds, and the endpoint count is the better guide. The ENTRIES,
-stash, bucket and counter paths have left the worst endpoints. The worst paths
-now run from the record RAM output through its decoder into the builder
+the full device adds, and the endpoint count is the better guide. The worst
+paths run from the record RAM output through its decoder into the builder
 answer, and from the lookup stage registers through the frame advance into the
-enables of those stages. The frame phase still drives most decisions of the
-unit from one pair of registers. The forwarding multiplexers cost most of the
-added LUTs, which puts the unit further over the estimate.
+enables of about 111 stage flops. The frame phase drives most decisions of the
+unit from one pair of registers.
+
+The requirements estimate 3,500 LUTs and 14 RAMs for variant A. The RAM count
+matches, and the 3,599 LUT4 are 99 over the estimate before the carry cells and
+the LUT RAM are counted.
 
 Area
 ~~~~
 
-These measures keep the function, the ports and the lookup timing:
+The unit is written for area in these ways, none of which changes the function,
+the ports or the lookup timing:
 
 - Small adds, compares and picks (the round robin of both arbiters, the lowest
   set bit of a mask, the free-way compare, the queue pointers, the frame phase)
@@ -337,50 +332,41 @@ These measures keep the function, the ports and the lookup timing:
   also feeds the hash unit and the encoder. The register has two sources, the
   record read and the command.
 - One adder makes every change of ENTRIES. The table and record scrub share one
-  counter whose low bits number the table word, so the scrub order is unchanged.
+  counter whose low bits number the table word.
 - The counters share one adder, and the LUT RAM has a second read port for the
   register reads (see Registers).
 - The first candidate of a mask is picked by an AND-OR on its lowest set bit.
   The next candidate of stage 3 is picked a cycle ahead and registered.
 
-The hierarchical synthesis of variant A (``--keep-hierarchy`` and
-``-noflatten``) gives these shares in LUT4s. It does not share logic across
-modules, so its sum is above the flat figure.
-
-=====================================================  ======  ==========
-Part                                                   LUT4    Flip-flops
-=====================================================  ======  ==========
-Maintenance engine                                     955     655
-Lookup pipeline                                        969     687
-Top level with the hash unit, RAM ports and registers  659     685
-SECDED decoders, flags and encoders                    1,485   0
-Second read registers of the two ``ram_sdp``           0       290
-=====================================================  ======  ==========
-
-The sum is 4,068 LUT4 and 43 CCU2C.
-
 RAM packing
 ~~~~~~~~~~~
 
-Both RAMs already use the fewest DP16KD their words allow. A 512 × 108 table
-fits three blocks in the 512 × 36 mode, and a 1,024 × 108 table six blocks in
-the 1,024 × 18 mode. A 1,024 × 182 record RAM needs eleven blocks in the
+Both RAMs use the fewest DP16KD their words allow. A 512 × 108 table fits three
+blocks in the 512 × 36 mode, and a 1,024 × 108 table six blocks in the
+1,024 × 18 mode. A 1,024 × 182 record RAM needs eleven blocks in the
 1,024 × 18 mode (10.1 rounded up), and a 2,048 × 182 record RAM needs 21 in the
-2,048 × 9 mode (20.2 rounded up). Variant B therefore stays at 6 + 21 = 27.
+2,048 × 9 mode (20.2 rounded up). Variant B therefore needs 6 + 21 = 27.
 
 One SECDED word over the whole 166-bit record would need 175 bits and 20 blocks
 in variant B (10 in A). We keep the two words, because one code over both halves
 would turn two single errors in different halves into a lost record, and the
 split keeps each decode within one cycle (see Words).
 
-The smoke testbench in the build folder filled every connection with random
-tuples (no refusal in either variant), ran lookups and builder reads from all
-four ports, removed and reinstalled half, injected single and double errors in
-both RAMs, installed 14 tuples aimed at one bucket pair (12 accepted, 4 of them
-in the stash, 2 refused) and forced shared tags to exercise later candidates.
-It is not a committed test, and it was not run again after the area measures
-above. The committed unit testbench (``make -C tests/unit conn_table``) passes
-all 142 of its checks over both variants, and the top-level smoke case and the
-directed case ``tb_conntab_errors`` pass. With the read forwarding of the
-counters removed, the checks of the unit testbench still pass, and only the
-comparison with direct counters stops the run.
+Verification
+------------
+
+The committed unit testbench (``make -C tests/unit conn_table``) passes all 142
+of its checks over both variants, and the top-level smoke case and the directed
+case ``tb_conntab_errors`` pass.
+
+With the read forwarding of the counters removed, the checks of the unit
+testbench still pass, and only the comparison with the counters written at once
+stops the run.
+
+A smoke testbench in the build folder, which is not committed, fills every
+connection with random tuples (no refusal in either variant), runs lookups and
+builder reads from all four ports, removes and reinstalls half, injects single
+and double errors in both RAMs, installs 14 tuples aimed at one bucket pair
+(12 accepted, 4 of them in the stash, 2 refused) and forces shared tags to
+exercise later candidates. It has not been run on the area measures above or
+on the flops of the Timing section.

@@ -221,15 +221,17 @@ request takes the RAM port for its cycle, so a counter lags its events by at
 most 12 cycles while requests come no faster than every other cycle. For the
 six cycles after a reset the sweep clears the RAM, and a read answers 0. A
 write, an unknown offset and a read during the clearing read an eighth entry
-instead, which is written with zero in every reset cycle and never counted, so
-the read data needs no mask.
+instead, which is written with zero during reset and never counted, so the read
+data needs no mask.
 
 Each sum of the sweep is registered next to the RAM and written in the next
-cycle. A register read of the entry still in that register takes the
-registered sum, so every answer equals what an immediate write would give. The
-sweep never reads that entry, because it has moved on to the next counter, and
-its adder reads the RAM alone. Pending counts are cleared from a one-hot copy
-of the sweep.
+cycle, because the RAM read, the 32-bit add and the write together come close
+to the core period once the parser is placed across the device. A register
+read of the entry still in that register takes the registered sum, so every
+answer equals what an immediate write would give. The sweep never reads that
+entry, because it has moved on to the next counter, and its adder reads the RAM
+alone. Each pending count is cleared by its own bit of a one-hot copy of the
+sweep, so the clear starts at a flop and not at a decode of the sweep.
 
 ======  ===============  ======  ================================================
 Offset  Name             Access  Meaning
@@ -259,9 +261,8 @@ the first cycle after it.
 Results
 -------
 
-We synthesized one parser alone, counted its LUT sites after packing, and
-placed and routed it out of context at 120 MHz on seeds 1 and 2. The parser
-does not depend on ``VARIANT``, and ``-G VARIANT=1`` gives the same cell counts.
+We synthesize one parser alone and place and route it out of context at
+120 MHz on seeds 1 and 2. The parser does not use ``VARIANT``.
 
 .. code-block:: sh
 
@@ -275,73 +276,49 @@ does not depend on ``VARIANT``, and ``-G VARIANT=1`` gives the same cell counts.
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
              --placer static --seed 1 --freq 120 --json rx_parser.json
 
-Most LUT sites of the parser went to carry chains and LUT RAM rather than to
-plain logic. A carry chain takes two sites a cell and about four more at its
-ends, and a 16 × 4 LUT RAM cell takes four. We cut both:
+The source of commit 960473b gives these figures. The cell counts are from
+yosys ``stat``.
+
+==================================  ==========
+Figure                              One port
+==================================  ==========
+LUT4                                1,111
+TRELLIS_FF                          1,532
+DP16KD                              3
+Fmax, seed 1                        148.9 MHz
+Fmax, seed 2                        143.0 MHz
+==================================  ==========
+
+Four parsers take 4,444 LUT4 before the carry cells and the LUT RAM are
+counted, and 12 block RAMs, against the requirements' estimate of 10,000 LUTs
+and 12 block RAMs. The packed LUT count (``TRELLIS_COMB``) has not been
+measured at this commit.
+
+A carry chain takes two LUT sites a cell and about four more at its ends, and a
+16 × 4 LUT RAM cell takes four, so the parser keeps both few:
 
 - The four small queues are ``rx_queue``, whose pointers count in plain logic,
   and the delivery FIFO steps its addresses through a fixed sequence. The
   pending counts, the frames in flight and the single steps of the option
   walker count in plain logic too.
-- Each checksum keeps its end-around carry for the next addition, which removes
-  both fold adders, and the pseudo-header length comes in with the total
-  length, which removes a subtractor.
-- The end of the IPv4 packet is found by an equality test on the word index
-  instead of a compare for each byte lane, and one subtraction gives both the
-  header length check and the payload length, in place of two compares and
-  three adders.
+- Each checksum keeps its end-around carry for the next addition, so no fold
+  adder is needed, and the pseudo-header length comes in with the total length,
+  so no subtractor is needed.
+- The end of the IPv4 packet is found by an equality test on the word index,
+  and one subtraction gives both the header length check and the payload
+  length.
 - The copy reads a segment's sequence number back from the frame buffer, so
-  actions lose 32 bits. Actions carry the data offset and 9 bits of reserved
-  words, and descriptors one drop reason and one checksum bit instead of five
-  flags. A descriptor now fills 32 LUT RAM cells and an action 16.
+  actions do not carry it. Actions carry the data offset and 9 bits of reserved
+  words, and descriptors one drop reason and one checksum bit. A descriptor
+  fills 32 LUT RAM cells and an action 16.
 - One adder in the decide stage sizes a frame for its reservation and gives a
   raw frame's byte count. The copy clamps a verdict with two subtractions,
   counts its reserved words and its body down, and moves the realignment in
   two steps through which the header words pass as well.
-- A register request that misses, or comes while the counters are cleared,
-  reads the zero entry of the counter RAM, so the read data needs no mask.
 
-==================================  ==========  ==========  ==========
-Figure, one port                    Before      After       Change
-==================================  ==========  ==========  ==========
-LUTs (``TRELLIS_COMB``)             2,569       1,984       −585
-Flip-flops                          1,462       1,360       −102
-Carry cells (``CCU2C``)             322         166         −156
-Carry chains                        58          24          −34
-LUT RAM cells (``TRELLIS_RAMW``)    85          75          −10
-DP16KD                              3           3           0
-Fmax, seed 1 (target 120)           124.8 MHz   140.0 MHz
-Fmax, seed 2                        125.0 MHz   134.5 MHz
-==================================  ==========  ==========  ==========
-
-The Before column is the previous RTL measured with the same commands and tool
-versions. An earlier run of that RTL recorded 2,658 LUTs and 126.9 and
-125.9 MHz. Four parsers now take 7,936 LUTs and 12 block RAMs, against the
-requirements' estimate of 10,000 LUTs and 12 block RAMs. The critical path runs
-from the running TCP sum through its closing test into the descriptor queue.
-The largest remaining parts are the four checksum adders, the 32-bit adders of
-the counters and of the header's sequence number, the address filter, the
+The largest parts are the four checksum adders, the 32-bit adders of the
+counters and of the header's sequence number, the address filter, the
 realignment, and the descriptor queue.
-
-Timing
-~~~~~~
-
-In the routed design (variant A, seed 2) the write data of the counter LUT RAM
-of one parser arrived at 10.4 to 11.2 ns against the 11.1 ns of the core clock,
-and a pending count at 10.6 ns. The RAM read, the adder and the write ran in
-one cycle. The sum is now registered next to the RAM and forwarded to a
-register read (see Registers), and the pending counts are cleared from a
-one-hot copy of the sweep. Out of context (120 MHz, ``--placer static``) the
-parser gives:
-
-=============  ==========  ==========
-Figure         Before      After
-=============  ==========  ==========
-LUT4 (yosys)   1,112       1,111
-TRELLIS_FF     1,490       1,532
-Fmax, seed 1   143.7 MHz   148.9 MHz
-Fmax, seed 2   145.8 MHz   143.0 MHz
-=============  ==========  ==========
 
 Verification
 ------------
@@ -349,50 +326,35 @@ Verification
 The unit testbench in ``tests/unit/rx_parser`` passes all 55 of its checks
 (``make -C tests/unit rx_parser``), and the top-level smoke run passes. The
 unit testbench includes the six counters after every run, a reset in mid-frame
-and the rule that every register request is answered on the next cycle. Its
-later checks cover option lengths that run past the data offset, checksums that
-are good only with every carry counted, the delivery FIFO at full reservation,
+and the rule that every register request is answered on the next cycle. It
+also covers option lengths that run past the data offset, checksums that are
+good only with every carry counted, the delivery FIFO at full reservation,
 frames of 380 and 381 words, and register requests while the counters clear.
 Verilator lint with ``-Wall`` is clean.
 
-In simulation the parser compares every register answer with counters written
-at once, without the stage, and checks that the sweep never reads its staged
-entry and that the one-hot sweep matches the sweep. A wrong staged sum stops
-the unit testbench at the comparison. The unit testbench does not read a
-counter in the cycle after a sweep has changed it, so it passes with the
-forwarding removed, and the forwarding is not exercised there.
+In simulation the parser checks its counter stage against the terms that it
+replaces:
 
-We also ran the previous RTL and the new one side by side in Verilator with
-the same inputs and compared every output port in every cycle. This was done
-with the unit testbench (102,143 cycles), with the earlier testbench described
-below (32,946 cycles), and with a random run of 3,000 frames on each of 10
-seeds. The random frames are TCP segments with random option lists, their
-corrupted, truncated and padded copies, other EtherTypes and protocols,
-fragments, IHL 6, random frames of up to 1,700 bytes, and MAC errors, sent with
-random gaps or back to back. Lookups and verdicts come after random delays,
-verdicts skip and trim at random, every neighbour stalls at random, the host
-link stops for up to 3,200 cycles, and the run resets the parser once. These
-comparisons are not committed. Both designs agree on ``frame_ready``, the
-lookups, the events and the host words in every cycle. Register answers differ
-in 2 to 13 reads a run by the events of the last few cycles, mostly one count
-or one frame's bytes, because a request that misses now also holds the sweep.
-All six counters agree once the traffic stops.
+- Every RAM read, register answers included, is compared with counters written
+  at once, without the stage.
+- The sweep must never read its staged entry.
+- The one-hot sweep must equal the sweep.
 
-For this comparison the previous option walker was given a wider sum. It adds
-an option's length to its position in 7 bits, so a length byte that takes the
-end past 127 wraps around, the walk goes on, and a malformed list can pass as
-understood. The new walker rejects such an option, as the rule above requires,
-and without the wider sum the two designs part at the first such frame.
+Each check was seen to fire on a fault planted in a copy of the source. The
+unit testbench does not read a counter in the cycle after the sweep has changed
+it, so with the forwarding to a register read removed it passes all of its
+checks, the comparison included. The forwarding is not exercised there.
 
 A short Icarus run, which is not committed, reads the counters from the first
 cycle after reset, hits and misses every other cycle, and shows no unknown
 value on ``frame_ready``, ``lookup_valid``, ``seg_valid``, ``recv_valid``,
 ``reg_rsp_valid`` or ``reg_rsp``. The same run with the zero entry no longer
-written in reset shows unknown register answers, so the check can fail. Forcing
-every reservation to find room makes the delivery FIFO assertion fire in the
-unit testbench, and an ``rx_fifo`` of 256 words stops elaboration.
+written in reset shows unknown register answers, so the check can fail. The
+run has not been repeated on the staged counter write. Forcing every
+reservation to find room makes the delivery FIFO assertion fire in the unit
+testbench, and an ``rx_fifo`` of 256 words stops elaboration.
 
-The earlier Verilator testbench, which is not committed, has models of the
+A directed Verilator testbench, which is not committed, has models of the
 lookup and of ``tcp_control`` that answer in order after random delays and
 stall at random. It sends offloaded segments of 0 to 1,460 payload bytes, with
 options (NOP, timestamp, MSS, EOL followed by padding, a run of NOPs), FIN, a
@@ -405,5 +367,5 @@ frames, resets the parser in the middle of a frame and sends a frame from the
 first cycle after the reset, cuts the walk of 40 NOPs with a runt, and sends 60
 minimum frames back to back at one word a cycle. It checks every host frame
 byte for byte, the counters, that all 12 ACKs reach ``tcp_control`` while their
-payload is dropped for room, and that the two late frames are counted. It
-passes on the new RTL.
+payload is dropped for room, and that the two late frames are counted. It has
+not been run on the staged counter write.

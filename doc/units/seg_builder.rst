@@ -103,7 +103,9 @@ is taken. On ``ALLOC_OK`` the engine issues one read command per extent, back to
 the data in order. Buffer word ``k`` is made from SDRAM words ``k`` and ``k + 1``, and the last
 buffer word is flushed from the final SDRAM word when no further word comes. The last buffer word
 is masked as it is formed, so the buffer holds zeros past the segment, and the payload sum is
-formed on the buffer words as they are written. After the last word of the last command, or
+formed on the buffer words as they are written. The last frame word of such a segment therefore
+carries zeros past its ``empty`` bytes, and a later SDRAM write from that buffer can carry zeros
+in lanes whose byte enable is off. After the last word of the last command, or
 after its error, the engine sends ``read_done(slot)``. A retransmission never asks for a page.
 
 A request that does not lead to a frame still reaches the sender, so that ``tx_done`` keeps the
@@ -218,14 +220,12 @@ The counters live in LUT RAM and share one adder, which serves one counter a cyc
 in small pending counts, so a counter can lag its events by up to nine cycles. For eight cycles
 after a reset the counters are being cleared, and a read answers 0.
 
-The pending count that the adder takes next is registered a cycle ahead. Both of its
-candidates, the counter that a register read holds and the one after it, are computed from
-flops, and the register request only chooses between them. A simulation check compares the
-choice with a selection by the next sweep position. Out of context at 120 MHz the unit reached
-131.9 and 140.7 MHz on seeds 1 and 2 before this change and 144.4 and 144.6 MHz after it. There
-the request is an input port without delay, so the path from the pending counts to this register
-grew from 5.6 to 6.4 ns, while the request, which comes from far away in the full design, now
-passes a single LUT.
+The pending count that the adder takes next (``sweep_pending``) is registered a cycle ahead,
+which keeps the selection out of the path through the 32-bit adder. The register request comes
+from far away in the full design, so both candidates, the counter that a register read holds and
+the one after it, are computed from flops, and the request only chooses between them in a single
+LUT. Neither candidate is the counter that the sweep clears in the same cycle. A simulation check
+compares the choice in every cycle with the pending count selected by the next sweep position.
 
 Rates
 -----
@@ -280,18 +280,16 @@ A fifth retransmitted, SDRAM read latency 1,000 cycles                         1
 "Builder alone" has a MAC that is always ready. In the other runs the line carries 81,274
 segments a second, the line rate. The bench is not the committed testbench, and its neighbours
 are models written from the port lists, so these figures hold only as far as the real
-neighbours meet the assumed ones. We ran every case again after the turn choice on ``mem_req``
-was registered, which can delay an SDRAM command by one cycle. The line stayed 100 % busy in each,
-and the builder alone moved by less than one cycle a frame (819.5 to 819.9 in variant A and
-821.2 to 821.6 in variant B, with a fifth retransmitted).
+neighbours meet the assumed ones. The figures hold to within one cycle a frame with the
+registered turn choice on ``mem_req``, which can delay an SDRAM command by one cycle. The bench
+has not been run on the area measures under Resources and timing.
 
 Resources and timing
 --------------------
 
-Both variants were synthesized alone, packed and placed out of context at 120 MHz with these
+We synthesize the unit alone, pack it and place it out of context at 120 MHz with these
 commands, the file list being ``rtl/common/toe_pkg.sv``, ``fifo_sync.sv`` and ``ram_sdp.sv`` of
-``rtl/common``, then ``seg_pkg.sv`` and the other files of ``rtl/tx``. The LUT figure is the
-``TRELLIS_COMB`` count after packing, which includes the carry chains and the LUT RAM.
+``rtl/common``, then ``seg_pkg.sv`` and the other files of ``rtl/tx``.
 
 .. code-block:: sh
 
@@ -301,101 +299,71 @@ commands, the file list being ``rtl/common/toe_pkg.sv``, ``fifo_sync.sv`` and ``
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
              --placer static --seed 1 --freq 120 --json seg.json
 
-The "Before" column is the previous source measured with the same commands and tools (Yosys 0.69,
-nextpnr 0.11.1). These give 3,280 LUTs for it, fewer than the 3,452 recorded for the same source
-with an earlier run, so figures from the two runs should not be compared.
+The source of commit 960473b gives these figures for one instance in variant A.
 
-==================================  ==============  ==============  ==============
-Variant A, one instance             Before          After           Change
-==================================  ==============  ==============  ==============
-LUTs (``TRELLIS_COMB``)             3,280           2,703           −577
-Flip-flops                          2,049           1,748           −301
-DP16KD                              4               4               0
-LUT RAM (``TRELLIS_RAMW``)          64              72              +8
-Fmax out of context, seed 1         140.7 MHz       150.4 MHz
-Fmax out of context, seed 2         143.7 MHz       150.7 MHz
-==================================  ==============  ==============  ==============
+==================================  ==============
+Figure                              Variant A
+==================================  ==============
+DP16KD                              4
+Fmax out of context, seed 1         144.4 MHz
+Fmax out of context, seed 2         144.6 MHz
+==================================  ==============
 
-In variant B one instance went from 3,254 to 2,788 LUTs and from 2,035 to 1,812 flip-flops. It
-reached 147.1 and 148.7 MHz with seeds 1 and 2 (147.5 and 148.0 MHz before). The saving is
-smaller than in variant A mainly because variant B keeps three extents in each engine. Four
-instances take about 10,810 LUTs and 16 block RAMs in variant A and 11,150 LUTs in variant B,
-against the requirements' estimate of 12,000 LUTs and 16 RAMs.
+Out of context the register request is an input port without delay, and the path from the
+pending counts into ``sweep_pending`` takes 6.4 ns. Variant B and the LUT count have not been
+measured at this commit. Four instances take 16 block RAMs, which matches the requirements'
+estimate of 16 RAMs beside 12,000 LUTs.
 
-The LUTs came off in these steps, each measured after the one before in variant A:
+The unit is written for area in these ways, beside the header memory, the folds through the
+payload adder, the uninverted sums of the job and the masked last buffer word described above:
 
-=========================================================================  ========
-Change                                                                     LUTs
-=========================================================================  ========
-Compares with constants and counts of a few bits as plain logic             −86
-IPv4 checksum and identification moved to the request engine, TCP fold      −88
-through the payload adder
-End of frame in the sender taken from the FIFO state, no word counters      −125
-TCP header words 6 to 12 from the header memory                             −51
-Pool limit as a plain test, alignment shifts in a 16-bit and an 8-bit step  −47
-Folded sums kept uninverted in the job, no length select for ``TX_ACK``     −35
-Last buffer word masked as it is formed, count of formed words              −61
-Buffer read enables held high, fill length test, swept count and           −2
-completion queue full state registered, for timing
-Extent registers cut to two in variant A                                    −80
-Small adds of the counter block as ripple logic                             −17
-One-word test of a command beside the adder, for timing                     +15
-=========================================================================  ========
+- Compares with constants and counts of a few bits are plain logic, and the small adds of the
+  counter block are ripple logic.
+- The sender takes the end of a frame from its FIFO state and keeps no word counters.
+- The pool limit is a plain test, and the alignment shifts go in a 16-bit and an 8-bit step.
+- Variant A keeps two extents in each engine (see Limits and assumptions), variant B three.
 
-The header memory adds eight ``TRELLIS_DPR16X4`` and takes about 48 LUTs, and it removed
-about 100 from the sender's header multiplexer. The largest remaining parts are the multiplexers
-around the four frame buffers (a choice of writer and read address for each buffer, and a 32-bit
-read path for each of the two readers), the checksum terms, the remaining header multiplexer and
-the queues in LUT RAM: the held frames (92 bits), the completions (67 bits), the two read-ahead
-FIFOs, the counters and the header memory. The unit has no block RAM to spare for its queues.
+The header memory takes eight ``TRELLIS_DPR16X4`` and about 48 LUTs, against about 100 for a
+header multiplexer of the same words. The largest parts are the multiplexers around the four
+frame buffers (a choice of writer and read address for each buffer, and a 32-bit read path for
+each of the two readers), the checksum terms, the header multiplexer and the queues in LUT RAM:
+the held frames (92 bits), the completions (67 bits), the two read-ahead FIFOs, the counters and
+the header memory. The unit has no block RAM to spare for its queues.
 
-The ``used`` count of ``fifo_sync`` is a subtraction, so its ``write_ready`` comes late. The
-sender keeps its own registered copy of the completion queue's full state, which took the
-longest path (queue pointers to the buffer pool) out. The critical paths of both seeds in
-variant A now run from the sender's fetch count through the fetch decision back to that count,
-6.6 ns.
+For timing, the fill's length test is registered, and the one-word test of a command sits
+beside its adder. The ``used`` count of ``fifo_sync`` is a subtraction, so its
+``write_ready`` comes late, and the sender keeps its own registered copy of the completion
+queue's full state.
 
 Checks run
 ----------
 
-These checks ran on the source as it was before the reductions listed under resources:
+These checks cover the source of commit 960473b:
+
+- The committed testbench in ``tests/unit/seg_builder``, which compares the builder with the
+  reference model, passes all 108 checks in both variants (``make -C tests/unit seg_builder``).
+- The simulation check of ``sweep_pending`` (see Registers) was seen to fire on a fault planted
+  in a copy of the source.
+
+These ran on earlier sources of the unit and have not been repeated at 960473b:
 
 - A behavioural bench, not committed, checked every frame that reached the MAC: both checksums,
   lengths, addresses, ports, flags, the identification sequence and every payload byte against
   the byte pattern of its connection and sequence number. It checked every ``tx_done`` against
   its request and every counter at the end. With stalls on every channel it ran 16 seeds of 200
   host frames and 4 seeds of 3,000 in each variant, with SDRAM read errors, allocator refusals,
-  stale generations, malformed and raw frames mixed in.
+  stale generations, malformed and raw frames mixed in. With one payload byte corrupted in its
+  SDRAM model the bench reports the byte and fails.
 - The same bench with a core reset in the middle of a host frame, with SDRAM writes, reads and
   MAC frames in flight, 8 seeds in each variant. Every valid and ready was low during the reset,
   a register read in the first cycle after it answered 0, and the traffic that followed passed
   every check above.
 - A four-state run in Icarus: every valid and ready low during reset and known after it, and a
   register read in the first cycle after reset.
-- After an earlier reduction (the TCP header sum through the payload adder, a flag for the first
-  SDRAM word of a fetch, one ``extent_request`` for both engines) the behavioural bench ran again
-  on 8 seeds of 200 host frames and 4 seeds with a core reset in each variant, and every run
-  passed. With one payload byte corrupted in its SDRAM model the same bench reports the byte and
-  fails. The rate cases above were also run again.
-
-The reductions listed under resources were checked with these runs:
-
 - Verilator lint with ``-Wall``, clean in both variants.
-- The committed testbench in ``tests/unit/seg_builder``, which compares the builder with the
-  reference model, all 108 checks passing in both variants (``make -C tests/unit seg_builder``).
-- A port trace comparison of the source before and after the reductions. A copy of the committed
-  testbench, which is not committed, hashes in every cycle each valid and ready and the data of
-  every channel whose valid is high. We ran seeds 1 to 9 in both variants, once as committed and
-  once with the allocator's last extent of a read shortened by 1 to 9 bytes in three reads of ten,
-  so that short SDRAM streams are covered. The traces are identical except in byte lanes the
-  ports mark unused. The last frame word of a segment read from SDRAM carries zeros past its
-  ``empty`` bytes, and a write data word can carry zeros in lanes whose byte enable is off, when
-  its buffer held such a masked word before. With the buffer word left unmasked (and the sum
-  still masked) the two seeds that differed gave identical traces.
-- The top-level smoke (``make -C tb smoke``, variant A) in a tree of the committed source with
-  these files, which passed (1 of 1 case).
+- The top-level smoke (``make -C tb smoke``, variant A), which passed.
 
-Not run: the real neighbour units, the behavioural bench and the Icarus run after the reductions.
+The real neighbour units have not been run with the builder in a unit bench.
 
 Limits and assumptions
 ----------------------

@@ -159,21 +159,24 @@ Timing of the units alone
 
 Each unit is placed and routed alone with a target a third above its clock.
 These figures come from the unit notes (nextpnr-ecp5, static placer, the unit
-synthesized by the note's command, which keeps every carry chain).
+synthesized by the note's command, which keeps every carry chain). The host
+link, MAC, segment builder, parser and connection table rows are those of
+960473b, the builder and table in variant A only. The other rows are
+those of their unit notes, made on earlier sources.
 
 ==================  ===========  ==============  =================================  ================
 Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
 ==================  ===========  ==============  =================================  ================
-``host_link``       lrx, 150     200             188.9, 181.7                       host link
-``host_link``       ltx, 150     200             188.1, 185.8                       host link
-``host_link``       core         120             143.9, 142.3                       host link
-``host_link``       osc          25              285.9, 269.0                       host link
-``mac``             core         120             166.3, 174.8, 166.9, 162.4         MAC
-``mac``             mem          167             182.0, 174.0, 184.0, 172.3         MAC
-``mac``             RXC          167             200.6, 166.0, 187.7, 180.5         MAC
-``seg_builder``     core         120             A 150.4, 150.7, B 147.1, 148.7     segment builder
-``rx_parser``       core         120             140.0, 134.5                       receive parser
-``conn_table``      core         120             A 129.2, 132.4, B 130.8, 127.5     connection table
+``host_link``       lrx, 150     200             188.4, 172.1, 187.2, 188.6         host link
+``host_link``       ltx, 150     200             183.4, 181.2, 188.0, 187.6         host link
+``host_link``       core         120             145.7, 152.0, 142.8, 139.3         host link
+``host_link``       osc          25              271.4, 262.6, 239.6, 278.2         host link
+``mac``             core         120             172.1, 192.5, 171.8, 177.3         MAC
+``mac``             mem          167             189.7, 184.0, 188.8, 187.6         MAC
+``mac``             RXC          167             211.1, 213.9, 210.2, 210.1         MAC
+``seg_builder``     core         120             A 144.4, 144.6                     segment builder
+``rx_parser``       core         120             148.9, 143.0                       receive parser
+``conn_table``      core         120             A 127.6, 130.7                     connection table
 ``page_alloc``      core         120             A 130.0, 135.9, 130.4,             page allocator
                                                  B 128.4, 136.1, 133.1
 ``sdram_channel``   mem          167             180.0, 190.5                       SDRAM channel
@@ -183,8 +186,10 @@ Unit                Clock        Target (MHz)    Fmax by seed (MHz)             
 ==================  ===========  ==============  =================================  ================
 
 Every unit meets its target a third up except the host link's two word clocks,
-which miss 200 MHz on both seeds, by 6 and 7% on ``ltx`` and 6 and 9% on
-``lrx``, and the MAC's RXC, which misses 167 MHz on seed 2 by 1.0 MHz (3064a06).
+which miss 200 MHz on every seed, by 6 to 9% on ``ltx`` and 6 to 14% on
+``lrx``. The worst ``lrx`` path reads the staging block RAM, whose
+clock-to-out of 4.26 ns without the output register leaves too little of a
+5 ns cycle.
 Out of context the figures move by 5 to
 30 MHz between seeds and between netlists of almost the same logic, so a
 difference of a few MHz between two rows says little.

@@ -51,40 +51,41 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-The RTL is that of 3064a06. After the first routing of variant A it took one
+The RTL is that of 960473b. After the first routing of variant A it took one
 change for the defects found then (a14f4b1), one that takes transmit completions
 at any queue level (941a963), the host-link cold reset on the word-clock edges
 with the word-clock path cuts (5e52880 to 8072bcb), register stages on the
-routed critical paths of the core and mem clocks (b5276b8 to 0615e7a), and the
-MAC transmit staging register with further word-clock cuts (3064a06). Rows name
-the commit they were run on. A run of `.ci/run` in a fresh clone of 1c26c6a,
+routed critical paths of the core and mem clocks (b5276b8 to 0615e7a), the
+MAC transmit staging register with further word-clock cuts (3064a06), and one
+change for the routed misses and router1 stalls of 3064a06 (960473b). Rows name
+the commit they were run on. A run of `.ci/run` in a fresh clone of fcff4a8,
 with an empty HOME, passed in 14 minutes.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the models were not changed since, and were not read again against the RTL changes of c1e1a29 and a14f4b1 |
-| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on 1c26c6a |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on 1c26c6a, `doc/unit_tests.rst` |
-| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on 1c26c6a, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions) | 56 of 60 pass, 4 listed misses (the allocator double-error cases); 5,832 frames checked by the reference model, 12 excused | `make sim-cases` on 3064a06, `doc/testbench.rst` |
-| Line coverage of the RTL by the top-level testbench | 96.7% against 90% | `make -C tb coverage` on 3064a06 |
-| Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` in `make sim-cases` on 3064a06 |
-| Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 3064a06, `doc/units/host_link.rst` |
-| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 3064a06 |
-| Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control or data sample from 40 µs, planted copy caught | `make -C tb xcheck` on 3064a06 |
-| Smoke run on the synthesized netlist of variant A | passed on 4df20c7 (about 70 minutes from the RTL); not run on 3064a06 | `make -C tb netlist-smoke` on 4df20c7, `doc/testbench.rst` |
+| Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the models were not changed since, and were not read again against the RTL changes of c1e1a29, a14f4b1 and 960473b |
+| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on fcff4a8 |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on fcff4a8, `doc/unit_tests.rst` |
+| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on fcff4a8, `doc/testbench.rst` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions) | 56 of 60 pass, 4 listed misses (the allocator double-error cases); 5,843 frames checked by the reference model, 12 excused | `make sim-cases` on 960473b, `doc/testbench.rst` |
+| Line coverage of the RTL by the top-level testbench | 96.7% against 90% | `make -C tb coverage` on 960473b |
+| Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` in `make sim-cases` on 960473b |
+| Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 960473b, `doc/units/host_link.rst` |
+| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 960473b |
+| Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control sample from 40 µs, planted copy caught; 80,001 samples with an unknown data pin, the RGMII transmit data of all four ports from 51.1 µs (known issue) | `make -C tb xcheck` on 960473b |
+| Smoke run on the synthesized netlist of variant A | passes (about 70 minutes from the RTL) | `make -C tb netlist-smoke` on 960473b, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on 1c26c6a, `tests/reset_waivers.txt` |
-| Synthesis and packing, variant A | 59,383 of 83,640 LUT sites (71.0%), 48,254 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on 1c26c6a |
-| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 60,807 LUT sites (72.7%) | `make pack VARIANT=B` in CI on 1c26c6a, `doc/budgets.rst` |
+| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on fcff4a8, `tests/reset_waivers.txt` |
+| Synthesis and packing, variant A | 59,814 of 83,640 LUT sites (71.5%), 48,725 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on fcff4a8 |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 61,325 LUT sites (73.3%) | `make pack VARIANT=B` in CI on fcff4a8, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
-| Every unit out of context a third above its clock | met except the host-link word clocks (lrx 188.9 and 181.7, ltx 188.1 and 185.8 against 200 MHz on 3064a06), the MAC's RXC on one seed of four (166.0 against 167 MHz) and one SDRAM seed | `doc/budgets.rst` |
+| Every unit out of context a third above its clock | met except the host-link word clocks (lrx 172.1 to 188.6, ltx 181.2 to 188.0 against 200 MHz, four seeds on 960473b) and one SDRAM seed | `doc/budgets.rst` |
 | Place and route of variant A, seeds 2 and 3 | seed 2 routed in 6,227 s: mem 138.3 and ltx 152.1 MHz met, core 84.0 and lrx 120.5 MHz missed; seed 3 routed in 3,121 s: core 93.1, mem 138.7 and ltx 154.2 MHz met, lrx 120.4, rx1 99.9 and rx2 95.1 MHz missed; bitstreams pack | `make pnr VARIANT=A` on 3064a06, runs F-2 and F-3 of `runs/a-route-8.md` |
 | Place and route of variant A, seeds 1 and 4 | stopped unfinished: seed 1 had 42,691 arcs left and seed 4 14,770 after 11,200 s of router1 | runs F-1 and F-4 of `runs/a-route-8.md` |
 | Place and route of 4df20c7 | no seed met every clock: core 95.2 to 95.8 MHz met, mem 74.5 to 110.9, lrx 133.0 to 143.5, ltx 130.8 to 147.2 MHz missed; seed 4 stalled | runs E-1 to E-4 of `runs/a-route-7.md` |
 | Place and route of 941a963 and a14f4b1 | no seed met every clock; core 82.0 to 91.1 MHz | `runs/a-route-4.md`, `runs/a-route-5.md`, endpoints and a trial in `runs/a-route-6.md` |
 | Place and route of variant B | not run, B does not fit | |
-| Planted faults | 3 drawn, each caught | `make faults` in CI on d316b59, `tests/faults.tsv` |
+| Planted faults | 3 drawn, each caught | `make faults` in CI on fcff4a8, `tests/faults.tsv` |
 
 ## Known issues
 
@@ -118,12 +119,12 @@ Device fit and timing
   places these wider than before was not traced; out of context they take 5.0
   to 5.5 ns. The core misses on seed 2 (84.0 MHz, connection-table
   maintenance and parser counters, all wire). Open.
-- The MAC receive side has the form of the transmit miss that 3064a06 mended:
-  its staged FIFO word register sits by the receive FIFO's block RAM while its
-  load enable and terminator set come from the framing state by the RGMII
-  pins. rx1 and rx2 miss on seed 3 (99.9 and 95.1 MHz) on this path. The
-  remaining mem path is the MAC transmit CRC fed from the framing byte
-  multiplexer (7.2 ns on seed 3). Neither is mended. Open.
+- The MAC transmit framing registers (`word`, `queued`, about 40 flops) still
+  take their load enable from a framing decision of two or three LUTs. On seed
+  2 of 3064a06 they were spread over x = 25 to 68 with the framing logic at
+  x = 19 (7.22 ns, mem met), and out of context it is the worst transmit path
+  of seed 2 at 960473b (5.43 ns). A fix needs the load predicted a cycle ahead
+  or a two-slot queue beside the FIFO. Open.
 - Routing depends on the seed and takes 50 minutes to over two hours a seed on
   this design, with four seeds and the simulation runs on the machine. At
   a63736e seeds 2 and 3 stalled in router1, and at 4df20c7 seed 4 (stopped with
@@ -142,15 +143,16 @@ Device fit and timing
   keep every carry chain, while the whole design builds short sums from LUTs in
   every unit but the allocators, MACs, host link and parsers, so they overstate
   what the other units reach in the design.
-- The host-link word clocks reach 181.7 to 188.9 MHz out of context against the
-  200 MHz aim (two seeds at 3064a06). Block RAM is inferred without the DP16KD
+- The host-link word clocks reach lrx 172.1 to 188.6 and ltx 181.2 to 188.0 MHz
+  out of context against the 200 MHz aim (four seeds at 960473b). The worst
+  lrx path on every seed is the staging buffer read into a drain lane's holding
+  register (5.3 to 5.8 ns). Block RAM is inferred without the DP16KD
   output register, whose 4.26 ns clock-to-out leaves too little of a 5 ns
   cycle. A version that placed the blocks with that register (ad95fa8) reached
   174.0 to 192.5 MHz and was taken out, because in 36-bit mode its port A
   output enable was driven from the read clock while nextpnr times it on the
   write clock, and the device's use of that enable could not be checked here.
-  The MAC's RXC misses 167 MHz out of context on one seed of four (166.0 MHz),
-  and the SDRAM mem clock on one seed by 0.1 MHz.
+  The SDRAM mem clock misses on one seed by 0.1 MHz.
 - The routed delays between clock domains are reported per pair of domains
   (`runs/a-route-8.md`), not per crossing of the list in `doc/clocks.rst`. On
   seeds 2 and 3 of 3064a06 osc to rx1 and rx2 pass the smallest bound listed
@@ -289,10 +291,30 @@ Verification
   its replay on purpose; that order is reached by timing in `tb_variant_b` and
   `tb_r8_coalesced_acks` only.
 - The four-state run uses a yosys elaboration of the RTL, because Icarus 13
-  cannot read the source. At 4df20c7 it counted every sample from 40 µs as
-  having an unknown data pin (80,001 samples) while its per-pin report had
-  every data pin known. At 3064a06 it counts none. The cause of the earlier
-  count was not traced.
+  cannot read the source. At 960473b the RGMII transmit data of all four ports
+  is unknown from 51.13 µs. Probes of the elaborated netlist trace it to the
+  connection table. Its lookup side reads table words every frame, also before
+  the clear pass has written them, and the ECC flags of such a read are taken
+  as a suspect word (`conn_table.sv`, the capture under `lookup_table_phase`)
+  without `running` or a lookup in flight. The unqualified tuple load of
+  `conn_lookup.sv` adds reads at unknown addresses. Once the table runs, the
+  maintenance engine branches on the unknown flag, and the unknown reaches
+  transport control, the builders and the MAC transmit sides. The chain is the
+  same, at the same times, at 3064a06, where the transmit framing state was
+  unknown too but the pins stayed known; the line stage of 960473b carries it
+  to the pins. In the device the RAMs and flops power up to zero, and an
+  all-zero word is a valid SECDED code word, so no suspect is raised. Qualifying
+  the capture with `running` and the tuple load with `grant_valid` gave no
+  unknown data sample in a copy, but is not in the RTL. The run also counts a
+  sample as unknown while each data pin prints known at 40 to 49 µs, so its
+  count (80,001) overstates the unknown time, which was not traced further.
+- In the same run the request, hold and notice flops of `clock_reset` for
+  every domain but core and mem stay unknown from 2.22 µs, because
+  `soft_reset` of `global_regs` has a synchronous reset and no clock before the
+  PLL locks, and the hold counter keeps its unknown value. The domain resets
+  stay known only because Icarus treats an unknown asynchronous reset as
+  inactive, so the check cannot see this. The flops power up to zero in the
+  device.
 - The reference check matches a retransmission to its read by the IP
   identification that the builder gives the segment, and takes the port's last
   registered read for it, which relies on the builder holding one read at a
@@ -317,7 +339,19 @@ Verification
 - Raw frames of a peer wait out the 11.4 µs receive outage that follows a
   receive reset of their port, so no case checks a raw frame sent into that
   outage.
-- The netlist smoke run reads the synthesized netlist before
+- The staged counter writes of the connection table and the parser forward
+  the staged sum to their reads. With that forwarding removed the unit
+  testbenches of both still pass. In the connection table the simulation check
+  against counters written at once stops the run, while in the parser nothing
+  catches it, because no test reads a counter in the cycle after the sweep
+  writes it. The ENTRIES step of the connection table has no simulation check
+  of its own and is compared with the model by the unit testbench only.
+- The MAC receive side needs at least 7 byte times of gap and preamble before
+  the next SFD, which is derived from `mac_rx` and not tested, and no test
+  reaches a frame whose first lost word is its last flush word.
+- The netlist smoke run keeps the core reset copies but lets yosys merge the
+  eight board reset copies of `clock_reset` into one flop, which is the same
+  logic. It reads the synthesized netlist before
   `scripts/tie_constants.py`, so the LUTs that the tie step adds for constant
   LUT RAM inputs are not simulated. It synthesizes with its own copy of the
   yosys commands of the top-level Makefile.

@@ -665,8 +665,7 @@ smoke and every directed case and merges the data with ``verilator_coverage``.
 Results
 -------
 
-Every target below but ``netlist-smoke`` ran at 3064a06, and ``netlist-smoke``
-passed on the RTL of 4df20c7. ``selftest`` was not run.
+Every target below ran at 960473b. ``selftest`` was not run.
 
 ==================  =====  ======  ======  ==================================================
 Target              Cases  Passed  Failed  Note
@@ -675,22 +674,22 @@ Target              Cases  Passed  Failed  Note
                                            the ``rtl/`` lines
 ``smoke``           1      1       0       87 frames checked by the reference model, none
                                            excused
-``cases``           60     56      4       the four listed allocator misses; 5,832 frames
+``cases``           60     56      4       the four listed allocator misses; 5,843 frames
                                            checked by the reference model, 12 excused
 ``long``            2      2       0       949.3 to 949.4 Mb/s of payload a port in
                                            ``tb_long_rate`` (18.4 ms simulated, 7 min), 743 to
                                            745 minimum frames a port, all delivered, in
                                            ``tb_long_min_frames``
-``xcheck``          2      2       0       the design passes with no unknown sample
-                                           from 40 µs, the planted copy fails
+``xcheck``          2      2       0       the design passes with no unknown control
+                                           sample from 40 µs, the planted copy fails
 ==================  =====  ======  ======  ==================================================
 
 Of the 12 excused segments in ``cases``, 8 are retransmissions below
 ``snd_una`` matched to their reads (four in ``tb_tx_done_long_queue``, two in
 ``tb_r3_ack_after_retransmit`` and one each in ``tb_rx_admission_busy_tx`` and
 ``tb_zero_window``) and four are identification gaps after a mem reset. No
-pure ACK was excused. ``tb_fault_reference_read`` was refused at 675.8 µs with
-"read registered at 647.1 µs when the chain head was 0xcc5ccd38".
+pure ACK was excused. ``tb_fault_reference_read`` was refused at 677.0 µs with
+"read registered at 648.3 µs when the chain head was 0xcc5ccd38".
 
 The cases written for the defects mended in a14f4b1 failed on 8800fdf, each for
 the reason given in its row of the case table, and pass now.
@@ -709,16 +708,16 @@ Folder      Lines   Hit     Coverage
 ==========  ======  ======  ========
 alloc       948     903     95.3%
 common      111     111     100.0%
-conntab     735     673     91.6%
+conntab     779     716     91.9%
 io          127     127     100.0%
-link        1,580   1,560   98.7%
-mac         356     348     97.8%
-rx          560     542     96.8%
+link        1,606   1,586   98.8%
+mac         416     403     96.9%
+rx          581     563     96.9%
 sdram       498     482     96.8%
 tcp         1,298   1,256   96.8%
 top         81      81      100.0%
-tx          503     493     98.0%
-Total       6,797   6,576   96.7%
+tx          508     498     98.0%
+Total       6,953   6,726   96.7%
 ==========  ======  ======  ========
 
 The 90% target is met. Of the lines still unhit, some sit in functions that
@@ -732,14 +731,15 @@ In the four-state run no control pin was unknown from 40 µs to 80 µs. After
 the board reset release at 2 µs the SDRAM command and address pins were
 unknown until 2.35 µs and ``programn_out`` and the PHY management pins until
 2.34 µs. The planted copy failed at the first checked sample with
-"phy_reset_n is unknown". No sample from 40 µs had an unknown data pin, and the host-link
-data pins were last unknown at 4.8 µs. At 4df20c7 the same run counted every
-sample from 40 µs as having an unknown data pin (80,001) while its per-pin
-report had every data pin known; that cause was not traced.
+"phy_reset_n is unknown". The host-link data pins were last unknown at 4.8 µs.
+The RGMII transmit data of all four ports is unknown from 51.13 µs to the end,
+and the run counts 80,001 samples with an unknown data pin. Probes of the
+elaborated netlist trace this to reads of unwritten connection-table words
+before the table runs, as the README's known issues describe.
 
 ``netlist-smoke`` ran from an empty netlist folder in about 70 minutes beside
 the routing runs: ``dp16kd-check`` passed, and ``tb_smoke`` passed on the
-netlist of variant A (2,393 µs simulated in 242 s, 87 frames checked by the
+netlist of variant A (2,393 µs simulated in 316 s, 87 frames checked by the
 reference model, none excused).
 
 Known misses

@@ -203,30 +203,27 @@ the design.
 Timing of the whole design
 --------------------------
 
-Variant A placed and routed by ``make pnr`` at 3064a06 (runs F-2 and F-3 of
-``runs/a-route-8.md``) reaches these figures, beside seed 1 of 4df20c7 (run
-E-1 of ``runs/a-route-7.md``).
+Variant A placed and routed by ``make pnr`` at 960473b (runs G-1, G-4 and G-8
+of ``runs/a-route-9.md``, the three seeds of eight that finished routing)
+reaches these figures.
 
 ===========  ============  ==========================  ==========================  ==========================
-Clock        Target (MHz)  Seed 1, 4df20c7 (MHz)       Seed 2, 3064a06 (MHz)       Seed 3, 3064a06 (MHz)
+Clock        Target (MHz)  Seed 1 (MHz)                Seed 4 (MHz)                Seed 8 (MHz)
 ===========  ============  ==========================  ==========================  ==========================
-core         90            95.8                        84.0                        93.1
-mem          125           110.9                       138.3                       138.7
-lrx          150           133.0                       120.5                       120.4
-ltx          150           132.9                       152.1                       154.2
-rx0 to rx3   125           169.2, 146.7, 153.5, 137.0  140.8, 169.5, 127.1, 171.5  147.9, 99.9, 95.1, 137.9
-osc          25            126.4                       112.9                       116.6
+core         90            97.7                        84.4                        78.9
+mem          125           148.0                       123.3                       130.6
+lrx          150           154.1                       161.1                       145.6
+ltx          150           154.0                       136.3                       149.2
+rx0 to rx3   125           178.4, 166.2, 196.8, 136.1  169.1, 189.6, 174.5, 172.1  127.3, 187.5, 186.4, 156.0
+osc          25            125.5                       121.0                       131.2
 ===========  ============  ==========================  ==========================  ==========================
 
-Seeds 1 and 4 of 3064a06 were stopped in router1 unfinished.
-
-The unit figures a third above each clock did not survive the full device for
-lrx, for the core on seed 2 and for two PHY clocks on seed 3. Wire makes up two
-thirds or more of each worst path, and the same netlist moves by 10 to 50 MHz
-between seeds. mem met once the MAC transmit word register was kept beside its
-block RAM and loaded on the FIFO read alone, and the core met on 4df20c7 once
-its worst paths between units each started or ended at a register placed with
-its logic (``runs/a-route-6.md``).
+Seed 1 meets every clock, with the smallest margins on the word clocks
+(2.6% on ltx and 2.7% on lrx). Seeds 4 and 8 miss three clocks each, on the
+SDRAM queue (core), the MAC transmit framing load enable (mem), the assembler's
+next state (ltx) and the receiver's CRC compare (lrx), so the same netlist
+moves by 19 MHz of core and 25 MHz of mem between seeds. Wire makes up 72 to
+84% of each worst path read in the run record.
 
 
 Rates and margins

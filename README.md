@@ -80,8 +80,10 @@ with an empty HOME, passed in 14 minutes.
 | Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 61,325 LUT sites (73.3%) | `make pack VARIANT=B` in CI on fcff4a8, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
 | Every unit out of context a third above its clock | met except the host-link word clocks (lrx 172.1 to 188.6, ltx 181.2 to 188.0 against 200 MHz, four seeds on 960473b) and one SDRAM seed | `doc/budgets.rst` |
-| Place and route of variant A, seeds 2 and 3 | seed 2 routed in 6,227 s: mem 138.3 and ltx 152.1 MHz met, core 84.0 and lrx 120.5 MHz missed; seed 3 routed in 3,121 s: core 93.1, mem 138.7 and ltx 154.2 MHz met, lrx 120.4, rx1 99.9 and rx2 95.1 MHz missed; bitstreams pack | `make pnr VARIANT=A` on 3064a06, runs F-2 and F-3 of `runs/a-route-8.md` |
-| Place and route of variant A, seeds 1 and 4 | stopped unfinished: seed 1 had 42,691 arcs left and seed 4 14,770 after 11,200 s of router1 | runs F-1 and F-4 of `runs/a-route-8.md` |
+| Place and route of variant A, seed 1 | routed in 11,697 s: every clock met (core 97.7, mem 148.0, lrx 154.1, ltx 154.0, rx0 to rx3 136.1 to 196.8 MHz), timing check passes, bitstream packs | `make pnr VARIANT=A SEED=1` on 960473b, run G-1 of `runs/a-route-9.md` |
+| Place and route of variant A, seeds 4 and 8 | seed 4 routed in 14,144 s: core 84.4, mem 123.3 and ltx 136.3 MHz missed, lrx 161.1 met; seed 8 routed in 4,652 s: core 78.9, lrx 145.6 and ltx 149.2 MHz missed, mem 130.6 met; rx0 to rx3 met on both | runs G-4 and G-8 of `runs/a-route-9.md` |
+| Place and route of variant A, seeds 2, 3 and 5 to 7 | stopped unfinished in router1 after 7,400 to 14,200 s | runs G-2, G-3 and G-5 to G-7 of `runs/a-route-9.md` |
+| Place and route of 3064a06 | seeds 2 and 3 routed and missed lrx (120.5, 120.4 MHz), seed 2 the core (84.0) and seed 3 rx1 and rx2 (99.9, 95.1); seeds 1 and 4 stopped in router1 | runs F-1 to F-4 of `runs/a-route-8.md` |
 | Place and route of 4df20c7 | no seed met every clock: core 95.2 to 95.8 MHz met, mem 74.5 to 110.9, lrx 133.0 to 143.5, ltx 130.8 to 147.2 MHz missed; seed 4 stalled | runs E-1 to E-4 of `runs/a-route-7.md` |
 | Place and route of 941a963 and a14f4b1 | no seed met every clock; core 82.0 to 91.1 MHz | `runs/a-route-4.md`, `runs/a-route-5.md`, endpoints and a trial in `runs/a-route-6.md` |
 | Place and route of variant B | not run, B does not fit | |
@@ -109,30 +111,35 @@ Device fit and timing
   0.9%, the mends of a14f4b1 and 941a963 (mostly the two inbound drain lanes of
   the host link) 1.4%, and the register stages and host-link changes since then
   0.1% (at 3064a06).
-- No routed seed of variant A meets every clock (`runs/a-route-8.md`). At
-  3064a06 the MAC transmit staging register brings mem to 138.3 and 138.7 MHz
-  (74.5 to 110.9 before) and ltx meets 150 MHz (152.1, 154.2), but lrx falls to
-  120.5 and 120.4 MHz, below the 133.0 to 143.5 MHz of 4df20c7, on the
-  receiver's frame decisions (CRC match, verdict and sequence distances into
-  the NAK, ACK and resume requests, 8.3 ns with 6.1 ns of wire) and on the
-  syndrome stage fed from the lane training (7.6 ns). Why the full device
-  places these wider than before was not traced; out of context they take 5.0
-  to 5.5 ns. The core misses on seed 2 (84.0 MHz, connection-table
-  maintenance and parser counters, all wire). Open.
+- Seed 1 of 960473b meets every clock of variant A after routing (core 97.7,
+  mem 148.0, lrx 154.1, ltx 154.0 MHz, `runs/a-route-9.md`), but seeds 4 and 8
+  miss three clocks each, and seeds 2, 3 and 5 to 7 did not finish routing.
+  Seed 4 misses the core on the SDRAM queue's `in_poison_next` cone (84.4 MHz),
+  mem on the MAC transmit framing load enable (123.3 MHz) and ltx on the
+  assembler's next state (136.3 MHz). Seed 8 misses the core on an SDRAM queue
+  block RAM address driven from logic 75 columns away (78.9 MHz), lrx on the
+  CRC compare `match_next` that 960473b added (145.6 MHz) and ltx (149.2 MHz).
+  So the clocks are met on one routed seed of three. Open.
 - The MAC transmit framing registers (`word`, `queued`, about 40 flops) still
   take their load enable from a framing decision of two or three LUTs. On seed
   2 of 3064a06 they were spread over x = 25 to 68 with the framing logic at
   x = 19 (7.22 ns, mem met), and out of context it is the worst transmit path
   of seed 2 at 960473b (5.43 ns). A fix needs the load predicted a cycle ahead
   or a two-slot queue beside the FIFO. Open.
-- Routing depends on the seed and takes 50 minutes to over two hours a seed on
-  this design, with four seeds and the simulation runs on the machine. At
-  a63736e seeds 2 and 3 stalled in router1, and at 4df20c7 seed 4 (stopped with
-  173,164 arcs left after 71 minutes), as did seed 1 of the trial in
-  `runs/a-route-6.md`. At 3064a06 seeds 1 and 4 routed almost no arc in their
-  first 3,280 and 1,940 s, ripping up on every try, and then went on. router2 does not converge on this design
-  at any setting tried. Its overuse falls for 7 to 11 iterations and then
-  rises. The committed flow uses router1.
+- Routing depends on the seed. On 960473b router1 took 4,652 s (seed 8),
+  11,697 s (seed 1) and 14,144 s (seed 4), and five more seeds were stopped
+  unfinished after 7,400 to 14,200 s,
+  with four to eight seeds and the simulation runs on the machine. The netlist
+  of 3064a06 routed in 3,121 and 6,227 s on two seeds. Why the new netlist
+  routes slower was not traced. The longest stalls at the start of router1
+  (3,280 and 1,940 s on seeds 1 and 4 of 3064a06) were the board reset's
+  asynchronous set arcs into four LSR pins of one far tile, each ripping up the
+  others. 960473b gives the request and notice flops of each domain a copy of
+  the board reset, but the soft-reset and lock synchronizers of `clock_reset`
+  still take the board reset itself, and seed 4 stalled on them for 581 s.
+  Open. router2 does not converge on this design at any setting tried. Its
+  overuse falls for 7 to 11 iterations and then rises. The committed flow uses
+  router1.
 - The shell regions of `scripts/floorplan.py` are not applied, because router1
   stalled on the static placements made with them (two seeds of a1ae220). Heap
   placements with them routed on one seed of three, with the core at 72.4 MHz.
@@ -154,14 +161,14 @@ Device fit and timing
   write clock, and the device's use of that enable could not be checked here.
   The SDRAM mem clock misses on one seed by 0.1 MHz.
 - The routed delays between clock domains are reported per pair of domains
-  (`runs/a-route-8.md`), not per crossing of the list in `doc/clocks.rst`. On
-  seeds 2 and 3 of 3064a06 osc to rx1 and rx2 pass the smallest bound listed
-  for them (up to 9.01 ns against 8.0), on asynchronous assertions of the board
-  reset into reset synchronizers, as on seed 2 of 4df20c7; every other pair is
-  within its bound. The release paths of
-  those pairs and the crossings one by one are not checked. The SDRAM data
-  output enable is a fabric flop, because nextpnr-ecp5 does not pack it into
-  the I/O cell, and its 2.5 ns bound is not checked.
+  (`runs/a-route-9.md`), not per crossing of the list in `doc/clocks.rst`. On
+  seed 1 of 960473b every pair is within the smallest bound listed for it (osc
+  to rx2 7.83 ns against 8.0). On the seeds of 3064a06 osc to rx1 and rx2 passed
+  it (up to 9.01 ns) on asynchronous assertions of the board reset into reset
+  synchronizers. The release paths of those pairs and the crossings one by one
+  are not checked. The SDRAM data output enable is a fabric flop, because
+  nextpnr-ecp5 does not pack it into the I/O cell, and its 2.5 ns bound is not
+  checked.
 
 Function
 

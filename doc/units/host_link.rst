@@ -761,6 +761,15 @@ each decision starts from flops.
 - Whether the pending frame counts, and whether it passes, are registered from
   their next values. A frame becomes pending in CHECK and is kept until its
   verdict or a re-initialisation, which is exactly when it is armed.
+- A re-initialisation or a lock loss can fall in the cycle of a verdict, and
+  the staging pointers then follow the verdict. A frame counts as accepted at
+  its good verdict, two cycles after its CRC word. An INIT right after the CRC
+  word therefore drops the frame, while an INIT in the verdict cycle leaves it
+  committed and moves the write pointer to its end. A frame whose CRC word
+  arrives as the lock is lost is judged by its CRC like any other. A bad verdict
+  in the cycle of a re-initialisation makes no NAK request, because the request
+  would belong to the old session. A simulation check keeps the release, commit
+  and write pointers in that order.
 - A word that meets a bad verdict is still written into the staging buffer,
   beyond the commit point, and the write pointer steps back over it. This
   keeps the verdict off the write enable.

@@ -376,10 +376,11 @@ module link_rx
           commit_ptr <= pending_end;
           nak_out    <= 1'b0;
           count_frames_in[0] <= 1'b1;
-        end else if (pending_at_expected) begin
+        end else if (pending_at_expected && !reinit) begin
           // A bad copy of the expected frame, or one that found no room, asks again. The frame
           // now arriving keeps its own decision, because it was judged against this outcome,
-          // and clearing it here would leave its first words behind the write pointer.
+          // and clearing it here would leave its first words behind the write pointer. A
+          // re-initialisation in the same cycle ends the session that the request belongs to.
           nak_out      <= 1'b1;
           nak_requests <= REQUEST_W'(step(16'(nak_requests)));
           count_naks[0] <= 1'b1;
@@ -513,14 +514,19 @@ module link_rx
         resume_done <= 1'b0;
       end
 
-      if (!word_locked && frame_state != BETWEEN) begin
+      // A frame whose CRC word arrives as the lock is lost is already pending and is judged by
+      // its CRC, so the write pointer stays at its end for the verdict to commit or step back
+      if (!word_locked && frame_state == PAYLOAD) begin
         frame_state <= BETWEEN;
         accepting   <= 1'b0;
         // A bad verdict in this cycle has already stepped back further
         if (accepting && !verdict_bad) write_ptr <= frame_start;
       end
 
-      // The far end was cold reset, so this end starts a new session
+      // The far end was cold reset, so this end starts a new session. The frame being
+      // assembled is dropped. A pending frame whose good verdict falls in this cycle is
+      // committed above and delivered, so the write pointer goes to its end, otherwise a
+      // pending frame is dropped with the write pointer at the commit point.
       if (reinit) begin
         run           <= 1'b0;
         resume_got    <= 1'b1;
@@ -529,7 +535,7 @@ module link_rx
         nak_out       <= 1'b0;
         pending       <= 1'b0;
         verdict_ready <= 1'b0;
-        write_ptr     <= commit_ptr;
+        write_ptr     <= verdict_good ? pending_end : commit_ptr;
       end
 
       // These fields move only while running, so their clear can follow a cycle later,
@@ -1038,6 +1044,11 @@ module link_rx
       if (pending_counts != (pending && pending_accepting)) $error("link_rx: pending count out of step");
       if (pending_passes != (pending && pending_accepting && !verdict_bad)) $error("link_rx: pending pass out of step");
       if (meta_count != meta_write_ptr - meta_read_ptr) $error("link_rx: description count out of step");
+      // The staging pointers keep their order: release, commit, write
+      if (32'((STAGE_LOG2 + 1)'(write_ptr - commit_ptr)) + 32'((STAGE_LOG2 + 1)'(commit_ptr - release_ptr))
+          > 32'(1 << STAGE_LOG2))
+        $error("link_rx: staging pointers out of order (release %0d, commit %0d, write %0d)", release_ptr,
+               commit_ptr, write_ptr);
       if (consumed_q != consumed_former_q) $error("link_rx: consumed words out of step");
       if (meta_valid && head_fits != head_fits_former) $error("link_rx: head fit out of step");
       if (head_ready != (meta_valid && head_quiet)) $error("link_rx: head ready out of step");

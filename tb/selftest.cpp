@@ -79,6 +79,50 @@ int main() {
   printf("link loopback: %s\n", delivered ? "passed" : "FAILED");
   delivered ? passed++ : failed++;
 
+  // COLD RESET AFTER A FRAME
+  // The INIT must leave exactly OFFSET words after the CRC word of the marked frame, with idle
+  // words between, and both ends must then run a new session.
+  for (int offset = 1; offset <= 3; offset++) {
+    HostLink near_end(1), far_end(7);
+    int later_frames = 0;
+    far_end.on_frame = [&](int, const Bytes &body) { later_frames += body.size() == 1200; };
+    std::deque<uint64_t> to_far(5, 0), to_near(5, 0);
+    std::vector<uint64_t> words;
+    int failures_before = failure_count();
+    bool running_before = false;
+    for (uint64_t word = 0; word < 40000; word++) {
+      now_ps = word * 6667;
+      if (word == 10000) {
+        running_before = near_end.running() && far_end.running() && near_end.idle();
+        near_end.cold_reset_after_frame(1, Bytes(1468, 0x5A), offset);
+      }
+      if (word == 20000)
+        for (int vc = 0; vc < 4; vc++) near_end.send(vc, Bytes(1200, uint8_t(vc)));
+      uint64_t out = near_end.transmit_word();
+      if (word >= 10000) words.push_back(out);
+      to_far.push_back(out);
+      to_near.push_back(far_end.transmit_word());
+      far_end.receive_raw(to_far.front(), true);
+      near_end.receive_raw(to_near.front(), true);
+      to_far.pop_front();
+      to_near.pop_front();
+    }
+
+    size_t header = 0;
+    while (header < words.size() && !((words[header] >> 32) == 0xA511 && ((words[header] >> 8) & 0xFFF) == 1468))
+      header++;
+    size_t crc = header + 1 + 245;
+    bool placed = crc + offset < words.size();
+    for (int gap = 1; placed && gap < offset; gap++) placed = words[crc + gap] == 0;
+    uint64_t init = placed ? words[crc + offset] : 0;
+    placed = placed && (init >> 36) == 0xA56 && ((init >> 8) & 0xFFF) == 0 && ((init >> 20) & 0x3FF) == 2;
+    bool ok = running_before && placed && near_end.running() && far_end.running() && later_frames == 4 &&
+              failure_count() == failures_before;
+    printf("INIT %d words after a frame: %s (INIT %012llx, %d of 4 later frames)\n", offset, ok ? "passed" : "FAILED",
+           (unsigned long long)init, later_frames);
+    ok ? passed++ : failed++;
+  }
+
   printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -162,15 +162,26 @@ void Host::set_receive_limit(Connection &c) {
   });
 }
 
-void Host::send_raw(int port, const Bytes &frame) {
+Bytes Host::raw_body(const Bytes &frame) {
   Bytes body;
   put16(body, RAW_CONN);
   put8(body, 0);
   put8(body, 0x02);
   put32(body, 0);
   body.insert(body.end(), frame.begin(), frame.end());
+  return body;
+}
+
+void Host::send_raw(int port, const Bytes &frame) {
   reference_raw(port, frame);
-  link_.send(port, body);
+  link_.send(port, raw_body(frame));
+}
+
+// The frame may be lost with the old session, so the reference model is not told of it. Nothing
+// else may be in flight, because the cold reset drops what the link holds.
+void Host::raw_then_cold_reset(int port, const Bytes &frame, int offset) {
+  CHECK(!busy() && link_.idle(), "host: cold reset of the link with requests or frames in flight");
+  link_.cold_reset_after_frame(port, raw_body(frame), offset);
 }
 
 // PAYLOAD

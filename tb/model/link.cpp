@@ -1,5 +1,6 @@
 #include "link.h"
 
+#include <algorithm>
 #include <cstring>
 
 HostLink::HostLink(int session) : session_(session & 0x3FF) {
@@ -68,6 +69,29 @@ void HostLink::cold_reset() {
   session_ = (session_ + 1) & 0x3FF;
   lose_lock("host cold reset");
   counts.lock_losses--;
+}
+
+// The lanes stay trained, so the exchange starts at once without TRAIN or READY words
+void HostLink::cold_reset_trained() {
+  log_line("host link: host cold reset with trained lanes, session %d", (session_ + 1) & 0x3FF);
+  reinitialise();
+  session_ = (session_ + 1) & 0x3FF;
+  mode_ = COLD_EXCHANGE;
+  exchange_timer_ = 0;
+}
+
+void HostLink::cold_reset_after_frame(int vc, Bytes body, int offset) {
+  marked_body_ = std::move(body);
+  marked_vc_ = vc;
+  marked_offset_ = std::max(1, offset);
+  marked_waiting_ = true;
+}
+
+void HostLink::abandon_marked(const char *why) {
+  if (!marked_on_wire_ && init_gap_ == 0) return;
+  check_fail("host link: %s between the frame ahead of the cold-reset INIT and the INIT", why);
+  marked_on_wire_ = false;
+  init_gap_ = 0;
 }
 
 void HostLink::enter_running() {
@@ -149,6 +173,7 @@ void HostLink::receive_raw(uint64_t raw, bool clock_seen) {
 void HostLink::lose_lock(const char *why) {
   counts.lock_losses++;
   log_line("host link: lock lost (%s)", why);
+  abandon_marked(why);
   locked_ = false;
   lock_count_ = 0;
   in_frame_ = false;
@@ -192,6 +217,7 @@ void HostLink::decode(uint64_t word) {
     if (mode_ != TRAINING) {
       counts.far_retrains++;
       log_line("host link: card retrains");
+      abandon_marked("card retrains");
       mode_ = TRAINING;
       ready_sent_ = 0;
       wire_.clear();
@@ -383,6 +409,13 @@ void HostLink::set_stall(int vc, bool stall) {
 // TRANSMIT LINK LAYER
 void HostLink::send(int vc, Bytes body) { send_queue_[vc].push_back(std::move(body)); }
 
+bool HostLink::idle() const {
+  if (!replay_.empty() || marked_waiting_) return false;
+  for (int vc = 0; vc < VCS; vc++)
+    if (!send_queue_[vc].empty()) return false;
+  return true;
+}
+
 void HostLink::release(int n, bool replay, const char *what) {
   int oldest = replay_.empty() ? next_seq_ : replay_.front().seq;
   int offset = (n - oldest) & 0xFFF;
@@ -400,31 +433,35 @@ void HostLink::release(int n, bool replay, const char *what) {
   }
 }
 
+bool HostLink::fits(int vc, const Bytes &body) const {
+  int cost = int(body.size() + 3) / 4;
+  return replay_.size() < 64 && ((far_limit_[vc] - used_[vc]) & 0xFFF) >= cost;
+}
+
+void HostLink::append_frame(int vc, const Bytes &body) {
+  Frame frame;
+  frame.vc = vc;
+  frame.seq = next_seq_;
+  frame.words.push_back(control_word(T_FRAME, vc, next_seq_, int(body.size())));
+  for (size_t at = 0; at < body.size(); at += 6) {
+    uint64_t word = 0;
+    for (size_t j = 0; j < 6; j++) word = (word << 8) | (at + j < body.size() ? body[at + j] : 0);
+    frame.words.push_back(word);
+  }
+  frame.words.push_back(uint64_t(crc32_words(frame.words)) << 16);
+  replay_.push_back(std::move(frame));
+  used_[vc] = uint16_t((used_[vc] + (body.size() + 3) / 4) & 0xFFF);
+  next_seq_ = (next_seq_ + 1) & 0xFFF;
+  counts.frames_sent++;
+}
+
 bool HostLink::admit_frame() {
-  if (replay_.size() >= 64) return false;
   for (int i = 0; i < VCS; i++) {
     int vc = (next_vc_ + i) % VCS;
-    if (send_queue_[vc].empty()) continue;
-    const Bytes &body = send_queue_[vc].front();
-    int cost = int(body.size() + 3) / 4;
-    if (((far_limit_[vc] - used_[vc]) & 0xFFF) < cost) continue;
-
-    Frame frame;
-    frame.vc = vc;
-    frame.seq = next_seq_;
-    frame.words.push_back(control_word(T_FRAME, vc, next_seq_, int(body.size())));
-    for (size_t at = 0; at < body.size(); at += 6) {
-      uint64_t word = 0;
-      for (size_t j = 0; j < 6; j++) word = (word << 8) | (at + j < body.size() ? body[at + j] : 0);
-      frame.words.push_back(word);
-    }
-    frame.words.push_back(uint64_t(crc32_words(frame.words)) << 16);
-    replay_.push_back(std::move(frame));
-    used_[vc] = uint16_t((used_[vc] + cost) & 0xFFF);
-    next_seq_ = (next_seq_ + 1) & 0xFFF;
+    if (send_queue_[vc].empty() || !fits(vc, send_queue_[vc].front())) continue;
+    append_frame(vc, send_queue_[vc].front());
     send_queue_[vc].pop_front();
     next_vc_ = (vc + 1) % VCS;
-    counts.frames_sent++;
     return true;
   }
   return false;
@@ -457,8 +494,17 @@ uint64_t HostLink::transmit_word() {
     if (wire_index_ == wire_.size()) {
       wire_.clear();
       wire_index_ = 0;
+      if (marked_on_wire_) init_gap_ = marked_offset_;
+      marked_on_wire_ = false;
     }
     return word;
+  }
+
+  // Idle words up to the INIT, which no sync or control word may delay
+  if (init_gap_ > 0) {
+    if (--init_gap_ > 0) return 0;
+    cold_reset_trained();
+    return init_word(false);
   }
 
   if (mode_ == TRAINING) {
@@ -547,8 +593,14 @@ uint64_t HostLink::transmit_word() {
   // FRAMES
   bool frames_allowed = mode_ == RUNNING || (mode_ == RESUME_EXCHANGE && resume_got_);
   if (!frames_allowed) return 0;
-  bool first = false;
-  if (send_index_ >= replay_.size()) {
+  bool first = false, marked = false;
+  if (send_index_ >= replay_.size() && marked_waiting_) {
+    // The marked frame goes alone, so no other frame leaves until the INIT
+    if (!fits(marked_vc_, marked_body_)) return 0;
+    append_frame(marked_vc_, marked_body_);
+    marked_waiting_ = false;
+    first = marked = true;
+  } else if (send_index_ >= replay_.size()) {
     if (!admit_frame()) return 0;
     first = true;
   }
@@ -578,6 +630,11 @@ uint64_t HostLink::transmit_word() {
     log_line("host link: frame %d on VC %d sent with header %012llx", frame.seq, frame.vc,
              (unsigned long long)wire_.front());
     if (--header_fault_left_ == 0) header_fault_seq_ = -1;
+  }
+  if (marked) {
+    marked_on_wire_ = true;
+    log_line("host link: frame %d on VC %d of %zu bytes, the INIT follows %d words after its CRC word", frame.seq,
+             frame.vc, marked_body_.size(), marked_offset_);
   }
   wire_index_ = 1;
   return wire_[0];

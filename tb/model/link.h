@@ -22,6 +22,7 @@ class HostLink {
   // LINK LAYER SERVICE
   void send(int vc, Bytes body);
   size_t queued(int vc) const { return send_queue_[vc].size(); }
+  bool idle() const;                     // nothing queued, nothing unacknowledged
   bool running() const { return mode_ == RUNNING; }
   bool locked() const { return locked_; }
   bool cold() const { return cold_; }
@@ -42,6 +43,11 @@ class HostLink {
   enum HeaderFault { HEADER_CHECK, HEADER_VC, HEADER_ZERO, HEADER_LONG };
   void bad_header(HeaderFault fault, int count, int vc);  // next new frame, first copy and replays
   void cold_reset();                     // new session of this end, with a retrain
+
+  // New session of this end with the lanes kept trained. Its INIT leaves exactly OFFSET words
+  // after the CRC word of the given frame, with idle words between.
+  void cold_reset_after_frame(int vc, Bytes body, int offset);
+  bool cold_reset_waiting() const { return marked_waiting_ || marked_on_wire_ || init_gap_ > 0; }
 
   // Settings that stage the link model's counterexamples
   bool hold_init = false;                // send no INIT at all
@@ -143,7 +149,17 @@ class HostLink {
   HeaderFault header_fault_ = HEADER_CHECK;
   int header_fault_left_ = 0, header_fault_vc_ = -1, header_fault_seq_ = -1;
 
+  // COLD RESET AFTER A FRAME
+  Bytes marked_body_;
+  int marked_vc_ = 0, marked_offset_ = 0;
+  bool marked_waiting_ = false, marked_on_wire_ = false;
+  int init_gap_ = 0;                     // words left until the INIT, the INIT included
+  void cold_reset_trained();
+  void abandon_marked(const char *why);
+
   void release(int n, bool replay, const char *what);
+  bool fits(int vc, const Bytes &body) const;
+  void append_frame(int vc, const Bytes &body);
   bool admit_frame();
   uint64_t control_word(int type, int vc, int seq, int value);
   uint64_t faulty_header(uint64_t header);

@@ -161,6 +161,7 @@ class Host {
   void install(Connection &c);
   void close(Connection &c);
   void send_raw(int port, const Bytes &frame);
+  void raw_then_cold_reset(int port, const Bytes &frame, int offset);  // INIT of a new session OFFSET words after it
   void set_receive_limit(Connection &c);
   bool busy() const { return !pending_.empty() || !register_queue_.empty() || !descriptor_queue_.empty(); }
   void forget_everything();
@@ -208,6 +209,7 @@ class Host {
   void send_payload(Connection &c);
   Connection *find(int conn);
   Bytes descriptor(int op, int tag, const Connection &c);
+  static Bytes raw_body(const Bytes &frame);
 };
 
 extern int variant;

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdlib>
 #include <cstring>
 #include <deque>
@@ -694,6 +695,153 @@ Bytes raw_outbound(int port, int length, int fill) {
   return frame;
 }
 
+// COLD RESET OF THE HOST AFTER A FRAME
+// The frame ahead of the INIT may reach its port whole or not at all, and never after a frame
+// of the new session on that port.
+struct FrameBeforeInit {
+  enum State { NONE, PENDING, ARRIVED, ABSENT } state = NONE;
+  Bytes frame;
+};
+FrameBeforeInit before_init[PORTS];
+
+struct InitRound {
+  int port, length, offset;
+};
+std::deque<InitRound> init_rounds;
+int init_round_number = 0;
+const int ROUND_FRAMES_PER_PORT = 2;
+const int ROUND_SHORTEST = 1200, ROUND_LONGEST = 1460;
+
+// Returns true for the frame ahead of the INIT, which the peer and the reference model never see
+bool frame_before_init(int port, const Bytes &frame) {
+  FrameBeforeInit &b = before_init[port];
+  if (b.state == FrameBeforeInit::NONE) return false;
+  bool same_start = frame.size() >= 18 && std::equal(b.frame.begin(), b.frame.begin() + 18, frame.begin());
+  if (b.state == FrameBeforeInit::PENDING && frame == b.frame) {
+    b.state = FrameBeforeInit::ARRIVED;
+    log_line("port %d: the frame sent before the INIT arrived whole", port);
+    return true;
+  }
+  if (same_start) {
+    const char *how = b.state == FrameBeforeInit::PENDING ? "changed or cut"
+                      : b.state == FrameBeforeInit::ABSENT ? "after a frame of the new session"
+                                                           : "twice";
+    check_fail("port %d: the frame sent before the INIT arrived %s (%zu bytes, %zu sent)", port, how, frame.size(),
+               b.frame.size());
+    return true;
+  }
+  if (b.state == FrameBeforeInit::PENDING && frame.size() >= 14 && get16(&frame[12]) == RAW_ETHERTYPE) {
+    b.state = FrameBeforeInit::ABSENT;
+    log_line("port %d: a frame of the new session came first, the frame sent before the INIT was dropped", port);
+  }
+  return false;
+}
+
+int round_frames_pending() {
+  int pending = 0;
+  for (Peer *peer : peers) pending += int(peer->raw_pending());
+  return pending;
+}
+
+// Rounds run one at a time. Each waits for an idle link, sends its frame with the INIT behind it,
+// waits for the new session and then sends two long raw frames to every port.
+void run_init_rounds() {
+  struct Progress {
+    int step = 0;
+    uint64_t since_ps = 0;
+    int old_session = 0;
+    uint64_t naks = 0, replayed = 0;
+  };
+  auto p = std::make_shared<Progress>();
+  watchers.push_back([p] {
+    if (init_rounds.empty()) return true;
+    const InitRound &r = init_rounds.front();
+    if (!p->since_ps) p->since_ps = now_ps;
+    double waited_us = (now_ps - p->since_ps) * 1e-6;
+    const int total = ROUND_FRAMES_PER_PORT * PORTS;
+    int round = init_round_number + (p->step == 0 ? 1 : 0);
+    auto stop = [round, &r](const char *what, double limit_us) {
+      check_fail("round %d (INIT %d words after the CRC word): %s after %.0f us", round, r.offset, what, limit_us);
+      init_rounds.clear();
+      return true;
+    };
+
+    switch (p->step) {
+      case 0:
+        if (!link->running() || host->busy() || !link->idle()) {
+          if (waited_us > 200) return stop("the link is still busy", 200);
+          return false;
+        }
+        init_round_number++;
+        p->old_session = link->far_session();
+        p->naks = link->counts.naks_received;
+        p->replayed = link->counts.frames_replayed;
+        before_init[r.port] = {FrameBeforeInit::PENDING, raw_outbound(r.port, r.length, -1)};
+        log_line("round %d: raw frame of %d bytes to port %d, then the host's INIT %d words after its CRC word",
+                 init_round_number, r.length, r.port, r.offset);
+        host->raw_then_cold_reset(r.port, before_init[r.port].frame, r.offset);
+        p->step = 1;
+        p->since_ps = now_ps;
+        return false;
+
+      case 1:
+        if (link->cold_reset_waiting()) {
+          if (waited_us > 100) return stop("the frame ahead of the INIT has not left", 100);
+          return false;
+        }
+        p->step = 2;
+        p->since_ps = now_ps;
+        return false;
+
+      case 2: {
+        if (!link->running()) {
+          if (waited_us > 100) return stop("the INIT exchange has not ended", 100);
+          return false;
+        }
+        int session = link->far_session();
+        log_line("round %d: new session running after %.1f us, card session %d", init_round_number, waited_us,
+                 session);
+        CHECK(session == ((p->old_session + 1) & 0x3FF),
+              "round %d: the card's session went from %d to %d, it must step by one at the host's INIT",
+              init_round_number, p->old_session, session);
+        for (int port = 0; port < PORTS; port++)
+          for (int n = 0; n < ROUND_FRAMES_PER_PORT; n++) {
+            int length = ROUND_SHORTEST + int(random_source->below(ROUND_LONGEST - ROUND_SHORTEST + 1));
+            Bytes frame = raw_outbound(port, length, -1);
+            host->send_raw(port, frame);
+            peers[port]->expect_raw(frame);
+          }
+        p->step = 3;
+        p->since_ps = now_ps;
+        return false;
+      }
+
+      default: {
+        int pending = round_frames_pending();
+        unsigned long long naks = link->counts.naks_received - p->naks;
+        unsigned long long replayed = link->counts.frames_replayed - p->replayed;
+        if (pending > 0) {
+          if (waited_us <= 300) return false;
+          check_fail("round %d (INIT %d words after the CRC word): %d of %d frames of the new session reached their "
+                     "ports in 300 us, the host got %llu NAKs and replayed %llu frames", round, r.offset,
+                     total - pending, total, naks, replayed);
+          init_rounds.clear();
+          return true;
+        }
+        const FrameBeforeInit &b = before_init[r.port];
+        log_line("round %d: INIT %d words after the CRC word, frame before it %s, %d of %d frames of the new session "
+                 "delivered in %.1f us, %llu NAKs, %llu frames replayed", init_round_number, r.offset,
+                 b.state == FrameBeforeInit::ARRIVED ? "delivered whole" : "dropped", total, total, waited_us, naks,
+                 replayed);
+        init_rounds.pop_front();
+        p->step = 0;
+        p->since_ps = 0;
+        return init_rounds.empty();
+      }
+    }
+  });
+}
+
 // Returns false for an event that is not one of these
 bool host_link_event(const Event &e) {
   const auto &a = e.args;
@@ -756,6 +904,15 @@ bool host_link_event(const Event &e) {
             "descriptor frame of 44 bytes closing slot %d answered with op 0x%02x for slot %u", slot, cpl[0],
             get16(cpl + 4));
     });
+  } else if (e.action == "init_after_frame" && a.size() == 3) {
+    int length = int(arg(1)), offset = int(arg(2));
+    if (length < 60 || length > 1460 || offset < 1)
+      fatal_config("init_after_frame needs a frame of 60 to 1,460 bytes and an offset of at least 1");
+    for (auto &c : connections)
+      if (c->state != Connection::WAITING && c->state != Connection::CLOSED && c->state != Connection::REFUSED)
+        fatal_config("init_after_frame needs a run without open connections");
+    if (init_rounds.empty()) run_init_rounds();
+    init_rounds.push_back({int(arg(0)) & 3, length, offset});
   } else if (e.action == "tx_period" && a.size() == 4) {
     transmit_periods.push_back({int(arg(0)), int(arg(1)), int(arg(2)), arg(3)});
   } else if (e.action == "host_rx_rate" && a.size() == 3) {
@@ -1203,6 +1360,7 @@ void card_wire_frame(int port, PhyWire &w) {
     return;
   }
   Bytes frame(b.begin() + 8, b.end() - 4);
+  if (frame_before_init(port, frame)) return;
   peers[port]->card_frame(frame);
   reference_frame(port, frame, peers[port]->last_connection, peers[port]->last_ident_excused);
 }

@@ -48,7 +48,9 @@ buffer of up to 64 frames, the 8,192-word replay timer, credits in both
 directions and the session numbers of the cold-reset exchange. The codes are
 checked against the examples of the host-link section (``make -C tb
 selftest``), which also runs two host ends back to back through CRC errors, a
-cut wire, lost ACKs and a cold reset.
+cut wire, lost ACKs and a cold reset. It also checks that the INIT of a cold
+reset with the lanes kept trained leaves exactly one, two or three words after
+the CRC word of the frame ahead of it.
 
 The host link checks the card at every word:
 
@@ -406,6 +408,12 @@ Event                                       Effect
                                             MFPS Mframes/s or more
 ``link_expect COUNT LOW HIGH``              a count of the host's link layer lies from LOW
                                             to HIGH at the end
+``init_after_frame PORT LENGTH OFFSET``     a raw frame of LENGTH bytes to PORT, then a cold
+                                            reset of the host's link layer with the lanes
+                                            kept trained, whose INIT leaves OFFSET words
+                                            after the frame's CRC word. Once the new session
+                                            runs, two raw frames of 1,200 to 1,460 bytes go
+                                            to every port
 ==========================================  ====================================================
 
 A header fault is ``check`` (check bit 0 inverted), ``vc`` (VC 6), ``zero``
@@ -413,6 +421,16 @@ A header fault is ``check`` (check bit 0 inverted), ``vc`` (VC 6), ``zero``
 descriptor frame of 44 bytes must be answered, and any answer to a frame of
 another length fails the run. Its tag is never used again, so a late answer
 cannot be taken for another descriptor's.
+
+The rounds of ``init_after_frame`` run one at a time, and each starts when the
+host has nothing queued or unacknowledged. The words between the CRC word and
+the INIT are idle words, with no sync or control word among them, and the INIT
+has ``seen`` and ``reply`` clear. The card must start a session numbered one
+above its last. The frame ahead of the INIT may reach its port whole or not at
+all, but not after a frame of the new session, and the frames of the new
+session must all reach their ports within 300 µs of the exchange. The event
+needs a run without connections, because the cold reset drops what the host
+link holds.
 
 The period is taken from the ends of the frames in byte times, counted from the
 transmit clock of the PHY, so it needs no tolerance for clock offsets. Other
@@ -447,7 +465,17 @@ Case                                      Covers
 ``tb_reset_rx``                           reset of each receive domain in turn under
                                           back-to-back frames
 ``tb_rx_clock_loss``                      RXC stopped mid-frame, frames with ``RX_ER`` and bad FCS
-``tb_link_*``                             the four counterexamples of the link model
+``tb_link_ack_at_cold_end``               counterexample link_ack_at_cold_end
+``tb_link_resume_at_new_session``         counterexample link_resume_at_new_session
+``tb_link_stale_init_answer``             counterexample link_stale_init_answer
+``tb_link_stale_seen_after_cold_reset``   counterexample link_stale_seen_after_cold_reset
+``tb_link_init_after_frame_a``            cold reset of the host link with its lanes kept
+                                          trained, INIT one, two and three words after the
+                                          CRC word of a 1,460-byte frame to port 1. That
+                                          frame arrives whole or not at all, and the two
+                                          raw frames a port of 1,200 to 1,460 bytes sent in
+                                          each new session all reach their ports
+``tb_link_init_after_frame_b``            the same on variant B
 ``tb_host_tx_rate_a``, ``_b``             one flow a port of 85 full segments, the host queues
                                           three payload frames a port: segments 21 to 85 every
                                           1,538 byte times and no NAK

@@ -115,7 +115,7 @@ Unit                    Estimate, A  A         B         Source
 Global, PHY management  none         300       300       our run of ``global_regs`` and
                                                          ``mdio_master``
 Sum of the units        47,600       59,567    61,125
-Whole design                         59,337    60,920    ``make pack`` at 0535b43
+Whole design                         59,793    61,287    ``make pack`` at 8abd68a
 ======================  ===========  ========  ========  ==============================================
 
 The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
@@ -123,14 +123,13 @@ The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
 sum of the units comes to 59,567 LUTs in A (71% of the device) and 61,125 in B
 (73%). The MAC and SDRAM channel figures come from their notes and were not
 measured again after the reset change of a14f4b1. The whole design packs into
-59,513 LUTs in A (71.2%) and 61,009 in B (72.9%), with 47,873 and 49,128
-flip-flops, and uses 180 and 234 block RAMs (``make pack`` at d316b59, whose RTL
-is that of 4df20c7). It includes the
-register stages between units, the register-bus pipeline, the reset copies of
-``toe_core`` and the 66 (A) and 60 (B) LUTs that ``scripts/tie_constants.py``
-adds to drive constant LUT RAM inputs. It is lower than the sum because
-synthesis trims logic across unit boundaries and builds the short sums of most
-units from LUTs. Commit f6ba690 packed into 70,743 LUTs (85%), which nextpnr
+59,793 LUTs in A (71.5%) and 61,287 in B (73.3%), with 48,726 and 49,981
+flip-flops, and uses 180 and 234 block RAMs (``make pack`` at 8abd68a). It
+includes the register stages between units, the register-bus pipeline, the
+reset copies of ``toe_core`` and the 67 (A) and 61 (B) LUTs that
+``scripts/tie_constants.py`` adds to drive constant LUT RAM inputs. Synthesis
+also trims logic across unit boundaries and builds the short sums of most units
+from LUTs, so the whole design comes within 0.4% of the sum of the units. Commit f6ba690 packed into 70,743 LUTs (85%), which nextpnr
 could not route (``runs/a-route-1.md``). At 68.6% (a1ae220) variant A routed
 on seed 2 (``runs/a-route-2.md``), and at 69.5%, with the carry chains of the
 MACs, the host link and the parsers kept, on seed 1 (``runs/a-route-3.md``).
@@ -160,17 +159,17 @@ Timing of the units alone
 Each unit is placed and routed alone with a target a third above its clock.
 These figures come from the unit notes (nextpnr-ecp5, static placer, the unit
 synthesized by the note's command, which keeps every carry chain). The host
-link, MAC, segment builder, parser and connection table rows are those of
-960473b, the builder and table in variant A only. The other rows are
+link rows are those of 8abd68a, and the MAC, segment builder, parser and
+connection table rows those of 960473b, the builder and table in variant A only. The other rows are
 those of their unit notes, made on earlier sources.
 
 ==================  ===========  ==============  =================================  ================
 Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
 ==================  ===========  ==============  =================================  ================
-``host_link``       lrx, 150     200             188.4, 172.1, 187.2, 188.6         host link
-``host_link``       ltx, 150     200             183.4, 181.2, 188.0, 187.6         host link
-``host_link``       core         120             145.7, 152.0, 142.8, 139.3         host link
-``host_link``       osc          25              271.4, 262.6, 239.6, 278.2         host link
+``host_link``       lrx, 150     200             187.6, 177.3, 180.8, 190.5         host link
+``host_link``       ltx, 150     200             187.3, 174.6, 184.3, 181.4         host link
+``host_link``       core         120             144.1, 150.7, 150.1, 145.7         host link
+``host_link``       osc          25              272.6, 279.6, 311.5, 246.9         host link
 ``mac``             core         120             172.1, 192.5, 171.8, 177.3         MAC
 ``mac``             mem          167             189.7, 184.0, 188.8, 187.6         MAC
 ``mac``             RXC          167             211.1, 213.9, 210.2, 210.1         MAC
@@ -186,7 +185,7 @@ Unit                Clock        Target (MHz)    Fmax by seed (MHz)             
 ==================  ===========  ==============  =================================  ================
 
 Every unit meets its target a third up except the host link's two word clocks,
-which miss 200 MHz on every seed, by 6 to 9% on ``ltx`` and 6 to 14% on
+which miss 200 MHz on every seed, by 6 to 13% on ``ltx`` and 5 to 11% on
 ``lrx``. The worst ``lrx`` path reads the staging block RAM, whose
 clock-to-out of 4.26 ns without the output register leaves too little of a
 5 ns cycle.

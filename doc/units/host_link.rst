@@ -685,17 +685,17 @@ Timing
 
 We time ``link_engine`` out of context with the commands under Resources, with
 the static placer and each word clock and ``core`` a third above its rate. The
-figures are those of 960473b.
+figures are those of 8abd68a.
 
 =====  =======  =======  ==========================  ======
 Clock  Runs at  Target   Seeds 1 to 4 (MHz)          Result
 =====  =======  =======  ==========================  ======
-lrx    150 MHz  200 MHz  188.4, 172.1, 187.2, 188.6  fails
-ltx    150 MHz  200 MHz  183.4, 181.2, 188.0, 187.6  fails
-core   90 MHz   120 MHz  145.7, 152.0, 142.8, 139.3  meets
+lrx    150 MHz  200 MHz  187.6, 177.3, 180.8, 190.5  fails
+ltx    150 MHz  200 MHz  187.3, 174.6, 184.3, 181.4  fails
+core   90 MHz   120 MHz  144.1, 150.7, 150.1, 145.7  meets
 =====  =======  =======  ==========================  ======
 
-``osc`` reaches 271.4 MHz on seed 1 against its 25 MHz. The routed figures of
+``osc`` reaches 272.6 MHz on seed 1 against its 25 MHz. The routed figures of
 the whole design are kept in the run records under ``runs/``.
 
 Block RAM reads
@@ -714,22 +714,23 @@ could not be checked.
 
 These reads are the worst paths left:
 
-- On every seed the worst ``lrx`` path is the read of the staging buffer into a
-  drain lane's holding register (5.3 to 5.8 ns). Seed 2 places that block RAM 19
-  rows from its holding registers. No cut in the logic brings ``lrx`` to 200 MHz
-  out of context while this read stays as it is.
+- The read of the staging buffer into a drain lane's holding register takes
+  5.2 to 5.6 ns, and it is the worst ``lrx`` path of seeds 2 and 4. No cut in
+  the logic brings ``lrx`` to 200 MHz out of context while this read stays as
+  it is.
 - On seed 1 the worst ``ltx`` paths are the reads of the four receive buffers
-  into their second output register (5.3 to 5.5 ns) and of the replay buffer
-  into its second read register (5.1 ns). The worst logic path there is the
-  output-free term of a receive buffer (5.1 ns). The other seeds' ``ltx`` paths
-  are not listed here.
+  into their second output register (5.1 to 5.3 ns) and of the replay buffer
+  into its second read register (5.2 ns). The worst logic paths there are the
+  link ready flag and the replay request (5.0 ns). The other seeds' ``ltx``
+  paths are not listed here.
 
-The next ``lrx`` paths are the bitwise CRC compare (4.7 to 5.3 ns, three LUT
-levels from the CRC state and the CRC word), the header check in
-``link_rx_phy`` (4.9 to 5.2 ns, two LUT levels of lane rotation and three of
-parity), the write pointer (4.5 to 4.9 ns) and the NAK request count (4.4 to
-4.7 ns). On seed 1 a drain lane's start term takes 5.1 ns. The syndrome stage is
-a plain register hop (1.2 to 1.3 ns).
+The worst ``lrx`` path of seed 1 is the NAK request count (5.3 ns, six LUT
+levels from the distance flags), and that of seed 3 the free count of an
+inbound crossing buffer (5.5 ns). Over the four seeds the NAK request count
+takes 4.8 to 5.4 ns, the header check in ``link_rx_phy`` 5.0 to 5.1 ns (two LUT
+levels of lane rotation and three of parity), the write pointer 4.9 to 5.1 ns,
+the bitwise CRC compare 4.7 to 5.1 ns (three LUT levels from the CRC state and
+the CRC word) and a drain lane's start term 5.0 to 5.2 ns.
 
 Receiver
 ~~~~~~~~

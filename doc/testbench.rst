@@ -608,8 +608,12 @@ The match by identification was run by hand on two copies of
 ``tb/model/reference.cpp``. Without the read of connection 24 at offset 4,380
 the case failed at 1,423.4 µs with "no registered read", and with that
 retransmission recorded as sent from its host frame it failed at the same time
-with "sent from its host frame". The planted fault of the four-state run is
-part of ``make -C tb xcheck``.
+with "sent from its host frame". The order check of the host-link receiver's
+staging pointers was run once by hand on a copy of ``rtl/link/link_rx.sv`` whose
+re-initialisation sets the write pointer to the commit point even in the cycle
+of a good verdict, and ``tb_link_init_after_frame_a`` stopped at 131.6 µs with
+"staging pointers out of order (release 1828, commit 25, write 1828)". The
+planted fault of the four-state run is part of ``make -C tb xcheck``.
 
 Four-state run
 --------------
@@ -693,19 +697,20 @@ smoke and every directed case and merges the data with ``verilator_coverage``.
 Results
 -------
 
-Every target below ran at 960473b. ``selftest`` was not run.
+Every target below ran at 4a77a3a, whose RTL is that of 8abd68a. ``selftest``
+passes (8 of 8).
 
 ==================  =====  ======  ======  ==================================================
 Target              Cases  Passed  Failed  Note
 ==================  =====  ======  ======  ==================================================
-``coverage``        61     57      4       the four listed allocator misses; 96.7% of
+``coverage``        63     59      4       the four listed allocator misses; 96.7% of
                                            the ``rtl/`` lines
 ``smoke``           1      1       0       87 frames checked by the reference model, none
                                            excused
-``cases``           60     56      4       the four listed allocator misses; 5,843 frames
+``cases``           62     58      4       the four listed allocator misses; 5,891 frames
                                            checked by the reference model, 12 excused
 ``long``            2      2       0       949.3 to 949.4 Mb/s of payload a port in
-                                           ``tb_long_rate`` (18.4 ms simulated, 7 min), 743 to
+                                           ``tb_long_rate`` (18.4 ms simulated, 9 min), 743 to
                                            745 minimum frames a port, all delivered, in
                                            ``tb_long_min_frames``
 ``xcheck``          2      2       0       the design passes with no unknown control
@@ -729,7 +734,7 @@ head of their chain, some of them after the ACK that covered them (on 941a963,
 connection 21 at offset 13,140 was read 19 µs after its ACK and sent 60 µs
 after it).
 
-Line coverage of ``rtl/`` from the smoke and the 60 directed cases:
+Line coverage of ``rtl/`` from the smoke and the 62 directed cases:
 
 ==========  ======  ======  ========
 Folder      Lines   Hit     Coverage
@@ -738,14 +743,14 @@ alloc       948     903     95.3%
 common      111     111     100.0%
 conntab     779     716     91.9%
 io          127     127     100.0%
-link        1,606   1,586   98.8%
+link        1,607   1,587   98.8%
 mac         416     403     96.9%
 rx          581     563     96.9%
 sdram       498     482     96.8%
 tcp         1,298   1,256   96.8%
 top         81      81      100.0%
 tx          508     498     98.0%
-Total       6,953   6,726   96.7%
+Total       6,954   6,727   96.7%
 ==========  ======  ======  ========
 
 The 90% target is met. Of the lines still unhit, some sit in functions that

@@ -765,15 +765,16 @@ the board reset release at 2 µs the SDRAM command and address pins were
 unknown until 2.35 µs and ``programn_out`` and the PHY management pins until
 2.34 µs. The planted copy failed at the first checked sample with
 "phy_reset_n is unknown". The host-link data pins were last unknown at 4.8 µs.
-The RGMII transmit data of all four ports is unknown from 51.13 µs to the end,
-and the run counts 80,001 samples with an unknown data pin. Probes of the
+The run counts 80,001 samples with an unknown data pin, the RGMII transmit
+data of all four ports, which a probe at 960473b found unknown from 51.13 µs to
+the end. The start was not probed again at 4a77a3a. Probes of the
 elaborated netlist trace this to reads of unwritten connection-table words
 before the table runs, as the README's known issues describe.
 
-``netlist-smoke`` ran from an empty netlist folder in about 70 minutes beside
-the routing runs: ``dp16kd-check`` passed, and ``tb_smoke`` passed on the
-netlist of variant A (2,393 µs simulated in 316 s, 87 frames checked by the
-reference model, none excused).
+``netlist-smoke`` ran from an empty netlist folder in about two hours beside
+eight routing runs, most of it the Verilator build: ``dp16kd-check`` passed,
+and ``tb_smoke`` passed on the netlist of variant A (2,393 µs simulated in
+322 s, 87 frames checked by the reference model, none excused).
 
 Known misses
 ------------

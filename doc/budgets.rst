@@ -202,27 +202,31 @@ the design.
 Timing of the whole design
 --------------------------
 
-Variant A placed and routed by ``make pnr`` at 960473b (runs G-1, G-4 and G-8
-of ``runs/a-route-9.md``, the three seeds of eight that finished routing)
-reaches these figures.
+Variant A placed and routed by ``make pnr`` at 8abd68a (runs H-1 to H-8 of
+``runs/a-route-10.md``, the six seeds of eight that finished routing) reaches
+these figures.
 
-===========  ============  ==========================  ==========================  ==========================
-Clock        Target (MHz)  Seed 1 (MHz)                Seed 4 (MHz)                Seed 8 (MHz)
-===========  ============  ==========================  ==========================  ==========================
-core         90            97.7                        84.4                        78.9
-mem          125           148.0                       123.3                       130.6
-lrx          150           154.1                       161.1                       145.6
-ltx          150           154.0                       136.3                       149.2
-rx0 to rx3   125           178.4, 166.2, 196.8, 136.1  169.1, 189.6, 174.5, 172.1  127.3, 187.5, 186.4, 156.0
-osc          25            125.5                       121.0                       131.2
-===========  ============  ==========================  ==========================  ==========================
+======  ======  ======  ======  ======  ======  ======  ======
+Clock   Target  Seed 1  Seed 3  Seed 4  Seed 6  Seed 7  Seed 8
+======  ======  ======  ======  ======  ======  ======  ======
+core    90      97.4    84.9    88.6    89.8    97.9    87.5
+mem     125     130.8   146.3   130.5   141.0   131.6   131.8
+lrx     150     132.2   156.1   144.6   145.0   149.8   137.5
+ltx     150     169.6   135.9   148.4   139.3   141.6   145.3
+rx0     125     188.5   188.9   147.0   163.1   163.4   127.9
+rx1     125     190.3   179.2   190.0   175.0   173.9   171.4
+rx2     125     190.8   175.8   148.7   175.0   187.7   170.2
+rx3     125     160.9   160.1   176.7   185.2   174.0   164.1
+osc     25      137.0   131.2   132.3   110.2   145.9   132.0
+======  ======  ======  ======  ======  ======  ======  ======
 
-Seed 1 meets every clock, with the smallest margins on the word clocks
-(2.6% on ltx and 2.7% on lrx). Seeds 4 and 8 miss three clocks each, on the
-SDRAM queue (core), the MAC transmit framing load enable (mem), the assembler's
-next state (ltx) and the receiver's CRC compare (lrx), so the same netlist
-moves by 19 MHz of core and 25 MHz of mem between seeds. Wire makes up 72 to
-84% of each worst path read in the run record.
+No seed meets every clock. Seed 1 misses only lrx, on the receiver's NAK
+request count, which is the worst lrx path of five seeds (6.67 to 7.56 ns)
+since its enable was gated with the re-initialisation (``runs/a-route-10.md``). The core misses on the
+SDRAM queue and on LUT RAM write data, and ltx on the assembler's decisions and
+the ltx link reset. At 960473b seed 1 met every clock (core 97.7, mem 148.0,
+lrx 154.1, ltx 154.0 MHz, ``runs/a-route-9.md``). The same netlist moves by
+13 MHz of core and 24 MHz of lrx between seeds.
 
 
 Rates and margins

@@ -51,43 +51,53 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-The RTL is that of 960473b. After the first routing of variant A it took one
+The RTL is that of 8abd68a. After the first routing of variant A it took one
 change for the defects found then (a14f4b1), one that takes transmit completions
 at any queue level (941a963), the host-link cold reset on the word-clock edges
 with the word-clock path cuts (5e52880 to 8072bcb), register stages on the
 routed critical paths of the core and mem clocks (b5276b8 to 0615e7a), the
 MAC transmit staging register with further word-clock cuts (3064a06), and one
-change for the routed misses and router1 stalls of 3064a06 (960473b). Rows name
-the commit they were run on. A run of `.ci/run` in a fresh clone of fcff4a8,
-with an empty HOME, passed in 14 minutes.
+change for the routed misses and router1 stalls of 3064a06 (960473b), and one
+change to the host-link receiver for an INIT that meets a frame's verdict
+(8abd68a). Rows name
+the commit they were run on. A run of `.ci/run` in a fresh clone of 4a77a3a,
+with an empty HOME, passed in 20 minutes 26 seconds while eight place-and-route
+runs and the coverage and netlist runs shared the machine (14 minutes 24
+seconds at fcff4a8).
+
+Met at 8abd68a: every test target listed below, with its listed misses, and
+variant A's packing. Open: no routed seed of 8abd68a meets every clock (lrx
+misses on the NAK request count, see Known issues), and variant B does not fit
+the block RAM.
 
 | Item | State | Where it comes from |
 |---|---|---|
 | Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the models were not changed since, and were not read again against the RTL changes of c1e1a29, a14f4b1 and 960473b |
-| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on fcff4a8 |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on fcff4a8, `doc/unit_tests.rst` |
-| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on fcff4a8, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions) | 56 of 60 pass, 4 listed misses (the allocator double-error cases); 5,843 frames checked by the reference model, 12 excused | `make sim-cases` on 960473b, `doc/testbench.rst` |
-| Line coverage of the RTL by the top-level testbench | 96.7% against 90% | `make -C tb coverage` on 960473b |
-| Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` in `make sim-cases` on 960473b |
-| Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 960473b, `doc/units/host_link.rst` |
-| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 960473b |
-| Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control sample from 40 µs, planted copy caught; 80,001 samples with an unknown data pin, the RGMII transmit data of all four ports from 51.1 µs (known issue) | `make -C tb xcheck` on 960473b |
-| Smoke run on the synthesized netlist of variant A | passes (about 70 minutes from the RTL) | `make -C tb netlist-smoke` on 960473b, `doc/testbench.rst` |
+| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on 4a77a3a |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on 4a77a3a, `doc/unit_tests.rst` |
+| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on 4a77a3a, `doc/testbench.rst` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions, a host INIT one to three words after a frame) | 58 of 62 pass, 4 listed misses (the allocator double-error cases); 5,891 frames checked by the reference model, 12 excused | `make sim-cases` on 4a77a3a, `doc/testbench.rst` |
+| Line coverage of the RTL by the top-level testbench | 96.7% against 90% | `make -C tb coverage` on 4a77a3a |
+| Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` in `make sim-cases` on 4a77a3a |
+| Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 4a77a3a, `doc/units/host_link.rst` |
+| Host link, a new host session whose INIT follows a frame by one to three words | the frame ahead of the INIT is dropped at one word and delivered whole at two and three, and every frame of each new session reaches its port, in both variants | `tb_link_init_after_frame_a`, `_b` in `make sim-cases` on 4a77a3a; both failed in their second round on b6afa34 |
+| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 4a77a3a |
+| Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control sample from 40 µs, planted copy caught; 80,001 samples with an unknown data pin, the RGMII transmit data of all four ports (known issue) | `make -C tb xcheck` on 4a77a3a |
+| Smoke run on the synthesized netlist of variant A | passes (2 hours from the RTL beside eight place-and-route runs, most of it the single-job Verilator build) | `make -C tb netlist-smoke` on 4a77a3a, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on fcff4a8, `tests/reset_waivers.txt` |
-| Synthesis and packing, variant A | 59,814 of 83,640 LUT sites (71.5%), 48,725 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on fcff4a8 |
-| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 61,325 LUT sites (73.3%) | `make pack VARIANT=B` in CI on fcff4a8, `doc/budgets.rst` |
+| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on 4a77a3a, `tests/reset_waivers.txt` |
+| Synthesis and packing, variant A | 59,793 of 83,640 LUT sites (71.5%), 48,726 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on 4a77a3a |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 61,287 LUT sites (73.3%) | `make pack VARIANT=B` in CI on 4a77a3a, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
-| Every unit out of context a third above its clock | met except the host-link word clocks (lrx 172.1 to 188.6, ltx 181.2 to 188.0 against 200 MHz, four seeds on 960473b) and one SDRAM seed | `doc/budgets.rst` |
-| Place and route of variant A, seed 1 | routed in 11,697 s: every clock met (core 97.7, mem 148.0, lrx 154.1, ltx 154.0, rx0 to rx3 136.1 to 196.8 MHz), timing check passes, bitstream packs | `make pnr VARIANT=A SEED=1` on 960473b, run G-1 of `runs/a-route-9.md` |
-| Place and route of variant A, seeds 4 and 8 | seed 4 routed in 14,144 s: core 84.4, mem 123.3 and ltx 136.3 MHz missed, lrx 161.1 met; seed 8 routed in 4,652 s: core 78.9, lrx 145.6 and ltx 149.2 MHz missed, mem 130.6 met; rx0 to rx3 met on both | runs G-4 and G-8 of `runs/a-route-9.md` |
-| Place and route of variant A, seeds 2, 3 and 5 to 7 | stopped unfinished in router1 after 7,400 to 14,200 s | runs G-2, G-3 and G-5 to G-7 of `runs/a-route-9.md` |
+| Every unit out of context a third above its clock | met except the host-link word clocks (lrx 177.3 to 190.5, ltx 174.6 to 187.3 against 200 MHz, four seeds on 8abd68a) and one SDRAM seed | `doc/budgets.rst` |
+| Place and route of variant A, seeds 1, 3, 4 and 6 to 8 | no seed meets every clock, timing check fails on all six, bitstreams pack. Seed 1 misses only lrx (132.2 MHz; core 97.4, mem 130.8, ltx 169.6), seed 7 lrx (149.8) and ltx (141.6). lrx misses on five seeds on the NAK request count (6.67 to 7.56 ns), core on four (84.9 to 89.8), ltx on five (135.9 to 148.4); mem and rx0 to rx3 are met on all | `make pnr VARIANT=A SEED=1` to `8` on 8abd68a, runs H-1 to H-8 of `runs/a-route-10.md` |
+| Place and route of variant A, seeds 2 and 5 | stopped unfinished in router1 after 16,122 and 16,234 s | runs H-2 and H-5 of `runs/a-route-10.md` |
+| Place and route of 960473b | seed 1 met every clock (core 97.7, mem 148.0, lrx 154.1, ltx 154.0 MHz), seeds 4 and 8 missed three clocks each, five seeds stopped in router1 | runs G-1 to G-8 of `runs/a-route-9.md` |
 | Place and route of 3064a06 | seeds 2 and 3 routed and missed lrx (120.5, 120.4 MHz), seed 2 the core (84.0) and seed 3 rx1 and rx2 (99.9, 95.1); seeds 1 and 4 stopped in router1 | runs F-1 to F-4 of `runs/a-route-8.md` |
 | Place and route of 4df20c7 | no seed met every clock: core 95.2 to 95.8 MHz met, mem 74.5 to 110.9, lrx 133.0 to 143.5, ltx 130.8 to 147.2 MHz missed; seed 4 stalled | runs E-1 to E-4 of `runs/a-route-7.md` |
 | Place and route of 941a963 and a14f4b1 | no seed met every clock; core 82.0 to 91.1 MHz | `runs/a-route-4.md`, `runs/a-route-5.md`, endpoints and a trial in `runs/a-route-6.md` |
 | Place and route of variant B | not run, B does not fit | |
-| Planted faults | 3 drawn, each caught | `make faults` in CI on fcff4a8, `tests/faults.tsv` |
+| Planted faults | 3 drawn, each caught | `make faults` in CI on 4a77a3a, `tests/faults.tsv` |
 
 ## Known issues
 
@@ -102,34 +112,42 @@ Device fit and timing
   transport-control record (64, 56, then 50 blocks) and one put the B page table
   into 32 blocks. Each chain record is kept by the allocators of both channels;
   one shared chain-record RAM would save 17 blocks. A listed miss in CI. Open.
-- Variant A packs to 71.0% of the LUT sites against the requirements'
-  estimate of 57%. By the unit figures of `doc/budgets.rst` the MACs, builders
+- Variant A packs to 59,793 LUT sites, 71.5% (`make pack` at 8abd68a), against
+  the requirements' estimate of 57%. By the unit figures of `doc/budgets.rst` the MACs, builders
   and parsers are below their estimates and the other units above, most of all
   the host link (9,403 against 3,000), transport control (9,300 against 2,500)
   and the allocators (4,302 a channel against 2,500). Area work on every unit
   took the design from 100% to 68.6%, the carry chains kept for timing add
   0.9%, the mends of a14f4b1 and 941a963 (mostly the two inbound drain lanes of
-  the host link) 1.4%, and the register stages and host-link changes since then
-  0.1% (at 3064a06).
-- Seed 1 of 960473b meets every clock of variant A after routing (core 97.7,
-  mem 148.0, lrx 154.1, ltx 154.0 MHz, `runs/a-route-9.md`), but seeds 4 and 8
-  miss three clocks each, and seeds 2, 3 and 5 to 7 did not finish routing.
-  Seed 4 misses the core on the SDRAM queue's `in_poison_next` cone (84.4 MHz),
-  mem on the MAC transmit framing load enable (123.3 MHz) and ltx on the
-  assembler's next state (136.3 MHz). Seed 8 misses the core on an SDRAM queue
-  block RAM address driven from logic 75 columns away (78.9 MHz), lrx on the
-  CRC compare `match_next` that 960473b added (145.6 MHz) and ltx (149.2 MHz).
-  So the clocks are met on one routed seed of three. Open.
+  the host link) 1.4%, the register stages and host-link changes since then
+  0.1% (at 3064a06), and the register stages and flags of 960473b 0.5%.
+- No routed seed of 8abd68a meets every clock of variant A
+  (`runs/a-route-10.md`), where seed 1 of 960473b did. The lrx clock misses on
+  five of six routed seeds on the receiver's NAK request count (6.67 to
+  7.56 ns, 132.2 MHz on seed 1, which meets every other clock). 8abd68a gates
+  the NAK request of a bad verdict with the re-initialisation, which adds the
+  INIT decode to that enable (the LUT depth before and after was not compared):
+  out of context the count takes 4.69
+  and 4.71 ns without the gate and 5.33 and 5.41 ns with it (seeds 1 and 2). A
+  form that keeps the enable at its former depth is not written. The core
+  misses on four seeds (84.9 to 89.8 MHz) on the SDRAM queue's client buffer
+  write into its block RAM address and on LUT RAM write data in the SDRAM
+  channel and transport control, and ltx on five (135.9 to 148.4 MHz) on the
+  assembler's decisions and on the ltx link reset reaching the status
+  synchronizer across the device (6.2 to 6.7 ns of one net). These paths were
+  also seen at 960473b, where seed 4 missed the core on the SDRAM queue's
+  `in_poison_next` cone and mem on the MAC transmit framing load enable. Open.
 - The MAC transmit framing registers (`word`, `queued`, about 40 flops) still
   take their load enable from a framing decision of two or three LUTs. On seed
   2 of 3064a06 they were spread over x = 25 to 68 with the framing logic at
   x = 19 (7.22 ns, mem met), and out of context it is the worst transmit path
   of seed 2 at 960473b (5.43 ns). A fix needs the load predicted a cycle ahead
   or a two-slot queue beside the FIFO. Open.
-- Routing depends on the seed. On 960473b router1 took 4,652 s (seed 8),
+- Routing depends on the seed. On 8abd68a router1 took 3,989 to 14,960 s on
+  six seeds, and two were stopped after 16,100 s, with eight seeds and the
+  simulation runs on the machine. On 960473b it took 4,652 s (seed 8),
   11,697 s (seed 1) and 14,144 s (seed 4), and five more seeds were stopped
-  unfinished after 7,400 to 14,200 s,
-  with four to eight seeds and the simulation runs on the machine. The netlist
+  unfinished after 7,400 to 14,200 s. The netlist
   of 3064a06 routed in 3,121 and 6,227 s on two seeds. Why the new netlist
   routes slower was not traced. The longest stalls at the start of router1
   (3,280 and 1,940 s on seeds 1 and 4 of 3064a06) were the board reset's
@@ -150,10 +168,14 @@ Device fit and timing
   keep every carry chain, while the whole design builds short sums from LUTs in
   every unit but the allocators, MACs, host link and parsers, so they overstate
   what the other units reach in the design.
-- The host-link word clocks reach lrx 172.1 to 188.6 and ltx 181.2 to 188.0 MHz
-  out of context against the 200 MHz aim (four seeds at 960473b). The worst
-  lrx path on every seed is the staging buffer read into a drain lane's holding
-  register (5.3 to 5.8 ns). Block RAM is inferred without the DP16KD
+- The host-link word clocks reach lrx 177.3 to 190.5 and ltx 174.6 to 187.3 MHz
+  out of context against the 200 MHz aim (four seeds at 8abd68a). The staging
+  buffer read into a drain lane's holding register takes 5.2 to 5.6 ns and is
+  the worst lrx path of two seeds. The other two are held by the NAK request
+  count (5.3 ns) and an inbound crossing buffer's free count (5.5 ns). The NAK
+  request count and the write pointer, which 8abd68a qualifies with a
+  re-initialisation, take 4.8 to 5.4 and 4.9 to 5.1 ns, against 4.4 to 4.7 and
+  4.5 to 4.9 ns at 960473b. Block RAM is inferred without the DP16KD
   output register, whose 4.26 ns clock-to-out leaves too little of a 5 ns
   cycle. A version that placed the blocks with that register (ad95fa8) reached
   174.0 to 192.5 MHz and was taken out, because in 36-bit mode its port A
@@ -161,23 +183,27 @@ Device fit and timing
   write clock, and the device's use of that enable could not be checked here.
   The SDRAM mem clock misses on one seed by 0.1 MHz.
 - The routed delays between clock domains are reported per pair of domains
-  (`runs/a-route-9.md`), not per crossing of the list in `doc/clocks.rst`. On
-  seed 1 of 960473b every pair is within the smallest bound listed for it (osc
-  to rx2 7.83 ns against 8.0). On the seeds of 3064a06 osc to rx1 and rx2 passed
-  it (up to 9.01 ns) on asynchronous assertions of the board reset into reset
-  synchronizers. The release paths of those pairs and the crossings one by one
+  (`runs/a-route-10.md`), not per crossing of the list in `doc/clocks.rst`. On
+  seeds 1 and 7 of 8abd68a osc to rx1 (9.61 ns) and osc to rx2 (8.60 ns) pass
+  the smallest bound listed for them (8.0 ns), on asynchronous assertions of the
+  board reset into reset synchronizers, as on the seeds of 3064a06 (up to
+  9.01 ns). Every other pair is within its bound, and on seed 1 of 960473b every
+  pair was. The release paths of those pairs and the crossings one by one
   are not checked. The SDRAM data output enable is a fabric flop, because
   nextpnr-ecp5 does not pack it into the I/O cell, and its 2.5 ns bound is not
   checked.
 
 Function
 
-- By reading of `link_rx`: if a frame's good verdict falls in the same cycle
-  as a re-initialisation (an INIT two words after its CRC word), the write
-  pointer is set back to the commit pointer from before that frame while the
-  frame is committed, so later frames could overwrite its staging words before
-  it is drained. No case reaches this order, and the behaviour was left as it
-  was. Open.
+- By reading of `link_tx`: a NAK that the receiver asked for shortly before a
+  re-initialisation and that has not yet left is sent once the new session
+  runs, naming that session's expected number. The host then replays the frames
+  it holds unacknowledged, which costs time and loses nothing. No case checks
+  this order. Open.
+- An INIT right after the CRC word of a frame, before its verdict, drops that
+  frame, and a host whose link layer was cold reset does not send it again.
+  The host-link note counts a frame as accepted at its verdict, so this follows
+  the rule, but the frame is lost.
 - Four directed top-level cases on the allocator's double errors fail
   (`tests/known_misses.txt`). Two inject their double error before the first
   payload, into the head of the free list, so the first append repairs a free
@@ -296,10 +322,14 @@ Verification
   that word is never tested.
 - No directed case places a bad link frame back to back with a long frame and
   its replay on purpose; that order is reached by timing in `tb_variant_b` and
-  `tb_r8_coalesced_acks` only.
+  `tb_r8_coalesced_acks` only. No case loses the lock in the cycle of a frame's
+  CRC word, or sends a bad frame whose verdict meets an INIT, so those two
+  orders of `link_rx` rest on reading and on the simulation check of the
+  staging pointers.
 - The four-state run uses a yosys elaboration of the RTL, because Icarus 13
   cannot read the source. At 960473b the RGMII transmit data of all four ports
-  is unknown from 51.13 µs. Probes of the elaborated netlist trace it to the
+  is unknown from 51.13 µs. The run at 4a77a3a counts the same 80,001 samples,
+  and the time they start was not probed again. Probes of the elaborated netlist trace it to the
   connection table. Its lookup side reads table words every frame, also before
   the clear pass has written them, and the ECC flags of such a read are taken
   as a suspect word (`conn_table.sv`, the capture under `lookup_table_phase`)

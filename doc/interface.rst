@@ -80,7 +80,10 @@ PHY management and configuration
 
 ``phy_mdc[0]`` and ``phy_mdio[0]`` serve PHYs 0 to 2 and bus 1 serves PHY 3.
 ``phy_reset_n`` is low after a core reset until the host clears the bit in
-PHY_CONTROL. ``flash_cs_n`` is held high and ``flash_dq`` is not driven in user
+PHY_CONTROL. A core reset ends an MDIO frame in progress. ``phy_mdc`` stays
+low and ``phy_mdio`` is not driven from the reset until the next command, and
+from the first cycle after the reset MDIO_COMMAND and MDIO_STATUS read zero and
+a command is accepted. ``flash_cs_n`` is held high and ``flash_dq`` is not driven in user
 mode. ``programn_out`` is high (released) except for the 2.8 µs reload pulse.
 
 Host link channels

@@ -9,7 +9,7 @@ VERILATOR ?= verilator
 VFLAGS    := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -O2
 RUN_LIMIT := 120
 
-TESTS := secded fifo_sync async_fifo cdc_value sync_cells mac rx_parser link_counters
+TESTS := secded fifo_sync async_fifo cdc_value sync_cells mac rx_parser link_counters mdio_master
 
 # SOURCES
 COMMON_PKG := $(RTL)/common/toe_pkg.sv $(RTL)/common/secded_pkg.sv
@@ -25,6 +25,7 @@ rx_parser_FILES  := $(COMMON_PKG) $(RTL)/rx/rx_pkg.sv -y $(RTL)/rx -y $(RTL)/com
                     $(RTL)/rx/rx_parser.sv rx_parser/rx_parser_tb.sv
 link_counters_FILES := $(RTL)/link/link_pkg.sv -y $(RTL)/common $(RTL)/link/link_counters.sv \
                        link/link_counters_tb.sv
+mdio_master_FILES   := $(COMMON_PKG) -y $(RTL)/common $(RTL)/io/mdio_master.sv io/mdio_master_tb.sv
 
 .PHONY: all clean $(TESTS)
 

@@ -17,18 +17,21 @@ One test runs alone with ``make -C tests/unit mac`` (or ``rx_parser``,
 given in ``BUILD``. ``RTL`` points the tests at another copy of the RTL tree,
 which is how the planted faults below were run.
 
-=================  ========================================  ============================================
-Testbench          File                                      Device under test
-=================  ========================================  ============================================
-``secded_tb``      ``tests/unit/common/secded_tb.sv``        ``secded_enc`` and ``secded_dec``
-``fifo_sync_tb``   ``tests/unit/common/fifo_sync_tb.sv``     ``fifo_sync``
-``async_fifo_tb``  ``tests/unit/common/async_fifo_tb.sv``    ``async_fifo``
-``cdc_value_tb``   ``tests/unit/common/cdc_value_tb.sv``     ``cdc_value``
-``sync_cells_tb``  ``tests/unit/common/sync_cells_tb.sv``    ``sync_level`` and ``reset_sync``
-``mac_tb``         ``tests/unit/mac/mac_tb.sv``              ``mac`` with its transmit and receive sides
-``rx_parser_tb``   ``tests/unit/rx_parser/rx_parser_tb.sv``  ``rx_parser`` with its ingest, options, copy
-                                                             and FIFO modules
-=================  ========================================  ============================================
+====================  ========================================  ============================================
+Testbench             File                                      Device under test
+====================  ========================================  ============================================
+``secded_tb``         ``tests/unit/common/secded_tb.sv``        ``secded_enc`` and ``secded_dec``
+``fifo_sync_tb``      ``tests/unit/common/fifo_sync_tb.sv``     ``fifo_sync``
+``async_fifo_tb``     ``tests/unit/common/async_fifo_tb.sv``    ``async_fifo``
+``cdc_value_tb``      ``tests/unit/common/cdc_value_tb.sv``     ``cdc_value``
+``sync_cells_tb``     ``tests/unit/common/sync_cells_tb.sv``    ``sync_level`` and ``reset_sync``
+``mac_tb``            ``tests/unit/mac/mac_tb.sv``              ``mac`` with its transmit and receive sides
+``rx_parser_tb``      ``tests/unit/rx_parser/rx_parser_tb.sv``  ``rx_parser`` with its ingest, options, copy
+                                                                and FIFO modules
+``link_counters_tb``  ``tests/unit/link/link_counters_tb.sv``   ``link_counters``, the host-link receiver
+                                                                counters
+``mdio_master_tb``    ``tests/unit/io/mdio_master_tb.sv``       ``mdio_master``
+====================  ========================================  ============================================
 
 Stimulus changes a fraction of a nanosecond after the clock edge and monitors
 sample at the edge, so the DUT and the checkers always see the same values.
@@ -529,3 +532,133 @@ another within five cycles took over its fields.
 Not covered: double errors in the record RAM and the SECDED counters, a persist
 expiry that sends ``TX_RETRANSMIT`` below ``snd_nxt``, and the sweep dropping RTT
 timings older than 2,047 ms.
+
+Host-link counters
+------------------
+
+``link_counters_tb`` runs three cases of ``link_counters`` with its six counters
+at once: a 150 MHz source clock and a 90 MHz core clock, the two swapped, and a
+source whose period moves by ±9% around 6.667 ns along a triangle of 4,000
+cycles. Each counter counts events at a rate drawn anew for every window of 100
+to 500 source cycles. Some windows have one counter or all six counting in every
+cycle, and some are idle. The testbench counts every event at a source edge
+outside reset and keeps its time. Like the register of the host link, it keeps
+the last copy of each counter and clears the copies with ``core_rst``.
+
+The specification lets a host-link counter lag its events by up to 1 µs, which is
+150 events at one event a cycle on the 150 MHz lrx clock. The checks are these:
+
+- No copy is above the events counted since the last source reset, and the copies
+  of a counter never step back between source resets.
+- In every core cycle from 1 µs after the end of the last reset on, every kept
+  copy counts every event older than 1 µs.
+- 1 µs after the events stop, every copy equals its count. This is checked after
+  mixed traffic, after 400 cycles with an event in every cycle on each counter
+  alone and 2,000 on all six, after runs of 1 to 4 events between idle stretches
+  of 1,000 to 4,000 cycles, and after the reset phases below.
+- A source reset of 15 to 60 cycles in mid-traffic clears every counter. One
+  event on each counter in the first source cycle after it, and no other, must
+  read 1. The same is checked after the first reset and after a reset of both
+  sides together.
+- A core reset alone in mid-traffic leaves the counts of the source side, and the
+  copies after it must carry on from them.
+- ``copy_valid`` is low at every core edge in ``core_rst``.
+
+Each case runs four source resets, four core resets and four of both sides, the
+last three of each kind in turn with traffic between them. The test passes on
+the RTL as it stands. We also ran it with seeds 1 to 10 and saw no failure.
+
+A source reset alone that is shorter than about three core cycles lets a copy
+taken before the reset reach the core after it, with its old value. We saw this
+in a run with source resets of 1 to 3 cycles, where the check on copies above
+their count failed. In the card the link layer is reset only by a cold reset,
+which is held on the osc clock until both link layers are in reset (host-link
+note, Cold reset), so it should always last several osc cycles. The testbench
+keeps its source resets at 15 or more cycles. We did not simulate the reset path
+of the card for this case.
+
+Not covered: the wrap at 32 bits, which would take 2^32 events, and a copy read
+while the source changes it, which a simulation without metastability cannot
+show.
+
+PHY management
+--------------
+
+``mdio_master_tb`` runs two cases of ``mdio_master`` on a 90 MHz core clock. One
+sets ``HALF_PERIOD`` to 3 to keep its frames short and runs every check below.
+The other keeps the default of 20 core cycles (MDC at 2.25 MHz) and runs one
+write and one read frame on each bus. Its PHY model gives read data 300 ns after
+the rising MDC edge, the most that IEEE 802.3 clause 22 allows, while the short
+case uses 22 ns.
+
+A PHY model on each bus samples MDIO at every rising MDC edge and checks each
+frame against the command that started it: exactly 32 ones, start ``01``, the
+opcode, the PHY and register address and, for a write, turnaround ``10`` and the
+data. For a read it leaves the first turnaround bit alone, then sends 0 and the 16
+bits of the register. Every bit it sends is random from the rising edge until its
+delay has passed. Its registers keep what is written to them.
+
+The testbench drives each MDIO line weakly, with the PHY's bit while the PHY sends
+and with a new random bit in every core cycle otherwise. Where the master must
+leave a line undriven, a line that differs from the weak bit is driven by the
+master, so a drive of either value is found within a few cycles. The master must
+leave both lines outside a frame, the other bus during a frame, and its own bus
+from the turnaround of a read. A frame lasts from its command until one bit time
+after its 64th rising edge.
+
+- Registers. PHY_CONTROL reads ``0xF`` after reset with every ``phy_reset_n``
+  low. Four patterns written to it read back and appear inverted on
+  ``phy_reset_n``. PHY_INTERRUPT follows 20 patterns of ``phy_int_n``. Six
+  undecoded offsets, read and written, and writes to MDIO_STATUS and
+  PHY_INTERRUPT are answered with ``error``.
+- Frames. A write and a read go to PHY 1 or 2 on bus 0 and to PHY 3 on bus 1,
+  followed by 12 random frames, each written as soon as busy clears. MDIO_STATUS
+  is polled during every frame and must show busy up to the 64th rising edge and
+  clear one bit time after it. After a read it must hold the PHY's data, and
+  MDIO_COMMAND must read the last command taken.
+- Refused commands. A write and a read presented while a read runs, and the
+  opcodes 00 and 11 while idle, must be answered with ``error`` and start no
+  frame. The running read must finish whole and MDIO_COMMAND must keep the command
+  that started it.
+- Resets. A reset of 5 to 17 core cycles is asserted between the preamble and
+  the register address of a write frame on bus 0, and again in a read frame on
+  bus 1. After the first, MDIO_STATUS is read in the first cycle and must show
+  busy clear, and a read follows. After the second, a write is presented in the
+  first cycle and must be taken without ``error``. Both frames must come out
+  whole and correct, and PHY_CONTROL must read ``0xF`` again. From each reset
+  until the next command MDC must stay low and both lines must be released.
+- At every edge, MDC is low outside a frame, each MDC phase lasts exactly
+  ``HALF_PERIOD`` core cycles, MDIO from the master is stable 10 ns before and
+  after each rising MDC edge, every register request is answered once within 64
+  cycles, and in reset no answer comes and every ``phy_reset_n`` is low. The
+  default case also checks the MDC limits of clause 22 (160 ns high, 160 ns low,
+  400 ns period).
+
+The test passes on the RTL as it stands. We also ran it with seeds 1 to 10 and
+saw no failure.
+
+Not covered: a reset while the PHY sends read data. A PHY cut off in its data
+bits keeps driving, and the master sends exactly 32 ones before its next frame,
+so a PHY that counts out its remaining data bits on those edges drives against
+the preamble and may miss that frame. The PHY model drops its frame at every
+reset instead, and the testbench resets only before the turnaround.
+
+Faults planted in the counters and PHY management
+-------------------------------------------------
+
+Each of these faults was planted in a copy of the RTL tree. For the first of
+each list the whole of ``make -C tests/unit`` was run on the copy with ``RTL=``,
+and only that unit's testbench failed besides the listed misses. For the others
+the testbench alone was built on the copy. Every fault was caught by its
+testbench.
+
+- ``link_counters``: a pending count cleared in every cycle outside the clearing
+  sweep instead of only at its visit, the acknowledge not cleared by
+  ``core_rst``, a copy taken without waiting for the handshake, and the counters
+  not cleared after a source reset.
+- ``mdio_master``: ``busy`` left set by a reset, the master driving into the
+  turnaround of a read, the line still driven after a frame, and MDC phases a
+  cycle short.
+
+Read data taken from the second turnaround bit on was also tried. It is not a
+fault, because the 16-bit shift register drops the turnaround bit again.

@@ -641,7 +641,9 @@ Not covered: a reset while the PHY sends read data. A PHY cut off in its data
 bits keeps driving, and the master sends exactly 32 ones before its next frame,
 so a PHY that counts out its remaining data bits on those edges drives against
 the preamble and may miss that frame. The PHY model drops its frame at every
-reset instead, and the testbench resets only before the turnaround.
+reset instead, and the testbench resets only before the turnaround. In the card
+the same core reset sets PHY_CONTROL, so every PHY is held in reset until the
+host releases it, which ends such an answer. No test shows this.
 
 Faults planted in the counters and PHY management
 -------------------------------------------------

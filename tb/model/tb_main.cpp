@@ -380,6 +380,10 @@ void plan_setup() {
   steps.push_back(expect_register(0x0000, 0xFFFFFFFF, 0x544F4501, "identification"));
   uint32_t variant_word = (uint32_t(variant ? 2048 : 1024) << 16) | (uint32_t(variant ? 10 : 12) << 8) | variant;
   steps.push_back(expect_register(0x0004, 0xFFFFFFFF, variant_word, "variant"));
+
+  // A reset ends any MDIO frame, and a frame left running would still be busy here, well
+  // inside the 28.4 us that it lasts
+  steps.push_back(expect_register(0x9004, 0x80000000, 0, "MDIO idle after reset"));
   steps.push_back(write_register(0x9008, 0, "PHY reset release"));
   for (int port = 0; port < PORTS; port++) {
     uint16_t base = uint16_t(0x1000 + 0x100 * port);

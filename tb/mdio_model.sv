@@ -1,12 +1,17 @@
 // Clause 22 management interface of the PHYs on one MDIO bus.
 `timescale 1ps / 1ps
 module mdio_model #(
+  parameter int BUS = 0,
   parameter int FIRST_ADDRESS = 0,
   parameter int PHYS = 3
 ) (
   input  logic mdc,
   inout  wire  mdio
 );
+
+  import "DPI-C" function void tb_model_error(input string text, input longint time_ps);
+  import "DPI-C" function void tb_model_note(input string text, input longint time_ps);
+  import "DPI-C" function longint tb_core_reset_ps();
 
   // Registers 2 and 3 hold the identifier, every other register keeps what is written
   logic [15:0] registers [PHYS][32];
@@ -31,9 +36,12 @@ module mdio_model #(
   int          phy;
   logic        mine;
 
+  longint last_edge_ps = 0;
+
   always @(posedge mdc) begin
     logic sample;
     sample = mdio;
+    last_edge_ps = $time;
     unique case (state)
       IDLE: begin
         if (sample) ones++;
@@ -88,5 +96,22 @@ module mdio_model #(
       default: state = IDLE;
     endcase
   end
+
+  // CUT FRAMES
+  // MDC runs without a pause through a frame. A core reset ends the card's frame and holds the
+  // PHYs in reset, so a frame that stops is dropped here when a core reset was requested at most
+  // 2 us before its last MDC edge, or later. The margin covers the time that the request takes
+  // to reach the card. A frame that stops at any other time is an error.
+  always #100000
+    if ((state != IDLE || ones > 0) && $time > last_edge_ps + 1000000) begin
+      if (tb_core_reset_ps() + 2000000 < last_edge_ps)
+        tb_model_error($sformatf("MDIO bus %0d: frame stopped in %s without a core reset", BUS, state.name()),
+                       $time);
+      else
+        tb_model_note($sformatf("MDIO bus %0d: frame dropped in %s at a core reset", BUS, state.name()), $time);
+      state = IDLE;
+      ones  = 0;
+      drive = 1'b0;
+    end
 
 endmodule

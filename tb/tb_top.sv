@@ -34,8 +34,8 @@ module tb_top;
   pullup (phy_mdio[0]);
   pullup (phy_mdio[1]);
 
-  mdio_model #(.FIRST_ADDRESS(0), .PHYS(3)) u_mdio0 (.mdc(phy_mdc[0]), .mdio(phy_mdio[0]));
-  mdio_model #(.FIRST_ADDRESS(3), .PHYS(1)) u_mdio1 (.mdc(phy_mdc[1]), .mdio(phy_mdio[1]));
+  mdio_model #(.BUS(0), .FIRST_ADDRESS(0), .PHYS(3)) u_mdio0 (.mdc(phy_mdc[0]), .mdio(phy_mdio[0]));
+  mdio_model #(.BUS(1), .FIRST_ADDRESS(3), .PHYS(1)) u_mdio1 (.mdc(phy_mdc[1]), .mdio(phy_mdio[1]));
 
   // A synthesized netlist has its variant built in and takes no parameter.
 `ifdef NETLIST

@@ -87,6 +87,7 @@ uint64_t stale_release_ps = 0;
 bool host_clock_stopped = false;
 uint64_t host_clock_restart_ps = 0;
 uint64_t mem_reset_ps = 0;
+uint64_t core_reset_ps = 0;  // last core reset request, soft or board, 0 for power-up
 int card_errors_seen = 0;
 std::deque<std::function<bool()>> steps;
 std::vector<std::function<bool()>> watchers;  // polled beside the steps until they return true
@@ -1054,6 +1055,7 @@ void run_event(Event &e) {
       for (Peer *p : peers) p->allow_ident_gap();
     }
     last_reset = found->first;
+    if (found->first == "core") core_reset_ps = now_ps;
     if (found->first == "link" && link_test == "stale_controls") link->stale_controls = true;
     int rx_port = found->second - 4;
     if (rx_port < 0) {
@@ -1394,6 +1396,7 @@ void setup_link_test() {
       link->hold_init = false;
       board_reset = true;
       board_reset_until_ps = now_ps + 2000000;
+      core_reset_ps = now_ps;
       watchers.push_back([old] {
         if (!link->far_session_known() || link->far_session() == old) return false;
         stale_release_ps = now_ps + 30000000;
@@ -1599,6 +1602,7 @@ int tb_phy_ppb(int port) { return int(phy[port].ppm * 1000); }
 int tb_host_ppb() { return int(host_ppm * 1000); }
 int tb_planted_sdram() { return planted_sdram ? 1 : 0; }
 long long tb_mem_reset_ps() { return (long long)mem_reset_ps; }
+long long tb_core_reset_ps() { return (long long)core_reset_ps; }
 long long tb_sdram_retention_ps() { return (long long)(sdram_retention_us * 1000000ull); }
 
 // PROGRAMN must stay high apart from one pulse of 255 core cycles for each reload key written.
@@ -1631,6 +1635,7 @@ void tb_sdram_refresh(int channel, int count, long long time_ps) {
   board_reset = true;
   board_reset_until_ps = now_ps + 2000000;
   last_reset = "core";
+  core_reset_ps = now_ps;
   mem_reset_ps = now_ps;
 
   // A frame cut by the reset ends at the PHY only when the host releases the PHYs again after the
@@ -1641,6 +1646,11 @@ void tb_sdram_refresh(int channel, int count, long long time_ps) {
 void tb_model_error(const char *text, long long time_ps) {
   now_ps = uint64_t(time_ps);
   check_fail("%s", text);
+}
+
+void tb_model_note(const char *text, long long time_ps) {
+  now_ps = uint64_t(time_ps);
+  log_line("%s", text);
 }
 
 int tb_finish(long long time_ps) {

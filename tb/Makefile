@@ -15,6 +15,7 @@ REFMODEL  := $(BUILD)/refmodel/librefmodel.a
 REFMODEL_SOURCES := $(wildcard $(ROOT)/refmodel/*.cpp $(ROOT)/refmodel/*.h)
 
 SMOKE_CASES := $(ROOT)/tests/cases/tb_smoke.txt
+CI_CASES    := $(SMOKE_CASES) $(ROOT)/tests/cases/tb_reset_core_mdio.txt
 LONG_CASES  := $(sort $(wildcard $(ROOT)/tests/cases/tb_long_*.txt))
 DIRECTED    := $(filter-out $(SMOKE_CASES) $(LONG_CASES),$(sort $(wildcard $(ROOT)/tests/cases/tb_*.txt)))
 
@@ -55,8 +56,9 @@ $(eval $(call simulation_build,A-trace,-GVARIANT=0 --trace-fst))
 RUN = $(PYTHON) $(ROOT)/tb/run_cases.py --build $(BUILD) --jobs $(JOBS)
 
 # TARGETS
+# The CI run, both cases side by side
 smoke: $(BUILD)/A/Vtb_top
-	$(RUN) --variant A $(SMOKE_CASES)
+	$(RUN) --variant A $(CI_CASES)
 
 cases: $(BUILD)/A/Vtb_top $(BUILD)/B/Vtb_top
 	$(RUN) $(DIRECTED)

@@ -64,8 +64,12 @@ The host link checks the card at every word:
 - the card's session number steps by one at every new session, because only
   configuration clears it.
 
-The driver runs one register access at a time. After the link comes up it
-reads the identification and variant words, releases the PHYs through
+The driver runs one register access at a time. After power-up, and whenever
+the card starts a new link session, it reads the identification and variant
+words and requires ``MDIO_STATUS`` idle, because a reset ends any MDIO frame
+and no frame runs until the host starts one. After a core reset this read comes
+a few microseconds after the reset, well inside the 28.4 µs that a frame left
+running would last. The driver then releases the PHYs through
 ``PHY_CONTROL``, writes and reads back the station addresses and waits for
 ``rx_up`` on all ports. It then installs the case's connections and sends
 payload in frames of one MSS, the last one shorter with ``last`` set, only up
@@ -94,7 +98,12 @@ it can send a frame once with ``RX_ER`` or a bad FCS before its good copy.
 Each MDIO bus has a model of its PHYs' management registers, which holds the
 identifier in registers 2 and 3 and keeps what is written to the others. The
 smoke run reads an identifier and writes and reads back a register on the
-other bus through the PHY management registers.
+other bus through the PHY management registers. MDC runs without a pause
+through a frame, so the model takes a frame whose MDC stops for more than 1 µs
+as stopped. A core reset ends the card's frame and holds the PHYs in reset, so
+the model drops the frame and releases MDIO when a core reset was requested at
+most 2 µs before the last MDC edge, or later. The margin covers the time that
+the request takes to reach the card. Any other stopped frame is a model error.
 
 The peer checks every segment of the card against the specification's
 transmitted frame: addresses, EtherType, IPv4 version and length, the
@@ -287,8 +296,28 @@ matched, every event done), every connection closes with the expected
    free by audit and by counter.
 
 It also fails on any model error, on a time limit in simulated time, and on a
-case file line it does not understand. The link counters of the card are read
-and printed at the end.
+case file line it does not understand.
+
+Last, the host waits until its link has nothing queued or unacknowledged, and
+then 2 µs more, because the link counters lag their events by up to 1 µs. It
+reads the eight link counters, prints them and checks ``FRAMES_IN`` against
+its own link layer. The card counts a frame when it accepts it and clears the
+count only at a cold reset of its link (power-up, core, link or board reset),
+which the host sees as a new session of the card. Since the last such session
+the host counts:
+
+- A, the frames that an ACK, NAK or RESUME released from its replay buffer,
+- R, the frames that it dropped unacknowledged from that buffer when it
+  re-initialised its own end (``link_test`` counterexamples and
+  ``init_after_frame``).
+
+Every acknowledged frame was accepted. A cold reset of the host's end does not
+clear the card's counters, and a frame dropped there may have been accepted
+before the INIT reached the card. The frame that carries the read may or may
+not be counted yet. ``FRAMES_IN`` must therefore lie from A to A + R + 1.
+The other counters are compared only where a case gives their values in a
+register check, as the ``final`` lines of ``tb_smoke`` do for the receiver
+counters.
 
 Cases
 -----
@@ -462,6 +491,9 @@ Case                                      Covers
 ``tb_s6_double_error``                    S6 and R10: double error in a middle page, install
                                           on the same slot at once
 ``tb_reset_osc``, ``_core``, ``_link``    reset of each domain alone in mid-traffic
+``tb_reset_core_mdio``                    core resets in the preamble and in the data bits of
+                                          an MDIO read, then a command accepted at once after
+                                          the setup and a whole read of the identifier
 ``tb_reset_rx``                           reset of each receive domain in turn under
                                           back-to-back frames
 ``tb_rx_clock_loss``                      RXC stopped mid-frame, frames with ``RX_ER`` and bad FCS
@@ -545,7 +577,8 @@ Running
 ==============================  ==================================================================
 Command                         Runs
 ==============================  ==================================================================
-``make -C tb smoke``            ``tb_smoke`` on variant A, after building ``refmodel/``
+``make -C tb smoke``            the CI run, ``tb_smoke`` and ``tb_reset_core_mdio`` side by
+                                side on variant A, after building ``refmodel/``
 ``make -C tb cases``            every directed case, each on its own variant
 ``make -C tb long``             the release rate runs
 ``make -C tb coverage``         smoke and cases with line coverage, then the coverage of ``rtl/``

@@ -45,6 +45,7 @@ void HostLink::reinitialise() {
   bad_run_ = 0;
   in_frame_ = false;
   next_seq_ = 0;
+  counts.frames_abandoned += replay_.size();
   replay_.clear();
   send_index_ = 0;
   release_timer_ = 0;
@@ -425,6 +426,7 @@ void HostLink::release(int n, bool replay, const char *what) {
     return;
   }
   for (int i = 0; i < offset; i++) replay_.pop_front();
+  counts.frames_acknowledged += offset;
   send_index_ = send_index_ > size_t(offset) ? send_index_ - offset : 0;
   if (offset > 0) release_timer_ = 0;
   if (replay && send_index_ > 0) {
@@ -664,13 +666,14 @@ std::string HostLink::describe() const {
   snprintf(text, sizeof text,
            "sent %llu replayed %llu received %llu duplicates %llu crc_errors %llu header_errors %llu "
            "naks_sent %llu naks_received %llu lock_losses %llu card_retrains %llu cold %llu resumes %llu "
-           "sync_gap_max %llu bad_headers_sent %llu",
+           "sync_gap_max %llu bad_headers_sent %llu acknowledged %llu abandoned %llu",
            (unsigned long long)counts.frames_sent, (unsigned long long)counts.frames_replayed,
            (unsigned long long)counts.frames_received, (unsigned long long)counts.duplicates,
            (unsigned long long)counts.crc_errors, (unsigned long long)counts.header_errors,
            (unsigned long long)counts.naks_sent, (unsigned long long)counts.naks_received,
            (unsigned long long)counts.lock_losses, (unsigned long long)counts.far_retrains,
            (unsigned long long)counts.cold_sessions, (unsigned long long)counts.resumes,
-           (unsigned long long)counts.sync_gap_max, (unsigned long long)counts.bad_headers_sent);
+           (unsigned long long)counts.sync_gap_max, (unsigned long long)counts.bad_headers_sent,
+           (unsigned long long)counts.frames_acknowledged, (unsigned long long)counts.frames_abandoned);
   return text;
 }

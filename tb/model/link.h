@@ -66,6 +66,8 @@ class HostLink {
     uint64_t crc_errors = 0, header_errors = 0, naks_sent = 0, naks_received = 0;
     uint64_t lock_losses = 0, far_retrains = 0, cold_sessions = 0, resumes = 0;
     uint64_t bad_acks = 0, words = 0, sync_gap_max = 0, bad_headers_sent = 0;
+    uint64_t frames_acknowledged = 0;  // released from the replay buffer by ACK, NAK or RESUME
+    uint64_t frames_abandoned = 0;     // dropped from the replay buffer at a re-initialisation
   } counts;
 
   std::string describe() const;

@@ -635,14 +635,52 @@ void plan_audit(StepQueue &queue, int channel, bool closed) {
   plan_audit_result(queue, channel, closed);
 }
 
+// Waits until the host link has nothing queued or unacknowledged and then for the given time
+std::function<bool()> wait_link_idle(double settle_us, double timeout_us) {
+  auto start = std::make_shared<double>(-1), idle_since = std::make_shared<double>(-1);
+  return [=]() {
+    if (*start < 0) *start = now_us();
+    if (!link->idle() || host->busy()) {
+      *idle_since = -1;
+      if (now_us() - *start <= timeout_us) return false;
+      check_fail("host link not idle within %.0f us at the end of the run, FRAMES_IN cannot be checked", timeout_us);
+      return true;
+    }
+    if (*idle_since < 0) *idle_since = now_us();
+    return now_us() >= *idle_since + settle_us;
+  };
+}
+
+// Host link counts at the card's last cold reset of its link
+HostLink::Counts card_session_counts;
+
 void plan_report() {
   for (const Event &e : final_checks) plan_register_check(steps, e.action, e.args);
+
+  // FRAMES_IN counts every frame that the card accepted since its last cold reset. A frame that
+  // the host saw acknowledged was accepted, and one that the host dropped unacknowledged at its
+  // own cold reset may have been. The request frame may or may not be counted yet.
+  steps.push_back(wait_link_idle(2, 200));
+  auto acknowledged = std::make_shared<uint64_t>(0), abandoned = std::make_shared<uint64_t>(0);
+  steps.push_back([=] {
+    *acknowledged = link->counts.frames_acknowledged - card_session_counts.frames_acknowledged;
+    *abandoned = link->counts.frames_abandoned - card_session_counts.frames_abandoned;
+    return true;
+  });
   static const char *names[] = {"frames in", "frames out", "CRC errors", "NAKs", "replays", "lock losses",
                                 "retrains", "drops"};
   for (int i = 0; i < 8; i++)
-    steps.push_back(register_step(uint16_t(0x6004 + 4 * i), false, 0, [i](uint32_t value, int status) {
+    steps.push_back(register_step(uint16_t(0x6004 + 4 * i), false, 0, [=](uint32_t value, int status) {
       CHECK(status == ST_OK, "link counter read answered 0x%02x", status);
       log_line("card link counter %s: %u", names[i], value);
+      if (i != 0) return;
+      unsigned long long low = *acknowledged, high = *acknowledged + *abandoned + 1;
+      log_line("host link: %llu frames acknowledged and %llu abandoned unacknowledged since the card's last cold "
+               "reset, FRAMES_IN must lie from %llu to %llu", low, (unsigned long long)*abandoned, low, high);
+      CHECK(status == ST_OK && value >= low && value <= high,
+            "FRAMES_IN is %u, the host saw %llu frames acknowledged and %llu abandoned unacknowledged since the "
+            "card's last cold reset, so it must lie from %llu to %llu", value, low, (unsigned long long)*abandoned,
+            low, high);
     }));
   steps.push_back([] {
     phase = FINISHED;
@@ -1188,6 +1226,7 @@ void run_event(Event &e) {
 void cold_reset_seen() {
   CHECK(last_reset == "core" || last_reset == "link" || phase < INSTALL,
         "the card started a new link session without a core or link reset");
+  card_session_counts = link->counts;
   log_line("%s reset seen: round %d connections are abandoned", last_reset.c_str(), round_number);
   host->forget_everything();
   steps.clear();

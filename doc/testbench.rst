@@ -648,6 +648,24 @@ of a good verdict, and ``tb_link_init_after_frame_a`` stopped at 131.6 µs with
 "staging pointers out of order (release 1828, commit 25, write 1828)". The
 planted fault of the four-state run is part of ``make -C tb xcheck``.
 
+The MDIO and link counter checks were run by hand on two copies of ``rtl/``
+with one line changed each, and on two copies of the testbench:
+
+- With the reset of ``busy`` left out of ``mdio_master``, ``tb_reset_core_mdio``
+  failed at 101.3 µs, 5.3 µs after its first core reset, with "MDIO idle after
+  reset: register 0x9004 is 0x80000000". On a copy without the setup check it
+  failed at 113.0 µs when its command was answered with ``error``. ``tb_smoke``
+  passes on this copy, because it has no core reset.
+- With the pending counts of ``link_counters`` cleared in every cycle after the
+  start-up clear, ``tb_smoke`` failed at 2,389.7 µs on its CRC_ERRORS line (0,
+  expected 1), and on a copy of the case without its ``final`` lines on
+  FRAMES_IN (693, expected 4,235 to 4,236).
+- On a copy of the RTL whose MDIO frames end after bit 43, ``tb_mdio_phy``
+  failed at 210.7 µs with "MDIO bus 0: frame stopped in HEADER without a core
+  reset".
+- On a copy of the testbench whose host link never reports idle, the wait before
+  the link counters failed at 2,750.3 µs.
+
 Four-state run
 --------------
 
@@ -803,6 +821,17 @@ data of all four ports, which a probe at 960473b found unknown from 51.13 µs to
 the end. The start was not probed again at 4a77a3a. Probes of the
 elaborated netlist trace this to reads of unwritten connection-table words
 before the table runs, as the README's known issues describe.
+
+On a tree with the testbench and RTL of 48a9f21 (RTL of 8abd68a), with the MDIO
+setup check, the cut-frame rule of the MDIO model and the FRAMES_IN check,
+``smoke`` passed both its cases and ``cases`` passed 59 of 63 with the same
+four listed misses, each 0.5 to 1.1 µs later than in the table below because of
+the added setup read. The directed cases checked 5,891 frames against the
+reference model and excused 12, as at 4a77a3a. Of the 52 runs that reached the
+FRAMES_IN check, 40 read A and 10 read A + 1. ``tb_link_init_after_frame_a``
+and ``_b`` read A + 2 with R = 3, so the frame dropped at the INIT one word
+after its CRC word was not counted. The other targets of the table were not run
+again.
 
 ``netlist-smoke`` ran from an empty netlist folder in about two hours beside
 eight routing runs, most of it the Verilator build: ``dp16kd-check`` passed,

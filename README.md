@@ -27,7 +27,8 @@ make ci
 
 `.ci/run` installs the Debian packages it uses and calls `make -j3 ci`, which
 runs the pin, flow and check-script tests, lint, the reference-model tests, the
-unit testbenches, the top-level smoke run, synthesis and packing of both
+unit testbenches, two top-level runs (`tb_smoke` and a core reset during MDIO
+frames, `tb_reset_core_mdio`), synthesis and packing of both
 variants with a utilisation check, and the planted faults of
 `tests/faults.tsv`. A failing test passes CI only as a listed miss in
 `tests/known_misses.txt`, which gives the reason for each. A listed miss that
@@ -60,10 +61,9 @@ MAC transmit staging register with further word-clock cuts (3064a06), and one
 change for the routed misses and router1 stalls of 3064a06 (960473b), and one
 change to the host-link receiver for an INIT that meets a frame's verdict
 (8abd68a). Rows name
-the commit they were run on. A run of `.ci/run` in a fresh clone of 4a77a3a,
-with an empty HOME, passed in 20 minutes 26 seconds while eight place-and-route
-runs and the coverage and netlist runs shared the machine (14 minutes 24
-seconds at fcff4a8).
+the commit they were run on. A run of `.ci/run` in a fresh clone of 48a9f21,
+with an empty HOME, passed in 15 minutes 33 seconds on an otherwise idle
+machine (20 minutes 26 seconds at 4a77a3a beside eight place-and-route runs).
 
 Met at 8abd68a: every test target listed below, with its listed misses, and
 variant A's packing. Open: no routed seed of 8abd68a meets every clock (lrx
@@ -74,9 +74,9 @@ the block RAM.
 |---|---|---|
 | Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the models were not changed since, and were not read again against the RTL changes of c1e1a29, a14f4b1 and 960473b |
 | Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on 4a77a3a |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator) | 595 checks pass, 2 listed misses | `make unit-test` in CI on 4a77a3a, `doc/unit_tests.rst` |
-| Top-level smoke run at the pins, frames checked against the reference model, audit balanced | passes | `make sim` in CI on 4a77a3a, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions, a host INIT one to three words after a frame) | 58 of 62 pass, 4 listed misses (the allocator double-error cases); 5,891 frames checked by the reference model, 12 excused | `make sim-cases` on 4a77a3a, `doc/testbench.rst` |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator, host-link counters, PHY management) | 677 checks pass, 2 listed misses | `make unit-test` in CI on 48a9f21, `doc/unit_tests.rst` |
+| Top-level CI runs at the pins: `tb_smoke` (frames checked against the reference model, audit balanced, exact receiver link counters) and `tb_reset_core_mdio` (core resets during MDIO frames); FRAMES_IN checked against the host link in both | pass | `make sim` in CI on 48a9f21, `doc/testbench.rst` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions, a host INIT one to three words after a frame, core resets during MDIO frames) | 59 of 63 pass, 4 listed misses (the allocator double-error cases); 5,891 frames checked by the reference model, 12 excused | `make sim-cases` on a tree with the testbench and RTL of 48a9f21, `doc/testbench.rst` |
 | Line coverage of the RTL by the top-level testbench | 96.7% against 90% | `make -C tb coverage` on 4a77a3a |
 | Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` in `make sim-cases` on 4a77a3a |
 | Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 4a77a3a, `doc/units/host_link.rst` |
@@ -392,6 +392,28 @@ Verification
   `scripts/tie_constants.py`, so the LUTs that the tie step adds for constant
   LUT RAM inputs are not simulated. It synthesizes with its own copy of the
   yosys commands of the top-level Makefile.
+- At the end of every top-level run the testbench compares only FRAMES_IN of
+  the link counters with its own link layer. The other counters are checked
+  where a case gives their values (for example the receiver counters in
+  `tb_smoke`, CRC_ERRORS in the header cases, RETRAINS and LOCK_LOSSES in
+  `tb_link_retrains`, ranges in `tb_register_map`). DROPS is checked in
+  `tb_smoke` alone, and always at zero. Runs
+  that stop at a planted fault or at a listed miss never reach the comparison.
+  Its upper bound, for frames that the host dropped unacknowledged at its own
+  cold reset, is reached by no case.
+- `link_counters_tb` saw a copy taken before a source reset reach the core
+  after it, with its old value, when that reset lasted one to three cycles. The
+  cold reset of the host link is held until both link layers are in reset
+  (host-link note, Cold reset), so in the card it should last several osc
+  cycles, but the card's reset path was not simulated for this. Open.
+- The MDIO model of the top-level testbench ends a PHY's answer at a core reset
+  from the testbench's record of the reset request, not from `phy_reset_n`, and
+  accepts any frame that stops within 2 µs of such a request. `mdio_master`
+  sends exactly 32 preamble ones, so a PHY still counting out the data bits of
+  a read cut by a reset could drive against the next preamble. In the card the
+  core reset also holds every PHY in reset, which ends that answer; no test
+  shows it. A stray MDC edge from the random initial values before the board
+  reset is logged as a frame dropped at a reset in every run.
 - The planted-fault check runs the pin and flow checks, lint and the unit tests
   on each fault, not the top-level run, to keep CI near twenty minutes. Faults
   are drawn from the RTL under a unit testbench and from the constraints and the

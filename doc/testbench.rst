@@ -830,8 +830,10 @@ the added setup read. The directed cases checked 5,891 frames against the
 reference model and excused 12, as at 4a77a3a. Of the 52 runs that reached the
 FRAMES_IN check, 40 read A and 10 read A + 1. ``tb_link_init_after_frame_a``
 and ``_b`` read A + 2 with R = 3, so the frame dropped at the INIT one word
-after its CRC word was not counted. The other targets of the table were not run
-again.
+after its CRC word was not counted. At 26e9f8c, with the same testbench,
+``coverage``, ``long``, ``xcheck`` and ``netlist-smoke`` gave the figures of the
+table above and of the paragraphs below again (coverage now over 64 cases, 60
+passing, and ``tb_smoke`` on the netlist in 274 s).
 
 ``netlist-smoke`` ran from an empty netlist folder in about two hours beside
 eight routing runs, most of it the Verilator build: ``dp16kd-check`` passed,

@@ -77,13 +77,13 @@ the block RAM.
 | Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator, host-link counters, PHY management) | 677 checks pass, 2 listed misses | `make unit-test` in CI on 48a9f21, `doc/unit_tests.rst` |
 | Top-level CI runs at the pins: `tb_smoke` (frames checked against the reference model, audit balanced, exact receiver link counters) and `tb_reset_core_mdio` (core resets during MDIO frames); FRAMES_IN checked against the host link in both | pass | `make sim` in CI on 48a9f21, `doc/testbench.rst` |
 | Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions, a host INIT one to three words after a frame, core resets during MDIO frames) | 59 of 63 pass, 4 listed misses (the allocator double-error cases); 5,891 frames checked by the reference model, 12 excused | `make sim-cases` on a tree with the testbench and RTL of 48a9f21, `doc/testbench.rst` |
-| Line coverage of the RTL by the top-level testbench | 96.7% against 90% | `make -C tb coverage` on 4a77a3a |
+| Line coverage of the RTL by the top-level testbench | 96.7% against 90% (smoke and 63 directed cases, the four listed misses fail) | `make -C tb coverage` on 26e9f8c |
 | Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` in `make sim-cases` on 4a77a3a |
 | Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 4a77a3a, `doc/units/host_link.rst` |
 | Host link, a new host session whose INIT follows a frame by one to three words | the frame ahead of the INIT is dropped at one word and delivered whole at two and three, and every frame of each new session reaches its port, in both variants | `tb_link_init_after_frame_a`, `_b` in `make sim-cases` on 4a77a3a; both failed in their second round on b6afa34 |
-| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 4a77a3a |
-| Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control sample from 40 µs, planted copy caught; 80,001 samples with an unknown data pin, the RGMII transmit data of all four ports (known issue) | `make -C tb xcheck` on 4a77a3a |
-| Smoke run on the synthesized netlist of variant A | passes (2 hours from the RTL beside eight place-and-route runs, most of it the single-job Verilator build) | `make -C tb netlist-smoke` on 4a77a3a, `doc/testbench.rst` |
+| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 26e9f8c |
+| Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control sample from 40 µs, planted copy caught; 80,001 samples with an unknown data pin, the RGMII transmit data of all four ports (known issue) | `make -C tb xcheck` on 26e9f8c |
+| Smoke run on the synthesized netlist of variant A | passes, with its exact receiver link counters and the FRAMES_IN check (70 minutes from the RTL beside the coverage and long runs, most of it the single-job Verilator build) | `make -C tb netlist-smoke` on 26e9f8c, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
 | Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on 4a77a3a, `tests/reset_waivers.txt` |
 | Synthesis and packing, variant A | 59,793 of 83,640 LUT sites (71.5%), 48,726 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on 4a77a3a |

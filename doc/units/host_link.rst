@@ -769,8 +769,13 @@ each decision starts from flops.
   committed and moves the write pointer to its end. A frame whose CRC word
   arrives as the lock is lost is judged by its CRC like any other. A bad verdict
   in the cycle of a re-initialisation makes no NAK request, because the request
-  would belong to the old session. A simulation check keeps the release, commit
-  and write pointers in that order.
+  would belong to the old session. The request of a bad verdict is stepped in
+  the cycle after the verdict, from its registered NAKS event, so the
+  re-initialisation decode stays out of the enable of the request count. A NAK
+  request of a frame header or a stray word in the verdict cycle is the same
+  NAK and is not stepped twice. Simulation checks keep the release, commit and
+  write pointers in that order and require ``nak_out`` set whenever the late
+  step is made, so that no request of a frame falls in the same cycle.
 - A word that meets a bad verdict is still written into the staging buffer,
   beyond the commit point, and the write pointer steps back over it. This
   keeps the verdict off the write enable.

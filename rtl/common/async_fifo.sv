@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers, a registered full flag and a first-word-fall-through output.
 module async_fifo #(
   parameter int WIDTH = 36,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit STAGED = 0  // memory written a cycle after the handshake, from flops
 ) (
   input  logic             write_clk,
   input  logic             write_rst,
@@ -69,17 +70,41 @@ module async_fifo #(
     if (write_flush) write_ready <= 1'b0;
     else write_ready <= (write_next - read_bin_sync) != DEPTH[DEPTH_LOG2:0];
 
-  always_ff @(posedge write_clk) if (write_valid && write_ready)
-    memory[write_bin[DEPTH_LOG2-1:0]] <= write_data;
-
   always_ff @(posedge write_clk or posedge write_flush)
-    if (write_flush) begin
-      write_bin  <= '0;
-      write_gray <= '0;
-    end else if (write_valid && write_ready) begin
-      write_bin  <= write_bin + 1'b1;
-      write_gray <= to_gray(write_bin + 1'b1);
+    if (write_flush) write_bin <= '0;
+    else if (write_valid && write_ready) write_bin <= write_bin + 1'b1;
+
+  // The pointer passed to the read side steps at the edge that writes the memory, so a
+  // word is never read before it is written
+  if (STAGED) begin : g_staged
+    // The memory is written from flops, so the writer's logic is not placed by the memory.
+    // The pointer passed across follows the write pointer a cycle later.
+    logic                  stage_valid;
+    logic [DEPTH_LOG2-1:0] stage_addr;
+    logic [WIDTH-1:0]      stage_data;
+
+    always_ff @(posedge write_clk or posedge write_flush)
+      if (write_flush) stage_valid <= 1'b0;
+      else stage_valid <= write_valid && write_ready;
+
+    always_ff @(posedge write_clk) begin
+      stage_addr <= write_bin[DEPTH_LOG2-1:0];
+      stage_data <= write_data;
     end
+
+    always_ff @(posedge write_clk) if (stage_valid) memory[stage_addr] <= stage_data;
+
+    always_ff @(posedge write_clk or posedge write_flush)
+      if (write_flush) write_gray <= '0;
+      else write_gray <= to_gray(write_bin);
+  end else begin : g_direct
+    always_ff @(posedge write_clk) if (write_valid && write_ready)
+      memory[write_bin[DEPTH_LOG2-1:0]] <= write_data;
+
+    always_ff @(posedge write_clk or posedge write_flush)
+      if (write_flush) write_gray <= '0;
+      else if (write_valid && write_ready) write_gray <= to_gray(write_bin + 1'b1);
+  end
 
   // READ SIDE
 

@@ -181,8 +181,18 @@ module link_engine
     .dest_clk(clk_ltx), .dest_rst(rst_ltx_link), .dest_value(tx_state)
   );
 
+  // The sender and this synchronizer lie far from the gearing reset's synchronizer by the
+  // pins, so they take the gearing reset through two registered copies, which the placer
+  // can set along the way. The copies assert and release two cycles after rst_ltx. rst_ltx
+  // asserts at once and holds for three clock edges after the clock runs, so the copies
+  // assert while it still holds, even when the clock stopped with the gearing.
+  logic rst_gearing_half, rst_gearing_ltx;
+
+  reset_copy u_gearing_copy_1 (.clk(clk_ltx), .rst_in(rst_ltx), .rst_out(rst_gearing_half));
+  reset_copy u_gearing_copy_2 (.clk(clk_ltx), .rst_in(rst_gearing_half), .rst_out(rst_gearing_ltx));
+
   sync_level #(.WIDTH(3)) u_status_ltx (
-    .clk(clk_ltx), .rst(rst_ltx), .in({locked, peer_training, peer_ready}),
+    .clk(clk_ltx), .rst(rst_gearing_ltx), .in({locked, peer_training, peer_ready}),
     .out({rx_locked_ltx, peer_training_ltx, peer_ready_ltx})
   );
 
@@ -245,7 +255,7 @@ module link_engine
   tx_counters_t tx_counters, tx_counters_core;
 
   link_tx u_tx (
-    .clk(clk_ltx), .rst(rst_ltx_link), .rst_gearing(rst_ltx),
+    .clk(clk_ltx), .rst(rst_ltx_link), .rst_gearing(rst_gearing_ltx),
     .rx_locked(rx_locked_ltx), .peer_training(peer_training_ltx), .peer_ready(peer_ready_ltx),
     .state(tx_state),
     .recv_valid(out_recv_valid), .recv_ready(out_recv_ready), .recv(out_recv),

@@ -376,16 +376,22 @@ module link_rx
           commit_ptr <= pending_end;
           nak_out    <= 1'b0;
           count_frames_in[0] <= 1'b1;
-        end else if (pending_at_expected && !reinit) begin
+        end else if (pending_at_expected) begin
           // A bad copy of the expected frame, or one that found no room, asks again. The frame
           // now arriving keeps its own decision, because it was judged against this outcome,
           // and clearing it here would leave its first words behind the write pointer. A
-          // re-initialisation in the same cycle ends the session that the request belongs to.
-          nak_out      <= 1'b1;
-          nak_requests <= REQUEST_W'(step(16'(nak_requests)));
-          count_naks[0] <= 1'b1;
+          // re-initialisation in the same cycle ends the session that the request belongs to,
+          // and clears nak_out below. The request itself is stepped in the next cycle.
+          nak_out       <= 1'b1;
+          count_naks[0] <= !reinit;
         end
       end
+
+      // The request of a bad verdict is stepped a cycle after the verdict, so the
+      // re-initialisation decode stays out of the request count's enable. A request of the
+      // frames below in the verdict cycle was the same NAK and has been stepped already. In
+      // this cycle nak_out is set, so the frames below request nothing.
+      if (count_naks[0] && count_naks[2:1] == '0) nak_requests <= REQUEST_W'(step(16'(nak_requests)));
 
       // FRAMES
       case (frame_state)
@@ -1044,6 +1050,8 @@ module link_rx
       if (pending_counts != (pending && pending_accepting)) $error("link_rx: pending count out of step");
       if (pending_passes != (pending && pending_accepting && !verdict_bad)) $error("link_rx: pending pass out of step");
       if (meta_count != meta_write_ptr - meta_read_ptr) $error("link_rx: description count out of step");
+      // The request of a bad verdict, stepped a cycle late, meets no request of a frame
+      if (count_naks[0] && !nak_out) $error("link_rx: NAK of a verdict without nak_out");
       // The staging pointers keep their order: release, commit, write
       if (32'((STAGE_LOG2 + 1)'(write_ptr - commit_ptr)) + 32'((STAGE_LOG2 + 1)'(commit_ptr - release_ptr))
           > 32'(1 << STAGE_LOG2))

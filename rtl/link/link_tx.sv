@@ -63,7 +63,9 @@ module link_tx
   logic [REPLAY_LOG2-1:0] frame_start [FRAME_SLOTS];
   logic [8:0]             frame_words [FRAME_SLOTS];
   logic new_session, new_session_q;
-  logic count_replay, count_frame_out;  // counter events, counted a cycle later
+  // Counter events, registered twice and counted two cycles later, so the sender's
+  // decisions do not reach the counters, which lie towards the core side
+  logic count_replay, count_frame_out, count_replay_q, count_frame_out_q;
 
   // Registered, so a new session is seen a cycle late and may be handled twice, which is
   // harmless because its handling only clears state
@@ -790,6 +792,8 @@ module link_tx
       counters            <= '0;
       count_replay        <= 1'b0;
       count_frame_out     <= 1'b0;
+      count_replay_q      <= 1'b0;
+      count_frame_out_q   <= 1'b0;
       new_session_q       <= 1'b0;
       sync_due            <= 1'b0;
       init_due            <= 1'b0;
@@ -833,8 +837,10 @@ module link_tx
       count_replay    <= (release_valid && replay_request_q) || timer_replay;
       count_frame_out <= 1'b0;
       new_session_q   <= new_session;
-      if (count_replay) counters.replays <= counters.replays + 1'b1;
-      if (count_frame_out) counters.frames_out <= counters.frames_out + 1'b1;
+      count_replay_q    <= count_replay;
+      count_frame_out_q <= count_frame_out;
+      if (count_replay_q) counters.replays <= counters.replays + 1'b1;
+      if (count_frame_out_q) counters.frames_out <= counters.frames_out + 1'b1;
       if (timer_replay) send_seq <= oldest_seq;
 
       // PICKER

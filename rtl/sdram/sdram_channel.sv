@@ -87,7 +87,9 @@ module sdram_channel
   assign down_take = down_write_valid && !mem_restart;
   assign down_ready_core = down_room && !mem_restart;
 
-  async_fifo #(.WIDTH($bits(down_entry_t)), .DEPTH_LOG2(DOWN_LOG2)) u_down (
+  // The entry comes from the write buffer's read port or the command queue's LUT RAM, so
+  // the crossing FIFO takes it into flops before its memory
+  async_fifo #(.WIDTH($bits(down_entry_t)), .DEPTH_LOG2(DOWN_LOG2), .STAGED(1)) u_down (
     .write_clk(clk_core),
     .write_rst(rst_core),
     .write_valid(down_take),

@@ -120,11 +120,29 @@ module sdram_queue
         if (push[c]) pending_valid[c] <= 1'b0;
       end
 
+    // The write port is registered once more, so the client's handshake and the fill pointer
+    // are not placed by the block RAM. A write is fetched no earlier than two cycles after
+    // the buffer write that completes it: the command enters the queue in that cycle at the
+    // earliest, is issued a cycle later and fetched in the cycle after, so the late write
+    // still lands a cycle before the read of its address.
+    logic                   stage_write;
+    logic [BUFFER_LOG2-1:0] stage_addr;
+    logic [63:0]            stage_wdata;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) stage_write <= 1'b0;
+      else stage_write <= buffer_write;
+
+    always_ff @(posedge clk) begin
+      stage_addr  <= fill_ptr[c][BUFFER_LOG2-1:0];
+      stage_wdata <= buffer_wdata;
+    end
+
     ram_sdp #(.WIDTH(64), .DEPTH(BUFFER_DEPTH)) u_buffer (
       .clk(clk),
-      .write(buffer_write),
-      .write_addr(fill_ptr[c][BUFFER_LOG2-1:0]),
-      .write_data(buffer_wdata),
+      .write(stage_write),
+      .write_addr(stage_addr),
+      .write_data(stage_wdata),
       .read(buffer_read[c]),
       .read_addr(fetch_ptr[c][BUFFER_LOG2-1:0]),
       .read_data(buffer_rdata[c])

@@ -54,17 +54,34 @@ Common cells
   the words held and ``read_valid`` is high exactly when a word is held, that the
   FIFO holds exactly 16 words when full, that it drains to empty, and that a
   reset in mid-traffic leaves it empty and takes a write in the first cycle after.
-- ``async_fifo_tb`` runs three cases at once: depth 16 with a 7.3 ns writer and a
-  11.1 ns reader, the same with the clocks swapped, and depth 512 with clocks of
-  8.000 and 8.002 ns, whose phase slides through every position. Each word
-  carries its number and a hash of it. Both sides are valid and ready at random.
-  The checker requires order, no corrupted word, no loss except words written
-  before a reset, and no word from before a reset later than eight read cycles
-  after that reset ends. It fills and drains the FIFO and checks
-  ``write_ready``, ``read_valid`` and ``write_used`` at both ends, and that
-  ``write_used`` is never below the words held. Six resets of one side alone
-  follow in mid-traffic. The writer holds a word from the first cycle after a
-  write reset, and it must be taken within 64 cycles and arrive.
+- ``async_fifo_tb`` runs eight cases at once, four clock settings with
+  ``STAGED`` at 0 and at 1: depth 16 with a 7.3 ns writer and a 11.1 ns reader,
+  the same with the clocks swapped, depth 512 with clocks of 8.000 and 8.002 ns,
+  whose phase slides through every position, and depth 16 with a 25.0 ns writer
+  and a 7.3 ns reader. Each word carries its number and a hash of it. Both sides
+  are valid and ready at random. The checker requires order, no corrupted word,
+  no loss except words written before a reset, and no word from before a reset
+  later than eight read cycles after that reset ends. It fills and drains the
+  FIFO and checks ``write_ready``, ``read_valid`` and ``write_used`` at both
+  ends, and that ``write_used`` is never below the words held. Six resets of one
+  side alone follow in mid-traffic, each 3 to 13 cycles of its own clock. The
+  writer holds a word from the first cycle after a write reset, and it must be
+  taken within 64 cycles and arrive.
+
+  The staged form writes its memory a cycle after the handshake and passes its
+  pointer to the reader at that same edge. A pointer passed a cycle early
+  reaches the fetch only after two synchronizer edges of the reader, so it gives
+  a wrong word only where two read cycles are shorter than one write cycle. The
+  25.0 ns case has such a reader, 3.4 times as fast as the writer.
+
+  In the 25.0 ns case read resets last 11 to 21 read cycles (80 to 153 ns). A
+  read reset shorter than about two write cycles can pass the write side's
+  synchronizer unseen, so the write side is never flushed and the two sides
+  disagree. We saw this with ``STAGED`` at 0 and read resets of 3 and 4 read
+  cycles (21.9 and 29.2 ns), which gave a lost word, 29 words out of order and
+  a stale word. Every domain reset of the card lasts at least 800 ns (clock and
+  reset plan, Resets), so this is a limit of the cell and not a fault in the
+  card.
 - ``cdc_value_tb`` carries random 256, 96 and 32-bit values between 8.0 and
   11.1 ns clocks and from 11.1 to 3.3 ns. The source changes its value every
   cycle, at random, or not at all. Every destination value must be one that the
@@ -210,24 +227,25 @@ at every edge in reset.
 Results
 -------
 
-From a clean ``build/unit``, ``make -C tests/unit`` took about 40 s of wall
-time on the shared machine.
+The figures are from one run of ``make -C tests/unit -j1`` from a clean
+``build/unit``, which took 9 min 44 s on the shared machine for the whole
+suite (721 passed, and the two listed misses of ``page_alloc_tb`` failed).
 
 =================  ======  ======  ==============
 Testbench          Passed  Failed  Simulated time
 =================  ======  ======  ==============
 ``secded_tb``      24      0       92.4 µs
-``fifo_sync_tb``   6       1       92.5 µs
-``async_fifo_tb``  24      0       112.9 µs
-``cdc_value_tb``   14      1       73.3 µs
+``fifo_sync_tb``   7       0       92.5 µs
+``async_fifo_tb``  64      0       212.4 µs
+``cdc_value_tb``   15      0       73.3 µs
 ``sync_cells_tb``  4       0       1.6 µs
-``mac_tb``         39      0       1,293.1 µs
-``rx_parser_tb``   55      0       1,809.1 µs
-Total              165     2
+``mac_tb``         39      0       1,341.2 µs
+``rx_parser_tb``   55      0       1,817.9 µs
+Total              208     0
 =================  ======  ======  ==============
 
-We planted three faults, each in a copy of the RTL tree under ``build/unit``, and
-ran the tests on the copy with ``RTL=``. Each fault was caught.
+We planted four faults, each in a copy of the RTL tree, and ran the tests on the
+copy with ``RTL=``. Each fault was caught.
 
 ======================================  =================  =======================================
 Fault                                   Test               Lines that failed
@@ -238,7 +256,14 @@ of a segment instead of ``seq + skip``                     payload and the count
 cycle early                                                bursts, 44 of them at line rate
 ``async_fifo`` does not flush its read  ``async_fifo_tb``  7, stale words after write resets in
 side on a write reset                                      all three cases
+``async_fifo`` with ``STAGED`` passes   ``async_fifo_tb``  3, order, loss and stale words in the
+its pointer at the handshake, a cycle                      staged 25.0 ns case only (1,785 words
+before the memory write                                    out of order, 1,751 lost, 10 stale)
 ======================================  =================  =======================================
+
+The other three staged cases and ``sdram_channel_tb`` pass with the staged
+fault in place, because their readers are at most 1.5 times as fast as their
+writers (11.1 ns to 8 ns in the SDRAM channel).
 
 Known misses
 ------------
@@ -353,6 +378,23 @@ and writes queued (the ``refresh_lost`` pulse 28.00 to 28.01 ms after the last
 REFRESH, no READ at the pins before the CONTROL acknowledge, then the held reads
 end in ``error`` words). The registers are compared after each phase.
 
+A last phase checks writes fetched at the earliest cycle. Each write goes alone
+into an empty queue with the mem half ready: 1, 3, 5, 63 and 511 words, then 2,
+4, 6, 64 and 512 words, once from client 0 with a data word in every cycle and
+once from client 1 with random gaps. The testbench follows each write into the
+write port of ``u_down``, the core to mem FIFO.
+
+- The header must enter two core cycles after the last data word and the first
+  data entry two cycles after the header.
+- Every data entry must carry the written words, the first in the high half.
+- The SDRAM model must hold every word, and the other client reads the words
+  back through the scoreboard.
+
+A one-word write is the tightest case. Its only buffer entry is written a cycle
+after its word, like the last entry of every odd write, and it is also the first
+entry fetched. The first phase already sends a 20-word write into the empty
+queue at the earliest cycle, but it has no odd word count.
+
 The first runs failed two checks, and both were fixed in the controller.
 
 - REFRESH came up to 980 cycles after the previous one while a client held its
@@ -396,7 +438,7 @@ in the two RAMs through the testbench hierarchy.
 =====================  ======  ======  ==============
 Testbench              Passed  Failed  Simulated time
 =====================  ======  ======  ==============
-``sdram_channel_tb``   63      0       32.2 ms
+``sdram_channel_tb``   67      0       32.2 ms
 ``conn_table_tb`` A    72      0       2.5 ms
 ``conn_table_tb`` B    70      0       4.9 ms
 =====================  ======  ======  ==============
@@ -405,6 +447,18 @@ Six faults planted in copies of single RTL files were caught: no rewind of the
 queue after a mem reset, tRCD of 2, reads not held after an outage, the install
 tie sent to table 1, a wrong CRC-32C polynomial, and no write-back of a
 corrected record.
+
+Two faults were planted in the registered write port of the SDRAM write buffers,
+each in a copy of the RTL tree, and ``sdram_channel_tb`` caught both.
+
+- The buffer written at the registered address with the unregistered data
+  failed 12 lines. Among them are the first phase and the lone writes, 10 of 10
+  even and 8 of 10 odd. The one-word writes passed, because the register that
+  feeds the high half of their entry still holds their word a cycle later.
+- A second register stage, so that the buffer is written two cycles after its
+  data, failed 7 lines. Among them are random traffic, the read-back after the
+  mem resets and the lone odd writes, where only the two one-word writes
+  failed. The even writes passed.
 
 Page allocator
 --------------

@@ -5,7 +5,9 @@ module async_fifo_case #(
   parameter string NAME = "",
   parameter int    DEPTH_LOG2 = 4,
   parameter int    WRITE_HALF = 3650,  // half periods in ps
-  parameter int    READ_HALF = 5550
+  parameter int    READ_HALF = 5550,
+  parameter int    READ_RESET_MIN = 3,  // read cycles
+  parameter bit    STAGED = 0
 ) (
   output logic done
 );
@@ -26,7 +28,7 @@ module async_fifo_case #(
   logic read_ready = 0;
   logic [WIDTH-1:0] read_data;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .STAGED(STAGED)) dut (.*);
 
   always #(WRITE_HALF) write_clk = ~write_clk;
   initial begin
@@ -214,7 +216,7 @@ module async_fifo_case #(
         reset_write_side(3 + $urandom_range(10));
       end else begin
         read_probability = 100;
-        reset_read_side(3 + $urandom_range(10));
+        reset_read_side(READ_RESET_MIN + $urandom_range(10));
       end
     end
     traffic(500, 60, 60);
@@ -242,7 +244,7 @@ module async_fifo_case #(
 endmodule
 
 module async_fifo_tb;
-  logic [2:0] done;
+  logic [7:0] done;
 
   async_fifo_case #(.NAME("depth 16, write 7.3 ns, read 11.1 ns"), .DEPTH_LOG2(4),
                     .WRITE_HALF(3650), .READ_HALF(5550))
@@ -253,6 +255,28 @@ module async_fifo_tb;
   async_fifo_case #(.NAME("depth 512, write 8.000 ns, read 8.002 ns"), .DEPTH_LOG2(9),
                     .WRITE_HALF(4000), .READ_HALF(4001))
     u_near (.done(done[2]));
+
+  // A pointer passed ahead of its memory write gives a wrong word only where two read
+  // cycles are shorter than a write cycle, so this reader runs 3.4 times as fast as the
+  // writer. A read reset shorter than about two write cycles can pass the write side's
+  // synchronizer unseen, so read resets last at least 11 read cycles (3.2 write cycles).
+  async_fifo_case #(.NAME("depth 16, write 25.0 ns, read 7.3 ns"), .DEPTH_LOG2(4),
+                    .WRITE_HALF(12500), .READ_HALF(3650), .READ_RESET_MIN(11))
+    u_slow_write (.done(done[3]));
+
+  // STAGED MEMORY WRITE
+  async_fifo_case #(.NAME("staged, depth 16, write 7.3 ns, read 11.1 ns"), .DEPTH_LOG2(4),
+                    .WRITE_HALF(3650), .READ_HALF(5550), .STAGED(1))
+    u_staged_fast_write (.done(done[4]));
+  async_fifo_case #(.NAME("staged, depth 16, write 11.1 ns, read 7.3 ns"), .DEPTH_LOG2(4),
+                    .WRITE_HALF(5550), .READ_HALF(3650), .STAGED(1))
+    u_staged_fast_read (.done(done[5]));
+  async_fifo_case #(.NAME("staged, depth 512, write 8.000 ns, read 8.002 ns"), .DEPTH_LOG2(9),
+                    .WRITE_HALF(4000), .READ_HALF(4001), .STAGED(1))
+    u_staged_near (.done(done[6]));
+  async_fifo_case #(.NAME("staged, depth 16, write 25.0 ns, read 7.3 ns"), .DEPTH_LOG2(4),
+                    .WRITE_HALF(12500), .READ_HALF(3650), .READ_RESET_MIN(11), .STAGED(1))
+    u_staged_slow_write (.done(done[7]));
 
   initial begin
     wait (&done);

@@ -468,6 +468,12 @@ module sdram_channel_tb;
     bit        entered;
     longint    offered_cycle;
     longint    taken_cycle;
+    bit        steady;                   // data offered in every cycle
+    longint    last_word_cycle = -1;
+    longint    header_cycle = -1;        // header into the core to mem FIFO
+    longint    first_entry_cycle = -1;
+    int        entries_seen;
+    int        entry_errors;
   endclass
 
   function automatic bit [3:0] word_enables(input Access access, input int i);
@@ -707,6 +713,7 @@ module sdram_channel_tb;
           data_index[c]++;
           if (data_index[c] == writing[c].words) begin
             writing_busy[c] = 0;
+            writing[c].last_word_cycle = core_cycle;
             entered_writes.push_back(writing[c]);
           end
         end
@@ -735,9 +742,44 @@ module sdram_channel_tb;
           alternate_reads++;
         end
 
+    watch_crossing();
+
     // NEXT OFFERS
     for (int c = 0; c < 2; c++) drive_client(c);
   end
+
+  // CORE TO MEM ENTRIES
+  // One write at a time is followed into the write port of the crossing FIFO (u_down).
+  // Its header is found by address and word count, and the data entries after it carry
+  // its words two to an entry, the first in the high half.
+  Access watched;
+  bit    watching = 0;
+
+  function automatic void watch_crossing();
+    sdram_pkg::down_entry_t entry;
+    sdram_pkg::mem_cmd_t    header;
+    int                     index;
+    if (!watching || !(dut.u_down.write_valid && dut.u_down.write_ready)) return;
+    entry  = dut.u_down.write_data;
+    header = sdram_pkg::mem_cmd_t'(entry.payload[$bits(sdram_pkg::mem_cmd_t) - 1:0]);
+    if (entry.header) begin
+      if (watched.header_cycle < 0 && header.write && int'(header.addr) == watched.addr &&
+          int'(header.words) == watched.words)
+        watched.header_cycle = core_cycle;
+    end else if (watched.header_cycle >= 0 && watched.entries_seen < (watched.words + 1) / 2) begin
+      index = 2 * watched.entries_seen;
+      if (watched.entries_seen == 0) watched.first_entry_cycle = core_cycle;
+      if (entry.payload[63:32] != watched.data[index] ||
+          (index + 1 < watched.words && entry.payload[31:0] != watched.data[index + 1])) begin
+        watched.entry_errors++;
+        violation("staged write", $sformatf("write of 0x%06h (%0d words) entry %0d carries %016h, written %08h %08h",
+                                            watched.addr, watched.words, watched.entries_seen, entry.payload,
+                                            watched.data[index],
+                                            index + 1 < watched.words ? watched.data[index + 1] : 32'h0));
+      end
+      watched.entries_seen++;
+    end
+  endfunction
 
   task automatic drive_client(input int c);
     Access next;
@@ -803,7 +845,7 @@ module sdram_channel_tb;
 
     // WRITE DATA
     // Data is offered with the request or later, with random gaps.
-    if (writing_busy[c] && $urandom_range(0, 9) < 8) begin
+    if (writing_busy[c] && (writing[c].steady || $urandom_range(0, 9) < 8)) begin
       wdata_valid[c] <= 1'b1;
       wdata[c]       <= writing[c].data[data_index[c]];
     end else begin
@@ -948,6 +990,51 @@ module sdram_channel_tb;
     wait_idle(20ms);
     report(word_errors == errors_at_start && pending[0].size() == 0 && pending[1].size() == 0,
            $sformatf("%s: %0d words read back exactly (%0d wrong)", text, addresses.size(), word_errors - errors_at_start));
+  endtask
+
+  // A write goes alone into an empty queue with the mem half ready, and the other client
+  // reads it back. Its timing is measured in core cycles from the edge that takes the last
+  // data word.
+  task automatic lone_write(input int words, input int client, input bit steady, input int addr,
+                            output int header_delay, output int fetch_delay, output bit data_exact);
+    Access write_access, read_access;
+    int    errors_before;
+    bit    stored_exact;
+
+    wait_idle();
+    wait_queue_empty();
+    write_access = new_access(1, addr, words);
+    write_access.scripted = 1;
+    write_access.steady   = steady;
+    watched  = write_access;
+    watching = 1;
+    script[client].push_back(write_access);
+    wait_idle();
+
+    errors_before = word_errors;
+    read_access = new_access(0, addr, words);
+    read_access.scripted = 1;
+    script[1 - client].push_back(read_access);
+    wait_idle();
+    watching = 0;
+
+    stored_exact = 1;
+    for (int i = 0; i < words; i++)
+      if (stored_word(addr + i) != write_access.data[i]) begin
+        if (stored_exact)
+          violation("staged write", $sformatf("write of 0x%06h (%0d words) word %0d stored as %08h, written %08h",
+                                              addr, words, i, stored_word(addr + i), write_access.data[i]));
+        stored_exact = 0;
+      end
+
+    header_delay = int'(write_access.header_cycle - write_access.last_word_cycle);
+    fetch_delay  = int'(write_access.first_entry_cycle - write_access.header_cycle);
+    data_exact   = stored_exact && write_access.entry_errors == 0 &&
+                   write_access.entries_seen == (words + 1) / 2 && write_access.header_cycle >= 0 &&
+                   read_access.done && !read_access.errored && word_errors == errors_before;
+    if (header_delay != 2 || fetch_delay != 2)
+      violation("staged write", $sformatf("write of 0x%06h (%0d words): header %0d cycles after the last word, data %0d cycles after the header",
+                                          addr, words, header_delay, fetch_delay));
   endtask
 
   task automatic mem_reset_mid_traffic(input realtime hold, input string text);
@@ -1201,6 +1288,40 @@ module sdram_channel_tb;
            $sformatf("READ_ERRORS %0d, three reads failed by the acknowledge", value));
     repeat (2000) @(posedge clk_core);
     report(refresh_lost_pulses == 1, $sformatf("refresh_lost pulsed once in the whole run (%0d)", refresh_lost_pulses));
+
+    // WRITE FETCHED AT THE EARLIEST CYCLE
+    // The last buffer entry of an odd write is written a cycle after its last word. Each
+    // write here is issued two cycles after its last data word and fetched two cycles
+    // later, the earliest that the queue allows.
+    begin
+      int lone_words[5] = '{1, 3, 5, 63, 511};
+      int timing_misses[2] = '{0, 0};
+      int data_misses[2] = '{0, 0};
+      int writes_run[2] = '{0, 0};
+      int words, header_delay, fetch_delay, parity;
+      bit data_exact;
+
+      for (int pass = 0; pass < 4; pass++)
+        for (int i = 0; i < 5; i++) begin
+          words  = lone_words[i] + (pass >= 2 ? 1 : 0);
+          parity = words % 2;
+          lone_write(words, pass % 2, pass % 2 == 0, 24'h0A0000 + 1024 * (5 * pass + i) + 300,
+                     header_delay, fetch_delay, data_exact);
+          writes_run[parity]++;
+          if (header_delay != 2 || fetch_delay != 2) timing_misses[parity]++;
+          if (!data_exact) data_misses[parity]++;
+        end
+      for (int odd = 1; odd >= 0; odd--) begin
+        string kind;
+        kind = odd ? "odd" : "even";
+        report(timing_misses[odd] == 0,
+               $sformatf("%0d lone writes of %s word counts issued 2 core cycles after the last data word and fetched 2 cycles later (%0d not)",
+                         writes_run[odd], kind, timing_misses[odd]));
+        report(data_misses[odd] == 0,
+               $sformatf("%0d lone writes of %s word counts exact in every crossing entry, at the SDRAM and read back by the other client (%0d not)",
+                         writes_run[odd], kind, data_misses[odd]));
+      end
+    end
 
     // SUMMARY
     report(violation_count("core reset outputs") == 0, "every ready and valid low at each core edge in rst_core");

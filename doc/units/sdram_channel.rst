@@ -427,6 +427,19 @@ every cycle. It stays silent over the unit testbench (all 63 checks pass) and
 the top-level smoke, and it fires on a copy in which the issue step is left out
 of the next value.
 
+In the placed design the clients lie far from the channel's block RAM and LUT
+RAM, so two writes are registered once more.
+
+- Each client's write buffer is written from a register stage (enable, address
+  and data), so the client's handshake and the fill pointer are not placed by
+  the block RAM. A write is fetched two cycles after its last buffer write at
+  the earliest, when its command entered the queue in that cycle and was issued
+  in the next, so the staged write lands a cycle before the read of its address.
+- The core to mem FIFO (``async_fifo`` with ``STAGED`` set) writes its LUT RAM
+  from flops, because its entries come from the write buffer's read port or the
+  command queue's LUT RAM. The pointer passed to the mem side steps at the edge
+  that writes the memory.
+
 ==============  ==========  ==========  ==========
 Figure          Before      After       Change
 ==============  ==========  ==========  ==========

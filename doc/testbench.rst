@@ -50,7 +50,8 @@ checked against the examples of the host-link section (``make -C tb
 selftest``), which also runs two host ends back to back through CRC errors, a
 cut wire, lost ACKs and a cold reset. It also checks that the INIT of a cold
 reset with the lanes kept trained leaves exactly one, two or three words after
-the CRC word of the frame ahead of it.
+the CRC word of the frame ahead of it, and that the far end counts that frame
+as a CRC error and never delivers it when it is sent with a bad CRC.
 
 The host link checks the card at every word:
 
@@ -461,6 +462,30 @@ session must all reach their ports within 300 µs of the exchange. The event
 needs a run without connections, because the cold reset drops what the host
 link holds.
 
+With the word ``bad`` after OFFSET the frame ahead of the INIT leaves with a
+wrong CRC, as a ``link_crc`` frame does. The host has nothing unacknowledged
+when a round starts, so the frame is the one at the card's expected number, and
+it must never reach its port. The host reads CRC_ERRORS and NAKS before the
+round and again once the frames of the new session have arrived. It sorts the
+NAK words it receives into three groups: those that arrive before its INIT
+leaves, those that arrive in its cold exchange, and those that follow the
+card's INIT of the new session. A NAK word of the last group left the card
+after its re-initialisation, although it can only belong to the old session,
+because every frame of the new session is good. Pairs after ``bad`` give the
+exact counts of the round.
+
+==================  ==========================================================
+Pair                Count of the round
+==================  ==========================================================
+``crc_errors N``    increase of CRC_ERRORS
+``naks N``          increase of NAKS
+``nak_words N``     NAK words received by the host
+``stale_naks N``    NAK words received after the card's INIT of the new
+                    session
+==================  ==========================================================
+
+A count that is not given is only logged.
+
 The period is taken from the ends of the frames in byte times, counted from the
 transmit clock of the PHY, so it needs no tolerance for clock offsets. Other
 frames between the measured ones (pure ACKs in a run with receive traffic) keep
@@ -508,6 +533,11 @@ Case                                      Covers
                                           raw frames a port of 1,200 to 1,460 bytes sent in
                                           each new session all reach their ports
 ``tb_link_init_after_frame_b``            the same on variant B
+``tb_link_init_after_bad_frame_a``        the same with a bad frame at the card's expected
+                                          number and the INIT 1 to 10, 12, 16, 22 to 24 and
+                                          32 words after its CRC word, with exact CRC_ERRORS,
+                                          NAKS and NAK words in every round
+``tb_link_init_after_bad_frame_b``        the same on variant B
 ``tb_host_tx_rate_a``, ``_b``             one flow a port of 85 full segments, the host queues
                                           three payload frames a port: segments 21 to 85 every
                                           1,538 byte times and no NAK
@@ -647,6 +677,21 @@ re-initialisation sets the write pointer to the commit point even in the cycle
 of a good verdict, and ``tb_link_init_after_frame_a`` stopped at 131.6 µs with
 "staging pointers out of order (release 1828, commit 25, write 1828)". The
 planted fault of the four-state run is part of ``make -C tb xcheck``.
+
+The NAK counts of the bad-frame rounds were run by hand on a copy of ``rtl/``
+whose bad verdict records its NAKS event even in the cycle of a
+re-initialisation (``count_naks[0] <= 1'b1`` in ``link_rx``). On it
+``tb_link_init_after_bad_frame_a`` stopped at 134.6 µs, in its second round,
+on the check of ``link_rx`` that the late NAK step has ``nak_out`` set. With
+``+verilator+error+limit+100000``, which lets the run go on past that check,
+the round failed at 170.2 µs with "round 2 (INIT 2 words after the CRC word of
+a bad frame): NAKS counted 1, expected 0". The host had also received one NAK
+word, after the card's INIT of the new session, where none was expected, and
+the run failed at 220.4 µs with ``naks_received`` at 1 against 14. On a copy
+of the testbench whose host sends the frame of a bad-frame round with a right
+CRC, the same case failed at 154.8 µs, in the round with the INIT two words
+after the CRC word, with "port 1: the frame sent with a bad CRC before the INIT
+was delivered", and ``selftest`` failed its bad-frame round.
 
 The MDIO and link counter checks were run by hand on two copies of ``rtl/``
 with one line changed each, and on two copies of the testbench:
@@ -840,6 +885,39 @@ eight routing runs, most of it the Verilator build: ``dp16kd-check`` passed,
 and ``tb_smoke`` passed on the netlist of variant A (2,393 µs simulated in
 322 s, 87 frames checked by the reference model, none excused).
 
+On the RTL of f14874f, with the bad-frame form of ``init_after_frame``,
+``tb_link_init_after_bad_frame_a`` and ``_b`` pass (2,386.3 and 2,750.7 µs
+simulated, 79 and 72 s), and ``tb_link_init_after_frame_a`` and ``_b`` pass
+as before. ``selftest`` passes 9 of 9. Of the other cases only ``tb_smoke``,
+``tb_r8_coalesced_acks``, ``tb_host_header_skip``, ``tb_link_retrains``,
+``tb_link_stale_init_answer`` and ``tb_reset_link`` were run, and they pass.
+The bad frame never reached port 1, and every frame of the sixteen new
+sessions of each case reached its port. Both variants gave the counts below in
+every round. The first column gives the words from the CRC word of the bad
+frame to the INIT.
+
+========  ==========  ====  =========  ==================================================
+Words     CRC_ERRORS  NAKS  NAK words  NAK word at the host
+========  ==========  ====  =========  ==================================================
+1         0           0     0          none, the frame is dropped before its verdict
+2         1           0     0          none, the INIT meets the verdict
+3         1           1     1          after the card's INIT of the new session, naming
+                                       that session's expected number 0
+4 to 22   1           1     1          in the host's cold exchange, naming the bad frame
+                                       (to 23 in variant B)
+23 to 32  1           1     1          before the INIT leaves (from 24 in variant B)
+========  ==========  ====  =========  ==================================================
+
+The host clock runs without an offset in these cases, so every round meets the
+same phase of ``lrx`` against ``ltx``. We also ran rounds of the same kind by
+hand on variant A with ``host_ppm 100`` and ``-100`` (seeds 415 and 416, 216
+rounds at 2 to 16 words, case files not kept), where that phase moves from
+round to round. CRC_ERRORS, NAKS and the number of NAK words were those of the
+table in every round. The NAK word followed the card's INIT of the new session
+in every round at 3 words (22 of 22), in some rounds at 4 to 7 words (15 of 22,
+19 of 38, 10 of 22 and 4 of 22), and in none from 8 words on (22 rounds each at
+8 and 9 words, 6 each at 10, 11, 12, 14 and 16).
+
 Known misses
 ------------
 
@@ -927,6 +1005,11 @@ Not covered
 - Connection-table errors are planted through the hierarchy, so the netlist run
   cannot repeat them. The scrub and lookup paths that meet a double error while
   a connection is being installed or removed are not staged.
+- The bad-frame rounds of ``init_after_frame`` meet one phase of ``lrx``
+  against ``ltx``. Whether the NAK of an INIT four to seven words after the CRC
+  word leaves before or after the card's INIT of the new session depends on
+  that phase (see Results), and the cases check only the phase of their own
+  run.
 - The four-state run covers the first 80 µs from the board reset with the link
   training and the PHYs idle. It is not repeated after a soft reset of one
   domain, and it runs on a yosys elaboration, not on the source.

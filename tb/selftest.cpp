@@ -81,11 +81,17 @@ int main() {
 
   // COLD RESET AFTER A FRAME
   // The INIT must leave exactly OFFSET words after the CRC word of the marked frame, with idle
-  // words between, and both ends must then run a new session.
-  for (int offset = 1; offset <= 3; offset++) {
+  // words between, and both ends must then run a new session. The last round sends the marked
+  // frame with a bad CRC, which the far end must count and never deliver.
+  for (int round = 0; round < 4; round++) {
+    int offset = round < 3 ? round + 1 : 2;
+    bool bad = round == 3;
     HostLink near_end(1), far_end(7);
-    int later_frames = 0;
-    far_end.on_frame = [&](int, const Bytes &body) { later_frames += body.size() == 1200; };
+    int later_frames = 0, marked_frames = 0;
+    far_end.on_frame = [&](int, const Bytes &body) {
+      later_frames += body.size() == 1200;
+      marked_frames += body.size() == 1468;
+    };
     std::deque<uint64_t> to_far(5, 0), to_near(5, 0);
     std::vector<uint64_t> words;
     int failures_before = failure_count();
@@ -94,7 +100,7 @@ int main() {
       now_ps = word * 6667;
       if (word == 10000) {
         running_before = near_end.running() && far_end.running() && near_end.idle();
-        near_end.cold_reset_after_frame(1, Bytes(1468, 0x5A), offset);
+        near_end.cold_reset_after_frame(1, Bytes(1468, 0x5A), offset, bad);
       }
       if (word == 20000)
         for (int vc = 0; vc < 4; vc++) near_end.send(vc, Bytes(1200, uint8_t(vc)));
@@ -118,8 +124,10 @@ int main() {
     placed = placed && (init >> 36) == 0xA56 && ((init >> 8) & 0xFFF) == 0 && ((init >> 20) & 0x3FF) == 2;
     bool ok = running_before && placed && near_end.running() && far_end.running() && later_frames == 4 &&
               failure_count() == failures_before;
-    printf("INIT %d words after a frame: %s (INIT %012llx, %d of 4 later frames)\n", offset, ok ? "passed" : "FAILED",
-           (unsigned long long)init, later_frames);
+    if (bad) ok = ok && marked_frames == 0 && far_end.counts.crc_errors == 1;
+    printf("INIT %d words after a %sframe: %s (INIT %012llx, %d of 4 later frames, %llu CRC errors)\n", offset,
+           bad ? "bad " : "", ok ? "passed" : "FAILED", (unsigned long long)init, later_frames,
+           (unsigned long long)far_end.counts.crc_errors);
     ok ? passed++ : failed++;
   }
 

@@ -179,9 +179,9 @@ void Host::send_raw(int port, const Bytes &frame) {
 
 // The frame may be lost with the old session, so the reference model is not told of it. Nothing
 // else may be in flight, because the cold reset drops what the link holds.
-void Host::raw_then_cold_reset(int port, const Bytes &frame, int offset) {
+void Host::raw_then_cold_reset(int port, const Bytes &frame, int offset, bool bad_crc) {
   CHECK(!busy() && link_.idle(), "host: cold reset of the link with requests or frames in flight");
-  link_.cold_reset_after_frame(port, raw_body(frame), offset);
+  link_.cold_reset_after_frame(port, raw_body(frame), offset, bad_crc);
 }
 
 // PAYLOAD

@@ -81,11 +81,12 @@ void HostLink::cold_reset_trained() {
   exchange_timer_ = 0;
 }
 
-void HostLink::cold_reset_after_frame(int vc, Bytes body, int offset) {
+void HostLink::cold_reset_after_frame(int vc, Bytes body, int offset, bool bad_crc) {
   marked_body_ = std::move(body);
   marked_vc_ = vc;
   marked_offset_ = std::max(1, offset);
   marked_waiting_ = true;
+  marked_bad_ = bad_crc;
 }
 
 void HostLink::abandon_marked(const char *why) {
@@ -98,6 +99,7 @@ void HostLink::abandon_marked(const char *why) {
 void HostLink::enter_running() {
   cold_ = false;
   mode_ = RUNNING;
+  naks_at_running = counts.naks_received;
   send_all_credits();
   log_line("host link: running after the cold exchange, session %d, card session %d", session_, far_session_);
   if (on_cold_running) on_cold_running();
@@ -264,7 +266,11 @@ void HostLink::receive_link_word(uint64_t word) {
 
     case T_ACK:
     case T_NAK:
-      if (type == T_NAK) counts.naks_received++;
+      if (type == T_NAK) {
+        counts.naks_received++;
+        last_nak = seq;
+        last_nak_ps = now_ps;
+      }
       check_not_cold(type == T_NAK ? "NAK" : "ACK");
       if (!cold_) release(seq, type == T_NAK, type == T_NAK ? "NAK" : "ACK");
       break;
@@ -505,6 +511,8 @@ uint64_t HostLink::transmit_word() {
   // Idle words up to the INIT, which no sync or control word may delay
   if (init_gap_ > 0) {
     if (--init_gap_ > 0) return 0;
+    naks_at_init = counts.naks_received;
+    init_ps = now_ps;
     cold_reset_trained();
     return init_word(false);
   }
@@ -602,6 +610,7 @@ uint64_t HostLink::transmit_word() {
     append_frame(marked_vc_, marked_body_);
     marked_waiting_ = false;
     first = marked = true;
+    if (marked_bad_) corrupt_crc_++;
   } else if (send_index_ >= replay_.size()) {
     if (!admit_frame()) return 0;
     first = true;
@@ -635,8 +644,8 @@ uint64_t HostLink::transmit_word() {
   }
   if (marked) {
     marked_on_wire_ = true;
-    log_line("host link: frame %d on VC %d of %zu bytes, the INIT follows %d words after its CRC word", frame.seq,
-             frame.vc, marked_body_.size(), marked_offset_);
+    log_line("host link: frame %d on VC %d of %zu bytes%s, the INIT follows %d words after its CRC word", frame.seq,
+             frame.vc, marked_body_.size(), marked_bad_ ? " with a bad CRC" : "", marked_offset_);
   }
   wire_index_ = 1;
   return wire_[0];

@@ -45,9 +45,15 @@ class HostLink {
   void cold_reset();                     // new session of this end, with a retrain
 
   // New session of this end with the lanes kept trained. Its INIT leaves exactly OFFSET words
-  // after the CRC word of the given frame, with idle words between.
-  void cold_reset_after_frame(int vc, Bytes body, int offset);
+  // after the CRC word of the given frame, with idle words between. A bad frame leaves with a
+  // wrong CRC, as link_crc sends one.
+  void cold_reset_after_frame(int vc, Bytes body, int offset, bool bad_crc = false);
   bool cold_reset_waiting() const { return marked_waiting_ || marked_on_wire_ || init_gap_ > 0; }
+  uint64_t naks_at_init = 0;             // NAK words received when the INIT left
+  uint64_t naks_at_running = 0;          // and when the last cold exchange ended
+  uint64_t init_ps = 0;                  // time the INIT left
+  int last_nak = -1;                     // number named by the last NAK word
+  uint64_t last_nak_ps = 0;
 
   // Settings that stage the link model's counterexamples
   bool hold_init = false;                // send no INIT at all
@@ -154,7 +160,7 @@ class HostLink {
   // COLD RESET AFTER A FRAME
   Bytes marked_body_;
   int marked_vc_ = 0, marked_offset_ = 0;
-  bool marked_waiting_ = false, marked_on_wire_ = false;
+  bool marked_waiting_ = false, marked_on_wire_ = false, marked_bad_ = false;
   int init_gap_ = 0;                     // words left until the INIT, the INIT included
   void cold_reset_trained();
   void abandon_marked(const char *why);

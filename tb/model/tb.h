@@ -161,7 +161,8 @@ class Host {
   void install(Connection &c);
   void close(Connection &c);
   void send_raw(int port, const Bytes &frame);
-  void raw_then_cold_reset(int port, const Bytes &frame, int offset);  // INIT of a new session OFFSET words after it
+  // INIT of a new session OFFSET words after the frame
+  void raw_then_cold_reset(int port, const Bytes &frame, int offset, bool bad_crc = false);
   void set_receive_limit(Connection &c);
   bool busy() const { return !pending_.empty() || !register_queue_.empty() || !descriptor_queue_.empty(); }
   void forget_everything();

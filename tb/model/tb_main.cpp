@@ -744,11 +744,14 @@ Bytes raw_outbound(int port, int length, int fill) {
 struct FrameBeforeInit {
   enum State { NONE, PENDING, ARRIVED, ABSENT } state = NONE;
   Bytes frame;
+  bool bad = false;  // sent with a bad CRC, so it must never arrive
 };
 FrameBeforeInit before_init[PORTS];
 
 struct InitRound {
   int port, length, offset;
+  bool bad;
+  int crc_errors, naks, nak_words, stale_naks;  // expected counts of a round with a bad frame, -1 when not given
 };
 std::deque<InitRound> init_rounds;
 int init_round_number = 0;
@@ -762,7 +765,8 @@ bool frame_before_init(int port, const Bytes &frame) {
   bool same_start = frame.size() >= 18 && std::equal(b.frame.begin(), b.frame.begin() + 18, frame.begin());
   if (b.state == FrameBeforeInit::PENDING && frame == b.frame) {
     b.state = FrameBeforeInit::ARRIVED;
-    log_line("port %d: the frame sent before the INIT arrived whole", port);
+    if (b.bad) check_fail("port %d: the frame sent with a bad CRC before the INIT was delivered", port);
+    else log_line("port %d: the frame sent before the INIT arrived whole", port);
     return true;
   }
   if (same_start) {
@@ -786,6 +790,34 @@ int round_frames_pending() {
   return pending;
 }
 
+// The card's NAK of the bad frame, if it makes one, may leave before the card has seen the INIT,
+// arrive at the cold host ahead of the card's INIT of the new session, or follow that INIT
+void check_bad_round(const InitRound &r, uint32_t crc_errors, uint32_t counted, uint64_t naks_at_start) {
+  unsigned long long before = link->naks_at_init - naks_at_start;
+  unsigned long long exchange = link->naks_at_running - link->naks_at_init;
+  unsigned long long after = link->counts.naks_received - link->naks_at_running;
+  unsigned long long words = before + exchange + after;
+  log_line("round %d: INIT %d words after the CRC word of a bad frame, CRC_ERRORS counted %u, NAKS counted %u, NAK "
+           "words at the host %llu (%llu before the INIT, %llu in the exchange, %llu after the card's INIT of the new "
+           "session)", init_round_number, r.offset, crc_errors, counted, words, before, exchange, after);
+  if (words > 0)
+    log_line("round %d: the last NAK word named %d and arrived %.3f us after the INIT left", init_round_number,
+             link->last_nak, (double(link->last_nak_ps) - double(link->init_ps)) * 1e-6);
+  if (r.crc_errors >= 0)
+    CHECK(crc_errors == uint32_t(r.crc_errors), "round %d (INIT %d words after the CRC word of a bad frame): "
+          "CRC_ERRORS counted %u, expected %d", init_round_number, r.offset, crc_errors, r.crc_errors);
+  if (r.naks >= 0)
+    CHECK(counted == uint32_t(r.naks), "round %d (INIT %d words after the CRC word of a bad frame): NAKS counted %u, "
+          "expected %d", init_round_number, r.offset, counted, r.naks);
+  if (r.nak_words >= 0)
+    CHECK(words == uint64_t(r.nak_words), "round %d (INIT %d words after the CRC word of a bad frame): the host "
+          "received %llu NAK words, expected %d", init_round_number, r.offset, words, r.nak_words);
+  if (r.stale_naks >= 0)
+    CHECK(after == uint64_t(r.stale_naks), "round %d (INIT %d words after the CRC word of a bad frame): %llu NAK "
+          "words after the card's INIT of the new session, expected %d", init_round_number, r.offset, after,
+          r.stale_naks);
+}
+
 // Rounds run one at a time. Each waits for an idle link, sends its frame with the INIT behind it,
 // waits for the new session and then sends two long raw frames to every port.
 void run_init_rounds() {
@@ -794,6 +826,9 @@ void run_init_rounds() {
     uint64_t since_ps = 0;
     int old_session = 0;
     uint64_t naks = 0, replayed = 0;
+    // CRC_ERRORS and NAKS of the card, read before and after a round with a bad frame
+    bool counters_asked = false, counters_read = false;
+    uint32_t before[2] = {}, after[2] = {};
   };
   auto p = std::make_shared<Progress>();
   watchers.push_back([p] {
@@ -809,20 +844,36 @@ void run_init_rounds() {
       return true;
     };
 
+    auto read_counters = [p](uint32_t *values) {
+      p->counters_asked = true;
+      p->counters_read = false;
+      for (int i = 0; i < 2; i++)
+        host->reg_read(uint16_t(0x600C + 4 * i), [p, values, i](uint32_t data, int status) {
+          CHECK(status == ST_OK, "link counter read answered with status 0x%02x", status);
+          values[i] = data;
+          p->counters_read = i == 1;
+        });
+    };
+
     switch (p->step) {
       case 0:
         if (!link->running() || host->busy() || !link->idle()) {
           if (waited_us > 200) return stop("the link is still busy", 200);
           return false;
         }
+        if (r.bad && !p->counters_asked) {
+          read_counters(p->before);
+          return false;
+        }
+        p->counters_asked = false;
         init_round_number++;
         p->old_session = link->far_session();
         p->naks = link->counts.naks_received;
         p->replayed = link->counts.frames_replayed;
-        before_init[r.port] = {FrameBeforeInit::PENDING, raw_outbound(r.port, r.length, -1)};
-        log_line("round %d: raw frame of %d bytes to port %d, then the host's INIT %d words after its CRC word",
-                 init_round_number, r.length, r.port, r.offset);
-        host->raw_then_cold_reset(r.port, before_init[r.port].frame, r.offset);
+        before_init[r.port] = {FrameBeforeInit::PENDING, raw_outbound(r.port, r.length, -1), r.bad};
+        log_line("round %d: raw frame of %d bytes to port %d%s, then the host's INIT %d words after its CRC word",
+                 init_round_number, r.length, r.port, r.bad ? " with a bad CRC" : "", r.offset);
+        host->raw_then_cold_reset(r.port, before_init[r.port].frame, r.offset, r.bad);
         p->step = 1;
         p->since_ps = now_ps;
         return false;
@@ -871,11 +922,18 @@ void run_init_rounds() {
           init_rounds.clear();
           return true;
         }
+        if (r.bad && !p->counters_asked) {
+          read_counters(p->after);
+          return false;
+        }
+        if (r.bad && !p->counters_read) return false;
+        p->counters_asked = false;
         const FrameBeforeInit &b = before_init[r.port];
         log_line("round %d: INIT %d words after the CRC word, frame before it %s, %d of %d frames of the new session "
                  "delivered in %.1f us, %llu NAKs, %llu frames replayed", init_round_number, r.offset,
                  b.state == FrameBeforeInit::ARRIVED ? "delivered whole" : "dropped", total, total, waited_us, naks,
                  replayed);
+        if (r.bad) check_bad_round(r, p->after[0] - p->before[0], p->after[1] - p->before[1], p->naks);
         init_rounds.pop_front();
         p->step = 0;
         p->since_ps = 0;
@@ -947,15 +1005,23 @@ bool host_link_event(const Event &e) {
             "descriptor frame of 44 bytes closing slot %d answered with op 0x%02x for slot %u", slot, cpl[0],
             get16(cpl + 4));
     });
-  } else if (e.action == "init_after_frame" && a.size() == 3) {
+  } else if (e.action == "init_after_frame" && (a.size() == 3 || (a.size() % 2 == 0 && a[3] == "bad"))) {
     int length = int(arg(1)), offset = int(arg(2));
     if (length < 60 || length > 1460 || offset < 1)
       fatal_config("init_after_frame needs a frame of 60 to 1,460 bytes and an offset of at least 1");
+    InitRound round = {int(arg(0)) & 3, length, offset, a.size() > 3, -1, -1, -1, -1};
+    for (size_t i = 4; i + 1 < a.size(); i += 2) {
+      if (a[i] == "crc_errors") round.crc_errors = int(arg(i + 1));
+      else if (a[i] == "naks") round.naks = int(arg(i + 1));
+      else if (a[i] == "nak_words") round.nak_words = int(arg(i + 1));
+      else if (a[i] == "stale_naks") round.stale_naks = int(arg(i + 1));
+      else fatal_config("unknown init_after_frame count " + a[i]);
+    }
     for (auto &c : connections)
       if (c->state != Connection::WAITING && c->state != Connection::CLOSED && c->state != Connection::REFUSED)
         fatal_config("init_after_frame needs a run without open connections");
     if (init_rounds.empty()) run_init_rounds();
-    init_rounds.push_back({int(arg(0)) & 3, length, offset});
+    init_rounds.push_back(round);
   } else if (e.action == "tx_period" && a.size() == 4) {
     transmit_periods.push_back({int(arg(0)), int(arg(1)), int(arg(2)), arg(3)});
   } else if (e.action == "host_rx_rate" && a.size() == 3) {

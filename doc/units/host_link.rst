@@ -852,6 +852,13 @@ Transmitter
   The transmitter's counts change only in BODY and every frame that ends there
   leaves them empty, so they are cleared only when a new session cuts a frame.
 - Words are registered before the replay buffer and the CRC.
+- The outbound gearing reset (``rst_ltx``) comes from a synchronizer by the
+  pins, across the device from the sender. The sender's training flags and the
+  status synchronizer in front of them take it through two registered copies,
+  which assert and release two cycles after ``rst_ltx``. ``rst_ltx`` holds for
+  three clock edges after the gearing runs, so the copies assert while it holds.
+- The frame and replay counter events are registered twice and counted two
+  cycles later, so the sender's decisions do not reach the counters.
 - The sender registers its choice one-hot beside copies of the prepared fields
   and puts the word together a stage later. Its last read, the release
   distances, the replay timer expiry, the credit refresh timer and the record of

@@ -159,17 +159,17 @@ Timing of the units alone
 Each unit is placed and routed alone with a target a third above its clock.
 These figures come from the unit notes (nextpnr-ecp5, static placer, the unit
 synthesized by the note's command, which keeps every carry chain). The host
-link rows are those of 8abd68a, and the MAC, segment builder, parser and
+link and SDRAM channel rows are those of f14874f, and the MAC, segment builder, parser and
 connection table rows those of 960473b, the builder and table in variant A only. The other rows are
 those of their unit notes, made on earlier sources.
 
 ==================  ===========  ==============  =================================  ================
 Unit                Clock        Target (MHz)    Fmax by seed (MHz)                 Note
 ==================  ===========  ==============  =================================  ================
-``host_link``       lrx, 150     200             187.6, 177.3, 180.8, 190.5         host link
-``host_link``       ltx, 150     200             187.3, 174.6, 184.3, 181.4         host link
-``host_link``       core         120             144.1, 150.7, 150.1, 145.7         host link
-``host_link``       osc          25              272.6, 279.6, 311.5, 246.9         host link
+``host_link``       lrx, 150     200             182.4, 177.7, 180.8, 184.7         host link
+``host_link``       ltx, 150     200             174.6, 180.7, 182.4, 189.4         host link
+``host_link``       core         120             139.4, 139.6, 152.2, 146.5         host link
+``host_link``       osc          25              285.6, 281.5, 278.5, 270.3         host link
 ``mac``             core         120             172.1, 192.5, 171.8, 177.3         MAC
 ``mac``             mem          167             189.7, 184.0, 188.8, 187.6         MAC
 ``mac``             RXC          167             211.1, 213.9, 210.2, 210.1         MAC
@@ -178,15 +178,17 @@ Unit                Clock        Target (MHz)    Fmax by seed (MHz)             
 ``conn_table``      core         120             A 127.6, 130.7                     connection table
 ``page_alloc``      core         120             A 130.0, 135.9, 130.4,             page allocator
                                                  B 128.4, 136.1, 133.1
-``sdram_channel``   mem          167             180.0, 190.5                       SDRAM channel
-``sdram_channel``   core         120             134.6, 136.5                       SDRAM channel
-``sdram_channel``   osc          33              207.7, 217.8                       SDRAM channel
+``sdram_channel``   mem          167             158.4, 166.0                       SDRAM channel
+``sdram_channel``   core         120             147.1, 135.6                       SDRAM channel
+``sdram_channel``   osc          33              220.6, 216.3                       SDRAM channel
 ``tcp_control``     core         120             A 141.6, 130.7, B 123.5, 128.4     transport control
 ==================  ===========  ==============  =================================  ================
 
 Every unit meets its target a third up except the host link's two word clocks,
-which miss 200 MHz on every seed, by 6 to 13% on ``ltx`` and 5 to 11% on
-``lrx``. The worst ``lrx`` path reads the staging block RAM, whose
+which miss 200 MHz on every seed, by 5 to 13% on ``ltx`` and 8 to 11% on
+``lrx``, and the SDRAM channel's mem clock, which misses 167 MHz on both seeds
+(158.4 and 166.0 MHz) on a path of the row engine that the change of f14874f
+did not touch. The worst ``lrx`` path reads the staging block RAM, whose
 clock-to-out of 4.26 ns without the output register leaves too little of a
 5 ns cycle.
 Out of context the figures move by 5 to

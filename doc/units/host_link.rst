@@ -685,17 +685,17 @@ Timing
 
 We time ``link_engine`` out of context with the commands under Resources, with
 the static placer and each word clock and ``core`` a third above its rate. The
-figures are those of 8abd68a.
+figures are those of f14874f.
 
 =====  =======  =======  ==========================  ======
 Clock  Runs at  Target   Seeds 1 to 4 (MHz)          Result
 =====  =======  =======  ==========================  ======
-lrx    150 MHz  200 MHz  187.6, 177.3, 180.8, 190.5  fails
-ltx    150 MHz  200 MHz  187.3, 174.6, 184.3, 181.4  fails
-core   90 MHz   120 MHz  144.1, 150.7, 150.1, 145.7  meets
+lrx    150 MHz  200 MHz  182.4, 177.7, 180.8, 184.7  fails
+ltx    150 MHz  200 MHz  174.6, 180.7, 182.4, 189.4  fails
+core   90 MHz   120 MHz  139.4, 139.6, 152.2, 146.5  meets
 =====  =======  =======  ==========================  ======
 
-``osc`` reaches 272.6 MHz on seed 1 against its 25 MHz. The routed figures of
+``osc`` reaches 285.6 MHz on seed 1 against its 25 MHz. The routed figures of
 the whole design are kept in the run records under ``runs/``.
 
 Block RAM reads
@@ -715,22 +715,20 @@ could not be checked.
 These reads are the worst paths left:
 
 - The read of the staging buffer into a drain lane's holding register takes
-  5.2 to 5.6 ns, and it is the worst ``lrx`` path of seeds 2 and 4. No cut in
+  5.2 to 5.6 ns, and it is the worst ``lrx`` path of seeds 2 and 3. No cut in
   the logic brings ``lrx`` to 200 MHz out of context while this read stays as
   it is.
-- On seed 1 the worst ``ltx`` paths are the reads of the four receive buffers
-  into their second output register (5.1 to 5.3 ns) and of the replay buffer
-  into its second read register (5.2 ns). The worst logic paths there are the
-  link ready flag and the replay request (5.0 ns). The other seeds' ``ltx``
-  paths are not listed here.
+- The worst ``ltx`` paths are the reads of the receive buffers into their
+  second output register and their fetch decisions (5.3 to 5.7 ns, seeds 1 and
+  4), the read of the replay buffer into its second read register (5.5 ns,
+  seed 2) and the replay timer and the sender's chosen word (5.5 ns, seed 3).
 
-The worst ``lrx`` path of seed 1 is the NAK request count (5.3 ns, six LUT
-levels from the distance flags), and that of seed 3 the free count of an
-inbound crossing buffer (5.5 ns). Over the four seeds the NAK request count
-takes 4.8 to 5.4 ns, the header check in ``link_rx_phy`` 5.0 to 5.1 ns (two LUT
-levels of lane rotation and three of parity), the write pointer 4.9 to 5.1 ns,
-the bitwise CRC compare 4.7 to 5.1 ns (three LUT levels from the CRC state and
-the CRC word) and a drain lane's start term 5.0 to 5.2 ns.
+The worst ``lrx`` path of seed 1 is the write pointer (5.5 ns, a carry chain
+and four LUT levels), and that of seed 4 a drain lane's start term (5.4 ns).
+Over the four seeds the write pointer takes 4.6 to 5.5 ns, the NAK request
+count 4.6 to 5.1 ns, the header check in ``link_rx_phy`` 4.8 to 5.0 ns (two LUT
+levels of lane rotation and three of parity) and the bitwise CRC compare 4.7 to
+5.3 ns (three LUT levels from the CRC state and the CRC word).
 
 Receiver
 ~~~~~~~~

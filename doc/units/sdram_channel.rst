@@ -471,6 +471,13 @@ after the change, against 167.0 and 183.3 MHz and 122.3 and 129.9 MHz before
 it. After the change every clock meets its target on all four seeds. Before
 it, the mem clock missed on seeds 1 and 2 and the core clock on seed 1.
 
+With the registered write port and the staged crossing FIFO (f14874f), seeds 1
+and 2 give 158.4 and 166.0 MHz (mem), 147.1 and 135.6 MHz (core) and 220.6 and
+216.3 MHz (osc). The same commands on 02ed9dd gave 175.3 and 199.4 MHz (mem)
+and 130.4 and 137.6 MHz (core). The mem clock now misses its target on both
+seeds, on the row engine's path from ``job_last`` into the enable of
+``half_valid`` (eight LUT levels, 6.3 ns on seed 1), which was not changed.
+
 The requirements' estimate is 1,800 LUTs per channel, and we are about 320
 over. The larger items are these:
 

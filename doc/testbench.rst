@@ -793,24 +793,27 @@ smoke and every directed case and merges the data with ``verilator_coverage``.
 Results
 -------
 
-Every target below ran at 4a77a3a, whose RTL is that of 8abd68a. ``selftest``
-passes (8 of 8).
+Every target below ran at 248f57c, whose RTL is that of f14874f, except
+``smoke``, which ran in CI on 05442d7 with the same RTL. ``selftest`` passes
+(9 of 9).
 
 ==================  =====  ======  ======  ==================================================
 Target              Cases  Passed  Failed  Note
 ==================  =====  ======  ======  ==================================================
-``coverage``        63     59      4       the four listed allocator misses; 96.7% of
+``coverage``        66     62      4       the four listed allocator misses; 96.7% of
                                            the ``rtl/`` lines
-``smoke``           1      1       0       87 frames checked by the reference model, none
-                                           excused
-``cases``           62     58      4       the four listed allocator misses; 5,891 frames
+``smoke``           2      2       0       87 frames checked by the reference model in
+                                           ``tb_smoke``, none excused
+``cases``           65     61      4       the four listed allocator misses; 6,146 frames
                                            checked by the reference model, 12 excused
 ``long``            2      2       0       949.3 to 949.4 Mb/s of payload a port in
                                            ``tb_long_rate`` (18.4 ms simulated, 9 min), 743 to
                                            745 minimum frames a port, all delivered, in
                                            ``tb_long_min_frames``
 ``xcheck``          2      2       0       the design passes with no unknown control
-                                           sample from 40 µs, the planted copy fails
+                                           sample from 40 µs, the planted copy fails;
+                                           57,736 samples with an unknown data pin, the
+                                           RGMII transmit data
 ==================  =====  ======  ======  ==================================================
 
 Of the 12 excused segments in ``cases``, 8 are retransmissions below

@@ -168,20 +168,23 @@ Device fit and timing
   keep every carry chain, while the whole design builds short sums from LUTs in
   every unit but the allocators, MACs, host link and parsers, so they overstate
   what the other units reach in the design.
-- The host-link word clocks reach lrx 177.3 to 190.5 and ltx 174.6 to 187.3 MHz
-  out of context against the 200 MHz aim (four seeds at 8abd68a). The staging
+- The host-link word clocks reach lrx 177.7 to 184.7 and ltx 174.6 to 189.4 MHz
+  out of context against the 200 MHz aim (four seeds at f14874f). The staging
   buffer read into a drain lane's holding register takes 5.2 to 5.6 ns and is
-  the worst lrx path of two seeds. The other two are held by the NAK request
-  count (5.3 ns) and an inbound crossing buffer's free count (5.5 ns). The NAK
-  request count and the write pointer, which 8abd68a qualifies with a
-  re-initialisation, take 4.8 to 5.4 and 4.9 to 5.1 ns, against 4.4 to 4.7 and
-  4.5 to 4.9 ns at 960473b. Block RAM is inferred without the DP16KD
+  the worst lrx path of two seeds. The other two are held by the write pointer
+  (5.5 ns) and a drain lane's start term (5.4 ns). The write pointer, which
+  8abd68a qualifies with a re-initialisation, takes 4.6 to 5.5 ns and the NAK
+  request count 4.6 to 5.1 ns, against 4.5 to 4.9 and 4.4 to 4.7 ns at
+  960473b. Block RAM is inferred without the DP16KD
   output register, whose 4.26 ns clock-to-out leaves too little of a 5 ns
   cycle. A version that placed the blocks with that register (ad95fa8) reached
   174.0 to 192.5 MHz and was taken out, because in 36-bit mode its port A
   output enable was driven from the read clock while nextpnr times it on the
   write clock, and the device's use of that enable could not be checked here.
-  The SDRAM mem clock misses on one seed by 0.1 MHz.
+- The SDRAM channel's mem clock misses 167 MHz out of context on both seeds at
+  f14874f (158.4 and 166.0 MHz), on the row engine's path from `job_last` into
+  the enable of `half_valid` (eight LUT levels). That logic was not changed,
+  and the same commands gave 175.3 and 199.4 MHz at 02ed9dd. Open.
 - The routed delays between clock domains are reported per pair of domains
   (`runs/a-route-10.md`), not per crossing of the list in `doc/clocks.rst`. On
   seeds 1 and 7 of 8abd68a osc to rx1 (9.61 ns) and osc to rx2 (8.60 ns) pass
@@ -195,11 +198,17 @@ Device fit and timing
 
 Function
 
-- By reading of `link_tx`: a NAK that the receiver asked for shortly before a
-  re-initialisation and that has not yet left is sent once the new session
-  runs, naming that session's expected number. The host then replays the frames
-  it holds unacknowledged, which costs time and loses nothing. No case checks
-  this order. Open.
+- A NAK that the receiver asked for shortly before a re-initialisation and
+  that has not yet left is sent once the new session runs, naming that
+  session's expected number. The host then replays the frames it holds
+  unacknowledged, which costs time and loses nothing. In
+  `tb_link_init_after_bad_frame_a` and `_b` it happens to the NAK of a bad
+  frame whose CRC word came three words before the host's INIT. In rounds run
+  by hand with the host clock 100 ppm off, where the phase of lrx against ltx
+  moves, it came at 3 to 7 words on f14874f (22 of 22 rounds at 3 words, 4 of
+  22 at 7) and at 3 to 6 words with the receiver of 02ed9dd (15 of 22 at 3, 0
+  of 22 at 7), because the request of a bad verdict now steps a cycle after the
+  verdict. The cases check it at one phase only. Open.
 - An INIT right after the CRC word of a frame, before its verdict, drops that
   frame, and a host whose link layer was cold reset does not send it again.
   The host-link note counts a frame as accepted at its verdict, so this follows
@@ -323,9 +332,19 @@ Verification
 - No directed case places a bad link frame back to back with a long frame and
   its replay on purpose; that order is reached by timing in `tb_variant_b` and
   `tb_r8_coalesced_acks` only. No case loses the lock in the cycle of a frame's
-  CRC word, or sends a bad frame whose verdict meets an INIT, so those two
-  orders of `link_rx` rest on reading and on the simulation check of the
-  staging pointers.
+  CRC word, so that order of `link_rx` rests on reading and on the simulation
+  check of the staging pointers. A bad frame whose verdict meets an INIT is sent
+  by `tb_link_init_after_bad_frame_a` and `_b`, at one phase of the word
+  clocks.
+- `async_fifo` can miss a one-sided reset shorter than about two cycles of the
+  other side's clock, which then passes the other side's synchronizer unseen.
+  In `async_fifo_tb`, with a 25.0 ns writer and a 7.3 ns reader, read resets of
+  3 and 4 read cycles gave a lost word, 29 words out of order and a stale word,
+  so that case keeps its read resets at 11 read cycles or more. Every domain
+  reset of the card lasts at least 800 ns, and `doc/clocks.rst` does not state
+  this limit of the cell. The existing case with a 7.3 ns writer uses write
+  resets of 3 write cycles, about two read cycles, close to the limit. The
+  staged form's pointer timing is caught only by that 25.0 ns case.
 - The four-state run uses a yosys elaboration of the RTL, because Icarus 13
   cannot read the source. At 960473b the RGMII transmit data of all four ports
   is unknown from 51.13 µs. The run at 4a77a3a counts the same 80,001 samples,

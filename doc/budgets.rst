@@ -115,7 +115,7 @@ Unit                    Estimate, A  A         B         Source
 Global, PHY management  none         300       300       our run of ``global_regs`` and
                                                          ``mdio_master``
 Sum of the units        47,600       59,567    61,125
-Whole design                         59,793    61,287    ``make pack`` at 8abd68a
+Whole design                         59,820    61,257    ``make pack`` at f14874f
 ======================  ===========  ========  ========  ==============================================
 
 The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
@@ -123,8 +123,8 @@ The requirements' total is 3,000 + 8,000 + 12,000 + 10,000 + 3,500 + 5,000 +
 sum of the units comes to 59,567 LUTs in A (71% of the device) and 61,125 in B
 (73%). The MAC and SDRAM channel figures come from their notes and were not
 measured again after the reset change of a14f4b1. The whole design packs into
-59,793 LUTs in A (71.5%) and 61,287 in B (73.3%), with 48,726 and 49,981
-flip-flops, and uses 180 and 234 block RAMs (``make pack`` at 8abd68a). It
+59,820 LUTs in A (71.5%) and 61,257 in B (73.2%), with 49,168 and 50,423
+flip-flops, and uses 180 and 234 block RAMs (``make pack`` at f14874f). It
 includes the register stages between units, the register-bus pipeline, the
 reset copies of ``toe_core`` and the 67 (A) and 61 (B) LUTs that
 ``scripts/tie_constants.py`` adds to drive constant LUT RAM inputs. Synthesis
@@ -204,31 +204,33 @@ the design.
 Timing of the whole design
 --------------------------
 
-Variant A placed and routed by ``make pnr`` at 8abd68a (runs H-1 to H-8 of
-``runs/a-route-10.md``, the six seeds of eight that finished routing) reaches
+Variant A placed and routed by ``make pnr`` at f14874f (runs J-1 to J-8 of
+``runs/a-route-11.md``, the six seeds of eight that finished routing) reaches
 these figures.
 
 ======  ======  ======  ======  ======  ======  ======  ======
-Clock   Target  Seed 1  Seed 3  Seed 4  Seed 6  Seed 7  Seed 8
+Clock   Target  Seed 1  Seed 3  Seed 4  Seed 5  Seed 6  Seed 7
 ======  ======  ======  ======  ======  ======  ======  ======
-core    90      97.4    84.9    88.6    89.8    97.9    87.5
-mem     125     130.8   146.3   130.5   141.0   131.6   131.8
-lrx     150     132.2   156.1   144.6   145.0   149.8   137.5
-ltx     150     169.6   135.9   148.4   139.3   141.6   145.3
-rx0     125     188.5   188.9   147.0   163.1   163.4   127.9
-rx1     125     190.3   179.2   190.0   175.0   173.9   171.4
-rx2     125     190.8   175.8   148.7   175.0   187.7   170.2
-rx3     125     160.9   160.1   176.7   185.2   174.0   164.1
-osc     25      137.0   131.2   132.3   110.2   145.9   132.0
+core    90      93.5    100.9   93.2    88.4    87.7    94.6
+mem     125     132.6   133.4   132.1   137.5   112.0   126.2
+lrx     150     157.6   152.9   161.2   148.1   167.7   165.7
+ltx     150     144.7   139.0   145.2   141.2   138.9   148.9
+rx0     125     184.1   184.4   185.6   135.5   170.2   158.2
+rx1     125     165.6   181.2   147.2   183.3   183.7   161.1
+rx2     125     186.5   194.4   183.8   194.6   135.2   192.1
+rx3     125     141.1   149.1   178.3   138.7   143.1   149.8
+osc     25      153.9   162.3   139.7   154.6   132.4   139.4
 ======  ======  ======  ======  ======  ======  ======  ======
 
-No seed meets every clock. Seed 1 misses only lrx, on the receiver's NAK
-request count, which is the worst lrx path of five seeds (6.67 to 7.56 ns)
-since its enable was gated with the re-initialisation (``runs/a-route-10.md``). The core misses on the
-SDRAM queue and on LUT RAM write data, and ltx on the assembler's decisions and
-the ltx link reset. At 960473b seed 1 met every clock (core 97.7, mem 148.0,
-lrx 154.1, ltx 154.0 MHz, ``runs/a-route-9.md``). The same netlist moves by
-13 MHz of core and 24 MHz of lrx between seeds.
+No seed meets every clock. ltx misses on all six, on the assembler's
+next-state decision in ``link_tx`` (6.72 to 7.20 ns, nine or ten LUT levels),
+and it is the only miss of seeds 1, 3, 4 and 7. The NAK request count, the lrx
+miss of five seeds of 8abd68a, now takes 5.90 to 6.75 ns, and lrx misses on
+seed 5 only. The core misses on seed 5 (connection table read index) and seed
+6 (MDIO clock enable, transport-control queue write data), and mem on seed 6
+(MAC transmit framing). At 960473b seed 1 met every clock (core 97.7, mem
+148.0, lrx 154.1, ltx 154.0 MHz, ``runs/a-route-9.md``). The same netlist moves
+by 13 MHz of core, 25 MHz of mem and 20 MHz of lrx between seeds.
 
 
 Rates and margins

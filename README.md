@@ -52,7 +52,7 @@ redone when the content of the RTL changes, not its dates.
 
 ## Status
 
-The RTL is that of 8abd68a. After the first routing of variant A it took one
+The RTL is that of f14874f. After the first routing of variant A it took one
 change for the defects found then (a14f4b1), one that takes transmit completions
 at any queue level (941a963), the host-link cold reset on the word-clock edges
 with the word-clock path cuts (5e52880 to 8072bcb), register stages on the
@@ -60,44 +60,49 @@ routed critical paths of the core and mem clocks (b5276b8 to 0615e7a), the
 MAC transmit staging register with further word-clock cuts (3064a06), and one
 change for the routed misses and router1 stalls of 3064a06 (960473b), and one
 change to the host-link receiver for an INIT that meets a frame's verdict
-(8abd68a). Rows name
-the commit they were run on. A run of `.ci/run` in a fresh clone of 48a9f21,
-with an empty HOME, passed in 15 minutes 33 seconds on an otherwise idle
-machine (20 minutes 26 seconds at 4a77a3a beside eight place-and-route runs).
+(8abd68a), and one change that steps the receiver's NAK request a cycle after
+the verdict and registers writes that crossed the device in the link and SDRAM
+paths (f14874f). Rows name the commit they were run on. A run of `.ci/run` in a
+fresh clone of 05442d7, with an empty HOME, passed in 17 minutes 44 seconds
+beside eight place-and-route runs (15 minutes 33 seconds at 48a9f21 on an
+otherwise idle machine).
 
-Met at 8abd68a: every test target listed below, with its listed misses, and
-variant A's packing. Open: no routed seed of 8abd68a meets every clock (lrx
-misses on the NAK request count, see Known issues), and variant B does not fit
-the block RAM.
+Met at f14874f: every test target listed below, with its listed misses, and
+variant A's packing. Open: no routed seed of f14874f meets every clock (ltx
+misses on every routed seed on the sender's assembler decision, see Known
+issues), variant B does not fit the block RAM, and out of context the SDRAM
+channel's mem clock misses its aim a third above its rate.
 
 | Item | State | Where it comes from |
 |---|---|---|
 | Murphi models (page protocol, allocator pipeline, host-link replay) | pass, each under five minutes (96 s, 132 s and 62 s) | `make model` on 084b2c6, records in `runs/model-*.md`; the models were not changed since, and were not read again against the RTL changes of c1e1a29, a14f4b1 and 960473b |
-| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on 4a77a3a |
-| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator, host-link counters, PHY management) | 677 checks pass, 2 listed misses | `make unit-test` in CI on 48a9f21, `doc/unit_tests.rst` |
-| Top-level CI runs at the pins: `tb_smoke` (frames checked against the reference model, audit balanced, exact receiver link counters) and `tb_reset_core_mdio` (core resets during MDIO frames); FRAMES_IN checked against the host link in both | pass | `make sim` in CI on 48a9f21, `doc/testbench.rst` |
-| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions, a host INIT one to three words after a frame, core resets during MDIO frames) | 59 of 63 pass, 4 listed misses (the allocator double-error cases); 5,891 frames checked by the reference model, 12 excused | `make sim-cases` on a tree with the testbench and RTL of 48a9f21, `doc/testbench.rst` |
-| Line coverage of the RTL by the top-level testbench | 96.7% against 90% (smoke and 63 directed cases, the four listed misses fail) | `make -C tb coverage` on 26e9f8c |
+| Reference model of the send buffer and segmenter | 62 tests pass | `make refmodel-test` in CI on 05442d7 |
+| Unit testbenches (common cells, MAC, parser, builder, SDRAM channel, connection table, transport control, allocator, host-link counters, PHY management) | 721 checks pass, 2 listed misses | `make unit-test` in CI on 05442d7, `doc/unit_tests.rst` |
+| Top-level CI runs at the pins: `tb_smoke` (frames checked against the reference model, audit balanced, exact receiver link counters) and `tb_reset_core_mdio` (core resets during MDIO frames); FRAMES_IN checked against the host link in both | pass | `make sim` in CI on 05442d7, `doc/testbench.rst` |
+| Directed top-level cases (review rows, each reset domain, model counterexamples, planted faults, register map, host-link rates, decode and frame lengths, receive admission, reads of retransmissions, a host INIT one to three words after a frame or 1 to 32 words after a bad frame, core resets during MDIO frames) | 61 of 65 pass, 4 listed misses (the allocator double-error cases); 6,146 frames checked by the reference model, 12 excused | `make sim-cases` on 248f57c, `doc/testbench.rst` |
+| Line coverage of the RTL by the top-level testbench | 96.7% against 90% (smoke and 65 directed cases, the four listed misses fail) | `make -C tb coverage` on 248f57c |
 | Host link, transmit with the host sending within its credits, four ports | a full segment every 1,538 byte times and a 60-byte frame every 84 on every port, no NAK, in both variants | `tb_host_tx_rate_a`, `_b`, `_duplex`, `tb_host_raw_rate` in `make sim-cases` on 4a77a3a |
 | Host link, minimum frames received on four ports | at least 5.95 Mframes/s to the host and every frame delivered; the assembler takes 21 ltx cycles a frame (7.14 Mframes/s at 150 MHz) | `tb_host_min_frames` on 4a77a3a, `doc/units/host_link.rst` |
 | Host link, a new host session whose INIT follows a frame by one to three words | the frame ahead of the INIT is dropped at one word and delivered whole at two and three, and every frame of each new session reaches its port, in both variants | `tb_link_init_after_frame_a`, `_b` in `make sim-cases` on 4a77a3a; both failed in their second round on b6afa34 |
-| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 26e9f8c |
-| Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control sample from 40 µs, planted copy caught; 80,001 samples with an unknown data pin, the RGMII transmit data of all four ports (known issue) | `make -C tb xcheck` on 26e9f8c |
-| Smoke run on the synthesized netlist of variant A | passes, with its exact receiver link counters and the FRAMES_IN check (70 minutes from the RTL beside the coverage and long runs, most of it the single-job Verilator build) | `make -C tb netlist-smoke` on 26e9f8c, `doc/testbench.rst` |
+| Host link, a new host session whose INIT follows a bad frame at the expected number by 1 to 32 words | no NAK at one and two words (the INIT meets the verdict at two), one NAK counted and sent from three words on, the NAK at three words after the card's INIT of the new session (known issue); the bad frame never reaches its port, in both variants; the same logs with the receiver of 02ed9dd | `tb_link_init_after_bad_frame_a`, `_b` in `make sim-cases` on 248f57c; a receiver without the re-initialisation gate fails |
+| Long top-level rate runs | pass: 949.3 to 949.4 Mb/s of payload on each port with 1,460-byte segments (`tb_long_rate`), and every minimum frame of 500 µs at line rate on four ports reaches the host (743 to 745 a port, `tb_long_min_frames`) | `make -C tb long` on 248f57c |
+| Four-state run after reset (yosys elaboration in Icarus) | passes, no unknown control sample from 40 µs, planted copy caught; 57,736 samples with an unknown data pin, the RGMII transmit data (known issue) | `make -C tb xcheck` on 248f57c |
+| Smoke run on the synthesized netlist of variant A | passes, with its exact receiver link counters and the FRAMES_IN check (112 minutes from the RTL beside eight place-and-route runs, most of it the single-job Verilator build) | `make -C tb netlist-smoke` on 248f57c, `doc/testbench.rst` |
 | Pin and bank plan, 234 pins, against the Trellis database | passes | `make check-pins` |
-| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on 4a77a3a, `tests/reset_waivers.txt` |
-| Synthesis and packing, variant A | 59,793 of 83,640 LUT sites (71.5%), 48,726 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on 4a77a3a |
-| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 61,287 LUT sites (73.3%) | `make pack VARIANT=B` in CI on 4a77a3a, `doc/budgets.rst` |
+| Far-side resets, static check of both variants | passes with no waiver and no violation in either variant; 354 waived violations of the lrx and ltx cold reset at b8001b0, 1,337 violations at 8800fdf | `make check-resets` in CI on 05442d7, `tests/reset_waivers.txt` |
+| Synthesis and packing, variant A | 59,820 of 83,640 LUT sites (71.5%), 49,168 FF, 180 of 208 DP16KD | `make pack VARIANT=A` in CI on 05442d7 |
+| Synthesis and packing, variant B | does not fit: 234 of 208 DP16KD, 61,257 LUT sites (73.2%) | `make pack VARIANT=B` in CI on 05442d7, `doc/budgets.rst` |
 | Every unit out of context at its own clock | met | unit notes, `doc/budgets.rst` |
-| Every unit out of context a third above its clock | met except the host-link word clocks (lrx 177.3 to 190.5, ltx 174.6 to 187.3 against 200 MHz, four seeds on 8abd68a) and one SDRAM seed | `doc/budgets.rst` |
-| Place and route of variant A, seeds 1, 3, 4 and 6 to 8 | no seed meets every clock, timing check fails on all six, bitstreams pack. Seed 1 misses only lrx (132.2 MHz; core 97.4, mem 130.8, ltx 169.6), seed 7 lrx (149.8) and ltx (141.6). lrx misses on five seeds on the NAK request count (6.67 to 7.56 ns), core on four (84.9 to 89.8), ltx on five (135.9 to 148.4); mem and rx0 to rx3 are met on all | `make pnr VARIANT=A SEED=1` to `8` on 8abd68a, runs H-1 to H-8 of `runs/a-route-10.md` |
-| Place and route of variant A, seeds 2 and 5 | stopped unfinished in router1 after 16,122 and 16,234 s | runs H-2 and H-5 of `runs/a-route-10.md` |
+| Every unit out of context a third above its clock | met except the host-link word clocks (lrx 177.7 to 184.7, ltx 174.6 to 189.4 against 200 MHz, four seeds) and the SDRAM channel's mem clock (158.4 and 166.0 against 167 MHz, two seeds), both on f14874f | `doc/budgets.rst` |
+| Place and route of variant A, seeds 1 and 3 to 7 | no seed meets every clock, timing check fails on all six, bitstreams pack. ltx misses on all six (138.9 to 148.9 MHz) on the assembler's next-state decision (6.72 to 7.20 ns). Seeds 1, 3, 4 and 7 miss only ltx (144.7, 139.0, 145.2, 148.9; core 93.2 to 100.9, lrx 152.9 to 165.7). Seed 5 also misses core (88.4) and lrx (148.1, the NAK request count), seed 6 core (87.7) and mem (112.0). rx0 to rx3 and osc are met on all | `make pnr VARIANT=A SEED=1` to `8` on f14874f, runs J-1 to J-8 of `runs/a-route-11.md` |
+| Place and route of variant A, seeds 2 and 8 | stopped unfinished in router1 after 17,308 and 17,320 s (20,397 and 18,909 arcs left) | runs J-2 and J-8 of `runs/a-route-11.md` |
+| Place and route of 8abd68a | no seed met every clock. Seed 1 missed only lrx (132.2 MHz), lrx missed on five of six routed seeds on the NAK request count (6.67 to 7.56 ns), core on four (84.9 to 89.8), ltx on five (135.9 to 148.4); seeds 2 and 5 stopped in router1 | runs H-1 to H-8 of `runs/a-route-10.md` |
 | Place and route of 960473b | seed 1 met every clock (core 97.7, mem 148.0, lrx 154.1, ltx 154.0 MHz), seeds 4 and 8 missed three clocks each, five seeds stopped in router1 | runs G-1 to G-8 of `runs/a-route-9.md` |
 | Place and route of 3064a06 | seeds 2 and 3 routed and missed lrx (120.5, 120.4 MHz), seed 2 the core (84.0) and seed 3 rx1 and rx2 (99.9, 95.1); seeds 1 and 4 stopped in router1 | runs F-1 to F-4 of `runs/a-route-8.md` |
 | Place and route of 4df20c7 | no seed met every clock: core 95.2 to 95.8 MHz met, mem 74.5 to 110.9, lrx 133.0 to 143.5, ltx 130.8 to 147.2 MHz missed; seed 4 stalled | runs E-1 to E-4 of `runs/a-route-7.md` |
 | Place and route of 941a963 and a14f4b1 | no seed met every clock; core 82.0 to 91.1 MHz | `runs/a-route-4.md`, `runs/a-route-5.md`, endpoints and a trial in `runs/a-route-6.md` |
 | Place and route of variant B | not run, B does not fit | |
-| Planted faults | 3 drawn, each caught | `make faults` in CI on 4a77a3a, `tests/faults.tsv` |
+| Planted faults | 3 drawn, each caught | `make faults` in CI on 05442d7, `tests/faults.tsv` |
 
 ## Known issues
 
@@ -112,7 +117,7 @@ Device fit and timing
   transport-control record (64, 56, then 50 blocks) and one put the B page table
   into 32 blocks. Each chain record is kept by the allocators of both channels;
   one shared chain-record RAM would save 17 blocks. A listed miss in CI. Open.
-- Variant A packs to 59,793 LUT sites, 71.5% (`make pack` at 8abd68a), against
+- Variant A packs to 59,820 LUT sites, 71.5% (`make pack` at f14874f), against
   the requirements' estimate of 57%. By the unit figures of `doc/budgets.rst` the MACs, builders
   and parsers are below their estimates and the other units above, most of all
   the host link (9,403 against 3,000), transport control (9,300 against 2,500)
@@ -120,32 +125,42 @@ Device fit and timing
   took the design from 100% to 68.6%, the carry chains kept for timing add
   0.9%, the mends of a14f4b1 and 941a963 (mostly the two inbound drain lanes of
   the host link) 1.4%, the register stages and host-link changes since then
-  0.1% (at 3064a06), and the register stages and flags of 960473b 0.5%.
-- No routed seed of 8abd68a meets every clock of variant A
-  (`runs/a-route-10.md`), where seed 1 of 960473b did. The lrx clock misses on
-  five of six routed seeds on the receiver's NAK request count (6.67 to
-  7.56 ns, 132.2 MHz on seed 1, which meets every other clock). 8abd68a gates
-  the NAK request of a bad verdict with the re-initialisation, which adds the
-  INIT decode to that enable (the LUT depth before and after was not compared):
-  out of context the count takes 4.69
-  and 4.71 ns without the gate and 5.33 and 5.41 ns with it (seeds 1 and 2). A
-  form that keeps the enable at its former depth is not written. The core
-  misses on four seeds (84.9 to 89.8 MHz) on the SDRAM queue's client buffer
-  write into its block RAM address and on LUT RAM write data in the SDRAM
-  channel and transport control, and ltx on five (135.9 to 148.4 MHz) on the
-  assembler's decisions and on the ltx link reset reaching the status
-  synchronizer across the device (6.2 to 6.7 ns of one net). These paths were
-  also seen at 960473b, where seed 4 missed the core on the SDRAM queue's
-  `in_poison_next` cone and mem on the MAC transmit framing load enable. Open.
+  0.1% (at 3064a06), the register stages and flags of 960473b 0.5%, and the
+  register stages of f14874f 27 sites and 442 flip-flops.
+- No routed seed of f14874f meets every clock of variant A
+  (`runs/a-route-11.md`), where seed 1 of 960473b did. ltx misses on all six
+  routed seeds (138.9 to 148.9 MHz) on the sender's assembler next-state
+  decision in `link_tx` (`assemble_next`, 6.72 to 7.20 ns, nine or ten LUT
+  levels within a few tiles), and on seeds 1, 3, 4 and 7 it is the only miss.
+  Out of context this path stays below 5.7 ns. It needs fewer LUT levels or a
+  register stage in the assembler, which was not written. At 8abd68a the same
+  decisions were among the ltx misses of seed 7. Open.
+- The NAK request count no longer waits on the INIT decode since f14874f, and
+  lrx is met on five of six routed seeds, but the request count is still the
+  worst lrx path of seeds 3, 4 and 5 (6.54, 6.20 and 6.75 ns). On seed 5 its
+  frame terms (run, resume, header distance and stray word) spread over x = 42
+  to 70 and lrx misses (148.1 MHz). Open.
+- On seed 5 of f14874f the core misses (88.4 MHz) on the connection table's
+  `read_index` (a 5.03 ns net across the device), and on seed 6 (87.7 MHz) on
+  the clock enable of the MDIO master's `phy_mdc` (11.41 ns) and on the LUT RAM
+  write data of transport control's transmit queues. That write data missed on
+  seed 6 of 8abd68a too, and takes 9.88 to 11.26 ns of the 11.11 ns core period
+  on the routed seeds of f14874f. A queue written from flops a cycle later was
+  tried out of the tree and made the `tcp_control` unit test
+  `notices_back_to_back` fail (a notice with the former `snd_una` taken after
+  the test's mark). Why was not traced, and that change is not in the RTL. On
+  seed 6 mem misses too (112.0 MHz), on the MAC transmit framing load enable of
+  the next item. Open.
 - The MAC transmit framing registers (`word`, `queued`, about 40 flops) still
   take their load enable from a framing decision of two or three LUTs. On seed
   2 of 3064a06 they were spread over x = 25 to 68 with the framing logic at
   x = 19 (7.22 ns, mem met), and out of context it is the worst transmit path
   of seed 2 at 960473b (5.43 ns). A fix needs the load predicted a cycle ahead
   or a two-slot queue beside the FIFO. Open.
-- Routing depends on the seed. On 8abd68a router1 took 3,989 to 14,960 s on
-  six seeds, and two were stopped after 16,100 s, with eight seeds and the
-  simulation runs on the machine. On 960473b it took 4,652 s (seed 8),
+- Routing depends on the seed. On f14874f router1 took 7,714 to 17,305 s on
+  six seeds, and two were stopped after 17,300 s, with eight seeds and the
+  simulation runs on the machine. On 8abd68a it took 3,989 to 14,960 s on six
+  seeds, and two were stopped after 16,100 s. On 960473b it took 4,652 s (seed 8),
   11,697 s (seed 1) and 14,144 s (seed 4), and five more seeds were stopped
   unfinished after 7,400 to 14,200 s. The netlist
   of 3064a06 routed in 3,121 and 6,227 s on two seeds. Why the new netlist
@@ -186,12 +201,13 @@ Device fit and timing
   the enable of `half_valid` (eight LUT levels). That logic was not changed,
   and the same commands gave 175.3 and 199.4 MHz at 02ed9dd. Open.
 - The routed delays between clock domains are reported per pair of domains
-  (`runs/a-route-10.md`), not per crossing of the list in `doc/clocks.rst`. On
-  seeds 1 and 7 of 8abd68a osc to rx1 (9.61 ns) and osc to rx2 (8.60 ns) pass
-  the smallest bound listed for them (8.0 ns), on asynchronous assertions of the
-  board reset into reset synchronizers, as on the seeds of 3064a06 (up to
-  9.01 ns). Every other pair is within its bound, and on seed 1 of 960473b every
-  pair was. The release paths of those pairs and the crossings one by one
+  (`runs/a-route-11.md`), not per crossing of the list in `doc/clocks.rst`. On
+  seeds 4 and 7 of f14874f osc to rx1 and rx2 (8.97 and 9.26 ns) and osc to rx2
+  (9.86 ns) pass the smallest bound listed for them (8.0 ns), as on seeds 1
+  and 7 of 8abd68a (9.61 and 8.60 ns), where the asynchronous assertion of the
+  board reset into reset synchronizers was the cause; on f14874f these paths
+  were not traced. Every other pair is within its bound, and on seed 1 of
+  960473b every pair was. The release paths of those pairs and the crossings one by one
   are not checked. The SDRAM data output enable is a fabric flop, because
   nextpnr-ecp5 does not pack it into the I/O cell, and its 2.5 ns bound is not
   checked.
